@@ -1,0 +1,465 @@
+.. ===========================================================================
+.. interface.rst - ports, stream words and registers of Jacinth-MLS
+.. ===========================================================================
+
+=========================
+Jacinth-MLS Interface
+=========================
+
+1 Overview
+==========
+
+Jacinth-MLS takes MPDU descriptors from the queue manager on four descriptor
+streams, one for each slice, and sends copies and cancels to the four
+affiliated links on four output streams. The links return completion
+feedback for each transmitted copy and a status word with their state and
+drained airtime. Configuration is a 32-bit AHB-Lite slave on the fabric
+clock. Test access is full scan and an IEEE 1149.1 TAP.
+
+All stream interfaces use valid/ready handshakes. A word is transferred at a
+rising edge of its clock at which both valid and ready are high. Once valid
+is high, the sender holds the word and valid until the transfer. Times in
+this document are counted in rising edges of ``clk_core``. A descriptor
+accepted at edge ``d`` is said to be accepted at ``d``.
+
+2 Ports
+=======
+
+The ports of the top level ``jacinth_mls`` are listed in the following table.
+``k`` is the slice index and ``l`` the link index, each 0 to 3.
+
+======================= ====== ======= ============ ================================================
+Port                    Dir    Width   Clock        Description
+======================= ====== ======= ============ ================================================
+``clk_core``            in     1       ..           Core clock, 900 MHz
+``rst_core_n``          in     1       ..           Core reset, active low
+``clk_fabric``          in     1       ..           Fabric clock, 450 MHz
+``rst_fabric_n``        in     1       ..           Fabric reset, active low
+``desc{k}_valid``       in     1       clk_core     Descriptor valid
+``desc{k}_ready``       out    1       clk_core     Descriptor ready
+``desc{k}_data``        in     96      clk_core     Descriptor word (section 3.1)
+``out{l}_valid``        out    1       clk_core     Output word valid
+``out{l}_ready``        in     1       clk_core     Output word ready
+``out{l}_stop``         in     1       clk_core     Link can take no more copies (section 4.4)
+``out{l}_data``         out    104     clk_core     Output word (section 3.2)
+``fb{k}_valid``         in     1       clk_core     Feedback valid
+``fb{k}_ready``         out    1       clk_core     Feedback ready
+``fb{k}_data``          in     64      clk_core     Feedback word (section 3.3)
+``st{l}_valid``         in     1       clk_core     Status valid
+``st{l}_ready``         out    1       clk_core     Status ready
+``st{l}_data``          in     48      clk_core     Status word (section 3.4)
+``ahb_hsel``            in     1       clk_fabric   AHB-Lite slave select
+``ahb_haddr``           in     16      clk_fabric   Byte address
+``ahb_htrans``          in     2       clk_fabric   Transfer type
+``ahb_hwrite``          in     1       clk_fabric   Write
+``ahb_hsize``           in     3       clk_fabric   Transfer size
+``ahb_hwdata``          in     32      clk_fabric   Write data
+``ahb_hready``          in     1       clk_fabric   Bus ready
+``ahb_hreadyout``       out    1       clk_fabric   Slave ready
+``ahb_hresp``           out    1       clk_fabric   Response, 1 = ERROR
+``ahb_hrdata``          out    32      clk_fabric   Read data
+``scan_en``             in     1       ..           Scan shift enable
+``test_mode``           in     1       ..           Test mode
+``scan_in``             in     8       ..           Scan chain inputs
+``scan_out``            out    8       ..           Scan chain outputs
+``tck``                 in     1       ..           Test clock, 25 MHz
+``tms``                 in     1       tck          Test mode select
+``tdi``                 in     1       tck          Test data in
+``tdo``                 out    1       tck          Test data out, launched on the falling edge
+``trst_n``              in     1       ..           Test reset, active low, asynchronous
+======================= ====== ======= ============ ================================================
+
+Descriptor stream ``k`` and feedback stream ``k`` carry flows of slice ``k``
+only. Output stream ``l`` and status stream ``l`` belong to link ``l``.
+``tdo`` is driven at all times; it is 0 outside Shift-DR and Shift-IR.
+
+3 Stream words
+==============
+
+3.1 Descriptor
+--------------
+
+The descriptor word is given in the following table. Reserved bits are
+ignored.
+
+=========== ======= =======================================================
+Bits        Field   Description
+=========== ======= =======================================================
+[7:0]       flow    Flow index within the slice
+[19:8]      seq     MPDU sequence number
+[33:20]     length  MPDU length in bytes
+[65:34]     handle  Buffer handle, passed through unchanged
+[95:66]     ..      Reserved
+=========== ======= =======================================================
+
+3.2 Output word
+---------------
+
+Each output word is one copy of an MPDU for the link, or a cancel. Its
+fields are given in the following table. Fields that a kind does not use are
+0.
+
+=========== ========= =====================================================
+Bits        Field     Description
+=========== ========= =====================================================
+[1:0]       kind      0 single copy, 1 duplicate copy, 2 cancel
+[3:2]       partner   Link of the other copy (kind 1 only)
+[13:4]      flow      Global flow index, slice in [13:12], flow in [11:4]
+[25:14]     seq       Sequence number
+[39:26]     length    Length in bytes (copies only)
+[71:40]     handle    Buffer handle (copies only)
+[91:72]     airtime   Airtime estimate of this copy on this link, ns (copies only)
+[103:92]    ..        Reserved, 0
+=========== ========= =====================================================
+
+A cancel asks the link to drop its copy of (flow, seq) if it still holds it.
+A link that holds no such copy ignores the cancel.
+
+3.3 Feedback word
+-----------------
+
+A link reports each transmitted copy once, on the feedback stream of the
+flow's slice. The word is given in the following table.
+
+=========== ========= =====================================================
+Bits        Field     Description
+=========== ========= =====================================================
+[7:0]       flow      Flow index within the slice
+[9:8]       link      Link that transmitted the copy
+[11:10]     partner   Partner link from the copy's output word
+[23:12]     seq       Sequence number
+[24]        acked     1 acknowledged, 0 failed
+[25]        dup       1 if the copy was a duplicate copy
+[41:26]     sample    Measured cost, units of 1/256 ns per byte
+[63:42]     ..        Reserved
+=========== ========= =====================================================
+
+3.4 Status word
+---------------
+
+Each link sends status words whenever it likes. The word is given in the
+following table.
+
+=========== ========= =====================================================
+Bits        Field     Description
+=========== ========= =====================================================
+[18:0]      drained   Airtime removed from the link's queue since the last
+                      accepted status word, ns
+[25:19]     edca_be   EDCA access delay of AC_BE, units of 32 ns
+[32:26]     edca_bk   EDCA access delay of AC_BK, units of 32 ns
+[39:33]     edca_vi   EDCA access delay of AC_VI, units of 32 ns
+[46:40]     edca_vo   EDCA access delay of AC_VO, units of 32 ns
+[47]        up        Link is up
+=========== ========= =====================================================
+
+The drained airtime is the sum of the airtime fields of the copies that the
+link removed from its queue, sent or cancelled. While ``st{l}_ready`` is low
+the link keeps adding to it and reports the sum in its next accepted word.
+The link must send a word before the sum reaches 2^19 ns.
+
+4 Operation
+===========
+
+4.1 Prediction and choice
+-------------------------
+
+Each slice holds, for each of its 256 flows, a policy word (section 5.3) and
+four 16-bit link-cost averages in units of 1/256 ns per byte. For each
+descriptor and each link ``l`` the slice computes, in ns and with unsigned
+arithmetic:
+
+* ``airtime[l] = min(2^20 - 1, (length * cost[l]) >> 8)``
+* ``edca[l] = delay[l][ac] * 32``, with ``ac`` from the policy's TID as in
+  the table below
+* ``predicted[l] = min(2^20 - 1, edca[l] + backlog[l] + airtime[l])``
+
+The access category of a TID is given in the following table (TID 8 to 15
+use their three low bits).
+
+=================== ===========
+TID [2:0]           AC
+=================== ===========
+1, 2                AC_BK
+0, 3                AC_BE
+4, 5                AC_VI
+6, 7                AC_VO
+=================== ===========
+
+A link is eligible when the policy allows it and its last status word said
+it is up. The best link is the eligible link with the smallest prediction,
+the lowest index winning a tie. For a critical flow with two or more
+eligible links, the second link is chosen in the same way among the others.
+The outcome is one of the following:
+
+* No eligible link: the descriptor is dropped. DROP_COUNT counts it and no
+  word is sent.
+* Not critical, or critical with one eligible link: one single copy (kind 0)
+  on the best link.
+* Critical with two or more eligible links: a duplicate copy (kind 1) on the
+  best link and another on the second link, each naming the other as
+  partner and each carrying its own link's airtime.
+
+The airtime of each copy is added to its link's backlog.
+
+4.2 Backlog
+-----------
+
+The top keeps a 20-bit backlog per link, in ns. At each edge it becomes
+``min(2^20 - 1, max(0, backlog + added - drained))``, computed without
+intermediate saturation, where ``added`` is the airtime of every copy
+chosen for the link in that update and ``drained`` the drained field of the
+status word of that update. Every backlog starts at 0 after a core reset.
+
+A descriptor accepted at ``d`` is predicted with:
+
+* the backlog that includes every copy chosen for descriptors accepted at
+  ``d - 6`` or earlier, in any slice, and none accepted later;
+* the drained airtime, link-up and EDCA delays of every status word
+  transferred at ``d`` or earlier, and of none transferred later.
+
+After a core reset every link is down, with EDCA delays of 0, until its
+first status word.
+
+4.3 Cost averages and feedback
+------------------------------
+
+Every feedback word updates the average of its flow on the link that it
+names: ``cost = cost + ((sample - cost) >>> 3)``, where the difference is a
+17-bit signed number and ``>>>`` an arithmetic shift. The result always lies
+between the old average and the sample.
+
+Each slice holds the ``FWD_DEPTH`` most recently missed flows in its
+forwarding window. The window is filled and emptied in first-in, first-out
+order: a feedback word whose flow is in the window is a hit and changes
+nothing in that order. A feedback word whose flow is not in the window is a
+miss; its flow enters the window and, when the window is full, the oldest
+entry leaves it. The window is empty after a core reset and after BIST.
+
+A hit takes no macro cycle. A miss takes two: the slice accepts no
+descriptor in two cycles, soon after the edge ``f`` that transferred the
+feedback word. No other cost of the slice's throughput depends on
+feedback.
+
+An update from a feedback word transferred at ``f`` is used by every
+descriptor of its flow accepted at ``f + 12`` or later, and by none accepted
+before ``f + 2``. Updates to one flow are applied in transfer order, so a
+descriptor accepted between these bounds sees the updates of some prefix of
+that order.
+
+4.4 Output streams
+------------------
+
+Every copy and cancel passes through an output register for its link. A
+word leaves it when ``out{l}_ready`` is high. ``out{l}_stop`` holds back
+copies for link ``l`` but not cancels. It is sampled at each edge, and a
+copy is loaded into the output register at edge ``e`` only if ``out{l}_stop``
+was low at edge ``e - 1``. After raising ``out{l}_stop`` a link can still
+receive two copies: the one in its output register and one more.
+
+The link must raise ``out{l}_stop`` while it can take fewer than three more
+copies, and must never make ``out{l}_ready`` depend on a feedback ready. A
+cancel frees the link's copy, so a link that keeps these rules can always
+take a cancel. Otherwise a full link that waits to report a transmitted copy
+on a feedback stream whose queue waits on that link's cancels would never
+move.
+
+Both copies of a duplicate are loaded into their output registers at the
+same edge. A cancel for a copy is therefore never sent ahead of the copy.
+
+4.5 Crossbar order
+------------------
+
+Decisions leave each slice in order into that slice's output FIFO of 12
+entries at the top. At each edge the crossbar loads the output registers as
+follows. A link's output register is free when it is empty or its word is
+transferred at that edge.
+
+1. Cancels and copies alternate on a link when both wait. The cancel queue
+   of link ``l`` loads its oldest cancel when the output register is free and
+   either the link's turn is with cancels, or ``out{l}_stop`` holds back
+   copies, or no FIFO head asks for the link. Loading a cancel gives the
+   turn to copies, and loading a copy gives it to cancels.
+2. A link is open to copies when its output register is free, the cancel
+   queue has not taken it and ``out{l}_stop`` does not hold it.
+3. The FIFO heads are taken in priority order, starting with the slice that
+   holds the turn, then the next slices in increasing index modulo 4. A head
+   is granted when every link that it needs (one for a single copy, two for
+   a duplicate) is open and not yet claimed in this cycle. A granted head
+   claims its links. While the slice that holds the turn has a head that is
+   not granted, its links are reserved for it and no other slice can claim
+   them.
+4. The turn passes to the next slice after the slice that holds it has its
+   head granted or has no head.
+
+Without contention a descriptor accepted at ``d`` is transferred on its
+link at ``d + 11``, both copies of a duplicate at the same edge. Without
+contention means that the FIFO of its slice is empty, its links are open,
+no head of higher priority claims them and ``out{l}_ready`` is high.
+
+A descriptor is accepted only if its decision will find room in the FIFO.
+The slice counts the decisions that it has accepted and that have not yet
+left the FIFO, and accepts no descriptor while that count would exceed 12.
+
+4.6 Duplicate tracking
+----------------------
+
+The top keeps, for each of the 1,024 flows, a 12-bit base sequence number
+and a 52-bit map of resolved duplicates at ``base`` to ``base + 51``. Only
+feedback words with both ``acked`` and ``dup`` set are tracked; each is
+handled as follows, with ``offset = (seq - base) mod 4096``:
+
+* ``offset < 52`` and its bit is clear: the bit is set and a cancel for
+  (flow, seq) is queued for the partner link.
+* ``offset < 52`` and its bit is set: nothing is sent.
+* ``52 <= offset < 2048`` (ahead): the base becomes ``seq - 51``, bits that
+  fall below the new base are cleared, the bit of ``seq`` is set and a cancel
+  is queued for the partner link.
+* ``offset >= 2048`` (behind): LATE_COUNT counts it and a cancel is queued
+  for the partner link; the word is unchanged.
+
+A repeated cancel is harmless, because the MPDU has been delivered. Every
+successful duplicate acknowledgment therefore yields a cancel unless the
+same sequence number was already resolved in the window. Acknowledgments of
+one slice are handled in transfer order, one every two cycles, from a
+four-entry queue. ``fb{k}_ready`` is low while that queue is full, and
+while slice ``k`` handles a miss. Each link
+has a cancel queue of four entries, and an acknowledgment waits while its
+cancel queue is full. Failed copies and single copies are not tracked. All
+words are base 0 with an empty map after the initialization sweep.
+
+5 Configuration
+===============
+
+5.1 AHB-Lite slave
+------------------
+
+The slave takes 32-bit accesses (``ahb_hsize`` = 2) to word-aligned
+addresses. It inserts wait states while the access crosses into the core
+domain and back. It answers with a two-cycle ERROR response, and no effect,
+to an access of another size, to an unaligned or unmapped address, and to
+any access while the core domain is in reset, in its initialization sweep or
+in BIST. IDLE and BUSY transfers get a zero-wait OKAY. Writes to read-only
+registers are ignored with OKAY.
+
+5.2 Registers
+-------------
+
+The register map is given in the following table.
+
+========== ============== ====== ============ ========================================================
+Address    Name           Access Reset        Description
+========== ============== ====== ============ ========================================================
+0x0000     ID             RO     0x4A4D0100   Block identifier
+0x0004     PARAM          RO     ..           [7:0] FWD_DEPTH, [15:8] output FIFO depth (12)
+0x0008     STATUS         RO     ..           [0] ports open, [1] BIST running
+0x000C     INIT_COST      RW     0x00000800   [15:0] cost written by the initialization sweep
+0x0010     DROP_COUNT     RW     0            Dropped descriptors, wraps; a write clears it
+0x0014     LATE_COUNT     RW     0            Duplicate acknowledgments behind the window; a write clears it
+0x0018     CANCEL_COUNT   RW     0            Cancels sent; a write clears it
+0x1000     POLICY         RW     0x0000000F   1,024 words, slice in [11:10], flow in [9:2]
+========== ============== ====== ============ ========================================================
+
+Registers reset with the core reset. A policy word is written by the
+initialization sweep, so it reads 0x0000000F after a core reset and after
+BIST.
+
+5.3 Policy word
+---------------
+
+The policy word is given in the following table. Reserved bits are stored
+and read back, and have no effect.
+
+=========== ========= =====================================================
+Bits        Field     Description
+=========== ========= =====================================================
+[3:0]       allowed   Links that the flow may use, bit ``l`` for link ``l``
+[4]         critical  Send in duplicate on the two best links
+[7:5]       ..        Reserved
+[11:8]      tid       Traffic identifier
+[31:12]     ..        Reserved
+=========== ========= =====================================================
+
+A policy write is used by every descriptor of its flow accepted after the
+write's data phase completes, and by none accepted before its address phase.
+A policy access waits for a cycle in which the slice accepts no descriptor,
+for at most 16 cycles. It then takes the slice's next descriptor cycle.
+
+6 Resets
+========
+
+Each clock domain has its own active-low reset, sampled in its own domain
+through a two-flop synchronizer. The TAP's reset ``trst_n`` is asynchronous.
+The minimum lengths and effects are given in the following table.
+
+============== ============== ============================================================
+Reset          Minimum low    Effect
+============== ============== ============================================================
+rst_core_n     8 clk_core     Ready outputs fall, then every core register is reset
+               cycles         and the 12 macros are swept
+rst_fabric_n   8 clk_fabric   The AHB-Lite slave and the fabric half of the bridge
+               cycles         are reset
+trst_n         1 TCK cycle    The TAP goes to Test-Logic-Reset with IDCODE; a running
+                              BIST is aborted
+============== ============== ============================================================
+
+The ready outputs ``desc{k}_ready``, ``fb{k}_ready`` and ``st{l}_ready``
+change only at ``clk_core`` edges. After ``rst_core_n`` falls they are low
+from the third ``clk_core`` edge on, and the core logic is reset from the
+fourth. Words transferred before then and still inside the block are
+discarded. ``out{l}_valid`` is low from the fourth edge until the first
+decision after the sweep. After ``rst_core_n`` rises the core logic leaves
+reset within three edges and sweeps every macro for 256 cycles. The ready
+outputs rise after the sweep, and no earlier.
+
+A fabric reset alone leaves steering and configuration untouched. While it
+lasts, ``ahb_hreadyout`` is low. A transfer whose data phase spans the reset
+ends with OKAY when the reset ends; a write of it may or may not have taken
+effect and read data is 0. A core reset alone ends every AHB access in
+flight with an ERROR response, and accesses get ERROR until the sweep is
+done.
+
+7 Test access
+=============
+
+7.1 TAP
+-------
+
+The TAP follows the state machine of the referenced 1149.1 scan-test device
+(SN54BCT8245A, SN74BCT8245A scan test devices, section "TAP controller state
+machine"). The instruction register has 8 bits and captures 10000001 in
+Capture-IR. IDCODE is the current instruction after Test-Logic-Reset. Any
+opcode not listed below selects BYPASS. The instructions are given in the
+following table.
+
+=========== =========== ======= ==================================================
+Opcode      Name        Length  Data register
+=========== =========== ======= ==================================================
+0x01        IDCODE      32      0x14A4D001 (version 1, part 0x4A4D, maker field 0)
+0x10        BIST_CTRL   1       [0] run; captures its current value
+0x11        BIST_STATUS 29      Captures [0] done, [12:1] fail, [28:13] signature
+0xFF        BYPASS      1       Captures 0
+=========== =========== ======= ==================================================
+
+Data registers shift least significant bit first. Update-DR of BIST_CTRL
+sets the run bit. The maker field of IDCODE is set at chip integration.
+
+7.2 BIST
+--------
+
+Setting the run bit starts BIST. The block first closes the descriptor,
+feedback and configuration ports and waits until every accepted descriptor
+has left on its output stream and every queue is empty. Each of the five
+March engines then tests its macros at the core clock. When all are done,
+BIST_STATUS shows done, one fail bit per macro and the signature, and the
+initialization sweep runs before the ports reopen. Clearing the run bit, or
+a TAP reset, aborts BIST; the sweep then runs as well. The status stays
+until the next start or TAP reset. The fail bits are, from bit 1: slice 0
+cost, slice 0 policy, slices 1 to 3 likewise, then the top's four
+reorder-release banks.
+
+7.3 Scan
+--------
+
+Scan is full. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``.
+In ``test_mode`` the reset synchronizers are bypassed. ``scan_en`` shifts
+and enables every clock gate.
