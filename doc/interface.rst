@@ -414,9 +414,10 @@ outputs rise after the sweep, and no earlier.
 A fabric reset alone leaves steering and configuration untouched. While it
 lasts, ``ahb_hreadyout`` is low. A transfer whose data phase spans the reset
 ends with OKAY when the reset ends; a write of it may or may not have taken
-effect and read data is 0. A core reset alone ends every AHB access in
-flight with an ERROR response, and accesses get ERROR until the sweep is
-done.
+effect and read data is 0. A core reset alone ends an AHB access in
+flight with OKAY if the core half answered it before the reset was seen,
+and with ERROR otherwise. Either way the reset then returns every register
+to its reset value. Accesses get ERROR until the sweep is done.
 
 7 Test access
 =============

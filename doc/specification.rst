@@ -1,0 +1,265 @@
+.. ===========================================================================
+.. specification.rst - Jacinth-MLS design specification
+.. ===========================================================================
+
+===========================
+Jacinth-MLS Specification
+===========================
+
+1 Design
+========
+
+Jacinth-MLS steers each MPDU that the queue manager releases onto one of
+four affiliated links, or onto two links in duplicate for critical flows. It
+is built in ASAP7 as two levels. The partition ``mls_slice`` is hardened once
+and placed four times (``u_slice0`` to ``u_slice3``). The top
+``jacinth_mls`` holds the link state, the backlog loop, the 4-by-4 crossbar,
+the duplicate tracker, configuration and test access.
+
+The levels are given in the following table. Cell counts are planned and
+are replaced by the figures of the first synthesis in section 9.
+
+=============== ========== ============== ================================================
+Level           Instances  Planned cells  Macros
+=============== ========== ============== ================================================
+mls_slice       4          22,000 each    fakeram_256x64 (costs), fakeram7_256x32 (policy)
+jacinth_mls     1          16,000 own     4 x fakeram_256x64 (reorder-release state)
+=============== ========== ============== ================================================
+
+What is seen at the ports and registers is specified in the Jacinth-MLS
+Interface document. The slice's boundary is specified in the mls_slice
+Partition document.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The three clocks are asynchronous to one another in every functional mode.
+Their periods and uncertainties by mode are given in the following table.
+
+============ ========= ========= ========= ======== ================ ===========
+Clock        func      capture   bist      shift    Setup uncertainty Hold
+============ ========= ========= ========= ======== ================ ===========
+clk_core     1.111 ns  1.111 ns  1.111 ns  10 ns    3% of period     8 ps
+clk_fabric   2.222 ns  2.222 ns  2.222 ns  10 ns    3% of period     8 ps
+tck          40 ns     40 ns     40 ns     40 ns    1.2 ns           8 ps
+============ ========= ========= ========= ======== ================ ===========
+
+In shift the SoC drives ``clk_core`` and ``clk_fabric`` from its one 100 MHz
+test clock, so the two roots are timed as synchronous in that mode. The
+block has no clock mux of its own. The partition has ``clk_core`` alone.
+
+2.2 Modes
+---------
+
+``scan_en`` and ``test_mode`` are held by case analysis in each mode, as
+given in the following table.
+
+========= ========= =========== ===============================================
+Mode      scan_en   test_mode   Purpose
+========= ========= =========== ===============================================
+func      0         0           Steering
+capture   0         1           At-speed scan capture
+shift     1         1           Scan shift at 100 MHz
+bist      0         0           Memory BIST at the core clock
+========= ========= =========== ===============================================
+
+2.3 Resets
+----------
+
+Each domain has its own active-low reset. ``rst_core_n`` and
+``rst_fabric_n`` are sampled by a two-flop synchronizer in their domain, so
+their assertion and their release both take effect at clock edges. The
+synchronized core reset first lowers the ready outputs from a register and
+resets the logic one edge later, so that no neighbour sees a ready output
+change between edges and no port accepts a word that the reset will lose
+unseen. The top passes the registered core reset to the slices. In
+``test_mode`` the synchronizers are bypassed so that the reset pins are
+controllable, and the synchronizer flops are not scanned.
+
+The TAP's flops are reset directly by ``trst_n`` and are not scanned, so the
+TAP answers in the first TCK cycle after ``trst_n`` rises. Every other flop
+uses a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous reset.
+
+The minimum lengths follow from what each reset must clear. The core reset
+needs two edges in the synchronizer, one to lower the ready outputs and one
+to reset the logic; eight cycles leave margin for the synchronizer's
+uncertain first sample and for the fabric side of the bridge to see the core
+close (its own sweep of 256 cycles follows). The fabric reset must let the
+core half of the bridge see the request fall and lower its acknowledge
+before the fabric side samples it again: eight fabric cycles are 17.8 ns, or
+16 core cycles, against about four core cycles needed.
+
+3 Descriptor pipeline
+=====================
+
+The slice is a fixed-latency pipeline that accepts one descriptor per
+cycle. Its stages are given in the following table, with edges counted from
+the edge that accepts the descriptor.
+
+======= ======= =================================================================
+Edge    Stage   Work
+======= ======= =================================================================
+0       W       Input register at the west edge
+1       R       Macro slot arbitration and address, window tag compare
+2       F       Macro read data and the window's match, registered
+3       M1      Four link multipliers (14 x 16 bits), first half
+4       M2      Products scaled to ns; EDCA delay of the access category
+5       A       Predicted completion per link, 20 bits, saturating
+6       S       Best and second-best eligible link; backlog additions leave
+7       O       Decision register at the east edge
+8       ..      Top: decision registered beside the slice
+9       ..      Top: decision written into the slice's output FIFO
+10      ..      Top: output register loaded
+11      ..      East transfer
+======= ======= =================================================================
+
+The 11-cycle bound runs from the west transfer to the east transfer and is
+used in full. If placement needs a cycle, stages M2 and A are merged.
+
+The macros are budgeted from their typical figures (218 ps read, 50 ps
+setup) with the kit cells' slowdown of about 1.4 from TT to SS: 305 ps read
+and 70 ps setup. Figures that rest on this budget are estimates.
+
+3.1 Feedback and the forwarding window
+--------------------------------------
+
+Feedback is a read-modify-write of the single-port cost macro through the
+forwarding window, which holds the ``FWD_DEPTH`` most recently missed flows
+with their whole 64-bit cost words. A hit updates the entry and takes no
+macro cycle. A miss lowers ``desc_ready`` for two cycles, and the macro read
+of the new flow and the write-back of the evicted entry fall in exactly
+those two empty R slots. An accepted descriptor is therefore never turned
+away at R, and the latency stays fixed. The evicted entry stays visible to
+descriptor reads until its write-back has reached the macro. The window's
+depth decides how many hot flows take their feedback bursts without giving
+up descriptor cycles.
+
+3.2 Output credit
+-----------------
+
+Each slice counts its accepted decisions that have not yet left the top's
+12-entry output FIFO and stops accepting descriptors before the count would
+exceed 12. Without contention a decision leaves the FIFO at edge 10, so a
+saturated stream keeps 11 decisions outstanding and is never held back. An
+output conflict costs no more than its own cycles.
+
+3.3 Configuration access
+------------------------
+
+Policy accesses reach the slice on a core-domain request port. A posted
+policy write is compared with the flow at R and bypassed into F until it is
+written. A policy access that has waited 16 cycles for an empty descriptor
+cycle lowers ``desc_ready`` for one cycle and takes that slot, so the
+configuration bus never waits on a saturated stream.
+
+4 Top
+=====
+
+4.1 Backlog loop
+----------------
+
+The backlog unit keeps a 20-bit backlog per link. The loop closes as given
+in the following table, counted from the decision's stage S.
+
+========= ==============================================================
+Edge      Event
+========= ==============================================================
+t         Decision registered in stage S of any slice
+t + 1     Additions registered at the backlog unit
+t + 2     Backlog updated
+t + 3     Broadcast register beside each slice
+t + 4     Slice's input register
+t + 5     Stage A result includes the decision
+========= ==============================================================
+
+Every slice therefore sees a decision's backlog 5 cycles after its stage S,
+within the required 6. A cancelled copy is reported by its link as drained,
+so its airtime nets to zero.
+
+4.2 Crossbar and duplicates
+---------------------------
+
+The crossbar serves each output link from the four slice FIFOs and the
+link's cancel queue in the order that the Jacinth-MLS Interface document
+fixes. Both copies of a duplicate are loaded in the same cycle, so no
+acknowledgment can produce a cancel ahead of its partner copy. A link raises
+``out{l}_stop`` to hold back copies while cancels still pass, so a link whose
+queue waits on feedback can never block the cancels that free that
+feedback.
+
+The duplicate tracker has one bank for each slice, each a fakeram_256x64
+indexed by flow, holding a base sequence number and a 52-bit map of
+resolved duplicates. A decision never touches it. Each successful duplicate
+acknowledgment is read and written back in two consecutive bank cycles and
+queues a cancel for the partner link, unless its number is in the window and
+already resolved.
+
+4.3 Configuration and test access
+---------------------------------
+
+The AHB-Lite slave runs on ``clk_fabric`` and passes each access to the
+core domain through a four-phase handshake with wait states. The TAP follows
+the state machine of the referenced 1149.1 scan-test device (SN54BCT8245A,
+SN74BCT8245A scan test devices, section "TAP controller state machine").
+Starting BIST closes the descriptor, feedback and configuration ports and
+drains the pipelines and queues first, so no functional access reaches a
+macro under test. When BIST ends or is aborted, the initialization sweep
+runs again before the ports reopen.
+
+5 Test
+======
+
+Scan is full. The partition has 6 chains and the top 8. Each top chain
+passes through three partition chains, so the eight ``scan_in`` and
+``scan_out`` pairs carry every scan flop of the block. Chains are stitched
+by placement and balanced so that none exceeds 110% of its level's mean. A
+lockup latch (DLLx1) sits wherever a chain crosses between the core and
+fabric domains and at each partition scan output, so one chain order serves
+all four placements. The TAP flops and the synchronizer flops are not
+scanned. Clock gates are enabled by ``scan_en`` in shift. SRAMs, clock gates
+and synchronizers are behind wrappers (``mls_sram_*``, ``mls_clock_gate``,
+``mls_sync``), and the SRAM wrapper holds the BIST collar.
+
+6 Floorplan and power
+=====================
+
+The four slices are stacked from south (slice 0) to north (slice 3), all in
+R0, with their west edges on the die's west edge and 12 um channels between
+them. A column on the east side holds the top's logic, each reorder-release
+macro beside its own slice, the crossbar and output registers near the east
+pins, and the backlog unit at mid-height. Descriptor pins sit on the west
+edge at their slice's height, feedback pins for slice k on the east edge at
+slice k's height, and status and output pins near mid-height. AHB-Lite is on
+the north edge, and test pins on the south.
+
+Partitions route on M1 to M6 and bring their power out as M6 straps. The
+top routes on M1 to M7, and M8 and M9 carry power only. VDD and VSS bumps
+alternate in a checkerboard on a 50 um grid over the die, so each rail's
+nearest bumps are 71 um apart.
+
+Static IR drop is judged at the slow corner with each SRAM at 3 mW. The 3%
+limit applies at 1.25 times the workload, and static drop scales with
+current, so the workload's own drop may reach 2.4%. It is shared out as
+0.6% in the partition and 1.8% at the top. SLVT cells are held to 28% of
+each level, and flops and clock buffers are LVT.
+
+7 Sign-off levels
+=================
+
+``signoff/mls_slice.toml`` and ``signoff/jacinth_mls.toml`` include the
+specification's limits of the same names. The partition is tested where it
+stands by the top's testbench (``dut.u_slice0``), and its power is that of
+the sustained workload.
+
+The workload prints three figures. ``throughput_permille`` is 1000 times
+the accepted descriptors over the sum, across slices, of the window's cycles
+less two for each feedback word of that slice that missed the forwarding
+window. Hits and duplicate acknowledgments take no descriptor cycle, so
+they are not deducted. ``latency_cycles`` is the largest latency from west
+transfer to east transfer seen without output contention, and
+``backlog_cycles`` the largest delay from stage S to the last slice's stage
+A that includes the decision.

@@ -1,0 +1,34 @@
+// ============================================================================
+// fakeram7_256x32.sv - simulation model of the 256 x 32 SRAM macro
+// ============================================================================
+
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [31:0] memory [256];
+
+  // A write replaces the word, and a read in the same cycle returns the old
+  // one. An unknown address or write enable spoils the whole array in a
+  // four-state simulator, as in the real macro.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if ($isunknown(we_in) || $isunknown(addr_in)) begin
+        for (int index = 0; index < 256; index++) begin
+          memory[index] <= 'x;
+        end
+      end else if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
