@@ -92,6 +92,10 @@ Bits        Field   Description
 [95:66]     ..      Reserved
 =========== ======= =======================================================
 
+The queue manager never has two MPDUs of one flow with the same sequence
+number outstanding at once, because the duplicate tracker tells
+acknowledgments apart by their sequence numbers.
+
 3.2 Output word
 ---------------
 
@@ -113,7 +117,9 @@ Bits        Field     Description
 =========== ========= =====================================================
 
 A cancel asks the link to drop its copy of (flow, seq) if it still holds it.
-A link that holds no such copy ignores the cancel.
+A link must take a cancel whatever its queue holds. A link that holds no
+such copy, or has already transmitted it, ignores the cancel, and a
+transmitted copy is still reported on the feedback stream.
 
 3.3 Feedback word
 -----------------
@@ -289,7 +295,10 @@ transferred at that edge.
    not granted, its links are reserved for it and no other slice can claim
    them.
 4. The turn passes to the next slice after the slice that holds it has its
-   head granted or has no head.
+   head granted or has no head, idle cycles included.
+
+After a core reset slice 0 holds the turn and every link's turn is with
+cancels.
 
 Without contention a descriptor accepted at ``d`` is transferred on its
 link at ``d + 11``, both copies of a duplicate at the same edge. Without
@@ -321,8 +330,10 @@ A repeated cancel is harmless, because the MPDU has been delivered. Every
 successful duplicate acknowledgment therefore yields a cancel unless the
 same sequence number was already resolved in the window. Acknowledgments of
 one slice are handled in transfer order, one every two cycles, from a
-four-entry queue. ``fb{k}_ready`` is low while that queue is full, and
-while slice ``k`` handles a miss. Each link
+four-entry queue. ``fb{k}_ready`` is low while that queue could fill, and
+while slice ``k`` handles a miss. The four banks take turns to write into a
+link's cancel queue in round-robin order, starting with bank 0 after a core
+reset and continuing after the last bank served. Each link
 has a cancel queue of four entries, and an acknowledgment waits while its
 cancel queue is full. Failed copies and single copies are not tracked. All
 words are base 0 with an empty map after the initialization sweep.
@@ -359,7 +370,11 @@ Address    Name           Access Reset        Description
 0x1000     POLICY         RW     0x0000000F   1,024 words, slice in [11:10], flow in [9:2]
 ========== ============== ====== ============ ========================================================
 
-Registers reset with the core reset. A policy word is written by the
+Registers reset with the core reset. A counter shows an event within
+three edges of the transfer that causes it. DROP_COUNT counts drops,
+LATE_COUNT acknowledgments behind the window and CANCEL_COUNT cancel words
+transferred on the output streams. An event in the cycle of a clearing
+write is lost. A policy word is written by the
 initialization sweep, so it reads 0x0000000F after a core reset and after
 BIST.
 
@@ -417,7 +432,9 @@ ends with OKAY when the reset ends; a write of it may or may not have taken
 effect and read data is 0. A core reset alone ends an AHB access in
 flight with OKAY if the core half answered it before the reset was seen,
 and with ERROR otherwise. Either way the reset then returns every register
-to its reset value. Accesses get ERROR until the sweep is done.
+to its reset value. Accesses get ERROR until the sweep is done, and
+can get ERROR for up to three fabric cycles after the ready outputs rise,
+while the opening crosses into the fabric domain.
 
 7 Test access
 =============
@@ -453,8 +470,10 @@ has left on its output stream and every queue is empty. Each of the five
 March engines then tests its macros at the core clock. When all are done,
 BIST_STATUS shows done, one fail bit per macro and the signature, and the
 initialization sweep runs before the ports reopen. Clearing the run bit, or
-a TAP reset, aborts BIST; the sweep then runs as well. The status stays
-until the next start or TAP reset. The fail bits are, from bit 1: slice 0
+a TAP reset, aborts a BIST that has not finished; the sweep then runs as
+well. The status stays until the next start, an abort or a core reset. A
+run bit that is already set when the core leaves reset starts nothing; it
+must be cleared and set again. The fail bits are, from bit 1: slice 0
 cost, slice 0 policy, slices 1 to 3 likewise, then the top's four
 reorder-release banks.
 

@@ -39,13 +39,13 @@ Partition document.
 The three clocks are asynchronous to one another in every functional mode.
 Their periods and uncertainties by mode are given in the following table.
 
-============ ========= ========= ========= ======== ================ ===========
-Clock        func      capture   bist      shift    Setup uncertainty Hold
-============ ========= ========= ========= ======== ================ ===========
-clk_core     1.111 ns  1.111 ns  1.111 ns  10 ns    3% of period     8 ps
-clk_fabric   2.222 ns  2.222 ns  2.222 ns  10 ns    3% of period     8 ps
-tck          40 ns     40 ns     40 ns     40 ns    1.2 ns           8 ps
-============ ========= ========= ========= ======== ================ ===========
+============ ========= ========= ========= ======== ================== ===========
+Clock        func      capture   bist      shift    Setup uncertainty  Hold
+============ ========= ========= ========= ======== ================== ===========
+clk_core     1.111 ns  1.111 ns  1.111 ns  10 ns    3% of period       8 ps
+clk_fabric   2.222 ns  2.222 ns  2.222 ns  10 ns    3% of period       8 ps
+tck          40 ns     40 ns     40 ns     40 ns    1.2 ns             8 ps
+============ ========= ========= ========= ======== ================== ===========
 
 In shift the SoC drives ``clk_core`` and ``clk_fabric`` from its one 100 MHz
 test clock, so the two roots are timed as synchronous in that mode. The

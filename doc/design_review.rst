@@ -1,0 +1,64 @@
+.. ===========================================================================
+.. design_review.rst - review findings and the tests that cover them
+.. ===========================================================================
+
+=========================
+Jacinth-MLS Design Review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later by reading the plan against the
+requirements. Each finding is listed in the following table with its
+failing case, severity, the fix taken and the test or run that covers it.
+Tests are runs of the top-level testbench (``+test=NAME``) unless named
+otherwise. Findings R1 to R12 come from the first review and S1 to S5 from
+the second.
+
+==== ============================================================ ======== ============================================================ ==========================================
+ID   Failing case                                                 Severity Fix                                                          Test or run
+==== ============================================================ ======== ============================================================ ==========================================
+R1   A feedback miss with a full window took the R slots of       high     A miss lowers ``desc_ready`` for two cycles and issues its   ``r1_misses``: misses and hits back to
+     descriptors already accepted, so they left at 12 or 14                read and eviction write in exactly those empty R slots.      back under a saturated stream, fixed
+     cycles instead of 11.                                                 A hit takes no slot.                                         latency asserted for every decision
+R2   Decision writes took a tracker bank slot every cycle, so     high     Decisions no longer touch the bank. Only successful          ``r2_ack_burst``; Murphi model of the
+     acknowledgments overflowed the four-entry queue under the             duplicate acknowledgments read and write it, one every two   tracker's messages
+     duplicate-heavy workload.                                             cycles, and ``fb{k}_ready`` falls while the queue is full.
+R3   One record per flow lost the cancel of every earlier         medium   Output words carry the partner link, feedback returns it,    ``r3_out_of_order``: duplicated numbers
+     outstanding duplicate.                                                and a resolved map suppresses only repeated cancels.         on one flow, acknowledged out of order
+R4   A policy access waited forever for a macro slot under a      high     A policy access that has waited 16 cycles takes the next     ``r4_policy``: policy writes and reads
+     saturated stream, holding ``ahb_hreadyout`` low.                      descriptor cycle; posted writes are bypassed at R.           under the saturated workload, bounded
+                                                                                                                                        completion asserted
+R5   A cancelled copy was never reported drained, so the backlog  high     Each copy carries its airtime, and the link reports copies   ``r5_drain``: backlogs return to zero
+     saturated after about 37 us of duplicate-heavy traffic.               removed, sent or cancelled, as drained.                      when traffic stops
+R6   Descriptors and status words were taken between the reset    medium   The synchronized reset lowers every ready output from a      ``resets``: each reset alone in mid-
+     assertion and the registered reset reaching the slices.               register before the logic is reset.                          traffic, no transfer in reset
+R7   BIST started under traffic failed good macros, and a TAP     medium   BIST closes the ports and drains first; the sweep runs       ``tap_bist``: BIST during traffic and
+     reset mid-element left them mixed.                                    again when BIST ends or is aborted.                          aborted by ``trst_n``, traffic resumes
+R8   ``trst_n`` released through a synchronizer lost the first    medium   TAP flops are reset directly by ``trst_n``; IDCODE is        ``tap_bist``: access in the first TCK
+     TCK rises, and BYPASS was selected in Test-Logic-Reset.               selected in Test-Logic-Reset.                                cycle after ``trst_n``, blind IDCODE
+R9   The plan counted latency to the output register load, so     medium   Latency counts from west transfer to east transfer and the   Figure ``latency_cycles`` of
+     its spare cycle did not exist.                                        spare stage is withdrawn.                                    ``workload`` against 11
+R10  An 8-entry output FIFO could not hold the decisions in       high     12 entries and a credit count of decisions in flight.        ``r10_conflict``: equal predictions in
+     flight when all slices chose one link.                                                                                             all slices, ``out_ready`` low
+R11  ``tdo`` launched on the falling edge had no time against a   medium   The output delay of ``tdo`` applies to the falling edge.     Sign-off timing of ``tdo`` in every mode
+     20 ns output delay on the rising edge.
+R12  SRAM timing was taken as typical plus 10%, about 85 ps       low      SRAM paths are budgeted at 305 ps read and 70 ps setup,      Placed timing of stage F and of the
+     optimistic at SS.                                                     marked as estimates.                                         tracker's read-modify-write
+S1   A full link could deadlock the block: its copy waited in     high     Links hold back copies with ``out{l}_stop`` while cancels    ``full_link``; Murphi model of the
+     the output register, cancels queued behind it filled the              still pass, and never make ``out{l}_ready`` wait for a       tracker's messages with and without the
+     acknowledgment queue, and the link waited for feedback.               feedback ready.                                              rule
+S2   Acknowledgments behind the 52-number window sent no cancel,  high     Every successful duplicate acknowledgment queues a cancel    ``late_ack``: numbers behind the window
+     and after a core reset no duplicate was cancelled until the           unless its number is in the window and already resolved.     and a flow resuming at 3000 after reset
+     sequence number wrapped.
+S3   A cancel could reach a link before the copy that it          high     Both copies of a duplicate are loaded into their output      ``cancel_order``; Murphi model of the
+     cancels, when the partner link was stalled.                           registers at the same edge.                                  tracker's messages
+S4   The ready outputs fell asynchronously with ``rst_core_n``,   high     Reset assertion is synchronized too; ready outputs fall      ``ready_edges``: ready sampled around
+     between clock edges, into a running queue manager.                    from a register and the logic is reset one edge later.       reset assertion at random phases
+S5   The throughput figure deducted two cycles for every          medium   Only feedback words that miss the forwarding window are      ``hits_only``: window hits only, no
+     feedback word, hits included, so it hid lost cycles.                  deducted.                                                    deduction
+==== ============================================================ ======== ============================================================ ==========================================
+
+No finding was rejected, and no requirement was eased.
