@@ -1,0 +1,230 @@
+// ============================================================================
+// mls_tracker_bank.sv - duplicate tracking bank of one slice
+// ============================================================================
+
+module mls_tracker_bank (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        ack_push,
+  input  logic [21:0] ack_data,
+  input  logic        ack_arriving,
+  output logic        ack_room,
+
+  output logic        request,
+  output logic [1:0]  request_link,
+  input  logic        grant,
+  output logic        reserve_valid,
+  output logic [1:0]  reserve_link,
+
+  output logic        cancel_valid,
+  output logic [1:0]  cancel_link,
+  output logic [19:0] cancel_data,
+  output logic        late,
+
+  input  logic        sweep,
+  input  logic [7:0]  sweep_addr,
+
+  input  logic        bist_sel,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic [63:0] bist_wdata,
+  output logic [63:0] rdata,
+
+  output logic        idle
+);
+
+  localparam int          WINDOW     = 52;
+  localparam logic [11:0] AHEAD_BACK = 12'(WINDOW - 1);
+
+  // ---------------------------------------------------------------- acknowledgment queue
+  logic        head_valid;
+  logic [21:0] head_data;
+  logic [2:0]  queue_count;
+  logic        issue;
+
+  mls_fifo #(
+    .WIDTH      (22),
+    .DEPTH      (4),
+    .EARLY_BITS (2)
+  ) u_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (ack_push),
+    .push_data  (ack_data),
+    .pop        (issue),
+    .head_valid (head_valid),
+    .head_data  (head_data),
+    .count      (queue_count)
+  );
+
+  logic [3:0] queue_next;
+
+  assign queue_next = 4'(queue_count) + 4'(ack_push) + 4'(ack_arriving) - 4'(issue);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_room <= 1'b0;
+    end else begin
+      ack_room <= (queue_next <= 4'd3);
+    end
+  end
+
+  // ---------------------------------------------------------------- read slot
+  logic        update_valid;
+  logic [7:0]  update_flow;
+  logic [11:0] update_seq;
+  logic [5:0]  update_seq_high_less;
+  logic [11:0] update_ahead_base;
+  logic [5:0]  update_ahead_high_less;
+  logic [1:0]  update_link;
+  logic [11:0] ahead_base;
+
+  assign request      = head_valid && !update_valid;
+  assign request_link = head_data[1:0];
+  assign issue        = request && grant;
+  assign ahead_base   = head_data[13:2] - AHEAD_BACK;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      update_link            <= head_data[1:0];
+      update_flow            <= head_data[21:14];
+      update_seq             <= head_data[13:2];
+      update_seq_high_less   <= head_data[13:8] - 6'd1;
+      update_ahead_base      <= ahead_base;
+      update_ahead_high_less <= ahead_base[11:6] - 6'd1;
+    end
+  end
+
+  assign reserve_valid = update_valid;
+  assign reserve_link  = update_link;
+
+  // ---------------------------------------------------------------- write slot
+  // Read data arrives late in the cycle. Both differences from the stored
+  // base are split at bit 6, and the upper halves are formed for either
+  // borrow. Only 6-bit arithmetic then follows the macro.
+  logic [5:0]        base_low;
+  logic [5:0]        base_high;
+  logic [WINDOW-1:0] map;
+  logic [63:0]       map_wide;
+
+  assign base_low  = rdata[5:0];
+  assign base_high = rdata[11:6];
+  assign map       = rdata[63:12];
+  assign map_wide  = {12'd0, map};
+
+  // offset of the sequence number
+  logic [5:0] offset_low;
+  logic       offset_borrow;
+  logic       offset_high_zero;
+  logic [5:0] offset_high;
+  logic       in_window;
+  logic       behind;
+  logic       resolved;
+
+  assign offset_low       = update_seq[5:0] - base_low;
+  assign offset_borrow    = (update_seq[5:0] < base_low);
+  assign offset_high_zero = offset_borrow ? (update_seq_high_less == base_high) : (update_seq[11:6] == base_high);
+  assign offset_high      = offset_borrow ? (update_seq_high_less - base_high) : (update_seq[11:6] - base_high);
+
+  assign in_window = offset_high_zero && (offset_low < 6'(WINDOW));
+  assign behind    = (offset_high >= 6'd32);
+  assign resolved  = in_window && map_wide[offset_low];
+
+  // shift of an ahead window
+  logic [5:0] shift_low;
+  logic       shift_borrow;
+  logic       shift_small;
+
+  assign shift_low    = update_ahead_base[5:0] - base_low;
+  assign shift_borrow = (update_ahead_base[5:0] < base_low);
+  assign shift_small  = shift_borrow ? (update_ahead_high_less == base_high) : (update_ahead_base[11:6] == base_high);
+
+  // Stages take the amount from its least significant bit up, in the order
+  // in which the subtraction settles.
+  logic [WINDOW-1:0] shifted;
+  logic [WINDOW-1:0] ahead_map;
+  logic [WINDOW-1:0] set_map;
+
+  always_comb begin
+    shifted = map;
+    for (int i = 0; i < 6; i++) begin
+      if (shift_low[i]) begin
+        shifted = shifted >> (1 << i);
+      end
+    end
+  end
+
+  assign ahead_map = (shift_small ? shifted : '0) | (WINDOW'(1) << (WINDOW - 1));
+  assign set_map   = map | (WINDOW'(1) << offset_low);
+
+  // new word
+  logic [63:0] new_word;
+
+  always_comb begin
+    if (in_window) begin
+      new_word = {set_map, rdata[11:0]};
+    end else if (behind) begin
+      new_word = rdata;
+    end else begin
+      new_word = {ahead_map, update_ahead_base};
+    end
+  end
+
+  // ---------------------------------------------------------------- bank
+  logic        bank_ce;
+  logic        bank_we;
+  logic [7:0]  bank_addr;
+  logic [63:0] bank_wdata;
+
+  assign bank_ce    = sweep || update_valid || issue;
+  assign bank_we    = sweep || update_valid;
+  assign bank_addr  = sweep ? sweep_addr : (update_valid ? update_flow : head_data[21:14]);
+  assign bank_wdata = sweep ? '0 : new_word;
+
+  mls_sram_256x64 u_sram (
+    .clk        (clk),
+    .ce         (bank_ce),
+    .we         (bank_we),
+    .addr       (bank_addr),
+    .wdata      (bank_wdata),
+    .rdata      (rdata),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata)
+  );
+
+  // ---------------------------------------------------------------- results
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cancel_valid <= 1'b0;
+      late         <= 1'b0;
+    end else begin
+      cancel_valid <= update_valid && !resolved;
+      late         <= update_valid && behind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_valid) begin
+      cancel_link <= update_link;
+      cancel_data <= {update_flow, update_seq};
+    end
+  end
+
+  assign idle = !head_valid && !update_valid && !cancel_valid;
+
+endmodule
