@@ -265,10 +265,11 @@ therefore always visible to descriptors, either in the window or in the
 macro.
 
 Lookups pause in cycle ``L + 1``, when the victim uses the feedback read
-multiplexer, and in cycle ``L + 3``, when the fill uses the update stage. A
-hit can be looked up in cycle ``L + 2`` and from ``L + 4`` on. A word whose
-flow is the pending entry waits until ``L + 5``, and the next miss is looked
-up at ``L + 4`` at the earliest, so only one miss uses the macro at a time.
+multiplexer. A hit can be looked up in cycle ``L + 2`` and from ``L + 4`` on,
+because the fill takes the update stage in cycle ``L + 4``. A word whose flow
+is the pending entry waits until ``L + 5``. The next miss is looked up in
+cycle ``L + 3`` at the earliest, so its macro cycles follow those of the
+previous miss and never interleave with them.
 
 6.5 Visibility of updates
 -------------------------
@@ -285,11 +286,11 @@ Case                                             Last d without First d with
 ================================================ ============== ==============
 Hit                                              f + 1          f + 2
 Miss (no descriptor at f + 3 and f + 4)          f + 2          f + 5
-Hit on the flow of the second of two misses      f + 8          f + 9
-Third of three misses (none at f + 9 and f + 10) f + 8          f + 11
+Hit on the flow of the second of two misses      f + 7          f + 8
+Third of three misses (none at f + 7 and f + 8)  f + 6          f + 9
 ================================================ ============== ==============
 
-Every update is therefore used from ``f + 11`` at the latest and never
+Every update is therefore used from ``f + 9`` at the latest and never
 before ``f + 2``, inside the bounds of the interface document. Updates to one
 flow are applied in transfer order, so a descriptor sees a prefix of them.
 
@@ -403,10 +404,10 @@ the following table.
 =========================== ================ ================
 Figure                      FWD_DEPTH 32     FWD_DEPTH 40
 =========================== ================ ================
-Cells                       12,907           14,457
+Cells                       12,829           14,441
 Registers                   4,366            4,982
 Clock gates                 164              204
-SLVT share of cells         4%               4%
+SLVT share of cells         3%               3%
 =========================== ================ ================
 
 The longest paths are the feedback lookup (queue head, tag compare, window

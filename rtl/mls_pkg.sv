@@ -5,7 +5,7 @@
 package mls_pkg;
 
   // ---------------------------------------------------------------- sizes
-  localparam int FWD_DEPTH    = 32;
+  localparam int FWD_DEPTH    = 40;
   localparam int FIFO_DEPTH   = 12;
   localparam int NUM_SLICES   = 4;
   localparam int NUM_LINKS    = 4;

@@ -1,0 +1,154 @@
+// ============================================================================
+// mls_slice_select.sv - link choice and decision word, stages S and O
+// ============================================================================
+
+module mls_slice_select
+  import mls_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  // stage A
+  input  logic                           a_valid,
+  input  logic [NUM_LINKS-1:0]           a_eligible,
+  input  logic                           a_critical,
+  input  logic [NUM_LINKS*TIME_BITS-1:0] a_predicted,
+  input  logic [NUM_LINKS*TIME_BITS-1:0] a_airtime,
+  input  logic [FLOW_BITS-1:0]           a_flow,
+  input  logic [SEQ_BITS-1:0]            a_seq,
+  input  logic [LEN_BITS-1:0]            a_length,
+  input  logic [HANDLE_BITS-1:0]         a_handle,
+
+  // stage S
+  output logic [NUM_LINKS-1:0]           add_valid,
+  output logic [NUM_LINKS*TIME_BITS-1:0] add_time,
+  output logic                           dropped,
+
+  // stage O
+  output logic                           dec_valid,
+  output logic [DEC_BITS-1:0]            dec_data,
+
+  output logic                           busy
+);
+
+  logic [NUM_LINKS-1:0][TIME_BITS-1:0] predicted;
+  logic [NUM_LINKS-1:0][TIME_BITS-1:0] airtime;
+
+  assign predicted = a_predicted;
+  assign airtime   = a_airtime;
+
+  // ---------------------------------------------------------------- ranking
+  // beats[i][j]: link i ranks ahead of link j, the lower index winning a tie.
+  logic [NUM_LINKS-1:0][NUM_LINKS-1:0] beats;
+
+  always_comb begin
+    beats = '0;
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      for (int j = i + 1; j < NUM_LINKS; j++) begin
+        beats[i][j] = predicted[i] <= predicted[j];
+        beats[j][i] = !beats[i][j];
+      end
+    end
+  end
+
+  // best and second
+  logic [NUM_LINKS-1:0] best;
+  logic [NUM_LINKS-1:0] second;
+  logic [2:0]           eligible_count;
+  logic                 drop;
+  logic                 duplicate;
+  logic [NUM_LINKS-1:0] chosen;
+
+  always_comb begin
+    eligible_count = '0;
+
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      logic [1:0] ahead;
+
+      ahead = '0;
+      for (int j = 0; j < NUM_LINKS; j++) begin
+        if (j != i && a_eligible[j] && beats[j][i]) begin
+          ahead = ahead + 2'd1;
+        end
+      end
+
+      best[i]        = a_eligible[i] && (ahead == 2'd0);
+      second[i]      = a_eligible[i] && (ahead == 2'd1);
+      eligible_count = eligible_count + 3'(a_eligible[i]);
+    end
+
+    drop      = (eligible_count == '0);
+    duplicate = a_critical && (eligible_count >= 3'd2);
+    chosen    = (duplicate ? (best | second) : best) & {NUM_LINKS{a_valid}};
+  end
+
+  function automatic logic [1:0] encode(input logic [NUM_LINKS-1:0] one_hot);
+    logic [1:0] index;
+
+    index = '0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (one_hot[link]) begin
+        index = index | 2'(link);
+      end
+    end
+    return index;
+  endfunction
+
+  // ---------------------------------------------------------------- stage S
+  logic                   s_valid;
+  logic [1:0]             s_kind;
+  logic [1:0]             s_first;
+  logic [1:0]             s_second;
+  logic [FLOW_BITS-1:0]   s_flow;
+  logic [SEQ_BITS-1:0]    s_seq;
+  logic [LEN_BITS-1:0]    s_length;
+  logic [HANDLE_BITS-1:0] s_handle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_valid   <= 1'b0;
+      add_valid <= '0;
+    end else begin
+      s_valid   <= a_valid;
+      add_valid <= chosen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      add_time[link*TIME_BITS +: TIME_BITS] <= chosen[link] ? airtime[link] : '0;
+    end
+
+    s_kind   <= drop ? KIND_DROP : (duplicate ? KIND_DUP : KIND_SINGLE);
+    s_first  <= encode(best);
+    s_second <= duplicate ? encode(second) : 2'd0;
+    s_flow   <= a_flow;
+    s_seq    <= a_seq;
+    s_length <= a_length;
+    s_handle <= a_handle;
+  end
+
+  assign dropped = s_valid && (s_kind == KIND_DROP);
+
+  // ---------------------------------------------------------------- stage O
+  logic [TIME_BITS-1:0] first_time;
+  logic [TIME_BITS-1:0] second_time;
+
+  assign first_time  = add_time[s_first*TIME_BITS +: TIME_BITS];
+  assign second_time = (s_kind == KIND_DUP) ? add_time[s_second*TIME_BITS +: TIME_BITS] : '0;
+
+  // zero while idle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_valid <= 1'b0;
+    end else begin
+      dec_valid <= s_valid;
+    end
+
+    dec_data <= {second_time, first_time, s_handle, s_length, s_seq, s_flow, s_second, s_first, s_kind}
+              & {DEC_BITS{s_valid}};
+  end
+
+  assign busy = s_valid || dec_valid;
+
+endmodule
