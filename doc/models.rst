@@ -9,14 +9,14 @@ Jacinth-MLS Protocol Models
 1 Models
 ========
 
-Two rules of operation are model-checked in Murphi with Rumur before their
-RTL is written, each at the smallest size at which requests collide. The
-duplicate tracker model (``murphi/tracker.m``) covers the messages between
-the links, the crossbar and the tracker. The window model
-(``murphi/window.m``) covers the slice's cost macro, forwarding window and
-feedback read-modify-write cycle by cycle. Each model has one constant switch
-that removes the rule under test, and the broken variant must fail with the
-recorded counterexample.
+Two rules of operation are model-checked in Murphi with Rumur, each at the
+smallest size at which requests collide. The duplicate tracker model
+(``murphi/tracker.m``) covers the messages between the links, the crossbar
+and the tracker. The window model (``murphi/window.m``) covers the slice's
+cost macro, forwarding window and feedback read-modify-write cycle by cycle,
+with the registers of the slice RTL as built. Each model has one constant
+switch that removes the rule under test, and the broken variant must fail
+with the recorded counterexample.
 
 ``make -C murphi model`` generates each verifier into ``build/murphi``,
 compiles it with ``cc -O2 -mcx16`` and runs it under a 300 s limit. The
@@ -35,9 +35,9 @@ Model               Switch           States    Rules      Time   Result
 =================== ================ ========= ========== ====== ====================================
 tracker.m           KEEP_STOP true   1,419,120 4,838,614  8 s    Pass
 tracker.m           KEEP_STOP false  692,935   2,502,485  10 s   Deadlock after 17 steps (section 2.5)
-window.m            VICTIM_VISIBLE   542,020   2,685,268  14 s   Pass
+window.m            VICTIM_VISIBLE   356,224   1,817,704  9 s    Pass
                     true
-window.m            VICTIM_VISIBLE   326,338   1,147,492  24 s   Stale read after 15 edges
+window.m            VICTIM_VISIBLE   1,216     4,864      < 1 s  Unfilled entry read after 5 edges
                     false                                        (section 3.5)
 =================== ================ ========= ========== ====== ====================================
 
@@ -48,7 +48,7 @@ target. Both pass, as given in the following table.
 Run                                                 States    Time   Result
 =================================================== ========= ====== ======
 tracker.m with ACK_DEPTH 2 and CANCEL_DEPTH 2       1,963,219 12 s   Pass
-window.m with UPDATES 5                             2,966,590 87 s   Pass
+window.m with UPDATES 5                             1,863,076 51 s   Pass
 =================================================== ========= ====== ======
 
 2 Duplicate tracker model
@@ -177,118 +177,161 @@ acknowledged first.
 3.1 Pipeline as modelled
 ------------------------
 
-The model holds one slice with three flows, a single-port macro with a
-counter per flow, a window of two entries in first-in, first-out order and
-one victim register for the entry being written back. A cost update adds 1
-to its flow's counter, so a lost or early update shows as a wrong count. At
-each edge the bench may offer a descriptor of any flow and a feedback word
-of any flow, up to four feedback words in a run.
+The model holds one slice with three flows, a single-port cost macro with a
+counter per flow and a window of two entries, each with a valid flag, a flow
+tag and a cost word. A cost update adds 1 to its flow's counter, so a lost or
+early update shows as a wrong count. At each edge the bench may transfer a
+descriptor of any flow while ``desc_ready`` is high and a feedback word of
+any flow while ``fb_ready`` is high, up to four feedback words in a run. The
+registers of the slice's feedback path are kept one for one: the top's port
+register, the slice's input register, the two-word queue, the update stage,
+the three miss phases, the pending flag, the missed word and the write-back
+register.
 
-The feedback path is timed as given in the following table for a word that
-does not wait, with ``f`` the edge at which ``fb{k}`` transfers it into the
-top's port register.
+A feedback word transferred by ``fb{k}`` at edge ``f`` enters the top's port
+register at ``f`` and the slice's input register at ``f + 1``. Words are
+looked up one at a time, from the head of the queue or from the input
+register when the queue is empty, so a word that does not wait is looked up
+in cycle ``f + 1``. A hit enters the update stage at the
+next edge and is written into its entry at the edge after. A lookup of the
+entry that the update stage is writing takes the new value from the update
+stage. A miss takes the steps given in the following table, counted from the
+cycle ``L`` of its lookup.
 
-========= ======================================================================
-Edge      Event
-========= ======================================================================
-f         Top's port register
-f + 1     Slice input register, tag compare during the following cycle
-f + 2     Compare registered. A miss allocates its entry here (marked pending)
-          and moves the oldest entry into the victim register
-f + 3     Hit: the new average is written into the window entry
-f + 3     Miss: no descriptor and no feedback word accepted
-f + 4     Miss: none accepted, macro read of the new flow
-f + 5     Miss: write-back of the victim lands, the pending entry takes the
-          read value with the update applied
-========= ======================================================================
+=========== ================================================================
+Time        Step
+=========== ================================================================
+cycle L     Lookup misses. ``desc_ready`` is low in cycles L + 1 and L + 2,
+            ``fb_ready`` in cycles L + 1 to L + 3
+cycle L+1   Victim's word and tag read into the write-back register
+edge L+2    Entry retagged with the new flow and marked pending, write
+            pointer advanced
+edge L+3    Macro read of the new flow
+edge L+4    Macro write of the victim (when the entry was valid), read data
+            into the update stage
+edge L+5    Entry filled with the read value plus the update, pending cleared
+=========== ================================================================
 
-A feedback word waits in the input register while its flow's entry is
-pending, or while it misses and another miss has not reached its last edge.
-A new miss may allocate at the edge at which the previous write-back lands.
-Feedback words are not compared with the victim register, so such a word
-misses and waits.
+Lookups pause in cycle L + 1. A hit may be looked up in cycle L + 2 and from
+L + 4 on, and a word whose flow is the pending entry waits until L + 5. The
+next miss may be looked up in cycle L + 3. ``fb_ready`` is loaded with 1 only
+when no miss was looked up in the three cycles before the edge and the queue
+is empty after it.
 
-A descriptor accepted at ``d`` is compared at R with the window and the
-victim register as they stand after edge ``d``, the macro is read at
-``d + 1``, and F takes the matched entry as it stands after ``d + 1``, or
-the macro data. A pending entry never matches. A match on the entry that is
-evicted at ``d + 1`` is registered as a match on the victim register. A hit
-update due at the edge at which its entry is evicted is written into the
-victim register instead.
+A descriptor accepted at ``d`` is compared with the tags in cycle ``d``. The
+match is registered at R (edge ``d + 1``), when the macro is also read, and F
+takes the matched entry's word as it stands in cycle ``d + 1``, or the macro
+data. The compare has no pending term. The victim therefore stays visible in
+its entry to the last descriptor before the gap, accepted at L + 1, which
+reads the unchanged word in cycle L + 2. The next descriptor is accepted at
+L + 4 and reads the macro at L + 5, after the write-back, or the new flow's
+entry in cycle L + 5, after the fill.
 
 3.2 Properties
 --------------
 
-The model checks the following at every state or edge:
+The model checks the following:
 
-* No update is lost. For each flow, the window, victim register and macro
-  hold the count of every accepted update less those still in the feedback
-  registers.
+* No update is lost. For each flow, the value where the flow is held, plus
+  its words still in the port register, the input register, the queue, the
+  missed word and the update stage, equals the count of accepted updates. A
+  flow is held in the update stage while that stage writes its entry, in its
+  entry once filled, in the write-back register from L + 2 to L + 4, and
+  otherwise in the macro, also while its entry is pending.
 * Every descriptor read returns a count between the updates accepted 12 or
   more cycles before the descriptor and those accepted 2 or more before it
-  (the Jacinth-MLS Interface, section 4.3).
-* Every update is visible to a read within 12 cycles of its acceptance,
-  which stands in for deadlock in a model whose edge is always enabled.
-* At most one macro access in each cycle.
-* The window's flows are distinct, and the victim's flow is in no entry.
+  (the Jacinth-MLS Interface, section 4.3), and never reads an entry before
+  its first fill.
+* Every update is held in its flow's place within 12 cycles of its
+  acceptance.
+* At most one cost macro access in each cycle (a descriptor in W, the miss
+  read or the write-back).
+* The queue never overflows, a fill takes the sample of its own word, and a
+  hit and a fill never share the update stage.
+* No deadlock. ``desc_ready`` is never low for more than two cycles in a row
+  (``DESC_GAP``) and ``fb_ready`` for more than nine (``FEEDBACK_GAP``). A
+  word that stays in the queue fails the bound of 12 cycles, which stands in
+  for deadlock in a model whose edge is always enabled.
+* The window's tags are distinct, and the victim's flow is in no entry
+  during its write-back.
 
 3.3 Left out
 ------------
 
-The model leaves out the cost arithmetic, the policy macro and configuration
-accesses (whose slot also lowers ``desc_ready``), the output credit,
-``FWD_DEPTH`` other than 2, more than three flows, more than four updates in
-a run (five were checked once, section 1), the stages after F, BIST, the
-initialization sweep and resets. Updates of one flow commute in the counter,
-so their order is checked only as a prefix count.
+The model leaves out the cost arithmetic and the other lanes of an entry.
+Every word names the same link, which is the case that needs the forwarding
+from the update stage. The fill writes the other lanes from the F register,
+which holds the miss read because W is empty in cycle L + 2, and this is not
+modelled. Also left out are the policy macro, configuration accesses and the
+output credit (they only lower ``desc_ready``, as a bench that offers no
+descriptor does), ``FWD_DEPTH`` other than 2, more than three flows, more
+than four updates in a run (five were checked once, section 1), the stages
+after F, BIST, the initialization sweep and resets. Updates of one flow
+commute in the counter, so their order is checked only as a prefix count.
 
 3.4 Results
 -----------
 
-The specified model passes. Three margins were found by editing the
-constants and running again:
+The specified model passes, so the model finds no fault in the slice's
+scheme. The margins given in the following table were found by editing the
+model and running again.
 
-* A hit is first seen by the descriptor accepted at ``f + 2``, exactly the
-  bound of section 4.3. Raising ``EARLY_AGE`` to 4 fails, so the feedback
-  path has no spare stage toward the lower bound.
-* Every update is visible within 9 edges of its acceptance (``SETTLE_AGE``
-  9 passes, 8 fails), and every descriptor accepted 8 or more cycles after
-  an update sees it (``LATE_AGE`` 9 passes). The upper bound of 12 has 4
-  cycles of margin.
-* Without the redirection of a hit update into the victim register the
-  check fails with a lost update, and without the redirection of a
-  descriptor's match it fails with a match lost before F.
+===================================== ==============================================
+Change                                Result
+===================================== ==============================================
+``EARLY_AGE`` 4                       Fails. A hit is first seen by the descriptor
+                                      accepted at ``f + 2``, exactly the lower bound
+``LATE_AGE`` 9, without the 12-cycle  Passes, and 8 fails. Every descriptor accepted
+invariant                             at ``f + 8`` or later sees the update. The
+                                      last one without it is accepted at ``f + 7``,
+                                      for a hit on the flow of the second of two
+                                      misses. The upper bound has 4 cycles of margin
+``SETTLE_AGE`` 10                     Passes, and 9 fails
+``DESC_GAP`` 1                        Fails, so two cycles is exact
+``FEEDBACK_GAP`` 8                    Fails for a miss, a word of its flow waiting
+                                      for the fill and a second miss behind it
+No forwarding from the update stage   Fails with a lost update
+No wait for the pending entry         Fails, a hit reads the entry before its fill
+Next miss looked up at L + 2          Fails, ``desc_ready`` is low for four cycles.
+                                      With that check relaxed, the missed word is
+                                      overwritten at L + 3 while the first fill
+                                      still needs its sample, and an update is lost
+===================================== ==============================================
 
-3.5 Counterexample: evicted entry hidden
-----------------------------------------
+The offsets agree with the mls_slice Partition, section 6.5.
 
-With ``VICTIM_VISIBLE`` false the victim register takes no part in
-descriptor reads. The trace is in ``murphi/traces/window_novictim.txt``.
-Edges are counted from the first transfer, with descriptors of flow 0
-offered at every edge at which ``desc_ready`` is high. Its steps are as
-follows:
+3.5 Counterexample: entry retagged one edge early
+-------------------------------------------------
 
-1. Edges 1, 2 and 3: feedback words for flows 0, 0 and 1 are transferred.
-2. Edge 3: flow 0 misses and takes window entry 0. No descriptor is
-   accepted at edges 4 and 5. Its entry is complete at edge 6.
-3. Edge 8: the second word for flow 0 has waited for the pending read and
-   is written, so entry 0 holds 2 updates. Flow 1 misses and takes entry 1.
-   No descriptor is accepted at edges 9 and 10.
-4. Edge 11: a feedback word for flow 2 is transferred.
-5. Edge 13: flow 2 misses and evicts flow 0 into the victim register, whose
-   write-back lands at edge 16. A descriptor of flow 0 is accepted at edge
-   13, and no descriptor at edges 14 and 15.
-6. Edge 14: the descriptor's compare finds flow 0 in no window entry, and
-   the macro read returns the count without either update.
-7. Edge 15: F holds 0, but the update accepted at edge 1, 12 cycles earlier,
-   must be seen.
+With ``VICTIM_VISIBLE`` false the entry is retagged at L + 1, the edge that
+registers the miss, and the write-back register still takes the victim's tag
+and word. The trace is in ``murphi/traces/window_novictim.txt``. Edges are
+counted from the first transfer, and its steps are as follows:
 
-A testbench case drives ``fb{k}`` with flows 0, 0 and 1 at edges 1 to 3 and
-flow 2 at edge 11, and offers descriptors of flow 0 at every edge. The
-airtime of the copy for the descriptor accepted at edge 13, which leaves on
-its link at edge 24, must include the sample of edge 1. For a larger
-``FWD_DEPTH`` the bench misses ``FWD_DEPTH + 1`` flows so that flow 0 is the
-oldest entry.
+1. Edges 1, 2 and 3: descriptors of flow 0 are accepted, and feedback words
+   for flow 0 are transferred. Only the first word and the third descriptor
+   take part in the failure.
+2. Cycle 2: the first word misses in the empty window (L = 2).
+3. Edge 3: entry 0 is retagged with flow 0 and marked pending. The
+   descriptor accepted at this edge is compared in cycle 3 and matches
+   entry 0.
+4. Edge 4: R registers the match. No descriptor is accepted at edges 4 and 5.
+5. Edge 5: F takes the word of entry 0, which is filled only at edge 7.
+
+With the check of unfilled entries removed, the variant fails next after 14
+edges at a full window. Feedback words for flows 0, 1 and 0 are transferred
+at edges 1 to 3 and for flow 2 at edge 10. Flow 2 misses in cycle 11 and
+evicts flow 0, and the descriptor of flow 2 accepted at edge 12 takes flow
+0's word, with both of its updates, as its own.
+
+In the slice as built, the descriptor accepted at L + 1 is compared with the
+old tags, so the new flow reads the macro and the victim's flow reads its
+entry. A testbench case for the RTL drives ``fb{k}`` with flows 0, 1 and 0
+at edges 1 to 3 and flow 2 at edge 10, after the initialization sweep. The
+descriptors of flow 0 accepted at edge 3 and of flow 2 accepted at edge 12
+must be costed from ``INIT_COST``, and a descriptor of flow 0 accepted at
+edge 12 from flow 0's average after both updates. Their copies leave on
+their links at edges 14 and 23.
 
 4 Decisions for the specification
 =================================
@@ -310,22 +353,30 @@ or change:
 4. A cancel is suppressed only when its number is resolved in the window.
    This is safe only while a flow never has two outstanding duplicates with
    the same sequence number, which the queue manager must guarantee.
-5. The feedback path is timed as in section 3.1. Its hit write at ``f + 3``
-   meets the lower bound of section 4.3 exactly, so a feedback path that is
-   one register shorter would break it.
-6. A miss lowers ``desc_ready`` and ``fb{k}_ready`` for the same two
-   cycles, ``f + 3`` and ``f + 4``, and also when the window is not yet full
-   and there is no write-back.
-7. ``fb{k}_ready`` is also low while a feedback word waits in the slice for
-   its flow's pending read or for an earlier miss to finish, up to three
-   cycles. The Jacinth-MLS Interface, section 4.6, does not list this case.
-8. A new miss may start at the edge at which the previous write-back lands,
-   so one victim register is enough.
-9. The evicted entry stays visible to descriptor reads from its eviction to
-   the landing of its write-back. A descriptor whose match was registered
-   on the entry evicted at that edge reads the victim register.
-10. A hit update due at the edge at which its entry is evicted is written
-    into the victim register.
-11. A descriptor never matches an entry whose macro read is in flight, and
-    takes the macro value, which holds every earlier update of that flow.
-    Feedback words are not compared with the victim register.
+5. The feedback path is timed as in section 3.1. A hit looked up at
+   ``f + 1`` is written at ``f + 3`` and first read by the descriptor
+   accepted at ``f + 2``. It meets the lower bound of the Jacinth-MLS
+   Interface, section 4.3, exactly, so a feedback path one register shorter
+   would break it.
+6. A miss lowers ``desc_ready`` in cycles L + 1 and L + 2, so that no
+   descriptor is accepted at L + 2 and L + 3, also when the window is not yet
+   full and nothing is written back.
+7. ``fb{k}_ready`` is low from L + 1 to L + 3 and while a word waits in the
+   slice's queue, up to nine cycles in a row. The Jacinth-MLS Interface,
+   section 4.6, covers the wait only as the slice handling a miss.
+8. The next miss is looked up at L + 3 at the earliest, so the macro cycles
+   of two misses follow each other and one missed-word register and one
+   write-back register are enough.
+9. The victim keeps its tag and word in its entry until edge L + 2. The last
+   descriptor before the gap, accepted at L + 1, reads it there, and the
+   next, accepted at L + 4, reads the macro after the write-back at L + 4.
+   Descriptors compare no register outside the window.
+10. The descriptor compare has no pending term. This is safe only because no
+    descriptor is accepted at L + 2 and L + 3, so one accepted at L + 4 that
+    matches the new tag reads the entry after the fill at L + 5. A retag one
+    edge earlier fails (section 3.5).
+11. A hit on the victim is written at L + 1 at the latest and is read with
+    the victim in that cycle, so no update is redirected into the write-back
+    register. Feedback words are not compared with the write-back register.
+    The victim's flow misses from L + 2 on, and its next miss reads the
+    macro at L + 6 at the earliest, after the write-back.

@@ -1,5 +1,5 @@
 -- ===========================================================================
--- window.m - slice cost macro and forwarding window
+-- window.m - slice cost macro, forwarding window and miss sequence
 -- ===========================================================================
 
 const
@@ -10,6 +10,8 @@ const
   EARLY_AGE      : 3;
   LATE_AGE       : 13;
   SETTLE_AGE     : 12;
+  DESC_GAP       : 2;
+  FEEDBACK_GAP   : 9;
 
 type
   flow_t   : 0..FLOWS-1;
@@ -17,19 +19,11 @@ type
   count_t  : 0..UPDATES;
   age_t    : 0..LATE_AGE;
   slot_t   : 0..DEPTH-1;
-  step_t   : 0..3;
-  source_t : enum { FROM_MACRO, FROM_SLOT, FROM_VICTIM };
+  place_t  : 0..1;
 
   entry_t : record
-    valid   : boolean;
-    flow    : flow_t;
-    value   : count_t;
-    pending : boolean;
-  end;
-
-  victim_t : record
     valid : boolean;
-    flow  : flow_t;
+    tag   : flow_t;
     value : count_t;
   end;
 
@@ -38,49 +32,65 @@ type
     flow  : flow_t;
   end;
 
-  apply_t : record
-    valid : boolean;
-    flow  : flow_t;
-    slot  : slot_t;
-  end;
-
-  read_t : record
-    valid  : boolean;
-    flow   : flow_t;
-    source : source_t;
-    slot   : slot_t;
-    data   : count_t;
+  victim_t : record
+    used  : boolean;
+    tag   : flow_t;
+    value : count_t;
   end;
 
   update_t : record
+    valid : boolean;
+    fill  : boolean;
+    slot  : slot_t;
+    old   : count_t;
+  end;
+
+  read_t : record
+    valid : boolean;
+    flow  : flow_t;
+    hit   : boolean;
+    slot  : slot_t;
+    data  : count_t;
+  end;
+
+  sample_t : record
     flow : flow_t;
     age  : age_t;
   end;
 
 var
   -- storage
-  macro     : array [flow_t] of count_t;
-  window    : array [slot_t] of entry_t;
-  oldest    : slot_t;
-  victim    : victim_t;
+  macro       : array [flow_t] of count_t;
+  window      : array [slot_t] of entry_t;
+  pointer     : slot_t;
 
-  -- miss in flight
-  miss_step : step_t;
-  fill_slot : slot_t;
-  fill_data : count_t;
+  -- feedback input
+  port        : word_t;
+  input       : word_t;
+  queue       : array [place_t] of word_t;
+  fb_ready    : boolean;
 
-  -- feedback path
-  port      : word_t;
-  compare   : word_t;
-  apply     : apply_t;
+  -- miss sequence
+  phase_one   : boolean;
+  phase_two   : boolean;
+  phase_three : boolean;
+  pending     : boolean;
+  missed      : flow_t;
+  fill_slot   : slot_t;
+  victim      : victim_t;
+  fetched     : count_t;
+  update      : update_t;
 
   -- descriptor path
-  stage_w   : word_t;
-  stage_r   : read_t;
+  desc_ready  : boolean;
+  stage_w     : word_t;
+  stage_r     : read_t;
 
   -- observers
-  accepted  : count_t;
-  log       : array [0..UPDATES-1] of update_t;
+  accepted    : count_t;
+  log         : array [0..UPDATES-1] of sample_t;
+  desc_closed : 0..DESC_GAP;
+  fb_closed   : 0..FEEDBACK_GAP;
 
 
 -- ---------------------------------------------------------------------------
@@ -89,7 +99,7 @@ var
 
 function in_slot(slot : slot_t; flow : flow_t) : boolean;
 begin
-  return window[slot].valid & window[slot].flow = flow;
+  return window[slot].valid & window[slot].tag = flow;
 end;
 
 function in_window(flow : flow_t) : boolean;
@@ -105,53 +115,25 @@ begin
   error "flow not in window";
 end;
 
-function in_victim(flow : flow_t) : boolean;
+function filling(slot : slot_t) : boolean;
 begin
-  return victim.valid & victim.flow = flow;
+  if pending then return fill_slot = slot; endif;
+  return false;
 end;
 
-function insert_slot() : slot_t;
+function updating(flow : flow_t) : boolean;
 begin
-  if !window[0].valid then return 0; endif;
-  if !window[1].valid then return 1; endif;
-  return oldest;
+  if update.valid then return in_slot(update.slot, flow); endif;
+  return false;
 end;
 
-
--- ---------------------------------------------------------------------------
--- Feedback control
--- ---------------------------------------------------------------------------
-
--- A new miss may start at the edge that ends the one in flight.
-function miss_free() : boolean;
+function draining(flow : flow_t) : boolean;
 begin
-  return miss_step = 0 | miss_step = 3;
-end;
-
-function ports_open() : boolean;
-begin
-  return miss_step != 1 & miss_step != 2;
-end;
-
-function compare_hits() : boolean;
-begin
-  return compare.valid & in_window(compare.flow)
-       & !window[slot_of(compare.flow)].pending;
-end;
-
-function compare_misses() : boolean;
-begin
-  return compare.valid & !in_window(compare.flow) & miss_free();
-end;
-
-function compare_moves() : boolean;
-begin
-  return !compare.valid | compare_hits() | compare_misses();
-end;
-
-function port_moves() : boolean;
-begin
-  return !port.valid | compare_moves();
+  if victim.used then
+    return victim.tag = flow
+         & (phase_two | phase_three | (phase_one & !VICTIM_VISIBLE));
+  endif;
+  return false;
 end;
 
 
@@ -176,32 +158,30 @@ var count : count_t;
 begin
   count := 0;
   if port.valid & port.flow = flow then count := count + 1; endif;
-  if compare.valid & compare.flow = flow then count := count + 1; endif;
-  if apply.valid & apply.flow = flow then count := count + 1; endif;
+  if input.valid & input.flow = flow then count := count + 1; endif;
+  for place : place_t do
+    if queue[place].valid & queue[place].flow = flow then count := count + 1; endif;
+  endfor;
+  if (phase_one | phase_two | phase_three) & missed = flow then
+    count := count + 1;
+  endif;
+  if updating(flow) then count := count + 1; endif;
   return count;
 end;
 
--- value that a descriptor read can return now
+-- latest value of a flow, wherever it is held
 function committed(flow : flow_t) : count_t;
 begin
+  if updating(flow) then return update.old; endif;
   if in_window(flow) then
-    if !window[slot_of(flow)].pending then
-      return window[slot_of(flow)].value;
-    endif;
+    if filling(slot_of(flow)) then return macro[flow]; endif;
+    return window[slot_of(flow)].value;
   endif;
-  if in_victim(flow) then return victim.value; endif;
+  if draining(flow) then
+    if phase_one then return window[fill_slot].value; endif;
+    return victim.value;
+  endif;
   return macro[flow];
-end;
-
--- committed value plus a miss update still waiting for its read
-function held_value(flow : flow_t) : count_t;
-begin
-  if in_window(flow) then
-    if window[slot_of(flow)].pending then
-      return committed(flow) + 1;
-    endif;
-  endif;
-  return committed(flow);
 end;
 
 
@@ -214,37 +194,49 @@ begin
   for flow : flow_t do macro[flow] := 0; endfor;
   for slot : slot_t do
     window[slot].valid := false;
-    undefine window[slot].flow;
+    undefine window[slot].tag;
     undefine window[slot].value;
-    undefine window[slot].pending;
   endfor;
-  oldest := 0;
-  victim.valid := false;
-  undefine victim.flow;
-  undefine victim.value;
-
-  miss_step := 0;
-  undefine fill_slot;
-  undefine fill_data;
+  pointer := 0;
 
   port.valid := false;
   undefine port.flow;
-  compare.valid := false;
-  undefine compare.flow;
-  apply.valid := false;
-  undefine apply.flow;
-  undefine apply.slot;
+  input.valid := false;
+  undefine input.flow;
+  for place : place_t do
+    queue[place].valid := false;
+    undefine queue[place].flow;
+  endfor;
+  fb_ready := true;
 
+  phase_one := false;
+  phase_two := false;
+  phase_three := false;
+  pending := false;
+  undefine missed;
+  undefine fill_slot;
+  victim.used := false;
+  undefine victim.tag;
+  undefine victim.value;
+  undefine fetched;
+  update.valid := false;
+  update.fill := false;
+  undefine update.slot;
+  undefine update.old;
+
+  desc_ready := true;
   stage_w.valid := false;
   undefine stage_w.flow;
   stage_r.valid := false;
   undefine stage_r.flow;
-  undefine stage_r.source;
+  undefine stage_r.hit;
   undefine stage_r.slot;
   undefine stage_r.data;
 
   accepted := 0;
   undefine log;
+  desc_closed := 0;
+  fb_closed := 0;
 end;
 
 
@@ -255,149 +247,202 @@ end;
 -- Choice FLOWS means no word at this edge.
 ruleset descriptor : choice_t; feedback : choice_t do
   rule "edge"
-    (descriptor = FLOWS | ports_open())
-    & (feedback = FLOWS | (ports_open() & port_moves() & accepted < UPDATES))
+    (descriptor = FLOWS | desc_ready)
+    & (feedback = FLOWS | (fb_ready & accepted < UPDATES))
   ==>
-  var accesses   : 0..3;
-      value      : count_t;
-      hit        : boolean;
-      allocate   : boolean;
-      evict      : boolean;
-      target     : slot_t;
-      next_r     : read_t;
-      evicted    : victim_t;
-      next_step  : step_t;
+  var head        : word_t;
+      hit         : boolean;
+      match       : slot_t;
+      consume     : boolean;
+      take_hit    : boolean;
+      take_miss   : boolean;
+      retag       : boolean;
+      retag_flow  : flow_t;
+      accesses    : 0..3;
+      value       : count_t;
+      next_update : update_t;
+      next_r      : read_t;
+      next_queue  : array [place_t] of word_t;
+      captured    : victim_t;
+      fb_open     : boolean;
+      desc_open   : boolean;
   begin
-    accesses := 0;
+    -- queue head lookup
+    if queue[0].valid then head := queue[0]; else head := input; endif;
+    hit := false;
+    if head.valid then
+      hit := in_window(head.flow);
+      if hit then match := slot_of(head.flow); endif;
+    endif;
+    consume := head.valid & !phase_one & (hit ? !phase_three : !phase_two);
+    if hit then
+      if filling(match) then consume := false; endif;
+    endif;
+    take_hit := consume & hit;
+    take_miss := consume & !hit;
+    -- The broken variant retags at the edge that registers the miss, one
+    -- edge before the last descriptor ahead of the gap has compared.
+    retag := (VICTIM_VISIBLE ? phase_one : take_miss);
+    fb_open := !(take_miss | phase_one | phase_two);
+    desc_open := !(take_miss | phase_one);
 
-    -- stage F: check the value read
+    -- cost macro port
+    accesses := 0;
+    if stage_w.valid then accesses := accesses + 1; endif;
+    if phase_two then accesses := accesses + 1; endif;
+    if phase_three & victim.used then accesses := accesses + 1; endif;
+    assert accesses <= 1 "two cost macro accesses in one cycle";
+
+    -- stage F
     if stage_r.valid then
-      switch stage_r.source
-      case FROM_MACRO:
-        value := stage_r.data;
-      case FROM_SLOT:
-        assert in_slot(stage_r.slot, stage_r.flow) & !window[stage_r.slot].pending
-          "window match lost before F";
+      if stage_r.hit then
+        assert !isundefined(window[stage_r.slot].value)
+          "descriptor reads an entry before its fill";
         value := window[stage_r.slot].value;
-      case FROM_VICTIM:
-        assert in_victim(stage_r.flow) "victim match lost before F";
-        value := victim.value;
-      endswitch;
+      else
+        value := stage_r.data;
+      endif;
       assert value >= updates_aged(stage_r.flow, LATE_AGE)
         "descriptor misses an update accepted 12 or more cycles earlier";
       assert value <= updates_aged(stage_r.flow, EARLY_AGE)
         "descriptor sees an update accepted fewer than 2 cycles earlier";
     endif;
 
-    -- feedback compare
-    hit := compare_hits();
-    allocate := compare_misses();
-    if allocate then
-      target := insert_slot();
-      evict := window[target].valid;
-      if evict then
-        assert !(miss_step = 3 & fill_slot = target) "eviction of an entry being filled";
-        evicted.valid := true;
-        evicted.flow := window[target].flow;
-        evicted.value := window[target].value;
-        if apply.valid & apply.slot = target then
-          evicted.value := evicted.value + 1;
-        endif;
-      endif;
-    else
-      evict := false;
-    endif;
-
-    -- stage R: macro read and tag compare
+    -- stage R
+    -- The match has no pending term, as in the slice. W is empty in the two
+    -- cycles after a retag, so a match on the new tag reads the filled entry.
+    next_r.valid := stage_w.valid;
     if stage_w.valid then
-      next_r.valid := true;
       next_r.flow := stage_w.flow;
-      next_r.data := macro[stage_w.flow];
-      accesses := accesses + 1;
-      if in_window(stage_w.flow) & !window[slot_of(stage_w.flow)].pending then
-        next_r.source := FROM_SLOT;
+      next_r.hit := in_window(stage_w.flow);
+      if next_r.hit then
         next_r.slot := slot_of(stage_w.flow);
-        if evict & next_r.slot = target then
-          undefine next_r.slot;
-          next_r.source := (VICTIM_VISIBLE ? FROM_VICTIM : FROM_MACRO);
-        endif;
-        if next_r.source != FROM_MACRO then undefine next_r.data; endif;
-      elsif VICTIM_VISIBLE & in_victim(stage_w.flow) then
-        next_r.source := FROM_VICTIM;
-        undefine next_r.data;
       else
-        next_r.source := FROM_MACRO;
+        next_r.data := macro[stage_w.flow];
       endif;
+    endif;
+
+    -- update stage
+    assert !(phase_three & take_hit) "fill and hit in one update stage";
+    next_update.valid := phase_three | take_hit;
+    next_update.fill := phase_three;
+    if phase_three then
+      assert in_slot(fill_slot, missed) "fill takes the sample of another word";
+      next_update.slot := fill_slot;
+      next_update.old := fetched;
+    elsif take_hit then
+      next_update.slot := match;
+      if update.valid & update.slot = match then
+        next_update.old := update.old + 1;
+      else
+        next_update.old := window[match].value;
+      endif;
+    endif;
+
+    -- victim read
+    captured := victim;
+    if phase_three then
+      captured.used := false;
+      undefine captured.tag;
+      undefine captured.value;
+    endif;
+    if retag then
+      captured.used := window[pointer].valid;
+      if captured.used then captured.tag := window[pointer].tag; endif;
+      retag_flow := (phase_one ? missed : head.flow);
+    endif;
+    if phase_one then
+      if VICTIM_VISIBLE then
+        if window[pointer].valid then captured.value := window[pointer].value; endif;
+      elsif victim.used then
+        captured.value := window[fill_slot].value;
+      endif;
+    endif;
+
+    -- write-back
+    if phase_three & victim.used then
+      macro[victim.tag] := victim.value;
+    endif;
+    victim := captured;
+
+    -- macro read for the fill
+    if phase_two then
+      fetched := macro[missed];
     else
-      next_r.valid := false;
+      undefine fetched;
     endif;
 
-    -- miss in flight
-    next_step := 0;
-    switch miss_step
-    case 1:
-      next_step := 2;
-    case 2:
-      fill_data := macro[window[fill_slot].flow];
-      accesses := accesses + 1;
-      next_step := 3;
-    case 3:
-      window[fill_slot].value := fill_data + 1;
-      window[fill_slot].pending := false;
-      undefine fill_data;
-      undefine fill_slot;
-      if victim.valid then
-        macro[victim.flow] := victim.value;
-        accesses := accesses + 1;
-        victim.valid := false;
-        undefine victim.flow;
-        undefine victim.value;
-      endif;
-    endswitch;
-    assert victim.valid -> !allocate | !evict "second victim before write-back";
-    assert accesses <= 1 "two macro accesses in one cycle";
-
-    -- hit update
-    if apply.valid then
-      if !(evict & apply.slot = target) then
-        assert in_slot(apply.slot, apply.flow) "hit update lost its entry";
-        window[apply.slot].value := window[apply.slot].value + 1;
+    -- lane writes
+    -- A fill clears only its own pending mark, so a retag at the same edge
+    -- keeps the new one.
+    if update.valid then
+      window[update.slot].value := update.old + 1;
+      if update.fill & filling(update.slot) then
+        pending := false;
+        undefine fill_slot;
       endif;
     endif;
-    apply.valid := false;
-    undefine apply.flow;
-    undefine apply.slot;
+    update := next_update;
+    if !update.valid then
+      undefine update.slot;
+      undefine update.old;
+    endif;
 
-    -- window allocation
-    if allocate then
-      if evict then victim := evicted; endif;
-      window[target].valid := true;
-      window[target].flow := compare.flow;
-      window[target].pending := true;
-      undefine window[target].value;
-      if window[1 - target].valid then
-        oldest := 1 - target;
+    -- retag
+    if retag then
+      window[pointer].valid := true;
+      window[pointer].tag := retag_flow;
+      fill_slot := pointer;
+      pending := true;
+      pointer := (pointer + 1) % DEPTH;
+    endif;
+
+    -- miss phases
+    if take_miss then
+      missed := head.flow;
+    elsif !phase_one & !phase_two then
+      undefine missed;
+    endif;
+    phase_three := phase_two;
+    phase_two := phase_one;
+    phase_one := take_miss;
+
+    -- feedback queue
+    next_queue := queue;
+    if consume & queue[0].valid then
+      next_queue[0] := queue[1];
+      next_queue[1].valid := false;
+      undefine next_queue[1].flow;
+      if input.valid & queue[1].valid then
+        next_queue[1] := input;
+      elsif input.valid then
+        next_queue[0] := input;
+      endif;
+    elsif !consume & input.valid then
+      if !queue[0].valid then
+        next_queue[0] := input;
       else
-        oldest := target;
+        assert !queue[1].valid "feedback queue overflow";
+        next_queue[1] := input;
       endif;
-      fill_slot := target;
-      next_step := 1;
-    elsif hit then
-      apply.valid := true;
-      apply.flow := compare.flow;
-      apply.slot := slot_of(compare.flow);
     endif;
-    miss_step := next_step;
+    queue := next_queue;
 
-    -- feedback registers
-    if hit | allocate then
-      compare.valid := false;
-      undefine compare.flow;
+    -- ready registers
+    fb_ready := fb_open & !queue[0].valid & !queue[1].valid;
+    if fb_ready then
+      fb_closed := 0;
+    else
+      assert fb_closed < FEEDBACK_GAP "fb_ready held low too long";
+      fb_closed := fb_closed + 1;
     endif;
-    if port.valid & !compare.valid then
-      compare := port;
-      port.valid := false;
-      undefine port.flow;
+
+    desc_ready := desc_open;
+    if desc_ready then
+      desc_closed := 0;
+    else
+      assert desc_closed < DESC_GAP "desc_ready held low too long";
+      desc_closed := desc_closed + 1;
     endif;
 
     -- update ages
@@ -407,16 +452,20 @@ ruleset descriptor : choice_t; feedback : choice_t do
       endif;
     endfor;
 
-    -- new feedback word
+    -- feedback transfer
+    input := port;
     if feedback != FLOWS then
       port.valid := true;
       port.flow := feedback;
       log[accepted].flow := feedback;
       log[accepted].age := 0;
       accepted := accepted + 1;
+    else
+      port.valid := false;
+      undefine port.flow;
     endif;
 
-    -- descriptor registers
+    -- descriptor transfer
     stage_r := next_r;
     if descriptor != FLOWS then
       stage_w.valid := true;
@@ -435,7 +484,7 @@ endruleset;
 
 invariant "no update lost"
   forall flow : flow_t do
-    held_value(flow) + in_flight(flow) = updates_aged(flow, 0)
+    committed(flow) + in_flight(flow) = updates_aged(flow, 0)
   endforall;
 
 invariant "accepted updates settle within 12 cycles"
@@ -444,5 +493,5 @@ invariant "accepted updates settle within 12 cycles"
   endforall;
 
 invariant "window flows distinct"
-  (window[0].valid & window[1].valid -> window[0].flow != window[1].flow)
-  & (victim.valid -> !in_window(victim.flow));
+  (window[0].valid & window[1].valid -> window[0].tag != window[1].tag)
+  & (victim.used & (phase_two | phase_three) -> !in_window(victim.tag));
