@@ -1,0 +1,227 @@
+.. ===========================================================================
+.. floorplan.rst - floorplans, power grids and scan plan of both levels
+.. ===========================================================================
+
+=====================================
+Jacinth-MLS Floorplan and Scan Plan
+=====================================
+
+The four slices stand in one column on the west side of the die, south
+(slice 0) to north (slice 3), with the top's logic in an east column beside
+them. Descriptors enter each slice from the west, the pipeline runs east,
+and everything that a slice exchanges with the top leaves its east edge
+toward the column. The sizes below follow from the synthesized netlists by
+``flow/common/outline.py`` and change with them; the figures given are
+those of FWD_DEPTH=40.
+
+1 Slice Outline
+===============
+
+The slice is a rectangle whose core holds its cells and macros at 54%. The
+cell area is taken from the netlist with every flop at the size of its scan
+twin (SDFH for DFFHQN) and the six lockup latches added, since the scan
+swap comes after the outline is fixed. The core stops one row short of the
+south and north die edges so that the edge rails reach the straps.
+
+The derivation is given in the following table.
+
+=============================================== ===================
+Quantity                                        Value
+=============================================== ===================
+Cells, flops at their scan size                 2,911.1 um2
+Macros (fakeram_256x64, fakeram7_256x32)        1,053.4 um2
+Core area at 54% (as snapped to the grids)      7,339 um2
+Height, from the stack of section 5             58.32 um
+Width                                           127.008 um
+Utilization of the core                         54.0%
+=============================================== ===================
+
+The height is a multiple of 2.16 um and the width of 0.432 um, which are the
+common grids of rows, sites and the M4/M5 tracks, so that a slice placed at
+the top on the same grid has its pins on the top's tracks.
+
+2 Slice Macros
+==============
+
+Each descriptor reads both macros from its W register in the cycle after
+acceptance, and the cost macro's read data feeds the forwarding window's
+match and the M1 multipliers east of it. Both macros therefore stand in the
+west third, flush with the south edge, and are turned MY so that their pin
+edge (all pins on M4, on one edge) faces east toward that logic. The policy
+macro takes the south-west corner. The cost macro stands 14.04 um east of
+it, so that the rows between them are long enough for taps and hold the
+logic that serves the policy pins; a shorter gap would lose its rows. In
+the placed slice the W registers settle in the rows above and between the
+macros, beside the descriptor pins, and the F registers east of the cost
+macro.
+
+The macro places are given in the following table.
+
+=================== ================ ============= ============== =============
+Instance            Macro            Origin (um)   Size (um)      Orientation
+=================== ================ ============= ============== =============
+u_policy.u_macro    fakeram7_256x32  0, 0.288      8.36 x 42.0    MY
+u_cost.u_macro      fakeram_256x64   22.400, 0.288 16.72 x 42.0   MY
+=================== ================ ============= ============== =============
+
+The macros lie 18 nm above the core's edge, since the placer sets their pins
+on the M4 tracks. Rows stop at the macro edges with no halo; every row piece
+beside a macro is either 14 um or longer or the full width.
+
+3 Slice Pins
+============
+
+Pins are placed by interface on the edge that faces their partner, on M4 and
+M6 for the west and east edges and M5 for the south edge, at every second
+track. The east edge is shared out by group in proportion to the number of
+pins, from south to north in the order of the following table.
+
+=========== ======================================================= =======
+Edge        Ports                                                   Pins
+=========== ======================================================= =======
+West        desc_valid, desc_ready, desc_data (above the macros)    98
+East        cfg_*, init_cost, bist_*, busy                          112
+East        fb_valid, fb_ready, fb_data                             66
+East        rst_n, clk                                              2
+East        dec_release, dec_valid, dec_data, add_valid, add_time   198
+East        link_up, edca_delay, backlog                            196
+South       scan_en, test_mode, scan_in, scan_out (middle 40%)      14
+=========== ======================================================= =======
+
+The slow ports that serve the macros (configuration, sweep, BIST) come in
+lowest, beside the macros, and the link state highest, beside the
+predictor. Pins are locked once placed, so that later stages keep them.
+
+4 Slice Power Grid
+==================
+
+The cells take VDD and VSS on M1 and M2 rails along the rows. M5 straps
+(0.120 um, pitch 5.4 um) cross every rail and the macros' M4 supply rails,
+and M6 straps (0.288 um, pitch 5.4 um) cross the M5 straps. The M5 and M6
+straps run to the die edge and are the partition's supply pins, which the
+top's M7 straps reach. The slice's share of the static drop is 0.6%
+(3.8 mV at 0.63 V). A rail carries the current of at most 2.7 um of row to
+a strap on either side, so the rails add well under 1 mV, and the grid is
+judged at sign-off from the top's bumps.
+
+5 Top Outline
+=============
+
+The top stacks the four slices, each above a channel of 10.8 um (the south
+strip under slice 0 is the first), beside an east column, with a strip of
+6.048 um on the west edge for the descriptor wires. The column width
+follows from the top's own cells (flops at their scan size) and the four
+reorder-release macros at 55%, and the slice height is then solved so that
+the die is 1.5 tall to 1 wide.
+
+The result is given in the following table.
+
+=============================================== ===================
+Quantity                                        Value
+=============================================== ===================
+Top cells, flops at their scan size             5,263.6 um2
+Reorder-release macros (4 x fakeram_256x64)     2,809.0 um2
+Column width                                    53.136 um
+Channel between slices                          10.8 um
+Die                                             186.192 x 276.75 um
+Aspect (height over width)                      1.49
+=============================================== ===================
+
+The channels and the west strip are plain: row pieces in them that are
+shorter than 14 um beside a slice carry no taps and are dropped, so the
+vertical gap beside each slice and the west strip are routing only, and the
+horizontal channels hold the port cells of the descriptor streams and
+repeaters.
+
+6 Top Placement and Pins
+========================
+
+Slice k stands at x = 6.048 um and y = 10.752 + 69.12 k um (on the M4
+track grid), all in R0, so one abstract and one chain order serve every
+copy. Reorder-release bank k stands
+beside slice k, one channel east of it so that the slice's east pins keep a
+plain channel, turned MY with its pins toward the tracker logic of the
+column. Placement is left free in the column; the crossbar and output
+registers settle at the east edge beside their pins, and the backlog unit
+at mid-height between the slices that it serves.
+
+The pins are placed as given in the following table.
+
+=========== ===================================================================
+Edge        Ports
+=========== ===================================================================
+West        desc{k}_*, at the height of slice k's own descriptor pins
+East        fb{k}_* at the height of slice k; out{l}_*, st{l}_*, clk_core and
+            rst_core_n over the middle of the edge
+North       ahb_*, clk_fabric, rst_fabric_n, over the column
+South       scan_en, test_mode, scan_in, scan_out, tck, tms, tdi, tdo, trst_n,
+            over the column
+=========== ===================================================================
+
+7 Top Power Grid
+================
+
+The top's rows get the slice's M1/M2 rails and M5/M6 straps. M7 straps
+(0.544 um, pitch 10.8 um) cover the whole die and cross the slices' M6
+supply pins, M8 straps (1.6 um, pitch 8 um) cross them, and M9 straps
+(1.6 um, pitch 8 um) carry the current from the bumps. Vias from M6 to M7
+take a cut pitch of 0.078 um and from M8 to M9 of 0.114 um, as the kit's
+spacing rules need. The reorder-release banks get M5 straps of their own
+over their M4 rails. VDD and VSS bumps alternate on a 50 um checkerboard
+from (25, 25) um; each bump feeds the straps of its net under its pad. The
+top's share of the static drop is 1.8%.
+
+8 Scan Plan
+===========
+
+Every flop with a scan twin of the same polarity is swapped after the
+floorplan (DFFHQN to SDFH, DFFLQN to SDFL); the twin keeps QN = !D in
+function mode. The synchronizer stages and the TAP's flops (reset by
+``trst_n``) stay plain. Chains are stitched after global placement by
+location: SI takes the previous flop's QN, so data inverts at each stage,
+and each chain's parity is reported with its length.
+
+The chains of both levels are given in the following table.
+
+=============== ======== ============================================ ===========
+Level           Chains   Order and ends                               Flops
+=============== ======== ============================================ ===========
+mls_slice       6        One vertical strip each, north on its west   830 or 831
+                         half and south on its east half; scan_in[i]
+                         to a DLLx1 lockup on scan_out[i]
+jacinth_mls     8        scan_in[i], slice chains 3i mod 6 to +2 of   1,215 own,
+                         slice i / 2, then a horizontal band of the   3,706 in all
+                         top's flops in band order, to scan_out[i];
+                         a DLLx1 lockup where the band passes from
+                         clk_core to clk_fabric
+=============== ======== ============================================ ===========
+
+The top's flops follow the partitions, so that each partition's output
+lockup feeds a flop in its own band rather than a port on the far side of
+the die. Every chain is within 110% of its level's mean. ``scan_en`` drives
+every scan flop, clock gate and partition through a tree built after
+stitching: leaves of about 48 pins at the centres of a square grid of
+tiles, four trunks and a root at the port.
+
+9 Checks
+========
+
+``scripts/check_layout.py`` holds a placed DEF and the flow's settings to
+this plan: the outline's utilization (53 to 55%) and the placed
+utilization (at most 62%), the aspect of the top (1.4 to 1.6), every macro's
+orientation, fixed status and place (west third and south edge in the
+slice), no cell over a macro, every cell within 30 um of a tap in its row,
+each pin on its edge, the routing layer setting and the layers of pins and
+wires, the channels between slices (at most 12 um), and the chains traced
+through the netlist from each scan_in to its scan_out port: their number,
+their balance and that every scan flop is on one.
+
+The script was seen to fail on a copy of the placed slice whose cost macro
+was turned to R0 in the DEF and whose settings named M7 as the top routing
+layer. It printed the two faults below and ended with status 1.
+
+::
+
+  FAIL  macro orientation: u_cost.u_macro is N, wanted MY
+  FAIL  routing layers: MAX_ROUTING_LAYER M7, wanted M6
+  mls_slice: 21 passed, 2 failed
