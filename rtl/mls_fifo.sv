@@ -27,7 +27,7 @@ module mls_fifo #(
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
   logic [DEPTH-1:0]      entry_clock;
-  logic [WIDTH-1:0]      entry [DEPTH];
+  logic [WIDTH-1:0]      entry [2**INDEX_BITS];
 
   // ---------------------------------------------------------------- storage
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -45,6 +45,12 @@ module mls_fifo #(
     end
 
     assign entry[i] = stored;
+  end
+
+  // Index values past the last entry are never reached; reading them as 0
+  // keeps the read multiplexer free of unknown values.
+  for (genvar i = DEPTH; i < 2**INDEX_BITS; i++) begin : g_unused
+    assign entry[i] = '0;
   end
 
   // ---------------------------------------------------------------- pointers
