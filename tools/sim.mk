@@ -1,0 +1,104 @@
+# ============================================================================
+# sim.mk - testbench, Poppy and reference model targets
+# ============================================================================
+
+VERILATOR ?= verilator
+POPPY     ?= poppy
+PYTHON    ?= python3
+SIM_BUILD ?= build/tb
+PERIOD_NS ?= 1.111
+SEED      ?= 1
+
+# ----------------------------------------------------------------- sources
+ifeq ($(RTL_jacinth_mls),)
+BENCH_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+BENCH_RTL := $(RTL_jacinth_mls)
+endif
+BENCH_MODELS := sim/fakeram_256x64.sv sim/fakeram7_256x32.sv sim/ICGx1_ASAP7_75t_L.sv
+BENCH_FILES  := tb/jacinth_tb_pkg.sv tb/jacinth_tb.sv
+BENCH_DEPS   := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/jacinth_tb_tests.svh
+
+# The runs of the sign-off bench, one plusarg word each
+BENCH_RUNS := \
+  +test=workload \
+  +test=resets \
+  +test=pressure,ready_edges \
+  +test=tap_bist \
+  +test=r1_misses,r3_out_of_order \
+  +test=r2_ack_burst,late_ack \
+  +test=r4_policy,cancel_order \
+  +test=r5_drain,r10_conflict \
+  +test=full_link,tracker_stop \
+  +test=window_victim \
+  +test=hits_only \
+  +test=lanes
+
+# Runs whose traces the reference model replays
+MODEL_RUNS := +test=workload +test=pressure,ready_edges
+
+.PHONY: bench bench-poppy model-check model-check-corrupt
+
+# ================================================================ Verilator
+BENCH_PROGRAM := $(SIM_BUILD)/verilator/bench
+
+$(SIM_BUILD)/jacinth_tb.f: $(BENCH_DEPS)
+	mkdir -p $(SIM_BUILD)
+	printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $@
+
+$(BENCH_PROGRAM): $(SIM_BUILD)/jacinth_tb.f
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique -Itb --top-module jacinth_tb \
+	  --Mdir $(SIM_BUILD)/verilator -o bench -j 4 -CFLAGS -O1 \
+	  -f $(SIM_BUILD)/jacinth_tb.f > $(SIM_BUILD)/verilator.log 2>&1 \
+	  || { grep %Error $(SIM_BUILD)/verilator.log | head -20; exit 1; }
+
+# $(call bench_verdict,LOG): the last line that is not a figure or a
+# simulator report must read BENCH PASS
+bench_verdict = grep -v -E '^(FIGURE |- |TRACE )' $(1) | grep -v '^$$' | tail -1 | grep -q '^BENCH PASS$$' \
+  && ! grep -q -E 'BENCH FAIL|%Error' $(1)
+
+bench: $(BENCH_PROGRAM)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(SIM_BUILD)/run.$$(echo $$run | tr -d '+' | tr ',' '_').log; \
+	  start=$$(date +%s%N); \
+	  $(BENCH_PROGRAM) +verilator+seed+1 $$run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if $(call bench_verdict,$$log); then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  printf '%-44s %s %6d ms  %s\n' "$$run" $$verdict $$milliseconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	exit $$failed
+
+# ================================================================== Poppy
+$(SIM_BUILD)/poppy.f: $(SIM_BUILD)/jacinth_tb.f
+	{ cat $<; echo '+incdir+tb'; } > $@
+
+bench-poppy: $(SIM_BUILD)/poppy.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(SIM_BUILD)/poppy.$$(echo $$run | tr -d '+' | tr ',' '_').log; \
+	  $(POPPY) sim -f $(SIM_BUILD)/poppy.f --top jacinth_tb --seed $(SEED) $$run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ] && $(call bench_verdict,$$log); then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  printf '%-44s %s  %s\n' "$$run" $$verdict "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	exit $$failed
+
+# ======================================================== reference model
+model-check: $(BENCH_PROGRAM)
+	@failed=0; \
+	for run in $(MODEL_RUNS); do \
+	  log=$(SIM_BUILD)/trace.$$(echo $$run | tr -d '+' | tr ',' '_').log; \
+	  $(BENCH_PROGRAM) +verilator+seed+1 $$run +trace +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  $(call bench_verdict,$$log) || { echo "$$run: the bench itself failed, see $$log"; failed=1; }; \
+	  $(PYTHON) model/jacinth_model.py $$log || failed=1; \
+	done; \
+	exit $$failed
+
+# The model must reject a trace in which one copy's airtime is changed.
+model-check-corrupt: model-check
+	mkdir -p $(SIM_BUILD)/corrupt
+	$(PYTHON) model/corrupt_trace.py $(SIM_BUILD)/trace.test=workload.log $(SIM_BUILD)/corrupt/trace.test=workload.log
+	! $(PYTHON) model/jacinth_model.py $(SIM_BUILD)/corrupt/trace.test=workload.log
