@@ -1,0 +1,1310 @@
+// ============================================================================
+// jacinth_tb_pkg.sv - testbench records, prediction and scoreboard
+// ============================================================================
+
+package jacinth_tb_pkg;
+
+  // ---------------------------------------------------------------- sizes
+  localparam int TIME_MAX     = (1 << 20) - 1;
+  localparam int FLOWS        = 1024;
+  localparam int TRACK_WIDTH  = 52;
+  localparam int COUNT_LAG    = 64;
+  localparam int POLICY_RESET = 32'h0000_000F;
+  localparam int COST_RESET   = 16'h0800;
+
+  // ---------------------------------------------------------------- outcome kinds
+  localparam int OUT_SINGLE = 0;
+  localparam int OUT_DUP    = 1;
+  localparam int OUT_DROP   = 3;
+
+  // ---------------------------------------------------------------- descriptor fates
+  localparam int FATE_OPEN  = 0;
+  localparam int FATE_SENT  = 1;
+  localparam int FATE_DROP  = 2;
+  localparam int FATE_LOST  = 3;
+
+  // ---------------------------------------------------------------- counters
+  localparam int COUNT_DROP   = 0;
+  localparam int COUNT_LATE   = 1;
+  localparam int COUNT_CANCEL = 2;
+
+  // ============================================================================
+  // Random numbers
+  // ============================================================================
+
+  // A private generator keeps stimuli equal between simulators.
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic void random_seed(int unsigned seed);
+    random_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
+    if (random_state == 0)
+      random_state = 1;
+    repeat (8)
+      void'(random_word());
+  endfunction
+
+  function automatic int unsigned random_word();
+    int unsigned x;
+    x = random_state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    random_state = x;
+    return x;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random_word() % int'(high - low + 1));
+  endfunction
+
+  function automatic bit random_chance(int permille);
+    return int'(random_word() % 1000) < permille;
+  endfunction
+
+  // ============================================================================
+  // Failure reporting
+  // ============================================================================
+
+  int    error_count = 0;
+  string first_error = "";
+  bit    trace_on = 0;
+
+  function automatic void fail(string message);
+    if (error_count == 0)
+      first_error = message;
+    if (error_count < 40)
+      $display("ERROR: %s", message);
+    error_count++;
+  endfunction
+
+  // ============================================================================
+  // Word fields
+  // ============================================================================
+
+  function automatic int desc_flow(logic [95:0] data);
+    return int'(data[7:0]);
+  endfunction
+
+  function automatic int desc_seq(logic [95:0] data);
+    return int'(data[19:8]);
+  endfunction
+
+  function automatic int desc_length(logic [95:0] data);
+    return int'(data[33:20]);
+  endfunction
+
+  function automatic logic [31:0] desc_handle(logic [95:0] data);
+    return data[65:34];
+  endfunction
+
+  function automatic logic [95:0] make_desc(int flow, int seq, int length, logic [31:0] handle, logic [29:0] spare);
+    logic [95:0] data;
+    data = '0;
+    data[7:0] = flow[7:0];
+    data[19:8] = seq[11:0];
+    data[33:20] = length[13:0];
+    data[65:34] = handle;
+    data[95:66] = spare;
+    return data;
+  endfunction
+
+  function automatic logic [63:0] make_feedback(int flow, int link, int partner, int seq, bit acked, bit dup, int sample, logic [21:0] spare);
+    logic [63:0] data;
+    data = '0;
+    data[7:0] = flow[7:0];
+    data[9:8] = link[1:0];
+    data[11:10] = partner[1:0];
+    data[23:12] = seq[11:0];
+    data[24] = acked;
+    data[25] = dup;
+    data[41:26] = sample[15:0];
+    data[63:42] = spare;
+    return data;
+  endfunction
+
+  function automatic logic [47:0] make_status(int drained, int edca_be, int edca_bk, int edca_vi, int edca_vo, bit up);
+    logic [47:0] data;
+    data = '0;
+    data[18:0] = drained[18:0];
+    data[25:19] = edca_be[6:0];
+    data[32:26] = edca_bk[6:0];
+    data[39:33] = edca_vi[6:0];
+    data[46:40] = edca_vo[6:0];
+    data[47] = up;
+    return data;
+  endfunction
+
+  function automatic logic [103:0] make_copy(int kind, int partner, int flow, int seq, int length, logic [31:0] handle, int airtime);
+    logic [103:0] word;
+    word = '0;
+    word[1:0] = kind[1:0];
+    word[3:2] = partner[1:0];
+    word[13:4] = flow[9:0];
+    word[25:14] = seq[11:0];
+    word[39:26] = length[13:0];
+    word[71:40] = handle;
+    word[91:72] = airtime[19:0];
+    return word;
+  endfunction
+
+  function automatic logic [103:0] make_cancel(int flow, int seq);
+    logic [103:0] word;
+    word = '0;
+    word[1:0] = 2'd2;
+    word[13:4] = flow[9:0];
+    word[25:14] = seq[11:0];
+    return word;
+  endfunction
+
+  // ============================================================================
+  // Prediction
+  // ============================================================================
+
+  typedef struct {
+    int kind;
+    int first;
+    int second;
+    int air_first;
+    int air_second;
+  } outcome_t;
+
+  function automatic int access_category(int tid);
+    case (tid & 7)
+      1, 2:    return 1;
+      4, 5:    return 2;
+      6, 7:    return 3;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int airtime_of(int length, int cost);
+    longint product;
+    product = (longint'(length) * longint'(cost)) >>> 8;
+    if (product > TIME_MAX)
+      return TIME_MAX;
+    return int'(product);
+  endfunction
+
+  // edca holds the delay of the flow's category on each link, in 32 ns units.
+  function automatic outcome_t predict(int policy, int length, int cost [4], int backlog [4],
+                                       bit up [4], int edca [4]);
+    outcome_t result;
+    int predicted [4];
+    int airtime [4];
+    int eligible;
+    int best;
+    int second;
+    longint sum;
+    eligible = 0;
+    for (int l = 0; l < 4; l++) begin
+      airtime[l] = airtime_of(length, cost[l]);
+      sum = longint'(edca[l]) * 32 + longint'(backlog[l]) + longint'(airtime[l]);
+      predicted[l] = (sum > TIME_MAX) ? TIME_MAX : int'(sum);
+      if (policy[l] && up[l])
+        eligible++;
+    end
+    result.kind = OUT_DROP;
+    result.first = 0;
+    result.second = 0;
+    result.air_first = 0;
+    result.air_second = 0;
+    if (eligible == 0)
+      return result;
+    best = -1;
+    for (int l = 0; l < 4; l++)
+      if (policy[l] && up[l] && (best < 0 || predicted[l] < predicted[best]))
+        best = l;
+    result.kind = OUT_SINGLE;
+    result.first = best;
+    result.air_first = airtime[best];
+    if (!policy[4] || eligible < 2)
+      return result;
+    second = -1;
+    for (int l = 0; l < 4; l++)
+      if (l != best && policy[l] && up[l] && (second < 0 || predicted[l] < predicted[second]))
+        second = l;
+    result.kind = OUT_DUP;
+    result.second = second;
+    result.air_second = airtime[second];
+    return result;
+  endfunction
+
+  function automatic int cost_update(int cost, int sample);
+    int difference;
+    difference = sample - cost;
+    return cost + (difference >>> 3);
+  endfunction
+
+  function automatic string outcome_text(outcome_t result);
+    if (result.kind == OUT_DROP)
+      return "drop";
+    if (result.kind == OUT_SINGLE)
+      return $sformatf("single link %0d air %0d", result.first, result.air_first);
+    return $sformatf("dup links %0d/%0d air %0d/%0d", result.first, result.second, result.air_first, result.air_second);
+  endfunction
+
+  // ============================================================================
+  // Records
+  // ============================================================================
+
+  typedef struct {
+    int          edge_n;
+    int          slice;
+    logic [95:0] data;
+    int          fate;
+    int          words;
+    int          kind;
+    int          link_a;
+    int          link_b;
+    int          air_a;
+    int          air_b;
+    int          load_edge;
+    int          xfer_a;
+    int          xfer_b;
+    int          drop_allowed;
+    int          grant_edge;
+  } desc_rec_t;
+
+  typedef struct {
+    int          edge_n;
+    int          slice;
+    logic [63:0] data;
+  } fb_rec_t;
+
+  typedef struct {
+    int          edge_n;
+    int          link;
+    logic [47:0] data;
+  } st_rec_t;
+
+  typedef struct {
+    int           edge_n;
+    int           link;
+    logic [103:0] word;
+    int           xfer_edge;
+  } load_rec_t;
+
+  typedef struct {
+    int          addr_edge;
+    int          done_edge;
+    int          slice;
+    int          flow;
+    int          value;
+  } write_rec_t;
+
+  typedef struct {
+    int          which;
+    int          addr_edge;
+    int          done_edge;
+    int          value;
+    bit          clear;
+  } count_rec_t;
+
+  typedef struct {
+    int          fall_edge;
+    int          rise_edge;
+  } reset_rec_t;
+
+  typedef struct {
+    int          edge_n;
+    int          link;
+    int          sample;
+  } cost_rec_t;
+
+  typedef struct {
+    int          flow;
+    int          seq;
+    int          edge_n;
+  } cancel_rec_t;
+
+  desc_rec_t  descs [$];
+  fb_rec_t    fbs [$];
+  st_rec_t    sts [$];
+  load_rec_t  loads [$];
+  write_rec_t policy_writes [$];
+  write_rec_t cost_writes [$];
+  count_rec_t count_events [$];
+  reset_rec_t resets [$];
+  int         sweeps [$];
+
+  // One entry per clk_core edge, bit l for link l.
+  bit [3:0] edge_ready [$];
+  bit [3:0] edge_stop [$];
+  bit [3:0] edge_valid [$];
+  bit [3:0] edge_xfer [$];
+
+  int fwd_depth = 32;
+  // Measurement windows and what each is for
+  localparam int WINDOW_FIGURE  = 0;
+  localparam int WINDOW_HITS    = 1;
+  localparam int WINDOW_POLICY  = 2;
+  localparam int WINDOW_LATENCY = 3;
+  localparam int WINDOWS        = 16;
+
+  int window_starts [$];
+  int window_ends [$];
+  int window_kinds [$];
+
+  // ---------------------------------------------------------------- recording
+  function automatic void record_desc(int edge_n, int slice, logic [95:0] data);
+    desc_rec_t rec;
+    rec.edge_n = edge_n;
+    rec.slice = slice;
+    rec.data = data;
+    rec.fate = FATE_OPEN;
+    rec.words = 0;
+    rec.kind = OUT_DROP;
+    rec.link_a = -1;
+    rec.link_b = -1;
+    rec.air_a = 0;
+    rec.air_b = 0;
+    rec.load_edge = -1;
+    rec.xfer_a = -1;
+    rec.xfer_b = -1;
+    rec.drop_allowed = 0;
+    rec.grant_edge = -1;
+    descs.push_back(rec);
+    if (trace_on)
+      $display("TRACE %0d D %0d %h", edge_n, slice, data);
+  endfunction
+
+  function automatic void record_fb(int edge_n, int slice, logic [63:0] data);
+    fb_rec_t rec;
+    rec.edge_n = edge_n;
+    rec.slice = slice;
+    rec.data = data;
+    fbs.push_back(rec);
+    if (trace_on)
+      $display("TRACE %0d F %0d %h", edge_n, slice, data);
+  endfunction
+
+  function automatic void record_status(int edge_n, int link, logic [47:0] data);
+    st_rec_t rec;
+    rec.edge_n = edge_n;
+    rec.link = link;
+    rec.data = data;
+    sts.push_back(rec);
+    if (trace_on)
+      $display("TRACE %0d S %0d %h", edge_n, link, data);
+  endfunction
+
+  function automatic void record_load(int edge_n, int link, logic [103:0] word);
+    load_rec_t rec;
+    rec.edge_n = edge_n;
+    rec.link = link;
+    rec.word = word;
+    rec.xfer_edge = -1;
+    loads.push_back(rec);
+    if (trace_on)
+      $display("TRACE %0d L %0d %h", edge_n, link, word);
+  endfunction
+
+  function automatic void record_edge(int edge_n, bit [3:0] ready, bit [3:0] stop, bit [3:0] valid, bit [3:0] xfer);
+    if (trace_on && (edge_n == 0 || ready != edge_ready[edge_n - 1] || stop != edge_stop[edge_n - 1]
+                     || valid != edge_valid[edge_n - 1] || xfer != 0))
+      $display("TRACE %0d E %h %h %h %h", edge_n, ready, stop, valid, xfer);
+    edge_ready.push_back(ready);
+    edge_stop.push_back(stop);
+    edge_valid.push_back(valid);
+    edge_xfer.push_back(xfer);
+  endfunction
+
+  function automatic void record_policy_write(int addr_edge, int done_edge, int slice, int flow, int value);
+    write_rec_t rec;
+    rec.addr_edge = addr_edge;
+    rec.done_edge = done_edge;
+    rec.slice = slice;
+    rec.flow = flow;
+    rec.value = value;
+    policy_writes.push_back(rec);
+    if (trace_on)
+      $display("TRACE %0d W %0d %0d %0d %h", done_edge, slice, flow, addr_edge, value);
+  endfunction
+
+  // Policy reads take a descriptor slot as writes do, so they are kept for the throughput figure.
+  function automatic void record_policy_read(int addr_edge, int done_edge, int slice, int flow);
+    write_rec_t rec;
+    rec.addr_edge = addr_edge;
+    rec.done_edge = done_edge;
+    rec.slice = slice;
+    rec.flow = flow;
+    rec.value = -1;
+    policy_writes.push_back(rec);
+    if (trace_on)
+      $display("TRACE %0d Y %0d %0d %0d", done_edge, slice, flow, addr_edge);
+  endfunction
+
+  function automatic void record_cost_write(int addr_edge, int done_edge, int value);
+    write_rec_t rec;
+    rec.addr_edge = addr_edge;
+    rec.done_edge = done_edge;
+    rec.slice = 0;
+    rec.flow = 0;
+    rec.value = value;
+    cost_writes.push_back(rec);
+    if (trace_on)
+      $display("TRACE %0d I %0d %h", done_edge, addr_edge, value);
+  endfunction
+
+  function automatic void record_count(int which, int addr_edge, int done_edge, int value, bit clear);
+    count_rec_t rec;
+    rec.which = which;
+    rec.addr_edge = addr_edge;
+    rec.done_edge = done_edge;
+    rec.value = value;
+    rec.clear = clear;
+    count_events.push_back(rec);
+    if (trace_on)
+      $display("TRACE %0d K %0d %0d %0d %0d", done_edge, which, addr_edge, clear, value);
+  endfunction
+
+  function automatic void record_reset(int fall_edge, int rise_edge);
+    reset_rec_t rec;
+    rec.fall_edge = fall_edge;
+    rec.rise_edge = rise_edge;
+    resets.push_back(rec);
+    if (trace_on)
+      $display("TRACE %0d R %0d", rise_edge, fall_edge);
+  endfunction
+
+  function automatic void record_sweep(int edge_n);
+    sweeps.push_back(edge_n);
+    if (trace_on)
+      $display("TRACE %0d B", edge_n);
+  endfunction
+
+  function automatic void record_window(int start_edge, int end_edge, int kind);
+    if (window_starts.size() >= WINDOWS) begin
+      fail("too many measurement windows");
+      return;
+    end
+    window_starts.push_back(start_edge);
+    window_ends.push_back(end_edge);
+    window_kinds.push_back(kind);
+    if (trace_on)
+      $display("TRACE %0d G %0d %0d", end_edge, start_edge, kind);
+  endfunction
+
+  function automatic void record_fwd_depth(int depth);
+    fwd_depth = depth;
+    if (trace_on)
+      $display("TRACE 0 P %0d", depth);
+  endfunction
+
+  // ============================================================================
+  // Scoreboard
+  // ============================================================================
+
+  // Results of the replay
+  int result_throughput [WINDOWS];
+  int result_latency = 0;
+  int result_uncontended = 0;
+  int result_accepted [WINDOWS][4];
+  int result_misses [WINDOWS][4];
+  int result_slots [WINDOWS][4];
+  int result_checked = 0;
+  int result_backlog [4];
+
+  // Model state
+  int          model_backlog [4];
+  bit          model_backlog_known;
+  int          model_epoch;
+  bit          model_up [4];
+  int          model_edca [4][4];
+  int          model_cost [FLOWS][4];
+  cost_rec_t   model_cost_pending [FLOWS][$];
+  int          model_policy [FLOWS];
+  int          model_init_cost;
+  int          model_base [FLOWS];
+  logic [63:0] model_map [FLOWS];
+  cancel_rec_t model_expected [4][4][$];
+  int          model_fifo [4][$];
+  int          model_turns;
+  int          model_link_turn [4];
+  int          model_window [4][$];
+  int          count_edges [4][$];
+  int          count_clear_start [4];
+  int          count_clear_end [4];
+
+  int          handle_index [longint];
+  int          dup_loads [longint][$];
+
+  function automatic longint copy_key(int flow, int seq, int link);
+    return (longint'(flow) << 16) | (longint'(seq) << 2) | longint'(link);
+  endfunction
+
+  function automatic void model_sweep_macros(int cost);
+    for (int g = 0; g < FLOWS; g++) begin
+      for (int l = 0; l < 4; l++)
+        model_cost[g][l] = cost;
+      model_cost_pending[g].delete();
+      model_policy[g] = POLICY_RESET;
+      model_base[g] = 0;
+      model_map[g] = '0;
+    end
+    for (int k = 0; k < 4; k++)
+      model_window[k].delete();
+  endfunction
+
+  function automatic void model_reset(int edge_n);
+    for (int l = 0; l < 4; l++) begin
+      model_backlog[l] = 0;
+      model_up[l] = 0;
+      for (int a = 0; a < 4; a++)
+        model_edca[l][a] = 0;
+      model_link_turn[l] = -1;
+    end
+    model_backlog_known = 1;
+    model_epoch = edge_n;
+    model_init_cost = COST_RESET;
+    model_sweep_macros(COST_RESET);
+    for (int k = 0; k < 4; k++) begin
+      for (int l = 0; l < 4; l++)
+        model_expected[k][l].delete();
+      for (int i = 0; i < model_fifo[k].size(); i++)
+        if (descs[model_fifo[k][i]].load_edge < 0 || descs[model_fifo[k][i]].load_edge >= edge_n)
+          descs[model_fifo[k][i]].fate = FATE_LOST;
+      model_fifo[k].delete();
+    end
+    model_turns = 4'hF;
+    for (int c = 0; c < 3; c++) begin
+      count_edges[c].delete();
+      count_clear_start[c] = edge_n;
+      count_clear_end[c] = edge_n;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- counters
+  function automatic void count_event(int which, int edge_n);
+    count_edges[which].push_back(edge_n);
+  endfunction
+
+  function automatic void check_count(count_rec_t rec);
+    int low;
+    int high;
+    string name;
+    name = (rec.which == COUNT_DROP) ? "DROP_COUNT" : (rec.which == COUNT_LATE) ? "LATE_COUNT" : "CANCEL_COUNT";
+    if (rec.clear) begin
+      count_clear_start[rec.which] = rec.addr_edge;
+      count_clear_end[rec.which] = rec.done_edge;
+      return;
+    end
+    low = 0;
+    high = 0;
+    for (int i = 0; i < count_edges[rec.which].size(); i++) begin
+      int e;
+      e = count_edges[rec.which][i];
+      if (e > count_clear_end[rec.which] && e <= rec.addr_edge - COUNT_LAG)
+        low++;
+      if (e >= count_clear_start[rec.which] && e <= rec.done_edge)
+        high++;
+    end
+    result_checked++;
+    if (rec.value < low || rec.value > high)
+      fail($sformatf("%s read %0d at edge %0d, expected %0d to %0d", name, rec.value, rec.done_edge, low, high));
+  endfunction
+
+  // ---------------------------------------------------------------- forwarding window
+  function automatic bit window_access(int slice, int flow);
+    for (int i = 0; i < model_window[slice].size(); i++)
+      if (model_window[slice][i] == flow)
+        return 1;
+    model_window[slice].push_back(flow);
+    if (model_window[slice].size() > fwd_depth)
+      void'(model_window[slice].pop_front());
+    return 0;
+  endfunction
+
+  // ---------------------------------------------------------------- duplicate tracking
+  function automatic void track_feedback(fb_rec_t rec);
+    int g;
+    int seq;
+    int partner;
+    int offset;
+    int shift;
+    cancel_rec_t cancel;
+    if (!(rec.data[24] && rec.data[25]))
+      return;
+    g = rec.slice * 256 + int'(rec.data[7:0]);
+    seq = int'(rec.data[23:12]);
+    partner = int'(rec.data[11:10]);
+    offset = (seq - model_base[g]) & 4095;
+    cancel.flow = g;
+    cancel.seq = seq;
+    cancel.edge_n = rec.edge_n;
+    if (offset < TRACK_WIDTH) begin
+      if (model_map[g][offset])
+        return;
+      model_map[g][offset] = 1'b1;
+    end
+    else if (offset < 2048) begin
+      shift = offset - (TRACK_WIDTH - 1);
+      model_map[g] = (shift >= 64) ? 64'd0 : (model_map[g] >> shift);
+      model_map[g][63:TRACK_WIDTH] = '0;
+      model_base[g] = (seq - (TRACK_WIDTH - 1)) & 4095;
+      model_map[g][TRACK_WIDTH - 1] = 1'b1;
+    end
+    else
+      count_event(COUNT_LATE, rec.edge_n);
+    model_expected[rec.slice][partner].push_back(cancel);
+  endfunction
+
+  // ---------------------------------------------------------------- candidate outcomes
+  function automatic bit outcome_matches(outcome_t want, desc_rec_t rec);
+    if (want.kind == OUT_DROP)
+      return rec.words == 0;
+    if (want.kind == OUT_SINGLE)
+      return rec.kind == OUT_SINGLE && rec.link_a == want.first && rec.air_a == want.air_first;
+    if (rec.kind != OUT_DUP)
+      return 0;
+    if (rec.link_a == want.first && rec.air_a == want.air_first && rec.link_b == want.second && rec.air_b == want.air_second)
+      return 1;
+    return rec.link_b == want.first && rec.air_b == want.air_first && rec.link_a == want.second && rec.air_a == want.air_second;
+  endfunction
+
+  // The descriptor's outcome must be one of those that the allowed policy
+  // words and cost prefixes give.
+  function automatic void check_decision(int index, int inflight_flow, int inflight_value);
+    desc_rec_t rec;
+    int g;
+    int length;
+    int policies [2];
+    int policy_count;
+    int cost [4];
+    int ac;
+    int edca [4];
+    bit up [4];
+    int backlog [4];
+    int pending_use;
+    outcome_t want;
+    bit matched;
+    bit drop_seen;
+    string allowed;
+    rec = descs[index];
+    g = rec.slice * 256 + desc_flow(rec.data);
+    length = desc_length(rec.data);
+
+    // Fold updates that every later descriptor sees
+    while (model_cost_pending[g].size() > 0 && model_cost_pending[g][0].edge_n <= rec.edge_n - 12) begin
+      cost_rec_t update;
+      update = model_cost_pending[g].pop_front();
+      model_cost[g][update.link] = cost_update(model_cost[g][update.link], update.sample);
+    end
+    pending_use = 0;
+    for (int i = 0; i < model_cost_pending[g].size(); i++)
+      if (model_cost_pending[g][i].edge_n <= rec.edge_n - 2)
+        pending_use = i + 1;
+
+    policies[0] = model_policy[g];
+    policy_count = 1;
+    if (inflight_flow == g && inflight_value != model_policy[g]) begin
+      policies[1] = inflight_value;
+      policy_count = 2;
+    end
+
+    for (int l = 0; l < 4; l++) begin
+      up[l] = model_up[l];
+      backlog[l] = model_backlog[l];
+    end
+
+    matched = 0;
+    drop_seen = 0;
+    allowed = "";
+    for (int p = 0; p < policy_count; p++) begin
+      ac = access_category((policies[p] >> 8) & 15);
+      for (int l = 0; l < 4; l++)
+        edca[l] = model_edca[l][ac];
+      for (int l = 0; l < 4; l++)
+        cost[l] = model_cost[g][l];
+      for (int n = 0; n <= pending_use; n++) begin
+        if (n > 0)
+          cost[model_cost_pending[g][n - 1].link] = cost_update(cost[model_cost_pending[g][n - 1].link],
+                                                               model_cost_pending[g][n - 1].sample);
+        want = predict(policies[p], length, cost, backlog, up, edca);
+        if (want.kind == OUT_DROP)
+          drop_seen = 1;
+        if (outcome_matches(want, rec))
+          matched = 1;
+        if (allowed.len() < 200)
+          allowed = {allowed, (allowed.len() > 0) ? "; " : "", outcome_text(want)};
+      end
+    end
+    descs[index].drop_allowed = drop_seen;
+
+    // A descriptor without output that could not drop is lost to a reset,
+    // or reported at the end.
+    if (rec.words == 0) begin
+      descs[index].fate = drop_seen ? FATE_DROP : FATE_LOST;
+      return;
+    end
+    descs[index].fate = FATE_SENT;
+    if (!model_backlog_known)
+      return;
+    result_checked++;
+    if (!matched)
+      fail($sformatf("decision of slice %0d flow %0d seq %0d accepted at %0d: seen %s, allowed %s",
+                     rec.slice, desc_flow(rec.data), desc_seq(rec.data), rec.edge_n,
+                     (rec.kind == OUT_SINGLE) ? $sformatf("single link %0d air %0d", rec.link_a, rec.air_a)
+                                              : $sformatf("dup links %0d/%0d air %0d/%0d", rec.link_a, rec.link_b, rec.air_a, rec.air_b),
+                     allowed));
+  endfunction
+
+  // ---------------------------------------------------------------- preparation
+  function automatic void match_loads();
+    int pending [4];
+    for (int l = 0; l < 4; l++)
+      pending[l] = -1;
+    handle_index.delete();
+    dup_loads.delete();
+    foreach (descs[i])
+      handle_index[(longint'(descs[i].slice) << 32) | longint'(descs[i].data[65:34])] = i;
+
+    // Transfer edge of each loaded word
+    for (int i = 0; i < loads.size(); i++) begin
+      int l;
+      l = loads[i].link;
+      for (int e = loads[i].edge_n + 1; e < edge_xfer.size(); e++)
+        if (edge_xfer[e][l]) begin
+          loads[i].xfer_edge = e;
+          break;
+        end
+    end
+
+    // Copies to their descriptors
+    foreach (loads[i]) begin
+      logic [103:0] word;
+      int kind;
+      int g;
+      int slice;
+      longint key;
+      int index;
+      word = loads[i].word;
+      kind = int'(word[1:0]);
+      g = int'(word[13:4]);
+      slice = g >> 8;
+      if (word[103:92] != 0)
+        fail($sformatf("output word on link %0d at edge %0d has reserved bits set: %h", loads[i].link, loads[i].edge_n, word));
+      if (kind == 2) begin
+        if (word[3:2] != 0 || word[91:26] != 0)
+          fail($sformatf("cancel on link %0d at edge %0d has copy fields set: %h", loads[i].link, loads[i].edge_n, word));
+        continue;
+      end
+      if (kind == 3) begin
+        fail($sformatf("output word of kind 3 on link %0d at edge %0d", loads[i].link, loads[i].edge_n));
+        continue;
+      end
+      key = (longint'(slice) << 32) | longint'(word[71:40]);
+      if (!handle_index.exists(key)) begin
+        fail($sformatf("copy on link %0d at edge %0d names no accepted descriptor: %h", loads[i].link, loads[i].edge_n, word));
+        continue;
+      end
+      index = handle_index[key];
+      if (int'(word[11:4]) != desc_flow(descs[index].data) || int'(word[25:14]) != desc_seq(descs[index].data)
+          || int'(word[39:26]) != desc_length(descs[index].data))
+        fail($sformatf("copy on link %0d at edge %0d does not carry its descriptor's fields: %h", loads[i].link, loads[i].edge_n, word));
+      if (kind == 0 && word[3:2] != 0)
+        fail($sformatf("single copy on link %0d at edge %0d names a partner", loads[i].link, loads[i].edge_n));
+      descs[index].words++;
+      if (descs[index].words == 1) begin
+        descs[index].kind = kind;
+        descs[index].link_a = loads[i].link;
+        descs[index].air_a = int'(word[91:72]);
+        descs[index].load_edge = loads[i].edge_n;
+        descs[index].xfer_a = loads[i].xfer_edge;
+        descs[index].grant_edge = loads[i].edge_n;
+        if (kind == 0)
+          continue;
+      end
+      else if (descs[index].words == 2) begin
+        descs[index].link_b = loads[i].link;
+        descs[index].air_b = int'(word[91:72]);
+        descs[index].xfer_b = loads[i].xfer_edge;
+        if (kind != 1 || descs[index].kind != 1)
+          fail($sformatf("descriptor accepted at %0d sent twice", descs[index].edge_n));
+        if (loads[i].edge_n != descs[index].load_edge)
+          fail($sformatf("duplicate copies of slice %0d flow %0d seq %0d loaded at edges %0d and %0d",
+                         slice, int'(word[11:4]), int'(word[25:14]), descs[index].load_edge, loads[i].edge_n));
+        if (int'(word[3:2]) != descs[index].link_a)
+          fail($sformatf("duplicate copy on link %0d at edge %0d names partner %0d, not %0d",
+                         loads[i].link, loads[i].edge_n, int'(word[3:2]), descs[index].link_a));
+      end
+      else
+        fail($sformatf("descriptor accepted at %0d sent more than twice", descs[index].edge_n));
+      if (kind == 1)
+        dup_loads[copy_key(g, int'(word[25:14]), loads[i].link)].push_back(loads[i].edge_n);
+    end
+
+    // Partners of duplicate pairs
+    foreach (descs[i])
+      if (descs[i].words == 1 && descs[i].kind == 1)
+        fail($sformatf("duplicate of slice %0d seq %0d accepted at %0d has one copy", descs[i].slice,
+                       desc_seq(descs[i].data), descs[i].edge_n));
+    foreach (loads[i])
+      if (loads[i].word[1:0] == 2'd1) begin
+        longint key;
+        int index;
+        key = (longint'(loads[i].word[13:12]) << 32) | longint'(loads[i].word[71:40]);
+        if (handle_index.exists(key)) begin
+          index = handle_index[key];
+          if (descs[index].words == 2) begin
+            int other;
+            other = (descs[index].link_a == loads[i].link) ? descs[index].link_b : descs[index].link_a;
+            if (int'(loads[i].word[3:2]) != other)
+              fail($sformatf("duplicate copy on link %0d at edge %0d names partner %0d, not %0d",
+                             loads[i].link, loads[i].edge_n, int'(loads[i].word[3:2]), other));
+          end
+        end
+      end
+  endfunction
+
+  // ---------------------------------------------------------------- crossbar at one edge
+  function automatic void crossbar_edge(int e, ref int load_pointer);
+    int heads [4];
+    int need [4];
+    bit [3:0] free;
+    bit [3:0] open;
+    bit [3:0] stop_prev;
+    int copy_at [4];
+    bit [3:0] cancel_at;
+    logic [103:0] cancel_word [4];
+    bit [3:0] granted_seen;
+    int new_turns;
+    bit [3:0] asked;
+    bit [3:0] always_granted;
+
+    for (int l = 0; l < 4; l++) begin
+      copy_at[l] = -1;
+      cancel_word[l] = '0;
+    end
+    cancel_at = '0;
+    free = ~edge_valid[e] | edge_xfer[e];
+    stop_prev = (e > 0) ? edge_stop[e - 1] : 4'h0;
+
+    // Loads seen at this edge
+    while (load_pointer < loads.size() && loads[load_pointer].edge_n == e) begin
+      load_rec_t rec;
+      rec = loads[load_pointer];
+      load_pointer++;
+      if (!free[rec.link])
+        fail($sformatf("link %0d loaded at edge %0d while its word was held", rec.link, e));
+      if (rec.word[1:0] == 2'd2) begin
+        cancel_at[rec.link] = 1;
+        cancel_word[rec.link] = rec.word;
+      end
+      else if (rec.word[1:0] != 2'd3) begin
+        longint key;
+        key = (longint'(rec.word[13:12]) << 32) | longint'(rec.word[71:40]);
+        if (handle_index.exists(key))
+          copy_at[rec.link] = handle_index[key];
+      end
+    end
+
+    // FIFO heads
+    asked = '0;
+    for (int k = 0; k < 4; k++) begin
+      heads[k] = -1;
+      need[k] = 0;
+      if (model_fifo[k].size() > 0 && descs[model_fifo[k][0]].edge_n + 10 <= e) begin
+        heads[k] = model_fifo[k][0];
+        need[k] = (1 << descs[heads[k]].link_a) | ((descs[heads[k]].kind == OUT_DUP) ? (1 << descs[heads[k]].link_b) : 0);
+        asked = asked | need[k][3:0];
+      end
+    end
+
+    // Cancels
+    for (int l = 0; l < 4; l++) begin
+      if (!cancel_at[l])
+        continue;
+      begin
+        int g;
+        int seq;
+        int slice;
+        g = int'(cancel_word[l][13:4]);
+        seq = int'(cancel_word[l][25:14]);
+        slice = g >> 8;
+        if (model_link_turn[l] == 0 && !stop_prev[l] && asked[l])
+          fail($sformatf("cancel loaded on link %0d at edge %0d while copies held the turn", l, e));
+        if (model_expected[slice][l].size() == 0)
+          fail($sformatf("unexpected cancel for flow %0d seq %0d on link %0d at edge %0d", g, seq, l, e));
+        else if (model_expected[slice][l][0].flow != g || model_expected[slice][l][0].seq != seq)
+          fail($sformatf("cancel for flow %0d seq %0d on link %0d at edge %0d, expected flow %0d seq %0d next",
+                         g, seq, l, e, model_expected[slice][l][0].flow, model_expected[slice][l][0].seq));
+        else if (model_expected[slice][l][0].edge_n >= e)
+          fail($sformatf("cancel on link %0d at edge %0d ahead of its acknowledgment", l, e));
+        else
+          void'(model_expected[slice][l].pop_front());
+        if (dup_loads.exists(copy_key(g, seq, l))) begin
+          bit earlier;
+          bit after;
+          longint key;
+          earlier = 0;
+          after = 0;
+          key = copy_key(g, seq, l);
+          for (int i = 0; i < dup_loads[key].size(); i++)
+            if (dup_loads[key][i] < e)
+              earlier = 1;
+            else
+              after = 1;
+          if (after && !earlier)
+            fail($sformatf("cancel for flow %0d seq %0d reached link %0d at edge %0d ahead of its copy", g, seq, l, e));
+        end
+        count_event(COUNT_CANCEL, e);
+        model_link_turn[l] = 0;
+      end
+    end
+    open = free & ~cancel_at & ~stop_prev;
+
+    // Copies seen
+    granted_seen = '0;
+    for (int l = 0; l < 4; l++) begin
+      int index;
+      int k;
+      index = copy_at[l];
+      if (index < 0)
+        continue;
+      k = descs[index].slice;
+      if (heads[k] != index) begin
+        fail($sformatf("copy of slice %0d accepted at %0d loaded on link %0d at edge %0d out of crossbar order",
+                       k, descs[index].edge_n, l, e));
+        for (int i = 0; i < model_fifo[k].size(); i++)
+          if (model_fifo[k][i] == index) begin
+            model_fifo[k].delete(i);
+            break;
+          end
+        continue;
+      end
+      if (stop_prev[l])
+        fail($sformatf("copy loaded on link %0d at edge %0d although out%0d_stop was high at the edge before", l, e, l));
+      granted_seen[k] = 1;
+    end
+
+    // Arbitration for every turn still possible
+    always_granted = 4'hF;
+    new_turns = 0;
+    for (int t = 0; t < 4; t++) begin
+      bit [3:0] claimed;
+      bit [3:0] reserved;
+      bit [3:0] predicted;
+      int next;
+      if (!model_turns[t])
+        continue;
+      claimed = '0;
+      reserved = '0;
+      predicted = '0;
+      for (int i = 0; i < 4; i++) begin
+        int k;
+        k = (t + i) % 4;
+        if (heads[k] < 0)
+          continue;
+        if ((need[k][3:0] & ~open) == 0 && (need[k][3:0] & claimed) == 0 && (i == 0 || (need[k][3:0] & reserved) == 0)) begin
+          predicted[k] = 1;
+          claimed = claimed | need[k][3:0];
+        end
+        else if (i == 0)
+          reserved = need[k][3:0];
+      end
+      always_granted = always_granted & predicted;
+      next = (heads[t] < 0 || predicted[t]) ? (t + 1) % 4 : t;
+      if (predicted == granted_seen)
+        new_turns = new_turns | (1 << next);
+    end
+    if (new_turns == 0) begin
+      string text;
+      text = "";
+      for (int k = 0; k < 4; k++)
+        if (heads[k] >= 0)
+          text = {text, $sformatf(" slice %0d head accepted at %0d needs %b %s;", k, descs[heads[k]].edge_n,
+                                  need[k][3:0], granted_seen[k] ? "loaded" : "waits")};
+      fail($sformatf("crossbar order at edge %0d: open %b, turns %b:%s", e, open, model_turns[3:0], text));
+      new_turns = 4'hF;
+    end
+    model_turns = new_turns;
+
+    // Latency of heads that the rules load at once
+    for (int k = 0; k < 4; k++)
+      if (heads[k] >= 0 && always_granted[k] && e == descs[heads[k]].edge_n + 10) begin
+        int index;
+        bit ready_next;
+        int done;
+        index = heads[k];
+        ready_next = (e + 1 < edge_ready.size()) && edge_ready[e + 1][descs[index].link_a];
+        if (descs[index].kind == OUT_DUP)
+          ready_next = ready_next && edge_ready[e + 1][descs[index].link_b];
+        done = descs[index].xfer_a;
+        if (descs[index].kind == OUT_DUP && descs[index].xfer_b > done)
+          done = descs[index].xfer_b;
+        if (descs[index].xfer_a < 0 || (descs[index].kind == OUT_DUP && descs[index].xfer_b < 0))
+          done = -1;
+        if (ready_next && done >= 0) begin
+          result_uncontended++;
+          if (done - descs[index].edge_n > result_latency)
+            result_latency = done - descs[index].edge_n;
+        end
+      end
+
+    // Grants leave the FIFOs
+    for (int k = 0; k < 4; k++)
+      if (granted_seen[k]) begin
+        int index;
+        index = model_fifo[k].pop_front();
+        descs[index].grant_edge = e;
+        model_link_turn[descs[index].link_a] = 1;
+        if (descs[index].kind == OUT_DUP)
+          model_link_turn[descs[index].link_b] = 1;
+      end
+  endfunction
+
+  // Decisions of a slice accepted before edge e and still ahead of the FIFO's
+  // exit at e; drops count until their stage S.
+  function automatic int outstanding_at(int slice, int e);
+    int count;
+    count = 0;
+    foreach (descs[i])
+      if (descs[i].slice == slice && descs[i].edge_n < e) begin
+        if (descs[i].fate == FATE_SENT && descs[i].load_edge > e)
+          count++;
+        if (descs[i].fate == FATE_DROP && descs[i].edge_n + 6 >= e)
+          count++;
+      end
+    return count;
+  endfunction
+
+  // ---------------------------------------------------------------- whole replay
+  function automatic void scoreboard_run();
+    int desc_pointer;
+    int fb_pointer;
+    int st_pointer;
+    int load_pointer;
+    int write_pointer;
+    int cost_pointer;
+    int count_pointer;
+    int sweep_pointer;
+    int reset_pointer;
+    int last_edge;
+    int inflight_flow;
+    int inflight_value;
+    int inflight_done;
+    int inflight_slice;
+    bit [3:0] window_up;
+
+    last_edge = edge_xfer.size();
+    match_loads();
+    model_reset(0);
+    desc_pointer = 0;
+    fb_pointer = 0;
+    st_pointer = 0;
+    load_pointer = 0;
+    write_pointer = 0;
+    cost_pointer = 0;
+    count_pointer = 0;
+    sweep_pointer = 0;
+    reset_pointer = 0;
+    inflight_flow = -1;
+    inflight_value = 0;
+    for (int w = 0; w < WINDOWS; w++) begin
+      result_throughput[w] = 0;
+      for (int k = 0; k < 4; k++) begin
+        result_accepted[w][k] = 0;
+        result_misses[w][k] = 0;
+        result_slots[w][k] = 0;
+      end
+    end
+    policy_writes.sort() with (item.done_edge);
+    count_events.sort() with (item.done_edge);
+
+    for (int e = 0; e < last_edge; e++) begin
+
+      // Core reset reaches the logic at the fourth edge
+      for (int r = 0; r < resets.size(); r++)
+        if (resets[r].fall_edge + 3 == e)
+          model_reset(e);
+
+      // Sweep after BIST
+      while (sweep_pointer < sweeps.size() && sweeps[sweep_pointer] == e) begin
+        for (int k = 0; k < 4; k++) begin
+          if (model_fifo[k].size() != 0)
+            fail($sformatf("slice %0d still holds decisions when the ports reopen at edge %0d", k, e));
+          for (int l = 0; l < 4; l++)
+            if (model_expected[k][l].size() != 0)
+              fail($sformatf("cancels of slice %0d still owed to link %0d when the ports reopen at edge %0d", k, l, e));
+        end
+        model_sweep_macros(model_init_cost);
+        sweep_pointer++;
+      end
+
+      // Configuration writes completed before this edge
+      inflight_flow = -1;
+      while (write_pointer < policy_writes.size() && policy_writes[write_pointer].done_edge <= e) begin
+        write_rec_t w;
+        w = policy_writes[write_pointer];
+        if (w.value >= 0)
+          model_policy[w.slice * 256 + w.flow] = w.value;
+        write_pointer++;
+      end
+      if (write_pointer < policy_writes.size() && policy_writes[write_pointer].addr_edge < e
+          && policy_writes[write_pointer].value >= 0) begin
+        inflight_flow = policy_writes[write_pointer].slice * 256 + policy_writes[write_pointer].flow;
+        inflight_value = policy_writes[write_pointer].value;
+      end
+      while (cost_pointer < cost_writes.size() && cost_writes[cost_pointer].done_edge <= e) begin
+        model_init_cost = cost_writes[cost_pointer].value & 16'hFFFF;
+        cost_pointer++;
+      end
+
+      // Backlog update of this edge
+      begin
+        longint added [4];
+        longint drained [4];
+        for (int l = 0; l < 4; l++) begin
+          added[l] = 0;
+          drained[l] = 0;
+        end
+        for (int i = desc_pointer - 1; i >= 0 && descs[i].edge_n >= e - 6; i--)
+          if (descs[i].edge_n == e - 6 && descs[i].edge_n >= model_epoch) begin
+            if (descs[i].fate == FATE_SENT) begin
+              added[descs[i].link_a] += descs[i].air_a;
+              if (descs[i].kind == OUT_DUP)
+                added[descs[i].link_b] += descs[i].air_b;
+            end
+            else if (descs[i].fate == FATE_LOST)
+              model_backlog_known = 0;
+          end
+        for (int i = st_pointer; i < sts.size() && sts[i].edge_n == e; i++)
+          drained[sts[i].link] = longint'(sts[i].data[18:0]);
+        for (int l = 0; l < 4; l++) begin
+          longint value;
+          value = longint'(model_backlog[l]) + added[l] - drained[l];
+          if (value < 0)
+            value = 0;
+          if (value > TIME_MAX)
+            value = TIME_MAX;
+          model_backlog[l] = int'(value);
+        end
+      end
+
+      // Status words of this edge
+      while (st_pointer < sts.size() && sts[st_pointer].edge_n == e) begin
+        st_rec_t s;
+        s = sts[st_pointer];
+        model_up[s.link] = s.data[47];
+        model_edca[s.link][0] = int'(s.data[25:19]);
+        model_edca[s.link][1] = int'(s.data[32:26]);
+        model_edca[s.link][2] = int'(s.data[39:33]);
+        model_edca[s.link][3] = int'(s.data[46:40]);
+        st_pointer++;
+      end
+
+      // Descriptors of this edge
+      while (desc_pointer < descs.size() && descs[desc_pointer].edge_n == e) begin
+        check_decision(desc_pointer, inflight_flow, inflight_value);
+        if (descs[desc_pointer].fate == FATE_SENT) begin
+          int held;
+          held = 0;
+          for (int i = 0; i < model_fifo[descs[desc_pointer].slice].size(); i++)
+            if (descs[model_fifo[descs[desc_pointer].slice][i]].load_edge > e)
+              held++;
+          if (held >= 12)
+            fail($sformatf("slice %0d accepted a descriptor at edge %0d with %0d decisions still ahead of the FIFO's exit",
+                           descs[desc_pointer].slice, e, held));
+        end
+        if (descs[desc_pointer].fate == FATE_DROP)
+          count_event(COUNT_DROP, e);
+        if (descs[desc_pointer].fate == FATE_SENT || descs[desc_pointer].fate == FATE_LOST)
+          if (descs[desc_pointer].fate == FATE_SENT)
+            model_fifo[descs[desc_pointer].slice].push_back(desc_pointer);
+        for (int w = 0; w < window_starts.size(); w++)
+          if (e >= window_starts[w] && e < window_ends[w])
+            result_accepted[w][descs[desc_pointer].slice]++;
+        desc_pointer++;
+      end
+
+      // Feedback of this edge
+      while (fb_pointer < fbs.size() && fbs[fb_pointer].edge_n == e) begin
+        fb_rec_t f;
+        int g;
+        cost_rec_t update;
+        bit hit;
+        f = fbs[fb_pointer];
+        g = f.slice * 256 + int'(f.data[7:0]);
+        update.edge_n = e;
+        update.link = int'(f.data[9:8]);
+        update.sample = int'(f.data[41:26]);
+        model_cost_pending[g].push_back(update);
+        hit = window_access(f.slice, int'(f.data[7:0]));
+        for (int w = 0; w < window_starts.size(); w++)
+          if (!hit && e >= window_starts[w] && e < window_ends[w])
+            result_misses[w][f.slice]++;
+        track_feedback(f);
+        fb_pointer++;
+      end
+
+      // Output registers
+      crossbar_edge(e, load_pointer);
+
+      // Counter reads completed at this edge
+      while (count_pointer < count_events.size() && count_events[count_pointer].done_edge <= e) begin
+        check_count(count_events[count_pointer]);
+        count_pointer++;
+      end
+    end
+
+    // Whatever is owed at the end
+    foreach (descs[i]) begin
+      bit reset_after;
+      reset_after = 0;
+      foreach (resets[r])
+        if (resets[r].fall_edge + 3 > descs[i].edge_n && (descs[i].load_edge < 0 || descs[i].load_edge >= resets[r].fall_edge + 3))
+          reset_after = 1;
+      if (descs[i].words == 0 && !descs[i].drop_allowed && !reset_after)
+        fail($sformatf("descriptor of slice %0d flow %0d seq %0d accepted at %0d was never sent", descs[i].slice,
+                       desc_flow(descs[i].data), desc_seq(descs[i].data), descs[i].edge_n));
+    end
+    for (int k = 0; k < 4; k++)
+      for (int l = 0; l < 4; l++)
+        if (model_expected[k][l].size() != 0)
+          fail($sformatf("%0d cancels of slice %0d never reached link %0d, first flow %0d seq %0d after edge %0d",
+                         model_expected[k][l].size(), k, l, model_expected[k][l][0].flow,
+                         model_expected[k][l][0].seq, model_expected[k][l][0].edge_n));
+
+    // Reset windows
+    foreach (resets[r]) begin
+      int first;
+      int last;
+      first = resets[r].fall_edge + 3;
+      last = resets[r].rise_edge + 255;
+      foreach (descs[i])
+        if (descs[i].edge_n >= first && descs[i].edge_n <= last)
+          fail($sformatf("descriptor accepted at edge %0d while the core was in reset", descs[i].edge_n));
+      foreach (fbs[i])
+        if (fbs[i].edge_n >= first && fbs[i].edge_n <= last)
+          fail($sformatf("feedback accepted at edge %0d while the core was in reset", fbs[i].edge_n));
+      foreach (sts[i])
+        if (sts[i].edge_n >= first && sts[i].edge_n <= last)
+          fail($sformatf("status accepted at edge %0d while the core was in reset", sts[i].edge_n));
+      for (int e = first + 1; e <= last && e < last_edge; e++)
+        if (edge_valid[e] != 0)
+          fail($sformatf("output valid at edge %0d while the core was in reset", e));
+    end
+
+    // Throughput of each window, a miss costing two cycles and a policy access one
+    for (int w = 0; w < window_starts.size(); w++) begin
+      longint slots;
+      longint accepted;
+      slots = 0;
+      accepted = 0;
+      foreach (policy_writes[i])
+        if (policy_writes[i].done_edge >= window_starts[w] && policy_writes[i].done_edge < window_ends[w])
+          result_slots[w][policy_writes[i].slice]++;
+      for (int k = 0; k < 4; k++) begin
+        slots += (window_ends[w] - window_starts[w]) - 2 * result_misses[w][k] - result_slots[w][k];
+        accepted += result_accepted[w][k];
+      end
+      result_throughput[w] = (slots > 0) ? int'((accepted * 1000) / slots) : 0;
+    end
+    for (int l = 0; l < 4; l++)
+      result_backlog[l] = model_backlog[l];
+  endfunction
+
+endpackage

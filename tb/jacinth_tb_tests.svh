@@ -1,0 +1,1192 @@
+// ============================================================================
+// jacinth_tb_tests.svh - named tests of the jacinth_mls testbench
+// ============================================================================
+
+  // ============================================================================
+  // Shared helpers
+  // ============================================================================
+
+  int      backlog_figure = -1;
+  bit      workload_figures = 0;
+
+  function automatic int watchdog_for(string list);
+    if (list == "resets")
+      return 900000;
+    if (list == "tap_bist")
+      return 900000;
+    return 400000;
+  endfunction
+
+  task automatic inject_feedback(input int slice, input int flow, input int link, input int partner, input int seq,
+                                 input bit acked, input bit dup, input int sample);
+    fb_entry_t entry;
+    entry.data = make_feedback(flow, link, partner, seq, acked, dup, sample, random_word());
+    entry.link = -1;
+    entry.tag = -1;
+    fb_queue[slice].push_back(entry);
+  endtask
+
+  task automatic read_counters();
+    ahb_result_t result;
+    ahb_read(ADDR_DROP_COUNT, result);
+    if (result.error)
+      fail("DROP_COUNT read got ERROR");
+    ahb_read(ADDR_LATE_COUNT, result);
+    if (result.error)
+      fail("LATE_COUNT read got ERROR");
+    ahb_read(ADDR_CANCEL_COUNT, result);
+    if (result.error)
+      fail("CANCEL_COUNT read got ERROR");
+  endtask
+
+  task automatic measure_window(input int cycles, input int kind);
+    int start;
+    start = edge_count + 1;
+    wait_core(cycles);
+    record_window(start, edge_count + 1, kind);
+  endtask
+
+  task automatic edca_random(input int high);
+    for (int l = 0; l < 4; l++)
+      for (int a = 0; a < 4; a++)
+        link_edca[l][a] = random_range(0, high);
+  endtask
+
+  // ============================================================================
+  // Workload
+  // ============================================================================
+
+  // Duplicate-heavy traffic with every descriptor stream held valid. Most
+  // flows of the mix either drop or hit the forwarding window, so the four
+  // links are never the limit and the figure measures the slices.
+  task automatic test_workload();
+    links_default();
+    edca_random(3);
+    link_edca_spread = 1;
+    flows_standard(6, 8, 16);
+    mix_drop = 750;
+    mix_dup = 80;
+    mix_cold = 10;
+    length_low = 64;
+    length_high = 1500;
+    traffic_start();
+    wait_core(400);
+    measure_window(3000, WINDOW_FIGURE);
+    drain(20000);
+    read_counters();
+    backlog_experiment();
+    workload_figures = 1;
+  endtask
+
+  // A decision X on link 0 and probes of length 0 on links 0 and 1 in every
+  // slice: a probe goes to link 1 once its prediction includes X.
+  task automatic backlog_experiment();
+    int worst;
+    worst = -1;
+    for (int k = 0; k < 4; k++) begin
+      set_policy(k, 200, 32'h3);
+      set_policy(k, 201, 32'h1);
+    end
+    for (int l = 0; l < 4; l++)
+      for (int a = 0; a < 4; a++)
+        link_edca[l][a] = 0;
+    link_edca_spread = 0;
+    wait_core(40);
+    for (int source = 0; source < 4; source++) begin
+      int first_handle [4];
+      int x_handle;
+      int x_edge;
+      status_pause = 1;
+      wait_core(4);
+      for (int k = 0; k < 4; k++) begin
+        first_handle[k] = handle_serial;
+        for (int i = 0; i < 14; i++) begin
+          if (k == source && i == 2) begin
+            x_handle = handle_serial;
+            script[k].push_back(new_descriptor(k, 201, 1000));
+          end
+          else
+            script[k].push_back(new_descriptor(k, 200, 0));
+        end
+      end
+      wait_core(60);
+      drain(4000);
+
+      // Find X and the first probe of each slice that went to link 1
+      x_edge = -1;
+      foreach (descs[i])
+        if (descs[i].data[65:34] == {source[1:0], x_handle[29:0]})
+          x_edge = descs[i].edge_n;
+      if (x_edge < 0) begin
+        fail("backlog experiment: decision X not accepted");
+        continue;
+      end
+      for (int k = 0; k < 4; k++) begin
+        int first_edge;
+        first_edge = -1;
+        foreach (descs[i])
+          if (descs[i].slice == k && desc_flow(descs[i].data) == 200 && descs[i].edge_n > x_edge - 2
+              && int'(descs[i].data[63:34]) >= first_handle[k] && first_edge < 0) begin
+            int link;
+            link = -1;
+            foreach (loads[j])
+              if (loads[j].word[71:40] == descs[i].data[65:34] && loads[j].word[13:12] == k[1:0])
+                link = loads[j].link;
+            if (link == 1)
+              first_edge = descs[i].edge_n;
+          end
+        if (first_edge < 0)
+          fail($sformatf("backlog experiment: no probe of slice %0d saw decision X of slice %0d", k, source));
+        else if (first_edge - x_edge - 1 > worst)
+          worst = first_edge - x_edge - 1;
+      end
+    end
+    backlog_figure = worst;
+  endtask
+
+  // ============================================================================
+  // Resets
+  // ============================================================================
+
+  // Every access to ID that starts three fabric cycles after the ports open
+  // must be OKAY, and none may complete OKAY while the sweep still runs.
+  task automatic access_until_open(input int reset_rise_edge, input string what);
+    ahb_result_t result;
+    int tries;
+    realtime late_error;
+    tries = 0;
+    late_error = -1.0;
+    do begin
+      ahb_read(ADDR_ID, result);
+      tries++;
+      if (result.error && ports_open_edge >= 0)
+        late_error = result.start_time - ports_open_time;
+      if (!result.error && result.done_edge < reset_rise_edge + 256)
+        fail($sformatf("%s: access completed OKAY at edge %0d during the sweep", what, result.done_edge));
+      if (result.error && ports_open_edge >= 0 && result.start_time > ports_open_time + 3 * fabric_period_ns)
+        fail($sformatf("%s: access at %0t got ERROR after the ports opened at %0t", what, result.start_time, ports_open_time));
+    end while (result.error && tries < 400);
+    if (result.error)
+      fail($sformatf("%s: configuration port never reopened", what));
+    else if (ports_open_edge >= 0)
+      $display("%s: first OKAY access started %0.3f ns after the ports opened, last ERROR at %0.3f ns", what,
+               result.start_time - ports_open_time, late_error);
+    else if (result.rdata != 32'h4A4D_0100)
+      fail($sformatf("%s: ID read 0x%08h", what, result.rdata));
+  endtask
+
+  task automatic reset_core_mid_traffic(input int cycles, input string what);
+    ahb_result_t result;
+    int rise_edge;
+    real offset;
+    offset = 0.05 + (core_period_ns - 0.1) * real'(random_range(0, 999)) / 1000.0;
+    core_reset(cycles, offset);
+    rise_edge = edge_count + 1;
+
+    // Access in the first fabric cycle after the reset ends
+    ahb_read(ADDR_ID, result);
+    if (!result.error)
+      fail($sformatf("%s: access in the first cycle after the core reset got OKAY", what));
+    access_until_open(rise_edge, what);
+    wait_ports_open();
+  endtask
+
+  // The slave sees the reset from the second fabric edge after it falls, so
+  // a data phase that ends earlier may still complete normally.
+  task automatic reset_fabric_mid_access(input int cycles, input int delay, input string what);
+    reset_fabric_mid_read(cycles, delay, ADDR_ID, 32'h4A4D_0100, what);
+  endtask
+
+  task automatic reset_fabric_mid_read(input int cycles, input int delay, input int addr, input int value, input string what);
+    ahb_result_t result;
+    realtime fall_time;
+    realtime rise_time;
+    fork
+      ahb_read(addr, result);
+      begin
+        repeat (delay)
+          @(posedge clk_fabric);
+        #(0.4);
+        fall_time = $realtime;
+        rst_fabric_n = 1'b0;
+        repeat (cycles)
+          @(posedge clk_fabric);
+        #(0.4);
+        rise_time = $realtime;
+        rst_fabric_n = 1'b1;
+      end
+    join
+    if (result.error)
+      fail($sformatf("%s: access across the fabric reset got ERROR", what));
+    else if (result.rdata != value && result.rdata != 0)
+      fail($sformatf("%s: access across the fabric reset read 0x%08h", what, result.rdata));
+    else if (result.data_time < rise_time && result.done_time > fall_time + 2.5 * fabric_period_ns && result.rdata != 0)
+      fail($sformatf("%s: data phase spanned the fabric reset and read 0x%08h, not 0", what, result.rdata));
+    else if (result.done_time < fall_time + 1.5 * fabric_period_ns && result.rdata != value)
+      fail($sformatf("%s: access ended before the fabric reset and read 0x%08h", what, result.rdata));
+
+    // Access in the first cycle after the reset ends
+    expect_read(addr, 32'hFFFF_FFFF, value);
+  endtask
+
+  task automatic reset_tap_in_shift(input int shifted, input string what);
+    bit out;
+    tap_go_idle();
+    tap_cycle(1, 0, out);
+    tap_cycle(0, 0, out);
+    tap_cycle(0, 0, out);
+    for (int i = 0; i < shifted; i++)
+      tap_cycle(0, 1, out);
+    tap_reset_pulse(1);
+    tap_cycle(0, 0, out);
+    tap_expect_idcode(what);
+  endtask
+
+  task automatic test_resets();
+    ahb_result_t result;
+    int access_cycles;
+    links_default();
+    flows_standard(4, 4, 16);
+    mix_drop = 300;
+    mix_dup = 150;
+    mix_cold = 20;
+    for (int k = 0; k < 4; k++)
+      gen_rate[k] = 800;
+    traffic_start();
+    wait_core(300);
+
+    // Each reset alone in mid-traffic
+    reset_core_mid_traffic(8 + random_range(0, 4), "core reset in traffic");
+    wait_core(300);
+    expect_write(policy_address(2, 44), 32'h0000_0123);
+    expect_write(ADDR_INIT_COST, 32'h0000_0777);
+    reset_fabric_mid_access(8 + random_range(0, 4), 2, "fabric reset in traffic");
+    expect_read(policy_address(2, 44), 32'hFFFF_FFFF, 32'h0000_0123);
+    expect_read(ADDR_INIT_COST, 32'h0000_FFFF, 32'h0000_0777);
+    wait_core(200);
+    reset_tap_in_shift(10, "after trst_n in traffic");
+    wait_core(200);
+
+    // Minimum lengths alone
+    reset_core_mid_traffic(8, "minimum core reset");
+    wait_core(200);
+    reset_fabric_mid_access(8, 3, "minimum fabric reset");
+    reset_tap_in_shift(5, "after minimum trst_n");
+
+    // Minimum lengths together
+    fork
+      core_reset(8, 0.43);
+      fabric_reset(8, 0.61);
+      tap_reset_pulse(1);
+    join
+    begin
+      bit out;
+      tap_cycle(0, 0, out);
+      tap_expect_idcode("after all resets");
+    end
+    access_until_open(resets[resets.size() - 1].rise_edge, "all resets");
+    wait_ports_open();
+    wait_core(200);
+
+    // Core reset in each cycle of an AHB access through the bridge
+    traffic_stop();
+    ahb_read(ADDR_ID, result);
+    access_cycles = result.cycles;
+    for (int delay = 0; delay <= access_cycles + 1; delay++) begin
+      int fall_edge;
+      realtime fall_time;
+      fork
+        ahb_write(ADDR_INIT_COST, 32'h0000_0700 + delay, result);
+        begin
+          repeat (delay + 1)
+            @(posedge clk_fabric);
+          #(0.3);
+          fall_time = $realtime;
+          rst_core_n = 1'b0;
+          wait_core(8);
+          #(0.2);
+          rst_core_n = 1'b1;
+        end
+      join
+      if (!result.error && result.done_time > fall_time + 4 * core_period_ns + 4 * fabric_period_ns)
+        fail($sformatf("AHB write ended OKAY %0t after the core reset fell at %0t", result.done_time, fall_time));
+      access_until_open(resets[resets.size() - 1].rise_edge, $sformatf("core reset %0d cycles into an access", delay));
+      wait_ports_open();
+      expect_read(ADDR_INIT_COST, 32'h0000_FFFF, 32'h0000_0800);
+    end
+
+    // Fabric reset in each cycle of an AHB access, then of a policy read
+    // that waits for a descriptor cycle under traffic
+    for (int delay = 0; delay <= access_cycles + 1; delay++)
+      reset_fabric_mid_access(8, delay, $sformatf("fabric reset %0d cycles into an access", delay));
+    expect_write(policy_address(2, 44), 32'h0000_0321);
+    links_wake();
+    traffic_start();
+    for (int delay = 0; delay <= access_cycles + 10; delay++)
+      reset_fabric_mid_read(8, delay, policy_address(2, 44), 32'h0000_0321,
+                            $sformatf("fabric reset %0d cycles into a policy read", delay));
+    traffic_stop();
+
+    // Core reset in each core cycle of the BIST start crossing
+    for (int delay = 0; delay < 6; delay++) begin
+      bit out;
+      logic [63:0] value;
+      tap_instruction(OP_BIST_CTRL);
+      tap_cycle(1, 0, out);
+      tap_cycle(0, 0, out);
+      tap_cycle(0, 0, out);
+      tap_cycle(1, 1, out);
+      tap_cycle(1, 0, out);
+      @(negedge tck);
+      tms <= 1'b0;
+      repeat (delay)
+        @(posedge clk_core);
+      #(0.3);
+      rst_core_n = 1'b0;
+      bist_expected = 1;
+      wait_core(8);
+      #(0.2);
+      rst_core_n = 1'b1;
+      @(posedge tck);
+      tap_bist_run(0);
+      bist_expected = 1;
+      wait_ports_open();
+      wait_core(300);
+      wait_ports_open();
+      bist_expected = 0;
+      expect_read(ADDR_ID, 32'hFFFF_FFFF, 32'h4A4D_0100);
+    end
+
+    // TAP reset in each core cycle of the BIST start crossing
+    for (int delay = 0; delay < 6; delay++) begin
+      bit out;
+      tap_instruction(OP_BIST_CTRL);
+      tap_cycle(1, 0, out);
+      tap_cycle(0, 0, out);
+      tap_cycle(0, 0, out);
+      tap_cycle(1, 1, out);
+      tap_cycle(1, 0, out);
+      bist_expected = 1;
+      @(negedge tck);
+      tms <= 1'b0;
+      repeat (delay)
+        @(posedge clk_core);
+      #(0.3);
+      trst_n = 1'b0;
+      @(posedge tck);
+      #(tck_period_ns / 4.0);
+      trst_n = 1'b1;
+      tap_cycle(0, 0, out);
+      tap_expect_idcode("after trst_n in the BIST crossing");
+      wait_core(300);
+      wait_ports_open();
+      bist_expected = 0;
+      expect_read(ADDR_ID, 32'hFFFF_FFFF, 32'h4A4D_0100);
+    end
+
+    // Traffic after everything
+    links_wake();
+    traffic_start();
+    wait_core(400);
+    drain(20000);
+    read_counters();
+  endtask
+
+  task automatic test_ready_edges();
+    links_default();
+    flows_standard(2, 4, 16);
+    mix_drop = 200;
+    mix_dup = 200;
+    traffic_start();
+    wait_core(200);
+    for (int i = 0; i < 6; i++) begin
+      real offset;
+      offset = 0.03 + (core_period_ns - 0.06) * real'(random_range(0, 999)) / 1000.0;
+      core_reset(8 + random_range(0, 3), offset);
+      wait_ports_open();
+      wait_core(100 + random_range(0, 50));
+    end
+    drain(20000);
+  endtask
+
+  // ============================================================================
+  // Back-pressure, saturation and errors
+  // ============================================================================
+
+  task automatic test_pressure();
+    ahb_result_t result;
+    links_default();
+    flows_standard(4, 6, 16);
+    for (int k = 0; k < 4; k++) begin
+      set_policy(k, 60, 32'h8);
+      set_policy(k, 61, 32'h18);
+      drop_flows[k].push_back(60);
+      drop_flows[k].push_back(61);
+    end
+    link_up_setting[3] = 0;
+    mix_drop = 250;
+    mix_dup = 200;
+    mix_cold = 60;
+    for (int k = 0; k < 4; k++) begin
+      gen_rate[k] = 600;
+      fb_rate[k] = 500;
+    end
+    for (int l = 0; l < 4; l++) begin
+      link_ready_rate[l] = 600;
+      link_stop_rate[l] = 100;
+      link_capacity[l] = 8;
+    end
+    status_low = 1;
+    status_high = 30;
+    traffic_start();
+    wait_core(1500);
+
+    // Link 3 comes up; its cancels back up behind a stalled link 2
+    link_up_setting[3] = 1;
+    for (int l = 0; l < 4; l++) begin
+      link_ready_rate[l] = 1000;
+      link_stop_rate[l] = 0;
+    end
+    mix_dup = 500;
+    mix_drop = 100;
+    link_ready_force_low[2] = 1;
+    wait_core(200);
+    link_ready_force_low[2] = 0;
+    wait_core(300);
+
+    // Full forwarding windows: many flows with feedback
+    mix_cold = 600;
+    cold_low = 64;
+    cold_high = 199;
+    wait_core(600);
+    mix_cold = 20;
+
+    // Saturation of cost, airtime, backlog and prediction
+    length_low = 16000;
+    length_high = 16383;
+    sample_force = 65535;
+    status_low = 200;
+    status_high = 400;
+    wait_core(800);
+    sample_force = 0;
+    length_low = 0;
+    length_high = 40;
+    status_low = 2;
+    status_high = 10;
+    wait_core(800);
+    sample_force = -1;
+    length_low = 64;
+    length_high = 1500;
+
+    // Acknowledgments for unknown and overwritten duplicates
+    for (int i = 0; i < 6; i++)
+      inject_feedback(0, 16, 0, 1, 1000 + i * 40, 1, 1, 2000);
+    for (int i = 0; i < 6; i++)
+      inject_feedback(0, 16, 1, 0, 1000 + i * 40, 1, 1, 2000);
+    for (int i = 0; i < 4; i++)
+      inject_feedback(1, 17, 2, 3, 4000 + i, 1, 1, 2000);
+    inject_feedback(1, 17, 3, 2, 10, 1, 1, 2000);
+    inject_feedback(2, 250, 3, 1, 77, 1, 1, 2000);
+    inject_feedback(2, 250, 3, 1, 77, 0, 1, 2000);
+    wait_core(300);
+    drain(30000);
+
+    // Counters, exact once idle, then cleared
+    read_counters();
+    expect_write(ADDR_DROP_COUNT, 32'h1234);
+    expect_write(ADDR_LATE_COUNT, 0);
+    expect_write(ADDR_CANCEL_COUNT, 32'hFFFF_FFFF);
+    expect_read(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 0);
+    expect_read(ADDR_LATE_COUNT, 32'hFFFF_FFFF, 0);
+    expect_read(ADDR_CANCEL_COUNT, 32'hFFFF_FFFF, 0);
+
+    // Configuration errors and read-only registers
+    expect_error(0, ADDR_ID, 0, "byte");
+    expect_error(1, ADDR_INIT_COST, 1, "halfword");
+    expect_error(0, ADDR_PARAM, 3, "doubleword");
+    expect_error(1, policy_address(1, 3), 4, "wide");
+    expect_error(0, ADDR_STATUS + 1, 2, "unaligned");
+    expect_error(1, ADDR_INIT_COST + 2, 2, "unaligned");
+    expect_error(0, policy_address(2, 9) + 3, 2, "unaligned");
+    expect_error(0, 16'h001C, 2, "unmapped");
+    expect_error(1, 16'h0800, 2, "unmapped");
+    expect_error(0, 16'h0FFC, 2, "unmapped");
+    expect_error(0, 16'h2000, 2, "unmapped");
+    expect_error(1, 16'hFFFC, 2, "unmapped");
+    expect_write(ADDR_ID, 32'hFFFF_FFFF);
+    expect_write(ADDR_PARAM, 32'h0);
+    expect_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_read(ADDR_ID, 32'hFFFF_FFFF, 32'h4A4D_0100);
+    expect_read(ADDR_PARAM, 32'h0000_FF00, 32'h0000_0C00);
+    expect_read(ADDR_STATUS, 32'h3, 32'h1);
+    for (int trans = 0; trans < 2; trans++) begin
+      ahb_transfer(trans[0], ADDR_INIT_COST, 2, 32'h0000_0111, trans, result);
+      if (result.error || result.cycles != 2)
+        fail($sformatf("%s transfer took %0d cycles, error %0d", trans ? "BUSY" : "IDLE", result.cycles, result.error));
+    end
+    expect_read(ADDR_INIT_COST, 32'h0000_FFFF, 32'h0000_0800);
+    expect_write(ADDR_INIT_COST, 32'h0000_0A5C);
+    expect_read(ADDR_INIT_COST, 32'h0000_FFFF, 32'h0000_0A5C);
+    set_policy(3, 201, 32'hFFFF_F0E5);
+    expect_read(policy_address(3, 201), 32'hFFFF_FFFF, 32'hFFFF_F0E5);
+    expect_read(policy_address(3, 202), 32'hFFFF_FFFF, 32'h0000_000F);
+  endtask
+
+  // ============================================================================
+  // TAP and BIST
+  // ============================================================================
+
+  task automatic bist_wait_done(output logic [28:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      tap_bist_status(status);
+      polls++;
+    end while (!status[0] && polls < 40);
+    if (!status[0])
+      fail("BIST did not finish");
+  endtask
+
+  task automatic test_tap_bist();
+    logic [63:0] value;
+    logic [28:0] status;
+    ahb_result_t result;
+    bit out;
+
+    // Blind IDCODE after trst_n, in the first TCK cycle
+    tap_reset_pulse(1);
+    tap_cycle(0, 0, out);
+    tap_expect_idcode("blind after trst_n");
+
+    // IDCODE through its opcode and after Test-Logic-Reset by TMS
+    tap_instruction(OP_IDCODE);
+    tap_expect_idcode("after loading IDCODE");
+    tap_instruction(OP_BYPASS);
+    tap_go_idle();
+    tap_expect_idcode("after Test-Logic-Reset by TMS");
+
+    // IDCODE through Pause-IR and Pause-DR
+    begin
+      logic [7:0] captured;
+      logic [31:0] code;
+      tap_cycle(1, 0, out);
+      tap_cycle(1, 0, out);
+      tap_cycle(0, 0, out);
+      tap_cycle(0, 0, out);
+      for (int i = 0; i < 8; i++) begin
+        tap_cycle(i == 3 || i == 7, OP_IDCODE >> i, out);
+        captured[i] = out;
+        if (i == 3) begin
+          tap_cycle(0, 0, out);
+          tap_cycle(0, 0, out);
+          tap_cycle(1, 0, out);
+          tap_cycle(0, 0, out);
+        end
+      end
+      tap_cycle(1, 0, out);
+      tap_cycle(0, 0, out);
+      if (captured !== 8'b1000_0001)
+        fail($sformatf("instruction register captured %b through Pause-IR", captured));
+      tap_cycle(1, 0, out);
+      tap_cycle(0, 0, out);
+      tap_cycle(0, 0, out);
+      for (int i = 0; i < 32; i++) begin
+        tap_cycle(i == 11 || i == 31, 0, out);
+        code[i] = out;
+        if (i == 11) begin
+          tap_cycle(0, 0, out);
+          tap_cycle(1, 0, out);
+          tap_cycle(0, 0, out);
+        end
+      end
+      tap_cycle(1, 0, out);
+      tap_cycle(0, 0, out);
+      if (code !== IDCODE_VALUE)
+        fail($sformatf("IDCODE through Pause-DR read 0x%08h", code));
+    end
+
+    // BYPASS and unlisted opcodes
+    for (int i = 0; i < 4; i++) begin
+      int opcode;
+      opcode = (i == 0) ? 8'hFF : (i == 1) ? 8'h5A : (i == 2) ? 8'h00 : 8'h12;
+      tap_instruction(opcode);
+      tap_data(16, 64'hB3C5, value);
+      if (value[0] !== 1'b0 || value[15:1] !== 15'(64'hB3C5))
+        fail($sformatf("opcode 0x%02h does not act as BYPASS: shifted out 0x%04h", opcode, value[15:0]));
+    end
+
+    // BIST during traffic
+    links_default();
+    flows_standard(4, 6, 16);
+    mix_drop = 300;
+    mix_dup = 150;
+    mix_cold = 20;
+    traffic_start();
+    wait_core(300);
+    expect_write(ADDR_INIT_COST, 32'h0000_0640);
+    set_policy(0, 5, 32'h0000_0313);
+    wait_core(100);
+    tap_instruction(OP_BIST_CTRL);
+    tap_data(1, 64'h1, value);
+    bist_expected = 1;
+    if (value[0] !== 1'b0)
+      fail("BIST_CTRL captured 1 before the first start");
+    wait_core(200);
+    ahb_read(ADDR_STATUS, result);
+    if (!result.error)
+      fail("STATUS read during BIST got OKAY");
+    ahb_write(policy_address(1, 7), 32'h2, result);
+    if (!result.error)
+      fail("policy write during BIST got OKAY");
+    bist_wait_done(status);
+    if (status[12:1] !== 12'h0)
+      fail($sformatf("BIST fail bits 0x%03h", status[12:1]));
+    // Fault-free signature of the five engines, Test Access and Reset section 2.3
+    if (status[28:13] !== 16'h68B1)
+      fail($sformatf("BIST signature 0x%04h, expected 0x68B1", status[28:13]));
+    tap_instruction(OP_BIST_CTRL);
+    tap_data(1, 64'h1, value);
+    if (value[0] !== 1'b1)
+      fail("BIST_CTRL did not capture its run bit");
+    wait_ports_open();
+    wait_core(20);
+    expect_read(policy_address(0, 5), 32'hFFFF_FFFF, 32'h0000_000F);
+    expect_read(ADDR_INIT_COST, 32'h0000_FFFF, 32'h0000_0640);
+    expect_read(ADDR_STATUS, 32'h3, 32'h1);
+    wait_core(400);
+
+    // BIST aborted by trst_n
+    tap_bist_run(0);
+    tap_bist_run(1);
+    wait_core(1200);
+    tap_reset_pulse(1);
+    tap_cycle(0, 0, out);
+    tap_expect_idcode("after trst_n aborted BIST");
+    wait_core(300);
+    wait_ports_open();
+    tap_bist_status(status);
+    if (status[0] !== 1'b0)
+      fail("BIST_STATUS shows done after trst_n aborted BIST");
+    wait_core(400);
+
+    // BIST aborted by clearing the run bit
+    tap_bist_run(1);
+    wait_core(600);
+    tap_bist_run(0);
+    wait_core(300);
+    wait_ports_open();
+    tap_bist_status(status);
+    if (status[0] !== 1'b0)
+      fail("BIST_STATUS shows done after an aborted run");
+    wait_core(400);
+    drain(20000);
+    read_counters();
+  endtask
+
+  // ============================================================================
+  // Review findings
+  // ============================================================================
+
+  // R1: misses and hits back to back under saturated streams, fixed latency
+  task automatic test_r1_misses();
+    links_default();
+    flows_clear();
+    for (int l = 0; l < 4; l++)
+      link_capacity[l] = 64;
+    link_feedback_on = 0;
+    for (int k = 1; k < 4; k++)
+      for (int i = 0; i < 4; i++) begin
+        set_policy(k, 40 + i, 32'h0);
+        drop_flows[k].push_back(40 + i);
+      end
+    for (int i = 0; i < 8; i++)
+      hot_flows[0].push_back(i);
+    mix_drop = 1000;
+    traffic_start();
+    wait_core(100);
+    for (int i = 0; i < 8; i++)
+      inject_feedback(0, i, i % 4, 0, 0, 1, 0, 2048);
+    wait_core(100);
+    for (int i = 0; i < 300; i++) begin
+      inject_feedback(0, 100 + (i % 150), i % 4, 0, i, i % 2, 0, 1500 + i);
+      inject_feedback(0, i % 8, (i + 1) % 4, 0, i, 1, 0, 1900 + i);
+    end
+    measure_window(900, WINDOW_LATENCY);
+    drain(20000);
+    link_feedback_on = 1;
+  endtask
+
+  // R2: 64 duplicate acknowledgments for hot flows under saturated streams
+  task automatic test_r2_ack_burst();
+    links_default();
+    flows_standard(4, 8, 8);
+    link_feedback_on = 0;
+    mix_drop = 800;
+    mix_dup = 0;
+    traffic_start();
+    wait_core(100);
+    for (int i = 0; i < 8; i++)
+      inject_feedback(0, 16 + i, 0, 1, 0, 0, 0, 2048);
+    for (int i = 0; i < 8; i++)
+      inject_feedback(0, i, 0, 1, 0, 0, 0, 2048);
+    wait_core(100);
+    for (int i = 0; i < 64; i++)
+      inject_feedback(0, 16 + (i % 8), i % 4, (i + 1 + i / 4) % 4, 100 + i, 1, 1, 2048);
+    measure_window(400, WINDOW_HITS);
+    drain(20000);
+    link_feedback_on = 1;
+    read_counters();
+  endtask
+
+  // R3: one flow with many duplicates in flight, acknowledged out of order
+  task automatic test_r3_out_of_order();
+    int seqs [$];
+    int base;
+    links_default();
+    flows_clear();
+    link_feedback_on = 0;
+    for (int l = 0; l < 4; l++)
+      link_capacity[l] = 64;
+    set_policy(1, 33, 32'h0000_0513);
+    base = next_seq[256 + 33];
+    for (int i = 0; i < 32; i++)
+      script[1].push_back(new_descriptor(1, 33, 200 + i));
+    wait_core(120);
+    for (int i = 0; i < 32; i++) begin
+      seqs.push_back(base + i);
+      seqs.push_back(base + i);
+    end
+    for (int i = seqs.size() - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j = random_range(0, i);
+      swap = seqs[i];
+      seqs[i] = seqs[j];
+      seqs[j] = swap;
+    end
+    for (int i = 0; i < seqs.size(); i++)
+      inject_feedback(1, 33, i % 2, (i + 1) % 2, seqs[i], 1, 1, 2048);
+    wait_core(300);
+    drain(20000);
+    link_feedback_on = 1;
+    read_counters();
+  endtask
+
+  // R4: policy accesses under saturated streams finish in bounded time
+  task automatic test_r4_policy();
+    ahb_result_t result;
+    int idle_cycles;
+    int bound;
+    links_default();
+    flows_standard(4, 4, 16);
+    ahb_read(policy_address(0, 3), result);
+    idle_cycles = result.cycles;
+    mix_drop = 800;
+    mix_dup = 60;
+    traffic_start();
+    wait_core(300);
+    bound = idle_cycles + int'($ceil(17.0 * core_period_ns / fabric_period_ns)) + 3;
+    begin
+      int start;
+      start = edge_count + 1;
+      for (int i = 0; i < 40; i++) begin
+        int slice;
+        int flow;
+        slice = i % 4;
+        flow = random_range(0, 15);
+        if (i % 3 == 2)
+          ahb_read(policy_address(slice, flow), result);
+        else
+          ahb_write(policy_address(slice, flow), (i % 5 == 0) ? 32'h0000_0213 : 32'h0000_0106 | (i & 1), result);
+        if (result.error)
+          fail($sformatf("policy access %0d got ERROR", i));
+        if (result.cycles > bound)
+          fail($sformatf("policy access %0d took %0d fabric cycles under load, bound %0d", i, result.cycles, bound));
+      end
+      record_window(start, edge_count + 1, WINDOW_POLICY);
+    end
+    drain(20000);
+  endtask
+
+  // R5: backlogs return to zero once duplicate-heavy traffic stops
+  task automatic test_r5_drain();
+    links_default();
+    edca_random(2);
+    flows_standard(2, 8, 8);
+    mix_drop = 200;
+    mix_dup = 600;
+    length_low = 500;
+    length_high = 4000;
+    for (int l = 0; l < 4; l++)
+      link_service[l] = 600;
+    traffic_start();
+    wait_core(2500);
+    drain(30000);
+    for (int l = 0; l < 4; l++) begin
+      if (link_total_added[l] != link_total_drained[l])
+        fail($sformatf("link %0d model: %0d ns added, %0d ns drained", l, link_total_added[l], link_total_drained[l]));
+      for (int a = 0; a < 4; a++)
+        link_edca[l][a] = 0;
+    end
+    link_edca[2][0] = 1;
+    wait_core(40);
+    for (int k = 0; k < 4; k++) begin
+      set_policy(k, 210, 32'h1F);
+      set_policy(k, 211, 32'h9);
+      set_policy(k, 212, 32'hA);
+      set_policy(k, 213, 32'hC);
+      for (int f = 210; f < 214; f++)
+        script[k].push_back(new_descriptor(k, f, 0));
+      script[k].push_back(new_descriptor(k, 213, 3));
+    end
+    wait_core(100);
+    drain(10000);
+  endtask
+
+  // R10: every slice picks link 0 while it is stalled
+  task automatic test_r10_conflict();
+    links_default();
+    flows_clear();
+    for (int k = 0; k < 4; k++) begin
+      hot_flows[k].push_back(90);
+      hot_flows[k].push_back(91);
+      set_policy(k, 91, 32'h1);
+    end
+    length_low = 0;
+    length_high = 0;
+    for (int l = 0; l < 4; l++)
+      link_capacity[l] = 64;
+    traffic_start();
+    wait_core(60);
+    for (int i = 0; i < 3; i++) begin
+      link_ready_force_low[0] = 1;
+      wait_core(20 + 10 * i);
+      link_ready_force_low[0] = 0;
+      wait_core(80);
+    end
+    link_ready_rate[0] = 500;
+    wait_core(300);
+    link_ready_rate[0] = 1000;
+    link_ready_force_low[0] = 1;
+    wait_core(1);
+    link_ready_force_low[0] = 0;
+    wait_core(200);
+    drain(20000);
+  endtask
+
+  // ============================================================================
+  // Cases
+  // ============================================================================
+
+  // Case 1: a link that frees an entry only after its feedback is taken
+  task automatic test_full_link();
+    int earlier [4];
+    links_default();
+    flows_clear();
+    link_hold[1] = 1;
+    link_capacity[1] = 6;
+    link_service[1] = 900;
+    ack_rate = 1000;
+    for (int k = 0; k < 4; k++) begin
+      set_policy(k, 70, 32'h13);
+      set_policy(k, 71, 32'h2);
+      set_policy(k, 72, 32'h3);
+      hot_flows[k].push_back(70);
+      hot_flows[k].push_back(71);
+      hot_flows[k].push_back(72);
+    end
+    traffic_start();
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int k = 0; k < 4; k++)
+        earlier[k] = accepted_total[k];
+      wait_core(500);
+      for (int k = 0; k < 4; k++)
+        if (accepted_total[k] - earlier[k] < 20)
+          fail($sformatf("slice %0d accepted %0d descriptors in 500 cycles with link 1 full", k, accepted_total[k] - earlier[k]));
+    end
+    drain(20000);
+    link_hold[1] = 0;
+  endtask
+
+  // Sequence numbers of one flow from base 0: in the window, repeated, just
+  // ahead, at the far edge of ahead, just behind and far behind.
+  int bound_seqs [12] = '{51, 51, 52, 1, 2048, 4045, 1996, 4044, 2048, 1993, 1994, 4043};
+
+  // Case 2: acknowledgments behind the window still cancel, also after a reset
+  task automatic test_late_ack();
+    int g;
+    links_default();
+    flows_clear();
+    g = 30;
+    set_policy(0, 30, 32'h13);
+    for (int i = 0; i < 10; i++)
+      script[0].push_back(new_descriptor(0, 30, 100));
+    wait_core(150);
+    next_seq[g] = 100;
+    script[0].push_back(new_descriptor(0, 30, 100));
+    wait_core(150);
+    inject_feedback(0, 30, 0, 1, 5, 1, 1, 2048);
+    inject_feedback(0, 30, 1, 0, 60, 1, 1, 2048);
+    inject_feedback(0, 30, 0, 1, 48, 1, 1, 2048);
+
+    // Edges of the window and of the half range, on a flow of its own
+    foreach (bound_seqs[i])
+      inject_feedback(1, 31, i % 4, (i + 2) % 4, bound_seqs[i], 1, 1, 2048);
+    inject_feedback(1, 31, 0, 1, 600, 0, 1, 2048);
+    inject_feedback(1, 31, 0, 1, 601, 1, 0, 2048);
+    wait_core(100);
+    drain(20000);
+    read_counters();
+
+    // The flow resumes at 3000 after a core reset
+    core_reset(8, 0.5);
+    wait_ports_open();
+    links_wake();
+    set_policy(0, 30, 32'h13);
+    next_seq[g] = 3000;
+    for (int i = 0; i < 10; i++)
+      script[0].push_back(new_descriptor(0, 30, 100));
+    wait_core(200);
+    drain(20000);
+    read_counters();
+  endtask
+
+  // Case 3: a cancel never overtakes its copy on a stalled link
+  task automatic test_cancel_order();
+    links_default();
+    flows_clear();
+    for (int k = 0; k < 4; k++)
+      set_policy(k, 80, 32'h13);
+    link_service[0] = 1000;
+    ack_rate = 1000;
+    link_ready_force_low[1] = 1;
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 6; i++)
+        script[k].push_back(new_descriptor(k, 80, 64 + i));
+    wait_core(120);
+    link_ready_force_low[1] = 0;
+    wait_core(100);
+    drain(20000);
+  endtask
+
+  // Case 5: window hits alone cost no descriptor cycle
+  task automatic test_hits_only();
+    links_default();
+    flows_standard(4, 8, 16);
+    mix_drop = 800;
+    mix_dup = 60;
+    mix_cold = 0;
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 16; i++) begin
+        inject_feedback(k, i, 0, 0, 0, 0, 0, 2048);
+        if (i < 8)
+          inject_feedback(k, 16 + i, 1, 0, 0, 0, 0, 2048);
+      end
+    traffic_start();
+    wait_core(600);
+    measure_window(1500, WINDOW_HITS);
+    drain(20000);
+  endtask
+
+  // Counterexample of the tracker model without out_stop: link 0 holds three
+  // copies until their feedback is taken and fails its duplicates, while
+  // link 1 acknowledges them and sends cancels to link 0.
+  task automatic test_tracker_stop();
+    links_default();
+    flows_clear();
+    link_capacity[0] = 3;
+    link_hold[0] = 1;
+    link_fail[0] = 1;
+    ack_rate = 1000;
+    set_policy(0, 130, 32'h13);
+    set_policy(0, 131, 32'h1);
+    for (int round = 0; round < 24; round++) begin
+      script[0].push_back(new_descriptor(0, 130, 300));
+      script[0].push_back(new_descriptor(0, 130, 300));
+      script[0].push_back(new_descriptor(0, 131, 200));
+      script[0].push_back(new_descriptor(0, 131, 200));
+      link_service[0] = random_range(100, 1000);
+      fb_rate[0] = random_range(200, 1000);
+      wait_core(random_range(5, 40));
+    end
+    drain(20000);
+  endtask
+
+  // Counterexample of the window model without a visible victim: flow A's
+  // update is evicted by a miss while descriptors of A are in the pipeline.
+  task automatic test_window_victim();
+    int filler;
+    links_default();
+    flows_clear();
+    for (int l = 0; l < 4; l++) begin
+      link_capacity[l] = 64;
+      link_service[l] = 1000;
+    end
+    link_feedback_on = 0;
+    set_policy(0, 135, 32'h1);
+    hot_flows[0].push_back(135);
+    length_low = 1000;
+    length_high = 1000;
+    gen_on[0] = 1;
+    filler = 0;
+    for (int round = 0; round < 8; round++) begin
+      inject_feedback(0, 135, 0, 0, round, 1, 0, (round % 2) ? 60000 : 300);
+      for (int i = 0; i < fwd_depth - 1 + round % 3; i++) begin
+        inject_feedback(0, 140 + filler % 110, 1, 0, i, 0, 0, 2048);
+        filler++;
+      end
+      if (round % 2)
+        inject_feedback(0, 135, 0, 0, round, 1, 0, 30000);
+      inject_feedback(0, 140 + filler % 110, 1, 0, 0, 0, 0, 2048);
+      filler++;
+      wait_core(2 * fwd_depth + 40 + random_range(0, 20));
+    end
+    drain(20000);
+    link_feedback_on = 1;
+  endtask
+
+  // Each slice on a link of its own at one decision per cycle
+  task automatic test_lanes();
+    links_default();
+    flows_clear();
+    for (int k = 0; k < 4; k++) begin
+      set_policy(k, 120, 32'h1 << k);
+      hot_flows[k].push_back(120);
+    end
+    for (int l = 0; l < 4; l++) begin
+      link_capacity[l] = 64;
+      link_service[l] = 1000;
+    end
+    link_feedback_on = 0;
+    traffic_start();
+    wait_core(200);
+    measure_window(600, WINDOW_HITS);
+    drain(20000);
+    link_feedback_on = 1;
+  endtask
+
+  // ============================================================================
+  // Dispatch and figures
+  // ============================================================================
+
+  task automatic run_one(input string name);
+    $display("test %s at edge %0d", name, edge_count);
+    case (name)
+      "workload":        test_workload();
+      "resets":          test_resets();
+      "ready_edges":     test_ready_edges();
+      "pressure":        test_pressure();
+      "tap_bist":        test_tap_bist();
+      "r1_misses":       test_r1_misses();
+      "r2_ack_burst":    test_r2_ack_burst();
+      "r3_out_of_order": test_r3_out_of_order();
+      "r4_policy":       test_r4_policy();
+      "r5_drain":        test_r5_drain();
+      "r10_conflict":    test_r10_conflict();
+      "full_link":       test_full_link();
+      "late_ack":        test_late_ack();
+      "cancel_order":    test_cancel_order();
+      "hits_only":       test_hits_only();
+      "lanes":           test_lanes();
+      "tracker_stop":    test_tracker_stop();
+      "window_victim":   test_window_victim();
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  task automatic run_tests(input string list);
+    string name;
+    name = "";
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (name.len() > 0)
+          run_one(name);
+        name = "";
+      end
+      else
+        name = {name, string'(list[i])};
+    end
+  endtask
+
+  // Edges of a window at which a slice took no descriptor, with its count
+  function automatic void list_idle_edges(int w, int k);
+    string gaps;
+    int last;
+    gaps = "";
+    last = window_starts[w] - 1;
+    foreach (descs[i])
+      if (descs[i].slice == k && descs[i].edge_n >= window_starts[w] && descs[i].edge_n < window_ends[w]) begin
+        if (descs[i].edge_n != last + 1 && gaps.len() < 200)
+          gaps = {gaps, $sformatf(" %0d-%0d (%0d held)", last + 1, descs[i].edge_n - 1, outstanding_at(k, last + 1))};
+        last = descs[i].edge_n;
+      end
+    if (gaps.len() > 0)
+      $display("slice %0d idle edges in window %0d:%s", k, w, gaps);
+  endfunction
+
+  task automatic report_figures();
+    for (int w = 0; w < window_starts.size(); w++) begin
+      int cycles;
+      cycles = window_ends[w] - window_starts[w];
+      $display("window %0d of %0d cycles: accepted %0d %0d %0d %0d, misses %0d %0d %0d %0d, policy slots %0d %0d %0d %0d, %0d permille",
+               w, cycles, result_accepted[w][0], result_accepted[w][1], result_accepted[w][2], result_accepted[w][3],
+               result_misses[w][0], result_misses[w][1], result_misses[w][2], result_misses[w][3],
+               result_slots[w][0], result_slots[w][1], result_slots[w][2], result_slots[w][3], result_throughput[w]);
+      case (window_kinds[w])
+
+        // Hits cost nothing: no deduction, and the goal still holds
+        WINDOW_HITS: begin
+          for (int k = 0; k < 4; k++) begin
+            list_idle_edges(w, k);
+            if (result_misses[w][k] != 0 || result_slots[w][k] != 0)
+              fail($sformatf("slice %0d window has %0d misses and %0d policy accesses, expected hits alone",
+                             k, result_misses[w][k], result_slots[w][k]));
+          end
+          if (result_throughput[w] < 995)
+            fail($sformatf("window throughput %0d permille with hits alone, goal 995", result_throughput[w]));
+        end
+
+        // A policy access takes one descriptor cycle
+        WINDOW_POLICY: begin
+          for (int k = 0; k < 4; k++) begin
+            list_idle_edges(w, k);
+            if (result_accepted[w][k] < cycles - 2 * result_misses[w][k] - result_slots[w][k] - 2)
+              fail($sformatf("slice %0d accepted %0d descriptors in %0d cycles with %0d misses and %0d policy accesses",
+                             k, result_accepted[w][k], cycles, result_misses[w][k], result_slots[w][k]));
+          end
+        end
+
+        // Every decision loaded at +10 and sent at +11
+        WINDOW_LATENCY: begin
+          int checked;
+          checked = 0;
+          foreach (descs[i])
+            if (descs[i].edge_n >= window_starts[w] && descs[i].edge_n < window_ends[w] && descs[i].words > 0) begin
+              checked++;
+              if (descs[i].load_edge != descs[i].edge_n + 10 || descs[i].xfer_a != descs[i].edge_n + 11)
+                fail($sformatf("decision accepted at %0d loaded at %0d and sent at %0d, not at +10 and +11",
+                               descs[i].edge_n, descs[i].load_edge, descs[i].xfer_a));
+            end
+          $display("fixed latency checked on %0d decisions, misses %0d", checked, result_misses[w][0]);
+          if (checked < 300 || result_misses[w][0] < 100)
+            fail($sformatf("fixed-latency window saw only %0d decisions and %0d misses", checked, result_misses[w][0]));
+        end
+
+        default: begin
+          if (workload_figures)
+            $display("FIGURE throughput_permille %0d", result_throughput[w]);
+        end
+      endcase
+    end
+
+    for (int l = 0; l < 4; l++)
+      if (result_backlog[l] != 0)
+        fail($sformatf("backlog of link %0d is %0d ns at the end, expected 0", l, result_backlog[l]));
+
+    if (workload_figures) begin
+      $display("FIGURE latency_cycles %0d", result_latency);
+      $display("FIGURE backlog_cycles %0d", backlog_figure);
+      if (result_uncontended < 100)
+        fail($sformatf("only %0d decisions ran without contention", result_uncontended));
+    end
+  endtask
