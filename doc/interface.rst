@@ -161,7 +161,8 @@ Bits        Field     Description
 The drained airtime is the sum of the airtime fields of the copies that the
 link removed from its queue, sent or cancelled. While ``st{l}_ready`` is low
 the link keeps adding to it and reports the sum in its next accepted word.
-The link must send a word before the sum reaches 2^19 ns.
+One word reports at most 2^19 - 1 ns, and the link carries any excess into
+its next words.
 
 4 Operation
 ===========
@@ -308,6 +309,12 @@ no head of higher priority claims them and ``out{l}_ready`` is high.
 A descriptor is accepted only if its decision will find room in the FIFO.
 The slice counts the decisions that it has accepted and that have not yet
 left the FIFO, and accepts no descriptor while that count would exceed 12.
+A drop counts until its stage S, and a decision stops counting at the edge
+at which it leaves the FIFO.
+
+A cancel enters its link's queue at the earliest four edges after the
+transfer ``f`` of the acknowledgment that causes it, and is transferred on
+its link at ``f + 6`` at the earliest.
 
 4.6 Duplicate tracking
 ----------------------
@@ -419,8 +426,10 @@ trst_n         1 TCK cycle    The TAP goes to Test-Logic-Reset with IDCODE; a ru
 
 The ready outputs ``desc{k}_ready``, ``fb{k}_ready`` and ``st{l}_ready``
 change only at ``clk_core`` edges. After ``rst_core_n`` falls they are low
-from the third ``clk_core`` edge on, and the core logic is reset from the
-fourth. Words transferred before then and still inside the block are
+from the third ``clk_core`` edge on, so that the last transfer can happen
+at the third edge, and the core logic is reset from the fourth. The first
+edge is the first that samples ``rst_core_n`` low, so it can come one cycle
+late when the fall is close to an edge. Words transferred before then and still inside the block are
 discarded. ``out{l}_valid`` is low from the fourth edge until the first
 decision after the sweep. After ``rst_core_n`` rises the core logic leaves
 reset within three edges and sweeps every macro for 256 cycles. The ready
