@@ -1,0 +1,30 @@
+# ============================================================================
+# clocks.sdc - jacinth_mls clocks, uncertainty and derates
+# ============================================================================
+
+# ---------------------------------------------------------------- clk_core
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+
+set_clock_uncertainty -setup [expr {round(0.03 * $core_period)}] [get_clocks clk_core]
+set_clock_uncertainty -hold  8                                    [get_clocks clk_core]
+
+# ---------------------------------------------------------------- clk_fabric
+create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
+
+set_clock_uncertainty -setup [expr {round(0.03 * $fabric_period)}] [get_clocks clk_fabric]
+set_clock_uncertainty -hold  8                                      [get_clocks clk_fabric]
+
+# ---------------------------------------------------------------- tck
+create_clock -name tck -period 40000 [get_ports tck]
+
+set_clock_uncertainty -setup 1200 [get_clocks tck]
+set_clock_uncertainty -hold  8    [get_clocks tck]
+
+# ---------------------------------------------------------------- on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The reorder-release macros come with a typical view only, so they carry
+# a doubled derate at the slow and fast corners.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]

@@ -1,0 +1,19 @@
+# ============================================================================
+# func.sdc - mls_slice functional mode
+# ============================================================================
+
+set constraints [file dirname [info script]]
+
+set core_period 1111
+source $constraints/clocks.sdc
+
+# ---------------------------------------------------------------- mode pins
+# Functional operation holds scan shift and test mode off.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ---------------------------------------------------------------- ports
+set mode_pins_free 0
+set scan_share     0.10
+source $constraints/drivers.sdc
+source $constraints/ports.sdc
