@@ -213,7 +213,11 @@ module jacinth_mls
   logic [NUM_SLICES-1:0]              slice_fb_ready;
   logic [NUM_SLICES-1:0]              fb_transfer;
   logic [NUM_SLICES-1:0]              fb_port_valid;
-  logic [NUM_SLICES-1:0][FB_BITS-1:0] fb_port_data;
+  // Reserved feedback bits are not registered; the slices see them as 0.
+  localparam int FB_USED_BITS = 42;
+
+  logic [NUM_SLICES-1:0][FB_USED_BITS-1:0] fb_port_used;
+  logic [NUM_SLICES-1:0][FB_BITS-1:0]      fb_port_data;
   logic [NUM_SLICES-1:0]              ack_room;
   logic [NUM_SLICES-1:0]              ack_arriving;
   logic [NUM_SLICES-1:0]              ack_push;
@@ -231,9 +235,11 @@ module jacinth_mls
   end
 
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_feedback
+    assign fb_port_data[k] = {(FB_BITS - FB_USED_BITS)'(0), fb_port_used[k]};
+
     always_ff @(posedge clk_core) begin
       if (fb_transfer[k]) begin
-        fb_port_data[k] <= fb_data[k];
+        fb_port_used[k] <= fb_data[k][FB_USED_BITS-1:0];
       end
     end
 

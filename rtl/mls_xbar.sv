@@ -241,8 +241,12 @@ module mls_xbar
     end
   end
 
+  // The reserved top bits of an output word are always 0, so they are tied
+  // at the port rather than registered.
+  localparam int USED_BITS = 92;
+
   for (genvar l = 0; l < NUM_LINKS; l++) begin : g_output
-    logic [OUT_BITS-1:0] word;
+    logic [USED_BITS-1:0] word;
 
     mls_clock_gate u_gate (
       .clk         (clk),
@@ -252,10 +256,10 @@ module mls_xbar
     );
 
     always_ff @(posedge output_clock[l]) begin
-      word <= load_word[l];
+      word <= load_word[l][USED_BITS-1:0];
     end
 
-    assign out_data[l] = word;
+    assign out_data[l] = {(OUT_BITS - USED_BITS)'(0), word};
   end
 
   // ---------------------------------------------------------------- releases
