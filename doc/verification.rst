@@ -74,7 +74,12 @@ only when its feedback has been taken, to fail every copy, or to hold
 
 The AHB-Lite master makes one access at a time and checks the response
 protocol: an ERROR lasts two cycles with ``ahb_hreadyout`` low in the first,
-and IDLE and BUSY transfers end at once with OKAY. The TAP driver changes
+and IDLE and BUSY transfers end at once with OKAY. It can also issue a list
+of accesses back to back, each address phase driven during the data phase
+before it and kept through an ERROR response. In that mode it drives and
+samples the bus at falling edges of ``clk_fabric``, because an address that
+replaces the one sampled at a rising edge would otherwise race with the
+slave in Verilator. The TAP driver changes
 ``tms`` and ``tdi`` at the falling edge of ``tck`` and samples ``tdo`` at the
 rising edge. It follows the controller's state and checks that ``tdo`` is
 driven, is 0 outside Shift-DR and Shift-IR, and changes only at a falling
@@ -155,28 +160,42 @@ Run                                       Covers
                                           held valid, figures, backlog experiment, counters
 ``+test=resets``                          Each reset alone in traffic, an access in the first cycle
                                           after each, minimum lengths alone and together, a core
-                                          or fabric reset in every cycle of an AHB access, a core
-                                          reset or ``trst_n`` in each core cycle after BIST_CTRL's
-                                          Update-DR
+                                          or fabric reset in every cycle of an AHB access and of
+                                          two back-to-back accesses, a core reset or ``trst_n`` in
+                                          each core cycle after BIST_CTRL's Update-DR, core and
+                                          fabric resets in ``test_mode``
 ``+test=pressure,ready_edges``            Random valid and ready on every stream and random stops,
                                           no eligible link, a link down, full windows and cancel
                                           queues, cost, airtime, backlog and prediction saturated,
+                                          EDCA delays up to 48 units in every category,
                                           acknowledgments for unknown and overwritten duplicates,
                                           AHB errors, read-only registers, IDLE and BUSY, counter
-                                          clears; then core resets at random points of the period
+                                          clears, back-to-back accesses with errors among them;
+                                          then core resets at random points of the period
 ``+test=tap_bist``                        Blind IDCODE after ``trst_n`` in the first TCK cycle,
                                           IDCODE after Test-Logic-Reset by TMS, BYPASS and unlisted
-                                          opcodes, BIST in traffic with its signature, accesses
-                                          during BIST, BIST aborted by ``trst_n`` and by the run bit
+                                          opcodes, scans with no shift, BIST in traffic with its
+                                          signature, accesses during BIST, BIST aborted by
+                                          ``trst_n`` and by the run bit, ``trst_n`` 6 to 13 core
+                                          cycles before BIST ends, back-to-back reads as BIST
+                                          closes the port
 ``+test=r1_misses,r3_out_of_order``       Misses and hits back to back, fixed latency; one flow's
                                           32 duplicates acknowledged out of order
 ``+test=r2_ack_burst,late_ack``           64 duplicate acknowledgments in a burst; acknowledgments
-                                          behind the window, window edges, a flow resuming at 3000
-                                          after a core reset
-``+test=r4_policy,cancel_order``          40 policy accesses under saturated streams; cancels on a
+                                          behind the window, window edges, a walk of 90
+                                          acknowledgments per slice that moves the window by small
+                                          and large steps with repeats, steps ahead that borrow
+                                          in the low six bits, a flow resuming at 3000 after a
+                                          core reset
+``+test=r4_policy,cancel_order``          40 policy accesses under saturated streams, then reads
+                                          right behind writes of the same word; cancels on a
                                           stalled link
 ``+test=r5_drain,r10_conflict``           Backlogs back to zero after duplicate traffic; every
-                                          slice on a stalled link 0
+                                          slice on a stalled link 0, then each of the 16 sets of
+                                          stalled links and random sets, under copies and
+                                          duplicates on every link and pair, then for each set of
+                                          free output registers three heads on a stopped link
+                                          while the slice that holds the turn has none
 ``+test=full_link,tracker_stop``          A link that frees entries only after its feedback;
                                           the tracker model's counterexample
 ``+test=window_victim``                   The window model's counterexample
@@ -185,9 +204,10 @@ Run                                       Covers
                                           link
 ========================================= ==========================================================
 
-Each run takes a few thousand to about 40,000 ``clk_core`` cycles. The
-twelve runs together took 4.7 s in Verilator and pass in the team's
-four-state simulator as well.
+Each run takes a few thousand to about 50,000 ``clk_core`` cycles. The
+twelve runs together took between 3.9 s and 6.1 s in Verilator on a loaded
+machine, against the limit of 40 s, and ``tap_bist`` (1.4 s to 2.4 s) and
+``resets`` (1.1 s to 1.9 s) take most of it.
 
 3 Figures
 =========
@@ -299,10 +319,156 @@ a separate shift simulation covers them. Counter wrap, a backlog held at its
 limit for long, and sequence numbers that wrap within one flow are not
 reached in runs of this length. The moment at which a cancel enters its
 queue is not specified, so a copy loaded while a waiting cancel held the
-turn cannot be told from one loaded before the cancel arrived. The
-``test_mode`` bypass of the reset synchronizers is not exercised.
+turn cannot be told from one loaded before the cancel arrived. Of
+``test_mode`` only the bypass of the reset synchronizers is checked, with
+the block idle.
 
-7 Targets
+7 Coverage and mutants
+======================
+
+7.1 Coverage
+------------
+
+Coverage is measured by the sign-off command over the twelve runs, at the
+top level and for the slice where it stands as ``dut.u_slice0``. The
+figures are given in the following table.
+
+============ ============= ============= ============= =============
+Level        Lines before  Lines         Branches      Branches
+                                         before
+============ ============= ============= ============= =============
+jacinth_mls  99.06 %       100.00 %      97.75 %       99.79 %
+mls_slice    99.31 %       100.00 %      97.50 %       99.35 %
+============ ============= ============= ============= =============
+
+"Before" is the bench without the cases of this section. The gaps of the
+AHB-Lite slave, the TAP and the reset synchronizers were closed by the
+back-to-back accesses, the scans with no shift and the resets in
+``test_mode``. The points that no input reaches are left out with the
+reasons in the following table, and they are excluded at both levels
+where the module is part of the level.
+
+==================== ============================== ===========================================
+Module               Point                          Reason
+==================== ============================== ===========================================
+mls_ahb_slave        ``default`` of the state case  Codes above ERROR2 are never assigned
+mls_core_ctrl        ``default`` of the state case  Codes above SIGN are never assigned
+mls_march            IDLE with run high and no      Run is low when reset ends and the engine
+                     launch                         returns to IDLE only with run low, so run
+                                                    rises with ``run_prev`` low
+mls_slice_feedback   A word arriving while two      ``fb_ready`` is low while a word waits and
+                     wait                           for three cycles after a miss, two registers
+                                                    ahead of the queue
+mls_slice_policy     Wait count at its limit of 31  ``hold_desc`` at a wait of 15 empties the W
+                                                    stage and fires the access within three
+                                                    cycles
+==================== ============================== ===========================================
+
+One branch is not reached: a policy read that returns the word of a posted
+write to the same flow (``mls_slice_policy``, read data). A posted write
+waits for at most about 18 core cycles, and the round trip of the bridge
+that completes the write and brings the next read into the core is about
+as long, so the reads of ``r4_policy`` that follow a write of the same word
+arrive after it has been written. The branch is not excluded, because a
+faster bus phase may still reach it.
+
+7.2 Mutants
+-----------
+
+The mutants are drawn by the sign-off command with its default seed. The
+results are given in the following table, where "before" is the bench
+without the cases of this section. The times are wall times on a machine
+shared with other jobs, with both levels running at once on the cores
+given.
+
+============ ======== ============ ============ ========== ======= ========
+Level        Bench    All          Control      Survivors  Cores   Time
+============ ======== ============ ============ ========== ======= ========
+jacinth_mls  before   25 of 30     15 of 20     10         2       1001 s
+jacinth_mls  after    28 of 30     17 of 20     5          3       660 s
+mls_slice    before   28 of 30     20 of 20     2          2       175 s
+mls_slice    after    29 of 30     20 of 20     1          1       485 s
+============ ======== ============ ============ ========== ======= ========
+
+The bars are 26 of 30 over all modules and 14 of 20 in control logic. The
+top level takes most of the time, because a mutant that survives repeats
+all twelve runs. With three cores for the top level and one for the slice,
+both levels together took 11 minutes, within the 20 minutes that CI aims at
+in all. With two cores the top level alone took 17 minutes on the first
+bench, so CI should give it at least three.
+
+7.3 Survivors
+-------------
+
+Each survivor of the first draw, and the answer to it, is given in the
+following table.
+
+===== ========== =============================================== ================================================
+No.   Level      Mutant                                          Answer
+===== ========== =============================================== ================================================
+0     slice      EDCA input register, link 3 AC_VO bit 2,        Caught by ``pressure``: EDCA delays up to 48
+                 stuck at 0                                      units in every category
+3     slice      March engine ``finish`` stuck at 1              Stands. Done rises two cycles early, and the
+                                                                 core reads the signatures two cycles after
+                                                                 the last engine is done, so the signature is
+                                                                 complete. Only the fail bits of the last reads
+                                                                 of a faulty macro would differ, and no fault
+                                                                 can be planted from the ports
+2     top        Cost macro address bit 4 inverted under         Stands. The March test visits every address
+                 ``bist_sel``                                    with the same background whatever the order,
+                                                                 and the sweep rewrites the macro afterwards,
+                                                                 so a fault-free macro shows no difference
+6     top        Abort not taken in SIGN                         Caught by ``tap_bist``: ``trst_n`` 6 core
+                                                                 cycles before the end of BIST
+8     top        Tracker bank 2, ahead base high part less one,  Caught by ``late_ack``: steps ahead that
+                 bit 0 stuck at 1                                borrow in the low six bits, then a repeat of a
+                                                                 number that stays resolved
+22    top        Crossbar source for free links 0 and 1 takes    Survives. Heads on link 0 with links 2 and 3
+                                                                 held do not catch it, so the changed gate is
+                                                                 that of another link, where a wrong load only
+                                                                 passes a held link's turn to cancels; no test
+                                                                 answers it yet
+                 slice 1 as granted
+24    top        TAP Capture-DR next state, bit 1 stuck at 1     Caught by ``tap_bist``: scans with no shift
+98    top        Crossbar turn kept on a slice with no head      Caught by ``r10_conflict``: heads on a stopped
+      (control)  while only link 2 is free                       link while the turn's slice has none
+99    top        March read return not cleared by reset or run   Stands. The issue register is clear whenever
+      (control)                                                  run falls, so the return stages empty in two
+                                                                 cycles anyway, an abort clears the status, and
+                                                                 the next launch clears fail bits and signature
+100   top        Count entering TEST at 4 instead of 0           Stands. The guard of four cycles holds back
+      (control)                                                  done flags, which the engines clear while run
+                                                                 is low, and run has been low for at least the
+                                                                 sweep when TEST begins
+107   top        Address phase taken in every state              Stands. During its own data phase the slave
+      (control)                                                  drives ``ahb_hready`` low through its
+                                                                 ``ahb_hreadyout``, so an address phase is seen
+                                                                 only in IDLE or ERROR2 on any AHB-Lite bus
+111   top        Turn advance lost for one set of free links     Caught by ``r10_conflict``, as mutant 98
+      (control)
+===== ========== =============================================== ================================================
+
+7.4 Faults found
+----------------
+
+The ``resets`` run found one fault in the RTL. When the core reset fell
+while the acknowledgment of an answered read was still crossing into the
+fabric domain, the access ended with OKAY and read data 0, against the
+register's value that the interface document requires of an OKAY read (here
+ID, 0x4A4D0100). The core half of the bridge cleared its response registers
+with the reset while the fabric side still took the acknowledgment. It was
+seen at 13 and 14 fabric cycles into two back-to-back reads, in the
+following lines of the run.
+
+::
+
+    ID read behind a write ended OKAY with 0, 8.588 ns after the core reset fell
+    ID read behind a write ended OKAY with 0, 6.366 ns after the core reset fell
+
+The response registers now keep their value through a core reset, and the
+check fails the run again if the fault returns.
+
+8 Targets
 =========
 
 The targets are given in the following table.

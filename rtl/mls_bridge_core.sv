@@ -42,12 +42,13 @@ module mls_bridge_core (
 
   // A request still high when the core leaves reset was raised before the
   // reset, so it is answered with an error and never executed. A request
-  // dropped during its access (fabric reset) gets no acknowledgment.
+  // dropped during its access (fabric reset) gets no acknowledgment. The
+  // response fields keep their value through a core reset, because the
+  // fabric side may still be taking an answer given just before it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state     <= STALE;
       ack       <= 1'b0;
-      ack_error <= 1'b0;
       cfg_valid <= 1'b0;
       abandoned <= 1'b0;
     end else begin
@@ -106,11 +107,9 @@ module mls_bridge_core (
 
   // response, stable while ack is high
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n && state == STALE) begin
       ack_rdata <= '0;
-    end else if (state == STALE) begin
-      ack_rdata <= '0;
-    end else if (state == ACCESS && cfg_done) begin
+    end else if (rst_n && state == ACCESS && cfg_done) begin
       ack_rdata <= cfg_rdata;
     end
   end

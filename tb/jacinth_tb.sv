@@ -726,9 +726,11 @@ module jacinth_tb;
     ahb_busy = 0;
   endtask
 
-  task automatic ahb_write(input int addr, input int value, output ahb_result_t result);
-    ahb_transfer(1, addr, 2, value, 2, result);
-    if (!result.error) begin
+  // Records of a completed access for the scoreboard
+  function automatic void ahb_note(input bit write, input int addr, input int value, input ahb_result_t result);
+    if (result.error)
+      return;
+    if (write) begin
       if (addr >= ADDR_POLICY && addr < ADDR_POLICY + 16'h1000)
         record_policy_write(result.addr_edge, result.done_edge, (addr >> 10) & 3, (addr >> 2) & 255, value);
       if (addr == ADDR_INIT_COST)
@@ -740,11 +742,7 @@ module jacinth_tb;
       if (addr == ADDR_CANCEL_COUNT)
         record_count(COUNT_CANCEL, result.addr_edge, result.done_edge, 0, 1);
     end
-  endtask
-
-  task automatic ahb_read(input int addr, output ahb_result_t result);
-    ahb_transfer(0, addr, 2, 0, 2, result);
-    if (!result.error) begin
+    else begin
       if (addr >= ADDR_POLICY && addr < ADDR_POLICY + 16'h1000)
         record_policy_read(result.addr_edge, result.done_edge, (addr >> 10) & 3, (addr >> 2) & 255);
       if (addr == ADDR_DROP_COUNT)
@@ -754,7 +752,131 @@ module jacinth_tb;
       if (addr == ADDR_CANCEL_COUNT)
         record_count(COUNT_CANCEL, result.addr_edge, result.done_edge, result.rdata, 0);
     end
+  endfunction
+
+  task automatic ahb_write(input int addr, input int value, output ahb_result_t result);
+    ahb_transfer(1, addr, 2, value, 2, result);
+    ahb_note(1, addr, value, result);
   endtask
+
+  task automatic ahb_read(input int addr, output ahb_result_t result);
+    ahb_transfer(0, addr, 2, 0, 2, result);
+    ahb_note(0, addr, 0, result);
+  endtask
+
+  // Back-to-back accesses: each address phase is driven during the data
+  // phase before it, as a pipelined AHB-Lite master does, and is kept
+  // through an ERROR response.
+  typedef struct {
+    bit write;
+    int addr;
+    int size;
+    int wdata;
+  } ahb_request_t;
+
+  task automatic ahb_pipeline(input ahb_request_t requests [$], output ahb_result_t results [$]);
+    int address_index;
+    int data_index;
+    bit first_error;
+    logic ready;
+    logic response;
+    logic [31:0] read_data;
+    results.delete();
+    foreach (requests[i]) begin
+      ahb_result_t blank;
+      blank.error = 0;
+      blank.rdata = 0;
+      blank.cycles = 0;
+      results.push_back(blank);
+    end
+    while (ahb_busy)
+      @(posedge clk_fabric);
+    ahb_busy = 1;
+
+    // The master drives at falling edges and takes the slave's outputs there
+    // too, so the order of processes at a rising edge cannot matter when the
+    // next address replaces the one that the edge samples.
+    @(negedge clk_fabric);
+    address_index = 0;
+    data_index = -1;
+    first_error = 0;
+    results[0].start_time = $realtime;
+    ahb_hsel = 1'b1;
+    ahb_haddr = requests[0].addr[15:0];
+    ahb_htrans = 2'b10;
+    ahb_hwrite = requests[0].write;
+    ahb_hsize = requests[0].size[2:0];
+    while (data_index >= 0 || address_index < requests.size()) begin
+      ready = ahb_hreadyout;
+      response = ahb_hresp;
+      read_data = ahb_hrdata;
+      @(posedge clk_fabric);
+      if (address_index < requests.size())
+        results[address_index].cycles++;
+      if (data_index >= 0) begin
+        results[data_index].cycles++;
+        if (response === 1'b1 && ready !== 1'b1) begin
+          if (first_error)
+            fail($sformatf("ERROR response to 0x%04h held its first cycle more than once", requests[data_index].addr));
+          first_error = 1;
+        end
+        else if (response !== 1'b0 && ready !== 1'b1)
+          fail($sformatf("hresp unknown during the wait states of 0x%04h", requests[data_index].addr));
+      end
+      if (ready !== 1'b1) begin
+        @(negedge clk_fabric);
+        continue;
+      end
+
+      // Data phase ends
+      if (data_index >= 0) begin
+        results[data_index].done_time = $realtime;
+        results[data_index].done_edge = edge_after($realtime);
+        results[data_index].error = (response === 1'b1);
+        results[data_index].rdata = read_data;
+        if (results[data_index].error && !first_error)
+          fail($sformatf("ERROR response to 0x%04h lasted one cycle", requests[data_index].addr));
+        if (!results[data_index].error && first_error)
+          fail($sformatf("response to 0x%04h started as ERROR and ended as OKAY", requests[data_index].addr));
+        ahb_note(requests[data_index].write, requests[data_index].addr, requests[data_index].wdata, results[data_index]);
+        first_error = 0;
+      end
+
+      // Address phase ends, the next one starts
+      data_index = -1;
+      if (address_index < requests.size()) begin
+        results[address_index].addr_edge = edge_before(results[address_index].start_time);
+        results[address_index].data_time = $realtime;
+        data_index = address_index;
+        address_index++;
+      end
+      @(negedge clk_fabric);
+      if (data_index >= 0)
+        ahb_hwdata = requests[data_index].wdata;
+      if (address_index < requests.size()) begin
+        results[address_index].start_time = $realtime;
+        ahb_hsel = 1'b1;
+        ahb_haddr = requests[address_index].addr[15:0];
+        ahb_htrans = 2'b10;
+        ahb_hwrite = requests[address_index].write;
+        ahb_hsize = requests[address_index].size[2:0];
+      end
+      else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+    end
+    ahb_busy = 0;
+  endtask
+
+  function automatic ahb_request_t ahb_request(input bit write, input int addr, input int size, input int wdata);
+    ahb_request_t request;
+    request.write = write;
+    request.addr = addr;
+    request.size = size;
+    request.wdata = wdata;
+    return request;
+  endfunction
 
   task automatic expect_write(input int addr, input int value);
     ahb_result_t result;
@@ -898,6 +1020,18 @@ module jacinth_tb;
       tap_cycle(i == length - 1, data_in[i], out);
       data_out[i] = out;
     end
+    tap_cycle(1, 0, out);
+    tap_cycle(0, 0, out);
+  endtask
+
+  // Capture straight to Exit1 and Update, with no shift
+  task automatic tap_empty_scan(input bit instruction);
+    bit out;
+    tap_cycle(1, 0, out);
+    if (instruction)
+      tap_cycle(1, 0, out);
+    tap_cycle(0, 0, out);
+    tap_cycle(1, 0, out);
     tap_cycle(1, 0, out);
     tap_cycle(0, 0, out);
   endtask

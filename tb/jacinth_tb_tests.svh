@@ -26,6 +26,38 @@
     fb_queue[slice].push_back(entry);
   endtask
 
+  typedef struct {
+    ahb_request_t request;
+    bit           error;
+    int           mask;
+    int           value;
+  } access_check_t;
+
+  function automatic access_check_t access_check(input ahb_request_t request, input bit error, input int mask, input int value);
+    access_check_t check;
+    check.request = request;
+    check.error = error;
+    check.mask = mask;
+    check.value = value;
+    return check;
+  endfunction
+
+  task automatic expect_pipeline(input access_check_t checks [$], input string what);
+    ahb_request_t requests [$];
+    ahb_result_t results [$];
+    foreach (checks[i])
+      requests.push_back(checks[i].request);
+    ahb_pipeline(requests, results);
+    foreach (checks[i]) begin
+      if (results[i].error != checks[i].error)
+        fail($sformatf("%s: back-to-back access %0d to 0x%04h got %s", what, i, checks[i].request.addr,
+                       results[i].error ? "ERROR" : "OKAY"));
+      else if ((results[i].rdata & checks[i].mask) != (checks[i].value & checks[i].mask))
+        fail($sformatf("%s: back-to-back read %0d of 0x%04h gave 0x%08h, expected 0x%08h", what, i,
+                       checks[i].request.addr, results[i].rdata, checks[i].value));
+    end
+  endtask
+
   task automatic read_counters();
     ahb_result_t result;
     ahb_read(ADDR_DROP_COUNT, result);
@@ -315,6 +347,38 @@
       expect_read(ADDR_INIT_COST, 32'h0000_FFFF, 32'h0000_0800);
     end
 
+    // Core reset in each cycle of two back-to-back accesses, the second
+    // waiting in its data phase for the handshake of the first
+    for (int delay = 0; delay <= 2 * access_cycles + 2; delay++) begin
+      ahb_request_t requests [$];
+      ahb_result_t results [$];
+      realtime fall_time;
+      requests.push_back(ahb_request(1, ADDR_INIT_COST, 2, 32'h0000_0600 + delay));
+      requests.push_back(ahb_request(0, ADDR_ID, 2, 0));
+      fork
+        ahb_pipeline(requests, results);
+        begin
+          repeat (delay + 1)
+            @(posedge clk_fabric);
+          #(0.3);
+          fall_time = $realtime;
+          rst_core_n = 1'b0;
+          wait_core(8);
+          #(0.2);
+          rst_core_n = 1'b1;
+        end
+      join
+      foreach (results[i])
+        if (!results[i].error && results[i].done_time > fall_time + 4 * core_period_ns + 4 * fabric_period_ns)
+          fail($sformatf("back-to-back access %0d ended OKAY %0t after the core reset fell at %0t", i,
+                         results[i].done_time, fall_time));
+      if (!results[1].error && results[1].rdata != 32'h4A4D_0100)
+        fail($sformatf("ID read behind a write read 0x%08h across a core reset", results[1].rdata));
+      access_until_open(resets[resets.size() - 1].rise_edge, $sformatf("core reset %0d cycles into two accesses", delay));
+      wait_ports_open();
+      expect_read(ADDR_INIT_COST, 32'h0000_FFFF, 32'h0000_0800);
+    end
+
     // Fabric reset in each cycle of an AHB access, then of a policy read
     // that waits for a descriptor cycle under traffic
     for (int delay = 0; delay <= access_cycles + 1; delay++)
@@ -384,6 +448,46 @@
       expect_read(ADDR_ID, 32'hFFFF_FFFF, 32'h4A4D_0100);
     end
 
+    // Resets in test mode, where the synchronizers are bypassed: the slave
+    // closes at once and the ready outputs fall by the second core edge
+    test_mode = 1'b1;
+    wait_core(20);
+    fork
+      begin
+        @(posedge clk_core);
+        #(0.43);
+        rst_core_n = 1'b0;
+        repeat (2)
+          @(posedge clk_core);
+        #(0.1);
+        if (desc_ready_port !== 4'h0 || fb_ready_port !== 4'h0 || st_ready_port !== 4'h0)
+          fail("ready outputs still high two core edges into a core reset in test mode");
+        wait_core(8);
+        #(0.43);
+        rst_core_n = 1'b1;
+      end
+      begin
+        @(posedge clk_fabric);
+        #(0.61);
+        rst_fabric_n = 1'b0;
+        @(posedge clk_fabric);
+        #(0.1);
+        if (ahb_hreadyout !== 1'b0)
+          fail("ahb_hreadyout still high one fabric edge into a fabric reset in test mode");
+        repeat (8)
+          @(posedge clk_fabric);
+        #(0.61);
+        rst_fabric_n = 1'b1;
+      end
+    join
+    wait_ports_open();
+    repeat (4)
+      @(posedge clk_fabric);
+    expect_read(ADDR_ID, 32'hFFFF_FFFF, 32'h4A4D_0100);
+    expect_read(ADDR_INIT_COST, 32'h0000_FFFF, 32'h0000_0800);
+    test_mode = 1'b0;
+    wait_core(20);
+
     // Traffic after everything
     links_wake();
     traffic_start();
@@ -449,6 +553,8 @@
     end
     mix_dup = 500;
     mix_drop = 100;
+    edca_random(40);
+    link_edca_spread = 8;
     link_ready_force_low[2] = 1;
     wait_core(200);
     link_ready_force_low[2] = 0;
@@ -530,6 +636,26 @@
     set_policy(3, 201, 32'hFFFF_F0E5);
     expect_read(policy_address(3, 201), 32'hFFFF_FFFF, 32'hFFFF_F0E5);
     expect_read(policy_address(3, 202), 32'hFFFF_FFFF, 32'h0000_000F);
+
+    // The same kinds of access back to back, errors included
+    begin
+      access_check_t checks [$];
+      checks.push_back(access_check(ahb_request(1, ADDR_INIT_COST, 2, 32'h0000_0B17), 0, 0, 0));
+      checks.push_back(access_check(ahb_request(0, ADDR_INIT_COST, 2, 0), 0, 32'h0000_FFFF, 32'h0000_0B17));
+      checks.push_back(access_check(ahb_request(0, ADDR_ID, 2, 0), 0, 32'hFFFF_FFFF, 32'h4A4D_0100));
+      checks.push_back(access_check(ahb_request(0, ADDR_ID, 0, 0), 1, 0, 0));
+      checks.push_back(access_check(ahb_request(1, policy_address(1, 50), 2, 32'h0000_0213), 0, 0, 0));
+      checks.push_back(access_check(ahb_request(0, policy_address(1, 50), 2, 0), 0, 32'hFFFF_FFFF, 32'h0000_0213));
+      checks.push_back(access_check(ahb_request(1, 16'h001C, 2, 32'h1), 1, 0, 0));
+      checks.push_back(access_check(ahb_request(1, ADDR_INIT_COST + 2, 2, 32'h1), 1, 0, 0));
+      checks.push_back(access_check(ahb_request(0, ADDR_PARAM, 2, 0), 0, 32'h0000_FF00, 32'h0000_0C00));
+      checks.push_back(access_check(ahb_request(1, ADDR_INIT_COST, 1, 32'h0000_0123), 1, 0, 0));
+      checks.push_back(access_check(ahb_request(0, ADDR_INIT_COST, 2, 0), 0, 32'h0000_FFFF, 32'h0000_0B17));
+      checks.push_back(access_check(ahb_request(1, ADDR_STATUS, 2, 32'h0), 0, 0, 0));
+      checks.push_back(access_check(ahb_request(0, ADDR_STATUS, 2, 0), 0, 32'h3, 32'h1));
+      checks.push_back(access_check(ahb_request(0, policy_address(1, 51), 2, 0), 0, 32'hFFFF_FFFF, 32'h0000_000F));
+      expect_pipeline(checks, "idle block");
+    end
   endtask
 
   // ============================================================================
@@ -615,6 +741,16 @@
         fail($sformatf("opcode 0x%02h does not act as BYPASS: shifted out 0x%04h", opcode, value[15:0]));
     end
 
+    // Scans with no shift: an empty DR scan leaves IDCODE selected, and an
+    // empty IR scan updates the captured 10000001, an unlisted opcode
+    tap_instruction(OP_IDCODE);
+    tap_empty_scan(0);
+    tap_expect_idcode("after an empty DR scan");
+    tap_empty_scan(1);
+    tap_data(16, 64'h6D29, value);
+    if (value[0] !== 1'b0 || value[15:1] !== 15'(64'h6D29))
+      fail($sformatf("empty IR scan did not select BYPASS: shifted out 0x%04h", value[15:0]));
+
     // BIST during traffic
     links_default();
     flows_standard(4, 6, 16);
@@ -631,6 +767,9 @@
     bist_expected = 1;
     if (value[0] !== 1'b0)
       fail("BIST_CTRL captured 1 before the first start");
+
+    // An empty scan of BIST_CTRL writes back the run bit it captured
+    tap_empty_scan(0);
     wait_core(200);
     ahb_read(ADDR_STATUS, result);
     if (!result.error)
@@ -681,6 +820,85 @@
     wait_core(400);
     drain(20000);
     read_counters();
+    bist_late_aborts();
+    bist_closing_accesses();
+  endtask
+
+  // Two back-to-back ID reads at each fabric cycle around the closing of the
+  // configuration port by BIST, the second waiting in its data phase
+  task automatic bist_closing_accesses();
+    for (int delay = 0; delay < 9; delay++) begin
+      logic [63:0] value;
+      ahb_request_t requests [$];
+      ahb_result_t results [$];
+      requests.push_back(ahb_request(0, ADDR_ID, 2, 0));
+      requests.push_back(ahb_request(0, ADDR_ID, 2, 0));
+      tap_instruction(OP_BIST_CTRL);
+      fork
+        begin
+          tap_data(1, 64'h1, value);
+          bist_expected = 1;
+        end
+        begin
+          repeat (5)
+            @(negedge tck);
+          #(tck_period_ns - (8 - delay) * fabric_period_ns);
+          ahb_pipeline(requests, results);
+        end
+      join
+      foreach (results[i])
+        if (!results[i].error && results[i].rdata != 32'h4A4D_0100)
+          fail($sformatf("ID read %0d at the start of BIST read 0x%08h", i, results[i].rdata));
+      wait (desc_ready_port === 4'h0);
+      wait_ports_open();
+      tap_bist_run(0);
+      wait_core(20);
+    end
+  endtask
+
+  // Start BIST on an idle block and return the time of the scan's end
+  task automatic bist_start_idle(output realtime start);
+    logic [63:0] value;
+    tap_instruction(OP_BIST_CTRL);
+    tap_data(1, 64'h1, value);
+    start = $realtime;
+    bist_expected = 1;
+  endtask
+
+  // A reference run gives the time from the start to the reopening of the
+  // ports, which follow the end of BIST by the sweep. trst_n then falls a
+  // few core cycles before that end in later runs, while the signature is
+  // being formed, and the aborted run must not show done.
+  task automatic bist_late_aborts();
+    realtime start;
+    realtime reference;
+    logic [28:0] status;
+    int lead [3] = '{6, 9, 13};
+    bist_start_idle(start);
+    wait (desc_ready_port === 4'h0);
+    wait_ports_open();
+    reference = $realtime - start;
+    tap_bist_status(status);
+    if (status[0] !== 1'b1 || status[28:13] !== 16'h68B1)
+      fail($sformatf("reference BIST status 0x%08h", status));
+    tap_bist_run(0);
+    wait_core(40);
+    foreach (lead[i]) begin
+      bit out;
+      bist_start_idle(start);
+      #(reference - (real'(260 + lead[i]) * core_period_ns));
+      trst_n = 1'b0;
+      @(posedge tck);
+      #(tck_period_ns / 4.0);
+      trst_n = 1'b1;
+      tap_cycle(0, 0, out);
+      wait (desc_ready_port === 4'h0);
+      wait_ports_open();
+      tap_bist_status(status);
+      if (status[0] !== 1'b0)
+        fail($sformatf("BIST_STATUS shows done after trst_n fell %0d core cycles before the end of BIST", lead[i]));
+      wait_core(40);
+    end
   endtask
 
   // ============================================================================
@@ -805,6 +1023,22 @@
       end
       record_window(start, edge_count + 1, WINDOW_POLICY);
     end
+
+    // A read right behind a posted write of the same word returns the new word
+    for (int i = 0; i < 12; i++) begin
+      access_check_t checks [$];
+      int slice;
+      int flow;
+      int value;
+      slice = i % 4;
+      flow = random_range(0, 15);
+      value = (i % 2) ? 32'h0000_0413 : 32'h0000_0106 | (i & 8);
+      checks.push_back(access_check(ahb_request(1, policy_address(slice, flow), 2, value), 0, 0, 0));
+      checks.push_back(access_check(ahb_request(0, policy_address(slice, flow), 2, 0), 0, 32'hFFFF_FFFF, value));
+      if (i % 3 == 0)
+        checks.push_back(access_check(ahb_request(0, policy_address(slice, flow ^ 1), 2, 0), 0, 0, 0));
+      expect_pipeline(checks, "policy under load");
+    end
     drain(20000);
   endtask
 
@@ -872,6 +1106,82 @@
     link_ready_force_low[0] = 0;
     wait_core(200);
     drain(20000);
+    stall_patterns();
+  endtask
+
+  // Every set of stalled links under copies and duplicates on every link
+  // and pair, with idle cycles in each slice
+  task automatic stall_patterns();
+    int pairs [4] = '{32'h13, 32'h16, 32'h1C, 32'h19};
+    links_default();
+    flows_clear();
+    for (int k = 0; k < 4; k++) begin
+      for (int l = 0; l < 4; l++) begin
+        set_policy(k, 150 + l, 32'h1 << l);
+        hot_flows[k].push_back(150 + l);
+        set_policy(k, 154 + l, pairs[l] | ((l + k) << 8));
+        dup_flows[k].push_back(154 + l);
+      end
+      gen_rate[k] = 400 + 150 * k;
+    end
+    mix_dup = 350;
+    length_low = 0;
+    length_high = 300;
+    for (int l = 0; l < 4; l++)
+      link_capacity[l] = 64;
+    traffic_start();
+    wait_core(40);
+    for (int pattern = 0; pattern < 16; pattern++) begin
+      for (int l = 0; l < 4; l++)
+        link_ready_force_low[l] = pattern[l];
+      wait_core(30);
+      for (int l = 0; l < 4; l++)
+        link_ready_force_low[l] = 0;
+      wait_core(12);
+    end
+    for (int round = 0; round < 24; round++) begin
+      for (int l = 0; l < 4; l++)
+        link_ready_force_low[l] = random_chance(500);
+      wait_core(random_range(3, 20));
+    end
+    drain(20000);
+    turn_patterns();
+  endtask
+
+  // For every set of free output registers, heads of three slices wait on a
+  // stopped link 0 while the slice that holds the turn has none, so the
+  // turn must pass on to the first of them. Links outside the set hold a
+  // copy with their ready low.
+  task automatic turn_patterns();
+    links_default();
+    flows_clear();
+    for (int k = 0; k < 4; k++)
+      for (int l = 0; l < 4; l++)
+        set_policy(k, 160 + l, 32'h1 << l);
+    for (int l = 0; l < 4; l++)
+      link_capacity[l] = 64;
+    wait_core(40);
+    for (int free = 0; free < 16; free++)
+      for (int round = 0; round < 2; round++) begin
+        for (int l = 0; l < 4; l++)
+          if (!free[l]) begin
+            link_ready_force_low[l] = 1;
+            script[0].push_back(new_descriptor(0, 160 + l, 64));
+          end
+        wait_core(24 + round);
+        link_stop_force[0] = 1;
+        wait_core(3);
+        for (int i = 0; i < 3; i++) begin
+          script[3 - round - i].push_back(new_descriptor(3 - round - i, 160, 64));
+          wait_core(6);
+        end
+        wait_core(12);
+        link_stop_force[0] = 0;
+        for (int l = 0; l < 4; l++)
+          link_ready_force_low[l] = 0;
+        wait_core(30);
+      end
+    drain(20000);
   endtask
 
   // ============================================================================
@@ -935,6 +1245,50 @@
     inject_feedback(1, 31, 0, 1, 600, 0, 1, 2048);
     inject_feedback(1, 31, 0, 1, 601, 1, 0, 2048);
     wait_core(100);
+    drain(20000);
+    read_counters();
+
+    // Acknowledgments that move each slice's window by small and large
+    // steps from every base, with repeats of resolved numbers
+    for (int k = 0; k < 4; k++) begin
+      int seq;
+      int recent [$];
+      seq = 40 + 7 * k;
+      for (int i = 0; i < 90; i++) begin
+        int roll;
+        roll = random_range(0, 99);
+        if (roll < 20 && recent.size() > 0)
+          inject_feedback(k, 33, 2, 3, recent[random_range(0, recent.size() - 1)], 1, 1, 2048);
+        else begin
+          if (roll < 45)
+            seq = (seq + random_range(1, 51)) & 4095;
+          else if (roll < 85)
+            seq = (seq + random_range(52, 120)) & 4095;
+          else if (roll < 95)
+            seq = (seq - random_range(1, 60)) & 4095;
+          else
+            seq = (seq + random_range(121, 2047)) & 4095;
+          inject_feedback(k, 33, 1, 0, seq, 1, 1, 2048);
+          recent.push_back(seq);
+          if (recent.size() > 6)
+            void'(recent.pop_front());
+        end
+      end
+    end
+    wait_core(200);
+    drain(20000);
+
+    // A step ahead that borrows in the low six bits keeps the resolved
+    // numbers still in the window, so their repeats send nothing
+    for (int k = 0; k < 4; k++)
+      for (int high = 0; high < 4; high++) begin
+        int first;
+        first = 64 * high + 100;
+        inject_feedback(k, 34 + high, 0, 1, first, 1, 1, 2048);
+        inject_feedback(k, 34 + high, 0, 1, first + 21, 1, 1, 2048);
+        inject_feedback(k, 34 + high, 0, 1, first, 1, 1, 2048);
+      end
+    wait_core(200);
     drain(20000);
     read_counters();
 
