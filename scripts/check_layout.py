@@ -10,8 +10,9 @@ from collections import defaultdict
 from pathlib import Path
 
 TAP_MASTER = re.compile(r"^TAPCELL")
+FILL_MASTER = re.compile(r"^(FILLER|DECAP)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
-LOCKUP = re.compile(r"^DLLx1")
+LOCKUP = re.compile(r"^DLLx")
 TAP_REACH = 30.0
 TRACK_PITCH_M4 = 0.048
 CHAIN_SPREAD = 1.10
@@ -108,7 +109,9 @@ def read_def(path):
     nets = {}
     for statement in statements(text, "NETS"):
         name = statement.split()[1]
-        nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+        # Connections stand before the first property; the routed wires
+        # after it hold coordinates in the same brackets.
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", re.split(r"\s\+\s", statement, 1)[0])
 
     special_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED) (M\d)", "\n".join(statements(text, "SPECIALNETS"))))
     signal_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d)", "\n".join(statements(text, "NETS"))))
@@ -162,7 +165,8 @@ def edge_of(pin, die):
 
 def trace_chains(design, scan_ports):
     """Follow each chain from its scan_in port over SI and QN to a scan_out
-    port, through buffers, lockups and the scan ports of hardened blocks."""
+    port, through buffers, the inverter pairs of repair, lockups and the
+    scan ports of hardened blocks."""
     loads = defaultdict(list)
     net_of = {}
     block_pins = defaultdict(dict)
@@ -174,16 +178,23 @@ def trace_chains(design, scan_ports):
     components = design["components"]
 
     def successor(net):
-        """The next chain element behind a net, also behind repair buffers."""
-        frontier, visited = [net], set()
+        """The next chain element behind a net, also behind repair buffers,
+        delay cells and inverter pairs: only an element reached through an
+        even number of inverters counts."""
+        frontier, visited = [(net, 0)], set()
         for _ in range(64):
-            buffers = []
-            for current in frontier:
-                if current in visited:
+            following = []
+            for current, inverted in frontier:
+                if (current, inverted) in visited:
                     continue
-                visited.add(current)
+                visited.add((current, inverted))
                 for inst, pin in loads[current]:
                     master = components.get(inst, {}).get("master", "")
+                    if pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                        following.append((net_of.get((inst, "Y")), inverted ^ master.startswith("INV")))
+                        continue
+                    if inverted:
+                        continue
                     block_pin = re.fullmatch(r"scan_in\[(\d+)\]", pin.replace("\\", ""))
                     if inst == "PIN" and pin.startswith("scan_out"):
                         return ("end", pin)
@@ -194,9 +205,7 @@ def trace_chains(design, scan_ports):
                     if block_pin and inst != "PIN":
                         number = int(block_pin.group(1))
                         return ("block", (inst, number), block_pins[inst].get(f"scan_out[{number}]"))
-                    if pin == "A" and master.startswith("BUF"):
-                        buffers.append(net_of.get((inst, "Y")))
-            frontier = [b for b in buffers if b]
+            frontier = [(n, parity) for n, parity in following if n]
         return None
 
     chains = []
@@ -256,7 +265,7 @@ def main():
 
     # --------------------------------------------------------- utilization
     cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells.values()
-                    if c["master"] in sizes)
+                    if c["master"] in sizes and not FILL_MASTER.match(c["master"]))
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in macros.values())
     placed_utilization = (cell_area + macro_area) / (die_width * (design["core_uy"] - core_ly))
     if "utilization" in plan:

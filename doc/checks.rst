@@ -1,0 +1,276 @@
+.. ===========================================================================
+.. checks.rst - the project's own checks beside the sign-off command
+.. ===========================================================================
+
+==============================
+Jacinth-MLS Own Checks
+==============================
+
+1 Design
+========
+
+The sign-off command judges each level on its own. It does not trace or
+shift the scan chains, does not time the two levels flat, and does not add
+up what the levels share (utilization of the partition against its plan,
+the threshold-voltage mix, the top's outline and the static drop summed over
+both levels). The project's own checks cover these, each as a make target
+that prints one verdict line and exits non-zero on a miss. A check whose
+input is missing or unreadable, or whose tool stops, times out or leaves a
+report incomplete, fails in the same way.
+
+The checks are given in the following table.
+
+======================= ================================================ ==========================
+Target                  Measures                                         Limit
+======================= ================================================ ==========================
+check-chains            Chains traced in each level's netlist            6 and 8 chains, 110%
+check-scan              Four-state shift of every chain                  Length and data exact
+check-reset-x           Control outputs after reset, four states         Never unknown
+check-flat-timing       Worst setup and hold, flat, 4 modes, SS and FF   0 ps
+check-clocks            Clock arrival at the port registers, flat        5% of period or 30 ps
+check-utilization       Slice core utilization                           53% to 64%
+check-vt                SLVT share of the cells of each level            28%
+check-outline           Top aspect, slice places, channels               1.4 to 1.6, 12 um
+check-ir                Static drop of both levels, at 1.25 times        3%
+======================= ================================================ ==========================
+
+``make checks`` runs them all and names those that missed, and
+``make check-faults`` repeats the planted faults of section 12, each of
+which must fail with its expected line. The tools that run each step are
+named in ``tools/``.
+
+2 Inputs
+========
+
+``CHECK_STAGE`` selects the netlists, layouts and parasitics, and each path
+can also be given on the command line. The inputs are given in the
+following table.
+
+=================== =============================================== ===========================================
+Variable            placed (default)                                final
+=================== =============================================== ===========================================
+SLICE_NETLIST       build/mls_slice/placed.v                        build/mls_slice/final.v
+TOP_NETLIST         build/jacinth_mls/placed.v                      build/jacinth_mls/final.v
+SLICE_DEF, TOP_DEF  placed.def of each level                        final.def of each level
+Parasitics          Estimated from each level's placed database     build/signoff/NAME/parasitics/CORNER.spef
+SLICE_SPEF,         One file for every corner of its level          One file for every corner of its level
+TOP_SPEF
+SLICE_REPORT        build/signoff/mls_slice/report.json             The same
+TOP_REPORT          build/signoff/jacinth_mls/report.json           The same
+=================== =============================================== ===========================================
+
+The placed parasitics are the placer's estimate (``estimate_parasitics
+-placement``) and stand in until a level is routed. The placed netlists
+have no clock tree, so flat timing keeps ideal clocks there and the clock
+check cannot be judged.
+
+3 Chain Count and Balance
+=========================
+
+``scripts/check_chains.py`` follows each chain from ``scan_in[i]`` over
+``SI`` and ``QN``, through buffers, inverters, lockup latches and the scan
+ports of the slice copies, to a ``scan_out`` port. A chain must end on its
+own ``scan_out[i]``, each slice chain must be used exactly once at the top,
+and every scan flop must lie on one chain. The slice must have 6 chains and
+the top 8, and no chain may exceed 110% of its level's mean length (Jacinth-MLS
+Specification, section 5). At the top a chain's length counts the slice
+chains that it passes.
+
+4 Scan Shift
+============
+
+``scripts/scan_flush.py`` writes a testbench that holds ``scan_en`` and
+``test_mode`` high and shifts at 100 MHz, runs it in four states from an
+unknown start, and judges the values sampled at every ``scan_out`` before
+each rising edge. Each chain gets 0011 repeated, rotated by its number, over
+its length and 64 cycles more, then zeros with a single one that is placed
+apart for each chain. The check passes when every output is known from the
+chain's traced length on, equals the input of that many cycles earlier
+(inverted when the chain has an odd number of stages), and the single one
+arrives after exactly that many cycles. It runs on the slice alone and on
+the whole block (the top's netlist with the slice's netlist in all four
+copies).
+
+The cells are the kit's models, copied at run time in both threshold
+flavours with their timing checks taken out. Flop and latch outputs get a
+10 ps delay, because in a simulation without delays a flop behind a clock
+buffer or clock gate would otherwise take the new value of a flop clocked
+before it.
+
+5 Control Outputs After Reset
+=============================
+
+``scripts/reset_xcheck.py`` writes a four-state testbench that starts every
+flop and macro word unknown, holds the data inputs low (``tms``,
+``ahb_hready`` and the ``out`` ready inputs high), and asserts all
+resets from time 0 (``rst_core_n`` for 32 core cycles, ``rst_fabric_n`` for
+16 fabric cycles, ``trst_n`` for two TCK cycles). The control outputs are
+sampled at every falling edge of the core clock until 1,500 core cycles,
+after the sweep and the opening of the ports. The check starts at 10 fabric
+cycles (22.2 ns), when the core and fabric resets have been low for more
+than their minimum lengths (``trst_n`` acts at once), and fails on any
+unknown or floating sample. The outputs are every
+ready and valid output, ``ahb_hreadyout``, ``ahb_hresp`` and ``tdo`` at the
+top, and in the slice ``desc_ready``, ``fb_ready``, ``dec_valid``,
+``add_valid``, ``cfg_done``, ``bist_done`` and ``busy`` (8 cycles into a
+16-cycle ``rst_n``, over 800 cycles).
+
+6 Flat Timing
+=============
+
+``scripts/flat_timing.tcl`` reads the slice's and the top's netlists, links
+the top, reads the top's parasitics and the slice's parasitics once under
+each of ``u_slice0`` to ``u_slice3`` (``read_spef -path``), and reads the
+mode's constraints from ``constraints/jacinth_mls/``. With a clock tree at
+both levels the clocks are propagated and the port budgets follow the
+tree's mean arrival. Each of func, shift, capture and bist is timed at SS
+and FF in a session of its own, so no generated latency mixes corners.
+``scripts/flat_timing.py`` tabulates worst setup and hold and fails on any
+negative slack or a missing session. The limit is the sign-off command's
+slack rule, applied to paths that cross the slice boundary and to the
+slices' own paths under the top's clocks.
+
+7 Clocks at the Port Registers
+==============================
+
+In the functional sessions, the rising-edge flops that a data port
+reaches, or that reach a data port, are collected across the hierarchy
+(slice flops included, macros and latches left out) with their early and
+late clock arrivals. ``scripts/check_clocks.py`` takes the midpoint of
+each, reports the mean (the insertion delay) and the spread per clock and
+corner, and fails when any flop lies further from its clock's mean than the
+larger of 5% of the period and 30 ps. This is the sign-off command's clocks
+rule for ASAP7, applied here with the slices' own netlists loading the
+top's tree. The limits are 55.6 ps for ``clk_core``, 111.1 ps for
+``clk_fabric`` and 2 ns for ``tck``. In the current netlists every port
+path starts or ends at a top flop, since the top registers each stream
+beside its pins.
+
+8 Slice Utilization
+===================
+
+``scripts/check_utilization.py`` divides the area of the slice's cells,
+taps and macros (fill and decap left out) by its core, taken as the extent
+of its rows. The outline sizes the core at 54% with every flop at its scan
+size, and cells are only added after it, so a figure under 53% means that
+cells were lost. The clock tree and repair have added 8 to 24% to the cell
+area of ASAP7 blocks between the scan netlist and routing. With 24% more
+than the outline's 2,911.1 um2 of cells, beside 32.8 um2 of taps and
+1,053.4 um2 of macros in a core of 7,339 um2, the figure reaches 64%, the
+upper bound.
+
+9 Threshold Voltages
+====================
+
+``scripts/check_vt.py`` counts the standard cells of each level's netlist
+by flavour (taps, fill and decap left out). SLVT may be at most 28% of the
+cells, and every flop, latch, clock gate and clock-tree buffer must be LVT
+(Jacinth-MLS Specification, section 6).
+
+10 Top Outline
+==============
+
+``scripts/check_outline.py`` reads the top's DEF and the slice's LEF. The
+die must be 1.4 to 1.6 times as tall as it is wide (planned 1.5), the four
+slices must stand in R0, south to north in order, with their west edges in
+line and within the 6.048 um west strip of the die, and no channel between
+slices (or below slice 0) may exceed 12 um (Jacinth-MLS Floorplan and Scan
+Plan, section 5).
+
+11 Static Drop Over Both Levels
+===============================
+
+``scripts/check_ir.py`` reads the drop of each supply net from the sign-off
+reports of both levels (the items ``drop/VDD`` and ``drop/VSS`` of the
+check ``ir``), adds the slice's and the top's, and scales the sum by 1.25,
+since static drop follows current. The result must be at most 3% on every
+rail (Jacinth-MLS Specification, section 6). A level over its own share
+(0.6% slice, 1.8% top) is noted, since the sign-off command judges that.
+
+12 Planted Faults
+=================
+
+Each check was seen to fail once on a bad input. ``make check-faults``
+plants the faults again and requires each failure line. The faults and the
+lines printed on the placed netlists are given in the following table.
+
+=================== ================================================= ===================================================
+Check               Planted fault                                     Line printed
+=================== ================================================= ===================================================
+check-chains        Slice netlist with ``SI`` of flop 400 of chain 2  FAIL  mls_slice chain 2: after 400 flops the chain
+                    left open (``scripts/netlist_fault.py chain``)    reaches nothing
+check-scan          The same netlist                                  FAIL  chain 2: 2255 unknown bits at scan_out[2]
+check-reset-x       Slice netlist with the input of the               FAIL  desc_ready unknown at 8896 ps
+                    ``desc_ready`` port buffer left open
+check-flat-timing   func at SS with 900 ps more setup uncertainty     FAIL  func SS: setup slack -973.5 ps, ...
+                    on clk_core (tests/cases/timing)
+check-clocks        A port register 80 ps late (tests/cases/clocks)   FAIL  SS clk_core: u_xbar.ready_q[0]/CLK is
+                                                                      +63.8 ps from the mean, limit 55.6
+check-utilization   Four rows packed to 87.5% (tests/cases/           UTILIZATION FAIL: 87.5% is outside 53 to 64%
+                    utilization)
+check-vt            Three of five cells in SLVT (tests/cases/vt)      FAIL  mls_slice: SLVT is 60.0% of the cells
+check-outline       Slice 2 flipped and 20.8 um above slice 1         FAIL  u_slice2 stands in FS, wanted R0
+                    (tests/cases/outline)
+check-ir            Slice VDD drop of 0.9% (tests/cases/ir)           FAIL  VDD: 3.06% at 1.25 times the workload
+=================== ================================================= ===================================================
+
+The netlist copies are written under ``build/`` from the current netlist,
+and the other inputs are kept in ``tests/cases/``.
+
+13 Results
+==========
+
+The results on the placed netlists of both levels, and on the routed
+netlists with the layouts' own parasitics, are given in the following
+table.
+
+=================== ========================================== ==========================================
+Check               Placed                                     Routed
+=================== ========================================== ==========================================
+check-chains        Pass: slice 830 to 831 (100.1% of the      Pass: the same chains
+                    mean), top 3,689 each (100.0%)
+check-scan          Pass: slice 2,655 cycles, block 11,235     Pass: the same
+check-reset-x       Pass: 10 slice and 19 top outputs known    Pass: the same
+check-flat-timing   Fail: setup -106.5 ps at SS (top,          Fail: shift hold -258.3 ps at SS and
+                    u_cfg.late_count), hold -10.5 ps at FF     -161.5 ps at FF (u_ahb.req to
+                    (slice, evict word to the cost macro)      u_bridge.u_req_sync.sync_stage1), capture
+                                                               hold -6.3 and -8.1 ps (rst_fabric_n to
+                                                               u_fabric_reset.u_sync.sync_stage1)
+check-clocks        Fail: no clock tree in the placed top      Pass: see section 14
+check-utilization   Pass: 56.1%                                Pass: 61.9%
+check-vt            Pass: slice 5.9%, top 5.9%                 Pass: slice 4.4%, top 7.6%
+check-outline       Pass: 186.192 x 276.750 um (1.486)         Pass: 185.760 x 276.750 um (1.490)
+check-ir            Fail: no sign-off report of either level   Fail: no sign-off report of the top
+=================== ========================================== ==========================================
+
+In both, the slices stand in R0 at x = 6.048 um with channels of 10.752 um
+(below slice 0) and 10.8 um. The placed hold miss at FF comes before hold
+repair, which the flow runs after the clock tree, and is gone once routed.
+In the routed block the functional and BIST modes keep 25.2 ps of setup
+slack at SS and 4.6 ps of hold slack at FF. The shift misses lie on the
+request of the configuration bridge into its core synchronizer, a path
+that is timed as synchronous in shift, where both roots run from the test
+clock. The capture misses lie on the fabric reset into the first stage of
+its synchronizer, which the tester drives in capture. Both end on the
+first stage of a synchronizer, which is not scanned.
+
+The slice's sign-off report gives a drop of 0.574% on VDD and 0.669% on
+VSS, so the top may take at most 1.73% on VSS for the sum to stay within 3%
+at 1.25 times the workload.
+
+14 Clock Arrival at the Port Registers
+======================================
+
+The insertion delay (mean arrival) and the spread of the routed block's
+port flops are given in the following table.
+
+======== =========== ========== ============== ============ ============
+Corner   Clock       Flops      Insertion (ps) Spread (ps)  Limit (ps)
+======== =========== ========== ============== ============ ============
+SS       clk_core    837        315.7          20.3         55.6
+SS       clk_fabric  85         59.9           0.9          111.1
+SS       tck         8          112.8          0.6          2,000
+FF       clk_core    837        185.0          18.1         55.6
+FF       clk_fabric  85         36.5           0.8          111.1
+FF       tck         8          69.2           1.0          2,000
+======== =========== ========== ============== ============ ============
