@@ -26,6 +26,10 @@ endef
 # netlist and its constraints are up to date, or each call redoes them. The
 # constraints are sourced from their own folder, since they read their
 # neighbours.
+# The tree builder's bounds on skew and on clock-pin slew at the slow
+# corner, in ps, go to the flow's CTS_ARGS.
+CLOCK_TREE_LIMITS ?= -max_skew 25 -max_slew 60
+
 # $(call layout,LEVEL,TARGETS)
 define layout
 	mkdir -p $(call RESULTS,$(1))
@@ -35,10 +39,27 @@ define layout
 	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	  BUILD_DIR=$(abspath build/$(1)) SLICE_DIR=$(abspath build/mls_slice) WORK_HOME=$(abspath build/$(1)/orfs) \
 	  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
-	  DONT_USE_CELLS='$(DONT_USE_CELLS_FLOW)' \
+	  LEVEL_SDC=$(abspath $(SDC_$(1))) CLOCK_TREE_LIMITS='$(CLOCK_TREE_LIMITS)' \
+	  DONT_USE_CELLS='$(DONT_USE_CELLS_LAYOUT)' \
 	  -o $(abspath $(call RESULTS,$(1)))/1_2_yosys.v -o $(abspath $(call RESULTS,$(1)))/1_2_yosys.sdc \
 	  $(foreach target,$(2),$(abspath $(call RESULTS,$(1))/$(target)))
 endef
+
+# Steps of the flow by their own make targets (do-6_report, run and the
+# like), in the level's environment.
+# $(call layout_steps,LEVEL,TARGETS[,VARIABLES])
+define layout_steps
+	$(3) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	  BUILD_DIR=$(abspath build/$(1)) SLICE_DIR=$(abspath build/mls_slice) WORK_HOME=$(abspath build/$(1)/orfs) \
+	  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+	  LEVEL_SDC=$(abspath $(SDC_$(1))) CLOCK_TREE_LIMITS='$(CLOCK_TREE_LIMITS)' \
+	  DONT_USE_CELLS='$(DONT_USE_CELLS_LAYOUT)' $(2)
+endef
+
+# A script of the level's own, run as a flow stage on the saved stages.
+# $(call layout_run,LEVEL,SCRIPT,LOG_STEM,VARIABLES)
+layout_run = $(call layout_steps,$(1),RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) run,$(4))
 
 # A script of OpenROAD commands on one saved stage, with the level's
 # libraries (of one corner, SS unless named) and constraints.
