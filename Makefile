@@ -5,7 +5,8 @@
 include flow/common.mk
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: synth-slice synth-top place-slice place-top abstract-slice \
+.PHONY: synth-slice synth-top place-slice place-top route-slice route-top views-slice abstract-slice \
+        views all signoff check-layout-final handoff-mls_slice handoff-jacinth_mls pictures eco-top \
         ci ci-flow check-layout model clean-layout
 
 # ================================================================ synthesis
@@ -30,36 +31,65 @@ build/mls_slice/outline.mk build/jacinth_mls/outline.mk: build/mls_slice/synth.v
 # ============================================================ slice layout
 # Each stage keeps its database. FROM=3_3 (a stage's number) restarts the
 # layout at that stage and keeps the ones before it; without it the layout
-# starts again from the floorplan.
-FROM ?= 1_9
+# starts again from the floorplan. ROUTE_FROM does the same for the stages
+# from the clock tree on, which start again at the tree by default.
+FROM       ?= 1_9
+ROUTE_FROM ?= 4_1
+# $(call restart_layout,LEVEL,FIRST_STAGE)
 restart_layout = for stage in $(call RESULTS,$(1))/[0-9]_*; do \
 	  [ -e "$$stage" ] || continue; \
 	  number=$$(basename $$stage | cut -c1-3); \
-	  if [ "$$(printf '%s\n%s\n' $(FROM) $$number | sort | head -1)" = "$(FROM)" ]; then rm -f $$stage; fi; \
+	  if [ "$$(printf '%s\n%s\n' $(2) $$number | sort | head -1)" = "$(2)" ]; then rm -f $$stage; fi; \
 	done
 
-LAYOUT_HOOKS := $(foreach hook,pin_util scan_swap scan_stitch tapcell placed_report,flow/common/$(hook).tcl)
+LAYOUT_HOOKS := $(foreach hook,pin_util scan_swap scan_stitch tapcell placed_report clock_pre clock_post straps,flow/common/$(hook).tcl)
+
+# The GDS keeps each pin shape on the drawing layer of its metal too, since
+# the flow writes pins on the pin purpose alone and a wire of the next level
+# that ends on a pin would meet no metal.
+# $(call final_copies,LEVEL)
+final_copies = \
+	cp $(call RESULTS,$(1))/6_final.def build/$(1)/final.def && \
+	cp $(call RESULTS,$(1))/6_final.v build/$(1)/final.v && \
+	cp $(call RESULTS,$(1))/6_final.spef build/$(1)/final.spef && \
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd input=$(call RESULTS,$(1))/6_final.gds \
+	  -rd output=build/$(1)/final.gds -r flow/common/gds_pins.py
 SLICE_FLOW   := $(wildcard flow/mls_slice/*) $(LAYOUT_HOOKS)
 
 place-slice: build/mls_slice/placed.def
 
 build/mls_slice/placed.def: build/mls_slice/synth.v build/mls_slice/outline.mk $(SLICE_FLOW)
-	$(call restart_layout,mls_slice)
+	$(call restart_layout,mls_slice,$(FROM))
 	$(call layout,mls_slice,3_place.odb)
 
-# The abstract of the placed slice stands in the top until the slice is
-# routed. Each corner's view is written in a session of its own.
+# Clock tree, routing, fill and GDS, then the sign-off copies of the
+# database, GDS, netlist and parasitics.
+route-slice: build/mls_slice/final.def
+
+build/mls_slice/final.def build/mls_slice/final.gds &: build/mls_slice/placed.def $(SLICE_FLOW)
+	$(call restart_layout,mls_slice,$(ROUTE_FROM))
+	$(call layout,mls_slice,6_final.gds)
+	$(call final_copies,mls_slice)
+
+# The slice's views for the top come from the routed slice and its
+# extracted parasitics: its LEF, a timing view for each corner, each written
+# in a session of its own, with the GDS and netlist beside them.
 SLICE_VIEWS := $(foreach corner,ss tt ff,build/mls_slice/mls_slice_$(corner).lib)
 
-abstract-slice: build/mls_slice/mls_slice.lef $(SLICE_VIEWS)
+views-slice: build/mls_slice/mls_slice.lef $(SLICE_VIEWS)
+abstract-slice: views-slice
 
 export VIEW_SDC := $(abspath constraints/mls_slice/views.sdc)
 export PLATFORM_DIR
 
-build/mls_slice/mls_slice.lef $(SLICE_VIEWS) &: build/mls_slice/placed.def flow/common/abstract.tcl
-	VIEW_CORNER=FF $(call layout_script,mls_slice,build/mls_slice/placed.odb,flow/common/abstract.tcl,build/mls_slice/abstract_ff.log,FF)
-	VIEW_CORNER=TT $(call layout_script,mls_slice,build/mls_slice/placed.odb,flow/common/abstract.tcl,build/mls_slice/abstract_tt.log,TT)
-	VIEW_CORNER=SS $(call layout_script,mls_slice,build/mls_slice/placed.odb,flow/common/abstract.tcl,build/mls_slice/abstract_ss.log,SS)
+SLICE_FINAL_ODB := $(call RESULTS,mls_slice)/6_final.odb
+slice_view = VIEW_CORNER=$(1) LEVEL_SPEF=$(abspath build/mls_slice/final.spef) \
+	$(call layout_script,mls_slice,$(SLICE_FINAL_ODB),flow/common/abstract.tcl,build/mls_slice/abstract_$(1).log,$(1))
+
+build/mls_slice/mls_slice.lef $(SLICE_VIEWS) &: build/mls_slice/final.def flow/common/abstract.tcl constraints/mls_slice/views.sdc
+	$(call slice_view,SS)
+	$(call slice_view,TT)
+	$(call slice_view,FF)
 
 # ============================================================== top layout
 TOP_FLOW := $(wildcard flow/jacinth_mls/*) $(LAYOUT_HOOKS)
@@ -68,8 +98,80 @@ place-top: build/jacinth_mls/placed.def
 
 build/jacinth_mls/placed.def: build/jacinth_mls/synth.v build/jacinth_mls/outline.mk \
                               build/mls_slice/mls_slice.lef $(SLICE_VIEWS) $(TOP_FLOW)
-	$(call restart_layout,jacinth_mls)
+	$(call restart_layout,jacinth_mls,$(FROM))
 	$(call layout,jacinth_mls,3_place.odb)
+
+route-top: build/jacinth_mls/final.def
+
+build/jacinth_mls/final.def build/jacinth_mls/final.gds &: build/jacinth_mls/placed.def build/mls_slice/final.gds $(TOP_FLOW)
+	$(call restart_layout,jacinth_mls,$(ROUTE_FROM))
+	$(call layout,jacinth_mls,6_final.gds)
+	$(call final_copies,jacinth_mls)
+
+# ====================================================================== ECO
+# Hold repair of each test mode on the routed top (flow/common/eco_hold.tcl),
+# one session a mode, then the final report and GDS again.
+ECO_MODES ?= capture shift
+
+eco-top: build/jacinth_mls/final.def
+	$(foreach mode,$(ECO_MODES),$(call layout_run,jacinth_mls,flow/common/eco_hold.tcl,eco_$(mode),\
+	  ECO_MODE_SDC=$(abspath constraints/jacinth_mls/$(mode).sdc)) &&) true
+	$(call layout_steps,jacinth_mls,do-6_report do-gds)
+	$(call final_copies,jacinth_mls)
+
+# ================================================================= hand-off
+# Each level's GDS, netlist, parasitics, DEF and written constraints, and
+# the slice's LEF and timing views, gathered under build/handoff/.
+HANDOFF := build/handoff
+
+views: handoff-mls_slice handoff-jacinth_mls
+all: views
+
+handoff-mls_slice: build/mls_slice/final.def build/mls_slice/mls_slice.lef $(SLICE_VIEWS)
+	mkdir -p $(HANDOFF)/mls_slice
+	cp build/mls_slice/mls_slice.lef $(SLICE_VIEWS) $(HANDOFF)/mls_slice/
+	$(call handoff_level,mls_slice)
+
+handoff-jacinth_mls: build/jacinth_mls/final.def
+	mkdir -p $(HANDOFF)/jacinth_mls
+	$(call handoff_level,jacinth_mls)
+
+# $(call handoff_level,LEVEL)
+handoff_level = \
+	cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds && \
+	cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v && \
+	cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef && \
+	cp build/$(1)/final.def $(HANDOFF)/$(1)/$(1).def && \
+	cp $(call RESULTS,$(1))/6_final.sdc $(HANDOFF)/$(1)/$(1).sdc
+
+# Layout pictures of both routed levels for the run records.
+PICTURE_LEFS_mls_slice    = $(FLOW_LEFS_mls_slice)
+PICTURE_LEFS_jacinth_mls  = $(TECH_LEF) $(LAYOUT_LEFS_jacinth_mls)
+
+pictures: runs/mls_slice.png runs/jacinth_mls.png
+
+runs/%.png: build/%/final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS_$*)' PICTURE_DEF=$< \
+	  PICTURE_RESOLUTION=$(if $(filter jacinth_mls,$*),0.5,0.25) PICTURE_PNG=$@ \
+	  openroad -no_init -exit flow/common/picture.tcl > build/$*/picture.log 2>&1
+
+# ================================================================== sign-off
+# Every level from a clean layout to GDS, then the sign-off command on each,
+# one after the other, since a whole run takes most of the machine's memory
+# budget.
+signoff:
+	rm -rf build/mls_slice/orfs build/jacinth_mls/orfs build/mls_slice/synth.v build/jacinth_mls/synth.v
+	$(MAKE) all
+	$(MAKE) check-layout-final
+	signoff run signoff/mls_slice.toml -j $(FLOW_THREADS)
+	signoff run signoff/jacinth_mls.toml -j $(FLOW_THREADS)
+
+check-layout-final: build/jacinth_mls/final.def
+	$(PYTHON) scripts/check_layout.py --level mls_slice --def build/mls_slice/final.def \
+	  --config flow/mls_slice/config.mk --outline build/mls_slice/outline.tcl --lef $(LAYOUT_LEFS_mls_slice)
+	$(PYTHON) scripts/check_layout.py --level jacinth_mls --def build/jacinth_mls/final.def \
+	  --config flow/jacinth_mls/config.mk --outline build/jacinth_mls/outline.tcl \
+	  --block-def build/mls_slice/final.def --block-chains 6 --lef $(LAYOUT_LEFS_jacinth_mls)
 
 # ======================================================================= CI
 # The slice from a clean build: placement, the checks of the placed

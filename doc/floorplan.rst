@@ -48,9 +48,11 @@ acceptance, and the cost macro's read data feeds the forwarding window's
 match and the M1 multipliers east of it. Both macros therefore stand in the
 west third, flush with the south edge, and are turned MY so that their pin
 edge (all pins on M4, on one edge) faces east toward that logic. The policy
-macro takes the south-west corner. The cost macro stands 14.04 um east of
-it, so that the rows between them are long enough for taps and hold the
-logic that serves the policy pins; a shorter gap would lose its rows. In
+macro takes the south-west corner. The cost macro stands 14.248 um east of
+it, so that the rows between them are 14.04 um long, enough for taps, once
+they lose the row halo on both sides and two sites to the site grid. They
+hold the logic that serves the policy pins; a shorter gap would lose its
+rows. In
 the placed slice the W registers settle in the rows above and between the
 macros, beside the descriptor pins, and the F registers east of the cost
 macro.
@@ -61,12 +63,14 @@ The macro places are given in the following table.
 Instance            Macro            Origin (um)   Size (um)      Orientation
 =================== ================ ============= ============== =============
 u_policy.u_macro    fakeram7_256x32  0, 0.288      8.36 x 42.0    MY
-u_cost.u_macro      fakeram_256x64   22.400, 0.288 16.72 x 42.0   MY
+u_cost.u_macro      fakeram_256x64   22.608, 0.288 16.72 x 42.0   MY
 =================== ================ ============= ============== =============
 
 The macros lie 18 nm above the core's edge, since the placer sets their pins
-on the M4 tracks. Rows stop at the macro edges with no halo; every row piece
-beside a macro is either 14 um or longer or the full width.
+on the M4 tracks. Rows stop 0.05 um short of each macro side, because the
+macro edges lie off the site grid and a rail that ends closer to a macro's
+obstruction breaks the M1 and M2 spacing rules. Every row piece beside a
+macro is either 14 um or longer or the full width.
 
 3 Slice Pins
 ============
@@ -90,19 +94,30 @@ South       scan_en, test_mode, scan_in, scan_out (middle 40%)      14
 
 The slow ports that serve the macros (configuration, sweep, BIST) come in
 lowest, beside the macros, and the link state highest, beside the
-predictor. Pins are locked once placed, so that later stages keep them.
+predictor. Every group gets at least 1.2 um of edge. Side pins keep 0.1 um
+off the rows of the M6 strap pairs (section 4), since a pin beside the end
+of a strap has no way into the core on its own layer. The test pins are
+spread over their stretch, not packed, because neighbouring pins at the
+least distance leave their M4 access jogs at the die edge too close. Pins
+are locked once placed, so that later stages keep them.
 
 4 Slice Power Grid
 ==================
 
 The cells take VDD and VSS on M1 and M2 rails along the rows. M5 straps
-(0.120 um, pitch 5.4 um) cross every rail and the macros' M4 supply rails,
-and M6 straps (0.288 um, pitch 5.4 um) cross the M5 straps. The M5 and M6
-straps run to the die edge and are the partition's supply pins, which the
-top's M7 straps reach. The slice's share of the static drop is 0.6%
-(3.8 mV at 0.63 V). A rail carries the current of at most 2.7 um of row to
-a strap on either side, so the rails add well under 1 mV, and the grid is
-judged at sign-off from the top's bumps.
+(0.120 um, pitch 4.32 um, from x = 2.0 um) cross every rail and the
+macros' M4 supply rails, and M6 straps (0.288 um, pitch 5.4 um) cross the
+M5 straps. The M5 and M6 straps run to the die edge and are the
+partition's supply pins, which the top's M7 straps reach. The M5 offset
+keeps every strap pair at least 0.6 um from the macros' pin edges
+(x = 8.36 and 39.33 um), because the vias of a pair that straddles a pin
+edge shut the M4 pins there in.
+
+The slice's share of the static drop is 0.6% (3.8 mV at 0.63 V), judged at
+sign-off with the slice fed at its M6 pins. At a pitch of 5.4 um the
+rails between the two macros read 0.669% (VSS). At 4.32 um a rail carries
+the current of at most 2.2 um of row to a strap, and the drop read 0.401%
+(2.5 mV).
 
 5 Top Outline
 =============
@@ -143,7 +158,13 @@ beside slice k, one channel east of it so that the slice's east pins keep a
 plain channel, turned MY with its pins toward the tracker logic of the
 column. Placement is left free in the column; the crossbar and output
 registers settle at the east edge beside their pins, and the backlog unit
-at mid-height between the slices that it serves.
+at mid-height between the slices that it serves. Rows stop 0.05 um short of every macro
+edge (in x and y), since the macros stand 48 nm off a row edge on the M4
+track grid and a rail on that edge would come too close to their
+obstruction. The last 40 um of each channel between slices, above a
+slice's link and backlog pins, carries a soft placement blockage: the
+column's wires turn into those pins there, and with cells in it the
+channels' east ends asked up to 154% of what the router can fill.
 
 The pins are placed as given in the following table.
 
@@ -167,9 +188,17 @@ supply pins, M8 straps (1.6 um, pitch 8 um) cross them, and M9 straps
 (1.6 um, pitch 8 um) carry the current from the bumps. Vias from M6 to M7
 take a cut pitch of 0.078 um and from M8 to M9 of 0.114 um, as the kit's
 spacing rules need. The reorder-release banks get M5 straps of their own
-over their M4 rails. VDD and VSS bumps alternate on a 50 um checkerboard
-from (25, 25) um; each bump feeds the straps of its net under its pad. The
-top's share of the static drop is 1.8%.
+over their M4 rails. The slices' macro grid joins their M6 pins to the M7
+straps that pass over them. M8 and M9 take the extraction rules'
+resistance (8.4 and 8.9 mohm/um) for the flow's own drop analysis, which
+stops on layers without one.
+
+VDD and VSS bumps alternate on a 50 um checkerboard from (25, 25) um, VDD
+first, so each rail's nearest bumps are 71 um apart. The 20 bumps that fit
+the die with a 16 um pad (4 by 5) feed the M9 straps of their net under the
+pad, at points every 2 um along each strap (180 points for each net), which
+``flow/jacinth_mls/bumps.py`` finds in the routed DEF for the sign-off
+configuration. The top's share of the static drop is 1.8%.
 
 8 Scan Plan
 ===========
@@ -188,16 +217,21 @@ Level           Chains   Order and ends                               Flops
 =============== ======== ============================================ ===========
 mls_slice       6        One vertical strip each, north on its west   830 or 831
                          half and south on its east half; scan_in[i]
-                         to a DLLx1 lockup on scan_out[i]
+                         to a DLLx1 lockup, and a BUFx4 at the
+                         scan_out[i] pin
 jacinth_mls     8        scan_in[i], slice chains 3i mod 6 to +2 of   1,215 own,
                          slice i / 2, then a horizontal band of the   3,706 in all
-                         top's flops in band order, to scan_out[i];
-                         a DLLx1 lockup where the band passes from
-                         clk_core to clk_fabric
+                         top's flops in band order, its clk_fabric
+                         flops first and its clk_core flops last, to
+                         scan_out[i]; a DLLx1 lockup at each change
+                         of clock
 =============== ======== ============================================ ===========
 
-The top's flops follow the partitions, so that each partition's output
-lockup feeds a flop in its own band rather than a port on the far side of
+Every chain ends on clk_core, which times the scan outputs; a chain that
+ended on a clk_fabric flop would carry that clock's data to a port timed
+by clk_core. The top's flops follow the partitions, so that each
+partition's output lockup feeds a flop in its own band rather than a port
+on the far side of
 the die. Every chain is within 110% of its level's mean. ``scan_en`` drives
 every scan flop, clock gate and partition through a tree built after
 stitching: leaves of about 48 pins at the centres of a square grid of
@@ -216,6 +250,12 @@ wires, the channels between slices (at most 12 um), and the chains traced
 through the netlist from each scan_in to its scan_out port: their number,
 their balance and that every scan flop is on one.
 
+On a routed DEF (``make check-layout-final``) the utilization leaves out
+filler and decap cells, and the chains are traced through repair buffers,
+delay cells and inverter pairs, taking only an element reached through an
+even number of inverters, since hold repair puts delay cells and
+inverters on the scan links. Both routed levels pass every rule.
+
 The script was seen to fail on a copy of the placed slice whose cost macro
 was turned to R0 in the DEF and whose settings named M7 as the top routing
 layer. It printed the two faults below and ended with status 1.
@@ -225,3 +265,52 @@ layer. It printed the two faults below and ended with status 1.
   FAIL  macro orientation: u_cost.u_macro is N, wanted MY
   FAIL  routing layers: MAX_ROUTING_LAYER M7, wanted M6
   mls_slice: 21 passed, 2 failed
+
+10 Clock Trees
+==============
+
+The clock trees of both levels, and the way SRAM and slice clock pins are
+hung on them, are given in the clock tree document (Jacinth-MLS Clock
+Trees). Both levels repair timing after the tree at SS and FF together,
+with 5 ps of setup in hand. Hold is repaired with 10 ps in hand in the
+slice, which reads 4 to 6 ps worse in flat timing than alone, and 2 ps at
+the top. Layout frees the HB delay cells for hold repair, since nearly
+every scan link (QN to SI, with no logic between) misses hold at FF by a
+few picoseconds.
+
+11 Routing
+==========
+
+The slice routes on M2 to M6 and the top on M2 to M7, with clocks from M4
+up. The slice keeps the platform's global-route reserve of 25% on every
+layer. At the top M2 to M5 keep 25% and M6 and M7 10%, set before global
+routing only, because every wire over the slices and the backlog's
+broadcast to all four of them runs on M7. ASAP7's technology LEF has no
+antenna rules, so the repair after global and detailed routing finds
+nothing. Every row is filled with the platform's filler and decap cells
+after routing.
+
+The routed results are given in the following table.
+
+=============== ============ ============ ============= ===============
+Level           Wire (um)    Global-route  Router        From placement
+                             overflow      markers       to GDS
+=============== ============ ============ ============= ===============
+mls_slice       137,677      0             0             36 s
+jacinth_mls     494,329      37            0             2 min 24 s
+=============== ============ ============ ============= ===============
+
+12 Views and GDS
+================
+
+The GDS of each level keeps every pin shape on the drawing layer of its
+metal as well as on the pin purpose (``flow/common/gds_pins.py``), since the
+flow writes pins on the pin purpose alone and a wire of the next level that
+ends on a pin would otherwise meet no metal. The slice's views for the top
+come from the routed slice and its extracted parasitics: its LEF, with
+every used layer blocked over the die, and a timing view for each corner
+(SS, TT, FF), each written in a session of its own from constraints
+without driving cells, so that no view carries another corner's delays or
+the clock port's driver. ``make views`` gathers the GDS, netlist, SPEF,
+DEF and written constraints of both levels, and the slice's LEF and
+Liberty, under ``build/handoff/``.

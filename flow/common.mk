@@ -64,5 +64,13 @@ FLOW_LEFS_mls_slice   := $(TECH_LEF) $(CELL_LEFS) $(foreach m,$(MACROS_mls_slice
 DONT_USE_CELLS_FLOW := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG* \
                        DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
+# Layout frees the HB delay cells (HB1xp67 to HB4xp67) for hold repair,
+# since nearly every scan link (QN to SI) misses hold at FF by a few ps and
+# one delay cell mends a link that takes two or three BUFx2. Every other
+# thin cell stays barred.
+THIN_CELLS_BUT_DELAYS := A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+                         O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7*
+DONT_USE_CELLS_LAYOUT := $(filter-out *xp*_ASAP7*,$(DONT_USE_CELLS_FLOW)) $(THIN_CELLS_BUT_DELAYS)
+
 # ------------------------------------------------------------ build folders
 RESULTS = build/$(1)/orfs/results/asap7/$(1)/base

@@ -13,3 +13,22 @@ place-top-03,jacinth_mls,detailed placement,-340.9,-458.0,10.7,,,6253.0,36112,re
 place-top-04,jacinth_mls,detailed placement,17.6,0.0,11.0,,,6261.2,36351,constraints of 04:14 (test_mode on clk_fabric); worst out2_ready into the crossbar FIFO flags; SLVT 3.7%
 ci-01,mls_slice,global placement,,,,,,,,first CI checks: 12 lockup supply pins unconnected; grid check failed on unlegalized cells
 ci-02,mls_slice,detailed placement,,,,,,,,CI passes in 36 s: checks clean; equivalence exit 0 in 9 s; 23 layout rules pass
+route-slice-01,mls_slice,detailed route,,,,,,,,stopped: DRT-0073 6 west M6 pins with no access beside the ends of M6 straps
+route-slice-02,mls_slice,detailed route,33.6,0.0,9.9,4,324,,,pins kept off strap rows; M1/M2 rails 10 nm from the policy macro; packed south test pins (EOL on M4)
+route-slice-03,mls_slice,detailed route,34.5,0.0,9.9,,55,,,row halo 0.05 um and wider macro gap; M4 pins at the cost macro edge shut in by M5 strap vias
+route-slice-04,mls_slice,final,50.3,0.0,8.5,0,0,3465.9,19742,M5 straps offset 2.0 um; sign-off slice-01 whole: IR VSS 0.669% of 0.6; 6 scan_out without port buffer
+route-slice-05,mls_slice,final,72.1,0.0,7.4,0,0,,,M5 pitch 4.32 um and scan_out port buffers; sign-off slice-02 (slack electrical ir routing): IR 0.401%; only stale pending rows fail
+route-top-01,jacinth_mls,global route,-413.1,,,590,,,,slice insertion delay misread (11.5 ps for 179); slices clocked 179 ps late; 11405 hold buffers; stopped
+route-top-02,jacinth_mls,final,52.8,0.0,4.7,478,8,,,slices hung at the tree's arrival less 179 ps; M1/M2 rails under the reorder macros' south edges (8 shorts)
+route-top-03,jacinth_mls,global route,,,,2737,,,,row halo 0.3 um in y; congestion at the channels' east ends; stopped
+route-top-04,jacinth_mls,global route,,,,3507,,,,halo 0 (after the tree +15.7 ps and hold +5.8 ps); macros lifted 0.096 um; slice with 4.32 um M5 pitch; 8434 hold buffers; stopped
+route-top-05,jacinth_mls,global route,,,,2232,,,,M6/M7 global-route reserve 0.10 (from 0.25); stopped
+route-top-06,jacinth_mls,global route,,,,2248,,,,hold margin 2 ps (from 10); hold repair still at its cap of 8434 buffers; stopped
+route-top-07,jacinth_mls,global route,,,,2543,,,,HB delay cells freed for hold: 5992 hold buffers; stopped
+route-top-08,jacinth_mls,final,19.3,0.0,,19,8,,,soft blockage over the last 40 um of each channel; 8 spacing markers at the lifted macros' north edges
+route-top-09,jacinth_mls,final,35.4,0.0,3.5,6,0,,,row halo 0.05 um in x and y; macros not lifted; routed clean in 2:11 from placement; sign-off top-01 whole
+route-top-10,jacinth_mls,final,47.7,0.0,7.6,37,0,,,chains end on clk_core; clk_fabric root delayed by 11 BUFx4 to 353 ps against clk_core's 344 ps; 2:24 from placement
+signoff-slice-01,mls_slice,sign-off,50.3,0.0,8.5,,0,3465.9,19742,whole run on route-slice-04: FAIL; 17 min 12 s; 4.1 GB; IR 0.669% of 0.6; scan_out port buffers; bench tests resets pressure r4_policy fail
+signoff-slice-02,mls_slice,sign-off,72.1,0.0,7.4,,0,,,slack electrical ir routing on route-slice-05: IR 0.401%; only stale pending rows fail
+signoff-top-01,jacinth_mls,sign-off,52.4,,-263.2,,0,7436.5,52950,whole run on route-top-09: FAIL; 53 min 17 s; 8.8 GB; IR 1.52%; hold shift -263 ps; crossings scan_out[7]; structure 136 names; gatesim seed1 r4_policy
+signoff-top-02,jacinth_mls,sign-off,,,-38.6,,,,,slack electrical structure crossings on route-top-10: one hold end left (rst_fabric_n synchronizer) in shift and capture

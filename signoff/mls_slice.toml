@@ -113,3 +113,22 @@ reason = "feedback fields that only the top's duplicate tracker reads, and reser
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the slice has no reset synchronizer to bypass, and the port keeps the boundary of all four copies alike"
+
+# ============================================================================
+# Coverage exclusions
+# ============================================================================
+
+[[coverage.exclude]]
+module = "mls_march"
+text   = ["if (launch) begin"]
+reason = "run is low when reset ends and the engine returns to IDLE only with run low, so run always rises in IDLE with run_prev low and launches"
+
+[[coverage.exclude]]
+module = "mls_slice_feedback"
+text   = ["if (word_valid && queued_valid[1]) begin"]
+reason = "fb_ready is low while a word waits and for three cycles after a miss, and two registers lie between it and the queue, so no third word arrives while two wait"
+
+[[coverage.exclude]]
+module = "mls_slice_policy"
+text   = ["end else if (wait_count != '1) begin"]
+reason = "hold_desc at a wait of 15 empties the W stage within three cycles and fires the access, so the wait never reaches 31"

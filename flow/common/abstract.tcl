@@ -11,10 +11,26 @@ foreach lib $::env(LEVEL_LIBS) {
   read_liberty $lib
 }
 read_db $::env(LEVEL_ODB)
-read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
+# ------------------------------------------------------------ constraints
+# The routed slice has its tree, so the budgets count from its registers'
+# mean arrival, and the model carries the tree's latency from the clock pin.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+# ------------------------------------------------------------ parasitics
+if { [info exists ::env(LEVEL_SPEF)] } {
+  read_spef $::env(LEVEL_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------ views
 set corner [string tolower $::env(VIEW_CORNER)]
 write_timing_model -library_name mls_slice_$corner -cell_name mls_slice $::env(BUILD_DIR)/mls_slice_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/mls_slice.lef
+if { $corner == "ss" } {
+  write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/mls_slice.lef
+}

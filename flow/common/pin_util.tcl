@@ -14,8 +14,11 @@ proc port_names { patterns } {
 }
 
 # Gives each group of ports its own stretch of one edge, from low to high,
-# in proportion to its number of pins.
+# in proportion to its number of pins. Every stretch is at least 1.2 um
+# long, so that a small group still holds slots beside a strap row that
+# the pin placer must leave out.
 proc spread_groups { edge low high groups } {
+  set least 1.2
   set counts {}
   set total 0
   foreach group $groups {
@@ -24,9 +27,10 @@ proc spread_groups { edge low high groups } {
     incr total $count
   }
 
+  set free [expr {($high - $low) - $least * [llength $groups]}]
   set start $low
   foreach group $groups count $counts {
-    set end [expr {$start + ($high - $low) * double($count) / $total}]
+    set end [expr {$start + $least + $free * double($count) / $total}]
     set_io_pin_constraint -region $edge:[format %.3f $start]-[format %.3f $end] \
       -pin_names [port_names $group]
     set start $end

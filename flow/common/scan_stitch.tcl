@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
 set ::lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set ::port_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 
 proc center { inst } {
   set box [$inst getBBox]
@@ -81,7 +82,10 @@ set main_domain [lindex [lsort -stride 2 -index 1 -integer -decreasing $domains]
 # strips in a partition, whose scan pins are spread along its south edge,
 # and horizontal bands at the top, whose chain k runs on into the slice of
 # band k / 2. Each strip is walked in bands of eight rows taken alternately
-# east and west, the main clock first.
+# east and west. At the top the other clocks' flops come first and the main
+# clock's last, so that every chain ends on the clock that times the scan
+# outputs; a chain that ended on a clk_fabric flop would carry that clock's
+# data to a port timed by clk_core.
 set band [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set strip_axis [expr {$::env(SCAN_STRIPS) == "vertical" ? 1 : 2}]
 set ordered [lsort -integer -index $strip_axis $flops]
@@ -115,12 +119,13 @@ for { set index 0 } { $index < $chain_count } { incr index } {
     set chain [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 1] \
                       [serpentine [lrange $strip $half end] $band 0]]
   } else {
-    set chain [serpentine [lsearch -all -inline -index 3 -exact $strip $main_domain] $band 1]
+    set chain {}
     foreach domain [lsort [dict keys $domains]] {
       if { $domain != $main_domain } {
         set chain [concat $chain [serpentine [lsearch -all -inline -index 3 -exact $strip $domain] $band 1]]
       }
     }
+    set chain [concat $chain [serpentine [lsearch -all -inline -index 3 -exact $strip $main_domain] $band 1]]
   }
   lappend chains $chain
 }
@@ -208,7 +213,16 @@ for { set index 0 } { $index < $chain_count } { incr index } {
         odb::dbNet_destroy $port_net
       }
     }
-    $scan_out connect $out_net
+    # The latch drives the port through a buffer of its own at the pin, as
+    # every other switching port does.
+    set buffer [odb::dbInst_create $block $::port_buffer_master "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $out_net
+    set port_out_net [odb::dbNet_create $block "scan_out_buffer_${index}_y"]
+    [$buffer findITerm Y] connect $port_out_net
+    $scan_out connect $port_out_net
+    lassign [$scan_out getFirstPinLocation] found pin_x pin_y
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
   } else {
     foreach sink $sinks {
       $sink connect $previous_net

@@ -10,7 +10,7 @@ export DESIGN_NICKNAME = jacinth_mls
 export PLATFORM        = asap7
 
 # ================================================================ libraries
-# The slice enters as its abstract and its slow timing view.
+# The slice enters as the abstract and timing views of the routed slice.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER       = WC
 
@@ -18,6 +18,15 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(SLICE_DIR)/mls_slice.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(SLICE_DIR)/mls_slice_ss.lib
+
+# Repair sees the slow and the fast corner at once, each with the slice's
+# view of that corner.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(SLICE_DIR)/mls_slice_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(SLICE_DIR)/mls_slice_ff.lib
+export ADDITIONAL_GDS = $(SLICE_DIR)/final.gds
 
 # ================================================================ floorplan
 include $(BUILD_DIR)/outline.mk
@@ -27,8 +36,12 @@ export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/common/scan_swap.tcl
 export TAPCELL_TCL        = $(FLOW_ROOT)/common/tapcell.tcl
 export PDN_TCL            = $(FLOW_ROOT)/jacinth_mls/pdn.tcl
 
-export MACRO_ROWS_HALO_X = 0
-export MACRO_ROWS_HALO_Y = 0
+# Rows stop 0.05 um short of every macro edge. The reorder macros' east
+# edges lie off the site grid, as in the slice, and the macros stand on the
+# M4 track grid, 48 nm off a row edge, so a rail on the row edge beside them
+# would come closer to their obstruction than the M1 and M2 spacing allows.
+export MACRO_ROWS_HALO_X = 0.05
+export MACRO_ROWS_HALO_Y = 0.05
 
 # =================================================================== layers
 export MIN_ROUTING_LAYER     = M2
@@ -46,3 +59,34 @@ export TNS_END_PERCENT       = 100
 export SCAN_CHAINS  = 8
 export SCAN_STRIPS  = horizontal
 export SCAN_EXCLUDE = sync_stage u_tap\\.
+
+# =============================================================== clock tree
+# As in the slice: a BUFx24 root with BUFx12f/BUFx8 branches sized for M5,
+# the reorder SRAMs hung on the register leaves, and each slice's clock pin
+# on the tree net whose arrival leads the top's registers by the slice's
+# own insertion delay (flow/common/clock_post.tcl).
+export PRE_CTS_TCL            = $(FLOW_ROOT)/common/clock_pre.tcl
+export POST_CTS_TCL           = $(FLOW_ROOT)/common/clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -root_buf BUFx24_ASAP7_75t_L \
+                                -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+                                -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
+                                -apply_ndr root_only $(CLOCK_TREE_LIMITS)
+
+# Hold is repaired with 2 ps in hand. Most hold repair at the top is on
+# the scan links (QN to SI), and at 10 ps it took 8,400 buffers after the
+# tree, which crowded the channels' east ends past what global routing can
+# fill.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN  = 2
+
+# ================================================================== routing
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_ROOT)/jacinth_mls/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# =================================================================== finish
+# M8 and M9 get the extraction rules' resistance for the flow's own drop
+# analysis, which stops on layers without one.
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/jacinth_mls/final_rc.tcl
+export SKIP_REPORT_METRICS  = 1

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_ROOT)/common/pin_util.tcl
+source $::env(FLOW_ROOT)/common/straps.tcl
 source $::env(BUILD_DIR)/outline.tcl
 
 lassign [ord::get_die_area] die_lx die_ly die_ux die_uy
@@ -52,6 +53,22 @@ for { set index 0 } { $index < 4 } { incr index } {
     -location [list $bank_x [lindex $slice_y $index]] -orientation MY
 }
 
+# ------------------------------------------------------- channel mouths
+# The east end of each channel between slices, above a slice's link and
+# backlog pins, is where the wires of the column turn in to those pins.
+# Placement keeps out of its last 40 um (a soft blockage), so that the cells
+# of the column stay in the column and the channel's tracks stay free.
+set mouth_length 40.0
+set slice_east [expr {$die_lx + $west_strip + $slice_width}]
+for { set index 0 } { $index < 3 } { incr index } {
+  set low  [expr {[lindex $slice_y $index] + $slice_height}]
+  set high [lindex $slice_y [expr {$index + 1}]]
+  set mouth [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu [expr {$slice_east - $mouth_length}]] [ord::microns_to_dbu $low] \
+    [ord::microns_to_dbu $slice_east] [ord::microns_to_dbu $high]]
+  $mouth setSoft
+}
+
 foreach inst [find_macros] {
   $inst setPlacementStatus LOCKED
   set box [$inst getBBox]
@@ -97,7 +114,8 @@ set_io_pin_constraint -region top:$column_lx-$die_ux \
 set_io_pin_constraint -region bottom:$column_lx-$die_ux \
   -pin_names [port_names {scan_en test_mode scan_in* scan_out* tck tms tdi tdo trst_n}]
 
-place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks \
+  {*}[strap_exclusions {left right}]
 
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {

@@ -2,6 +2,8 @@
 # pdn.tcl - top power grid, rails to M9
 # ============================================================================
 
+source $::env(FLOW_ROOT)/common/straps.tcl
+
 # --------------------------------------------------------------- connections
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -18,7 +20,8 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 1.500
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 1.500
+add_pdn_stripe -grid core -layer M6 -width $::m6_strap_width -spacing $::m6_strap_spacing \
+  -pitch $::m6_strap_pitch -offset $::m6_strap_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.800 -offset 2.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.400 -pitch 8.000 -offset 2.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.400 -pitch 8.000 -offset 2.000

@@ -20,6 +20,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
+# Repair sees the slow and the fast corner at once. The SRAMs have one
+# typical view, which serves both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # ================================================================ floorplan
 # The outline comes from the netlist's cell area (flow/common/outline.py).
 include $(BUILD_DIR)/outline.mk
@@ -29,9 +35,12 @@ export POST_FLOORPLAN_TCL  = $(FLOW_ROOT)/common/scan_swap.tcl
 export TAPCELL_TCL         = $(FLOW_ROOT)/common/tapcell.tcl
 export PDN_TCL             = $(FLOW_ROOT)/mls_slice/pdn.tcl
 
-# Rows stop at the macros' edges. The gap between the two macros is wide
-# enough for taps, and every other row piece beside them is the full width.
-export MACRO_ROWS_HALO_X = 0
+# Rows stop 0.05 um short of the macros' sides, since a rail that ends
+# closer than that to a macro's obstruction breaks the M1 and M2 spacing
+# rules (the macro edges lie off the site grid). The gap between the two
+# macros is wide enough for taps, and every other row piece beside them is
+# the full width.
+export MACRO_ROWS_HALO_X = 0.05
 export MACRO_ROWS_HALO_Y = 0
 
 # =================================================================== layers
@@ -48,3 +57,30 @@ export TNS_END_PERCENT       = 100
 # ============================================================= scan targets
 export SCAN_CHAINS = 6
 export SCAN_STRIPS = vertical
+
+# =============================================================== clock tree
+# A BUFx24 root and BUFx12f/BUFx8 branches, sized for M5 wires. The SRAM
+# clock pins are held off the tree and hung on its register leaves
+# (flow/common/clock_pre.tcl, clock_post.tcl). The tree's own repair is
+# skipped, so that the port budgets are set from the built tree before
+# timing is repaired. The skew and slew bounds of the tree builder come in
+# CLOCK_TREE_LIMITS.
+export PRE_CTS_TCL            = $(FLOW_ROOT)/common/clock_pre.tcl
+export POST_CTS_TCL           = $(FLOW_ROOT)/common/clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -root_buf BUFx24_ASAP7_75t_L \
+                                -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+                                -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
+                                -apply_ndr root_only $(CLOCK_TREE_LIMITS)
+
+# Hold is repaired with 10 ps in hand at the fast corner, since a slice
+# reads 4 to 6 ps worse in flat timing than alone.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN  = 10
+
+# ================================================================== routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# =================================================================== finish
+export SKIP_REPORT_METRICS = 1

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_ROOT)/common/pin_util.tcl
+source $::env(FLOW_ROOT)/common/straps.tcl
 
 lassign [ord::get_die_area] die_lx die_ly die_ux die_uy
 set die_width  [expr {$die_ux - $die_lx}]
@@ -33,10 +34,14 @@ set east_groups {
 spread_groups right $die_ly $die_uy $east_groups
 
 # ----------------------------------------------------------- south: test pins
+# The test pins are spread over their stretch rather than packed as a
+# group, since neighbouring pins at the least distance leave their M4
+# access jogs at the die edge too close together.
 set_io_pin_constraint -region bottom:[expr {$die_lx + 0.3 * $die_width}]-[expr {$die_lx + 0.7 * $die_width}] \
-  -pin_names [port_names {scan_en test_mode scan_in* scan_out*}] -group -order
+  -pin_names [port_names {scan_en test_mode scan_in* scan_out*}]
 
-place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks \
+  {*}[strap_exclusions {left right}]
 
 # The placement stage runs the pin placer again; locked pins stay as set here.
 foreach bterm [[ord::get_db_block] getBTerms] {

@@ -1,0 +1,6 @@
+# ============================================================================
+# final_rc.tcl - resistance of the power layers M8 and M9
+# ============================================================================
+
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
