@@ -378,7 +378,7 @@ Address    Name           Access Reset        Description
 ========== ============== ====== ============ ========================================================
 
 Registers reset with the core reset. A counter shows an event within
-three edges of the transfer that causes it. DROP_COUNT counts drops,
+eight edges of the transfer that causes it. DROP_COUNT counts drops,
 LATE_COUNT acknowledgments behind the window and CANCEL_COUNT cancel words
 transferred on the output streams. An event in the cycle of a clearing
 write is lost. A policy word is written by the

@@ -46,19 +46,31 @@ module mls_cfg_regs
   localparam logic [31:0] PARAM_VALUE = {16'd0, 8'(FIFO_DEPTH), 8'(FWD_DEPTH)};
 
   // ---------------------------------------------------------------- event registers
+  // Events come from units across the column, so they are registered where
+  // they arise and their counts once more beside the counters, which keeps
+  // the long wires off the 32-bit adders.
   logic [NUM_SLICES-1:0] drop_seen;
   logic [NUM_SLICES-1:0] late_seen;
   logic [NUM_LINKS-1:0]  cancel_seen;
+  logic [2:0]            drop_step;
+  logic [2:0]            late_step;
+  logic [2:0]            cancel_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_seen   <= '0;
       late_seen   <= '0;
       cancel_seen <= '0;
+      drop_step   <= '0;
+      late_step   <= '0;
+      cancel_step <= '0;
     end else begin
       drop_seen   <= drop;
       late_seen   <= late;
       cancel_seen <= cancel_sent;
+      drop_step   <= 3'($countones(drop_seen));
+      late_step   <= 3'($countones(late_seen));
+      cancel_step <= 3'($countones(cancel_seen));
     end
   end
 
@@ -161,19 +173,19 @@ module mls_cfg_regs
       if (write_register && cfg_addr[11:0] == ADDR_DROP) begin
         drop_count <= '0;
       end else begin
-        drop_count <= drop_count + 32'($countones(drop_seen));
+        drop_count <= drop_count + 32'(drop_step);
       end
 
       if (write_register && cfg_addr[11:0] == ADDR_LATE) begin
         late_count <= '0;
       end else begin
-        late_count <= late_count + 32'($countones(late_seen));
+        late_count <= late_count + 32'(late_step);
       end
 
       if (write_register && cfg_addr[11:0] == ADDR_CANCEL) begin
         cancel_count <= '0;
       end else begin
-        cancel_count <= cancel_count + 32'($countones(cancel_seen));
+        cancel_count <= cancel_count + 32'(cancel_step);
       end
     end
   end

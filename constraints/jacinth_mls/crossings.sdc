@@ -13,6 +13,12 @@ if {$core_fabric_async} {
   set_max_delay  -ignore_clock_latency $core_period -from [get_clocks clk_fabric] -to [get_clocks clk_core]
   set_false_path -hold                              -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
   set_false_path -hold                              -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+} else {
+  # In shift the two roots are one clock, so the scan paths between them
+  # (through lockup latches) are timed with hold. The bridge's own
+  # synchronizers are not scanned and are never observed in shift, so hold
+  # into their first stages is not checked; setup still is.
+  set_false_path -hold -to [get_pins {u_ahb.u_ack_sync.sync_stage1*/D u_ahb.u_open_sync.sync_stage1*/D u_bridge.u_req_sync.sync_stage1*/D}]
 }
 
 # ---------------------------------------------------------------- clk_core and tck
@@ -34,6 +40,13 @@ if {!$resets_bypassed} {
   set_max_delay  -ignore_clock_latency $core_period   -from [get_ports rst_core_n]
   set_max_delay  -ignore_clock_latency $fabric_period -from [get_ports rst_fabric_n]
   set_false_path -hold                                -from [get_ports {rst_core_n rst_fabric_n}]
+}
+
+# In test mode the reset pins drive the logic directly and the two
+# synchronizers are bypassed, so nothing reads what their first stages
+# capture; hold into them is not checked.
+if {$resets_bypassed} {
+  set_false_path -hold -to [get_pins {u_core_reset.u_sync.sync_stage1*/D u_fabric_reset.u_sync.sync_stage1*/D}]
 }
 
 # trst_n clears the TAP asynchronously in every mode. TMS is held high
