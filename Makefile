@@ -7,7 +7,8 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: synth-slice synth-top place-slice place-top route-slice route-top views-slice abstract-slice \
         views all signoff check-layout-final handoff-mls_slice handoff-jacinth_mls pictures eco-top \
-        ci ci-flow check-layout model clean-layout
+        ci ci-flow ci-function-top ci-function-slice ci-early-slice ci-early-top \
+        check-layout model clean-layout
 
 # ================================================================ synthesis
 synth-slice: build/mls_slice/synth.v
@@ -120,8 +121,8 @@ eco-top: build/jacinth_mls/final.def
 	$(call final_copies,jacinth_mls)
 
 # ================================================================= hand-off
-# Each level's GDS, netlist, parasitics, DEF and written constraints, and
-# the slice's LEF and timing views, gathered under build/handoff/.
+# Each level's GDS, netlist, parasitics, DEF and the constraints of every
+# mode, and the slice's LEF and timing views, gathered under build/handoff/.
 HANDOFF := build/handoff
 
 views: handoff-mls_slice handoff-jacinth_mls
@@ -142,7 +143,8 @@ handoff_level = \
 	cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v && \
 	cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef && \
 	cp build/$(1)/final.def $(HANDOFF)/$(1)/$(1).def && \
-	cp $(call RESULTS,$(1))/6_final.sdc $(HANDOFF)/$(1)/$(1).sdc
+	mkdir -p $(HANDOFF)/$(1)/constraints && \
+	cp constraints/$(1)/*.sdc $(HANDOFF)/$(1)/constraints/
 
 # Layout pictures of both routed levels for the run records.
 PICTURE_LEFS_mls_slice    = $(FLOW_LEFS_mls_slice)
@@ -165,6 +167,7 @@ signoff:
 	$(MAKE) check-layout-final
 	signoff run signoff/mls_slice.toml -j $(FLOW_THREADS)
 	signoff run signoff/jacinth_mls.toml -j $(FLOW_THREADS)
+	$(MAKE) checks CHECK_STAGE=final
 
 check-layout-final: build/jacinth_mls/final.def
 	$(PYTHON) scripts/check_layout.py --level mls_slice --def build/mls_slice/final.def \
@@ -190,13 +193,38 @@ ci-flow:
 	$(PYTHON) scripts/check_layout.py --level mls_slice --def build/mls_slice/placed.def \
 	  --config flow/mls_slice/config.mk --outline build/mls_slice/outline.tcl --lef $(LAYOUT_LEFS_mls_slice)
 
-# Every landing: the bench and the locked files, the slice's flow, and the
-# early sign-off of each level's constraints and taps. The slice's bench is
-# the top's, so it runs once.
-ci: ci-flow abstract-slice
-	signoff run signoff/jacinth_mls.toml --only lock,design,bench
-	signoff run signoff/mls_slice.toml --early build/mls_slice/placed.def
-	signoff run signoff/jacinth_mls.toml --early build/jacinth_mls/synth.v
+# Every landing: the slice's flow through placement with its checks and its
+# equivalence, the slice's views, the function checks of both levels (bench,
+# coverage and mutants), the early sign-off of each level's constraints and
+# taps, and the reference model's replay of two bench runs. Every step runs,
+# and the last line counts them.
+CI_JOBS  ?= 8
+CI_OUT   := build/signoff-ci
+CI_STEPS := ci-flow abstract-slice ci-function-top ci-function-slice \
+            ci-early-slice ci-early-top model-check
+
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "missed:$$missed"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function-top:
+	signoff run signoff/jacinth_mls.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/jacinth_mls
+
+ci-function-slice:
+	signoff run signoff/mls_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/mls_slice
+
+ci-early-slice: build/mls_slice/placed.def
+	signoff run signoff/mls_slice.toml --early build/mls_slice/placed.def --out $(CI_OUT)/mls_slice.early
+
+ci-early-top: build/jacinth_mls/synth.v abstract-slice
+	signoff run signoff/jacinth_mls.toml --early build/jacinth_mls/synth.v --out $(CI_OUT)/jacinth_mls.early
 
 check-layout: build/mls_slice/placed.def
 	$(PYTHON) scripts/check_layout.py --level mls_slice --def build/mls_slice/placed.def \

@@ -258,7 +258,7 @@ proc flatten_net { net } {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if { [regexp {^(BUF|INV)} $master -> kind] } {
+      if { [regexp {^(BUF|INV|HB)} $master -> kind] } {
         lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ ($kind == "INV")}]]
         lappend removed $inst
       } elseif { $inverted } {
