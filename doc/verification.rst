@@ -262,7 +262,8 @@ R2 tracker bank overrun                  ``r2_ack_burst``            64 acknowle
 R3 lost cancels of a burst               ``r3_out_of_order``         32 duplicates, 64 acknowledgments shuffled,
                                                                      one cancel each
 R4 policy access starved                 ``r4_policy``               Each access within its idle time plus 17 core
-                                                                     cycles, one descriptor cycle per access
+                                                                     cycles, one descriptor cycle per access, and
+                                                                     the output credit's own holds apart
 R5 cancelled copy never drained          ``r5_drain``                Backlog 0 after 2,500 cycles of duplicates, probes
                                                                      that expose a residue
 R6 transfers during reset                ``resets``                  No transfer from the fourth edge to the sweep's end

@@ -1478,6 +1478,34 @@
       $display("slice %0d idle edges in window %0d:%s", k, w, gaps);
   endfunction
 
+  // Edges of a window at which the output credit held a slice back: 12
+  // decisions outstanding, counting pops up to e - 2 and drops whose stage S
+  // was at e - 2 or earlier, as the ready register sees them
+  function automatic int credit_holds(int w, int k);
+    int holds;
+    int last;
+    holds = 0;
+    last = window_starts[w] - 1;
+    foreach (descs[i])
+      if (descs[i].slice == k && descs[i].edge_n >= window_starts[w] && descs[i].edge_n < window_ends[w]) begin
+        for (int e = last + 1; e < descs[i].edge_n; e++) begin
+          int seen;
+          seen = 0;
+          foreach (descs[j])
+            if (descs[j].slice == k && descs[j].edge_n < e) begin
+              if (descs[j].fate == FATE_SENT && descs[j].load_edge > e - 2)
+                seen++;
+              if (descs[j].fate == FATE_DROP && descs[j].edge_n + 8 > e)
+                seen++;
+            end
+          if (seen >= 12)
+            holds++;
+        end
+        last = descs[i].edge_n;
+      end
+    return holds;
+  endfunction
+
   task automatic report_figures();
     for (int w = 0; w < window_starts.size(); w++) begin
       int cycles;
@@ -1503,10 +1531,12 @@
         // A policy access takes one descriptor cycle
         WINDOW_POLICY: begin
           for (int k = 0; k < 4; k++) begin
+            int holds;
             list_idle_edges(w, k);
-            if (result_accepted[w][k] < cycles - 2 * result_misses[w][k] - result_slots[w][k] - 2)
-              fail($sformatf("slice %0d accepted %0d descriptors in %0d cycles with %0d misses and %0d policy accesses",
-                             k, result_accepted[w][k], cycles, result_misses[w][k], result_slots[w][k]));
+            holds = credit_holds(w, k);
+            if (result_accepted[w][k] < cycles - 2 * result_misses[w][k] - result_slots[w][k] - holds - 2)
+              fail($sformatf("slice %0d accepted %0d descriptors in %0d cycles with %0d misses, %0d policy accesses and %0d credit holds",
+                             k, result_accepted[w][k], cycles, result_misses[w][k], result_slots[w][k], holds));
           end
         end
 
