@@ -1,0 +1,16 @@
+name,figure,value
+mls_slice,bench_backlog_cycles,5
+mls_slice,bench_latency_cycles,11
+mls_slice,bench_throughput_permille,997
+mls_slice,cell_area_um2,3381.89
+mls_slice,core_area_um2,7338.52
+mls_slice,die_area_um2,7407.11
+mls_slice,excepted_endpoints,0
+mls_slice,exceptions,9
+mls_slice,hold_slack_ns,0.007567
+mls_slice,period_ns,1.111
+mls_slice,power_mw,15.3083
+mls_slice,setup_slack_ns,0.056434
+mls_slice,synth_cells,14517
+mls_slice,timed_endpoints,42191
+mls_slice,wire_length_um,137749
