@@ -134,11 +134,11 @@ The result is given in the following table.
 =============================================== ===================
 Quantity                                        Value
 =============================================== ===================
-Top cells, flops at their scan size             5,263.6 um2
+Top cells, flops at their scan size             5,192.2 um2
 Reorder-release macros (4 x fakeram_256x64)     2,809.0 um2
-Column width                                    53.136 um
+Column width                                    52.704 um
 Channel between slices                          10.8 um
-Die                                             186.192 x 276.75 um
+Die                                             185.76 x 276.75 um
 Aspect (height over width)                      1.49
 =============================================== ===================
 

@@ -15,10 +15,12 @@ if {$core_fabric_async} {
   set_false_path -hold                              -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 } else {
   # In shift the two roots are one clock, so the scan paths between them
-  # (through lockup latches) are timed with hold. The bridge's own
-  # synchronizers are not scanned and are never observed in shift, so hold
-  # into their first stages is not checked; setup still is.
-  set_false_path -hold -to [get_pins {u_ahb.u_ack_sync.sync_stage1*/D u_ahb.u_open_sync.sync_stage1*/D u_bridge.u_req_sync.sync_stage1*/D}]
+  # (through lockup latches into scan inputs) are timed with hold. The
+  # bridge's functional crossings end on data pins, which a shifting scan
+  # flop does not select and an unscanned synchronizer never shows, so hold
+  # is not checked on them; setup still is.
+  set_false_path -hold -from [get_clocks clk_fabric] -to [get_pins {u_bridge.*/D}]
+  set_false_path -hold -from [get_clocks clk_core]   -to [get_pins {u_ahb.*/D}]
 }
 
 # ---------------------------------------------------------------- clk_core and tck

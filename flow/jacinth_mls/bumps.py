@@ -9,7 +9,8 @@ import re
 parser = argparse.ArgumentParser(description="Feed points of the VDD and VSS bumps on the top's M9 straps")
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--pitch", type=float, default=50.0)
-parser.add_argument("--first", type=float, default=25.0)
+parser.add_argument("--first", type=float, default=None,
+                    help="centre of the first bump in x and y; default: the array centred on the die")
 parser.add_argument("--pad", type=float, default=16.0)
 parser.add_argument("--step", type=float, default=2.0)
 parser.add_argument("--layer", default="M9")
@@ -35,13 +36,24 @@ for block in re.split(r"\n\s*- ", special)[1:]:
 # ------------------------------------------------------------------- bumps
 # VDD and VSS alternate on the checkerboard, VDD at the first site. Each
 # bump feeds the straps of its net under its pad, at points a step apart.
+# The array is centred on the die, so that no edge band is left a whole
+# pitch from its nearest bumps.
 half = arguments.pad / 2
+
+
+def first_centre(low, high):
+    if arguments.first is not None:
+        return low + arguments.first
+    count = int((high - low - arguments.pad) // arguments.pitch) + 1
+    return (low + high - (count - 1) * arguments.pitch) / 2
+
+
 points = {"VDD": [], "VSS": []}
 row = 0
-y = arguments.first
+y = first_centre(die[1], die[3])
 while y + half <= die[3]:
     column = 0
-    x = arguments.first
+    x = first_centre(die[0], die[2])
     while x + half <= die[2]:
         net = "VDD" if (row + column) % 2 == 0 else "VSS"
         for x1, y1, x2, y2 in straps[net]:
