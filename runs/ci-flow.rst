@@ -44,9 +44,9 @@ Constraint on a port that does not  the timer's warnings that the port is not fo
 exist                               and that the false path acts on nothing
 Constraints without port delays     ``check_setup``: 258 output ports without an
                                     output delay, 5,800 unconstrained endpoints
-Macro moved over the other one,     ``CHECK FAIL macros u_cost.u_macro and
-left unfixed                        u_policy.u_macro overlap`` and ``is PLACED, not
-                                    fixed``
+Macro moved over the other one,     ``CHECK FAIL macros u_cost.u_macro and``
+left unfixed                        ``u_policy.u_macro overlap`` and ``is PLACED,``
+                                    ``not fixed``
 Lockup latches without supply       ``CHECK FAIL supply pin ... is unconnected``
                                     (the real fault of the first run)
 =================================== ===============================================

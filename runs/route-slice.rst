@@ -60,9 +60,9 @@ exceptions, equiv, rtl, structure and crossings failed only because their
 pending rows no longer match a failure. The items that failed are given in
 the following table.
 
-====================== ============================================= =============
+====================== ============================================== =============
 Item                   Figure                                         Owner
-====================== ============================================= =============
+====================== ============================================== =============
 ir drop/VSS            0.669% (4.21 mV at (9.0, 36.5) um), limit 0.6% layout
 electrical             6 scan_out ports driven by their lockup        layout
 port_buffers           latches with no buffer
@@ -78,7 +78,7 @@ coverage, mutants      cannot run while test=resets fails             testbench
 design bench/inside    6 places where the bench reaches inside the    testbench
                        design (tb/jacinth_tb.sv:818, dut.u_ahb)
 record                 no row in runs/signoff.csv                     sign-off
-====================== ============================================= =============
+====================== ============================================== =============
 
 The figures of the run are given in the following table.
 

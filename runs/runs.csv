@@ -32,3 +32,10 @@ signoff-slice-01,mls_slice,sign-off,50.3,0.0,8.5,,0,3465.9,19742,whole run on ro
 signoff-slice-02,mls_slice,sign-off,72.1,0.0,7.4,,0,,,slack electrical ir routing on route-slice-05: IR 0.401%; only stale pending rows fail
 signoff-top-01,jacinth_mls,sign-off,52.4,,-263.2,,0,7436.5,52950,whole run on route-top-09: FAIL; 53 min 17 s; 8.8 GB; IR 1.52%; hold shift -263 ps; crossings scan_out[7]; structure 136 names; gatesim seed1 r4_policy
 signoff-top-02,jacinth_mls,sign-off,,,-38.6,,,,,slack electrical structure crossings on route-top-10: one hold end left (rst_fabric_n synchronizer) in shift and capture
+signoff-slice-03,mls_slice,sign-off,56.4,0.0,7.6,,0,3381.9,14517,whole run on the rebuilt slice: SIGNOFF PASS (27 checks); 14 min at -j 10; figures recorded in runs/signoff.csv
+signoff-top-03,jacinth_mls,sign-off,55.0,0.0,-14.4,,0,7338.6,25612,whole run on the rebuilt top: FAIL on slack (hold shift -14.4 ps into u_bridge.cfg_addr) and ir (2.20% VDD at reorder bank 3); 20 min at -j 12
+signoff-top-04,jacinth_mls,sign-off,55.0,0.0,,,,,,slack ir sdc constrained exceptions after the shift data-pin exceptions and the centred bump array: all pass; IR 1.31% in the analysis log
+ci-03,all,ci,,,,,,,,.ci/run on a clean clone with CI_JOBS=3 beside a sign-off run: 7 passed, 0 failed in about 28 min
+signoff-top-05,jacinth_mls,sign-off,55.0,0.0,4.2,,0,7338.6,25612,whole run after the fixes: 28 passed; levels failed because the slice had been rebuilt (same figures) after signoff-slice-03 judged it; IR 1.31% with the slice power left out
+signoff-slice-04,mls_slice,sign-off,56.4,0.0,7.6,,0,3381.9,14517,whole run on the slice as rebuilt at 07:35: SIGNOFF PASS (27 checks), figures equal to signoff-slice-03; 7 min at -j 14
+signoff-top-06,jacinth_mls,sign-off,55.0,0.0,4.2,,0,7338.6,25612,whole run after signoff-slice-04: SIGNOFF PASS (29 checks); IR 1.73% VDD / 1.62% VSS of 1.8; power 91.9 mW with the slices; 16 min at -j 14

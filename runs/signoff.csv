@@ -1,4 +1,20 @@
 name,figure,value
+jacinth_mls,bench_backlog_cycles,5
+jacinth_mls,bench_latency_cycles,11
+jacinth_mls,bench_throughput_permille,997
+jacinth_mls,cell_area_um2,7338.61
+jacinth_mls,core_area_um2,51308.8
+jacinth_mls,die_area_um2,51409.1
+jacinth_mls,excepted_endpoints,1306
+jacinth_mls,exceptions,25
+jacinth_mls,hold_slack_ns,0.004219
+jacinth_mls,max_delays_ns,33.333
+jacinth_mls,period_ns,1.111
+jacinth_mls,power_mw,91.9112
+jacinth_mls,setup_slack_ns,0.055028
+jacinth_mls,synth_cells,25612
+jacinth_mls,timed_endpoints,86179
+jacinth_mls,wire_length_um,474202
 mls_slice,bench_backlog_cycles,5
 mls_slice,bench_latency_cycles,11
 mls_slice,bench_throughput_permille,997
