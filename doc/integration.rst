@@ -10,19 +10,23 @@ Jacinth-MLS Integration Notes
 ==========
 
 Jacinth-MLS is delivered as a hardened top level ``jacinth_mls`` that holds
-four placements of the hardened partition ``mls_slice``. The views that
-``make views`` writes for each level are given in the following table.
+four placements of the hardened partition ``mls_slice``. ``make all``
+gathers the views of each level under ``build/handoff/LEVEL/``, as given in
+the following table.
 
 =================== ============================================ ==========================================
 View                mls_slice                                    jacinth_mls
 =================== ============================================ ==========================================
-Netlist             ``build/mls_slice/final.v``                  ``build/jacinth_mls/final.v``
-Layout              ``build/mls_slice/final.gds``                ``build/jacinth_mls/final.gds``
-Abstract            ``build/mls_slice/mls_slice.lef``            ``build/jacinth_mls/jacinth_mls.lef``
-Timing              ``build/mls_slice/mls_slice_{ss,tt,ff}.lib`` ``build/jacinth_mls/jacinth_mls_{ss,tt,ff}.lib``
-Parasitics          ``build/mls_slice/final.spef``               ``build/jacinth_mls/final.spef``
-Constraints         ``constraints/mls_slice/MODE.sdc``           ``constraints/jacinth_mls/MODE.sdc``
+Netlist             ``mls_slice.v``                              ``jacinth_mls.v``
+Layout              ``mls_slice.gds``, ``mls_slice.def``         ``jacinth_mls.gds``, ``jacinth_mls.def``
+Parasitics          ``mls_slice.spef``                           ``jacinth_mls.spef``
+Abstract            ``mls_slice.lef``                            not written
+Timing              ``mls_slice_{ss,tt,ff}.lib``                 not written
+Constraints         ``constraints/MODE.sdc`` and their includes  ``constraints/MODE.sdc`` and their includes
 =================== ============================================ ==========================================
+
+The top's own abstract and timing views are not written yet, so the SoC
+must time the block flat from its netlists and parasitics for now.
 
 The constraints exist for each mode (``func``, ``shift``, ``capture``,
 ``bist``). They count port budgets from the mean clock arrival at the

@@ -75,6 +75,8 @@ Open:
   The scripted hold ECO stage (`make eco-top`) was not needed by the final
   layout, and its one trial was discarded.
 - The Murphi models (`make model`) run outside CI.
+- The hand-off has the slice's LEF and Liberty views but not yet the top's
+  own; the SoC can time the block flat from the netlists and parasitics.
 
 RTL freeze is declared at commit `4c9bef6`. Later RTL changes need the
 review of `doc/design_review.rst` and an ECO as the requirements describe.
