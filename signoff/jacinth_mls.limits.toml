@@ -96,3 +96,9 @@ max = 11
 [[goal]]
 figure = "bench_max_backlog_cycles"
 max = 6
+
+# Outline at RTL freeze: four slices at 54%, channels and the east column,
+# 185.76 x 276.75 um, about 1.5 tall to 1 wide
+[[goal]]
+figure = "die_area_um2"
+max = 51410

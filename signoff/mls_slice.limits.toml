@@ -26,3 +26,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: 54% utilization gives a 127.008 x 58.32 um die
+[[goal]]
+figure = "die_area_um2"
+max = 7408
