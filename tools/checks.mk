@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: checks check-chains check-scan check-reset-x check-flat-timing check-clocks \
-        check-utilization check-vt check-outline check-ir check-faults
+        check-utilization check-vt check-outline check-ir check-faults check-views check-views-fault
 
 # ================================================================== inputs
 # CHECK_STAGE=final takes the routed netlists and DEFs and the sign-off
@@ -129,10 +129,75 @@ check-flat-timing: $(PARASITICS)
 check-clocks:
 	$(PYTHON) scripts/check_clocks.py --reports $(FLAT_DIR) --corners $(CHECK_CORNERS)
 
+# ============================================================== top views
+# The top's views against each other, the abstract and the routed DEF,
+# each read alone by the timer, and the worst port path of every group
+# through the view against the flat top with each level's netlist and
+# parasitics, at the slow and the fast corner. VIEWS_FOLDER takes another
+# set of views, such as the planted fault's.
+VIEWS_FOLDER    ?= build/jacinth_mls
+VIEWS_OUT       ?= $(CHECK_DIR)/views
+VIEW_MODES      := func scan
+VIEW_CORNERS    := SS FF
+VIEW_TOLERANCE  := 5
+VIEW_GROUPS     := desc {desc*} out {out*} fb {fb*} st {st*} ahb_ {ahb_*} scan {scan_*} \
+                   reset {rst_core_n rst_fabric_n} tap {tms tdi tdo trst_n}
+view_lib         = $(VIEWS_FOLDER)/jacinth_mls$(if $(filter scan,$(1)),_scan)_$(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(2)))).lib
+VIEW_LIBS        = $(foreach mode,$(VIEW_MODES),$(foreach corner,SS TT FF,$(call view_lib,$(mode),$(corner))))
+
+# $(call views_session,SIDE,MODE,CORNER): the flat top in the layout tool,
+# the view in the plain timer; a failed session leaves no report
+define views_session
+	VIEWS_SIDE=$(1) VIEW_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_REPORT=$(VIEWS_OUT)/$(1)_$(2)_$(3).rpt \
+	VIEWS_LIBS="$(call corner_libs,$(VT_FLAVOURS),$(3)) $(MACRO_LIBS)" VIEWS_GROUPS='$(VIEW_GROUPS)' \
+	VIEWS_SDC=constraints/jacinth_mls/views.sdc VIEWS_DRIVERS=constraints/jacinth_mls/drivers.sdc \
+	VIEWS_SLICE_NETLIST=build/mls_slice/final.v VIEWS_TOP_NETLIST=build/jacinth_mls/final.v \
+	VIEWS_SLICE_SPEF=build/mls_slice/final.spef VIEWS_TOP_SPEF=build/jacinth_mls/final.spef VIEWS_SLICES="$(SLICES)" \
+	VIEWS_VIEW=$(call view_lib,$(2),$(3)) VIEWS_WRAPPER=$(VIEWS_OUT)/wrapper.v \
+	timeout 1200 $(if $(filter flat,$(1)),$(LAYPNR) -threads $(FLOW_THREADS),sta -no_init) -exit scripts/check_views.tcl \
+	  > $(VIEWS_OUT)/$(1)_$(2)_$(3).log 2>&1 || { tail -5 $(VIEWS_OUT)/$(1)_$(2)_$(3).log; rm -f $(VIEWS_OUT)/$(1)_$(2)_$(3).rpt; }
+
+endef
+
+check-views:
+	rm -rf $(VIEWS_OUT) && mkdir -p $(VIEWS_OUT)
+	$(PYTHON) scripts/check_views.py wrapper --view $(call view_lib,func,SS) --out $(VIEWS_OUT)/wrapper.v
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,flat view,$(call views_session,$(side),$(mode),$(corner)))))
+	$(PYTHON) scripts/check_views.py check --views $(VIEW_LIBS) --lef $(VIEWS_FOLDER)/jacinth_mls.lef \
+	  --def build/jacinth_mls/final.def --reports $(VIEWS_OUT) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+	  --tolerance-ps $(VIEW_TOLERANCE)
+
+# The planted faults: the slow functional view with the arcs of desc2_ready,
+# the worst descriptor output there, 10% longer, the fast one without tdo,
+# and the typical one with a misspelt timing type.
+VIEWS_FAULT := $(CHECK_DIR)/faults/views
+
+check-views-fault:
+	rm -rf $(VIEWS_FAULT) && mkdir -p $(VIEWS_FAULT)
+	cp $(VIEW_LIBS) $(VIEWS_FOLDER)/jacinth_mls.lef $(VIEWS_FAULT)/
+	$(PYTHON) scripts/check_views.py fault --view $(call view_lib,func,SS) --pin desc2_ready --scale 1.1 \
+	  --out $(VIEWS_FAULT)/jacinth_mls_ss.lib
+	$(PYTHON) scripts/check_views.py fault --view $(call view_lib,func,FF) --pin tdo --out $(VIEWS_FAULT)/jacinth_mls_ff.lib
+	sed '0,/timing_type : rising_edge;/s//timing_type : rising_edges;/' $(call view_lib,func,TT) > $(VIEWS_FAULT)/jacinth_mls_tt.lib
+	@$(MAKE) --no-print-directory check-views VIEWS_FOLDER=$(VIEWS_FAULT) VIEWS_OUT=$(VIEWS_FAULT)/check \
+	  > $(VIEWS_FAULT)/check.log 2>&1; status=$$?; \
+	for line in 'FAIL  func SS desc out setup' 'FAIL  jacinth_mls_ff.lib: pin tdo missing' \
+	            'FAIL  $(VIEWS_FAULT)/jacinth_mls_tt.lib: Warning'; do \
+	  if [ $$status -ne 0 ] && grep -q -- "$$line" $(VIEWS_FAULT)/check.log; then \
+	    echo "fault views: seen ($$(grep -m1 -- "$$line" $(VIEWS_FAULT)/check.log))"; \
+	  else echo "fault views: NOT SEEN, see $(VIEWS_FAULT)/check.log"; exit 1; fi; \
+	done
+
 # ==================================================================== all
 # Every check runs, and the summary names those that missed.
 OWN_CHECKS := check-chains check-scan check-reset-x check-vt check-utilization check-outline \
               check-flat-timing check-clocks check-ir
+
+# The views come from the routed top, so their check joins at the final
+# stage.
+ifeq ($(CHECK_STAGE),final)
+OWN_CHECKS += check-views check-handoff-sdc
+endif
 
 checks:
 	@mkdir -p $(CHECK_DIR); failed=""; \
@@ -175,4 +240,6 @@ check-faults: $(CELL_MODELS) $(PARASITICS)
 	$(call expect_fault,outline,$(MAKE) --no-print-directory check-outline TOP_DEF=tests/cases/outline/misplaced.def,FAIL  u_slice2 stands in)
 	$(call expect_fault,ir,$(MAKE) --no-print-directory check-ir SLICE_REPORT=tests/cases/ir/slice_over.json \
 	  TOP_REPORT=tests/cases/ir/top.json,FAIL  VDD:)
+	@$(MAKE) --no-print-directory check-views-fault
+	@$(MAKE) --no-print-directory check-handoff-sdc-fault
 	@echo "FAULTS SEEN: every check failed on its planted fault"

@@ -17,22 +17,11 @@ BENCH_RTL := $(RTL_jacinth_mls)
 endif
 BENCH_MODELS := sim/fakeram_256x64.sv sim/fakeram7_256x32.sv sim/ICGx1_ASAP7_75t_L.sv
 BENCH_FILES  := tb/jacinth_tb_pkg.sv tb/jacinth_tb.sv
-BENCH_DEPS   := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/jacinth_tb_tests.svh
+BENCH_DEPS   := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(wildcard tb/*.svh sim/*.svh)
 
-# The runs of the sign-off bench, one plusarg word each
-BENCH_RUNS := \
-  +test=workload \
-  +test=resets \
-  +test=pressure,ready_edges \
-  +test=tap_bist \
-  +test=r1_misses,r3_out_of_order \
-  +test=r2_ack_burst,late_ack \
-  +test=r4_policy,cancel_order \
-  +test=r5_drain,r10_conflict \
-  +test=full_link,tracker_stop \
-  +test=window_victim \
-  +test=hits_only \
-  +test=lanes
+# The runs of the sign-off bench, as design.json lists them, one plusarg
+# word each
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 
 # Runs whose traces the reference model replays
 MODEL_RUNS := +test=workload +test=pressure,ready_edges
