@@ -5,7 +5,7 @@
 include flow/common.mk
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: synth-slice synth-top place-slice place-top route-slice route-top views-slice abstract-slice \
+.PHONY: synth-slice synth-top place-slice place-top route-slice route-top views-slice abstract-slice views-top \
         views all signoff check-layout-final handoff-mls_slice handoff-jacinth_mls pictures eco-top \
         ci ci-flow ci-function-top ci-function-slice ci-early-slice ci-early-top \
         check-layout model clean-layout
@@ -109,6 +109,37 @@ build/jacinth_mls/final.def build/jacinth_mls/final.gds &: build/jacinth_mls/pla
 	$(call layout,jacinth_mls,6_final.gds)
 	$(call final_copies,jacinth_mls)
 
+# The top's views for the SoC come from the routed top and its parasitics
+# with the slice's view of the same corner inside: its LEF, and a functional
+# and a scan timing view for each corner, each written in a session of its
+# own. The layout tool's LEF has the supplies only where a strap meets the
+# die's edge, so the M8 and M9 straps join the supply pins afterwards.
+TOP_VIEWS := $(foreach corner,ss tt ff,build/jacinth_mls/jacinth_mls_$(corner).lib) \
+             $(foreach corner,ss tt ff,build/jacinth_mls/jacinth_mls_scan_$(corner).lib)
+
+views-top: build/jacinth_mls/jacinth_mls.lef $(TOP_VIEWS)
+
+FLOW_LEFS_jacinth_mls := $(TECH_LEF) $(CELL_LEFS) $(foreach m,$(MACROS_jacinth_mls),$(KIT_LEF_DIR)/$(m).lef) \
+                         build/mls_slice/mls_slice.lef
+
+TOP_FINAL_ODB := $(call RESULTS,jacinth_mls)/6_final.odb
+# $(call top_view,CORNER,corner,MODE)
+top_view = VIEW_CORNER=$(1) VIEW_MODE=$(3) VIEW_SDC=$(abspath constraints/jacinth_mls/views.sdc) \
+	LEVEL_SPEF=$(abspath build/jacinth_mls/final.spef) VIEW_BLOCK_LIBS=$(abspath build/mls_slice/mls_slice_$(2).lib) \
+	$(call layout_script,jacinth_mls,$(TOP_FINAL_ODB),flow/common/abstract.tcl,build/jacinth_mls/abstract_$(3)_$(1).log,$(1))
+
+build/jacinth_mls/jacinth_mls.lef $(TOP_VIEWS) &: build/jacinth_mls/final.def build/mls_slice/mls_slice.lef $(SLICE_VIEWS) \
+                                                 flow/common/abstract.tcl flow/common/lef_supply.py constraints/jacinth_mls/views.sdc
+	$(call top_view,SS,ss,func)
+	$(call top_view,TT,tt,func)
+	$(call top_view,FF,ff,func)
+	$(call top_view,SS,ss,scan)
+	$(call top_view,TT,tt,scan)
+	$(call top_view,FF,ff,scan)
+	mv build/jacinth_mls/jacinth_mls.lef build/jacinth_mls/jacinth_mls_abstract.lef
+	$(PYTHON) flow/common/lef_supply.py --lef build/jacinth_mls/jacinth_mls_abstract.lef \
+	  --def build/jacinth_mls/final.def --layers M8 M9 --out build/jacinth_mls/jacinth_mls.lef
+
 # ====================================================================== ECO
 # Hold repair of each test mode on the routed top (flow/common/eco_hold.tcl),
 # one session a mode, then the final report and GDS again.
@@ -122,29 +153,126 @@ eco-top: build/jacinth_mls/final.def
 
 # ================================================================= hand-off
 # Each level's GDS, netlist, parasitics, DEF and the constraints of every
-# mode, and the slice's LEF and timing views, gathered under build/handoff/.
+# mode, and each level's LEF and timing views, gathered under build/handoff/.
 HANDOFF := build/handoff
+
+# Resolved constraints of every mode and corner (below).
+HANDOFF_MODES     := func shift capture bist
+HANDOFF_CORNERS   := SS TT FF
+HANDOFF_SIGNOFF   ?= build/signoff
+HANDOFF_EXTRACT   ?= build/handoff-extract
+HANDOFF_CHECK_DIR ?= build/handoff-check
+SIGNOFF_SDC_TCL   := /opt/signoff/sdc.tcl
+
+lower_corner = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
+handoff_sdc  = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/$(1)/constraints/$(1)_$(mode)_$(corner).sdc))
 
 views: handoff-mls_slice handoff-jacinth_mls
 all: views
 
-handoff-mls_slice: build/mls_slice/final.def build/mls_slice/mls_slice.lef $(SLICE_VIEWS)
+handoff-mls_slice: build/mls_slice/final.def build/mls_slice/mls_slice.lef $(SLICE_VIEWS) $(call handoff_sdc,mls_slice)
 	mkdir -p $(HANDOFF)/mls_slice
 	cp build/mls_slice/mls_slice.lef $(SLICE_VIEWS) $(HANDOFF)/mls_slice/
 	$(call handoff_level,mls_slice)
 
-handoff-jacinth_mls: build/jacinth_mls/final.def
+handoff-jacinth_mls: build/jacinth_mls/final.def build/jacinth_mls/jacinth_mls.lef $(TOP_VIEWS) $(call handoff_sdc,jacinth_mls)
 	mkdir -p $(HANDOFF)/jacinth_mls
+	cp build/jacinth_mls/jacinth_mls.lef $(TOP_VIEWS) $(HANDOFF)/jacinth_mls/
 	$(call handoff_level,jacinth_mls)
 
 # $(call handoff_level,LEVEL)
 handoff_level = \
 	cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds && \
 	cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v && \
-	cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef && \
+	cmp $(HANDOFF_EXTRACT)/$(1)/parasitics/SS.spef $(HANDOFF_EXTRACT)/$(1)/parasitics/TT.spef && \
+	cmp $(HANDOFF_EXTRACT)/$(1)/parasitics/SS.spef $(HANDOFF_EXTRACT)/$(1)/parasitics/FF.spef && \
+	cp $(HANDOFF_EXTRACT)/$(1)/parasitics/SS.spef $(HANDOFF)/$(1)/$(1).spef && \
 	cp build/$(1)/final.def $(HANDOFF)/$(1)/$(1).def && \
+	mkdir -p $(HANDOFF)/$(1)/constraints/source && \
+	rm -f $(addprefix $(HANDOFF)/$(1)/constraints/,$(notdir $(wildcard constraints/$(1)/*.sdc))) && \
+	cp constraints/$(1)/*.sdc $(HANDOFF)/$(1)/constraints/source/
+
+# ------------------------------------------------------ resolved constraints
+# Each mode's constraints as plain SDC, with the port budgets counted from
+# the register that at_mean_arrival picks against the sign-off's
+# parasitics. The pick differs by corner, so every corner has its own file.
+# The project's own constraints go beside them in source/.
+RESOLVE_LEFS_mls_slice   = $(FLOW_LEFS_mls_slice)
+RESOLVE_LEFS_jacinth_mls = $(TECH_LEF) $(LAYOUT_LEFS_jacinth_mls)
+
+# The sign-off times with its own copies of the kit's SEQ Liberty, which
+# drop one when condition on the clock gates' CLK to GCLK arcs. With the
+# kit's files the gated clocks stop in shift, so the resolved files are
+# made with the sign-off's copies. The check takes them too, or the kit's
+# own files with HANDOFF_LIBERTY=kit.
+HANDOFF_LIBERTY ?= signoff
+# $(call resolve_libs,LEVEL,CORNER,SLICE_FOLDER,LIBERTY)
+resolve_libs = \
+  $(foreach lib,$(call corner_libs,$(VT_FLAVOURS),$(2)),$(if $(and $(filter signoff,$(4)),$(findstring _SEQ_,$(lib))),\
+    $(HANDOFF_EXTRACT)/$(1)/liberty$(lib),$(lib))) \
+  $(foreach m,$(MACROS_$(1)),$(KIT_LIB_DIR)/$(m).lib) \
+  $(if $(filter jacinth_mls,$(1)),$(3)/mls_slice_$(call lower_corner,$(2)).lib)
+
+# The sign-off's own extraction of each routed level, with its via
+# resistances, and its copies of the kit's Liberty. The flow's extraction
+# reads up to 9 ps of setup apart, so the hand-off ships these parasitics.
+$(HANDOFF_EXTRACT)/%/parasitics/SS.spef: build/%/final.def
+	signoff run signoff/$*.toml --only parasitics -j $(FLOW_THREADS) --out $(HANDOFF_EXTRACT)/$* \
+	  > build/$*/handoff_extract.log 2>&1 || { tail -20 build/$*/handoff_extract.log; exit 1; }
+
+# $(call resolve_sdc,LEVEL,MODE,CORNER)
+resolve_sdc = \
 	mkdir -p $(HANDOFF)/$(1)/constraints && \
-	cp constraints/$(1)/*.sdc $(HANDOFF)/$(1)/constraints/
+	RESOLVE_LEVEL=$(1) RESOLVE_MODE=$(2) RESOLVE_CORNER=$(3) RESOLVE_ARRIVAL_TCL=$(SIGNOFF_SDC_TCL) \
+	  RESOLVE_LEFS='$(RESOLVE_LEFS_$(1))' RESOLVE_LIBS='$(call resolve_libs,$(1),$(3),build/mls_slice,signoff)' \
+	  RESOLVE_NETLIST=build/$(1)/final.v RESOLVE_SPEF=$(HANDOFF_EXTRACT)/$(1)/parasitics/$(3).spef \
+	  RESOLVE_OUT=$(HANDOFF)/$(1)/constraints/$(1)_$(2)_$(3).sdc \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/resolve_sdc.tcl > build/$(1)/resolve_$(2)_$(3).log 2>&1 \
+	  || { tail -20 build/$(1)/resolve_$(2)_$(3).log; exit 1; }
+
+define resolved_rule
+$(HANDOFF)/$(1)/constraints/$(1)_$(2)_$(3).sdc: build/$(1)/final.def $(HANDOFF_EXTRACT)/$(1)/parasitics/SS.spef $(wildcard constraints/$(1)/*.sdc) scripts/resolve_sdc.tcl \
+    $(if $(filter jacinth_mls,$(1)),build/mls_slice/mls_slice.lef $(SLICE_VIEWS))
+	$$(call resolve_sdc,$(1),$(2),$(3))
+endef
+$(foreach level,mls_slice jacinth_mls,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call resolved_rule,$(level),$(mode),$(corner))))))
+
+# ------------------------------------------------------- hand-off check
+# Each resolved file is read in a plain timer session with the hand-off
+# netlist and parasitics, and must give the last sign-off run's worst
+# setup and hold, and every endpoint's slack, within 1 ps.
+.PHONY: check-handoff-sdc check-handoff-sdc-fault
+
+# $(call check_handoff_sdc,LEVEL,CONSTRAINTS,MODES,CORNERS,OUT)
+check_handoff_sdc = $(PYTHON) scripts/check_handoff_sdc.py --level $(1) --modes $(3) --corners $(4) \
+	  --constraints $(2) --netlist $(HANDOFF)/$(1)/$(1).v --spef '$(HANDOFF_EXTRACT)/$(1)/parasitics/{corner}.spef' \
+	  $(foreach corner,$(4),--libs $(corner) $(call resolve_libs,$(1),$(corner),$(HANDOFF)/mls_slice,$(HANDOFF_LIBERTY))) \
+	  --signoff $(HANDOFF_SIGNOFF)/$(1) --layout build/$(1)/final.def --out $(5)
+
+# Both levels are checked before the verdict.
+check-handoff-sdc:
+	status=0; \
+	$(call check_handoff_sdc,mls_slice,$(HANDOFF)/mls_slice/constraints,$(HANDOFF_MODES),$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/mls_slice) || status=1; \
+	$(call check_handoff_sdc,jacinth_mls,$(HANDOFF)/jacinth_mls/constraints,$(HANDOFF_MODES),$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/jacinth_mls) || status=1; \
+	exit $$status
+
+# The slice's functional file at TT with the feedback input budget 10 ps
+# longer must fail. Its worst setup path starts at fb_data, and every
+# endpoint behind those inputs moves as well.
+FAULT_SDC := $(HANDOFF_CHECK_DIR)/fault/constraints/mls_slice_func_TT.sdc
+
+check-handoff-sdc-fault:
+	rm -rf $(HANDOFF_CHECK_DIR)/fault && mkdir -p $(dir $(FAULT_SDC))
+	sed 's/-max 600 \(\[get_ports {fb_valid fb_data\*}\]\)/-max 610 \1/' \
+	  $(HANDOFF)/mls_slice/constraints/mls_slice_func_TT.sdc > $(FAULT_SDC)
+	grep -q -- '-max 610 \[get_ports {fb_valid fb_data\*}\]' $(FAULT_SDC)
+	if $(call check_handoff_sdc,mls_slice,$(dir $(FAULT_SDC)),func,TT,$(HANDOFF_CHECK_DIR)/fault) \
+	  > $(HANDOFF_CHECK_DIR)/fault/check.log; then \
+	  echo "FAULT NOT SEEN: the check passed a changed port budget"; exit 1; fi
+	grep '^FAIL' $(HANDOFF_CHECK_DIR)/fault/check.log
+	@echo "FAULT SEEN: the check failed on the changed port budget"
 
 # Layout pictures of both routed levels for the run records.
 PICTURE_LEFS_mls_slice    = $(FLOW_LEFS_mls_slice)
@@ -161,12 +289,19 @@ runs/%.png: build/%/final.def flow/common/picture.tcl
 # Every level from a clean layout to GDS, then the sign-off command on each,
 # one after the other, since a whole run takes most of the machine's memory
 # budget.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures. The layout keeps its pinned thread count, so that it repeats,
+# and the sign-off runs take more jobs.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 12
+
 signoff:
-	rm -rf build/mls_slice/orfs build/jacinth_mls/orfs build/mls_slice/synth.v build/jacinth_mls/synth.v
+	rm -rf build/mls_slice/orfs build/jacinth_mls/orfs build/mls_slice/synth.v build/jacinth_mls/synth.v \
+	  $(HANDOFF) $(HANDOFF_EXTRACT)
 	$(MAKE) all
 	$(MAKE) check-layout-final
-	signoff run signoff/mls_slice.toml -j $(FLOW_THREADS)
-	signoff run signoff/jacinth_mls.toml -j $(FLOW_THREADS)
+	signoff run signoff/mls_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/jacinth_mls.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_STAGE=final
 
 check-layout-final: build/jacinth_mls/final.def

@@ -1,19 +1,25 @@
 # ============================================================================
-# abstract.tcl - slice LEF and one corner's timing view
+# abstract.tcl - a level's LEF and one corner's timing view
 # ============================================================================
 
 # One corner a session, and constraints without driving cells, so that the
 # view carries neither another corner's delays nor the clock port's driver.
+# A hardened block inside the level comes in by its own view of the corner.
 foreach lef $::env(LEVEL_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(LEVEL_LIBS) {
+set libs $::env(LEVEL_LIBS)
+if { [info exists ::env(VIEW_BLOCK_LIBS)] } {
+  lappend libs {*}$::env(VIEW_BLOCK_LIBS)
+}
+foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(LEVEL_ODB)
+set level [[ord::get_db_block] getName]
 
 # ------------------------------------------------------------ constraints
-# The routed slice has its tree, so the budgets count from its registers'
+# The routed level has its tree, so the budgets count from its registers'
 # mean arrival, and the model carries the tree's latency from the clock pin.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
@@ -29,8 +35,14 @@ if { [info exists ::env(LEVEL_SPEF)] } {
 }
 
 # ------------------------------------------------------------------ views
+# A test mode's view is named after the mode. The LEF comes with the
+# functional view of the slow corner.
 set corner [string tolower $::env(VIEW_CORNER)]
-write_timing_model -library_name mls_slice_$corner -cell_name mls_slice $::env(BUILD_DIR)/mls_slice_$corner.lib
-if { $corner == "ss" } {
-  write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/mls_slice.lef
+set name $level
+if { [info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) != "func" } {
+  set name ${level}_$::env(VIEW_MODE)
+}
+write_timing_model -library_name ${name}_$corner -cell_name $level $::env(BUILD_DIR)/${name}_$corner.lib
+if { $corner == "ss" && $name == $level } {
+  write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$level.lef
 }
