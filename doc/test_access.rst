@@ -163,8 +163,8 @@ Combined          ..      ..      5 steps      0x68B1
 The slice and top values are equal because each 16-bit lane holds an even
 number of valid bits (6 in a slice, 16 at the top), so every fault-free
 read folds to 0 and the signature depends only on the number of reads. A
-faulty bit makes the folded word nonzero. The model also predicts the
-signature of a macro with a planted stuck bit.
+single faulty bit makes the folded word nonzero. The model also predicts
+the fail bits and the signature with one planted fault (section 2.5).
 
 2.4 Fail bits
 -------------
@@ -180,6 +180,43 @@ Slice      0     Cost, 256 x 64                   64
 Slice      1     Policy, 256 x 32                 32
 Top        0-3   Reorder-release banks 0 to 3     64
 ========== ===== ================================ ===========
+
+2.5 Fault detection
+-------------------
+
+The fault kinds that the macro models can plant, and the March elements of
+section 2.1 that find them, are given in the following table. Bit b of
+address A is the faulty cell. For the coupling and decoder kinds, A is the
+victim and O the aggressor address.
+
+=========== ============================================ ==============================================
+Kind        Fault                                        Found by
+=========== ============================================ ==============================================
+``sa0``     Cell reads and stores 0                      Reads that expect 1
+``sa1``     Cell reads and stores 1                      Reads that expect 0
+``tf_up``   Cell cannot change from 0 to 1               The read after the failed write
+``tf_down`` Cell cannot change from 1 to 0               The read after the failed write
+``af``      A write to O also writes the word at A       With A below O, only elements 4 and 5 (down)
+``cf0``     A write that raises bit b at O clears bit b  Depends on the order of A and O
+            at A
+``cf1``     A write that raises bit b at O sets bit b    Depends on the order of A and O
+            at A
+=========== ============================================ ==============================================
+
+An ``af`` fault with A below O is missed by a test that runs all six
+elements upward with the same operations, because A is then always read
+before O is written. A ``cf0`` fault with A at 255 and O below it is found
+only by the last read of the run (element 6, address 255), because
+elements 1 to 5 write A after O or read it while it holds 0.
+
+A fault that changes a whole word leaves the signature at its fault-free
+value. Both backgrounds repeat every two bits, so every 16-bit lane of the
+difference is the same, and each macro covers an even number of lanes
+(four of 64 bits, two of 32), which cancel in the fold. An ``af`` fault
+therefore sets its fail bit but not the signature. A faulty bit at the same
+position of two macros of one engine also folds onto the same signature
+bit. The fail bits, not the signature, must decide whether a macro passes,
+and the signature serves to tell faults apart against the model.
 
 3 Configuration bridge
 ======================

@@ -104,7 +104,9 @@ endmodule
     out.mkdir(parents=True, exist_ok=True)
     (out / "xcheck_tb.sv").write_text(bench)
     files = [Path(arguments.cells)] + [Path(model) for model in arguments.models] + [Path(n) for n in netlists]
-    (out / "files.f").write_text("\n".join(str(path.resolve()) for path in files + [out / "xcheck_tb.sv"]) + "\n")
+    # The macro models include their fault package by a path from the project root.
+    include = f"+incdir+{Path(__file__).resolve().parent.parent}"
+    (out / "files.f").write_text("\n".join([include] + [str(path.resolve()) for path in files + [out / "xcheck_tb.sv"]]) + "\n")
     (out / "controls.json").write_text(json.dumps(controls))
     print(f"reset X check bench: {len(controls)} control outputs of {level['top']} in {out}")
     return 0

@@ -122,7 +122,9 @@ endmodule
 """
     (out / "scan_tb.sv").write_text(bench)
     files = [Path(arguments.cells)] + [Path(model) for model in arguments.models] + [Path(n) for n in netlists]
-    (out / "files.f").write_text("\n".join(str(path.resolve()) for path in files + [out / "scan_tb.sv"]) + "\n")
+    # The macro models include their fault package by a path from the project root.
+    include = f"+incdir+{Path(__file__).resolve().parent.parent}"
+    (out / "files.f").write_text("\n".join([include] + [str(path.resolve()) for path in files + [out / "scan_tb.sv"]]) + "\n")
     (out / "expected.json").write_text(json.dumps({"lengths": lengths, "cycles": cycles, "longest": longest}))
     print(f"scan flush bench: {count} chains, longest {longest}, {cycles} cycles in {out}")
     return 0

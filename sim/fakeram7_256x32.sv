@@ -2,6 +2,8 @@
 // fakeram7_256x32.sv - simulation model of the 256 x 32 SRAM macro
 // ============================================================================
 
+`include "sim/sram_fault.svh"
+
 module fakeram7_256x32 (
   output logic [31:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -12,6 +14,14 @@ module fakeram7_256x32 (
 );
 
   logic [31:0] memory [256];
+  int          identity = -1;
+
+  // The instance path names the macro for fault planting.
+  initial begin
+    identity = sram_fault_pkg::identify($sformatf("%m"), 1'b1);
+    sram_fault_pkg::register(identity);
+    sram_fault_pkg::load_plusarg();
+  end
 
   // A write replaces the word, and a read in the same cycle returns the old
   // one. An unknown address or write enable spoils the whole array in a
@@ -23,9 +33,13 @@ module fakeram7_256x32 (
           memory[index] <= 'x;
         end
       end else if (we_in) begin
-        memory[addr_in] <= wd_in;
+        memory[addr_in] <= 32'(sram_fault_pkg::stored(identity, addr_in, 64'(memory[addr_in]), 64'(wd_in)));
+        if (sram_fault_pkg::disturbs(identity, addr_in, 64'(memory[addr_in]), 64'(wd_in))) begin
+          memory[sram_fault_pkg::address] <= 32'(sram_fault_pkg::disturbed(64'(memory[sram_fault_pkg::address]),
+                                                                            64'(wd_in)));
+        end
       end
-      rd_out <= memory[addr_in];
+      rd_out <= 32'(sram_fault_pkg::read(identity, addr_in, 64'(memory[addr_in])));
     end else begin
       rd_out <= 'x;
     end
