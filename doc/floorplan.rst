@@ -182,23 +182,29 @@ South       scan_en, test_mode, scan_in, scan_out, tck, tms, tdi, tdo, trst_n,
 7 Top Power Grid
 ================
 
-The top's rows get the slice's M1/M2 rails and M5/M6 straps. M7 straps
-(0.544 um, pitch 10.8 um) cover the whole die and cross the slices' M6
-supply pins, M8 straps (1.6 um, pitch 8 um) cross them, and M9 straps
-(1.6 um, pitch 8 um) carry the current from the bumps. Vias from M6 to M7
-take a cut pitch of 0.078 um and from M8 to M9 of 0.114 um, as the kit's
-spacing rules need. The reorder-release banks get M5 straps of their own
-over their M4 rails. The slices' macro grid joins their M6 pins to the M7
-straps that pass over them. M8 and M9 take the extraction rules'
-resistance (8.4 and 8.9 mohm/um) for the flow's own drop analysis, which
-stops on layers without one.
+The top's rows get the slice's M1/M2 rails and M5/M6 straps. The M5 straps
+(0.12 um, pitch 5.4 um) are offset so that a pair stands just east of the
+slices' east edge and of the banks' east edge, because rows beside a macro
+that cuts the straps are otherwise fed from one side over up to 5 um of M2
+rail. M7 straps (0.544 um, pitch 10.8 um) cover the whole die and cross the
+slices' M6 supply pins. M8 and M9 carry power only and take the widest strap
+that the layers allow (2.0 um, pitch 8 um for each pair of rails). Vias from
+M6 to M7 take a cut pitch of 0.078 um and from M8 to M9 of 0.114 um, as the
+kit's spacing rules need. The reorder-release banks get M5 straps of their
+own over their M4 rails, at half the core pitch (2.7 um) with a VDD strap
+over each bank's centre, because each bank draws about 4 mA. The slices'
+macro grid joins their M6 pins to the M7 straps that pass over them. M8 and
+M9 take the extraction rules' resistance (8.4 and 8.9 mohm/um) for the
+flow's own drop analysis, which stops on layers without one.
 
-VDD and VSS bumps alternate on a 50 um checkerboard from (25, 25) um, VDD
-first, so each rail's nearest bumps are 71 um apart. The 20 bumps that fit
-the die with a 16 um pad (4 by 5) feed the M9 straps of their net under the
-pad, at points every 2 um along each strap (180 points for each net), which
-``flow/jacinth_mls/bumps.py`` finds in the routed DEF for the sign-off
-configuration. The top's share of the static drop is 1.8%.
+VDD and VSS bumps alternate on a 50 um checkerboard, VDD first. The array
+is centred on the die, so its first bump stands at (17.88, 13.375) um and 24
+bumps (4 columns by 6 rows) fit the die with a 16 um pad. Each bump feeds
+the M9 straps of its net under the pad at points every 2 um along each
+strap, which ``flow/jacinth_mls/bumps.py`` finds in the routed DEF for the
+sign-off configuration. The top's share of the static drop is 1.8%. The
+drop figures before and after the present grid are given in the record of
+run ir-top.
 
 8 Scan Plan
 ===========

@@ -1,86 +1,190 @@
 .. ===========================================================================
-.. integration.rst - notes for chip integration
+.. integration.rst - what the SoC must provide and what it receives
 .. ===========================================================================
 
 ==============================
 Jacinth-MLS Integration Notes
 ==============================
 
-1 Hand-off
-==========
+1 Design
+========
 
-Jacinth-MLS is delivered as a hardened top level ``jacinth_mls`` that holds
-four placements of the hardened partition ``mls_slice``. ``make all``
-gathers the views of each level under ``build/handoff/LEVEL/``, as given in
-the following table.
+Jacinth-MLS is delivered as the hardened top level ``jacinth_mls``, which
+holds four placements of the hardened partition ``mls_slice``, 12 SRAM
+macros, full scan and an IEEE 1149.1 TAP. Its ports, stream words and
+registers are specified in the Jacinth-MLS Interface document, its scan
+protocol in the Jacinth-MLS Scan Protocol document, and its BIST and TAP in
+the Jacinth-MLS Test Access and Reset document. The maker field of IDCODE is
+0 in the block and is set at chip integration.
 
-=================== ============================================ ==========================================
-View                mls_slice                                    jacinth_mls
-=================== ============================================ ==========================================
-Netlist             ``mls_slice.v``                              ``jacinth_mls.v``
-Layout              ``mls_slice.gds``, ``mls_slice.def``         ``jacinth_mls.gds``, ``jacinth_mls.def``
-Parasitics          ``mls_slice.spef``                           ``jacinth_mls.spef``
-Abstract            ``mls_slice.lef``                            not written
-Timing              ``mls_slice_{ss,tt,ff}.lib``                 not written
-Constraints         ``constraints/MODE.sdc`` and their includes  ``constraints/MODE.sdc`` and their includes
-=================== ============================================ ==========================================
+2 Clocks
+========
 
-The top's own abstract and timing views are not written yet, so the SoC
-must time the block flat from its netlists and parasitics for now.
+The block has no clock mux and no PLL. The SoC drives each root as given in
+the following table. ``clk_core`` and ``clk_fabric`` are asynchronous to each
+other except in shift, and ``tck`` is asynchronous to both.
 
-The constraints exist for each mode (``func``, ``shift``, ``capture``,
-``bist``). They count port budgets from the mean clock arrival at the
-block's registers, so the SoC's own budgets must be derived the same way.
+============== ========================= =================== ========================= ===========================
+Clock          func and bist             shift               capture                   Uncertainty, setup and hold
+============== ========================= =================== ========================= ===========================
+``clk_core``   900 MHz, SoC core clock   100 MHz test clock  At-speed pulses, 1.111 ns 3% of the period, 8 ps
+``clk_fabric`` 450 MHz, SoC fabric clock The same test clock At-speed pulses, 2.222 ns 3% of the period, 8 ps
+``tck``        25 MHz, TAP master        Held low            Held low                  1.2 ns, 8 ps
+============== ========================= =================== ========================= ===========================
 
-2 Clocks and resets
-===================
+In shift ``clk_core`` and ``clk_fabric`` must come from the SoC's one
+100 MHz test clock with the same edge at both pins, because the scan
+chains cross between them through lockup latches that are timed as
+synchronous. The block delays its own clk_fabric root so that the two
+reach their registers together. In capture the SoC gives one of the two
+clocks its at-speed pulses while the other stays low. The setup
+uncertainty of the table is all that the block allows for the jitter of
+each clock at its pin.
 
-The three clocks ``clk_core`` (900 MHz), ``clk_fabric`` (450 MHz) and
-``tck`` (25 MHz) are asynchronous to one another and need no phase
-relation. In scan shift the SoC must drive ``clk_core`` and ``clk_fabric``
-from one 100 MHz test clock, because the chains cross between them through
-lockup latches timed as synchronous.
+3 Resets
+========
 
-Each reset must be held for its minimum length while its clock runs:
-8 ``clk_core`` cycles for ``rst_core_n``, 8 ``clk_fabric`` cycles for
-``rst_fabric_n`` and one TCK period for ``trst_n``. After a core reset the
-block sweeps its 12 macros for 256 cycles and keeps every ready output low
-until the sweep is done. A fabric reset alone leaves steering and
-configuration untouched.
+Each reset is active low. ``rst_core_n`` and ``rst_fabric_n`` pass a
+two-flop synchronizer in their own domain, so their clocks must run while
+they are low, and ``trst_n`` clears the TAP asynchronously. The minimum
+lengths are given in the following table.
 
-3 Obligations of the neighbours
-===============================
+================ ======================= ============== ============================================
+Reset            Minimum low             Clock running  Release
+================ ======================= ============== ============================================
+``rst_core_n``   8 ``clk_core`` cycles   ``clk_core``   Any time
+``rst_fabric_n`` 8 ``clk_fabric`` cycles ``clk_fabric`` Any time
+``trst_n``       1 ``tck`` cycle         None needed    With ``tms`` high
+================ ======================= ============== ============================================
 
-The block relies on the following rules of its neighbours, which the
-Jacinth-MLS Interface document states in full.
+The three resets are independent and need no order among them. At power-up
+all three are asserted together. ``tms`` must be high while ``trst_n``
+rises, so that the TAP stays in Test-Logic-Reset. After ``rst_core_n``
+rises the block sweeps its macros and holds every ready output low until
+the sweep is done, and AHB-Lite accesses meanwhile end with ERROR
+(Jacinth-MLS Interface, section 6). After a scan test all three resets
+must be applied before functional use, because shift leaves the macros and
+registers in arbitrary states.
 
+4 Port Budgets
+==============
+
+The budgets that the block assumes at its ports are given in the following
+table. Each counts from the mean arrival of its clock at the block's
+registers, which is 0.339 ns for clk_core, 0.357 ns for clk_fabric and
+0.116 ns for tck at SS (signoff-top-06), and every minimum delay is 0.
+
+============================================ ========== =================== ================= =========================
+Ports                                        Clock      Modes               Input (ns)        Output (ns)
+============================================ ========== =================== ================= =========================
+``desc{k}_*``                                clk_core   func, capture, bist 0.45              0.55
+``out{l}_*``, ``fb{k}_*``, ``st{l}_*``       clk_core   func, capture, bist 0.50              0.55
+``ahb_*``                                    clk_fabric func, capture, bist 1.1               1.1
+Every stream and bus port                    its own    shift               0.45              0.55
+``tms``, ``tdi``, ``tdo``                    tck        every mode          20                20, from the falling edge
+``scan_*``, ``rst_core_n``, ``rst_fabric_n`` their own  shift               40% of the period 40% of the period
+``scan_*``, ``rst_core_n``, ``rst_fabric_n`` their own  capture             10% of the period 10% of the period
+``rst_core_n``, ``rst_fabric_n``             none       func, bist          Asynchronous      ..
+``trst_n``                                   none       every mode          Asynchronous      ..
+``scan_en``, ``test_mode``                   none       every mode          Static            ..
+============================================ ========== =================== ================= =========================
+
+Every input is timed with a BUFx4_ASAP7_75t_L driver and every output with
+a load of 5 fF. ``scan_en`` and ``test_mode`` select the mode and must
+change only while the clocks are stopped. In func and bist each reset
+reaches only its synchronizer, within one period of its clock.
+
+5 Rules of the Neighbours
+=========================
+
+The block relies on the following rules, which the Jacinth-MLS Interface
+document states in full (sections 3 and 4.4).
+
+* Each link raises ``out{l}_stop`` while it can take fewer than three more
+  copies. It can still receive two copies after raising it.
+* Each link takes every cancel, whatever its queue holds, and never makes
+  ``out{l}_ready`` wait for a feedback ready. A link that breaks this can
+  stall the block for good, as the protocol model's counterexample shows
+  (Jacinth-MLS Protocol Models, section 2.5).
+* Each link reports every transmitted copy once, on the feedback stream of
+  the flow's slice, and reports as drained the airtime of every copy that it
+  removes from its queue, sent or cancelled. Airtime that is not reported
+  stays in the backlog.
 * The queue manager never has two MPDUs of one flow with the same sequence
   number outstanding at once.
-* Each link raises ``out{l}_stop`` while it can take fewer than three more
-  copies, takes every cancel whatever its queue holds, and never makes
-  ``out{l}_ready`` wait for a feedback ready. A link that breaks this can
-  stall the block for good: a recorded model-checker trace shows how.
-* Each link reports every transmitted copy once on the feedback stream of
-  the flow's slice, and reports as drained the airtime of every copy that it
-  removes from its queue, sent or cancelled. A link that drops this report
-  leaves its airtime in the backlog.
-* The AHB-Lite master must accept wait states and ERROR responses. Accesses
-  during a core reset, the sweep or BIST end with ERROR.
+* The AHB-Lite master accepts wait states and two-cycle ERROR responses.
 
-4 Test
-======
-
-Scan has eight chains from ``scan_in[i]`` to ``scan_out[i]``, shifted with
-``scan_en`` and ``test_mode`` high; the scan protocol is given in the
-Jacinth-MLS Scan Protocol document. Memory BIST is started and read through
-the TAP (instructions BIST_CTRL 0x10 and BIST_STATUS 0x11), as the
-Jacinth-MLS Test Access and Reset document describes, with the fault-free signature
-given there.
-
-5 Power
+6 Power
 =======
 
-The block's power grid ends on M9 and is fed from VDD and VSS bumps that
-alternate in a checkerboard on a 50 um grid over the die. The static IR
-drop is shared out as 0.6% in the partition and 1.8% at the top, against
-3% at 1.25 times the sustained duplicate-heavy workload.
+The block has one supply, VDD, with its ground VSS. The top's grid ends on
+M9 straps 1.6 um wide that alternate between VDD and VSS every 4 um, so
+each net has a strap every 8 um. The SoC feeds it from 24 bumps, 12 of each
+net, with 16 um pads on a checkerboard of 50 um that is centred on the die:
+4 columns and 6 rows, the first bump a VDD bump centred at
+(17.88, 13.375) um. Each rail's nearest bumps are therefore 71 um apart.
+``flow/jacinth_mls/bumps.py`` takes the feed points from the routed DEF,
+every 2 um along the M9 straps under each pad (208 for VDD and 216 for
+VSS), and the sign-off configuration holds them under ``[power]``.
+
+Static drop is judged at SS with each SRAM at 3 mW. The 3% limit applies at
+1.25 times the sustained workload, which leaves 2.4% at the workload,
+shared out as 0.6% to each slice and 1.8% to the top. The drop and power
+of each level at the workload are given in the following table.
+
+=========== ======================= ======== ======== ===== ================
+Level       Workload power          Drop VDD Drop VSS Share Run
+=========== ======================= ======== ======== ===== ================
+mls_slice   15.3 mW                 0.40%    0.40%    0.6%  signoff-slice-04
+jacinth_mls 91.9 mW with the slices 1.73%    1.62%    1.8%  signoff-top-06
+=========== ======================= ======== ======== ===== ================
+
+7 Hand-off
+==========
+
+``make all`` builds both levels to GDS and gathers their views under
+``build/handoff/LEVEL/`` (``make handoff-mls_slice`` and
+``make handoff-jacinth_mls`` gather one level). The views are given in the
+following table.
+
+=========== =========== ============================================================= ============ ===========
+View        Level       File under build/handoff/LEVEL/                               Make target  Status
+=========== =========== ============================================================= ============ ===========
+Layout      both        ``LEVEL.gds``                                                 ``make all`` Delivered
+Netlist     both        ``LEVEL.v``                                                   ``make all`` Delivered
+Parasitics  both        ``LEVEL.spef``                                                ``make all`` Delivered
+Placement   both        ``LEVEL.def``                                                 ``make all`` Delivered
+Abstract    mls_slice   ``mls_slice.lef``                                             ``make all`` Delivered
+Abstract    jacinth_mls ``jacinth_mls.lef``                                           ``make all`` Being added
+Timing      mls_slice   ``mls_slice_{ss,tt,ff}.lib``                                  ``make all`` Delivered
+Timing      jacinth_mls ``jacinth_mls_{ss,tt,ff}.lib``, with a shift view             ``make all`` Being added
+Constraints both        ``constraints/*.sdc``, as in the repository                   ``make all`` Delivered
+Constraints both        ``constraints/LEVEL_MODE.sdc``, resolved, possibly per corner ``make all`` Being added
+=========== =========== ============================================================= ============ ===========
+
+The constraints are written for each mode (``func``, ``shift``,
+``capture``, ``bist``) and source each other in their folder. The top's
+port budgets call the sign-off command's helper for the mean clock
+arrival, so until the resolved copies are delivered the SoC must derive
+its budgets from the same arrival. Until the top's own abstract and timing
+views are delivered, the SoC times the block flat from its netlists and
+parasitics.
+
+8 Open Items
+============
+
+The items that remain open are given in the following table.
+
+============================================================================================================================================================= ============================================ ================================
+Item                                                                                                                                                          Figure                                       Run
+============================================================================================================================================================= ============================================ ================================
+Top's static drop against its share                                                                                                                           1.73% VDD, 1.62% VSS of 1.8%                 signoff-top-06
+Mutant survivor at the top with no answering test (a crossbar source for free links 0 and 1 that takes slice 1 as granted), four others standing with reasons 28 of 30 and 17 of 20 control mutants caught signoff-top-06
+Branch not reached (a policy read returning the posted write's word of the same flow), not excluded                                                           479 of 480 branches                          signoff-top-06
+Throughput margin, with the workload dropping 75% of its descriptors                                                                                          997 permille against 995                     bench ``workload``
+Size against the plan (Jacinth-MLS Specification, section 8)                                                                                                  Slice 14,517 of 22,000, top 25,612 of 16,000 signoff-slice-04, signoff-top-06
+``make signoff`` not run end to end in one invocation, its stages run one by one                                                                              ..                                           ..
+Hold ECO stage (``make eco-top``) not needed by the final layout, its one trial discarded                                                                     ..                                           ..
+Protocol models (``make model``) outside CI                                                                                                                   ..                                           ..
+Top's own LEF and Liberty views not yet in the hand-off                                                                                                       ..                                           ..
+============================================================================================================================================================= ============================================ ================================

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. scan.rst - scan chains, clocking and test pins of both levels
+.. scan.rst - scan chains and tester protocol of both levels
 .. ===========================================================================
 
 ============================
@@ -9,206 +9,274 @@ Jacinth-MLS Scan Protocol
 1 Design
 ========
 
-Scan is full and uses mux-D scan flip-flops. Every flop that has a scan
-twin of its polarity is an SDFH (or SDFL) cell whose ``SE`` pin is driven
-by ``scan_en``. The twin has only a ``QN`` output, and each chain takes
-``SI`` from the previous flop's ``QN``, so the shifted data inverts at every
-stage. The TAP flops (reset by ``trst_n``) and the stages of the reset
-synchronizers are plain flops and are not scanned.
+Scan is full and uses mux-D scan flip-flops. Every flop with a scan twin of
+its polarity is an SDFH cell whose ``SE`` pin is driven by ``scan_en``. The
+twin has only a ``QN`` output and each ``SI`` takes the previous flop's
+``QN``, so the data inverts at every stage. The partition ``mls_slice`` is
+stitched once, when it is hardened, into 6 chains, and all four copies keep
+that order. The top ``jacinth_mls`` has 8 chains, each of which passes
+through three chains of one slice and then a band of the top's own flops,
+so the eight ``scan_in[i]`` to ``scan_out[i]`` pairs reach every scan flop
+of the block.
 
-The partition ``mls_slice`` is stitched once, when it is hardened, into 6
-chains. The top ``jacinth_mls`` stitches its own flops into 8 chains, each of
-which first passes through three chains of one slice. The eight
-``scan_in[i]`` to ``scan_out[i]`` pairs therefore reach every scan flop of
-the block. The counts of the current netlists are given in the following
-table.
+The figures in this document are traced from the routed netlists of the
+signed-off layouts (``build/mls_slice/final.v`` of signoff-slice-04 and
+``build/jacinth_mls/final.v`` of signoff-top-06) by
+``scripts/check_chains.py --table`` in run scan-handoff, which also flushed
+every chain of those netlists. The counts are given in the following table.
 
-=============== ========== ============= ================= ===============
-Level           Chains     Scan flops    Flops per chain   Lockup latches
-=============== ========== ============= ================= ===============
-mls_slice       6          4,982         830 or 831        6
-jacinth_mls     8          9,584 own     3,689 in all      2 own
-Block           8          29,512        3,689             26
-=============== ========== ============= ================= ===============
+================ ====== ========== ============== ============== ====================
+Level            Chains Scan flops Chain length   Lockup latches Flops off the chains
+================ ====== ========== ============== ============== ====================
+mls_slice        6      4,982      830 or 831     6              0
+jacinth_mls, own 8      9,593      1,199 or 1,200 1              68
+Block            8      29,521     3,690 or 3,691 25             68
+================ ====== ========== ============== ============== ====================
+
+The flops off the chains are the 54 TAP flops and the 14 synchronizer
+stages of the top (section 6).
 
 2 Test Pins
 ===========
 
-The scan pins of both levels are given in the following table. At the top
-they stand on the south edge, and in the slice on the south edge within
-its middle 40%.
+The scan pins of both levels are given in the following table. They stand on
+the south edge of each level, where the DEF of the hand-off places them.
 
-=============== ============ ============ ======================================================
-Pin             Top          Slice        Use
-=============== ============ ============ ======================================================
-scan_en         input        input        1 shifts every chain and enables every clock gate
-test_mode       input        input        1 bypasses the reset synchronizers (top only)
-scan_in         input [7:0]  input [5:0]  Chain inputs, sampled at the rising clock edge
-scan_out        output [7:0] output [5:0] Chain outputs
-=============== ============ ============ ======================================================
+============= ============ ============ ================================================================
+Pin           Top          Slice        Use
+============= ============ ============ ================================================================
+``scan_en``   input        input        1 selects ``SI`` at every scan flop and enables every clock gate
+``test_mode`` input        input        1 bypasses the two reset synchronizers (unread in the slice)
+``scan_in``   input [7:0]  input [5:0]  Chain inputs
+``scan_out``  output [7:0] output [5:0] Chain outputs
+============= ============ ============ ================================================================
 
-The slice has no reset synchronizer, and its ``test_mode`` pin is unread. It
-is kept because one partition boundary serves all four copies.
+3 Pin Settings
+==============
 
-3 Modes and Pin Settings
-========================
+Scan test runs the block in its shift and capture modes, which the
+constraints time (Jacinth-MLS Constraints, section 2). The settings that a
+tester applies in each are given in the following table.
 
-Scan test uses the shift and capture modes of the block. The pin settings
-of each mode are given in the following table.
+================================ ============================== ================================
+Pin                              Shift                          Capture
+================================ ============================== ================================
+``scan_en``                      1                              0
+``test_mode``                    1                              1
+``clk_core``, ``clk_fabric``     The 100 MHz test clock on both At-speed pulses (section 5)
+``rst_core_n``, ``rst_fabric_n`` 1                              Pattern data
+``trst_n``                       0                              0
+``tck``                          0                              0
+``tms``                          1                              1
+``tdi``                          0                              0
+Other inputs                     Constant                       Pattern data
+``scan_out``                     Strobed every cycle            Not strobed
+Other outputs                    Not strobed                    Strobed after the capture pulses
+================================ ============================== ================================
 
-=============================== ================================ ================================
-Pin                             Shift                            Capture
-=============================== ================================ ================================
-scan_en                         1                                0
-test_mode                       1                                1
-clk_core, clk_fabric            One 100 MHz test clock on both   Periods of 1.111 and 2.222 ns
-rst_core_n, rst_fabric_n        1                                Driven as scan data
-trst_n                          0                                0
-tck                             Held low                         Held low
-Functional inputs               Held low                         Driven as scan data
-=============================== ================================ ================================
+``trst_n`` is held low for the whole test. It keeps the TAP in
+Test-Logic-Reset with the BIST run bit cleared, so no capture can start
+BIST. ``tms`` stays high so that the TAP does not leave Test-Logic-Reset
+when ``trst_n`` is released after the test. Inputs that a pattern does not
+use are held at a constant value, and the flush of run scan-handoff held
+them low.
 
-``trst_n`` is held low throughout scan test. The TAP flops are not on a
-chain, and holding the TAP in Test-Logic-Reset keeps the BIST run bit at 0,
-so that no capture starts BIST through the unscanned run-bit synchronizer.
-In ``test_mode`` the reset pins reach the logic directly, so the tester
-controls them in capture like any scan input. In shift they are held high,
-which brings the unscanned synchronizer stages to a known value before
-capture.
+``scan_en`` and ``test_mode`` are held by case analysis in every sign-off
+mode, so their own delays are not timed. They must change only while both
+clocks are stopped low, and at least one shift period (10 ns) must pass
+between a change of ``scan_en`` and the next clock edge. Layout timed
+``scan_en`` with 10% of the core period, so its buffer tree settles well
+within that time.
 
-4 Shift and Capture Clocking
-============================
+4 Shift
+=======
 
-In shift, the SoC drives ``clk_core`` and ``clk_fabric`` from one 100 MHz
-test clock, so the two roots are one clock for the chains and the crossings
-between them are timed as synchronous. Every scan flop shifts at the rising
-edge. The ``SE`` pin of every clock gate (ICGx1) is tied to ``scan_en``, so
-gated branches shift with the rest. Each input budget of ``scan_in`` and
-output budget of ``scan_out`` is 40% of the 10 ns shift period in the shift
-mode.
+In shift the SoC drives ``clk_core`` and ``clk_fabric`` from its one
+100 MHz test clock, with the same edge at both pins. The block has no clock
+mux, and its clk_fabric root is delayed inside the block so that both
+clocks reach their registers together. Every scan flop shifts at the rising
+edge, and the clock gates pass the clock because their ``SE`` pins follow
+``scan_en``. One shift cycle is given in the following table.
 
-Capture is launched and captured at speed, with ``scan_en`` low and the
-functional periods of both clocks. ``scan_en`` and ``test_mode`` are held by
-case analysis in the sign-off modes, so the shift and capture paths are
-each timed against their own clocks.
+=============================== =====================================
+Event                           Time from the rising edge at the pins
+=============================== =====================================
+Rising edge, every chain shifts 0
+``scan_in`` may change          1 to 4 ns
+Falling edge                    5 ns
+``scan_out`` strobed            7 to 10 ns
+=============================== =====================================
 
-5 Chains of the Slice
+The constraints give ``scan_in``, ``scan_out`` and the two resets 40% of
+the 10 ns period (4 ns) in shift, counted from the mean clock arrival at
+the block's registers, with a minimum delay of 0. That arrival is 0.339 ns
+on clk_core and 0.357 ns on clk_fabric at SS (signoff-top-06), so the times
+of the table keep both budgets for any arrival below 1 ns.
+
+A load or unload of the whole block takes 3,691 shift cycles, or 36.91 us.
+Chains 0 to 6 are one flop shorter than chain 7, so their first bit of
+each load is a pad bit that no flop keeps. The unload of one pattern
+overlaps the load of the next.
+
+Positions are counted from ``scan_in``, position 1 being the flop that
+``scan_in`` feeds. On a chain of length L the following rules hold.
+
+* After L shift edges the flop at position p holds the bit that was applied
+  before edge L - p + 1, inverted p - 1 times.
+* Before shift edge k + 1 of an unload (k from 0), ``scan_out`` shows the
+  captured value of position L - k, inverted k + 1 times.
+* A bit applied at ``scan_in`` appears at ``scan_out`` L cycles later,
+  inverted when L is odd.
+
+Lockup latches and the buffers and inverter pairs of hold repair add
+neither a stage nor an inversion.
+
+5 Capture
+=========
+
+Capture runs at speed with ``scan_en`` low. The capture mode times
+clk_core at 1.111 ns and clk_fabric at 2.222 ns, each with 50% duty, and
+takes the two clocks as asynchronous. The paths between them are bounded
+to one core period with no hold check, so a capture must not pulse both
+clocks. Each capture takes the following steps.
+
+1. Stop both clocks low after the last shift edge.
+2. Lower ``scan_en`` and wait at least 10 ns.
+3. Apply the pattern's values to the inputs and to ``rst_core_n`` and
+   ``rst_fabric_n``, which reach the logic directly in ``test_mode``.
+4. Pulse one clock twice, launch and capture, one functional period apart
+   (1.111 ns on clk_core or 2.222 ns on clk_fabric), with the other clock
+   held low. A pattern for stuck-at faults may use one pulse at any slower
+   rate.
+5. Strobe the outputs that the pattern observes, with the clocks stopped
+   low.
+6. Raise ``scan_en``, wait at least 10 ns and start the next shift.
+
+The inputs and resets change only while the clocks are stopped. Their
+budgets in capture are 10% of the period of their clock, and the stream
+and bus inputs keep their functional budgets (Jacinth-MLS Integration
+Notes, section 4). With the other clock stopped, every path between the two
+clocks carries a value that stays still through the capture, so the
+untimed crossings cannot corrupt it.
+
+6 Elements Off the Chains
+=========================
+
+The elements that are not on a chain, and their state during scan test,
+are given in the following table.
+
+========================= =================== ========== ==================================================
+Element                   Count               Clock      State in scan test
+========================= =================== ========== ==================================================
+TAP flops (DFFASRHQNx1)   54                  tck        Cleared by ``trst_n``, Test-Logic-Reset, run bit 0
+``u_core_reset.u_sync``   2                   clk_core   Bypassed by ``test_mode``
+``u_fabric_reset.u_sync`` 2                   clk_fabric Bypassed by ``test_mode``
+``u_bridge.u_req_sync``   2                   clk_core   Follows ``u_ahb.req`` two edges late
+``u_ahb.u_ack_sync``      2                   clk_fabric Follows ``u_bridge.ack`` two edges late
+``u_ahb.u_open_sync``     2                   clk_fabric Follows ``u_ctrl.ports_open`` two edges late
+``u_bist_sync``           2                   clk_core   0 from the second edge, since the run bit is 0
+``u_tap.u_done_sync``     2                   tck        Unknown, since ``tck`` does not run
+Clock gates (ICGx1)       204 a slice, 84 top clk_core   Enabled in shift, functional enable in capture
+SRAM macros               12                  clk_core   Not on a chain, no bypass
+========================= =================== ========== ==================================================
+
+Each clock gate holds its functional enable from the scan flops in capture,
+so a gated register captures only where the loaded state enables it. The
+bridge's synchronizers are plain flops that shift with their clock and
+follow their source two edges late, so an ATPG model must take them as
+non-scan flops or as unknown. The 12 SRAM macros (two in each slice, four
+at the top) are not bypassed, so their read data is unknown unless a
+pattern writes the word first. Their enables come from flops that change
+in shift, so their contents are lost in scan test, and a core reset with
+its initialization sweep must follow before the block steers again.
+
+7 Chains of the Slice
 =====================
 
-The slice's flops are cut into six vertical strips of equal count, one per
-chain, by their placement. Each chain runs north on the west half of its
-strip and back south on the east half, from ``scan_in[i]`` to a lockup
-latch (``scan_lockup_i``) that drives ``scan_out[i]``. The chains of
-the current netlist are given in the following table.
+The slice's flops are cut into six vertical strips of equal count by their
+placement, one strip for each chain. A chain runs north on the west half of
+its strip and back south on the east half, from ``scan_in[i]`` to a lockup
+latch ``scan_lockup_i`` and a buffer that drives ``scan_out[i]``. The
+chains of the routed slice are given in the following table. A chain
+inverts when its length is odd.
 
-======= ======= ============ =============================================
-Chain   Flops   Inverting    Ends
-======= ======= ============ =============================================
-0       830     no           ``scan_in[0]`` to ``scan_lockup_0``
-1       830     no           ``scan_in[1]`` to ``scan_lockup_1``
-2       831     yes          ``scan_in[2]`` to ``scan_lockup_2``
-3       830     no           ``scan_in[3]`` to ``scan_lockup_3``
-4       830     no           ``scan_in[4]`` to ``scan_lockup_4``
-5       831     yes          ``scan_in[5]`` to ``scan_lockup_5``
-======= ======= ============ =============================================
+===== ====== ======= ========================================================= ========================================================== =======================
+Chain Length Inverts First flop (position 1)                                   Last flop                                                  Lockup
+===== ====== ======= ========================================================= ========================================================== =======================
+0     830    no      ``f_handle[2]$_DFF_P_``                                   ``u_window.g_entry[11].g_lane[2].lane_stored[11]$_DFF_P_`` ``scan_lockup_0`` DLLx1
+1     830    no      ``u_window.g_entry[3].g_lane[2].lane_stored[11]$_DFF_P_`` ``u_window.g_entry[11].g_lane[2].lane_stored[8]$_DFF_P_``  ``scan_lockup_1`` DLLx1
+2     831    yes     ``u_window.g_entry[10].g_lane[2].lane_stored[8]$_DFF_P_`` ``u_window.g_entry[0].g_lane[1].lane_stored[12]$_DFF_P_``  ``scan_lockup_2`` DLLx1
+3     830    no      ``u_window.g_entry[2].g_lane[1].lane_stored[6]$_DFF_P_``  ``u_window.g_entry[4].g_lane[1].lane_stored[2]$_DFF_P_``   ``scan_lockup_3`` DLLx1
+4     830    no      ``u_window.g_entry[4].g_lane[1].lane_stored[8]$_DFF_P_``  ``u_march.u_psa.state[10]$_DFFE_PP_``                      ``scan_lockup_4`` DLLx2
+5     831    yes     ``u_policy_port.cfg_rdata[7]$_DFF_P_``                    ``u_policy_port.cfg_rdata[13]$_DFF_P_``                    ``scan_lockup_5`` DLLx2
+===== ====== ======= ========================================================= ========================================================== =======================
 
-A chain inverts when its number of flops is odd.
+Each lockup takes the clock of its chain's last flop. That clock is the
+slice's ``clk``, through a clock gate for every chain except chain 4.
+Chain 4 passes two inverter pairs of hold repair, each on one link, and no
+other slice chain passes an inverter.
 
-6 Chains of the Top
+8 Chains of the Top
 ===================
 
 Top chain i runs from ``scan_in[i]`` through chains 3(i mod 2) to
 3(i mod 2) + 2 of slice i / 2 (rounded down), each slice chain's
 ``scan_out`` feeding the next one's ``scan_in`` in the same copy. It then
-runs through a horizontal band of 1,198 top flops beside that slice and
-ends on ``scan_out[i]``. Within a band the ``clk_core`` flops come first,
-then those of ``clk_fabric``. The chains are given in the following table.
+runs through a band of the top's own flops beside that slice and ends on
+``scan_out[i]``. The partition chains take positions 1 to 830, 831 to
+1,660 and 1,661 to 2,491 of every top chain, so a slice flop's position in
+a top chain is its position in its slice chain plus 0, 830 or 1,660. The
+first flop of top chain i is the first flop of its first partition chain.
+The chains of the routed top are given in the following table.
 
-======= ===================== =========== =========== ======= ==========
-Chain   Slice chains          Slice flops Top flops   Length  Inverting
-======= ===================== =========== =========== ======= ==========
-0       u_slice0 0, 1, 2      2,491       1,198       3,689   yes
-1       u_slice0 3, 4, 5      2,491       1,198       3,689   yes
-2       u_slice1 0, 1, 2      2,491       1,198       3,689   yes
-3       u_slice1 3, 4, 5      2,491       1,198       3,689   yes
-4       u_slice2 0, 1, 2      2,491       1,198       3,689   yes
-5       u_slice2 3, 4, 5      2,491       1,198       3,689   yes
-6       u_slice3 0, 1, 2      2,491       1,198       3,689   yes
-7       u_slice3 3, 4, 5      2,491       1,198       3,689   yes
-======= ===================== =========== =========== ======= ==========
+===== ================ =========== ====== ======= ========================================================= =============================================================
+Chain Partition chains Own flops   Length Inverts First own flop                                            Last flop
+===== ================ =========== ====== ======= ========================================================= =============================================================
+0     u_slice0 0, 1, 2 2,492-3,690 3,690  no      ``u_xbar.g_fifo[0].u_fifo.g_entry[9].stored[84]$_DFF_P_`` ``u_xbar.g_fifo[0].u_fifo.g_entry[10].stored[65]$_DFF_P_``
+1     u_slice0 3, 4, 5 2,492-3,690 3,690  no      ``u_xbar.g_fifo[0].u_fifo.g_entry[9].stored[36]$_DFF_P_`` ``u_xbar.g_fifo[1].u_fifo.g_entry[8].stored[10]$_DFF_P_``
+2     u_slice1 0, 1, 2 2,492-3,690 3,690  no      ``u_backlog.added[46]$_DFF_P_``                           ``u_tracker.g_bank[1].u_bank.update_ahead_base[3]$_DFFE_PP_``
+3     u_slice1 3, 4, 5 2,492-3,690 3,690  no      ``u_link_state.slice_edca[33]$_DFF_P_``                   ``u_backlog.slice_backlog[126]$_DFF_P_``
+4     u_slice2 0, 1, 2 2,492-3,690 3,690  no      ``u_xbar.g_output[1].word[70]$_DFF_P_``                   ``u_xbar.g_fifo[2].u_fifo.g_entry[6].stored[38]$_DFF_P_``
+5     u_slice2 3, 4, 5 2,492-3,690 3,690  no      ``u_xbar.g_fifo[2].u_fifo.g_entry[3].stored[27]$_DFF_P_`` ``u_backlog.slice_backlog[183]$_DFF_P_``
+6     u_slice3 0, 1, 2 2,492-3,690 3,690  no      ``u_xbar.g_fifo[2].u_fifo.write_index[3]$_DFFE_PP_``      ``u_cfg.slice_cfg_wdata[12]$_DFFE_PP_``
+7     u_slice3 3, 4, 5 2,492-3,691 3,691  yes     ``u_ahb.req_addr[2]$_DFFE_PP_``                           ``u_link_state.slice_edca[360]$_DFF_P_``
+===== ================ =========== ====== ======= ========================================================= =============================================================
 
-The first 2,491 flops from ``scan_in[i]`` are slice flops and the last
-1,198, nearest ``scan_out[i]``, are top flops. All eight chains have the
-same length, so a load or unload of the whole block takes 3,689 shift
-cycles.
+Every slice copy stands in R0 at the same offsets from its scan pins, and
+the top joins a copy's chains only to each other and to the band beside
+that copy. The lockup on every slice ``scan_out`` holds the last slice
+flop's value through the high phase of the shift clock, so the next element
+takes the right bit at the shared edge whatever the copy's clock arrival
+within that half period. One set of slice positions therefore serves all
+four copies.
 
-7 Lockup Latches
-================
+Only chain 7 holds clk_fabric flops, because the fabric logic stands beside
+the AHB-Lite pins at the north end of the column. Its order is given in the
+following table.
 
-A lockup latch (DLLx1 as stitched) is open while its clock is low. Placed
-after the last flop of one clock, it holds that flop's value through the
-high phase, so the next element takes the value from before the shared
-rising edge even if its own clock arrives later. Timing repair may resize
-a latch to a stronger DLL cell of the same function. The latches of the
-routed netlists are given in the following table.
+============== ============================================================================================ ========= ==========
+Positions      Element                                                                                      Cell      Clock
+============== ============================================================================================ ========= ==========
+1 to 830       ``u_slice3`` chain 3, then its ``scan_lockup_3``                                             mls_slice clk_core
+831 to 1,660   ``u_slice3`` chain 4, then its ``scan_lockup_4``                                             mls_slice clk_core
+1,661 to 2,491 ``u_slice3`` chain 5, then its ``scan_lockup_5``                                             mls_slice clk_core
+2,492 to 2,594 103 own flops, ``u_ahb.req_addr[2]$_DFFE_PP_`` to ``u_ahb.req_wdata[23]$_DFFE_PP_``          SDFHx1    clk_fabric
+after 2,594    ``scan_lockup_7_0``                                                                          DLLx2     clk_fabric
+2,595 to 3,691 1,097 own flops, ``fb_port_used[141]$_DFFE_PP_`` to ``u_link_state.slice_edca[360]$_DFF_P_`` SDFHx1    clk_core
+============== ============================================================================================ ========= ==========
 
-=================== ======= ======== ============================= ==============================
-Instance            Level   Cell     Place                         Clock
-=================== ======= ======== ============================= ==============================
-scan_lockup_0 to 3  Slice   DLLx1    Each ``scan_out[i]``          Clock of the chain's last flop
-scan_lockup_4, 5    Slice   DLLx2    Each ``scan_out[i]``          Clock of the chain's last flop
-scan_lockup_6_0     Top     DLLx2    Chain 6, clk_core to fabric   clk_core
-scan_lockup_7_0     Top     DLLx3    Chain 7, clk_core to fabric   clk_core
-=================== ======= ======== ============================= ==============================
+The chain passes from clk_core to clk_fabric at the lockup on the slice's
+``scan_out[5]`` and back at ``scan_lockup_7_0``. A lockup is open while its
+clock is low, so it holds the last flop's value through the high phase and
+the next element takes the value from before the shared rising edge. Every
+chain ends on a clk_core flop, since the scan outputs are timed against
+clk_core.
 
-Only the bands of chains 6 and 7 hold ``clk_fabric`` flops, because the
-fabric logic stands beside the AHB-Lite pins at the north end of the
-column and the bands are cut from south to north.
+9 Checks
+========
 
-8 Pin Order at the Top
-======================
-
-The scan and TAP pins stand on M5 at a pitch of 0.096 um on the south edge
-of the top, from west to east in the order of the following table
-(``scan_en`` stands apart, at x = 156.540 um).
-
-=========== ==================================================================
-x (um)      Pins, west to east
-=========== ==================================================================
-133.116     scan_in[0], scan_in[2], scan_in[4], scan_in[6]
-133.500     scan_in[1], scan_in[3], scan_in[5], scan_in[7]
-133.884     scan_out[1], scan_out[3], scan_out[5], scan_out[7]
-134.268     scan_out[0], scan_out[2], scan_out[4], scan_out[6]
-134.652     tdi, tck, trst_n, tms, tdo, test_mode
-=========== ==================================================================
-
-Each row starts at the given x and takes the next pins at 0.096 um steps.
-
-9 One Chain Order for Four Placements
-=====================================
-
-The slice is hardened once, so its chain order is fixed in its own netlist
-and is the same in all four copies. Every copy stands in R0 at
-x = 6.048 um and y = 10.752 + 69.12 k um, so its scan pins lie at the same
-offsets from its origin and the top's wiring to each copy is alike. The
-top joins a copy's chains only to each other and to the band of top flops
-beside that copy, never across slices.
-
-Each copy has its own clock tree below the top's, so its flops may be
-clocked earlier or later than the top flops that follow. The lockup latch
-on every slice ``scan_out`` holds the last slice flop's value for half a
-shift period, so the next element (the next slice chain or the first flop
-of the band) takes the right bit at the shared edge, whatever the copy's
-clock arrival within that half period. One set of slice chain positions
-therefore serves every copy, and the position of a slice flop in top chain
-i is its position in slice chain k plus the lengths of the slice chains
-ahead of k.
-
-10 Checks
-=========
-
-The chains are traced from the netlists, counted and balanced by
-``make check-chains``, and flushed in a four-state simulation by
-``make check-scan``, at the slice alone and through the whole block. The
-checks, their limits and the faults they were seen to fail on are given in
-the Jacinth-MLS Own Checks document.
+The chains are traced, counted and balanced by ``make check-chains`` and
+flushed in a four-state simulation by ``make check-scan``, at the slice
+alone and through the whole block. On the routed netlists both passed in
+run scan-handoff, and the Jacinth-MLS Own Checks document describes the
+checks and their limits.

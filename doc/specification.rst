@@ -16,14 +16,16 @@ and placed four times (``u_slice0`` to ``u_slice3``). The top
 ``jacinth_mls`` holds the link state, the backlog loop, the 4-by-4 crossbar,
 the duplicate tracker, configuration and test access.
 
-The levels are given in the following table. Cell counts are planned and
-are replaced by the figures of the first synthesis in section 9.
+The levels are given in the following table, with the cells of the
+synthesized netlists that were signed off (signoff-slice-04 and
+signoff-top-06). The planned sizes and their correction are given in
+section 8.
 
 =============== ========== ============== ================================================
-Level           Instances  Planned cells  Macros
+Level           Instances  Cells          Macros
 =============== ========== ============== ================================================
-mls_slice       4          22,000 each    fakeram_256x64 (costs), fakeram7_256x32 (policy)
-jacinth_mls     1          16,000 own     4 x fakeram_256x64 (reorder-release state)
+mls_slice       4          14,517 each    fakeram_256x64 (costs), fakeram7_256x32 (policy)
+jacinth_mls     1          25,612 own     4 x fakeram_256x64 (reorder-release state)
 =============== ========== ============== ================================================
 
 What is seen at the ports and registers is specified in the Jacinth-MLS
@@ -217,7 +219,7 @@ Scan is full. The partition has 6 chains and the top 8. Each top chain
 passes through three partition chains, so the eight ``scan_in`` and
 ``scan_out`` pairs carry every scan flop of the block. Chains are stitched
 by placement and balanced so that none exceeds 110% of its level's mean. A
-lockup latch (DLLx1) sits wherever a chain crosses between the core and
+lockup latch (a DLL cell) sits wherever a chain crosses between the core and
 fabric domains and at each partition scan output, so one chain order serves
 all four placements. The TAP flops and the synchronizer flops are not
 scanned. Clock gates are enabled by ``scan_en`` in shift. SRAMs, clock gates
@@ -263,3 +265,63 @@ they are not deducted. ``latency_cycles`` is the largest latency from west
 transfer to east transfer seen without output contention, and
 ``backlog_cycles`` the largest delay from stage S to the last slice's stage
 A that includes the decision.
+
+8 Sizes
+=======
+
+The plan sized each slice at 22,000 cells and the top's own logic at
+16,000, or about 104,000 cells for the block, and allowed ``FWD_DEPTH`` from
+16 to 40 so that the slice could be brought near its plan. The signed-off
+netlists are smaller in the slice and larger at the top, as the following
+table gives. Neither level was padded or cut to meet the plan.
+
+===================================== ============= ====================== ======================== ================================
+Figure                                Planned       synth-01, FWD_DEPTH 32 Signed off, FWD_DEPTH 40 Run
+===================================== ============= ====================== ======================== ================================
+mls_slice cells                       22,000        12,682                 14,517                   signoff-slice-04
+jacinth_mls own cells                 16,000        25,880                 25,612                   signoff-top-06
+Logic cells, four slices and the top  about 104,000 ..                     83,599                   signoff-top-06
+Placed cells, four slices and the top ..            ..                     129,800                  signoff-slice-04, signoff-top-06
+===================================== ============= ====================== ======================== ================================
+
+The logic cells of all levels are the sign-off count of the four slices and
+the top together, with buffers and tie cells left out (4 x 14,510 +
+25,559). The placed cells are those of the routed layouts after scan
+insertion, clock trees and timing repair, with fill, decap and tap cells
+left out (4 x 19,463 + 51,948).
+
+8.1 Slice
+---------
+
+The forwarding window sets the slice's size. synth-01 built the slice at
+four depths from one state of the RTL, as the following table gives.
+
+========= ====== =========
+FWD_DEPTH Cells  Registers
+========= ====== =========
+16        9,738  3,063
+24        11,038 3,679
+32        12,682 4,295
+40        14,165 4,911
+========= ====== =========
+
+From 16 to 40 entries the slice grows by 4,427 cells and 1,848 registers,
+so each entry costs about 180 cells (184 on average) and 77 registers, of
+which 73 hold its tag, valid flag and four cost averages, and five clock
+gates. At the largest allowed depth the signed-off slice has 14,517 cells,
+and about 41 more entries (7,483 cells) would be needed to reach 22,000, so
+no allowed depth reaches the plan and the depth is 40.
+
+The signed-off slice at 40 entries and synth-01 at 32 differ by 1,835
+cells, or 229 an entry. That difference is not used for the cost of an
+entry, because synth-01 was built from RTL that was still being written
+and with only the clocks constrained.
+
+8.2 Top
+-------
+
+The top's own logic holds 9,661 registers (signoff-top-06). The crossbar's
+four output FIFOs of 12 entries alone hold 5,328 flops, 111 bits in each
+entry, since the 112-bit decision is kept with its kind reduced to the
+duplicate bit. The plan of 16,000 did not count them.
+
