@@ -397,17 +397,19 @@ in the slice.
 11 Implementation figures
 =========================
 
-Trial synthesis at the slow corner (SS, 0.63 V, 100 C) with LVT, RVT and
-SLVT cells met the 1.111 ns clock by estimate at both window depths given in
-the following table.
+Synthesis at the slow corner (SS, 0.63 V, 100 C) with LVT and SLVT cells
+gave the figures in the following table: the first synthesis at a window
+depth of 32 (run synth-01) and the signed-off slice at 40 (run
+signoff-slice-04, SLVT share from ``make check-vt``). The RTL changed
+between the two, so the difference is not the cost of eight entries alone.
 
 =========================== ================ ================
 Figure                      FWD_DEPTH 32     FWD_DEPTH 40
 =========================== ================ ================
-Cells                       12,829           14,441
-Registers                   4,366            4,982
-Clock gates                 164              204
-SLVT share of cells         3%               3%
+Cells                       12,682           14,517
+Registers                   4,295            4,982
+Clock gates                 163              204
+SLVT share of cells         not measured     4.1%
 =========================== ================ ================
 
 The longest paths are the feedback lookup (queue head, tag compare, window
