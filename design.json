@@ -52,15 +52,15 @@
       "+test=workload",
       "+test=resets",
       "+test=pressure,ready_edges",
-      "+test=tap_bist",
+      "+test=tap_bist,bist_faults",
       "+test=r1_misses,r3_out_of_order",
       "+test=r2_ack_burst,late_ack",
-      "+test=r4_policy,cancel_order",
-      "+test=r5_drain,r10_conflict",
+      "+test=r4_policy,cancel_order,posted_read",
+      "+test=r5_drain,r10_conflict,held_turn",
       "+test=full_link,tracker_stop",
-      "+test=window_victim",
-      "+test=hits_only",
-      "+test=lanes"
+      "+test=window_victim,hits_only",
+      "+test=lanes",
+      "+test=dup_heavy"
     ]
   },
   "spec": "doc/interface.rst",

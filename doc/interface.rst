@@ -69,6 +69,10 @@ Port                    Dir    Width   Clock        Description
 ``trst_n``              in     1       ..           Test reset, active low, asynchronous
 ======================= ====== ======= ============ ================================================
 
+The clock frequencies are the largest at which the block is specified.
+``clk_core`` and ``clk_fabric`` are asynchronous to each other, and either
+may run slower.
+
 Descriptor stream ``k`` and feedback stream ``k`` carry flows of slice ``k``
 only. Output stream ``l`` and status stream ``l`` belong to link ``l``.
 ``tdo`` is driven at all times; it is 0 outside Shift-DR and Shift-IR.

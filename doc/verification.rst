@@ -28,6 +28,10 @@ File                           Contents
 ``tb/jacinth_tb.sv``           Clocks, the block, stream models, link models,
                                AHB-Lite master, TAP driver, run control
 ``tb/jacinth_tb_tests.svh``    Named tests and the checks on their windows
+``tb/jacinth_tb_bist.svh``     BIST sessions with planted faults
+``sim/sram_fault.svh``         Fault selection read by the macro models
+``model/march_signature.py``   Expected BIST fail bits and signatures, and the
+                               fault plan of the bench
 ``model/jacinth_model.py``     Reference model that replays a printed trace
 ``model/corrupt_trace.py``     Copy of a trace with one airtime changed
 ``tools/sim.mk``               Simulator, trace and model targets
@@ -37,6 +41,15 @@ The macros run on the project's models of ``fakeram_256x64`` and
 ``fakeram7_256x32``, and the clock gate on its cell model, which only the
 testbench's own file list names. The bench overrides no parameter, reads no
 signal inside ``dut``, uses no DPI and writes no file.
+
+The macro models can hold one planted fault (section 2.1). The selection
+lies in the package ``sram_fault_pkg``, which both models include and the
+bench uses, so the bench can change it between BIST sessions without
+reaching into ``dut``. Each model takes its macro number, which is its BIST
+fail bit, from its instance path: ``u_slice<s>`` gives 2s for a cost macro
+and 2s + 1 for a policy macro, and ``g_bank<b>`` gives 8 + b. The RTL and
+both final netlists keep these names. With no fault selected the models
+behave exactly as before.
 
 1.2 Clocks and resets
 ---------------------
@@ -49,7 +62,8 @@ together, and waits for the sweep before it reads ID and PARAM. PARAM gives
 ``FWD_DEPTH`` to the forwarding-window model. Port values are ignored until
 the first core reset has reached the logic, because the outputs carry no
 meaning before then. Each run has a watchdog of 400 us of simulated time
-(900 us for the reset and BIST runs), which prints ``BENCH FAIL``.
+(900 us for the reset run and 1,100 us for the BIST run), which prints
+``BENCH FAIL``.
 
 1.3 Stream models
 -----------------
@@ -153,61 +167,121 @@ backlog it changed (5 differences), so the check is seen to fail.
 The bench has twelve runs, each named by its ``+test`` list, and a run
 executes its tests in order. The runs are given in the following table.
 
-========================================= ==========================================================
-Run                                       Covers
-========================================= ==========================================================
-``+test=workload``                        Duplicate-heavy traffic with all four descriptor streams
-                                          held valid, figures, backlog experiment, counters
-``+test=resets``                          Each reset alone in traffic, an access in the first cycle
-                                          after each, minimum lengths alone and together, a core
-                                          or fabric reset in every cycle of an AHB access and of
-                                          two back-to-back accesses, a core reset or ``trst_n`` in
-                                          each core cycle after BIST_CTRL's Update-DR, core and
-                                          fabric resets in ``test_mode``
-``+test=pressure,ready_edges``            Random valid and ready on every stream and random stops,
-                                          no eligible link, a link down, full windows and cancel
-                                          queues, cost, airtime, backlog and prediction saturated,
-                                          EDCA delays up to 48 units in every category,
-                                          acknowledgments for unknown and overwritten duplicates,
-                                          AHB errors, read-only registers, IDLE and BUSY, counter
-                                          clears, back-to-back accesses with errors among them;
-                                          then core resets at random points of the period
-``+test=tap_bist``                        Blind IDCODE after ``trst_n`` in the first TCK cycle,
-                                          IDCODE after Test-Logic-Reset by TMS, BYPASS and unlisted
-                                          opcodes, scans with no shift, BIST in traffic with its
-                                          signature, accesses during BIST, BIST aborted by
-                                          ``trst_n`` and by the run bit, ``trst_n`` 6 to 13 core
-                                          cycles before BIST ends, back-to-back reads as BIST
-                                          closes the port
-``+test=r1_misses,r3_out_of_order``       Misses and hits back to back, fixed latency; one flow's
-                                          32 duplicates acknowledged out of order
-``+test=r2_ack_burst,late_ack``           64 duplicate acknowledgments in a burst; acknowledgments
-                                          behind the window, window edges, a walk of 90
-                                          acknowledgments per slice that moves the window by small
-                                          and large steps with repeats, steps ahead that borrow
-                                          in the low six bits, a flow resuming at 3000 after a
-                                          core reset
-``+test=r4_policy,cancel_order``          40 policy accesses under saturated streams, then reads
-                                          right behind writes of the same word; cancels on a
-                                          stalled link
-``+test=r5_drain,r10_conflict``           Backlogs back to zero after duplicate traffic; every
-                                          slice on a stalled link 0, then each of the 16 sets of
-                                          stalled links and random sets, under copies and
-                                          duplicates on every link and pair, then for each set of
-                                          free output registers three heads on a stopped link
-                                          while the slice that holds the turn has none
-``+test=full_link,tracker_stop``          A link that frees entries only after its feedback;
-                                          the tracker model's counterexample
-``+test=window_victim``                   The window model's counterexample
-``+test=hits_only``                       Throughput with window hits alone
-``+test=lanes``                           One decision per cycle in every slice, each on its own
-                                          link
-========================================= ==========================================================
+============================================ ==========================================================
+Run                                          Covers
+============================================ ==========================================================
+``+test=workload``                           Duplicate-heavy traffic with all four descriptor streams
+                                             held valid, figures, backlog experiment, counters
+``+test=resets``                             Each reset alone in traffic, an access in the first cycle
+                                             after each, minimum lengths alone and together, a core
+                                             or fabric reset in every cycle of an AHB access and of
+                                             two back-to-back accesses, a core reset or ``trst_n`` in
+                                             each core cycle after BIST_CTRL's Update-DR, core and
+                                             fabric resets in ``test_mode``
+``+test=pressure,ready_edges``               Random valid and ready on every stream and random stops,
+                                             no eligible link, a link down, full windows and cancel
+                                             queues, cost, airtime, backlog and prediction saturated,
+                                             EDCA delays up to 48 units in every category,
+                                             acknowledgments for unknown and overwritten duplicates,
+                                             AHB errors, read-only registers, IDLE and BUSY, counter
+                                             clears, back-to-back accesses with errors among them;
+                                             then core resets at random points of the period
+``+test=tap_bist,bist_faults``               Blind IDCODE after ``trst_n`` in the first TCK cycle,
+                                             IDCODE after Test-Logic-Reset by TMS, BYPASS and unlisted
+                                             opcodes, scans with no shift, BIST in traffic with its
+                                             signature, accesses during BIST, BIST aborted by
+                                             ``trst_n`` and by the run bit, ``trst_n`` 6 to 13 core
+                                             cycles before BIST ends, back-to-back reads as BIST
+                                             closes the port; then one planted fault in each of the
+                                             12 macros in turn and a fault-free run (section 2.1)
+``+test=r1_misses,r3_out_of_order``          Misses and hits back to back, fixed latency; one flow's
+                                             32 duplicates acknowledged out of order
+``+test=r2_ack_burst,late_ack``              64 duplicate acknowledgments in a burst; acknowledgments
+                                             behind the window, window edges, a walk of 90
+                                             acknowledgments per slice that moves the window by small
+                                             and large steps with repeats, steps ahead that borrow
+                                             in the low six bits, a flow resuming at 3000 after a
+                                             core reset
+``+test=r4_policy,cancel_order,posted_read`` 40 policy accesses under saturated streams, then reads
+                                             right behind writes of the same word; cancels on a
+                                             stalled link; reads right behind posted writes with the
+                                             core clock at 1.3 ns (section 7.1)
+``+test=r5_drain,r10_conflict,held_turn``    Backlogs back to zero after duplicate traffic; every
+                                             slice on a stalled link 0, then each of the 16 sets of
+                                             stalled links and random sets, under copies and
+                                             duplicates on every link and pair, then for each set of
+                                             free output registers three heads on a stopped link
+                                             while the slice that holds the turn has none; then for
+                                             every pair of held links and every slice, a head that
+                                             waits behind a held cancel
+``+test=full_link,tracker_stop``             A link that frees entries only after its feedback;
+                                             the tracker model's counterexample
+``+test=window_victim,hits_only``            The window model's counterexample; throughput with
+                                             window hits alone
+``+test=lanes``                              One decision per cycle in every slice, each on its own
+                                             link
+``+test=dup_heavy``                          Sustained duplicate-heavy traffic on all four links,
+                                             output rates against their bound (section 3.1)
+============================================ ==========================================================
 
-Each run takes a few thousand to about 50,000 ``clk_core`` cycles. The
-twelve runs together took between 3.9 s and 6.1 s in Verilator on a loaded
-machine, against the limit of 40 s, and ``tap_bist`` (1.4 s to 2.4 s) and
-``resets`` (1.1 s to 1.9 s) take most of it.
+Each run takes a few thousand to about 160,000 ``clk_core`` cycles. The
+twelve runs together took between 7.0 s and 8.8 s in Verilator on a loaded
+machine, against the limit of 40 s, and ``tap_bist,bist_faults`` (3.3 s to
+4.5 s, 179 us simulated) and ``resets`` (1.1 s to 1.7 s) take most of it.
+The planted-fault sessions add 74 us of simulated time to the BIST run.
+
+2.1 Planted faults
+------------------
+
+The ``bist_faults`` test plants one fault in each macro in turn and runs
+BIST over the TAP for each as a tester would. BIST_CTRL is scanned to 0 and
+then to 1, BIST_STATUS is loaded, and its data register is scanned 2,150
+core cycles later and again while done reads 0. Each session must show
+done, the fail bit of the planted macro alone, and the combined signature
+that the March signature model gives for the same fault. A last session
+without a fault must show fail bits 0 and 0x68B1. Before the sessions the
+test checks the instruction capture, IDCODE and BYPASS, and that each of
+the 12 macro models has identified itself exactly once.
+
+The plan is given in the following table, in the order of the sessions. A
+is the faulty cell's address and O the aggressor's, and the kinds are those
+of Jacinth-MLS Test Access and Reset, section 2.5.
+
+===== ================= =========== ====== ===== ====== ============================================
+Bit   Macro             Kind        A      Bit   O      Purpose
+===== ================= =========== ====== ===== ====== ============================================
+0     Slice 0 cost      ``cf0``     0xFF   4     0x40   Found only by the last read of the run
+1     Slice 0 policy    ``sa1``     0x3A   9     ..     Stuck bit in a 32-bit macro
+2     Slice 1 cost      ``tf_up``   0x81   17    ..     Transition fault, odd bit
+3     Slice 1 policy    ``tf_down`` 0xC4   30    ..     Transition fault, even bit
+4     Slice 2 cost      ``sa0``     0x25   40    ..     Signature that depends on the address order
+5     Slice 2 policy    ``af``      0x17   ..    0xA9   Found only by the descending elements
+6     Slice 3 cost      ``tf_down`` 0x00   2     ..     First address
+7     Slice 3 policy    ``sa0``     0x6E   20    ..     Stuck bit in a 32-bit macro
+8     Bank 0            ``sa1``     0xFF   63    ..     Last address and top bit of the top engine
+9     Bank 1            ``af``      0x02   ..    0xFE   Found only by the descending elements
+10    Bank 2            ``tf_up``   0x90   33    ..     Transition fault, odd bit
+11    Bank 3            ``cf1``     0x10   7     0x80   Found only by element 4
+===== ================= =========== ====== ===== ====== ============================================
+
+A ``tf_up`` fault lies on an odd bit and a ``tf_down`` fault on an even
+bit, which element 1 writes in the allowed direction, so the result does
+not depend on the macro's contents before BIST. The model runs every fault
+from four start states and refuses one whose result differs. The plan lives
+in the model, and ``model/march_signature.py --bench
+tb/jacinth_tb_bist.svh`` writes it with the expected fail bits and
+signatures into the bench, where the block says so. ``--check`` with the
+same file fails when the block is out of date, and ``--plan --ascending``
+shows which faults an all-upward test would miss.
+
+``+sram_fault=MACRO,ADDR,BIT,KIND[,OTHER]`` plants one fault for a whole
+run of any test. MACRO is the fail bit or a name (``slice2.cost``,
+``slice0.policy``, ``bank3``), ADDR is A and OTHER is O, and the models
+print the fault at time 0. A field that cannot be read stops the run. The
+model's ``--fault`` option takes the same text. For example,
+``+test=tap_bist +sram_fault=slice1.policy,0x10,3,sa1`` fails with fail
+bits 0x008 and signature 0x4192, as ``--fault slice1.policy,0x10,3,sa1``
+predicts.
 
 3 Figures
 =========
@@ -246,6 +320,63 @@ The remaining loss of the throughput comes from single idle cycles with 9 or
 10 decisions ahead of the FIFO's exit by the interface's count, which the
 text allows.
 
+3.1 Sustained duplicate load
+----------------------------
+
+The ``dup_heavy`` run holds every descriptor stream valid with 24 flows per
+slice that may all use the four links. Twelve of them are critical and take
+a third of the descriptors, so a third of the decisions are duplicates.
+Every link is ready in every cycle, transmits each copy in the cycle after it
+arrives and reports it with an acknowledgment rate of 90%, so the feedback
+streams carry a word for every copy and the tracker sends a cancel for
+nearly every duplicate. After 1,500
+cycles the run measures a window of 10,000 cycles. It prints the window's
+start and end as ``heavy_from_ns`` and ``heavy_to_ns`` (4244 and 15363), so
+that the power measurement can be limited to it.
+
+Each output word is one copy or one cancel, and the four links take at most
+four words per cycle. A decision therefore costs 1 + d + c words, where d is
+the share of duplicates and c the number of cancels per decision, and the
+four slices together can accept no more than 4 / (1 + d + c) descriptors per
+cycle. The output credit holds each slice to the rate at which its decisions
+leave the FIFO, so this is also the bound on the acceptance. The run fails
+if the average per slice exceeds 1 / (1 + d + c). It also fails below a floor
+taken from the crossbar order. With every output register free and no stop,
+the head of the slice that holds the turn is granted in every cycle in which
+no cancel takes one of its links, so the window must hold one accepted
+descriptor per cycle less one per cancel, less the 48 that the credit lets
+in ahead of their grants. The duplicate share must be at least 25%, and no
+feedback queue of the link model may exceed 32 words, which shows that the
+feedback ports keep pace with the copies. The figures are given in the
+following table.
+
+============================== ============================================== =========
+Figure                         Quantity                                       Measured
+============================== ============================================== =========
+dup_heavy_accept_permille      Descriptors accepted per slice, per 1000       390
+                               cycles
+dup_heavy_bound_permille       Bound 1000 / (1 + d + c)                       599
+dup_heavy_link_permille        Words per link, per 1000 cycles                650
+dup_heavy_dup_permille         Duplicates per 1000 decisions                  335
+dup_heavy_cancel_permille      Cancels on all links, per 1000 cycles          517
+dup_heavy_feedback_permille    Feedback words per slice, per 1000 cycles      520
+============================== ============================================== =========
+
+The slices reach 65% of the bound, and the links carry a word in 65% of the
+cycles rather than in nearly every one. The scoreboard checks every load of
+every output register against the crossbar order, so this is the rate that
+the interface's rules give for this traffic. The four slices see the same
+backlog, so slices that decide in the same cycle nearly always choose the
+same best link. In 7,000 cycles of the window, 1,840 cycles accepted two or
+more descriptors that became single copies, and in 1,836 of them at least
+two of these copies went to one link.
+Their heads then wait for one another at the crossbar, and a duplicate whose
+link a cancel takes keeps its other link reserved and idle while its slice
+holds the turn. Link 3 carries the most words (7,643 against 5,442 on link
+0), because the link model reports the copies of one cycle in link order, so
+the lower link's acknowledgment of a duplicate arrives first and its cancel
+goes to the higher link. The run takes 0.4 s to 0.7 s in Verilator.
+
 4 Review findings and cases
 ===========================
 
@@ -282,6 +413,11 @@ Case 5, hits cost nothing                ``hits_only``               No deductio
 Tracker model, no stop                   ``tracker_stop``            The counterexample's link 0 with three entries
                                                                      and stops, no deadlock
 Window model, victim not visible         ``window_victim``           Flow A evicted while its descriptors are in flight
+Crossbar turn of a held link             ``held_turn``               For every pair of held links and every slice, the
+                                                                     copy takes the freed register ahead of a waiting
+                                                                     cancel
+Read behind a posted write               ``posted_read``             48 pairs with the core clock at 1.3 ns, every read
+                                                                     returns the new word (section 7.1)
 ======================================== =========================== =====================================================
 
 R11 and R12 are timing findings and are answered by sign-off timing, not by
@@ -338,8 +474,8 @@ figures are given in the following table.
 Level        Lines before  Lines         Branches      Branches
                                          before
 ============ ============= ============= ============= =============
-jacinth_mls  99.06 %       100.00 %      97.75 %       99.79 %
-mls_slice    99.31 %       100.00 %      97.50 %       99.35 %
+jacinth_mls  99.06 %       100.00 %      97.75 %       100.00 %
+mls_slice    99.31 %       100.00 %      97.50 %       100.00 %
 ============ ============= ============= ============= =============
 
 "Before" is the bench without the cases of this section. The gaps of the
@@ -365,13 +501,56 @@ mls_slice_policy     Wait count at its limit of 31  ``hold_desc`` at a wait of 1
                                                     cycles
 ==================== ============================== ===========================================
 
-One branch is not reached: a policy read that returns the word of a posted
-write to the same flow (``mls_slice_policy``, read data). A posted write
-waits for at most about 18 core cycles, and the round trip of the bridge
-that completes the write and brings the next read into the core is about
-as long, so the reads of ``r4_policy`` that follow a write of the same word
-arrive after it has been written. The branch is not excluded, because a
-faster bus phase may still reach it.
+A policy read returns the word of a posted write to the same flow
+(``mls_slice_policy``, read data) only if the read reaches the slice while
+the write is still posted. With the fabric period Tf at least twice the core
+period Tc, which holds at the nominal clocks, no input sequence does this.
+Let the write be posted at edge P, at which the slice's ``cfg_done`` rises.
+Under a full descriptor stream its wait count reaches 15 in the cycle after
+P + 15, ``desc_ready`` falls at P + 16, stage W is empty in the cycle after
+P + 17, and the posted word is written by P + 18 at the latest. The next
+access starts only when the four phases of the bridge's handshake are
+complete, and its request reaches the slice along the steps given in the
+following table.
+
+======================================================= ==========================================
+Step                                                    Earliest edge
+======================================================= ==========================================
+Register block's done                                   P + 1
+Core half raises its acknowledgment                     P + 2
+Fabric half lowers the request, two synchronizer edges  Later than (P + 2) Tc + 2 Tf
+and a state edge after P + 2
+Core half lowers the acknowledgment                     Second core edge after the first one that
+                                                        samples the low request
+Fabric half raises the next request                     Later than that edge plus 2 Tf
+Core half raises its valid                              Second core edge after the first one that
+                                                        samples the request
+Register block, then the slice's input register         Two edges later
+======================================================= ==========================================
+
+With Tf >= 2 Tc each fabric step ends more than four core cycles after it
+begins, so the acknowledgment falls at P + 9 at the earliest, the core half
+raises its valid at P + 16 and the slice sees the request in the cycle after
+P + 18, one cycle after the posted word was written. An access in between
+does not help, because it reaches the slice no sooner than this read would.
+The bench measured this margin in ``r4_policy``: the posted write left at
+P + 18 and the read arrived one or two cycles later, depending on the phase
+of the clocks. Where the fabric clock is faster than half the core clock,
+because the core clock runs slower than 900 MHz, a read can arrive in time.
+The ``posted_read`` case therefore runs the core clock at 1.3 ns, with the
+fabric clock at its period and drops filling stage W in every cycle. It
+starts 12 write and read pairs per slice back to back, each pair at its own
+twelfth of the core period, and every read must return the newly written
+word. About one pair in five reaches the branch, two or three in each slice,
+whatever ran before the case in its run.
+
+Note that the bench's core clock has a period of 1.112 ns, because its half
+periods round to the picosecond, so Tf falls 2 ps short of 2 Tc. A fabric
+step can then end a cycle early when its first edge falls within a few
+picoseconds of a core edge. Both steps of one access would have to do so for
+the read to arrive in time, and no read of ``r4_policy`` did. The branch is
+therefore reached only by the slowed core clock of ``posted_read``, and it is
+not excluded.
 
 7.2 Mutants
 -----------
@@ -389,7 +568,13 @@ jacinth_mls  before   25 of 30     15 of 20     10         2       1001 s
 jacinth_mls  after    28 of 30     17 of 20     5          3       660 s
 mls_slice    before   28 of 30     20 of 20     2          2       175 s
 mls_slice    after    29 of 30     20 of 20     1          1       485 s
+jacinth_mls  planted  30 of 30     17 of 20     3          4       433 s
+mls_slice    planted  30 of 30     20 of 20     0          4       200 s
 ============ ======== ============ ============ ========== ======= ========
+
+"Planted" is the bench with the planted-fault sessions of section 2.1 and
+the ``held_turn``, ``posted_read`` and ``dup_heavy`` tests that the runs
+then held. The two levels ran one after the other.
 
 The bars are 26 of 30 over all modules and 14 of 20 in control logic. The
 top level takes most of the time, because a mutant that survives repeats
@@ -409,27 +594,27 @@ No.   Level      Mutant                                          Answer
 ===== ========== =============================================== ================================================
 0     slice      EDCA input register, link 3 AC_VO bit 2,        Caught by ``pressure``: EDCA delays up to 48
                  stuck at 0                                      units in every category
-3     slice      March engine ``finish`` stuck at 1              Stands. Done rises two cycles early, and the
-                                                                 core reads the signatures two cycles after
-                                                                 the last engine is done, so the signature is
-                                                                 complete. Only the fail bits of the last reads
-                                                                 of a faulty macro would differ, and no fault
-                                                                 can be planted from the ports
-2     top        Cost macro address bit 4 inverted under         Stands. The March test visits every address
-                 ``bist_sel``                                    with the same background whatever the order,
-                                                                 and the sweep rewrites the macro afterwards,
-                                                                 so a fault-free macro shows no difference
+3     slice      March engine ``finish`` stuck at 1              Caught by ``bist_faults``: the ``cf0`` fault
+                                                                 of slice 0's cost macro is found only by the
+                                                                 last read, whose fail bit the core no longer
+                                                                 takes once done rises early (fail bits 0x000
+                                                                 against 0x001); the signature is complete
+2     top        Cost macro address bit 4 inverted under         Caught by ``bist_faults``: the ``sa0`` fault
+                 ``bist_sel``                                    of slice 2's cost macro at 0x25 is then read
+                                                                 in the turn of 0x35, and the signature is
+                                                                 0x6BF4 against 0xD58D, the model's value for
+                                                                 the same fault at 0x35
 6     top        Abort not taken in SIGN                         Caught by ``tap_bist``: ``trst_n`` 6 core
                                                                  cycles before the end of BIST
 8     top        Tracker bank 2, ahead base high part less one,  Caught by ``late_ack``: steps ahead that
                  bit 0 stuck at 1                                borrow in the low six bits, then a repeat of a
                                                                  number that stays resolved
-22    top        Crossbar source for free links 0 and 1 takes    Survives. Heads on link 0 with links 2 and 3
-                                                                 held do not catch it, so the changed gate is
-                                                                 that of another link, where a wrong load only
-                                                                 passes a held link's turn to cancels; no test
-                                                                 answers it yet
-                 slice 1 as granted
+22    top        Crossbar source for free links 0 and 1 takes    Caught by ``held_turn``. The changed gate is
+                 slice 1 as granted                              link 2's. With links 2 and 3 held, a cancel
+                                                                 the last load of link 2 and slice 1's head
+                                                                 waiting for it, the mutant gives link 2's
+                                                                 turn to cancels, so the next cancel is loaded
+                                                                 ahead of the copy when link 2 frees
 24    top        TAP Capture-DR next state, bit 1 stuck at 1     Caught by ``tap_bist``: scans with no shift
 98    top        Crossbar turn kept on a slice with no head      Caught by ``r10_conflict``: heads on a stopped
       (control)  while only link 2 is free                       link while the turn's slice has none

@@ -341,6 +341,7 @@ package jacinth_tb_pkg;
   localparam int WINDOW_HITS    = 1;
   localparam int WINDOW_POLICY  = 2;
   localparam int WINDOW_LATENCY = 3;
+  localparam int WINDOW_HEAVY   = 4;
   localparam int WINDOWS        = 16;
 
   int window_starts [$];

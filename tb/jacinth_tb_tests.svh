@@ -14,6 +14,8 @@
       return 900000;
     if (list == "tap_bist")
       return 900000;
+    if (list == "tap_bist,bist_faults")
+      return 1100000;
     return 400000;
   endfunction
 
@@ -901,6 +903,8 @@
     end
   endtask
 
+  `include "jacinth_tb_bist.svh"
+
   // ============================================================================
   // Review findings
   // ============================================================================
@@ -1419,6 +1423,256 @@
     link_feedback_on = 1;
   endtask
 
+  // A link's turn changes only with a load on that link. Two links hold
+  // their words with ready low, one of them a cancel, while another slice's
+  // head waits for that link and a second cancel queues behind it. When the
+  // link frees, its turn is still with copies, so the copy must be loaded at
+  // that edge and the cancel after it.
+  task automatic test_held_turn();
+    int seq;
+    links_default();
+    flows_clear();
+    link_feedback_on = 0;
+    for (int k = 0; k < 4; k++)
+      for (int l = 0; l < 4; l++)
+        set_policy(k, 170 + l, 32'h1 << l);
+    for (int l = 0; l < 4; l++)
+      link_capacity[l] = 64;
+    wait_core(40);
+    seq = 1;
+    for (int held = 0; held < 4; held++)
+      for (int other = 0; other < 4; other++)
+        for (int k = 0; k < 4; k++) begin
+          int holder;
+          int acker;
+          int first_load;
+          int release_edge;
+          int free_edge;
+          int copy_load;
+          if (other == held)
+            continue;
+          holder = (k + 1) % 4;
+          acker = (k + 2) % 4;
+
+          // Cancel held on one link, a copy on the other
+          link_ready_force_low[held] = 1;
+          link_ready_force_low[other] = 1;
+          inject_feedback(acker, 250, other, held, seq, 1, 1, 2048);
+          script[holder].push_back(new_descriptor(holder, 170 + other, 64));
+          wait_core(30);
+
+          // A second cancel and a head for the held link
+          inject_feedback(acker, 250, other, held, seq + 1, 1, 1, 2048);
+          seq += 2;
+          script[k].push_back(new_descriptor(k, 170 + held, 64));
+          wait_core(30);
+
+          first_load = loads.size();
+          release_edge = edge_count;
+          link_ready_force_low[held] = 0;
+          wait_core(6);
+          link_ready_force_low[other] = 0;
+          wait_core(30);
+
+          // The first load after the release is the copy, at the freeing edge
+          free_edge = -1;
+          for (int e = release_edge; e < edge_xfer.size() && free_edge < 0; e++)
+            if (edge_xfer[e][held])
+              free_edge = e;
+          copy_load = -1;
+          for (int i = first_load; i < loads.size() && copy_load < 0; i++)
+            if (loads[i].link == held)
+              copy_load = i;
+          if (free_edge < 0 || copy_load < 0)
+            fail($sformatf("held link %0d with link %0d: no transfer or no load after the release", held, other));
+          else if (loads[copy_load].word[1:0] != 2'd0 || int'(loads[copy_load].word[13:12]) != k
+                   || loads[copy_load].edge_n != free_edge)
+            fail($sformatf("held link %0d with link %0d, head of slice %0d: first load %h at edge %0d, expected the copy at edge %0d",
+                           held, other, k, loads[copy_load].word, loads[copy_load].edge_n, free_edge));
+        end
+    drain(20000);
+    link_feedback_on = 1;
+  endtask
+
+  // Returns at a falling fabric edge, so that a bus access started now
+  // drives its address at the next one, which lies in the given window of
+  // the core period after a core edge.
+  task automatic fabric_at_phase(input real phase, input real width);
+    real offset;
+    int guard;
+    guard = 0;
+    do begin
+      @(negedge clk_fabric);
+      offset = $realtime + fabric_period_ns - core_edge_time;
+      offset = offset - core_period_ns * $floor(offset / core_period_ns);
+      guard++;
+    end while ((offset < phase || offset >= phase + width) && guard < 100);
+  endtask
+
+  // A policy read right behind a write of the same flow, while saturated
+  // drops keep stage W full so that the write stays posted. At the nominal
+  // clocks the read reaches the slice at least one cycle after the forced
+  // slot has written the posted word, so the core clock is slowed to 1.3 ns
+  // for the case and the fabric clock stays at its period.
+  task automatic test_posted_read();
+    real nominal;
+    links_default();
+    flows_clear();
+    for (int k = 0; k < 4; k++) begin
+      set_policy(k, 44, 32'h0);
+      drop_flows[k].push_back(44);
+    end
+    mix_drop = 1000;
+    traffic_start();
+    wait_core(100);
+    nominal = core_period_ns;
+    core_period_ns = 1.3;
+    wait_core(10);
+
+    // Twelve pairs per slice, each starting at its own twelfth of the
+    // core period
+    for (int slice = 0; slice < 4; slice++)
+      for (int step = 0; step < 12; step++) begin
+        access_check_t checks [$];
+        int flow;
+        int value;
+        flow = 100 + step;
+        value = 32'h5A00_0013 | (step << 8) | (slice << 16);
+        fabric_at_phase(core_period_ns * real'(step) / 12.0, core_period_ns / 12.0);
+        checks.push_back(access_check(ahb_request(1, policy_address(slice, flow), 2, value), 0, 0, 0));
+        checks.push_back(access_check(ahb_request(0, policy_address(slice, flow), 2, 0), 0, 32'hFFFF_FFFF, value));
+        expect_pipeline(checks, "read behind a posted write");
+      end
+    core_period_ns = nominal;
+    wait_core(10);
+    drain(20000);
+  endtask
+
+  // ============================================================================
+  // Sustained duplicate load
+  // ============================================================================
+
+  localparam int HEAVY_CYCLES = 10000;
+
+  realtime heavy_from_time = 0;
+  realtime heavy_to_time = 0;
+  int      heavy_fb_queue = 0;
+
+  // Every flow may use all four links and about a third of the decisions
+  // are duplicates, so the output streams and the credit, not the slices,
+  // set the rate. The links take every word at once and report every copy.
+  task automatic test_dup_heavy();
+    int start;
+    links_default();
+    flows_clear();
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 12; i++) begin
+        hot_flows[k].push_back(i);
+        set_policy(k, i, 32'h0000_000F | (((i + k) % 8) << 8));
+        dup_flows[k].push_back(16 + i);
+        set_policy(k, 16 + i, 32'h0000_001F | (((i + 3 * k) % 8) << 8));
+      end
+    mix_dup = 330;
+    for (int l = 0; l < 4; l++) begin
+      link_service[l] = 1000;
+      sample_base[l] = 2048;
+    end
+    traffic_start();
+    wait_core(1500);
+
+    start = edge_count + 1;
+    heavy_from_time = $realtime;
+    heavy_fb_queue = 0;
+    for (int i = 0; i < HEAVY_CYCLES; i++) begin
+      @(posedge clk_core);
+      for (int k = 0; k < 4; k++)
+        if (fb_queue[k].size() > heavy_fb_queue)
+          heavy_fb_queue = fb_queue[k].size();
+    end
+    heavy_to_time = $realtime;
+    record_window(start, edge_count + 1, WINDOW_HEAVY);
+    drain(30000);
+    read_counters();
+    for (int l = 0; l < 4; l++)
+      sample_base[l] = 1800 + 300 * l;
+  endtask
+
+  // Rates of the sustained window, checked against the output streams'
+  // limit: four words per cycle, a duplicate costing two and a cancel one
+  function automatic void heavy_figures(int w);
+    int cycles;
+    int decisions;
+    int duplicates;
+    int cancels;
+    int feedback;
+    int words [4];
+    int accept_sum;
+    int word_sum;
+    int bound;
+    cycles = window_ends[w] - window_starts[w];
+    decisions = 0;
+    duplicates = 0;
+    cancels = 0;
+    feedback = 0;
+    accept_sum = 0;
+    word_sum = 0;
+    foreach (descs[i])
+      if (descs[i].edge_n >= window_starts[w] && descs[i].edge_n < window_ends[w] && descs[i].fate == FATE_SENT) begin
+        decisions++;
+        if (descs[i].kind == OUT_DUP)
+          duplicates++;
+      end
+    foreach (loads[i])
+      if (loads[i].word[1:0] == 2'd2 && loads[i].xfer_edge >= window_starts[w] && loads[i].xfer_edge < window_ends[w])
+        cancels++;
+    foreach (fbs[i])
+      if (fbs[i].edge_n >= window_starts[w] && fbs[i].edge_n < window_ends[w])
+        feedback++;
+    for (int l = 0; l < 4; l++) begin
+      words[l] = 0;
+      for (int e = window_starts[w]; e < window_ends[w] && e < edge_xfer.size(); e++)
+        words[l] += edge_xfer[e][l];
+      word_sum += words[l];
+    end
+    for (int k = 0; k < 4; k++)
+      accept_sum += result_accepted[w][k];
+    if (decisions == 0 || cycles <= 0) begin
+      fail("sustained window holds no decision");
+      return;
+    end
+
+    // Per slice: 4 words per cycle over 4 slices, (1 + d + c) words per decision
+    bound = int'((longint'(decisions) * 1000) / (decisions + duplicates + cancels));
+    if (bound > 1000)
+      bound = 1000;
+    $display("sustained window of %0d cycles: accepted %0d %0d %0d %0d, words %0d %0d %0d %0d, %0d decisions, %0d duplicates, %0d cancels, %0d feedback words, feedback queue up to %0d",
+             cycles, result_accepted[w][0], result_accepted[w][1], result_accepted[w][2], result_accepted[w][3],
+             words[0], words[1], words[2], words[3], decisions, duplicates, cancels, feedback, heavy_fb_queue);
+    $display("FIGURE dup_heavy_accept_permille %0d", (longint'(accept_sum) * 1000) / (4 * cycles));
+    $display("FIGURE dup_heavy_bound_permille %0d", bound);
+    $display("FIGURE dup_heavy_link_permille %0d", (longint'(word_sum) * 1000) / (4 * cycles));
+    $display("FIGURE dup_heavy_dup_permille %0d", (longint'(duplicates) * 1000) / decisions);
+    $display("FIGURE dup_heavy_cancel_permille %0d", (longint'(cancels) * 1000) / cycles);
+    $display("FIGURE dup_heavy_feedback_permille %0d", (longint'(feedback) * 1000) / (4 * cycles));
+    $display("FIGURE heavy_from_ns %0d", int'($ceil(heavy_from_time)));
+    $display("FIGURE heavy_to_ns %0d", int'($floor(heavy_to_time)));
+
+    if (duplicates * 4 < decisions)
+      fail($sformatf("sustained window: %0d duplicates in %0d decisions, below a quarter", duplicates, decisions));
+    if (heavy_fb_queue > 32)
+      fail($sformatf("sustained window: feedback queue reached %0d words", heavy_fb_queue));
+    if ((longint'(accept_sum) * 1000) / (4 * cycles) > bound + 5)
+      fail($sformatf("sustained window: %0d descriptors accepted in %0d cycles, above the output bound of %0d permille per slice",
+                     accept_sum, cycles, bound));
+
+    // With every register free and no stop, the head of the slice that
+    // holds the turn is granted unless a cancel takes one of its links, and
+    // the credit lets at most 48 more descriptors in than leave.
+    if (accept_sum < cycles - cancels - 48)
+      fail($sformatf("sustained window: %0d descriptors accepted in %0d cycles with %0d cancels, below one grant per cycle without a cancel",
+                     accept_sum, cycles, cancels));
+  endfunction
+
   // ============================================================================
   // Dispatch and figures
   // ============================================================================
@@ -1431,6 +1685,7 @@
       "ready_edges":     test_ready_edges();
       "pressure":        test_pressure();
       "tap_bist":        test_tap_bist();
+      "bist_faults":     test_bist_faults();
       "r1_misses":       test_r1_misses();
       "r2_ack_burst":    test_r2_ack_burst();
       "r3_out_of_order": test_r3_out_of_order();
@@ -1444,6 +1699,9 @@
       "lanes":           test_lanes();
       "tracker_stop":    test_tracker_stop();
       "window_victim":   test_window_victim();
+      "held_turn":       test_held_turn();
+      "posted_read":     test_posted_read();
+      "dup_heavy":       test_dup_heavy();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1555,6 +1813,9 @@
           if (checked < 300 || result_misses[w][0] < 100)
             fail($sformatf("fixed-latency window saw only %0d decisions and %0d misses", checked, result_misses[w][0]));
         end
+
+        WINDOW_HEAVY:
+          heavy_figures(w);
 
         default: begin
           if (workload_figures)
