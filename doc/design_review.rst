@@ -15,7 +15,7 @@ requirements. Each finding is listed in the following table with its
 failing case, severity, the fix taken and the test or run that covers it.
 Tests are runs of the top-level testbench (``+test=NAME``) unless named
 otherwise. Findings R1 to R12 come from the first review and S1 to S5 from
-the second.
+the second. T1 comes from the drop analysis at the duplicate-heavy workload.
 
 ==== ============================================================ ======== ============================================================ ==========================================
 ID   Failing case                                                 Severity Fix                                                          Test or run
@@ -59,6 +59,9 @@ S4   The ready outputs fell asynchronously with ``rst_core_n``,   high     Reset
      between clock edges, into a running queue manager.                    from a register and the logic is reset one edge later.       reset assertion at random phases
 S5   The throughput figure deducted two cycles for every          medium   Only feedback words that miss the forwarding window are      ``hits_only``: window hits only, no
      feedback word, hits included, so it hid lost cycles.                  deducted.                                                    deduction
+T1   The top kept 0.07 points of its 1.8% drop share at a         medium   M5 straps over each bank at half pitch with one over         Run ir-top (ir-01 to ir-05) and the
+     bank's centre, and rows beside a macro's east edge were               its centre, a core M5 pair just east of the slices and       whole sign-off run of the top
+     fed from one side over up to 5 um of M2 rail.                         banks, M8 and M9 at their largest width.
 ==== ============================================================ ======== ============================================================ ==========================================
 
 No finding was rejected, and no requirement was eased.

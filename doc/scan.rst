@@ -232,14 +232,14 @@ The chains of the routed top are given in the following table.
 ===== ================ =========== ====== ======= ========================================================= =============================================================
 Chain Partition chains Own flops   Length Inverts First own flop                                            Last flop
 ===== ================ =========== ====== ======= ========================================================= =============================================================
-0     u_slice0 0, 1, 2 2,492-3,690 3,690  no      ``u_xbar.g_fifo[0].u_fifo.g_entry[9].stored[84]$_DFF_P_`` ``u_xbar.g_fifo[0].u_fifo.g_entry[10].stored[65]$_DFF_P_``
-1     u_slice0 3, 4, 5 2,492-3,690 3,690  no      ``u_xbar.g_fifo[0].u_fifo.g_entry[9].stored[36]$_DFF_P_`` ``u_xbar.g_fifo[1].u_fifo.g_entry[8].stored[10]$_DFF_P_``
-2     u_slice1 0, 1, 2 2,492-3,690 3,690  no      ``u_backlog.added[46]$_DFF_P_``                           ``u_tracker.g_bank[1].u_bank.update_ahead_base[3]$_DFFE_PP_``
-3     u_slice1 3, 4, 5 2,492-3,690 3,690  no      ``u_link_state.slice_edca[33]$_DFF_P_``                   ``u_backlog.slice_backlog[126]$_DFF_P_``
-4     u_slice2 0, 1, 2 2,492-3,690 3,690  no      ``u_xbar.g_output[1].word[70]$_DFF_P_``                   ``u_xbar.g_fifo[2].u_fifo.g_entry[6].stored[38]$_DFF_P_``
-5     u_slice2 3, 4, 5 2,492-3,690 3,690  no      ``u_xbar.g_fifo[2].u_fifo.g_entry[3].stored[27]$_DFF_P_`` ``u_backlog.slice_backlog[183]$_DFF_P_``
-6     u_slice3 0, 1, 2 2,492-3,690 3,690  no      ``u_xbar.g_fifo[2].u_fifo.write_index[3]$_DFFE_PP_``      ``u_cfg.slice_cfg_wdata[12]$_DFFE_PP_``
-7     u_slice3 3, 4, 5 2,492-3,691 3,691  yes     ``u_ahb.req_addr[2]$_DFFE_PP_``                           ``u_link_state.slice_edca[360]$_DFF_P_``
+0     u_slice0 0, 1, 2 2,492-3,690 3,690  no      ``u_xbar.g_fifo[0].u_fifo.g_entry[9].stored[87]$_DFF_P_`` ``u_xbar.g_fifo[0].u_fifo.g_entry[10].stored[23]$_DFF_P_``
+1     u_slice0 3, 4, 5 2,492-3,690 3,690  no      ``u_xbar.g_fifo[0].u_fifo.g_entry[8].stored[40]$_DFF_P_`` ``u_xbar.g_fifo[1].u_fifo.g_entry[8].stored[9]$_DFF_P_``
+2     u_slice1 0, 1, 2 2,492-3,690 3,690  no      ``u_xbar.input_data[145]$_DFFE_PP_``                      ``fb_port_used[49]$_DFFE_PP_``
+3     u_slice1 3, 4, 5 2,492-3,690 3,690  no      ``u_link_state.slice_edca[43]$_DFF_P_``                   ``u_backlog.added[147]$_DFF_P_``
+4     u_slice2 0, 1, 2 2,492-3,690 3,690  no      ``u_xbar.g_output[1].word[70]$_DFF_P_``                   ``u_xbar.g_fifo[2].u_fifo.g_entry[8].stored[38]$_DFF_P_``
+5     u_slice2 3, 4, 5 2,492-3,690 3,690  no      ``u_xbar.input_data[253]$_DFFE_PP_``                      ``u_link_state.slice_link_up[8]$_DFF_P_``
+6     u_slice3 0, 1, 2 2,492-3,690 3,690  no      ``u_xbar.g_fifo[2].u_fifo.g_entry[1].stored[8]$_DFF_P_``  ``u_xbar.g_fifo[3].u_fifo.g_entry[3].stored[26]$_DFF_P_``
+7     u_slice3 3, 4, 5 2,492-3,691 3,691  yes     ``u_ahb.req_wdata[15]$_DFFE_PP_``                         ``u_link_state.slice_edca[360]$_DFF_P_``
 ===== ================ =========== ====== ======= ========================================================= =============================================================
 
 Every slice copy stands in R0 at the same offsets from its scan pins, and
@@ -254,16 +254,16 @@ Only chain 7 holds clk_fabric flops, because the fabric logic stands beside
 the AHB-Lite pins at the north end of the column. Its order is given in the
 following table.
 
-============== ============================================================================================ ========= ==========
-Positions      Element                                                                                      Cell      Clock
-============== ============================================================================================ ========= ==========
-1 to 830       ``u_slice3`` chain 3, then its ``scan_lockup_3``                                             mls_slice clk_core
-831 to 1,660   ``u_slice3`` chain 4, then its ``scan_lockup_4``                                             mls_slice clk_core
-1,661 to 2,491 ``u_slice3`` chain 5, then its ``scan_lockup_5``                                             mls_slice clk_core
-2,492 to 2,594 103 own flops, ``u_ahb.req_addr[2]$_DFFE_PP_`` to ``u_ahb.req_wdata[23]$_DFFE_PP_``          SDFHx1    clk_fabric
-after 2,594    ``scan_lockup_7_0``                                                                          DLLx2     clk_fabric
-2,595 to 3,691 1,097 own flops, ``fb_port_used[141]$_DFFE_PP_`` to ``u_link_state.slice_edca[360]$_DFF_P_`` SDFHx1    clk_core
-============== ============================================================================================ ========= ==========
+============== =================================================================================================== ========= ==========
+Positions      Element                                                                                             Cell      Clock
+============== =================================================================================================== ========= ==========
+1 to 830       ``u_slice3`` chain 3, then its ``scan_lockup_3``                                                    mls_slice clk_core
+831 to 1,660   ``u_slice3`` chain 4, then its ``scan_lockup_4``                                                    mls_slice clk_core
+1,661 to 2,491 ``u_slice3`` chain 5, then its ``scan_lockup_5``                                                    mls_slice clk_core
+2,492 to 2,594 103 own flops, ``u_ahb.req_wdata[15]$_DFFE_PP_`` to ``u_ahb.req_wdata[28]$_DFFE_PP_``               SDFHx1    clk_fabric
+after 2,594    ``scan_lockup_7_0``                                                                                 DLLx3     clk_fabric
+2,595 to 3,691 1,097 own flops, ``u_cfg.slice_cfg_wdata[6]$_DFFE_PP_`` to ``u_link_state.slice_edca[360]$_DFF_P_`` SDFHx1    clk_core
+============== =================================================================================================== ========= ==========
 
 The chain passes from clk_core to clk_fabric at the lockup on the slice's
 ``scan_out[5]`` and back at ``scan_lockup_7_0``. A lockup is open while its

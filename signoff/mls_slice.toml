@@ -132,3 +132,14 @@ reason = "fb_ready is low while a word waits and for three cycles after a miss, 
 module = "mls_slice_policy"
 text   = ["end else if (wait_count != '1) begin"]
 reason = "hold_desc at a wait of 15 empties the W stage within three cycles and fires the access, so the wait never reaches 31"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# The slice draws most in the sustained duplicate-heavy run of the top's
+# bench, over the window of its sustained phase.
+[power]
+workload = "test=dup_heavy"
+from_ns  = "heavy_from_ns"
+to_ns    = "heavy_to_ns"
