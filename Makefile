@@ -104,9 +104,14 @@ build/jacinth_mls/placed.def: build/jacinth_mls/synth.v build/jacinth_mls/outlin
 
 route-top: build/jacinth_mls/final.def
 
-build/jacinth_mls/final.def build/jacinth_mls/final.gds &: build/jacinth_mls/placed.def build/mls_slice/final.gds $(TOP_FLOW)
+# The routed top takes the hold ECO of the modes in ROUTED_ECO_MODES
+# (below) before its final report, GDS and sign-off copies.
+build/jacinth_mls/final.def build/jacinth_mls/final.gds &: build/jacinth_mls/placed.def build/mls_slice/final.gds $(TOP_FLOW) \
+                                                          flow/common/eco_hold.tcl
 	$(call restart_layout,jacinth_mls,$(ROUTE_FROM))
 	$(call layout,jacinth_mls,6_final.gds)
+	$(call hold_eco,$(ROUTED_ECO_MODES))
+	$(call layout_steps,jacinth_mls,do-6_report do-gds)
 	$(call final_copies,jacinth_mls)
 
 # The top's views for the SoC come from the routed top and its parasitics
@@ -141,13 +146,22 @@ build/jacinth_mls/jacinth_mls.lef $(TOP_VIEWS) &: build/jacinth_mls/final.def bu
 	  --def build/jacinth_mls/final.def --layers M8 M9 --out build/jacinth_mls/jacinth_mls.lef
 
 # ====================================================================== ECO
-# Hold repair of each test mode on the routed top (flow/common/eco_hold.tcl),
-# one session a mode, then the final report and GDS again.
-ECO_MODES ?= capture shift
+# Hold repair of one mode at a time on the routed top
+# (flow/common/eco_hold.tcl). Repair before routing leaves func with 2 ps in
+# hand, and the routed scan links (QN to SI) came out up to 3 ps short of
+# it at FF, so every routed top takes a func round that mends each end
+# below ECO_HOLD_MARGIN (ps). The test modes take margin 0, by eco-top.
+ROUTED_ECO_MODES ?= func
+ECO_HOLD_MARGIN  ?= 5
+ECO_MODES        ?= capture shift
+
+# $(call hold_eco,MODES)
+hold_eco = $(foreach mode,$(1),$(call layout_run,jacinth_mls,flow/common/eco_hold.tcl,eco_$(mode),\
+	  ECO_MODE_SDC=$(abspath constraints/jacinth_mls/$(mode).sdc) \
+	  ECO_HOLD_MARGIN=$(if $(filter func,$(mode)),$(ECO_HOLD_MARGIN),0)) &&) true
 
 eco-top: build/jacinth_mls/final.def
-	$(foreach mode,$(ECO_MODES),$(call layout_run,jacinth_mls,flow/common/eco_hold.tcl,eco_$(mode),\
-	  ECO_MODE_SDC=$(abspath constraints/jacinth_mls/$(mode).sdc)) &&) true
+	$(call hold_eco,$(ECO_MODES))
 	$(call layout_steps,jacinth_mls,do-6_report do-gds)
 	$(call final_copies,jacinth_mls)
 

@@ -38,9 +38,15 @@ global_route -start_incremental
 
 puts "eco hold: [file tail $::env(ECO_MODE_SDC)] worst hold [sta::worst_slack -min] ps"
 set before [llength [$block getInsts]]
-# Only ends that miss are mended: the flow's margin has been spent before
-# routing, and a margin here pads hundreds of ends that meet.
-repair_timing -hold -hold_margin 0 -verbose
+# Only ends that miss are mended in a test mode, since a margin there pads
+# hundreds of ends that meet. In func the routed scan links come out a few
+# ps short of the margin that repair before routing gave them, so that mode
+# takes ECO_HOLD_MARGIN.
+set hold_margin 0
+if { [info exists ::env(ECO_HOLD_MARGIN)] } {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
 set added [expr {[llength [$block getInsts]] - $before}]
 
 detailed_placement
