@@ -12,71 +12,60 @@ memory BIST and an IEEE 1149.1 TAP.
 
 ## Targets and results
 
-The figures below come from the whole sign-off runs `signoff-slice-04` and
-`signoff-top-06` (see `runs/signoff-final.rst` and the excerpts beside it),
-made on both levels rebuilt from the RTL frozen at commit `4c9bef6` with the
-flow, constraints and sign-off configuration of commit `49b1967`. Slack is
-at SS with 5% OCV unless stated; the SRAM views are typical only, so SRAM
-paths are estimates.
+The figures below come from the whole sign-off runs `signoff-slice-05` and
+`signoff-top-08` (recorded in `runs/signoff.csv` and `runs/runs.csv`), made
+on both levels built by `make all` at commit `5a3a2c4` with the RTL frozen at
+`4c9bef6`. Slack is at SS with 5% OCV unless stated; the SRAM views are
+typical only, so SRAM paths are estimates.
 
 | Target | Limit | mls_slice | jacinth_mls | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (27 checks) | PASS (29 checks) | signoff-slice-04, signoff-top-06 |
-| Setup slack, func/capture/bist (1.111 ns) | >= 0 | +56.4 ps | +55.0 ps | signoff-slice-04, signoff-top-06 |
-| Hold slack, every mode and corner | >= 0 | +7.6 ps | +4.2 ps | signoff-slice-04, signoff-top-06 |
-| Throughput | >= 995 permille | 997 | 997 | bench `workload` |
+| Sign-off verdict | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | signoff-slice-05, signoff-top-08 |
+| Setup slack, func/capture/bist (1.111 ns) | >= 0 | +56.4 ps | +62.9 ps | signoff-slice-05, signoff-top-08 |
+| Hold slack, every mode and corner | >= 0 | +7.6 ps | +8.8 ps | signoff-slice-05, signoff-top-08 |
+| Die area (goal) | 7,408 / 51,410 um2 | 7,407 | 51,409 | signoff-slice-05, signoff-top-08 |
+| Throughput, acceptance run | >= 995 permille | 997 | 997 | bench `workload` |
 | Latency, west to east | <= 11 cycles | 11 | 11 | bench `workload` |
 | Backlog seen by every slice | <= 6 cycles | 5 | 5 | bench `workload` |
-| Static IR drop at the workload (shares of 3% at 1.25 x) | 0.6% slice, 1.8% top | 0.40% | 1.73% | signoff-slice-04, signoff-top-06 |
-| Static IR drop, levels summed, at 1.25 x workload | 3% | | 2.66% | make check-ir |
-| Cells synthesized, own logic (planned 22,000 / 16,000) | 44,000 / 32,000 | 14,517 | 25,612 | signoff-slice-04, signoff-top-06 |
-| Cells placed, all levels | about 104,000 planned | 19,463 each | 83,599 | signoff-top-06 |
-| Partition utilization | 54% at floorplan | 54.0% (60.9% routed) | | place-slice-02, signoff-slice-04 |
-| Outline | top about 1.5 tall to 1 wide | 127.0 x 58.3 um | 185.8 x 276.8 um (1.49) | signoff-slice-04, signoff-top-06 |
-| SLVT share | <= 28% | 4.1% | 9.6% | make check-vt |
-| Scan chains, longest against mean | <= 110% | 6 chains, 100.1% | 8 chains of 3,691, 100.0% | make check-chains |
-| Line and branch coverage | >= 90% | 100%, 99.4% | 100%, 99.8% | signoff-slice-04, signoff-top-06 |
-| Mutants caught, all and control | 26/30, 14/20 | 29/30, 20/20 | 28/30, 17/20 | signoff-slice-04, signoff-top-06 |
-| Power, sustained workload, SS | | 15.3 mW | 91.9 mW with the slices | signoff-slice-04, signoff-top-06 |
+| Power, sustained duplicate-heavy run, SS | | 16.19 mW | 97.57 mW with the slices | signoff-slice-05, signoff-top-08 |
+| Static IR drop at that workload (shares of 3%) | 0.6% slice, 1.8% top | 0.40% | 1.30% VDD, 1.45% VSS | signoff-slice-05, signoff-top-08 |
+| Cells synthesized, own logic (planned 22,000 / 16,000) | 44,000 / 32,000 | 14,517 | 25,612 | signoff-slice-05, signoff-top-08 |
+| Logic cells, all levels (earlier estimate about 104,000) | | 4 x 14,510 | 83,599 | signoff-top-08 |
+| Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | signoff-slice-05, signoff-top-08 |
+| Mutants caught, all and control | 26/30, 14/20 | 30/30, 20/20 | 30/30, 17/20 | signoff-slice-05, signoff-top-08 |
 
 ## Status
 
 Closed:
 
-- Both levels are signed off: one whole sign-off run at each level gave
-  SIGNOFF PASS (`signoff-slice-04`, `signoff-top-06`), with no item pending.
-  Both reach GDS with no router or DRC marker, LVS, equivalence with the
-  synthesized netlist and the RTL, crossings, structure, timing in every
-  mode at SS, TT and FF, IR, the bench on RTL and netlists (BIST and a TAP
-  session included), coverage and mutants.
-- The project's own checks of scan (flush of every chain at both levels and
-  through the whole block), the four-state reset simulation, chain balance,
-  utilization, SLVT share, flat timing across the hierarchy, clock skew at
-  the port registers, the outline and the IR drop summed over the levels
-  pass on the final netlists; `doc/checks.rst` describes each.
+- Both levels are signed off in whole runs with the die-area goals and the
+  duplicate-heavy power workload (`signoff-slice-05`, `signoff-top-08`).
+  The top's grid was strengthened at the banks and beside the macros' east
+  edges (run record `runs/ir-top.rst`), and a func hold ECO on the routed
+  top is a scripted stage of the layout.
+- BIST with a planted fault in each of the 12 macros, on RTL and in the
+  gate-level runs of the final netlists (`runs/bist-handoff.rst`); mutant
+  22 and the policy branch are answered (`doc/verification.rst`).
+- The top's LEF and Liberty views (`runs/views-top.rst`) and resolved
+  constraints per mode and corner (`runs/handoff-sdc.rst`) are built by
+  `make all`; the scan protocol (`doc/scan.rst`) and integration notes are
+  written from the routed netlists.
 
 Open:
 
-- The top's drop is 1.73% against its 1.8% share, so little margin is left
-  for a heavier workload.
-- One mutant survivor at the top (a crossbar source for free links 0 and 1
-  that treats slice 1 as granted) has no answering test yet; four others
-  stand with the reasons given in `doc/verification.rst`.
-- One branch is not reached (a policy read returning the posted write's word
-  of the same flow) and is not excluded.
+- `make signoff` has not been run once end to end from a clean checkout;
+  its stages were run one by one on this commit's layouts. Release 1.0 is
+  therefore not tagged (`doc/release.rst`).
+- CI was not timed on an idle machine at its default job count; the last
+  landed CI run took 829 s.
+- The own checks (`make checks CHECK_STAGE=final`) were not rerun on the
+  layouts of `signoff-top-08`.
+- In the sustained duplicate-heavy run the links carry a word in 650 of
+  1,000 cycles, because the four slices pick the same best link.
 - The throughput goal passes with 2 permille to spare (997 against 995).
-  Four links take one word per cycle between them, so the workload drops 75%
-  of its descriptors to keep output capacity out of the figure.
-- The slice is 14,517 cells against a plan of 22,000 with the window at its
-  largest allowed depth (40), and the top's own logic 25,612 against 16,000;
-  all levels place 83,599 cells against about 104,000.
-- `make signoff` was not run end to end in one invocation; its stages
-  (`make all`, both whole sign-off runs, `make checks`) were run one by one.
-  The scripted hold ECO stage (`make eco-top`) was not needed by the final
-  layout, and its one trial was discarded.
-- The Murphi models (`make model`) run outside CI.
-- The hand-off has the slice's LEF and Liberty views but not yet the top's
-  own; the SoC can time the block flat from the netlists and parasitics.
+- The BIST signature cannot see an address-decoder fault; the per-macro
+  fail bits do.
+- Three top mutants in control logic stand with written reasons.
 
 RTL freeze is declared at commit `4c9bef6`. Later RTL changes need the
 review of `doc/design_review.rst` and an ECO as the requirements describe.
