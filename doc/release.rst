@@ -36,8 +36,11 @@ integration notes are the Jacinth-MLS Integration Notes.
 
 The verdict of each level is given in the following table, from the whole
 runs ``signoff-slice-05`` and ``signoff-top-08`` made on the layouts that
-this commit builds. One run of ``make signoff`` from a clean checkout of
-this commit has not been made yet, so release 1.0 is not tagged.
+this commit builds. The release run is one ``make signoff`` from a clean
+checkout of the tagged commit: it rebuilds both levels to GDS, runs the
+sign-off command at both levels and the project's own checks. Its record,
+``runs/release-1.0.rst``, is committed after the tag, since it names the
+tagged commit; the README gives its figures and verdicts.
 
 =================== ======================= =======================
 Figure              mls_slice               jacinth_mls

@@ -53,11 +53,12 @@ Closed:
 
 Open:
 
-- `make signoff` has not been run once end to end from a clean checkout;
-  its stages were run one by one on this commit's layouts. Release 1.0 is
-  therefore not tagged (`doc/release.rst`).
+- The release run, one `make signoff` from a clean checkout of this
+  commit, is the release's last step: the commit it passes on is tagged
+  `v1.0`, and its record `runs/release-1.0.rst` follows the tag
+  (`doc/release.rst`). Until then the figures above are the whole runs'.
 - CI was not timed on an idle machine at its default job count; the last
-  landed CI run took 829 s.
+  landed CI run took 939 s.
 - The own checks (`make checks CHECK_STAGE=final`) were not rerun on the
   layouts of `signoff-top-08`.
 - In the sustained duplicate-heavy run the links carry a word in 650 of
