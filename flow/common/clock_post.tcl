@@ -206,6 +206,38 @@ foreach clock $scan_clocks {
     [mean_arrival $clock] [mean_arrival $main_clock] [get_name $main_clock]]
 }
 
+# ------------------------------------------------------ clock port buffers
+# A level that names CLOCK_PORTS gets one CLOCK_PORT_BUFFER at each of those
+# ports, set in 1.5 um from the pin's edge, ahead of everything that the
+# tree and the balance above hung on the port's net. The net that the
+# parent level drives is then a stub, so the lumped pin capacitance of the
+# level's timing views holds: with the tree's root 108 um from clk_core,
+# the parent's driver met a resistive net, which a view cannot describe,
+# and its clock arrived 5.5 ps later through the view than in the flat top
+# at SS. Every register of a clock gains the same buffer, so the balance
+# between the clocks stands. A buffer put on the port before the tree was
+# moved and cloned by the tree builder, so it comes after.
+if { [info exists ::env(CLOCK_PORTS)] && $::env(CLOCK_PORTS) != "" } {
+  set die [$block getDieArea]
+  set inset [ord::microns_to_dbu 1.5]
+  foreach port $::env(CLOCK_PORTS) {
+    set bterm [$block findBTerm $port]
+    if { $bterm == "NULL" } {
+      utl::error FLW 943 "clock port $port is not a port of [$block getName]"
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$die xMin] + $inset), [$die xMax] - $inset)}]
+    set y [expr {min(max($y, [$die yMin] + $inset), [$die yMax] - $inset)}]
+    set buffer [insert_buffer -buffer_cell $::env(CLOCK_PORT_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
+                  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                  -buffer_name clock_port_$port -net_name clock_port_$port]
+    puts [format "clock post: %s drives %s at (%.2f, %.2f)" $port [get_full_name $buffer] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+
 # ------------------------------------------------------------ constraints
 # Port budgets now count from the mean register arrival of the finished
 # tree.

@@ -68,6 +68,10 @@ export SCAN_EXCLUDE = sync_stage u_tap\\.
 export PRE_CTS_TCL            = $(FLOW_ROOT)/common/clock_pre.tcl
 export POST_CTS_TCL           = $(FLOW_ROOT)/common/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Each clock port drives one buffer at its pin (flow/common/clock_post.tcl),
+# so that the top's timing views hold for the SoC's clock driver.
+export CLOCK_PORTS            = clk_core clk_fabric tck
+export CLOCK_PORT_BUFFER      = BUFx12f_ASAP7_75t_L
 export CTS_ARGS               = -root_buf BUFx24_ASAP7_75t_L \
                                 -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
                                 -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
