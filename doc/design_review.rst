@@ -15,7 +15,8 @@ requirements. Each finding is listed in the following table with its
 failing case, severity, the fix taken and the test or run that covers it.
 Tests are runs of the top-level testbench (``+test=NAME``) unless named
 otherwise. Findings R1 to R12 come from the first review and S1 to S5 from
-the second. T1 comes from the drop analysis at the duplicate-heavy workload.
+the second. T1 comes from the drop analysis at the duplicate-heavy workload,
+and T2 from the comparison of the top's timing views with the flat top.
 
 ==== ============================================================ ======== ============================================================ ==========================================
 ID   Failing case                                                 Severity Fix                                                          Test or run
@@ -62,6 +63,9 @@ S5   The throughput figure deducted two cycles for every          medium   Only 
 T1   The top kept 0.07 points of its 1.8% drop share at a         medium   M5 straps over each bank at half pitch with one over         Run ir-top (ir-01 to ir-05) and the
      bank's centre, and rows beside a macro's east edge were               its centre, a core M5 pair just east of the slices and       whole sign-off run of the top
      fed from one side over up to 5 um of M2 rail.                         banks, M8 and M9 at their largest width.
+T2   The top's timing view gave clk_core 5.5 ps later than the    low      Each clock port drives one BUFx12f at its pin, added after   Release run rel-01 (check-views, 6.4 ps
+     flat top at SS: the SoC's driver met a 108 um port net that           the tree, so the port net is a stub that the view's pin      against 5 ps), views-01 (2.7 ps) and
+     a view's lumped pin capacitance cannot describe.                      capacitance describes.                                       the release run that follows
 ==== ============================================================ ======== ============================================================ ==========================================
 
 No finding was rejected, and no requirement was eased.

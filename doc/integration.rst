@@ -41,6 +41,13 @@ clocks its at-speed pulses while the other stays low. The setup
 uncertainty of the table is all that the block allows for the jitter of
 each clock at its pin.
 
+Each clock port drives one BUFx12f set in 1.5 um from its pin, and the
+block's tree starts behind it. The net that the SoC's clock driver meets is
+therefore a stub, and the pin capacitance of the timing views describes it.
+Without the buffer the clk_core root stood 108 um from its pin, and the
+SoC's driver, timed into the view's lumped capacitance, gave the clock
+5.5 ps later than the flat top at SS (release run rel-01).
+
 3 Resets
 ========
 

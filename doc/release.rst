@@ -35,7 +35,7 @@ integration notes are the Jacinth-MLS Integration Notes.
 ==========
 
 The verdict of each level is given in the following table, from the whole
-runs ``signoff-slice-05`` and ``signoff-top-08`` made on the layouts that
+runs ``signoff-slice-05`` and ``signoff-top-09`` made on the layouts that
 this commit builds. The release run is one ``make signoff`` from a clean
 checkout of the tagged commit: it rebuilds both levels to GDS, runs the
 sign-off command at both levels and the project's own checks. Its record,
@@ -46,10 +46,10 @@ tagged commit; the README gives its figures and verdicts.
 Figure              mls_slice               jacinth_mls
 =================== ======================= =======================
 Verdict             SIGNOFF PASS            SIGNOFF PASS           
-Setup slack         +56.4 ps                +62.9 ps 
-Hold slack          +7.6 ps                 +8.8 ps  
-Static drop         0.40% (share 0.6%)      1.45% (share 1.8%)
-Power               16.19 mW                97.57 mW 
+Setup slack         +56.4 ps                +52.9 ps 
+Hold slack          +7.6 ps                 +7.9 ps  
+Static drop         0.40% (share 0.6%)      1.38% (share 1.8%)
+Power               16.19 mW                97.67 mW 
 Die                 127.008 x 58.32 um      185.76 x 276.75 um
 =================== ======================= =======================
 

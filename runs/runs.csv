@@ -50,3 +50,6 @@ hold-01,jacinth_mls,sign-off slack,70.2,,0.98,,0,,,HOLD_SLACK_MARGIN 5 ps (from 
 hold-02,jacinth_mls,sign-off slack,48.9,,2.3,,0,,,HOLD_SLACK_MARGIN 10 ps: the same end still worst, 2.0 ps in the flow's own timing of the routed top; setup lost 23 ps
 eco-01,jacinth_mls,sign-off slack routing,62.9,,8.8,,0,7586.5,,margin 2 ps and a func hold ECO at 5 ps on the routed top: 1739 cells; routed clean in 28 s
 signoff-top-08,jacinth_mls,sign-off,62.9,0.0,8.8,,0,7586.5,25612,whole run after the func hold ECO: SIGNOFF PASS (29 checks); IR 1.30% VDD / 1.45% VSS at 97.57 mW; recorded; 17 min 22 s at -j 12
+rel-01,both,release make signoff,62.9,0.0,8.8,,0,7586.5,25612,clean clone of 4091703: make signoff 57 min 40 s; both levels SIGNOFF PASS with the figures of signoff-slice-05 and signoff-top-08 unchanged; make checks 10 of 11: check-views FAIL (top view 6.4 ps from flat at SS against 5 ps: clk_core root 108 um from its port)
+views-01,jacinth_mls,view check,52.9,,7.9,,0,7585.5,,clock ports each drive one BUFx12f at the pin after the tree: view against flat 2.7 ps at most; sign-off timing (--only timing) setup +52.9 ps hold +7.9 ps; ECO 1550 hold buffers
+signoff-top-09,jacinth_mls,sign-off,52.9,0.0,7.9,,0,7585.5,25612,whole run with the clock port buffers: SIGNOFF PASS (29 checks); IR 1.31% VDD / 1.38% VSS at 97.67 mW; recorded; 18 min 29 s at -j 12

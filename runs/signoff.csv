@@ -10,19 +10,19 @@ jacinth_mls,bench_heavy_from_ns,4244
 jacinth_mls,bench_heavy_to_ns,15363
 jacinth_mls,bench_latency_cycles,11
 jacinth_mls,bench_throughput_permille,997
-jacinth_mls,cell_area_um2,7586.51
+jacinth_mls,cell_area_um2,7585.51
 jacinth_mls,core_area_um2,51308.8
 jacinth_mls,die_area_um2,51409.1
 jacinth_mls,excepted_endpoints,1306
 jacinth_mls,exceptions,25
-jacinth_mls,hold_slack_ns,0.008779
+jacinth_mls,hold_slack_ns,0.007887
 jacinth_mls,max_delays_ns,33.333
 jacinth_mls,period_ns,1.111
-jacinth_mls,power_mw,97.5659
-jacinth_mls,setup_slack_ns,0.062929
+jacinth_mls,power_mw,97.6696
+jacinth_mls,setup_slack_ns,0.052888
 jacinth_mls,synth_cells,25612
 jacinth_mls,timed_endpoints,86179
-jacinth_mls,wire_length_um,483371
+jacinth_mls,wire_length_um,483387
 mls_slice,bench_backlog_cycles,5
 mls_slice,bench_dup_heavy_accept_permille,390
 mls_slice,bench_dup_heavy_bound_permille,599

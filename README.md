@@ -13,33 +13,34 @@ memory BIST and an IEEE 1149.1 TAP.
 ## Targets and results
 
 The figures below come from the whole sign-off runs `signoff-slice-05` and
-`signoff-top-08` (recorded in `runs/signoff.csv` and `runs/runs.csv`), made
-on both levels built by `make all` at commit `5a3a2c4` with the RTL frozen at
+`signoff-top-09` (recorded in `runs/signoff.csv` and `runs/runs.csv`), made
+on both levels built by `make all` at commits `5a3a2c4` (slice) and
+`1ec39b8` (top, with the clock port buffers), with the RTL frozen at
 `4c9bef6`. Slack is at SS with 5% OCV unless stated; the SRAM views are
 typical only, so SRAM paths are estimates.
 
 | Target | Limit | mls_slice | jacinth_mls | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | signoff-slice-05, signoff-top-08 |
-| Setup slack, func/capture/bist (1.111 ns) | >= 0 | +56.4 ps | +62.9 ps | signoff-slice-05, signoff-top-08 |
-| Hold slack, every mode and corner | >= 0 | +7.6 ps | +8.8 ps | signoff-slice-05, signoff-top-08 |
-| Die area (goal) | 7,408 / 51,410 um2 | 7,407 | 51,409 | signoff-slice-05, signoff-top-08 |
+| Sign-off verdict | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | signoff-slice-05, signoff-top-09 |
+| Setup slack, func/capture/bist (1.111 ns) | >= 0 | +56.4 ps | +52.9 ps | signoff-slice-05, signoff-top-09 |
+| Hold slack, every mode and corner | >= 0 | +7.6 ps | +7.9 ps | signoff-slice-05, signoff-top-09 |
+| Die area (goal) | 7,408 / 51,410 um2 | 7,407 | 51,409 | signoff-slice-05, signoff-top-09 |
 | Throughput, acceptance run | >= 995 permille | 997 | 997 | bench `workload` |
 | Latency, west to east | <= 11 cycles | 11 | 11 | bench `workload` |
 | Backlog seen by every slice | <= 6 cycles | 5 | 5 | bench `workload` |
-| Power, sustained duplicate-heavy run, SS | | 16.19 mW | 97.57 mW with the slices | signoff-slice-05, signoff-top-08 |
-| Static IR drop at that workload (shares of 3%) | 0.6% slice, 1.8% top | 0.40% | 1.30% VDD, 1.45% VSS | signoff-slice-05, signoff-top-08 |
-| Cells synthesized, own logic (planned 22,000 / 16,000) | 44,000 / 32,000 | 14,517 | 25,612 | signoff-slice-05, signoff-top-08 |
-| Logic cells, all levels (earlier estimate about 104,000) | | 4 x 14,510 | 83,599 | signoff-top-08 |
-| Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | signoff-slice-05, signoff-top-08 |
-| Mutants caught, all and control | 26/30, 14/20 | 30/30, 20/20 | 30/30, 17/20 | signoff-slice-05, signoff-top-08 |
+| Power, sustained duplicate-heavy run, SS | | 16.19 mW | 97.67 mW with the slices | signoff-slice-05, signoff-top-09 |
+| Static IR drop at that workload (shares of 3%) | 0.6% slice, 1.8% top | 0.40% | 1.31% VDD, 1.38% VSS | signoff-slice-05, signoff-top-09 |
+| Cells synthesized, own logic (planned 22,000 / 16,000) | 44,000 / 32,000 | 14,517 | 25,612 | signoff-slice-05, signoff-top-09 |
+| Logic cells, all levels (earlier estimate about 104,000) | | 4 x 14,510 | 83,599 | signoff-top-09 |
+| Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | signoff-slice-05, signoff-top-09 |
+| Mutants caught, all and control | 26/30, 14/20 | 30/30, 20/20 | 30/30, 17/20 | signoff-slice-05, signoff-top-09 |
 
 ## Status
 
 Closed:
 
 - Both levels are signed off in whole runs with the die-area goals and the
-  duplicate-heavy power workload (`signoff-slice-05`, `signoff-top-08`).
+  duplicate-heavy power workload (`signoff-slice-05`, `signoff-top-09`).
   The top's grid was strengthened at the banks and beside the macros' east
   edges (run record `runs/ir-top.rst`), and a func hold ECO on the routed
   top is a scripted stage of the layout.
@@ -60,7 +61,7 @@ Open:
 - CI was not timed on an idle machine at its default job count; the last
   landed CI run took 939 s.
 - The own checks (`make checks CHECK_STAGE=final`) were not rerun on the
-  layouts of `signoff-top-08`.
+  layouts of `signoff-top-09`.
 - In the sustained duplicate-heavy run the links carry a word in 650 of
   1,000 cycles, because the four slices pick the same best link.
 - The throughput goal passes with 2 permille to spare (997 against 995).
