@@ -220,57 +220,47 @@ and the other inputs are kept in ``tests/cases/``.
 13 Results
 ==========
 
-The results on the placed netlists of both levels, and on the routed
-netlists with the layouts' own parasitics, are given in the following
-table.
+The results of ``make checks CHECK_STAGE=final`` in the release run
+rel-02, on the routed netlists with the sign-off's parasitics, are given
+in the following table.
 
-=================== ========================================== ==========================================
-Check               Placed                                     Routed
-=================== ========================================== ==========================================
-check-chains        Pass: slice 830 to 831 (100.1% of the      Pass: the same chains
-                    mean), top 3,689 each (100.0%)
-check-scan          Pass: slice 2,655 cycles, block 11,235     Pass: the same
-check-reset-x       Pass: 10 slice and 19 top outputs known    Pass: the same
-check-flat-timing   Fail: setup -106.5 ps at SS (top,          Fail: shift hold -258.3 ps at SS and
-                    u_cfg.late_count), hold -10.5 ps at FF     -161.5 ps at FF (u_ahb.req to
-                    (slice, evict word to the cost macro)      u_bridge.u_req_sync.sync_stage1), capture
-                                                               hold -6.3 and -8.1 ps (rst_fabric_n to
-                                                               u_fabric_reset.u_sync.sync_stage1)
-check-clocks        Fail: no clock tree in the placed top      Pass: see section 14
-check-utilization   Pass: 56.1%                                Pass: 61.9%
-check-vt            Pass: slice 5.9%, top 5.9%                 Pass: slice 4.4%, top 7.6%
-check-outline       Pass: 186.192 x 276.750 um (1.486)         Pass: 185.760 x 276.750 um (1.490)
-check-ir            Fail: no sign-off report of either level   Fail: no sign-off report of the top
-=================== ========================================== ==========================================
+=================== ==================================================================
+Check               Result
+=================== ==================================================================
+check-chains        Pass: slice 830 to 831 (100.1% of the mean), top 3,690 and 3,691
+check-scan          Pass: slice 2,655 cycles, block 11,241 cycles
+check-reset-x       Pass: no control output of either level unknown after reset
+check-flat-timing   Pass: worst setup +27.3 ps at SS, worst hold +5.7 ps at FF, over
+                    func, shift, capture and bist
+check-clocks        Pass: see section 14
+check-utilization   Pass: 60.9%
+check-vt            Pass: SLVT 4.1% of the slice's cells, 9.4% of the top's
+check-outline       Pass: 185.760 x 276.750 um (1.490)
+check-ir            Pass: 2.14% on VDD and 2.23% on VSS at 1.25 times the workload,
+                    both levels summed (slice 0.403%, top 1.308% and 1.379%)
+check-views         Pass: 120 paths, largest difference 2.7 ps (tolerance 5 ps)
+check-handoff-sdc   Pass: 12 modes and corners of each level within 1 ps
+=================== ==================================================================
 
-In both, the slices stand in R0 at x = 6.048 um with channels of 10.752 um
-(below slice 0) and 10.8 um. The placed hold miss at FF comes before hold
-repair, which the flow runs after the clock tree, and is gone once routed.
-In the routed block the functional and BIST modes keep 25.2 ps of setup
-slack at SS and 4.6 ps of hold slack at FF. The shift misses lie on the
-request of the configuration bridge into its core synchronizer, a path
-that is timed as synchronous in shift, where both roots run from the test
-clock. The capture misses lie on the fabric reset into the first stage of
-its synchronizer, which the tester drives in capture. Both end on the
-first stage of a synchronizer, which is not scanned.
-
-The slice's sign-off report gives a drop of 0.574% on VDD and 0.669% on
-VSS, so the top may take at most 1.73% on VSS for the sum to stay within 3%
-at 1.25 times the workload.
+The slices stand in R0 at x = 6.048 um with channels of 10.752 um (below
+slice 0) and 10.8 um. The flat worst setup is the input ``out1_ready`` into
+crossbar FIFO 3's early flags, and the flat worst hold the output
+``out1_data[57]`` at FF. The figures, with the first attempt's failure of
+``check-views``, are in the release run's record (``runs/release-1.0.rst``).
 
 14 Clock Arrival at the Port Registers
 ======================================
 
 The insertion delay (mean arrival) and the spread of the routed block's
-port flops are given in the following table.
+port flops in the release run rel-02 are given in the following table.
 
 ======== =========== ========== ============== ============ ============
 Corner   Clock       Flops      Insertion (ps) Spread (ps)  Limit (ps)
 ======== =========== ========== ============== ============ ============
-SS       clk_core    837        315.7          20.3         55.6
-SS       clk_fabric  85         59.9           0.9          111.1
-SS       tck         8          112.8          0.6          2,000
-FF       clk_core    837        185.0          18.1         55.6
-FF       clk_fabric  85         36.5           0.8          111.1
-FF       tck         8          69.2           1.0          2,000
+SS       clk_core    837        322.8          27.4         55.6
+SS       clk_fabric  85         398.4          0.5          111.1
+SS       tck         8          124.3          1.7          2,000
+FF       clk_core    837        202.6          21.1         55.6
+FF       clk_fabric  85         233.4          0.6          111.1
+FF       tck         8          80.1           0.8          2,000
 ======== =========== ========== ============== ============ ============

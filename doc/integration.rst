@@ -78,8 +78,10 @@ registers in arbitrary states.
 
 The budgets that the block assumes at its ports are given in the following
 table. Each counts from the mean arrival of its clock at the block's
-registers, which is 0.339 ns for clk_core, 0.357 ns for clk_fabric and
-0.116 ns for tck at SS (signoff-top-06), and every minimum delay is 0.
+registers, which is 0.339 ns for clk_core, 0.424 ns for clk_fabric and
+0.135 ns for tck at SS (late arrival at the reference register of the
+resolved func constraints, release run rel-02), and every minimum delay is
+0.
 
 ============================================ ========== =================== ================= =========================
 Ports                                        Clock      Modes               Input (ns)        Output (ns)

@@ -34,21 +34,24 @@ integration notes are the Jacinth-MLS Integration Notes.
 2 Sign-off
 ==========
 
-The verdict of each level is given in the following table, from the whole
-runs ``signoff-slice-05`` and ``signoff-top-09`` made on the layouts that
-this commit builds. The release run is one ``make signoff`` from a clean
-checkout of the tagged commit: it rebuilds both levels to GDS, runs the
-sign-off command at both levels and the project's own checks. Its record,
-``runs/release-1.0.rst``, is committed after the tag, since it names the
-tagged commit; the README gives its figures and verdicts.
+Release 1.0 is commit ``e1cfcdf``, tagged ``v1.0``. Its release run,
+``rel-02``, was one ``make signoff`` from a clean clone of that commit: it
+rebuilt both levels to GDS, ran the sign-off command at both levels and
+the project's own checks, and ended with SIGNOFF PASS at both levels and
+all 11 own checks passed, in 59 min 23 s. Every figure equals the recorded
+whole runs ``signoff-slice-05`` and ``signoff-top-09``. The run's record,
+``runs/release-1.0.rst``, and the excerpt ``runs/release-1.0.txt`` were
+committed after the tag, since they name the tagged commit. The verdict
+and figures of each level are given in the following table.
 
 =================== ======================= =======================
 Figure              mls_slice               jacinth_mls
 =================== ======================= =======================
-Verdict             SIGNOFF PASS            SIGNOFF PASS           
+Verdict             SIGNOFF PASS (29)       SIGNOFF PASS (30)      
 Setup slack         +56.4 ps                +52.9 ps 
 Hold slack          +7.6 ps                 +7.9 ps  
 Static drop         0.40% (share 0.6%)      1.38% (share 1.8%)
+Summed drop, 1.25x  2.23% of 3%             (both levels)
 Power               16.19 mW                97.67 mW 
 Die                 127.008 x 58.32 um      185.76 x 276.75 um
 =================== ======================= =======================

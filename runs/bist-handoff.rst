@@ -134,6 +134,13 @@ also passed in the team's four-state simulator with the same lines (folder
 ``fourstate``). It was run by hand from the bench's file list, because the
 simulator targets in ``tools/`` do not list the test.
 
+In the release run rel-02, the sign-off command's gate-level runs of both
+levels ran ``+test=tap_bist,bist_faults`` again on the synthesized and
+final netlists, the top's with its clock port buffers, from the same four
+start states, and passed (``final/test=tap_bist,bist_faults passes from
+seed1, seed2, seed3, ones`` at both levels). Its runs check the test's own
+expectations; the per-session lines above were not printed again from it.
+
 6 Failure on a bad input
 ========================
 

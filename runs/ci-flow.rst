@@ -62,3 +62,18 @@ and the scan_en tree, was proved equal to the RTL with ``scan_en`` held at
 0 and the scan outputs removed on both sides. The reference holds an x
 constant, so x in the RTL may take any value (``golden_x: dont_care``).
 Checks of clock crossings are not part of this job.
+
+5 Duration of the Whole CI (ci-time-01)
+=======================================
+
+``.ci/run`` was run on a fresh clone of commit ``e1cfcdf`` (``v1.0``) with
+an empty environment apart from ``PATH`` and an empty ``HOME``, at its
+default job count (``CI_JOBS`` = 8), right after the release run had
+ended. Beside it ran only one timer session of about a minute on one
+thread. It passed all seven steps::
+
+  ci: 7 passed, 0 failed
+
+and took 1,062 s (17 min 42 s), under the 20 minutes that CI aims at. The
+CI that ran when the previous work landed (commit ``d0f31ba``) took 939 s. No
+step was reorganized.

@@ -172,4 +172,8 @@ before timing, on both lines.
   ``make all`` builds the resolved files from a clean tree, and the check
   compares them with the last whole sign-off run of the same layout (its
   hash is checked).
+* ``make check-handoff-sdc`` passed again in the release run rel-02, on the
+  final layouts of both levels: all 24 modes and corners within 1 ps of
+  the sign-off, largest difference 0.117 ps (recovery at func TT). The
+  tables above were not renewed from it.
 * Pulse width, minimum period and the electrical limits were not compared.

@@ -9,10 +9,13 @@ scan-handoff: Chains of the Routed Levels
 1 Setup
 =======
 
-The chains were traced and flushed on the routed netlists of the signed-off
-layouts, ``build/mls_slice/final.v`` (signoff-slice-04) and
-``build/jacinth_mls/final.v`` (signoff-top-06). Both are the same files as
-the netlists of the hand-off (sha256 ``0df3382d2c62`` and ``ec32b7ad82a8``).
+The chains were first traced and flushed on the routed netlists of the
+layouts of signoff-slice-04 and signoff-top-06. The figures below are from
+the release run rel-02, whose own checks ran the same flush and trace, and
+from the chain script with ``--table`` on its netlists,
+``build/mls_slice/final.v`` (signoff-slice-05) and
+``build/jacinth_mls/final.v`` (signoff-top-09). Both are the same files as
+the netlists of the hand-off (sha256 ``0df3382d2c62`` and ``086ff07be35a``).
 The flush is the recipe that ``make checks`` runs, with its output kept
 apart from the project's own check folder::
 
@@ -33,8 +36,8 @@ change.
 2 Results
 =========
 
-Both levels pass. The flush took 7 s for both benches, and the chain
-trace 2 s. The flush printed the following lines for the whole block::
+Both levels pass. The flush printed the following lines for the whole
+block::
 
   scan flush bench: 8 chains, longest 3691, 11241 cycles in build/docs/dft/scan/block
     chain 0  length  3690  walking one after  3690  inverting  no  unknown     0  wrong     0
@@ -53,10 +56,10 @@ clk_fabric flops::
             1-830  u_slice3 chain 3                      mls_slice  clk_core
          831-1660  u_slice3 chain 4                      mls_slice  clk_core
         1661-2491  u_slice3 chain 5                      mls_slice  clk_core
-             2492  u_ahb.req_addr[2]$_DFFE_PP_           SDFHx1     clk_fabric
-             2594  u_ahb.req_wdata[23]$_DFFE_PP_         SDFHx1     clk_fabric
-       after 2594  scan_lockup_7_0                       DLLx2      clk_fabric
-             2595  fb_port_used[141]$_DFFE_PP_           SDFHx1     clk_core
+             2492  u_ahb.req_wdata[15]$_DFFE_PP_         SDFHx1     clk_fabric
+             2594  u_ahb.req_wdata[28]$_DFFE_PP_         SDFHx1     clk_fabric
+       after 2594  scan_lockup_7_0                       DLLx3      clk_fabric
+             2595  u_cfg.slice_cfg_wdata[6]$_DFFE_PP_    SDFHx1     clk_core
              3691  u_link_state.slice_edca[360]$_DFF_P_  SDFHx1     clk_core
   CHAINS PASS: 6 slice and 8 top chains, each within 110% of its level's mean
 
@@ -82,7 +85,8 @@ Own flops of a top chain       1,198                    1,199 (chains 0 to 6), 1
 Inverting top chains           all eight                chain 7 only
 Scan flops of the block        29,512                   29,521
 Lockup latches of the block    26                       25
-Top lockups                    two, on clk_core         ``scan_lockup_7_0``, DLLx2, on clk_fabric
+Top lockups                    two, on clk_core         ``scan_lockup_7_0`` on clk_fabric, DLLx2
+                                                        (DLLx3 in release run rel-02)
 Order in chain 7's band        clk_core, then fabric    clk_fabric (103 flops), then clk_core
 ============================== ======================== ==========================================
 

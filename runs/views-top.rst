@@ -85,16 +85,16 @@ port driver and load (``drivers.sdc``) and count the budgets from the clock
 pin, so that the two slacks differ by the view's error alone. Input hold
 and output setup slacks are therefore short by the tree's latency (about
 300 ps at SS), which the sign-off's counting from the mean register arrival
-gives back. The check took 27 s.
+gives back. The check printed the following in the release run rel-02.
 
 ::
 
-    views: 6, cell jacinth_mls, area 27745.874, 1401 signal pins, supplies VDD VSS
+    views: 6, cell jacinth_mls, area 27992.772, 1401 signal pins, supplies VDD VSS
     LEF: 185.76 x 276.75 um, 1401 signal pins, obstructions on M1 M2 M3 M4 M5 M6 M7 LVTN LVTP SLVTN SLVTP
     VIEWS AGREEMENT PASS
     6 views read by sta
     VIEWS LOAD PASS
-    120 paths, largest difference 3.3 ps, tolerance 5 ps
+    120 paths, largest difference 2.7 ps, tolerance 5 ps
     VIEWS PASS: 6 views agree, load without warning and follow the flat top within 5 ps
 
 The views agree in cell, area, pins, directions and supply pins, and every
@@ -115,48 +115,55 @@ Every output row then came out optimistic by 13 to 44 ps (``scan out
 setup`` at SS: 71.9 ps through the view against 28.0 ps flat), while the
 input rows stayed within 1 ps.
 
-The worst path of each group in the functional view is given in the
-following table (slack in ps, difference as view less flat).
+The figures of this section are from the own checks of the release run
+rel-02, on the top whose clock ports each drive one buffer at the pin. On
+the layout of signoff-top-06 the largest difference was 3.3 ps, at ``tdo``;
+on that of signoff-top-08 it was 6.4 ps, at clk_core's ports at SS, where
+the tree's root stood 108 um from the pin (release run rel-01; the cause
+and the fix are in its record). The worst path of each group in the
+functional view is given in the following table (slack in ps, difference
+as view less flat).
 
 ======== ==== ===== ======== ======== ===== ======== ======== =====
 Group    Dir  Check SS flat  SS view  Diff  FF flat  FF view  Diff
 ======== ==== ===== ======== ======== ===== ======== ======== =====
-desc     in   setup    670.0    670.0  -0.1    698.1    697.3  -0.8
-desc     in   hold    -286.6   -287.1  -0.5   -192.5   -192.1  +0.4
-desc     out  setup   -232.3   -233.8  -1.6     74.6     73.8  -0.8
-desc     out  hold     533.1    534.0  +0.8    315.6    315.6  -0.0
-out      in   setup    415.9    416.6  +0.7    497.2    497.5  +0.3
-out      in   hold    -265.6   -266.4  -0.7   -177.4   -177.7  -0.3
-out      out  setup   -131.0   -131.8  -0.8    157.5    157.0  -0.4
-out      out  hold     401.3    401.6  +0.4    236.7    236.9  +0.2
-fb       in   setup    456.2    456.8  +0.6    541.7    542.0  +0.3
-fb       in   hold    -258.4   -259.5  -1.1   -178.9   -179.3  -0.4
-fb       out  setup   -199.4   -199.7  -0.3    101.6    101.6  -0.0
-fb       out  hold     414.7    415.3  +0.6    250.2    250.4  +0.2
-st       in   setup    482.5    483.2  +0.6    558.5    558.8  +0.3
-st       in   hold    -259.9   -260.6  -0.7   -180.0   -180.3  -0.3
-st       out  setup   -167.8   -169.4  -1.6    110.2    109.4  -0.8
-st       out  hold     587.1    587.8  +0.8    343.6    344.0  +0.3
-ahb\_    in   setup   1122.0   1122.0  -0.0   1108.8   1108.8  -0.0
-ahb\_    in   hold    -301.8   -301.9  -0.0   -188.3   -188.3  -0.0
-ahb\_    out  setup    484.8    484.3  -0.5    735.1    734.8  -0.3
-ahb\_    out  hold     429.8    429.5  -0.3    242.0    241.9  -0.1
-scan     in   setup    761.2    760.1  -1.2    887.7    886.5  -1.2
-scan     in   hold    -173.1   -173.3  -0.2   -126.6   -125.5  +1.1
-scan     out  setup     28.0     27.2  -0.8    432.8    432.2  -0.6
-scan     out  hold     499.4    500.0  +0.6    282.9    283.3  +0.4
-reset    in   setup   1192.3   1192.2  -0.1   1173.2   1172.5  -0.7
-reset    in   hold    -379.8   -379.8  -0.0   -225.8   -225.8  -0.0
-tap      in   setup  18571.7  18573.6  +1.9  18681.6  18684.0  +2.4
-tap      in   hold     -89.4    -91.8  -2.4    -62.5    -64.9  -2.4
-tap      out  setup  18451.9  18448.7  -3.2  18610.4  18607.1  -3.3
-tap      out  hold     292.8    294.8  +2.0    158.0    160.3  +2.4
+desc     in   setup    681.7    682.2  +0.5    701.1    698.5  -2.6
+desc     in   hold    -221.5   -222.1  -0.6   -158.9   -158.6  +0.3
+desc     out  setup   -162.7   -163.5  -0.8    103.1    102.7  -0.4
+desc     out  hold     518.2    518.6  +0.4    312.1    311.8  -0.2
+out      in   setup    386.1    387.1  +1.0    480.4    480.5  +0.0
+out      in   hold    -227.0   -228.1  -1.1   -148.0   -148.5  -0.5
+out      out  setup    -73.5    -74.9  -1.4    187.2    186.4  -0.9
+out      out  hold     392.1    392.7  +0.6    229.0    229.5  +0.5
+fb       in   setup    387.8    388.9  +1.1    513.8    514.3  +0.5
+fb       in   hold    -217.2   -217.2  +0.0   -158.3   -158.5  -0.2
+fb       out  setup   -208.2   -208.9  -0.8     97.3     96.8  -0.4
+fb       out  hold     412.3    413.1  +0.8    245.9    246.2  +0.4
+st       in   setup    413.2    414.3  +1.1    523.2    523.7  +0.5
+st       in   hold    -218.5   -219.5  -0.9   -150.3   -150.8  -0.5
+st       out  setup   -174.3   -175.1  -0.8    117.8    117.4  -0.4
+st       out  hold     542.8    542.9  +0.1    317.0    316.9  -0.1
+ahb\_    in   setup   1141.7   1141.8  +0.1   1122.6   1122.7  +0.1
+ahb\_    in   hold    -339.9   -340.1  -0.2   -208.3   -208.4  -0.1
+ahb\_    out  setup    439.6    439.1  -0.5    706.3    706.0  -0.4
+ahb\_    out  hold     469.4    469.2  -0.2    265.5    265.6  +0.1
+scan     in   setup    750.9    749.4  -1.5    879.4    877.3  -2.1
+scan     in   hold    -175.1   -173.9  +1.2   -135.4   -133.8  +1.5
+scan     out  setup     31.7     30.3  -1.5    434.9    434.0  -0.9
+scan     out  hold     482.8    482.9  +0.1    283.5    283.4  -0.1
+reset    in   setup   1213.1   1212.4  -0.7   1177.6   1176.8  -0.8
+reset    in   hold    -423.1   -423.3  -0.2   -251.7   -251.8  -0.1
+tap      in   setup  18640.6  18640.3  -0.2  18723.5  18723.3  -0.2
+tap      in   hold    -102.2   -102.3  -0.1    -72.6    -72.7  -0.1
+tap      out  setup  18423.7  18423.1  -0.6  18591.8  18591.5  -0.3
+tap      out  hold     315.5    315.4  -0.1    173.6    173.4  -0.1
 ======== ==== ===== ======== ======== ===== ======== ======== =====
 
 The groups are ``desc*``, ``out*``, ``fb*``, ``st*``, ``ahb_*``,
 ``scan_*``, the resets ``rst_core_n`` and ``rst_fabric_n``, and the TAP's
-``tms``, ``tdi``, ``tdo`` and ``trst_n``. The largest difference is at
-``tdo``, which the falling edge of ``tck`` launches. In the scan view the
+``tms``, ``tdi``, ``tdo`` and ``trst_n``. The largest difference in the
+functional view is 2.6 ps, desc input setup at FF; over both views it is
+2.7 ps, the same row in the scan view. In the scan view the
 groups that differ from the functional view are given in the following
 table. Their worst input paths end on ``scan_en`` and on the bypassed
 resets.
@@ -164,14 +171,14 @@ resets.
 ======== ==== ===== ======== ======== ===== ======== ======== =====
 Group    Dir  Check SS flat  SS view  Diff  FF flat  FF view  Diff
 ======== ==== ===== ======== ======== ===== ======== ======== =====
-scan     in   setup   5445.6   5445.2  -0.4   5558.8   5557.9  -0.9
-scan     in   hold    -278.2   -279.2  -0.9   -165.2   -165.7  -0.4
-scan     out  setup   4761.0   4760.2  -0.9   5165.8   5165.2  -0.7
-scan     out  hold     499.4    500.0  +0.6    282.9    283.3  +0.4
-reset    in   setup   4464.6   4464.5  -0.1   4528.2   4528.1  -0.1
-reset    in   hold    -379.8   -379.8  -0.0   -225.8   -225.8  -0.0
-ahb\_    out  setup   4464.6   4464.5  -0.1   4528.2   4528.1  -0.1
-ahb\_    out  hold     102.2    102.1  -0.0     51.4     51.4  +0.0
+scan     in   setup   5442.2   5442.3  +0.1   5547.2   5546.6  -0.5
+scan     in   hold    -227.1   -227.3  -0.3   -149.4   -149.5  -0.1
+scan     out  setup   4764.7   4763.3  -1.5   5167.9   5167.0  -0.9
+scan     out  hold     482.8    482.9  +0.1    283.5    283.4  -0.1
+reset    in   setup   4457.1   4457.0  -0.1   4524.2   4524.1  -0.1
+reset    in   hold    -423.1   -423.3  -0.2   -251.7   -251.8  -0.1
+ahb\_    out  setup   4457.1   4457.0  -0.1   4524.2   4524.1  -0.1
+ahb\_    out  hold     109.6    109.6  -0.0     54.8     54.8  +0.0
 ======== ==== ===== ======== ======== ===== ======== ======== =====
 
 4 Planted faults

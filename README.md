@@ -8,42 +8,50 @@ ASAP7 at 900 MHz as a top level `jacinth_mls` holding four placements of the
 hardened slice partition `mls_slice`, with 12 SRAM macros, full scan, March
 memory BIST and an IEEE 1149.1 TAP.
 
-<img src="runs/jacinth_mls.png" width="240" alt="Routed jacinth_mls: four slices stacked on the west, the top's column on the east">
+<img src="runs/jacinth_mls.png" width="240" alt="Routed jacinth_mls of release run rel-02: four slices stacked on the west, the top's column on the east">
 
 ## Targets and results
 
-The figures below come from the whole sign-off runs `signoff-slice-05` and
-`signoff-top-09` (recorded in `runs/signoff.csv` and `runs/runs.csv`), made
-on both levels built by `make all` at commits `5a3a2c4` (slice) and
-`1ec39b8` (top, with the clock port buffers), with the RTL frozen at
-`4c9bef6`. Slack is at SS with 5% OCV unless stated; the SRAM views are
-typical only, so SRAM paths are estimates.
+Release 1.0 is commit `e1cfcdf`, tagged `v1.0`. The figures below come
+from its release run `rel-02`: one `make signoff` from a clean clone of
+that commit, which rebuilt both levels to GDS and gave SIGNOFF PASS at both
+levels with every figure equal to the recorded whole runs `signoff-slice-05`
+and `signoff-top-09` (`runs/release-1.0.rst`, `runs/signoff.csv`,
+`runs/runs.csv`). The RTL is frozen at `4c9bef6`. Slack is at SS with 5%
+OCV unless stated; the SRAM views are typical only, so SRAM paths are
+estimates.
 
 | Target | Limit | mls_slice | jacinth_mls | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | signoff-slice-05, signoff-top-09 |
-| Setup slack, func/capture/bist (1.111 ns) | >= 0 | +56.4 ps | +52.9 ps | signoff-slice-05, signoff-top-09 |
-| Hold slack, every mode and corner | >= 0 | +7.6 ps | +7.9 ps | signoff-slice-05, signoff-top-09 |
-| Die area (goal) | 7,408 / 51,410 um2 | 7,407 | 51,409 | signoff-slice-05, signoff-top-09 |
-| Throughput, acceptance run | >= 995 permille | 997 | 997 | bench `workload` |
-| Latency, west to east | <= 11 cycles | 11 | 11 | bench `workload` |
-| Backlog seen by every slice | <= 6 cycles | 5 | 5 | bench `workload` |
-| Power, sustained duplicate-heavy run, SS | | 16.19 mW | 97.67 mW with the slices | signoff-slice-05, signoff-top-09 |
-| Static IR drop at that workload (shares of 3%) | 0.6% slice, 1.8% top | 0.40% | 1.31% VDD, 1.38% VSS | signoff-slice-05, signoff-top-09 |
-| Cells synthesized, own logic (planned 22,000 / 16,000) | 44,000 / 32,000 | 14,517 | 25,612 | signoff-slice-05, signoff-top-09 |
-| Logic cells, all levels (earlier estimate about 104,000) | | 4 x 14,510 | 83,599 | signoff-top-09 |
-| Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | signoff-slice-05, signoff-top-09 |
-| Mutants caught, all and control | 26/30, 14/20 | 30/30, 20/20 | 30/30, 17/20 | signoff-slice-05, signoff-top-09 |
+| Sign-off verdict | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) | rel-02 |
+| Setup slack, func/capture/bist (1.111 ns) | >= 0 | +56.4 ps | +52.9 ps | rel-02 |
+| Hold slack, every mode and corner | >= 0 | +7.6 ps | +7.9 ps | rel-02 |
+| Die area (goal) | 7,408 / 51,410 um2 | 7,407 | 51,409 | rel-02 |
+| Throughput, acceptance run | >= 995 permille | 997 | 997 | bench `workload`, rel-02 |
+| Latency, west to east | <= 11 cycles | 11 | 11 | bench `workload`, rel-02 |
+| Backlog seen by every slice | <= 6 cycles | 5 | 5 | bench `workload`, rel-02 |
+| Power, sustained duplicate-heavy run, SS | | 16.19 mW | 97.67 mW with the slices | rel-02 |
+| Static IR drop at that workload (shares of 3%) | 0.6% slice, 1.8% top | 0.40% | 1.31% VDD, 1.38% VSS | rel-02 |
+| Cells synthesized, own logic (planned 22,000 / 16,000) | 44,000 / 32,000 | 14,517 | 25,612 | rel-02 |
+| Logic cells, all levels (earlier estimate about 104,000) | | 4 x 14,510 | 83,599 | rel-02 |
+| Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | rel-02 |
+| Mutants caught, all and control | 26/30, 14/20 | 30/30, 20/20 | 30/30, 17/20 | rel-02 |
 
 ## Status
 
 Closed:
 
-- Both levels are signed off in whole runs with the die-area goals and the
-  duplicate-heavy power workload (`signoff-slice-05`, `signoff-top-09`).
-  The top's grid was strengthened at the banks and beside the macros' east
-  edges (run record `runs/ir-top.rst`), and a func hold ECO on the routed
-  top is a scripted stage of the layout.
+- Release 1.0 (`v1.0`): one clean `make signoff` gave SIGNOFF PASS at both
+  levels with the die-area goals and the duplicate-heavy power workload,
+  and all 11 own checks passed on the final netlists (`rel-02`, 59 min 23 s
+  at 15 threads). The first attempt (`rel-01`) failed one own check, the
+  top's timing view against the flat top (6.4 ps against 5 ps); each clock
+  port now drives one buffer at its pin, and the views agree within 2.7 ps
+  (design review T2).
+- The top's grid was strengthened at the banks and beside the macros' east
+  edges (`runs/ir-top.rst`); IR summed over both levels is 2.14% VDD and
+  2.23% VSS at 1.25 times the workload, against 3%. A func hold ECO on the
+  routed top is a scripted stage of the layout.
 - BIST with a planted fault in each of the 12 macros, on RTL and in the
   gate-level runs of the final netlists (`runs/bist-handoff.rst`); mutant
   22 and the policy branch are answered (`doc/verification.rst`).
@@ -51,23 +59,23 @@ Closed:
   constraints per mode and corner (`runs/handoff-sdc.rst`) are built by
   `make all`; the scan protocol (`doc/scan.rst`) and integration notes are
   written from the routed netlists.
+- CI (`.ci/run`) takes 1,062 s on a clean clone at its default 8 jobs
+  (`runs/ci-flow.rst`, ci-time-01).
 
 Open:
 
-- The release run, one `make signoff` from a clean checkout of this
-  commit, is the release's last step: the commit it passes on is tagged
-  `v1.0`, and its record `runs/release-1.0.rst` follows the tag
-  (`doc/release.rst`). Until then the figures above are the whole runs'.
-- CI was not timed on an idle machine at its default job count; the last
-  landed CI run took 939 s.
-- The own checks (`make checks CHECK_STAGE=final`) were not rerun on the
-  layouts of `signoff-top-09`.
 - In the sustained duplicate-heavy run the links carry a word in 650 of
   1,000 cycles, because the four slices pick the same best link.
 - The throughput goal passes with 2 permille to spare (997 against 995).
 - The BIST signature cannot see an address-decoder fault; the per-macro
   fail bits do.
 - Three top mutants in control logic stand with written reasons.
+- The SRAM timing views are typical only, so SRAM path figures are
+  estimates.
+- The flat top's worst setup (+27.3 ps) and hold (+5.7 ps) are port paths
+  whose budgets count from a mean arrival that includes the slices'
+  registers; their difference from the top's sign-off figures was not
+  measured.
 
 RTL freeze is declared at commit `4c9bef6`. Later RTL changes need the
 review of `doc/design_review.rst` and an ECO as the requirements describe.
