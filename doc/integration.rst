@@ -133,20 +133,26 @@ net, with 16 um pads on a checkerboard of 50 um that is centred on the die:
 4 columns and 6 rows, the first bump a VDD bump centred at
 (17.88, 13.375) um. Each rail's nearest bumps are therefore 71 um apart.
 ``flow/jacinth_mls/bumps.py`` takes the feed points from the routed DEF,
-every 2 um along the M9 straps under each pad (208 for VDD and 216 for
+every 2 um along the M9 straps under each pad (212 for VDD and 216 for
 VSS), and the sign-off configuration holds them under ``[power]``.
 
-Static drop is judged at SS with each SRAM at 3 mW. The 3% limit applies at
-1.25 times the sustained workload, which leaves 2.4% at the workload,
-shared out as 0.6% to each slice and 1.8% to the top. The drop and power
-of each level at the workload are given in the following table.
+Static drop is judged at SS with each SRAM at 3 mW, from the sustained
+duplicate-heavy run (bench ``dup_heavy``), the heavier of the two sustained
+runs. The 3% limit applies at 1.25 times that workload, which leaves 2.4%
+at the workload, shared out as 0.6% to each slice and 1.8% to the top. The
+drop and power of each level at the workload are given in the following
+table.
 
-=========== ======================= ======== ======== ===== ================
+=========== ======================= ======== ======== ===== ======
 Level       Workload power          Drop VDD Drop VSS Share Run
-=========== ======================= ======== ======== ===== ================
-mls_slice   15.3 mW                 0.40%    0.40%    0.6%  signoff-slice-04
-jacinth_mls 91.9 mW with the slices 1.73%    1.62%    1.8%  signoff-top-06
-=========== ======================= ======== ======== ===== ================
+=========== ======================= ======== ======== ===== ======
+mls_slice   16.19 mW                0.40%    0.40%    0.6%  rel-02
+jacinth_mls 97.67 mW with slices    1.31%    1.38%    1.8%  rel-02
+=========== ======================= ======== ======== ===== ======
+
+Summed over both levels at 1.25 times the workload the drop is 2.14% on
+VDD and 2.23% on VSS against 3% (``make check-ir`` in rel-02). The SoC's
+own grid and package drop come on top of these.
 
 7 Hand-off
 ==========
@@ -154,46 +160,49 @@ jacinth_mls 91.9 mW with the slices 1.73%    1.62%    1.8%  signoff-top-06
 ``make all`` builds both levels to GDS and gathers their views under
 ``build/handoff/LEVEL/`` (``make handoff-mls_slice`` and
 ``make handoff-jacinth_mls`` gather one level). The views are given in the
-following table.
+following table; all of them are delivered in release 1.0.
 
-=========== =========== ============================================================= ============ ===========
-View        Level       File under build/handoff/LEVEL/                               Make target  Status
-=========== =========== ============================================================= ============ ===========
-Layout      both        ``LEVEL.gds``                                                 ``make all`` Delivered
-Netlist     both        ``LEVEL.v``                                                   ``make all`` Delivered
-Parasitics  both        ``LEVEL.spef``                                                ``make all`` Delivered
-Placement   both        ``LEVEL.def``                                                 ``make all`` Delivered
-Abstract    mls_slice   ``mls_slice.lef``                                             ``make all`` Delivered
-Abstract    jacinth_mls ``jacinth_mls.lef``                                           ``make all`` Being added
-Timing      mls_slice   ``mls_slice_{ss,tt,ff}.lib``                                  ``make all`` Delivered
-Timing      jacinth_mls ``jacinth_mls_{ss,tt,ff}.lib``, with a shift view             ``make all`` Being added
-Constraints both        ``constraints/*.sdc``, as in the repository                   ``make all`` Delivered
-Constraints both        ``constraints/LEVEL_MODE.sdc``, resolved, possibly per corner ``make all`` Being added
-=========== =========== ============================================================= ============ ===========
+=========== =========== ============================================================================
+View        Level       File under build/handoff/LEVEL/
+=========== =========== ============================================================================
+Layout      both        ``LEVEL.gds``
+Netlist     both        ``LEVEL.v``
+Parasitics  both        ``LEVEL.spef``, from the sign-off command's extraction
+Placement   both        ``LEVEL.def``
+Abstract    both        ``LEVEL.lef``; the top's has its M8 and M9 straps as supply pins
+Timing      mls_slice   ``mls_slice_{ss,tt,ff}.lib``
+Timing      jacinth_mls ``jacinth_mls_{ss,tt,ff}.lib`` (functional) and
+                        ``jacinth_mls_scan_{ss,tt,ff}.lib`` (test_mode at 1, scan_en free)
+Constraints both        ``constraints/LEVEL_MODE_CORNER.sdc``, resolved, for func, shift, capture
+                        and bist at SS, TT and FF
+Constraints both        ``constraints/source/*.sdc``, the project's own files
+=========== =========== ============================================================================
 
-The constraints are written for each mode (``func``, ``shift``,
-``capture``, ``bist``) and source each other in their folder. The top's
-port budgets call the sign-off command's helper for the mean clock
-arrival, so until the resolved copies are delivered the SoC must derive
-its budgets from the same arrival. Until the top's own abstract and timing
-views are delivered, the SoC times the block flat from its netlists and
-parasitics.
+The resolved constraints give every budget as a number with the
+reference register that the sign-off's mean-arrival helper picked, and
+load in a plain timer session with the hand-off netlist and parasitics
+(run handoff-sdc, within 1 ps of the sign-off in rel-02). The project's own
+files source the sign-off command's helper and are kept for reference.
+The top's timing views follow the flat top within 2.7 ps on the worst path
+of every port group at SS and FF (run views-top, in rel-02).
 
 8 Open Items
 ============
 
-The items that remain open are given in the following table.
+The items that remain open in release 1.0 are given in the following
+table.
 
-============================================================================================================================================================= ============================================ ================================
-Item                                                                                                                                                          Figure                                       Run
-============================================================================================================================================================= ============================================ ================================
-Top's static drop against its share                                                                                                                           1.73% VDD, 1.62% VSS of 1.8%                 signoff-top-06
-Mutant survivor at the top with no answering test (a crossbar source for free links 0 and 1 that takes slice 1 as granted), four others standing with reasons 28 of 30 and 17 of 20 control mutants caught signoff-top-06
-Branch not reached (a policy read returning the posted write's word of the same flow), not excluded                                                           479 of 480 branches                          signoff-top-06
-Throughput margin, with the workload dropping 75% of its descriptors                                                                                          997 permille against 995                     bench ``workload``
-Size against the plan (Jacinth-MLS Specification, section 8)                                                                                                  Slice 14,517 of 22,000, top 25,612 of 16,000 signoff-slice-04, signoff-top-06
-``make signoff`` not run end to end in one invocation, its stages run one by one                                                                              ..                                           ..
-Hold ECO stage (``make eco-top``) not needed by the final layout, its one trial discarded                                                                     ..                                           ..
-Protocol models (``make model``) outside CI                                                                                                                   ..                                           ..
-Top's own LEF and Liberty views not yet in the hand-off                                                                                                       ..                                           ..
-============================================================================================================================================================= ============================================ ================================
+======================================================================== ============================================== ==================
+Item                                                                     Figure                                         Run
+======================================================================== ============================================== ==================
+Link use in the sustained duplicate-heavy run: the four slices pick the  650 words per link per 1,000 cycles            bench ``dup_heavy``
+same best link
+Throughput margin, with the acceptance run dropping 75% of its           997 permille against 995                       rel-02
+descriptors
+BIST signature blind to an address-decoder fault (the fail bits see it)  signature unchanged                            bist-handoff
+Top mutants in control logic that no test answers, with reasons          17 of 20 control mutants caught                rel-02
+SRAM timing views typical only                                           SRAM path figures are estimates                ..
+Cells against the earlier size estimate                                  83,599 logic cells in all levels, about        rel-02
+                                                                         104,000 estimated
+Protocol models (``make model``) run outside CI                          ..                                             ..
+======================================================================== ============================================== ==================

@@ -20,10 +20,10 @@ so the eight ``scan_in[i]`` to ``scan_out[i]`` pairs reach every scan flop
 of the block.
 
 The figures in this document are traced from the routed netlists of the
-signed-off layouts (``build/mls_slice/final.v`` of signoff-slice-04 and
-``build/jacinth_mls/final.v`` of signoff-top-06) by
-``scripts/check_chains.py --table`` in run scan-handoff, which also flushed
-every chain of those netlists. The counts are given in the following table.
+release run rel-02 (``build/mls_slice/final.v`` of signoff-slice-05 and
+``build/jacinth_mls/final.v`` of signoff-top-09) by
+``scripts/check_chains.py --table``, and every chain of those netlists was
+flushed by the run's own checks (record scan-handoff). The counts are given in the following table.
 
 ================ ====== ========== ============== ============== ====================
 Level            Chains Scan flops Chain length   Lockup latches Flops off the chains
@@ -110,8 +110,9 @@ Falling edge                    5 ns
 The constraints give ``scan_in``, ``scan_out`` and the two resets 40% of
 the 10 ns period (4 ns) in shift, counted from the mean clock arrival at
 the block's registers, with a minimum delay of 0. That arrival is 0.339 ns
-on clk_core and 0.357 ns on clk_fabric at SS (signoff-top-06), so the times
-of the table keep both budgets for any arrival below 1 ns.
+on clk_core and 0.424 ns on clk_fabric at SS (the reference registers of
+the resolved shift constraints of rel-02), so the times of the table keep
+both budgets for any arrival below 1 ns.
 
 A load or unload of the whole block takes 3,691 shift cycles, or 36.91 us.
 Chains 0 to 6 are one flop shorter than chain 7, so their first bit of
