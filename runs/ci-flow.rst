@@ -66,7 +66,7 @@ Checks of clock crossings are not part of this job.
 5 Duration of the Whole CI (ci-time-01)
 =======================================
 
-``.ci/run`` was run on a fresh clone of commit ``e1cfcdf`` (``v1.0``) with
+``.ci/run`` was run on a fresh clone of commit ``e1cfcdf`` with
 an empty environment apart from ``PATH`` and an empty ``HOME``, at its
 default job count (``CI_JOBS`` = 8), right after the release run had
 ended. Beside it ran only one timer session of about a minute on one

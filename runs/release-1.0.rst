@@ -9,9 +9,10 @@ rel-01 and rel-02: Release Runs
 1 Run
 =====
 
-Release 1.0 is commit ``e1cfcdf``, tagged ``v1.0``. Its release run,
-``rel-02``, was one invocation of ``make signoff`` in a fresh clone of that
-commit, with ``build/`` linked to an empty folder::
+The release run ``rel-02`` was one invocation of ``make signoff`` in a
+fresh clone of commit ``e1cfcdf``, with ``build/`` linked to an empty
+folder. The tag ``v1.0`` stands on the commit of the last release run that
+this record gives::
 
   git clone REPOSITORY release && cd release && git checkout v1.0
   ln -s /var/cache/EMPTY-FOLDER build
@@ -30,7 +31,7 @@ layout ran at 4 threads (``FLOW_THREADS``).
 =========================== ==========================================
 Item                        rel-02
 =========================== ==========================================
-Commit                      ``e1cfcdf`` (``v1.0``)
+Commit                      ``e1cfcdf``
 Wall time                   59 min 23 s
 Peak memory of one process  9.7 GB
 Exit status                 0

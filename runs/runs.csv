@@ -53,5 +53,5 @@ signoff-top-08,jacinth_mls,sign-off,62.9,0.0,8.8,,0,7586.5,25612,whole run after
 rel-01,both,release make signoff,62.9,0.0,8.8,,0,7586.5,25612,clean clone of 4091703: make signoff 57 min 40 s; both levels SIGNOFF PASS with the figures of signoff-slice-05 and signoff-top-08 unchanged; make checks 10 of 11: check-views FAIL (top view 6.4 ps from flat at SS against 5 ps: clk_core root 108 um from its port)
 views-01,jacinth_mls,view check,52.9,,7.9,,0,7585.5,,clock ports each drive one BUFx12f at the pin after the tree: view against flat 2.7 ps at most; sign-off timing (--only timing) setup +52.9 ps hold +7.9 ps; ECO 1550 hold buffers
 signoff-top-09,jacinth_mls,sign-off,52.9,0.0,7.9,,0,7585.5,25612,whole run with the clock port buffers: SIGNOFF PASS (29 checks); IR 1.31% VDD / 1.38% VSS at 97.67 mW; recorded; 18 min 29 s at -j 12
-rel-02,both,release make signoff,52.9,0.0,7.9,,0,7585.5,25612,clean clone of e1cfcdf (tag v1.0): make signoff 59 min 23 s at -j 12; SIGNOFF PASS at mls_slice (29 checks) and jacinth_mls (30 checks) with every figure equal to the record; CHECKS PASS 11 of 11 (views 2.7 ps; IR summed 2.14% VDD / 2.23% VSS at 1.25x)
-ci-time-01,both,CI,,,,,,,,.ci/run on a clean clone of e1cfcdf (v1.0) with empty HOME at CI_JOBS 8 on an otherwise idle machine: 7 of 7 steps passed in 1062 s
+rel-02,both,release make signoff,52.9,0.0,7.9,,0,7585.5,25612,clean clone of e1cfcdf: make signoff 59 min 23 s at -j 12; SIGNOFF PASS at mls_slice (29 checks) and jacinth_mls (30 checks) with every figure equal to the record; CHECKS PASS 11 of 11 (views 2.7 ps; IR summed 2.14% VDD / 2.23% VSS at 1.25x)
+ci-time-01,both,CI,,,,,,,,.ci/run on a clean clone of e1cfcdf with empty HOME at CI_JOBS 8 on an otherwise idle machine: 7 of 7 steps passed in 1062 s

@@ -12,12 +12,14 @@ memory BIST and an IEEE 1149.1 TAP.
 
 ## Targets and results
 
-Release 1.0 is commit `e1cfcdf`, tagged `v1.0`. The figures below come
-from its release run `rel-02`: one `make signoff` from a clean clone of
-that commit, which rebuilt both levels to GDS and gave SIGNOFF PASS at both
+Release 1.0 is the commit tagged `v1.0`. The figures below come from the
+release run `rel-02`: one `make signoff` from a clean clone of commit
+`e1cfcdf`, which rebuilt both levels to GDS and gave SIGNOFF PASS at both
 levels with every figure equal to the recorded whole runs `signoff-slice-05`
 and `signoff-top-09` (`runs/release-1.0.rst`, `runs/signoff.csv`,
-`runs/runs.csv`). The RTL is frozen at `4c9bef6`. Slack is at SS with 5%
+`runs/runs.csv`). The commits after `e1cfcdf` change only documents and
+records, so they build the same layouts; the tagged commit's own clean
+`make signoff` is recorded in `runs/release-1.0.rst` after the tag. The RTL is frozen at `4c9bef6`. Slack is at SS with 5%
 OCV unless stated; the SRAM views are typical only, so SRAM paths are
 estimates.
 
@@ -41,7 +43,7 @@ estimates.
 
 Closed:
 
-- Release 1.0 (`v1.0`): one clean `make signoff` gave SIGNOFF PASS at both
+- Release 1.0: one clean `make signoff` gave SIGNOFF PASS at both
   levels with the die-area goals and the duplicate-heavy power workload,
   and all 11 own checks passed on the final netlists (`rel-02`, 59 min 23 s
   at 15 threads). The first attempt (`rel-01`) failed one own check, the
