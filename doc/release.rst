@@ -34,15 +34,15 @@ integration notes are the Jacinth-MLS Integration Notes.
 2 Sign-off
 ==========
 
-Release 1.0 is the commit tagged ``v1.0``. The release run ``rel-02`` was
-one ``make signoff`` from a clean clone of commit ``e1cfcdf``: it rebuilt
-both levels to GDS, ran the sign-off command at both levels and the
-project's own checks, and ended with SIGNOFF PASS at both levels and all
-11 own checks passed, in 59 min 23 s. Every figure equals the recorded
-whole runs ``signoff-slice-05`` and ``signoff-top-09``. The commits after
-``e1cfcdf`` change only documents and records. The tagged commit's own
-clean run is recorded in ``runs/release-1.0.rst`` after the tag, since the
-record names the tagged commit. The verdict
+Release 1.0 is commit ``b192f75``, tagged ``v1.0``. Its release run
+``rel-03`` was one ``make signoff`` from a clean clone of that commit: it
+rebuilt both levels to GDS, ran the sign-off command at both levels and
+the project's own checks, and ended with SIGNOFF PASS at both levels and
+all 11 own checks passed, in 1 h 0 min 17 s. Every figure equals the
+recorded whole runs ``signoff-slice-05`` and ``signoff-top-09`` and the
+earlier release run ``rel-02`` on ``e1cfcdf``; the commits between them
+changed only documents and records. The record ``runs/release-1.0.rst``
+follows the tag, since it names the tagged commit. The verdict
 and figures of each level are given in the following table.
 
 =================== ======================= =======================

@@ -2,9 +2,9 @@
 .. release-1.0.rst - the release run of Jacinth-MLS 1.0
 .. ===========================================================================
 
-=================================
-rel-01 and rel-02: Release Runs
-=================================
+=========================================
+rel-01 to rel-03: Release Runs
+=========================================
 
 1 Run
 =====
@@ -164,7 +164,29 @@ SIGNOFF PASS and renewed the top's recorded figures, and ``rel-02`` was
 made on the commit that holds them. The finding is T2 of the design
 review.
 
-6 Reproducing
+6 Run on the Tagged Commit
+==========================
+
+The commits after ``e1cfcdf`` changed only documents and records (the
+integration notes, the scan protocol and the records of this run were
+renewed from rel-02). So that the tag stands on a commit whose documents
+are complete and whose own clean run is recorded, ``rel-03`` repeated the
+release run in the same way on a fresh clone of commit ``b192f75``, which
+is tagged ``v1.0``. It ended with exit status 0 in 1 h 0 min 17 s
+(peak 9.8 GB)::
+
+  SIGNOFF PASS mls_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS jacinth_mls: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  CHECKS PASS: 11 checks on the final netlists
+
+Its figures lines at both levels are identical to rel-02's, character for
+character, and so are the own checks' result lines. The hand-off netlists
+are the same files (sha256 ``0df3382d2c62`` and ``086ff07be35a``). The
+hand-off GDS files have the same size and the same records except the
+library's and each structure's date records (``BGNLIB``, ``BGNSTR``),
+compared record by record.
+
+7 Reproducing
 =============
 
 * The whole release: ``make signoff`` in a clean checkout of ``v1.0``

@@ -55,3 +55,4 @@ views-01,jacinth_mls,view check,52.9,,7.9,,0,7585.5,,clock ports each drive one 
 signoff-top-09,jacinth_mls,sign-off,52.9,0.0,7.9,,0,7585.5,25612,whole run with the clock port buffers: SIGNOFF PASS (29 checks); IR 1.31% VDD / 1.38% VSS at 97.67 mW; recorded; 18 min 29 s at -j 12
 rel-02,both,release make signoff,52.9,0.0,7.9,,0,7585.5,25612,clean clone of e1cfcdf: make signoff 59 min 23 s at -j 12; SIGNOFF PASS at mls_slice (29 checks) and jacinth_mls (30 checks) with every figure equal to the record; CHECKS PASS 11 of 11 (views 2.7 ps; IR summed 2.14% VDD / 2.23% VSS at 1.25x)
 ci-time-01,both,CI,,,,,,,,.ci/run on a clean clone of e1cfcdf with empty HOME at CI_JOBS 8 on an otherwise idle machine: 7 of 7 steps passed in 1062 s
+rel-03,both,release make signoff,52.9,0.0,7.9,,0,7585.5,25612,clean clone of b192f75 (tagged v1.0): make signoff 1 h 0 min 17 s at -j 12; SIGNOFF PASS at both levels (29 and 30 checks) and CHECKS PASS 11 of 11; figures and own-check lines identical to rel-02

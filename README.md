@@ -8,36 +8,35 @@ ASAP7 at 900 MHz as a top level `jacinth_mls` holding four placements of the
 hardened slice partition `mls_slice`, with 12 SRAM macros, full scan, March
 memory BIST and an IEEE 1149.1 TAP.
 
-<img src="runs/jacinth_mls.png" width="240" alt="Routed jacinth_mls of release run rel-02: four slices stacked on the west, the top's column on the east">
+<img src="runs/jacinth_mls.png" width="240" alt="Routed jacinth_mls of release run rel-02 (rel-03 builds the same layout): four slices stacked on the west, the top's column on the east">
 
 ## Targets and results
 
-Release 1.0 is the commit tagged `v1.0`. The figures below come from the
-release run `rel-02`: one `make signoff` from a clean clone of commit
-`e1cfcdf`, which rebuilt both levels to GDS and gave SIGNOFF PASS at both
+Release 1.0 is commit `b192f75`, tagged `v1.0`. The figures below come
+from its release run `rel-03`: one `make signoff` from a clean clone of
+that commit, which rebuilt both levels to GDS and gave SIGNOFF PASS at both
 levels with every figure equal to the recorded whole runs `signoff-slice-05`
-and `signoff-top-09` (`runs/release-1.0.rst`, `runs/signoff.csv`,
-`runs/runs.csv`). The commits after `e1cfcdf` change only documents and
-records, so they build the same layouts; the tagged commit's own clean
-`make signoff` is recorded in `runs/release-1.0.rst` after the tag. The RTL is frozen at `4c9bef6`. Slack is at SS with 5%
+and `signoff-top-09`, and the same figures as the earlier release run
+`rel-02` on `e1cfcdf` (`runs/release-1.0.rst`, `runs/signoff.csv`,
+`runs/runs.csv`). The RTL is frozen at `4c9bef6`. Slack is at SS with 5%
 OCV unless stated; the SRAM views are typical only, so SRAM paths are
 estimates.
 
 | Target | Limit | mls_slice | jacinth_mls | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) | rel-02 |
-| Setup slack, func/capture/bist (1.111 ns) | >= 0 | +56.4 ps | +52.9 ps | rel-02 |
-| Hold slack, every mode and corner | >= 0 | +7.6 ps | +7.9 ps | rel-02 |
-| Die area (goal) | 7,408 / 51,410 um2 | 7,407 | 51,409 | rel-02 |
-| Throughput, acceptance run | >= 995 permille | 997 | 997 | bench `workload`, rel-02 |
-| Latency, west to east | <= 11 cycles | 11 | 11 | bench `workload`, rel-02 |
-| Backlog seen by every slice | <= 6 cycles | 5 | 5 | bench `workload`, rel-02 |
-| Power, sustained duplicate-heavy run, SS | | 16.19 mW | 97.67 mW with the slices | rel-02 |
-| Static IR drop at that workload (shares of 3%) | 0.6% slice, 1.8% top | 0.40% | 1.31% VDD, 1.38% VSS | rel-02 |
-| Cells synthesized, own logic (planned 22,000 / 16,000) | 44,000 / 32,000 | 14,517 | 25,612 | rel-02 |
-| Logic cells, all levels (earlier estimate about 104,000) | | 4 x 14,510 | 83,599 | rel-02 |
-| Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | rel-02 |
-| Mutants caught, all and control | 26/30, 14/20 | 30/30, 20/20 | 30/30, 17/20 | rel-02 |
+| Sign-off verdict | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) | rel-02, rel-03 |
+| Setup slack, func/capture/bist (1.111 ns) | >= 0 | +56.4 ps | +52.9 ps | rel-02, rel-03 |
+| Hold slack, every mode and corner | >= 0 | +7.6 ps | +7.9 ps | rel-02, rel-03 |
+| Die area (goal) | 7,408 / 51,410 um2 | 7,407 | 51,409 | rel-02, rel-03 |
+| Throughput, acceptance run | >= 995 permille | 997 | 997 | bench `workload`, rel-03 |
+| Latency, west to east | <= 11 cycles | 11 | 11 | bench `workload`, rel-03 |
+| Backlog seen by every slice | <= 6 cycles | 5 | 5 | bench `workload`, rel-03 |
+| Power, sustained duplicate-heavy run, SS | | 16.19 mW | 97.67 mW with the slices | rel-02, rel-03 |
+| Static IR drop at that workload (shares of 3%) | 0.6% slice, 1.8% top | 0.40% | 1.31% VDD, 1.38% VSS | rel-02, rel-03 |
+| Cells synthesized, own logic (planned 22,000 / 16,000) | 44,000 / 32,000 | 14,517 | 25,612 | rel-02, rel-03 |
+| Logic cells, all levels (earlier estimate about 104,000) | | 4 x 14,510 | 83,599 | rel-02, rel-03 |
+| Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | rel-02, rel-03 |
+| Mutants caught, all and control | 26/30, 14/20 | 30/30, 20/20 | 30/30, 17/20 | rel-02, rel-03 |
 
 ## Status
 
@@ -45,11 +44,11 @@ Closed:
 
 - Release 1.0: one clean `make signoff` gave SIGNOFF PASS at both
   levels with the die-area goals and the duplicate-heavy power workload,
-  and all 11 own checks passed on the final netlists (`rel-02`, 59 min 23 s
-  at 15 threads). The first attempt (`rel-01`) failed one own check, the
-  top's timing view against the flat top (6.4 ps against 5 ps); each clock
-  port now drives one buffer at its pin, and the views agree within 2.7 ps
-  (design review T2).
+  and all 11 own checks passed on the final netlists (`rel-03` on the
+  tagged commit, 1 h 0 min; `rel-02`, 59 min, before it). The first attempt
+  (`rel-01`) failed one own check, the top's timing view against the flat
+  top (6.4 ps against 5 ps); each clock port now drives one buffer at its
+  pin, and the views agree within 2.7 ps (design review T2).
 - The top's grid was strengthened at the banks and beside the macros' east
   edges (`runs/ir-top.rst`); IR summed over both levels is 2.14% VDD and
   2.23% VSS at 1.25 times the workload, against 3%. A func hold ECO on the
