@@ -35,9 +35,9 @@ signoff-top-02,jacinth_mls,sign-off,,,-38.6,,,,,slack electrical structure cross
 signoff-slice-03,mls_slice,sign-off,56.4,0.0,7.6,,0,3381.9,14517,whole run on the rebuilt slice: SIGNOFF PASS (27 checks); 14 min at -j 10; figures recorded in runs/signoff.csv
 signoff-top-03,jacinth_mls,sign-off,55.0,0.0,-14.4,,0,7338.6,25612,whole run on the rebuilt top: FAIL on slack (hold shift -14.4 ps into u_bridge.cfg_addr) and ir (2.20% VDD at reorder bank 3); 20 min at -j 12
 signoff-top-04,jacinth_mls,sign-off,55.0,0.0,,,,,,slack ir sdc constrained exceptions after the shift data-pin exceptions and the centred bump array: all pass; IR 1.31% in the analysis log
-ci-03,all,ci,,,,,,,,.ci/run on a clean clone with CI_JOBS=3 beside a sign-off run: 7 passed, 0 failed in about 28 min
+ci-03,all,ci,,,,,,,,".ci/run on a clean clone with CI_JOBS=3 beside a sign-off run: 7 passed, 0 failed in about 28 min"
 signoff-top-05,jacinth_mls,sign-off,55.0,0.0,4.2,,0,7338.6,25612,whole run after the fixes: 28 passed; levels failed because the slice had been rebuilt (same figures) after signoff-slice-03 judged it; IR 1.31% with the slice power left out
-signoff-slice-04,mls_slice,sign-off,56.4,0.0,7.6,,0,3381.9,14517,whole run on the slice as rebuilt at 07:35: SIGNOFF PASS (27 checks), figures equal to signoff-slice-03; 7 min at -j 14
+signoff-slice-04,mls_slice,sign-off,56.4,0.0,7.6,,0,3381.9,14517,"whole run on the slice as rebuilt at 07:35: SIGNOFF PASS (27 checks), figures equal to signoff-slice-03; 7 min at -j 14"
 signoff-top-06,jacinth_mls,sign-off,55.0,0.0,4.2,,0,7338.6,25612,whole run after signoff-slice-04: SIGNOFF PASS (29 checks); IR 1.73% VDD / 1.62% VSS of 1.8; power 91.9 mW with the slices; 16 min at -j 14
 ir-01,jacinth_mls,sign-off power and ir,,,,,0,,,bank M5 straps at 2.7 um with VDD over the centre: VDD 1.954% at the root clock buffer beside slice 1 (one-sided M2 feed); bank 1 10.9 -> 9.7 mV
 ir-02,jacinth_mls,sign-off power and ir,,,,,0,,,core M5 offset 4.0 um: VDD 1.521% at bank 1; VSS 2.022% at a clock buffer east of bank 2
@@ -47,7 +47,7 @@ ir-05,jacinth_mls,sign-off power and ir,,,,,0,,,ir-04 at the duplicate-heavy wor
 signoff-slice-05,mls_slice,sign-off,56.4,0.0,7.6,,0,3381.9,14517,whole run with the duplicate-heavy power workload: SIGNOFF PASS (28 checks); 16.19 mW; IR 0.403%; mutants 30/30 and 20/20; 6 min 36 s at -j 12
 signoff-top-07,jacinth_mls,sign-off,72.1,0.0,-0.03,,0,7485.2,25612,whole run on the new grid: FAIL on slack only (hold at FF -0.031 ps on a scan link in crossbar FIFO 0); IR 1.30% VDD / 1.45% VSS at 97.5 mW; 16 min 24 s at -j 12
 hold-01,jacinth_mls,sign-off slack,70.2,,0.98,,0,,,HOLD_SLACK_MARGIN 5 ps (from 2): the same FF scan link worst; 6779 + 4208 hold buffers
-hold-02,jacinth_mls,sign-off slack,48.9,,2.3,,0,,,HOLD_SLACK_MARGIN 10 ps: the same end still worst, 2.0 ps in the flow's own timing of the routed top; setup lost 23 ps
+hold-02,jacinth_mls,sign-off slack,48.9,,2.3,,0,,,"HOLD_SLACK_MARGIN 10 ps: the same end still worst, 2.0 ps in the flow's own timing of the routed top; setup lost 23 ps"
 eco-01,jacinth_mls,sign-off slack routing,62.9,,8.8,,0,7586.5,,margin 2 ps and a func hold ECO at 5 ps on the routed top: 1739 cells; routed clean in 28 s
 signoff-top-08,jacinth_mls,sign-off,62.9,0.0,8.8,,0,7586.5,25612,whole run after the func hold ECO: SIGNOFF PASS (29 checks); IR 1.30% VDD / 1.45% VSS at 97.57 mW; recorded; 17 min 22 s at -j 12
 rel-01,both,release make signoff,62.9,0.0,8.8,,0,7586.5,25612,clean clone of 4091703: make signoff 57 min 40 s; both levels SIGNOFF PASS with the figures of signoff-slice-05 and signoff-top-08 unchanged; make checks 10 of 11: check-views FAIL (top view 6.4 ps from flat at SS against 5 ps: clk_core root 108 um from its port)
