@@ -16,7 +16,9 @@ failing case, severity, the fix taken and the test or run that covers it.
 Tests are runs of the top-level testbench (``+test=NAME``) unless named
 otherwise. Findings R1 to R12 come from the first review and S1 to S5 from
 the second. T1 comes from the drop analysis at the duplicate-heavy workload,
-and T2 from the comparison of the top's timing views with the flat top.
+and T2 from the comparison of the top's timing views with the flat top. U1
+to U6 come from the review of the tie order of release 1.1, made with only
+the requirements, the specification and the change.
 
 ==== ============================================================ ======== ============================================================ ==========================================
 ID   Failing case                                                 Severity Fix                                                          Test or run
@@ -66,6 +68,21 @@ T1   The top kept 0.07 points of its 1.8% drop share at a         medium   M5 st
 T2   The top's timing view gave clk_core 5.5 ps later than the    low      Each clock port drives one BUFx12f at its pin, added after   Release run rel-01 (check-views, 6.4 ps
      flat top at SS: the SoC's driver met a 108 um port net that           the tree, so the port net is a stub that the view's pin      against 5 ps), views-01 (2.7 ps) and
      a view's lumped pin capacitance cannot describe.                      capacitance describes.                                       the release run that follows
+U1   The link-use section said the crossbar order alone sets the  medium   The section is limited to traffic whose predictions differ   Specification section 4.4; run record
+     share. With equal costs, saturated backlogs and flow k in             by independent amounts, and states the tie case.             Duplicate-heavy link use
+     slice k, release 1.0 gives 250 words per link per 1,000
+     cycles and the tie order 1000.
+U2   The crossbar row of the link-use table named an RTL rule     medium   The rule is a patch of its own among the ECO's attempts, run Run record Duplicate-heavy link use,
+     that no file held, so its bench figure could not be                   by make.                                                     attempt 3
+     repeated.
+U3   At the first edge of a core reset the slice's valid bits are medium   The text states the exception. The RTL is frozen and the top ``resets``: each reset alone in mid-
+     reset while dec_data and add_time take the stage before,              reads neither at that edge.                                  traffic
+     against the partition text.
+U4   The RTL comment said that tied slices spread, but four       low      The comment names flows and sequence numbers.                Patch text
+     slices with the same flow and number all take one link.
+U5   The interface text said the duplicate takes the two smallest low      It names the eligible links.                                 Interface section 4.1
+     predictions, leaving out eligibility.
+U6   The link-use section cited a run record by file name.        low      It cites the record by title.                                Specification section 4.4
 ==== ============================================================ ======== ============================================================ ==========================================
 
 No finding was rejected, and no requirement was eased.

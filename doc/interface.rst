@@ -197,10 +197,16 @@ TID [2:0]           AC
 =================== ===========
 
 A link is eligible when the policy allows it and its last status word said
-it is up. The best link is the eligible link with the smallest prediction,
-the lowest index winning a tie. For a critical flow with two or more
-eligible links, the second link is chosen in the same way among the others.
-The outcome is one of the following:
+it is up. The best link is the eligible link with the smallest prediction.
+Links with equal predictions are taken in the tie order of the descriptor,
+which starts at link ``t = (flow + seq) mod 4``, from bits [1:0] of its flow
+index and of its sequence number, and continues with ``t + 1``, ``t + 2``
+and ``t + 3``, modulo 4. For a critical flow with two or more eligible
+links, the second link is chosen in the same way among the others. A link
+whose prediction is smaller therefore always ranks ahead, and the two links
+of a duplicate are the eligible links with the two smallest predictions. Release 1.0 took equal
+predictions in increasing link index instead (``t = 0`` for every
+descriptor). The outcome is one of the following:
 
 * No eligible link: the descriptor is dropped. DROP_COUNT counts it and no
   word is sent.

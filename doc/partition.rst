@@ -148,10 +148,14 @@ d + 7   O       ``dec_valid`` and ``dec_data``
 The access category of the TID follows the status word's order of the EDCA
 delays, so category ``a`` of ``edca_delay`` is 0 for AC_BE, 1 for AC_BK, 2
 for AC_VI and 3 for AC_VO. The airtime and the prediction saturate at
-2^20 - 1 as the interface document requires, and the lowest link index wins
-a tie in both choices. ``add_time`` carries 0 for a link without a copy.
+2^20 - 1 as the interface document requires, and ties in both choices
+follow the descriptor's tie order, from bits [1:0] of ``a_flow`` plus
+``a_seq``. ``add_time`` carries 0 for a link without a copy.
 Fields of the decision word that its kind does not use are 0, and the whole
-word is 0 while ``dec_valid`` is low.
+word is 0 while ``dec_valid`` is low, except at the first edge of a core
+reset: the registers of the valid bits are reset there while ``dec_data``
+and ``add_time`` still take the decision of the stage before. The top is in
+reset at that edge and reads neither.
 
 5.1 Sub-units
 -------------

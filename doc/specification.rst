@@ -212,6 +212,46 @@ drains the pipelines and queues first, so no functional access reaches a
 macro under test. When BIST ends or is aborted, the initialization sweep
 runs again before the ports reopen.
 
+4.4 Link use under sustained load
+---------------------------------
+
+The crossbar loads only the head of each slice's FIFO, so a head that waits
+for a link holds back every decision behind it. When all four FIFOs always
+hold decisions, the share of link-cycles that carry a word therefore
+depends on which links the four heads ask for at once. Where the slices'
+predictions differ from link to link by independent amounts, as in the
+duplicate-heavy run (flows' cost averages differ by a few percent and the
+backlogs stay small), the heads ask for links nearly independently and
+uniformly. The crossbar order then sets the share, and the slice's ranking
+does not move it. The share for such heads is given in the following table.
+It comes from the crossbar rate model (``model/crossbar_rate.py``), which
+runs the order of section 4.5 of the Jacinth-MLS Interface document with the
+duplicate-heavy run's mix (33.5% duplicates, a cancel for 99% of them, links
+always free and never stopped) for 200,000 cycles.
+
+======================================== =========== =============
+Crossbar                                 Link use    Bench
+======================================== =========== =============
+Interface order, single copies only      654         ..
+Interface order                          667         650
+A cancel yields to the turn slice's head 748         707
+Any of the first 8 entries of a FIFO     833         ..
+======================================== =========== =============
+
+The first row is the known head-of-line ceiling of a 4 x 4 crossbar with
+input queues, about 0.655. The bench column gives ``dup_heavy_link_permille``
+measured with that order in the RTL: release 1.0 for the interface order,
+and the crossbar attempt of the run record Duplicate-heavy link use for the
+third row. No order that serves the FIFOs from their heads reaches 850 words
+per link per 1,000 cycles for this traffic, and an order that looks 8 deep
+does not either. Reaching it needs queues by link at the top, a change of
+the top's architecture.
+
+Where predictions tie, the ranking decides alone. When every backlog has
+saturated at 2^20 - 1, every link ties for every descriptor, and release 1.0
+sent all of them to link 0. The tie order of section 4.1 of the Interface
+document spreads such ties over the links by flow and sequence number.
+
 5 Test
 ======
 
