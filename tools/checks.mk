@@ -137,6 +137,8 @@ check-clocks:
 # set of views, such as the planted fault's.
 VIEWS_FOLDER    ?= build/jacinth_mls
 VIEWS_OUT       ?= $(CHECK_DIR)/views
+VIEWS_SLICE_DIR ?= build/mls_slice
+VIEWS_TOP_DIR   ?= build/jacinth_mls
 VIEW_MODES      := func scan
 VIEW_CORNERS    := SS FF
 VIEW_TOLERANCE  := 5
@@ -151,8 +153,8 @@ define views_session
 	VIEWS_SIDE=$(1) VIEW_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_REPORT=$(VIEWS_OUT)/$(1)_$(2)_$(3).rpt \
 	VIEWS_LIBS="$(call corner_libs,$(VT_FLAVOURS),$(3)) $(MACRO_LIBS)" VIEWS_GROUPS='$(VIEW_GROUPS)' \
 	VIEWS_SDC=constraints/jacinth_mls/views.sdc VIEWS_DRIVERS=constraints/jacinth_mls/drivers.sdc \
-	VIEWS_SLICE_NETLIST=build/mls_slice/final.v VIEWS_TOP_NETLIST=build/jacinth_mls/final.v \
-	VIEWS_SLICE_SPEF=build/mls_slice/final.spef VIEWS_TOP_SPEF=build/jacinth_mls/final.spef VIEWS_SLICES="$(SLICES)" \
+	VIEWS_SLICE_NETLIST=$(VIEWS_SLICE_DIR)/final.v VIEWS_TOP_NETLIST=$(VIEWS_TOP_DIR)/final.v \
+	VIEWS_SLICE_SPEF=$(VIEWS_SLICE_DIR)/final.spef VIEWS_TOP_SPEF=$(VIEWS_TOP_DIR)/final.spef VIEWS_SLICES="$(SLICES)" \
 	VIEWS_VIEW=$(call view_lib,$(2),$(3)) VIEWS_WRAPPER=$(VIEWS_OUT)/wrapper.v \
 	timeout 1200 $(if $(filter flat,$(1)),$(LAYPNR) -threads $(FLOW_THREADS),sta -no_init) -exit scripts/check_views.tcl \
 	  > $(VIEWS_OUT)/$(1)_$(2)_$(3).log 2>&1 || { tail -5 $(VIEWS_OUT)/$(1)_$(2)_$(3).log; rm -f $(VIEWS_OUT)/$(1)_$(2)_$(3).rpt; }
@@ -164,7 +166,7 @@ check-views:
 	$(PYTHON) scripts/check_views.py wrapper --view $(call view_lib,func,SS) --out $(VIEWS_OUT)/wrapper.v
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,flat view,$(call views_session,$(side),$(mode),$(corner)))))
 	$(PYTHON) scripts/check_views.py check --views $(VIEW_LIBS) --lef $(VIEWS_FOLDER)/jacinth_mls.lef \
-	  --def build/jacinth_mls/final.def --reports $(VIEWS_OUT) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+	  --def $(VIEWS_TOP_DIR)/final.def --reports $(VIEWS_OUT) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
 	  --tolerance-ps $(VIEW_TOLERANCE)
 
 # The planted faults: the slow functional view with the arcs of desc2_ready,
