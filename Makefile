@@ -165,6 +165,187 @@ eco-top: build/jacinth_mls/final.def
 	$(call layout_steps,jacinth_mls,do-6_report do-gds)
 	$(call final_copies,jacinth_mls)
 
+# ======================================================== functional ECO
+# Release 1.1's change to the slice (eco/rtl.patch) is made in a copy of
+# the routed 1.0 slice under build/eco/. The changed registers' input cones
+# come from the patched RTL's own synthesis.
+.PHONY: eco eco-rtl eco-synth eco-slice eco-top-merge eco-equivalence
+
+ECO           := build/eco
+ECO_PATCH     := eco/rtl.patch
+ECO_SLICE     := $(ECO)/mls_slice
+ECO_TOP       := $(ECO)/jacinth_mls
+ECO_RTL       := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL_mls_slice))
+ECO_REGISTERS := u_select.add_valid u_select.add_time u_select.s_kind u_select.s_first u_select.s_second
+
+eco: eco-slice eco-equivalence eco-top-merge
+
+# ------------------------------------------------------------- patched RTL
+eco-rtl: $(ECO)/rtl/patched
+
+$(ECO)/rtl/patched: $(ECO_PATCH) $(wildcard rtl/*)
+	rm -rf $(ECO)/rtl
+	mkdir -p $(ECO)
+	cp -r rtl $(ECO)/rtl
+	patch -d $(ECO) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+# --------------------------------------------------------------- synthesis
+# The patched RTL is synthesized as the released slice is. Its netlist is
+# the reference for equivalence and the source of the new cells.
+eco-synth: $(ECO_SLICE)/synth.v
+
+$(ECO_SLICE)/synth.v: $(ECO)/rtl/patched $(wildcard $(dir $(SDC_mls_slice))*.sdc) $(DESIGN_JSON_mls_slice) tools/synth.tcl
+	$(call synthesize_into,mls_slice,$(ECO_RTL),$(ECO_SLICE))
+
+# ------------------------------------------------------------ slice layout
+# The changed registers' input cones from the new netlist, as lists of
+# cells, pins and leaves for the layout script.
+ECO_SLICE_RESULTS := $(ECO_SLICE)/orfs/results/asap7/mls_slice/base
+ECO_SLICE_LOGS    := $(ECO_SLICE)/orfs/logs/asap7/mls_slice/base
+ECO_SLICE_FINAL   := $(foreach kind,def v spef gds,$(ECO_SLICE)/final.$(kind))
+ECO_SLICE_VIEWS   := $(foreach corner,ss tt ff,$(ECO_SLICE)/mls_slice_$(corner).lib)
+
+$(ECO_SLICE)/eco_cone.tcl: $(ECO_SLICE)/synth.v flow/common/eco_cone.py
+	$(PYTHON) flow/common/eco_cone.py --netlist $< \
+	  --lef $(CELL_LEFS) $(foreach m,$(MACROS_mls_slice),$(KIT_LEF_DIR)/$(m).lef) \
+	  --liberty $(LIBS_mls_slice) --registers $(ECO_REGISTERS) --out $@
+
+# $(call eco_final_copies,RESULTS,FOLDER)
+eco_final_copies = \
+	cp $(1)/6_final.def $(2)/final.def && \
+	cp $(1)/6_final.v $(2)/final.v && \
+	cp $(1)/6_final.spef $(2)/final.spef && \
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd input=$(1)/6_final.gds \
+	  -rd output=$(2)/final.gds -r flow/common/gds_pins.py
+
+# The routed 1.0 slice is copied and changed in the copy, then gets the
+# flow's own final report and GDS. The 1.0 finals are taken out of the copy
+# first, so that none can pass for the ECO's. The 1.0 databases are named
+# as files, not by their rules, so that no ECO target can build them again.
+eco-slice: $(ECO_SLICE_FINAL) $(ECO_SLICE)/mls_slice.lef $(ECO_SLICE_VIEWS)
+
+$(ECO_SLICE_FINAL) &: $(ECO_SLICE)/eco_cone.tcl flow/common/eco_function.tcl $(call RESULTS,mls_slice)/6_1_fill.odb $(SLICE_FLOW)
+	rm -rf $(ECO_SLICE)/orfs
+	cp -a build/mls_slice/orfs $(ECO_SLICE)/orfs
+	cp build/mls_slice/outline.mk build/mls_slice/outline.tcl $(ECO_SLICE)/
+	rm -f $(ECO_SLICE_RESULTS)/6_final.* $(ECO_SLICE_RESULTS)/6_1_merged.gds
+	$(call layout_run_in,mls_slice,$(ECO_SLICE),$(ECO_SLICE),flow/common/eco_function.tcl,eco_function,\
+	  ECO_CONE_TCL=$(abspath $(ECO_SLICE)/eco_cone.tcl))
+	$(call layout_steps_in,mls_slice,$(ECO_SLICE),$(ECO_SLICE),do-6_report do-gds)
+	$(call eco_final_copies,$(ECO_SLICE_RESULTS),$(ECO_SLICE))
+	grep -E '^eco: [0-9]|^eco: .*(worst|violations|repair|legal)' $(ECO_SLICE_LOGS)/eco_function.log
+
+# The slice's LEF and timing views from the ECO layout, as views-slice
+# makes them for 1.0.
+eco_slice_view = VIEW_CORNER=$(1) LEVEL_SPEF=$(abspath $(ECO_SLICE)/final.spef) \
+	$(call layout_script_in,mls_slice,$(ECO_SLICE),$(ECO_SLICE_RESULTS)/6_final.odb,flow/common/abstract.tcl,$(ECO_SLICE)/abstract_$(1).log,$(1))
+
+$(ECO_SLICE)/mls_slice.lef $(ECO_SLICE_VIEWS) &: $(ECO_SLICE)/final.def flow/common/abstract.tcl constraints/mls_slice/views.sdc
+	$(call eco_slice_view,SS)
+	$(call eco_slice_view,TT)
+	$(call eco_slice_view,FF)
+
+# ------------------------------------------------------------- equivalence
+# The ECO netlist against the patched RTL, with the new synthesis' hints.
+eco-equivalence: $(ECO_SLICE)/final.def
+	$(call equivalence_in,mls_slice,$(ECO_SLICE)/final.v,clk,900,$(ECO_SLICE),$(ECO_RTL))
+
+# ---------------------------------------------------------------- top merge
+# The routed top is kept as it is. Only its GDS is merged again, with the
+# ECO slice's GDS, so its DEF, netlist and parasitics must equal 1.0's.
+ECO_TOP_RESULTS := $(ECO_TOP)/orfs/results/asap7/jacinth_mls/base
+ECO_TOP_FINAL   := $(foreach kind,def v spef gds,$(ECO_TOP)/final.$(kind))
+ECO_TOP_VIEWS   := $(foreach corner,ss tt ff,$(ECO_TOP)/jacinth_mls_$(corner).lib) \
+                   $(foreach corner,ss tt ff,$(ECO_TOP)/jacinth_mls_scan_$(corner).lib)
+ECO_TOP_LEFS    := $(filter-out build/mls_slice/mls_slice.lef,$(FLOW_LEFS_jacinth_mls)) $(ECO_SLICE)/mls_slice.lef
+
+eco-top-merge: $(ECO_TOP_FINAL) $(ECO_TOP)/jacinth_mls.lef $(ECO_TOP_VIEWS)
+
+$(ECO_TOP_FINAL) &: $(ECO_SLICE_FINAL) $(ECO_SLICE)/mls_slice.lef $(call RESULTS,jacinth_mls)/6_final.def
+	rm -rf $(ECO_TOP)/orfs
+	mkdir -p $(ECO_TOP)
+	cp -a build/jacinth_mls/orfs $(ECO_TOP)/orfs
+	cp build/jacinth_mls/outline.mk build/jacinth_mls/outline.tcl $(ECO_TOP)/
+	rm -f $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_RESULTS)/6_1_merged.gds
+	$(call layout_steps_in,jacinth_mls,$(ECO_TOP),$(ECO_SLICE),do-gds)
+	$(call eco_final_copies,$(ECO_TOP_RESULTS),$(ECO_TOP))
+	cmp $(ECO_TOP)/final.def build/jacinth_mls/final.def
+	cmp $(ECO_TOP)/final.v build/jacinth_mls/final.v
+	cmp $(ECO_TOP)/final.spef build/jacinth_mls/final.spef
+
+# $(call eco_top_view,CORNER,corner,MODE)
+eco_top_view = VIEW_CORNER=$(1) VIEW_MODE=$(3) VIEW_SDC=$(abspath constraints/jacinth_mls/views.sdc) \
+	LEVEL_SPEF=$(abspath $(ECO_TOP)/final.spef) VIEW_BLOCK_LIBS=$(abspath $(ECO_SLICE)/mls_slice_$(2).lib) \
+	$(call layout_script_in,jacinth_mls,$(ECO_TOP),$(ECO_TOP_RESULTS)/6_final.odb,flow/common/abstract.tcl,\
+	  $(ECO_TOP)/abstract_$(3)_$(1).log,$(1),$(ECO_TOP_LEFS))
+
+$(ECO_TOP)/jacinth_mls.lef $(ECO_TOP_VIEWS) &: $(ECO_TOP)/final.def $(ECO_SLICE)/mls_slice.lef $(ECO_SLICE_VIEWS) \
+                                             flow/common/abstract.tcl flow/common/lef_supply.py constraints/jacinth_mls/views.sdc
+	$(call eco_top_view,SS,ss,func)
+	$(call eco_top_view,TT,tt,func)
+	$(call eco_top_view,FF,ff,func)
+	$(call eco_top_view,SS,ss,scan)
+	$(call eco_top_view,TT,tt,scan)
+	$(call eco_top_view,FF,ff,scan)
+	mv $(ECO_TOP)/jacinth_mls.lef $(ECO_TOP)/jacinth_mls_abstract.lef
+	$(PYTHON) flow/common/lef_supply.py --lef $(ECO_TOP)/jacinth_mls_abstract.lef \
+	  --def $(ECO_TOP)/final.def --layers M8 M9 --out $(ECO_TOP)/jacinth_mls.lef
+
+# ------------------------------------------------- testbench and model
+# The testbench's expectations and the reference model follow the 1.1 rule
+# in copies as well, and the sign-off reads the patched copies through
+# design descriptions of their own.
+.PHONY: eco-verification
+
+eco-verification: $(ECO)/tb/patched $(ECO)/model/patched $(ECO)/design.json
+
+$(ECO)/tb/patched: eco/tb.patch $(wildcard tb/*)
+	rm -rf $(ECO)/tb
+	mkdir -p $(ECO)
+	cp -r tb $(ECO)/tb
+	patch -d $(ECO) -p1 --no-backup-if-mismatch < eco/tb.patch
+	touch $@
+
+$(ECO)/model/patched: eco/model.patch $(wildcard model/*.py)
+	rm -rf $(ECO)/model
+	mkdir -p $(ECO)
+	cp -r model $(ECO)/model
+	patch -d $(ECO) -p1 --no-backup-if-mismatch < eco/model.patch
+	touch $@
+
+$(ECO)/design.json: design.json designs/mls_slice.json scripts/eco_config.py
+	$(PYTHON) scripts/eco_config.py --designs
+
+# ------------------------------------------------------------ sign-off
+# Release 1.0 from a clean layout, the ECO on it, the sign-off of both
+# levels in their 1.1 configurations and the own checks on the ECO
+# layouts. The hand-off's resolved constraints are 1.0's, so their check
+# is left out here.
+ECO_SIGNOFF := build/signoff
+ECO_CHECKS  := check-chains check-scan check-reset-x check-vt check-utilization check-outline \
+               check-flat-timing check-clocks check-ir check-views
+ECO_CHECK_VARIABLES := CHECK_STAGE=final CHECK_DIR=build/dft-eco OWN_CHECKS='$(ECO_CHECKS)' \
+  SLICE_NETLIST=$(ECO_SLICE)/final.v TOP_NETLIST=$(ECO_TOP)/final.v \
+  SLICE_DEF=$(ECO_SLICE)/final.def TOP_DEF=$(ECO_TOP)/final.def SLICE_LEF=$(ECO_SLICE)/mls_slice.lef \
+  SLICE_REPORT=$(ECO_SIGNOFF)/mls_slice_eco/report.json TOP_REPORT=$(ECO_SIGNOFF)/jacinth_mls_eco/report.json \
+  SLICE_SPEF=$(ECO_SIGNOFF)/mls_slice_eco/parasitics/SS.spef TOP_SPEF=$(ECO_SIGNOFF)/jacinth_mls_eco/parasitics/SS.spef \
+  VIEWS_FOLDER=$(ECO_TOP) VIEWS_SLICE_DIR=$(ECO_SLICE) VIEWS_TOP_DIR=$(ECO_TOP)
+
+.PHONY: signoff-eco checks-eco
+
+signoff-eco:
+	rm -rf build/mls_slice/orfs build/jacinth_mls/orfs build/mls_slice/synth.v build/jacinth_mls/synth.v \
+	  $(HANDOFF) $(HANDOFF_EXTRACT) $(ECO)
+	$(MAKE) all
+	$(MAKE) eco eco-verification
+	signoff run signoff/mls_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/jacinth_mls_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) checks-eco
+
+checks-eco:
+	$(MAKE) checks $(ECO_CHECK_VARIABLES)
+
 # ================================================================= hand-off
 # Each level's GDS, netlist, parasitics, DEF and the constraints of every
 # mode, and each level's LEF and timing views, gathered under build/handoff/.
