@@ -163,11 +163,13 @@ package jacinth_tb_pkg;
   // ============================================================================
 
   typedef struct {
-    int kind;
-    int first;
-    int second;
-    int air_first;
-    int air_second;
+    int               kind;
+    int               first;
+    int               second;
+    int               air_first;
+    int               air_second;
+    logic [3:0][19:0] predicted;
+    logic [3:0]       eligible;
   } outcome_t;
 
   function automatic int access_category(int tid);
@@ -202,6 +204,8 @@ package jacinth_tb_pkg;
       airtime[l] = airtime_of(length, cost[l]);
       sum = longint'(edca[l]) * 32 + longint'(backlog[l]) + longint'(airtime[l]);
       predicted[l] = (sum > TIME_MAX) ? TIME_MAX : int'(sum);
+      result.predicted[l] = predicted[l][19:0];
+      result.eligible[l] = policy[l] && up[l];
       if (policy[l] && up[l])
         eligible++;
     end
@@ -250,21 +254,25 @@ package jacinth_tb_pkg;
   // ============================================================================
 
   typedef struct {
-    int          edge_n;
-    int          slice;
-    logic [95:0] data;
-    int          fate;
-    int          words;
-    int          kind;
-    int          link_a;
-    int          link_b;
-    int          air_a;
-    int          air_b;
-    int          load_edge;
-    int          xfer_a;
-    int          xfer_b;
-    int          drop_allowed;
-    int          grant_edge;
+    int               edge_n;
+    int               slice;
+    logic [95:0]      data;
+    int               fate;
+    int               words;
+    int               kind;
+    int               link_a;
+    int               link_b;
+    int               air_a;
+    int               air_b;
+    int               load_edge;
+    int               xfer_a;
+    int               xfer_b;
+    int               drop_allowed;
+    int               grant_edge;
+    logic [3:0][19:0] predicted;
+    logic [3:0][19:0] backlog_seen;
+    logic [3:0]       eligible;
+    bit               predicted_known;
   } desc_rec_t;
 
   typedef struct {
@@ -342,6 +350,7 @@ package jacinth_tb_pkg;
   localparam int WINDOW_POLICY  = 2;
   localparam int WINDOW_LATENCY = 3;
   localparam int WINDOW_HEAVY   = 4;
+  localparam int WINDOW_SKEW    = 5;
   localparam int WINDOWS        = 16;
 
   int window_starts [$];
@@ -366,6 +375,10 @@ package jacinth_tb_pkg;
     rec.xfer_b = -1;
     rec.drop_allowed = 0;
     rec.grant_edge = -1;
+    rec.predicted = '0;
+    rec.backlog_seen = '0;
+    rec.eligible = '0;
+    rec.predicted_known = 0;
     descs.push_back(rec);
     if (trace_on)
       $display("TRACE %0d D %0d %h", edge_n, slice, data);
@@ -507,6 +520,20 @@ package jacinth_tb_pkg;
   int result_slots [WINDOWS][4];
   int result_checked = 0;
   int result_backlog [4];
+
+  // Link-cycles of each window at the crossbar, by what the link did
+  localparam int LINK_COPY            = 0;
+  localparam int LINK_CANCEL          = 1;
+  localparam int LINK_UNASKED         = 2;
+  localparam int LINK_CLOSED          = 3;
+  localparam int LINK_RESERVED        = 4;
+  localparam int LINK_RESERVED_CANCEL = 5;
+  localparam int LINK_BLOCKED         = 6;
+  localparam int LINK_BLOCKED_CANCEL  = 7;
+  localparam int LINK_CLASSES         = 8;
+
+  int class_link [WINDOWS][4][LINK_CLASSES];
+  int class_asked [WINDOWS][5];
 
   // Model state
   int          model_backlog [4];
@@ -680,6 +707,7 @@ package jacinth_tb_pkg;
     int backlog [4];
     int pending_use;
     outcome_t want;
+    outcome_t kept;
     bit matched;
     bit drop_seen;
     string allowed;
@@ -726,13 +754,25 @@ package jacinth_tb_pkg;
         want = predict(policies[p], length, cost, backlog, up, edca);
         if (want.kind == OUT_DROP)
           drop_seen = 1;
-        if (outcome_matches(want, rec))
+        if (outcome_matches(want, rec)) begin
+          if (!matched)
+            kept = want;
           matched = 1;
+        end
         if (allowed.len() < 200)
           allowed = {allowed, (allowed.len() > 0) ? "; " : "", outcome_text(want)};
       end
     end
     descs[index].drop_allowed = drop_seen;
+
+    // Prediction behind the decision, or the last candidate when none matched
+    if (!matched)
+      kept = want;
+    descs[index].predicted = kept.predicted;
+    descs[index].eligible = kept.eligible;
+    for (int l = 0; l < 4; l++)
+      descs[index].backlog_seen[l] = backlog[l][19:0];
+    descs[index].predicted_known = model_backlog_known;
 
     // A descriptor without output that could not drop is lost to a reset,
     // or reported at the end.
@@ -860,6 +900,45 @@ package jacinth_tb_pkg;
       end
   endfunction
 
+  // ---------------------------------------------------------------- link-cycle accounting
+  // A link that loads nothing is counted by the first reason that applies:
+  // no head asks for it, its register is held or stopped, it is reserved for
+  // the head of the slice that holds the turn, or an asking head waits on
+  // another of its links.
+  function automatic void account_edge(int e, int copy_at [4], bit [3:0] cancel_at, bit [3:0] open, bit [3:0] asked,
+                                       int heads [4], int need [4], bit [3:0] granted_seen, int turn);
+    for (int w = 0; w < window_starts.size(); w++) begin
+      if (e < window_starts[w] || e >= window_ends[w])
+        continue;
+      class_asked[w][$countones(asked)]++;
+      for (int l = 0; l < 4; l++) begin
+        if (copy_at[l] >= 0)
+          class_link[w][l][LINK_COPY]++;
+        else if (cancel_at[l])
+          class_link[w][l][LINK_CANCEL]++;
+        else if (!asked[l])
+          class_link[w][l][LINK_UNASKED]++;
+        else if (!open[l])
+          class_link[w][l][LINK_CLOSED]++;
+        else if (turn >= 0 && heads[turn] >= 0 && !granted_seen[turn] && need[turn][l]) begin
+          class_link[w][l][LINK_RESERVED]++;
+          if ((need[turn][3:0] & cancel_at) != 0)
+            class_link[w][l][LINK_RESERVED_CANCEL]++;
+        end
+        else begin
+          bit cancelled;
+          cancelled = 0;
+          for (int k = 0; k < 4; k++)
+            if (heads[k] >= 0 && need[k][l] && (need[k][3:0] & cancel_at) != 0)
+              cancelled = 1;
+          class_link[w][l][LINK_BLOCKED]++;
+          if (cancelled)
+            class_link[w][l][LINK_BLOCKED_CANCEL]++;
+        end
+      end
+    end
+  endfunction
+
   // ---------------------------------------------------------------- crossbar at one edge
   function automatic void crossbar_edge(int e, ref int load_pointer);
     int heads [4];
@@ -874,6 +953,7 @@ package jacinth_tb_pkg;
     int new_turns;
     bit [3:0] asked;
     bit [3:0] always_granted;
+    int turn_seen;
 
     for (int l = 0; l < 4; l++) begin
       copy_at[l] = -1;
@@ -984,6 +1064,7 @@ package jacinth_tb_pkg;
     // Arbitration for every turn still possible
     always_granted = 4'hF;
     new_turns = 0;
+    turn_seen = -1;
     for (int t = 0; t < 4; t++) begin
       bit [3:0] claimed;
       bit [3:0] reserved;
@@ -1008,8 +1089,11 @@ package jacinth_tb_pkg;
       end
       always_granted = always_granted & predicted;
       next = (heads[t] < 0 || predicted[t]) ? (t + 1) % 4 : t;
-      if (predicted == granted_seen)
+      if (predicted == granted_seen) begin
         new_turns = new_turns | (1 << next);
+        if (turn_seen < 0)
+          turn_seen = t;
+      end
     end
     if (new_turns == 0) begin
       string text;
@@ -1022,6 +1106,7 @@ package jacinth_tb_pkg;
       new_turns = 4'hF;
     end
     model_turns = new_turns;
+    account_edge(e, copy_at, cancel_at, open, asked, heads, need, granted_seen, turn_seen);
 
     // Latency of heads that the rules load at once
     for (int k = 0; k < 4; k++)
@@ -1111,6 +1196,11 @@ package jacinth_tb_pkg;
         result_misses[w][k] = 0;
         result_slots[w][k] = 0;
       end
+      for (int l = 0; l < 4; l++)
+        for (int c = 0; c < LINK_CLASSES; c++)
+          class_link[w][l][c] = 0;
+      for (int n = 0; n <= 4; n++)
+        class_asked[w][n] = 0;
     end
     policy_writes.sort() with (item.done_edge);
     count_events.sort() with (item.done_edge);
@@ -1306,6 +1396,234 @@ package jacinth_tb_pkg;
     end
     for (int l = 0; l < 4; l++)
       result_backlog[l] = model_backlog[l];
+  endfunction
+
+  // ============================================================================
+  // Collision classification
+  // ============================================================================
+
+  localparam int MARGIN_TIE   = 0;
+  localparam int MARGIN_NEAR  = 1;
+  localparam int MARGIN_CLEAR = 2;
+  localparam int OWN_LAG      = 5;
+
+  function automatic bit single_known(desc_rec_t rec);
+    return rec.fate == FATE_SENT && rec.kind == OUT_SINGLE && rec.predicted_known;
+  endfunction
+
+  // Margin of the chosen link over the nearest other eligible link, near
+  // meaning within 1/16 of the chosen prediction
+  function automatic int decision_margin(desc_rec_t rec);
+    longint chosen;
+    int margin;
+    chosen = longint'(rec.predicted[rec.link_a]);
+    margin = MARGIN_CLEAR;
+    for (int l = 0; l < 4; l++) begin
+      longint gap;
+      if (l == rec.link_a || !rec.eligible[l])
+        continue;
+      gap = longint'(rec.predicted[l]) - chosen;
+      if (gap < 0)
+        gap = -gap;
+      if (gap == 0)
+        return MARGIN_TIE;
+      if (gap * 16 <= chosen)
+        margin = MARGIN_NEAR;
+    end
+    return margin;
+  endfunction
+
+  // The chosen link is also the eligible link with the least backlog
+  function automatic bit least_backlog(desc_rec_t rec);
+    for (int l = 0; l < 4; l++)
+      if (rec.eligible[l] && rec.backlog_seen[l] < rec.backlog_seen[rec.link_a])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic int pair_margin(desc_rec_t first, desc_rec_t second);
+    int a;
+    int b;
+    a = decision_margin(first);
+    b = decision_margin(second);
+    return (a < b) ? a : b;
+  endfunction
+
+  // Best eligible link with extra airtime on each link, the lower index
+  // winning a tie
+  function automatic int best_with(desc_rec_t rec, longint extra [4]);
+    int best;
+    longint value [4];
+    best = -1;
+    for (int l = 0; l < 4; l++) begin
+      value[l] = longint'(rec.predicted[l]) + extra[l];
+      if (value[l] > TIME_MAX)
+        value[l] = TIME_MAX;
+      if (rec.eligible[l] && (best < 0 || value[l] < value[best]))
+        best = l;
+    end
+    return best;
+  endfunction
+
+  function automatic int permille(longint part, longint whole);
+    return (whole > 0) ? int'((part * 1000) / whole) : 0;
+  endfunction
+
+  // Decision collisions and link-cycle accounting of one window, printed as
+  // CLASS lines under the given name
+  function automatic void class_report(int w, string name);
+    int start;
+    int stop;
+    int decisions;
+    int singles;
+    int same_pairs;
+    int same_all;
+    int same_margin [3];
+    int same_least;
+    int edges_two;
+    int edges_shared;
+    int lag_pairs;
+    int lag_margin [3];
+    int lag_at [OWN_LAG + 1];
+    int moved_earlier;
+    int moved_own;
+    int group [$];
+    longint total;
+    int sums [LINK_CLASSES];
+    string text;
+
+    start = window_starts[w];
+    stop = window_ends[w];
+    decisions = 0;
+    singles = 0;
+    same_pairs = 0;
+    same_all = 0;
+    same_least = 0;
+    edges_two = 0;
+    edges_shared = 0;
+    lag_pairs = 0;
+    moved_earlier = 0;
+    moved_own = 0;
+    for (int m = 0; m < 3; m++) begin
+      same_margin[m] = 0;
+      lag_margin[m] = 0;
+    end
+    for (int d = 0; d <= OWN_LAG; d++)
+      lag_at[d] = 0;
+
+    // Same-edge pairs of different slices on one link
+    for (int i = 0; i <= descs.size(); i++) begin
+      if (i < descs.size() && group.size() > 0 && descs[i].edge_n == descs[group[0]].edge_n) begin
+        if (single_known(descs[i]))
+          group.push_back(i);
+        continue;
+      end
+      if (group.size() >= 2) begin
+        bit shared;
+        shared = 0;
+        edges_two++;
+        same_all += group.size() * (group.size() - 1) / 2;
+        for (int a = 0; a < group.size(); a++)
+          for (int b = a + 1; b < group.size(); b++)
+            if (descs[group[a]].link_a == descs[group[b]].link_a) begin
+              shared = 1;
+              same_pairs++;
+              same_margin[pair_margin(descs[group[a]], descs[group[b]])]++;
+              if (least_backlog(descs[group[a]]) && least_backlog(descs[group[b]]))
+                same_least++;
+            end
+        if (shared)
+          edges_shared++;
+      end
+      group.delete();
+      if (i < descs.size() && descs[i].edge_n >= start && descs[i].edge_n < stop && single_known(descs[i]))
+        group.push_back(i);
+    end
+
+    // Pairs of one slice on one link within the lag of the broadcast backlog
+    for (int i = 0; i < descs.size(); i++) begin
+      longint own [4];
+      int own_best;
+      if (descs[i].edge_n < start || descs[i].edge_n >= stop || descs[i].fate != FATE_SENT)
+        continue;
+      decisions++;
+      if (!single_known(descs[i]))
+        continue;
+      singles++;
+
+      // The slice's own copies that the backlog did not yet hold
+      for (int l = 0; l < 4; l++)
+        own[l] = 0;
+      for (int j = i - 1; j >= 0 && descs[j].edge_n >= descs[i].edge_n - OWN_LAG; j--)
+        if (descs[j].slice == descs[i].slice && descs[j].fate == FATE_SENT) begin
+          own[descs[j].link_a] += descs[j].air_a;
+          if (descs[j].kind == OUT_DUP)
+            own[descs[j].link_b] += descs[j].air_b;
+        end
+      own_best = best_with(descs[i], own);
+
+      for (int j = i - 1; j >= 0 && descs[j].edge_n >= descs[i].edge_n - OWN_LAG; j--) begin
+        longint earlier [4];
+        if (descs[j].slice != descs[i].slice || descs[j].edge_n == descs[i].edge_n || !single_known(descs[j])
+            || descs[j].link_a != descs[i].link_a)
+          continue;
+        lag_pairs++;
+        lag_at[descs[i].edge_n - descs[j].edge_n]++;
+        lag_margin[pair_margin(descs[j], descs[i])]++;
+        for (int l = 0; l < 4; l++)
+          earlier[l] = 0;
+        earlier[descs[i].link_a] = descs[j].air_a;
+        if (best_with(descs[i], earlier) != descs[i].link_a)
+          moved_earlier++;
+        if (own_best != descs[i].link_a)
+          moved_own++;
+      end
+    end
+
+    $display("CLASS %s window start=%0d end=%0d cycles=%0d decisions=%0d singles=%0d", name, start, stop, stop - start,
+             decisions, singles);
+    $display("CLASS %s same_cycle pairs=%0d possible=%0d tie=%0d near=%0d clear=%0d least_backlog=%0d edges_two_singles=%0d edges_shared_link=%0d",
+             name, same_pairs, same_all, same_margin[MARGIN_TIE], same_margin[MARGIN_NEAR], same_margin[MARGIN_CLEAR],
+             same_least, edges_two, edges_shared);
+    $display("CLASS %s own_lag pairs=%0d tie=%0d near=%0d clear=%0d lag1=%0d lag2=%0d lag3=%0d lag4=%0d lag5=%0d moved_by_earlier=%0d moved_by_own=%0d",
+             name, lag_pairs, lag_margin[MARGIN_TIE], lag_margin[MARGIN_NEAR], lag_margin[MARGIN_CLEAR],
+             lag_at[1], lag_at[2], lag_at[3], lag_at[4], lag_at[5], moved_earlier, moved_own);
+
+    // Link-cycles
+    total = 4 * longint'(stop - start);
+    for (int c = 0; c < LINK_CLASSES; c++) begin
+      sums[c] = 0;
+      for (int l = 0; l < 4; l++)
+        sums[c] += class_link[w][l][c];
+    end
+    $display("CLASS %s link_cycles total=%0d copy=%0d cancel=%0d unasked=%0d closed=%0d reserved=%0d reserved_cancel=%0d blocked=%0d blocked_cancel=%0d",
+             name, total, sums[LINK_COPY], sums[LINK_CANCEL], sums[LINK_UNASKED], sums[LINK_CLOSED],
+             sums[LINK_RESERVED], sums[LINK_RESERVED_CANCEL], sums[LINK_BLOCKED], sums[LINK_BLOCKED_CANCEL]);
+    $display("CLASS %s link_permille copy=%0d cancel=%0d unasked=%0d closed=%0d reserved=%0d reserved_cancel=%0d blocked=%0d blocked_cancel=%0d",
+             name, permille(sums[LINK_COPY], total), permille(sums[LINK_CANCEL], total),
+             permille(sums[LINK_UNASKED], total), permille(sums[LINK_CLOSED], total),
+             permille(sums[LINK_RESERVED], total), permille(sums[LINK_RESERVED_CANCEL], total),
+             permille(sums[LINK_BLOCKED], total), permille(sums[LINK_BLOCKED_CANCEL], total));
+    for (int l = 0; l < 4; l++)
+      $display("CLASS %s link%0d_cycles copy=%0d cancel=%0d unasked=%0d closed=%0d reserved=%0d reserved_cancel=%0d blocked=%0d blocked_cancel=%0d",
+               name, l, class_link[w][l][LINK_COPY], class_link[w][l][LINK_CANCEL], class_link[w][l][LINK_UNASKED],
+               class_link[w][l][LINK_CLOSED], class_link[w][l][LINK_RESERVED], class_link[w][l][LINK_RESERVED_CANCEL],
+               class_link[w][l][LINK_BLOCKED], class_link[w][l][LINK_BLOCKED_CANCEL]);
+    text = "";
+    for (int n = 0; n <= 4; n++)
+      text = {text, $sformatf(" links%0d=%0d", n, class_asked[w][n])};
+    $display("CLASS %s asked_edges%s", name, text);
+    text = "";
+    for (int n = 0; n <= 4; n++)
+      text = {text, $sformatf(" links%0d=%0d", n, permille(class_asked[w][n], stop - start))};
+    $display("CLASS %s asked_permille%s", name, text);
+
+    // Every link-cycle falls in exactly one class
+    if (sums[LINK_COPY] + sums[LINK_CANCEL] + sums[LINK_UNASKED] + sums[LINK_CLOSED] + sums[LINK_RESERVED]
+        + sums[LINK_BLOCKED] != total)
+      fail($sformatf("%s window: link-cycle classes sum to %0d, not %0d", name,
+                     sums[LINK_COPY] + sums[LINK_CANCEL] + sums[LINK_UNASKED] + sums[LINK_CLOSED]
+                     + sums[LINK_RESERVED] + sums[LINK_BLOCKED], total));
   endfunction
 
 endpackage

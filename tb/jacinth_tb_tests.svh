@@ -1556,13 +1556,12 @@
 
   realtime heavy_from_time = 0;
   realtime heavy_to_time = 0;
-  int      heavy_fb_queue = 0;
+  int      sustained_fb_queue [WINDOWS];
 
   // Every flow may use all four links and about a third of the decisions
   // are duplicates, so the output streams and the credit, not the slices,
   // set the rate. The links take every word at once and report every copy.
-  task automatic test_dup_heavy();
-    int start;
+  task automatic sustained_flows();
     links_default();
     flows_clear();
     for (int k = 0; k < 4; k++)
@@ -1573,24 +1572,52 @@
         set_policy(k, 16 + i, 32'h0000_001F | (((i + 3 * k) % 8) << 8));
       end
     mix_dup = 330;
-    for (int l = 0; l < 4; l++) begin
+    for (int l = 0; l < 4; l++)
       link_service[l] = 1000;
-      sample_base[l] = 2048;
-    end
-    traffic_start();
-    wait_core(1500);
+  endtask
 
+  task automatic sustained_window(input int kind, output realtime from_time, output realtime to_time);
+    int start;
+    int queue_peak;
     start = edge_count + 1;
-    heavy_from_time = $realtime;
-    heavy_fb_queue = 0;
+    from_time = $realtime;
+    queue_peak = 0;
     for (int i = 0; i < HEAVY_CYCLES; i++) begin
       @(posedge clk_core);
       for (int k = 0; k < 4; k++)
-        if (fb_queue[k].size() > heavy_fb_queue)
-          heavy_fb_queue = fb_queue[k].size();
+        if (fb_queue[k].size() > queue_peak)
+          queue_peak = fb_queue[k].size();
     end
-    heavy_to_time = $realtime;
-    record_window(start, edge_count + 1, WINDOW_HEAVY);
+    to_time = $realtime;
+    if (window_starts.size() < WINDOWS)
+      sustained_fb_queue[window_starts.size()] = queue_peak;
+    record_window(start, edge_count + 1, kind);
+  endtask
+
+  task automatic test_dup_heavy();
+    sustained_flows();
+    for (int l = 0; l < 4; l++)
+      sample_base[l] = 2048;
+    traffic_start();
+    wait_core(1500);
+    sustained_window(WINDOW_HEAVY, heavy_from_time, heavy_to_time);
+    drain(30000);
+    read_counters();
+    for (int l = 0; l < 4; l++)
+      sample_base[l] = 1800 + 300 * l;
+  endtask
+
+  // The same traffic with link costs that rise with the link index, so
+  // that one link is really better than the others
+  task automatic test_dup_skew();
+    realtime from_time;
+    realtime to_time;
+    sustained_flows();
+    for (int l = 0; l < 4; l++)
+      sample_base[l] = 1600 + 300 * l;
+    traffic_start();
+    wait_core(1500);
+    sustained_window(WINDOW_SKEW, from_time, to_time);
     drain(30000);
     read_counters();
     for (int l = 0; l < 4; l++)
@@ -1599,7 +1626,7 @@
 
   // Rates of the sustained window, checked against the output streams'
   // limit: four words per cycle, a duplicate costing two and a cancel one
-  function automatic void heavy_figures(int w);
+  function automatic void sustained_rates(int w);
     int cycles;
     int decisions;
     int duplicates;
@@ -1647,20 +1674,35 @@
       bound = 1000;
     $display("sustained window of %0d cycles: accepted %0d %0d %0d %0d, words %0d %0d %0d %0d, %0d decisions, %0d duplicates, %0d cancels, %0d feedback words, feedback queue up to %0d",
              cycles, result_accepted[w][0], result_accepted[w][1], result_accepted[w][2], result_accepted[w][3],
-             words[0], words[1], words[2], words[3], decisions, duplicates, cancels, feedback, heavy_fb_queue);
-    $display("FIGURE dup_heavy_accept_permille %0d", (longint'(accept_sum) * 1000) / (4 * cycles));
-    $display("FIGURE dup_heavy_bound_permille %0d", bound);
-    $display("FIGURE dup_heavy_link_permille %0d", (longint'(word_sum) * 1000) / (4 * cycles));
-    $display("FIGURE dup_heavy_dup_permille %0d", (longint'(duplicates) * 1000) / decisions);
-    $display("FIGURE dup_heavy_cancel_permille %0d", (longint'(cancels) * 1000) / cycles);
-    $display("FIGURE dup_heavy_feedback_permille %0d", (longint'(feedback) * 1000) / (4 * cycles));
-    $display("FIGURE heavy_from_ns %0d", int'($ceil(heavy_from_time)));
-    $display("FIGURE heavy_to_ns %0d", int'($floor(heavy_to_time)));
+             words[0], words[1], words[2], words[3], decisions, duplicates, cancels, feedback, sustained_fb_queue[w]);
+    if (window_kinds[w] == WINDOW_HEAVY) begin
+      $display("FIGURE dup_heavy_accept_permille %0d", (longint'(accept_sum) * 1000) / (4 * cycles));
+      $display("FIGURE dup_heavy_bound_permille %0d", bound);
+      $display("FIGURE dup_heavy_link_permille %0d", (longint'(word_sum) * 1000) / (4 * cycles));
+      $display("FIGURE dup_heavy_dup_permille %0d", (longint'(duplicates) * 1000) / decisions);
+      $display("FIGURE dup_heavy_cancel_permille %0d", (longint'(cancels) * 1000) / cycles);
+      $display("FIGURE dup_heavy_feedback_permille %0d", (longint'(feedback) * 1000) / (4 * cycles));
+      $display("FIGURE heavy_from_ns %0d", int'($ceil(heavy_from_time)));
+      $display("FIGURE heavy_to_ns %0d", int'($floor(heavy_to_time)));
+    end
+
+    // The skewed run reports the same rates, kept out of the figures
+    else begin
+      $display("CLASS dup_skew words_permille link0=%0d link1=%0d link2=%0d link3=%0d mean=%0d",
+               permille(words[0], cycles), permille(words[1], cycles), permille(words[2], cycles),
+               permille(words[3], cycles), permille(word_sum, 4 * cycles));
+      $display("CLASS dup_skew accept_permille slice0=%0d slice1=%0d slice2=%0d slice3=%0d mean=%0d",
+               permille(result_accepted[w][0], cycles), permille(result_accepted[w][1], cycles),
+               permille(result_accepted[w][2], cycles), permille(result_accepted[w][3], cycles),
+               permille(accept_sum, 4 * cycles));
+      $display("CLASS dup_skew bound_permille bound=%0d dup=%0d cancel=%0d feedback=%0d", bound,
+               permille(duplicates, decisions), permille(cancels, cycles), permille(feedback, 4 * cycles));
+    end
 
     if (duplicates * 4 < decisions)
       fail($sformatf("sustained window: %0d duplicates in %0d decisions, below a quarter", duplicates, decisions));
-    if (heavy_fb_queue > 32)
-      fail($sformatf("sustained window: feedback queue reached %0d words", heavy_fb_queue));
+    if (sustained_fb_queue[w] > 32)
+      fail($sformatf("sustained window: feedback queue reached %0d words", sustained_fb_queue[w]));
     if ((longint'(accept_sum) * 1000) / (4 * cycles) > bound + 5)
       fail($sformatf("sustained window: %0d descriptors accepted in %0d cycles, above the output bound of %0d permille per slice",
                      accept_sum, cycles, bound));
@@ -1702,6 +1744,7 @@
       "held_turn":       test_held_turn();
       "posted_read":     test_posted_read();
       "dup_heavy":       test_dup_heavy();
+      "dup_skew":        test_dup_skew();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1814,12 +1857,21 @@
             fail($sformatf("fixed-latency window saw only %0d decisions and %0d misses", checked, result_misses[w][0]));
         end
 
-        WINDOW_HEAVY:
-          heavy_figures(w);
+        WINDOW_HEAVY: begin
+          sustained_rates(w);
+          class_report(w, "dup_heavy");
+        end
+
+        WINDOW_SKEW: begin
+          sustained_rates(w);
+          class_report(w, "dup_skew");
+        end
 
         default: begin
           if (workload_figures)
             $display("FIGURE throughput_permille %0d", result_throughput[w]);
+          if (window_kinds[w] == WINDOW_FIGURE)
+            class_report(w, "workload");
         end
       endcase
     end
