@@ -7,7 +7,7 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: synth-slice synth-top place-slice place-top route-slice route-top views-slice abstract-slice views-top \
         views all signoff check-layout-final handoff-mls_slice handoff-jacinth_mls pictures eco-top \
-        ci ci-flow ci-function-top ci-function-slice ci-early-slice ci-early-top \
+        ci ci-flow ci-function-top ci-function-slice ci-function-eco ci-early-slice ci-early-top \
         check-layout model clean-layout
 
 # ================================================================ synthesis
@@ -317,6 +317,61 @@ $(ECO)/model/patched: eco/model.patch $(wildcard model/*.py)
 $(ECO)/design.json: design.json designs/mls_slice.json scripts/eco_config.py
 	$(PYTHON) scripts/eco_config.py --designs
 
+# ------------------------------------------------------------- attempts
+# The rules that were tried against the duplicate-heavy run's link use and
+# not released, each a patch of the 1.0 RTL, run through the testbench's
+# classification. The testbench's prediction leaves out the own-copies
+# attempt's additions, so that run fails and only its figures are read.
+.PHONY: attempts
+
+ATTEMPTS                := own_copies cancel_yield
+ATTEMPT_TB_own_copies   := $(ECO)/tb
+ATTEMPT_TB_cancel_yield := tb
+
+attempts: $(addprefix attempt-,$(ATTEMPTS))
+
+attempt-%: $(ECO)/tb/patched
+	rm -rf build/attempts/$*
+	mkdir -p build/attempts/$*
+	cp -r rtl build/attempts/$*/rtl
+	patch -d build/attempts/$* -p1 --no-backup-if-mismatch < eco/attempts/$*.patch
+	-$(MAKE) --no-print-directory classify SIM_BUILD=build/attempts/$*/tb BENCH_RTL_DIR=build/attempts/$*/rtl \
+	  BENCH_TB_DIR=$(ATTEMPT_TB_$*) > build/attempts/$*/classify.log 2>&1
+	grep -h -E '^(FIGURE dup_heavy_(link|accept|bound)|CLASS dup_heavy link_permille|BENCH)' \
+	  build/attempts/$*/tb/classify.dup_heavy.log
+
+# ---------------------------------------------------------- ECO mutants
+# Hand mutants of release 1.1's tie order, each a patch of the patched RTL,
+# run through the twelve bench runs with the 1.1 testbench. A mutant is
+# caught when some run fails, and a survivor or a mutant whose runs did not
+# all finish fails the target. Comparing with <= instead of < in beats is
+# left out, because no two links share a tie rank and the two forms cannot
+# differ.
+.PHONY: eco-mutants
+
+ECO_MUTANTS     := $(sort $(basename $(notdir $(wildcard eco/mutants/*.patch))))
+ECO_MUTANTS_DIR := build/eco-mutants
+
+eco-mutants: $(addprefix eco-mutant-,$(ECO_MUTANTS))
+	@test -n "$(ECO_MUTANTS)" || { echo "eco-mutants: no patches in eco/mutants"; exit 1; }
+	@cat $(foreach mutant,$(ECO_MUTANTS),$(ECO_MUTANTS_DIR)/$(mutant)/verdict)
+	@! grep -h -v -E '^[^ ]+ +CAUGHT ' $(foreach mutant,$(ECO_MUTANTS),$(ECO_MUTANTS_DIR)/$(mutant)/verdict) > /dev/null
+
+eco-mutant-%: $(ECO)/rtl/patched $(ECO)/tb/patched
+	rm -rf $(ECO_MUTANTS_DIR)/$*
+	mkdir -p $(ECO_MUTANTS_DIR)/$*
+	cp -r $(ECO)/rtl $(ECO_MUTANTS_DIR)/$*/rtl
+	patch -d $(ECO_MUTANTS_DIR)/$* -p1 --no-backup-if-mismatch < eco/mutants/$*.patch
+	-$(MAKE) --no-print-directory bench SIM_BUILD=$(ECO_MUTANTS_DIR)/$*/tb BENCH_RTL_DIR=$(ECO_MUTANTS_DIR)/$*/rtl \
+	  BENCH_TB_DIR=$(ECO)/tb > $(ECO_MUTANTS_DIR)/$*/bench.log 2>&1
+	@log=$(ECO_MUTANTS_DIR)/$*/bench.log; \
+	runs=$$(grep -c -E '^\+test=[^ ]+ +(PASS|FAIL) ' $$log); \
+	failed=$$(grep -E '^\+test=[^ ]+ +FAIL ' $$log | cut -d' ' -f1 | tr '\n' ' '); \
+	if [ $$runs -ne $(words $(BENCH_RUNS)) ]; then verdict="NOT RUN, $$runs of $(words $(BENCH_RUNS)) runs in $$log"; \
+	elif [ -n "$$failed" ]; then verdict="CAUGHT by $$failed"; \
+	else verdict=SURVIVED; fi; \
+	printf '%-20s %s\n' $* "$$verdict" | tee $(ECO_MUTANTS_DIR)/$*/verdict
+
 # ------------------------------------------------------------ sign-off
 # Release 1.0 from a clean layout, the ECO on it, the sign-off of both
 # levels in their 1.1 configurations and the own checks on the ECO
@@ -525,12 +580,12 @@ ci-flow:
 
 # Every landing: the slice's flow through placement with its checks and its
 # equivalence, the slice's views, the function checks of both levels (bench,
-# coverage and mutants), the early sign-off of each level's constraints and
-# taps, and the reference model's replay of two bench runs. Every step runs,
-# and the last line counts them.
+# coverage and mutants), the bench of release 1.1's patched copy, the early
+# sign-off of each level's constraints and taps, and the reference model's
+# replay of two bench runs. Every step runs, and the last line counts them.
 CI_JOBS  ?= 8
 CI_OUT   := build/signoff-ci
-CI_STEPS := ci-flow abstract-slice ci-function-top ci-function-slice \
+CI_STEPS := ci-flow abstract-slice ci-function-top ci-function-slice ci-function-eco \
             ci-early-slice ci-early-top model-check
 
 ci:
@@ -549,6 +604,12 @@ ci-function-top:
 
 ci-function-slice:
 	signoff run signoff/mls_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/mls_slice
+
+# Release 1.1's patched RTL and testbench, whose top-level bench holds the
+# patched slice too.
+ci-function-eco:
+	$(MAKE) --no-print-directory eco-rtl eco-verification
+	signoff run signoff/jacinth_mls_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/jacinth_mls_eco
 
 ci-early-slice: build/mls_slice/placed.def
 	signoff run signoff/mls_slice.toml --early build/mls_slice/placed.def --out $(CI_OUT)/mls_slice.early

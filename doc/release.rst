@@ -1,17 +1,111 @@
 .. ===========================================================================
-.. release.rst - release 1.0 of the Jacinth-MLS block
+.. release.rst - releases of the Jacinth-MLS block
 .. ===========================================================================
 
-==========================
-Jacinth-MLS Release 1.0
-==========================
+=========================
+Jacinth-MLS Releases
+=========================
 
-1 Delivered
-===========
+1 Release 1.1
+=============
 
-Release 1.0 is the commit tagged ``v1.0``. ``make all`` builds every view
-from that checkout and gathers it under ``build/handoff/LEVEL/``, as given
-in the following table.
+1.1 Change
+----------
+
+Release 1.1 is a functional ECO of release 1.0 in the slice. Links with
+equal predictions are now ranked in the descriptor's tie order, from link
+``(flow + seq) mod 4`` upwards (Jacinth-MLS Interface, section 4.1), where
+release 1.0 took the lowest index. A smaller prediction still always wins,
+a duplicate still goes to the two eligible links with the smallest
+predictions, and latency, backlog timing, pins, outline and the slice's
+LEF are unchanged. The top's logic and layout are unchanged. Its GDS takes
+the ECO slice, and its timing views are written with the slice's new views.
+
+The RTL of release 1.0 and the scripts that build it stay as they are. The
+change is the patch ``eco/rtl.patch``, with ``eco/tb.patch`` and
+``eco/model.patch`` for the testbench and the reference model, and ``make
+eco`` applies it on the routed 1.0 slice: the input cones of the select
+stage's registers are taken from the patched RTL's own synthesis and put
+into a copy of the routed database, the new cells are placed with every
+released cell held, then repair, incremental routing, fill and GDS follow.
+One ECO layout serves all four placements.
+
+1.2 Reason
+----------
+
+Release 1.0 carried a word on each link in only 650 of 1,000 cycles of the
+sustained duplicate-heavy run. The run record Duplicate-heavy link use
+classifies every decision and link-cycle of that run. Its figures before
+and after the change are given in the following table.
+
+============================================== =========== ===========
+Figure (dup_heavy window, 10,000 cycles)       Release 1.0 Release 1.1
+============================================== =========== ===========
+Same-cycle collisions (single copies)          3,165       3,318
+Same-cycle collisions that are ties            0           0
+Own-lag collisions                             8,004       8,390
+Own-lag collisions that are ties               0           0
+Link-cycles idle, no head asks (permille)      209         214
+Link-cycles idle, head waits on another link   111         107
+Link-cycles reserved after a cancel            29          28
+Words per link per 1,000 cycles                650         649
+Descriptors accepted per slice per 1,000       390         392
+============================================== =========== ===========
+
+The sustained window holds no tie, so the change leaves its figures where
+they were. Its cause is the crossbar, which grants only the head of each
+slice's FIFO: the four heads ask for 2.9 links on average, as independent
+choices would, and the crossbar order caps such traffic near 667 words per
+link (Jacinth-MLS Specification, section 4.4). The tie order is released
+because ties are common outside that window: 11 of the testbench's 12 runs
+decide tied descriptors at the start of traffic, and release 1.0 sent every
+tie, and every descriptor once all backlogs saturate, to link 0. The target
+of 850 words per link and 85% of the bound stays missed after three
+attempts and needs queues by link at the top.
+
+1.3 Sign-off
+------------
+
+The verdicts of the release run are given in the run record Release 1.1.
+
+1.4 ECO figures
+---------------
+
+The sign-off's comparison of the ECO slice with the routed 1.0 slice is
+given in the following table.
+
+================================== ============
+Figure ([frozen], mls_slice)       Value
+================================== ============
+Cells added                        335
+Cells removed                      316
+Cells resized                      112
+Cells moved                        20
+Nets rerouted                      1,051
+Ports, pins, pin order, outline    unchanged
+Clock tree                         unchanged
+================================== ============
+
+The removed cells are the old cones of the select stage's registers, and
+the added ones their new cones and five repair buffers. The resized and
+moved cells come from setup repair of the new cones, which started 158 ps
+short before the new cells were buffered. The top's [frozen] table holds
+its ports, netlist, placement, clock tree, pins and outline unchanged.
+
+1.5 Open items
+--------------
+
+The open items are those of the README, led by the missed targets of the duplicate-heavy run.
+
+2 Release 1.0
+=============
+
+2.1 Delivered
+-------------
+
+Release 1.0 is commit ``b192f75``. ``make all`` builds every view from a
+checkout of that commit (``git checkout b192f75``) and gathers it under
+``build/handoff/LEVEL/``, as given in the following table.
 
 =================== ============================================ ============================================
 View                mls_slice                                    jacinth_mls
@@ -31,10 +125,10 @@ bist at SS, TT and FF, with the project's own files under
 document, the BIST and TAP simulation results are run bist-handoff, and the
 integration notes are the Jacinth-MLS Integration Notes.
 
-2 Sign-off
-==========
+2.2 Sign-off
+------------
 
-Release 1.0 is commit ``b192f75``, tagged ``v1.0``. Its release run
+Release 1.0 is commit ``b192f75``. Its release run
 ``rel-03`` was one ``make signoff`` from a clean clone of that commit: it
 rebuilt both levels to GDS, ran the sign-off command at both levels and
 the project's own checks, and ended with SIGNOFF PASS at both levels and
@@ -42,7 +136,7 @@ all 11 own checks passed, in 1 h 0 min 17 s. Every figure equals the
 recorded whole runs ``signoff-slice-05`` and ``signoff-top-09`` and the
 earlier release run ``rel-02`` on ``e1cfcdf``; the commits between them
 changed only documents and records. The record ``runs/release-1.0.rst``
-follows the tag, since it names the tagged commit. The verdict
+follows that commit, since it names it. The verdict
 and figures of each level are given in the following table.
 
 =================== ======================= =======================
@@ -57,16 +151,16 @@ Power               16.19 mW                97.67 mW
 Die                 127.008 x 58.32 um      185.76 x 276.75 um
 =================== ======================= =======================
 
-3 Open items
-============
+2.3 Open items
+--------------
 
 The items that stay open are given in the following table.
 
 ====================================================== ================================================
 Item                                                   Figure
 ====================================================== ================================================
-Link use in the sustained duplicate-heavy run          650 words per link per 1,000 cycles, because
-                                                       the four slices pick the same best link
+Link use in the sustained duplicate-heavy run          650 words per link per 1,000 cycles (section
+                                                       1.2 gives the cause)
 Throughput margin of the acceptance run                997 against 995 permille
 BIST signature blind to address-decoder faults         fail bits catch them, signature 0x68B1 unchanged
 Top mutants in control logic that no test answers      3 of 20 (99, 100, 107), reasons written

@@ -365,17 +365,37 @@ dup_heavy_feedback_permille    Feedback words per slice, per 1000 cycles      52
 The slices reach 65% of the bound, and the links carry a word in 65% of the
 cycles rather than in nearly every one. The scoreboard checks every load of
 every output register against the crossbar order, so this is the rate that
-the interface's rules give for this traffic. The four slices see the same
-backlog, so slices that decide in the same cycle nearly always choose the
-same best link. In 7,000 cycles of the window, 1,840 cycles accepted two or
-more descriptors that became single copies, and in 1,836 of them at least
-two of these copies went to one link.
-Their heads then wait for one another at the crossbar, and a duplicate whose
-link a cancel takes keeps its other link reserved and idle while its slice
-holds the turn. Link 3 carries the most words (7,643 against 5,442 on link
-0), because the link model reports the copies of one cycle in link order, so
-the lower link's acknowledgment of a duplicate arrives first and its cancel
-goes to the higher link. The run takes 0.4 s to 0.7 s in Verilator.
+the interface's rules give for this traffic. The classification of section
+3.2 finds the cause at the crossbar's heads. Link 3 carries the most words
+(7,643 against 5,442 on link 0), because the link model reports the copies
+of one cycle in link order, so the lower link's acknowledgment of a
+duplicate arrives first and its cancel goes to the higher link. The run
+takes 0.4 s to 0.7 s in Verilator.
+
+3.2 Classification of idle links
+--------------------------------
+
+``make classify`` runs ``dup_heavy``, ``workload`` and ``dup_skew`` and
+prints CLASS lines for each window. ``dup_skew`` is the duplicate-heavy
+traffic with link costs of 1600, 1900, 2200 and 2500, so that one link
+really is cheaper. It is not among the sign-off runs. The scoreboard keeps,
+for every decision, the reference prediction of each link and the backlog
+that it saw. Pairs of single copies on one link are counted when they come
+from different slices at one edge (same cycle) or from one slice within five
+edges (own lag), and each pair is a tie, near-equal (within 1/16) or clear.
+Each link-cycle is counted once as a copy, a cancel, unasked by every head,
+reserved for the turn slice's waiting head, or asked by a head that waits
+on another link or on priority. ``BENCH_RTL_DIR`` and ``BENCH_TB_DIR`` take
+a patched copy of the RTL or the testbench. The classification was seen to
+change as it must on a scratch copy whose records put every decision on
+link 0 (every same-cycle pair shared) or on the slice's own index (none
+shared).
+
+In the sustained window no pair is a tie, the four heads ask for 2.9 links
+on average, and 209 permille of link-cycles are asked by no head, 111 are
+asked by a head that waits on another link, and 29 are reserved for a head
+whose other link a cancel took. The run record Duplicate-heavy link use
+gives the tables and the rules that were tried.
 
 4 Review findings and cases
 ===========================
@@ -456,7 +476,9 @@ a separate shift simulation covers them. Counter wrap, a backlog held at its
 limit for long, and sequence numbers that wrap within one flow are not
 reached in runs of this length. The moment at which a cancel enters its
 queue is not specified, so a copy loaded while a waiting cancel held the
-turn cannot be told from one loaded before the cancel arrived. Of
+turn cannot be told from one loaded before the cancel arrived. The bench
+therefore also passes a crossbar in which cancels give way to the turn
+slice's head (attempt 3 of the run record Duplicate-heavy link use). Of
 ``test_mode`` only the bypass of the reset synchronizers is checked, with
 the block idle.
 
@@ -654,7 +676,36 @@ following lines of the run.
 The response registers now keep their value through a core reset, and the
 check fails the run again if the fault returns.
 
-8 Targets
+8 Release 1.1
+=============
+
+Release 1.1 ranks equal predictions in the descriptor's tie order
+(Jacinth-MLS Interface, section 4.1). Its testbench and reference model are
+the 1.0 files with ``eco/tb.patch`` and ``eco/model.patch`` applied, and
+``make eco-verification`` makes the copies. The scoreboard's prediction
+takes links with equal predictions from ``(flow + seq) mod 4`` upwards, and
+so does the model's. Nothing else of the checks changes.
+
+The backlog experiment of section 3 relied on a tie going to link 0. A probe
+whose tie order starts at link 1 now takes link 1 on a tie, so the figure is
+the delay to the first probe on link 1 after the last probe on link 0. It
+reads 5 on both releases.
+
+Every run but ``lanes`` decides tied descriptors, at the start of traffic
+when every cost is INIT_COST and every backlog 0, so the expected output of
+11 of the 12 runs changes: ``workload``, ``resets``,
+``pressure,ready_edges``, ``tap_bist,bist_faults``,
+``r1_misses,r3_out_of_order``, ``r2_ack_burst,late_ack``,
+``r4_policy,cancel_order,posted_read``, ``r5_drain,r10_conflict,held_turn``,
+``full_link,tracker_stop``, ``window_victim,hits_only`` and ``dup_heavy``.
+The 1.1 testbench passes all 12 runs on the 1.1 RTL and fails those 11 on
+the 1.0 RTL, and the 1.0 testbench fails the same 11 on the 1.1 RTL. The
+1.1 model replays the 1.1 traces of the two model runs with 0 differences
+and finds 32 and 383 on the 1.0 traces. ``lanes`` allows each slice one
+link, so it cannot tell the rules apart. The four-state simulator was not
+run on the 1.1 copies, and neither were other seeds or periods.
+
+9 Targets
 =========
 
 The targets are given in the following table.
@@ -665,6 +716,9 @@ Target                       Action
 ``make bench``               Builds the bench with Verilator and runs the twelve runs
 ``make model-check``         Two runs with traces, replayed by the reference model
 ``make model-check-corrupt`` The model must reject a trace with one airtime changed
+``make classify``            The classification runs of section 3.2
+``make eco-verification``    The 1.1 copies of the testbench and the model
+``make attempts``            The rejected rules of the run record Duplicate-heavy link use
 ============================ ===========================================================
 
 A further target in ``tools/sim.mk`` runs the same twelve runs in the

@@ -23,6 +23,30 @@ jacinth_mls,setup_slack_ns,0.052888
 jacinth_mls,synth_cells,25612
 jacinth_mls,timed_endpoints,86179
 jacinth_mls,wire_length_um,483387
+jacinth_mls_eco,bench_backlog_cycles,5
+jacinth_mls_eco,bench_dup_heavy_accept_permille,392
+jacinth_mls_eco,bench_dup_heavy_bound_permille,603
+jacinth_mls_eco,bench_dup_heavy_cancel_permille,513
+jacinth_mls_eco,bench_dup_heavy_dup_permille,330
+jacinth_mls_eco,bench_dup_heavy_feedback_permille,521
+jacinth_mls_eco,bench_dup_heavy_link_permille,649
+jacinth_mls_eco,bench_heavy_from_ns,4244
+jacinth_mls_eco,bench_heavy_to_ns,15363
+jacinth_mls_eco,bench_latency_cycles,11
+jacinth_mls_eco,bench_throughput_permille,997
+jacinth_mls_eco,cell_area_um2,7585.51
+jacinth_mls_eco,core_area_um2,51308.8
+jacinth_mls_eco,die_area_um2,51409.1
+jacinth_mls_eco,excepted_endpoints,1306
+jacinth_mls_eco,exceptions,25
+jacinth_mls_eco,hold_slack_ns,0.007887
+jacinth_mls_eco,max_delays_ns,33.333
+jacinth_mls_eco,period_ns,1.111
+jacinth_mls_eco,power_mw,97.9359
+jacinth_mls_eco,setup_slack_ns,0.05289
+jacinth_mls_eco,synth_cells,25612
+jacinth_mls_eco,timed_endpoints,86179
+jacinth_mls_eco,wire_length_um,483387
 mls_slice,bench_backlog_cycles,5
 mls_slice,bench_dup_heavy_accept_permille,390
 mls_slice,bench_dup_heavy_bound_permille,599
@@ -46,3 +70,27 @@ mls_slice,setup_slack_ns,0.056434
 mls_slice,synth_cells,14517
 mls_slice,timed_endpoints,42191
 mls_slice,wire_length_um,137749
+mls_slice_eco,bench_backlog_cycles,5
+mls_slice_eco,bench_dup_heavy_accept_permille,392
+mls_slice_eco,bench_dup_heavy_bound_permille,603
+mls_slice_eco,bench_dup_heavy_cancel_permille,513
+mls_slice_eco,bench_dup_heavy_dup_permille,330
+mls_slice_eco,bench_dup_heavy_feedback_permille,521
+mls_slice_eco,bench_dup_heavy_link_permille,649
+mls_slice_eco,bench_heavy_from_ns,4244
+mls_slice_eco,bench_heavy_to_ns,15363
+mls_slice_eco,bench_latency_cycles,11
+mls_slice_eco,bench_throughput_permille,997
+mls_slice_eco,cell_area_um2,3384.11
+mls_slice_eco,core_area_um2,7338.52
+mls_slice_eco,die_area_um2,7407.11
+mls_slice_eco,dup_heavy_accept_share,0.650083
+mls_slice_eco,excepted_endpoints,0
+mls_slice_eco,exceptions,9
+mls_slice_eco,hold_slack_ns,0.007567
+mls_slice_eco,period_ns,1.111
+mls_slice_eco,power_mw,16.2615
+mls_slice_eco,setup_slack_ns,0.05102
+mls_slice_eco,synth_cells,14565
+mls_slice_eco,timed_endpoints,42191
+mls_slice_eco,wire_length_um,139013

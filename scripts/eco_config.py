@@ -48,17 +48,15 @@ value  = "bench_dup_heavy_accept_permille / bench_dup_heavy_bound_permille"
 min    = 0.85
 """
 
-TOP_FROZEN = """
+TOP_ECO = """
 # ============================================================================
 # ECO
 # ============================================================================
 
-# Release 1.1 does not touch the top's own logic or layout. Its GDS takes
-# the ECO slice, and it is timed with the ECO slice's views.
-[frozen]
-start  = "build/jacinth_mls/final.def"
-keep   = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "release 1.1 changes the slice only"
+# Release 1.1 does not touch the top's own logic or layout: make compares
+# its DEF, netlist and parasitics with 1.0's byte for byte, so a [frozen]
+# table would have nothing to compare. Its GDS takes the ECO slice, and it
+# is timed with the ECO slice's views.
 """
 
 
@@ -87,7 +85,7 @@ def top_config(text):
                       f'lib  = {{ slow = "{ECO}/mls_slice/mls_slice_ss.lib", typical = "{ECO}/mls_slice/mls_slice_tt.lib", '
                       f'fast = "{ECO}/mls_slice/mls_slice_ff.lib" }}\n'
                       f'report = "build/signoff/mls_slice_eco/report.json"')
-    return text + TOP_FROZEN
+    return text + TOP_ECO
 
 
 def body(path):

@@ -658,6 +658,35 @@
       checks.push_back(access_check(ahb_request(0, policy_address(1, 51), 2, 0), 0, 32'hFFFF_FFFF, 32'h0000_000F));
       expect_pipeline(checks, "idle block");
     end
+
+    edca_fields();
+  endtask
+
+  // Every bit of every EDCA delay, set and clear, against a neighbouring
+  // link whose delay sits one unit below the bit. Probes of length 0 add no
+  // airtime and no backlog, so the two delays alone pick the link.
+  task automatic edca_fields();
+    int tid [4];
+    tid = '{0, 1, 4, 6};
+    for (int k = 0; k < 4; k++) begin
+      set_policy(k, 232, 32'h3 | (tid[k] << 8));
+      set_policy(k, 233, 32'hC | (tid[k] << 8));
+    end
+    link_edca_spread = 0;
+    for (int b = 0; b < 7; b++)
+      for (int raised = 0; raised < 2; raised++)
+        for (int odd = 0; odd < 2; odd++) begin
+          for (int l = 0; l < 4; l++)
+            for (int a = 0; a < 4; a++)
+              link_edca[l][a] = (l % 2 != odd) ? (1 << b) - 1 : raised ? 1 << b : 0;
+          links_wake();
+          for (int k = 0; k < 4; k++) begin
+            script[k].push_back(new_descriptor(k, 232, 0));
+            script[k].push_back(new_descriptor(k, 233, 0));
+          end
+          wait_core(8);
+        end
+    drain(2000);
   endtask
 
   // ============================================================================
