@@ -66,7 +66,32 @@ attempts and needs queues by link at the top.
 1.3 Sign-off
 ------------
 
-The verdicts of the release run are given in the run record Release 1.1.
+Release 1.1 is commit ``7bce5f2``. Its release run ``rel11-01`` was one
+``make signoff-eco`` from a clean clone of that commit (``git checkout
+7bce5f2``), in 57 min 40 s: it rebuilt release 1.0 bit for bit, applied
+the ECO, ran the sign-off command at both levels and the own checks on the
+ECO layouts (run record Release Run of 1.1). Neither level is signed off.
+The verdicts and figures are given in the following table.
+
+=================== ============================ ============================
+Figure              mls_slice                    jacinth_mls
+=================== ============================ ============================
+Verdict             SIGNOFF OPEN: 29 passed,     SIGNOFF OPEN: 29 passed,
+                    goals open                   levels open
+Setup slack         +51.0 ps                     +52.9 ps
+Hold slack          +7.6 ps                      +7.9 ps
+Static drop         0.40% (share 0.6%)           1.38% (share 1.8%)
+Power               16.26 mW                     97.94 mW
+Mutants             30/30, 20/20                 30/30, 17/20
+Own checks          CHECKS PASS, 10 checks       (both levels)
+=================== ============================ ============================
+
+The slice's open goals are the duplicate-heavy targets (649 words per link
+per 1,000 cycles against 850, 0.650 of the acceptance bound against 0.85),
+listed in ``signoff/pending``. The top's ``levels`` check reads the slice's
+OPEN verdict, and every other check of the top passed. The hand-off's
+resolved constraints are release 1.0's, and their check was not run on
+the ECO layouts.
 
 1.4 ECO figures
 ---------------
@@ -95,7 +120,21 @@ its ports, netlist, placement, clock tree, pins and outline unchanged.
 1.5 Open items
 --------------
 
-The open items are those of the README, led by the missed targets of the duplicate-heavy run.
+The items that stay open are given in the following table.
+
+====================================================== ================================================
+Item                                                   Figure
+====================================================== ================================================
+Link use in the sustained duplicate-heavy run          649 against 850 words per link per 1,000 cycles;
+                                                       best attempt 707 with a crossbar change
+Acceptance in that run                                 65% of the bound against 85%
+Cancel loading not checked against its turn            the bench passes a crossbar whose cancels wait
+Resolved constraints of the hand-off                   release 1.0's; check not run on 1.1
+Throughput margin of the acceptance run                997 against 995 permille
+BIST signature blind to address-decoder faults         fail bits catch them
+Top mutants in control logic that no test answers      3 of 20 (99, 100, 107), reasons written
+SRAM timing views typical only                         SRAM path figures are estimates
+====================================================== ================================================
 
 2 Release 1.0
 =============

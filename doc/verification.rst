@@ -181,7 +181,9 @@ Run                                          Covers
 ``+test=pressure,ready_edges``               Random valid and ready on every stream and random stops,
                                              no eligible link, a link down, full windows and cancel
                                              queues, cost, airtime, backlog and prediction saturated,
-                                             EDCA delays up to 48 units in every category,
+                                             EDCA delays up to 48 units in every category, then each
+                                             bit of every EDCA delay set and clear against a
+                                             neighbour one unit below it, with zero-length probes,
                                              acknowledgments for unknown and overwritten duplicates,
                                              AHB errors, read-only registers, IDLE and BUSY, counter
                                              clears, back-to-back accesses with errors among them;
@@ -614,8 +616,10 @@ following table.
 ===== ========== =============================================== ================================================
 No.   Level      Mutant                                          Answer
 ===== ========== =============================================== ================================================
-0     slice      EDCA input register, link 3 AC_VO bit 2,        Caught by ``pressure``: EDCA delays up to 48
-                 stuck at 0                                      units in every category
+0     slice      EDCA input register, link 3 AC_VO bit 2,        Caught by ``pressure``: each bit of every
+                 stuck at 0                                      EDCA delay against a neighbour one unit
+                                                                 below it. The random delays caught it on
+                                                                 1.0 by chance and not on 1.1
 3     slice      March engine ``finish`` stuck at 1              Caught by ``bist_faults``: the ``cf0`` fault
                                                                  of slice 0's cost macro is found only by the
                                                                  last read, whose fail bit the core no longer
@@ -702,7 +706,15 @@ The 1.1 testbench passes all 12 runs on the 1.1 RTL and fails those 11 on
 the 1.0 RTL, and the 1.0 testbench fails the same 11 on the 1.1 RTL. The
 1.1 model replays the 1.1 traces of the two model runs with 0 differences
 and finds 32 and 383 on the 1.0 traces. ``lanes`` allows each slice one
-link, so it cannot tell the rules apart. The four-state simulator was not
+link, so it cannot tell the rules apart.
+
+The sign-off's mutant draw on the 1.1 slice took none of the new logic, so
+``make eco-mutants`` applies eight hand mutants of it (``eco/mutants/``: the
+tie start held at 0, without the flow or the sequence number, with a bit
+stuck, the rank added or reversed, or left out of the comparison) to the
+1.1 RTL and runs the 12 runs with the 1.1 testbench. Every one fails 10 or
+11 runs. Comparing with ``<=`` in place of ``<`` is left out, because no two
+links share a rank, so the two comparisons never differ. The four-state simulator was not
 run on the 1.1 copies, and neither were other seeds or periods.
 
 9 Targets
@@ -719,6 +731,7 @@ Target                       Action
 ``make classify``            The classification runs of section 3.2
 ``make eco-verification``    The 1.1 copies of the testbench and the model
 ``make attempts``            The rejected rules of the run record Duplicate-heavy link use
+``make eco-mutants``         Eight hand mutants of the 1.1 tie order, each must fail a run
 ============================ ===========================================================
 
 A further target in ``tools/sim.mk`` runs the same twelve runs in the

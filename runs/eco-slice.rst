@@ -92,7 +92,11 @@ Static drop               0.40%        0.40%
 Mutants, all and control  30/30, 20/20 29/30, 20/20
 ========================= ============ ============
 
-The one surviving mutant holds bit 2 of link 3's AC_VO delay at 0 in the
-slice's EDCA input register. The draw of release 1.1 took none of the new
-logic, so the ECO's own mutants of it run separately (``make
-eco-mutants``).
+The one surviving mutant held bit 2 of link 3's AC_VO delay at 0 in the
+slice's EDCA input register. Release 1.0's ``pressure`` run caught it only
+by chance, through its random delays, and the 1.1 traffic drifted away from
+that case. ``pressure`` now sets and clears each bit of every EDCA delay
+against a neighbour one unit below it, which catches the mutant on both
+releases; the recorded figures of ``workload`` and ``dup_heavy`` did not
+change. The draw took none of the new logic, so eight hand mutants of it
+run separately (``make eco-mutants``): all eight were caught.

@@ -56,3 +56,16 @@ signoff-top-09,jacinth_mls,sign-off,52.9,0.0,7.9,,0,7585.5,25612,whole run with 
 rel-02,both,release make signoff,52.9,0.0,7.9,,0,7585.5,25612,clean clone of e1cfcdf: make signoff 59 min 23 s at -j 12; SIGNOFF PASS at mls_slice (29 checks) and jacinth_mls (30 checks) with every figure equal to the record; CHECKS PASS 11 of 11 (views 2.7 ps; IR summed 2.14% VDD / 2.23% VSS at 1.25x)
 ci-time-01,both,CI,,,,,,,,.ci/run on a clean clone of e1cfcdf with empty HOME at CI_JOBS 8 on an otherwise idle machine: 7 of 7 steps passed in 1062 s
 rel-03,both,release make signoff,52.9,0.0,7.9,,0,7585.5,25612,clean clone of b192f75 (tagged v1.0): make signoff 1 h 0 min 17 s at -j 12; SIGNOFF PASS at both levels (29 and 30 checks) and CHECKS PASS 11 of 11; figures and own-check lines identical to rel-02
+cls-01,both,bench classification,,,,,,,,make classify on release 1.0: dup_heavy 0 ties in 3165 same-cycle pairs; link-cycles 520 copy / 129 cancel / 209 unasked / 29 reserved / 111 blocked permille
+cls-02,both,bench classification,,,,,,,,release 1.1 RTL and testbench: dup_heavy 0 ties; link use 649; idle shares 214 / 28 / 107 permille
+cls-03,mls_slice,bench classification,,,,,,,,attempt 2 (own copies of the last five decisions in the prediction): link use 651 and accepted 392 per slice; rejected
+cls-04,jacinth_mls,bench classification,,,,,,,,attempt 3 (cancels yield to the turn slice's head): link use 707 and accepted 425 per slice; rejected (top change and unbounded cancel wait)
+cls-05,both,crossbar model,,,,,,,,model/crossbar_rate.py: interface order 667 (654 single copies only); cancel yield 748; 8-deep look-ahead 833
+eco-01,mls_slice,functional ECO,43.13,,8.26,,0,,,cone swap 316 out 336 in; hold repair at the flow's 10 ps margin padded 460 released scan links; discarded
+eco-02,mls_slice,functional ECO,43.65,,8.08,,0,,,hold margin 0: repair still padded ends that meet hold narrowly (465 added); discarded
+eco-03,mls_slice,functional ECO,43.55,,8.15,,0,,,hold margin just below 0: 5 cells added by repair; 0 route violations; proved equal to the patched RTL
+signoff-slice-eco-01,mls_slice,sign-off,51.0,0.0,7.6,,0,3384.1,14565,whole run of signoff/mls_slice_eco.toml on eco-03: 28 passed; goals of the duplicate-heavy run failed (649 and 0.650); frozen: 335 added 316 removed 112 resized 20 moved 1051 nets rerouted; recorded
+signoff-top-eco-01,jacinth_mls,sign-off,52.9,0.0,7.9,,0,7585.5,25612,whole run of signoff/jacinth_mls_eco.toml with the ECO slice's views: 28 passed; frozen refused (start equals the layout) and levels failed on the slice's FAIL; 97.94 mW; recorded; 22 min 58 s at -j 12
+checks-eco-01,both,own checks,28.3,,5.6,,,,,make checks-eco on the ECO layouts: CHECKS PASS 10 of 10 (flat timing setup 28.3 ps hold 5.6 ps; views within 5 ps; IR summed within 3% at 1.25x)
+rel11-01,both,release make signoff-eco,52.9,0.0,7.6,,0,7585.5,25612,clean clone of 7bce5f2: make signoff-eco 57 min 40 s at -j 12; 1.0 netlists rebuilt bit for bit; SIGNOFF OPEN at mls_slice_eco (29 passed; goals open: link use 649 and share 0.650) and jacinth_mls_eco (29 passed; levels open); record 26 of 26 at both; CHECKS PASS 10 of 10 on the ECO layouts
+ci-time-02,both,CI,,,,,,,,.ci/run on a clean clone of 7bce5f2 with empty HOME at CI_JOBS 8 beside the release run rel11-01: 8 of 8 steps passed in 1360 s

@@ -14,26 +14,34 @@ memory BIST and an IEEE 1149.1 TAP.
 
 | Release | Commit | What it is | Release run | Reproduce |
 |---|---|---|---|---|
-| 1.1 | named in `runs/release-1.1.rst` | 1.0 with a functional ECO of the slice: ties of the link ranking follow the descriptor's tie order | rel11-01 | `make signoff-eco` at that commit |
+| 1.1 | `7bce5f2` | 1.0 with a functional ECO of the slice: ties of the link ranking follow the descriptor's tie order | `rel11-01` | `git checkout 7bce5f2 && make signoff-eco` |
 | 1.0 | `b192f75` | first sign-off; RTL frozen at `4c9bef6` | rel-03 | `git checkout b192f75 && make signoff` |
 
 Release 1.1 keeps 1.0's RTL and scripts: its change is the patch
 `eco/rtl.patch`, applied by `make eco` as a scripted stage on the routed 1.0
 slice (`runs/eco-slice.rst`). `make signoff-eco` rebuilds 1.0 from a clean
 checkout, applies the ECO and runs the sign-off command and the own checks
-on the result; `make signoff` still rebuilds and signs off 1.0 alone.
+on the result; `make signoff` still rebuilds and signs off 1.0 alone. Its
+netlists came out bit for bit in `rel11-01`; its whole sign-off was not run
+again after this release's testbench additions, whose bench, coverage and
+mutant checks of 1.0 pass in CI.
 
 ## Targets and results
 
-The 1.1 figures come from the release run rel11-01 (`runs/release-1.1.rst`),
-the 1.0 figures from the release run `rel-03` (`runs/release-1.0.rst`). Both
-were one make command in a clean clone of the named commit. Slack is at SS
+The 1.1 figures come from the release run `rel11-01` (`runs/release-1.1.rst`,
+57 min 40 s), the 1.0 figures from the release run `rel-03`
+(`runs/release-1.0.rst`). Both were one make command in a clean clone of
+the named commit; `rel11-01` rebuilt the 1.0 netlists bit for bit before
+the ECO. Release 1.1 is not signed off: its slice misses the two
+duplicate-heavy goals, which stand in `signoff/pending`, and the top's
+`levels` check reads that OPEN verdict; every other check of both levels
+passed, and the 10 own checks passed on the ECO layouts. Slack is at SS
 with 5% OCV unless stated; the SRAM views are typical only, so SRAM paths
 are estimates.
 
 | Target | Limit | mls_slice 1.1 | mls_slice 1.0 | jacinth_mls 1.1 | jacinth_mls 1.0 |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | see rel11-01 | PASS (29 checks) | see rel11-01 | PASS (30 checks) |
+| Sign-off verdict | SIGNOFF PASS | OPEN: 29 passed, goals open | PASS (29 checks) | OPEN: 29 passed, levels open | PASS (30 checks) |
 | Setup slack, func/capture/bist (1.111 ns) | >= 0 | +51.0 ps | +56.4 ps | +52.9 ps | +52.9 ps |
 | Hold slack, every mode and corner | >= 0 | +7.6 ps | +7.6 ps | +7.9 ps | +7.9 ps |
 | Die area (goal) | 7,408 / 51,410 um2 | 7,407 | 7,407 | 51,409 | 51,409 |
@@ -47,7 +55,7 @@ are estimates.
 | ECO against 1.0 ([frozen]) | pins, outline, clock tree kept | 335 cells added, 316 removed, 112 resized, 20 moved, 1,051 nets rerouted | | unchanged (DEF, netlist, parasitics equal to 1.0's) | |
 | Cells synthesized, own logic (planned 22,000 / 16,000) | 44,000 / 32,000 | 14,565 | 14,517 | 25,612 | 25,612 |
 | Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants caught, all and control | 26/30, 14/20 | 29/30, 20/20 | 30/30, 20/20 | 30/30, 17/20 | 30/30, 17/20 |
+| Mutants caught, all and control | 26/30, 14/20 | 30/30, 20/20 | 30/30, 20/20 | 30/30, 17/20 | 30/30, 17/20 |
 
 ## Status
 
@@ -60,8 +68,9 @@ Closed:
   specified, reviewed (`doc/design_review.rst`, U1 to U6), and applied as
   an ECO on the routed slice with its pins, outline and clock tree held.
   The ECO netlist is proved equal to the resynthesized patched RTL, routes
-  with 0 violations and meets setup and hold; the top is signed off again
-  with the ECO slice's views.
+  with 0 violations and meets setup and hold; the top ran through the
+  sign-off again with the ECO slice's views (29 checks passed, `levels`
+  open on the slice's verdict).
 - Release 1.0 (commit `b192f75`): SIGNOFF PASS at both levels and 11 of 11
   own checks from one clean `make signoff` (`rel-03`, 1 h 0 min).
 - CI (`.ci/run`) runs the bench of release 1.1's patched copy besides 1.0's
