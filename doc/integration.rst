@@ -189,14 +189,17 @@ of every port group at SS and FF (run views-top, in rel-02).
 8 Open Items
 ============
 
-The items that remain open in release 1.0 are given in the following
+Release 1.1 changes only the slice's tie order (Jacinth-MLS Releases,
+section 1), with the slice's pins, outline and LEF as in 1.0, so these
+notes hold for both releases. Its views come from ``build/eco/`` after
+``make eco``. The items that remain open are given in the following
 table.
 
 ======================================================================== ============================================== ==================
 Item                                                                     Figure                                         Run
 ======================================================================== ============================================== ==================
-Link use in the sustained duplicate-heavy run: the four slices pick the  650 words per link per 1,000 cycles            bench ``dup_heavy``
-same best link
+Link use in the sustained duplicate-heavy run: the crossbar grants only  650 (1.0) and 649 (1.1) words per link per     rel11-01
+the FIFO heads, which cap it near 667                                    1,000 cycles, against 850
 Throughput margin, with the acceptance run dropping 75% of its           997 permille against 995                       rel-02
 descriptors
 BIST signature blind to an address-decoder fault (the fail bits see it)  signature unchanged                            bist-handoff
