@@ -280,51 +280,72 @@ take a cancel. Otherwise a full link that waits to report a transmitted copy
 on a feedback stream whose queue waits on that link's cancels would never
 move.
 
-Both copies of a duplicate are loaded into their output registers at the
-same edge. A cancel for a copy is therefore never sent ahead of the copy.
+The two copies of a duplicate can be loaded into their output registers at
+different edges. A cancel is never sent ahead of the copy that it cancels,
+because a copy that is still buffered when its cancel is loaded is
+withdrawn (section 4.5).
 
 4.5 Crossbar order
 ------------------
 
-Decisions leave each slice in order into that slice's output FIFO of 12
-entries at the top. At each edge the crossbar loads the output registers as
-follows. A link's output register is free when it is empty or its word is
-transferred at that edge.
+Decisions leave each slice in order into that slice's buffer of 12 entries
+at the top. An entry holds one copy for a single and two for a duplicate.
+The first four entries of a slice's buffer, oldest first, are its window.
+A slice asks for link ``l`` when an entry of its window still holds a copy
+for ``l``, and the oldest such entry is its candidate for ``l``. At each
+edge every link loads its output register on its own, as follows. A link's
+output register is free when it is empty or its word is transferred at
+that edge.
 
 1. Cancels and copies alternate on a link when both wait. The cancel queue
-   of link ``l`` loads its oldest cancel when the output register is free and
-   either the link's turn is with cancels, or ``out{l}_stop`` holds back
-   copies, or no FIFO head asks for the link. Loading a cancel gives the
+   of link ``l`` loads its oldest cancel when the output register is free
+   and either the link's turn is with cancels, or ``out{l}_stop`` holds
+   back copies, or no slice asks for the link. Loading a cancel gives the
    turn to copies, and loading a copy gives it to cancels.
 2. A link is open to copies when its output register is free, the cancel
-   queue has not taken it and ``out{l}_stop`` does not hold it.
-3. The FIFO heads are taken in priority order, starting with the slice that
-   holds the turn, then the next slices in increasing index modulo 4. A head
-   is granted when every link that it needs (one for a single copy, two for
-   a duplicate) is open and not yet claimed in this cycle. A granted head
-   claims its links. While the slice that holds the turn has a head that is
-   not granted, its links are reserved for it and no other slice can claim
-   them.
-4. The turn passes to the next slice after the slice that holds it has its
-   head granted or has no head, idle cycles included.
+   queue has not taken it and ``out{l}_stop`` does not hold it. An open
+   link loads the candidate of the first slice that asks for it, in
+   increasing index modulo 4 from the slice after the one whose copy the
+   link loaded last.
+3. A cancel loaded on link ``l`` withdraws the oldest copy for ``l`` in the
+   window of the cancel's slice that has the cancel's flow and sequence
+   number, if there is one. A withdrawn copy is never sent, and the cancel
+   word is sent in either case.
+4. An entry whose copies have all been loaded or withdrawn leaves the
+   buffer at the next edge. At most one entry of a slice leaves at an edge,
+   the oldest of its window that holds no copy, and the entries behind it
+   move up by one.
 
-After a core reset slice 0 holds the turn and every link's turn is with
-cancels.
+After a core reset every link serves slice 0 first and every link's turn
+is with cancels.
+
+Copies of one slice leave each link in the order in which the slice
+accepted their descriptors, so the copies of one flow do too. The two
+copies of a duplicate can leave at different edges. A cancel is caused by
+the acknowledgment of the other copy, which could only be loaded from the
+window, and entries only move towards the head. A copy that is still
+buffered when its cancel is loaded is therefore in the window and is
+withdrawn, so no copy follows its own cancel on a link.
 
 Without contention a descriptor accepted at ``d`` is transferred on its
 link at ``d + 11``, both copies of a duplicate at the same edge. Without
-contention means that the FIFO of its slice is empty, its links are open,
-no head of higher priority claims them and ``out{l}_ready`` is high.
+contention means that the buffer of its slice is empty, its links are
+open, no slice of higher priority asks for them and ``out{l}_ready`` is
+high.
 
-A descriptor is accepted only if its decision will find room in the FIFO.
-The slice counts the decisions that it has accepted and that have not yet
-left the FIFO, and accepts no descriptor while that count would exceed 12.
-A drop counts until its stage S, and a decision stops counting at the edge
-at which it leaves the FIFO.
+A descriptor is accepted only if its decision will find room in the
+buffer. The slice counts the decisions that it has accepted and that have
+not yet left the buffer, and accepts no descriptor while that count would
+exceed 12. A drop counts until its stage S, and a decision stops counting
+at the edge at which it leaves the buffer (rule 4).
 
 A cancel enters its link's queue at the earliest four edges after the
 transfer ``f`` of the acknowledgment that causes it, and is transferred on
-its link at ``f + 6`` at the earliest.
+its link at ``f + 6`` at the earliest. The oldest cancel of a queue is
+loaded at the latest at the second edge at which the link's output register
+is free after the edge at which it became the oldest. A cancel
+that enters a queue behind ``n`` others is therefore loaded within
+``2 (n + 1)`` free edges, and within 8 at most.
 
 4.6 Duplicate tracking
 ----------------------

@@ -215,37 +215,72 @@ runs again before the ports reopen.
 4.4 Link use under sustained load
 ---------------------------------
 
-The crossbar loads only the head of each slice's FIFO, so a head that waits
-for a link holds back every decision behind it. When all four FIFOs always
-hold decisions, the share of link-cycles that carry a word therefore
-depends on which links the four heads ask for at once. Where the slices'
-predictions differ from link to link by independent amounts, as in the
-duplicate-heavy run (flows' cost averages differ by a few percent and the
-backlogs stay small), the heads ask for links nearly independently and
-uniformly. The crossbar order then sets the share, and the slice's ranking
-does not move it. The share for such heads is given in the following table.
-It comes from the crossbar rate model (``model/crossbar_rate.py``), which
-runs the order of section 4.5 of the Jacinth-MLS Interface document with the
-duplicate-heavy run's mix (33.5% duplicates, a cancel for 99% of them, links
-always free and never stopped) for 200,000 cycles.
+When every slice has decisions waiting, the share of link-cycles that carry
+a word depends on how the crossbar serves the slices' buffers. Where the
+slices' predictions differ from link to link by independent amounts, as in
+the duplicate-heavy run (flows' cost averages differ by a few percent and
+the backlogs stay small), the decisions ask for links nearly independently
+and uniformly, and the crossbar's organization sets the share. Releases 1.0
+and 1.1 served only the head of each slice's FIFO and loaded both copies of
+a duplicate at one edge, which caps the share near the head-of-line limit of
+a 4 x 4 crossbar with input queues. Release 2.0 takes, on each link and for
+each slice, the oldest decision of the first four entries that still holds
+a copy for the link, lets a duplicate's copies leave at different edges and
+frees an entry from any of the first four places (Jacinth-MLS Interface,
+section 4.5).
 
-======================================== =========== =============
-Crossbar                                 Link use    Bench
-======================================== =========== =============
-Interface order, single copies only      654         ..
-Interface order                          667         650
-A cancel yields to the turn slice's head 748         707
-Any of the first 8 entries of a FIFO     833         ..
-======================================== =========== =============
+The organization was chosen with the crossbar rate model
+(``model/crossbar_rate.py``), which runs each candidate with the
+duplicate-heavy run's mix (33.5% duplicates, a cancel for 99% of them six
+edges after the first copy, links always free and never stopped) for
+200,000 cycles. The model loads the buffers in two ways. Saturated, every
+buffer always holds 12 decisions. Accepted, every slice offers a
+descriptor at every edge and accepts it under the interface's count of 12
+outstanding decisions, a decision reaches the buffer 9 edges after it is
+accepted, and the count falls one edge after the decision leaves. The
+figures are given in the following table. The share is the accepted
+descriptors per slice over the bound 1000 / (1 + d + c), and can exceed
+100% where cancels withdraw copies that have not yet left. The inputs of
+each link's word multiplexer measure the cost, since that multiplexer
+carries the 92 bits of every word that it can select.
 
-The first row is the known head-of-line ceiling of a 4 x 4 crossbar with
-input queues, about 0.655. The bench column gives ``dup_heavy_link_permille``
-measured with that order in the RTL: release 1.0 for the interface order,
-and the crossbar attempt of the run record Duplicate-heavy link use for the
-third row. No order that serves the FIFOs from their heads reaches 850 words
-per link per 1,000 cycles for this traffic, and an order that looks 8 deep
-does not either. Reaching it needs queues by link at the top, a change of
-the top's architecture.
+==================================== ========= ========= ========== ====== ===============
+Crossbar                             Saturated Accepted  Per slice  Share  Inputs per link
+==================================== ========= ========= ========== ====== ===============
+FIFO heads, single copies only       654.8     654.6     654.6      65.5%  4
+FIFO heads (releases 1.0 and 1.1)    667.1     667.2     399.8      66.7%  4
+FIFO heads, cancels yield            747.6     747.5     448.1      74.7%  4
+Whole decision, first 4 entries      816.2     815.8     488.8      81.5%  16
+Whole decision, first 8 entries      833.8     831.3     497.5      83.0%  32
+Copies apart, head only              618.3     617.9     370.2      61.7%  4
+Copies apart, first 2 entries        753.4     751.7     456.1      76.1%  8
+Copies apart, first 3 entries        802.9     803.4     495.5      82.6%  12
+Copies apart, first 4 entries        834.7     835.2     522.7      87.1%  16
+Copies apart, first 6 entries        877.2     871.2     556.9      92.8%  24
+Copies apart, first 8 entries        903.1     883.3     568.3      94.8%  32
+Freed anywhere, first 2 entries      780.4     779.1     475.9      79.3%  8
+Freed anywhere, first 3 entries      849.0     849.4     533.5      89.0%  12
+Freed anywhere, first 4 entries      890.2     890.2     572.7      95.5%  16
+Freed anywhere, first 6 entries      932.5     927.9     615.4      102.6% 24
+Freed anywhere, all 12 entries       971.9     935.7     626.6      104.5% 48
+Queues by link                       973.0     943.1     635.8      106.0% 48
+==================================== ========= ========= ========== ====== ===============
+
+"Copies apart" lets each link take the oldest copy for it among the first
+entries of every slice, with the entry leaving from the head only. "Freed
+anywhere" also frees a finished entry from any of those places, so a
+decision that waits for a busy link keeps only its own place. Serving whole
+decisions from deeper in the buffer does not reach 850 words per link per
+1,000 cycles, because a duplicate still needs both its links at one edge.
+Copies apart with a head-only exit stays below it too, because finished
+entries behind a waiting head keep their places in the window. Freeing any
+entry of the first four is the smallest organization that clears 850 with
+margin, and release 2.0 uses it. Queues by link do better still, but each
+link's multiplexer would select from all 48 entries.
+
+The slice keeps its pins and outline. At most one of its decisions leaves
+the buffer at an edge, as in release 1.0, so the release pulse to the slice
+and its count of 12 outstanding decisions stand unchanged.
 
 Where predictions tie, the ranking decides alone. When every backlog has
 saturated at 2^20 - 1, every link ties for every descriptor, and release 1.0
