@@ -7,7 +7,7 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: synth-slice synth-top place-slice place-top route-slice route-top views-slice abstract-slice views-top \
         views all signoff check-layout-final handoff-mls_slice handoff-jacinth_mls pictures eco-top \
-        ci ci-flow ci-function-top ci-function-slice ci-function-eco ci-early-slice ci-early-top \
+        ci ci-flow ci-function-top ci-function-slice ci-early-slice ci-early-top \
         check-layout model clean-layout
 
 # ================================================================ synthesis
@@ -22,12 +22,12 @@ build/jacinth_mls/synth.v: $(RTL_jacinth_mls) $(wildcard $(dir $(SDC_jacinth_mls
 	$(call synthesize,jacinth_mls)
 
 # ================================================================= outlines
-# Both outlines follow from both netlists, since four slices and the top's
-# column share one die.
-build/mls_slice/outline.mk build/jacinth_mls/outline.mk: build/mls_slice/synth.v build/jacinth_mls/synth.v flow/common/outline.py
-	$(PYTHON) flow/common/outline.py --slice-netlist build/mls_slice/synth.v \
-	  --top-netlist build/jacinth_mls/synth.v --lef $(CELL_LEFS) $(KIT_LEF_DIR)/fakeram_256x64.lef \
-	  $(KIT_LEF_DIR)/fakeram7_256x32.lef --build build
+# Both outlines are release 1.0's. The script writes each with the
+# utilization that its netlist gives.
+OUTLINE_LEFS := $(CELL_LEFS) $(KIT_LEF_DIR)/fakeram_256x64.lef $(KIT_LEF_DIR)/fakeram7_256x32.lef
+
+build/%/outline.mk: build/%/synth.v flow/common/outline.py
+	$(PYTHON) flow/common/outline.py --level $* --netlist $< --lef $(OUTLINE_LEFS) --build build
 
 # ============================================================ slice layout
 # Each stage keeps its database. FROM=3_3 (a stage's number) restarts the
@@ -43,7 +43,7 @@ restart_layout = for stage in $(call RESULTS,$(1))/[0-9]_*; do \
 	  if [ "$$(printf '%s\n%s\n' $(2) $$number | sort | head -1)" = "$(2)" ]; then rm -f $$stage; fi; \
 	done
 
-LAYOUT_HOOKS := $(foreach hook,pin_util scan_swap scan_stitch tapcell placed_report clock_pre clock_post straps,flow/common/$(hook).tcl)
+LAYOUT_HOOKS := $(foreach hook,pin_util scan_swap scan_stitch spares place_post tapcell placed_report clock_pre clock_post straps,flow/common/$(hook).tcl)
 
 # The GDS keeps each pin shape on the drawing layer of its metal too, since
 # the flow writes pins on the pin purpose alone and a wire of the next level
@@ -166,17 +166,20 @@ eco-top: build/jacinth_mls/final.def
 	$(call final_copies,jacinth_mls)
 
 # ======================================================== functional ECO
-# Release 1.1's change to the slice (eco/rtl.patch) is made in a copy of
-# the routed 1.0 slice under build/eco/. The changed registers' input cones
-# come from the patched RTL's own synthesis.
+# A functional change to the routed slice, given as a patch of rtl/
+# (ECO_PATCH) and the slice registers whose input cones it changes
+# (ECO_REGISTERS), is made in a copy of the routed slice under build/eco/.
+# The new cones come from the patched RTL's own synthesis. Release 1.1 was
+# made so, with the patch eco/rtl.patch of its commit and the registers
+# u_select.add_valid, add_time, s_kind, s_first and s_second.
 .PHONY: eco eco-rtl eco-synth eco-slice eco-top-merge eco-equivalence
 
 ECO           := build/eco
-ECO_PATCH     := eco/rtl.patch
+ECO_PATCH     ?=
+ECO_REGISTERS ?=
 ECO_SLICE     := $(ECO)/mls_slice
 ECO_TOP       := $(ECO)/jacinth_mls
 ECO_RTL       := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL_mls_slice))
-ECO_REGISTERS := u_select.add_valid u_select.add_time u_select.s_kind u_select.s_first u_select.s_second
 
 eco: eco-slice eco-equivalence eco-top-merge
 
@@ -184,6 +187,7 @@ eco: eco-slice eco-equivalence eco-top-merge
 eco-rtl: $(ECO)/rtl/patched
 
 $(ECO)/rtl/patched: $(ECO_PATCH) $(wildcard rtl/*)
+	@test -n "$(ECO_PATCH)" -a -n "$(ECO_REGISTERS)" || { echo "eco: give ECO_PATCH and ECO_REGISTERS"; exit 1; }
 	rm -rf $(ECO)/rtl
 	mkdir -p $(ECO)
 	cp -r rtl $(ECO)/rtl
@@ -292,114 +296,35 @@ $(ECO_TOP)/jacinth_mls.lef $(ECO_TOP_VIEWS) &: $(ECO_TOP)/final.def $(ECO_SLICE)
 	$(PYTHON) flow/common/lef_supply.py --lef $(ECO_TOP)/jacinth_mls_abstract.lef \
 	  --def $(ECO_TOP)/final.def --layers M8 M9 --out $(ECO_TOP)/jacinth_mls.lef
 
-# ------------------------------------------------- testbench and model
-# The testbench's expectations and the reference model follow the 1.1 rule
-# in copies as well, and the sign-off reads the patched copies through
-# design descriptions of their own.
-.PHONY: eco-verification
-
-eco-verification: $(ECO)/tb/patched $(ECO)/model/patched $(ECO)/design.json
-
-$(ECO)/tb/patched: eco/tb.patch $(wildcard tb/*)
-	rm -rf $(ECO)/tb
-	mkdir -p $(ECO)
-	cp -r tb $(ECO)/tb
-	patch -d $(ECO) -p1 --no-backup-if-mismatch < eco/tb.patch
-	touch $@
-
-$(ECO)/model/patched: eco/model.patch $(wildcard model/*.py)
-	rm -rf $(ECO)/model
-	mkdir -p $(ECO)
-	cp -r model $(ECO)/model
-	patch -d $(ECO) -p1 --no-backup-if-mismatch < eco/model.patch
-	touch $@
-
-$(ECO)/design.json: design.json designs/mls_slice.json scripts/eco_config.py
-	$(PYTHON) scripts/eco_config.py --designs
-
-# ------------------------------------------------------------- attempts
-# The rules that were tried against the duplicate-heavy run's link use and
-# not released, each a patch of the 1.0 RTL, run through the testbench's
-# classification. The testbench's prediction leaves out the own-copies
-# attempt's additions, so that run fails and only its figures are read.
-.PHONY: attempts
-
-ATTEMPTS                := own_copies cancel_yield
-ATTEMPT_TB_own_copies   := $(ECO)/tb
-ATTEMPT_TB_cancel_yield := tb
-
-attempts: $(addprefix attempt-,$(ATTEMPTS))
-
-attempt-%: $(ECO)/tb/patched
-	rm -rf build/attempts/$*
-	mkdir -p build/attempts/$*
-	cp -r rtl build/attempts/$*/rtl
-	patch -d build/attempts/$* -p1 --no-backup-if-mismatch < eco/attempts/$*.patch
-	-$(MAKE) --no-print-directory classify SIM_BUILD=build/attempts/$*/tb BENCH_RTL_DIR=build/attempts/$*/rtl \
-	  BENCH_TB_DIR=$(ATTEMPT_TB_$*) > build/attempts/$*/classify.log 2>&1
-	grep -h -E '^(FIGURE dup_heavy_(link|accept|bound)|CLASS dup_heavy link_permille|BENCH)' \
-	  build/attempts/$*/tb/classify.dup_heavy.log
-
-# ---------------------------------------------------------- ECO mutants
-# Hand mutants of release 1.1's tie order, each a patch of the patched RTL,
-# run through the twelve bench runs with the 1.1 testbench. A mutant is
+# ============================================================ hand mutants
+# Hand mutants of logic that the mutation draw may miss, each a patch of
+# rtl/ in mutants/, run through the sign-off bench's runs. A mutant is
 # caught when some run fails, and a survivor or a mutant whose runs did not
-# all finish fails the target. Comparing with <= instead of < in beats is
-# left out, because no two links share a tie rank and the two forms cannot
-# differ.
-.PHONY: eco-mutants
+# all finish fails the target.
+.PHONY: hand-mutants
 
-ECO_MUTANTS     := $(sort $(basename $(notdir $(wildcard eco/mutants/*.patch))))
-ECO_MUTANTS_DIR := build/eco-mutants
+HAND_MUTANTS     := $(sort $(basename $(notdir $(wildcard mutants/*.patch))))
+HAND_MUTANTS_DIR := build/hand-mutants
 
-eco-mutants: $(addprefix eco-mutant-,$(ECO_MUTANTS))
-	@test -n "$(ECO_MUTANTS)" || { echo "eco-mutants: no patches in eco/mutants"; exit 1; }
-	@cat $(foreach mutant,$(ECO_MUTANTS),$(ECO_MUTANTS_DIR)/$(mutant)/verdict)
-	@! grep -h -v -E '^[^ ]+ +CAUGHT ' $(foreach mutant,$(ECO_MUTANTS),$(ECO_MUTANTS_DIR)/$(mutant)/verdict) > /dev/null
+hand-mutants: $(addprefix hand-mutant-,$(HAND_MUTANTS))
+	@test -n "$(HAND_MUTANTS)" || { echo "hand-mutants: no patches in mutants/"; exit 1; }
+	@cat $(foreach mutant,$(HAND_MUTANTS),$(HAND_MUTANTS_DIR)/$(mutant)/verdict)
+	@! grep -h -v -E '^[^ ]+ +CAUGHT ' $(foreach mutant,$(HAND_MUTANTS),$(HAND_MUTANTS_DIR)/$(mutant)/verdict) > /dev/null
 
-eco-mutant-%: $(ECO)/rtl/patched $(ECO)/tb/patched
-	rm -rf $(ECO_MUTANTS_DIR)/$*
-	mkdir -p $(ECO_MUTANTS_DIR)/$*
-	cp -r $(ECO)/rtl $(ECO_MUTANTS_DIR)/$*/rtl
-	patch -d $(ECO_MUTANTS_DIR)/$* -p1 --no-backup-if-mismatch < eco/mutants/$*.patch
-	-$(MAKE) --no-print-directory bench SIM_BUILD=$(ECO_MUTANTS_DIR)/$*/tb BENCH_RTL_DIR=$(ECO_MUTANTS_DIR)/$*/rtl \
-	  BENCH_TB_DIR=$(ECO)/tb > $(ECO_MUTANTS_DIR)/$*/bench.log 2>&1
-	@log=$(ECO_MUTANTS_DIR)/$*/bench.log; \
+hand-mutant-%: mutants/%.patch $(wildcard rtl/*) $(wildcard tb/*)
+	rm -rf $(HAND_MUTANTS_DIR)/$*
+	mkdir -p $(HAND_MUTANTS_DIR)/$*
+	cp -r rtl $(HAND_MUTANTS_DIR)/$*/rtl
+	patch -d $(HAND_MUTANTS_DIR)/$* -p1 --no-backup-if-mismatch < mutants/$*.patch
+	-$(MAKE) --no-print-directory bench SIM_BUILD=$(HAND_MUTANTS_DIR)/$*/tb BENCH_RTL_DIR=$(HAND_MUTANTS_DIR)/$*/rtl \
+	  > $(HAND_MUTANTS_DIR)/$*/bench.log 2>&1
+	@log=$(HAND_MUTANTS_DIR)/$*/bench.log; \
 	runs=$$(grep -c -E '^\+test=[^ ]+ +(PASS|FAIL) ' $$log); \
 	failed=$$(grep -E '^\+test=[^ ]+ +FAIL ' $$log | cut -d' ' -f1 | tr '\n' ' '); \
 	if [ $$runs -ne $(words $(BENCH_RUNS)) ]; then verdict="NOT RUN, $$runs of $(words $(BENCH_RUNS)) runs in $$log"; \
 	elif [ -n "$$failed" ]; then verdict="CAUGHT by $$failed"; \
 	else verdict=SURVIVED; fi; \
-	printf '%-20s %s\n' $* "$$verdict" | tee $(ECO_MUTANTS_DIR)/$*/verdict
-
-# ------------------------------------------------------------ sign-off
-# Release 1.0 from a clean layout, the ECO on it, the sign-off of both
-# levels in their 1.1 configurations and the own checks on the ECO
-# layouts. The hand-off's resolved constraints are 1.0's, so their check
-# is left out here.
-ECO_SIGNOFF := build/signoff
-ECO_CHECKS  := check-chains check-scan check-reset-x check-vt check-utilization check-outline \
-               check-flat-timing check-clocks check-ir check-views
-ECO_CHECK_VARIABLES := CHECK_STAGE=final CHECK_DIR=build/dft-eco OWN_CHECKS='$(ECO_CHECKS)' \
-  SLICE_NETLIST=$(ECO_SLICE)/final.v TOP_NETLIST=$(ECO_TOP)/final.v \
-  SLICE_DEF=$(ECO_SLICE)/final.def TOP_DEF=$(ECO_TOP)/final.def SLICE_LEF=$(ECO_SLICE)/mls_slice.lef \
-  SLICE_REPORT=$(ECO_SIGNOFF)/mls_slice_eco/report.json TOP_REPORT=$(ECO_SIGNOFF)/jacinth_mls_eco/report.json \
-  SLICE_SPEF=$(ECO_SIGNOFF)/mls_slice_eco/parasitics/SS.spef TOP_SPEF=$(ECO_SIGNOFF)/jacinth_mls_eco/parasitics/SS.spef \
-  VIEWS_FOLDER=$(ECO_TOP) VIEWS_SLICE_DIR=$(ECO_SLICE) VIEWS_TOP_DIR=$(ECO_TOP)
-
-.PHONY: signoff-eco checks-eco
-
-signoff-eco:
-	rm -rf build/mls_slice/orfs build/jacinth_mls/orfs build/mls_slice/synth.v build/jacinth_mls/synth.v \
-	  $(HANDOFF) $(HANDOFF_EXTRACT) $(ECO)
-	$(MAKE) all
-	$(MAKE) eco eco-verification
-	signoff run signoff/mls_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	signoff run signoff/jacinth_mls_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) checks-eco
-
-checks-eco:
-	$(MAKE) checks $(ECO_CHECK_VARIABLES)
+	printf '%-24s %s\n' $* "$$verdict" | tee $(HAND_MUTANTS_DIR)/$*/verdict
 
 # ================================================================= hand-off
 # Each level's GDS, netlist, parasitics, DEF and the constraints of every
@@ -585,7 +510,7 @@ ci-flow:
 # replay of two bench runs. Every step runs, and the last line counts them.
 CI_JOBS  ?= 8
 CI_OUT   := build/signoff-ci
-CI_STEPS := ci-flow abstract-slice ci-function-top ci-function-slice ci-function-eco \
+CI_STEPS := ci-flow abstract-slice ci-function-top ci-function-slice \
             ci-early-slice ci-early-top model-check
 
 ci:
@@ -604,12 +529,6 @@ ci-function-top:
 
 ci-function-slice:
 	signoff run signoff/mls_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/mls_slice
-
-# Release 1.1's patched RTL and testbench, whose top-level bench holds the
-# patched slice too.
-ci-function-eco:
-	$(MAKE) --no-print-directory eco-rtl eco-verification
-	signoff run signoff/jacinth_mls_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/jacinth_mls_eco
 
 ci-early-slice: build/mls_slice/placed.def
 	signoff run signoff/mls_slice.toml --early build/mls_slice/placed.def --out $(CI_OUT)/mls_slice.early

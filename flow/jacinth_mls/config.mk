@@ -50,7 +50,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # ================================================================ placement
 export PLACE_DENSITY         = 0.50
-export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/common/place_post.tcl
+
+# Spares for metal-only changes: groups of nine gates and a flop with their
+# own tie cell, about 1% of the level's 56,000 placed cells.
+export SPARE_GROUPS = 56
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/common/placed_report.tcl
 export TNS_END_PERCENT       = 100
 
