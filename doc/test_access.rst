@@ -140,31 +140,58 @@ low sample of ``run`` before it starts.
 -------------
 
 The word of every read, over all macros of the engine, is masked to the
-valid bits and folded to 16 bits by exclusive-OR of its 16-bit slices (bits
-16k + j fold into bit j). The folded word is stepped into a 16-bit MISR
-with internal feedback on the primitive polynomial
-x^16 + x^15 + x^13 + x^4 + 1 (feedback mask 0xA011), which is set to 0xFFFF
-at the start. The top compresses the five engine signatures with the same
-register: it clears it and then steps it once with each of slices 0 to 3
-and then with its own engine.
+valid bits and divided into 16-bit lanes. Macro ``m`` of an engine occupies
+bits 64m to 64m + 63 of the word, whatever its width, and lane ``i`` holds
+bits 16i to 16i + 15. The lanes of each engine are given in the following
+table.
+
+========== ===== ====================================================
+Engine     Lanes Contents
+========== ===== ====================================================
+Slice      8     0 to 3 cost macro, 4 and 5 policy macro, 6 and 7 zero
+Top        16    4k to 4k + 3 bank k (k = 0 to 3)
+========== ===== ====================================================
+
+The step ``M`` of a 16-bit value ``v`` shifts ``v`` left by one bit,
+dropping bit 15, and exclusive-ORs the feedback mask 0xA011 into the result
+if bit 15 of ``v`` was 1. It is the step of the MISR below with zero data.
+The folded word is the exclusive-OR over all lanes of M^i (lane i), where
+M^i is ``M`` applied i times. It is computed by Horner's rule from the
+highest lane down::
+
+    f = 0
+    for i = L - 1 down to 0:
+        f = M(f) xor lane(i)
+
+Here ``L`` is the number of lanes of the engine and ``f`` is the folded
+word. The fold is combinational and lies before the register that holds
+the folded word (section 2.1).
+
+The folded word is stepped into a 16-bit MISR with internal feedback on the
+primitive polynomial x^16 + x^15 + x^13 + x^4 + 1 (feedback mask 0xA011),
+which is set to 0xFFFF at the start. A step replaces the value ``s`` of the
+register with M(s) xor ``f``. The top compresses the five engine signatures
+with the same register: it clears it and then steps it once with each of
+slices 0 to 3 and then with its own engine.
 
 The fault-free values are given in the following table. They are computed
 by the March signature model (``model/march_signature.py``), which runs the
-same algorithm, fold and MISR.
+same algorithm, fold and MISR. Releases 1.0 and 1.1 exclusive-ORed the
+lanes without weights and gave 0x9577 for each engine and 0x68B1 combined.
 
 ================= ======= ======= ============ ==========
 Engine            Macros  Valid   Reads        Signature
 ================= ======= ======= ============ ==========
-Slice (each)      2       64, 32  1,280        0x9577
-Top               4       64 each 1,280        0x9577
-Combined          ..      ..      5 steps      0x68B1
+Slice (each)      2       64, 32  1,280        0x3DD9
+Top               4       64 each 1,280        0xE796
+Combined          ..      ..      5 steps      0x86BD
 ================= ======= ======= ============ ==========
 
-The slice and top values are equal because each 16-bit lane holds an even
-number of valid bits (6 in a slice, 16 at the top), so every fault-free
-read folds to 0 and the signature depends only on the number of reads. A
-single faulty bit makes the folded word nonzero. The model also predicts
-the fail bits and the signature with one planted fault (section 2.5).
+A fault-free read does not fold to 0. Every valid lane of a fault-free
+word holds the same background (0x5555 for data 0, 0xAAAA for data 1), so
+the folded word depends on the data and on the number of valid lanes. The
+model also predicts the fail bits and the signature with one planted fault
+(section 2.5).
 
 2.4 Fail bits
 -------------
@@ -209,14 +236,27 @@ before O is written. A ``cf0`` fault with A at 255 and O below it is found
 only by the last read of the run (element 6, address 255), because
 elements 1 to 5 write A after O or read it while it holds 0.
 
-A fault that changes a whole word leaves the signature at its fault-free
-value. Both backgrounds repeat every two bits, so every 16-bit lane of the
-difference is the same, and each macro covers an even number of lanes
-(four of 64 bits, two of 32), which cancel in the fold. An ``af`` fault
-therefore sets its fail bit but not the signature. A faulty bit at the same
-position of two macros of one engine also folds onto the same signature
-bit. The fail bits, not the signature, must decide whether a macro passes,
-and the signature serves to tell faults apart against the model.
+Every single-bit error and every whole-word error of one macro in one read
+changes the folded word. An error e in lane i alone changes it by M^i e,
+which is not 0 because ``M`` is invertible. Both backgrounds repeat every
+two bits, so a whole-word error adds the same value X to each of the n
+lanes j to j + n - 1 of its macro (n is 4 for a 64-bit macro and 2 for a
+32-bit one). The folded word then changes by
+M^j (M^n + I) (M + I)^-1 X. ``M`` is the companion matrix of a primitive
+polynomial of degree 16, so M^n + I is invertible for 0 < n < 65,535 and
+the change is not 0 for X not 0. An ``af`` fault leaves the complement of
+the expected word at A (X = 0xFFFF), so it now changes the folded word of
+every read that it corrupts as well as setting its fail bit.
+
+The same fault at the same bit and address of two macros of one engine
+lies in lanes 4k apart for macros k apart. Its signature change in the
+higher macro is M^(4k) applied to that in the lower, so the two faults leave
+different signatures whenever either of them changes the signature. Errors
+of several reads can still cancel in the MISR, so the fail bits, not the
+signature, must decide whether a macro passes. The signature serves to tell
+faults apart against the model. Unlike the plain exclusive-OR fold of
+releases 1.0 and 1.1, it responds to whole-word faults, and it separates
+the same fault in two macros of one engine.
 
 3 Configuration bridge
 ======================

@@ -22,9 +22,10 @@ module mls_march #(
 );
 
   // ----------------------------------------------------------------- sizes
-  localparam int         TOTAL        = NUM * WIDTH;
-  localparam int         LANES        = (TOTAL + 15) / 16;
-  localparam logic [2:0] LAST_ELEMENT = 3'd5;
+  localparam int          TOTAL        = NUM * WIDTH;
+  localparam int          LANES        = (TOTAL + 15) / 16;
+  localparam logic [2:0]  LAST_ELEMENT = 3'd5;
+  localparam logic [15:0] FEEDBACK     = 16'hA011;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -171,12 +172,20 @@ module mls_march #(
   end
 
   // fold
+  // Lane i is multiplied by M^i, where M is one signature step with zero
+  // data, by Horner's rule from the top lane down. A plain XOR of the lanes
+  // would cancel a whole-word error, because the backgrounds repeat every
+  // two bits and each macro spans an even number of lanes.
+  function automatic logic [15:0] lane_step(logic [15:0] value);
+    return {value[14:0], 1'b0} ^ (value[15] ? FEEDBACK : 16'h0000);
+  endfunction
+
   assign padded = (LANES * 16)'(rdata & VALID_BITS);
 
   always_comb begin
     folded = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      folded = folded ^ padded[lane*16 +: 16];
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      folded = lane_step(folded) ^ padded[lane*16 +: 16];
     end
   end
 
