@@ -511,7 +511,7 @@ ci-flow:
 CI_JOBS  ?= 8
 CI_OUT   := build/signoff-ci
 CI_STEPS := ci-flow abstract-slice ci-function-top ci-function-slice \
-            ci-early-slice ci-early-top model-check
+            ci-early-slice ci-early-top model-check model
 
 ci:
 	@passed=0; failed=0; missed=""; \

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. models.rst - protocol models of the tracker and forwarding window
+.. models.rst - protocol models of the tracker, window and crossbar
 .. ===========================================================================
 
 =============================
@@ -9,14 +9,16 @@ Jacinth-MLS Protocol Models
 1 Models
 ========
 
-Two rules of operation are model-checked in Murphi with Rumur, each at the
+Three rules of operation are model-checked in Murphi with Rumur, each at the
 smallest size at which requests collide. The duplicate tracker model
 (``murphi/tracker.m``) covers the messages between the links, the crossbar
 and the tracker. The window model (``murphi/window.m``) covers the slice's
 cost macro, forwarding window and feedback read-modify-write cycle by cycle,
-with the registers of the slice RTL as built. Each model has one constant
-switch that removes the rule under test, and the broken variant must fail
-with the recorded counterexample.
+with the registers of the slice RTL as built. The crossbar model
+(``murphi/crossbar.m``) covers the slice buffers and the per-link loading
+of release 2.0, with withdrawal by cancels. Each model has a constant switch
+for each rule under test, and each broken variant must fail with the
+recorded counterexample.
 
 ``make -C murphi model`` generates each verifier into ``build/murphi``,
 compiles it with ``cc -O2 -mcx16`` and runs it under a 300 s limit. The
@@ -39,7 +41,17 @@ window.m            VICTIM_VISIBLE   356,224   1,817,704  9 s    Pass
                     true
 window.m            VICTIM_VISIBLE   1,216     4,864      < 1 s  Unfilled entry read after 5 edges
                     false                                        (section 3.5)
+crossbar.m          WITHDRAW and     816,097   2,340,390  20 s   Pass
+                    CANCEL_PASSES
+                    true
+crossbar.m          WITHDRAW false   131,586   338,993    4 s    Copy sent after its own cancel
+                                                                 after 15 steps (section 4.5)
+crossbar.m          CANCEL_PASSES    143,244   371,449    5 s    Deadlock after 14 steps
+                    false                                        (section 4.6)
 =================== ================ ========= ========== ====== ====================================
+
+The crossbar rows were measured with ``THREADS=2``, where ``make -C murphi
+model`` took 43 s for all seven runs.
 
 Two larger runs were made once by editing the constants, outside the make
 target. Both pass, as given in the following table.
@@ -63,8 +75,9 @@ issues A, B and two single copies of another flow of the same slice for
 link 0, in any interleaving. The single copies are there to fill link 0,
 because two duplicates alone cannot fill a link that keeps the stop rule.
 
-At each clock edge of the output path the crossbar follows the Jacinth-MLS
-Interface, sections 4.4 and 4.5. A word leaves an output register when the
+At each clock edge of the output path the crossbar follows release 1.0,
+which served each slice's FIFO from its head. The crossbar of release 2.0 is
+modelled in section 4. A word leaves an output register when the
 link takes it, the cancel queue and the copies alternate on each link, a
 duplicate head is granted only when both links are open and loads both
 output registers at the same edge, and ``out{l}_stop`` is sampled at each
@@ -333,7 +346,165 @@ must be costed from ``INIT_COST``, and a descriptor of flow 0 accepted at
 edge 12 from flow 0's average after both updates. Their copies leave on
 their links at edges 14 and 23.
 
-4 Decisions for the specification
+4 Crossbar model
+================
+
+4.1 Contents
+------------
+
+The model holds two slices and two links with the crossbar of the
+Jacinth-MLS Interface, section 4.5. Slice 0 accepts two MPDUs of one flow
+(A with sequence number 0, B with 1) and slice 1 one MPDU of another flow
+(C). Each is chosen as a duplicate for links 0 and 1 or as a single for
+link 0 or link 1, and enters its slice's buffer between any two edges
+while the buffer has a free entry.
+
+At each edge every link loads its output register on its own. The cancel
+queue takes a free register when the link's turn is with cancels, the
+sampled ``out{l}_stop`` is high or no slice asks for the link. Otherwise an
+open link loads the oldest copy for it in the window of the first asking
+slice, counted from the slice after the one it served last. A loaded cancel
+withdraws the copy in its slice's window that has its flow and sequence
+number. At most one emptied entry of each slice leaves at an edge, and the
+entries behind it move up.
+
+The links and the tracker are those of section 2.1. A link always takes a
+cancel, takes a copy when it has a free entry, raises ``out{l}_stop`` while
+fewer than three entries are free and holds a transmitted copy until its
+feedback word is accepted. Each slice has its own tracker bank and
+acknowledgment queue, and ``fb{k}_ready`` is low while that queue is full.
+A bank queues a cancel for the partner link, waits while that cancel queue
+is full, and sends nothing for the second acknowledgment of an MPDU. The two
+banks write into the cancel queues in any order.
+
+The sizes are given in the following table.
+
+==================== ======= ================================================
+Item                 Model   Design
+==================== ======= ================================================
+Slices               2       4
+Buffer               2       12 per slice
+Window               1       4 per slice
+Link queue           3       Link's own, at least 3
+Stop threshold       3       Fewer than three free entries
+Acknowledgment queue 1       4 per slice
+Cancel queue         1       4 per link
+==================== ======= ================================================
+
+A buffer of three with a window of two was tried first, with three MPDUs in
+slice 0 and one duplicate in slice 1. It had not finished after 11 million
+states and 200 s on 2 threads and was stopped, so that size is not checked.
+
+4.2 Properties
+--------------
+
+The model checks the following:
+
+* Copies of one flow leave each link in acceptance order. When a copy is
+  transferred, no later MPDU of its flow may have reached that link.
+* No copy is transferred on a link after its own cancel.
+* A cancel is never loaded while its copy is buffered behind the window.
+* A copy is withdrawn or dropped only after its partner copy was
+  acknowledged.
+* The oldest cancel of a queue is loaded at the latest at the second edge at
+  which its output register is free after it became the oldest.
+* A full link never has a copy waiting in its output register.
+* No deadlock. A state with no enabled rule is an error unless every
+  decision was accepted, every copy is finished and every buffer, register
+  and queue is empty. Every other rule moves a decision, word, copy or
+  acknowledgment forward or samples a changed ``out{l}_stop``, so every
+  buffered copy is sent or withdrawn and every cancel is sent.
+
+4.3 Left out
+------------
+
+The model leaves out the count of 12 decisions and the timing of
+``dec_release`` (a decision enters whenever its buffer has a free entry),
+the pipeline before the buffer, the bank timing, resets and a link that
+holds ``out{l}_ready`` low for reasons of its own. A single copy is always
+reported as failed, because its outcome is not tracked. With a window of one
+entry, an emptied entry at the head keeps the next entry out of the window
+for one edge, which the design's window of four does not.
+
+A cancel finds its copy by flow and sequence number only. Every MPDU of the
+model has its own number, as the Jacinth-MLS Interface, section 3.1,
+requires of outstanding MPDUs. A cancel still queued for an MPDU whose
+number was reused would withdraw the new copy, and this is not modelled.
+
+4.4 Results
+-----------
+
+The specified model passes. Every cancel whose copy is still buffered finds
+it in the window, so withdrawal never misses a copy. A cancel is loaded by
+the second free edge of its register, also while ``out{l}_stop`` holds the
+link, and no state without progress remains with full buffers and stopped
+links.
+
+4.5 Counterexample: cancel without withdrawal
+---------------------------------------------
+
+With ``WITHDRAW`` false a loaded cancel leaves its copy in the buffer. The
+trace is in ``murphi/traces/crossbar_nowithdraw.txt``. Edges are counted
+from the first load, and its steps are as follows:
+
+1. Slice 0 accepts duplicates A and B of one flow for links 0 and 1.
+2. Edge 1: A is loaded into ``out0`` and ``out1``.
+3. Edge 2: A is transferred on both links. Link 1 holds A and raises
+   ``out1_stop``. Link 0 acknowledges A, and the cancel for A is queued for
+   link 1.
+4. Edge 3: B's copy is loaded into ``out0``, and the cancel for A into
+   ``out1`` because link 1's turn is with cancels.
+5. Edge 4: both words are transferred, and link 1 drops A. B's copy for
+   link 1 is held back by ``out1_stop``. Link 0 acknowledges B, and the
+   cancel for B is queued for link 1.
+6. Edge 5: the cancel for B is loaded into ``out1``, because ``out1_stop``
+   was still high at edge 4. B's copy for link 1 is in the window.
+7. Edges 6 and 7: B's copy for link 1 is loaded and transferred after its
+   cancel.
+
+A testbench case for the RTL keeps this pattern. Slice 0 accepts two
+duplicates of one critical flow allowed links 0 and 1 only. Link 1 holds
+``out1_stop`` high from the transfer of the first copy until the cancel of
+the second has been loaded into ``out1``, and link 0 acknowledges both
+copies at once (``acked`` and ``dup`` set, partner 1). ``out1`` must carry
+the first copy and the two cancels, and never the second copy. The broken
+crossbar sends the second copy on ``out1`` after its cancel.
+
+4.6 Counterexample: cancel waiting for its copy
+-----------------------------------------------
+
+With ``CANCEL_PASSES`` false the oldest cancel is not loaded while its copy
+is still buffered. The trace is in ``murphi/traces/crossbar_cancelwait.txt``.
+Edges are counted from the first load, and its steps are as follows:
+
+1. Slice 0 accepts duplicate A for links 0 and 1.
+2. Edges 1 and 2: A is loaded into ``out0`` and ``out1`` and transferred.
+3. Both links transmit A. Link 0's acknowledgment is accepted on ``fb0``
+   and fills slice 0's acknowledgment queue. Link 1 keeps its transmitted
+   copy until it can report it and holds ``out1_stop`` high.
+4. Slice 0 accepts a single for link 1, and slice 1 accepts duplicate C for
+   links 0 and 1.
+5. Edges 4 and 5: C's copy for link 0 is loaded and transferred. Its copy
+   for link 1 and the single wait for ``out1_stop``.
+6. Link 0 acknowledges C on ``fb1``, and the cancel for C fills link 1's
+   cancel queue. It waits for C's copy for link 1.
+7. Slice 0's bank waits with A for link 1's cancel queue, so ``fb0_ready``
+   stays low, link 1 cannot report A and ``out1_stop`` stays high. Nothing
+   moves again.
+
+A testbench case for the design's depths keeps the pattern. Slice 0 and
+slice 1 each have one critical flow allowed links 0 and 1 only. Link 1
+takes one copy of slice 0, raises ``out1_stop`` and reports that copy only
+when ``fb0_ready`` is high. Slice 1 then sends four duplicates, whose copies
+for link 1 wait behind ``out1_stop``, and link 0 acknowledges them on
+``fb1``, which fills link 1's cancel queue. Link 0 then acknowledges four
+duplicates of slice 0 on ``fb0``. The RTL must send the four cancels of
+slice 1 on ``out1`` while ``out1_stop`` is high and withdraw their copies,
+after which ``fb0_ready`` rises and every word drains. A crossbar whose
+cancels wait for their copies hangs with ``fb0_ready`` low and ``out1``
+idle.
+
+5 Decisions for the specification
 =================================
 
 The models rest on the following choices, which the specification must state
@@ -380,3 +551,8 @@ or change:
     register. Feedback words are not compared with the write-back register.
     The victim's flow misses from L + 2 on, and its next miss reads the
     macro at L + 6 at the earliest, after the write-back.
+12. A cancel loaded on a link must withdraw its copy when the copy is still
+    buffered, and must not wait for that copy. Withdrawal from the window
+    alone is enough, because a cancel follows the load of the partner copy
+    from the window (section 4.4). A cancel that waits for its copy
+    deadlocks with a stopped link (section 4.6).
