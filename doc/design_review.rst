@@ -17,8 +17,14 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named
 otherwise. Findings R1 to R12 come from the first review and S1 to S5 from
 the second. T1 comes from the drop analysis at the duplicate-heavy workload,
 and T2 from the comparison of the top's timing views with the flat top. U1
-to U6 come from the review of the tie order of release 1.1, made with only
-the requirements, the specification and the change.
+to U6 come from the review of the tie order of release 1.1, and V1 to V9
+from the review of the crossbar of release 2.0, each made with only the
+requirements, the specification and the change. The 2.0 review worked six
+cases through the changed text: four slices on one link for many cycles, a
+duplicate whose one link is stopped for long, a cancel that arrives while
+its copy is buffered, every buffer full with every link not ready, a core
+reset and a BIST start in mid-traffic. The first four and the core reset
+gave no finding of their own beyond V1 to V5.
 
 ==== ============================================================ ======== ============================================================ ==========================================
 ID   Failing case                                                 Severity Fix                                                          Test or run
@@ -83,6 +89,39 @@ U4   The RTL comment said that tied slices spread, but four       low      The c
 U5   The interface text said the duplicate takes the two smallest low      It names the eligible links.                                 Interface section 4.1
      predictions, leaving out eligibility.
 U6   The link-use section cited a run record by file name.        low      It cites the record by title.                                Specification section 4.4
+V1   A copy that a cancel withdrew at the top never reached its   high     The backlog update also takes off the airtime of a copy      ``withdraw_backlog``: 100 duplicates whose
+     link, so its airtime, added to the backlog at stage S, was            withdrawn on the link, at the edge at which a status word    second link is stopped, each withdrawn by
+     never reported as drained and stayed in the backlog until a           transferred with the withdrawal would be taken. The crossbar its cancel, then a tie probe that must
+     core reset. In the duplicate-heavy mix every backlog would            reports each withdrawal to the backlog unit.                 pick the emptied link
+     saturate within about 1,400 cycles.
+V2   The specification still said that both copies of a duplicate medium   The crossbar paragraph states that copies can leave apart    ``stopped_partner``: the cancel is sent
+     leave in one cycle, against the interface, and gave no                and that a cancel withdraws a copy that is still buffered.   and the copy never is; a copy already in
+     reason why a cancel cannot pass its copy.                                                                                          its output register is sent ahead of its
+                                                                                                                                        cancel
+V3   Rule 4 said both that finished entries leave at the next     medium   An entry is finished when each copy is loaded or withdrawn,  ``finish_burst``: four entries of one
+     edge and that only one leaves at an edge, so four entries             and at each edge the oldest entry finished before that edge  slice finish at one edge with the count at
+     finishing at once had two readings.                                   leaves.                                                      12; exact acceptance edges
+V4   The edge at which a decision stops counting was given three  medium   A decision stops counting at the edge at which it finishes,  ``finish_burst``; ``workload`` throughput;
+     ways. Counting until the entry leaves the buffer would keep           as a 1.x decision did when it left the FIFO, one per edge    the scoreboard's check of every
+     12 decisions outstanding in an uncontended stream, leaving            where several finish at once. An uncontended stream keeps 11 ``desc_ready`` edge
+     no margin.                                                            outstanding.
+V5   The latency claim needed an empty buffer, which a            low      A decision enters the buffer at ``d + 9`` and can be loaded  The scoreboard's latency check of every
+     back-to-back stream never has, and the edge at which a                from ``d + 10``. Without contention is defined at that edge. uncontended copy; ``workload`` latency
+     decision can first be loaded was not given.                                                                                        figure
+V6   The BIST drain waited until every descriptor had left on its medium   The drain waits for empty buffers, output registers and      ``bist_withdraw``: BIST set while a
+     output stream, which a withdrawn copy never does, and the             queues, so each copy is sent or withdrawn. BIST leaves the   duplicate's copy waits behind
+     crossbar's order after BIST was not given.                            crossbar's order as it was.                                  ``out{l}_stop`` and its acknowledgment has
+                                                                                                                                        been taken; cancel and no copy, BIST
+                                                                                                                                        starts
+V7   A link that lowers ``out{l}_stop`` only after its feedback   medium   The interface's link rules also forbid making the fall of    None in the bench, whose links keep the
+     is taken would hold a BIST start for ever, because the drain          ``out{l}_stop`` wait for a feedback ready.                   rule; the rule binds the SoC's link
+     closes the feedback ports first. Releases 1.x had the same
+     hazard.
+V8   Window named three things, and the output FIFO stayed in the low      The first four entries are the look-ahead, and the FIFO is   Text only
+     specification and the PARAM register.                                 the output buffer throughout.
+V9   The rate model queued a cancel six edges after the first     low      The specification states the delay, gives the chosen         Specification section 4.4; ``dup_heavy``
+     copy, while a real acknowledgment comes much later, and the           organization's figure at longer delays and takes the bench's on the 2.0 RTL
+     chosen row rested on that delay.                                      figure as the one of record.
 ==== ============================================================ ======== ============================================================ ==========================================
 
 No finding was rejected, and no requirement was eased.

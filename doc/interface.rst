@@ -222,17 +222,23 @@ The airtime of each copy is added to its link's backlog.
 -----------
 
 The top keeps a 20-bit backlog per link, in ns. At each edge it becomes
-``min(2^20 - 1, max(0, backlog + added - drained))``, computed without
-intermediate saturation, where ``added`` is the airtime of every copy
-chosen for the link in that update and ``drained`` the drained field of the
-status word of that update. Every backlog starts at 0 after a core reset.
+``min(2^20 - 1, max(0, backlog + added - drained - withdrawn))``, computed
+without intermediate saturation, where ``added`` is the airtime of every
+copy chosen for the link in that update, ``drained`` the drained field of
+the status word of that update and ``withdrawn`` the airtime of the copy
+that a cancel withdrew from the link (section 4.5) in that update. A copy
+withdrawn at edge ``w`` is taken off in the update of a status word
+transferred at ``w``, since the link never receives it and so never
+reports it as drained. Every backlog starts at 0 after a core reset.
 
 A descriptor accepted at ``d`` is predicted with:
 
 * the backlog that includes every copy chosen for descriptors accepted at
   ``d - 6`` or earlier, in any slice, and none accepted later;
 * the drained airtime, link-up and EDCA delays of every status word
-  transferred at ``d`` or earlier, and of none transferred later.
+  transferred at ``d`` or earlier, and of none transferred later;
+* the airtime of every copy withdrawn at ``d`` or earlier, and of none
+  withdrawn later.
 
 After a core reset every link is down, with EDCA delays of 0, until its
 first status word.
@@ -274,7 +280,10 @@ was low at edge ``e - 1``. After raising ``out{l}_stop`` a link can still
 receive two copies: the one in its output register and one more.
 
 The link must raise ``out{l}_stop`` while it can take fewer than three more
-copies, and must never make ``out{l}_ready`` depend on a feedback ready. A
+copies, and must make neither ``out{l}_ready`` nor the fall of
+``out{l}_stop`` depend on a feedback ready. Otherwise a BIST start, which
+closes the feedback ports before the buffers drain (section 7.2), would
+wait for ever on a copy held back by a link that waits to report. A
 cancel frees the link's copy, so a link that keeps these rules can always
 take a cancel. Otherwise a full link that waits to report a transmitted copy
 on a feedback stream whose queue waits on that link's cancels would never
@@ -290,9 +299,10 @@ withdrawn (section 4.5).
 
 Decisions leave each slice in order into that slice's buffer of 12 entries
 at the top. An entry holds one copy for a single and two for a duplicate.
-The first four entries of a slice's buffer, oldest first, are its window.
-A slice asks for link ``l`` when an entry of its window still holds a copy
-for ``l``, and the oldest such entry is its candidate for ``l``. At each
+The first four entries of a slice's buffer, oldest first, are its
+look-ahead. A slice asks for link ``l`` when an entry of its look-ahead
+still holds a copy for ``l``, and the oldest such entry is its candidate
+for ``l``. At each
 edge every link loads its output register on its own, as follows. A link's
 output register is free when it is empty or its word is transferred at
 that edge.
@@ -308,13 +318,13 @@ that edge.
    increasing index modulo 4 from the slice after the one whose copy the
    link loaded last.
 3. A cancel loaded on link ``l`` withdraws the oldest copy for ``l`` in the
-   window of the cancel's slice that has the cancel's flow and sequence
-   number, if there is one. A withdrawn copy is never sent, and the cancel
+   look-ahead of the cancel's slice that has the cancel's flow and
+   sequence number, if there is one. A withdrawn copy is never sent, and the cancel
    word is sent in either case.
-4. An entry whose copies have all been loaded or withdrawn leaves the
-   buffer at the next edge. At most one entry of a slice leaves at an edge,
-   the oldest of its window that holds no copy, and the entries behind it
-   move up by one.
+4. An entry is finished when each of its copies has been loaded or
+   withdrawn. At each edge the oldest entry of a slice's look-ahead that
+   was finished before that edge leaves the buffer, and the entries behind
+   it move up by one.
 
 After a core reset every link serves slice 0 first and every link's turn
 is with cancels.
@@ -323,21 +333,28 @@ Copies of one slice leave each link in the order in which the slice
 accepted their descriptors, so the copies of one flow do too. The two
 copies of a duplicate can leave at different edges. A cancel is caused by
 the acknowledgment of the other copy, which could only be loaded from the
-window, and entries only move towards the head. A copy that is still
-buffered when its cancel is loaded is therefore in the window and is
+look-ahead, and entries only move towards the head. A copy that is still
+buffered when its cancel is loaded is therefore in the look-ahead and is
 withdrawn, so no copy follows its own cancel on a link.
 
-Without contention a descriptor accepted at ``d`` is transferred on its
-link at ``d + 11``, both copies of a duplicate at the same edge. Without
-contention means that the buffer of its slice is empty, its links are
-open, no slice of higher priority asks for them and ``out{l}_ready`` is
-high.
+A decision accepted at ``d`` enters its slice's buffer at ``d + 9`` and can
+be loaded from ``d + 10``. Without contention it is transferred on its link
+at ``d + 11``, both copies of a duplicate at the same edge. Without
+contention means that at ``d + 10`` the decision is in its slice's
+look-ahead, no older copy of its slice waits for its links, its links are
+open, no slice ahead of it in their order asks for them, and
+``out{l}_ready`` is high at ``d + 11``.
 
 A descriptor is accepted only if its decision will find room in the
 buffer. The slice counts the decisions that it has accepted and that have
 not yet left the buffer, and accepts no descriptor while that count would
 exceed 12. A drop counts until its stage S, and a decision stops counting
-at the edge at which it leaves the buffer (rule 4).
+at the edge at which it finishes (rule 4), as in release 1.x, where it
+stopped at the edge at which it left the FIFO. Where several decisions of
+a slice finish at one edge, they stop counting one per edge. An
+uncontended stream therefore keeps 11 decisions outstanding, and the
+buffer never holds more than 12, because a finished entry leaves it at
+most one edge after it stops counting.
 
 A cancel enters its link's queue at the earliest four edges after the
 transfer ``f`` of the acknowledgment that causes it, and is transferred on
@@ -399,7 +416,7 @@ The register map is given in the following table.
 Address    Name           Access Reset        Description
 ========== ============== ====== ============ ========================================================
 0x0000     ID             RO     0x4A4D0100   Block identifier
-0x0004     PARAM          RO     ..           [7:0] FWD_DEPTH, [15:8] output FIFO depth (12)
+0x0004     PARAM          RO     ..           [7:0] FWD_DEPTH, [15:8] output buffer depth (12)
 0x0008     STATUS         RO     ..           [0] ports open, [1] BIST running
 0x000C     INIT_COST      RW     0x00000800   [15:0] cost written by the initialization sweep
 0x0010     DROP_COUNT     RW     0            Dropped descriptors, wraps; a write clears it
@@ -505,8 +522,11 @@ sets the run bit. The maker field of IDCODE is set at chip integration.
 --------
 
 Setting the run bit starts BIST. The block first closes the descriptor,
-feedback and configuration ports and waits until every accepted descriptor
-has left on its output stream and every queue is empty. Each of the five
+feedback and configuration ports and waits until every slice's buffer,
+every output register and the acknowledgment and cancel queues are empty,
+so that each copy of every accepted descriptor has been sent or withdrawn.
+BIST leaves the crossbar's order (each link's next slice and turn) as it
+was. Each of the five
 March engines then tests its macros at the core clock. When all are done,
 BIST_STATUS shows done, one fail bit per macro and the signature, and the
 initialization sweep runs before the ports reopen. Clearing the run bit, or

@@ -114,7 +114,7 @@ Edge    Stage   Work
 6       S       Best and second-best eligible link; backlog additions leave
 7       O       Decision register at the east edge
 8       ..      Top: decision registered beside the slice
-9       ..      Top: decision written into the slice's output FIFO
+9       ..      Top: decision written into the slice's output buffer
 10      ..      Top: output register loaded
 11      ..      East transfer
 ======= ======= =================================================================
@@ -143,11 +143,12 @@ up descriptor cycles.
 3.2 Output credit
 -----------------
 
-Each slice counts its accepted decisions that have not yet left the top's
-12-entry output FIFO and stops accepting descriptors before the count would
-exceed 12. Without contention a decision leaves the FIFO at edge 10, so a
-saturated stream keeps 11 decisions outstanding and is never held back. An
-output conflict costs no more than its own cycles.
+Each slice counts its accepted decisions that have not yet finished at the
+top's 12-entry output buffer and stops accepting descriptors before the
+count would exceed 12. A decision finishes when its last copy is loaded
+into an output register or withdrawn. Without contention that is at edge
+10, so a saturated stream keeps 11 decisions outstanding and is never held
+back. An output conflict costs no more than its own cycles.
 
 3.3 Configuration access
 ------------------------
@@ -179,16 +180,20 @@ t + 5     Stage A result includes the decision
 ========= ==============================================================
 
 Every slice therefore sees a decision's backlog 5 cycles after its stage S,
-within the required 6. A cancelled copy is reported by its link as drained,
-so its airtime nets to zero.
+within the required 6. A cancelled copy that the link holds is reported by
+the link as drained. A copy that a cancel withdraws at the top never
+reaches the link, so the crossbar takes its airtime off the backlog itself,
+in the update of a status word transferred at the same edge. Either way
+its airtime nets to zero.
 
 4.2 Crossbar and duplicates
 ---------------------------
 
-The crossbar serves each output link from the four slice FIFOs and the
-link's cancel queue in the order that the Jacinth-MLS Interface document
-fixes. Both copies of a duplicate are loaded in the same cycle, so no
-acknowledgment can produce a cancel ahead of its partner copy. A link raises
+The crossbar serves each output link from the look-ahead of the four slice
+buffers and the link's cancel queue in the order that the Jacinth-MLS
+Interface document fixes (section 4.5). The copies of a duplicate can leave
+at different edges. A cancel withdraws its copy if the copy is still
+buffered, so no cancel passes its copy on a link. A link raises
 ``out{l}_stop`` to hold back copies while cancels still pass, so a link whose
 queue waits on feedback can never block the cancels that free that
 feedback.
