@@ -20,7 +20,6 @@
     "rtl/mls_fifo.sv",
     "rtl/mls_link_state.sv",
     "rtl/mls_backlog.sv",
-    "rtl/mls_xbar_arbiter.sv",
     "rtl/mls_xbar.sv",
     "rtl/mls_tracker_bank.sv",
     "rtl/mls_tracker.sv",
@@ -57,9 +56,9 @@
       "+test=r2_ack_burst,late_ack",
       "+test=r4_policy,cancel_order,posted_read",
       "+test=r5_drain,r10_conflict,held_turn",
-      "+test=full_link,tracker_stop",
-      "+test=window_victim,hits_only",
-      "+test=lanes",
+      "+test=full_link,tracker_stop,stopped_partner",
+      "+test=window_victim,hits_only,full_stall",
+      "+test=lanes,link_storm",
       "+test=dup_heavy"
     ]
   },

@@ -28,7 +28,6 @@
       "rtl/mls_fifo.sv",
       "rtl/mls_link_state.sv",
       "rtl/mls_backlog.sv",
-      "rtl/mls_xbar_arbiter.sv",
       "rtl/mls_xbar.sv",
       "rtl/mls_tracker_bank.sv",
       "rtl/mls_tracker.sv",

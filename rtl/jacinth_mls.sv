@@ -251,6 +251,8 @@ module jacinth_mls
   // ================================================================ link state and backlog
   logic [NUM_LINKS-1:0]                              drained_valid;
   logic [NUM_LINKS-1:0][18:0]                        drained_time;
+  logic [NUM_LINKS-1:0]                              withdrawn_valid;
+  logic [NUM_LINKS-1:0][TIME_BITS-1:0]               withdrawn_time;
   logic [NUM_SLICES-1:0][NUM_LINKS-1:0]              slice_link_up;
   logic [NUM_SLICES-1:0][NUM_LINKS*28-1:0]           slice_edca;
   logic [NUM_SLICES-1:0][NUM_LINKS*TIME_BITS-1:0]    slice_backlog;
@@ -272,13 +274,15 @@ module jacinth_mls
   );
 
   mls_backlog u_backlog (
-    .clk           (clk_core),
-    .rst_n         (core_rst_n),
-    .add_valid     (add_valid),
-    .add_time      (add_time),
-    .drained_valid (drained_valid),
-    .drained       (drained_time),
-    .slice_backlog (slice_backlog)
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .add_valid       (add_valid),
+    .add_time        (add_time),
+    .drained_valid   (drained_valid),
+    .drained         (drained_time),
+    .withdrawn_valid (withdrawn_valid),
+    .withdrawn_time  (withdrawn_time),
+    .slice_backlog   (slice_backlog)
   );
 
   // ================================================================ crossbar
@@ -293,22 +297,24 @@ module jacinth_mls
   logic                                 xbar_idle;
 
   mls_xbar u_xbar (
-    .clk          (clk_core),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .dec_valid    (dec_valid),
-    .dec_data     (dec_data),
-    .dec_release  (dec_release),
-    .drop         (drop),
-    .cancel_valid (cancel_valid),
-    .cancel_data  (cancel_data),
-    .cancel_pop   (cancel_pop),
-    .out_valid    (out_valid),
-    .out_ready    (out_ready),
-    .out_stop     (out_stop),
-    .out_data     (out_data),
-    .cancel_sent  (cancel_sent),
-    .idle         (xbar_idle)
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .dec_valid       (dec_valid),
+    .dec_data        (dec_data),
+    .dec_release     (dec_release),
+    .drop            (drop),
+    .cancel_valid    (cancel_valid),
+    .cancel_data     (cancel_data),
+    .cancel_pop      (cancel_pop),
+    .out_valid       (out_valid),
+    .out_ready       (out_ready),
+    .out_stop        (out_stop),
+    .out_data        (out_data),
+    .cancel_sent     (cancel_sent),
+    .withdrawn_valid (withdrawn_valid),
+    .withdrawn_time  (withdrawn_time),
+    .idle            (xbar_idle)
   );
 
   // ================================================================ duplicate tracker

@@ -12,17 +12,20 @@ module mls_backlog
   input  logic [NUM_SLICES-1:0][NUM_LINKS*TIME_BITS-1:0] add_time,
   input  logic [NUM_LINKS-1:0]                          drained_valid,
   input  logic [NUM_LINKS-1:0][18:0]                    drained,
+  input  logic [NUM_LINKS-1:0]                          withdrawn_valid,
+  input  logic [NUM_LINKS-1:0][TIME_BITS-1:0]           withdrawn_time,
 
   output logic [NUM_SLICES-1:0][NUM_LINKS*TIME_BITS-1:0] slice_backlog
 );
 
-  localparam int SUM_BITS = TIME_BITS + 4;
+  localparam int SUM_BITS     = TIME_BITS + 4;
+  localparam int REMOVED_BITS = TIME_BITS + 1;
 
   localparam logic [TIME_BITS-1:0] TIME_MAX = '1;
 
   // ---------------------------------------------------------------- input registers
   logic [NUM_SLICES-1:0][NUM_LINKS-1:0][TIME_BITS-1:0] added;
-  logic [NUM_LINKS-1:0][18:0]                           removed;
+  logic [NUM_LINKS-1:0][REMOVED_BITS-1:0]               removed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -35,8 +38,12 @@ module mls_backlog
         end
       end
 
+      // A withdrawn copy never reaches its link, so it is never reported
+      // as drained and is taken off here, in step with a status word
+      // transferred at the same edge.
       for (int l = 0; l < NUM_LINKS; l++) begin
-        removed[l] <= drained_valid[l] ? drained[l] : '0;
+        removed[l] <= (drained_valid[l] ? REMOVED_BITS'(drained[l]) : '0)
+                    + (withdrawn_valid[l] ? REMOVED_BITS'(withdrawn_time[l]) : '0);
       end
     end
   end
