@@ -107,6 +107,36 @@ proc serpentine { members band north } {
   return $result
 }
 
+# Flops behind one clock gate are kept together, at the place of the first
+# of them in the walk. A link between two flops of one gate has no skew,
+# whereas a link into a gated flop from a flop on another branch met the
+# gate's insertion delay and needed hold buffers (about 2,800 on the top's
+# crossbar queues alone).
+proc gated_groups { members } {
+  set first [dict create]
+  set keyed {}
+  set index 0
+  foreach member $members {
+    set net [[[lindex $member 0] findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if { $driver != "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      set group [$net getName]
+    } else {
+      set group "#$index"
+    }
+    if { ![dict exists $first $group] } {
+      dict set first $group $index
+    }
+    lappend keyed [list [dict get $first $group] $index $member]
+    incr index
+  }
+  set result {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend result [lindex $entry 2]
+  }
+  return $result
+}
+
 set chains {}
 for { set index 0 } { $index < $chain_count } { incr index } {
   set first [expr {($index * $total) / $chain_count}]
@@ -127,7 +157,7 @@ for { set index 0 } { $index < $chain_count } { incr index } {
     }
     set chain [concat $chain [serpentine [lsearch -all -inline -index 3 -exact $strip $main_domain] $band 1]]
   }
-  lappend chains $chain
+  lappend chains [gated_groups $chain]
 }
 
 # ------------------------------------------------------------- stitching

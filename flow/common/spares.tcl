@@ -81,9 +81,12 @@ while { [llength $chosen] < $group_count } {
 }
 
 # ----------------------------------------------------------------- groups
-# Every input is tied low by the group's own tie cell, outputs stay open.
-# Gates are dont_touch so that repair leaves them alone; the flops are left
-# free, because a dont_touch flop stops the clock tree builder.
+# Every input is tied low by the group's own tie cell and outputs stay open,
+# except the flop's clock, which joins the level's clock so that the flop is
+# clocked and timed in every mode like any other register. Gates are
+# dont_touch so that repair leaves them alone; the flops are left free,
+# because a dont_touch flop stops the clock tree builder.
+set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
 set row_height [ord::microns_to_dbu 0.27]
 set created 0
 set group 0
@@ -101,7 +104,9 @@ foreach index $chosen {
     set master [$db findMaster ${cell}_ASAP7_75t_L]
     set inst [odb::dbInst_create $block $master "spare_${group}_$cell"]
     foreach mterm [$master getMTerms] {
-      if { [$mterm getSigType] == "SIGNAL" && [$mterm getIoType] == "INPUT" } {
+      if { [$mterm getSigType] == "CLOCK" || [$mterm getName] == "CLK" } {
+        [$inst findITerm [$mterm getName]] connect $clock_net
+      } elseif { [$mterm getSigType] == "SIGNAL" && [$mterm getIoType] == "INPUT" } {
         [$inst findITerm [$mterm getName]] connect $low
       }
     }

@@ -49,11 +49,15 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # ================================================================ placement
-export PLACE_DENSITY         = 0.50
+# The column holds the top's logic at about 60% of its rows, so the
+# placer's density stands above that, or it spreads cells along the
+# channels.
+export PLACE_DENSITY         = 0.64
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/common/place_post.tcl
 
 # Spares for metal-only changes: groups of nine gates and a flop with their
 # own tie cell, about 1% of the level's 56,000 placed cells.
+export SPARE_CLOCK  = clk_core
 export SPARE_GROUPS = 56
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/common/placed_report.tcl
 export TNS_END_PERCENT       = 100

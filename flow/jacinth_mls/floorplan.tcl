@@ -53,20 +53,25 @@ for { set index 0 } { $index < 4 } { incr index } {
     -location [list $bank_x [lindex $slice_y $index]] -orientation MY
 }
 
-# ------------------------------------------------------- channel mouths
-# The east end of each channel between slices, above a slice's link and
-# backlog pins, is where the wires of the column turn in to those pins.
-# Placement keeps out of its last 40 um (a soft blockage), so that the cells
-# of the column stay in the column and the channel's tracks stay free.
-set mouth_length 40.0
+# --------------------------------------------------------------- channels
+# The channels under the slices carry the wires between the slices and the
+# column on M2, M4 and M6, the only horizontal layers that pass there, since
+# the slices take M1 to M6. A cell placed along a channel draws its wires
+# back to the column through the channel, and with the crossbar of release
+# 2.0 the channels' east ends overflowed (13,053 tracks, up to 148%).
+# Placement keeps out of each channel east of its first 24 um (a soft
+# blockage, which repair buffers may still use), leaving the west ends to
+# the descriptor streams' port cells, so the top's logic stands in the
+# column beside the pins that it serves.
+set channel_open 24.0
 set slice_east [expr {$die_lx + $west_strip + $slice_width}]
-for { set index 0 } { $index < 3 } { incr index } {
-  set low  [expr {[lindex $slice_y $index] + $slice_height}]
-  set high [lindex $slice_y [expr {$index + 1}]]
-  set mouth [odb::dbBlockage_create $block \
-    [ord::microns_to_dbu [expr {$slice_east - $mouth_length}]] [ord::microns_to_dbu $low] \
+for { set index 0 } { $index < 4 } { incr index } {
+  set high [lindex $slice_y $index]
+  set low  [expr {$index == 0 ? $die_ly : [lindex $slice_y [expr {$index - 1}]] + $slice_height}]
+  set channel_block [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu [expr {$die_lx + $west_strip + $channel_open}]] [ord::microns_to_dbu $low] \
     [ord::microns_to_dbu $slice_east] [ord::microns_to_dbu $high]]
-  $mouth setSoft
+  $channel_block setSoft
 }
 
 foreach inst [find_macros] {
