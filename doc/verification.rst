@@ -116,22 +116,30 @@ Cost visibility             Updates of feedback at ``f`` are folded in from ``d 
                             and any prefix of those between ``f + 2`` and ``f + 11`` is allowed
 Policy writes               A descriptor between the address phase and the completion may see
                             the old or the new word
-Backlog                     Exact update at every edge, decisions at ``d - 6`` and status
-                            words at ``d``, saturating only at the end of each update
+Backlog                     Exact update at every edge, decisions at ``d - 6``, status words
+                            and withdrawn copies at ``d``, saturating only at the end of each
+                            update
 Words                       Fields of every copy and cancel, reserved bits 0, partners named
-                            both ways, both copies of a duplicate at one edge
+                            both ways
 Crossbar order              Every load of every output register at every edge, from the
-                            FIFO heads at ``d + 10``, the free registers, ``out{l}_stop`` of
-                            the edge before, the turn and the reservation of the slice that
-                            holds it
+                            look-ahead of the slices' buffers (decisions loadable from
+                            ``d + 10``), the free registers, ``out{l}_stop`` of the edge
+                            before, the link's cancel turn and the slice that it served last
+Withdrawal                  A cancel removes the oldest copy for its link with its flow and
+                            sequence number from its slice's look-ahead, that copy never
+                            appears, and a duplicate that sent one copy had the other
+                            withdrawn or lost to a core reset
 Cancels                     Loaded only when the rules allow it, in the order of their
-                            acknowledgments for each slice, never ahead of the copy
+                            acknowledgments for each slice, never ahead of the copy, and
+                            never later than the wait bound (section 1.6)
 Duplicate tracking          Base and map of every flow, one cancel per tracked
                             acknowledgment except a resolved one, LATE_COUNT
-Output credit               No slice accepts while 12 of its decisions are ahead of the
-                            FIFO's exit
+Output credit               No slice accepts while 12 of its decisions are outstanding, a
+                            decision stopping to count at the edge at which it finishes and
+                            at most one per slice and edge
 Latency                     Figure of the largest latency of decisions that the rules load
-                            at once, with ``out{l}_ready`` high at ``d + 11``
+                            on all their links at ``d + 10``, with ``out{l}_ready`` high at
+                            ``d + 11``
 Counters                    DROP_COUNT, LATE_COUNT and CANCEL_COUNT exact once the block has
                             been idle for 64 cycles, bounded otherwise
 Core reset                  No descriptor, feedback or status transfer and no output valid
@@ -159,7 +167,61 @@ trace. ``make model-check`` runs the workload and the pressure run with
 traces and fails on any difference. ``make model-check-corrupt`` changes the
 airtime of one copy in a copy of the workload trace under ``build/tb/``,
 and the model then reports that decision and the four later ones whose
-backlog it changed (5 differences), so the check is seen to fail.
+backlog it changed (5 differences), so the check is seen to fail. On the
+release 2.0 trace it reports 36 differences, among them the probes of the
+backlog experiment that the changed backlog moves to the other link.
+
+1.6 Crossbar replay
+-------------------
+
+The scoreboard and the model keep each slice's buffer as the list of its
+decisions in acceptance order, each with the links for which it still holds
+a copy. A decision can be loaded from ``d + 10``, and the first four
+decisions of the buffer form the look-ahead. At every edge, and for every
+link, the replay works through the following steps.
+
+1. A cancel seen on the link must be allowed by the link's cancel turn. It
+   withdraws the oldest copy for the link in its slice's look-ahead with
+   its flow and sequence number, if there is one, and gives the turn to
+   copies.
+2. A link that is free, takes no cancel and was not stopped at the edge
+   before must load the candidate (the oldest look-ahead entry with a copy
+   for it) of the first asking slice after the one that it served last. A
+   link that is not open, or that no look-ahead asks for, must load no copy.
+3. A copy loaded gives the link's turn to cancels and makes its slice the
+   one served last.
+4. Decisions that finished at this edge stop counting for the output
+   credit, one per slice and edge, and in each slice the oldest look-ahead
+   entry that finished before this edge leaves the buffer.
+
+After a core reset every link has served slice 3 last and its turn is with
+cancels. A descriptor that a core reset discards after its decision has
+entered the buffer still holds its place until the reset, with the links
+that the prediction gives it. A duplicate's copy that is never sent shows
+only as the partner named by the other copy, and its airtime is taken from
+the outcomes that match the sent copy. It is added to the backlog at
+``d + 6`` and taken off again in the update of its withdrawal. Where the
+allowed cost prefixes give that copy more than one airtime, the replay
+keeps one backlog for each, drops every backlog that a later decision
+rules out, and declares the backlog unknown until the next core reset only
+past 16 of them, with a line that says so. No run reached that limit.
+
+The cancel wait bound of the interface document is checked by the
+scoreboard alone. The bench does not see when a cancel enters its queue,
+so it takes the latest edge that the tracker allows. A bank takes its
+tracked acknowledgments in transfer order, each at the earliest one edge
+after its transfer and two edges after the bank's previous one, and only
+once fewer than four other cancels for the partner link can be queued or
+reserved, counting every cancel whose acknowledgment came earlier and that
+no load has taken. The banks' round robin can hold it three edges more, and
+its cancel enters the queue three edges after that, so an acknowledgment
+that waits for nothing gives an entry at ``f + 7`` against the earliest
+``f + 4``. From the latest entry edge the queue is known to hold a cancel,
+and a link that then passes a second free edge without loading a cancel,
+counted from that edge or from the link's last cancel load, fails the run
+with a ``cancel wait`` message. Because the entry edge is the latest
+possible, a cancel that entered earlier is held to a looser bound than the
+interface's.
 
 2 Runs
 ======
@@ -167,87 +229,95 @@ backlog it changed (5 differences), so the check is seen to fail.
 The bench has twelve runs, each named by its ``+test`` list, and a run
 executes its tests in order. The runs are given in the following table.
 
-============================================ ==========================================================
-Run                                          Covers
-============================================ ==========================================================
-``+test=workload``                           Duplicate-heavy traffic with all four descriptor streams
-                                             held valid, figures, backlog experiment, counters
-``+test=resets``                             Each reset alone in traffic, an access in the first cycle
-                                             after each, minimum lengths alone and together, a core
-                                             or fabric reset in every cycle of an AHB access and of
-                                             two back-to-back accesses, a core reset or ``trst_n`` in
-                                             each core cycle after BIST_CTRL's Update-DR, core and
-                                             fabric resets in ``test_mode``
-``+test=pressure,ready_edges``               Random valid and ready on every stream and random stops,
-                                             no eligible link, a link down, full windows and cancel
-                                             queues, cost, airtime, backlog and prediction saturated,
-                                             EDCA delays up to 48 units in every category, then each
-                                             bit of every EDCA delay set and clear against a
-                                             neighbour one unit below it, with zero-length probes,
-                                             acknowledgments for unknown and overwritten duplicates,
-                                             AHB errors, read-only registers, IDLE and BUSY, counter
-                                             clears, back-to-back accesses with errors among them;
-                                             then core resets at random points of the period
-``+test=tap_bist,bist_faults``               Blind IDCODE after ``trst_n`` in the first TCK cycle,
-                                             IDCODE after Test-Logic-Reset by TMS, BYPASS and unlisted
-                                             opcodes, scans with no shift, BIST in traffic with its
-                                             signature, accesses during BIST, BIST aborted by
-                                             ``trst_n`` and by the run bit, ``trst_n`` 6 to 13 core
-                                             cycles before BIST ends, back-to-back reads as BIST
-                                             closes the port; then one planted fault in each of the
-                                             12 macros in turn and a fault-free run (section 2.1)
-``+test=r1_misses,r3_out_of_order``          Misses and hits back to back, fixed latency; one flow's
-                                             32 duplicates acknowledged out of order
-``+test=r2_ack_burst,late_ack``              64 duplicate acknowledgments in a burst; acknowledgments
-                                             behind the window, window edges, a walk of 90
-                                             acknowledgments per slice that moves the window by small
-                                             and large steps with repeats, steps ahead that borrow
-                                             in the low six bits, a flow resuming at 3000 after a
-                                             core reset
-``+test=r4_policy,cancel_order,posted_read`` 40 policy accesses under saturated streams, then reads
-                                             right behind writes of the same word; cancels on a
-                                             stalled link; reads right behind posted writes with the
-                                             core clock at 1.3 ns (section 7.1)
-``+test=r5_drain,r10_conflict,held_turn``    Backlogs back to zero after duplicate traffic; every
-                                             slice on a stalled link 0, then each of the 16 sets of
-                                             stalled links and random sets, under copies and
-                                             duplicates on every link and pair, then for each set of
-                                             free output registers three heads on a stopped link
-                                             while the slice that holds the turn has none; then for
-                                             every pair of held links and every slice, a head that
-                                             waits behind a held cancel
-``+test=full_link,tracker_stop``             A link that frees entries only after its feedback;
-                                             the tracker model's counterexample
-``+test=window_victim,hits_only``            The window model's counterexample; throughput with
-                                             window hits alone
-``+test=lanes``                              One decision per cycle in every slice, each on its own
-                                             link
-``+test=dup_heavy``                          Sustained duplicate-heavy traffic on all four links,
-                                             output rates against their bound (section 3.1)
-============================================ ==========================================================
+================================================ ==========================================================
+Run                                              Covers
+================================================ ==========================================================
+``+test=workload``                               Duplicate-heavy traffic with all four descriptor streams
+                                                 held valid, figures, backlog experiment, counters
+``+test=resets``                                 Each reset alone in traffic, an access in the first cycle
+                                                 after each, minimum lengths alone and together, a core
+                                                 or fabric reset in every cycle of an AHB access and of
+                                                 two back-to-back accesses, a core reset or ``trst_n`` in
+                                                 each core cycle after BIST_CTRL's Update-DR, core and
+                                                 fabric resets in ``test_mode``
+``+test=pressure,ready_edges``                   Random valid and ready on every stream and random stops,
+                                                 no eligible link, a link down, full windows and cancel
+                                                 queues, cost, airtime, backlog and prediction saturated,
+                                                 EDCA delays up to 48 units in every category, then each
+                                                 bit of every EDCA delay set and clear against a
+                                                 neighbour one unit below it, with zero-length probes,
+                                                 acknowledgments for unknown and overwritten duplicates,
+                                                 AHB errors, read-only registers, IDLE and BUSY, counter
+                                                 clears, back-to-back accesses with errors among them;
+                                                 then core resets at random points of the period
+``+test=tap_bist,bist_faults``                   Blind IDCODE after ``trst_n`` in the first TCK cycle,
+                                                 IDCODE after Test-Logic-Reset by TMS, BYPASS and unlisted
+                                                 opcodes, scans with no shift, BIST in traffic with its
+                                                 signature, accesses during BIST, BIST aborted by
+                                                 ``trst_n`` and by the run bit, ``trst_n`` 6 to 13 core
+                                                 cycles before BIST ends, back-to-back reads as BIST
+                                                 closes the port; then one planted fault in each of the
+                                                 12 macros in turn and a fault-free run (section 2.1)
+``+test=r1_misses,r3_out_of_order``              Misses and hits back to back, fixed latency; one flow's
+                                                 32 duplicates acknowledged out of order
+``+test=r2_ack_burst,late_ack``                  64 duplicate acknowledgments in a burst; acknowledgments
+                                                 behind the window, window edges, a walk of 90
+                                                 acknowledgments per slice that moves the window by small
+                                                 and large steps with repeats, steps ahead that borrow
+                                                 in the low six bits, a flow resuming at 3000 after a
+                                                 core reset
+``+test=r4_policy,cancel_order,posted_read``     40 policy accesses under saturated streams, then reads
+                                                 right behind writes of the same word; cancels on a
+                                                 stalled link; reads right behind posted writes with the
+                                                 core clock at 1.3 ns (section 7.1)
+``+test=r5_drain,r10_conflict,held_turn``        Backlogs back to zero after duplicate traffic; every
+                                                 slice on a stalled link 0, then each of the 16 sets of
+                                                 stalled links and random sets, under copies and
+                                                 duplicates on every link and pair, then for each set of
+                                                 free output registers three heads on a stopped link
+                                                 while the slice that holds the turn has none; then for
+                                                 every pair of held links and every slice, a head that
+                                                 waits behind a held cancel
+``+test=full_link,tracker_stop,stopped_partner`` A link that frees entries only after its feedback;
+                                                 the tracker model's counterexample; a duplicate whose
+                                                 second link is stopped for 400 cycles
+``+test=window_victim,hits_only,full_stall``     The window model's counterexample; throughput with
+                                                 window hits alone; every link held with every buffer
+                                                 full, then released
+``+test=lanes,link_storm``                       One decision per cycle in every slice, each on its own
+                                                 link; every slice on link 2 at once
+``+test=dup_heavy``                              Sustained duplicate-heavy traffic on all four links,
+                                                 output rates against their bound (section 3.1)
+================================================ ==========================================================
 
 Each run takes a few thousand to about 160,000 ``clk_core`` cycles. The
 twelve runs together took between 7.0 s and 8.8 s in Verilator on a loaded
 machine, against the limit of 40 s, and ``tap_bist,bist_faults`` (3.3 s to
 4.5 s, 179 us simulated) and ``resets`` (1.1 s to 1.7 s) take most of it.
 The planted-fault sessions add 74 us of simulated time to the BIST run.
+On release 2.0, with the three tests of section 9.2, the twelve runs took
+11.8 s to 12.5 s in three sittings, ``tap_bist,bist_faults`` 5.9 s to 6.6 s
+of it.
 
 2.1 Planted faults
 ------------------
 
-The ``bist_faults`` test plants one fault in each macro in turn and runs
-BIST over the TAP for each as a tester would. BIST_CTRL is scanned to 0 and
-then to 1, BIST_STATUS is loaded, and its data register is scanned 2,150
-core cycles later and again while done reads 0. Each session must show
-done, the fail bit of the planted macro alone, and the combined signature
-that the March signature model gives for the same fault. A last session
-without a fault must show fail bits 0 and 0x68B1. Before the sessions the
-test checks the instruction capture, IDCODE and BYPASS, and that each of
-the 12 macro models has identified itself exactly once.
+The ``bist_faults`` test plants one fault at a time and runs BIST over the
+TAP for each as a tester would. BIST_CTRL is scanned to 0 and then to 1,
+BIST_STATUS is loaded, and its data register is scanned 2,150 core cycles
+later and again while done reads 0. Each session must show done, the fail
+bit of the planted macro alone, and the combined signature that the March
+signature model gives for the same fault. A last session without a fault
+must show fail bits 0 and 0x86BD. Before the sessions the test checks the
+instruction capture, IDCODE and BYPASS, that each of the 12 macro models
+has identified itself exactly once, and that the plan holds an ``af`` fault
+in every macro.
 
-The plan is given in the following table, in the order of the sessions. A
-is the faulty cell's address and O the aggressor's, and the kinds are those
-of Jacinth-MLS Test Access and Reset, section 2.5.
+The plan is given in the following table, in the order of the sessions.
+The first 12 sessions place a fault of a varied kind in each macro, and the
+last 10 place an ``af`` fault in each macro that has none among the first
+12. A is the faulty cell's address and O the aggressor's, and the kinds are
+those of Jacinth-MLS Test Access and Reset, section 2.5.
 
 ===== ================= =========== ====== ===== ====== ============================================
 Bit   Macro             Kind        A      Bit   O      Purpose
@@ -264,6 +334,16 @@ Bit   Macro             Kind        A      Bit   O      Purpose
 9     Bank 1            ``af``      0x02   ..    0xFE   Found only by the descending elements
 10    Bank 2            ``tf_up``   0x90   33    ..     Transition fault, odd bit
 11    Bank 3            ``cf1``     0x10   7     0x80   Found only by element 4
+0     Slice 0 cost      ``af``      0x00   ..    0xFF   First address, aggressor at the last
+1     Slice 0 policy    ``af``      0xC3   ..    0x3C   Found only by elements 2 and 3 (ascending)
+2     Slice 1 cost      ``af``      0x41   ..    0x42   Aggressor next above the victim
+3     Slice 1 policy    ``af``      0xFF   ..    0x00   Last address, aggressor at the first
+4     Slice 2 cost      ``af``      0x5B   ..    0xD2   Found only by the descending elements
+6     Slice 3 cost      ``af``      0x80   ..    0x7F   Aggressor next below the victim
+7     Slice 3 policy    ``af``      0x09   ..    0x90   Found only by the descending elements
+8     Bank 0            ``af``      0x33   ..    0xCC   Found only by the descending elements
+10    Bank 2            ``af``      0xE7   ..    0x18   Found only by elements 2 and 3 (ascending)
+11    Bank 3            ``af``      0x7E   ..    0x81   Found only by the descending elements
 ===== ================= =========== ====== ===== ====== ============================================
 
 A ``tf_up`` fault lies on an odd bit and a ``tf_down`` fault on an even
@@ -272,9 +352,45 @@ not depend on the macro's contents before BIST. The model runs every fault
 from four start states and refuses one whose result differs. The plan lives
 in the model, and ``model/march_signature.py --bench
 tb/jacinth_tb_bist.svh`` writes it with the expected fail bits and
-signatures into the bench, where the block says so. ``--check`` with the
-same file fails when the block is out of date, and ``--plan --ascending``
-shows which faults an all-upward test would miss.
+signatures, and the fault-free signature, into the bench, where the block
+says so. The generator also refuses a fault whose combined signature equals
+the fault-free one, because its session could not show that the signature
+sees the fault. ``--check`` with the same file fails when the block is out
+of date, and ``--plan --ascending`` shows which faults an all-upward test
+would miss.
+
+An ``af`` fault rewrites the whole victim word, and the lanes of that error
+cancelled in the plain exclusive-OR fold of release 1.1. The fold of
+release 2.0 multiplies each lane by its own power of the signature step
+(Jacinth-MLS Test Access and Reset, section 2.3), and the two reads that
+miss then change the signature. The combined signatures of the ``af``
+faults of the plan under both folds are given in the following table. They
+come from the March signature model (``--fold-table``), which computes the
+old fold with ``--xor-fold`` and stops if the fail bits differ between the
+folds.
+
+===== ================= ====== ====== ====== ========= =========
+Bit   Macro             A      O      Fail   XOR fold  Lane fold
+===== ================= ====== ====== ====== ========= =========
+..    No fault          ..     ..     0x000  0x68B1    0x86BD
+0     Slice 0 cost      0x00   0xFF   0x001  0x68B1    0xA469
+1     Slice 0 policy    0xC3   0x3C   0x002  0x68B1    0x6AEA
+2     Slice 1 cost      0x41   0x42   0x004  0x68B1    0x48BD
+3     Slice 1 policy    0xFF   0x00   0x008  0x68B1    0x8AD3
+4     Slice 2 cost      0x5B   0xD2   0x010  0x68B1    0x0A80
+5     Slice 2 policy    0x17   0xA9   0x020  0x68B1    0x3804
+6     Slice 3 cost      0x80   0x7F   0x040  0x68B1    0xF4B7
+7     Slice 3 policy    0x09   0x90   0x080  0x68B1    0x75C6
+8     Bank 0            0x33   0xCC   0x100  0x68B1    0x98DC
+9     Bank 1            0x02   0xFE   0x200  0x68B1    0x0DED
+10    Bank 2            0xE7   0x18   0x400  0x68B1    0xDE2E
+11    Bank 3            0x7E   0x81   0x800  0x68B1    0x19D7
+===== ================= ====== ====== ====== ========= =========
+
+Under the XOR fold every ``af`` fault shows the fault-free signature, and
+under the lane fold each gives a signature of its own. ``--plan`` with and
+without ``--xor-fold`` gives the same fail bits and missed reads for every
+fault of the plan.
 
 ``+sram_fault=MACRO,ADDR,BIT,KIND[,OTHER]`` plants one fault for a whole
 run of any test. MACRO is the fail bit or a name (``slice2.cost``,
@@ -282,7 +398,7 @@ run of any test. MACRO is the fail bit or a name (``slice2.cost``,
 print the fault at time 0. A field that cannot be read stops the run. The
 model's ``--fault`` option takes the same text. For example,
 ``+test=tap_bist +sram_fault=slice1.policy,0x10,3,sa1`` fails with fail
-bits 0x008 and signature 0x4192, as ``--fault slice1.policy,0x10,3,sa1``
+bits 0x008 and signature 0xF4BE, as ``--fault slice1.policy,0x10,3,sa1``
 predicts.
 
 3 Figures
@@ -294,8 +410,8 @@ slices, of the window's cycles less two for each feedback word of the slice
 that missed its forwarding window and one for each policy access. Misses are
 found by a model of the window with first-in, first-out replacement and the
 depth read from PARAM, so a hit costs nothing. The latency is the largest
-west-to-east latency of a decision that the crossbar rules load at
-``d + 10`` with its links ready at ``d + 11``. The backlog figure comes from
+west-to-east latency of a decision that the crossbar rules load on all its
+links at ``d + 10`` with those links ready at ``d + 11``. The backlog figure comes from
 an experiment at the ports. A decision X of length 1000 is sent to link 0
 while every slice streams probes of length 0 that may use links 0 and 1. A
 probe goes to link 1 once its prediction includes X, so the figure is the
@@ -319,8 +435,8 @@ backlog_cycles         <= 6     5
 ====================== ======== =========
 
 The remaining loss of the throughput comes from single idle cycles with 9 or
-10 decisions ahead of the FIFO's exit by the interface's count, which the
-text allows.
+10 decisions outstanding by the interface's count, which the text allows.
+Release 2.0 measures the same three values.
 
 3.1 Sustained duplicate load
 ----------------------------
@@ -341,38 +457,46 @@ four words per cycle. A decision therefore costs 1 + d + c words, where d is
 the share of duplicates and c the number of cancels per decision, and the
 four slices together can accept no more than 4 / (1 + d + c) descriptors per
 cycle. The output credit holds each slice to the rate at which its decisions
-leave the FIFO, so this is also the bound on the acceptance. The run fails
-if the average per slice exceeds 1 / (1 + d + c). It also fails below a floor
-taken from the crossbar order. With every output register free and no stop,
-the head of the slice that holds the turn is granted in every cycle in which
-no cancel takes one of its links, so the window must hold one accepted
-descriptor per cycle less one per cancel, less the 48 that the credit lets
-in ahead of their grants. The duplicate share must be at least 25%, and no
+finish, so this is also the bound on the acceptance. A copy that a cancel
+withdraws takes no word, so the run fails if the average per slice exceeds
+1 / (1 + d + c - w), where w is the share of decisions with a withdrawn
+copy, while the figure keeps the bound without w. With every output
+register free and no stop, a link of release 2.0 loads nothing only when no
+look-ahead asks for it, which the scoreboard checks at every edge. The run
+therefore also fails if any link-cycle of the window is closed, so that the
+figures measure the crossbar order and not the link model. The duplicate
+share must be at least 25%, and no
 feedback queue of the link model may exceed 32 words, which shows that the
 feedback ports keep pace with the copies. The figures are given in the
 following table.
 
-============================== ============================================== =========
-Figure                         Quantity                                       Measured
-============================== ============================================== =========
-dup_heavy_accept_permille      Descriptors accepted per slice, per 1000       390
+============================== ============================================== ======= =======
+Figure                         Quantity                                       1.1     2.0
+============================== ============================================== ======= =======
+dup_heavy_accept_permille      Descriptors accepted per slice, per 1000       390     537
                                cycles
-dup_heavy_bound_permille       Bound 1000 / (1 + d + c)                       599
-dup_heavy_link_permille        Words per link, per 1000 cycles                650
-dup_heavy_dup_permille         Duplicates per 1000 decisions                  335
-dup_heavy_cancel_permille      Cancels on all links, per 1000 cycles          517
-dup_heavy_feedback_permille    Feedback words per slice, per 1000 cycles      520
-============================== ============================================== =========
+dup_heavy_bound_permille       Bound 1000 / (1 + d + c)                       599     603
+dup_heavy_link_permille        Words per link, per 1000 cycles                650     860
+dup_heavy_dup_permille         Duplicates per 1000 decisions                  335     330
+dup_heavy_cancel_permille      Cancels on all links, per 1000 cycles          517     704
+dup_heavy_feedback_permille    Feedback words per slice, per 1000 cycles      520     684
+============================== ============================================== ======= =======
 
-The slices reach 65% of the bound, and the links carry a word in 65% of the
-cycles rather than in nearly every one. The scoreboard checks every load of
-every output register against the crossbar order, so this is the rate that
-the interface's rules give for this traffic. The classification of section
-3.2 finds the cause at the crossbar's heads. Link 3 carries the most words
-(7,643 against 5,442 on link 0), because the link model reports the copies
-of one cycle in link order, so the lower link's acknowledgment of a
-duplicate arrives first and its cancel goes to the higher link. The run
-takes 0.4 s to 0.7 s in Verilator.
+On release 1.1 the slices reached 65% of the bound, and the links carried a
+word in 65% of the cycles. Release 2.0 reaches 89% of the bound (537 of
+603), with a word on a link in 86% of the cycles, against 87.1% and 835 that
+the crossbar rate model gives for this organization. The scoreboard checks
+every load of every output register against the crossbar order, so this is
+the rate that the interface's rules give for this traffic. The remaining
+link-cycles are cancels (176 permille) and cycles in which the link's
+copies wait only behind the look-ahead (107 permille) or no slice holds a
+copy for it (32 permille), as section 3.2 shows. Of the 21,499 decisions of
+the window, 1,252 had a copy withdrawn. On release 1.1 link 3 carried the
+most words (7,643 against 5,442 on link 0), because the link model reports
+the copies of one cycle in link order, so the lower link's acknowledgment of
+a duplicate arrives first and its cancel goes to the higher link. On
+release 2.0 the links carry between 8,459 and 8,683 words each. The run
+takes 0.7 s to 1.3 s in Verilator.
 
 3.2 Classification of idle links
 --------------------------------
@@ -385,19 +509,54 @@ for every decision, the reference prediction of each link and the backlog
 that it saw. Pairs of single copies on one link are counted when they come
 from different slices at one edge (same cycle) or from one slice within five
 edges (own lag), and each pair is a tie, near-equal (within 1/16) or clear.
-Each link-cycle is counted once as a copy, a cancel, unasked by every head,
-reserved for the turn slice's waiting head, or asked by a head that waits
-on another link or on priority. ``BENCH_RTL_DIR`` and ``BENCH_TB_DIR`` take
+Each link-cycle is counted once in the first of the classes of the
+following table that applies.
+
+=========== =====================================================================
+Class       Link-cycle
+=========== =====================================================================
+copy        A copy is loaded
+cancel      A cancel is loaded
+closed      The output register is held, or ``out{l}_stop`` was high at the edge
+            before
+beyond      No look-ahead asks for the link, but entries past the first four
+            of some slice hold copies for it
+unasked     No slice holds a buffered copy for the link
+=========== =====================================================================
+
+An open link that a look-ahead asks for always loads a copy, so no other class
+remains. Release 1.1 counted reserved, reserved_cancel, blocked and
+blocked_cancel in place of beyond, and closed after unasked. The CLASS lines
+keep their names and the keys that both releases share, so the lines of the
+two releases can be set side by side. ``BENCH_RTL_DIR`` and ``BENCH_TB_DIR`` take
 a patched copy of the RTL or the testbench. The classification was seen to
 change as it must on a scratch copy whose records put every decision on
 link 0 (every same-cycle pair shared) or on the slice's own index (none
 shared).
 
-In the sustained window no pair is a tie, the four heads ask for 2.9 links
-on average, and 209 permille of link-cycles are asked by no head, 111 are
-asked by a head that waits on another link, and 29 are reserved for a head
-whose other link a cancel took. The run record Duplicate-heavy link use
-gives the tables and the rules that were tried.
+On release 1.1, in the sustained window no pair was a tie, the four heads
+asked for 2.9 links on average, and 209 permille of link-cycles were asked
+by no head, 111 were asked by a head that waited on another link, and 29
+were reserved for a head whose other link a cancel took. The run record
+Duplicate-heavy link use gives the tables and the rules that were tried.
+
+The lines of release 2.0 are given in the following table, in permille of
+the window's link-cycles. No link-cycle is closed in any of the three
+windows, and no pair is a tie in the sustained ones.
+
+=========== ====== ====== ======= ====== ======= =====================
+Window      Copy   Cancel Unasked Closed Beyond  Links asked, mean
+=========== ====== ====== ======= ====== ======= =====================
+dup_heavy   684    176    32      0      107     3.3
+workload    318    78     602     0      0       1.3
+dup_skew    674    172    41      0      112     3.3
+=========== ====== ====== ======= ====== ======= =====================
+
+The look-ahead asks for 3.3 links on average in the sustained windows,
+against 2.9 for the 1.1 heads. About a tenth of the link-cycles still idle
+because the link's copies wait behind the first four entries, and link 0 of
+``dup_skew``, the cheapest, carries 948 words per 1,000 cycles against 756
+on link 3.
 
 4 Review findings and cases
 ===========================
@@ -440,6 +599,15 @@ Crossbar turn of a held link             ``held_turn``               For every p
                                                                      cancel
 Read behind a posted write               ``posted_read``             48 pairs with the core clock at 1.3 ns, every read
                                                                      returns the new word (section 7.1)
+2.0 link chosen by every slice           ``link_storm``              All four slices on link 2 for 800 cycles, a word
+                                                                     on link 2 in every cycle, copies by slice within
+                                                                     4 of each other
+2.0 duplicate with a stopped partner     ``stopped_partner``         Link 1 stopped for 400 cycles, every copy for it
+                                                                     withdrawn, later copies for link 0 pass it
+2.0 every buffer full                    ``full_stall``              Every link held for 500 cycles, no acceptance in the
+                                                                     last 300 with 12 decisions outstanding per slice
+2.0 cancel wait bound                    every run                   A cancel kept back while a slice asks for its link
+                                                                     fails 10 of the 12 runs (section 9)
 ======================================== =========================== =====================================================
 
 R11 and R12 are timing findings and are answered by sign-off timing, not by
@@ -456,8 +624,10 @@ Point                                       Accepted
 =========================================== ======================================================================
 Transfers at the third edge after a fall    A transfer at that edge is accepted; none from the fourth
 Output valid at the fourth edge             A word may still be transferred at that edge
-Turns after a core reset                    The slice turn and each link's cancel turn start unknown
-Time from acknowledgment to cancel          Any; cancels are taken as seen, checked for order and legality
+Turns after a core reset                    Every link serves slice 0 first with its turn at cancels; the
+                                            sweep after the reset hides the edge at which the reset landed
+Time from acknowledgment to cancel          At least four edges to the queue; the latest entry is bounded
+                                            from the tracker's own timing (section 1.6)
 Cancels of different slices on one link     Any interleaving, each slice in its own order
 Drops in the output credit                  Not counted against the 12
 Counter latency                             Exact only after 64 idle cycles
@@ -476,12 +646,10 @@ Drained airtime of 2^19 ns or more          A copy's airtime of 2^19 ns or more 
 The bench does not check scan, since the chains exist only in the netlist;
 a separate shift simulation covers them. Counter wrap, a backlog held at its
 limit for long, and sequence numbers that wrap within one flow are not
-reached in runs of this length. The moment at which a cancel enters its
-queue is not specified, so a copy loaded while a waiting cancel held the
-turn cannot be told from one loaded before the cancel arrived. The bench
-therefore also passes a crossbar in which cancels give way to the turn
-slice's head (attempt 3 of the run record Duplicate-heavy link use). Of
-``test_mode`` only the bypass of the reset synchronizers is checked, with
+reached in runs of this length. The cancel wait bound is checked from the
+latest edge at which the tracker can have queued a cancel (section 1.6), so
+a crossbar that holds a cancel back by fewer edges than the tracker's slack
+passes. Of ``test_mode`` only the bypass of the reset synchronizers is checked, with
 the block idle.
 
 7 Coverage and mutants
@@ -717,8 +885,138 @@ stuck, the rank added or reversed, or left out of the comparison) to the
 links share a rank, so the two comparisons never differ. The four-state simulator was not
 run on the 1.1 copies, and neither were other seeds or periods.
 
-9 Targets
-=========
+9 Release 2.0
+=============
+
+Release 2.0 changes the top's crossbar (Jacinth-MLS Interface, section
+4.5). Every link loads its output register on its own from the look-ahead
+of each slice's buffer, a duplicate's copies can leave at different edges,
+a cancel withdraws a copy that is still buffered, and the backlog takes a
+withdrawn copy's airtime off at the edge of its withdrawal (section 4.2 of
+the same document). The scoreboard and the reference model replay the new
+order as section 1.6 describes, and the output credit counts a decision
+until the edge at which it finishes. The prediction, the tracker, the
+figures and their formats are unchanged, and so is the stimulus of every
+run.
+
+9.1 Changed expectations
+------------------------
+
+The release 2.0 bench was run on the release 1.1 RTL (release 1.0's
+crossbar with the 1.1 tie order) to find the runs whose expected output
+changes. It passes only ``r1_misses,r3_out_of_order``, whose decisions
+never meet at a link, and the ``lanes`` test, whose slices each have a link
+of their own, passes within its run. The others change as given in the
+following table, where each reason is the first that the run shows.
+
+============================================ ==========================================================
+Run                                          Why the expected output changes
+============================================ ==========================================================
+``+test=workload``                           Copies of different slices meet on a link, which now
+                                             serves them by its own round robin; 4 copies withdrawn
+``+test=resets``                             The same in the traffic around each reset; decisions
+                                             that a reset discards hold their places until it lands
+``+test=pressure,ready_edges``               Random stops and ready split duplicates; 156 copies
+                                             withdrawn
+``+test=tap_bist,bist_faults``               Traffic before and after BIST meets on the links; 55
+                                             copies withdrawn
+``+test=r2_ack_burst,late_ack``              Two slices' copies meet on link 1 at one edge
+``+test=r4_policy,cancel_order,posted_read`` Saturated streams meet on the links, and on the stalled
+                                             link 1 of ``cancel_order`` later copies for link 0 pass
+                                             the waiting duplicates
+``+test=r5_drain,r10_conflict,held_turn``    Every slice on the stalled link 0 now takes it in turn,
+                                             and the stall patterns split duplicates; 94 copies
+                                             withdrawn
+``+test=full_link,tracker_stop``             Slices meet on links 0 and 1, and the held link 1
+                                             splits duplicates, whose copies for it are withdrawn
+``+test=window_victim,hits_only``            Copies of the four slices meet on the links in
+                                             ``hits_only``
+``+test=dup_heavy``                          Every link-cycle, and the figures of section 3.1
+============================================ ==========================================================
+
+The figures of the workload run keep their values (997, 11 and 5), and the
+held link of ``held_turn`` still loads the waiting copy at the edge at which
+it frees. The release 1.1 bench was not run on the release 2.0 RTL.
+
+9.2 New runs
+------------
+
+Three tests cover the review cases of the change. Each is appended to a
+run of section 2, as given in the following table.
+
+=================== ================================================ ================================================
+Test                Run                                              Shown by
+=================== ================================================ ================================================
+``link_storm``      ``+test=lanes,link_storm``                       800 words on link 2 in 800 cycles, copies by
+                                                                     slice 159, 159, 160 and 160
+``stopped_partner`` ``+test=full_link,tracker_stop,stopped_partner`` 40 duplicates, each copy for link 1 withdrawn and
+                                                                     each passed by a later copy for link 0
+``full_stall``      ``+test=window_victim,hits_only,full_stall``     No acceptance in the last 300 held cycles, with
+                                                                     12 decisions outstanding in every slice
+=================== ================================================ ================================================
+
+The order, the withdrawals and the absence of loss are checked by the
+scoreboard in all three. The ``resets`` and ``tap_bist`` runs still pass.
+Their crossbar checks are the load order before and after each core reset
+and each BIST session, the decisions that a core reset discards while they
+hold their places in the buffer, the order of every link after a reset
+(slice 0 first, turn with cancels) and after BIST (unchanged), and, at the
+sweep that ends BIST, buffers and cancel queues that owe nothing.
+
+9.3 Cancel wait bound
+---------------------
+
+The bound of section 1.6 was seen to fail on a crossbar whose cancels wait
+while any slice asks for their link and the link is not stopped
+(``tests/cases/xbar/cancel_yield.patch``), with the following commands.
+
+::
+
+    rm -rf build/h-tb/bad_rtl
+    cp -r rtl build/h-tb/bad_rtl
+    patch -p2 -d build/h-tb/bad_rtl < tests/cases/xbar/cancel_yield.patch
+    make bench SIM_BUILD=build/h-tb/bad BENCH_RTL_DIR=build/h-tb/bad_rtl
+
+Ten of the twelve runs fail, and ``r1_misses,r3_out_of_order`` and
+``r2_ack_burst,late_ack`` pass, since no cancel of theirs meets a link that
+a slice asks for. Every error of the failing runs is a cancel wait, except
+one in ``dup_heavy``, whose feedback queue reached 2,638 words behind the
+waiting cancels. The first error of ``r5_drain,r10_conflict,held_turn``,
+which passes on the release 2.0 RTL, reads as follows.
+
+::
+
+    cancel wait on link 1: queue held a cancel from edge 1220 (flow 533 seq 0
+    at the latest), edge 1222 is the second free edge since and loaded no cancel
+
+The counts are given in the following table.
+
+============================================ ====== ============
+Run                                          Errors Cancel waits
+============================================ ====== ============
+``+test=workload``                           18     18
+``+test=resets``                             23     23
+``+test=pressure,ready_edges``               754    754
+``+test=tap_bist,bist_faults``               227    227
+``+test=r4_policy,cancel_order,posted_read`` 13     13
+``+test=r5_drain,r10_conflict,held_turn``    234    234
+``+test=full_link,tracker_stop,...``         40     40
+``+test=window_victim,hits_only,...``        66     66
+``+test=lanes,link_storm``                   514    514
+``+test=dup_heavy``                          1049   1048
+============================================ ====== ============
+
+9.4 Not run
+-----------
+
+The four-state simulator, other seeds and periods, the coverage of section
+7.1 and the sign-off command's mutants were not run on the release 2.0
+bench. The reference
+model does not check the cancel wait bound, which the scoreboard alone
+checks.
+
+10 Targets
+==========
 
 The targets are given in the following table.
 

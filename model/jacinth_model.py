@@ -22,8 +22,10 @@ TRACK_WIDTH = 52
 COUNT_LAG = 64
 POLICY_RESET = 0x0000000F
 COST_RESET = 0x0800
-FIFO_DEPTH = 12
+BUFFER_DEPTH = 12
+LOOKAHEAD_DEPTH = 4
 LATENCY_LOAD = 10
+BACKLOG_ALTERNATIVES = 256
 
 SINGLE, DUP, CANCEL, DROP = 0, 1, 2, 3
 COUNTERS = ("DROP_COUNT", "LATE_COUNT", "CANCEL_COUNT")
@@ -46,17 +48,21 @@ def airtime(length, cost):
     return min(TIME_MAX, (length * cost) >> 8)
 
 
-def predict(policy, length, costs, backlog, up, delays):
+def predict(policy, length, costs, backlog, up, delays, tie_start):
     """Outcome as (kind, {link: airtime}) for one policy and one cost vector."""
     air = [airtime(length, costs[link]) for link in range(4)]
     predicted = [min(TIME_MAX, delays[link] * 32 + backlog[link] + air[link]) for link in range(4)]
     eligible = [link for link in range(4) if policy >> link & 1 and up[link]]
     if not eligible:
         return (DROP, {})
-    best = min(eligible, key=lambda link: (predicted[link], link))
+
+    def rank(link):
+        return (predicted[link], (link - tie_start) % 4)
+
+    best = min(eligible, key=rank)
     if not policy >> 4 & 1 or len(eligible) < 2:
         return (SINGLE, {best: air[best]})
-    second = min((link for link in eligible if link != best), key=lambda link: (predicted[link], link))
+    second = min((link for link in eligible if link != best), key=rank)
     return (DUP, {best: air[best], second: air[second]})
 
 
@@ -160,7 +166,8 @@ class Model:
 
     # ------------------------------------------------------------ state
     def reset_state(self, edge):
-        self.backlog = [0] * 4
+        self.backlogs = [((0, 0, 0, 0), ())]
+        self.release = [[] for _ in range(4)]
         self.backlog_known = True
         self.epoch = edge
         self.up = [False] * 4
@@ -168,9 +175,9 @@ class Model:
         self.init_cost = COST_RESET
         self.sweep(COST_RESET)
         self.expected = [[[] for _ in range(4)] for _ in range(4)]
-        self.fifo = [[] for _ in range(4)]
-        self.turns = {0, 1, 2, 3}
-        self.link_turn = [None] * 4
+        self.buffer = [[] for _ in range(4)]
+        self.last = [3] * 4
+        self.link_turn = ["cancel"] * 4
         self.events = [[] for _ in COUNTERS]
         self.cleared = [(edge, edge) for _ in COUNTERS]
 
@@ -186,7 +193,9 @@ class Model:
     def attach_loads(self):
         by_handle = {}
         for index, desc in enumerate(self.trace.descs):
-            desc.update(index=index, words=[], fate=None, drop_allowed=False)
+            desc.update(index=index, words=[], fate=None, drop_allowed=False, unseen=None, left=set(),
+                        done=None, leave=None, released=None, withdrawn=None, withdrawn_edge=None,
+                        partner_lost=False)
             by_handle[(desc["slice"], bits(desc["data"], 65, 34))] = index
         self.by_handle = by_handle
         self.dup_loads = {}
@@ -225,19 +234,25 @@ class Model:
                 first, second = words
                 if bits(first["word"], 1, 0) != DUP or bits(second["word"], 1, 0) != DUP:
                     self.differ(f"descriptor accepted at {desc['edge']} has two copies that are not duplicates")
-                if first["edge"] != second["edge"]:
-                    self.differ(f"duplicate of descriptor accepted at {desc['edge']} loaded at {first['edge']} and {second['edge']}")
                 if bits(first["word"], 3, 2) != second["link"] or bits(second["word"], 3, 2) != first["link"]:
                     self.differ(f"duplicate of descriptor accepted at {desc['edge']} names wrong partners")
-            if len(words) == 1 and bits(words[0]["word"], 1, 0) == DUP:
-                self.differ(f"duplicate of descriptor accepted at {desc['edge']} has one copy")
 
     def outcome_of(self, desc):
+        """Outcome as seen, with None as the airtime of a duplicate's copy that never left."""
         words = desc["words"]
         if not words:
             return (DROP, {})
         kind = bits(words[0]["word"], 1, 0)
-        return (kind, {load["link"]: bits(load["word"], 91, 72) for load in words})
+        outcome = {load["link"]: bits(load["word"], 91, 72) for load in words}
+        if kind == DUP and len(words) == 1:
+            outcome[bits(words[0]["word"], 3, 2)] = desc["unseen"]
+        return (kind, outcome)
+
+    @staticmethod
+    def matches(seen, allowed):
+        if seen[0] != allowed[0] or set(seen[1]) != set(allowed[1]):
+            return False
+        return all(time is None or time == allowed[1][link] for link, time in seen[1].items())
 
     # ------------------------------------------------------------ decisions
     def check_decision(self, desc, inflight):
@@ -250,29 +265,47 @@ class Model:
             _, link, sample = pending.pop(0)
             self.costs[flow][link] = cost_update(self.costs[flow][link], sample)
         usable = sum(1 for update in pending if update[0] <= edge - 2)
+        tie_start = (bits(data, 7, 0) + bits(data, 19, 8)) % 4
         policies = [self.policy[flow]]
         if inflight and inflight[0] == flow and inflight[1] != self.policy[flow]:
             policies.append(inflight[1])
-        allowed = []
-        for policy in policies:
-            category = access_category(bits(policy, 11, 8))
-            delays = [self.delay[link][category] for link in range(4)]
-            costs = list(self.costs[flow])
-            for count in range(usable + 1):
-                if count:
-                    _, link, sample = pending[count - 1]
-                    costs[link] = cost_update(costs[link], sample)
-                allowed.append(predict(policy, length, costs, self.backlog, self.up, delays))
+        # Outcomes for every backlog that the unsent copies allow
+        outcomes = []
+        for backlog, _ in self.backlogs:
+            allowed = []
+            for policy in policies:
+                category = access_category(bits(policy, 11, 8))
+                delays = [self.delay[link][category] for link in range(4)]
+                costs = list(self.costs[flow])
+                for count in range(usable + 1):
+                    if count:
+                        _, link, sample = pending[count - 1]
+                        costs[link] = cost_update(costs[link], sample)
+                    allowed.append(predict(policy, length, costs, backlog, self.up, delays, tie_start))
+            outcomes.append(allowed)
+        allowed = [outcome for group in outcomes for outcome in group]
         seen = self.outcome_of(desc)
         desc["drop_allowed"] = any(kind == DROP for kind, _ in allowed)
         if seen[0] == DROP:
             desc["fate"] = "drop" if desc["drop_allowed"] else "lost"
+            if desc["fate"] == "lost" and allowed[-1][0] != DROP:
+                desc["lost_links"] = set(allowed[-1][1])
             return
         desc["fate"] = "sent"
+
+        # A copy that never left adds each airtime that a matching outcome gives it
+        unseen = [link for link, time in seen[1].items() if time is None]
+        if unseen:
+            desc["unseen_link"] = unseen[0]
+            desc["unseen_options"] = sorted({outcome[1][unseen[0]] for outcome in allowed if self.matches(seen, outcome)})
         if not self.backlog_known:
             return
         self.checks += 1
-        if seen not in allowed:
+        alive = [backlog for backlog, group in zip(self.backlogs, outcomes)
+                 if any(self.matches(seen, outcome) for outcome in group)]
+        if alive:
+            self.backlogs = alive
+        else:
             self.differ(f"edge {edge}: slice {slice_} flow {bits(data, 7, 0)} seq {bits(data, 19, 8)} "
                         f"decided {seen}, allowed {sorted(set(map(str, allowed)))[:6]}")
 
@@ -296,18 +329,52 @@ class Model:
         self.expected[slice_][bits(data, 11, 10)].append((flow, seq, edge))
 
     # ------------------------------------------------------------ crossbar
+    def links_of(self, desc):
+        if not desc["words"]:
+            return set(desc.get("lost_links", ()))
+        return set(self.outcome_of(desc)[1])
+
+    def arrived(self, slice_, edge):
+        descs = self.trace.descs
+        count = 0
+        while count < len(self.buffer[slice_]) and descs[self.buffer[slice_][count]]["edge"] + LATENCY_LOAD <= edge:
+            count += 1
+        return count
+
+    def leaving(self, slice_, edge):
+        """Place of the entry that leaves the buffer at this edge, or None."""
+        descs = self.trace.descs
+        for place in range(min(LOOKAHEAD_DEPTH, self.arrived(slice_, edge))):
+            desc = descs[self.buffer[slice_][place]]
+            if not desc["left"] and desc["done"] < edge:
+                return place
+        return None
+
+    def gone(self, desc, link, edge):
+        desc["left"].discard(link)
+        if not desc["left"]:
+            desc["done"] = edge
+
     def crossbar(self, edge, loads):
         descs = self.trace.descs
         ready, stop, valid, xfer = self.edge_table[edge]
         stop_before = self.edge_table[edge - 1][1] if edge > 0 else 0
         free = [not (valid >> link & 1) or bool(xfer >> link & 1) for link in range(4)]
-        heads = [None] * 4
-        need = [set() for _ in range(4)]
+
+        # Look-ahead and candidates
+        windows = []
+        candidate = [[None] * 4 for _ in range(4)]
+        leaving = []
         for slice_ in range(4):
-            if self.fifo[slice_] and descs[self.fifo[slice_][0]]["edge"] + LATENCY_LOAD <= edge:
-                heads[slice_] = self.fifo[slice_][0]
-                need[slice_] = {load["link"] for load in descs[heads[slice_]]["words"]}
-        asked = set().union(*need)
+            window = self.buffer[slice_][:min(LOOKAHEAD_DEPTH, self.arrived(slice_, edge))]
+            windows.append(window)
+            leaving.append(self.leaving(slice_, edge))
+            for index in window:
+                for link in descs[index]["left"]:
+                    if candidate[slice_][link] is None:
+                        candidate[slice_][link] = index
+        asked = {link for link in range(4) if any(candidate[slice_][link] is not None for slice_ in range(4))}
+
         cancels = set()
         copies = {}
         for load in loads:
@@ -317,57 +384,74 @@ class Model:
             if bits(word, 1, 0) == CANCEL:
                 cancels.add(link)
                 self.check_cancel(edge, link, word, stop_before, asked)
+                self.withdraw(edge, link, word, windows)
             elif bits(word, 1, 0) in (SINGLE, DUP):
                 key = (bits(word, 13, 12), bits(word, 71, 40))
                 if key in self.by_handle:
                     copies[link] = self.by_handle[key]
-        open_links = {link for link in range(4) if free[link] and link not in cancels and not stop_before >> link & 1}
-        granted = set()
-        for link, index in copies.items():
-            slice_ = descs[index]["slice"]
-            if heads[slice_] != index:
-                self.differ(f"edge {edge}: copy of slice {slice_} accepted at {descs[index]['edge']} "
-                             f"loaded on link {link} out of crossbar order")
-                if index in self.fifo[slice_]:
-                    self.fifo[slice_].remove(index)
+
+        # Each open link takes the candidate of the first asking slice after the one it served last
+        for link in range(4):
+            expected = None
+            if free[link] and link not in cancels and not stop_before >> link & 1:
+                for step in range(1, 5):
+                    expected = candidate[(self.last[link] + step) % 4][link]
+                    if expected is not None:
+                        break
+            index = copies.get(link)
+            if index != expected:
+                seen = "nothing" if index is None else f"slice {descs[index]['slice']} accepted at {descs[index]['edge']}"
+                want = "nothing" if expected is None else f"slice {descs[expected]['slice']} accepted at {descs[expected]['edge']}"
+                self.differ(f"edge {edge}: link {link} loaded {seen}, crossbar order gives {want}")
+            if index is None:
                 continue
-            if stop_before >> link & 1:
-                self.differ(f"edge {edge}: copy loaded on link {link} with out{link}_stop high at the edge before")
-            granted.add(slice_)
-        turns = set()
-        always = {0, 1, 2, 3}
-        for turn in self.turns:
-            claimed, reserved, predicted = set(), set(), set()
-            for step in range(4):
-                slice_ = (turn + step) % 4
-                if heads[slice_] is None:
+            desc = descs[index]
+            if link not in desc["left"]:
+                if desc["withdrawn"] == link:
+                    self.differ(f"edge {edge}: copy of descriptor accepted at {desc['edge']} on link {link} after its cancel withdrew it")
+                continue
+            self.gone(desc, link, edge)
+            self.last[link] = desc["slice"]
+            self.link_turn[link] = "cancel"
+
+        # Latency of entries loaded at once on all their links
+        for slice_ in range(4):
+            for index in windows[slice_]:
+                desc = descs[index]
+                if edge != desc["edge"] + LATENCY_LOAD or edge + 1 >= len(self.edge_table):
                     continue
-                links = need[slice_]
-                if links <= open_links and not links & claimed and (step == 0 or not links & reserved):
-                    predicted.add(slice_)
-                    claimed |= links
-                elif step == 0:
-                    reserved = set(links)
-            always &= predicted
-            if predicted == granted:
-                turns.add((turn + 1) % 4 if heads[turn] is None or turn in predicted else turn)
-        if not turns:
-            waiting = [(slice_, descs[heads[slice_]]["edge"]) for slice_ in range(4) if heads[slice_] is not None]
-            self.differ(f"edge {edge}: crossbar loaded slices {sorted(granted)}, heads {waiting}, open {sorted(open_links)}")
-            turns = {0, 1, 2, 3}
-        self.turns = turns
-        for slice_ in always:
-            desc = descs[heads[slice_]]
-            if edge == desc["edge"] + LATENCY_LOAD and edge + 1 < len(self.edge_table):
-                if all(self.edge_table[edge + 1][0] >> load["link"] & 1 for load in desc["words"]):
-                    done = max(load["xfer"] for load in desc["words"])
+                links = self.links_of(desc)
+                if len(desc["words"]) != len(links) or any(load["edge"] != edge for load in desc["words"]):
+                    continue
+                if all(self.edge_table[edge + 1][0] >> link & 1 for link in links):
                     if min(load["xfer"] for load in desc["words"]) >= 0:
                         self.uncontended += 1
-                        self.latency = max(self.latency, done - desc["edge"])
-        for slice_ in granted:
-            index = self.fifo[slice_].pop(0)
-            for load in descs[index]["words"]:
-                self.link_turn[load["link"]] = "cancel"
+                        self.latency = max(self.latency, max(load["xfer"] for load in desc["words"]) - desc["edge"])
+
+        # Finished decisions stop counting, one per slice and edge
+        for slice_ in range(4):
+            self.release[slice_] += [index for index in self.buffer[slice_]
+                                     if not descs[index]["left"] and descs[index]["done"] == edge]
+            if self.release[slice_]:
+                descs[self.release[slice_].pop(0)]["released"] = edge
+
+        # One finished entry per slice leaves
+        for slice_ in range(4):
+            if leaving[slice_] is not None:
+                descs[self.buffer[slice_].pop(leaving[slice_])]["leave"] = edge
+
+    def withdraw(self, edge, link, word, windows):
+        flow, seq = bits(word, 13, 4), bits(word, 25, 14)
+        slice_ = flow >> 8
+        for index in windows[slice_]:
+            desc = self.trace.descs[index]
+            if link in desc["left"] and bits(desc["data"], 7, 0) == flow & 255 and bits(desc["data"], 19, 8) == seq:
+                desc["withdrawn"] = link
+                desc["withdrawn_edge"] = edge
+                if any(load["link"] == link for load in desc["words"]):
+                    self.differ(f"edge {edge}: cancel withdrew the copy of descriptor accepted at {desc['edge']} on link {link}, which was sent")
+                self.gone(desc, link, edge)
+                return
 
     def check_cancel(self, edge, link, word, stop_before, asked):
         flow, seq = bits(word, 13, 4), bits(word, 25, 14)
@@ -422,12 +506,13 @@ class Model:
         cost_next = 0
         for edge in range(trace.last_edge):
             if edge in reset_edges:
-                for fifo in self.fifo:
-                    for index in fifo:
-                        trace.descs[index]["fate"] = "lost"
+                for buffer in self.buffer:
+                    for index in buffer:
+                        if trace.descs[index]["left"]:
+                            trace.descs[index]["partner_lost"] = True
                 self.reset_state(edge)
             if edge in sweeps:
-                if any(self.fifo) or any(queue for row in self.expected for queue in row):
+                if any(self.buffer) or any(queue for row in self.expected for queue in row):
                     self.differ(f"edge {edge}: decisions or cancels still owed when the ports reopen")
                 self.sweep(self.init_cost)
 
@@ -445,20 +530,47 @@ class Model:
                 self.init_cost = cost_writes[cost_next][1] & 0xFFFF
                 cost_next += 1
 
-            # Backlog
+            # Output registers, ahead of the backlog, which takes off the copies withdrawn at this edge
+            self.crossbar(edge, by_edge.get(("load", edge), []))
+
+            # Backlog: each alternative keeps the airtime it chose for an unsent copy until its withdrawal
             added = [0] * 4
             drained = [0] * 4
+            extras = [((0, 0, 0, 0), ())]
             for desc in by_edge.get(("desc", edge - 6), []):
                 if desc["edge"] < self.epoch:
                     continue
                 if desc["fate"] == "sent":
                     for link, time in self.outcome_of(desc)[1].items():
-                        added[link] += time
+                        added[link] += time or 0
+                    if "unseen_link" in desc:
+                        link = desc["unseen_link"]
+                        extras = [(tuple(extra[other] + (time if other == link else 0) for other in range(4)),
+                                   picks + ((desc["index"], time),))
+                                  for extra, picks in extras for time in desc["unseen_options"] or [0]]
                 elif desc["fate"] == "lost":
                     self.backlog_known = False
             for _, link, data in by_edge.get(("st", edge), []):
                 drained[link] = bits(data, 18, 0)
-            self.backlog = [min(TIME_MAX, max(0, self.backlog[link] + added[link] - drained[link])) for link in range(4)]
+            backlogs = []
+            for backlog, kept in self.backlogs:
+                for extra, picks in extras:
+                    change = [added[link] + extra[link] - drained[link] for link in range(4)]
+                    remaining = []
+                    for index, time in kept + picks:
+                        desc = trace.descs[index]
+                        if desc["withdrawn_edge"] == edge:
+                            change[desc["unseen_link"]] -= time
+                        else:
+                            remaining.append((index, time))
+                    item = (tuple(min(TIME_MAX, max(0, backlog[link] + change[link])) for link in range(4)),
+                            tuple(remaining))
+                    if item not in backlogs:
+                        backlogs.append(item)
+            if len(backlogs) > BACKLOG_ALTERNATIVES and self.backlog_known:
+                print(f"model-check: backlog unknown from edge {edge}, {len(backlogs)} alternatives")
+                self.backlog_known = False
+            self.backlogs = backlogs[:BACKLOG_ALTERNATIVES]
 
             # Link state
             for _, link, data in by_edge.get(("st", edge), []):
@@ -471,11 +583,12 @@ class Model:
                 slice_ = desc["slice"]
                 if desc["fate"] == "drop":
                     self.events[0].append(edge)
-                if desc["fate"] == "sent":
-                    ahead = sum(1 for index in self.fifo[slice_] if trace.descs[index]["words"][0]["edge"] > edge)
-                    if ahead >= FIFO_DEPTH:
-                        self.differ(f"edge {edge}: slice {slice_} accepted with {ahead} decisions ahead of the FIFO's exit")
-                    self.fifo[slice_].append(desc["index"])
+                if desc["fate"] == "sent" or desc.get("lost_links"):
+                    held = sum(1 for index in self.buffer[slice_] if trace.descs[index]["released"] is None)
+                    if held >= BUFFER_DEPTH:
+                        self.differ(f"edge {edge}: slice {slice_} accepted with {held} decisions outstanding")
+                    desc["left"] = self.links_of(desc)
+                    self.buffer[slice_].append(desc["index"])
                 for number, (start, end, _) in enumerate(trace.windows):
                     if start <= edge < end:
                         self.accepted[number][slice_] += 1
@@ -496,7 +609,6 @@ class Model:
                         self.misses[number][slice_] += 1
                 self.track(edge, slice_, data)
 
-            self.crossbar(edge, by_edge.get(("load", edge), []))
             for record in by_edge.get(("count", edge), []):
                 self.check_count(record)
 
@@ -509,6 +621,9 @@ class Model:
                        for fall, _ in trace.resets)
             if not desc["words"] and not desc["drop_allowed"] and not lost:
                 self.differ(f"descriptor accepted at {desc['edge']} on slice {desc['slice']} never sent")
+            if (len(desc["words"]) == 1 and bits(desc["words"][0]["word"], 1, 0) == DUP
+                    and desc["withdrawn"] is None and not desc["partner_lost"]):
+                self.differ(f"duplicate accepted at {desc['edge']} on slice {desc['slice']} sent one copy, none withdrawn")
         for slice_ in range(4):
             for link in range(4):
                 if self.expected[slice_][link]:

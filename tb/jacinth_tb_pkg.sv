@@ -190,8 +190,9 @@ package jacinth_tb_pkg;
   endfunction
 
   // edca holds the delay of the flow's category on each link, in 32 ns units.
+  // Equal predictions go to the link that comes first from tie_start on.
   function automatic outcome_t predict(int policy, int length, int cost [4], int backlog [4],
-                                       bit up [4], int edca [4]);
+                                       bit up [4], int edca [4], int tie_start);
     outcome_t result;
     int predicted [4];
     int airtime [4];
@@ -217,18 +218,24 @@ package jacinth_tb_pkg;
     if (eligible == 0)
       return result;
     best = -1;
-    for (int l = 0; l < 4; l++)
+    for (int step = 0; step < 4; step++) begin
+      int l;
+      l = (tie_start + step) % 4;
       if (policy[l] && up[l] && (best < 0 || predicted[l] < predicted[best]))
         best = l;
+    end
     result.kind = OUT_SINGLE;
     result.first = best;
     result.air_first = airtime[best];
     if (!policy[4] || eligible < 2)
       return result;
     second = -1;
-    for (int l = 0; l < 4; l++)
+    for (int step = 0; step < 4; step++) begin
+      int l;
+      l = (tie_start + step) % 4;
       if (l != best && policy[l] && up[l] && (second < 0 || predicted[l] < predicted[second]))
         second = l;
+    end
     result.kind = OUT_DUP;
     result.second = second;
     result.air_second = airtime[second];
@@ -269,6 +276,12 @@ package jacinth_tb_pkg;
     int               xfer_b;
     int               drop_allowed;
     int               grant_edge;
+    int               left;
+    int               done_edge;
+    int               leave_edge;
+    int               release_edge;
+    int               withdrawn;
+    bit               partner_lost;
     logic [3:0][19:0] predicted;
     logic [3:0][19:0] backlog_seen;
     logic [3:0]       eligible;
@@ -327,6 +340,16 @@ package jacinth_tb_pkg;
     int          edge_n;
   } cancel_rec_t;
 
+  // Acknowledgment in a tracker bank, with the cancel that it queues
+  typedef struct {
+    int          flow;
+    int          seq;
+    int          link;
+    int          edge_n;
+    bit          cancel;
+    int          load_edge;
+  } ack_rec_t;
+
   desc_rec_t  descs [$];
   fb_rec_t    fbs [$];
   st_rec_t    sts [$];
@@ -351,6 +374,9 @@ package jacinth_tb_pkg;
   localparam int WINDOW_LATENCY = 3;
   localparam int WINDOW_HEAVY   = 4;
   localparam int WINDOW_SKEW    = 5;
+  localparam int WINDOW_STORM   = 6;
+  localparam int WINDOW_PARTNER = 7;
+  localparam int WINDOW_STALL   = 8;
   localparam int WINDOWS        = 16;
 
   int window_starts [$];
@@ -375,6 +401,12 @@ package jacinth_tb_pkg;
     rec.xfer_b = -1;
     rec.drop_allowed = 0;
     rec.grant_edge = -1;
+    rec.left = 0;
+    rec.done_edge = -1;
+    rec.leave_edge = -1;
+    rec.release_edge = -1;
+    rec.withdrawn = -1;
+    rec.partner_lost = 0;
     rec.predicted = '0;
     rec.backlog_seen = '0;
     rec.eligible = '0;
@@ -522,22 +554,38 @@ package jacinth_tb_pkg;
   int result_backlog [4];
 
   // Link-cycles of each window at the crossbar, by what the link did
-  localparam int LINK_COPY            = 0;
-  localparam int LINK_CANCEL          = 1;
-  localparam int LINK_UNASKED         = 2;
-  localparam int LINK_CLOSED          = 3;
-  localparam int LINK_RESERVED        = 4;
-  localparam int LINK_RESERVED_CANCEL = 5;
-  localparam int LINK_BLOCKED         = 6;
-  localparam int LINK_BLOCKED_CANCEL  = 7;
-  localparam int LINK_CLASSES         = 8;
+  localparam int LINK_COPY    = 0;
+  localparam int LINK_CANCEL  = 1;
+  localparam int LINK_CLOSED  = 2;
+  localparam int LINK_UNASKED = 3;
+  localparam int LINK_BEYOND  = 4;
+  localparam int LINK_CLASSES = 5;
 
   int class_link [WINDOWS][4][LINK_CLASSES];
   int class_asked [WINDOWS][5];
 
+  // Crossbar sizes
+  localparam int BUFFER_DEPTH    = 12;
+  localparam int LOOKAHEAD_DEPTH = 4;
+  localparam int LOAD_LAG        = 10;
+  localparam int CANCEL_DEPTH    = 4;
+
+  // Tracker timing: earliest issue after the acknowledgment's transfer,
+  // issue to queue entry, three banks ahead in a link's round robin, and
+  // two edges between the issues of one bank
+  localparam int ISSUE_LAG       = 1;
+  localparam int CANCEL_PIPE     = 3;
+  localparam int CANCEL_SLACK    = 3;
+  localparam int ACK_SPACING     = 2;
+
   // Model state
   int          model_backlog [4];
   bit          model_backlog_known;
+  logic [3:0][19:0] model_backlogs [$];
+  longint      model_picks [$][$];
+  int          unseen_airs [int][$];
+  int          withdraw_edge [int];
+  int          model_release [4][$];
   int          model_epoch;
   bit          model_up [4];
   int          model_edca [4][4];
@@ -548,10 +596,20 @@ package jacinth_tb_pkg;
   int          model_base [FLOWS];
   logic [63:0] model_map [FLOWS];
   cancel_rec_t model_expected [4][4][$];
-  int          model_fifo [4][$];
-  int          model_turns;
+  int          model_buffer [4][$];
+  int          model_last [4];
   int          model_link_turn [4];
   int          model_window [4][$];
+  ack_rec_t    model_acks [4][$];
+  int          model_ack_next [4];
+  cancel_rec_t model_entering [4][$];
+  cancel_rec_t model_queued [4][$];
+  int          model_oldest_from [4];
+  int          model_free_edges [4];
+  int          result_ambiguous = 0;
+  int          result_alternatives = 1;
+  int          result_withdrawn = 0;
+  int          result_cancel_waits = 0;
   int          count_edges [4][$];
   int          count_clear_start [4];
   int          count_clear_end [4];
@@ -577,26 +635,45 @@ package jacinth_tb_pkg;
   endfunction
 
   function automatic void model_reset(int edge_n);
+    longint empty_picks [$];
     for (int l = 0; l < 4; l++) begin
       model_backlog[l] = 0;
       model_up[l] = 0;
       for (int a = 0; a < 4; a++)
         model_edca[l][a] = 0;
-      model_link_turn[l] = -1;
+      model_link_turn[l] = 1;
+      model_last[l] = 3;
+      model_queued[l].delete();
+      model_entering[l].delete();
+      model_oldest_from[l] = -1;
+      model_free_edges[l] = 0;
     end
     model_backlog_known = 1;
+    model_backlogs.delete();
+    model_backlogs.push_back('0);
+    model_picks.delete();
+    model_picks.push_back(empty_picks);
     model_epoch = edge_n;
     model_init_cost = COST_RESET;
     model_sweep_macros(COST_RESET);
     for (int k = 0; k < 4; k++) begin
       for (int l = 0; l < 4; l++)
         model_expected[k][l].delete();
-      for (int i = 0; i < model_fifo[k].size(); i++)
-        if (descs[model_fifo[k][i]].load_edge < 0 || descs[model_fifo[k][i]].load_edge >= edge_n)
-          descs[model_fifo[k][i]].fate = FATE_LOST;
-      model_fifo[k].delete();
+      foreach (model_buffer[k][i]) begin
+        int index;
+        index = model_buffer[k][i];
+        if (descs[index].left == 0)
+          continue;
+        if (descs[index].words == 0)
+          descs[index].fate = FATE_LOST;
+        else
+          descs[index].partner_lost = 1;
+      end
+      model_buffer[k].delete();
+      model_acks[k].delete();
+      model_ack_next[k] = edge_n;
+      model_release[k].delete();
     end
-    model_turns = 4'hF;
     for (int c = 0; c < 3; c++) begin
       count_edges[c].delete();
       count_clear_start[c] = edge_n;
@@ -653,6 +730,7 @@ package jacinth_tb_pkg;
     int offset;
     int shift;
     cancel_rec_t cancel;
+    ack_rec_t ack;
     if (!(rec.data[24] && rec.data[25]))
       return;
     g = rec.slice * 256 + int'(rec.data[7:0]);
@@ -662,9 +740,17 @@ package jacinth_tb_pkg;
     cancel.flow = g;
     cancel.seq = seq;
     cancel.edge_n = rec.edge_n;
+    ack.flow = g;
+    ack.seq = seq;
+    ack.link = partner;
+    ack.edge_n = rec.edge_n;
+    ack.cancel = 0;
+    ack.load_edge = -1;
     if (offset < TRACK_WIDTH) begin
-      if (model_map[g][offset])
+      if (model_map[g][offset]) begin
+        model_acks[rec.slice].push_back(ack);
         return;
+      end
       model_map[g][offset] = 1'b1;
     end
     else if (offset < 2048) begin
@@ -677,6 +763,8 @@ package jacinth_tb_pkg;
     else
       count_event(COUNT_LATE, rec.edge_n);
     model_expected[rec.slice][partner].push_back(cancel);
+    ack.cancel = 1;
+    model_acks[rec.slice].push_back(ack);
   endfunction
 
   // ---------------------------------------------------------------- candidate outcomes
@@ -687,6 +775,13 @@ package jacinth_tb_pkg;
       return rec.kind == OUT_SINGLE && rec.link_a == want.first && rec.air_a == want.air_first;
     if (rec.kind != OUT_DUP)
       return 0;
+
+    // A withdrawn copy shows only its link, named as the partner
+    if (rec.words == 1) begin
+      if (rec.link_a == want.first && rec.air_a == want.air_first && rec.link_b == want.second)
+        return 1;
+      return rec.link_a == want.second && rec.air_a == want.air_second && rec.link_b == want.first;
+    end
     if (rec.link_a == want.first && rec.air_a == want.air_first && rec.link_b == want.second && rec.air_b == want.air_second)
       return 1;
     return rec.link_b == want.first && rec.air_b == want.air_first && rec.link_a == want.second && rec.air_a == want.air_second;
@@ -711,7 +806,10 @@ package jacinth_tb_pkg;
     bit matched;
     bit drop_seen;
     string allowed;
+    bit alive [$];
+    int first_alive;
     rec = descs[index];
+    first_alive = -1;
     g = rec.slice * 256 + desc_flow(rec.data);
     length = desc_length(rec.data);
 
@@ -733,15 +831,20 @@ package jacinth_tb_pkg;
       policy_count = 2;
     end
 
-    for (int l = 0; l < 4; l++) begin
+    for (int l = 0; l < 4; l++)
       up[l] = model_up[l];
-      backlog[l] = model_backlog[l];
-    end
 
+    // Every backlog that the unsent copies allow, each kept while some
+    // decision matches it
     matched = 0;
     drop_seen = 0;
     allowed = "";
-    for (int p = 0; p < policy_count; p++) begin
+    unseen_airs.delete(index);
+    for (int a = 0; a < model_backlogs.size(); a++) begin
+     alive.push_back(0);
+     for (int l = 0; l < 4; l++)
+       backlog[l] = int'(model_backlogs[a][l]);
+     for (int p = 0; p < policy_count; p++) begin
       ac = access_category((policies[p] >> 8) & 15);
       for (int l = 0; l < 4; l++)
         edca[l] = model_edca[l][ac];
@@ -751,19 +854,36 @@ package jacinth_tb_pkg;
         if (n > 0)
           cost[model_cost_pending[g][n - 1].link] = cost_update(cost[model_cost_pending[g][n - 1].link],
                                                                model_cost_pending[g][n - 1].sample);
-        want = predict(policies[p], length, cost, backlog, up, edca);
+        want = predict(policies[p], length, cost, backlog, up, edca, (desc_flow(rec.data) + desc_seq(rec.data)) % 4);
         if (want.kind == OUT_DROP)
           drop_seen = 1;
         if (outcome_matches(want, rec)) begin
-          if (!matched)
+          int air;
+          bit known;
+          air = (want.first == rec.link_b) ? want.air_first : want.air_second;
+          known = 0;
+          if (unseen_airs.exists(index))
+            foreach (unseen_airs[index][i])
+              if (unseen_airs[index][i] == air)
+                known = 1;
+          if (!known)
+            unseen_airs[index].push_back(air);
+          if (!matched) begin
             kept = want;
+            first_alive = a;
+          end
           matched = 1;
+          alive[a] = 1;
         end
-        if (allowed.len() < 200)
+        if (a == 0 && allowed.len() < 200)
           allowed = {allowed, (allowed.len() > 0) ? "; " : "", outcome_text(want)};
       end
+     end
     end
     descs[index].drop_allowed = drop_seen;
+    if (first_alive >= 0)
+      for (int l = 0; l < 4; l++)
+        backlog[l] = int'(model_backlogs[first_alive][l]);
 
     // Prediction behind the decision, or the last candidate when none matched
     if (!matched)
@@ -775,14 +895,34 @@ package jacinth_tb_pkg;
     descs[index].predicted_known = model_backlog_known;
 
     // A descriptor without output that could not drop is lost to a reset,
-    // or reported at the end.
+    // or reported at the end. Until the reset its decision holds a place in
+    // the buffer, with the links that the model gives it.
     if (rec.words == 0) begin
       descs[index].fate = drop_seen ? FATE_DROP : FATE_LOST;
+      if (!drop_seen && kept.kind != OUT_DROP) begin
+        descs[index].kind = kept.kind;
+        descs[index].link_a = kept.first;
+        descs[index].link_b = (kept.kind == OUT_DUP) ? kept.second : -1;
+      end
       return;
     end
     descs[index].fate = FATE_SENT;
+
+    // The copy that never left still counts in its link's backlog, with
+    // each airtime that a matching outcome gives it
+    if (rec.kind == OUT_DUP && rec.words == 1 && unseen_airs.exists(index)) begin
+      descs[index].air_b = unseen_airs[index][0];
+      if (unseen_airs[index].size() > 1)
+        result_ambiguous++;
+    end
     if (!model_backlog_known)
       return;
+    if (matched)
+      for (int a = model_backlogs.size() - 1; a >= 0; a--)
+        if (!alive[a]) begin
+          model_backlogs.delete(a);
+          model_picks.delete(a);
+        end
     result_checked++;
     if (!matched)
       fail($sformatf("decision of slice %0d flow %0d seq %0d accepted at %0d: seen %s, allowed %s",
@@ -857,6 +997,8 @@ package jacinth_tb_pkg;
         descs[index].grant_edge = loads[i].edge_n;
         if (kind == 0)
           continue;
+        descs[index].link_b = int'(word[3:2]);
+        descs[index].air_b = -1;
       end
       else if (descs[index].words == 2) begin
         descs[index].link_b = loads[i].link;
@@ -864,9 +1006,6 @@ package jacinth_tb_pkg;
         descs[index].xfer_b = loads[i].xfer_edge;
         if (kind != 1 || descs[index].kind != 1)
           fail($sformatf("descriptor accepted at %0d sent twice", descs[index].edge_n));
-        if (loads[i].edge_n != descs[index].load_edge)
-          fail($sformatf("duplicate copies of slice %0d flow %0d seq %0d loaded at edges %0d and %0d",
-                         slice, int'(word[11:4]), int'(word[25:14]), descs[index].load_edge, loads[i].edge_n));
         if (int'(word[3:2]) != descs[index].link_a)
           fail($sformatf("duplicate copy on link %0d at edge %0d names partner %0d, not %0d",
                          loads[i].link, loads[i].edge_n, int'(word[3:2]), descs[index].link_a));
@@ -878,10 +1017,6 @@ package jacinth_tb_pkg;
     end
 
     // Partners of duplicate pairs
-    foreach (descs[i])
-      if (descs[i].words == 1 && descs[i].kind == 1)
-        fail($sformatf("duplicate of slice %0d seq %0d accepted at %0d has one copy", descs[i].slice,
-                       desc_seq(descs[i].data), descs[i].edge_n));
     foreach (loads[i])
       if (loads[i].word[1:0] == 2'd1) begin
         longint key;
@@ -901,12 +1036,11 @@ package jacinth_tb_pkg;
   endfunction
 
   // ---------------------------------------------------------------- link-cycle accounting
-  // A link that loads nothing is counted by the first reason that applies:
-  // no head asks for it, its register is held or stopped, it is reserved for
-  // the head of the slice that holds the turn, or an asking head waits on
-  // another of its links.
-  function automatic void account_edge(int e, int copy_at [4], bit [3:0] cancel_at, bit [3:0] open, bit [3:0] asked,
-                                       int heads [4], int need [4], bit [3:0] granted_seen, int turn);
+  // A link that loads nothing is closed (register held or stopped), unasked
+  // (no buffered copy for it in any slice) or beyond the look-ahead (its
+  // copies wait only behind the first four entries).
+  function automatic void account_edge(int e, int copy_at [4], bit [3:0] cancel_at, bit [3:0] closed,
+                                       bit [3:0] asked, bit [3:0] beyond);
     for (int w = 0; w < window_starts.size(); w++) begin
       if (e < window_starts[w] || e >= window_ends[w])
         continue;
@@ -916,44 +1050,162 @@ package jacinth_tb_pkg;
           class_link[w][l][LINK_COPY]++;
         else if (cancel_at[l])
           class_link[w][l][LINK_CANCEL]++;
+        else if (closed[l])
+          class_link[w][l][LINK_CLOSED]++;
+        else if (beyond[l])
+          class_link[w][l][LINK_BEYOND]++;
         else if (!asked[l])
           class_link[w][l][LINK_UNASKED]++;
-        else if (!open[l])
-          class_link[w][l][LINK_CLOSED]++;
-        else if (turn >= 0 && heads[turn] >= 0 && !granted_seen[turn] && need[turn][l]) begin
-          class_link[w][l][LINK_RESERVED]++;
-          if ((need[turn][3:0] & cancel_at) != 0)
-            class_link[w][l][LINK_RESERVED_CANCEL]++;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- buffer
+  function automatic int copy_mask(int index);
+    int mask;
+    mask = 1 << descs[index].link_a;
+    if (descs[index].kind == OUT_DUP)
+      mask = mask | (1 << descs[index].link_b);
+    return mask;
+  endfunction
+
+  // Entries of a slice's buffer that can be loaded at edge e, the
+  // look-ahead being the first four of them
+  function automatic int buffered(int k, int e);
+    int count;
+    count = 0;
+    while (count < model_buffer[k].size() && descs[model_buffer[k][count]].edge_n + LOAD_LAG <= e)
+      count++;
+    return count;
+  endfunction
+
+  // Position of the entry that leaves the buffer at edge e: the oldest of
+  // the look-ahead whose copies were all gone before e
+  function automatic int leaving_at(int k, int e);
+    int lookahead;
+    lookahead = buffered(k, e);
+    if (lookahead > LOOKAHEAD_DEPTH)
+      lookahead = LOOKAHEAD_DEPTH;
+    for (int i = 0; i < lookahead; i++)
+      if (descs[model_buffer[k][i]].left == 0 && descs[model_buffer[k][i]].done_edge < e)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void copy_gone(int index, int link, int e);
+    descs[index].left = descs[index].left & ~(1 << link);
+    if (descs[index].left == 0)
+      descs[index].done_edge = e;
+  endfunction
+
+  // ---------------------------------------------------------------- cancel queues
+  // The bench does not see when a cancel enters its queue, so it takes the
+  // latest edge that the tracker allows. A bank issues its acknowledgments
+  // in transfer order, two edges apart, once the partner link's queue has
+  // room, and may lose the link's round robin to the three other banks. An
+  // issued cancel enters CANCEL_PIPE edges later. Room is certain when fewer
+  // than four other cancels for the link could be queued or reserved, which
+  // counts every cancel whose acknowledgment came before this edge and that
+  // no load has taken yet.
+  function automatic void cancels_enter(int e);
+    for (int k = 0; k < 4; k++)
+      while (model_acks[k].size() > 0) begin
+        ack_rec_t ack;
+        int others;
+        ack = model_acks[k][0];
+        if (ack.cancel && ack.load_edge >= 0) begin
+          void'(model_acks[k].pop_front());
+          model_ack_next[k] = ack.load_edge - CANCEL_PIPE - 1 + ACK_SPACING;
+          continue;
         end
-        else begin
-          bit cancelled;
-          cancelled = 0;
-          for (int k = 0; k < 4; k++)
-            if (heads[k] >= 0 && need[k][l] && (need[k][3:0] & cancel_at) != 0)
-              cancelled = 1;
-          class_link[w][l][LINK_BLOCKED]++;
-          if (cancelled)
-            class_link[w][l][LINK_BLOCKED_CANCEL]++;
+        if (e < ack.edge_n + ISSUE_LAG || e < model_ack_next[k])
+          break;
+        others = ack.cancel ? -1 : 0;
+        for (int j = 0; j < 4; j++)
+          foreach (model_expected[j][ack.link][i])
+            if (model_expected[j][ack.link][i].edge_n < e)
+              others++;
+        if (others >= CANCEL_DEPTH)
+          break;
+        if (ack.cancel) begin
+          cancel_rec_t cancel;
+          cancel.flow = ack.flow;
+          cancel.seq = ack.seq;
+          cancel.edge_n = e + CANCEL_SLACK + CANCEL_PIPE;
+          model_entering[ack.link].push_back(cancel);
         end
+        void'(model_acks[k].pop_front());
+        model_ack_next[k] = e + CANCEL_SLACK + ACK_SPACING;
+      end
+
+    // Cancels known to be queued from this edge on
+    for (int l = 0; l < 4; l++)
+      while (model_entering[l].size() > 0 && model_entering[l][0].edge_n <= e) begin
+        if (model_queued[l].size() == 0) begin
+          model_oldest_from[l] = e;
+          model_free_edges[l] = 0;
+        end
+        model_queued[l].push_back(model_entering[l].pop_front());
+      end
+  endfunction
+
+  // A cancel loaded on link l at edge e leaves the bank's list and the queue
+  function automatic void cancel_taken(int slice, int flow, int seq, int l, int e);
+    foreach (model_acks[slice][i])
+      if (model_acks[slice][i].cancel && model_acks[slice][i].load_edge < 0 && model_acks[slice][i].flow == flow
+          && model_acks[slice][i].seq == seq && model_acks[slice][i].link == l) begin
+        model_acks[slice][i].load_edge = e;
+        break;
+      end
+    foreach (model_entering[l][i])
+      if (model_entering[l][i].flow == flow && model_entering[l][i].seq == seq) begin
+        model_entering[l].delete(i);
+        break;
+      end
+    foreach (model_queued[l][i])
+      if (model_queued[l][i].flow == flow && model_queued[l][i].seq == seq) begin
+        model_queued[l].delete(i);
+        break;
+      end
+  endfunction
+
+  // The oldest cancel of a queue is loaded at the latest at the second edge
+  // after it became the oldest at which the output register is free.
+  function automatic void cancel_wait(int e, bit [3:0] free, bit [3:0] cancel_at);
+    for (int l = 0; l < 4; l++) begin
+      if (cancel_at[l]) begin
+        model_oldest_from[l] = e;
+        model_free_edges[l] = 0;
+        continue;
+      end
+      if (model_queued[l].size() == 0 || model_oldest_from[l] >= e || !free[l])
+        continue;
+      model_free_edges[l]++;
+      if (model_free_edges[l] >= 2) begin
+        result_cancel_waits++;
+        fail($sformatf("cancel wait on link %0d: queue held a cancel from edge %0d (flow %0d seq %0d at the latest), edge %0d is the second free edge since and loaded no cancel",
+                       l, model_oldest_from[l], model_queued[l][0].flow, model_queued[l][0].seq, e));
+        model_oldest_from[l] = e;
+        model_free_edges[l] = 0;
       end
     end
   endfunction
 
   // ---------------------------------------------------------------- crossbar at one edge
   function automatic void crossbar_edge(int e, ref int load_pointer);
-    int heads [4];
-    int need [4];
+    int lookahead [4];
+    int arrived [4];
+    int candidate [4][4];
     bit [3:0] free;
     bit [3:0] open;
     bit [3:0] stop_prev;
+    bit [3:0] asked;
+    bit [3:0] beyond;
     int copy_at [4];
     bit [3:0] cancel_at;
     logic [103:0] cancel_word [4];
-    bit [3:0] granted_seen;
-    int new_turns;
-    bit [3:0] asked;
-    bit [3:0] always_granted;
-    int turn_seen;
+    int expected [4];
+    int leaving [4];
 
     for (int l = 0; l < 4; l++) begin
       copy_at[l] = -1;
@@ -982,139 +1234,144 @@ package jacinth_tb_pkg;
       end
     end
 
-    // FIFO heads
+    // Look-ahead and candidates
     asked = '0;
+    beyond = '0;
     for (int k = 0; k < 4; k++) begin
-      heads[k] = -1;
-      need[k] = 0;
-      if (model_fifo[k].size() > 0 && descs[model_fifo[k][0]].edge_n + 10 <= e) begin
-        heads[k] = model_fifo[k][0];
-        need[k] = (1 << descs[heads[k]].link_a) | ((descs[heads[k]].kind == OUT_DUP) ? (1 << descs[heads[k]].link_b) : 0);
-        asked = asked | need[k][3:0];
+      arrived[k] = buffered(k, e);
+      lookahead[k] = (arrived[k] > LOOKAHEAD_DEPTH) ? LOOKAHEAD_DEPTH : arrived[k];
+      leaving[k] = leaving_at(k, e);
+      for (int l = 0; l < 4; l++)
+        candidate[k][l] = -1;
+      for (int i = arrived[k] - 1; i >= 0; i--) begin
+        int index;
+        index = model_buffer[k][i];
+        for (int l = 0; l < 4; l++)
+          if (descs[index].left[l]) begin
+            if (i < lookahead[k])
+              candidate[k][l] = index;
+            else
+              beyond[l] = 1;
+          end
       end
+      for (int l = 0; l < 4; l++)
+        if (candidate[k][l] >= 0)
+          asked[l] = 1;
     end
+    beyond = beyond & ~asked;
 
-    // Cancels
+    // Cancels, each withdrawing its copy from its slice's look-ahead
     for (int l = 0; l < 4; l++) begin
+      int g;
+      int seq;
+      int slice;
       if (!cancel_at[l])
         continue;
-      begin
-        int g;
-        int seq;
-        int slice;
-        g = int'(cancel_word[l][13:4]);
-        seq = int'(cancel_word[l][25:14]);
-        slice = g >> 8;
-        if (model_link_turn[l] == 0 && !stop_prev[l] && asked[l])
-          fail($sformatf("cancel loaded on link %0d at edge %0d while copies held the turn", l, e));
-        if (model_expected[slice][l].size() == 0)
-          fail($sformatf("unexpected cancel for flow %0d seq %0d on link %0d at edge %0d", g, seq, l, e));
-        else if (model_expected[slice][l][0].flow != g || model_expected[slice][l][0].seq != seq)
-          fail($sformatf("cancel for flow %0d seq %0d on link %0d at edge %0d, expected flow %0d seq %0d next",
-                         g, seq, l, e, model_expected[slice][l][0].flow, model_expected[slice][l][0].seq));
-        else if (model_expected[slice][l][0].edge_n >= e)
-          fail($sformatf("cancel on link %0d at edge %0d ahead of its acknowledgment", l, e));
-        else
-          void'(model_expected[slice][l].pop_front());
-        if (dup_loads.exists(copy_key(g, seq, l))) begin
-          bit earlier;
-          bit after;
-          longint key;
-          earlier = 0;
-          after = 0;
-          key = copy_key(g, seq, l);
-          for (int i = 0; i < dup_loads[key].size(); i++)
-            if (dup_loads[key][i] < e)
-              earlier = 1;
-            else
-              after = 1;
-          if (after && !earlier)
-            fail($sformatf("cancel for flow %0d seq %0d reached link %0d at edge %0d ahead of its copy", g, seq, l, e));
+      g = int'(cancel_word[l][13:4]);
+      seq = int'(cancel_word[l][25:14]);
+      slice = g >> 8;
+      if (model_link_turn[l] == 0 && !stop_prev[l] && asked[l])
+        fail($sformatf("cancel loaded on link %0d at edge %0d while copies held the turn", l, e));
+      if (model_expected[slice][l].size() == 0)
+        fail($sformatf("unexpected cancel for flow %0d seq %0d on link %0d at edge %0d", g, seq, l, e));
+      else if (model_expected[slice][l][0].flow != g || model_expected[slice][l][0].seq != seq)
+        fail($sformatf("cancel for flow %0d seq %0d on link %0d at edge %0d, expected flow %0d seq %0d next",
+                       g, seq, l, e, model_expected[slice][l][0].flow, model_expected[slice][l][0].seq));
+      else if (model_expected[slice][l][0].edge_n >= e)
+        fail($sformatf("cancel on link %0d at edge %0d ahead of its acknowledgment", l, e));
+      else
+        void'(model_expected[slice][l].pop_front());
+      cancel_taken(slice, g, seq, l, e);
+      for (int i = 0; i < lookahead[slice]; i++) begin
+        int index;
+        index = model_buffer[slice][i];
+        if (descs[index].left[l] && desc_flow(descs[index].data) == (g & 255) && desc_seq(descs[index].data) == seq) begin
+          descs[index].withdrawn = l;
+          withdraw_edge[index] = e;
+          result_withdrawn++;
+          if (descs[index].words != 1 || descs[index].kind != OUT_DUP || descs[index].link_b != l)
+            fail($sformatf("copy of slice %0d flow %0d seq %0d withdrawn from link %0d at edge %0d by its cancel, but sent",
+                           slice, g & 255, seq, l, e));
+          copy_gone(index, l, e);
+          break;
         end
-        count_event(COUNT_CANCEL, e);
-        model_link_turn[l] = 0;
       end
+      if (dup_loads.exists(copy_key(g, seq, l))) begin
+        bit earlier;
+        bit after;
+        longint key;
+        earlier = 0;
+        after = 0;
+        key = copy_key(g, seq, l);
+        for (int i = 0; i < dup_loads[key].size(); i++)
+          if (dup_loads[key][i] < e)
+            earlier = 1;
+          else
+            after = 1;
+        if (after && !earlier)
+          fail($sformatf("cancel for flow %0d seq %0d reached link %0d at edge %0d ahead of its copy", g, seq, l, e));
+      end
+      count_event(COUNT_CANCEL, e);
+      model_link_turn[l] = 0;
     end
     open = free & ~cancel_at & ~stop_prev;
 
-    // Copies seen
-    granted_seen = '0;
+    // Copies: an open link takes the candidate of the first asking slice
+    // after the one that it served last
+    for (int l = 0; l < 4; l++) begin
+      expected[l] = -1;
+      if (open[l])
+        for (int step = 1; step <= 4 && expected[l] < 0; step++)
+          expected[l] = candidate[(model_last[l] + step) % 4][l];
+    end
     for (int l = 0; l < 4; l++) begin
       int index;
-      int k;
       index = copy_at[l];
+      if (index != expected[l]) begin
+        string seen;
+        string want;
+        seen = (index < 0) ? "nothing" : $sformatf("slice %0d's copy accepted at %0d", descs[index].slice, descs[index].edge_n);
+        want = (expected[l] < 0) ? "nothing" : $sformatf("slice %0d's copy accepted at %0d", descs[expected[l]].slice,
+                                                          descs[expected[l]].edge_n);
+        if (index >= 0 && stop_prev[l])
+          fail($sformatf("copy loaded on link %0d at edge %0d although out%0d_stop was high at the edge before", l, e, l));
+        else
+          fail($sformatf("crossbar order on link %0d at edge %0d: loaded %s, expected %s (free %b, stop %b, cancel %b, served slice %0d last)",
+                         l, e, seen, want, free, stop_prev, cancel_at, model_last[l]));
+      end
       if (index < 0)
         continue;
-      k = descs[index].slice;
-      if (heads[k] != index) begin
-        fail($sformatf("copy of slice %0d accepted at %0d loaded on link %0d at edge %0d out of crossbar order",
-                       k, descs[index].edge_n, l, e));
-        for (int i = 0; i < model_fifo[k].size(); i++)
-          if (model_fifo[k][i] == index) begin
-            model_fifo[k].delete(i);
-            break;
-          end
+      if (!descs[index].left[l]) begin
+        if (descs[index].withdrawn == l)
+          fail($sformatf("copy of slice %0d flow %0d seq %0d loaded on link %0d at edge %0d after its cancel withdrew it",
+                         descs[index].slice, desc_flow(descs[index].data), desc_seq(descs[index].data), l, e));
         continue;
       end
-      if (stop_prev[l])
-        fail($sformatf("copy loaded on link %0d at edge %0d although out%0d_stop was high at the edge before", l, e, l));
-      granted_seen[k] = 1;
+      copy_gone(index, l, e);
+      model_last[l] = descs[index].slice;
+      model_link_turn[l] = 1;
     end
 
-    // Arbitration for every turn still possible
-    always_granted = 4'hF;
-    new_turns = 0;
-    turn_seen = -1;
-    for (int t = 0; t < 4; t++) begin
-      bit [3:0] claimed;
-      bit [3:0] reserved;
-      bit [3:0] predicted;
-      int next;
-      if (!model_turns[t])
-        continue;
-      claimed = '0;
-      reserved = '0;
-      predicted = '0;
-      for (int i = 0; i < 4; i++) begin
-        int k;
-        k = (t + i) % 4;
-        if (heads[k] < 0)
-          continue;
-        if ((need[k][3:0] & ~open) == 0 && (need[k][3:0] & claimed) == 0 && (i == 0 || (need[k][3:0] & reserved) == 0)) begin
-          predicted[k] = 1;
-          claimed = claimed | need[k][3:0];
-        end
-        else if (i == 0)
-          reserved = need[k][3:0];
-      end
-      always_granted = always_granted & predicted;
-      next = (heads[t] < 0 || predicted[t]) ? (t + 1) % 4 : t;
-      if (predicted == granted_seen) begin
-        new_turns = new_turns | (1 << next);
-        if (turn_seen < 0)
-          turn_seen = t;
-      end
-    end
-    if (new_turns == 0) begin
-      string text;
-      text = "";
-      for (int k = 0; k < 4; k++)
-        if (heads[k] >= 0)
-          text = {text, $sformatf(" slice %0d head accepted at %0d needs %b %s;", k, descs[heads[k]].edge_n,
-                                  need[k][3:0], granted_seen[k] ? "loaded" : "waits")};
-      fail($sformatf("crossbar order at edge %0d: open %b, turns %b:%s", e, open, model_turns[3:0], text));
-      new_turns = 4'hF;
-    end
-    model_turns = new_turns;
-    account_edge(e, copy_at, cancel_at, open, asked, heads, need, granted_seen, turn_seen);
+    account_edge(e, copy_at, cancel_at, ~free | stop_prev, asked, beyond);
+    cancel_wait(e, free, cancel_at);
+    cancels_enter(e);
 
-    // Latency of heads that the rules load at once
+    // Latency of entries that the rules load at once on all their links
     for (int k = 0; k < 4; k++)
-      if (heads[k] >= 0 && always_granted[k] && e == descs[heads[k]].edge_n + 10) begin
+      for (int i = 0; i < lookahead[k]; i++) begin
         int index;
+        bit at_once;
         bit ready_next;
         int done;
-        index = heads[k];
+        index = model_buffer[k][i];
+        if (e != descs[index].edge_n + LOAD_LAG)
+          continue;
+        at_once = 1;
+        for (int l = 0; l < 4; l++)
+          if ((copy_mask(index) >> l) & 1)
+            at_once = at_once && expected[l] == index;
+        if (!at_once)
+          continue;
         ready_next = (e + 1 < edge_ready.size()) && edge_ready[e + 1][descs[index].link_a];
         if (descs[index].kind == OUT_DUP)
           ready_next = ready_next && edge_ready[e + 1][descs[index].link_b];
@@ -1130,31 +1387,140 @@ package jacinth_tb_pkg;
         end
       end
 
-    // Grants leave the FIFOs
+    // Finished decisions stop counting against the credit, one per slice
+    // and edge
+    for (int k = 0; k < 4; k++) begin
+      foreach (model_buffer[k][i])
+        if (descs[model_buffer[k][i]].left == 0 && descs[model_buffer[k][i]].done_edge == e)
+          model_release[k].push_back(model_buffer[k][i]);
+      if (model_release[k].size() > 0)
+        descs[model_release[k].pop_front()].release_edge = e;
+    end
+
+    // One finished entry per slice leaves
     for (int k = 0; k < 4; k++)
-      if (granted_seen[k]) begin
+      if (leaving[k] >= 0) begin
         int index;
-        index = model_fifo[k].pop_front();
+        index = model_buffer[k][leaving[k]];
+        descs[index].leave_edge = e;
         descs[index].grant_edge = e;
-        model_link_turn[descs[index].link_a] = 1;
-        if (descs[index].kind == OUT_DUP)
-          model_link_turn[descs[index].link_b] = 1;
+        model_buffer[k].delete(leaving[k]);
       end
   endfunction
 
-  // Decisions of a slice accepted before edge e and still ahead of the FIFO's
-  // exit at e; drops count until their stage S.
+  // Decisions of a slice accepted before edge e and still counted at e;
+  // drops count until their stage S.
   function automatic int outstanding_at(int slice, int e);
     int count;
     count = 0;
     foreach (descs[i])
       if (descs[i].slice == slice && descs[i].edge_n < e) begin
-        if (descs[i].fate == FATE_SENT && descs[i].load_edge > e)
+        if (descs[i].fate == FATE_SENT && (descs[i].release_edge > e || descs[i].release_edge < 0))
           count++;
         if (descs[i].fate == FATE_DROP && descs[i].edge_n + 6 >= e)
           count++;
       end
     return count;
+  endfunction
+
+  // ---------------------------------------------------------------- backlog
+  // One update of every backlog alternative. A duplicate whose second copy
+  // was never sent adds each airtime that its matching outcomes allow, and
+  // each alternative keeps the airtime that it chose until the copy is
+  // withdrawn, which takes the same airtime off at the edge of the
+  // withdrawal. More than 256 alternatives leave the backlog unknown until
+  // the next core reset.
+  localparam int BACKLOG_ALTERNATIVES = 256;
+
+  function automatic longint pick_key(int index, int air);
+    return (longint'(index) << 24) | longint'(air);
+  endfunction
+
+  function automatic void backlog_update(int e, longint added [4], longint drained [4], int desc_pointer);
+    logic [3:0][19:0] next [$];
+    longint next_picks [$][$];
+    int branching [$];
+    for (int i = desc_pointer - 1; i >= 0 && descs[i].edge_n >= e - 6; i--)
+      if (descs[i].edge_n == e - 6 && descs[i].edge_n >= model_epoch && descs[i].fate == FATE_SENT
+          && descs[i].kind == OUT_DUP && descs[i].words == 1)
+        branching.push_back(i);
+    foreach (model_backlogs[a]) begin
+      longint combos [$][$];
+      longint empty [$];
+      combos.push_back(empty);
+      foreach (branching[b]) begin
+        longint grown [$][$];
+        int options [$];
+        if (unseen_airs.exists(branching[b]))
+          options = unseen_airs[branching[b]];
+        else
+          options.push_back(0);
+        foreach (combos[c])
+          foreach (options[o]) begin
+            longint item [$];
+            item = combos[c];
+            item.push_back(pick_key(branching[b], options[o]));
+            grown.push_back(item);
+          end
+        combos = grown;
+      end
+      foreach (combos[c]) begin
+        longint picks [$];
+        longint change [4];
+        logic [3:0][19:0] item;
+        bit known;
+        picks = model_picks[a];
+        for (int l = 0; l < 4; l++)
+          change[l] = added[l] - drained[l];
+        foreach (combos[c][x]) begin
+          int index;
+          index = int'(combos[c][x] >> 24);
+          change[descs[index].link_b] += combos[c][x] & 24'hFF_FFFF;
+          picks.push_back(combos[c][x]);
+        end
+
+        // Copies withdrawn at this edge
+        for (int x = picks.size() - 1; x >= 0; x--) begin
+          int index;
+          index = int'(picks[x] >> 24);
+          if (withdraw_edge.exists(index) && withdraw_edge[index] == e) begin
+            change[descs[index].link_b] -= picks[x] & 24'hFF_FFFF;
+            picks.delete(x);
+          end
+        end
+        for (int l = 0; l < 4; l++) begin
+          longint value;
+          value = longint'(model_backlogs[a][l]) + change[l];
+          if (value < 0)
+            value = 0;
+          if (value > TIME_MAX)
+            value = TIME_MAX;
+          item[l] = value[19:0];
+        end
+        known = 0;
+        foreach (next[n])
+          if (next[n] == item && next_picks[n] == picks)
+            known = 1;
+        if (!known) begin
+          next.push_back(item);
+          next_picks.push_back(picks);
+        end
+      end
+    end
+    if (next.size() > result_alternatives)
+      result_alternatives = next.size();
+    if (next.size() > BACKLOG_ALTERNATIVES && model_backlog_known) begin
+      model_backlog_known = 0;
+      $display("scoreboard: backlog unknown from edge %0d, %0d alternatives", e, next.size());
+    end
+    while (next.size() > BACKLOG_ALTERNATIVES) begin
+      void'(next.pop_back());
+      void'(next_picks.pop_back());
+    end
+    model_backlogs = next;
+    model_picks = next_picks;
+    for (int l = 0; l < 4; l++)
+      model_backlog[l] = int'(model_backlogs[0][l]);
   endfunction
 
   // ---------------------------------------------------------------- whole replay
@@ -1215,7 +1581,7 @@ package jacinth_tb_pkg;
       // Sweep after BIST
       while (sweep_pointer < sweeps.size() && sweeps[sweep_pointer] == e) begin
         for (int k = 0; k < 4; k++) begin
-          if (model_fifo[k].size() != 0)
+          if (model_buffer[k].size() != 0)
             fail($sformatf("slice %0d still holds decisions when the ports reopen at edge %0d", k, e));
           for (int l = 0; l < 4; l++)
             if (model_expected[k][l].size() != 0)
@@ -1244,6 +1610,10 @@ package jacinth_tb_pkg;
         cost_pointer++;
       end
 
+      // Output registers, ahead of the backlog, which takes off the copies
+      // withdrawn at this edge
+      crossbar_edge(e, load_pointer);
+
       // Backlog update of this edge
       begin
         longint added [4];
@@ -1256,7 +1626,7 @@ package jacinth_tb_pkg;
           if (descs[i].edge_n == e - 6 && descs[i].edge_n >= model_epoch) begin
             if (descs[i].fate == FATE_SENT) begin
               added[descs[i].link_a] += descs[i].air_a;
-              if (descs[i].kind == OUT_DUP)
+              if (descs[i].kind == OUT_DUP && descs[i].words == 2)
                 added[descs[i].link_b] += descs[i].air_b;
             end
             else if (descs[i].fate == FATE_LOST)
@@ -1264,15 +1634,7 @@ package jacinth_tb_pkg;
           end
         for (int i = st_pointer; i < sts.size() && sts[i].edge_n == e; i++)
           drained[sts[i].link] = longint'(sts[i].data[18:0]);
-        for (int l = 0; l < 4; l++) begin
-          longint value;
-          value = longint'(model_backlog[l]) + added[l] - drained[l];
-          if (value < 0)
-            value = 0;
-          if (value > TIME_MAX)
-            value = TIME_MAX;
-          model_backlog[l] = int'(value);
-        end
+        backlog_update(e, added, drained, desc_pointer);
       end
 
       // Status words of this edge
@@ -1290,21 +1652,23 @@ package jacinth_tb_pkg;
       // Descriptors of this edge
       while (desc_pointer < descs.size() && descs[desc_pointer].edge_n == e) begin
         check_decision(desc_pointer, inflight_flow, inflight_value);
-        if (descs[desc_pointer].fate == FATE_SENT) begin
+        if (descs[desc_pointer].fate == FATE_SENT
+            || (descs[desc_pointer].fate == FATE_LOST && descs[desc_pointer].link_a >= 0)) begin
+          int k;
           int held;
+          k = descs[desc_pointer].slice;
           held = 0;
-          for (int i = 0; i < model_fifo[descs[desc_pointer].slice].size(); i++)
-            if (descs[model_fifo[descs[desc_pointer].slice][i]].load_edge > e)
+          foreach (model_buffer[k][i])
+            if (descs[model_buffer[k][i]].release_edge < 0)
               held++;
-          if (held >= 12)
-            fail($sformatf("slice %0d accepted a descriptor at edge %0d with %0d decisions still ahead of the FIFO's exit",
-                           descs[desc_pointer].slice, e, held));
+          if (held >= BUFFER_DEPTH)
+            fail($sformatf("slice %0d accepted a descriptor at edge %0d with %0d decisions outstanding",
+                           k, e, held));
+          descs[desc_pointer].left = copy_mask(desc_pointer);
+          model_buffer[k].push_back(desc_pointer);
         end
         if (descs[desc_pointer].fate == FATE_DROP)
           count_event(COUNT_DROP, e);
-        if (descs[desc_pointer].fate == FATE_SENT || descs[desc_pointer].fate == FATE_LOST)
-          if (descs[desc_pointer].fate == FATE_SENT)
-            model_fifo[descs[desc_pointer].slice].push_back(desc_pointer);
         for (int w = 0; w < window_starts.size(); w++)
           if (e >= window_starts[w] && e < window_ends[w])
             result_accepted[w][descs[desc_pointer].slice]++;
@@ -1331,8 +1695,6 @@ package jacinth_tb_pkg;
         fb_pointer++;
       end
 
-      // Output registers
-      crossbar_edge(e, load_pointer);
 
       // Counter reads completed at this edge
       while (count_pointer < count_events.size() && count_events[count_pointer].done_edge <= e) begin
@@ -1351,6 +1713,9 @@ package jacinth_tb_pkg;
       if (descs[i].words == 0 && !descs[i].drop_allowed && !reset_after)
         fail($sformatf("descriptor of slice %0d flow %0d seq %0d accepted at %0d was never sent", descs[i].slice,
                        desc_flow(descs[i].data), desc_seq(descs[i].data), descs[i].edge_n));
+      if (descs[i].words == 1 && descs[i].kind == OUT_DUP && descs[i].withdrawn < 0 && !descs[i].partner_lost)
+        fail($sformatf("duplicate of slice %0d flow %0d seq %0d accepted at %0d sent one copy, and no cancel withdrew the other",
+                       descs[i].slice, desc_flow(descs[i].data), desc_seq(descs[i].data), descs[i].edge_n));
     end
     for (int k = 0; k < 4; k++)
       for (int l = 0; l < 4; l++)
@@ -1596,19 +1961,15 @@ package jacinth_tb_pkg;
       for (int l = 0; l < 4; l++)
         sums[c] += class_link[w][l][c];
     end
-    $display("CLASS %s link_cycles total=%0d copy=%0d cancel=%0d unasked=%0d closed=%0d reserved=%0d reserved_cancel=%0d blocked=%0d blocked_cancel=%0d",
-             name, total, sums[LINK_COPY], sums[LINK_CANCEL], sums[LINK_UNASKED], sums[LINK_CLOSED],
-             sums[LINK_RESERVED], sums[LINK_RESERVED_CANCEL], sums[LINK_BLOCKED], sums[LINK_BLOCKED_CANCEL]);
-    $display("CLASS %s link_permille copy=%0d cancel=%0d unasked=%0d closed=%0d reserved=%0d reserved_cancel=%0d blocked=%0d blocked_cancel=%0d",
+    $display("CLASS %s link_cycles total=%0d copy=%0d cancel=%0d unasked=%0d closed=%0d beyond=%0d",
+             name, total, sums[LINK_COPY], sums[LINK_CANCEL], sums[LINK_UNASKED], sums[LINK_CLOSED], sums[LINK_BEYOND]);
+    $display("CLASS %s link_permille copy=%0d cancel=%0d unasked=%0d closed=%0d beyond=%0d",
              name, permille(sums[LINK_COPY], total), permille(sums[LINK_CANCEL], total),
-             permille(sums[LINK_UNASKED], total), permille(sums[LINK_CLOSED], total),
-             permille(sums[LINK_RESERVED], total), permille(sums[LINK_RESERVED_CANCEL], total),
-             permille(sums[LINK_BLOCKED], total), permille(sums[LINK_BLOCKED_CANCEL], total));
+             permille(sums[LINK_UNASKED], total), permille(sums[LINK_CLOSED], total), permille(sums[LINK_BEYOND], total));
     for (int l = 0; l < 4; l++)
-      $display("CLASS %s link%0d_cycles copy=%0d cancel=%0d unasked=%0d closed=%0d reserved=%0d reserved_cancel=%0d blocked=%0d blocked_cancel=%0d",
+      $display("CLASS %s link%0d_cycles copy=%0d cancel=%0d unasked=%0d closed=%0d beyond=%0d",
                name, l, class_link[w][l][LINK_COPY], class_link[w][l][LINK_CANCEL], class_link[w][l][LINK_UNASKED],
-               class_link[w][l][LINK_CLOSED], class_link[w][l][LINK_RESERVED], class_link[w][l][LINK_RESERVED_CANCEL],
-               class_link[w][l][LINK_BLOCKED], class_link[w][l][LINK_BLOCKED_CANCEL]);
+               class_link[w][l][LINK_CLOSED], class_link[w][l][LINK_BEYOND]);
     text = "";
     for (int n = 0; n <= 4; n++)
       text = {text, $sformatf(" links%0d=%0d", n, class_asked[w][n])};
@@ -1619,11 +1980,10 @@ package jacinth_tb_pkg;
     $display("CLASS %s asked_permille%s", name, text);
 
     // Every link-cycle falls in exactly one class
-    if (sums[LINK_COPY] + sums[LINK_CANCEL] + sums[LINK_UNASKED] + sums[LINK_CLOSED] + sums[LINK_RESERVED]
-        + sums[LINK_BLOCKED] != total)
+    if (sums[LINK_COPY] + sums[LINK_CANCEL] + sums[LINK_UNASKED] + sums[LINK_CLOSED] + sums[LINK_BEYOND] != total)
       fail($sformatf("%s window: link-cycle classes sum to %0d, not %0d", name,
-                     sums[LINK_COPY] + sums[LINK_CANCEL] + sums[LINK_UNASKED] + sums[LINK_CLOSED]
-                     + sums[LINK_RESERVED] + sums[LINK_BLOCKED], total));
+                     sums[LINK_COPY] + sums[LINK_CANCEL] + sums[LINK_UNASKED] + sums[LINK_CLOSED] + sums[LINK_BEYOND],
+                     total));
   endfunction
 
 endpackage

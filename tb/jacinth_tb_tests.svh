@@ -146,7 +146,9 @@
       wait_core(60);
       drain(4000);
 
-      // Find X and the first probe of each slice that went to link 1
+      // Find X and the first probe of each slice that went to link 1 after
+      // the last one on link 0. A probe whose tie order puts link 1 first
+      // takes it on equal predictions too, so link 1 alone does not show X.
       x_edge = -1;
       foreach (descs[i])
         if (descs[i].data[65:34] == {source[1:0], x_handle[29:0]})
@@ -160,13 +162,15 @@
         first_edge = -1;
         foreach (descs[i])
           if (descs[i].slice == k && desc_flow(descs[i].data) == 200 && descs[i].edge_n > x_edge - 2
-              && int'(descs[i].data[63:34]) >= first_handle[k] && first_edge < 0) begin
+              && int'(descs[i].data[63:34]) >= first_handle[k]) begin
             int link;
             link = -1;
             foreach (loads[j])
               if (loads[j].word[71:40] == descs[i].data[65:34] && loads[j].word[13:12] == k[1:0])
                 link = loads[j].link;
-            if (link == 1)
+            if (link == 0)
+              first_edge = -1;
+            else if (link == 1 && first_edge < 0)
               first_edge = descs[i].edge_n;
           end
         if (first_edge < 0)
@@ -812,8 +816,8 @@
     if (status[12:1] !== 12'h0)
       fail($sformatf("BIST fail bits 0x%03h", status[12:1]));
     // Fault-free signature of the five engines, Test Access and Reset section 2.3
-    if (status[28:13] !== 16'h68B1)
-      fail($sformatf("BIST signature 0x%04h, expected 0x68B1", status[28:13]));
+    if (status[28:13] !== 16'h86BD)
+      fail($sformatf("BIST signature 0x%04h, expected 0x86BD", status[28:13]));
     tap_instruction(OP_BIST_CTRL);
     tap_data(1, 64'h1, value);
     if (value[0] !== 1'b1)
@@ -910,7 +914,7 @@
     wait_ports_open();
     reference = $realtime - start;
     tap_bist_status(status);
-    if (status[0] !== 1'b1 || status[28:13] !== 16'h68B1)
+    if (status[0] !== 1'b1 || status[28:13] !== 16'h86BD)
       fail($sformatf("reference BIST status 0x%08h", status));
     tap_bist_run(0);
     wait_core(40);
@@ -1661,6 +1665,8 @@
     int duplicates;
     int cancels;
     int feedback;
+    int withdrawn;
+    int sent_bound;
     int words [4];
     int accept_sum;
     int word_sum;
@@ -1672,11 +1678,14 @@
     feedback = 0;
     accept_sum = 0;
     word_sum = 0;
+    withdrawn = 0;
     foreach (descs[i])
       if (descs[i].edge_n >= window_starts[w] && descs[i].edge_n < window_ends[w] && descs[i].fate == FATE_SENT) begin
         decisions++;
         if (descs[i].kind == OUT_DUP)
           duplicates++;
+        if (descs[i].withdrawn >= 0)
+          withdrawn++;
       end
     foreach (loads[i])
       if (loads[i].word[1:0] == 2'd2 && loads[i].xfer_edge >= window_starts[w] && loads[i].xfer_edge < window_ends[w])
@@ -1701,9 +1710,10 @@
     bound = int'((longint'(decisions) * 1000) / (decisions + duplicates + cancels));
     if (bound > 1000)
       bound = 1000;
-    $display("sustained window of %0d cycles: accepted %0d %0d %0d %0d, words %0d %0d %0d %0d, %0d decisions, %0d duplicates, %0d cancels, %0d feedback words, feedback queue up to %0d",
+    $display("sustained window of %0d cycles: accepted %0d %0d %0d %0d, words %0d %0d %0d %0d, %0d decisions, %0d duplicates, %0d cancels, %0d withdrawn, %0d feedback words, feedback queue up to %0d",
              cycles, result_accepted[w][0], result_accepted[w][1], result_accepted[w][2], result_accepted[w][3],
-             words[0], words[1], words[2], words[3], decisions, duplicates, cancels, feedback, sustained_fb_queue[w]);
+             words[0], words[1], words[2], words[3], decisions, duplicates, cancels, withdrawn, feedback,
+             sustained_fb_queue[w]);
     if (window_kinds[w] == WINDOW_HEAVY) begin
       $display("FIGURE dup_heavy_accept_permille %0d", (longint'(accept_sum) * 1000) / (4 * cycles));
       $display("FIGURE dup_heavy_bound_permille %0d", bound);
@@ -1732,16 +1742,176 @@
       fail($sformatf("sustained window: %0d duplicates in %0d decisions, below a quarter", duplicates, decisions));
     if (sustained_fb_queue[w] > 32)
       fail($sformatf("sustained window: feedback queue reached %0d words", sustained_fb_queue[w]));
-    if ((longint'(accept_sum) * 1000) / (4 * cycles) > bound + 5)
-      fail($sformatf("sustained window: %0d descriptors accepted in %0d cycles, above the output bound of %0d permille per slice",
-                     accept_sum, cycles, bound));
+    // A withdrawn copy takes no word, so the bound that the run must keep
+    // counts only the copies sent.
+    sent_bound = int'((longint'(decisions) * 1000) / (decisions + duplicates + cancels - withdrawn));
+    if (sent_bound > 1000)
+      sent_bound = 1000;
+    if ((longint'(accept_sum) * 1000) / (4 * cycles) > sent_bound + 5)
+      fail($sformatf("sustained window: %0d descriptors accepted in %0d cycles, above the output bound of %0d permille per slice with %0d copies withdrawn",
+                     accept_sum, cycles, sent_bound, withdrawn));
 
-    // With every register free and no stop, the head of the slice that
-    // holds the turn is granted unless a cancel takes one of its links, and
-    // the credit lets at most 48 more descriptors in than leave.
-    if (accept_sum < cycles - cancels - 48)
-      fail($sformatf("sustained window: %0d descriptors accepted in %0d cycles with %0d cancels, below one grant per cycle without a cancel",
-                     accept_sum, cycles, cancels));
+    // With every register free and no stop, a link loads nothing only when
+    // no window asks for it. The scoreboard checks that at every edge, and
+    // the window must not hold a closed link-cycle, so that the figures
+    // measure the crossbar order and not the link model.
+    begin
+      int closed;
+      closed = 0;
+      for (int l = 0; l < 4; l++)
+        closed += class_link[w][l][LINK_CLOSED];
+      if (closed != 0)
+        fail($sformatf("sustained window: %0d link-cycles with the output register held or stopped", closed));
+    end
+  endfunction
+
+  // ============================================================================
+  // Crossbar of release 2.0
+  // ============================================================================
+
+  // Every slice sends everything to link 2, a fifth of it as duplicates
+  // with link 3, so all four slices ask for link 2 at once.
+  task automatic test_link_storm();
+    links_default();
+    flows_clear();
+    for (int k = 0; k < 4; k++) begin
+      set_policy(k, 65, 32'h4);
+      hot_flows[k].push_back(65);
+      set_policy(k, 66, 32'h1C);
+      dup_flows[k].push_back(66);
+    end
+    mix_dup = 200;
+    for (int l = 0; l < 4; l++) begin
+      link_capacity[l] = 64;
+      link_service[l] = 1000;
+    end
+    ack_rate = 1000;
+    traffic_start();
+    wait_core(200);
+    measure_window(800, WINDOW_STORM);
+    drain(20000);
+  endtask
+
+  // Slice 0 sends duplicates on links 0 and 1 and singles on link 0 while
+  // link 1 is stopped. Each duplicate's copy for link 1 waits until the
+  // acknowledgment of its copy on link 0 brings the cancel that withdraws it.
+  task automatic test_stopped_partner();
+    links_default();
+    flows_clear();
+    set_policy(0, 60, 32'h13);
+    set_policy(0, 61, 32'h1);
+    for (int l = 0; l < 4; l++) begin
+      link_capacity[l] = 64;
+      link_service[l] = 1000;
+    end
+    ack_rate = 1000;
+    wait_core(20);
+    link_stop_force[1] = 1;
+    wait_core(4);
+    for (int round = 0; round < 40; round++) begin
+      script[0].push_back(new_descriptor(0, 60, 200));
+      script[0].push_back(new_descriptor(0, 61, 100));
+      script[0].push_back(new_descriptor(0, 61, 100));
+    end
+    measure_window(400, WINDOW_PARTNER);
+    link_stop_force[1] = 0;
+    drain(20000);
+  endtask
+
+  // Every link holds its word with ready low until every buffer is full,
+  // then all are released at once.
+  task automatic test_full_stall();
+    links_default();
+    flows_clear();
+    for (int k = 0; k < 4; k++) begin
+      set_policy(k, 68, 32'hF);
+      hot_flows[k].push_back(68);
+      set_policy(k, 69, 32'h1F);
+      dup_flows[k].push_back(69);
+    end
+    mix_dup = 300;
+    length_low = 64;
+    length_high = 512;
+    for (int l = 0; l < 4; l++)
+      link_capacity[l] = 64;
+    traffic_start();
+    wait_core(100);
+    for (int l = 0; l < 4; l++)
+      link_ready_force_low[l] = 1;
+    wait_core(200);
+    measure_window(300, WINDOW_STALL);
+    for (int l = 0; l < 4; l++)
+      link_ready_force_low[l] = 0;
+    wait_core(300);
+    drain(20000);
+  endtask
+
+  // Link 2 of the storm: a word in every cycle, and each slice its share
+  function automatic void storm_report(int w);
+    int copies [4];
+    int words;
+    int low;
+    int high;
+    words = 0;
+    for (int k = 0; k < 4; k++)
+      copies[k] = 0;
+    foreach (loads[i])
+      if (loads[i].link == 2 && loads[i].edge_n >= window_starts[w] && loads[i].edge_n < window_ends[w]) begin
+        words++;
+        if (loads[i].word[1:0] != 2'd2)
+          copies[int'(loads[i].word[13:12])]++;
+      end
+    low = copies[0];
+    high = copies[0];
+    for (int k = 1; k < 4; k++) begin
+      low = (copies[k] < low) ? copies[k] : low;
+      high = (copies[k] > high) ? copies[k] : high;
+    end
+    $display("link storm: %0d words on link 2 in %0d cycles, copies by slice %0d %0d %0d %0d", words,
+             window_ends[w] - window_starts[w], copies[0], copies[1], copies[2], copies[3]);
+    if (words < window_ends[w] - window_starts[w] - 4 || high - low > 4)
+      fail($sformatf("link storm: %0d words on link 2 in %0d cycles, copies by slice %0d %0d %0d %0d",
+                     words, window_ends[w] - window_starts[w], copies[0], copies[1], copies[2], copies[3]));
+  endfunction
+
+  // Stopped link 1: its copies are withdrawn and later copies for link 0 pass them
+  function automatic void partner_report(int w);
+    int duplicates;
+    int withdrawn;
+    int passed;
+    duplicates = 0;
+    withdrawn = 0;
+    passed = 0;
+    foreach (descs[i]) begin
+      if (descs[i].slice != 0 || descs[i].kind != OUT_DUP || descs[i].edge_n < window_starts[w] || descs[i].edge_n >= window_ends[w])
+        continue;
+      duplicates++;
+      if (descs[i].withdrawn != 1)
+        continue;
+      withdrawn++;
+      for (int j = i + 1; j < descs.size(); j++)
+        if (descs[j].slice == 0 && descs[j].kind == OUT_SINGLE && descs[j].load_edge >= 0 && descs[j].load_edge < descs[i].done_edge) begin
+          passed++;
+          break;
+        end
+    end
+    $display("stopped partner: %0d duplicates, %0d copies withdrawn from link 1, %0d passed by a later copy", duplicates,
+             withdrawn, passed);
+    if (duplicates < 30 || withdrawn != duplicates || passed < withdrawn / 2)
+      fail($sformatf("stopped partner: %0d duplicates, %0d withdrawn, %0d passed", duplicates, withdrawn, passed));
+  endfunction
+
+  // Full stall: no slice accepts and each holds 12 decisions
+  function automatic void stall_report(int w);
+    for (int k = 0; k < 4; k++) begin
+      int held;
+      held = outstanding_at(k, window_ends[w] - 1);
+      $display("full stall: slice %0d accepted %0d in the held window with %0d decisions in its buffer", k,
+               result_accepted[w][k], held);
+      if (result_accepted[w][k] != 0 || held != BUFFER_DEPTH)
+        fail($sformatf("full stall: slice %0d accepted %0d with every link held and %0d decisions in its buffer",
+                       k, result_accepted[w][k], held));
+    end
   endfunction
 
   // ============================================================================
@@ -1774,6 +1944,9 @@
       "posted_read":     test_posted_read();
       "dup_heavy":       test_dup_heavy();
       "dup_skew":        test_dup_skew();
+      "link_storm":      test_link_storm();
+      "stopped_partner": test_stopped_partner();
+      "full_stall":      test_full_stall();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1809,8 +1982,9 @@
   endfunction
 
   // Edges of a window at which the output credit held a slice back: 12
-  // decisions outstanding, counting pops up to e - 2 and drops whose stage S
-  // was at e - 2 or earlier, as the ready register sees them
+  // decisions outstanding, counting the decisions that stopped counting up
+  // to e - 2 and drops whose stage S was at e - 2 or earlier, as the ready
+  // register sees them
   function automatic int credit_holds(int w, int k);
     int holds;
     int last;
@@ -1823,7 +1997,7 @@
           seen = 0;
           foreach (descs[j])
             if (descs[j].slice == k && descs[j].edge_n < e) begin
-              if (descs[j].fate == FATE_SENT && descs[j].load_edge > e - 2)
+              if (descs[j].fate == FATE_SENT && (descs[j].release_edge > e - 2 || descs[j].release_edge < 0))
                 seen++;
               if (descs[j].fate == FATE_DROP && descs[j].edge_n + 8 > e)
                 seen++;
@@ -1896,6 +2070,10 @@
           class_report(w, "dup_skew");
         end
 
+        WINDOW_STORM:   storm_report(w);
+        WINDOW_PARTNER: partner_report(w);
+        WINDOW_STALL:   stall_report(w);
+
         default: begin
           if (workload_figures)
             $display("FIGURE throughput_permille %0d", result_throughput[w]);
@@ -1908,6 +2086,8 @@
     for (int l = 0; l < 4; l++)
       if (result_backlog[l] != 0)
         fail($sformatf("backlog of link %0d is %0d ns at the end, expected 0", l, result_backlog[l]));
+    $display("scoreboard: %0d copies withdrawn, %0d with more than one possible airtime, up to %0d backlogs, %0d cancel waits",
+             result_withdrawn, result_ambiguous, result_alternatives, result_cancel_waits);
 
     if (workload_figures) begin
       $display("FIGURE latency_cycles %0d", result_latency);
