@@ -243,9 +243,9 @@ check-handoff-sdc   Pass: 12 modes and corners of each level within 1 ps
 =================== ==================================================================
 
 The slices stand in R0 at x = 6.048 um with channels of 10.752 um (below
-slice 0) and 10.8 um. The flat worst setup is the input ``out1_ready`` into
-crossbar FIFO 3's early flags, and the flat worst hold the output
-``out1_data[57]`` at FF. The figures, with the first attempt's failure of
+slice 0) and 10.8 um. In this release 1.0 run the flat worst setup is the
+input ``out1_ready`` into crossbar FIFO 3's early flags, and the flat worst
+hold the output ``out1_data[57]`` at FF. The figures, with the first attempt's failure of
 ``check-views``, are in the release run's record (``runs/release-1.0.rst``).
 
 14 Clock Arrival at the Port Registers

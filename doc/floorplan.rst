@@ -10,9 +10,11 @@ The four slices stand in one column on the west side of the die, south
 (slice 0) to north (slice 3), with the top's logic in an east column beside
 them. Descriptors enter each slice from the west, the pipeline runs east,
 and everything that a slice exchanges with the top leaves its east edge
-toward the column. The sizes below follow from the synthesized netlists by
-``flow/common/outline.py`` and change with them; the figures given are
-those of FWD_DEPTH=40.
+toward the column. Both outlines were sized for release 1.0 from its
+synthesized netlists (FWD_DEPTH=40) and are kept for later releases, since
+the slice's placements and pins and the specification's outline goals rest
+on them. ``flow/common/outline.py`` writes them with the utilization that
+each netlist gives and stops past 60% in the slice or 70% in the column.
 
 1 Slice Outline
 ===============
@@ -35,6 +37,9 @@ Height, from the stack of section 5             58.32 um
 Width                                           127.008 um
 Utilization of the core                         54.0%
 =============================================== ===================
+
+Release 2.0's slice (14,604 cells, release 1.1's tie order and the new
+signature fold added) fills 2,916.6 um2 of cells in the same core, 54.1%.
 
 The height is a multiple of 2.16 um and the width of 0.432 um, which are the
 common grids of rows, sites and the M4/M5 tracks, so that a slice placed at
@@ -142,6 +147,12 @@ Die                                             185.76 x 276.75 um
 Aspect (height over width)                      1.49
 =============================================== ===================
 
+Release 2.0's top (31,439 cells) holds 5,762.0 um2 of cells with its
+flops at scan size. With the four banks it fills 58.9% of the column, where
+release 1.0 filled 55.0%. Of the column's 14,557 um2, the banks take 2,809
+um2 and the gap of 10.8 um beside each slice carries routing only, so the
+cells fill about 62% of the column's rows.
+
 The channels and the west strip are plain: row pieces in them that are
 shorter than 14 um beside a slice carry no taps and are dropped, so the
 vertical gap beside each slice and the west strip are routing only, and the
@@ -156,15 +167,24 @@ track grid), all in R0, so one abstract and one chain order serve every
 copy. Reorder-release bank k stands
 beside slice k, one channel east of it so that the slice's east pins keep a
 plain channel, turned MY with its pins toward the tracker logic of the
-column. Placement is left free in the column; the crossbar and output
-registers settle at the east edge beside their pins, and the backlog unit
-at mid-height between the slices that it serves. Rows stop 0.05 um short of every macro
+column. Placement is left free in the column, and the crossbar settles
+along its data flow (section 6.1). The backlog unit stands at mid-height
+between the slices that it serves. Rows stop 0.05 um short of every macro
 edge (in x and y), since the macros stand 48 nm off a row edge on the M4
 track grid and a rail on that edge would come too close to their
-obstruction. The last 40 um of each channel between slices, above a
-slice's link and backlog pins, carries a soft placement blockage: the
-column's wires turn into those pins there, and with cells in it the
-channels' east ends asked up to 154% of what the router can fill.
+obstruction.
+
+The channels carry the wires between the slices and the column on M2, M4
+and M6, the only horizontal layers that pass there, since the slices take
+M1 to M6. Each channel, the strip under slice 0 included, carries a soft
+placement blockage east of its first 24 um, so its west end is left to the
+descriptor streams' port cells and repair buffers. Release 1.0 blocked only
+the last 40 um of the channels between slices. With release 2.0's larger
+crossbar that let the placer spread queues and repair buffers along the
+channels, whose wires back to the column then overflowed the channels'
+east ends (13,053 tracks, up to 148% of what detailed routing can fill).
+With the channels blocked the placer's density is 0.64, above the column's
+62% of its rows, and global routing ends with no overflow.
 
 The pins are placed as given in the following table.
 
@@ -178,6 +198,51 @@ North       ahb_*, clk_fabric, rst_fabric_n, over the column
 South       scan_en, test_mode, scan_in, scan_out, tck, tms, tdi, tdo, trst_n,
             over the column
 =========== ===================================================================
+
+6.1 Crossbar
+------------
+
+Decisions enter the crossbar from each slice's east edge at that slice's
+height and leave it at the output pins in the middle of the east edge. The
+placement follows that flow without fences, as the following table gives
+for the routed top of release 2.0 (median place of each group's flops).
+
+============================= ======= ============ ============= ==========================================
+Group                         Flops   x (um)       y (um)        Place
+============================= ======= ============ ============= ==========================================
+Queue of slice 0              906     139.9        29.4          Beside slice 0 (y 10.8 to 69.1)
+Queue of slice 1              906     148.0        108.3         Beside slice 1 (y 79.9 to 138.2)
+Queue of slice 2              906     148.1        182.8         Beside slice 2 (y 149.0 to 207.3)
+Queue of slice 3              906     168.9        257.3         Beside slice 3 (y 218.1 to 276.4)
+Look-ahead of slices 0 to 3   4 x 448 164 to 178   124 to 132    East of the column's middle
+Output registers              372     181.5        155.8         At the output pins
+============================= ======= ============ ============= ==========================================
+
+Each queue's head moves into its look-ahead once an edge, so only the head
+crosses the column's height. The 16 look-ahead entries and the four
+links' word multiplexers stand together beside the output registers.
+
+6.2 Spare cells
+---------------
+
+Both levels hold groups of spare cells for metal-only changes. A group is
+an INVx2, BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI21x1, XOR2x1 and AO21x1, a
+DFFHQNx1 and the TIELOx1 that ties every input low. The flop takes the
+level's clock, so it is clocked and timed in every mode, and its D input is
+tied low. Outputs stay open. The groups are created after global placement
+by ``flow/common/spares.tcl``, each where it stands farthest from the
+groups already placed, among points on a 2 um grid clear of the macros and
+the blockages, and legalized with the rest. Gates and tie cells are
+dont_touch, and the flops are left free for the clock tree builder. The
+spares are not counted in the size figures of the specification. Their
+numbers are given in the following table.
+
+=============== ======= ============ ============== =====================
+Level           Groups  Spare cells  Placed cells   Share of placed cells
+=============== ======= ============ ============== =====================
+mls_slice       20      200          about 19,500   1.0%
+jacinth_mls     56      560          about 56,000   1.0%
+=============== ======= ============ ============== =====================
 
 7 Top Power Grid
 ================
@@ -214,7 +279,11 @@ floorplan (DFFHQN to SDFH, DFFLQN to SDFL); the twin keeps QN = !D in
 function mode. The synchronizer stages and the TAP's flops (reset by
 ``trst_n``) stay plain. Chains are stitched after global placement by
 location: SI takes the previous flop's QN, so data inverts at each stage,
-and each chain's parity is reported with its length.
+and each chain's parity is reported with its length. Within a chain the
+flops behind one clock gate are kept together, at the place of the first
+of them, since a link into a gated flop from another branch meets the
+gate's insertion delay and needs hold buffers. In release 2.0's top this
+cut the hold buffers added after the tree from 7,427 to about 2,000.
 
 The chains of both levels are given in the following table.
 

@@ -111,10 +111,15 @@ document states in full (sections 3 and 4.4).
 
 * Each link raises ``out{l}_stop`` while it can take fewer than three more
   copies. It can still receive two copies after raising it.
-* Each link takes every cancel, whatever its queue holds, and never makes
-  ``out{l}_ready`` wait for a feedback ready. A link that breaks this can
-  stall the block for good, as the protocol model's counterexample shows
-  (Jacinth-MLS Protocol Models, section 2.5).
+* Each link takes every cancel, whatever its queue holds, and makes
+  neither ``out{l}_ready`` nor the fall of ``out{l}_stop`` wait for a
+  feedback ready. A link that breaks this can stall the block for good, as
+  the protocol model's counterexample shows (Jacinth-MLS Protocol Models,
+  section 2.5), and from release 2.0 it can also hold a BIST start for
+  ever, since the drain closes the feedback ports first.
+* Each link ignores a cancel for a copy that it does not hold. From
+  release 2.0 the block sends such cancels for copies that it withdrew
+  before they left (section 8).
 * Each link reports every transmitted copy once, on the feedback stream of
   the flow's slice, and reports as drained the airtime of every copy that it
   removes from its queue, sent or cancelled. Airtime that is not reported
@@ -186,13 +191,41 @@ files source the sign-off command's helper and are kept for reference.
 The top's timing views follow the flat top within 2.7 ps on the worst path
 of every port group at SS and FF (run views-top, in rel-02).
 
-8 Open Items
+8 Changes in Release 2.0
+========================
+
+Release 2.0 changes the top's crossbar (Jacinth-MLS Interface, section
+4.5; Jacinth-MLS Releases, section 1). The slice's pins, outline and
+acceptance rule are unchanged, and so are the block's ports, stream words
+and registers. What the SoC sees differently is given in the following
+table.
+
+========================================== ==================================================================
+Change                                     What the SoC sees
+========================================== ==================================================================
+Each link is served on its own             A link takes a copy from the first four decisions of any slice's
+                                           buffer, so copies of different flows can pass one another; copies
+                                           of one flow still leave each link in acceptance order.
+Copies of a duplicate leave apart          The two copies of a duplicate can reach their links at different
+                                           edges, and without contention still both at ``d + 11``.
+A cancel withdraws a buffered copy         A cancel loaded while its copy has not left withdraws that copy,
+                                           which never reaches its link. The cancel word is still sent, so a
+                                           link can receive a cancel for a copy that it never held. No copy
+                                           follows its own cancel on a link.
+Withdrawn airtime                          The block takes a withdrawn copy's airtime off the backlog itself,
+                                           so the link reports as drained only the copies that it held.
+Cancel wait                                The oldest cancel of a queue is loaded by the second edge at which
+                                           the link's output register is free, and any cancel within 8.
+Link rule                                  ``out{l}_stop`` must not wait for a feedback ready (section 5).
+BIST signature                             Fault-free signature 0x86BD in place of 0x68B1; an address-decoder
+                                           fault now changes it (Jacinth-MLS Test Access and Reset, section
+                                           2.3).
+========================================== ==================================================================
+
+9 Open Items
 ============
 
-Release 1.1 changes only the slice's tie order (Jacinth-MLS Releases,
-section 1), with the slice's pins, outline and LEF as in 1.0, so these
-notes hold for both releases. Its views come from ``build/eco/`` after
-``make eco``. The items that remain open are given in the following
+The items that remain open in release 2.0 are given in the following
 table.
 
 ======================================================================== ============================================== ==================

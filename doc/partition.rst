@@ -47,7 +47,7 @@ Port                 Dir   Width Description
 ``add_time``         out   80    Their airtime, link ``l`` at ``[l*20 +: 20]``
 ``dec_valid``        out   1     Decision valid, from stage O
 ``dec_data``         out   112   Decision word (section 3)
-``dec_release``      in    1     One decision has left the top's FIFO
+``dec_release``      in    1     One decision has finished at the top
 ``cfg_valid``        in    1     Policy access request, held until ``cfg_done``
 ``cfg_write``        in    1     Write
 ``cfg_flow``         in    8     Flow index
@@ -85,8 +85,8 @@ Bits        Field     Description
 [111:92]    air1      Airtime on the second link, ns
 =========== ========= =====================================================
 
-A drop decision enters no FIFO; the top counts it and returns no release.
-The slice frees the credit of a drop itself.
+A drop decision enters no buffer at the top. The top counts it and returns
+no release. The slice frees the credit of a drop itself.
 
 4 Timing at the boundary
 ========================
@@ -108,8 +108,8 @@ d + 5     A: predictions, with the backlog as it stands in the cycle
           before this edge
 d + 6     S: choice; ``add_valid`` and ``add_time`` leave the slice
 d + 7     O: ``dec_valid`` and ``dec_data`` leave the slice
-d + 8     Top: decision registered beside the slice
-d + 9     Top: decision written into the FIFO
+d + 8     Top: decision written into the slice's queue
+d + 9     Top: decision moved into the look-ahead of the slice's buffer
 d + 10    Top: output register loaded
 d + 11    East transfer
 ========= ===================================================================
@@ -318,21 +318,21 @@ following table, for a descriptor accepted at ``d``.
 =========== ==================================================================
 Edge        Event
 =========== ==================================================================
-d + 9       Decision written into the top's FIFO
-d + 10      FIFO pop; the top's release register is loaded
+d + 9       Decision in the look-ahead of the top's buffer
+d + 10      Decision finished, the top's release register loaded
 d + 11      Release in the slice's input register
 d + 12      Count decremented
 =========== ==================================================================
 
 The ready register that allows an acceptance at ``a`` is loaded at
-``a - 1`` from the state of cycle ``a - 2``. The pin then shows the pops up
-to edge ``a - 2``, which release the descriptors accepted up to
-``a - 12``. The descriptors accepted from ``a - 11`` to ``a`` are
+``a - 1`` from the state of cycle ``a - 2``. The pin then shows the
+releases up to edge ``a - 2``, which are those of the descriptors accepted
+up to ``a - 12``. The descriptors accepted from ``a - 11`` to ``a`` are
 outstanding, 12 in all, so the stream is not held back. The rule is exact.
-If the pops stop after edge ``a - 2``, all 12 decisions reach the FIFO and
-fill it. Without the pin, only pops up to ``a - 3`` would be known, the rule
-would have to hold back one descriptor in 13 to stay safe, and the slice's
-throughput would drop to 923 per mille.
+If the releases stop after edge ``a - 2``, all 12 decisions reach the top's
+buffer and fill it. Without the pin, only releases up to ``a - 3`` would be
+known, the rule would have to hold back one descriptor in 13 to stay safe,
+and the slice's throughput would drop to 923 per mille.
 
 8 Policy access
 ===============

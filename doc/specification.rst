@@ -283,6 +283,27 @@ entry of the first four is the smallest organization that clears 850 with
 margin, and release 2.0 uses it. Queues by link do better still, but each
 link's multiplexer would select from all 48 entries.
 
+The model queues a cancel six edges after the first copy, so many cancels
+find their copy still buffered and withdraw it. A real link acknowledges
+later, and the chosen organization's figures at longer cancel delays are
+given in the following table (``model/crossbar_rate.py --delays``).
+
+============ ========= ========= ========== ======
+Cancel delay Saturated Accepted  Per slice  Share
+============ ========= ========= ========== ======
+6            890.2     890.2     572.7      95.5%
+30           832.9     830.7     498.4      83.1%
+100          849.8     848.8     508.6      84.8%
+400          862.5     862.0     517.1      86.2%
+============ ========= ========= ========== ======
+
+The figure falls near 850 where the delay is a few tens of edges, because
+fewer cancels then withdraw their copy while more copies still wait on
+their other link. The bench's duplicate-heavy run is the figure of record:
+its links acknowledge each copy as they transmit it, behind the feedback
+queues, and release 2.0 carries 860 words per link per 1,000 cycles there,
+with 89% of the acceptance bound (run record Release Run of 2.0).
+
 The slice keeps its pins and outline. At most one of its decisions leaves
 the buffer at an edge, as in release 1.0, so the release pulse to the slice
 and its count of 12 outstanding decisions stand unchanged.
@@ -401,7 +422,9 @@ and with only the clocks constrained.
 -------
 
 The top's own logic holds 9,661 registers (signoff-top-06). The crossbar's
-four output FIFOs of 12 entries alone hold 5,328 flops, 111 bits in each
-entry, since the 112-bit decision is kept with its kind reduced to the
-duplicate bit. The plan of 16,000 did not count them.
+buffers alone hold 5,328 flops in releases 1.0 and 2.0 alike, 111 bits in
+each of 12 entries per slice, since the 112-bit decision is kept with its
+kind reduced to the duplicate bit (four output FIFOs in release 1.0, a
+queue of eight behind a look-ahead of four per slice in release 2.0). The
+plan of 16,000 did not count them.
 

@@ -11,7 +11,7 @@ jacinth_mls Top Level
 
 The top level places the four slices (``u_slice0`` to ``u_slice3``) and
 holds the units that all slices share: the link state, the backlog loop,
-the crossbar with its output FIFOs, the duplicate tracker with its four
+the crossbar with its decision buffers, the duplicate tracker with its four
 macros, the configuration registers behind the AHB-Lite bridge, the core
 sequencer for sweeps and BIST, and the TAP. Everything except the AHB-Lite
 slave and the TAP runs on ``clk_core``. The units are listed in the
@@ -24,15 +24,15 @@ Link state             ``mls_link_state``   Status port registers, link-up and E
                                             registers, one broadcast register per slice
 Backlog                ``mls_backlog``      Input registers, 20-bit backlog per link, one
                                             broadcast register per slice
-Crossbar               ``mls_xbar``         Input register and 12-entry FIFO per slice,
-                                            allocation, output register per link
+Crossbar               ``mls_xbar``         Queue and look-ahead per slice, link choice,
+                                            withdrawal, releases, output register per link
 Duplicate tracker      ``mls_tracker``      One bank per slice (``mls_tracker_bank``),
                                             a cancel queue per link
 Configuration          ``mls_cfg_regs``     Register map, counters, policy access to the
                                             slices
 Core sequencer         ``mls_core_ctrl``    Sweep, port opening, BIST sequence and status
 Queue                  ``mls_fifo``         FIFO with one clock gate per entry, used by
-                                            the crossbar and the tracker
+                                            the crossbar's buffers and the tracker
 ====================== ==================== ==============================================
 
 The top is placed as a column on the east side of the slices. Every
@@ -123,12 +123,13 @@ The EDCA delays of a link are passed to the slices in the order of the
 status word, so ``edca_delay[l*28 + a*7 +: 7]`` holds AC_BE for ``a`` = 0,
 AC_BK for 1, AC_VI for 2 and AC_VO for 3.
 
-The input register gates each added airtime with its valid bit, so the
-update cycle adds the backlog and the four added values and subtracts the
-drained value in one 24-bit sum. The result is clamped once to the range 0
-to 2^20 - 1. The register stands at mid-height of the column, so the
-longest wire from a slice and to a broadcast register each get a whole
-cycle.
+The input register gates each added airtime with its valid bit. For each
+link it holds the drained airtime and the airtime that the crossbar
+withdrew (section 5.4) as one 21-bit value, so the update cycle adds the
+backlog and the four added values and subtracts that value in one 24-bit
+sum. The result is clamped once to the range 0 to 2^20 - 1. The register
+stands at mid-height of the column, so the longest wire from a slice and to
+a broadcast register each get a whole cycle.
 
 5 Crossbar
 ==========
@@ -136,54 +137,239 @@ cycle.
 5.1 Stages
 ----------
 
-The crossbar follows the order of the interface document (Jacinth-MLS
-Interface, section 4.5). Its stages are given in the following table.
+The crossbar serves the four links in the order of the interface document
+(Jacinth-MLS Interface, section 4.5). Each slice has a buffer of 12
+decisions, made of an eight-entry queue (``mls_fifo``) behind a four-entry
+look-ahead. Every link chooses on its own at every edge, from the
+look-aheads of the four slices and from its own cancel queue. The stages of
+a decision accepted at ``d`` are given in the following table, for a
+decision that finds its slice's queue empty and meets no contention.
 
 ========= ============================================================
 Edge      Event
 ========= ============================================================
-d + 8     Decision in the input register beside the slice
-d + 9     Decision written into the slice's FIFO, or counted as a drop
-d + 10    Output register loaded
-d + 11    East transfer
+d + 8     Decision written into the slice's queue, or registered as a
+          drop
+d + 9     Decision moved into the first free place of the look-ahead
+d + 10    Copies loaded into the output registers, release register
+          loaded
+d + 11    East transfer, finished entry removed from the look-ahead
 ========= ============================================================
 
-A FIFO entry holds the decision without its kind, which is reduced to the
-duplicate bit (111 bits). The FIFO head is visible in the cycle after the
-write, so an empty FIFO costs no cycle. Each entry has its own clock gate,
-enabled by the write. The duplicate bit and the two links of the head are
-also kept in a register beside the FIFO, so the allocation starts at flops
-and not behind the 12-way read multiplexer.
+The queue takes the decision straight from the slice's decision register,
+so it also takes the place of release 1.x's input register. Its head is
+visible in the cycle after the write, and a decision passes an empty queue
+in that one cycle. The two copies of a duplicate can be loaded at different
+edges, and the entry stays in the look-ahead until both have been loaded or
+withdrawn.
 
-5.2 Allocation
---------------
+5.2 Buffers
+-----------
 
-The allocation depends on the free links, and a link is free when its
-output register is empty or ``out{l}_ready`` is high. The ready inputs
-arrive late in the cycle, so the allocation is evaluated for all 16 sets of
-free links (``mls_xbar_arbiter``) from registers alone, and the ready inputs
-select one outcome. The output words of every FIFO head for every link are
-formed in parallel. Each output register is clocked through a clock gate
-whenever its link is free and takes the selected word, which is 0 when
-nothing is loaded, so a ready input never drives the 104 data inputs.
+A queue entry holds the decision without its kind, which is reduced to the
+duplicate bit (111 bits). A drop enters no queue. Each queue entry has its
+own clock gate, enabled by the write. The queue's eight-way read multiplexer
+feeds only the look-ahead, so the link choice starts at flops.
+
+A look-ahead place holds the same 111 bits behind a clock gate of its own,
+and three state bits beside them (valid, first pending and second pending).
+A pending bit is 1 while the copy for that link has been neither loaded nor
+withdrawn. The valid entries always stand in the first places, the oldest
+in place 0. At each edge the look-ahead of a slice is updated in three
+steps:
+
+1. Every copy that is loaded or withdrawn at this edge clears its pending
+   bit.
+2. The oldest entry whose pending bits were both 0 before this edge leaves,
+   and the entries behind it move up one place, taking this edge's clears
+   with them.
+3. When the queue holds a decision and the last place is free after step 2,
+   the queue's head moves into the first free place and the queue pops. It
+   enters with its first pending bit set and its second pending bit equal
+   to its duplicate bit.
+
+The removal looks at the registered pending bits only, so an entry leaves
+one edge after it finishes at the earliest. At most one entry leaves and
+one enters at each edge. A place's data is clocked only when an entry moves
+into it or is filled from the queue.
+
+5.3 Link selection
+------------------
+
+An entry holds a copy for link ``l`` when its first link is ``l`` and its
+first pending bit is set, or its second link is ``l`` and its second
+pending bit is set. The oldest such entry of a slice's look-ahead is the
+slice's candidate for ``l``, and the slice asks for ``l`` when it has one.
+Each link then chooses one of the following:
+
+- A cancel, when its cancel queue holds one and either the link's cancel
+  turn is set, ``out{l}_stop`` was high at the previous edge, or no slice
+  asks for the link.
+- Otherwise a copy, when a slice asks for the link and ``out{l}_stop`` was
+  low at the previous edge. The copy is the candidate of the first slice
+  that asks, in increasing index modulo 4 from the link's next slice.
+
+The choice is loaded only when the link's output register is free, which
+is when it is empty or its word is transferred at that edge. Loading a
+cancel clears the cancel turn. Loading a copy sets it, and the next slice
+becomes the one after the slice whose copy was loaded. Cancels and copies
+therefore alternate on a link when both wait, and a link that is not free
+keeps its turn and its next slice.
 
 The registers that the order depends on are given in the following table
 with their values after reset.
 
-==================== ======= ==================================================
-Register             Reset   Meaning
-==================== ======= ==================================================
-Slice turn           0       Slice that heads the priority order
-Cancel turn, link l  1       1 when the link's turn is with cancels
-Stop, link l         ..      ``out{l}_stop`` sampled at the previous edge
-==================== ======= ==================================================
+======================== ======= ==================================================
+Register                 Reset   Meaning
+======================== ======= ==================================================
+Valid, slice k place i   0       The look-ahead place holds an entry
+First pending            0       The copy for the entry's first link waits
+Second pending           0       The copy for the second link of a duplicate waits
+Next slice, link l       0       Slice that heads the link's round-robin order
+Cancel turn, link l      1       1 when the link's turn is with cancels
+Stop, link l             ..      ``out{l}_stop`` sampled at the previous edge
+======================== ======= ==================================================
 
-The turn moves to the next slice in every cycle in which the slice that
-holds it has no head or has its head granted, including cycles without
-traffic.
+Each link's word is an AND-OR of the 16 look-ahead entries by the link's
+one-hot source, so it is 0 when nothing is loaded. A copy word takes the
+slice index from the link's choice, the partner link of a duplicate as the
+exclusive OR of the entry's two links with ``l``, and the airtime of
+whichever of the entry's links is ``l``. A cancel word takes the slice,
+flow and sequence number from the head of the cancel queue. The fields are
+those of the output word (Jacinth-MLS Interface, section 3.2), and the
+reserved bits [103:92] are tied to 0 at the port.
 
-A release pulse goes to a slice at the edge after its FIFO head is loaded
-into the output registers, one pulse for each single or duplicate decision.
+The choice and the word are formed as if every output register were free.
+Each output register is clocked through a clock gate whenever its link is
+free and takes the word, so the late ready input never drives its 92 data
+inputs (section 5.6).
+
+5.4 Withdrawal
+--------------
+
+A cancel carries its slice, flow and sequence number. Each link first
+selects the four look-ahead entries of the cancel's slice by the slice
+index and then compares flow and sequence number (20 bits) with each of
+them, so the top needs four compares per link instead of 16. When the
+cancel is loaded, the oldest of those entries that holds a copy for the
+link and matches is withdrawn. Its pending bit for the link is cleared as
+if the copy had been loaded. The cancel word is loaded whether or not a
+copy matched.
+
+A link never loads a copy and a cancel at the same edge, so the airtime
+multiplexer of the copy word also selects the withdrawn copy's airtime,
+which is masked from the cancel word. The withdrawn airtime register of
+link ``l`` takes it in every cycle in which the link chooses a cancel. Its
+valid bit is set at the edge at which the cancel is loaded and a copy
+matched. Only the valid bit waits for the output register to be free, to
+keep the late ready off the 20-bit airtime.
+
+A withdrawn copy never reaches its link, so the link never reports it as
+drained. The backlog unit adds the withdrawn airtime to the drained airtime
+of the same link in its input register (section 4). A copy withdrawn at
+edge ``w`` is therefore taken off the backlog at ``w + 2`` and reaches the
+slices' input registers at ``w + 4``, in step with a status word
+transferred at ``w``.
+
+5.5 Releases
+------------
+
+An entry finishes at the edge at which its last pending bit is cleared,
+and its decision counts against the slice's 12 until that edge
+(Jacinth-MLS Specification, section 3.2). The release pin carries one
+release per edge, so when several decisions of a slice finish at one edge,
+the others are released at the following edges. Without contention a
+decision is released at ``d + 10`` and the slice counts the release at
+``d + 12`` (mls_slice Partition, section 7).
+
+A count of the finished, unreleased decisions that is updated at each edge
+would put the late ready in front of an adder, because the clears decide
+which entries finish. The count is therefore kept one edge behind, in the
+registers of each slice given in the following table.
+
+============ ===== ======= ==========================================================
+Register     Bits  Reset   Meaning
+============ ===== ======= ==========================================================
+Finished     4     0       Places whose entry finished at the last edge
+Waiting      3     0       Finished decisions not yet released, one edge late
+Release      1     0       ``dec_release`` to the slice
+============ ===== ======= ==========================================================
+
+In each cycle, waiting plus the finished bits, less the release made at the
+last edge, gives the decisions that are finished and not released after
+the last edge. At the next edge waiting takes that count, finished takes
+the entries that finish at that edge, and release is set when the count is
+above 0 or an entry finishes. The ready therefore reaches the release
+register through one OR of the finishing entries and never reaches the
+adder. The count never exceeds four. The look-ahead removes finished
+entries one per edge as the pin releases them, so every finished decision
+that is not yet released is matched by a finished entry still in the
+look-ahead.
+
+5.6 Late ready paths
+--------------------
+
+``out{l}_ready`` arrives 500 ps after the clock (Jacinth-MLS Constraints,
+section 3) and decides only whether link ``l`` is free. The registers that
+it reaches are given in the following table.
+
+============================================ ===================================================
+Register                                     Path from ``out{l}_ready``
+============================================ ===================================================
+Clock gate of link ``l``'s output register   Enable
+``out{l}_valid``                             Load or hold
+Cancel turn and next slice of link ``l``     Load enables
+Withdrawn airtime valid of link ``l``        Cancel loaded
+Cancel queue of link ``l`` in the tracker    Pop, into the read pointer and the count
+``cancel_sent`` of link ``l``                Cancel transferred, counted in CANCEL_COUNT
+Pending bits of every slice                  Clears, then the removal's shift multiplexer
+Finished and release of every slice          Finishing entries
+============================================ ===================================================
+
+The candidates, the choice, the withdrawal compare, the word and airtime
+multiplexers, the look-ahead's valid bits and data, the queues' pops and
+the release adder are formed from registers alone. In the synthesized
+netlist the ready paths with the least slack end at the release, finished
+and pending registers. The crossbar's longest paths run from the head of a
+cancel queue through the withdrawal compare and the airtime multiplexer to
+the withdrawn airtime register.
+
+5.7 Size
+--------
+
+The top's own logic synthesized from the release 2.0 RTL has 31,439 cells,
+9,359 of them registers, within the specification's limit of 32,000 cells.
+Release 1.0's top has 25,612 cells and 9,661 registers (signoff-top-06).
+The crossbar's register bits of both releases, counted from the RTL, are
+given in the following table.
+
+=================================== =========== ===========
+Registers                           Release 1.0 Release 2.0
+=================================== =========== ===========
+Input registers                     452         ..
+Drop registers                      ..          4
+Buffer entries                      5,328       5,328
+Look-ahead state                    ..          48
+Queue pointers, counts, head flags  68          40
+Output registers with valid bits    372         372
+Turns, next slices and stops        10          16
+Withdrawn airtime with valid bits   ..          84
+Release count and release pins      4           32
+Cancel sent                         4           4
+Total                               6,238       5,928
+=================================== =========== ===========
+
+The buffers keep 5,328 bits, 3,552 in the queues and 1,776 in the
+look-aheads. Release 1.0's head flags (5 bits per FIFO) are gone with the
+FIFO heads. The crossbar holds 310 register bits fewer, and the backlog
+unit's removed term grew from 19 to 21 bits per link, which accounts for
+the 302 registers by which the top fell. The cells other than registers
+grew by 6,129. Apart from the backlog unit's wider term, release 2.0
+changed only the crossbar at the top, and its new logic is the look-ahead's
+decode, removal and fill, the 16-input word and airtime multiplexers of
+each link (release 1.x selected from four FIFO heads), the withdrawal
+compares and the release count. The netlist is not broken down by unit, so
+the share of each was not measured.
 
 6 Duplicate tracker
 ===================
@@ -270,7 +456,7 @@ a counter clears it, and events of the same cycle are then lost.
 ================ ================================================================
 Counter          Event
 ================ ================================================================
-DROP_COUNT       A drop decision leaves an input register of the crossbar
+DROP_COUNT       A drop decision is registered by the crossbar
 LATE_COUNT       A bank's write slot finds the sequence number behind the window
 CANCEL_COUNT     A cancel word is transferred on an output stream
 ================ ================================================================
@@ -303,9 +489,9 @@ SIGN      Fail bits latched, signature register cleared and stepped with
 After SIGN the run signals fall, the slices sweep their own macros and the
 sequencer returns to SWEEP. A fall of the synchronized run bit in DRAIN,
 TEST or SIGN aborts the sequence, clears the status and returns to SWEEP.
-The drain takes the top's input registers, FIFOs, output registers, bank
-queues, write slots, cancel queues, feedback port registers and any policy
-access in flight into account.
+The drain takes the crossbar's drop registers, queues, look-aheads and
+output registers, the bank queues, write slots, cancel queues, feedback
+port registers and any policy access in flight into account.
 
 The status bits are given in the following table.
 

@@ -253,7 +253,19 @@ def main():
     parser.add_argument("--cancel-rate", type=float, default=0.99)
     parser.add_argument("--cancel-delay", type=int, default=6)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--delays", type=int, nargs="*",
+                        help="run release 2.0's organization at these cancel delays instead")
     args = parser.parse_args()
+
+    if args.delays:
+        print(f"{'cancel delay':12s} {'saturated':>9s} {'accepted':>9s} {'per slice':>9s} {'share':>6s}")
+        for delay in args.delays:
+            local = argparse.Namespace(**vars(args))
+            local.cancel_delay = delay
+            full, _, _ = run_case("collapse", 4, local, True)
+            use, per_slice, share = run_case("collapse", 4, local, False)
+            print(f"{delay:12d} {full:9.1f} {use:9.1f} {per_slice:9.1f} {share * 100:5.1f}%")
+        return
 
     cases = [
         ("head, single copies only", "head", 1, 0.0),
