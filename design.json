@@ -52,13 +52,13 @@
       "+test=resets",
       "+test=pressure,ready_edges",
       "+test=tap_bist,bist_faults",
-      "+test=r1_misses,r3_out_of_order",
-      "+test=r2_ack_burst,late_ack",
+      "+test=r1_misses,r3_out_of_order,withdraw_backlog",
+      "+test=r2_ack_burst,late_ack,bist_withdraw",
       "+test=r4_policy,cancel_order,posted_read",
       "+test=r5_drain,r10_conflict,held_turn",
-      "+test=full_link,tracker_stop,stopped_partner",
-      "+test=window_victim,hits_only,full_stall",
-      "+test=lanes,link_storm",
+      "+test=full_link,tracker_stop,stopped_partner,xbar_nowithdraw",
+      "+test=window_victim,hits_only,full_stall,xbar_cancelwait",
+      "+test=lanes,link_storm,finish_burst",
       "+test=dup_heavy"
     ]
   },

@@ -229,66 +229,73 @@ interface's.
 The bench has twelve runs, each named by its ``+test`` list, and a run
 executes its tests in order. The runs are given in the following table.
 
-================================================ ==========================================================
-Run                                              Covers
-================================================ ==========================================================
-``+test=workload``                               Duplicate-heavy traffic with all four descriptor streams
-                                                 held valid, figures, backlog experiment, counters
-``+test=resets``                                 Each reset alone in traffic, an access in the first cycle
-                                                 after each, minimum lengths alone and together, a core
-                                                 or fabric reset in every cycle of an AHB access and of
-                                                 two back-to-back accesses, a core reset or ``trst_n`` in
-                                                 each core cycle after BIST_CTRL's Update-DR, core and
-                                                 fabric resets in ``test_mode``
-``+test=pressure,ready_edges``                   Random valid and ready on every stream and random stops,
-                                                 no eligible link, a link down, full windows and cancel
-                                                 queues, cost, airtime, backlog and prediction saturated,
-                                                 EDCA delays up to 48 units in every category, then each
-                                                 bit of every EDCA delay set and clear against a
-                                                 neighbour one unit below it, with zero-length probes,
-                                                 acknowledgments for unknown and overwritten duplicates,
-                                                 AHB errors, read-only registers, IDLE and BUSY, counter
-                                                 clears, back-to-back accesses with errors among them;
-                                                 then core resets at random points of the period
-``+test=tap_bist,bist_faults``                   Blind IDCODE after ``trst_n`` in the first TCK cycle,
-                                                 IDCODE after Test-Logic-Reset by TMS, BYPASS and unlisted
-                                                 opcodes, scans with no shift, BIST in traffic with its
-                                                 signature, accesses during BIST, BIST aborted by
-                                                 ``trst_n`` and by the run bit, ``trst_n`` 6 to 13 core
-                                                 cycles before BIST ends, back-to-back reads as BIST
-                                                 closes the port; then one planted fault in each of the
-                                                 12 macros in turn and a fault-free run (section 2.1)
-``+test=r1_misses,r3_out_of_order``              Misses and hits back to back, fixed latency; one flow's
-                                                 32 duplicates acknowledged out of order
-``+test=r2_ack_burst,late_ack``                  64 duplicate acknowledgments in a burst; acknowledgments
-                                                 behind the window, window edges, a walk of 90
-                                                 acknowledgments per slice that moves the window by small
-                                                 and large steps with repeats, steps ahead that borrow
-                                                 in the low six bits, a flow resuming at 3000 after a
-                                                 core reset
-``+test=r4_policy,cancel_order,posted_read``     40 policy accesses under saturated streams, then reads
-                                                 right behind writes of the same word; cancels on a
-                                                 stalled link; reads right behind posted writes with the
-                                                 core clock at 1.3 ns (section 7.1)
-``+test=r5_drain,r10_conflict,held_turn``        Backlogs back to zero after duplicate traffic; every
-                                                 slice on a stalled link 0, then each of the 16 sets of
-                                                 stalled links and random sets, under copies and
-                                                 duplicates on every link and pair, then for each set of
-                                                 free output registers three heads on a stopped link
-                                                 while the slice that holds the turn has none; then for
-                                                 every pair of held links and every slice, a head that
-                                                 waits behind a held cancel
-``+test=full_link,tracker_stop,stopped_partner`` A link that frees entries only after its feedback;
-                                                 the tracker model's counterexample; a duplicate whose
-                                                 second link is stopped for 400 cycles
-``+test=window_victim,hits_only,full_stall``     The window model's counterexample; throughput with
-                                                 window hits alone; every link held with every buffer
-                                                 full, then released
-``+test=lanes,link_storm``                       One decision per cycle in every slice, each on its own
-                                                 link; every slice on link 2 at once
-``+test=dup_heavy``                              Sustained duplicate-heavy traffic on all four links,
-                                                 output rates against their bound (section 3.1)
-================================================ ==========================================================
+================================================================= ==========================================================
+Run                                                               Covers
+================================================================= ==========================================================
+``+test=workload``                                                Duplicate-heavy traffic with all four descriptor streams
+                                                                  held valid, figures, backlog experiment, counters
+``+test=resets``                                                  Each reset alone in traffic, an access in the first cycle
+                                                                  after each, minimum lengths alone and together, a core
+                                                                  or fabric reset in every cycle of an AHB access and of
+                                                                  two back-to-back accesses, a core reset or ``trst_n`` in
+                                                                  each core cycle after BIST_CTRL's Update-DR, core and
+                                                                  fabric resets in ``test_mode``
+``+test=pressure,ready_edges``                                    Random valid and ready on every stream and random stops,
+                                                                  no eligible link, a link down, full windows and cancel
+                                                                  queues, cost, airtime, backlog and prediction saturated,
+                                                                  EDCA delays up to 48 units in every category, then each
+                                                                  bit of every EDCA delay set and clear against a
+                                                                  neighbour one unit below it, with zero-length probes,
+                                                                  acknowledgments for unknown and overwritten duplicates,
+                                                                  AHB errors, read-only registers, IDLE and BUSY, counter
+                                                                  clears, back-to-back accesses with errors among them;
+                                                                  then core resets at random points of the period
+``+test=tap_bist,bist_faults``                                    Blind IDCODE after ``trst_n`` in the first TCK cycle,
+                                                                  IDCODE after Test-Logic-Reset by TMS, BYPASS and unlisted
+                                                                  opcodes, scans with no shift, BIST in traffic with its
+                                                                  signature, accesses during BIST, BIST aborted by
+                                                                  ``trst_n`` and by the run bit, ``trst_n`` 6 to 13 core
+                                                                  cycles before BIST ends, back-to-back reads as BIST
+                                                                  closes the port; then one planted fault in each of the
+                                                                  12 macros in turn and a fault-free run (section 2.1)
+``+test=r1_misses,r3_out_of_order,withdraw_backlog``              Misses and hits back to back, fixed latency; one flow's
+                                                                  32 duplicates acknowledged out of order; 100
+                                                                  duplicates whose copies for a stopped link are withdrawn,
+                                                                  a tie probe and probes at withdrawal edges
+``+test=r2_ack_burst,late_ack,bist_withdraw``                     64 duplicate acknowledgments in a burst; acknowledgments
+                                                                  behind the window, window edges, a walk of 90
+                                                                  acknowledgments per slice that moves the window by small
+                                                                  and large steps with repeats, steps ahead that borrow
+                                                                  in the low six bits, a flow resuming at 3000 after a
+                                                                  core reset; BIST started while a cancel must still
+                                                                  withdraw a stopped copy
+``+test=r4_policy,cancel_order,posted_read``                      40 policy accesses under saturated streams, then reads
+                                                                  right behind writes of the same word; cancels on a
+                                                                  stalled link; reads right behind posted writes with the
+                                                                  core clock at 1.3 ns (section 7.1)
+``+test=r5_drain,r10_conflict,held_turn``                         Backlogs back to zero after duplicate traffic; every
+                                                                  slice on a stalled link 0, then each of the 16 sets of
+                                                                  stalled links and random sets, under copies and
+                                                                  duplicates on every link and pair, then for each set of
+                                                                  free output registers three heads on a stopped link
+                                                                  while the slice that holds the turn has none; then for
+                                                                  every pair of held links and every slice, a head that
+                                                                  waits behind a held cancel
+``+test=full_link,tracker_stop,stopped_partner,xbar_nowithdraw``  A link that frees entries only after its feedback;
+                                                                  the tracker model's counterexample; a duplicate whose
+                                                                  second link is stopped for 400 cycles, and copies held
+                                                                  in out1 when their cancels come; the crossbar model's
+                                                                  counterexample without withdrawal
+``+test=window_victim,hits_only,full_stall,xbar_cancelwait``      The window model's counterexample; throughput with
+                                                                  window hits alone; every link held with every buffer
+                                                                  full, then released; the crossbar model's
+                                                                  counterexample of cancels waiting for their copies
+``+test=lanes,link_storm,finish_burst``                           One decision per cycle in every slice, each on its own
+                                                                  link; every slice on link 2 at once; four entries of one
+                                                                  slice finishing at one edge with its count at 12
+``+test=dup_heavy``                                               Sustained duplicate-heavy traffic on all four links,
+                                                                  output rates against their bound (section 3.1)
+================================================================= ==========================================================
 
 Each run takes a few thousand to about 160,000 ``clk_core`` cycles. The
 twelve runs together took between 7.0 s and 8.8 s in Verilator on a loaded
@@ -297,7 +304,8 @@ machine, against the limit of 40 s, and ``tap_bist,bist_faults`` (3.3 s to
 The planted-fault sessions add 74 us of simulated time to the BIST run.
 On release 2.0, with the three tests of section 9.2, the twelve runs took
 11.8 s to 12.5 s in three sittings, ``tap_bist,bist_faults`` 5.9 s to 6.6 s
-of it.
+of it. With all eight tests of section 9.2 they took 9.5 s in one sitting,
+``tap_bist,bist_faults`` 5.4 s of it.
 
 2.1 Planted faults
 ------------------
@@ -608,6 +616,19 @@ Read behind a posted write               ``posted_read``             48 pairs wi
                                                                      last 300 with 12 decisions outstanding per slice
 2.0 cancel wait bound                    every run                   A cancel kept back while a slice asks for its link
                                                                      fails 10 of the 12 runs (section 9)
+V1 withdrawn airtime in the backlog      ``withdraw_backlog``        100 copies for a stopped link 1 withdrawn, one
+                                                                     cancel each and CANCEL_COUNT 100, then a tie probe
+                                                                     on link 1; probes at each withdrawal edge
+V2 copy in out1 when its cancel comes    ``stopped_partner``         The held copy is sent on out1, then its cancel
+V3, V4 entries finishing at one edge     ``finish_burst``            Four singles finish at edge F with the count at 12,
+                                                                     slice 0 accepts again at F + 2 and at every edge
+                                                                     after
+V6 BIST start with a withdrawal pending  ``bist_withdraw``           The cancel alone on out1, loaded after the ports
+                                                                     closed, BIST done, each link's order kept
+Crossbar model, no withdrawal            ``xbar_nowithdraw``         The first copy and both cancels on out1, never the
+                                                                     second copy
+Crossbar model, cancels wait for copies  ``xbar_cancelwait``         Slice 1's four cancels pass ``out1_stop``, and the
+                                                                     block drains
 ======================================== =========================== =====================================================
 
 R11 and R12 are timing findings and are answered by sign-off timing, not by
@@ -638,6 +659,9 @@ In-flight access at a core reset            OKAY allowed if it ends within four 
 Run bit held through a core reset           BIST may start again or not
 Drained airtime of 2^19 ns or more          A copy's airtime of 2^19 ns or more cannot be reported in one
                                             word, so the links report it in parts
+Room made by a stop of counting             A decision that stops counting at edge E lets its slice accept at
+                                            E + 2 and no earlier, the timing under which an uncontended
+                                            stream keeps 11 decisions outstanding (``finish_burst``)
 =========================================== ======================================================================
 
 6 Not covered
@@ -774,6 +798,62 @@ all twelve runs. With three cores for the top level and one for the slice,
 both levels together took 11 minutes, within the 20 minutes that CI aims at
 in all. With two cores the top level alone took 17 minutes on the first
 bench, so CI should give it at least three.
+
+The draw can miss the crossbar of release 2.0 altogether, so 13 hand
+mutants of it are kept in ``mutants/``, beside the eight of the 1.1 tie
+order. ``make hand-mutants`` applies each to a copy of ``rtl/`` and runs
+the twelve runs on it, and a mutant is caught when at least one run
+fails. Each patch names its change in its first line. The mutants of the
+crossbar and their results are given in the following table, where the
+last column names the new tests of section 9.2 whose own checks fail
+besides the scoreboard's.
+
+============================= ================================================== =========================== ========================================
+Patch                         Change                                             Verdict                     Checks of the new tests that fail
+============================= ================================================== =========================== ========================================
+``xbar_lookahead_three``      Look-ahead of three entries                        Caught, 12 of 12 runs fail  ``finish_burst``
+``xbar_candidate_newest``     Newest look-ahead entry as the candidate           Caught, 12 of 12 runs fail  None
+``xbar_pointer_frozen``       Round-robin pointer not advanced                   Caught, 12 of 12 runs fail  None
+``xbar_pointer_same_slice``   Round robin from the slice served last             Caught, 12 of 12 runs fail  None
+``xbar_withdraw_off``         No withdrawal                                      Caught, 12 of 12 runs fail  ``bist_withdraw``, ``withdraw_backlog``,
+                                                                                                             ``xbar_cancelwait``, ``xbar_nowithdraw``
+``xbar_withdraw_other_link``  Withdrawal clears the neighbouring link's copy     Caught, 12 of 12 runs fail  ``bist_withdraw``, ``withdraw_backlog``,
+                                                                                                             ``xbar_cancelwait``, ``xbar_nowithdraw``
+``xbar_withdrawn_unreported`` Withdrawn airtime not reported                     Caught, 9 of 12 runs fail   ``withdraw_backlog``
+``xbar_withdrawn_late``       Withdrawn airtime reported one edge late           Caught, 7 of 12 runs fail   None
+``xbar_release_at_removal``   Release when the entry leaves, one edge late       Caught, 1 of 12 runs fail   ``finish_burst``
+``xbar_release_double``       Two releases at an edge that follows a release     The first 3 runs fail, the  Not known
+                                                                                 other 9 were not run
+``xbar_turn_kept``            Cancel turn not given back after a copy            Caught, 11 of 12 runs fail  None
+``xbar_remove_head_only``     Finished entries leave from the first place only   Caught, 9 of 12 runs fail   None
+``xbar_remove_same_edge``     Entry leaves at the edge at which it finishes      Caught, 11 of 12 runs fail  None
+============================= ================================================== =========================== ========================================
+
+Removing the newest finished entry of the look-ahead in place of the
+oldest is not among them, because it leaves the same entries waiting, in
+the same order, at every edge, so no port can tell it apart. The release
+of a slice is one bit per edge, so two releases at one edge are made in the
+slice's count, which takes a second release at an edge that follows
+another. The release made when the entry leaves the look-ahead fails only
+``+test=lanes,link_storm,finish_burst``, where ``finish_burst`` sees slice 0
+accept again one edge late and with gaps, and the window of ``lanes`` reads
+923 permille. The airtime reported one edge late fails
+``+test=r1_misses,r3_out_of_order,withdraw_backlog`` only through the
+probes of ``withdraw_backlog`` at the withdrawal edges.
+
+The eight mutants of the tie order are caught in the same pass, each by 10
+or 11 of the twelve runs. The pass was stopped before its end, during the
+fourth run of ``xbar_release_double``, whose runs are slow: its
+slices stop accepting and every drain waits for its limit. Its
+first three runs (``workload``, ``resets`` and ``pressure,ready_edges``)
+fail with decisions that never drain and a backlog experiment that sees
+no probe.
+
+The mutant builds went through a compiler wrapper outside the project that
+keeps the object files of unchanged sources and compiles the 20 MB file
+of the generated tests at -O0 (about 9 minutes at -O1), with all builds
+and runs limited to four cores. The runs, figures and model checks of
+sections 2, 3 and 9 come from a plain build.
 
 7.3 Survivors
 -------------
@@ -941,22 +1021,93 @@ it frees. The release 1.1 bench was not run on the release 2.0 RTL.
 9.2 New runs
 ------------
 
-Three tests cover the review cases of the change. Each is appended to a
-run of section 2, as given in the following table.
+Eight tests cover the review cases of the change and the two
+counterexamples of the crossbar model (Jacinth-MLS Protocol Models,
+sections 4.5 and 4.6). Each is appended to a run of section 2, as given in
+the following table.
 
-=================== ================================================ ================================================
-Test                Run                                              Shown by
-=================== ================================================ ================================================
-``link_storm``      ``+test=lanes,link_storm``                       800 words on link 2 in 800 cycles, copies by
-                                                                     slice 159, 159, 160 and 160
-``stopped_partner`` ``+test=full_link,tracker_stop,stopped_partner`` 40 duplicates, each copy for link 1 withdrawn and
-                                                                     each passed by a later copy for link 0
-``full_stall``      ``+test=window_victim,hits_only,full_stall``     No acceptance in the last 300 held cycles, with
-                                                                     12 decisions outstanding in every slice
-=================== ================================================ ================================================
+==================== ================================================================= ================================================
+Test                 Run                                                               Shown by
+==================== ================================================================= ================================================
+``link_storm``       ``+test=lanes,link_storm,finish_burst``                           800 words on link 2 in 800 cycles, copies by
+                                                                                       slice 159, 159, 160 and 160
+``stopped_partner``  ``+test=full_link,tracker_stop,stopped_partner,xbar_nowithdraw``  40 duplicates, each copy for link 1 withdrawn and
+                                                                                       each passed by a later copy for link 0; three
+                                                                                       copies held in out1 when their acknowledgments
+                                                                                       came, each sent ahead of its cancel
+``full_stall``       ``+test=window_victim,hits_only,full_stall,xbar_cancelwait``      No acceptance in the last 300 held cycles, with
+                                                                                       12 decisions outstanding in every slice
+``withdraw_backlog`` ``+test=r1_misses,r3_out_of_order,withdraw_backlog``              100 duplicates with link 1 stopped, one cancel
+                                                                                       each on out1 and CANCEL_COUNT 100, the tie probe
+                                                                                       on link 1; six withdrawals with three probes
+                                                                                       accepted at each withdrawal edge
+``finish_burst``     ``+test=lanes,link_storm,finish_burst``                           Four singles loaded at edge 2840, two edges after
+                                                                                       the last stop, and slice 0 accepting at 2842 and
+                                                                                       then at every edge, 152 descriptors
+``bist_withdraw``    ``+test=r2_ack_burst,late_ack,bist_withdraw``                     Acknowledgment at edge 4359, ports closed at 5294,
+                                                                                       the cancel alone on out1 after that, BIST done
+                                                                                       with 0x86BD, 16 singles in each link's kept order
+``xbar_nowithdraw``  ``+test=full_link,tracker_stop,stopped_partner,xbar_nowithdraw``  The first copy, its cancel and the second cancel
+                                                                                       on out1, never the second copy
+``xbar_cancelwait``  ``+test=window_victim,hits_only,full_stall,xbar_cancelwait``      Slice 1's four cancels on out1 while
+                                                                                       ``out1_stop`` was high, their copies withdrawn,
+                                                                                       the block drained
+==================== ================================================================= ================================================
+
+The checks of the new tests are given below. Each is made by the test at
+the ports, and the scoreboard checks the order, the withdrawals and the
+backlog of every edge besides.
+
+* ``withdraw_backlog`` clears CANCEL_COUNT, holds ``out1_stop`` high and
+  sends 100 duplicates of a critical flow of slice 0 allowed links 0 and 1,
+  whose cost on link 0 is lowered by feedback first. Link 0 acknowledges
+  every copy. out1 must carry exactly one cancel for each duplicate and no
+  copy, and CANCEL_COUNT must read 100. With ``out1_stop`` low again, a
+  probe of length 0 allowed links 1 and 2, whose tie order starts at link 1,
+  must take link 1. Six more duplicates are then withdrawn while slices 1
+  to 3 accept a probe at every edge that may use link 1 and a link of their
+  own, with link 1 first in its tie order, so that a withdrawal whose
+  airtime reaches the backlog one edge late changes the decisions at that
+  edge.
+* ``stopped_partner`` ends with three duplicates whose copy for link 1 is
+  loaded into out1 while ``out1_ready`` is low. The acknowledgment of the
+  copy on link 0 comes with the copy still in the register, and out1 must
+  then carry the copy and its cancel, in that order.
+* ``finish_burst`` stops every link and sends slice 0 a single for each
+  link, then 160 singles for link 0, so that its count holds at 12. All
+  four stops fall at one edge. The four singles must be loaded at one edge
+  F, two edges after the last edge that sampled a stop. They stop counting
+  at F to F + 3, and slice 0 must accept at F + 2 and at every edge after
+  it, because its stream meets no contention once the burst has gone.
+* ``bist_withdraw`` holds a single in out1 with ``out1_ready`` low and
+  ``out1_stop`` high, sends a duplicate on links 0 and 1 and starts BIST
+  over the TAP once the acknowledgment of the copy on link 0 has been taken
+  on fb0. The ready rises 100 edges after the ports close. The cancel must
+  be loaded after the ports closed, the copy for link 1 must never appear,
+  and BIST must finish with fail bits 0 and signature 0x86BD. Every link
+  served slice 0 or slice 2 last before BIST, so the 16 singles sent from
+  every slice to every link afterwards show the kept order.
+* ``xbar_nowithdraw`` sends duplicate A, raises ``out1_stop`` when link 1
+  holds A, and sends duplicate B. Link 1 keeps A untransmitted, as the
+  model's link does, so A's cancel drops it. ``out1_stop`` falls two edges
+  after B's cancel has been loaded.
+* ``xbar_cancelwait`` gives link 1 three entries that it frees only when
+  the report of a transmitted copy is taken. fb0 is held while slice 0's
+  duplicate A reaches link 1, slice 1's four duplicates are acknowledged on
+  fb1, and slice 0's four further duplicates are acknowledged on link 0.
+  Link 1 transmits A only then, so its report stands behind them on fb0.
+  A copy of slice 0 for link 1 may be sent before its cancel once
+  ``out1_stop`` falls, and the test allows that.
+
+Each counterexample of the crossbar model is run stimulus for stimulus by
+its own test, ``xbar_nowithdraw`` for the cancel without withdrawal and
+``xbar_cancelwait`` for the cancel that waits for its copy. No earlier test
+covers either, because the link 1 of ``stopped_partner`` is stopped before
+the first copy and no earlier test fills a link's cancel queue behind
+``out1_stop``.
 
 The order, the withdrawals and the absence of loss are checked by the
-scoreboard in all three. The ``resets`` and ``tap_bist`` runs still pass.
+scoreboard in all eight. The ``resets`` and ``tap_bist`` runs still pass.
 Their crossbar checks are the load order before and after each core reset
 and each BIST session, the decisions that a core reset discards while they
 hold their places in the buffer, the order of every link after a reset
@@ -1011,7 +1162,8 @@ Run                                          Errors Cancel waits
 
 The four-state simulator, other seeds and periods, the coverage of section
 7.1 and the sign-off command's mutants were not run on the release 2.0
-bench. The reference
+bench. The hand mutants of section 7.2 were run on the bench of section
+9.2. The reference
 model does not check the cancel wait bound, which the scoreboard alone
 checks.
 
@@ -1030,6 +1182,8 @@ Target                       Action
 ``make eco-verification``    The 1.1 copies of the testbench and the model
 ``make attempts``            The rejected rules of the run record Duplicate-heavy link use
 ``make eco-mutants``         Eight hand mutants of the 1.1 tie order, each must fail a run
+``make hand-mutants``        Every hand mutant of ``mutants/`` under the twelve runs, each
+                             must fail a run (section 7.2)
 ============================ ===========================================================
 
 A further target in ``tools/sim.mk`` runs the same twelve runs in the

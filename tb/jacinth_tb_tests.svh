@@ -86,6 +86,55 @@
         link_edca[l][a] = random_range(0, high);
   endtask
 
+  // Words loaded on a link for one MPDU since load record first, in load
+  // order, C for a copy and X for a cancel. The flow is the global index.
+  function automatic string words_for(int first, int link, int flow, int seq);
+    string kinds;
+    kinds = "";
+    for (int i = first; i < loads.size(); i++)
+      if (loads[i].link == link && int'(loads[i].word[13:4]) == flow && int'(loads[i].word[25:14]) == seq)
+        kinds = {kinds, (loads[i].word[1:0] == 2'd2) ? "X" : "C"};
+    return kinds;
+  endfunction
+
+  function automatic int load_index(int first, int link, int flow, int seq, int kind);
+    for (int i = first; i < loads.size(); i++)
+      if (loads[i].link == link && int'(loads[i].word[13:4]) == flow && int'(loads[i].word[25:14]) == seq
+          && int'(loads[i].word[1:0]) == kind)
+        return i;
+    return -1;
+  endfunction
+
+  // Drain stops the scripts, so a test that ends with scripted descriptors
+  // waits for them first.
+  task automatic wait_scripts(input int limit);
+    int waited;
+    waited = 0;
+    while ((script[0].size() + script[1].size() + script[2].size() + script[3].size()) > 0 && waited < limit) begin
+      wait_core(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("scripted descriptors still waiting after %0d cycles", limit));
+  endtask
+
+  // Edge of the feedback transfer of a link's copy, or -1 after the limit
+  task automatic wait_feedback(input int slice, input int flow, input int seq, input int link, input int limit,
+                               output int edge_n);
+    edge_n = -1;
+    for (int waited = 0; waited < limit && edge_n < 0; waited++) begin
+      for (int i = fbs.size() - 1; i >= 0 && i >= fbs.size() - 32; i--)
+        if (fbs[i].slice == slice && int'(fbs[i].data[7:0]) == flow && int'(fbs[i].data[23:12]) == seq
+            && int'(fbs[i].data[9:8]) == link)
+          edge_n = fbs[i].edge_n;
+      if (edge_n < 0)
+        wait_core(1);
+    end
+    if (edge_n < 0)
+      fail($sformatf("no feedback of slice %0d flow %0d seq %0d from link %0d within %0d cycles", slice, flow, seq,
+                     link, limit));
+  endtask
+
   // ============================================================================
   // Workload
   // ============================================================================
@@ -1816,6 +1865,40 @@
     measure_window(400, WINDOW_PARTNER);
     link_stop_force[1] = 0;
     drain(20000);
+    partner_held();
+  endtask
+
+  // A duplicate's copy for link 1 sits in out1 with its ready low when the
+  // acknowledgment of its copy on link 0 arrives. The copy is past the
+  // look-ahead, so out1 must carry it and then the cancel.
+  task automatic partner_held();
+    for (int round = 0; round < 3; round++) begin
+      int first;
+      int seq;
+      int ack_edge;
+      int copy_load;
+      first = loads.size();
+      seq = next_seq[60];
+      link_ready_force_low[1] = 1;
+      wait_core(4);
+      script[0].push_back(new_descriptor(0, 60, 200));
+      wait_feedback(0, 60, seq, 0, 200, ack_edge);
+      wait_core(20 + 10 * round);
+      copy_load = load_index(first, 1, 60, seq, 1);
+      if (copy_load < 0 || loads[copy_load].edge_n >= ack_edge)
+        fail($sformatf("stopped partner, held copy %0d: copy for link 1 not in out1 when its partner's acknowledgment came at edge %0d",
+                       seq, ack_edge));
+      if (words_for(first, 1, 60, seq) != "C")
+        fail($sformatf("stopped partner, held copy %0d: out1 carried %s while its ready was low", seq,
+                       words_for(first, 1, 60, seq)));
+      link_ready_force_low[1] = 0;
+      drain(20000);
+      $display("stopped partner, held copy %0d: acknowledged at edge %0d, out1 carried %s", seq, ack_edge,
+               words_for(first, 1, 60, seq));
+      if (words_for(first, 1, 60, seq) != "CX")
+        fail($sformatf("stopped partner, held copy %0d: out1 carried %s, expected the copy and then its cancel", seq,
+                       words_for(first, 1, 60, seq)));
+    end
   endtask
 
   // Every link holds its word with ready low until every buffer is full,
@@ -1914,6 +1997,436 @@
     end
   endfunction
 
+  // V1: link 1 stays stopped while slice 0 sends 100 duplicates on links 0
+  // and 1, so every copy for link 1 is withdrawn by its cancel. A probe of
+  // length 0 on links 1 and 2 then ties, since both backlogs are 0 again,
+  // and its tie order starts at link 1.
+  task automatic test_withdraw_backlog();
+    int first;
+    int seq;
+    int probe_seq;
+    int cancels;
+    int waited;
+    bit probe_seen;
+    ahb_result_t result;
+    links_default();
+    flows_clear();
+    for (int l = 0; l < 4; l++) begin
+      link_capacity[l] = 64;
+      link_service[l] = 1000;
+    end
+    ack_rate = 1000;
+    set_policy(0, 180, 32'h13);
+    set_policy(0, 181, 32'h6);
+
+    // Low samples make link 0 the flow's cheaper link
+    for (int i = 0; i < 12; i++)
+      inject_feedback(0, 180, 0, 0, 4000 + i, 0, 0, 1200);
+    wait_core(100);
+    expect_write(ADDR_CANCEL_COUNT, 0);
+
+    // 100 duplicates with link 1 stopped
+    link_stop_force[1] = 1;
+    wait_core(4);
+    first = loads.size();
+    seq = next_seq[180];
+    for (int i = 0; i < 100; i++)
+      script[0].push_back(new_descriptor(0, 180, 200));
+    cancels = 0;
+    waited = 0;
+    while (cancels < 100 && waited < 8000) begin
+      wait_core(10);
+      waited += 10;
+      cancels = 0;
+      for (int i = 0; i < 100; i++)
+        if (words_for(first, 1, 180, (seq + i) & 4095) == "X")
+          cancels++;
+    end
+    wait_core(100);
+    for (int i = 0; i < 100; i++) begin
+      string on_link_0;
+      string on_link_1;
+      on_link_0 = words_for(first, 0, 180, (seq + i) & 4095);
+      on_link_1 = words_for(first, 1, 180, (seq + i) & 4095);
+      if (on_link_0 != "C" || on_link_1 != "X")
+        fail($sformatf("withdraw backlog: duplicate %0d gave %s on out0 and %s on out1, expected the copy and one cancel",
+                       (seq + i) & 4095, on_link_0, on_link_1));
+    end
+    wait_core(64);
+    ahb_read(ADDR_CANCEL_COUNT, result);
+    $display("withdraw backlog: %0d cancels on out1 in %0d cycles, CANCEL_COUNT %0d", cancels, waited, result.rdata);
+    if (result.error || result.rdata != 100)
+      fail($sformatf("withdraw backlog: CANCEL_COUNT read %0d, expected 100", result.rdata));
+
+    // The tie probe
+    link_stop_force[1] = 0;
+    links_wake();
+    next_seq[181] = (next_seq[181] + 3) & 12'hFFC;
+    probe_seq = next_seq[181];
+    first = loads.size();
+    script[0].push_back(new_descriptor(0, 181, 0));
+    wait_scripts(200);
+    drain(20000);
+    probe_seen = 0;
+    for (int l = 0; l < 4; l++)
+      if (words_for(first, l, 181, probe_seq) != "") begin
+        probe_seen = 1;
+        $display("withdraw backlog: tie probe seq %0d went to link %0d", probe_seq, l);
+        if (l != 1)
+          fail($sformatf("withdraw backlog: tie probe went to link %0d, expected link 1 with both backlogs at 0", l));
+      end
+    if (!probe_seen)
+      fail("withdraw backlog: tie probe was not sent");
+    withdraw_edge_probes();
+  endtask
+
+  // While a duplicate of slice 0 waits behind out1_stop for its cancel,
+  // slices 1 to 3 stream probes of length 0 that may use link 1 and a link
+  // of their own. Each probe's tie order puts link 1 first, so probes take
+  // their own link while the copy's airtime is in link 1's backlog, and
+  // the probes accepted at the edge of the withdrawal must take link 1.
+  // The scoreboard then sees a withdrawal that reaches the backlog late.
+  task automatic withdraw_edge_probes();
+    int other [4] = '{0, 32'h6, 32'hA, 32'h3};
+    for (int k = 1; k < 4; k++)
+      set_policy(k, 182, other[k]);
+    for (int round = 0; round < 6; round++) begin
+      int first;
+      int seq;
+      int cancel;
+      int waited;
+      int switched;
+      link_stop_force[1] = 1;
+      wait_core(4);
+      first = loads.size();
+      seq = next_seq[180];
+      script[0].push_back(new_descriptor(0, 180, 200 + 100 * round));
+      wait_core(10);
+      for (int k = 1; k < 4; k++)
+        for (int i = 0; i < 40; i++) begin
+          next_seq[256 * k + 182] = (4 * (i + 40 * round) + 3) & 4095;
+          script[k].push_back(new_descriptor(k, 182, 0));
+        end
+      cancel = -1;
+      waited = 0;
+      while (cancel < 0 && waited < 400) begin
+        wait_core(1);
+        waited++;
+        cancel = load_index(first, 1, 180, seq, 2);
+      end
+      link_stop_force[1] = 0;
+      drain(20000);
+      if (cancel < 0) begin
+        fail($sformatf("withdraw backlog: no cancel for duplicate %0d in round %0d", seq, round));
+        continue;
+      end
+      switched = 0;
+      foreach (descs[i])
+        if (descs[i].slice != 0 && descs[i].edge_n == loads[cancel].edge_n && int'(descs[i].data[7:0]) == 182)
+          switched++;
+      $display("withdraw backlog: round %0d, copy withdrawn at edge %0d, %0d probes accepted at that edge", round,
+               loads[cancel].edge_n, switched);
+      if (switched == 0)
+        fail($sformatf("withdraw backlog: no probe accepted at the withdrawal edge %0d", loads[cancel].edge_n));
+    end
+  endtask
+
+  // V3 and V4: four singles of slice 0, one for each link, stand in its
+  // look-ahead while every link is stopped, and further descriptors hold its
+  // count at 12. All stops fall at one edge, so the four finish at one edge
+  // F and stop counting at F to F + 3. A decision that stops counting at
+  // edge E makes room for the descriptor accepted at E + 2, as in an
+  // uncontended stream, which keeps 11 outstanding. The slice must accept
+  // again at F + 2 and then at every edge, and the stream behind, which
+  // meets no contention, must never lose an acceptance.
+  task automatic test_finish_burst();
+    int first;
+    int seq [4];
+    int held;
+    int finish;
+    int last_stop;
+    int accepted [$];
+    links_default();
+    flows_clear();
+    for (int l = 0; l < 4; l++) begin
+      set_policy(0, 184 + l, 32'h1 << l);
+      link_capacity[l] = 64;
+      link_service[l] = 1000;
+    end
+    link_feedback_on = 0;
+    for (int l = 0; l < 4; l++)
+      link_stop_force[l] = 1;
+    wait_core(20);
+
+    first = descs.size();
+    for (int l = 0; l < 4; l++) begin
+      seq[l] = next_seq[184 + l];
+      script[0].push_back(new_descriptor(0, 184 + l, 64));
+    end
+    for (int i = 0; i < 160; i++)
+      script[0].push_back(new_descriptor(0, 184, 64));
+    wait_core(100);
+    held = descs.size() - first;
+    if (held != BUFFER_DEPTH)
+      fail($sformatf("finish burst: slice 0 took %0d descriptors with every link stopped, expected %0d", held,
+                     BUFFER_DEPTH));
+
+    for (int l = 0; l < 4; l++)
+      link_stop_force[l] = 0;
+    wait_core(260);
+
+    // The four loads and the last edge that sampled a stop
+    finish = -1;
+    for (int l = 0; l < 4; l++) begin
+      int index;
+      index = -1;
+      for (int i = 0; i < loads.size(); i++)
+        if (loads[i].link == l && int'(loads[i].word[13:4]) == 184 + l && int'(loads[i].word[25:14]) == seq[l])
+          index = i;
+      if (index < 0) begin
+        fail($sformatf("finish burst: single for link %0d was not loaded", l));
+        continue;
+      end
+      if (finish < 0)
+        finish = loads[index].edge_n;
+      else if (loads[index].edge_n != finish)
+        fail($sformatf("finish burst: single for link %0d loaded at edge %0d, the others at %0d", l,
+                       loads[index].edge_n, finish));
+    end
+    last_stop = -1;
+    for (int e = 0; e < finish && e < edge_stop.size(); e++)
+      if (edge_stop[e] != 4'h0)
+        last_stop = e;
+    if (finish != last_stop + 2)
+      fail($sformatf("finish burst: stops last sampled at edge %0d, the four singles loaded at %0d", last_stop, finish));
+
+    // Acceptances after the burst
+    for (int i = first + held; i < descs.size(); i++)
+      if (descs[i].slice == 0)
+        accepted.push_back(descs[i].edge_n);
+    $display("finish burst: stops fell after edge %0d, four singles finished at %0d, slice 0 accepted again at %0d (%0d descriptors)",
+             last_stop, finish, accepted.size() > 0 ? accepted[0] : -1, accepted.size());
+    if (accepted.size() != 160 + 4 - held)
+      fail($sformatf("finish burst: slice 0 accepted %0d of the %0d remaining descriptors", accepted.size(),
+                     160 + 4 - held));
+    else if (accepted[0] != finish + 2)
+      fail($sformatf("finish burst: slice 0 accepted again at edge %0d, expected %0d, two edges after the first release",
+                     accepted[0], finish + 2));
+    for (int i = 1; i < accepted.size(); i++)
+      if (accepted[i] != accepted[i - 1] + 1) begin
+        fail($sformatf("finish burst: slice 0 accepted at edges %0d and %0d, with none between", accepted[i - 1],
+                       accepted[i]));
+        break;
+      end
+    drain(20000);
+    link_feedback_on = 1;
+  endtask
+
+  // V6: BIST is started while a duplicate's copy for link 1 waits behind
+  // out1_stop and the acknowledgment of its copy on link 0 has been taken.
+  // out1 holds a single with its ready low, so the cancel is still queued
+  // when the ports close. BIST must wait for it, and the cancel withdraws
+  // the copy. Singles of every slice on every link then show that each
+  // link kept its order.
+  task automatic test_bist_withdraw();
+    int first;
+    int seq;
+    int ack_edge;
+    int closed_edge;
+    int waited;
+    logic [28:0] status;
+    links_default();
+    flows_clear();
+    for (int l = 0; l < 4; l++) begin
+      link_capacity[l] = 64;
+      link_service[l] = 1000;
+    end
+    ack_rate = 1000;
+    set_policy(0, 188, 32'h13);
+    for (int k = 0; k < 4; k++)
+      for (int l = 0; l < 4; l++)
+        set_policy(k, 192 + l, 32'h1 << l);
+
+    // Every link serves slice 2 last
+    for (int l = 0; l < 4; l++)
+      script[2].push_back(new_descriptor(2, 192 + l, 64));
+    wait_core(40);
+
+    // A single held in out1, then the duplicate behind out1_stop
+    first = loads.size();
+    link_ready_force_low[1] = 1;
+    script[0].push_back(new_descriptor(0, 193, 64));
+    wait_core(20);
+    link_stop_force[1] = 1;
+    wait_core(4);
+    seq = next_seq[188];
+    script[0].push_back(new_descriptor(0, 188, 200));
+    wait_feedback(0, 188, seq, 0, 200, ack_edge);
+    wait_core(8);
+
+    tap_go_idle();
+    tap_bist_run(1);
+    waited = 0;
+    while (!(desc_ready_port === 4'h0 && fb_ready_port === 4'h0) && waited < 2000) begin
+      wait_core(1);
+      waited++;
+    end
+    closed_edge = edge_count;
+    if (waited >= 2000)
+      fail("bist withdraw: the ports did not close");
+    wait_core(100);
+    if (words_for(first, 1, 188, seq) != "")
+      fail($sformatf("bist withdraw: out1 carried %s for the duplicate while its ready was low",
+                     words_for(first, 1, 188, seq)));
+    link_ready_force_low[1] = 0;
+
+    bist_wait_done(status);
+    if (status[12:1] !== 12'h0 || status[28:13] !== 16'h86BD)
+      fail($sformatf("bist withdraw: BIST status fail bits 0x%03h signature 0x%04h", status[12:1], status[28:13]));
+    wait_ports_open();
+    $display("bist withdraw: acknowledged at edge %0d, ports closed at %0d, out1 carried %s, BIST done %0d",
+             ack_edge, closed_edge, words_for(first, 1, 188, seq), status[0]);
+    if (words_for(first, 1, 188, seq) != "X")
+      fail($sformatf("bist withdraw: out1 carried %s for the duplicate, expected its cancel alone",
+                     words_for(first, 1, 188, seq)));
+    if (load_index(first, 1, 188, seq, 2) >= 0 && loads[load_index(first, 1, 188, seq, 2)].edge_n <= closed_edge)
+      fail("bist withdraw: the cancel was loaded before the ports closed, so BIST did not wait for it");
+    link_stop_force[1] = 0;
+    tap_bist_run(0);
+
+    // The sweep rewrote the policies
+    wait_core(20);
+    for (int k = 0; k < 4; k++)
+      for (int l = 0; l < 4; l++)
+        set_policy(k, 192 + l, 32'h1 << l);
+    wait_core(20);
+    for (int k = 0; k < 4; k++)
+      for (int l = 0; l < 4; l++)
+        script[k].push_back(new_descriptor(k, 192 + l, 64));
+    wait_scripts(400);
+    drain(20000);
+  endtask
+
+  // Crossbar model, cancel without withdrawal: link 1 stops once it holds
+  // the first duplicate's copy, and the second duplicate's copy for link 1
+  // is still buffered when its cancel is loaded into out1.
+  task automatic test_xbar_nowithdraw();
+    int first;
+    int seq;
+    int waited;
+    links_default();
+    flows_clear();
+    for (int l = 0; l < 4; l++) begin
+      link_capacity[l] = 64;
+      link_service[l] = 1000;
+    end
+    link_service[1] = 0;
+    ack_rate = 1000;
+    set_policy(0, 189, 32'h13);
+    wait_core(20);
+
+    first = loads.size();
+    seq = next_seq[189];
+    script[0].push_back(new_descriptor(0, 189, 300));
+    waited = 0;
+    while (link_queue[1].size() == 0 && waited < 200) begin
+      wait_core(1);
+      waited++;
+    end
+    link_stop_force[1] = 1;
+    script[0].push_back(new_descriptor(0, 189, 300));
+    waited = 0;
+    while (load_index(first, 1, 189, (seq + 1) & 4095, 2) < 0 && waited < 400) begin
+      wait_core(1);
+      waited++;
+    end
+    wait_core(2);
+    link_stop_force[1] = 0;
+    link_service[1] = 1000;
+    drain(20000);
+    $display("xbar nowithdraw: out1 carried %s for the first duplicate and %s for the second",
+             words_for(first, 1, 189, seq), words_for(first, 1, 189, (seq + 1) & 4095));
+    if (words_for(first, 1, 189, seq) != "CX" || words_for(first, 1, 189, (seq + 1) & 4095) != "X")
+      fail($sformatf("xbar nowithdraw: out1 carried %s and %s, expected the first copy, its cancel and the second cancel",
+                     words_for(first, 1, 189, seq), words_for(first, 1, 189, (seq + 1) & 4095)));
+    if (load_index(first, 1, 189, seq, 2) > load_index(first, 1, 189, (seq + 1) & 4095, 2))
+      fail("xbar nowithdraw: the second cancel was loaded ahead of the first");
+  endtask
+
+  // Crossbar model, cancel waiting for its copy: link 1 holds a copy of
+  // slice 0 until its report is taken on fb0, so out1_stop stays high.
+  // Slice 1's four cancels fill link 1's cancel queue while their copies
+  // wait behind the stop, and slice 0's acknowledgments then fill its own
+  // queue ahead of link 1's report. The cancels must pass the stop.
+  task automatic test_xbar_cancelwait();
+    int first;
+    int seq_a;
+    int seq_c;
+    int waited;
+    int passed;
+    links_default();
+    flows_clear();
+    link_capacity[0] = 64;
+    link_service[0] = 1000;
+    link_capacity[1] = 3;
+    link_hold[1] = 1;
+    link_service[1] = 0;
+    ack_rate = 1000;
+    set_policy(0, 190, 32'h13);
+    set_policy(1, 190, 32'h13);
+    wait_core(20);
+
+    // Link 1 takes A and stops
+    first = loads.size();
+    fb_rate[0] = 0;
+    seq_a = next_seq[190];
+    script[0].push_back(new_descriptor(0, 190, 300));
+    waited = 0;
+    while (link_queue[1].size() == 0 && waited < 200) begin
+      wait_core(1);
+      waited++;
+    end
+    wait_core(10);
+
+    // Four duplicates of slice 1, acknowledged on fb1
+    seq_c = next_seq[256 + 190];
+    for (int i = 0; i < 4; i++)
+      script[1].push_back(new_descriptor(1, 190, 300));
+    wait_core(150);
+
+    // Four duplicates of slice 0, acknowledged ahead of link 1's report of A
+    for (int i = 0; i < 4; i++)
+      script[0].push_back(new_descriptor(0, 190, 300));
+    waited = 0;
+    while (fb_queue[0].size() < 5 && waited < 400) begin
+      wait_core(1);
+      waited++;
+    end
+    link_service[1] = 1000;
+    wait_core(4);
+    fb_rate[0] = 1000;
+    drain(5000);
+
+    passed = 0;
+    for (int i = 0; i < 4; i++) begin
+      int index;
+      index = load_index(first, 1, 256 + 190, (seq_c + i) & 4095, 2);
+      if (index >= 0 && edge_stop[loads[index].edge_n - 1][1])
+        passed++;
+      if (words_for(first, 1, 256 + 190, (seq_c + i) & 4095) != "X")
+        fail($sformatf("xbar cancelwait: out1 carried %s for slice 1's duplicate %0d, expected its cancel alone",
+                       words_for(first, 1, 256 + 190, (seq_c + i) & 4095), (seq_c + i) & 4095));
+      if (words_for(first, 1, 190, (seq_a + 1 + i) & 4095) != "X" && words_for(first, 1, 190, (seq_a + 1 + i) & 4095) != "CX")
+        fail($sformatf("xbar cancelwait: out1 carried %s for slice 0's duplicate %0d, expected its cancel after any copy",
+                       words_for(first, 1, 190, (seq_a + 1 + i) & 4095), (seq_a + 1 + i) & 4095));
+    end
+    $display("xbar cancelwait: %0d of slice 1's 4 cancels loaded on out1 with out1_stop high, out1 carried %s for A",
+             passed, words_for(first, 1, 190, seq_a));
+    if (passed != 4)
+      fail($sformatf("xbar cancelwait: %0d of slice 1's 4 cancels loaded on out1 with out1_stop high", passed));
+    link_hold[1] = 0;
+  endtask
+
   // ============================================================================
   // Dispatch and figures
   // ============================================================================
@@ -1947,6 +2460,11 @@
       "link_storm":      test_link_storm();
       "stopped_partner": test_stopped_partner();
       "full_stall":      test_full_stall();
+      "withdraw_backlog": test_withdraw_backlog();
+      "finish_burst":    test_finish_burst();
+      "bist_withdraw":   test_bist_withdraw();
+      "xbar_nowithdraw": test_xbar_nowithdraw();
+      "xbar_cancelwait": test_xbar_cancelwait();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
