@@ -1,28 +1,29 @@
 name,figure,value
 jacinth_mls,bench_backlog_cycles,5
-jacinth_mls,bench_dup_heavy_accept_permille,390
-jacinth_mls,bench_dup_heavy_bound_permille,599
-jacinth_mls,bench_dup_heavy_cancel_permille,517
-jacinth_mls,bench_dup_heavy_dup_permille,335
-jacinth_mls,bench_dup_heavy_feedback_permille,520
-jacinth_mls,bench_dup_heavy_link_permille,650
+jacinth_mls,bench_dup_heavy_accept_permille,537
+jacinth_mls,bench_dup_heavy_bound_permille,603
+jacinth_mls,bench_dup_heavy_cancel_permille,704
+jacinth_mls,bench_dup_heavy_dup_permille,330
+jacinth_mls,bench_dup_heavy_feedback_permille,684
+jacinth_mls,bench_dup_heavy_link_permille,860
 jacinth_mls,bench_heavy_from_ns,4244
 jacinth_mls,bench_heavy_to_ns,15363
 jacinth_mls,bench_latency_cycles,11
 jacinth_mls,bench_throughput_permille,997
-jacinth_mls,cell_area_um2,7585.51
+jacinth_mls,cell_area_um2,8242.57
 jacinth_mls,core_area_um2,51308.8
 jacinth_mls,die_area_um2,51409.1
+jacinth_mls,dup_heavy_accept_share,0.890547
 jacinth_mls,excepted_endpoints,1306
 jacinth_mls,exceptions,25
-jacinth_mls,hold_slack_ns,0.007887
+jacinth_mls,hold_slack_ns,0.009442
 jacinth_mls,max_delays_ns,33.333
 jacinth_mls,period_ns,1.111
-jacinth_mls,power_mw,97.6696
-jacinth_mls,setup_slack_ns,0.052888
-jacinth_mls,synth_cells,25612
-jacinth_mls,timed_endpoints,86179
-jacinth_mls,wire_length_um,483387
+jacinth_mls,power_mw,105.107
+jacinth_mls,setup_slack_ns,0.053504
+jacinth_mls,synth_cells,31431
+jacinth_mls,timed_endpoints,83763
+jacinth_mls,wire_length_um,602114
 jacinth_mls_eco,bench_backlog_cycles,5
 jacinth_mls_eco,bench_dup_heavy_accept_permille,392
 jacinth_mls_eco,bench_dup_heavy_bound_permille,603
@@ -48,28 +49,28 @@ jacinth_mls_eco,synth_cells,25612
 jacinth_mls_eco,timed_endpoints,86179
 jacinth_mls_eco,wire_length_um,483387
 mls_slice,bench_backlog_cycles,5
-mls_slice,bench_dup_heavy_accept_permille,390
-mls_slice,bench_dup_heavy_bound_permille,599
-mls_slice,bench_dup_heavy_cancel_permille,517
-mls_slice,bench_dup_heavy_dup_permille,335
-mls_slice,bench_dup_heavy_feedback_permille,520
-mls_slice,bench_dup_heavy_link_permille,650
+mls_slice,bench_dup_heavy_accept_permille,537
+mls_slice,bench_dup_heavy_bound_permille,603
+mls_slice,bench_dup_heavy_cancel_permille,704
+mls_slice,bench_dup_heavy_dup_permille,330
+mls_slice,bench_dup_heavy_feedback_permille,684
+mls_slice,bench_dup_heavy_link_permille,860
 mls_slice,bench_heavy_from_ns,4244
 mls_slice,bench_heavy_to_ns,15363
 mls_slice,bench_latency_cycles,11
 mls_slice,bench_throughput_permille,997
-mls_slice,cell_area_um2,3381.89
+mls_slice,cell_area_um2,3321.81
 mls_slice,core_area_um2,7338.52
 mls_slice,die_area_um2,7407.11
 mls_slice,excepted_endpoints,0
 mls_slice,exceptions,9
-mls_slice,hold_slack_ns,0.007567
+mls_slice,hold_slack_ns,0.008002
 mls_slice,period_ns,1.111
-mls_slice,power_mw,16.1929
-mls_slice,setup_slack_ns,0.056434
-mls_slice,synth_cells,14517
+mls_slice,power_mw,16.9933
+mls_slice,setup_slack_ns,0.058274
+mls_slice,synth_cells,14602
 mls_slice,timed_endpoints,42191
-mls_slice,wire_length_um,137749
+mls_slice,wire_length_um,146736
 mls_slice_eco,bench_backlog_cycles,5
 mls_slice_eco,bench_dup_heavy_accept_permille,392
 mls_slice_eco,bench_dup_heavy_bound_permille,603
