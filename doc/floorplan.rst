@@ -235,13 +235,14 @@ groups already placed, among points on a 2 um grid clear of the macros and
 the blockages, and legalized with the rest. Gates and tie cells are
 dont_touch, and the flops are left free for the clock tree builder. The
 spares are not counted in the size figures of the specification. Their
-numbers are given in the following table.
+numbers in the routed layouts of run layout2-08 are given in the following
+table (placed cells without fill, decap and tap cells).
 
 =============== ======= ============ ============== =====================
 Level           Groups  Spare cells  Placed cells   Share of placed cells
 =============== ======= ============ ============== =====================
-mls_slice       20      200          about 19,500   1.0%
-jacinth_mls     56      560          about 56,000   1.0%
+mls_slice       20      200          18,010         1.1%
+jacinth_mls     56      560          59,743         0.9%
 =============== ======= ============ ============== =====================
 
 7 Top Power Grid

@@ -6,10 +6,136 @@
 Jacinth-MLS Releases
 =========================
 
-1 Release 1.1
+1 Release 2.0
 =============
 
 1.1 Change
+----------
+
+Release 2.0 is the next tape-out revision of the block, built from RTL at
+both levels. The top's crossbar now serves each link on its own: a link
+takes, for each slice, the oldest of the first four decisions of that
+slice's buffer that still holds a copy for it, with the four slices taking
+turns on each link. A duplicate's two copies can leave at different edges,
+a cancel withdraws its copy if that copy has not yet left, and a finished
+decision leaves the buffer from any of its first four places (Jacinth-MLS
+Interface, section 4.5). Release 1.1's tie order is folded into the RTL,
+and the BIST signature's fold now weights each lane so that whole-word
+errors change it (Jacinth-MLS Test Access and Reset, section 2.3). Both
+levels carry spare cells for metal-only changes.
+
+The organization was chosen with the crossbar rate model among eleven
+candidates as the smallest that clears 850 words per link with margin
+(Jacinth-MLS Specification, section 4.4), reviewed (Jacinth-MLS Design
+Review, V1 to V9) and modelled in Murphi (Jacinth-MLS Protocol Models,
+section 4) before the RTL was taken.
+
+1.2 Reason
+----------
+
+Releases 1.0 and 1.1 carried a word on each link in only 650 of 1,000
+cycles of the sustained duplicate-heavy run, and each slice accepted 390
+descriptors per 1,000 cycles against a bound of about 600, because the
+crossbar granted only the head of each slice's FIFO (run record
+Duplicate-heavy link use, cls-01 to cls-05). The figures of that run
+before and after the change are given in the following table.
+
+============================================== =========== ===========
+Figure (dup_heavy window, 10,000 cycles)       Release 1.1 Release 2.0
+============================================== =========== ===========
+Words per link per 1,000 cycles                649         860
+Descriptors accepted per slice per 1,000       392         537
+Share of the acceptance bound                  65.0%       89.1%
+Link-cycles with a copy (permille)             521         684
+Link-cycles with a cancel (permille)           128         176
+Link-cycles idle (permille)                    349         139
+============================================== =========== ===========
+
+In release 2.0 a link is idle only where no buffered copy asks for it (32
+permille) or where its copies wait beyond the first four entries of their
+buffers (107 permille). The acceptance run keeps 997 permille, 11 cycles
+and a backlog of 5 cycles. In ``dup_skew``, with unequal link costs, the
+cheaper link still carries the most words (948, 875, 804 and 756 per 1,000
+cycles from the cheapest).
+
+1.3 Sign-off
+------------
+
+Release 2.0 is commit ``RELCOMMIT``. Its release run ``rel20-01`` was one
+``make signoff`` from a clean clone of that commit (``git checkout
+RELCOMMIT``), in RELTIME (run record Release Run of 2.0). Both levels are
+signed off, with the locked limits unchanged and the duplicate-heavy goals
+in the top's configuration. The verdicts and figures are given in the
+following table.
+
+=================== ============================ ============================
+Figure              mls_slice                    jacinth_mls
+=================== ============================ ============================
+Verdict             SIGNOFF PASS, 28 checks      SIGNOFF PASS, 29 checks
+Setup slack         +58.3 ps                     +53.5 ps
+Hold slack          +8.0 ps                      +9.4 ps
+Static drop         0.40% (share 0.6%)           1.65% (share 1.8%)
+Power               16.99 mW                     105.11 mW
+Cells synthesized   14,602                       31,431 own (ceiling 32,000)
+Coverage            100% lines, 100% branches    100% lines, 100% branches
+Mutants             30/30, 20/20                 30/30, 17/20
+Goals               ..                           860 words per link (850),
+                                                 0.891 of the bound (0.85)
+Own checks          OWNCHECKS                    (both levels)
+=================== ============================ ============================
+
+1.4 Boundary of the slice
+-------------------------
+
+The slice's pins, pin order, outline and LEF abstract keep release 1.0's
+places. Its acceptance rule stands: a decision still counts until it
+finishes at the top and the top still releases at most one decision of a
+slice at an edge, so ``dec_release`` means what it meant. Inside the slice
+only the tie order and the signature's fold changed.
+
+1.5 What the SoC sees
+---------------------
+
+The block's ports, stream words and registers are unchanged. The SoC sees
+the following differences, which the Jacinth-MLS Integration Notes list in
+section 8.
+
+* Copies of different flows can pass one another on a link, and the two
+  copies of a duplicate can reach their links at different edges. Copies of
+  one flow still leave each link in acceptance order, and an uncontended
+  duplicate still sends both copies at ``d + 11``.
+* A cancel can reach a link whose copy was withdrawn before it left. The
+  link must ignore a cancel for a copy that it does not hold. The block
+  takes a withdrawn copy's airtime off the backlog itself.
+* The oldest cancel of a link's queue is loaded by the second edge at
+  which the link's output register is free, and any cancel within 8.
+* A link must not make the fall of ``out{l}_stop`` wait for a feedback
+  ready.
+* The fault-free BIST signature is 0x86BD (0x68B1 in releases 1.x), and an
+  address-decoder fault now changes it.
+
+1.6 Open items
+--------------
+
+The items that stay open are given in the following table.
+
+====================================================== ================================================
+Item                                                   Figure
+====================================================== ================================================
+Margin of the duplicate-heavy link use                 860 against 850; the rate model falls near 850
+                                                       at cancel delays of 30 to 100 edges
+Throughput margin of the acceptance run                997 against 995 permille
+Top mutants in control logic that no test answers      3 of 20, reasons written
+SRAM timing views typical only                         SRAM path figures are estimates
+Murphi model of the crossbar                           checked at buffers of 2 with a look-ahead of 1
+Cancel-wait check in the bench                         bounds from the latest queue entry the tracker
+                                                       allows, so looser than the interface's bound
+====================================================== ================================================
+
+2 Release 1.1
+=============
+
+2.1 Change
 ----------
 
 Release 1.1 is a functional ECO of release 1.0 in the slice. Links with
@@ -22,15 +148,15 @@ LEF are unchanged. The top's logic and layout are unchanged. Its GDS takes
 the ECO slice, and its timing views are written with the slice's new views.
 
 The RTL of release 1.0 and the scripts that build it stay as they are. The
-change is the patch ``eco/rtl.patch``, with ``eco/tb.patch`` and
-``eco/model.patch`` for the testbench and the reference model, and ``make
-eco`` applies it on the routed 1.0 slice: the input cones of the select
+change is the patch ``eco/rtl.patch`` of commit ``7bce5f2``, with
+``eco/tb.patch`` and ``eco/model.patch`` for the testbench and the
+reference model, and ``make eco`` of that commit applies it on the routed 1.0 slice: the input cones of the select
 stage's registers are taken from the patched RTL's own synthesis and put
 into a copy of the routed database, the new cells are placed with every
 released cell held, then repair, incremental routing, fill and GDS follow.
 One ECO layout serves all four placements.
 
-1.2 Reason
+2.2 Reason
 ----------
 
 Release 1.0 carried a word on each link in only 650 of 1,000 cycles of the
@@ -63,7 +189,7 @@ tie, and every descriptor once all backlogs saturate, to link 0. The target
 of 850 words per link and 85% of the bound stays missed after three
 attempts and needs queues by link at the top.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 Release 1.1 is commit ``7bce5f2``. Its release run ``rel11-01`` was one
@@ -93,7 +219,7 @@ OPEN verdict, and every other check of the top passed. The hand-off's
 resolved constraints are release 1.0's, and their check was not run on
 the ECO layouts.
 
-1.4 ECO figures
+2.4 ECO figures
 ---------------
 
 The sign-off's comparison of the ECO slice with the routed 1.0 slice is
@@ -117,7 +243,7 @@ moved cells come from setup repair of the new cones, which started 158 ps
 short before the new cells were buffered. The top's [frozen] table holds
 its ports, netlist, placement, clock tree, pins and outline unchanged.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The items that stay open are given in the following table.
@@ -136,10 +262,10 @@ Top mutants in control logic that no test answers      3 of 20 (99, 100, 107), r
 SRAM timing views typical only                         SRAM path figures are estimates
 ====================================================== ================================================
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Delivered
+3.1 Delivered
 -------------
 
 Release 1.0 is commit ``b192f75``. ``make all`` builds every view from a
@@ -164,7 +290,7 @@ bist at SS, TT and FF, with the project's own files under
 document, the BIST and TAP simulation results are run bist-handoff, and the
 integration notes are the Jacinth-MLS Integration Notes.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Release 1.0 is commit ``b192f75``. Its release run
@@ -190,7 +316,7 @@ Power               16.19 mW                97.67 mW
 Die                 127.008 x 58.32 um      185.76 x 276.75 um
 =================== ======================= =======================
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The items that stay open are given in the following table.

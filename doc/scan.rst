@@ -179,8 +179,12 @@ TAP flops (DFFASRHQNx1)   54                  tck        Cleared by ``trst_n``, 
 ``u_tap.u_done_sync``     2                   tck        Unknown, since ``tck`` does not run
 Clock gates (ICGx1)       204 a slice, 84 top clk_core   Enabled in shift, functional enable in capture
 SRAM macros               12                  clk_core   Not on a chain, no bypass
+Spare flops (DFFHQNx1)    20 a slice, 56 top  clk_core   D tied low, output open; hold 0 after one edge
 ========================= =================== ========== ==================================================
 
+The spare flops of release 2.0 (Jacinth-MLS Floorplan and Scan Plan,
+section 6.2) sit on the clock tree with their D input tied low and drive
+nothing, so they hold 0 from the first edge and take no part in a pattern.
 Each clock gate holds its functional enable from the scan flops in capture,
 so a gated register captures only where the loaded state enables it. The
 bridge's synchronizers are plain flops that shift with their clock and

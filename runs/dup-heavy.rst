@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =========================================
-cls-01 to cls-05: Duplicate-heavy link use
+cls-01 to cls-07: Duplicate-heavy link use
 =========================================
 
 1 Runs
@@ -27,7 +27,12 @@ cls-02  Release 1.1, ``eco/rtl.patch`` with ``eco/tb.patch``   ``make classify S
 cls-03  Attempt 2, own copies in the prediction                ``make attempt-own_copies``
 cls-04  Attempt 3, cancels yield to the turn slice's head      ``make attempt-cancel_yield``
 cls-05  Crossbar model of the specification, section 4.4       ``python3 model/crossbar_rate.py``
+cls-06  Release 2.0 (commit ``a63958f``)                       ``make classify``
+cls-07  Release 1.1 again, for the table of section 6          as cls-02, in a clean worktree of ``7bce5f2``
 ======= ====================================================== =====================================================
+
+The commands of cls-02 to cls-04 and cls-07 are those of commit
+``7bce5f2``, which holds release 1.1's patches and the ``attempts`` target.
 
 2 Classification of release 1.0
 ===============================
@@ -142,3 +147,45 @@ The targets of 850 words per link and 85% of the bound stay missed with
 release 1.1's 649 and 392 (65% of the bound). Reaching them needs queues by
 link at the top, which is a change of the top's architecture and not an
 ECO.
+
+6 Release 2.0
+=============
+
+Release 2.0 replaces the crossbar (Jacinth-MLS Interface, section 4.5):
+each link takes, for each slice, the oldest of the first four decisions
+that still holds a copy for it, a duplicate's copies leave apart, and a
+cancel withdraws a copy that has not left. The link-cycle classes change
+with it, since no head and no reservation remain: a link-cycle carries a
+copy or a cancel, is closed (register held or stopped), finds no buffered
+copy for its link (unasked), or finds copies only beyond the look-ahead.
+The figures of cls-06 beside those of cls-07 are given in the following
+table (permille of link-cycles; 1.1's idle classes are those of section 2).
+
+=============================== ============ ============ ============ ============ ============ ============
+Link-cycle                      dup_heavy    dup_heavy    dup_skew     dup_skew     workload     workload
+                                1.1          2.0          1.1          2.0          1.1          2.0
+=============================== ============ ============ ============ ============ ============ ============
+Copy loaded                     521          684          530          674          314          318
+Cancel loaded                   128          176          132          172          75           78
+Idle, no buffered copy asks     214          32           201          41           561          602
+Idle, reserved for the turn     28           ..           28           ..           3            ..
+Idle, asked by a blocked head   107          ..           106          ..           43           ..
+Idle, copies beyond look-ahead  ..           107          ..           112          ..           0
+Closed                          0            0            0            0            0            0
+=============================== ============ ============ ============ ============ ============ ============
+
+In ``dup_heavy`` the links carry 860 words per 1,000 cycles (649 in 1.1) and
+each slice accepts 537 descriptors against a bound of 603, 89.1% of it
+(65.0% in 1.1). The decisions' collision classes are unchanged in form and
+show no ties in the sustained windows. In ``dup_skew`` the cheaper links
+still carry the most words (948, 875, 804 and 756 per 1,000 cycles from the
+cheapest), as in 1.1. The acceptance run ``workload`` keeps 997 permille,
+11 cycles and a backlog of 5 cycles, and its idle link-cycles are those of a
+link that nothing asks for.
+
+The idle share that remains in ``dup_heavy``, 139 permille, is mostly copies
+that wait behind four older decisions of their slice that still hold
+copies for other links (107). A deeper look-ahead would take part of it,
+at four more inputs of each link's word multiplexer per entry
+(Jacinth-MLS Specification, section 4.4).
+

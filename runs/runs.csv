@@ -69,3 +69,9 @@ signoff-top-eco-01,jacinth_mls,sign-off,52.9,0.0,7.9,,0,7585.5,25612,whole run o
 checks-eco-01,both,own checks,28.3,,5.6,,,,,make checks-eco on the ECO layouts: CHECKS PASS 10 of 10 (flat timing setup 28.3 ps hold 5.6 ps; views within 5 ps; IR summed within 3% at 1.25x)
 rel11-01,both,release make signoff-eco,52.9,0.0,7.6,,0,7585.5,25612,clean clone of 7bce5f2: make signoff-eco 57 min 40 s at -j 12; 1.0 netlists rebuilt bit for bit; SIGNOFF OPEN at mls_slice_eco (29 passed; goals open: link use 649 and share 0.650) and jacinth_mls_eco (29 passed; levels open); record 26 of 26 at both; CHECKS PASS 10 of 10 on the ECO layouts
 ci-time-02,both,CI,,,,,,,,.ci/run on a clean clone of 7bce5f2 with empty HOME at CI_JOBS 8 beside the release run rel11-01: 8 of 8 steps passed in 1360 s
+layout2-08,jacinth_mls,route,53.5,0.0,9.4,0,0,8242.6,31431,channels soft-blocked east of 24 um; density 0.64; chains keep each clock gate's flops together; spares on clk_core; 2064 hold buffers after the tree; record runs/layout-2.0.rst
+layout2-08,mls_slice,route,58.3,0.0,8.0,0,0,3321.8,14602,same chain order and spares; record runs/layout-2.0.rst
+signoff-slice-2.0,mls_slice,sign-off,58.3,0.0,8.0,,0,3321.8,14602,whole run of signoff/mls_slice.toml on layout2-08 with --record: SIGNOFF PASS 28 checks; 16.99 mW; IR 0.40%; coverage 100/100; mutants 30/30 20/20; 11 min 51 s at -j 12
+signoff-top-2.0,jacinth_mls,sign-off,53.5,0.0,9.4,,0,8242.6,31431,whole run of signoff/jacinth_mls.toml on layout2-08 with --record: SIGNOFF PASS 29 checks; goals met: dup_heavy 860 words per link and 0.891 of the bound; 105.11 mW; IR 1.65%; mutants 30/30 17/20; 29 min 7 s at -j 12
+cls-06,both,classification,,,,,,,,make classify on release 2.0 (a63958f): dup_heavy link permille copy 684 cancel 176 unasked 32 beyond 107 closed 0; 860 words per link; accepted 537 of bound 603; workload 318/78/602/0; dup_skew 674/172/41/112 and words per link 948 875 804 756
+cls-07,both,classification,,,,,,,,release 1.1 classify again in a clean worktree of 7bce5f2 (make eco-rtl eco-verification; make classify with the patched copies): dup_heavy copy 521 cancel 128 unasked 214 reserved 28 blocked 107; workload 314/75/561/3/43; dup_skew 530/132/201/28/106

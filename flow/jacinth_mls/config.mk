@@ -56,7 +56,7 @@ export PLACE_DENSITY         = 0.64
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/common/place_post.tcl
 
 # Spares for metal-only changes: groups of nine gates and a flop with their
-# own tie cell, about 1% of the level's 56,000 placed cells.
+# own tie cell, about 1% of the level's 60,000 placed cells.
 export SPARE_CLOCK  = clk_core
 export SPARE_GROUPS = 56
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/common/placed_report.tcl
