@@ -220,47 +220,57 @@ and the other inputs are kept in ``tests/cases/``.
 13 Results
 ==========
 
-The results of ``make checks CHECK_STAGE=final`` in the release run
-rel-02, on the routed netlists with the sign-off's parasitics, are given
-in the following table.
+The results of ``make checks CHECK_STAGE=final`` on release 2.0's routed
+netlists (layout2-08) with the sign-off's parasitics are given in the
+following table. The release run rel20-01 repeats them on its own rebuilt
+layouts (run record Release Run of 2.0).
 
 =================== ==================================================================
 Check               Result
 =================== ==================================================================
-check-chains        Pass: slice 830 to 831 (100.1% of the mean), top 3,690 and 3,691
-check-scan          Pass: slice 2,655 cycles, block 11,241 cycles
+check-chains        Pass: slice 830 to 831, top 3,652 and 3,653 (100.0% of the mean)
+check-scan          Pass: slice 2,655 cycles, block 11,127 cycles
 check-reset-x       Pass: no control output of either level unknown after reset
-check-flat-timing   Pass: worst setup +27.3 ps at SS, worst hold +5.7 ps at FF, over
+check-flat-timing   Pass: worst setup +48.9 ps at SS, worst hold +8.0 ps at FF, over
                     func, shift, capture and bist
 check-clocks        Pass: see section 14
-check-utilization   Pass: 60.9%
-check-vt            Pass: SLVT 4.1% of the slice's cells, 9.4% of the top's
+check-utilization   Pass: 60.1%
+check-vt            Pass: SLVT 6.0% of the slice's cells, 11.4% of the top's
 check-outline       Pass: 185.760 x 276.750 um (1.490)
-check-ir            Pass: 2.14% on VDD and 2.23% on VSS at 1.25 times the workload,
-                    both levels summed (slice 0.403%, top 1.308% and 1.379%)
-check-views         Pass: 120 paths, largest difference 2.7 ps (tolerance 5 ps)
+check-ir            Pass: 2.57% on VDD and 2.45% on VSS at 1.25 times the workload,
+                    both levels summed (slice 0.404%, top 1.651% and 1.552%)
+check-views         Fail: 120 paths, largest difference 7.2 ps against 5 ps, on the
+                    ``fb`` inputs' setup at SS (view 472.6 ps, flat 465.4 ps, into
+                    ``u_tracker.g_bank[2].u_bank.ack_room``); every other path within
+                    1.9 ps, the same path 3.4 ps at FF
 check-handoff-sdc   Pass: 12 modes and corners of each level within 1 ps
 =================== ==================================================================
 
-The slices stand in R0 at x = 6.048 um with channels of 10.752 um (below
-slice 0) and 10.8 um. In this release 1.0 run the flat worst setup is the
-input ``out1_ready`` into crossbar FIFO 3's early flags, and the flat worst
-hold the output ``out1_data[57]`` at FF. The figures, with the first attempt's failure of
-``check-views``, are in the release run's record (``runs/release-1.0.rst``).
+The failing comparison stands as a listed miss. Its cause was not
+established. The path's input buffer stands at the pin, so the port net is
+a stub, and the difference lies on the clock side or in the view's arc. The
+endpoint's leaf net hangs below ``clknet_1_0__f_clk_core``, the tree net that
+also drives slice 2's clock pin, whose load the view's session takes from
+the slice's Liberty pin capacitance while the flat top sees the slice's own
+clock net. That is a likely cause and was not checked. The view is
+optimistic by 7.2 ps on a path with 465 ps of slack. Release 1.0's figures
+are in its release run's record (``runs/release-1.0.rst``): every check
+passed, the views within 2.7 ps.
 
 14 Clock Arrival at the Port Registers
 ======================================
 
 The insertion delay (mean arrival) and the spread of the routed block's
-port flops in the release run rel-02 are given in the following table.
+port flops on release 2.0's layouts (layout2-08) are given in the following
+table.
 
 ======== =========== ========== ============== ============ ============
 Corner   Clock       Flops      Insertion (ps) Spread (ps)  Limit (ps)
 ======== =========== ========== ============== ============ ============
-SS       clk_core    837        322.8          27.4         55.6
-SS       clk_fabric  85         398.4          0.5          111.1
-SS       tck         8          124.3          1.7          2,000
-FF       clk_core    837        202.6          21.1         55.6
-FF       clk_fabric  85         233.4          0.6          111.1
-FF       tck         8          80.1           0.8          2,000
+SS       clk_core    843        337.8          13.6         55.6
+SS       clk_fabric  85         369.0          0.6          111.1
+SS       tck         8          134.3          0.1          2,000
+FF       clk_core    843        211.4          7.7          55.6
+FF       clk_fabric  85         217.0          0.9          111.1
+FF       tck         8          84.4           0.1          2,000
 ======== =========== ========== ============== ============ ============

@@ -148,16 +148,20 @@ at the workload, shared out as 0.6% to each slice and 1.8% to the top. The
 drop and power of each level at the workload are given in the following
 table.
 
-=========== ======================= ======== ======== ===== ======
-Level       Workload power          Drop VDD Drop VSS Share Run
-=========== ======================= ======== ======== ===== ======
-mls_slice   16.19 mW                0.40%    0.40%    0.6%  rel-02
-jacinth_mls 97.67 mW with slices    1.31%    1.38%    1.8%  rel-02
-=========== ======================= ======== ======== ===== ======
+=========== ======================= ============== ===== ========
+Level       Workload power          Drop, worst    Share Run
+                                    rail
+=========== ======================= ============== ===== ========
+mls_slice   16.99 mW                0.40%          0.6%  rel20-01
+jacinth_mls 105.11 mW with slices   1.65%          1.8%  rel20-01
+=========== ======================= ============== ===== ========
 
-Summed over both levels at 1.25 times the workload the drop is 2.14% on
-VDD and 2.23% on VSS against 3% (``make check-ir`` in rel-02). The SoC's
-own grid and package drop come on top of these.
+Release 2.0's crossbar moves more words in that run (860 per link per
+1,000 cycles against 650), so the top draws 7.4 mW more than in release
+1.0 (97.67 mW, drop 1.31% VDD and 1.38% VSS). The drop summed over both
+levels at 1.25 times the workload is given by ``make check-ir`` in the
+release run (Jacinth-MLS Own Checks, section 13). The SoC's own grid and
+package drop come on top of these.
 
 7 Hand-off
 ==========
@@ -165,7 +169,8 @@ own grid and package drop come on top of these.
 ``make all`` builds both levels to GDS and gathers their views under
 ``build/handoff/LEVEL/`` (``make handoff-mls_slice`` and
 ``make handoff-jacinth_mls`` gather one level). The views are given in the
-following table; all of them are delivered in release 1.0.
+following table; all of them are delivered in release 2.0, built from its
+own layouts.
 
 =========== =========== ============================================================================
 View        Level       File under build/handoff/LEVEL/
@@ -186,10 +191,13 @@ Constraints both        ``constraints/source/*.sdc``, the project's own files
 The resolved constraints give every budget as a number with the
 reference register that the sign-off's mean-arrival helper picked, and
 load in a plain timer session with the hand-off netlist and parasitics
-(run handoff-sdc, within 1 ps of the sign-off in rel-02). The project's own
+(``make check-handoff-sdc``, run on release 2.0's layouts in rel20-01). The project's own
 files source the sign-off command's helper and are kept for reference.
-The top's timing views follow the flat top within 2.7 ps on the worst path
-of every port group at SS and FF (run views-top, in rel-02).
+The top's timing views are compared with the flat top on the worst path of
+every port group at SS and FF by ``make check-views`` (tolerance 5 ps). On
+release 2.0's layouts they agree within 1.9 ps except on the ``fb`` inputs'
+setup, where the SS view is 7.2 ps optimistic (465 ps of slack), which the
+SoC should allow for (Jacinth-MLS Own Checks, section 13).
 
 8 Changes in Release 2.0
 ========================
@@ -231,14 +239,14 @@ table.
 ======================================================================== ============================================== ==================
 Item                                                                     Figure                                         Run
 ======================================================================== ============================================== ==================
-Link use in the sustained duplicate-heavy run: the crossbar grants only  650 (1.0) and 649 (1.1) words per link per     rel11-01
-the FIFO heads, which cap it near 667                                    1,000 cycles, against 850
-Throughput margin, with the acceptance run dropping 75% of its           997 permille against 995                       rel-02
+Top's SS timing view optimistic on the fb inputs' setup, against the     7.2 ps, tolerance 5 ps                         rel20-01
+flat top
+Margin of the duplicate-heavy link use over its goal                     860 against 850 words per link per 1,000       rel20-01
+                                                                         cycles
+Throughput margin, with the acceptance run dropping 75% of its           997 permille against 995                       rel20-01
 descriptors
-BIST signature blind to an address-decoder fault (the fail bits see it)  signature unchanged                            bist-handoff
-Top mutants in control logic that no test answers, with reasons          17 of 20 control mutants caught                rel-02
+Top mutants in control logic that no test answers, with reasons          17 of 20 control mutants caught                rel20-01
 SRAM timing views typical only                                           SRAM path figures are estimates                ..
-Cells against the earlier size estimate                                  83,599 logic cells in all levels, about        rel-02
-                                                                         104,000 estimated
-Protocol models (``make model``) run outside CI                          ..                                             ..
+Cells against the earlier size estimate                                  89,839 synthesized cells in all levels         rel20-01
+                                                                         (4 x 14,602 + 31,431), about 104,000 estimated
 ======================================================================== ============================================== ==================

@@ -61,9 +61,9 @@ cycles from the cheapest).
 1.3 Sign-off
 ------------
 
-Release 2.0 is commit ``RELCOMMIT``. Its release run ``rel20-01`` was one
+Release 2.0 is commit ``4558421``. Its release run ``rel20-01`` was one
 ``make signoff`` from a clean clone of that commit (``git checkout
-RELCOMMIT``), in RELTIME (run record Release Run of 2.0). Both levels are
+4558421``), in RELTIME (run record Release Run of 2.0). Both levels are
 signed off, with the locked limits unchanged and the duplicate-heavy goals
 in the top's configuration. The verdicts and figures are given in the
 following table.
@@ -81,7 +81,8 @@ Coverage            100% lines, 100% branches    100% lines, 100% branches
 Mutants             30/30, 20/20                 30/30, 17/20
 Goals               ..                           860 words per link (850),
                                                  0.891 of the bound (0.85)
-Own checks          OWNCHECKS                    (both levels)
+Own checks          10 of 11 pass; check-views  (both levels)
+                    misses by 2.2 ps
 =================== ============================ ============================
 
 1.4 Boundary of the slice
@@ -130,6 +131,8 @@ SRAM timing views typical only                         SRAM path figures are est
 Murphi model of the crossbar                           checked at buffers of 2 with a look-ahead of 1
 Cancel-wait check in the bench                         bounds from the latest queue entry the tracker
                                                        allows, so looser than the interface's bound
+Top's timing view against the flat top                 7.2 ps optimistic on the fb inputs' setup at SS,
+                                                       against 5 ps; cause not established
 ====================================================== ================================================
 
 2 Release 1.1

@@ -16,16 +16,16 @@ and placed four times (``u_slice0`` to ``u_slice3``). The top
 ``jacinth_mls`` holds the link state, the backlog loop, the 4-by-4 crossbar,
 the duplicate tracker, configuration and test access.
 
-The levels are given in the following table, with the cells of the
-synthesized netlists that were signed off (signoff-slice-04 and
-signoff-top-06). The planned sizes and their correction are given in
+The levels are given in the following table, with the cells of release
+2.0's synthesized netlists that were signed off (signoff-slice-2.0 and
+signoff-top-2.0). The planned sizes and their correction are given in
 section 8.
 
 =============== ========== ============== ================================================
 Level           Instances  Cells          Macros
 =============== ========== ============== ================================================
-mls_slice       4          14,517 each    fakeram_256x64 (costs), fakeram7_256x32 (policy)
-jacinth_mls     1          25,612 own     4 x fakeram_256x64 (reorder-release state)
+mls_slice       4          14,602 each    fakeram_256x64 (costs), fakeram7_256x32 (policy)
+jacinth_mls     1          31,431 own     4 x fakeram_256x64 (reorder-release state)
 =============== ========== ============== ================================================
 
 What is seen at the ports and registers is specified in the Jacinth-MLS
@@ -376,20 +376,24 @@ The plan sized each slice at 22,000 cells and the top's own logic at
 netlists are smaller in the slice and larger at the top, as the following
 table gives. Neither level was padded or cut to meet the plan.
 
-===================================== ============= ====================== ======================== ================================
-Figure                                Planned       synth-01, FWD_DEPTH 32 Signed off, FWD_DEPTH 40 Run
-===================================== ============= ====================== ======================== ================================
-mls_slice cells                       22,000        12,682                 14,517                   signoff-slice-04
-jacinth_mls own cells                 16,000        25,880                 25,612                   signoff-top-06
-Logic cells, four slices and the top  about 104,000 ..                     83,599                   signoff-top-06
-Placed cells, four slices and the top ..            ..                     129,800                  signoff-slice-04, signoff-top-06
-===================================== ============= ====================== ======================== ================================
+===================================== ============= ====================== ============== ============== ================================
+Figure                                Planned       synth-01, FWD_DEPTH 32 Release 1.0    Release 2.0    Runs (1.0; 2.0)
+===================================== ============= ====================== ============== ============== ================================
+mls_slice cells                       22,000        12,682                 14,517         14,602         signoff-slice-04; signoff-slice-2.0
+jacinth_mls own cells                 16,000        25,880                 25,612         31,431         signoff-top-06; signoff-top-2.0
+Synthesized cells, all levels         about 104,000 ..                     83,680         89,839         as above
+Placed cells, four slices and the top ..            ..                     129,800        131,783        as above, and layout2-08
+===================================== ============= ====================== ============== ============== ================================
 
-The logic cells of all levels are the sign-off count of the four slices and
-the top together, with buffers and tie cells left out (4 x 14,510 +
-25,559). The placed cells are those of the routed layouts after scan
+The synthesized cells of all levels are the sign-off counts of the four
+slices and the top together (4 x 14,517 + 25,612 for 1.0, 4 x 14,602 +
+31,431 for 2.0); release 1.0's count with buffers and tie cells left out
+was 83,599. The placed cells are those of the routed layouts after scan
 insertion, clock trees and timing repair, with fill, decap and tap cells
-left out (4 x 19,463 + 51,948).
+left out (4 x 19,463 + 51,948 for 1.0, 4 x 18,010 + 59,743 for 2.0, the
+760 spare cells included). Release 2.0's top grew by its crossbar
+(section 4.4). Its slice placed 1,453 cells fewer than release 1.0's; the
+share of hold buffers in that difference was not counted.
 
 8.1 Slice
 ---------

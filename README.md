@@ -14,7 +14,7 @@ memory BIST and an IEEE 1149.1 TAP.
 
 | Release | Commit | What it is | Release run | Reproduce |
 |---|---|---|---|---|
-| 2.0 | `RELCOMMIT` | a crossbar that serves each link on its own, both levels rebuilt from RTL; RTL frozen at `52e482b` | `rel20-01` | `git checkout RELCOMMIT && make signoff` |
+| 2.0 | `4558421` | a crossbar that serves each link on its own, both levels rebuilt from RTL; RTL frozen at `52e482b` | `rel20-01` | `git checkout 4558421 && make signoff` |
 | 1.1 | `7bce5f2` | 1.0 with a functional ECO of the slice: ties of the link ranking follow the descriptor's tie order | `rel11-01` | `git checkout 7bce5f2 && make signoff-eco` |
 | 1.0 | `b192f75` | first sign-off; RTL frozen at `4c9bef6` | `rel-03` | `git checkout b192f75 && make signoff` |
 
@@ -60,7 +60,7 @@ SRAM views are typical only, so SRAM paths are estimates.
 | Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught, all and control | 26/30, 14/20 | 30/30, 20/20 | 30/30, 17/20 | 30/30, 17/20 | 30/30, 17/20 |
 | Hand mutants of the 2.0 crossbar and tie order | all caught | 21 of 21 | | | |
-| Own checks (`make checks`) | all pass | OWNCHECKS | (both levels) | | |
+| Own checks (`make checks`) | all pass | 10 of 11; `check-views` misses, 7.2 ps against 5 ps | (both levels) | 10 of 10 (ECO layouts) | 11 of 11 |
 
 The `dup_heavy` link-cycles of 2.0 split into copies 684, cancels 176,
 nothing buffered for the link 32 and copies waiting only beyond the
@@ -91,7 +91,27 @@ Closed:
 
 Open:
 
-OPENITEMS
+- Own check `check-views` fails on release 2.0: the top's timing view is
+  7.2 ps optimistic against the flat top on the `fb` inputs' setup at SS
+  (465 ps of slack), against a tolerance of 5 ps; every other path is within
+  1.9 ps. The cause was not established (`doc/checks.rst`, section 13), so
+  `make signoff` ends with CHECKS FAIL after both SIGNOFF PASS verdicts.
+- The duplicate-heavy link use clears its goal by 10 words (860 against
+  850 per link per 1,000 cycles); the rate model falls near 850 where
+  acknowledgments come 30 to 100 edges after the copy (specification
+  section 4.4).
+- The throughput goal passes with 2 permille to spare (997 against 995).
+- Three top mutants in control logic stand with written reasons.
+- The SRAM timing views are typical only, so SRAM path figures are
+  estimates.
+- The Murphi model of the crossbar was checked at buffers of 2 with a
+  look-ahead of 1; a look-ahead of 2 did not finish in 200 s.
+- The bench's cancel-wait check bounds each cancel from the latest edge at
+  which the tracker may queue it, so it is looser than the interface's
+  bound for a cancel that entered earlier.
+- The flat top's worst setup and hold are port paths whose budgets count
+  from a mean arrival that includes the slices' registers; their difference
+  from the top's sign-off figures was not measured.
 
 ## Using the repository
 
