@@ -246,13 +246,16 @@ check-views         Fail: 120 paths, largest difference 7.2 ps against 5 ps, on 
 check-handoff-sdc   Pass: 12 modes and corners of each level within 1 ps
 =================== ==================================================================
 
-The failing comparison stands as a listed miss. Its cause was not
-established. The path's input buffer stands at the pin, so the port net is
-a stub, and the difference lies on the clock side or in the view's arc. The
-endpoint's leaf net hangs below ``clknet_1_0__f_clk_core``, the tree net that
-also drives slice 2's clock pin, whose load the view's session takes from
-the slice's Liberty pin capacitance while the flat top sees the slice's own
-clock net. That is a likely cause and was not checked. The view is
+The failing comparison stands as a listed miss, and its cause is only
+partly known. The path's input buffer stands at the pin, so the port net is
+a stub. A timing session of the view's kind (the routed top with the
+slices' Liberty views and the views' constraints, which drive no port)
+reaches the endpoint's clock pin 7.0 ps earlier than the flat top does, and
+the whole difference lies at the clock port: the flat top's BUFx4 driver
+adds 3.0 ps on the port net and slows the port buffer from 15.9 to 20.0 ps,
+while every buffer of the tree below it agrees within 0.1 ps. Why the view
+keeps that difference on this path alone, when the other top registers'
+input paths agree within 1.2 ps, was not found. The view is
 optimistic by 7.2 ps on a path with 465 ps of slack. Release 1.0's figures
 are in its release run's record (``runs/release-1.0.rst``): every check
 passed, the views within 2.7 ps.

@@ -295,11 +295,11 @@ mls_slice       6        One vertical strip each, north on its west   830 or 831
                          half and south on its east half; scan_in[i]
                          to a DLLx1 lockup, and a BUFx4 at the
                          scan_out[i] pin
-jacinth_mls     8        scan_in[i], slice chains 3i mod 6 to +2 of   1,199 or
-                         slice i / 2, then a horizontal band of the   1,200 own,
-                         top's flops in band order, to scan_out[i];   3,690 or
-                         chain 7 holds the clk_fabric flops first,    3,691 in all
-                         then a DLLx2 lockup and its clk_core flops
+jacinth_mls     8        scan_in[i], slice chains 3i mod 6 to +2 of   1,161 or
+                         slice i / 2, then a horizontal band of the   1,162 own,
+                         top's flops in band order, to scan_out[i];   3,652 or
+                         chain 7 holds the clk_fabric flops first,    3,653 in all
+                         then a DLLx3 lockup and its clk_core flops
 =============== ======== ============================================ ===========
 
 Every chain ends on clk_core, which times the scan outputs; a chain that

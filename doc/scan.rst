@@ -19,22 +19,25 @@ through three chains of one slice and then a band of the top's own flops,
 so the eight ``scan_in[i]`` to ``scan_out[i]`` pairs reach every scan flop
 of the block.
 
-The figures in this document are traced from the routed netlists of the
-release run rel-02 (``build/mls_slice/final.v`` of signoff-slice-05 and
-``build/jacinth_mls/final.v`` of signoff-top-09) by
-``scripts/check_chains.py --table``, and every chain of those netlists was
-flushed by the run's own checks (record scan-handoff). The counts are given in the following table.
+The chain figures in this document come from release 2.0's routed
+netlists (``build/mls_slice/final.v`` and ``build/jacinth_mls/final.v`` of
+run layout2-08) as traced by ``scripts/check_chains.py --table``. That
+trace counts the scan flops, lockups and inverters on each chain. The
+chains of these netlists were also flushed by ``make check-scan`` (slice
+2,655 cycles, block 11,127 cycles, both passed). The counts are given in the
+following table.
 
-================ ====== ========== ============== ============== ====================
-Level            Chains Scan flops Chain length   Lockup latches Flops off the chains
-================ ====== ========== ============== ============== ====================
-mls_slice        6      4,982      830 or 831     6              0
-jacinth_mls, own 8      9,593      1,199 or 1,200 1              68
-Block            8      29,521     3,690 or 3,691 25             68
-================ ====== ========== ============== ============== ====================
+================ ====== ========== ============== ==============
+Level            Chains Scan flops Chain length   Lockup latches
+================ ====== ========== ============== ==============
+mls_slice        6      4,982      830 or 831     6
+jacinth_mls, own 8      9,291      1,161 or 1,162 1
+Block            8      29,219     3,652 or 3,653 25
+================ ====== ========== ============== ==============
 
-The flops off the chains are the 54 TAP flops and the 14 synchronizer
-stages of the top (section 6).
+Every scan flop of both levels is on a chain. The TAP flops, the
+synchronizer stages and the spare flops are plain flops that stay off the
+chains (section 6), and the trace does not count them.
 
 2 Test Pins
 ===========
@@ -114,10 +117,10 @@ on clk_core and 0.424 ns on clk_fabric at SS (the reference registers of
 the resolved shift constraints of rel-02), so the times of the table keep
 both budgets for any arrival below 1 ns.
 
-A load or unload of the whole block takes 3,691 shift cycles, or 36.91 us.
-Chains 0 to 6 are one flop shorter than chain 7, so their first bit of
-each load is a pad bit that no flop keeps. The unload of one pattern
-overlaps the load of the next.
+A load or unload of the whole block takes 3,653 shift cycles, or 36.53 us.
+Chains 0, 1, 3, 4 and 6 are one flop shorter than chains 2, 5 and 7, so
+their first bit of each load is a pad bit that no flop keeps. The unload of
+one pattern overlaps the load of the next.
 
 Positions are counted from ``scan_in``, position 1 being the flop that
 ``scan_in`` feeds. On a chain of length L the following rules hold.
@@ -129,8 +132,13 @@ Positions are counted from ``scan_in``, position 1 being the flop that
 * A bit applied at ``scan_in`` appears at ``scan_out`` L cycles later,
   inverted when L is odd.
 
-Lockup latches and the buffers and inverter pairs of hold repair add
-neither a stage nor an inversion.
+Lockup latches and buffers add neither a stage nor an inversion. Chains 0
+and 3 of the slice each pass two inverters, and every top chain passes one
+of those two slice chains. The count is even, so a chain inverts when its
+length is odd. The trace does not give the links that these inverters sit
+on or whether they are hold repair. The first rule therefore holds on
+those slice chains, and on the top chains through them, only if both
+inverters share one link, which was not checked.
 
 5 Capture
 =========
@@ -201,25 +209,28 @@ its initialization sweep must follow before the block steers again.
 The slice's flops are cut into six vertical strips of equal count by their
 placement, one strip for each chain. A chain runs north on the west half of
 its strip and back south on the east half, from ``scan_in[i]`` to a lockup
-latch ``scan_lockup_i`` and a buffer that drives ``scan_out[i]``. The
-chains of the routed slice are given in the following table. A chain
-inverts when its length is odd.
+latch ``scan_lockup_i`` and a buffer that drives ``scan_out[i]``. The flops
+behind one clock gate are kept together, at the place of the first of them
+(Jacinth-MLS Floorplan and Scan Plan, section 8). The chains of the routed
+slice are given in the following table. A chain inverts when its length
+plus its inverter count is odd.
 
-===== ====== ======= ========================================================= ========================================================== =======================
-Chain Length Inverts First flop (position 1)                                   Last flop                                                  Lockup
-===== ====== ======= ========================================================= ========================================================== =======================
-0     830    no      ``f_handle[2]$_DFF_P_``                                   ``u_window.g_entry[11].g_lane[2].lane_stored[11]$_DFF_P_`` ``scan_lockup_0`` DLLx1
-1     830    no      ``u_window.g_entry[3].g_lane[2].lane_stored[11]$_DFF_P_`` ``u_window.g_entry[11].g_lane[2].lane_stored[8]$_DFF_P_``  ``scan_lockup_1`` DLLx1
-2     831    yes     ``u_window.g_entry[10].g_lane[2].lane_stored[8]$_DFF_P_`` ``u_window.g_entry[0].g_lane[1].lane_stored[12]$_DFF_P_``  ``scan_lockup_2`` DLLx1
-3     830    no      ``u_window.g_entry[2].g_lane[1].lane_stored[6]$_DFF_P_``  ``u_window.g_entry[4].g_lane[1].lane_stored[2]$_DFF_P_``   ``scan_lockup_3`` DLLx1
-4     830    no      ``u_window.g_entry[4].g_lane[1].lane_stored[8]$_DFF_P_``  ``u_march.u_psa.state[10]$_DFFE_PP_``                      ``scan_lockup_4`` DLLx2
-5     831    yes     ``u_policy_port.cfg_rdata[7]$_DFF_P_``                    ``u_policy_port.cfg_rdata[13]$_DFF_P_``                    ``scan_lockup_5`` DLLx2
-===== ====== ======= ========================================================= ========================================================== =======================
+===== ====== ========= ======= ========================================================== ========================================================== =======================
+Chain Length Inverters Inverts First flop (position 1)                                    Last flop                                                  Lockup
+===== ====== ========= ======= ========================================================== ========================================================== =======================
+0     830    2         no      ``u_predict.a_handle[5]$_DFF_P_``                          ``u_window.g_entry[34].g_lane[2].lane_stored[7]$_DFF_P_``  ``scan_lockup_0`` DLLx1
+1     830    0         no      ``u_window.g_entry[31].g_lane[2].lane_stored[13]$_DFF_P_`` ``u_window.g_entry[15].g_lane[2].lane_stored[4]$_DFF_P_``  ``scan_lockup_1`` DLLx1
+2     831    0         yes     ``u_window.g_entry[32].g_lane[2].lane_stored[10]$_DFF_P_`` ``u_window.g_entry[28].g_lane[0].lane_stored[10]$_DFF_P_`` ``scan_lockup_2`` DLLx1
+3     830    2         no      ``u_window.g_entry[35].g_lane[0].lane_stored[10]$_DFF_P_`` ``f_cost[41]$_DFF_P_``                                     ``scan_lockup_3`` DLLx1
+4     830    0         no      ``u_window.g_entry[36].g_lane[0].lane_stored[9]$_DFF_P_``  ``u_march.folded_q[10]$_DFFE_PP_``                         ``scan_lockup_4`` DLLx1
+5     831    0         yes     ``u_policy_port.posted_data[5]$_DFF_P_``                   ``cfg_wdata_q[18]$_DFF_P_``                                ``scan_lockup_5`` DLLx1
+===== ====== ========= ======= ========================================================== ========================================================== =======================
 
-Each lockup takes the clock of its chain's last flop. That clock is the
-slice's ``clk``, through a clock gate for every chain except chain 4.
-Chain 4 passes two inverter pairs of hold repair, each on one link, and no
-other slice chain passes an inverter.
+The lockups and last flops of chains 0 to 2 are clocked by the slice's
+``clk`` through a clock gate, and those of chains 3 to 5 by ``clk``
+directly. The trace does not say whether a lockup and its last flop share
+one gate. Chains 0 and 3 pass two inverters each and the other slice chains
+pass none (section 4).
 
 8 Chains of the Top
 ===================
@@ -227,25 +238,26 @@ other slice chain passes an inverter.
 Top chain i runs from ``scan_in[i]`` through chains 3(i mod 2) to
 3(i mod 2) + 2 of slice i / 2 (rounded down), each slice chain's
 ``scan_out`` feeding the next one's ``scan_in`` in the same copy. It then
-runs through a band of the top's own flops beside that slice and ends on
-``scan_out[i]``. The partition chains take positions 1 to 830, 831 to
-1,660 and 1,661 to 2,491 of every top chain, so a slice flop's position in
-a top chain is its position in its slice chain plus 0, 830 or 1,660. The
-first flop of top chain i is the first flop of its first partition chain.
-The chains of the routed top are given in the following table.
+runs through a band of the top's own flops beside that slice, with the
+flops behind one clock gate kept together, and ends on ``scan_out[i]``. The
+partition chains take positions 1 to 830, 831 to 1,660 and 1,661 to 2,491
+of every top chain, so a slice flop's position in a top chain is its
+position in its slice chain plus 0, 830 or 1,660. The first flop of top
+chain i is the first flop of its first partition chain. The chains of the
+routed top are given in the following table.
 
-===== ================ =========== ====== ======= ========================================================= =============================================================
-Chain Partition chains Own flops   Length Inverts First own flop                                            Last flop
-===== ================ =========== ====== ======= ========================================================= =============================================================
-0     u_slice0 0, 1, 2 2,492-3,690 3,690  no      ``u_xbar.g_fifo[0].u_fifo.g_entry[9].stored[87]$_DFF_P_`` ``u_xbar.g_fifo[0].u_fifo.g_entry[10].stored[23]$_DFF_P_``
-1     u_slice0 3, 4, 5 2,492-3,690 3,690  no      ``u_xbar.g_fifo[0].u_fifo.g_entry[8].stored[40]$_DFF_P_`` ``u_xbar.g_fifo[1].u_fifo.g_entry[8].stored[9]$_DFF_P_``
-2     u_slice1 0, 1, 2 2,492-3,690 3,690  no      ``u_xbar.input_data[145]$_DFFE_PP_``                      ``fb_port_used[49]$_DFFE_PP_``
-3     u_slice1 3, 4, 5 2,492-3,690 3,690  no      ``u_link_state.slice_edca[43]$_DFF_P_``                   ``u_backlog.added[147]$_DFF_P_``
-4     u_slice2 0, 1, 2 2,492-3,690 3,690  no      ``u_xbar.g_output[1].word[70]$_DFF_P_``                   ``u_xbar.g_fifo[2].u_fifo.g_entry[8].stored[38]$_DFF_P_``
-5     u_slice2 3, 4, 5 2,492-3,690 3,690  no      ``u_xbar.input_data[253]$_DFFE_PP_``                      ``u_link_state.slice_link_up[8]$_DFF_P_``
-6     u_slice3 0, 1, 2 2,492-3,690 3,690  no      ``u_xbar.g_fifo[2].u_fifo.g_entry[1].stored[8]$_DFF_P_``  ``u_xbar.g_fifo[3].u_fifo.g_entry[3].stored[26]$_DFF_P_``
-7     u_slice3 3, 4, 5 2,492-3,691 3,691  yes     ``u_ahb.req_wdata[15]$_DFFE_PP_``                         ``u_link_state.slice_edca[360]$_DFF_P_``
-===== ================ =========== ====== ======= ========================================================= =============================================================
+===== ================ =========== ====== ======= ================================================================ ========================================
+Chain Partition chains Own flops   Length Inverts First own flop                                                   Last flop
+===== ================ =========== ====== ======= ================================================================ ========================================
+0     u_slice0 0, 1, 2 2,492-3,652 3,652  no      ``u_xbar.g_queue[0].u_fifo.g_entry[1].stored[7]$_DFF_P_``        ``u_backlog.added[25]$_DFF_P_``
+1     u_slice0 3, 4, 5 2,492-3,652 3,652  no      ``u_tracker.g_cancel[1].u_queue.g_entry[3].stored[8]$_DFF_P_``   ``u_backlog.slice_backlog[75]$_DFF_P_``
+2     u_slice1 0, 1, 2 2,492-3,653 3,653  yes     ``fb_port_used[53]$_DFFE_PP_``                                   ``u_backlog.slice_backlog[53]$_DFF_P_``
+3     u_slice1 3, 4, 5 2,492-3,652 3,652  no      ``u_xbar.g_output[1].word[83]$_DFF_P_``                          ``u_backlog.backlog[75]$_DFF_P_``
+4     u_slice2 0, 1, 2 2,492-3,652 3,652  no      ``u_link_state.port_data[115]$_DFFE_PP_``                        ``fb_port_used[93]$_DFFE_PP_``
+5     u_slice2 3, 4, 5 2,492-3,653 3,653  yes     ``u_xbar.g_lookahead[3].g_entry[2].stored_decision[40]$_DFF_P_`` ``u_link_state.slice_edca[285]$_DFF_P_``
+6     u_slice3 0, 1, 2 2,492-3,652 3,652  no      ``u_backlog.slice_backlog[315]$_DFF_P_``                         ``u_cfg.init_cost[2]$_DFFE_PP_``
+7     u_slice3 3, 4, 5 2,492-3,653 3,653  yes     ``u_ahb.req_addr[0]$_DFFE_PP_``                                  ``u_link_state.slice_edca[423]$_DFF_P_``
+===== ================ =========== ====== ======= ================================================================ ========================================
 
 Every slice copy stands in R0 at the same offsets from its scan pins, and
 the top joins a copy's chains only to each other and to the band beside
@@ -253,35 +265,39 @@ that copy. The lockup on every slice ``scan_out`` holds the last slice
 flop's value through the high phase of the shift clock, so the next element
 takes the right bit at the shared edge whatever the copy's clock arrival
 within that half period. One set of slice positions therefore serves all
-four copies.
+four copies. The top adds no inverter of its own to any chain.
 
 Only chain 7 holds clk_fabric flops, because the fabric logic stands beside
-the AHB-Lite pins at the north end of the column. Its order is given in the
-following table.
+the AHB-Lite pins at the north end of the column. They come first in its
+own part, ahead of its clk_core flops. Its order is given in the following
+table.
 
-============== =================================================================================================== ========= ==========
-Positions      Element                                                                                             Cell      Clock
-============== =================================================================================================== ========= ==========
-1 to 830       ``u_slice3`` chain 3, then its ``scan_lockup_3``                                                    mls_slice clk_core
-831 to 1,660   ``u_slice3`` chain 4, then its ``scan_lockup_4``                                                    mls_slice clk_core
-1,661 to 2,491 ``u_slice3`` chain 5, then its ``scan_lockup_5``                                                    mls_slice clk_core
-2,492 to 2,594 103 own flops, ``u_ahb.req_wdata[15]$_DFFE_PP_`` to ``u_ahb.req_wdata[28]$_DFFE_PP_``               SDFHx1    clk_fabric
-after 2,594    ``scan_lockup_7_0``                                                                                 DLLx3     clk_fabric
-2,595 to 3,691 1,097 own flops, ``u_cfg.slice_cfg_wdata[6]$_DFFE_PP_`` to ``u_link_state.slice_edca[360]$_DFF_P_`` SDFHx1    clk_core
-============== =================================================================================================== ========= ==========
+============== ================================================================================================================================= ========= ==========
+Positions      Element                                                                                                                           Cell      Clock
+============== ================================================================================================================================= ========= ==========
+1 to 830       ``u_slice3`` chain 3, then its ``scan_lockup_3``                                                                                  mls_slice clk_core
+831 to 1,660   ``u_slice3`` chain 4, then its ``scan_lockup_4``                                                                                  mls_slice clk_core
+1,661 to 2,491 ``u_slice3`` chain 5, then its ``scan_lockup_5``                                                                                  mls_slice clk_core
+2,492 to 2,594 103 own flops, ``u_ahb.req_addr[0]$_DFFE_PP_`` to ``u_ahb.req_wdata[29]$_DFFE_PP_``                                               SDFH      clk_fabric
+after 2,594    ``scan_lockup_7_0``                                                                                                               DLLx3     clk_fabric
+2,595 to 3,653 1,059 own flops, ``u_tracker.g_bank[3].u_bank.u_queue.g_entry[3].stored[12]$_DFF_P_`` to ``u_link_state.slice_edca[423]$_DFF_P_`` SDFH      clk_core
+============== ================================================================================================================================= ========= ==========
 
 The chain passes from clk_core to clk_fabric at the lockup on the slice's
 ``scan_out[5]`` and back at ``scan_lockup_7_0``. A lockup is open while its
 clock is low, so it holds the last flop's value through the high phase and
 the next element takes the value from before the shared rising edge. Every
 chain ends on a clk_core flop, since the scan outputs are timed against
-clk_core.
+clk_core. The trace gives the cell of the end flops of each run only, and
+those are SDFHx1.
 
 9 Checks
 ========
 
 The chains are traced, counted and balanced by ``make check-chains`` and
 flushed in a four-state simulation by ``make check-scan``, at the slice
-alone and through the whole block. On the routed netlists both passed in
-run scan-handoff, and the Jacinth-MLS Own Checks document describes the
-checks and their limits.
+alone and through the whole block. Both passed on release 1.0's routed
+netlists in run scan-handoff. On release 2.0's routed netlists the trace of
+run layout2-08 passed, with every chain within 110% of its level's mean,
+and so did their flush at both levels (Jacinth-MLS Own Checks, section 13). The Jacinth-MLS Own
+Checks document describes the checks and their limits.
