@@ -63,7 +63,7 @@ cycles from the cheapest).
 
 Release 2.0 is commit ``4558421``. Its release run ``rel20-01`` was one
 ``make signoff`` from a clean clone of that commit (``git checkout
-4558421``), in RELTIME (run record Release Run of 2.0). Both levels are
+4558421``), in 67 min 10 s, ending with exit status 2 from the own checks (run record Release Run of 2.0). Both levels are
 signed off, with the locked limits unchanged and the duplicate-heavy goals
 in the top's configuration. The verdicts and figures are given in the
 following table.
@@ -74,7 +74,7 @@ Figure              mls_slice                    jacinth_mls
 Verdict             SIGNOFF PASS, 28 checks      SIGNOFF PASS, 29 checks
 Setup slack         +58.3 ps                     +53.5 ps
 Hold slack          +8.0 ps                      +9.4 ps
-Static drop         0.40% (share 0.6%)           1.65% (share 1.8%)
+Static drop         0.40% (share 0.6%)           1.65% VDD, 1.55% VSS (1.8%)
 Power               16.99 mW                     105.11 mW
 Cells synthesized   14,602                       31,431 own (ceiling 32,000)
 Coverage            100% lines, 100% branches    100% lines, 100% branches
