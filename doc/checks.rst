@@ -252,17 +252,16 @@ constraints, which drive no port) and the flat top give the same path cell
 for cell, except at the two ports. At the clock port the flat top's BUFx4
 driver adds 3.0 ps on the port net and slows the port buffer from 15.9 to
 20.0 ps, so the capture clock arrives 7.0 ps later. At ``fb2_valid`` it adds
-0.7 ps and slows the input buffer from 19.6 to 22.9 ps. That buffer is an
-HB1xp67 delay cell, which hold repair put at the pin, and the other groups'
-worst input paths start at plain buffers and agree within 1.9 ps (the
-``st`` inputs, whose endpoints are top registers too, within 0.2 ps). The
-delay cell at the pin is the one property of this path that the others
-lack, but how the view's arcs turn it into 7.2 ps was not found. Writing
-the view with the SoC's
-driver on the clock ports left every figure unchanged to 0.1 ps. A port
-buffer that is not a delay cell would be a change of the layout, which
-release 2.0 does not make. The view is optimistic by 7.2 ps on a path with
-465 ps of slack. Release 1.0's figures
+0.7 ps and slows the input buffer, an HB1xp67 delay cell that hold repair
+put at the pin, from 19.6 to 22.9 ps. Every other group agrees within
+1.9 ps (the ``st`` inputs, whose endpoints are top registers too, within
+0.2 ps). Two probes were made without changing the layout. Writing the view
+with the SoC's driver on the clock ports left every figure unchanged to
+0.1 ps. Putting a BUFx2 in place of the HB1xp67 delay cell at
+the pin, in the flat timing and in the view's session alike, moved the
+path's slack by 4.4 ps and left the difference at 7.2 ps, so the delay
+cell is not the cause. The cause was not found. The view is optimistic by
+7.2 ps on a path with 465 ps of slack. Release 1.0's figures
 are in its release run's record (``runs/release-1.0.rst``): every check
 passed, the views within 2.7 ps.
 
