@@ -260,7 +260,12 @@ with the SoC's driver on the clock ports left every figure unchanged to
 0.1 ps. Putting a BUFx2 in place of the HB1xp67 delay cell at
 the pin, in the flat timing and in the view's session alike, moved the
 path's slack by 4.4 ps and left the difference at 7.2 ps, so the delay
-cell is not the cause. The cause was not found. The view is optimistic by
+cell is not the cause. A third probe drove every input of the view's own
+session with the SoC's driver: the path's required time then moves by
+7.0 ps and its data arrival by 13.1 ps, because that session counts the
+input budget from the registers' mean clock arrival, which the driver
+delays too, while the check counts it from the clock pin. How that reaches
+this one arc and not the others was not found. The view is optimistic by
 7.2 ps on a path with 465 ps of slack. Release 1.0's figures
 are in its release run's record (``runs/release-1.0.rst``): every check
 passed, the views within 2.7 ps.
