@@ -76,3 +76,4 @@ signoff-top-2.0,jacinth_mls,sign-off,53.5,0.0,9.4,,0,8242.6,31431,whole run of s
 cls-06,both,classification,,,,,,,,make classify on release 2.0 (a63958f): dup_heavy link permille copy 684 cancel 176 unasked 32 beyond 107 closed 0; 860 words per link; accepted 537 of bound 603; workload 318/78/602/0; dup_skew 674/172/41/112 and words per link 948 875 804 756
 cls-07,both,classification,,,,,,,,release 1.1 classify again in a clean worktree of 7bce5f2 (make eco-rtl eco-verification; make classify with the patched copies): dup_heavy copy 521 cancel 128 unasked 214 reserved 28 blocked 107; workload 314/75/561/3/43; dup_skew 530/132/201/28/106
 rel20-01,both,release make signoff,53.5,0.0,8.0,0,0,8242.6,31431,clean clone of 4558421: make signoff 67 min 10 s at -j 12; netlists and DEFs equal to layout2-08; SIGNOFF PASS mls_slice (28 passed) and jacinth_mls (29 passed; goals 860 and 0.891; record 27 of 27); lock not applicable outside the project folder (LOCK PASS in the checkout); own checks 10 of 11 (check-views 7.2 ps against 5 ps); exit 2
+ci-time-03,both,CI,,,,,,,,.ci/run on a clean clone of b94b1c5 in the project's parent folder with empty HOME at CI_JOBS 8: 8 of 8 steps passed in 1596 s (later commits change documents and records only)
