@@ -822,8 +822,7 @@ Patch                         Change                                            
 ``xbar_withdrawn_unreported`` Withdrawn airtime not reported                     Caught, 9 of 12 runs fail   ``withdraw_backlog``
 ``xbar_withdrawn_late``       Withdrawn airtime reported one edge late           Caught, 7 of 12 runs fail   None
 ``xbar_release_at_removal``   Release when the entry leaves, one edge late       Caught, 1 of 12 runs fail   ``finish_burst``
-``xbar_release_double``       Two releases at an edge that follows a release     The first 3 runs fail, the  Not known
-                                                                                 other 9 were not run
+``xbar_release_double``       Two releases at an edge that follows a release     Caught, 12 of 12 runs fail  None
 ``xbar_turn_kept``            Cancel turn not given back after a copy            Caught, 11 of 12 runs fail  None
 ``xbar_remove_head_only``     Finished entries leave from the first place only   Caught, 9 of 12 runs fail   None
 ``xbar_remove_same_edge``     Entry leaves at the edge at which it finishes      Caught, 11 of 12 runs fail  None
@@ -842,12 +841,11 @@ accept again one edge late and with gaps, and the window of ``lanes`` reads
 probes of ``withdraw_backlog`` at the withdrawal edges.
 
 The eight mutants of the tie order are caught in the same pass, each by 10
-or 11 of the twelve runs. The pass was stopped before its end, during the
-fourth run of ``xbar_release_double``, whose runs are slow: its
-slices stop accepting and every drain waits for its limit. Its
-first three runs (``workload``, ``resets`` and ``pressure,ready_edges``)
-fail with decisions that never drain and a backlog experiment that sees
-no probe.
+or 11 of the twelve runs. That pass was stopped during the fourth run of
+``xbar_release_double``, whose runs are slow, since its slices stop
+accepting and every drain waits for its limit. ``make
+hand-mutant-xbar_release_double`` then ran it alone to the end: all 12 runs
+fail.
 
 The mutant builds went through a compiler wrapper outside the project that
 keeps the object files of unchanged sources and compiles the 20 MB file
