@@ -1,0 +1,13 @@
+--- a/rtl/mls_pkg.sv
++++ b/rtl/mls_pkg.sv
+@@ -31,8 +31,8 @@
+   localparam logic [1:0] KIND_DROP   = 2'd2;
+ 
+   // ---------------------------------------------------------- reset values
+-  localparam logic [31:0] BLOCK_ID      = 32'h4A4D_0100;
+-  localparam logic [31:0] IDCODE        = 32'h14A4_D001;
++  localparam logic [31:0] BLOCK_ID      = 32'h4A4D_0201;
++  localparam logic [31:0] IDCODE        = 32'h24A4_D001;
+   localparam logic [15:0] INIT_COST_RST = 16'h0800;
+   localparam logic [31:0] POLICY_RST    = 32'h0000_000F;
+ 
