@@ -239,36 +239,69 @@ check-vt            Pass: SLVT 6.0% of the slice's cells, 11.4% of the top's
 check-outline       Pass: 185.760 x 276.750 um (1.490)
 check-ir            Pass: 2.57% on VDD and 2.45% on VSS at 1.25 times the workload,
                     both levels summed (slice 0.404%, top 1.651% and 1.552%)
-check-views         Fail: 120 paths, largest difference 7.2 ps against 5 ps, on the
-                    ``fb`` inputs' setup at SS (view 472.6 ps, flat 465.4 ps, into
-                    ``u_tracker.g_bank[2].u_bank.ack_room``); every other path within
-                    1.9 ps, the same path 3.4 ps at FF
+check-views         Fail with the views of release 2.0: 120 paths, largest difference
+                    7.2 ps against 5 ps, on the ``fb`` inputs' setup at SS (view
+                    472.6 ps, flat 465.4 ps), the same path 3.4 ps at FF. Pass with
+                    the views written again from the same layout by the current
+                    abstract script: largest difference 1.9 ps (section 13.1)
 check-handoff-sdc   Pass: 12 modes and corners of each level within 1 ps
 =================== ==================================================================
 
-The failing comparison stands as a listed miss. A timing session of the
-view's kind (the routed top with the slices' Liberty views and the views'
-constraints, which drive no port) and the flat top give the same path cell
-for cell, except at the two ports. At the clock port the flat top's BUFx4
-driver adds 3.0 ps on the port net and slows the port buffer from 15.9 to
-20.0 ps, so the capture clock arrives 7.0 ps later. At ``fb2_valid`` it adds
-0.7 ps and slows the input buffer, an HB1xp67 delay cell that hold repair
-put at the pin, from 19.6 to 22.9 ps. Every other group agrees within
-1.9 ps (the ``st`` inputs, whose endpoints are top registers too, within
-0.2 ps). Two probes were made without changing the layout. Writing the view
-with the SoC's driver on the clock ports left every figure unchanged to
-0.1 ps. Putting a BUFx2 in place of the HB1xp67 delay cell at
-the pin, in the flat timing and in the view's session alike, moved the
-path's slack by 4.4 ps and left the difference at 7.2 ps, so the delay
-cell is not the cause. A third probe drove every input of the view's own
-session with the SoC's driver: the path's required time then moves by
-7.0 ps and its data arrival by 13.1 ps, because that session counts the
-input budget from the registers' mean clock arrival, which the driver
-delays too, while the check counts it from the clock pin. How that reaches
-this one arc and not the others was not found. The view is optimistic by
-7.2 ps on a path with 465 ps of slack. Release 1.0's figures
-are in its release run's record (``runs/release-1.0.rst``): every check
-passed, the views within 2.7 ps.
+Release 1.0's figures are in its release run's record
+(``runs/release-1.0.rst``): every check passed, the views within 2.7 ps.
+
+13.1 Views of Release 2.0
+-------------------------
+
+The views of release 2.0 are optimistic on the ``fb`` inputs' setup into
+``u_tracker.g_bank[2].u_bank.ack_room`` because the layout tool's model
+writer follows no timing arc that starts at an output pin, while the timer
+does. The sum output SN of the full adder FAx1 (and of the half adder
+HAxp5) has an arc from each input and one from the cell's own carry output
+CON. On this path the data reach SN of ``_54570_`` (FAx1) from A through
+CON in 53.2 ps at SS, against 46.2 ps by the direct arc, so the view's
+setup arc for a rising ``fb2_valid`` is 108.5 ps where its own session
+times 115.5 ps. With the CON to SN arcs cut, that session times 108.45 ps,
+the view's figure. The remaining 0.2 ps are small differences at the
+ports: the flat top times the same arc 0.1 ps longer than the view's
+session, and the SoC's drivers lower the flat top's arc by 0.8 ps and the
+view's table by 0.9 ps. The drivers' 7.0 ps on the capture clock, which
+the earlier probes measured, reach the view as well through its clock
+pin's capacitance and transition tables. The capture clock reaches this
+endpoint and the worst ``st`` input's endpoint through the same tree down
+to their leaf buffers, with no clock gate (301.9 and 302.2 ps from the pin
+in the view's session), and a view whose budgets count from the clock pin
+in place of the registers' mean arrival is the same file.
+
+The abstract script now annotates each input-to-sum arc of these adders
+with the envelope of its own delay and the way through the carry before
+the model is written (3,821 to 3,850 arcs of 654 cells in each view of the
+top). The slice's views written so equal those of release 2.0 (one minimum
+period moves by 0.0002 ps). Written again from the routed 2.0 database,
+none of the top's six views is more than 0.01 ps optimistic against its own
+session on the worst setup and hold of any port at zero port transition,
+against up to 7.0 ps at SS, 4.8 ps at TT and 3.3 ps at FF before. The
+largest differences of ``make check-views`` with both sets of views are
+given in the following table. Only the ``fb`` inputs' setup changed, and
+the planted faults of ``make check-views-fault`` still fail with their
+lines.
+
+====== ====== ============================== ==================================
+Mode   Corner Views of release 2.0           Views written again
+====== ====== ============================== ==================================
+func   SS     +7.2 ps, ``fb`` inputs' setup  +1.9 ps, ``desc`` outputs' hold
+                                             (``fb`` inputs' setup +0.2 ps)
+func   FF     +3.4 ps, ``fb`` inputs' setup  +1.3 ps, ``desc`` inputs' hold
+                                             (``fb`` inputs' setup +0.1 ps)
+scan   SS     +7.2 ps, ``fb`` inputs' setup  +1.9 ps, ``desc`` outputs' hold
+                                             (``fb`` inputs' setup +0.2 ps)
+scan   FF     +3.4 ps, ``fb`` inputs' setup  +1.3 ps, ``desc`` inputs' hold
+                                             (``fb`` inputs' setup +0.1 ps)
+====== ====== ============================== ==================================
+
+The hand-off views under ``build/handoff/`` and those of the release run
+rel20-01 were written before the change and keep the 7.2 ps until the
+top's views are written again.
 
 14 Clock Arrival at the Port Registers
 ======================================

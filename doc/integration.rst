@@ -194,10 +194,13 @@ load in a plain timer session with the hand-off netlist and parasitics
 (``make check-handoff-sdc``, run on release 2.0's layouts in rel20-01). The project's own
 files source the sign-off command's helper and are kept for reference.
 The top's timing views are compared with the flat top on the worst path of
-every port group at SS and FF by ``make check-views`` (tolerance 5 ps). On
-release 2.0's layouts they agree within 1.9 ps except on the ``fb`` inputs'
-setup, where the SS view is 7.2 ps optimistic (465 ps of slack), which the
-SoC should allow for (Jacinth-MLS Own Checks, section 13).
+every port group at SS and FF by ``make check-views`` (tolerance 5 ps). The
+views delivered with release 2.0 agree within 1.9 ps except on the ``fb``
+inputs' setup, where the SS view is 7.2 ps optimistic (465 ps of slack),
+because the layout tool's model writer left out the adders' way from carry to sum. The
+SoC should allow for that with those views. Views written again from the
+same layouts by the current flow carry that way and agree within 1.9 ps on
+every path, with no margin added (Jacinth-MLS Own Checks, section 13.1).
 
 8 Changes in Release 2.0
 ========================
