@@ -40,6 +40,7 @@ SLICES         := u_slice0 u_slice1 u_slice2 u_slice3
 CHECK_MODES    := func shift capture bist
 CHECK_CORNERS  := SS FF
 EXTRA_SDC      ?=
+FLAT_THROUGH   ?=
 SIM_TIMEOUT    ?= 1800
 
 KIT_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
@@ -114,7 +115,7 @@ define flat_session
 	FLAT_SLICE_NETLIST=$(SLICE_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
 	FLAT_SLICE_SPEF=$(call slice_spef,$(2)) FLAT_TOP_SPEF=$(call top_spef,$(2)) FLAT_SLICES="$(SLICES)" \
 	FLAT_SDC=constraints/jacinth_mls/$(1).sdc FLAT_EXTRA_SDC="$(EXTRA_SDC)" \
-	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(3)/$(1)_$(2).rpt \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(3)/$(1)_$(2).rpt FLAT_THROUGH_FILE=$(FLAT_THROUGH) \
 	timeout 1200 $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1 \
 	  || { tail -5 $(3)/$(1)_$(2).log; rm -f $(3)/$(1)_$(2).rpt; }
 
