@@ -4,7 +4,8 @@
 
 # Inputs come from the environment: FLAT_LIBS, FLAT_SLICE_NETLIST,
 # FLAT_TOP_NETLIST, FLAT_SLICE_SPEF, FLAT_TOP_SPEF, FLAT_SLICES, FLAT_SDC,
-# FLAT_EXTRA_SDC, FLAT_MODE, FLAT_CORNER and FLAT_REPORT.
+# FLAT_EXTRA_SDC, FLAT_MODE, FLAT_CORNER and FLAT_REPORT, and FLAT_THROUGH_FILE
+# if given.
 proc setting { name } {
   if { ![info exists ::env($name)] } {
     puts "FLAT TIMING ERROR: $name is not set"
@@ -78,6 +79,33 @@ foreach {side delay} {setup max hold min} {
 close $stream
 report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+
+# ======================================================= nets of an ECO
+# FLAT_THROUGH_FILE lists top nets whose worst paths are written apart.
+if { [info exists ::env(FLAT_THROUGH_FILE)] && $::env(FLAT_THROUGH_FILE) != "" } {
+  set listing [open [require_file $::env(FLAT_THROUGH_FILE)]]
+  set names [read $listing]
+  close $listing
+  set stream [open $report.through w]
+  foreach name $names {
+    set net [get_nets -quiet $name]
+    if { [llength $net] != 1 } {
+      puts "FLAT TIMING ERROR: no net $name"
+      exit 2
+    }
+    foreach {side delay} {setup max hold min} {
+      set paths [find_timing_paths -through $net -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+      if { [llength $paths] == 0 } {
+        puts $stream "through $name $side none"
+        continue
+      }
+      set worst [lindex $paths 0]
+      puts $stream [format "through %s %s %.1f %s %s" $name $side [get_property $worst slack] \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    }
+  }
+  close $stream
+}
 
 # ================================================= clocks at port registers
 # Rising-edge flops that a data port reaches or that reach one, across the
