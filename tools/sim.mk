@@ -75,6 +75,18 @@ bench: $(BENCH_PROGRAM)
 	done; \
 	exit $$failed
 
+# --------------------------------------------------------- cancel entries
+# The same runs from a build that also samples the writes of the cancel
+# queues inside the tracker, so that every cancel is held to its wait bound
+# from its own entry edge. The sign-off bench reads only the ports, and the
+# netlists lack the sampled names, so this build runs on the RTL alone.
+.PHONY: bench-entry
+
+ENTRY_BUILD ?= $(SIM_BUILD)-entry
+
+bench-entry:
+	@$(MAKE) --no-print-directory bench SIM_BUILD=$(ENTRY_BUILD) BENCH_LIST="+define+CANCEL_ENTRY_PROBE $(BENCH_LIST)"
+
 # ------------------------------------------------------- idle-link classes
 # Each run must pass and print the CLASS lines of its own window.
 classify: $(BENCH_PROGRAM)
