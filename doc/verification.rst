@@ -40,7 +40,9 @@ File                           Contents
 The macros run on the project's models of ``fakeram_256x64`` and
 ``fakeram7_256x32``, and the clock gate on its cell model, which only the
 testbench's own file list names. The bench overrides no parameter, reads no
-signal inside ``dut``, uses no DPI and writes no file.
+signal inside ``dut``, uses no DPI and writes no file. The entry build of
+section 1.6 alone reads the writes of the tracker's cancel queues, and the
+sign-off command never runs it.
 
 The macro models can hold one planted fault (section 2.1). The selection
 lies in the package ``sram_fault_pkg``, which both models include and the
@@ -207,8 +209,8 @@ rules out, and declares the backlog unknown until the next core reset only
 past 16 of them, with a line that says so. No run reached that limit.
 
 The cancel wait bound of the interface document is checked by the
-scoreboard alone. The bench does not see when a cancel enters its queue,
-so it takes the latest edge that the tracker allows. A bank takes its
+scoreboard alone. The sign-off bench does not see when a cancel enters its
+queue, so it takes the latest edge that the tracker allows. A bank takes its
 tracked acknowledgments in transfer order, each at the earliest one edge
 after its transfer and two edges after the bank's previous one, and only
 once fewer than four other cancels for the partner link can be queued or
@@ -222,6 +224,36 @@ counted from that edge or from the link's last cancel load, fails the run
 with a ``cancel wait`` message. Because the entry edge is the latest
 possible, a cancel that entered earlier is held to a looser bound than the
 interface's.
+
+The entry build (``make bench-entry``) compiles the same bench with
+``CANCEL_ENTRY_PROBE``. At every edge it samples the write of each link's
+cancel queue in ``dut.u_tracker``, with the cancel's flow and sequence
+number, and the scoreboard follows each cancel by that identity from the
+edge of its entry to its load. Its checks are given in the following
+table, and they replace the port-only bound above.
+
+=================== ==================================================================
+Rule                Check
+=================== ==================================================================
+Entry               At least four edges after the acknowledgment's transfer, and
+                    behind at most three other cancels
+Order               A cancel loaded on a link is the oldest of that link's queue
+Wait from entry     A cancel that entered behind n others is loaded by the
+                    2 (n + 1)-th free edge of its link after its entry edge
+Wait as the oldest  The oldest cancel of a queue is loaded by the second free edge
+                    after the edge at which it became the oldest
+=================== ==================================================================
+
+A free edge counts against every waiting cancel whether the link loads a
+copy, another cancel or nothing at it. A late cancel fails the run once,
+when it is loaded or when a core reset or the end of the run leaves it
+queued, and its ``cancel wait`` message gives the entry edge, the number
+of cancels ahead of it, the bound with the edge at which it passed, and
+the load. Each run also prints the number of cancels that entered, the
+longest wait in free edges and the least margin to the bound. The sampled
+names exist only in the RTL, and the sign-off command requires a bench that
+stays outside ``dut``, so the sign-off bench and its netlist runs keep the
+port-only bound.
 
 2 Runs
 ======
@@ -615,7 +647,9 @@ Read behind a posted write               ``posted_read``             48 pairs wi
 2.0 every buffer full                    ``full_stall``              Every link held for 500 cycles, no acceptance in the
                                                                      last 300 with 12 decisions outstanding per slice
 2.0 cancel wait bound                    every run                   A cancel kept back while a slice asks for its link
-                                                                     fails 10 of the 12 runs (section 9)
+                                                                     fails 10 of the 12 runs, 11 in the entry build, and
+                                                                     one held two edges after it enters an empty queue
+                                                                     fails all 12 in the entry build (section 9.4)
 V1 withdrawn airtime in the backlog      ``withdraw_backlog``        100 copies for a stopped link 1 withdrawn, one
                                                                      cancel each and CANCEL_COUNT 100, then a tie probe
                                                                      on link 1; probes at each withdrawal edge
@@ -648,7 +682,8 @@ Output valid at the fourth edge             A word may still be transferred at t
 Turns after a core reset                    Every link serves slice 0 first with its turn at cancels; the
                                             sweep after the reset hides the edge at which the reset landed
 Time from acknowledgment to cancel          At least four edges to the queue; the latest entry is bounded
-                                            from the tracker's own timing (section 1.6)
+                                            from the tracker's own timing, or sampled in the entry build
+                                            (section 1.6)
 Cancels of different slices on one link     Any interleaving, each slice in its own order
 Drops in the output credit                  Not counted against the 12
 Counter latency                             Exact only after 64 idle cycles
@@ -670,10 +705,11 @@ Room made by a stop of counting             A decision that stops counting at ed
 The bench does not check scan, since the chains exist only in the netlist;
 a separate shift simulation covers them. Counter wrap, a backlog held at its
 limit for long, and sequence numbers that wrap within one flow are not
-reached in runs of this length. The cancel wait bound is checked from the
-latest edge at which the tracker can have queued a cancel (section 1.6), so
-a crossbar that holds a cancel back by fewer edges than the tracker's slack
-passes. Of ``test_mode`` only the bypass of the reset synchronizers is checked, with
+reached in runs of this length. The sign-off bench checks the cancel wait
+bound from the latest edge at which the tracker can have queued a cancel
+(section 1.6), so a crossbar that holds a cancel back by fewer edges than
+the tracker's slack passes it. The exact bound is checked by the entry
+build on the RTL only. Of ``test_mode`` only the bypass of the reset synchronizers is checked, with
 the block idle.
 
 7 Coverage and mutants
@@ -1155,7 +1191,88 @@ Run                                          Errors Cancel waits
 ``+test=dup_heavy``                          1049   1048
 ============================================ ====== ============
 
-9.4 Not run
+9.4 Cancel wait from entry
+--------------------------
+
+The entry build of section 1.6 holds every cancel to the interface's bound
+from its own entry edge. It was run on the release 2.0 RTL and on two
+crossbars in ``tests/cases/xbar/``. ``cancel_yield.patch`` is the crossbar
+of section 9.3, and ``cancel_delay.patch`` keeps a cancel that enters an
+empty queue for two edges before its link may load it. The port-only bound
+lets most such cancels pass, because it counts from an entry edge that can
+lie three edges after the real one. ``make xbar-cases`` applies each patch
+to a copy of ``rtl/``, runs the twelve runs from the entry build and fails
+unless some run fails with a cancel wait. The runs were made with the
+following commands.
+
+::
+
+    make xbar-cases XBAR_CASES_DIR=build/h-cancel/cases
+    make bench-entry ENTRY_BUILD=build/h-cancel/rtl20-entry
+    make bench SIM_BUILD=build/h-cancel/ports/cancel_delay/tb \
+      BENCH_RTL_DIR=build/h-cancel/cases/cancel_delay/rtl
+
+The cancel waits of each run under both bounds are given in the following
+table, where .. marks a run that passed.
+
+============================================ ============ ============ ============ ============
+Run                                          Yield, ports Yield, entry Delay, ports Delay, entry
+============================================ ============ ============ ============ ============
+``+test=workload``                           18           100          ..           629
+``+test=resets``                             23           38           ..           63
+``+test=pressure,ready_edges``               754          1105         ..           1374
+``+test=tap_bist,bist_faults``               227          230          ..           263
+``+test=r1_misses,r3_out_of_order,...``      ..           ..           ..           50
+``+test=r2_ack_burst,late_ack,...``          ..           8            ..           120
+``+test=r4_policy,cancel_order,posted_read`` 13           39           ..           393
+``+test=r5_drain,r10_conflict,held_turn``    234          1027         ..           905
+``+test=full_link,tracker_stop,...``         40           470          ..           183
+``+test=window_victim,hits_only,...``        66           151          ..           438
+``+test=lanes,link_storm,finish_burst``      514          4            ..           87
+``+test=dup_heavy``                          1048         4124         ..           2949
+============================================ ============ ============ ============ ============
+
+The sign-off bench passes all twelve runs on ``cancel_delay.patch``, and
+the entry build fails all twelve. Every error of the entry build is a
+cancel wait, except the feedback queue of ``dup_heavy`` on
+``cancel_yield.patch`` as in section 9.3. The port-only bound reports a
+wait each time a link passes its second free edge, and the entry build
+reports each late cancel once, so the counts of the two differ in kind. The
+first error of ``workload`` on ``cancel_delay.patch`` reads as follows.
+
+::
+
+    cancel wait on link 3: slice 0 flow 16 seq 0 entered its queue at edge
+    1537 behind 0, bound 2 free edges (edge 1539), loaded at edge 1540 as
+    free edge 3
+
+On the release 2.0 RTL every run passes from the entry build, so its
+crossbar keeps the exact bound. The cancels and their waits are given in
+the following table, with the margin in free edges.
+
+============================================ ======== ============ ===== ======
+Run                                          Cancels  Longest wait Bound Margin
+============================================ ======== ============ ===== ======
+``+test=workload``                           1054     4            4     0
+``+test=resets``                             113      4            4     0
+``+test=pressure,ready_edges``               3305     8            8     0
+``+test=tap_bist,bist_faults``               517      5            6     0
+``+test=r1_misses,r3_out_of_order,...``      138      1            2     1
+``+test=r2_ack_burst,late_ack,...``          469      2            2     0
+``+test=r4_policy,cancel_order,posted_read`` 584      7            8     0
+``+test=r5_drain,r10_conflict,held_turn``    2996     8            8     0
+``+test=full_link,tracker_stop,...``         973      5            6     0
+``+test=window_victim,hits_only,...``        737      7            8     0
+``+test=lanes,link_storm,finish_burst``      214      4            4     0
+``+test=dup_heavy``                          8126     5            6     0
+============================================ ======== ============ ===== ======
+
+The bound is the one of the cancel with the longest wait, and the margin is
+the least over all cancels of the run. A margin of 0 is the usual case of a
+cancel that enters an empty queue while copies hold the turn, so that it
+is loaded at the second free edge.
+
+9.5 Not run
 -----------
 
 The four-state simulator, other seeds and periods, the coverage of section
@@ -1163,7 +1280,8 @@ The four-state simulator, other seeds and periods, the coverage of section
 bench. The hand mutants of section 7.2 were run on the bench of section
 9.2. The reference
 model does not check the cancel wait bound, which the scoreboard alone
-checks.
+checks. The entry build was run only with Verilator and seed 1, and
+neither the hand mutants nor the netlists were run from it.
 
 10 Targets
 ==========
@@ -1182,6 +1300,9 @@ Target                       Action
 ``make eco-mutants``         Eight hand mutants of the 1.1 tie order, each must fail a run
 ``make hand-mutants``        Every hand mutant of ``mutants/`` under the twelve runs, each
                              must fail a run (section 7.2)
+``make bench-entry``         The twelve runs from the entry build of section 1.6
+``make xbar-cases``          Every crossbar of ``tests/cases/xbar/`` under the entry build,
+                             each must fail a run with a cancel wait (section 9.4)
 ============================ ===========================================================
 
 A further target in ``tools/sim.mk`` runs the same twelve runs in the

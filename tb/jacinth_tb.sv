@@ -541,6 +541,16 @@ module jacinth_tb;
     out_valid_seen = valid_now;
     out_xfer_seen = xfer;
 
+`ifdef CANCEL_ENTRY_PROBE
+    // Cancels written into the links' queues at this edge. No port shows the
+    // entry that the wait bound counts from, so this build samples the queue
+    // write inside the tracker. A write at an edge that resets it is lost.
+    if (observing && dut.u_tracker.rst_n === 1'b1)
+      for (int l = 0; l < 4; l++)
+        if (dut.u_tracker.queue_push[l] === 1'b1)
+          record_cancel_entry(n, l, dut.u_tracker.queue_data[l]);
+`endif
+
     // BIST closes the ports, and the sweep ends when they reopen
     if (desc_ready_port == 4'h0 && fb_ready_port == 4'h0)
       closed_edges++;
@@ -934,6 +944,9 @@ module jacinth_tb;
   localparam int OP_BIST_CTRL   = 8'h10;
   localparam int OP_BIST_STATUS = 8'h11;
   localparam int OP_BYPASS      = 8'hFF;
+
+  // Identity of the release
+  localparam int ID_VALUE       = 32'h4A4D_0100;
   localparam int IDCODE_VALUE   = 32'h14A4_D001;
 
   int      tap_state = TAP_RESET;
@@ -1317,7 +1330,7 @@ module jacinth_tb;
     wait_ports_open();
     repeat (4)
       @(posedge clk_fabric);
-    expect_read(ADDR_ID, 32'hFFFF_FFFF, 32'h4A4D_0100);
+    expect_read(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
     ahb_read(ADDR_PARAM, result);
     if (result.error || result.rdata[15:8] != 8'd12 || result.rdata[7:0] == 0)
       fail($sformatf("PARAM read 0x%08h", result.rdata));

@@ -350,6 +350,28 @@ package jacinth_tb_pkg;
     int          load_edge;
   } ack_rec_t;
 
+  // Cancel written into its link's cancel queue
+  typedef struct {
+    int          edge_n;
+    int          link;
+    int          flow;
+    int          seq;
+  } entry_rec_t;
+
+  // Cancel waiting in its link's queue, with the edges at which each bound
+  // passed without a load (-1 while it holds)
+  typedef struct {
+    int          flow;
+    int          seq;
+    int          entry_edge;
+    int          ahead;
+    int          free_edges;
+    int          bound_edge;
+    int          oldest_edge;
+    int          oldest_free;
+    int          oldest_bound_edge;
+  } queued_cancel_t;
+
   desc_rec_t  descs [$];
   fb_rec_t    fbs [$];
   st_rec_t    sts [$];
@@ -358,6 +380,7 @@ package jacinth_tb_pkg;
   write_rec_t cost_writes [$];
   count_rec_t count_events [$];
   reset_rec_t resets [$];
+  entry_rec_t cancel_entries [$];
   int         sweeps [$];
 
   // One entry per clk_core edge, bit l for link l.
@@ -515,6 +538,17 @@ package jacinth_tb_pkg;
       $display("TRACE %0d R %0d", rise_edge, fall_edge);
   endfunction
 
+  // The queue word holds the flow in [21:12] and the sequence number in
+  // [11:0], the fields of the cancel word.
+  function automatic void record_cancel_entry(int edge_n, int link, logic [21:0] data);
+    entry_rec_t rec;
+    rec.edge_n = edge_n;
+    rec.link = link;
+    rec.flow = int'(data[21:12]);
+    rec.seq = int'(data[11:0]);
+    cancel_entries.push_back(rec);
+  endfunction
+
   function automatic void record_sweep(int edge_n);
     sweeps.push_back(edge_n);
     if (trace_on)
@@ -569,6 +603,8 @@ package jacinth_tb_pkg;
   localparam int LOOKAHEAD_DEPTH = 4;
   localparam int LOAD_LAG        = 10;
   localparam int CANCEL_DEPTH    = 4;
+  localparam int ENTRY_LAG       = 4;
+  localparam int OLDEST_WAIT     = 2;
 
   // Tracker timing: earliest issue after the acknowledgment's transfer,
   // issue to queue entry, three banks ahead in a link's round robin, and
@@ -577,6 +613,13 @@ package jacinth_tb_pkg;
   localparam int CANCEL_PIPE     = 3;
   localparam int CANCEL_SLACK    = 3;
   localparam int ACK_SPACING     = 2;
+
+  // The white-box build sees each cancel enter its queue inside the tracker
+`ifdef CANCEL_ENTRY_PROBE
+  localparam bit ENTRY_PROBE     = 1;
+`else
+  localparam bit ENTRY_PROBE     = 0;
+`endif
 
   // Model state
   int          model_backlog [4];
@@ -606,10 +649,16 @@ package jacinth_tb_pkg;
   cancel_rec_t model_queued [4][$];
   int          model_oldest_from [4];
   int          model_free_edges [4];
+  queued_cancel_t model_queue [4][$];
   int          result_ambiguous = 0;
   int          result_alternatives = 1;
   int          result_withdrawn = 0;
   int          result_cancel_waits = 0;
+  int          result_cancels_entered = 0;
+  int          result_cancel_longest = 0;
+  int          result_cancel_longest_bound = 0;
+  int          result_cancels_loaded = 0;
+  int          result_cancel_margin = 0;
   int          count_edges [4][$];
   int          count_clear_start [4];
   int          count_clear_end [4];
@@ -647,6 +696,8 @@ package jacinth_tb_pkg;
       model_entering[l].delete();
       model_oldest_from[l] = -1;
       model_free_edges[l] = 0;
+      cancels_not_loaded(l, edge_n, "the core reset");
+      model_queue[l].delete();
     end
     model_backlog_known = 1;
     model_backlogs.delete();
@@ -1099,8 +1150,8 @@ package jacinth_tb_pkg;
   endfunction
 
   // ---------------------------------------------------------------- cancel queues
-  // The bench does not see when a cancel enters its queue, so it takes the
-  // latest edge that the tracker allows. A bank issues its acknowledgments
+  // Without the entry probe the bench does not see when a cancel enters its
+  // queue, so it takes the latest edge that the tracker allows. A bank issues its acknowledgments
   // in transfer order, two edges apart, once the partner link's queue has
   // room, and may lose the link's round robin to the three other banks. An
   // issued cancel enters CANCEL_PIPE edges later. Room is certain when fewer
@@ -1191,8 +1242,126 @@ package jacinth_tb_pkg;
     end
   endfunction
 
+  // ---------------------------------------------------------------- cancel entries
+  // Every cancel is followed from the edge at which the tracker wrote it into
+  // its link's queue. One that entered behind n others must be loaded by the
+  // 2 (n + 1)-th free edge of its link after that edge, and the oldest of a
+  // queue by the second free edge after it became the oldest.
+  function automatic void cancel_enters(entry_rec_t rec);
+    queued_cancel_t cancel;
+    int slice;
+    slice = rec.flow >> 8;
+    cancel.flow = rec.flow;
+    cancel.seq = rec.seq;
+    cancel.entry_edge = rec.edge_n;
+    cancel.ahead = model_queue[rec.link].size();
+    cancel.free_edges = 0;
+    cancel.bound_edge = -1;
+    cancel.oldest_edge = (cancel.ahead == 0) ? rec.edge_n : -1;
+    cancel.oldest_free = 0;
+    cancel.oldest_bound_edge = -1;
+    result_cancels_entered++;
+    if (cancel.ahead >= CANCEL_DEPTH)
+      fail($sformatf("cancel of slice %0d flow %0d seq %0d entered the queue of link %0d at edge %0d behind %0d others",
+                     slice, rec.flow & 255, rec.seq, rec.link, rec.edge_n, cancel.ahead));
+    foreach (model_expected[slice][rec.link][i])
+      if (model_expected[slice][rec.link][i].flow == rec.flow && model_expected[slice][rec.link][i].seq == rec.seq) begin
+        if (rec.edge_n < model_expected[slice][rec.link][i].edge_n + ENTRY_LAG)
+          fail($sformatf("cancel of slice %0d flow %0d seq %0d entered the queue of link %0d at edge %0d, %0d edges after its acknowledgment",
+                         slice, rec.flow & 255, rec.seq, rec.link, rec.edge_n,
+                         rec.edge_n - model_expected[slice][rec.link][i].edge_n));
+        break;
+      end
+    model_queue[rec.link].push_back(cancel);
+  endfunction
+
+  function automatic string cancel_name(queued_cancel_t cancel);
+    return $sformatf("slice %0d flow %0d seq %0d", cancel.flow >> 8, cancel.flow & 255, cancel.seq);
+  endfunction
+
+  // The wait of a late cancel, empty for one within its bounds
+  function automatic string cancel_lateness(queued_cancel_t cancel, int link);
+    if (cancel.bound_edge >= 0)
+      return $sformatf("cancel wait on link %0d: %s entered its queue at edge %0d behind %0d, bound %0d free edges (edge %0d)",
+                       link, cancel_name(cancel), cancel.entry_edge, cancel.ahead, 2 * (cancel.ahead + 1), cancel.bound_edge);
+    if (cancel.oldest_bound_edge >= 0)
+      return $sformatf("cancel wait on link %0d: %s entered its queue at edge %0d behind %0d, oldest from edge %0d, bound %0d free edges (edge %0d)",
+                       link, cancel_name(cancel), cancel.entry_edge, cancel.ahead, cancel.oldest_edge, OLDEST_WAIT,
+                       cancel.oldest_bound_edge);
+    return "";
+  endfunction
+
+  // A cancel loaded on link l at edge e must be the oldest of the queue
+  function automatic void cancel_leaves(int slice, int flow, int seq, int l, int e);
+    queued_cancel_t cancel;
+    string late;
+    int index;
+    index = -1;
+    foreach (model_queue[l][i])
+      if (index < 0 && model_queue[l][i].flow == flow && model_queue[l][i].seq == seq)
+        index = i;
+    if (index < 0) begin
+      fail($sformatf("cancel of slice %0d flow %0d seq %0d loaded on link %0d at edge %0d never entered its queue",
+                     slice, flow & 255, seq, l, e));
+      return;
+    end
+    if (index > 0)
+      fail($sformatf("cancel of %s loaded on link %0d at edge %0d ahead of the oldest of its queue, %s",
+                     cancel_name(model_queue[l][index]), l, e, cancel_name(model_queue[l][0])));
+    cancel = model_queue[l][index];
+    model_queue[l].delete(index);
+    if (index == 0 && model_queue[l].size() > 0) begin
+      model_queue[l][0].oldest_edge = e;
+      model_queue[l][0].oldest_free = 0;
+    end
+
+    // The load is itself a free edge
+    if (cancel.free_edges + 1 > result_cancel_longest) begin
+      result_cancel_longest = cancel.free_edges + 1;
+      result_cancel_longest_bound = 2 * (cancel.ahead + 1);
+    end
+    if (result_cancels_loaded == 0 || 2 * (cancel.ahead + 1) - cancel.free_edges - 1 < result_cancel_margin)
+      result_cancel_margin = 2 * (cancel.ahead + 1) - cancel.free_edges - 1;
+    result_cancels_loaded++;
+    late = cancel_lateness(cancel, l);
+    if (late != "") begin
+      result_cancel_waits++;
+      fail($sformatf("%s, loaded at edge %0d as free edge %0d", late, e, cancel.free_edges + 1));
+    end
+  endfunction
+
+  // Late cancels that a core reset or the end of the run leaves in a queue
+  function automatic void cancels_not_loaded(int l, int e, string cause);
+    foreach (model_queue[l][i]) begin
+      string late;
+      late = cancel_lateness(model_queue[l][i], l);
+      if (late != "") begin
+        result_cancel_waits++;
+        fail($sformatf("%s, not loaded before %s at edge %0d", late, cause, e));
+      end
+    end
+  endfunction
+
+  // A free edge that loads none of them counts against every waiting cancel
+  function automatic void cancel_entry_wait(int e, bit [3:0] free);
+    for (int l = 0; l < 4; l++) begin
+      if (!free[l])
+        continue;
+      foreach (model_queue[l][i]) begin
+        model_queue[l][i].free_edges++;
+        if (model_queue[l][i].bound_edge < 0 && model_queue[l][i].free_edges >= 2 * (model_queue[l][i].ahead + 1))
+          model_queue[l][i].bound_edge = e;
+        if (model_queue[l][i].oldest_edge < 0 || model_queue[l][i].oldest_edge >= e)
+          continue;
+        model_queue[l][i].oldest_free++;
+        if (model_queue[l][i].oldest_bound_edge < 0 && model_queue[l][i].oldest_free >= OLDEST_WAIT)
+          model_queue[l][i].oldest_bound_edge = e;
+      end
+    end
+  endfunction
+
   // ---------------------------------------------------------------- crossbar at one edge
-  function automatic void crossbar_edge(int e, ref int load_pointer);
+  function automatic void crossbar_edge(int e, ref int load_pointer, ref int entry_pointer);
     int lookahead [4];
     int arrived [4];
     int candidate [4][4];
@@ -1281,7 +1450,10 @@ package jacinth_tb_pkg;
         fail($sformatf("cancel on link %0d at edge %0d ahead of its acknowledgment", l, e));
       else
         void'(model_expected[slice][l].pop_front());
-      cancel_taken(slice, g, seq, l, e);
+      if (ENTRY_PROBE)
+        cancel_leaves(slice, g, seq, l, e);
+      else
+        cancel_taken(slice, g, seq, l, e);
       for (int i = 0; i < lookahead[slice]; i++) begin
         int index;
         index = model_buffer[slice][i];
@@ -1353,8 +1525,17 @@ package jacinth_tb_pkg;
     end
 
     account_edge(e, copy_at, cancel_at, ~free | stop_prev, asked, beyond);
-    cancel_wait(e, free, cancel_at);
-    cancels_enter(e);
+    if (ENTRY_PROBE) begin
+      cancel_entry_wait(e, free);
+      while (entry_pointer < cancel_entries.size() && cancel_entries[entry_pointer].edge_n <= e) begin
+        cancel_enters(cancel_entries[entry_pointer]);
+        entry_pointer++;
+      end
+    end
+    else begin
+      cancel_wait(e, free, cancel_at);
+      cancels_enter(e);
+    end
 
     // Latency of entries that the rules load at once on all their links
     for (int k = 0; k < 4; k++)
@@ -1529,6 +1710,7 @@ package jacinth_tb_pkg;
     int fb_pointer;
     int st_pointer;
     int load_pointer;
+    int entry_pointer;
     int write_pointer;
     int cost_pointer;
     int count_pointer;
@@ -1548,6 +1730,7 @@ package jacinth_tb_pkg;
     fb_pointer = 0;
     st_pointer = 0;
     load_pointer = 0;
+    entry_pointer = 0;
     write_pointer = 0;
     cost_pointer = 0;
     count_pointer = 0;
@@ -1612,7 +1795,7 @@ package jacinth_tb_pkg;
 
       // Output registers, ahead of the backlog, which takes off the copies
       // withdrawn at this edge
-      crossbar_edge(e, load_pointer);
+      crossbar_edge(e, load_pointer, entry_pointer);
 
       // Backlog update of this edge
       begin
@@ -1717,6 +1900,8 @@ package jacinth_tb_pkg;
         fail($sformatf("duplicate of slice %0d flow %0d seq %0d accepted at %0d sent one copy, and no cancel withdrew the other",
                        descs[i].slice, desc_flow(descs[i].data), desc_seq(descs[i].data), descs[i].edge_n));
     end
+    for (int l = 0; l < 4; l++)
+      cancels_not_loaded(l, last_edge, "the end of the run");
     for (int k = 0; k < 4; k++)
       for (int l = 0; l < 4; l++)
         if (model_expected[k][l].size() != 0)

@@ -258,7 +258,7 @@
     else if (ports_open_edge >= 0)
       $display("%s: first OKAY access started %0.3f ns after the ports opened, last ERROR at %0.3f ns", what,
                result.start_time - ports_open_time, late_error);
-    else if (result.rdata != 32'h4A4D_0100)
+    else if (result.rdata != ID_VALUE)
       fail($sformatf("%s: ID read 0x%08h", what, result.rdata));
   endtask
 
@@ -281,7 +281,7 @@
   // The slave sees the reset from the second fabric edge after it falls, so
   // a data phase that ends earlier may still complete normally.
   task automatic reset_fabric_mid_access(input int cycles, input int delay, input string what);
-    reset_fabric_mid_read(cycles, delay, ADDR_ID, 32'h4A4D_0100, what);
+    reset_fabric_mid_read(cycles, delay, ADDR_ID, ID_VALUE, what);
   endtask
 
   task automatic reset_fabric_mid_read(input int cycles, input int delay, input int addr, input int value, input string what);
@@ -427,7 +427,7 @@
         if (!results[i].error && results[i].done_time > fall_time + 4 * core_period_ns + 4 * fabric_period_ns)
           fail($sformatf("back-to-back access %0d ended OKAY %0t after the core reset fell at %0t", i,
                          results[i].done_time, fall_time));
-      if (!results[1].error && results[1].rdata != 32'h4A4D_0100)
+      if (!results[1].error && results[1].rdata != ID_VALUE)
         fail($sformatf("ID read behind a write read 0x%08h across a core reset", results[1].rdata));
       access_until_open(resets[resets.size() - 1].rise_edge, $sformatf("core reset %0d cycles into two accesses", delay));
       wait_ports_open();
@@ -473,7 +473,7 @@
       wait_core(300);
       wait_ports_open();
       bist_expected = 0;
-      expect_read(ADDR_ID, 32'hFFFF_FFFF, 32'h4A4D_0100);
+      expect_read(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
     end
 
     // TAP reset in each core cycle of the BIST start crossing
@@ -500,7 +500,7 @@
       wait_core(300);
       wait_ports_open();
       bist_expected = 0;
-      expect_read(ADDR_ID, 32'hFFFF_FFFF, 32'h4A4D_0100);
+      expect_read(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
     end
 
     // Resets in test mode, where the synchronizers are bypassed: the slave
@@ -538,7 +538,7 @@
     wait_ports_open();
     repeat (4)
       @(posedge clk_fabric);
-    expect_read(ADDR_ID, 32'hFFFF_FFFF, 32'h4A4D_0100);
+    expect_read(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
     expect_read(ADDR_INIT_COST, 32'h0000_FFFF, 32'h0000_0800);
     test_mode = 1'b0;
     wait_core(20);
@@ -677,7 +677,7 @@
     expect_write(ADDR_ID, 32'hFFFF_FFFF);
     expect_write(ADDR_PARAM, 32'h0);
     expect_write(ADDR_STATUS, 32'hFFFF_FFFF);
-    expect_read(ADDR_ID, 32'hFFFF_FFFF, 32'h4A4D_0100);
+    expect_read(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
     expect_read(ADDR_PARAM, 32'h0000_FF00, 32'h0000_0C00);
     expect_read(ADDR_STATUS, 32'h3, 32'h1);
     for (int trans = 0; trans < 2; trans++) begin
@@ -697,7 +697,7 @@
       access_check_t checks [$];
       checks.push_back(access_check(ahb_request(1, ADDR_INIT_COST, 2, 32'h0000_0B17), 0, 0, 0));
       checks.push_back(access_check(ahb_request(0, ADDR_INIT_COST, 2, 0), 0, 32'h0000_FFFF, 32'h0000_0B17));
-      checks.push_back(access_check(ahb_request(0, ADDR_ID, 2, 0), 0, 32'hFFFF_FFFF, 32'h4A4D_0100));
+      checks.push_back(access_check(ahb_request(0, ADDR_ID, 2, 0), 0, 32'hFFFF_FFFF, ID_VALUE));
       checks.push_back(access_check(ahb_request(0, ADDR_ID, 0, 0), 1, 0, 0));
       checks.push_back(access_check(ahb_request(1, policy_address(1, 50), 2, 32'h0000_0213), 0, 0, 0));
       checks.push_back(access_check(ahb_request(0, policy_address(1, 50), 2, 0), 0, 32'hFFFF_FFFF, 32'h0000_0213));
@@ -931,7 +931,7 @@
         end
       join
       foreach (results[i])
-        if (!results[i].error && results[i].rdata != 32'h4A4D_0100)
+        if (!results[i].error && results[i].rdata != ID_VALUE)
           fail($sformatf("ID read %0d at the start of BIST read 0x%08h", i, results[i].rdata));
       wait (desc_ready_port === 4'h0);
       wait_ports_open();
@@ -2606,6 +2606,9 @@
         fail($sformatf("backlog of link %0d is %0d ns at the end, expected 0", l, result_backlog[l]));
     $display("scoreboard: %0d copies withdrawn, %0d with more than one possible airtime, up to %0d backlogs, %0d cancel waits",
              result_withdrawn, result_ambiguous, result_alternatives, result_cancel_waits);
+    if (ENTRY_PROBE)
+      $display("scoreboard: %0d cancels entered their queues, longest wait %0d free edges against a bound of %0d, least margin %0d",
+               result_cancels_entered, result_cancel_longest, result_cancel_longest_bound, result_cancel_margin);
 
     if (workload_figures) begin
       $display("FIGURE latency_cycles %0d", result_latency);
