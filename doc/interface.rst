@@ -415,7 +415,7 @@ The register map is given in the following table.
 ========== ============== ====== ============ ========================================================
 Address    Name           Access Reset        Description
 ========== ============== ====== ============ ========================================================
-0x0000     ID             RO     0x4A4D0100   Block identifier
+0x0000     ID             RO     By release   Block identifier and release (section 5.4)
 0x0004     PARAM          RO     ..           [7:0] FWD_DEPTH, [15:8] output buffer depth (12)
 0x0008     STATUS         RO     ..           [0] ports open, [1] BIST running
 0x000C     INIT_COST      RW     0x00000800   [15:0] cost written by the initialization sweep
@@ -453,6 +453,42 @@ A policy write is used by every descriptor of its flow accepted after the
 write's data phase completes, and by none accepted before its address phase.
 A policy access waits for a cycle in which the slice accepts no descriptor,
 for at most 16 cycles. It then takes the slice's next descriptor cycle.
+
+5.4 Identity
+------------
+
+The ID register and IDCODE (section 7.1) identify the part and its
+release. Their fields are given in the following table.
+
+========= ======== ============================================================
+Register  Bits     Field
+========= ======== ============================================================
+ID        [31:16]  Part number, 0x4A4D
+ID        [15:8]   Major release number
+ID        [7:0]    Minor release number
+IDCODE    [31:28]  Version, advanced with each tape-out revision from 2.1 on
+IDCODE    [27:12]  Part number, 0x4A4D
+IDCODE    [11:1]   Maker field, 0 in the block and set at chip integration
+IDCODE    [0]      1
+========= ======== ============================================================
+
+The values that each release reads are given in the following table.
+
+======== ============ ============
+Release  ID           IDCODE
+======== ============ ============
+1.0      0x4A4D0100   0x14A4D001
+1.1      0x4A4D0100   0x14A4D001
+2.0      0x4A4D0100   0x14A4D001
+2.1      0x4A4D0201   0x24A4D001
+======== ============ ============
+
+Release 2.0 reads exactly the identity of releases 1.0 and 1.1, because
+neither the release fields nor the version were advanced after 1.0. By the
+field rule it would read 0x4A4D0200. A driver or a tester therefore cannot
+tell 2.0 from 1.x. Release 2.1 exists to close that gap. It is a metal-only
+revision of the routed 2.0 top whose only functional change is its
+identity, and both of its registers differ from every earlier release.
 
 6 Resets
 ========
@@ -509,14 +545,14 @@ following table.
 =========== =========== ======= ==================================================
 Opcode      Name        Length  Data register
 =========== =========== ======= ==================================================
-0x01        IDCODE      32      0x14A4D001 (version 1, part 0x4A4D, maker field 0)
+0x01        IDCODE      32      Identity by release (section 5.4)
 0x10        BIST_CTRL   1       [0] run; captures its current value
 0x11        BIST_STATUS 29      Captures [0] done, [12:1] fail, [28:13] signature
 0xFF        BYPASS      1       Captures 0
 =========== =========== ======= ==================================================
 
 Data registers shift least significant bit first. Update-DR of BIST_CTRL
-sets the run bit. The maker field of IDCODE is set at chip integration.
+sets the run bit.
 
 7.2 BIST
 --------

@@ -217,6 +217,26 @@ drains the pipelines and queues first, so no functional access reaches a
 macro under test. When BIST ends or is aborted, the initialization sweep
 runs again before the ports reopen.
 
+The ID register carries the part number 0x4A4D in its upper half and the
+release as major and minor numbers in its lower half. IDCODE carries a
+version in [31:28] that is advanced with each tape-out revision from
+release 2.1 on (Jacinth-MLS Interface, section 5.4). The identity of each
+release is given in the following table.
+
+======== ============ ============
+Release  ID           IDCODE
+======== ============ ============
+1.0      0x4A4D0100   0x14A4D001
+1.1      0x4A4D0100   0x14A4D001
+2.0      0x4A4D0100   0x14A4D001
+2.1      0x4A4D0201   0x24A4D001
+======== ============ ============
+
+Release 2.0 reads the same identity as releases 1.0 and 1.1, so it cannot
+be told apart from them by a driver or a tester. Release 2.1 was made for
+that reason. It is a metal-only revision of the routed 2.0 top whose only
+functional change is the identity.
+
 4.4 Link use under sustained load
 ---------------------------------
 

@@ -54,11 +54,33 @@ BYPASS.
 ====== =========== ====== ========================================= =================
 Opcode Name        Length Capture                                   Update-DR
 ====== =========== ====== ========================================= =================
-0x01   IDCODE      32     0x14A4D001                                ..
+0x01   IDCODE      32     Identity of the release (below)           ..
 0x10   BIST_CTRL   1      Current run bit                           Run bit := [0]
 0x11   BIST_STATUS 29     [0] done, [12:1] fail, [28:13] signature  ..
 0xFF   BYPASS      1      0                                         ..
 ====== =========== ====== ========================================= =================
+
+IDCODE holds the version in [31:28], the part number 0x4A4D in [27:12],
+the maker field in [11:1] and 1 in [0]. The maker field is 0 in the block
+and is set at chip integration. The version is advanced with each tape-out
+revision from release 2.1 on. The configuration port's ID register holds
+the same part number with the release's major and minor numbers
+(Jacinth-MLS Interface, section 5.4). The values of each release are given
+in the following table.
+
+======== ============ ============ =======
+Release  IDCODE       ID           Version
+======== ============ ============ =======
+1.0      0x14A4D001   0x4A4D0100   1
+1.1      0x14A4D001   0x4A4D0100   1
+2.0      0x14A4D001   0x4A4D0100   1
+2.1      0x24A4D001   0x4A4D0201   2
+======== ============ ============ =======
+
+A tester cannot tell release 2.0 from releases 1.0 and 1.1 by IDCODE or
+by ID, because 2.0 kept their values. Release 2.1, a metal-only revision
+of 2.0, changes only the identity, and both values differ from every
+earlier release.
 
 ``status_done`` is brought into the ``tck`` domain by a two-flop
 synchronizer. BIST_STATUS captures the fail bits and the signature only
