@@ -129,7 +129,7 @@ FLOW_LEFS_jacinth_mls := $(TECH_LEF) $(CELL_LEFS) $(foreach m,$(MACROS_jacinth_m
 
 TOP_FINAL_ODB := $(call RESULTS,jacinth_mls)/6_final.odb
 # $(call top_view,CORNER,corner,MODE)
-top_view = VIEW_CORNER=$(1) VIEW_MODE=$(3) VIEW_SDC=$(abspath constraints/jacinth_mls/views.sdc) \
+top_view = VIEW_CORNER=$(1) VIEW_MODE=$(3) VIEW_OUTPUT_ARCS=1 VIEW_SDC=$(abspath constraints/jacinth_mls/views.sdc) \
 	LEVEL_SPEF=$(abspath build/jacinth_mls/final.spef) VIEW_BLOCK_LIBS=$(abspath build/mls_slice/mls_slice_$(2).lib) \
 	$(call layout_script,jacinth_mls,$(TOP_FINAL_ODB),flow/common/abstract.tcl,build/jacinth_mls/abstract_$(3)_$(1).log,$(1))
 
@@ -279,7 +279,7 @@ $(ECO_TOP_FINAL) &: $(ECO_SLICE_FINAL) $(ECO_SLICE)/mls_slice.lef $(call RESULTS
 	cmp $(ECO_TOP)/final.spef build/jacinth_mls/final.spef
 
 # $(call eco_top_view,CORNER,corner,MODE)
-eco_top_view = VIEW_CORNER=$(1) VIEW_MODE=$(3) VIEW_SDC=$(abspath constraints/jacinth_mls/views.sdc) \
+eco_top_view = VIEW_CORNER=$(1) VIEW_MODE=$(3) VIEW_OUTPUT_ARCS=1 VIEW_SDC=$(abspath constraints/jacinth_mls/views.sdc) \
 	LEVEL_SPEF=$(abspath $(ECO_TOP)/final.spef) VIEW_BLOCK_LIBS=$(abspath $(ECO_SLICE)/mls_slice_$(2).lib) \
 	$(call layout_script_in,jacinth_mls,$(ECO_TOP),$(ECO_TOP_RESULTS)/6_final.odb,flow/common/abstract.tcl,\
 	  $(ECO_TOP)/abstract_$(3)_$(1).log,$(1),$(ECO_TOP_LEFS))
@@ -295,6 +295,202 @@ $(ECO_TOP)/jacinth_mls.lef $(ECO_TOP_VIEWS) &: $(ECO_TOP)/final.def $(ECO_SLICE)
 	mv $(ECO_TOP)/jacinth_mls.lef $(ECO_TOP)/jacinth_mls_abstract.lef
 	$(PYTHON) flow/common/lef_supply.py --lef $(ECO_TOP)/jacinth_mls_abstract.lef \
 	  --def $(ECO_TOP)/final.def --layers M8 M9 --out $(ECO_TOP)/jacinth_mls.lef
+
+# ============================================================= release 2.1
+# Release 2.1 is a metal-only revision of the routed 2.0 top: its only
+# functional change, the identity, is the patch eco/2.1/rtl.patch of main's
+# RTL. The patched RTL is synthesized as the top is, for equivalence and as
+# the reference of the spare-cell rewiring.
+.PHONY: eco21-rtl eco21-synth
+
+ECO21           := build/eco21
+ECO21_PATCH     := eco/2.1/rtl.patch
+ECO21_TOP       := $(ECO21)/jacinth_mls
+ECO21_RTL_FILES := $(patsubst rtl/%,$(ECO21)/rtl/%,$(RTL_jacinth_mls))
+
+eco21-rtl: $(ECO21)/rtl/patched
+
+$(ECO21)/rtl/patched: $(ECO21_PATCH) $(wildcard rtl/*)
+	rm -rf $(ECO21)/rtl
+	mkdir -p $(ECO21)
+	cp -r rtl $(ECO21)/rtl
+	patch -d $(ECO21) -p1 --no-backup-if-mismatch < $(ECO21_PATCH)
+	touch $@
+
+eco21-synth: $(ECO21_TOP)/synth.v
+
+$(ECO21_TOP)/synth.v: $(ECO21)/rtl/patched $(wildcard $(dir $(SDC_jacinth_mls))*.sdc) $(DESIGN_JSON_jacinth_mls) tools/synth.tcl
+	$(call synthesize_into,jacinth_mls,$(ECO21_RTL_FILES),$(ECO21_TOP))
+
+# ---------------------------------------------------------------- 2.1 bench
+# The bench's expected ID and IDCODE for 2.1 are the patch eco/2.1/tb.patch
+# of tb/. The whole bench runs with it on the patched RTL.
+.PHONY: eco21-tb eco21-bench eco21-mutants
+
+ECO21_TB_PATCH := eco/2.1/tb.patch
+ECO21_BENCH    := build/eco21-bench
+
+eco21-tb: $(ECO21)/tb/patched
+
+$(ECO21)/tb/patched: $(ECO21_TB_PATCH) $(wildcard tb/*)
+	rm -rf $(ECO21)/tb
+	mkdir -p $(ECO21)
+	cp -r tb $(ECO21)/tb
+	patch -d $(ECO21) -p1 --no-backup-if-mismatch < $(ECO21_TB_PATCH)
+	touch $@
+
+eco21-bench: $(ECO21)/rtl/patched $(ECO21)/tb/patched
+	$(MAKE) --no-print-directory bench SIM_BUILD=$(ECO21_BENCH) BENCH_RTL_DIR=$(ECO21)/rtl BENCH_TB_DIR=$(ECO21)/tb
+
+# -------------------------------------------------------------- 2.1 mutants
+# Hand mutants of the 2.1 identity, each a patch of the 2.1 RTL in
+# eco/2.1/mutants/, run with the 2.1 bench through the runs below. Every
+# run reads ID after its first reset. These also read it across resets and
+# BIST, and read IDCODE through the TAP. The whole 2.1 bench must pass on
+# the unmutated RTL first, so that a failing run is the mutant's doing.
+ECO21_MUTANTS       := $(sort $(basename $(notdir $(wildcard eco/2.1/mutants/*.patch))))
+ECO21_MUTANTS_DIR   := $(ECO21)/mutants
+ECO21_IDENTITY_RUNS := +test=resets +test=pressure,ready_edges +test=tap_bist,bist_faults
+
+eco21-mutants: eco21-bench $(addprefix eco21-mutant-,$(ECO21_MUTANTS))
+	@test -n "$(ECO21_MUTANTS)" || { echo "eco21-mutants: no patches in eco/2.1/mutants/"; exit 1; }
+	@cat $(foreach mutant,$(ECO21_MUTANTS),$(ECO21_MUTANTS_DIR)/$(mutant)/verdict)
+	@! grep -h -v -E '^[^ ]+ +CAUGHT ' $(foreach mutant,$(ECO21_MUTANTS),$(ECO21_MUTANTS_DIR)/$(mutant)/verdict) > /dev/null
+
+eco21-mutant-%: eco/2.1/mutants/%.patch $(ECO21_PATCH) $(ECO21)/tb/patched $(wildcard rtl/*)
+	@test -z "$(filter-out $(BENCH_RUNS),$(ECO21_IDENTITY_RUNS))" \
+	  || { echo "eco21-mutants: not runs of the bench: $(filter-out $(BENCH_RUNS),$(ECO21_IDENTITY_RUNS))"; exit 1; }
+	rm -rf $(ECO21_MUTANTS_DIR)/$*
+	mkdir -p $(ECO21_MUTANTS_DIR)/$*
+	cp -r rtl $(ECO21_MUTANTS_DIR)/$*/rtl
+	patch -d $(ECO21_MUTANTS_DIR)/$* -p1 --no-backup-if-mismatch < $(ECO21_PATCH)
+	patch -d $(ECO21_MUTANTS_DIR)/$* -p1 --no-backup-if-mismatch < eco/2.1/mutants/$*.patch
+	-$(MAKE) --no-print-directory bench SIM_BUILD=$(ECO21_MUTANTS_DIR)/$*/tb BENCH_RTL_DIR=$(ECO21_MUTANTS_DIR)/$*/rtl \
+	  BENCH_TB_DIR=$(ECO21)/tb BENCH_RUNS='$(ECO21_IDENTITY_RUNS)' > $(ECO21_MUTANTS_DIR)/$*/bench.log 2>&1
+	@log=$(ECO21_MUTANTS_DIR)/$*/bench.log; \
+	runs=$$(grep -c -E '^\+test=[^ ]+ +(PASS|FAIL) ' $$log); \
+	failed=$$(grep -E '^\+test=[^ ]+ +FAIL ' $$log | cut -d' ' -f1 | tr '\n' ' '); \
+	if [ $$runs -ne $(words $(ECO21_IDENTITY_RUNS)) ]; then verdict="NOT RUN, $$runs of $(words $(ECO21_IDENTITY_RUNS)) runs in $$log"; \
+	elif [ -n "$$failed" ]; then verdict="CAUGHT by $$failed"; \
+	else verdict=SURVIVED; fi; \
+	printf '%-24s %s\n' $* "$$verdict" | tee $(ECO21_MUTANTS_DIR)/$*/verdict
+
+# ------------------------------------------------------- spare rewiring
+# eco_spares.py finds, for each register whose next state the patch
+# changes, the nets of the routed 2.0 top that carry exactly the change and
+# the input pins where it may enter, by simulating the old and new netlists
+# on shared register values. The seed literals make half of the values an
+# ID read and a Capture-DR under IDCODE, which random values would never
+# reach. Equivalence in the sign-off then proves the result.
+ECO21_SEED := 'u_bridge.cfg_valid*=1' 'u_cfg.busy*=0' 'u_bridge.cfg_addr*=0' 'u_bridge.cfg_write*=0' \
+              'u_ctrl.ports_open*=1' 'core_rst_n*=1' \
+              'u_tap.state[0]*=0' 'u_tap.state[1]*=1' 'u_tap.state[2]*=1' 'u_tap.state[3]*=0' \
+              'u_tap.instruction[0]*=1' $(foreach bit,1 2 3 4 5 6 7,'u_tap.instruction[$(bit)]*=0')
+
+$(ECO21_TOP)/edits.tcl: $(ECO21_TOP)/synth.v flow/common/eco_spares.py flow/common/eco_cone.py
+	$(PYTHON) flow/common/eco_spares.py --old build/jacinth_mls/synth.v --new $(ECO21_TOP)/synth.v \
+	  --layout build/jacinth_mls/final.v \
+	  --liberty $(LIBS_jacinth_mls) \
+	  --lef $(CELL_LEFS) $(foreach m,$(MACROS_jacinth_mls),$(KIT_LEF_DIR)/$(m).lef) build/mls_slice/mls_slice.lef \
+	  --seed $(ECO21_SEED) --out $(ECO21_TOP)/edits.tcl
+
+# ------------------------------------------------------------- top layout
+# The routed 2.0 top is copied and rewired in the copy; only the touched
+# nets are routed again. The 2.0 databases are named as files, not by their
+# rules, so that no 2.1 target can build them again.
+.PHONY: eco21 eco21-top eco21-views
+
+ECO21_RESULTS := $(ECO21_TOP)/orfs/results/asap7/jacinth_mls/base
+ECO21_LOGS    := $(ECO21_TOP)/orfs/logs/asap7/jacinth_mls/base
+ECO21_FINAL   := $(foreach kind,def v spef gds,$(ECO21_TOP)/final.$(kind))
+ECO21_VIEWS   := $(foreach corner,ss tt ff,$(ECO21_TOP)/jacinth_mls_$(corner).lib) \
+                 $(foreach corner,ss tt ff,$(ECO21_TOP)/jacinth_mls_scan_$(corner).lib)
+
+eco21: eco21-top eco21-views
+
+eco21-top: $(ECO21_FINAL)
+
+$(ECO21_FINAL) &: $(ECO21_TOP)/edits.tcl flow/common/eco_metal.tcl $(call RESULTS,jacinth_mls)/6_1_fill.odb
+	rm -rf $(ECO21_TOP)/orfs
+	cp -a build/jacinth_mls/orfs $(ECO21_TOP)/orfs
+	cp build/jacinth_mls/outline.mk build/jacinth_mls/outline.tcl $(ECO21_TOP)/
+	rm -f $(ECO21_RESULTS)/6_final.* $(ECO21_RESULTS)/6_1_merged.gds
+	$(call layout_run_in,jacinth_mls,$(ECO21_TOP),build/mls_slice,flow/common/eco_metal.tcl,eco_metal,\
+	  ECO_EDITS_TCL=$(abspath $(ECO21_TOP)/edits.tcl))
+	$(call layout_steps_in,jacinth_mls,$(ECO21_TOP),build/mls_slice,do-6_report do-gds)
+	$(call eco_final_copies,$(ECO21_RESULTS),$(ECO21_TOP))
+	cp $(ECO21_RESULTS)/eco_nets.txt $(ECO21_TOP)/eco_nets.txt
+	grep -E '^eco: ' $(ECO21_LOGS)/eco_metal.log
+
+# The top's LEF and timing views from the rewired layout, with the 2.0
+# slice's views inside, as views-top writes them.
+eco21_view = VIEW_CORNER=$(1) VIEW_MODE=$(3) VIEW_OUTPUT_ARCS=1 VIEW_SDC=$(abspath constraints/jacinth_mls/views.sdc) \
+	LEVEL_SPEF=$(abspath $(ECO21_TOP)/final.spef) VIEW_BLOCK_LIBS=$(abspath build/mls_slice/mls_slice_$(2).lib) \
+	$(call layout_script_in,jacinth_mls,$(ECO21_TOP),$(ECO21_RESULTS)/6_final.odb,flow/common/abstract.tcl,\
+	  $(ECO21_TOP)/abstract_$(3)_$(1).log,$(1))
+
+eco21-views: $(ECO21_TOP)/jacinth_mls.lef $(ECO21_VIEWS)
+
+$(ECO21_TOP)/jacinth_mls.lef $(ECO21_VIEWS) &: $(ECO21_TOP)/final.def flow/common/abstract.tcl flow/common/lef_supply.py \
+                                               constraints/jacinth_mls/views.sdc
+	$(call eco21_view,SS,ss,func)
+	$(call eco21_view,TT,tt,func)
+	$(call eco21_view,FF,ff,func)
+	$(call eco21_view,SS,ss,scan)
+	$(call eco21_view,TT,tt,scan)
+	$(call eco21_view,FF,ff,scan)
+	mv $(ECO21_TOP)/jacinth_mls.lef $(ECO21_TOP)/jacinth_mls_abstract.lef
+	$(PYTHON) flow/common/lef_supply.py --lef $(ECO21_TOP)/jacinth_mls_abstract.lef \
+	  --def $(ECO21_TOP)/final.def --layers M8 M9 --out $(ECO21_TOP)/jacinth_mls.lef
+
+# ------------------------------------------------------------ sign-off
+# The sign-off of 2.1 reads the patched RTL and bench through a design
+# description of its own. Its [frozen] starts are copies of the 2.0
+# layouts that make all has just built, which must be the released ones
+# bit for bit (eco/2.1/start.sha256).
+.PHONY: eco21-start eco21-design signoff-21 checks-21 pictures-21
+
+ECO21_START := $(ECO21)/start/jacinth_mls.def $(ECO21)/start/mls_slice.v
+
+eco21-start: $(ECO21_START)
+
+$(ECO21_START) &: build/jacinth_mls/final.def build/mls_slice/final.v eco/2.1/start.sha256
+	sha256sum -c eco/2.1/start.sha256
+	mkdir -p $(ECO21)/start
+	cp build/jacinth_mls/final.def $(ECO21)/start/jacinth_mls.def
+	cp build/mls_slice/final.v $(ECO21)/start/mls_slice.v
+
+eco21-design: $(ECO21)/design.json
+
+$(ECO21)/design.json: design.json scripts/eco21_config.py $(ECO21)/rtl/patched $(ECO21)/tb/patched
+	$(PYTHON) scripts/eco21_config.py --designs
+
+# The own checks on the 2.1 top with the 2.0 slice. The hand-off's
+# resolved constraints are 2.0's, unchanged by the metal change, so their
+# check is left out here.
+ECO21_SIGNOFF := build/signoff
+ECO21_CHECKS  := check-chains check-scan check-reset-x check-vt check-utilization check-outline \
+                 check-flat-timing check-clocks check-ir check-views
+ECO21_CHECK_VARIABLES := CHECK_STAGE=final CHECK_DIR=build/dft-21 OWN_CHECKS='$(ECO21_CHECKS)' \
+  TOP_NETLIST=$(ECO21_TOP)/final.v TOP_DEF=$(ECO21_TOP)/final.def \
+  SLICE_REPORT=$(ECO21_SIGNOFF)/mls_slice_21/report.json TOP_REPORT=$(ECO21_SIGNOFF)/jacinth_mls_21/report.json \
+  SLICE_SPEF=$(ECO21_SIGNOFF)/mls_slice_21/parasitics/SS.spef TOP_SPEF=$(ECO21_SIGNOFF)/jacinth_mls_21/parasitics/SS.spef \
+  VIEWS_FOLDER=$(ECO21_TOP) VIEWS_TOP_DIR=$(ECO21_TOP) FLAT_THROUGH=$(abspath $(ECO21_TOP)/eco_nets.txt)
+
+# Release 2.1 from clean: release 2.0 from RTL, the metal ECO on its routed
+# top, the sign-off of both levels in their 2.1 configurations and the own
+# checks on the 2.1 top.
+signoff-21:
+	rm -rf build/mls_slice/orfs build/jacinth_mls/orfs build/mls_slice/synth.v build/jacinth_mls/synth.v \
+	  $(HANDOFF) $(HANDOFF_EXTRACT) $(ECO21)
+	$(MAKE) all
+	$(MAKE) eco21-start eco21 eco21-design
+	signoff run signoff/mls_slice_21.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/jacinth_mls_21.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) checks-21
+
+checks-21:
+	$(MAKE) checks $(ECO21_CHECK_VARIABLES)
 
 # ============================================================ hand mutants
 # Hand mutants of logic that the mutation draw may miss, each a patch of
@@ -325,6 +521,39 @@ hand-mutant-%: mutants/%.patch $(wildcard rtl/*) $(wildcard tb/*)
 	elif [ -n "$$failed" ]; then verdict="CAUGHT by $$failed"; \
 	else verdict=SURVIVED; fi; \
 	printf '%-24s %s\n' $* "$$verdict" | tee $(HAND_MUTANTS_DIR)/$*/verdict
+
+# ============================================================= bad crossbars
+# Each patch of rtl/ in tests/cases/xbar/ makes the crossbar keep cancels
+# longer than the interface allows. The bench with the cancel entries must
+# fail on it with at least one cancel wait, and a case whose runs did not all
+# finish fails the target.
+.PHONY: xbar-cases
+
+XBAR_CASES     := $(sort $(basename $(notdir $(wildcard tests/cases/xbar/*.patch))))
+XBAR_CASES_DIR ?= build/xbar-cases
+
+xbar-cases: $(addprefix xbar-case-,$(XBAR_CASES))
+	@test -n "$(XBAR_CASES)" || { echo "xbar-cases: no patches in tests/cases/xbar/"; exit 1; }
+	@cat $(foreach case,$(XBAR_CASES),$(XBAR_CASES_DIR)/$(case)/verdict)
+	@! grep -h -v -E '^[^ ]+ +CAUGHT ' $(foreach case,$(XBAR_CASES),$(XBAR_CASES_DIR)/$(case)/verdict) > /dev/null
+
+xbar-case-%: tests/cases/xbar/%.patch $(wildcard rtl/*) $(wildcard tb/*)
+	rm -rf $(XBAR_CASES_DIR)/$*
+	mkdir -p $(XBAR_CASES_DIR)/$*
+	cp -r rtl $(XBAR_CASES_DIR)/$*/rtl
+	patch -d $(XBAR_CASES_DIR)/$* -p1 --no-backup-if-mismatch < tests/cases/xbar/$*.patch
+	-$(MAKE) --no-print-directory bench-entry ENTRY_BUILD=$(XBAR_CASES_DIR)/$*/tb BENCH_RTL_DIR=$(XBAR_CASES_DIR)/$*/rtl \
+	  > $(XBAR_CASES_DIR)/$*/bench.log 2>&1
+	@log=$(XBAR_CASES_DIR)/$*/bench.log; \
+	runs=$$(grep -c -E '^\+test=[^ ]+ +(PASS|FAIL) ' $$log); \
+	failed=$$(grep -E '^\+test=[^ ]+ +FAIL ' $$log | cut -d' ' -f1 | tr '\n' ' '); \
+	waits=$$(cat $(XBAR_CASES_DIR)/$*/tb/run.*.log 2>/dev/null | sed -n -E 's/^scoreboard: .* ([0-9]+) cancel waits$$/\1/p' \
+	  | awk '{ total += $$1; if ($$1 > 0) runs++ } END { printf "%d cancel waits in %d runs", total, runs }'); \
+	if [ $$runs -ne $(words $(BENCH_RUNS)) ]; then verdict="NOT RUN, $$runs of $(words $(BENCH_RUNS)) runs in $$log"; \
+	elif [ -z "$$failed" ]; then verdict="PASSED, the bench missed it"; \
+	elif echo "$$waits" | grep -q '^0 '; then verdict="FAILED without a cancel wait, by $$failed"; \
+	else verdict="CAUGHT by $$failed($$waits)"; fi; \
+	printf '%-24s %s\n' $* "$$verdict" | tee $(XBAR_CASES_DIR)/$*/verdict
 
 # ================================================================= hand-off
 # Each level's GDS, netlist, parasitics, DEF and the constraints of every
@@ -460,6 +689,23 @@ runs/%.png: build/%/final.def flow/common/picture.tcl
 	  PICTURE_RESOLUTION=$(if $(filter jacinth_mls,$*),0.5,0.25) PICTURE_PNG=$@ \
 	  openroad -no_init -exit flow/common/picture.tcl > build/$*/picture.log 2>&1
 
+# Pictures of the 2.1 top: the whole die, and the configuration read path
+# and the TAP's data register with the rewired nets highlighted (areas in
+# um, around the spare groups used).
+ECO21_PICTURE_AREA_cfg := 125 205 150 240
+ECO21_PICTURE_AREA_tap := 5 0 40 25
+
+pictures-21: runs/jacinth_mls-2.1.png runs/eco21-cfg.png runs/eco21-tap.png
+
+runs/jacinth_mls-2.1.png: $(ECO21_TOP)/final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS_jacinth_mls)' PICTURE_DEF=$< \
+	  PICTURE_RESOLUTION=0.5 PICTURE_PNG=$@ openroad -no_init -exit flow/common/picture.tcl > $(ECO21_TOP)/picture.log 2>&1
+
+runs/eco21-%.png: $(ECO21_TOP)/final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS_jacinth_mls)' PICTURE_DEF=$< \
+	  PICTURE_RESOLUTION=0.025 PICTURE_AREA='$(ECO21_PICTURE_AREA_$*)' PICTURE_NETS='$(file < $(ECO21_TOP)/eco_nets.txt)' \
+	  PICTURE_PNG=$@ openroad -no_init -gui flow/common/picture.tcl > $(ECO21_TOP)/picture_$*.log 2>&1
+
 # ================================================================== sign-off
 # Every level from a clean layout to GDS, then the sign-off command on each,
 # one after the other, since a whole run takes most of the machine's memory
@@ -505,13 +751,16 @@ ci-flow:
 
 # Every landing: the slice's flow through placement with its checks and its
 # equivalence, the slice's views, the function checks of both levels (bench,
-# coverage and mutants), the bench of release 1.1's patched copy, the early
-# sign-off of each level's constraints and taps, and the reference model's
-# replay of two bench runs. Every step runs, and the last line counts them.
+# coverage and mutants), the early sign-off of each level's constraints and
+# taps, the reference model's replay of two bench runs, the bench with each
+# cancel held from its entry edge and its bad inputs, and the function
+# checks of the top in its 2.1 configuration. Every step runs, and the last
+# line counts them.
 CI_JOBS  ?= 8
 CI_OUT   := build/signoff-ci
 CI_STEPS := ci-flow abstract-slice ci-function-top ci-function-slice \
-            ci-early-slice ci-early-top model-check model
+            ci-early-slice ci-early-top model-check model \
+            bench-entry xbar-cases ci-function-21
 
 ci:
 	@passed=0; failed=0; missed=""; \
@@ -526,6 +775,9 @@ ci:
 
 ci-function-top:
 	signoff run signoff/jacinth_mls.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/jacinth_mls
+
+ci-function-21: eco21-design
+	signoff run signoff/jacinth_mls_21.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/jacinth_mls_21
 
 ci-function-slice:
 	signoff run signoff/mls_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/mls_slice

@@ -245,6 +245,12 @@ mls_slice       20      200          18,010         1.1%
 jacinth_mls     56      560          59,743         0.9%
 =============== ======= ============ ============== =====================
 
+Release 2.1 used three XOR2x1 gates and two tie cells of four top groups
+near the configuration read path and the TAP's data register, each within
+16 um of the cell that it joins (run record eco21, section 2). Every
+function that the change needed was within reach, so the spare plan stands
+for the next base-layer revision.
+
 7 Top Power Grid
 ================
 

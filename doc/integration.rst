@@ -233,17 +233,46 @@ BIST signature                             Fault-free signature 0x86BD in place 
                                            2.3).
 ========================================== ==================================================================
 
-9 Open Items
-============
+9 Changes in Release 2.1
+========================
 
-The items that remain open in release 2.0 are given in the following
+Release 2.1 is a metal-only revision of release 2.0. The base layers, the
+slice, the ports, the pins and the clock tree are 2.0's, and only the
+identity changes (Jacinth-MLS Interface, section 5.4). A driver can tell
+2.1 from the earlier parts by the ID register's low half, and a tester by
+IDCODE's version field. After ``make signoff-21`` the 2.1 top's GDS, DEF, netlist, LEF and timing
+views are under ``build/eco21/jacinth_mls/`` (its parasitics there are the
+layout flow's extraction, and the sign-off's are under
+``build/signoff/jacinth_mls_21/parasitics/``). The slice's views and every
+constraint file are 2.0's, under ``build/handoff/``. The values read by
+each release are given in the following table.
+
+========= ============ ============ ==========================================
+Release   ID           IDCODE       Note
+========= ============ ============ ==========================================
+1.0, 1.1  0x4A4D0100   0x14A4D001   crossbar grants FIFO heads only
+2.0       0x4A4D0100   0x14A4D001   reads as 1.x, so it can't be told apart
+2.1       0x4A4D0201   0x24A4D001   2.0's crossbar and cancel handling
+========= ============ ============ ==========================================
+
+A driver that needs 2.0's cancel handling must therefore take 0x4A4D0201
+or later as 2.x, and treat 0x4A4D0100 as 1.x. Timing at the ports, power
+and the drop are those of 2.0 (the rewired nets lie inside the top's
+configuration read path and the TAP's data register). The top's views of
+2.1 are written by the current flow, which carries the adders' way from
+carry to sum (section 7).
+
+10 Open Items
+=============
+
+The items that remain open in release 2.1 are given in the following
 table.
 
 ======================================================================== ============================================== ==================
 Item                                                                     Figure                                         Run
 ======================================================================== ============================================== ==================
-Top's SS timing view optimistic on the fb inputs' setup, against the     7.2 ps, tolerance 5 ps                         rel20-01
-flat top
+2.0's delivered top views optimistic on the fb inputs' setup, against   7.2 ps, tolerance 5 ps; cause found and the    rel20-01
+the flat top                                                             views of 2.1 written without it
 Margin of the duplicate-heavy link use over its goal                     860 against 850 words per link per 1,000       rel20-01
                                                                          cycles
 Throughput margin, with the acceptance run dropping 75% of its           997 permille against 995                       rel20-01

@@ -24,6 +24,31 @@ jacinth_mls,setup_slack_ns,0.053504
 jacinth_mls,synth_cells,31431
 jacinth_mls,timed_endpoints,83763
 jacinth_mls,wire_length_um,602114
+jacinth_mls_21,bench_backlog_cycles,5
+jacinth_mls_21,bench_dup_heavy_accept_permille,537
+jacinth_mls_21,bench_dup_heavy_bound_permille,603
+jacinth_mls_21,bench_dup_heavy_cancel_permille,704
+jacinth_mls_21,bench_dup_heavy_dup_permille,330
+jacinth_mls_21,bench_dup_heavy_feedback_permille,684
+jacinth_mls_21,bench_dup_heavy_link_permille,860
+jacinth_mls_21,bench_heavy_from_ns,4244
+jacinth_mls_21,bench_heavy_to_ns,15363
+jacinth_mls_21,bench_latency_cycles,11
+jacinth_mls_21,bench_throughput_permille,997
+jacinth_mls_21,cell_area_um2,8242.57
+jacinth_mls_21,core_area_um2,51308.8
+jacinth_mls_21,die_area_um2,51409.1
+jacinth_mls_21,dup_heavy_accept_share,0.890547
+jacinth_mls_21,excepted_endpoints,1306
+jacinth_mls_21,exceptions,25
+jacinth_mls_21,hold_slack_ns,0.009442
+jacinth_mls_21,max_delays_ns,33.333
+jacinth_mls_21,period_ns,1.111
+jacinth_mls_21,power_mw,105.108
+jacinth_mls_21,setup_slack_ns,0.053504
+jacinth_mls_21,synth_cells,31728
+jacinth_mls_21,timed_endpoints,83763
+jacinth_mls_21,wire_length_um,602213
 jacinth_mls_eco,bench_backlog_cycles,5
 jacinth_mls_eco,bench_dup_heavy_accept_permille,392
 jacinth_mls_eco,bench_dup_heavy_bound_permille,603
@@ -71,6 +96,29 @@ mls_slice,setup_slack_ns,0.058274
 mls_slice,synth_cells,14602
 mls_slice,timed_endpoints,42191
 mls_slice,wire_length_um,146736
+mls_slice_21,bench_backlog_cycles,5
+mls_slice_21,bench_dup_heavy_accept_permille,537
+mls_slice_21,bench_dup_heavy_bound_permille,603
+mls_slice_21,bench_dup_heavy_cancel_permille,704
+mls_slice_21,bench_dup_heavy_dup_permille,330
+mls_slice_21,bench_dup_heavy_feedback_permille,684
+mls_slice_21,bench_dup_heavy_link_permille,860
+mls_slice_21,bench_heavy_from_ns,4244
+mls_slice_21,bench_heavy_to_ns,15363
+mls_slice_21,bench_latency_cycles,11
+mls_slice_21,bench_throughput_permille,997
+mls_slice_21,cell_area_um2,3321.81
+mls_slice_21,core_area_um2,7338.52
+mls_slice_21,die_area_um2,7407.11
+mls_slice_21,excepted_endpoints,0
+mls_slice_21,exceptions,9
+mls_slice_21,hold_slack_ns,0.008002
+mls_slice_21,period_ns,1.111
+mls_slice_21,power_mw,16.9933
+mls_slice_21,setup_slack_ns,0.058274
+mls_slice_21,synth_cells,14602
+mls_slice_21,timed_endpoints,42191
+mls_slice_21,wire_length_um,146736
 mls_slice_eco,bench_backlog_cycles,5
 mls_slice_eco,bench_dup_heavy_accept_permille,392
 mls_slice_eco,bench_dup_heavy_bound_permille,603

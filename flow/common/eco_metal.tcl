@@ -208,6 +208,9 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
+set listing [open $::env(RESULTS_DIR)/eco_nets.txt w]
+puts $listing [lsort [dict keys $touched]]
+close $listing
 global_route -end_incremental
 
 # ---------------------------------------------------------------- routing
