@@ -276,8 +276,9 @@ in place of the registers' mean arrival is the same file.
 The abstract script now annotates each input-to-sum arc of these adders
 with the envelope of its own delay and the way through the carry before
 the model is written (3,821 to 3,850 arcs of 654 cells in each view of the
-top). The slice's views written so equal those of release 2.0 (one minimum
-period moves by 0.0002 ps). Written again from the routed 2.0 database,
+top, with VIEW_OUTPUT_ARCS=1). With the annotation the slice's views moved
+by 0.0002 ps in one minimum period, so they are written without it and
+stay byte-identical to release 2.0's, which the top's layout reads. Written again from the routed 2.0 database,
 none of the top's six views is more than 0.01 ps optimistic against its own
 session on the worst setup and hold of any port at zero port transition,
 against up to 7.0 ps at SS, 4.8 ps at TT and 3.3 ps at FF before. The

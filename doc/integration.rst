@@ -206,7 +206,7 @@ every path, with no margin added (Jacinth-MLS Own Checks, section 13.1).
 ========================
 
 Release 2.0 changes the top's crossbar (Jacinth-MLS Interface, section
-4.5; Jacinth-MLS Releases, section 1). The slice's pins, outline and
+4.5; Jacinth-MLS Releases, section 2). The slice's pins, outline and
 acceptance rule are unchanged, and so are the block's ports, stream words
 and registers. What the SoC sees differently is given in the following
 table.
@@ -271,8 +271,8 @@ table.
 ======================================================================== ============================================== ==================
 Item                                                                     Figure                                         Run
 ======================================================================== ============================================== ==================
-2.0's delivered top views optimistic on the fb inputs' setup, against   7.2 ps, tolerance 5 ps; cause found and the    rel20-01
-the flat top                                                             views of 2.1 written without it
+2.0's delivered top views optimistic on the fb inputs' setup             7.2 ps, tolerance 5 ps; cause found and the    rel20-01
+against the flat top                                                     views of 2.1 written without it
 Margin of the duplicate-heavy link use over its goal                     860 against 850 words per link per 1,000       rel20-01
                                                                          cycles
 Throughput margin, with the acceptance run dropping 75% of its           997 permille against 995                       rel20-01

@@ -6,10 +6,90 @@
 Jacinth-MLS Releases
 =========================
 
-1 Release 2.0
+1 Release 2.1
 =============
 
 1.1 Change
+----------
+
+Release 2.1 is a metal-only revision of release 2.0. Its only functional
+change is the identity: the ID register reads 0x4A4D0201 and IDCODE reads
+0x24A4D001 (Jacinth-MLS Interface, section 5.4). The base layers are
+2.0's, and so are the slice, the ports, the pins, their order, the outline
+and the clock tree. The change is made on the routed 2.0 top with spare
+cells that 2.0 placed, three XOR2x1 gates and two tie cells of four spare
+groups, by ``make eco21`` (run record eco21).
+
+1.2 Reason
+----------
+
+Release 2.0 reads the same ID and IDCODE as 1.0 and 1.1, although its
+crossbar order differs at the ports (copies of a duplicate leave at
+different edges, and cancels withdraw buffered copies). Neither the SoC's
+driver nor the production test program could tell the parts apart, so a
+driver could not choose the right cancel handling and a tester could not
+bin the parts.
+
+1.3 Sign-off
+------------
+
+Release 2.1 was signed off by one ``make signoff-21`` in a clean clone of
+commit ``ded3b41`` (release run rel21-01, 74 min 14 s, exit status 0). It
+rebuilt release 2.0 from RTL bit for bit, made the ECO and signed off both
+levels in their 2.1 configurations with the locked limits unchanged and
+compared (``lock`` passed). The verdicts and figures are given in the
+following table.
+
+=================== ============================ ============================
+Item                mls_slice_21                 jacinth_mls_21
+=================== ============================ ============================
+Verdict             SIGNOFF PASS, 30 checks      SIGNOFF PASS, 31 checks
+Frozen              netlist, ports, clock tree:  base layers, ports, pins, pin
+                    0 added, removed, resized,   order, outline, clock tree: 0
+                    moved                        added, removed, resized,
+                                                 moved; 30 nets rerouted
+Setup, hold         +58.3 ps, +8.0 ps            +53.5 ps, +9.4 ps
+Identity            ..                           ID 0x4A4D0201, IDCODE
+                                                 0x24A4D001 in the bench and
+                                                 on both netlists
+Own checks          ..                           10 of 10 pass, views within
+                                                 1.9 ps of the flat top
+=================== ============================ ============================
+
+
+1.4 What the SoC sees
+---------------------
+
+The ID register reads 0x4A4D0201 and IDCODE reads 0x24A4D001. Every other
+register, port, timing view figure, power and drop figure is 2.0's within
+the sign-off's tolerance (Jacinth-MLS Integration Notes, section 9). The
+top's timing views of 2.1 are written with the adders' carry-to-sum arcs,
+so the 7.2 ps by which 2.0's delivered SS view was optimistic on the
+``fb`` inputs' setup is gone (Jacinth-MLS Own Checks, section 13.1).
+
+1.5 Open items
+--------------
+
+The items that remain open are given in the following table.
+
+====================================================== ================================================
+Item                                                   Note
+====================================================== ================================================
+Exact cancel-wait check on the RTL only                needs a probe of the tracker's queue writes;
+                                                       the sign-off bench keeps the port-only bound
+Views check compares the worst path of each port group the per-port comparison was a probe
+2.0's delivered top views                              7.2 ps optimistic on the ``fb`` inputs' setup
+Duplicate-heavy link use                               860 against 850, as in 2.0
+Throughput margin                                      997 against 995 permille, as in 2.0
+Three top control mutants                              standing with written reasons
+SRAM timing views                                      typical only
+====================================================== ================================================
+
+
+2 Release 2.0
+=============
+
+2.1 Change
 ----------
 
 Release 2.0 is the next tape-out revision of the block, built from RTL at
@@ -30,7 +110,7 @@ candidates as the smallest that clears 850 words per link with margin
 Review, V1 to V9) and modelled in Murphi (Jacinth-MLS Protocol Models,
 section 4) before the RTL was taken.
 
-1.2 Reason
+2.2 Reason
 ----------
 
 Releases 1.0 and 1.1 carried a word on each link in only 650 of 1,000
@@ -58,7 +138,7 @@ and a backlog of 5 cycles. In ``dup_skew``, with unequal link costs, the
 cheaper link still carries the most words (948, 875, 804 and 756 per 1,000
 cycles from the cheapest).
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 Release 2.0 is commit ``4558421``. Its release run ``rel20-01`` was one
@@ -81,11 +161,11 @@ Coverage            100% lines, 100% branches    100% lines, 100% branches
 Mutants             30/30, 20/20                 30/30, 17/20
 Goals               ..                           860 words per link (850),
                                                  0.891 of the bound (0.85)
-Own checks          10 of 11 pass; check-views  (both levels)
+Own checks          10 of 11 pass; check-views   (both levels)
                     misses by 2.2 ps
 =================== ============================ ============================
 
-1.4 Boundary of the slice
+2.4 Boundary of the slice
 -------------------------
 
 The slice's pins, pin order, outline and LEF abstract keep release 1.0's
@@ -94,7 +174,7 @@ finishes at the top and the top still releases at most one decision of a
 slice at an edge, so ``dec_release`` means what it meant. Inside the slice
 only the tie order and the signature's fold changed.
 
-1.5 What the SoC sees
+2.5 What the SoC sees
 ---------------------
 
 The block's ports, stream words and registers are unchanged. The SoC sees
@@ -115,7 +195,7 @@ section 8.
 * The fault-free BIST signature is 0x86BD (0x68B1 in releases 1.x), and an
   address-decoder fault now changes it.
 
-1.6 Open items
+2.6 Open items
 --------------
 
 The items that stay open are given in the following table.
@@ -135,10 +215,10 @@ Top's timing view against the flat top                 7.2 ps optimistic on the 
                                                        against 5 ps; cause not established
 ====================================================== ================================================
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.1 is a functional ECO of release 1.0 in the slice. Links with
@@ -159,7 +239,7 @@ into a copy of the routed database, the new cells are placed with every
 released cell held, then repair, incremental routing, fill and GDS follow.
 One ECO layout serves all four placements.
 
-2.2 Reason
+3.2 Reason
 ----------
 
 Release 1.0 carried a word on each link in only 650 of 1,000 cycles of the
@@ -192,7 +272,7 @@ tie, and every descriptor once all backlogs saturate, to link 0. The target
 of 850 words per link and 85% of the bound stays missed after three
 attempts and needs queues by link at the top.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 Release 1.1 is commit ``7bce5f2``. Its release run ``rel11-01`` was one
@@ -222,7 +302,7 @@ OPEN verdict, and every other check of the top passed. The hand-off's
 resolved constraints are release 1.0's, and their check was not run on
 the ECO layouts.
 
-2.4 ECO figures
+3.4 ECO figures
 ---------------
 
 The sign-off's comparison of the ECO slice with the routed 1.0 slice is
@@ -246,7 +326,7 @@ moved cells come from setup repair of the new cones, which started 158 ps
 short before the new cells were buffered. The top's [frozen] table holds
 its ports, netlist, placement, clock tree, pins and outline unchanged.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The items that stay open are given in the following table.
@@ -265,10 +345,10 @@ Top mutants in control logic that no test answers      3 of 20 (99, 100, 107), r
 SRAM timing views typical only                         SRAM path figures are estimates
 ====================================================== ================================================
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Delivered
+4.1 Delivered
 -------------
 
 Release 1.0 is commit ``b192f75``. ``make all`` builds every view from a
@@ -293,7 +373,7 @@ bist at SS, TT and FF, with the project's own files under
 document, the BIST and TAP simulation results are run bist-handoff, and the
 integration notes are the Jacinth-MLS Integration Notes.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Release 1.0 is commit ``b192f75``. Its release run
@@ -319,7 +399,7 @@ Power               16.19 mW                97.67 mW
 Die                 127.008 x 58.32 um      185.76 x 276.75 um
 =================== ======================= =======================
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The items that stay open are given in the following table.

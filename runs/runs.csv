@@ -77,3 +77,11 @@ cls-06,both,classification,,,,,,,,make classify on release 2.0 (a63958f): dup_he
 cls-07,both,classification,,,,,,,,release 1.1 classify again in a clean worktree of 7bce5f2 (make eco-rtl eco-verification; make classify with the patched copies): dup_heavy copy 521 cancel 128 unasked 214 reserved 28 blocked 107; workload 314/75/561/3/43; dup_skew 530/132/201/28/106
 rel20-01,both,release make signoff,53.5,0.0,8.0,0,0,8242.6,31431,clean clone of 4558421: make signoff 67 min 10 s at -j 12; netlists and DEFs equal to layout2-08; SIGNOFF PASS mls_slice (28 passed) and jacinth_mls (29 passed; goals 860 and 0.891; record 27 of 27); lock not applicable outside the project folder (LOCK PASS in the checkout); own checks 10 of 11 (check-views 7.2 ps against 5 ps); exit 2
 ci-time-03,both,CI,,,,,,,,.ci/run on a clean clone of b94b1c5 in the project's parent folder with empty HOME at CI_JOBS 8: 8 of 8 steps passed in 1596 s (later commits change documents and records only)
+views21-01,jacinth_mls,views,,,,,,,,top views of the 2.0 layout written again with the adders' carry-to-sum arcs annotated (FAx1 and HAxp5; 3821 to 3850 arcs of 654 cells a view): check-views largest difference 1.9 ps (fb inputs' setup 7.2 to 0.2 ps); check-views-fault still fails on its three faults; slice views byte-identical without the annotation
+eco21-01,jacinth_mls,metal ECO,,,,,,,,first trial: XOR at each register's D with the nearest spare; cfg_rdata[9] missed setup by 33.4 ps through a spare 36 um away behind the load enable; finder extended to list entry pins and the script to choose by slack
+eco21-04,jacinth_mls,metal ECO,38.35,,9.68,,0,,,flow slacks with the flow SDC; 3 spare XOR2 and 2 spare ties of 4 groups; 13 nets routed again; 0 DRC; 136575 cells as at the start; DEF 3c5ca7282bd3 netlist c0c33e7f6466
+so-dev-top,jacinth_mls,sign-off (partial),53.5,0.0,9.4,,,,,jacinth_mls_21 on eco21-04 without the bench checks: 20 passed incl. frozen (0/0/0/0, 30 nets rerouted) equiv and rtl
+so-rec-21,both,sign-off record,53.5,0.0,9.4,,,8242.6,31728,mls_slice_21 whole run with --record SIGNOFF PASS (29); jacinth_mls_21 in two --record runs with --only (layout and logic checks; bench coverage mutants gatesim power ir levels goals): all passed except goals in the second, which lacked the die area of the first
+bad-gatesim-21,jacinth_mls,gatesim,,,,,,,,2.1 configuration pointed at the 2.0 netlists (build/eco21/bad): gatesim 0 of 24 passed (ID read 0x4a4d0100 expected 0x4a4d0201; IDCODE 0x14a4d001 expected 0x24a4d001)
+rel21-01,both,release make signoff-21,53.5,0.0,9.4,0,0,8242.6,31728,clean clone of ded3b41 at /work/rel21: make signoff-21 74 min 14 s at -j 12; 2.0 rebuilt bit for bit; ECO layout equal to eco21-04; SIGNOFF PASS mls_slice_21 (30 passed) and jacinth_mls_21 (31 passed; lock PASS; record 25 and 27 of 27; frozen 0/0/0/0, 30 rerouted); own checks 10 of 10 (views 1.9 ps); exit 0
+ci-steps-21,both,CI,,,,,,,,the three new CI steps on a clean clone of ded3b41 with CI_JOBS 3: bench-entry, xbar-cases and ci-function-21 passed (whole .ci/run not timed)
