@@ -184,6 +184,7 @@ module mls_slice
 
   mls_sram_256x64 u_cost (
     .clk        (clk),
+    .scan_en    (scan_en),
     .ce         (cost_ce),
     .we         (cost_we),
     .addr       (cost_addr),
@@ -198,6 +199,7 @@ module mls_slice
 
   mls_sram_256x32 u_policy (
     .clk        (clk),
+    .scan_en    (scan_en),
     .ce         (policy_ce),
     .we         (policy_we),
     .addr       (policy_addr),

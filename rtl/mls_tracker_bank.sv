@@ -195,6 +195,7 @@ module mls_tracker_bank (
 
   mls_sram_256x64 u_sram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .ce         (bank_ce),
     .we         (bank_we),
     .addr       (bank_addr),
