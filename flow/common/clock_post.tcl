@@ -168,6 +168,98 @@ foreach held $block_pins {
     $inst_name $pin_name [$best getName] $best_arrival $target $mean]
 }
 
+# ------------------------------------------------------- SRAM clock gates
+# The clock gate of a macro takes a net of the register tree whose arrival,
+# plus the wire to the gate and the gate's own delay, comes closest to the
+# registers' mean arrival, so that the macro is still clocked with them.
+# The delay from the gate's clock pin to the macro's is measured with the
+# gate first on its nearest leaf. The gate is moved to the macro's clock
+# pin, where the placer had left one 31 um away beside its enable logic,
+# and it drives the 25 fF pin through a buffer set there, since the
+# smallest gate alone gave a 370 ps slew at SS.
+set gate_count 0
+foreach held $::held_gate_pins {
+  lassign $held gate_name pin_name net_name macro_master macro_name macro_pin
+  set root [$block findNet $net_name]
+  set gate [$block findInst $gate_name]
+  set iterm [$gate findITerm $pin_name]
+
+  lassign [[[$block findInst $macro_name] findITerm $macro_pin] getAvgXY] found macro_x macro_y
+  $gate setLocation $macro_x $macro_y
+  set gated [[$gate findITerm GCLK] getNet]
+  insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -net [sta::find_net [$gated getName]] \
+    -location [list [ord::dbu_to_microns $macro_x] [ord::dbu_to_microns $macro_y]] \
+    -buffer_name macro_clock_$gate_count -net_name macro_clock_$gate_count
+  incr gate_count
+
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest "NULL"
+  foreach leaf [register_leaf_nets $root] {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if { $nearest == "NULL" || $distance < $nearest_distance } {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  if { $nearest == "NULL" } {
+    utl::error FLW 944 "no register leaf of $net_name for $gate_name/$pin_name"
+  }
+  $iterm connect $nearest
+  estimate_parasitics -placement
+  set clock {}
+  foreach bterm [$root getBTerms] {
+    foreach candidate [all_clocks] {
+      if { [$bterm getName] in [lmap source [get_property $candidate sources] {get_full_name $source}] } {
+        set clock $candidate
+      }
+    }
+  }
+  if { $clock == "" } {
+    utl::error FLW 945 "no clock port on $net_name for $gate_name/$pin_name"
+  }
+  set gate_delay [expr {[get_property [sta::find_pin $macro_name/$macro_pin] arrival_max_rise] \
+                        - [get_property [sta::find_pin $gate_name/$pin_name] arrival_max_rise]}]
+  set mean [mean_arrival $clock]
+  set target [expr {$mean - $gate_delay}]
+
+  set candidates {}
+  foreach candidate [tree_nets $root] {
+    lassign $candidate net inverted
+    set driver [$net getFirstOutput]
+    if { $inverted || $driver == "NULL" } {
+      continue
+    }
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    lassign [[$driver getInst] getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set arrival [expr {[get_property $driver_pin arrival_max_rise] + $wire_ps_per_um * $distance}]
+    lappend candidates [list [expr {abs($arrival - $target)}] $net $arrival]
+  }
+
+  # A net far up the tree can meet the target only with a long wire, whose
+  # slew at the gate went to 356 ps at the top, so the nearest fit whose
+  # slew stays within the tree's own bound is taken.
+  set best "NULL"
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate miss net arrival
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set slew [get_property [sta::find_pin $gate_name/$pin_name] slew_max]
+    if { $slew <= $::env(MACRO_GATE_SLEW_PS) } {
+      set best $net
+      set best_arrival $arrival
+      break
+    }
+  }
+  if { $best == "NULL" } {
+    utl::error FLW 946 "no net of $net_name reaches $gate_name/$pin_name within $::env(MACRO_GATE_SLEW_PS) ps of slew"
+  }
+  puts [format "clock post: %s/%s (%s) on %s, arrival %.1f ps, slew %.1f ps and gate %.1f ps for a register mean of %.1f" \
+    $gate_name $pin_name $macro_master [$best getName] $best_arrival $slew $gate_delay $mean]
+}
+
 # ------------------------------------------------------ scan clock balance
 # In scan shift every clock that reaches scan flops runs from the one test
 # clock, and the paths between such clocks are timed as synchronous. The

@@ -76,6 +76,8 @@ export SCAN_EXCLUDE = sync_stage u_tap\\.
 export PRE_CTS_TCL            = $(FLOW_ROOT)/common/clock_pre.tcl
 export POST_CTS_TCL           = $(FLOW_ROOT)/common/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export MACRO_CLOCK_BUFFER     = BUFx8_ASAP7_75t_L
+export MACRO_GATE_SLEW_PS     = 60
 # Each clock port drives one buffer at its pin (flow/common/clock_post.tcl),
 # so that the top's timing views hold for the SoC's clock driver.
 export CLOCK_PORTS            = clk_core clk_fabric tck

@@ -73,6 +73,8 @@ export SCAN_STRIPS = vertical
 export PRE_CTS_TCL            = $(FLOW_ROOT)/common/clock_pre.tcl
 export POST_CTS_TCL           = $(FLOW_ROOT)/common/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export MACRO_CLOCK_BUFFER     = BUFx8_ASAP7_75t_L
+export MACRO_GATE_SLEW_PS     = 60
 export CTS_ARGS               = -root_buf BUFx24_ASAP7_75t_L \
                                 -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
                                 -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
