@@ -304,6 +304,60 @@ The hand-off views under ``build/handoff/`` and those of the release run
 rel20-01 were written before the change and keep the 7.2 ps until the
 top's views are written again.
 
+13.2 Views Compared per Port
+----------------------------
+
+The figures above compare the worst path of each port group. ``make
+check-views`` now compares every port. For each mode and corner (func and
+scan at SS and FF) one session of the flat top and one through the view
+time all 1,401 ports, giving each input the worst setup and hold slack of
+the paths that start at it and each output that of the paths that end at
+it. The budgets still count from the clock pin, the flat top still reads
+each level's ``final.spef`` (the parasitics the views are written from),
+and the tolerance is still 5 ps. The check fails when a port differs by
+more than the tolerance, when only one side times a port, when a port of
+the LEF has no line in a session's report, or when a report line cannot be
+parsed or the report lacks its closing line. Ports without a timed path on
+either side are listed as untimed (262 in func and 261 in scan, which are
+the clock ports, the mode pins held constant and the data bits that
+neither reach nor leave a register). Every port's flat and view slack and
+their difference go to ``ports.rpt`` in ``VIEWS_OUT``, and the worst
+difference of each mode and corner and a FAIL line for each port beyond
+the tolerance are printed. The whole check takes under a minute at four
+threads. Over each former group the smallest per-port slack equals the
+group's figure of the earlier runs (240 of 240 on both sets of views).
+
+The check was run on the views of release 2.0 (run views22-2.0) and on
+those written again with the carry-to-sum annotation (run views22-fixed),
+both against the routed 2.0 layout. The largest differences are given in
+the following table.
+
+====== ====== ================================= ====== ================================= ======
+Mode   Corner views22-2.0                       Over   views22-fixed                     Over
+                                                5 ps                                     5 ps
+====== ====== ================================= ====== ================================= ======
+func   SS     +7.2 ps, ``fb2_valid`` setup      9      -3.8 ps, ``desc1_data[31]`` setup 0
+func   FF     -3.6 ps, ``desc0_data[31]`` setup 0      -3.6 ps, ``desc0_data[31]`` setup 0
+scan   SS     +7.2 ps, ``fb2_valid`` setup      9      -3.8 ps, ``desc1_data[31]`` setup 0
+scan   FF     -3.6 ps, ``desc0_data[31]`` setup 0      -3.6 ps, ``desc0_data[31]`` setup 0
+====== ====== ================================= ====== ================================= ======
+
+The run views22-2.0 fails on the setup of nine ``fb`` inputs at SS in both
+modes: ``fb2_valid``, ``fb2_data[24]`` and ``fb2_data[25]`` by +7.2 ps,
+``fb0_valid`` by +6.9 ps, ``fb0_data[24]`` and ``fb0_data[25]`` by +6.6 ps,
+and ``fb3_valid``, ``fb3_data[24]`` and ``fb3_data[25]`` by +5.5 to +5.7 ps,
+each into its bank's ``ack_room`` register. The group check saw only the
+first of them. At FF the same ports are off by at most +3.4 ps. The run
+views22-fixed passes, with these ports within +0.6 ps. Its most optimistic
+port is ``desc0_data[31]`` hold at FF (+3.4 ps), and its largest
+differences are pessimistic ones on the ``desc`` data inputs' setup, which
+the group figures did not show.
+
+The planted faults of ``make check-views-fault`` on the views of
+views22-fixed still fail. The lengthened ``desc2_ready`` now prints
+``FAIL  func SS desc2_ready out setup: view -280.1 ps, flat -205.7 ps, off
+by -74.4 ps``, and its hold fails by +59.1 ps as well.
+
 14 Clock Arrival at the Port Registers
 ======================================
 

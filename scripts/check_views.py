@@ -285,21 +285,52 @@ def wrapper(arguments):
 
 
 # ================================================================ compare
-def read_paths(path):
+PORT_LINE = re.compile(r"^port (\S+) (in|out) (setup|hold) (?:none|(-?\d+\.\d+) (\S+) (\S+))$")
+CLOSING_LINE = re.compile(r"^end (\d+) ports$")
+
+
+def read_ports(path, heading):
     rows = {}
-    groups = []
-    for line in Path(path).read_text().splitlines():
-        words = line.split()
-        if words[:1] == ["group"]:
-            groups.append(words[1])
-        elif words[:1] == ["path"]:
-            key = tuple(words[1:4])
-            rows[key] = None if words[4] == "none" else (float(words[4]), words[5], words[6])
-    return groups, rows
+    problems = []
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0] != heading:
+        problems.append(f"{path}: first line {lines[0] if lines else 'missing'}, wanted {heading}")
+    closing = None
+    for number, line in enumerate(lines[1:], 2):
+        match = PORT_LINE.match(line)
+        if closing is not None:
+            problems.append(f"{path} line {number}: after the closing line")
+        elif match:
+            key = match.group(1, 2, 3)
+            if key in rows:
+                problems.append(f"{path} line {number}: {' '.join(key)} given twice")
+            rows[key] = None if match.group(4) is None else (float(match.group(4)), match.group(5), match.group(6))
+        elif CLOSING_LINE.match(line):
+            closing = int(CLOSING_LINE.match(line).group(1))
+        else:
+            problems.append(f"{path} line {number} not parsed: {line[:100]}")
+    if closing is None:
+        problems.append(f"{path}: no closing line, the report is incomplete")
+    elif closing != len({key[0] for key in rows}):
+        problems.append(f"{path}: {len({key[0] for key in rows})} ports listed, the closing line counts {closing}")
+    return rows, problems
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
 def compare(arguments):
     failures = []
+    macro = parse_lef(arguments.lef)
+    ways = {"INPUT": ["in"], "OUTPUT": ["out"], "INOUT": ["in", "out"]}
+    expected = [(name, way, check)
+                for name, pin in sorted(macro["pins"].items(), key=lambda item: natural(item[0]))
+                if pin["use"] not in ("POWER", "GROUND")
+                for way in ways.get(pin["direction"], ["in", "out"]) for check in ("setup", "hold")]
+    if not expected:
+        failures.append(f"{arguments.lef}: no signal pins")
+
     tables = []
     for mode in arguments.modes:
         for corner in arguments.corners:
@@ -309,38 +340,75 @@ def compare(arguments):
                 if not path.is_file():
                     failures.append(f"{mode} {corner}: no {side} report {path}")
                     continue
-                sides[side] = read_paths(path)
+                rows, problems = read_ports(path, f"side {side} mode {mode} corner {corner}")
+                failures += problems
+                sides[side] = rows
             if len(sides) != 2:
                 continue
-            (groups, flat), (_, view) = sides["flat"], sides["view"]
+            flat, view = sides["flat"], sides["view"]
+
+            for side, rows in sides.items():
+                for name in sorted({key[0] for key in rows} - {key[0] for key in expected}, key=natural):
+                    failures.append(f"{mode} {corner}: port {name} of the {side} report is not in the LEF")
             rows = []
-            order = lambda key: (groups.index(key[0]), key[1] != "in", key[2] != "setup")
-            for key in sorted(set(flat) | set(view), key=order):
-                if flat.get(key) is None and view.get(key) is None:
+            for key in expected:
+                label = f"{mode} {corner} {' '.join(key)}"
+                missing = [side for side in ("flat", "view") if key not in sides[side]]
+                if missing:
+                    failures.append(f"{label}: no line in the {' or '.join(missing)} report")
                     continue
-                if flat.get(key) is None or view.get(key) is None:
-                    timed = "flat" if view.get(key) is None else "view"
-                    failures.append(f"{mode} {corner} {' '.join(key)}: timed in the {timed} session only")
+                if flat[key] is None and view[key] is None:
+                    rows.append((key, None, None, None))
+                    continue
+                if flat[key] is None or view[key] is None:
+                    timed = "flat" if view[key] is None else "view"
+                    failures.append(f"{label}: timed in the {timed} session only")
+                    rows.append((key, flat[key], view[key], None))
                     continue
                 difference = view[key][0] - flat[key][0]
                 rows.append((key, flat[key], view[key], difference))
                 if abs(difference) > arguments.tolerance_ps:
-                    failures.append(f"{mode} {corner} {' '.join(key)}: view {view[key][0]:.1f} ps, flat {flat[key][0]:.1f} ps, "
-                                    f"off by {difference:+.1f} ps ({flat[key][2]})")
-            for group in groups:
-                if mode == arguments.modes[0] and not any(key[0] == group for key, *_ in rows):
-                    failures.append(f"{mode} {corner}: group {group} has no path timed on both sides")
+                    far_end = flat[key][2] if key[1] == "in" else flat[key][1]
+                    failures.append(f"{label}: view {view[key][0]:.1f} ps, flat {flat[key][0]:.1f} ps, "
+                                    f"off by {difference:+.1f} ps ({far_end})")
+            if not any(row[3] is not None for row in rows):
+                failures.append(f"{mode} {corner}: no port timed on both sides")
             tables.append((mode, corner, rows))
 
+    # ------------------------------------------------------------- tables
+    lines = []
+    width = max((len(key[0]) for key in expected), default=4)
+    figure = lambda value: f"{value[0]:9.1f}" if value else f"{'none':>9s}"
     for mode, corner, rows in tables:
-        print(f"\n{mode} view, {corner}: worst slack in ps, budgets from the clock pin")
-        print(f"{'group':8s} {'dir':4s} {'check':6s} {'flat':>9s} {'view':>9s} {'diff':>7s}  flat endpoint")
+        lines += ["", f"{mode} view, {corner}: worst slack of each port in ps, budgets from the clock pin",
+                  f"{'port':{width}s} {'dir':4s} {'check':6s} {'flat':>9s} {'view':>9s} {'diff':>7s}  flat path end"]
         for key, flat, view, difference in rows:
-            print(f"{key[0]:8s} {key[1]:4s} {key[2]:6s} {flat[0]:9.1f} {view[0]:9.1f} {difference:+7.1f}  {flat[2]}")
-    worst = max((abs(row[3]) for _, _, rows in tables for row in rows), default=0.0)
-    count = sum(len(rows) for _, _, rows in tables)
-    return report("COMPARISON", failures,
-                  f"\n{count} paths, largest difference {worst:.1f} ps, tolerance {arguments.tolerance_ps:g} ps")
+            far_end = "" if flat is None else flat[2] if key[1] == "in" else flat[1]
+            shown = f"{difference:+7.1f}" if difference is not None else f"{'':7s}"
+            lines.append(f"{key[0]:{width}s} {key[1]:4s} {key[2]:6s} {figure(flat)} {figure(view)} {shown}  {far_end}")
+
+    # ------------------------------------------------------------ summary
+    summary = []
+    for mode, corner, rows in tables:
+        compared = [row for row in rows if row[3] is not None]
+        untimed = sum(1 for row in rows if row[1] is None and row[2] is None)
+        over = sum(1 for row in compared if abs(row[3]) > arguments.tolerance_ps)
+        if compared:
+            key, _, _, difference = max(compared, key=lambda row: abs(row[3]))
+            worst = f"worst difference {difference:+.1f} ps at {' '.join(key)}"
+        else:
+            worst = "nothing compared"
+        summary.append(f"{mode} {corner}: {len(compared)} figures compared, {untimed} untimed on both sides, "
+                       f"{worst}, {over} beyond {arguments.tolerance_ps:g} ps")
+    count = sum(1 for _, _, rows in tables for row in rows if row[3] is not None)
+    largest = max((abs(row[3]) for _, _, rows in tables for row in rows if row[3] is not None), default=0.0)
+    summary.append(f"{count} port figures compared, {len(expected)} expected per mode and corner, "
+                   f"largest difference {largest:.1f} ps, tolerance {arguments.tolerance_ps:g} ps")
+
+    table = Path(arguments.table)
+    table.write_text("\n".join(lines + [""] + summary + [f"FAIL  {failure}" for failure in failures]) + "\n")
+    print(f"\nper-port figures in {table}")
+    return report("COMPARISON", failures, "\n".join(summary))
 
 
 # ================================================================== check
@@ -351,7 +419,7 @@ def check(arguments):
         print("VIEWS FAIL: " + ", ".join(name for name, verdict in zip(("agreement", "load", "comparison"), verdicts) if verdict))
         return 1
     print(f"VIEWS PASS: {len(arguments.views)} views agree, load without warning "
-          f"and follow the flat top within {arguments.tolerance_ps:g} ps")
+          f"and follow the flat top at every port within {arguments.tolerance_ps:g} ps")
     return 0
 
 
@@ -413,8 +481,10 @@ def main():
     command.add_argument("--out", required=True)
     command.set_defaults(run=wrapper)
 
-    command = commands.add_parser("compare", help="worst port paths through the views against the flat layout")
+    command = commands.add_parser("compare", help="worst path of every port through the views against the flat layout")
+    command.add_argument("--lef", required=True)
     command.add_argument("--reports", required=True)
+    command.add_argument("--table", required=True)
     command.add_argument("--modes", nargs="+", required=True)
     command.add_argument("--corners", nargs="+", required=True)
     command.add_argument("--tolerance-ps", type=float, required=True)
@@ -427,6 +497,7 @@ def main():
     command.add_argument("--supply-layers", nargs="+", default=["M8", "M9"])
     command.add_argument("--sta", default="sta")
     command.add_argument("--reports", required=True)
+    command.add_argument("--table", required=True)
     command.add_argument("--modes", nargs="+", required=True)
     command.add_argument("--corners", nargs="+", required=True)
     command.add_argument("--tolerance-ps", type=float, required=True)

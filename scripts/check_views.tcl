@@ -1,5 +1,5 @@
 # ============================================================================
-# check_views.tcl - worst port paths, flat or through a view
+# check_views.tcl - worst path of every port, flat or through a view
 # ============================================================================
 
 proc setting { name } {
@@ -55,36 +55,41 @@ read_sdc [require_file [setting VIEWS_SDC]]
 read_sdc [require_file [setting VIEWS_DRIVERS]]
 set_propagated_clock [all_clocks]
 
-# ================================================================ groups
-# One line for each group, direction and check: the worst slack and its
-# path, or none where the group has no timed path that way.
+# ================================================================= ports
+# One line for each port and check: the worst slack of the paths from an
+# input or to an output, with the path's ends, or none where the port has
+# no timed path. The closing line counts the ports, so that a report cut
+# short is seen as such.
 set stream [open $report w]
 puts $stream "side $side mode [setting VIEW_MODE] corner [setting VIEWS_CORNER]"
-foreach {group patterns} [setting VIEWS_GROUPS] {
-  puts $stream "group $group $patterns"
-  foreach {direction filter anchor} {in input -from out output -to} {
-    set chosen [get_ports -quiet $patterns -filter "direction == $filter"]
-    if { [llength $chosen] == 0 } {
-      continue
-    }
+set count 0
+foreach port [get_ports *] {
+  set direction [get_property $port direction]
+  switch $direction {
+    input   { set anchors {in -from} }
+    output  { set anchors {out -to} }
+    default { set anchors {in -from out -to} }
+  }
+  foreach {way anchor} $anchors {
     foreach {check delay} {setup max hold min} {
-      set paths [find_timing_paths $anchor $chosen -path_delay $delay -sort_by_slack \
+      set paths [find_timing_paths $anchor $port -path_delay $delay -sort_by_slack \
                    -group_path_count 1 -endpoint_path_count 1]
-      set worst ""
+      if { [llength $paths] == 0 } {
+        puts $stream "port [get_full_name $port] $way $check none"
+        continue
+      }
+      set worst [lindex $paths 0]
       foreach path $paths {
-        set slack [get_property $path slack]
-        if { $worst == "" || $slack < [get_property $worst slack] } {
+        if { [get_property $path slack] < [get_property $worst slack] } {
           set worst $path
         }
       }
-      if { $worst == "" } {
-        puts $stream "path $group $direction $check none"
-        continue
-      }
-      puts $stream [format "path %s %s %s %.2f %s %s" $group $direction $check [get_property $worst slack] \
+      puts $stream [format "port %s %s %s %.2f %s %s" [get_full_name $port] $way $check [get_property $worst slack] \
         [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
     }
   }
+  incr count
 }
+puts $stream "end $count ports"
 close $stream
-puts "check views: $side [setting VIEW_MODE] [setting VIEWS_CORNER] written to $report"
+puts "check views: $side [setting VIEW_MODE] [setting VIEWS_CORNER], $count ports written to $report"
