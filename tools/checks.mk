@@ -132,8 +132,8 @@ check-clocks:
 
 # ============================================================== top views
 # The top's views against each other, the abstract and the routed DEF,
-# each read alone by the timer, and the worst port path of every group
-# through the view against the flat top with each level's netlist and
+# each read alone by the timer, and the worst setup and hold path of every
+# port through the view against the flat top with each level's netlist and
 # parasitics, at the slow and the fast corner. VIEWS_FOLDER takes another
 # set of views, such as the planted fault's.
 VIEWS_FOLDER    ?= build/jacinth_mls
@@ -143,8 +143,6 @@ VIEWS_TOP_DIR   ?= build/jacinth_mls
 VIEW_MODES      := func scan
 VIEW_CORNERS    := SS FF
 VIEW_TOLERANCE  := 5
-VIEW_GROUPS     := desc {desc*} out {out*} fb {fb*} st {st*} ahb_ {ahb_*} scan {scan_*} \
-                   reset {rst_core_n rst_fabric_n} tap {tms tdi tdo trst_n}
 view_lib         = $(VIEWS_FOLDER)/jacinth_mls$(if $(filter scan,$(1)),_scan)_$(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(2)))).lib
 VIEW_LIBS        = $(foreach mode,$(VIEW_MODES),$(foreach corner,SS TT FF,$(call view_lib,$(mode),$(corner))))
 
@@ -152,7 +150,7 @@ VIEW_LIBS        = $(foreach mode,$(VIEW_MODES),$(foreach corner,SS TT FF,$(call
 # the view in the plain timer; a failed session leaves no report
 define views_session
 	VIEWS_SIDE=$(1) VIEW_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_REPORT=$(VIEWS_OUT)/$(1)_$(2)_$(3).rpt \
-	VIEWS_LIBS="$(call corner_libs,$(VT_FLAVOURS),$(3)) $(MACRO_LIBS)" VIEWS_GROUPS='$(VIEW_GROUPS)' \
+	VIEWS_LIBS="$(call corner_libs,$(VT_FLAVOURS),$(3)) $(MACRO_LIBS)" \
 	VIEWS_SDC=constraints/jacinth_mls/views.sdc VIEWS_DRIVERS=constraints/jacinth_mls/drivers.sdc \
 	VIEWS_SLICE_NETLIST=$(VIEWS_SLICE_DIR)/final.v VIEWS_TOP_NETLIST=$(VIEWS_TOP_DIR)/final.v \
 	VIEWS_SLICE_SPEF=$(VIEWS_SLICE_DIR)/final.spef VIEWS_TOP_SPEF=$(VIEWS_TOP_DIR)/final.spef VIEWS_SLICES="$(SLICES)" \
@@ -168,7 +166,7 @@ check-views:
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,flat view,$(call views_session,$(side),$(mode),$(corner)))))
 	$(PYTHON) scripts/check_views.py check --views $(VIEW_LIBS) --lef $(VIEWS_FOLDER)/jacinth_mls.lef \
 	  --def $(VIEWS_TOP_DIR)/final.def --reports $(VIEWS_OUT) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
-	  --tolerance-ps $(VIEW_TOLERANCE)
+	  --tolerance-ps $(VIEW_TOLERANCE) --table $(VIEWS_OUT)/ports.rpt
 
 # The planted faults: the slow functional view with the arcs of desc2_ready,
 # the worst descriptor output there, 10% longer, the fast one without tdo,
@@ -184,7 +182,7 @@ check-views-fault:
 	sed '0,/timing_type : rising_edge;/s//timing_type : rising_edges;/' $(call view_lib,func,TT) > $(VIEWS_FAULT)/jacinth_mls_tt.lib
 	@$(MAKE) --no-print-directory check-views VIEWS_FOLDER=$(VIEWS_FAULT) VIEWS_OUT=$(VIEWS_FAULT)/check \
 	  > $(VIEWS_FAULT)/check.log 2>&1; status=$$?; \
-	for line in 'FAIL  func SS desc out setup' 'FAIL  jacinth_mls_ff.lib: pin tdo missing' \
+	for line in 'FAIL  func SS desc2_ready out setup' 'FAIL  jacinth_mls_ff.lib: pin tdo missing' \
 	            'FAIL  $(VIEWS_FAULT)/jacinth_mls_tt.lib: Warning'; do \
 	  if [ $$status -ne 0 ] && grep -q -- "$$line" $(VIEWS_FAULT)/check.log; then \
 	    echo "fault views: seen ($$(grep -m1 -- "$$line" $(VIEWS_FAULT)/check.log))"; \
