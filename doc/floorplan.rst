@@ -106,6 +106,15 @@ spread over their stretch, not packed, because neighbouring pins at the
 least distance leave their M4 access jogs at the die edge too close. Pins
 are locked once placed, so that later stages keep them.
 
+From release 2.2 on, every pin of both levels is placed on the shape that
+it had in release 2.0, read from a pin plan (``flow/mls_slice/pins-2.0.txt``
+and ``flow/jacinth_mls/pins-2.0.txt``, written by ``scripts/pin_plan.py``
+from 2.0's routed DEFs), so the top and the SoC see 2.0's pins and port
+order. The rules above are how release 2.0 placed them. The pin placer
+leaves a new netlist's pins in another order, and in the first 2.2 slice
+it packed the scan outputs so that six M4 spacing faults were left beside
+them (run record Release 2.2 Layouts, attempt a04).
+
 4 Slice Power Grid
 ==================
 

@@ -32,6 +32,7 @@ export ADDITIONAL_GDS = $(SLICE_DIR)/final.gds
 include $(BUILD_DIR)/outline.mk
 
 export FOOTPRINT_TCL      = $(FLOW_ROOT)/jacinth_mls/floorplan.tcl
+export PIN_PLAN           = $(FLOW_ROOT)/jacinth_mls/pins-2.0.txt
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/common/scan_swap.tcl
 export TAPCELL_TCL        = $(FLOW_ROOT)/common/tapcell.tcl
 export PDN_TCL            = $(FLOW_ROOT)/jacinth_mls/pdn.tcl

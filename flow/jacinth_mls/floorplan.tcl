@@ -81,6 +81,15 @@ foreach inst [find_macros] {
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [$inst getOrient]]
 }
 
+# ------------------------------------------------------------- pin plan
+# From release 2.2 on, every pin keeps the place that it had in release
+# 2.0, so the SoC sees the same pins. The constraints below are how 2.0
+# placed them.
+if { [info exists ::env(PIN_PLAN)] && $::env(PIN_PLAN) != "" } {
+  place_planned_pins $::env(PIN_PLAN)
+  return
+}
+
 # ---------------------------------------------------- west: descriptors
 # Descriptor k enters at the height of slice k's own descriptor pins, which
 # use the stretch of the slice's west edge above its macros.

@@ -5,6 +5,15 @@
 source $::env(FLOW_ROOT)/common/pin_util.tcl
 source $::env(FLOW_ROOT)/common/straps.tcl
 
+# ------------------------------------------------------------------ plan
+# From release 2.2 on, every pin keeps the place that it had in release
+# 2.0, so the top and the SoC see the same pins. The groups below are how
+# 2.0 placed them.
+if { [info exists ::env(PIN_PLAN)] && $::env(PIN_PLAN) != "" } {
+  place_planned_pins $::env(PIN_PLAN)
+  return
+}
+
 lassign [ord::get_die_area] die_lx die_ly die_ux die_uy
 set die_width  [expr {$die_ux - $die_lx}]
 set die_height [expr {$die_uy - $die_ly}]
