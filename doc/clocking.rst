@@ -32,7 +32,16 @@ Flops, latches      built by the tree builder        leaf clusters, balanced
 Clock gates         built by the tree builder        the gate's clock pin is a sink of the root
                                                      tree, and its gated clock gets a tree of
                                                      its own, balanced against the free branches
+SRAM clock gates    hung after the tree is built     the gate is set at the macro's clock pin and
+(from 2.2)                                           drives it through a BUFx8; its clock pin
+                                                     takes the tree net whose arrival, plus 0.15
+                                                     ps/um of wire, comes closest to the
+                                                     registers' mean arrival less the delay from
+                                                     the gate's clock pin to the macro's, among
+                                                     the nets that keep the gate's clock slew
+                                                     within 60 ps
 SRAM clock pins     hung after the tree is built     the register leaf net nearest the pin
+(up to 2.1)
 Slice clock pins    hung after the tree is built     the tree net whose arrival, plus 0.15 ps/um
 (top only)                                           of wire to the pin, comes closest to the
                                                      top registers' mean arrival less the slice's
@@ -48,7 +57,9 @@ leaf is clocked within a few picoseconds of the registers beside it.
 =============
 
 The slice holds 204 ICGx1 gates and the top 84, each behind the clock-gate
-wrapper of the RTL. Each gate's enable is timed by the clock-gating check
+wrapper of the RTL. From release 2.2 each SRAM macro has a gate of its own
+in its wrapper (two in each slice and four at the top), which opens on the
+macro's enable (Jacinth-MLS Specification, section 6.1). Each gate's enable is timed by the clock-gating check
 at the gate, and its test enable is driven by ``scan_en``, so that the
 gated registers shift in scan. The gates take the clock about 100 to 170 ps
 ahead of the last register, which the skew reports count but which is

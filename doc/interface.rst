@@ -481,6 +481,7 @@ Release  ID           IDCODE
 1.1      0x4A4D0100   0x14A4D001
 2.0      0x4A4D0100   0x14A4D001
 2.1      0x4A4D0201   0x24A4D001
+2.2      0x4A4D0202   0x34A4D001
 ======== ============ ============
 
 Release 2.0 reads exactly the identity of releases 1.0 and 1.1, because
@@ -489,6 +490,9 @@ field rule it would read 0x4A4D0200. A driver or a tester therefore cannot
 tell 2.0 from 1.x. Release 2.1 exists to close that gap. It is a metal-only
 revision of the routed 2.0 top whose only functional change is its
 identity, and both of its registers differ from every earlier release.
+Release 2.2 is built on new base layers with the function of 2.0 and
+lower power. It reads minor release 2 and version 3, so both registers
+differ from every earlier release again.
 
 6 Resets
 ========

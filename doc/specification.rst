@@ -230,12 +230,15 @@ Release  ID           IDCODE
 1.1      0x4A4D0100   0x14A4D001
 2.0      0x4A4D0100   0x14A4D001
 2.1      0x4A4D0201   0x24A4D001
+2.2      0x4A4D0202   0x34A4D001
 ======== ============ ============
 
 Release 2.0 reads the same identity as releases 1.0 and 1.1, so it cannot
 be told apart from them by a driver or a tester. Release 2.1 was made for
 that reason. It is a metal-only revision of the routed 2.0 top whose only
-functional change is the identity.
+functional change is the identity. Release 2.2 is a power-recovery
+revision of 2.0 on new base layers (section 6.1), so it is the second minor
+release of 2.x and the third tape-out revision.
 
 4.4 Link use under sustained load
 ---------------------------------
@@ -369,6 +372,61 @@ limit applies at 1.25 times the workload, and static drop scales with
 current, so the workload's own drop may reach 2.4%. It is shared out as
 0.6% in the partition and 1.8% at the top. SLVT cells are held to 28% of
 each level, and flops and clock buffers are LVT.
+
+6.1 Power plan of release 2.2
+----------------------------
+
+Release 2.2 lowers the power of release 2.0 with its function unchanged.
+The plan rests on the profile of 2.0 in the sustained duplicate-heavy run
+at SS (run record prof20-01: Power Profile of Release 2.0). Of the top's
+105.11 mW, the 12 SRAM macros draw 67.12 mW. Of that, 36.00 mW is the
+specification's fixed 3.0 mW per macro, and 29.03 mW is the Liberty energy
+of the macros' clock pins, 1.345 pJ per edge charged at every edge whether
+or not the macro is enabled. The enable (``ce_in``) is high 0.540 of the
+time in each slice macro and 0.565 to 0.591 in the tracker banks, so about
+13 mW of clock-pin energy is spent on edges at which a macro neither reads
+nor writes. Clock trees and clock gates draw 8.57 mW, flop clock pins about
+11.2 mW, and the rest of the logic 18.3 mW. Of the flops, 61.8% in the
+slice and 69.2% on ``clk_core`` at the top are already behind clock gates
+that open for under 7% of edges, apart from the crossbar's look-ahead and
+output stages.
+
+The measures considered are given in the following table, with the group
+that each acts on and its estimate from the profile, for one slice and for
+the top with its four slices. The estimates are upper bounds before the
+measure's own cost.
+
+====  ==================================================  ===============  ===========  ===========  ===============================================
+No.   Measure                                             Group            Slice (mW)   Top (mW)     Cost
+====  ==================================================  ===============  ===========  ===========  ===============================================
+P1    SRAM clock gate: each macro is clocked only on      macro            2.23         12.97        one ICGx1 and one BUFx8 per macro; the enable
+      edges at which it is enabled                                                                   is timed about 65 ps earlier
+P2    Clock gates inferred at synthesis for registers     sequential,      0.14         1.52         26 gates (151 bits) in the slice and 164
+      with an enable                                      clock                                      (1,027 bits) at the top; each gate clocks on
+                                                                                                     every edge; gating hints for equivalence
+P3    Threshold recovery: LVT to RVT on combinational     leakage          0.13         0.93         RVT is about 7 times less leaky than LVT at SS
+      cells with slack, SLVT only where a path needs it                                              and slower; every path closed again at three
+                                                                                                     flavours
+P4    Isolation of the predictor's multipliers on cycles  combinational    0.69         2.76         hold registers on invalid cycles, which changes
+      without a valid descriptor                                                                     register contents but not outputs
+====  ==================================================  ===============  ===========  ===========  ===============================================
+
+P1 alone is estimated at 13.1% in the slice (14.76 mW) and 12.3% at the top
+(92.14 mW), against the 10% aimed at, so release 2.2 carries P1 only. The
+gate sits in the SRAM wrapper (``mls_sram_*``) in front of the macro's
+clock pin, enabled by the collar's macro enable, so a functional access and
+a BIST access both open it, and ``scan_en`` opens it in shift as at every
+other clock gate. With the enable low the macro does nothing at that edge,
+so its array is unchanged. Its read port holds the last word, where 2.0's
+macro gave an undefined word after an idle edge that no reader takes.
+
+P2 was tried at synthesis (run cg-01). Most flops outside the existing
+gates load at every edge and have no enable, so the synthesis found only
+151 bits in the slice and 1,027 at the top, mostly in sets of six or
+fewer, and each added gate costs clock power of its own. P3 acts on
+leakage, 4.3 mW or 4.1% of the top's figure with its slices at SS, and
+flops and clock cells stay LVT. P4 needs an RTL change beyond gating, which this release does not
+allow. P2 to P4 are left for a later release.
 
 7 Sign-off levels
 =================
