@@ -269,3 +269,9 @@ min    = 850
 figure = "dup_heavy_accept_share"
 value  = "bench_dup_heavy_accept_permille / bench_dup_heavy_bound_permille"
 min    = 0.85
+
+# Release 2.2 recovers power on the duplicate-heavy workload at SS: 10%
+# below release 2.0's 105.11 mW with the slices (run rel20-01).
+[[goal]]
+figure = "power_mw"
+max    = 94.60

@@ -143,3 +143,13 @@ reason = "hold_desc at a wait of 15 empties the W stage within three cycles and 
 workload = "test=dup_heavy"
 from_ns  = "heavy_from_ns"
 to_ns    = "heavy_to_ns"
+
+# ============================================================================
+# Goals
+# ============================================================================
+
+# Release 2.2 recovers power on the duplicate-heavy workload at SS: 10%
+# below release 2.0's 16.99 mW (run rel20-01).
+[[goal]]
+figure = "power_mw"
+max    = 15.29
