@@ -296,201 +296,107 @@ $(ECO_TOP)/jacinth_mls.lef $(ECO_TOP_VIEWS) &: $(ECO_TOP)/final.def $(ECO_SLICE)
 	$(PYTHON) flow/common/lef_supply.py --lef $(ECO_TOP)/jacinth_mls_abstract.lef \
 	  --def $(ECO_TOP)/final.def --layers M8 M9 --out $(ECO_TOP)/jacinth_mls.lef
 
-# ============================================================= release 2.1
-# Release 2.1 is a metal-only revision of the routed 2.0 top: its only
-# functional change, the identity, is the patch eco/2.1/rtl.patch of main's
-# RTL. The patched RTL is synthesized as the top is, for equivalence and as
-# the reference of the spare-cell rewiring.
-.PHONY: eco21-rtl eco21-synth
+# ======================================================== release 2.2 bench
+# Release 2.2 reads ID 0x4A4D0202 and IDCODE 0x34A4D001 (rtl/mls_pkg.sv).
+# tb/ keeps release 2.0's values, because the sign-off compares it with the
+# locked copy, so the 2.2 bench is tb/ with bench/2.2/tb.patch, built in
+# build/bench22/tb. Every bench run, the sign-off's included, reads that
+# folder, and only after check-bench has held it to tb/ and to the RTL's
+# identity.
+.PHONY: check-bench bench-cases identity-bench identity-mutants
 
-ECO21           := build/eco21
-ECO21_PATCH     := eco/2.1/rtl.patch
-ECO21_TOP       := $(ECO21)/jacinth_mls
-ECO21_RTL_FILES := $(patsubst rtl/%,$(ECO21)/rtl/%,$(RTL_jacinth_mls))
+BENCH22       := build/bench22
+BENCH22_TB    := $(BENCH22)/tb
+BENCH22_PATCH := bench/2.2/tb.patch
+BENCH22_FILES := $(patsubst tb/%,$(BENCH22_TB)/%,$(wildcard tb/*))
 
-eco21-rtl: $(ECO21)/rtl/patched
+# $(call bench_folder,FOLDER,PATCH)
+bench_folder = rm -rf $(1)/tb && mkdir -p $(1) && cp -r tb $(1)/tb && \
+	patch -d $(1) -p1 --no-backup-if-mismatch < $(2)
 
-$(ECO21)/rtl/patched: $(ECO21_PATCH) $(wildcard rtl/*)
-	rm -rf $(ECO21)/rtl
-	mkdir -p $(ECO21)
-	cp -r rtl $(ECO21)/rtl
-	patch -d $(ECO21) -p1 --no-backup-if-mismatch < $(ECO21_PATCH)
+# $(call check_bench,FOLDER)
+check_bench = $(PYTHON) scripts/check_bench_build.py --source tb --built $(1) --package rtl/mls_pkg.sv
+
+# The stamps stay outside the folder, since the check holds its file names
+# to those of tb/. The check runs again whenever a file of the folder is
+# newer than its stamp, so a copy changed by hand is caught too.
+$(BENCH22)/patched: $(BENCH22_PATCH) $(wildcard tb/*)
+	rm -f $(BENCH22)/checked
+	$(call bench_folder,$(BENCH22),$(BENCH22_PATCH))
 	touch $@
 
-eco21-synth: $(ECO21_TOP)/synth.v
+$(BENCH22_FILES): $(BENCH22)/patched
+	@test -f $@
 
-$(ECO21_TOP)/synth.v: $(ECO21)/rtl/patched $(wildcard $(dir $(SDC_jacinth_mls))*.sdc) $(DESIGN_JSON_jacinth_mls) tools/synth.tcl
-	$(call synthesize_into,jacinth_mls,$(ECO21_RTL_FILES),$(ECO21_TOP))
+$(BENCH22)/checked: $(BENCH22)/patched $(BENCH22_FILES) scripts/check_bench_build.py rtl/mls_pkg.sv
+	$(MAKE) --no-print-directory check-bench
 
-# ---------------------------------------------------------------- 2.1 bench
-# The bench's expected ID and IDCODE for 2.1 are the patch eco/2.1/tb.patch
-# of tb/. The whole bench runs with it on the patched RTL.
-.PHONY: eco21-tb eco21-bench eco21-mutants
+# A folder that fails is built again at the next run, in case it was
+# changed by hand.
+check-bench: $(BENCH22)/patched
+	rm -f $(BENCH22)/checked
+	$(call check_bench,$(BENCH22_TB)) || { rm -f $(BENCH22)/patched; exit 1; }
+	touch $(BENCH22)/checked
 
-ECO21_TB_PATCH := eco/2.1/tb.patch
-ECO21_BENCH    := build/eco21-bench
+# ------------------------------------------------------------ bad patches
+# Each patch of tb/ in tests/cases/bench/ is built into a folder of its own,
+# which the check must fail with its verdict line. A patch that does not
+# apply, a check that passes and one that stops without a verdict all fail
+# the target.
+BENCH_CASES     := $(sort $(basename $(notdir $(wildcard tests/cases/bench/*.patch))))
+BENCH_CASES_DIR := build/bench-cases
 
-eco21-tb: $(ECO21)/tb/patched
+bench-cases: $(addprefix bench-case-,$(BENCH_CASES))
+	@test -n "$(BENCH_CASES)" || { echo "bench-cases: no patches in tests/cases/bench/"; exit 1; }
+	@cat $(foreach case,$(BENCH_CASES),$(BENCH_CASES_DIR)/$(case)/verdict)
+	@! grep -h -v -E '^[^ ]+ +CAUGHT: ' $(foreach case,$(BENCH_CASES),$(BENCH_CASES_DIR)/$(case)/verdict) > /dev/null
 
-$(ECO21)/tb/patched: $(ECO21_TB_PATCH) $(wildcard tb/*)
-	rm -rf $(ECO21)/tb
-	mkdir -p $(ECO21)
-	cp -r tb $(ECO21)/tb
-	patch -d $(ECO21) -p1 --no-backup-if-mismatch < $(ECO21_TB_PATCH)
-	touch $@
+bench-case-%: tests/cases/bench/%.patch scripts/check_bench_build.py rtl/mls_pkg.sv $(wildcard tb/*)
+	rm -rf $(BENCH_CASES_DIR)/$*
+	mkdir -p $(BENCH_CASES_DIR)/$*
+	@folder=$(BENCH_CASES_DIR)/$*; \
+	if ! { $(call bench_folder,$$folder,tests/cases/bench/$*.patch); } > $$folder/patch.log 2>&1; then \
+	  verdict="NOT BUILT, the patch does not apply to tb/ ($$folder/patch.log)"; \
+	elif $(call check_bench,$$folder/tb) > $$folder/check.log 2>&1; then verdict="PASSED, the check missed it"; \
+	elif ! tail -1 $$folder/check.log | grep -q '^BENCH BUILD FAIL: '; then \
+	  verdict="STOPPED without a verdict ($$folder/check.log)"; \
+	else verdict="CAUGHT: $$(grep -m1 '^FAIL ' $$folder/check.log | cut -c7-)"; fi; \
+	printf '%-20s %s\n' $* "$$verdict" | tee $$folder/verdict
 
-eco21-bench: $(ECO21)/rtl/patched $(ECO21)/tb/patched
-	$(MAKE) --no-print-directory bench SIM_BUILD=$(ECO21_BENCH) BENCH_RTL_DIR=$(ECO21)/rtl BENCH_TB_DIR=$(ECO21)/tb
-
-# -------------------------------------------------------------- 2.1 mutants
-# Hand mutants of the 2.1 identity, each a patch of the 2.1 RTL in
-# eco/2.1/mutants/, run with the 2.1 bench through the runs below. Every
+# ------------------------------------------------------- identity mutants
+# Hand mutants of the 2.2 identity, each a patch of rtl/mls_pkg.sv in
+# bench/2.2/mutants/, run with the 2.2 bench through the runs below. Every
 # run reads ID after its first reset. These also read it across resets and
-# BIST, and read IDCODE through the TAP. The whole 2.1 bench must pass on
-# the unmutated RTL first, so that a failing run is the mutant's doing.
-ECO21_MUTANTS       := $(sort $(basename $(notdir $(wildcard eco/2.1/mutants/*.patch))))
-ECO21_MUTANTS_DIR   := $(ECO21)/mutants
-ECO21_IDENTITY_RUNS := +test=resets +test=pressure,ready_edges +test=tap_bist,bist_faults
+# BIST, and read IDCODE through the TAP. The whole bench must pass on the
+# unmutated RTL first, so that a failing run is the mutant's doing.
+IDENTITY_MUTANTS     := $(sort $(basename $(notdir $(wildcard bench/2.2/mutants/*.patch))))
+IDENTITY_MUTANTS_DIR := build/identity-mutants
+IDENTITY_RUNS        := +test=resets +test=pressure,ready_edges +test=tap_bist,bist_faults
 
-eco21-mutants: eco21-bench $(addprefix eco21-mutant-,$(ECO21_MUTANTS))
-	@test -n "$(ECO21_MUTANTS)" || { echo "eco21-mutants: no patches in eco/2.1/mutants/"; exit 1; }
-	@cat $(foreach mutant,$(ECO21_MUTANTS),$(ECO21_MUTANTS_DIR)/$(mutant)/verdict)
-	@! grep -h -v -E '^[^ ]+ +CAUGHT ' $(foreach mutant,$(ECO21_MUTANTS),$(ECO21_MUTANTS_DIR)/$(mutant)/verdict) > /dev/null
+identity-mutants: $(addprefix identity-mutant-,$(IDENTITY_MUTANTS))
+	@test -n "$(IDENTITY_MUTANTS)" || { echo "identity-mutants: no patches in bench/2.2/mutants/"; exit 1; }
+	@cat $(foreach mutant,$(IDENTITY_MUTANTS),$(IDENTITY_MUTANTS_DIR)/$(mutant)/verdict)
+	@! grep -h -v -E '^[^ ]+ +CAUGHT ' $(foreach mutant,$(IDENTITY_MUTANTS),$(IDENTITY_MUTANTS_DIR)/$(mutant)/verdict) > /dev/null
 
-eco21-mutant-%: eco/2.1/mutants/%.patch $(ECO21_PATCH) $(ECO21)/tb/patched $(wildcard rtl/*)
-	@test -z "$(filter-out $(BENCH_RUNS),$(ECO21_IDENTITY_RUNS))" \
-	  || { echo "eco21-mutants: not runs of the bench: $(filter-out $(BENCH_RUNS),$(ECO21_IDENTITY_RUNS))"; exit 1; }
-	rm -rf $(ECO21_MUTANTS_DIR)/$*
-	mkdir -p $(ECO21_MUTANTS_DIR)/$*
-	cp -r rtl $(ECO21_MUTANTS_DIR)/$*/rtl
-	patch -d $(ECO21_MUTANTS_DIR)/$* -p1 --no-backup-if-mismatch < $(ECO21_PATCH)
-	patch -d $(ECO21_MUTANTS_DIR)/$* -p1 --no-backup-if-mismatch < eco/2.1/mutants/$*.patch
-	-$(MAKE) --no-print-directory bench SIM_BUILD=$(ECO21_MUTANTS_DIR)/$*/tb BENCH_RTL_DIR=$(ECO21_MUTANTS_DIR)/$*/rtl \
-	  BENCH_TB_DIR=$(ECO21)/tb BENCH_RUNS='$(ECO21_IDENTITY_RUNS)' > $(ECO21_MUTANTS_DIR)/$*/bench.log 2>&1
-	@log=$(ECO21_MUTANTS_DIR)/$*/bench.log; \
+identity-bench: $(BENCH22)/checked
+	$(MAKE) --no-print-directory bench BENCH_TB_DIR=$(BENCH22_TB)
+
+identity-mutant-%: bench/2.2/mutants/%.patch identity-bench
+	@test -z "$(filter-out $(BENCH_RUNS),$(IDENTITY_RUNS))" \
+	  || { echo "identity-mutants: not runs of the bench: $(filter-out $(BENCH_RUNS),$(IDENTITY_RUNS))"; exit 1; }
+	rm -rf $(IDENTITY_MUTANTS_DIR)/$*
+	mkdir -p $(IDENTITY_MUTANTS_DIR)/$*
+	cp -r rtl $(IDENTITY_MUTANTS_DIR)/$*/rtl
+	patch -d $(IDENTITY_MUTANTS_DIR)/$* -p1 --no-backup-if-mismatch < bench/2.2/mutants/$*.patch
+	-$(MAKE) --no-print-directory bench SIM_BUILD=$(IDENTITY_MUTANTS_DIR)/$*/tb BENCH_RTL_DIR=$(IDENTITY_MUTANTS_DIR)/$*/rtl \
+	  BENCH_TB_DIR=$(BENCH22_TB) BENCH_RUNS='$(IDENTITY_RUNS)' > $(IDENTITY_MUTANTS_DIR)/$*/bench.log 2>&1
+	@log=$(IDENTITY_MUTANTS_DIR)/$*/bench.log; \
 	runs=$$(grep -c -E '^\+test=[^ ]+ +(PASS|FAIL) ' $$log); \
 	failed=$$(grep -E '^\+test=[^ ]+ +FAIL ' $$log | cut -d' ' -f1 | tr '\n' ' '); \
-	if [ $$runs -ne $(words $(ECO21_IDENTITY_RUNS)) ]; then verdict="NOT RUN, $$runs of $(words $(ECO21_IDENTITY_RUNS)) runs in $$log"; \
+	if [ $$runs -ne $(words $(IDENTITY_RUNS)) ]; then verdict="NOT RUN, $$runs of $(words $(IDENTITY_RUNS)) runs in $$log"; \
 	elif [ -n "$$failed" ]; then verdict="CAUGHT by $$failed"; \
 	else verdict=SURVIVED; fi; \
-	printf '%-24s %s\n' $* "$$verdict" | tee $(ECO21_MUTANTS_DIR)/$*/verdict
-
-# ------------------------------------------------------- spare rewiring
-# eco_spares.py finds, for each register whose next state the patch
-# changes, the nets of the routed 2.0 top that carry exactly the change and
-# the input pins where it may enter, by simulating the old and new netlists
-# on shared register values. The seed literals make half of the values an
-# ID read and a Capture-DR under IDCODE, which random values would never
-# reach. Equivalence in the sign-off then proves the result.
-ECO21_SEED := 'u_bridge.cfg_valid*=1' 'u_cfg.busy*=0' 'u_bridge.cfg_addr*=0' 'u_bridge.cfg_write*=0' \
-              'u_ctrl.ports_open*=1' 'core_rst_n*=1' \
-              'u_tap.state[0]*=0' 'u_tap.state[1]*=1' 'u_tap.state[2]*=1' 'u_tap.state[3]*=0' \
-              'u_tap.instruction[0]*=1' $(foreach bit,1 2 3 4 5 6 7,'u_tap.instruction[$(bit)]*=0')
-
-$(ECO21_TOP)/edits.tcl: $(ECO21_TOP)/synth.v flow/common/eco_spares.py flow/common/eco_cone.py
-	$(PYTHON) flow/common/eco_spares.py --old build/jacinth_mls/synth.v --new $(ECO21_TOP)/synth.v \
-	  --layout build/jacinth_mls/final.v \
-	  --liberty $(LIBS_jacinth_mls) \
-	  --lef $(CELL_LEFS) $(foreach m,$(MACROS_jacinth_mls),$(KIT_LEF_DIR)/$(m).lef) build/mls_slice/mls_slice.lef \
-	  --seed $(ECO21_SEED) --out $(ECO21_TOP)/edits.tcl
-
-# ------------------------------------------------------------- top layout
-# The routed 2.0 top is copied and rewired in the copy; only the touched
-# nets are routed again. The 2.0 databases are named as files, not by their
-# rules, so that no 2.1 target can build them again.
-.PHONY: eco21 eco21-top eco21-views
-
-ECO21_RESULTS := $(ECO21_TOP)/orfs/results/asap7/jacinth_mls/base
-ECO21_LOGS    := $(ECO21_TOP)/orfs/logs/asap7/jacinth_mls/base
-ECO21_FINAL   := $(foreach kind,def v spef gds,$(ECO21_TOP)/final.$(kind))
-ECO21_VIEWS   := $(foreach corner,ss tt ff,$(ECO21_TOP)/jacinth_mls_$(corner).lib) \
-                 $(foreach corner,ss tt ff,$(ECO21_TOP)/jacinth_mls_scan_$(corner).lib)
-
-eco21: eco21-top eco21-views
-
-eco21-top: $(ECO21_FINAL)
-
-$(ECO21_FINAL) &: $(ECO21_TOP)/edits.tcl flow/common/eco_metal.tcl $(call RESULTS,jacinth_mls)/6_1_fill.odb
-	rm -rf $(ECO21_TOP)/orfs
-	cp -a build/jacinth_mls/orfs $(ECO21_TOP)/orfs
-	cp build/jacinth_mls/outline.mk build/jacinth_mls/outline.tcl $(ECO21_TOP)/
-	rm -f $(ECO21_RESULTS)/6_final.* $(ECO21_RESULTS)/6_1_merged.gds
-	$(call layout_run_in,jacinth_mls,$(ECO21_TOP),build/mls_slice,flow/common/eco_metal.tcl,eco_metal,\
-	  ECO_EDITS_TCL=$(abspath $(ECO21_TOP)/edits.tcl))
-	$(call layout_steps_in,jacinth_mls,$(ECO21_TOP),build/mls_slice,do-6_report do-gds)
-	$(call eco_final_copies,$(ECO21_RESULTS),$(ECO21_TOP))
-	cp $(ECO21_RESULTS)/eco_nets.txt $(ECO21_TOP)/eco_nets.txt
-	grep -E '^eco: ' $(ECO21_LOGS)/eco_metal.log
-
-# The top's LEF and timing views from the rewired layout, with the 2.0
-# slice's views inside, as views-top writes them.
-eco21_view = VIEW_CORNER=$(1) VIEW_MODE=$(3) VIEW_OUTPUT_ARCS=1 VIEW_SDC=$(abspath constraints/jacinth_mls/views.sdc) \
-	LEVEL_SPEF=$(abspath $(ECO21_TOP)/final.spef) VIEW_BLOCK_LIBS=$(abspath build/mls_slice/mls_slice_$(2).lib) \
-	$(call layout_script_in,jacinth_mls,$(ECO21_TOP),$(ECO21_RESULTS)/6_final.odb,flow/common/abstract.tcl,\
-	  $(ECO21_TOP)/abstract_$(3)_$(1).log,$(1))
-
-eco21-views: $(ECO21_TOP)/jacinth_mls.lef $(ECO21_VIEWS)
-
-$(ECO21_TOP)/jacinth_mls.lef $(ECO21_VIEWS) &: $(ECO21_TOP)/final.def flow/common/abstract.tcl flow/common/lef_supply.py \
-                                               constraints/jacinth_mls/views.sdc
-	$(call eco21_view,SS,ss,func)
-	$(call eco21_view,TT,tt,func)
-	$(call eco21_view,FF,ff,func)
-	$(call eco21_view,SS,ss,scan)
-	$(call eco21_view,TT,tt,scan)
-	$(call eco21_view,FF,ff,scan)
-	mv $(ECO21_TOP)/jacinth_mls.lef $(ECO21_TOP)/jacinth_mls_abstract.lef
-	$(PYTHON) flow/common/lef_supply.py --lef $(ECO21_TOP)/jacinth_mls_abstract.lef \
-	  --def $(ECO21_TOP)/final.def --layers M8 M9 --out $(ECO21_TOP)/jacinth_mls.lef
-
-# ------------------------------------------------------------ sign-off
-# The sign-off of 2.1 reads the patched RTL and bench through a design
-# description of its own. Its [frozen] starts are copies of the 2.0
-# layouts that make all has just built, which must be the released ones
-# bit for bit (eco/2.1/start.sha256).
-.PHONY: eco21-start eco21-design signoff-21 checks-21 pictures-21
-
-ECO21_START := $(ECO21)/start/jacinth_mls.def $(ECO21)/start/mls_slice.v
-
-eco21-start: $(ECO21_START)
-
-$(ECO21_START) &: build/jacinth_mls/final.def build/mls_slice/final.v eco/2.1/start.sha256
-	sha256sum -c eco/2.1/start.sha256
-	mkdir -p $(ECO21)/start
-	cp build/jacinth_mls/final.def $(ECO21)/start/jacinth_mls.def
-	cp build/mls_slice/final.v $(ECO21)/start/mls_slice.v
-
-eco21-design: $(ECO21)/design.json
-
-$(ECO21)/design.json: design.json scripts/eco21_config.py $(ECO21)/rtl/patched $(ECO21)/tb/patched
-	$(PYTHON) scripts/eco21_config.py --designs
-
-# The own checks on the 2.1 top with the 2.0 slice. The hand-off's
-# resolved constraints are 2.0's, unchanged by the metal change, so their
-# check is left out here.
-ECO21_SIGNOFF := build/signoff
-ECO21_CHECKS  := check-chains check-scan check-reset-x check-vt check-utilization check-outline \
-                 check-flat-timing check-clocks check-ir check-views
-ECO21_CHECK_VARIABLES := CHECK_STAGE=final CHECK_DIR=build/dft-21 OWN_CHECKS='$(ECO21_CHECKS)' \
-  TOP_NETLIST=$(ECO21_TOP)/final.v TOP_DEF=$(ECO21_TOP)/final.def \
-  SLICE_REPORT=$(ECO21_SIGNOFF)/mls_slice_21/report.json TOP_REPORT=$(ECO21_SIGNOFF)/jacinth_mls_21/report.json \
-  SLICE_SPEF=$(ECO21_SIGNOFF)/mls_slice_21/parasitics/SS.spef TOP_SPEF=$(ECO21_SIGNOFF)/jacinth_mls_21/parasitics/SS.spef \
-  VIEWS_FOLDER=$(ECO21_TOP) VIEWS_TOP_DIR=$(ECO21_TOP) FLAT_THROUGH=$(abspath $(ECO21_TOP)/eco_nets.txt)
-
-# Release 2.1 from clean: release 2.0 from RTL, the metal ECO on its routed
-# top, the sign-off of both levels in their 2.1 configurations and the own
-# checks on the 2.1 top.
-signoff-21:
-	rm -rf build/mls_slice/orfs build/jacinth_mls/orfs build/mls_slice/synth.v build/jacinth_mls/synth.v \
-	  $(HANDOFF) $(HANDOFF_EXTRACT) $(ECO21)
-	$(MAKE) all
-	$(MAKE) eco21-start eco21 eco21-design
-	signoff run signoff/mls_slice_21.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	signoff run signoff/jacinth_mls_21.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) checks-21
-
-checks-21:
-	$(MAKE) checks $(ECO21_CHECK_VARIABLES)
+	printf '%-24s %s\n' $* "$$verdict" | tee $(IDENTITY_MUTANTS_DIR)/$*/verdict
 
 # ============================================================ hand mutants
 # Hand mutants of logic that the mutation draw may miss, each a patch of
@@ -507,13 +413,13 @@ hand-mutants: $(addprefix hand-mutant-,$(HAND_MUTANTS))
 	@cat $(foreach mutant,$(HAND_MUTANTS),$(HAND_MUTANTS_DIR)/$(mutant)/verdict)
 	@! grep -h -v -E '^[^ ]+ +CAUGHT ' $(foreach mutant,$(HAND_MUTANTS),$(HAND_MUTANTS_DIR)/$(mutant)/verdict) > /dev/null
 
-hand-mutant-%: mutants/%.patch $(wildcard rtl/*) $(wildcard tb/*)
+hand-mutant-%: mutants/%.patch $(wildcard rtl/*) $(BENCH22)/checked
 	rm -rf $(HAND_MUTANTS_DIR)/$*
 	mkdir -p $(HAND_MUTANTS_DIR)/$*
 	cp -r rtl $(HAND_MUTANTS_DIR)/$*/rtl
 	patch -d $(HAND_MUTANTS_DIR)/$* -p1 --no-backup-if-mismatch < mutants/$*.patch
 	-$(MAKE) --no-print-directory bench SIM_BUILD=$(HAND_MUTANTS_DIR)/$*/tb BENCH_RTL_DIR=$(HAND_MUTANTS_DIR)/$*/rtl \
-	  > $(HAND_MUTANTS_DIR)/$*/bench.log 2>&1
+	  BENCH_TB_DIR=$(BENCH22_TB) > $(HAND_MUTANTS_DIR)/$*/bench.log 2>&1
 	@log=$(HAND_MUTANTS_DIR)/$*/bench.log; \
 	runs=$$(grep -c -E '^\+test=[^ ]+ +(PASS|FAIL) ' $$log); \
 	failed=$$(grep -E '^\+test=[^ ]+ +FAIL ' $$log | cut -d' ' -f1 | tr '\n' ' '); \
@@ -537,13 +443,13 @@ xbar-cases: $(addprefix xbar-case-,$(XBAR_CASES))
 	@cat $(foreach case,$(XBAR_CASES),$(XBAR_CASES_DIR)/$(case)/verdict)
 	@! grep -h -v -E '^[^ ]+ +CAUGHT ' $(foreach case,$(XBAR_CASES),$(XBAR_CASES_DIR)/$(case)/verdict) > /dev/null
 
-xbar-case-%: tests/cases/xbar/%.patch $(wildcard rtl/*) $(wildcard tb/*)
+xbar-case-%: tests/cases/xbar/%.patch $(wildcard rtl/*) $(BENCH22)/checked
 	rm -rf $(XBAR_CASES_DIR)/$*
 	mkdir -p $(XBAR_CASES_DIR)/$*
 	cp -r rtl $(XBAR_CASES_DIR)/$*/rtl
 	patch -d $(XBAR_CASES_DIR)/$* -p1 --no-backup-if-mismatch < tests/cases/xbar/$*.patch
 	-$(MAKE) --no-print-directory bench-entry ENTRY_BUILD=$(XBAR_CASES_DIR)/$*/tb BENCH_RTL_DIR=$(XBAR_CASES_DIR)/$*/rtl \
-	  > $(XBAR_CASES_DIR)/$*/bench.log 2>&1
+	  BENCH_TB_DIR=$(BENCH22_TB) > $(XBAR_CASES_DIR)/$*/bench.log 2>&1
 	@log=$(XBAR_CASES_DIR)/$*/bench.log; \
 	runs=$$(grep -c -E '^\+test=[^ ]+ +(PASS|FAIL) ' $$log); \
 	failed=$$(grep -E '^\+test=[^ ]+ +FAIL ' $$log | cut -d' ' -f1 | tr '\n' ' '); \
@@ -689,23 +595,6 @@ runs/%.png: build/%/final.def flow/common/picture.tcl
 	  PICTURE_RESOLUTION=$(if $(filter jacinth_mls,$*),0.5,0.25) PICTURE_PNG=$@ \
 	  openroad -no_init -exit flow/common/picture.tcl > build/$*/picture.log 2>&1
 
-# Pictures of the 2.1 top: the whole die, and the configuration read path
-# and the TAP's data register with the rewired nets highlighted (areas in
-# um, around the spare groups used).
-ECO21_PICTURE_AREA_cfg := 125 205 150 240
-ECO21_PICTURE_AREA_tap := 5 0 40 25
-
-pictures-21: runs/jacinth_mls-2.1.png runs/eco21-cfg.png runs/eco21-tap.png
-
-runs/jacinth_mls-2.1.png: $(ECO21_TOP)/final.def flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS_jacinth_mls)' PICTURE_DEF=$< \
-	  PICTURE_RESOLUTION=0.5 PICTURE_PNG=$@ openroad -no_init -exit flow/common/picture.tcl > $(ECO21_TOP)/picture.log 2>&1
-
-runs/eco21-%.png: $(ECO21_TOP)/final.def flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS_jacinth_mls)' PICTURE_DEF=$< \
-	  PICTURE_RESOLUTION=0.025 PICTURE_AREA='$(ECO21_PICTURE_AREA_$*)' PICTURE_NETS='$(file < $(ECO21_TOP)/eco_nets.txt)' \
-	  PICTURE_PNG=$@ openroad -no_init -gui flow/common/picture.tcl > $(ECO21_TOP)/picture_$*.log 2>&1
-
 # ================================================================== sign-off
 # Every level from a clean layout to GDS, then the sign-off command on each,
 # one after the other, since a whole run takes most of the machine's memory
@@ -721,6 +610,7 @@ signoff:
 	  $(HANDOFF) $(HANDOFF_EXTRACT)
 	$(MAKE) all
 	$(MAKE) check-layout-final
+	$(MAKE) check-bench
 	signoff run signoff/mls_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/jacinth_mls.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_STAGE=final
@@ -750,17 +640,17 @@ ci-flow:
 	  --config flow/mls_slice/config.mk --outline build/mls_slice/outline.tcl --lef $(LAYOUT_LEFS_mls_slice)
 
 # Every landing: the slice's flow through placement with its checks and its
-# equivalence, the slice's views, the function checks of both levels (bench,
-# coverage and mutants), the early sign-off of each level's constraints and
-# taps, the reference model's replay of two bench runs, the bench with each
-# cancel held from its entry edge and its bad inputs, and the function
-# checks of the top in its 2.1 configuration. Every step runs, and the last
-# line counts them.
+# equivalence, the slice's views, the check of the 2.2 bench folder, the
+# function checks of both levels (bench, coverage and mutants), the early
+# sign-off of each level's constraints and taps, the reference model's
+# replay of two bench runs, the bench with each cancel held from its entry
+# edge and its bad inputs, the bench check's bad patches and the identity
+# mutants of 2.2. Every step runs, and the last line counts them.
 CI_JOBS  ?= 8
 CI_OUT   := build/signoff-ci
-CI_STEPS := ci-flow abstract-slice ci-function-top ci-function-slice \
+CI_STEPS := ci-flow abstract-slice check-bench ci-function-top ci-function-slice \
             ci-early-slice ci-early-top model-check model \
-            bench-entry xbar-cases ci-function-21
+            bench-entry xbar-cases bench-cases identity-mutants
 
 ci:
 	@passed=0; failed=0; missed=""; \
@@ -773,13 +663,10 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-function-top:
+ci-function-top: $(BENCH22)/checked
 	signoff run signoff/jacinth_mls.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/jacinth_mls
 
-ci-function-21: eco21-design
-	signoff run signoff/jacinth_mls_21.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/jacinth_mls_21
-
-ci-function-slice:
+ci-function-slice: $(BENCH22)/checked
 	signoff run signoff/mls_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/mls_slice
 
 ci-early-slice: build/mls_slice/placed.def
@@ -802,3 +689,39 @@ model:
 
 clean-layout:
 	rm -rf build/mls_slice/orfs build/jacinth_mls/orfs
+
+# =========================================================== power pictures
+# Power density of both levels from the sign-off power check, one colour
+# scale per level in mW/um2, so that two releases can be set side by side.
+# The top draws each slice from the slice's own run at its place and
+# orientation. POWER_RUN_*, POWER_BUILD, POWER_DIR and POWER_TAG draw
+# another release's runs and layouts.
+POWER_RUN_mls_slice      ?= build/signoff/mls_slice
+POWER_RUN_jacinth_mls    ?= build/signoff/jacinth_mls
+POWER_BUILD              ?= build
+POWER_DIR                ?= runs
+POWER_TAG                ?=
+POWER_LABEL              ?= $(patsubst -%,%,$(POWER_TAG))
+POWER_LEFS               := $(CELL_LEFS) $(foreach m,$(MACROS_mls_slice),$(KIT_LEF_DIR)/$(m).lef)
+POWER_STEP_mls_slice     := 1
+POWER_STEP_jacinth_mls   := 2
+POWER_SCALE_mls_slice    := 0.02
+POWER_SCALE_jacinth_mls  := 0.016
+POWER_PIXELS_mls_slice   := 6
+POWER_PIXELS_jacinth_mls := 4
+
+.PHONY: power-maps
+
+# No layout file is a prerequisite, because a DEF newer than its run would
+# start the layout again. The script compares every DEF and the slice LEF
+# with the copies that the runs recorded instead.
+power-maps:
+	$(PYTHON) scripts/power_map.py $(POWER_RUN_mls_slice) --def $(POWER_BUILD)/mls_slice/final.def \
+	  --lef $(POWER_LEFS) --limits signoff/mls_slice.limits.toml --step $(POWER_STEP_mls_slice) \
+	  --scale $(POWER_SCALE_mls_slice) --pixels $(POWER_PIXELS_mls_slice) --label '$(POWER_LABEL)' \
+	  --png $(POWER_DIR)/power-mls_slice$(POWER_TAG).png
+	$(PYTHON) scripts/power_map.py $(POWER_RUN_jacinth_mls) --def $(POWER_BUILD)/jacinth_mls/final.def \
+	  --lef $(POWER_LEFS) $(POWER_BUILD)/mls_slice/mls_slice.lef --limits signoff/jacinth_mls.limits.toml \
+	  --block mls_slice $(POWER_RUN_mls_slice) $(POWER_BUILD)/mls_slice/final.def signoff/mls_slice.limits.toml \
+	  --step $(POWER_STEP_jacinth_mls) --scale $(POWER_SCALE_jacinth_mls) --pixels $(POWER_PIXELS_jacinth_mls) \
+	  --label '$(POWER_LABEL)' --png $(POWER_DIR)/power-jacinth_mls$(POWER_TAG).png

@@ -43,8 +43,8 @@
   ],
   "bench": {
     "top": "jacinth_tb",
-    "files": ["tb/jacinth_tb_pkg.sv", "tb/jacinth_tb.sv"],
-    "inc": ["tb"],
+    "files": ["build/bench22/tb/jacinth_tb_pkg.sv", "build/bench22/tb/jacinth_tb.sv"],
+    "inc": ["build/bench22/tb"],
     "data": [],
     "seconds": 40,
     "plusargs": [
