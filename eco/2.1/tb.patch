@@ -11,4 +11,3 @@
  
    int      tap_state = TAP_RESET;
    bit      tap_watch = 0;
-Only in b/tb: jacinth_tb.sv.orig
