@@ -373,15 +373,20 @@ IDENTITY_MUTANTS     := $(sort $(basename $(notdir $(wildcard bench/2.2/mutants/
 IDENTITY_MUTANTS_DIR := build/identity-mutants
 IDENTITY_RUNS        := +test=resets +test=pressure,ready_edges +test=tap_bist,bist_faults
 
-identity-mutants: $(addprefix identity-mutant-,$(IDENTITY_MUTANTS))
+# The mutants are built side by side, MUTANT_JOBS at a time, each with the
+# simulator's own four build threads.
+MUTANT_JOBS ?= 3
+
+identity-mutants: identity-bench
 	@test -n "$(IDENTITY_MUTANTS)" || { echo "identity-mutants: no patches in bench/2.2/mutants/"; exit 1; }
+	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) IDENTITY_BENCH_PASSED=1 $(addprefix identity-mutant-,$(IDENTITY_MUTANTS))
 	@cat $(foreach mutant,$(IDENTITY_MUTANTS),$(IDENTITY_MUTANTS_DIR)/$(mutant)/verdict)
 	@! grep -h -v -E '^[^ ]+ +CAUGHT ' $(foreach mutant,$(IDENTITY_MUTANTS),$(IDENTITY_MUTANTS_DIR)/$(mutant)/verdict) > /dev/null
 
 identity-bench: $(BENCH22)/checked
 	$(MAKE) --no-print-directory bench BENCH_TB_DIR=$(BENCH22_TB)
 
-identity-mutant-%: bench/2.2/mutants/%.patch identity-bench
+identity-mutant-%: bench/2.2/mutants/%.patch $(if $(IDENTITY_BENCH_PASSED),,identity-bench)
 	@test -z "$(filter-out $(BENCH_RUNS),$(IDENTITY_RUNS))" \
 	  || { echo "identity-mutants: not runs of the bench: $(filter-out $(BENCH_RUNS),$(IDENTITY_RUNS))"; exit 1; }
 	rm -rf $(IDENTITY_MUTANTS_DIR)/$*
