@@ -10,20 +10,20 @@ jacinth_mls,bench_heavy_from_ns,4244
 jacinth_mls,bench_heavy_to_ns,15363
 jacinth_mls,bench_latency_cycles,11
 jacinth_mls,bench_throughput_permille,997
-jacinth_mls,cell_area_um2,8242.57
+jacinth_mls,cell_area_um2,8535.29
 jacinth_mls,core_area_um2,51308.8
 jacinth_mls,die_area_um2,51409.1
 jacinth_mls,dup_heavy_accept_share,0.890547
 jacinth_mls,excepted_endpoints,1306
 jacinth_mls,exceptions,25
-jacinth_mls,hold_slack_ns,0.009442
+jacinth_mls,hold_slack_ns,0.009097
 jacinth_mls,max_delays_ns,33.333
 jacinth_mls,period_ns,1.111
-jacinth_mls,power_mw,105.107
-jacinth_mls,setup_slack_ns,0.053504
-jacinth_mls,synth_cells,31431
-jacinth_mls,timed_endpoints,83763
-jacinth_mls,wire_length_um,602114
+jacinth_mls,power_mw,90.5062
+jacinth_mls,setup_slack_ns,0.073025
+jacinth_mls,synth_cells,31653
+jacinth_mls,timed_endpoints,83779
+jacinth_mls,wire_length_um,652397
 jacinth_mls_21,bench_backlog_cycles,5
 jacinth_mls_21,bench_dup_heavy_accept_permille,537
 jacinth_mls_21,bench_dup_heavy_bound_permille,603
@@ -84,18 +84,18 @@ mls_slice,bench_heavy_from_ns,4244
 mls_slice,bench_heavy_to_ns,15363
 mls_slice,bench_latency_cycles,11
 mls_slice,bench_throughput_permille,997
-mls_slice,cell_area_um2,3321.81
+mls_slice,cell_area_um2,3343.76
 mls_slice,core_area_um2,7338.52
 mls_slice,die_area_um2,7407.11
 mls_slice,excepted_endpoints,0
 mls_slice,exceptions,9
-mls_slice,hold_slack_ns,0.008002
+mls_slice,hold_slack_ns,0.008791
 mls_slice,period_ns,1.111
-mls_slice,power_mw,16.9933
-mls_slice,setup_slack_ns,0.058274
-mls_slice,synth_cells,14602
-mls_slice,timed_endpoints,42191
-mls_slice,wire_length_um,146736
+mls_slice,power_mw,14.3215
+mls_slice,setup_slack_ns,0.044283
+mls_slice,synth_cells,14631
+mls_slice,timed_endpoints,42199
+mls_slice,wire_length_um,149232
 mls_slice_21,bench_backlog_cycles,5
 mls_slice_21,bench_dup_heavy_accept_permille,537
 mls_slice_21,bench_dup_heavy_bound_permille,603
