@@ -368,6 +368,22 @@ the top. Layout frees the HB delay cells for hold repair, since nearly
 every scan link (QN to SI, with no logic between) misses hold at FF by a
 few picoseconds.
 
+10.1 Power plan of release 2.2
+------------------------------
+
+The power plan (Jacinth-MLS Specification, section 6.1) keeps the
+floorplan of release 2.0 at both levels: outline, macros and their places,
+pins and their order, the power grid and the spare cells. Its one measure
+adds a clock gate and a BUFx8 at each SRAM macro's clock pin, 12 of each
+in the block. Both are set at the macro's clock pin after the tree is
+built and legalized on the nearest free sites, and the gate's clock pin
+takes the tree net that clocks the macro with the registers within
+60 ps of slew. The gates' enables come from the logic beside the macro's
+enable pin, which the enable reached in 2.0 already, so no channel and no
+macro edge carries new wires. The static drop falls with the power, so
+the grid's margin grows (0.32% in the slice and 1.31% at the top, against
+0.40% and 1.65% in 2.0).
+
 11 Routing
 ==========
 

@@ -152,13 +152,14 @@ table.
 Level       Workload power          Drop, worst    Share Run
                                     rail
 =========== ======================= ============== ===== ========
-mls_slice   16.99 mW                0.40%          0.6%  rel20-01
-jacinth_mls 105.11 mW with slices   1.65%          1.8%  rel20-01
+mls_slice   14.32 mW                0.32%          0.6%  rel22-01
+jacinth_mls 90.51 mW with slices    1.31%          1.8%  rel22-01
 =========== ======================= ============== ===== ========
 
 Release 2.0's crossbar moves more words in that run (860 per link per
-1,000 cycles against 650), so the top draws 7.4 mW more than in release
-1.0 (97.67 mW, drop 1.31% VDD and 1.38% VSS). The drop summed over both
+1,000 cycles against 650), so 2.0 drew 105.11 mW (drop 1.65%), 7.4 mW more
+than release 1.0. Release 2.2 gates each SRAM macro's clock on its enable
+and draws 14.60 mW less than 2.0 (section 10). The drop summed over both
 levels at 1.25 times the workload is given by ``make check-ir`` in the
 release run (Jacinth-MLS Own Checks, section 13). The SoC's own grid and
 package drop come on top of these.
@@ -191,22 +192,23 @@ Constraints both        ``constraints/source/*.sdc``, the project's own files
 The resolved constraints give every budget as a number with the
 reference register that the sign-off's mean-arrival helper picked, and
 load in a plain timer session with the hand-off netlist and parasitics
-(``make check-handoff-sdc``, run on release 2.0's layouts in rel20-01). The project's own
+(``make check-handoff-sdc``, run on release 2.2's layouts in rel22-01). The project's own
 files source the sign-off command's helper and are kept for reference.
-The top's timing views are compared with the flat top on the worst path of
-every port group at SS and FF by ``make check-views`` (tolerance 5 ps). The
-views delivered with release 2.0 agree within 1.9 ps except on the ``fb``
-inputs' setup, where the SS view is 7.2 ps optimistic (465 ps of slack),
-because the layout tool's model writer left out the adders' way from carry to sum. The
-SoC should allow for that with those views. Views written again from the
-same layouts by the current flow carry that way and agree within 1.9 ps on
-every path, with no margin added (Jacinth-MLS Own Checks, section 13.1).
+The top's timing views are compared with the flat top at every port's
+worst setup and hold path, at SS and FF in both view modes, by ``make
+check-views`` (tolerance 5 ps; Jacinth-MLS Own Checks, section 13.2). The
+views delivered with release 2.0 fail that check at nine ``fb`` inputs,
+where the SS view is up to 7.2 ps optimistic on setup (``fb2_valid``, 465
+ps of slack), because the layout tool's model writer left out the adders'
+way from carry to sum. The SoC should allow for that with those views.
+Views written by the current flow carry that way, and those of release
+2.2 pass the check (section 10).
 
 8 Changes in Release 2.0
 ========================
 
 Release 2.0 changes the top's crossbar (Jacinth-MLS Interface, section
-4.5; Jacinth-MLS Releases, section 2). The slice's pins, outline and
+4.5; Jacinth-MLS Releases, section 3). The slice's pins, outline and
 acceptance rule are unchanged, and so are the block's ports, stream words
 and registers. What the SoC sees differently is given in the following
 table.
@@ -262,23 +264,57 @@ configuration read path and the TAP's data register). The top's views of
 2.1 are written by the current flow, which carries the adders' way from
 carry to sum (section 7).
 
-10 Open Items
+10 Changes in Release 2.2
+=========================
+
+Release 2.2 is a power-recovery revision of release 2.0 on new base
+layers, with the function of 2.0 (Jacinth-MLS Specification, section
+6.1). Each SRAM macro is clocked through a clock gate of its own, which
+opens only on edges at which the macro is enabled. The ID register reads
+0x4A4D0202 and IDCODE 0x34A4D001, so a driver reads minor release 2 and a
+tester version 3. The pins of both levels keep release 2.0's shapes and
+order, and the outline, the macros' places, the power grid and the bumps
+are 2.0's, so the SoC's floorplan and routes to the block stand. The
+timing views and parasitics are new, since both levels were laid out
+again. The port budgets and constraints are 2.0's. The figures that the
+SoC sees are given in the following table.
+
+=========================================== ================ ================ ==========
+Figure                                      Release 2.0      Release 2.2      Run
+=========================================== ================ ================ ==========
+ID, IDCODE                                  0x4A4D0100,      0x4A4D0202,      rel22-01
+                                            0x14A4D001       0x34A4D001
+Power, duplicate-heavy run, SS, one slice   16.99 mW         14.32 mW         rel22-01
+Power, the top with its slices              105.11 mW        90.51 mW         rel22-01
+Static drop, slice and top shares           0.40%, 1.65%     0.32%, 1.31%     rel22-01
+Worst setup slack, slice and top            +58.3, +53.5 ps  +44.3, +73.0 ps  rel22-01
+Worst hold slack, slice and top             +8.0, +9.4 ps    +8.8, +9.1 ps    rel22-01
+=========================================== ================ ================ ==========
+
+The top's timing views of 2.2 are checked port by port against the flat
+top at SS and FF in both view modes (Jacinth-MLS Own Checks, section
+13.2). After ``make signoff`` the hand-off views are under
+``build/handoff/`` as in 2.0 (section 7).
+
+11 Open Items
 =============
 
-The items that remain open in release 2.1 are given in the following
+The items that remain open in release 2.2 are given in the following
 table.
 
 ======================================================================== ============================================== ==================
 Item                                                                     Figure                                         Run
 ======================================================================== ============================================== ==================
-2.0's delivered top views optimistic on the fb inputs' setup             7.2 ps, tolerance 5 ps; cause found and the    rel20-01
-against the flat top                                                     views of 2.1 written without it
-Margin of the duplicate-heavy link use over its goal                     860 against 850 words per link per 1,000       rel20-01
+Flat top's hold at FF on the crossbar's output ports (own check)         -8.1 ps at out1_data[75]; the top's sign-off   rel22-01
+                                                                         gives the same path +41.8 ps
+2.2 netlists proved equal to the 2.2 RTL, not to 2.0's                   the gated macro clock pins differ from 2.0's   eq20-01
+                                                                         free clock, and macros are compared at pins
+Power measures of the plan not carried (inferred register clock gates,   up to 2.8 mW for the multipliers' isolation    prof20-01
+threshold recovery, isolation of the predictor's multipliers)
+Margin of the duplicate-heavy link use over its goal                     860 against 850 words per link per 1,000       rel22-01
                                                                          cycles
-Throughput margin, with the acceptance run dropping 75% of its           997 permille against 995                       rel20-01
+Throughput margin, with the acceptance run dropping 75% of its           997 permille against 995                       rel22-01
 descriptors
-Top mutants in control logic that no test answers, with reasons          17 of 20 control mutants caught                rel20-01
+Top mutants in control logic that no test answers, with reasons          17 of 20 control mutants caught                rel22-01
 SRAM timing views typical only                                           SRAM path figures are estimates                ..
-Cells against the earlier size estimate                                  89,839 synthesized cells in all levels         rel20-01
-                                                                         (4 x 14,602 + 31,431), about 104,000 estimated
 ======================================================================== ============================================== ==================

@@ -61,3 +61,34 @@ gates for 151 bits in the slice and 164 gates for 1,027 bits at the top,
 84 of which kept their multiplexer. Every inferred gate took ``scan_en`` on
 its test enable. The trial was not laid out (Jacinth-MLS Specification,
 section 6.1).
+
+3 Sign-off of a05
+=================
+
+a05 is the layout of release 2.2. Both levels passed the whole sign-off
+with ``--record`` (so-dev-slice-2.2 and so-dev-top-2.2), and the release
+run rel22-01 rebuilt it from a clean clone (run record Release 2.2). The
+slack that the change traded, and the worst paths after it, are given in
+the following table (SS for setup, FF for hold, 5% OCV).
+
+=========== ===== ========== ========== ===============================================================
+Level       Check 2.0        2.2        Worst path in 2.2
+=========== ===== ========== ========== ===============================================================
+mls_slice   setup +58.3 ps   +44.3 ps   ``f_length[0]`` to ``u_predict.m1_low[82]``, the predictor's
+                                        first multiplier stage (2.0: ``f_cost[49]`` to
+                                        ``u_predict.m1_high[79]``)
+mls_slice   hold  +8.0 ps    +8.8 ps    scan link ``u_predict.m2_flow[2]`` to ``u_predict.a_handle[8]/SI``
+                                        at FF
+jacinth_mls setup +53.5 ps   +73.0 ps   ``u_tracker.g_bank[2].u_bank.update_ahead_base[0]`` to the
+                                        bank macro's ``wd_in[14]`` (2.0: bank 1's read data to its
+                                        own write data)
+jacinth_mls hold  +9.4 ps    +9.1 ps    scan link inside crossbar queue 3's entry 1
+=========== ===== ========== ========== ===============================================================
+
+The slice's worst path is not an SRAM path, and the predictor's first
+multiplier stage was the worst path of 2.0 as well. No gate or macro
+lies on it, and its 14 ps were lost in the new placement. At the top, 2.0's worst
+path, a bank's read data to its own write data, is no longer the worst.
+The top grew by 293 um2 of cells and 8% of wire (652,397 um against
+602,114), with 0.24 mW more in its clock tree and 0.18 mW more SLVT
+leakage. The cause of the growth was not traced.

@@ -85,3 +85,19 @@ so-rec-21,both,sign-off record,53.5,0.0,9.4,,,8242.6,31728,mls_slice_21 whole ru
 bad-gatesim-21,jacinth_mls,gatesim,,,,,,,,2.1 configuration pointed at the 2.0 netlists (build/eco21/bad): gatesim 0 of 24 passed (ID read 0x4a4d0100 expected 0x4a4d0201; IDCODE 0x14a4d001 expected 0x24a4d001)
 rel21-01,both,release make signoff-21,53.5,0.0,9.4,0,0,8242.6,31728,clean clone of ded3b41 at /work/rel21: make signoff-21 74 min 14 s at -j 12; 2.0 rebuilt bit for bit; ECO layout equal to eco21-04; SIGNOFF PASS mls_slice_21 (30 passed) and jacinth_mls_21 (31 passed; lock PASS; record 25 and 27 of 27; frozen 0/0/0/0, 30 rerouted); own checks 10 of 10 (views 1.9 ps); exit 0
 ci-steps-21,both,CI,,,,,,,,the three new CI steps on a clean clone of ded3b41 with CI_JOBS 3: bench-entry, xbar-cases and ci-function-21 passed (whole .ci/run not timed)
+prof20-01,both,sign-off power,,,,,,,,power check alone on the 2.0 layouts rebuilt bit for bit: 16.99 mW slice and 105.11 mW top; SRAM clock pins 29.03 mW of the top's figure; record runs/power-2.0.rst
+a01,mls_slice,clock tree,,,,,,,,RTL with the SRAM clock gates and macro pins held as in 2.0: no register leaf below the gated macro clock (FLW-0941)
+a01b,mls_slice,route,,,,,,,,gate clock pin held and hung on the tree: slack passes; slew 370 ps at u_policy's gate output (320 limit)
+a02,mls_slice,route,,,,,,,,BUFx8 at each macro clock pin: u_policy gate delay 119 ps with the gate 31 um from its macro
+a03,both,route,43.2,,6.6,,,,,gate moved to its macro's clock pin: slice slack electrical clocks pass (+116.4/+6.8 ps) 14.30 mW; top slack passes but bank 3's gate slew 356 ps
+a04,both,route,73.9,,7.6,,,,,gate on the best tree net within 60 ps of slew: slack and electrical pass at both levels; slice whole sign-off failed routing and drc on 7 M4 faults by the packed scan-out pins
+cg-01,both,synthesis,,,,,,,,clock gates inferred for registers with an enable (ICGx1 freed): 26 gates for 151 bits in the slice and 164 for 1027 bits at the top (84 keep a multiplexer); not laid out
+a05,both,route,73.0,0.0,9.1,0,0,8535.3,31653,pins of both levels on their 2.0 shapes from the pin plan: slice routes clean; both levels pass the whole sign-off (so-dev-slice-2.2 and so-dev-top-2.2)
+so-dev-slice-2.2,mls_slice,sign-off,44.3,0.0,8.8,,0,3343.8,14631,whole run with --record on a05: SIGNOFF PASS 28 checks; 14.32 mW against goal 15.29; IR 0.32%; 12 min 6 s at -j 10 beside other runs
+so-dev-top-2.2,jacinth_mls,sign-off,73.0,0.0,9.1,,0,8535.3,31653,whole run with --record on a05: SIGNOFF PASS 29 checks; 90.51 mW against goal 94.60; IR 1.31%; goals 7 of 7; 30 min 15 s at -j 12
+views22-2.0,jacinth_mls,own check,,,,,,,,per-port check-views on release 2.0's delivered views: FAIL at nine fb inputs' setup at SS up to +7.2 ps (fb2_valid)
+views22-fixed,jacinth_mls,own check,,,,,,,,per-port check-views on 2.0's layout with views carrying the carry-to-sum arcs: PASS within 3.8 ps
+tbpatch21-01,both,bench build,,,,,,,,eco/2.1/tb.patch without its stray line applied to tb/ of ded3b41: the four bench files equal byte for byte to those of the released patch
+eq20-01,mls_slice,equivalence,,,,,,,,2.2 slice netlist against 2.0's RTL with the 2.2 identity: NOT-EQUIVALENT; first difference u_cost.u_macro.clk (the gated macro clock)
+bench22-01,both,bench,,,,,,,,2.2 bench: check-bench PASS; bench-cases 6 of 6 caught; identity-mutants 7 of 7 caught; make bench 12 of 12 runs with 2.0's FIGURE lines
+flat22-01,jacinth_mls,own check probe,,,,,,,,flat func FF session with a probe of mean clock arrivals: 2.2 top registers 248.8 ps slices' registers 272.8 ps output registers 231.3 ps slice clock pins 132.2 to 163.4 ps; on the 2.0 layout 247.2 239.0 225.0 and 98.1 to 134.9 ps
