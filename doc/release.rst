@@ -6,10 +6,120 @@
 Jacinth-MLS Releases
 =========================
 
-1 Release 2.1
+1 Release 2.2
 =============
 
 1.1 Change
+----------
+
+Release 2.2 is a power-recovery revision of release 2.0 on new base
+layers, with the function of 2.0. Each SRAM wrapper holds a clock gate in
+front of its macro, opened by the collar's macro enable and by ``scan_en``,
+so a macro's clock pin takes an edge only where the macro reads or writes
+(Jacinth-MLS Specification, section 6.1). The ID register reads 0x4A4D0202
+and IDCODE reads 0x34A4D001 (Jacinth-MLS Interface, section 5.4). Every
+other RTL line is 2.0's. The outline, the macros and their places, the pins
+and their order, the power grid and the spare cells are 2.0's at both
+levels. The flow hangs each gate at its macro's clock pin behind a buffer,
+on the tree net that clocks the macro with the registers (Jacinth-MLS Clock
+Trees, section 1), and places every pin on its 2.0 shape (Jacinth-MLS
+Floorplan and Scan Plan, section 3).
+
+1.2 Reason
+----------
+
+Release 2.0 draws 105.11 mW in the sustained duplicate-heavy run at SS,
+7.6% more than release 1.0. Its profile (run record prof20-01: Power
+Profile of Release 2.0) showed that the 12 SRAM macros' clock pins take
+29.03 mW, charged at every edge, while the macros are enabled on 54 to 59%
+of the edges. The plan weighed four measures against that profile and
+carried the one that reaches the 10% aimed at with the fewest cells and
+no change of function.
+
+1.3 Saving by measure
+---------------------
+
+The estimate and the figure of the sign-off's power check are given in
+the following table, against release 2.0 (rel20-01).
+
+===================== ============ ============ ============ ============
+Level                 2.0          Estimate     2.2          Saving
+===================== ============ ============ ============ ============
+mls_slice             16.99 mW     14.76 mW     14.32 mW     2.67 mW, 15.7%
+jacinth_mls           105.11 mW    92.14 mW     90.51 mW     14.60 mW, 13.9%
+===================== ============ ============ ============ ============
+
+The saving exceeds the estimate because a macro's read port now holds its
+word on an idle edge, where 2.0's read port changed, so the logic that
+reads it toggles less (the slice's combinational group fell by 0.18 mW).
+The macro group fell by 2.31 mW in the slice and, at the top, by 4.12 mW in
+the four tracker banks. The top's clock tree grew by 0.24 mW and its SLVT
+leakage by 0.18 mW in the new layout (run record Release 2.2 Layouts).
+
+1.4 Sign-off
+------------
+
+Release 2.2 was signed off by one ``make signoff`` in a clean clone of
+commit ``c127313`` beside the locked limits and the locked bench (release
+run rel22-01, 80 min 40 s). Both levels passed the sign-off with
+``lock``, ``record`` and the power goals compared. The run ended with exit
+status 2, because one own check, ``check-flat-timing``, failed after both
+sign-off runs (run record rel22-01, section 3). The verdicts and figures
+are given in the following table.
+
+=================== ============================ ============================
+Item                mls_slice                    jacinth_mls
+=================== ============================ ============================
+Verdict             SIGNOFF PASS, 29 checks      SIGNOFF PASS, 30 checks
+Power goal          14.32 mW, at most 15.29      90.51 mW, at most 94.60
+Static drop         0.32% of 0.6%                1.31% of 1.8%; 1.97% VDD and
+                                                 2.04% VSS of 3% summed at
+                                                 1.25x
+Setup, hold         +44.3 ps, +8.8 ps            +73.0 ps, +9.1 ps
+Flat top            ..                           setup +44.0 ps, hold -8.1 ps
+                                                 at FF on ``out1_data[75]``
+Function            every FIGURE line of the     the same; ID 0x4A4D0202 and
+                    locked bench equals 2.0's    IDCODE 0x34A4D001 read on the
+                                                 final netlist
+Own checks          ..                           10 of 11 pass (views within
+                                                 3.1 ps per port, hand-off
+                                                 constraints within 1 ps)
+=================== ============================ ============================
+
+1.5 What the SoC sees
+---------------------
+
+The ID register reads 0x4A4D0202 and IDCODE 0x34A4D001. The block draws
+90.51 mW with its slices in the duplicate-heavy run at SS, and the static
+drop is 0.32% in each slice and 1.31% at the top. The pins, the outline and
+the power grid are 2.0's, and the timing views are new, checked port by
+port against the flat top (Jacinth-MLS Integration Notes, section 10).
+
+1.6 Open items
+--------------
+
+The items that remain open are given in the following table.
+
+====================================================== ================================================
+Item                                                   Note
+====================================================== ================================================
+Flat top's hold at FF on the output ports              -8.1 ps in ``check-flat-timing`` against
+                                                       +41.8 ps in the top's sign-off
+Equivalence with 2.0's RTL                             fails at the gated macro clock pins (eq20-01);
+                                                       the 2.2 netlists are proved equal to 2.2's RTL
+Power measures P2 to P4 of the plan                    not carried; P4 estimated at up to 2.8 mW
+Exact cancel-wait check on the RTL only                needs a probe of the tracker's queue writes
+Duplicate-heavy link use                               860 against 850, as in 2.0
+Throughput margin                                      997 against 995 permille, as in 2.0
+Three top control mutants                              standing with written reasons
+SRAM timing views                                      typical only
+====================================================== ================================================
+
+
+2 Release 2.1
+=============
+
+2.1 Change
 ----------
 
 Release 2.1 is a metal-only revision of release 2.0. Its only functional
@@ -20,7 +130,7 @@ and the clock tree. The change is made on the routed 2.0 top with spare
 cells that 2.0 placed, three XOR2x1 gates and two tie cells of four spare
 groups, by ``make eco21`` (run record eco21).
 
-1.2 Reason
+2.2 Reason
 ----------
 
 Release 2.0 reads the same ID and IDCODE as 1.0 and 1.1, although its
@@ -30,7 +140,7 @@ driver nor the production test program could tell the parts apart, so a
 driver could not choose the right cancel handling and a tester could not
 bin the parts.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 Release 2.1 was signed off by one ``make signoff-21`` in a clean clone of
@@ -57,7 +167,7 @@ Own checks          ..                           10 of 10 pass, views within
 =================== ============================ ============================
 
 
-1.4 What the SoC sees
+2.4 What the SoC sees
 ---------------------
 
 The ID register reads 0x4A4D0201 and IDCODE reads 0x24A4D001. Every other
@@ -67,7 +177,7 @@ top's timing views of 2.1 are written with the adders' carry-to-sum arcs,
 so the 7.2 ps by which 2.0's delivered SS view was optimistic on the
 ``fb`` inputs' setup is gone (Jacinth-MLS Own Checks, section 13.1).
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The items that remain open are given in the following table.
@@ -86,10 +196,10 @@ SRAM timing views                                      typical only
 ====================================================== ================================================
 
 
-2 Release 2.0
+3 Release 2.0
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 2.0 is the next tape-out revision of the block, built from RTL at
@@ -110,7 +220,7 @@ candidates as the smallest that clears 850 words per link with margin
 Review, V1 to V9) and modelled in Murphi (Jacinth-MLS Protocol Models,
 section 4) before the RTL was taken.
 
-2.2 Reason
+3.2 Reason
 ----------
 
 Releases 1.0 and 1.1 carried a word on each link in only 650 of 1,000
@@ -138,7 +248,7 @@ and a backlog of 5 cycles. In ``dup_skew``, with unequal link costs, the
 cheaper link still carries the most words (948, 875, 804 and 756 per 1,000
 cycles from the cheapest).
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 Release 2.0 is commit ``4558421``. Its release run ``rel20-01`` was one
@@ -165,7 +275,7 @@ Own checks          10 of 11 pass; check-views   (both levels)
                     misses by 2.2 ps
 =================== ============================ ============================
 
-2.4 Boundary of the slice
+3.4 Boundary of the slice
 -------------------------
 
 The slice's pins, pin order, outline and LEF abstract keep release 1.0's
@@ -174,7 +284,7 @@ finishes at the top and the top still releases at most one decision of a
 slice at an edge, so ``dec_release`` means what it meant. Inside the slice
 only the tie order and the signature's fold changed.
 
-2.5 What the SoC sees
+3.5 What the SoC sees
 ---------------------
 
 The block's ports, stream words and registers are unchanged. The SoC sees
@@ -195,7 +305,7 @@ section 8.
 * The fault-free BIST signature is 0x86BD (0x68B1 in releases 1.x), and an
   address-decoder fault now changes it.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 The items that stay open are given in the following table.
@@ -215,10 +325,10 @@ Top's timing view against the flat top                 7.2 ps optimistic on the 
                                                        against 5 ps; cause not established
 ====================================================== ================================================
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.1 is a functional ECO of release 1.0 in the slice. Links with
@@ -239,7 +349,7 @@ into a copy of the routed database, the new cells are placed with every
 released cell held, then repair, incremental routing, fill and GDS follow.
 One ECO layout serves all four placements.
 
-3.2 Reason
+4.2 Reason
 ----------
 
 Release 1.0 carried a word on each link in only 650 of 1,000 cycles of the
@@ -272,7 +382,7 @@ tie, and every descriptor once all backlogs saturate, to link 0. The target
 of 850 words per link and 85% of the bound stays missed after three
 attempts and needs queues by link at the top.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 Release 1.1 is commit ``7bce5f2``. Its release run ``rel11-01`` was one
@@ -302,7 +412,7 @@ OPEN verdict, and every other check of the top passed. The hand-off's
 resolved constraints are release 1.0's, and their check was not run on
 the ECO layouts.
 
-3.4 ECO figures
+4.4 ECO figures
 ---------------
 
 The sign-off's comparison of the ECO slice with the routed 1.0 slice is
@@ -326,7 +436,7 @@ moved cells come from setup repair of the new cones, which started 158 ps
 short before the new cells were buffered. The top's [frozen] table holds
 its ports, netlist, placement, clock tree, pins and outline unchanged.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The items that stay open are given in the following table.
@@ -345,10 +455,10 @@ Top mutants in control logic that no test answers      3 of 20 (99, 100, 107), r
 SRAM timing views typical only                         SRAM path figures are estimates
 ====================================================== ================================================
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Delivered
+5.1 Delivered
 -------------
 
 Release 1.0 is commit ``b192f75``. ``make all`` builds every view from a
@@ -373,7 +483,7 @@ bist at SS, TT and FF, with the project's own files under
 document, the BIST and TAP simulation results are run bist-handoff, and the
 integration notes are the Jacinth-MLS Integration Notes.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Release 1.0 is commit ``b192f75``. Its release run
@@ -399,7 +509,7 @@ Power               16.19 mW                97.67 mW
 Die                 127.008 x 58.32 um      185.76 x 276.75 um
 =================== ======================= =======================
 
-4.3 Open items
+5.3 Open items
 --------------
 
 The items that stay open are given in the following table.

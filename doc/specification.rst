@@ -428,6 +428,11 @@ leakage, 4.3 mW or 4.1% of the top's figure with its slices at SS, and
 flops and clock cells stay LVT. P4 needs an RTL change beyond gating, which this release does not
 allow. P2 to P4 are left for a later release.
 
+Release 2.2 measured 14.32 mW in each slice and 90.51 mW at the top with
+its slices (release run rel22-01), 15.7% and 13.9% below release 2.0. The
+saving exceeds the estimate of P1 because a macro's read port holds its
+word on an idle edge, so the logic behind it toggles less.
+
 7 Sign-off levels
 =================
 
