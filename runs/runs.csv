@@ -102,3 +102,4 @@ eq20-01,mls_slice,equivalence,,,,,,,,2.2 slice netlist against 2.0's RTL with th
 bench22-01,both,bench,,,,,,,,2.2 bench: check-bench PASS; bench-cases 6 of 6 caught; identity-mutants 7 of 7 caught; make bench 12 of 12 runs with 2.0's FIGURE lines
 flat22-01,jacinth_mls,own check probe,,,,,,,,flat func FF session with a probe of mean clock arrivals: 2.2 top registers 248.8 ps slices' registers 272.8 ps output registers 231.3 ps slice clock pins 132.2 to 163.4 ps; on the 2.0 layout 247.2 239.0 225.0 and 98.1 to 134.9 ps
 rel22-01,both,release make signoff,73.0,0.0,9.1,0,0,8535.3,31653,clean clone of c127313 at /work/rel22: make signoff 80 min 40 s at -j 12; layouts equal to a05 bit for bit; SIGNOFF PASS mls_slice (29 passed) and jacinth_mls (30 passed; lock PASS; record 25 and 27 of 27; goals 7 of 7 incl. power 90.51 mW against 94.60); own checks 10 of 11 (check-flat-timing hold -8.1 ps at FF on out1_data[75]; views 3.1 ps; handoff SDC within 1 ps); exit 2
+ci-time-22,both,CI,,,,,,,,.ci/run on a clean clone of 6cc5771 with an empty HOME on an idle machine (CI_JOBS 8): 13 of 13 steps passed in 101 min 28 s; identity mutants 7 of 7 caught

@@ -8,115 +8,134 @@ ASAP7 at 900 MHz as a top level `jacinth_mls` holding four placements of the
 hardened slice partition `mls_slice`, with 12 SRAM macros, full scan, March
 memory BIST and an IEEE 1149.1 TAP.
 
-<img src="runs/jacinth_mls-2.1.png" width="240" alt="Routed jacinth_mls of release 2.1 (run eco21-04, equal to release run rel21-01): release 2.0's layout with the identity rewired on spare cells; four slices stacked on the west, the top's column on the east">
+<img src="runs/jacinth_mls.png" width="240" alt="Routed jacinth_mls of release 2.2 (release run rel22-01): four slices stacked on the west, the top's column on the east"> <img src="runs/power-jacinth_mls.png" width="240" alt="Power density of jacinth_mls in release 2.2 on the duplicate-heavy run at SS (rel22-01), 0 to 0.016 mW/um2; the SRAM macros are the brightest areas">
 
 ## Releases
 
 | Release | Commit | What it is | Release run | Reproduce |
 |---|---|---|---|---|
+| 2.2 | `c127313` | power recovery of 2.0 on new base layers: a clock gate in front of each SRAM macro; ID 0x4A4D0202, IDCODE 0x34A4D001; pins, outline, macros, grid and spare cells of 2.0 | `rel22-01` | `git checkout c127313 && make signoff` |
 | 2.1 | `ded3b41` | 2.0 with a metal-only ECO of the routed top: ID reads 0x4A4D0201 and IDCODE 0x24A4D001; base layers, slice and clock tree are 2.0's | `rel21-01` | `git checkout ded3b41 && make signoff-21` |
 | 2.0 | `4558421` | a crossbar that serves each link on its own, both levels rebuilt from RTL; RTL frozen at `52e482b` | `rel20-01` | `git checkout 4558421 && make signoff` |
 | 1.1 | `7bce5f2` | 1.0 with a functional ECO of the slice: ties of the link ranking follow the descriptor's tie order | `rel11-01` | `git checkout 7bce5f2 && make signoff-eco` |
 | 1.0 | `b192f75` | first sign-off; RTL frozen at `4c9bef6` | `rel-03` | `git checkout b192f75 && make signoff` |
 
-`make signoff` on main builds and signs off release 2.0 from RTL, since
-2.1's base layers are 2.0's; `make signoff-21` rebuilds 2.0 from RTL, checks
-that its netlists and DEFs are the released ones bit for bit, makes the
-metal-only ECO and signs off both levels in their 2.1 configurations
-(`signoff/*_21.toml`, written by `scripts/eco21_config.py`). Release 1.1's
-ECO patches, attempts and configurations live at its commit; main keeps the
+`make signoff` on main builds and signs off release 2.2 from RTL. Release
+2.1's make rules and sign-off configurations stay at its commit, since its
+identity patch applies to 2.0's RTL only; its bench patch
+`eco/2.1/tb.patch` has lost a stray line that `patch` never read, and the
+bench it builds is byte for byte the released one (run tbpatch21-01).
+Release 1.1's ECO patches live at its commit; main keeps the
 functional-ECO rules that serve any later ECO (`make eco` with `ECO_PATCH`
-and `ECO_REGISTERS`), and release 2.1's identity patch is `eco/2.1/`.
+and `ECO_REGISTERS`).
 
-### RTL freeze of 2.0
+### RTL of 2.2
 
-The RTL frozen for release 1.0 at `4c9bef6` was reopened for release 2.0
-because of the run record Duplicate-heavy link use (`runs/dup-heavy.rst`,
-cls-01 to cls-05): the 1.x crossbar grants only the head of each slice's
-FIFO, which caps the sustained duplicate-heavy traffic near 667 words per
-link per 1,000 cycles, so no ECO could reach 850. The 2.0 RTL is frozen at
-commit `52e482b`, declared after its first full pass: both levels built from
-it to GDS and signed off with SIGNOFF PASS (runs `signoff-slice-2.0` and
-`signoff-top-2.0` in `runs/runs.csv`). Later commits change the testbench,
-the layout scripts and the documents only.
+The 2.0 RTL frozen at `52e482b` was reopened for release 2.2 only for the
+power measure of the power plan (specification section 6.1): each SRAM
+wrapper (`rtl/mls_sram_*.sv`) holds a clock gate in front of its macro,
+opened by the collar's macro enable and by `scan_en`, and the identity in
+`rtl/mls_pkg.sv`. Every other RTL line is 2.0's. The testbench `tb/` and the
+simulation models `sim/` are locked at release 2.0's content; the 2.2 bench
+is `tb/` with `bench/2.2/tb.patch` (the expected ID and IDCODE), built and
+checked against `tb/` by `make check-bench` before any run.
 
 ## Targets and results
 
-The 2.1 figures come from the release run `rel21-01` (`runs/release-2.1.rst`,
-one `make signoff-21` in a clean clone of `ded3b41` beside the locked
-limits), the 2.0 figures from `rel20-01` (`runs/release-2.0.rst`), the 1.1
-figures from `rel11-01` and the 1.0 figures from `rel-03`. The slice of 2.1
-is 2.0's. Slack is at SS with 5% OCV unless stated; the SRAM views are
-typical only, so SRAM paths are estimates.
+The 2.2 figures come from the release run `rel22-01` (`runs/release-2.2.rst`,
+one `make signoff` in a clean clone of `c127313` beside the locked limits,
+80 min 40 s; it ended with exit status 2 on the failed own check below)
+and the 2.0 figures from `rel20-01` (`runs/release-2.0.rst`); release 2.1
+is 2.0 with another identity (`runs/release-2.1.rst`), and the 1.x figures
+are in `runs/release-1.0.rst` and `runs/release-1.1.rst`. Slack is at SS
+with 5% OCV unless stated; the SRAM views are typical only, so SRAM paths
+are estimates.
 
-| Target | Limit | mls_slice 2.1 and 2.0 | jacinth_mls 2.1 | jacinth_mls 2.0 | jacinth_mls 1.1 | jacinth_mls 1.0 |
-|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (30 checks in 2.1, lock compared) | PASS (31 checks, lock compared) | PASS (29 checks) | OPEN: 29 passed, levels open | PASS (30 checks) |
-| Base layers (`frozen`): cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (netlist) | 0, 0, 0, 0; 30 nets rerouted | | | |
-| Identity: ID, IDCODE | | 0x4A4D0100, 0x14A4D001 in 2.0 | 0x4A4D0201, 0x24A4D001 | 0x4A4D0100, 0x14A4D001 | same | same |
-| Setup slack, func/capture/bist (1.111 ns) | >= 0 | +58.3 ps | +53.5 ps | +53.5 ps | +52.9 ps | +52.9 ps |
-| Hold slack, every mode and corner | >= 0 | +8.0 ps | +9.4 ps | +9.4 ps | +7.9 ps | +7.9 ps |
-| Die area (goal) | 7,408 / 51,410 um2 | 7,407 | 51,409 | 51,409 | 51,409 | 51,409 |
-| `dup_heavy` words per link per 1,000 cycles (goal) | >= 850 | 860 | 860 | 860 | 649 | 650 |
-| `dup_heavy` acceptance, share of 1000 / (1 + d + c) (goal) | >= 85% | 89.1% (537 of 603) | 89.1% | 89.1% | 65.0% | 65.1% |
-| Throughput, acceptance run `workload` | >= 995 permille | 997 | 997 | 997 | 997 | 997 |
-| Latency, west to east | <= 11 cycles | 11 | 11 | 11 | 11 | 11 |
-| Backlog seen by every slice | <= 6 cycles | 5 | 5 | 5 | 5 | 5 |
-| Power, sustained duplicate-heavy run, SS | | 16.99 mW | 105.11 mW with the slices | 105.11 mW | 97.94 mW | 97.67 mW |
-| Static IR drop at that workload (shares of 3%) | 0.6% slice, 1.8% top | 0.40% | 1.65% | 1.65% | 1.38% | 1.38% |
-| Cells synthesized, own logic (planned 22,000 / 16,000) | 44,000 / 32,000 | 14,602 | 31,728 (patched RTL's reference) | 31,431 | 25,612 | 25,612 |
-| Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants caught, all and control | 26/30, 14/20 | 30/30, 20/20 | 30/30, 17/20 | 30/30, 17/20 | 30/30, 17/20 | 30/30, 17/20 |
-| Hand mutants (crossbar and tie order; 2.1 identity) | all caught | 21 of 21 | 5 of 5 | | | |
-| Own checks (`make checks`) | all pass | 10 of 10 on the 2.1 top (views within 1.9 ps) | (both levels) | 10 of 11 (`check-views` 7.2 ps) | 10 of 10 | 11 of 11 |
+| Target | Limit | mls_slice 2.2 | jacinth_mls 2.2 | mls_slice 2.0 | jacinth_mls 2.0 |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS (29 checks, lock and record compared) | PASS (30 checks, lock and record compared) | PASS (28) | PASS (29) |
+| Power, sustained duplicate-heavy run, SS (goal) | 15.29 / 94.60 mW | 14.32 mW (-15.7%) | 90.51 mW with the slices (-13.9%) | 16.99 mW | 105.11 mW |
+| Static IR drop at that workload (shares of 3%) | 0.6% slice, 1.8% top | 0.32% | 1.31% | 0.40% | 1.65% |
+| Identity: ID, IDCODE | | .. | 0x4A4D0202, 0x34A4D001 | .. | 0x4A4D0100, 0x14A4D001 |
+| Setup slack, every mode, SS | >= 0 | +44.3 ps | +73.0 ps | +58.3 ps | +53.5 ps |
+| Hold slack, every mode and corner | >= 0 | +8.8 ps | +9.1 ps | +8.0 ps | +9.4 ps |
+| Die area (goal) | 7,408 / 51,410 um2 | 7,407 | 51,409 | 7,407 | 51,409 |
+| `dup_heavy` words per link per 1,000 cycles (goal) | >= 850 | 860 | 860 | 860 | 860 |
+| `dup_heavy` acceptance, share of 1000 / (1 + d + c) (goal) | >= 85% | 89.1% (537 of 603) | 89.1% | 89.1% | 89.1% |
+| Throughput, acceptance run `workload` | >= 995 permille | 997 | 997 | 997 | 997 |
+| Latency, west to east | <= 11 cycles | 11 | 11 | 11 | 11 |
+| Backlog seen by every slice | <= 6 cycles | 5 | 5 | 5 | 5 |
+| Cells synthesized, own logic (planned 22,000 / 16,000) | 44,000 / 32,000 | 14,631 | 31,653 | 14,602 | 31,431 |
+| Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants caught, all and control | 26/30, 14/20 | 30/30, 20/20 | 30/30, 17/20 | 30/30, 20/20 | 30/30, 17/20 |
+| Identity mutants of 2.2, bad bench patches | all caught | | 7 of 7, 6 of 6 | | |
+| Own checks (`make checks`) | all pass | 10 of 11: `check-flat-timing` misses hold by 8.1 ps at FF on `out1_data[75]`; views within 3.1 ps per port | (both levels) | 10 of 11 (`check-views` 7.2 ps) | |
 
-The `dup_heavy` link-cycles of 2.0 split into copies 684, cancels 176,
-nothing buffered for the link 32 and copies waiting only beyond the
-look-ahead 107 permille, against 1.0's 520 copies, 129 cancels and 349 idle
-(`runs/dup-heavy.rst`, section 6).
+Every bench FIGURE line of 2.2 equals 2.0's. The power goals are the
+sign-off configurations' `[[goal]]` on `power_mw`, 10% below `rel20-01`.
 
 ## Status
 
 Closed:
 
+- Release 2.2 (`runs/release-2.2.rst`, `runs/power-2.0.rst`,
+  `runs/layout-2.2.rst`): the profile of 2.0 (prof20-01) showed 29 mW of the
+  top's 105.11 mW in the SRAM macros' clock pins, charged at every edge while
+  the macros are enabled 54 to 59% of the time; the power plan
+  (specification section 6.1) weighed four measures and carried the SRAM
+  clock gate. Both levels sign off with the locked limits and the locked
+  bench unchanged, 14.32 mW per slice and 90.51 mW at the top against goals
+  of 15.29 and 94.60 mW. The pins of both levels keep 2.0's shapes.
+- The views check compares every port's worst setup and hold path at each
+  mode and corner (`doc/checks.rst`, section 13.2); it fails on release
+  2.0's views at nine `fb` inputs (up to +7.2 ps, views22-2.0) and passes
+  on 2.2's within 3.1 ps (rel22-01).
+- Release 2.2 reads ID 0x4A4D0202 and IDCODE 0x34A4D001 on its final
+  netlists, and the seven identity mutants and six bad bench patches are
+  all caught (`make identity-mutants`, `make bench-cases`, in CI).
+- `check-handoff-sdc` ran in the 2.2 release run on the 2.2 layouts and
+  passed (12 modes and corners of each level within 1 ps of the sign-off).
 - Release 2.1 (`runs/eco-2.1.rst`, `runs/release-2.1.rst`): the identity of
-  each release is specified (interface section 5.4), 2.1 reads ID 0x4A4D0201
-  and IDCODE 0x24A4D001, and the change is made on the routed 2.0 top by
-  metal alone, with three spare XOR gates and two spare tie cells of four
-  groups near the configuration read path and the TAP's data register. The
-  sign-off's `frozen` check reads 0 cells added, removed, resized and moved
-  at both levels (30 nets rerouted at the top); the netlist is proved equal
-  to the patched RTL's synthesis. The 2.1 bench passes on the patched RTL
-  and on the final netlists, fails all 12 runs on 2.0's RTL and on 2.0's
-  netlists, and catches the five identity mutants (`make eco21-mutants`).
-- The views check's 7.2 ps on 2.0 was traced to the view writer dropping
-  the adders' carry-to-sum arc (FAx1, HAxp5); the top's views now carry it
-  and agree with the flat top within 1.9 ps (`doc/checks.rst`, section
-  13.1).
-- Each cancel is now held to the interface's bound from its own entry edge
-  (`make bench-entry`, in CI); 2.0's RTL passes all 12 runs, and the bad
-  input `tests/cases/xbar/cancel_delay.patch` fails all 12 (`make
-  xbar-cases`).
+  each release is specified (interface section 5.4) and 2.1 was made on the
+  routed 2.0 top by metal alone.
 - Release 2.0: the crossbar was chosen with the extended rate model
   (specification section 4.4), specified (interface section 4.5), reviewed
   (`doc/design_review.rst`, V1 to V9, each with its test), modelled in
-  Murphi (`make model`, in CI), and built from RTL at both levels. Both
-  levels sign off with the locked limits unchanged and the duplicate-heavy
-  goals in the top's configuration met (860 words per link, 89.1% of the
-  bound).
-- Releases 2.0, 1.1 and 1.0 stay rebuildable from their commits (table
-  above).
+  Murphi (`make model`, in CI), and built from RTL at both levels.
+- Releases 2.1, 2.0, 1.1 and 1.0 stay rebuildable from their commits
+  (table above).
 
 Open:
 
+- The flat top misses hold at FF by 8.1 ps on the crossbar's output ports
+  (`out1_data[75]`, `out0_data[87]` and their neighbours) in
+  `check-flat-timing`, where the top's own sign-off gives the same path
+  +41.8 ps. The flat budgets count from the register nearest the mean clock
+  arrival over every register of the block, two thirds of them in the
+  slices. In the 2.2 top the slices' clock pins arrive 31 ps later at FF
+  than in 2.0 (mean 148.6 against 117.8 ps), while the top's own registers
+  arrive as before (248.8 against 247.2 ps), so the slices' registers moved
+  from 8 ps before the top's mean to 24 ps after it and took the reference
+  with them, 61 ps after the output registers' clock (probe flat22-01). The
+  flow hangs each slice's clock pin on a tree net chosen by its SS arrival
+  and the slice's SS insertion delay alone, which gave nets 16 ps later at
+  SS than in 2.0. In 2.0 the flat hold was +8.0 ps. This is the one own
+  check of 2.2 that fails.
+- The 2.2 netlists are proved equal to the 2.2 RTL (the sign-off's
+  `equiv`), not to 2.0's: against 2.0's RTL with the 2.2 identity the proof
+  fails at the gated macro clock pins (run eq20-01), since the macros are
+  compared at their pins and the tool cannot know that an edge with the
+  enable low leaves a macro unchanged. The function is shown unchanged by
+  the locked bench and the sign-off's gate-level runs instead.
+- Power measures P2 to P4 of the plan (inferred register clock gates,
+  threshold recovery, isolation of the predictor's multipliers) were not
+  carried; P4 alone is estimated at up to 2.8 mW.
+- The slice's worst setup path moved from the predictor's first multiplier
+  stage at +58.3 ps to another of its bits at +44.3 ps in the new layout.
 - The exact cancel-wait check needs a probe of the tracker's queue writes,
   so it runs on the RTL only (`make bench-entry`); the sign-off bench and
   the gate-level runs keep the port-only bound, which passes
   `cancel_delay.patch`.
-- The views check compares the worst path of each port group only; the
-  per-port comparison that found the dropped arc was a probe, not a check.
-  The views delivered with 2.0 stay 7.2 ps optimistic on the `fb` inputs'
-  setup.
 - The duplicate-heavy link use clears its goal by 10 words (860 against
   850 per link per 1,000 cycles); the rate model falls near 850 where
   acknowledgments come 30 to 100 edges after the copy (specification
@@ -127,13 +146,9 @@ Open:
   estimates.
 - The Murphi model of the crossbar was checked at buffers of 2 with a
   look-ahead of 1; a look-ahead of 2 did not finish in 200 s.
-- The flat top's worst setup and hold are port paths whose budgets count
-  from a mean arrival that includes the slices' registers; their difference
-  from the top's sign-off figures was not measured.
-- The slice's 2.1 `[frozen]` table holds its netlist, ports and clock tree
-  against the 2.0 netlist; the sign-off command refuses a start DEF equal
-  to the layout, so the slice's base layers are shown by make's hash check
-  of its DEF instead.
+- The difference between flat and sign-off port figures is measured for
+  the worst output hold path only (50 ps at FF, first item above); the
+  other ports were not compared.
 
 ## Using the repository
 
@@ -141,12 +156,16 @@ The test command is `make ci`, which `.ci/run` calls. It runs the slice's
 flow through placement and fails on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply, proves that netlist
 equal to the RTL, holds the placed design to the floorplan and scan targets,
-writes the slice's views, runs the sign-off command's bench, coverage and
-mutant checks at both levels, its early checks of both levels'
-constraints, replays two bench runs through the Python reference model and
-runs the Murphi models, runs the bench with each cancel held from its entry
-edge and its bad inputs, and runs the bench, coverage and mutants of the
-top in its 2.1 configuration.
+writes the slice's views, builds the 2.2 bench and holds it to `tb/`, runs
+the sign-off command's bench, coverage and mutant checks at both levels, its
+early checks of both levels' constraints, replays two bench runs through the
+Python reference model and runs the Murphi models, runs the bench with each
+cancel held from its entry edge and its bad inputs, shows the bench check
+failing on its bad patches, and runs the 2.2 identity mutants. A whole `.ci/run` on a clean clone of
+`6cc5771`, with an empty HOME on an idle machine, passed 13 of 13 steps in
+101 min 28 s (run ci-time-22), against the limit of 180 min; the bench
+builds of `bench-entry`, `xbar-cases` and `identity-mutants` take most of
+it.
 
 Other targets: `make all` builds both levels to GDS and gathers the
 hand-off views (GDS, LEF, Liberty, netlist, SPEF, resolved constraints for
@@ -154,12 +173,14 @@ every mode and corner) under `build/handoff/`; `make signoff` rebuilds every
 level from a clean checkout and runs the sign-off command and the project's
 own checks (`make checks`); `make model` runs the Murphi models; `make
 bench`, `make model-check` and `make classify` run the testbench alone;
-`make hand-mutants` runs the hand mutants of `mutants/` through the bench;
-`make bench-entry` runs the bench with each cancel held from its entry edge
-and `make xbar-cases` its bad inputs; `make eco ECO_PATCH=...
-ECO_REGISTERS=...` makes a functional ECO of the routed slice; `make eco21`
-makes release 2.1's metal-only ECO, `make eco21-bench` and `make
-eco21-mutants` run the 2.1 bench and its identity mutants.
+`make check-bench`, `make bench-cases` and `make identity-mutants` build
+and check the 2.2 bench, show the check failing on bad patches and run the
+identity mutants; `make hand-mutants` runs the hand mutants of `mutants/`
+through the bench; `make bench-entry` runs the bench with each cancel held
+from its entry edge and `make xbar-cases` its bad inputs; `make pictures`
+and `make power-maps` draw the layout and power-density pictures of both
+levels from the last sign-off; `make eco ECO_PATCH=... ECO_REGISTERS=...`
+makes a functional ECO of the routed slice.
 
 The project needs the machine's sign-off command `signoff`, which judges
 every level, and the synthesis, layout, simulation and equivalence tools that
