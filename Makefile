@@ -5,7 +5,7 @@
 include flow/common.mk
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: synth-slice synth-top place-slice place-top route-slice route-top views-slice abstract-slice views-top \
+.PHONY: synth-slice synth-top place-slice place-top route-slice route-top arrivals-top views-slice abstract-slice views-top \
         views all signoff check-layout-final handoff-mls_slice handoff-jacinth_mls pictures eco-top \
         ci ci-flow ci-function-top ci-function-slice ci-early-slice ci-early-top \
         check-layout model clean-layout
@@ -104,12 +104,41 @@ build/jacinth_mls/placed.def: build/jacinth_mls/synth.v build/jacinth_mls/outlin
 
 route-top: build/jacinth_mls/final.def
 
-# The routed top takes the hold ECO of the modes in ROUTED_ECO_MODES
-# (below) before its final report, GDS and sign-off copies.
+# The slice's mean register arrival from its clock pin at the slow and the
+# fast corner, driven by the buffer that the top sets at that pin, for the
+# top's clock tree.
+SLICE_INSERTION    := $(foreach corner,SS FF,build/jacinth_mls/slice_insertion_$(corner).txt)
+SLICE_CLOCK_BUFFER := $(shell sed -n 's/^export SLICE_CLOCK_BUFFER *= *//p' flow/jacinth_mls/config.mk)
+
+build/jacinth_mls/slice_insertion_%.txt: build/mls_slice/final.def flow/jacinth_mls/slice_insertion.tcl flow/jacinth_mls/config.mk
+	mkdir -p $(dir $@)
+	INSERTION_CORNER=$* INSERTION_FILE=$(abspath $@) LEVEL_SPEF=$(abspath build/mls_slice/final.spef) \
+	SLICE_CLOCK_BUFFER=$(SLICE_CLOCK_BUFFER) \
+	$(call layout_script,mls_slice,$(SLICE_FINAL_ODB),flow/jacinth_mls/slice_insertion.tcl,build/jacinth_mls/slice_insertion_$*.log,$*)
+
+# Mean clock arrivals of the top's own registers and of each slice's, at
+# both corners, on a saved stage of the top (ARRIVALS_STAGE, such as 4_cts,
+# 5_1_grt or 6_final, the last with ARRIVALS_SPEF), for the layout record.
+ARRIVALS_STAGE ?= 5_1_grt
+ARRIVALS_SPEF  ?=
+
+arrivals-top: $(SLICE_INSERTION)
+	$(call layout_run,jacinth_mls,flow/jacinth_mls/arrivals.tcl,arrivals_$(ARRIVALS_STAGE),\
+	  ARRIVALS_STAGE=$(ARRIVALS_STAGE) ARRIVALS_SDC=$(abspath constraints/jacinth_mls/func.sdc) \
+	  ARRIVALS_SPEF=$(ARRIVALS_SPEF) ARRIVALS_REPORT=$(abspath build/jacinth_mls/arrivals_$(ARRIVALS_STAGE).tsv))
+
+# The routed top takes the clock ECO of the slices' chains
+# (flow/jacinth_mls/eco_clock.tcl) and then the hold ECO of the modes in
+# ROUTED_ECO_MODES (below) before its final report, GDS and sign-off
+# copies.
+clock_eco = $(call layout_run,jacinth_mls,flow/jacinth_mls/eco_clock.tcl,eco_clock,\
+	  ECO_CLOCK_SDC=$(abspath constraints/jacinth_mls/func.sdc))
+
 build/jacinth_mls/final.def build/jacinth_mls/final.gds &: build/jacinth_mls/placed.def build/mls_slice/final.gds $(TOP_FLOW) \
-                                                          flow/common/eco_hold.tcl
+                                                          flow/common/eco_hold.tcl $(SLICE_INSERTION)
 	$(call restart_layout,jacinth_mls,$(ROUTE_FROM))
 	$(call layout,jacinth_mls,6_final.gds)
+	$(call clock_eco)
 	$(call hold_eco,$(ROUTED_ECO_MODES))
 	$(call layout_steps,jacinth_mls,do-6_report do-gds)
 	$(call final_copies,jacinth_mls)

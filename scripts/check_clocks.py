@@ -30,7 +30,7 @@ def main():
         if not report.is_file() or not table.is_file():
             failures.append(f"{corner}: missing {report} or {table}")
             continue
-        header = re.search(r"^mode func corner \S+ tree ([01])$", report.read_text(), re.M)
+        header = re.search(r"^mode func corner \S+ tree ([01])(?: side flat)?$", report.read_text(), re.M)
         if not header:
             failures.append(f"{corner}: {report} has no header")
             continue

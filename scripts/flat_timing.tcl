@@ -27,10 +27,20 @@ set corner [setting FLAT_CORNER]
 set report [setting FLAT_REPORT]
 
 # ---------------------------------------------------------------- design
+# The flat side links each slice's netlist under its instance. The top side
+# takes each slice as its timing view, as the top's own sign-off does.
+set flat_side flat
+if { [info exists ::env(FLAT_SIDE)] && $::env(FLAT_SIDE) != "" } {
+  set flat_side $::env(FLAT_SIDE)
+}
 foreach library [setting FLAT_LIBS] {
   read_liberty [require_file $library]
 }
-read_verilog [require_file [setting FLAT_SLICE_NETLIST]]
+if { $flat_side == "top" } {
+  read_liberty [require_file [setting FLAT_SLICE_VIEW]]
+} else {
+  read_verilog [require_file [setting FLAT_SLICE_NETLIST]]
+}
 read_verilog [require_file [setting FLAT_TOP_NETLIST]]
 link_design jacinth_mls
 
@@ -44,8 +54,10 @@ if { [llength [get_cells $slices]] != [llength $slices] } {
 # The top's file covers its own nets, and the slice's file is read once for
 # each copy, under that copy's instance.
 read_spef [require_file [setting FLAT_TOP_SPEF]]
-foreach slice $slices {
-  read_spef -path $slice [require_file [setting FLAT_SLICE_SPEF]]
+if { $flat_side == "flat" } {
+  foreach slice $slices {
+    read_spef -path $slice [require_file [setting FLAT_SLICE_SPEF]]
+  }
 }
 
 # ----------------------------------------------------------- constraints
@@ -53,7 +65,7 @@ foreach slice $slices {
 # budgets follow the tree's mean arrival, as in the sign-off sessions;
 # before it the clocks stay ideal.
 set tree [expr {[llength [get_cells -quiet clkbuf_*]] > 0
-                && [llength [get_cells -quiet [lindex $slices 0]/clkbuf_*]] > 0}]
+                && ($flat_side == "top" || [llength [get_cells -quiet [lindex $slices 0]/clkbuf_*]] > 0)}]
 set ::clock_tree_built $tree
 read_sdc [require_file [setting FLAT_SDC]]
 foreach extra [setting FLAT_EXTRA_SDC] {
@@ -65,7 +77,7 @@ if { $tree } {
 
 # ================================================================ slack
 set stream [open $report w]
-puts $stream "mode $mode corner $corner tree $tree"
+puts $stream "mode $mode corner $corner tree $tree side $flat_side"
 foreach {side delay} {setup max hold min} {
   set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
   if { [llength $paths] == 0 } {
@@ -79,6 +91,44 @@ foreach {side delay} {setup max hold min} {
 close $stream
 report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+
+# ================================================================= ports
+# The worst setup and hold slack of the paths from each input and to each
+# output, or none where the port has no timed path. The closing line counts
+# the ports, so that a table cut short is seen as such.
+set stream [open $report.ports w]
+puts $stream "side $flat_side mode $mode corner $corner"
+set count 0
+foreach port [get_ports *] {
+  if { [get_property $port direction] == "input" } {
+    set anchors {in -from}
+  } elseif { [get_property $port direction] == "output" } {
+    set anchors {out -to}
+  } else {
+    set anchors {in -from out -to}
+  }
+  foreach {way anchor} $anchors {
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths $anchor $port -path_delay $delay -sort_by_slack \
+                   -group_path_count 1 -endpoint_path_count 1]
+      if { [llength $paths] == 0 } {
+        puts $stream "port [get_full_name $port] $way $check none"
+        continue
+      }
+      set worst [lindex $paths 0]
+      foreach path $paths {
+        if { [get_property $path slack] < [get_property $worst slack] } {
+          set worst $path
+        }
+      }
+      puts $stream [format "port %s %s %s %.2f %s %s" [get_full_name $port] $way $check [get_property $worst slack] \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    }
+  }
+  incr count
+}
+puts $stream "end $count ports"
+close $stream
 
 # ======================================================= nets of an ECO
 # FLAT_THROUGH_FILE lists top nets whose worst paths are written apart.
@@ -111,7 +161,7 @@ if { [info exists ::env(FLAT_THROUGH_FILE)] && $::env(FLAT_THROUGH_FILE) != "" }
 # Rising-edge flops that a data port reaches or that reach one, across the
 # slices, each with its early and late clock arrival. Macros, latches and
 # falling-edge flops are left out, as in the sign-off clocks rule.
-if { $mode == "func" } {
+if { $mode == "func" && $flat_side == "flat" } {
   set inputs  [get_ports {desc* fb*_valid fb*_data* st*_valid st*_data* out*_ready out*_stop ahb_h* tms tdi}]
   set outputs [get_ports {desc*_ready fb*_ready st*_ready out*_valid out*_data* ahb_h* tdo}]
   set near {}
@@ -133,6 +183,62 @@ if { $mode == "func" } {
       }
       puts $stream [format "%s\t%s\t%.2f\t%.2f" [get_full_name $pin] [get_name $clock] \
         [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    }
+  }
+  close $stream
+
+  # Every rising-edge register of each clock, macros and clock gates left
+  # out as in the constraints' mean arrival, with its group: a slice's or
+  # the top's own, and the interfaces whose ports it is a register of. The
+  # arrival is midway between early and late, as the constraints take it.
+  set interfaces {desc out fb st ahb jtag}
+  set patterns [dict create desc {desc*} out {out*} fb {fb*} st {st*} ahb {ahb_*} jtag {tms tdi tdo}]
+  set port_of [dict create]
+  foreach interface $interfaces {
+    set ports [get_ports [dict get $patterns $interface]]
+    set ins  [get_ports -quiet $ports -filter "direction == input"]
+    set outs [get_ports -quiet $ports -filter "direction == output"]
+    if { [llength $ins] } {
+      foreach pin [get_fanout -from $ins -endpoints_only] {
+        dict set port_of [get_full_name [get_cells -of_objects $pin]] $interface 1
+      }
+    }
+    if { [llength $outs] } {
+      foreach pin [get_fanin -to $outs -startpoints_only] {
+        if { [get_property $pin is_register_clock] } {
+          dict set port_of [get_full_name [get_cells -of_objects $pin]] $interface 1
+        }
+      }
+    }
+  }
+  set stream [open $report.arrivals w]
+  puts $stream "pin\tclock\tgroup\tports\tarrival_ps"
+  foreach clock [all_clocks] {
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if { [get_property $cell is_macro] } {
+        continue
+      }
+      set gate 0
+      foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        if { [sta::is_clock $out] } {
+          set gate 1
+        }
+      }
+      if { $gate } {
+        continue
+      }
+      set name [get_full_name $cell]
+      set group top
+      if { [regexp {^(u_slice[0-9]+)/} $name -> slice] } {
+        set group $slice
+      }
+      set ports -
+      if { [dict exists $port_of $name] } {
+        set ports [join [dict keys [dict get $port_of $name]] ,]
+      }
+      puts $stream [format "%s\t%s\t%s\t%s\t%.2f" [get_full_name $pin] [get_name $clock] $group $ports \
+        [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]]
     }
   }
   close $stream

@@ -67,24 +67,6 @@ foreach held $::held_clock_pins {
 }
 
 # ------------------------------------------------------ block clock pins
-# A hardened block brings its own tree, whose insertion delay its slow
-# timing view gives (max_clock_tree_path). Its clock pin takes the net of
-# the register tree whose arrival, plus the wire to the pin, comes closest
-# to the registers' mean arrival less that delay, so that the block's
-# registers are clocked with the top's own.
-proc block_insertion { master } {
-  foreach lib $::env(SLOW_LIB_FILES) {
-    if { [file tail $lib] == "${master}_ss.lib" } {
-      set text [read [set channel [open $lib]]]
-      close $channel
-      if { [regexp {max_clock_tree_path;[^"]*"([0-9.]+)} $text -> delay] } {
-        return $delay
-      }
-    }
-  }
-  utl::error FLW 942 "no slow timing view of $master"
-}
-
 # Mean late arrival at the clock pins of a clock's own registers.
 proc mean_arrival { clock } {
   set arrivals {}
@@ -118,6 +100,73 @@ proc tree_nets { root } {
   return $nets
 }
 
+# Rising arrival at a pin in each scene, midway between early and late.
+proc scene_arrivals { pin_name } {
+  set arrivals [dict create]
+  foreach scene $::env(SLICE_INSERTION_SCENES) {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $pin_name]]
+    if { ![regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late] || ![string is double -strict $early] } {
+      utl::error FLW 947 "no rising arrival at $pin_name in scene $scene"
+    }
+    dict set arrivals $scene [expr {($early + $late) / 2}]
+  }
+  return $arrivals
+}
+
+# Location of a net's driver, an instance or the level's port.
+proc driver_location { net } {
+  set driver [$net getFirstOutput]
+  if { $driver != "NULL" } {
+    return [[$driver getInst] getLocation]
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A chain of buffers from a tree net to the input of a block's clock
+# buffer, the first at the net's driver, so that the tree net carries no
+# long wire, and the others spaced evenly towards the block's pin. With no
+# buffers the net drives the clock buffer.
+proc slice_chain { net length input tag } {
+  set block [ord::get_db_block]
+  lassign [driver_location $net] from_x from_y
+  lassign [[$input getInst] getLocation] to_x to_y
+  set master [[ord::get_db] findMaster $::env(SLICE_CHAIN_BUFFER)]
+  set chain {}
+  set from $net
+  for { set stage 0 } { $stage < $length } { incr stage } {
+    set inst [odb::dbInst_create $block $master slice_chain_${tag}_$stage]
+    $inst setLocation [expr {round($from_x + ($to_x - $from_x) * $stage / double($length))}] \
+                      [expr {round($from_y + ($to_y - $from_y) * $stage / double($length))}]
+    $inst setPlacementStatus PLACED
+    set to [odb::dbNet_create $block slice_chain_${tag}_$stage]
+    $to setSigType CLOCK
+    [$inst findITerm A] connect $from
+    [$inst findITerm Y] connect $to
+    lappend chain $inst $to
+    set from $to
+  }
+  $input disconnect
+  $input connect $from
+  return $chain
+}
+
+proc slice_chain_remove { chain input } {
+  $input disconnect
+  foreach {inst net} $chain {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+# A hardened block brings its own tree, whose mean register arrival from
+# its clock pin was measured on the routed block at each corner, driven as
+# here. Its clock pin is driven by a buffer of its own beside the pin, since
+# a tree net hung straight on the pin reached it over up to 130 um of wire,
+# with a 220 ps slew at SS, which both slowed the block's own tree and
+# loaded the top's. The buffer's input takes the net of the register tree
+# that brings the block's registers closest to the top's own registers'
+# mean arrival, judged by the larger miss of the slow and the fast corner.
 set block_pins {}
 foreach held $::held_clock_pins {
   if { ![string match fakeram* [lindex $held 3]] } {
@@ -128,44 +177,138 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
 set wire_ps_per_um 0.15
-foreach held $block_pins {
-  lassign $held inst_name pin_name net_name master_name
-  set root [$block findNet $net_name]
-  set clock {}
-  foreach bterm [$root getBTerms] {
-    foreach candidate [all_clocks] {
-      if { [$bterm getName] in [lmap source [get_property $candidate sources] {get_full_name $source}] } {
-        set clock $candidate
+if { [llength $block_pins] } {
+  set insertion [dict create]
+  foreach scene $::env(SLICE_INSERTION_SCENES) file $::env(SLICE_INSERTION_FILES) {
+    set channel [open $file]
+    set fields [split [string trim [read $channel]]]
+    close $channel
+    if { [llength $fields] < 3 || ![string is double -strict [lindex $fields 2]] } {
+      utl::error FLW 948 "unreadable insertion file $file"
+    }
+    dict set insertion $scene [lindex $fields 2]
+  }
+  set buffer_master [[ord::get_db] findMaster $::env(SLICE_CLOCK_BUFFER)]
+  foreach held $block_pins {
+    lassign $held inst_name pin_name net_name master_name
+    set root [$block findNet $net_name]
+    set clock {}
+    foreach bterm [$root getBTerms] {
+      foreach candidate [all_clocks] {
+        if { [$bterm getName] in [lmap source [get_property $candidate sources] {get_full_name $source}] } {
+          set clock [get_name $candidate]
+        }
       }
     }
-  }
-  set mean [mean_arrival $clock]
-  set target [expr {$mean - [block_insertion $master_name]}]
+    if { $clock == "" } {
+      utl::error FLW 942 "no clock port on $net_name for $inst_name/$pin_name"
+    }
+    set means [dict create]
+    foreach scene $::env(SLICE_INSERTION_SCENES) {
+      dict set means $scene [mean_clock_arrival $clock $scene]
+    }
 
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best "NULL"
-  foreach candidate [tree_nets $root] {
-    lassign $candidate net inverted
-    set driver [$net getFirstOutput]
-    if { $inverted || $driver == "NULL" } {
-      continue
+    # The buffer stands 1 um outside the pin, and the legalizer moves it
+    # onto the nearest free site.
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set buffer [odb::dbInst_create $block $buffer_master slice_clock_$inst_name]
+    $buffer setLocation [expr {$pin_x + [ord::microns_to_dbu 1.0]}] $pin_y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block slice_clock_$inst_name]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    set input [$buffer findITerm A]
+    set input_pin [$buffer getName]/A
+
+    # The buffer's own delay, with its input on the nearest leaf
+    set nearest "NULL"
+    foreach leaf [register_leaf_nets $root] {
+      lassign $leaf net x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if { $nearest == "NULL" || $distance < $nearest_distance } {
+        set nearest $net
+        set nearest_distance $distance
+      }
     }
-    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    lassign [[$driver getInst] getLocation] x y
-    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    set arrival [expr {[get_property $driver_pin arrival_max_rise] + $wire_ps_per_um * $distance}]
-    set miss [expr {abs($arrival - $target)}]
-    if { $best == "NULL" || $miss < $best_miss } {
-      set best $net
-      set best_miss $miss
-      set best_arrival $arrival
+    $input connect $nearest
+    estimate_parasitics -placement
+    set at_input [scene_arrivals $input_pin]
+    set at_pin [scene_arrivals $inst_name/$pin_name]
+    set targets [dict create]
+    foreach scene $::env(SLICE_INSERTION_SCENES) {
+      dict set targets $scene [expr {[dict get $means $scene] - [dict get $insertion $scene] \
+                                     - ([dict get $at_pin $scene] - [dict get $at_input $scene])}]
     }
+
+    # Delay can only be added, so the candidates are the latest nets that
+    # reach the buffer's input ahead of its target at both corners, the
+    # clock port's own among them, each with a chain of 0 to SLICE_CHAIN_MAX
+    # buffers. The chain's buffers scale with the corner as the trees' own
+    # do, where the long wire to the pin does not.
+    set ranked {}
+    foreach candidate [tree_nets $root] {
+      lassign $candidate net inverted
+      set driver [$net getFirstOutput]
+      if { $inverted || [string match slice_* [$net getName]] } {
+        continue
+      }
+      if { $driver == "NULL" } {
+        set arrivals [dict create]
+        foreach scene $::env(SLICE_INSERTION_SCENES) {
+          dict set arrivals $scene 0.0
+        }
+      } else {
+        set arrivals [scene_arrivals [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      }
+      set early 1
+      foreach scene $::env(SLICE_INSERTION_SCENES) {
+        if { [dict get $arrivals $scene] > [dict get $targets $scene] } {
+          set early 0
+        }
+      }
+      if { $early } {
+        lappend ranked [list [dict get $arrivals [lindex $::env(SLICE_INSERTION_SCENES) 0]] $net]
+      }
+    }
+
+    set best "NULL"
+    foreach candidate [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$::env(SLICE_CLOCK_TRIALS) - 1}]] {
+      set net [lindex $candidate 1]
+      for { set length 0 } { $length <= $::env(SLICE_CHAIN_MAX) } { incr length } {
+        set chain [slice_chain $net $length $input $inst_name]
+        estimate_parasitics -placement
+        set slew [get_property [get_pins $input_pin] slew_max]
+        set at_pin [scene_arrivals $inst_name/$pin_name]
+        set miss 0
+        set misses {}
+        foreach scene $::env(SLICE_INSERTION_SCENES) {
+          set scene_miss [expr {[dict get $at_pin $scene] + [dict get $insertion $scene] - [dict get $means $scene]}]
+          lappend misses [format "%s %+.1f" $scene $scene_miss]
+          set miss [expr {max($miss, abs($scene_miss))}]
+        }
+        puts [format "clock post: %s/%s trial on %s and %d buffers, slew %.1f ps, block mean against the top's: %s" \
+          $inst_name $pin_name [$net getName] $length $slew [join $misses ", "]]
+        slice_chain_remove $chain $input
+        if { $slew <= $::env(MACRO_GATE_SLEW_PS) && ($best == "NULL" || $miss < $best_miss) } {
+          set best $net
+          set best_length $length
+          set best_miss $miss
+          set best_misses $misses
+        }
+      }
+    }
+    if { $best == "NULL" } {
+      utl::error FLW 949 "no net of $net_name drives the buffer of $inst_name/$pin_name within $::env(MACRO_GATE_SLEW_PS) ps of slew"
+    }
+    slice_chain $best $best_length $input $inst_name
+    estimate_parasitics -placement
+    puts [format "clock post: %s/%s through %s on %s and %d buffers, block mean against the top's: %s" \
+      $inst_name $pin_name [$buffer getName] [$best getName] $best_length [join $best_misses ", "]]
   }
-  $iterm connect $best
-  puts [format "clock post: %s/%s on %s, arrival %.1f ps for a target of %.1f (register mean %.1f)" \
-    $inst_name $pin_name [$best getName] $best_arrival $target $mean]
 }
 
 # ------------------------------------------------------- SRAM clock gates

@@ -71,14 +71,25 @@ export SCAN_EXCLUDE = sync_stage u_tap\\.
 
 # =============================================================== clock tree
 # As in the slice: a BUFx24 root with BUFx12f/BUFx8 branches sized for M5,
-# the reorder SRAMs hung on the register leaves, and each slice's clock pin
-# on the tree net whose arrival leads the top's registers by the slice's
-# own insertion delay (flow/common/clock_post.tcl).
+# and the reorder SRAMs hung on the register leaves. Each slice's clock pin
+# has a buffer of its own, whose input takes the tree net that sets the
+# slice's registers closest to the top's own at both corners, with the
+# slice's insertion measured at each (flow/common/clock_post.tcl).
 export PRE_CTS_TCL            = $(FLOW_ROOT)/common/clock_pre.tcl
 export POST_CTS_TCL           = $(FLOW_ROOT)/common/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_BUFFER     = BUFx8_ASAP7_75t_L
 export MACRO_GATE_SLEW_PS     = 60
+export SLICE_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
+export SLICE_CLOCK_TRIALS     = 4
+export SLICE_CHAIN_BUFFER     = BUFx12f_ASAP7_75t_L
+export SLICE_CHAIN_MAX        = 4
+# Sizes that the clock ECO on the routed top may give a chain buffer.
+export SLICE_ECO_BUFFERS      = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+                                BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+                                BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export SLICE_INSERTION_SCENES = slow fast
+export SLICE_INSERTION_FILES  = $(BUILD_DIR)/slice_insertion_SS.txt $(BUILD_DIR)/slice_insertion_FF.txt
 # Each clock port drives one buffer at its pin (flow/common/clock_post.tcl),
 # so that the top's timing views hold for the SoC's clock driver.
 export CLOCK_PORTS            = clk_core clk_fabric tck

@@ -1,0 +1,149 @@
+# ============================================================================
+# eco_clock.tcl - slice clock chains trimmed on the routed top
+# ============================================================================
+
+# The slices' clock chains are chosen before routing from estimated wires,
+# and the routed chains came out up to 10 ps faster than estimated against
+# the top's own tree. This stage times the routed top with extracted
+# parasitics at both corners, resizes one buffer of each slice's chain to
+# the size that brings the slice's mean register arrival closest to the
+# top's own registers' at both corners, and routes the touched nets again.
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set constraints [open $::env(RESULTS_DIR)/eco_clock.sdc w]
+puts $constraints "set ::clock_tree_built 1"
+puts $constraints "source $::env(ECO_CLOCK_SDC)"
+puts $constraints "set_propagated_clock \[all_clocks\]"
+close $constraints
+load_design 6_1_fill.odb eco_clock.sdc
+
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------- parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_clock.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_clock.spef
+}
+
+# ---------------------------------------------------------------- arrivals
+set ::insertion [dict create]
+foreach scene $::env(SLICE_INSERTION_SCENES) file $::env(SLICE_INSERTION_FILES) {
+  set channel [open $file]
+  set fields [split [string trim [read $channel]]]
+  close $channel
+  if { [llength $fields] < 3 || ![string is double -strict [lindex $fields 2]] } {
+    utl::error FLW 953 "unreadable insertion file $file"
+  }
+  dict set ::insertion $scene [lindex $fields 2]
+}
+
+set ::means [dict create]
+foreach scene $::env(SLICE_INSERTION_SCENES) {
+  dict set ::means $scene [mean_clock_arrival clk_core $scene]
+}
+
+# Each scene's miss of a slice, its registers' mean against the top's own.
+proc slice_misses { pin } {
+  set misses [dict create]
+  foreach scene $::env(SLICE_INSERTION_SCENES) {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $pin]]
+    if { ![regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late] || ![string is double -strict $early] } {
+      utl::error FLW 954 "no rising arrival at $pin in scene $scene"
+    }
+    dict set misses $scene [expr {($early + $late) / 2 + [dict get $::insertion $scene] - [dict get $::means $scene]}]
+  }
+  return $misses
+}
+
+proc worst_miss { misses } {
+  return [tcl::mathfunc::max {*}[lmap miss [dict values $misses] {expr {abs($miss)}}]]
+}
+
+proc miss_text { misses } {
+  return [join [lmap {scene miss} $misses {format "%s %+.1f" $scene $miss}] ", "]
+}
+
+# ------------------------------------------------------------------ resizes
+# Every size of every buffer of the chain is tried in the timer, on the
+# routed parasitics, and the best single resize is kept if it beats the
+# chain as routed.
+remove_fillers
+global_route -start_incremental
+
+set touched {}
+set slices {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "mls_slice" } {
+    lappend slices [$inst getName]
+  }
+}
+foreach slice [lsort $slices] {
+  set chain {}
+  foreach inst [$block getInsts] {
+    if { [string match slice_chain_${slice}_* [$inst getName]] } {
+      lappend chain $inst
+    }
+  }
+  set routed [slice_misses $slice/clk]
+  set best_miss [worst_miss $routed]
+  set best {}
+  foreach inst $chain {
+    set original [$inst getMaster]
+    foreach name $::env(SLICE_ECO_BUFFERS) {
+      set master [[ord::get_db] findMaster $name]
+      if { $master == "NULL" } {
+        utl::error FLW 955 "no master $name"
+      }
+      $inst swapMaster $master
+      set misses [slice_misses $slice/clk]
+      if { [worst_miss $misses] < $best_miss - 0.05 } {
+        set best_miss [worst_miss $misses]
+        set best [list $inst $master $misses]
+      }
+    }
+    $inst swapMaster $original
+  }
+  if { [llength $best] } {
+    lassign $best inst master misses
+    $inst swapMaster $master
+    lappend touched $inst
+    puts [format "eco clock: %s %s to %s, block mean against the top's: %s (routed %s)" $slice [$inst getName] \
+      [$master getName] [miss_text $misses] [miss_text $routed]]
+  } else {
+    puts [format "eco clock: %s kept, block mean against the top's: %s" $slice [miss_text $routed]]
+  }
+}
+
+# ------------------------------------------------------------------ routing
+# A resized buffer whose new footprint overlaps a neighbour is moved by the
+# legalizer, every other cell stays where it is.
+set locked {}
+foreach inst [$block getInsts] {
+  if { $inst ni $touched && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_clock_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+puts "eco clock: [llength $touched] buffers resized"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
