@@ -2,7 +2,7 @@
 # checks.mk - the project's own scan, timing and floorplan checks
 # ============================================================================
 
-.PHONY: checks check-chains check-scan check-reset-x check-flat-timing check-clocks \
+.PHONY: checks check-chains check-scan check-reset-x check-flat-timing check-clocks check-arrivals \
         check-utilization check-vt check-outline check-ir check-faults check-views check-views-fault
 
 # ================================================================== inputs
@@ -109,26 +109,39 @@ $(CHECK_DIR)/parasitics/%_placed.spef: build/%/placed.odb scripts/placed_parasit
 PARASITICS := $(filter $(CHECK_DIR)/parasitics/%,$(call slice_spef,SS) $(call top_spef,SS))
 FLAT_DIR   := $(CHECK_DIR)/flat
 
-# $(call flat_session,MODE,CORNER,FOLDER): a failed session leaves no report
+# $(call flat_session,MODE,CORNER,FOLDER,SIDE): a failed session leaves no
+# report. The flat side links the slices' netlists, the top side their
+# timing views, as the top's own sign-off does.
+slice_view_lib = build/mls_slice/mls_slice_$(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1)))).lib
+
 define flat_session
-	FLAT_LIBS="$(call corner_libs,$(VT_FLAVOURS),$(2)) $(MACRO_LIBS)" \
-	FLAT_SLICE_NETLIST=$(SLICE_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
+	FLAT_SIDE=$(4) FLAT_LIBS="$(call corner_libs,$(VT_FLAVOURS),$(2)) $(MACRO_LIBS)" \
+	FLAT_SLICE_NETLIST=$(SLICE_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_SLICE_VIEW=$(call slice_view_lib,$(2)) \
 	FLAT_SLICE_SPEF=$(call slice_spef,$(2)) FLAT_TOP_SPEF=$(call top_spef,$(2)) FLAT_SLICES="$(SLICES)" \
 	FLAT_SDC=constraints/jacinth_mls/$(1).sdc FLAT_EXTRA_SDC="$(EXTRA_SDC)" \
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(3)/$(1)_$(2).rpt FLAT_THROUGH_FILE=$(FLAT_THROUGH) \
 	timeout 1200 $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1 \
-	  || { tail -5 $(3)/$(1)_$(2).log; rm -f $(3)/$(1)_$(2).rpt; }
+	  || { tail -5 $(3)/$(1)_$(2).log; rm -f $(3)/$(1)_$(2).rpt $(3)/$(1)_$(2).rpt.ports; }
 
 endef
 
+# Every port's worst setup and hold, flat, against the top's own sign-off.
+# At the placed stage there is no sign-off to compare with, so only the
+# flat slacks are judged there.
 check-flat-timing: $(PARASITICS)
-	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
-	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(mode),$(corner),$(FLAT_DIR))))
-	$(PYTHON) scripts/flat_timing.py --reports $(FLAT_DIR) --modes $(CHECK_MODES) --corners $(CHECK_CORNERS)
+	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)/top
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(mode),$(corner),$(FLAT_DIR),flat)))
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(mode),$(corner),$(FLAT_DIR)/top,top)))
+	$(PYTHON) scripts/flat_timing.py --reports $(FLAT_DIR) --top-reports $(FLAT_DIR)/top \
+	  $(if $(filter final,$(CHECK_STAGE)),--signoff $(TOP_REPORT)) \
+	  --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) --table $(FLAT_DIR)/ports.rpt
 
 # The functional sessions of check-flat-timing give the arrivals.
 check-clocks:
 	$(PYTHON) scripts/check_clocks.py --reports $(FLAT_DIR) --corners $(CHECK_CORNERS)
+
+check-arrivals:
+	$(PYTHON) scripts/check_arrivals.py --reports $(FLAT_DIR) --corners $(CHECK_CORNERS) --slices $(SLICES)
 
 # ============================================================== top views
 # The top's views against each other, the abstract and the routed DEF,
@@ -192,7 +205,7 @@ check-views-fault:
 # ==================================================================== all
 # Every check runs, and the summary names those that missed.
 OWN_CHECKS := check-chains check-scan check-reset-x check-vt check-utilization check-outline \
-              check-flat-timing check-clocks check-ir
+              check-flat-timing check-clocks check-arrivals check-ir
 
 # The views come from the routed top, so their check joins at the final
 # stage.
@@ -200,14 +213,21 @@ ifeq ($(CHECK_STAGE),final)
 OWN_CHECKS += check-views check-handoff-sdc
 endif
 
+# On the final netlists every own check that fails must stand in
+# signoff/pending under its own name, and a row whose check passes must go.
+PENDING_FILE ?= signoff/pending
+
 checks:
-	@mkdir -p $(CHECK_DIR); failed=""; \
+	@mkdir -p $(CHECK_DIR); failed=""; pending=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=$(CHECK_STAGE) > $(CHECK_DIR)/$$check.log 2>&1 \
 	    || failed="$$failed $$check"; \
 	  grep -E '^[A-Z ]+ (PASS|FAIL)' $(CHECK_DIR)/$$check.log | tail -2 | sed "s/^/$$check: /"; \
 	done; \
+	$(if $(filter final,$(CHECK_STAGE)),$(PYTHON) scripts/check_pending.py --pending $(PENDING_FILE) \
+	  --checks $(OWN_CHECKS) --failed $$failed || pending=1;) \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
+	if [ $$pending -ne 0 ]; then echo "CHECKS FAIL: the pending list does not match the checks"; exit 1; fi; \
 	echo "CHECKS PASS: $(words $(OWN_CHECKS)) checks on the $(CHECK_STAGE) netlists"
 
 # ============================================================ planted faults
@@ -236,6 +256,9 @@ check-faults: $(CELL_MODELS) $(PARASITICS)
 	$(call expect_fault,flat-timing,$(MAKE) --no-print-directory check-flat-timing CHECK_MODES=func CHECK_CORNERS=SS \
 	  EXTRA_SDC=$(abspath tests/cases/timing/setup_squeeze.sdc) FLAT_DIR=$(FAULT_DIR)/flat,FAIL  func SS: setup slack)
 	$(call expect_fault,clocks,$(MAKE) --no-print-directory check-clocks FLAT_DIR=tests/cases/clocks CHECK_CORNERS=SS,FAIL  SS clk_core)
+	$(call expect_fault,arrivals,$(MAKE) --no-print-directory check-arrivals FLAT_DIR=tests/cases/arrivals CHECK_CORNERS=SS,FAIL  SS clk_core: slices)
+	$(call expect_fault,pending,$(PYTHON) scripts/check_pending.py --pending tests/cases/pending/stale \
+	  --checks check-flat-timing check-ir --failed check-ir,FAIL  check-flat-timing is listed but passed)
 	$(call expect_fault,utilization,$(MAKE) --no-print-directory check-utilization SLICE_DEF=tests/cases/utilization/crowded.def,UTILIZATION FAIL: )
 	$(call expect_fault,vt,$(MAKE) --no-print-directory check-vt SLICE_NETLIST=tests/cases/vt/slvt_heavy.v,FAIL  mls_slice: SLVT)
 	$(call expect_fault,outline,$(MAKE) --no-print-directory check-outline TOP_DEF=tests/cases/outline/misplaced.def,FAIL  u_slice2 stands in)
