@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 # Budget in ps on the slices' mean clk_core arrival against the top's own
-# registers, by corner (the clocking document, section 3).
+# registers, by corner (the clocking document, section 2.1).
 BUDGETS = {"SS": 12.0, "FF": 12.0}
 INTERFACES = ("desc", "out", "fb", "st", "ahb", "jtag")
 

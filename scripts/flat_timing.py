@@ -21,6 +21,7 @@ INTERFACES = (
 
 # The top side must give the sign-off's worst output slack within this.
 SIGNOFF_TOLERANCE_PS = 1.0
+PORT_FAILURES_SHOWN = 20
 
 
 def interface(port):
@@ -123,10 +124,13 @@ def main():
             top = read_ports(Path(arguments.top_reports) / f"{mode}_{corner}.rpt.ports", "top", mode, corner, failures)
             if flat is None or top is None:
                 continue
-            if set(flat) != set(top):
-                failures.append(f"{mode} {corner}: the flat and top tables list different ports")
-                continue
-            for key in sorted(flat):
+            # A port on one side only, such as a supply pin of the DEF, must
+            # have no timed path
+            for table, other in ((flat, top), (top, flat)):
+                for key in set(table) - set(other):
+                    if table[key] is not None:
+                        failures.append(f"{mode} {corner}: {key[0]} {key[1]} {key[2]} is timed on one side only")
+            for key in sorted(set(flat) & set(top)):
                 port, way, check = key
                 if (flat[key] is None) != (top[key] is None):
                     failures.append(f"{mode} {corner}: {port} {way} {check} is timed on one side only")
@@ -181,8 +185,16 @@ def main():
     if arguments.table:
         Path(arguments.table).write_text("\n".join(lines) + "\n")
 
+    # Port misses come in buses, so only the first few are printed
+    shown = 0
     for failure in failures:
+        if " slack " in failure and " flat (" in failure:
+            shown += 1
+            if shown > PORT_FAILURES_SHOWN:
+                continue
         print(f"FAIL  {failure}")
+    if shown > PORT_FAILURES_SHOWN:
+        print(f"FAIL  {shown - PORT_FAILURES_SHOWN} more port misses, {shown} in all (see the table)")
     if failures:
         print(f"FLAT TIMING FAIL: {len(failures)} faults over {len(arguments.modes)} modes and {len(arguments.corners)} corners")
         return 1

@@ -36,13 +36,20 @@ if { [info exists ::env(FLAT_SIDE)] && $::env(FLAT_SIDE) != "" } {
 foreach library [setting FLAT_LIBS] {
   read_liberty [require_file $library]
 }
+# The top side reads the routed DEF with the abstracts, as the sign-off
+# does, so that the macros and slices are known as such and the registers'
+# mean arrival, which the port budgets count from, is the sign-off's.
 if { $flat_side == "top" } {
   read_liberty [require_file [setting FLAT_SLICE_VIEW]]
+  foreach lef [setting FLAT_LEFS] {
+    read_lef [require_file $lef]
+  }
+  read_def [require_file [setting FLAT_TOP_DEF]]
 } else {
   read_verilog [require_file [setting FLAT_SLICE_NETLIST]]
+  read_verilog [require_file [setting FLAT_TOP_NETLIST]]
+  link_design jacinth_mls
 }
-read_verilog [require_file [setting FLAT_TOP_NETLIST]]
-link_design jacinth_mls
 
 set slices [setting FLAT_SLICES]
 if { [llength [get_cells $slices]] != [llength $slices] } {

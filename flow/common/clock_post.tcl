@@ -159,6 +159,18 @@ proc slice_chain_remove { chain input } {
   }
 }
 
+# The clock whose port drives a net.
+proc net_clock { net } {
+  foreach bterm [$net getBTerms] {
+    foreach candidate [all_clocks] {
+      if { [$bterm getName] in [lmap source [get_property $candidate sources] {get_full_name $source}] } {
+        return [get_name $candidate]
+      }
+    }
+  }
+  utl::error FLW 942 "no clock port drives [$net getName]"
+}
+
 # A hardened block brings its own tree, whose mean register arrival from
 # its clock pin was measured on the routed block at each corner, driven as
 # here. Its clock pin is driven by a buffer of its own beside the pin, since
@@ -190,28 +202,11 @@ if { [llength $block_pins] } {
     }
     dict set insertion $scene [lindex $fields 2]
   }
+  # Each slice's clock buffer stands 1 um outside its pin, and the
+  # legalizer moves it onto the nearest free site.
   set buffer_master [[ord::get_db] findMaster $::env(SLICE_CLOCK_BUFFER)]
   foreach held $block_pins {
     lassign $held inst_name pin_name net_name master_name
-    set root [$block findNet $net_name]
-    set clock {}
-    foreach bterm [$root getBTerms] {
-      foreach candidate [all_clocks] {
-        if { [$bterm getName] in [lmap source [get_property $candidate sources] {get_full_name $source}] } {
-          set clock [get_name $candidate]
-        }
-      }
-    }
-    if { $clock == "" } {
-      utl::error FLW 942 "no clock port on $net_name for $inst_name/$pin_name"
-    }
-    set means [dict create]
-    foreach scene $::env(SLICE_INSERTION_SCENES) {
-      dict set means $scene [mean_clock_arrival $clock $scene]
-    }
-
-    # The buffer stands 1 um outside the pin, and the legalizer moves it
-    # onto the nearest free site.
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set buffer [odb::dbInst_create $block $buffer_master slice_clock_$inst_name]
@@ -221,6 +216,69 @@ if { [llength $block_pins] } {
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     $iterm connect $output
+  }
+
+  # No slice can be clocked earlier than through the shortest chain from
+  # the clock port that keeps the slew. Where that is still later than the
+  # top's own registers, the top's tree is delayed at its root by BUFx4s
+  # until every slice can meet it with SLICE_ROOT_MARGIN_PS in hand. The
+  # slices then branch off at the port, ahead of that delay.
+  set root_delay 0.0
+  foreach held $block_pins {
+    lassign $held inst_name pin_name net_name master_name
+    set root [$block findNet $net_name]
+    set clock [net_clock $root]
+    set input [[$block findInst slice_clock_$inst_name] findITerm A]
+    set earliest ""
+    for { set length 0 } { $length <= $::env(SLICE_CHAIN_MAX) } { incr length } {
+      set chain [slice_chain $root $length $input $inst_name]
+      estimate_parasitics -placement
+      set slew [get_property [get_pins slice_clock_$inst_name/A] slew_max]
+      set at_pin [scene_arrivals $inst_name/$pin_name]
+      slice_chain_remove $chain $input
+      if { $slew > $::env(MACRO_GATE_SLEW_PS) } {
+        continue
+      }
+      set scene [lindex $::env(SLICE_INSERTION_SCENES) 0]
+      set miss [expr {[dict get $at_pin $scene] + [dict get $insertion $scene] - [mean_clock_arrival $clock $scene]}]
+      if { $earliest == "" || $miss < $earliest } {
+        set earliest $miss
+      }
+    }
+    if { $earliest == "" } {
+      utl::error FLW 950 "no chain from $net_name reaches $inst_name/$pin_name within $::env(MACRO_GATE_SLEW_PS) ps of slew"
+    }
+    puts [format "clock post: %s/%s earliest from the port %+.1f ps against the top's registers at %s" \
+      $inst_name $pin_name $earliest [lindex $::env(SLICE_INSERTION_SCENES) 0]]
+    set root_delay [expr {max($root_delay, $earliest + $::env(SLICE_ROOT_MARGIN_PS))}]
+  }
+  if { $root_delay > 0 } {
+    set scene [lindex $::env(SLICE_INSERTION_SCENES) 0]
+    set start [mean_clock_arrival $clock $scene]
+    set added 0
+    while { [mean_clock_arrival $clock $scene] - $start < $root_delay && $added < 40 } {
+      set port_net [$block findNet $net_name]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$port_net getName]] \
+        -buffer_name clock_root_delay -net_name clock_root_delay
+      estimate_parasitics -placement
+      incr added
+    }
+    puts [format "clock post: %s root delayed by %d buffers, %.1f ps at %s for %.1f ps asked" $clock $added \
+      [expr {[mean_clock_arrival $clock $scene] - $start}] $scene $root_delay]
+  }
+
+  foreach held $block_pins {
+    lassign $held inst_name pin_name net_name master_name
+    set root [$block findNet $net_name]
+    set clock [net_clock $root]
+    set means [dict create]
+    foreach scene $::env(SLICE_INSERTION_SCENES) {
+      dict set means $scene [mean_clock_arrival $clock $scene]
+    }
+
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set buffer [$block findInst slice_clock_$inst_name]
     set input [$buffer findITerm A]
     set input_pin [$buffer getName]/A
 

@@ -84,6 +84,7 @@ export SLICE_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
 export SLICE_CLOCK_TRIALS     = 4
 export SLICE_CHAIN_BUFFER     = BUFx12f_ASAP7_75t_L
 export SLICE_CHAIN_MAX        = 4
+export SLICE_ROOT_MARGIN_PS   = 5
 # Sizes that the clock ECO on the routed top may give a chain buffer.
 export SLICE_ECO_BUFFERS      = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
                                 BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
