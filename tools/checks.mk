@@ -110,31 +110,52 @@ PARASITICS := $(filter $(CHECK_DIR)/parasitics/%,$(call slice_spef,SS) $(call to
 FLAT_DIR   := $(CHECK_DIR)/flat
 
 # $(call flat_session,MODE,CORNER,FOLDER,SIDE): a failed session leaves no
-# report. The flat side links the slices' netlists, the top side their
-# timing views, as the top's own sign-off does.
+# report. The flat side links the slices' netlists in the layout tool, as
+# release 2.2 did. The top side takes their timing views in the open timer,
+# as the top's own sign-off does, since the two tools' sessions pick the
+# constraints' reference register by different rules (flat22-04).
 slice_view_lib = build/mls_slice/mls_slice_$(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1)))).lib
 
+# The sequential libraries come as run-time copies whose clock-gate arcs
+# carry no condition (scripts/liberty_icg.py), as the sign-off reads them.
+FLAT_LIB_DIR := $(CHECK_DIR)/liberty
+flat_seq      = $(foreach vt,$(VT_FLAVOURS),$(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+flat_libs     = $(filter-out %_SEQ_$(firstword $(VT_FLAVOURS))_$(1)_nldm_220123.lib %_SEQ_$(lastword $(VT_FLAVOURS))_$(1)_nldm_220123.lib,\
+                  $(call corner_libs,$(VT_FLAVOURS),$(1))) $(call flat_seq,$(1)) $(MACRO_LIBS)
+
+$(FLAT_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib scripts/liberty_icg.py
+	$(PYTHON) scripts/liberty_icg.py --lib $< --out $@
+
 define flat_session
-	FLAT_SIDE=$(4) FLAT_LIBS="$(call corner_libs,$(VT_FLAVOURS),$(2)) $(MACRO_LIBS)" \
+	FLAT_SIDE=$(4) FLAT_LIBS="$(call flat_libs,$(2))" \
 	FLAT_SLICE_NETLIST=$(SLICE_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_SLICE_VIEW=$(call slice_view_lib,$(2)) \
+	FLAT_TOP_DEF=$(TOP_DEF) FLAT_LEFS="$(TECH_LEF) $(LAYOUT_LEFS_jacinth_mls)" \
 	FLAT_SLICE_SPEF=$(call slice_spef,$(2)) FLAT_TOP_SPEF=$(call top_spef,$(2)) FLAT_SLICES="$(SLICES)" \
 	FLAT_SDC=constraints/jacinth_mls/$(1).sdc FLAT_EXTRA_SDC="$(EXTRA_SDC)" \
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(3)/$(1)_$(2).rpt FLAT_THROUGH_FILE=$(FLAT_THROUGH) \
-	timeout 1200 $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1 \
-	  || { tail -5 $(3)/$(1)_$(2).log; rm -f $(3)/$(1)_$(2).rpt $(3)/$(1)_$(2).rpt.ports; }
+	timeout 1200 $(if $(filter top,$(4)),openroad -no_init,$(LAYPNR)) -threads $(FLOW_THREADS) -exit scripts/flat_timing.tcl \
+	  > $(3)/$(1)_$(2).log 2>&1 || { tail -5 $(3)/$(1)_$(2).log; rm -f $(3)/$(1)_$(2).rpt $(3)/$(1)_$(2).rpt.ports; }
 
 endef
 
 # Every port's worst setup and hold, flat, against the top's own sign-off.
 # At the placed stage there is no sign-off to compare with, so only the
 # flat slacks are judged there.
-check-flat-timing: $(PARASITICS)
+# The sessions run FLAT_JOBS at a time, each with FLOW_THREADS threads.
+FLAT_JOBS ?= 4
+flat_field = $(word $(1),$(subst -, ,$(2)))
+
+check-flat-timing: $(PARASITICS) $(foreach corner,$(CHECK_CORNERS),$(call flat_seq,$(corner)))
 	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)/top
-	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(mode),$(corner),$(FLAT_DIR),flat)))
-	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(mode),$(corner),$(FLAT_DIR)/top,top)))
+	-$(MAKE) --no-print-directory -j $(FLAT_JOBS) FLAT_DIR=$(FLAT_DIR) \
+	  $(foreach side,flat top,$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),flat-session-$(side)-$(mode)-$(corner))))
 	$(PYTHON) scripts/flat_timing.py --reports $(FLAT_DIR) --top-reports $(FLAT_DIR)/top \
 	  $(if $(filter final,$(CHECK_STAGE)),--signoff $(TOP_REPORT)) \
 	  --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) --table $(FLAT_DIR)/ports.rpt
+
+# flat-session-SIDE-MODE-CORNER
+flat-session-%:
+	$(call flat_session,$(call flat_field,2,$*),$(call flat_field,3,$*),$(FLAT_DIR)$(if $(filter top,$(call flat_field,1,$*)),/top),$(call flat_field,1,$*))
 
 # The functional sessions of check-flat-timing give the arrivals.
 check-clocks:
