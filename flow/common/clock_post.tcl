@@ -139,7 +139,7 @@ proc slice_chain { net length input tag } {
     $inst setLocation [expr {round($from_x + ($to_x - $from_x) * $stage / double($length))}] \
                       [expr {round($from_y + ($to_y - $from_y) * $stage / double($length))}]
     $inst setPlacementStatus PLACED
-    set to [odb::dbNet_create $block slice_chain_${tag}_$stage]
+    set to [odb::dbNet_create $block slice_chain_net_${tag}_$stage]
     $to setSigType CLOCK
     [$inst findITerm A] connect $from
     [$inst findITerm Y] connect $to
@@ -212,7 +212,7 @@ if { [llength $block_pins] } {
     set buffer [odb::dbInst_create $block $buffer_master slice_clock_$inst_name]
     $buffer setLocation [expr {$pin_x + [ord::microns_to_dbu 1.0]}] $pin_y
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block slice_clock_$inst_name]
+    set output [odb::dbNet_create $block slice_clock_net_$inst_name]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     $iterm connect $output
