@@ -103,3 +103,12 @@ bench22-01,both,bench,,,,,,,,2.2 bench: check-bench PASS; bench-cases 6 of 6 cau
 flat22-01,jacinth_mls,own check probe,,,,,,,,flat func FF session with a probe of mean clock arrivals: 2.2 top registers 248.8 ps slices' registers 272.8 ps output registers 231.3 ps slice clock pins 132.2 to 163.4 ps; on the 2.0 layout 247.2 239.0 225.0 and 98.1 to 134.9 ps
 rel22-01,both,release make signoff,73.0,0.0,9.1,0,0,8535.3,31653,clean clone of c127313 at /work/rel22: make signoff 80 min 40 s at -j 12; layouts equal to a05 bit for bit; SIGNOFF PASS mls_slice (29 passed) and jacinth_mls (30 passed; lock PASS; record 25 and 27 of 27; goals 7 of 7 incl. power 90.51 mW against 94.60); own checks 10 of 11 (check-flat-timing hold -8.1 ps at FF on out1_data[75]; views 3.1 ps; handoff SDC within 1 ps); exit 2
 ci-time-22,both,CI,,,,,,,,.ci/run on a clean clone of 6cc5771 with an empty HOME on an idle machine (CI_JOBS 8): 13 of 13 steps passed in 101 min 28 s; identity mutants 7 of 7 caught
+flat22-05,jacinth_mls,own check,,,,,,,,check-flat-timing and check-arrivals of 2.3 on release 2.2's layouts (rel22-01 files): flat hold -8.1 ps at FF on out1_data[75] and 311 more output bits; top side equal to the sign-off; largest flat-less-top by interface at FF outputs hold -54 ps inputs hold +26 ps; slices +45.9 ps (SS) and +41.1 ps (FF) after the top's registers; both checks FAIL
+top23-b01,jacinth_mls,4_cts,,,,,,,,slice clock buffer at each pin on the tree net with the best estimated miss: misses -16.3/-5.2 +24.4/+18.5 +14.8/+11.7 +22.5/+18.5 ps (SS/FF at the tree); not routed
+top23-b02,jacinth_mls,4_cts,,,,,,,,chain of 0 to 3 BUFx12f at the driver of the four latest early nets: u_slice3 stopped at the tree (FLW-0949 no chain within 60 ps of slew)
+top23-b03,jacinth_mls,6_final,,,,,,,,repeaters spaced to the pin and the port's net a candidate: at the tree within 5 ps; routed (flow extraction) slices -8.2/-5.9 ps; flat top with flow parasitics at least 0 in every mode and corner
+top23-b04,jacinth_mls,6_final,,,,,,,,clock ECO on the routed top (one chain buffer resized per slice): routed slices -1.2/-3.5 ps
+top23-b05,jacinth_mls,6_final,,,,,,,,b04 on the 2.3 netlist: faster top tree; u_slice0 +34.4 and u_slice3 +23.5 ps at best from the port; routed u_slice0 +35.7/+24.9 ps
+top23-b06,jacinth_mls,6_final,,,,,,,,top root delayed by 2 BUFx4 (48.2 ps SS for 39.4 asked); ECO resized u_slice0 and u_slice3 chains; routed slices +0.3/+3.0 ps; sign-off parasitics -5.0/+0.2 ps; flat top at least 0 everywhere (flat23-b06); equiv refused a cell and a net of one name
+top23-b07,jacinth_mls,6_final,,,,,,,,b06 with the chain nets named apart: the same choices and ECO; so-dev-top-2.3 and checks-b07
+base23-01,jacinth_mls,probe,,,,,,,,b07 final DEF against rel22-01: die area macros pins and special nets equal; 560 spare cells with the same masters moved 1.3 um on average and 15.4 um at most by the new placement

@@ -10,20 +10,20 @@ jacinth_mls,bench_heavy_from_ns,4244
 jacinth_mls,bench_heavy_to_ns,15363
 jacinth_mls,bench_latency_cycles,11
 jacinth_mls,bench_throughput_permille,997
-jacinth_mls,cell_area_um2,8535.29
+jacinth_mls,cell_area_um2,8317.5
 jacinth_mls,core_area_um2,51308.8
 jacinth_mls,die_area_um2,51409.1
 jacinth_mls,dup_heavy_accept_share,0.890547
 jacinth_mls,excepted_endpoints,1306
 jacinth_mls,exceptions,25
-jacinth_mls,hold_slack_ns,0.009097
+jacinth_mls,hold_slack_ns,0.009249
 jacinth_mls,max_delays_ns,33.333
 jacinth_mls,period_ns,1.111
-jacinth_mls,power_mw,90.5062
-jacinth_mls,setup_slack_ns,0.073025
-jacinth_mls,synth_cells,31653
+jacinth_mls,power_mw,90.0094
+jacinth_mls,setup_slack_ns,0.053467
+jacinth_mls,synth_cells,31569
 jacinth_mls,timed_endpoints,83779
-jacinth_mls,wire_length_um,652397
+jacinth_mls,wire_length_um,634739
 jacinth_mls_21,bench_backlog_cycles,5
 jacinth_mls_21,bench_dup_heavy_accept_permille,537
 jacinth_mls_21,bench_dup_heavy_bound_permille,603
