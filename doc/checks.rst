@@ -26,17 +26,24 @@ Target                  Measures                                         Limit
 check-chains            Chains traced in each level's netlist            6 and 8 chains, 110%
 check-scan              Four-state shift of every chain                  Length and data exact
 check-reset-x           Control outputs after reset, four states         Never unknown
-check-flat-timing       Worst setup and hold, flat, 4 modes, SS and FF   0 ps
+check-flat-timing       Every port's worst setup and hold, flat, against 0 ps; the top side within
+                        the top's own sign-off, 4 modes, SS and FF       1 ps of the sign-off
 check-clocks            Clock arrival at the port registers, flat        5% of period or 30 ps
+check-arrivals          Slices' mean clk_core arrival against the top's  12 ps at SS and FF
+                        own registers, flat
 check-utilization       Slice core utilization                           53% to 64%
 check-vt                SLVT share of the cells of each level            28%
 check-outline           Top aspect, slice places, channels               1.4 to 1.6, 12 um
 check-ir                Static drop of both levels, at 1.25 times        3%
 ======================= ================================================ ==========================
 
-``make checks`` runs them all and names those that missed, and
-``make check-faults`` repeats the planted faults of section 12, each of
-which must fail with its expected line. The tools that run each step are
+``make checks`` runs them all and names those that missed. On the final
+netlists it also holds the result to ``signoff/pending``: a check that
+fails must stand there in a row under its own name (a key without a
+colon) with its figure and the run that gave it, and a row whose check
+passes must be removed, or ``make checks`` fails
+(``scripts/check_pending.py``). ``make check-faults`` repeats the planted
+faults of section 12, each of which must fail with its expected line. The tools that run each step are
 named in ``tools/``.
 
 2 Inputs
@@ -130,6 +137,23 @@ negative slack or a missing session. The limit is the sign-off command's
 slack rule, applied to paths that cross the slice boundary and to the
 slices' own paths under the top's clocks.
 
+From release 2.3 every session also writes each port's worst setup and
+hold slack, and the same table is written for the top side: the top's
+routed DEF with the slices' timing views, read in the open timer with the
+same constraints, libraries and parasitics as the top's own sign-off. The
+layout tool's session and the open timer pick the constraints' reference
+register near the mean by different rules, and the open timer's pick is
+the sign-off's, so the top side gives the sign-off's worst output slack of
+every mode and corner, which the check requires within 1 ps. Both sides
+read run-time copies of the sequential libraries whose clock-gate delay
+arcs carry no condition (``scripts/liberty_icg.py``), as the sign-off
+reads them. The check fails on any port whose flat slack is negative and
+on a port timed on one side only, and writes the flat and top worst
+slacks and the largest difference of each interface, mode, corner and
+check to ``ports.rpt``. The flat side keeps release 2.2's session in the
+layout tool and its reference, the constraints' mean over every register
+of the block. The sessions run four at a time.
+
 7 Clocks at the Port Registers
 ==============================
 
@@ -145,6 +169,20 @@ top's tree. The limits are 55.6 ps for ``clk_core``, 111.1 ps for
 ``clk_fabric`` and 2 ns for ``tck``. In the current netlists every port
 path starts or ends at a top flop, since the top registers each stream
 beside its pins.
+
+7.1 Slices against the top
+--------------------------
+
+The functional sessions also write every rising-edge register of each
+clock with its arrival, midway between early and late, its group (a slice
+or the top) and the interfaces whose ports it serves.
+``scripts/check_arrivals.py`` gives the mean of the top's own clk_core
+registers, of all slices' and of each slice's, of the block and of the
+port registers of each interface, and fails where the slices' mean or one
+slice's mean lies more than 12 ps from the top's own at SS or FF. The
+budget is derived in Jacinth-MLS Clock Trees, section 2.1. On release 2.2's
+layouts it fails with the slices 45.9 ps (SS) and 41.1 ps (FF) after the
+top's registers (flat22-05).
 
 8 Slice Utilization
 ===================
@@ -212,6 +250,10 @@ check-vt            Three of five cells in SLVT (tests/cases/vt)      FAIL  mls_
 check-outline       Slice 2 flipped and 20.8 um above slice 1         FAIL  u_slice2 stands in FS, wanted R0
                     (tests/cases/outline)
 check-ir            Slice VDD drop of 0.9% (tests/cases/ir)           FAIL  VDD: 3.06% at 1.25 times the workload
+check-arrivals      Slices 30 ps after the top's registers (tests/    FAIL  SS clk_core: slices +30.0 ps against the
+                    cases/arrivals)                                   top's own registers, budget 12.0
+Pending list        A row for a passing check, and a failed check     FAIL  check-flat-timing is listed but passed, so
+                    without a row (tests/cases/pending)               its row must go
 =================== ================================================= ===================================================
 
 The netlist copies are written under ``build/`` from the current netlist,

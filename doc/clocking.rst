@@ -42,18 +42,84 @@ SRAM clock gates    hung after the tree is built     the gate is set at the macr
                                                      within 60 ps
 SRAM clock pins     hung after the tree is built     the register leaf net nearest the pin
 (up to 2.1)
+Slice clock pins    hung after the tree is built     a BUFx12f of its own beside the pin, fed
+(top, from 2.3)                                      from the tree through a chain of repeaters
+                                                     chosen at SS and FF (section 2)
 Slice clock pins    hung after the tree is built     the tree net whose arrival, plus 0.15 ps/um
-(top only)                                           of wire to the pin, comes closest to the
-                                                     top registers' mean arrival less the slice's
-                                                     own insertion delay
+(top, up to 2.2)                                     of wire to the pin, came closest to the top
+                                                     registers' mean arrival less the slice's
+                                                     insertion delay from its slow view
 =================== ================================ ===========================================
 
-The slice's insertion delay is read from its slow timing view
-(``max_clock_tree_path`` of the clock pin, 179 ps at SS), so that the
-slice's registers are clocked with the top's own. An SRAM on a register
-leaf is clocked within a few picoseconds of the registers beside it.
+An SRAM on a register leaf is clocked within a few picoseconds of the
+registers beside it.
 
-2 Clock Gates
+2 Slice Clock Pins
+==================
+
+2.1 Aim and budget
+------------------
+
+The SoC times the block flat, with each port budget counted from the mean
+clock arrival over every register of the block. The top's own sign-off
+counts from the mean over the top's own registers, since the slices enter
+it as timing views. The two references agree only while the slices'
+registers and the top's own have close mean arrivals at every corner. With
+``d`` the slices' mean less the top's, ``N_s`` = 20,016 slice registers
+and ``N_t`` = 9,254 top registers on clk_core, the flat reference stands
+``w·d`` after the top's own, where ``w = N_s / (N_s + N_t)`` = 0.684. A
+positive ``d`` takes ``w·d`` from the hold slack of every output and the
+setup slack of every input in the flat top, and a negative ``d`` takes it
+from the hold of the inputs and the setup of the outputs.
+
+The budget on ``d`` follows from the top's own port margins at FF, where
+hold is tightest. On 2.2's top the flat port slacks differed from the
+top's own by the shift (26 ps at FF) and, on the outputs, by up to a
+further 28 ps (flat22-05). That part is clock reconvergence credit, since
+the flat session's reference register, picked by the constraints among all
+29,270 registers, shares less of the tree with the output registers than
+the top's own reference does. The inputs lost 6 ps so. With the views'
+tolerance of 5 ps and the smallest output hold margin of 2.2's top at FF
+(41.8 ps), a late slice mean may take
+
+    ``0.684 · d`` <= 41.8 - 28 - 5 = 8.8 ps, so ``d`` <= 12 ps.
+
+An early one may take ``0.684 · |d|`` <= 24.9 - 6 - 5 = 13.9 ps from the
+smallest input hold margin (descriptor inputs), or 20 ps, so the late side
+binds. SS has margins twice as large and takes the same budget. The budget
+is therefore 12 ps either way at SS and at FF. ``check-arrivals`` measures
+``d`` on the flat top at both corners and fails past it, and gives each
+slice's own offset and the port registers of each interface as well.
+
+2.2 Rule
+--------
+
+The slice's own insertion is measured on the routed slice at SS and FF
+(``flow/jacinth_mls/slice_insertion.tcl``): the mean arrival of its 5,004
+clk_core registers from its clock pin, midway between early and late, with
+the pin driven by a BUFx12f, 179.0 ps at SS and 112.1 ps at FF. Each slice
+pin is then driven by a BUFx12f set beside it, so that the tree carries no
+long wire to the pin. The buffer's input takes a chain of 0 to 4 BUFx12f
+repeaters from one of the latest tree nets that still arrive ahead of the
+target, the clock port's own net among them. The first repeater stands at
+the net's driver and the others are spaced evenly towards the pin. Every
+chain is measured in turn at both corners, and the one with the smaller of
+the larger misses of SS and FF is kept. Repeaters scale with the corner as
+the trees' own buffers do, where a long wire alone does not.
+
+No slice can be clocked earlier than through the shortest chain from the
+port that keeps the clock slew within 60 ps. Where that is still later than
+the top's own registers, the top's tree is delayed at its root by BUFx4s
+until every slice can meet it with 5 ps in hand, and the slices branch off
+ahead of that delay.
+
+The chains are chosen on estimated wires. On the routed top the clock ECO
+(``flow/jacinth_mls/eco_clock.tcl``) times the layout with extracted
+parasitics at both corners, gives one repeater of each slice's chain the
+size (BUFx2 to BUFx24) that brings that slice closest to the top's own
+registers, and routes the touched nets again, before the hold ECO.
+
+3 Clock Gates
 =============
 
 The slice holds 204 ICGx1 gates and the top 84, each behind the clock-gate
@@ -65,7 +131,7 @@ gated registers shift in scan. The gates take the clock about 100 to 170 ps
 ahead of the last register, which the skew reports count but which is
 the delay of the gated branch below them.
 
-3 Balance of the Scan Clocks
+4 Balance of the Scan Clocks
 ============================
 
 In scan shift clk_core and clk_fabric run from the one test clock, and the
@@ -81,7 +147,7 @@ crossings are bounded with the clock latency left out, so the delay costs
 nothing there. The TAP's clock reaches no scan flop and keeps its short
 tree.
 
-4 Constraints After the Tree
+5 Constraints After the Tree
 ============================
 
 The flow's own repair after the tree is skipped. Once the macros are hung
@@ -90,7 +156,7 @@ marked as built, so that each port budget counts from the registers' mean
 arrival, and timing is then repaired at the slow and the fast corner and
 the design placed again.
 
-5 Results
+6 Results
 =========
 
 The trees as built are given in the following table (slow corner, before
@@ -113,7 +179,7 @@ hung one after the other, and the last targets were set from a mean that
 the later slices moved again.
 
 The table gives the trees as the builder left them. The balance of
-section 3 then delayed the clk_fabric root by 11 BUFx4, to a mean arrival
+section 4 then delayed the clk_fabric root by 11 BUFx4, to a mean arrival
 of 353 ps against 344 ps for clk_core (route-top-10).
 
 In sign-off the slice's registers arrived at 186 ps (SS) with 22 ps of
