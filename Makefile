@@ -7,7 +7,7 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: synth-slice synth-top place-slice place-top route-slice route-top views-slice abstract-slice views-top \
         views all signoff check-layout-final handoff-mls_slice handoff-jacinth_mls pictures eco-top \
-        ci ci-flow ci-function-top ci-function-slice ci-early-slice ci-early-top \
+        ci ci-flow ci-function-top ci-function-slice ci-early-slice ci-early-top release-function \
         check-layout model clean-layout
 
 # ================================================================ synthesis
@@ -296,19 +296,19 @@ $(ECO_TOP)/jacinth_mls.lef $(ECO_TOP_VIEWS) &: $(ECO_TOP)/final.def $(ECO_SLICE)
 	$(PYTHON) flow/common/lef_supply.py --lef $(ECO_TOP)/jacinth_mls_abstract.lef \
 	  --def $(ECO_TOP)/final.def --layers M8 M9 --out $(ECO_TOP)/jacinth_mls.lef
 
-# ======================================================== release 2.2 bench
-# Release 2.2 reads ID 0x4A4D0202 and IDCODE 0x34A4D001 (rtl/mls_pkg.sv).
+# ======================================================== release 2.3 bench
+# Release 2.3 reads ID 0x4A4D0203 and IDCODE 0x44A4D001 (rtl/mls_pkg.sv).
 # tb/ keeps release 2.0's values, because the sign-off compares it with the
-# locked copy, so the 2.2 bench is tb/ with bench/2.2/tb.patch, built in
-# build/bench22/tb. Every bench run, the sign-off's included, reads that
+# locked copy, so the 2.3 bench is tb/ with bench/2.3/tb.patch, built in
+# build/bench23/tb. Every bench run, the sign-off's included, reads that
 # folder, and only after check-bench has held it to tb/ and to the RTL's
 # identity.
 .PHONY: check-bench bench-cases identity-bench identity-mutants
 
-BENCH22       := build/bench22
-BENCH22_TB    := $(BENCH22)/tb
-BENCH22_PATCH := bench/2.2/tb.patch
-BENCH22_FILES := $(patsubst tb/%,$(BENCH22_TB)/%,$(wildcard tb/*))
+BENCH23       := build/bench23
+BENCH23_TB    := $(BENCH23)/tb
+BENCH23_PATCH := bench/2.3/tb.patch
+BENCH23_FILES := $(patsubst tb/%,$(BENCH23_TB)/%,$(wildcard tb/*))
 
 # $(call bench_folder,FOLDER,PATCH)
 bench_folder = rm -rf $(1)/tb && mkdir -p $(1) && cp -r tb $(1)/tb && \
@@ -320,23 +320,23 @@ check_bench = $(PYTHON) scripts/check_bench_build.py --source tb --built $(1) --
 # The stamps stay outside the folder, since the check holds its file names
 # to those of tb/. The check runs again whenever a file of the folder is
 # newer than its stamp, so a copy changed by hand is caught too.
-$(BENCH22)/patched: $(BENCH22_PATCH) $(wildcard tb/*)
-	rm -f $(BENCH22)/checked
-	$(call bench_folder,$(BENCH22),$(BENCH22_PATCH))
+$(BENCH23)/patched: $(BENCH23_PATCH) $(wildcard tb/*)
+	rm -f $(BENCH23)/checked
+	$(call bench_folder,$(BENCH23),$(BENCH23_PATCH))
 	touch $@
 
-$(BENCH22_FILES): $(BENCH22)/patched
+$(BENCH23_FILES): $(BENCH23)/patched
 	@test -f $@
 
-$(BENCH22)/checked: $(BENCH22)/patched $(BENCH22_FILES) scripts/check_bench_build.py rtl/mls_pkg.sv
+$(BENCH23)/checked: $(BENCH23)/patched $(BENCH23_FILES) scripts/check_bench_build.py rtl/mls_pkg.sv
 	$(MAKE) --no-print-directory check-bench
 
 # A folder that fails is built again at the next run, in case it was
 # changed by hand.
-check-bench: $(BENCH22)/patched
-	rm -f $(BENCH22)/checked
-	$(call check_bench,$(BENCH22_TB)) || { rm -f $(BENCH22)/patched; exit 1; }
-	touch $(BENCH22)/checked
+check-bench: $(BENCH23)/patched
+	rm -f $(BENCH23)/checked
+	$(call check_bench,$(BENCH23_TB)) || { rm -f $(BENCH23)/patched; exit 1; }
+	touch $(BENCH23)/checked
 
 # ------------------------------------------------------------ bad patches
 # Each patch of tb/ in tests/cases/bench/ is built into a folder of its own,
@@ -364,12 +364,12 @@ bench-case-%: tests/cases/bench/%.patch scripts/check_bench_build.py rtl/mls_pkg
 	printf '%-20s %s\n' $* "$$verdict" | tee $$folder/verdict
 
 # ------------------------------------------------------- identity mutants
-# Hand mutants of the 2.2 identity, each a patch of rtl/mls_pkg.sv in
-# bench/2.2/mutants/, run with the 2.2 bench through the runs below. Every
+# Hand mutants of the 2.3 identity, each a patch of rtl/mls_pkg.sv in
+# bench/2.3/mutants/, run with the 2.3 bench through the runs below. Every
 # run reads ID after its first reset. These also read it across resets and
 # BIST, and read IDCODE through the TAP. The whole bench must pass on the
 # unmutated RTL first, so that a failing run is the mutant's doing.
-IDENTITY_MUTANTS     := $(sort $(basename $(notdir $(wildcard bench/2.2/mutants/*.patch))))
+IDENTITY_MUTANTS     := $(sort $(basename $(notdir $(wildcard bench/2.3/mutants/*.patch))))
 IDENTITY_MUTANTS_DIR := build/identity-mutants
 IDENTITY_RUNS        := +test=resets +test=pressure,ready_edges +test=tap_bist,bist_faults
 
@@ -378,23 +378,23 @@ IDENTITY_RUNS        := +test=resets +test=pressure,ready_edges +test=tap_bist,b
 MUTANT_JOBS ?= 3
 
 identity-mutants: identity-bench
-	@test -n "$(IDENTITY_MUTANTS)" || { echo "identity-mutants: no patches in bench/2.2/mutants/"; exit 1; }
+	@test -n "$(IDENTITY_MUTANTS)" || { echo "identity-mutants: no patches in bench/2.3/mutants/"; exit 1; }
 	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) IDENTITY_BENCH_PASSED=1 $(addprefix identity-mutant-,$(IDENTITY_MUTANTS))
 	@cat $(foreach mutant,$(IDENTITY_MUTANTS),$(IDENTITY_MUTANTS_DIR)/$(mutant)/verdict)
 	@! grep -h -v -E '^[^ ]+ +CAUGHT ' $(foreach mutant,$(IDENTITY_MUTANTS),$(IDENTITY_MUTANTS_DIR)/$(mutant)/verdict) > /dev/null
 
-identity-bench: $(BENCH22)/checked
-	$(MAKE) --no-print-directory bench BENCH_TB_DIR=$(BENCH22_TB)
+identity-bench: $(BENCH23)/checked
+	$(MAKE) --no-print-directory bench BENCH_TB_DIR=$(BENCH23_TB)
 
-identity-mutant-%: bench/2.2/mutants/%.patch $(if $(IDENTITY_BENCH_PASSED),,identity-bench)
+identity-mutant-%: bench/2.3/mutants/%.patch $(if $(IDENTITY_BENCH_PASSED),,identity-bench)
 	@test -z "$(filter-out $(BENCH_RUNS),$(IDENTITY_RUNS))" \
 	  || { echo "identity-mutants: not runs of the bench: $(filter-out $(BENCH_RUNS),$(IDENTITY_RUNS))"; exit 1; }
 	rm -rf $(IDENTITY_MUTANTS_DIR)/$*
 	mkdir -p $(IDENTITY_MUTANTS_DIR)/$*
 	cp -r rtl $(IDENTITY_MUTANTS_DIR)/$*/rtl
-	patch -d $(IDENTITY_MUTANTS_DIR)/$* -p1 --no-backup-if-mismatch < bench/2.2/mutants/$*.patch
+	patch -d $(IDENTITY_MUTANTS_DIR)/$* -p1 --no-backup-if-mismatch < bench/2.3/mutants/$*.patch
 	-$(MAKE) --no-print-directory bench SIM_BUILD=$(IDENTITY_MUTANTS_DIR)/$*/tb BENCH_RTL_DIR=$(IDENTITY_MUTANTS_DIR)/$*/rtl \
-	  BENCH_TB_DIR=$(BENCH22_TB) BENCH_RUNS='$(IDENTITY_RUNS)' > $(IDENTITY_MUTANTS_DIR)/$*/bench.log 2>&1
+	  BENCH_TB_DIR=$(BENCH23_TB) BENCH_RUNS='$(IDENTITY_RUNS)' > $(IDENTITY_MUTANTS_DIR)/$*/bench.log 2>&1
 	@log=$(IDENTITY_MUTANTS_DIR)/$*/bench.log; \
 	runs=$$(grep -c -E '^\+test=[^ ]+ +(PASS|FAIL) ' $$log); \
 	failed=$$(grep -E '^\+test=[^ ]+ +FAIL ' $$log | cut -d' ' -f1 | tr '\n' ' '); \
@@ -418,13 +418,13 @@ hand-mutants: $(addprefix hand-mutant-,$(HAND_MUTANTS))
 	@cat $(foreach mutant,$(HAND_MUTANTS),$(HAND_MUTANTS_DIR)/$(mutant)/verdict)
 	@! grep -h -v -E '^[^ ]+ +CAUGHT ' $(foreach mutant,$(HAND_MUTANTS),$(HAND_MUTANTS_DIR)/$(mutant)/verdict) > /dev/null
 
-hand-mutant-%: mutants/%.patch $(wildcard rtl/*) $(BENCH22)/checked
+hand-mutant-%: mutants/%.patch $(wildcard rtl/*) $(BENCH23)/checked
 	rm -rf $(HAND_MUTANTS_DIR)/$*
 	mkdir -p $(HAND_MUTANTS_DIR)/$*
 	cp -r rtl $(HAND_MUTANTS_DIR)/$*/rtl
 	patch -d $(HAND_MUTANTS_DIR)/$* -p1 --no-backup-if-mismatch < mutants/$*.patch
 	-$(MAKE) --no-print-directory bench SIM_BUILD=$(HAND_MUTANTS_DIR)/$*/tb BENCH_RTL_DIR=$(HAND_MUTANTS_DIR)/$*/rtl \
-	  BENCH_TB_DIR=$(BENCH22_TB) > $(HAND_MUTANTS_DIR)/$*/bench.log 2>&1
+	  BENCH_TB_DIR=$(BENCH23_TB) > $(HAND_MUTANTS_DIR)/$*/bench.log 2>&1
 	@log=$(HAND_MUTANTS_DIR)/$*/bench.log; \
 	runs=$$(grep -c -E '^\+test=[^ ]+ +(PASS|FAIL) ' $$log); \
 	failed=$$(grep -E '^\+test=[^ ]+ +FAIL ' $$log | cut -d' ' -f1 | tr '\n' ' '); \
@@ -448,13 +448,13 @@ xbar-cases: $(addprefix xbar-case-,$(XBAR_CASES))
 	@cat $(foreach case,$(XBAR_CASES),$(XBAR_CASES_DIR)/$(case)/verdict)
 	@! grep -h -v -E '^[^ ]+ +CAUGHT ' $(foreach case,$(XBAR_CASES),$(XBAR_CASES_DIR)/$(case)/verdict) > /dev/null
 
-xbar-case-%: tests/cases/xbar/%.patch $(wildcard rtl/*) $(BENCH22)/checked
+xbar-case-%: tests/cases/xbar/%.patch $(wildcard rtl/*) $(BENCH23)/checked
 	rm -rf $(XBAR_CASES_DIR)/$*
 	mkdir -p $(XBAR_CASES_DIR)/$*
 	cp -r rtl $(XBAR_CASES_DIR)/$*/rtl
 	patch -d $(XBAR_CASES_DIR)/$* -p1 --no-backup-if-mismatch < tests/cases/xbar/$*.patch
 	-$(MAKE) --no-print-directory bench-entry ENTRY_BUILD=$(XBAR_CASES_DIR)/$*/tb BENCH_RTL_DIR=$(XBAR_CASES_DIR)/$*/rtl \
-	  BENCH_TB_DIR=$(BENCH22_TB) > $(XBAR_CASES_DIR)/$*/bench.log 2>&1
+	  BENCH_TB_DIR=$(BENCH23_TB) > $(XBAR_CASES_DIR)/$*/bench.log 2>&1
 	@log=$(XBAR_CASES_DIR)/$*/bench.log; \
 	runs=$$(grep -c -E '^\+test=[^ ]+ +(PASS|FAIL) ' $$log); \
 	failed=$$(grep -E '^\+test=[^ ]+ +FAIL ' $$log | cut -d' ' -f1 | tr '\n' ' '); \
@@ -610,15 +610,22 @@ runs/%.png: build/%/final.def flow/common/picture.tcl
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 12
 
+# The sign-off runs, the own checks and the release's function checks all
+# run when one of them fails. Each failure is noted in SIGNOFF_FAILED, and
+# the recipe fails at its end if any was.
+SIGNOFF_FAILED := build/signoff-failed
+
 signoff:
 	rm -rf build/mls_slice/orfs build/jacinth_mls/orfs build/mls_slice/synth.v build/jacinth_mls/synth.v \
-	  $(HANDOFF) $(HANDOFF_EXTRACT)
+	  $(HANDOFF) $(HANDOFF_EXTRACT) $(SIGNOFF_FAILED)
 	$(MAKE) all
 	$(MAKE) check-layout-final
 	$(MAKE) check-bench
-	signoff run signoff/mls_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	signoff run signoff/jacinth_mls.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) checks CHECK_STAGE=final
+	signoff run signoff/mls_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo mls_slice >> $(SIGNOFF_FAILED)
+	signoff run signoff/jacinth_mls.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo jacinth_mls >> $(SIGNOFF_FAILED)
+	$(MAKE) checks CHECK_STAGE=final || echo checks >> $(SIGNOFF_FAILED)
+	$(MAKE) release-function || echo release-function >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 check-layout-final: build/jacinth_mls/final.def
 	$(PYTHON) scripts/check_layout.py --level mls_slice --def build/mls_slice/final.def \
@@ -645,40 +652,69 @@ ci-flow:
 	  --config flow/mls_slice/config.mk --outline build/mls_slice/outline.tcl --lef $(LAYOUT_LEFS_mls_slice)
 
 # Every landing: the slice's flow through placement with its checks and its
-# equivalence, the slice's views, the check of the 2.2 bench folder, the
-# function checks of both levels (bench, coverage and mutants), the early
-# sign-off of each level's constraints and taps, the reference model's
-# replay of two bench runs, the bench with each cancel held from its entry
-# edge and its bad inputs, the bench check's bad patches and the identity
-# mutants of 2.2. Every step runs, and the last line counts them.
-CI_JOBS  ?= 8
+# equivalence, the slice's views, the check of the 2.3 bench folder, the
+# function checks of both levels (bench, coverage and mutants) and the
+# early sign-off of each level's constraints and taps. The steps run side
+# by side, each into its own log under build/ci/, and the logs are printed
+# in order once all have ended. Every step runs, and the last line counts
+# them.
 CI_OUT   := build/signoff-ci
-CI_STEPS := ci-flow abstract-slice check-bench ci-function-top ci-function-slice \
-            ci-early-slice ci-early-top model-check model \
-            bench-entry xbar-cases bench-cases identity-mutants
+CI_LOGS  := build/ci
+CI_STEPS := ci-flow abstract-slice check-bench ci-function-top ci-early-slice \
+            ci-early-top ci-function-slice
+CI_RUNS  := $(addprefix ci-step-,$(CI_STEPS))
+
+# Two lanes of 4 threads keep the CI within 8. The top's function checks
+# take one. The slice's flow (FLOW_THREADS), views, early checks of both
+# levels and the slice's function checks follow each other in the other.
+CI_JOBS_TOP   ?= 4
+CI_JOBS_SLICE ?= 4
+CI_JOBS_EARLY ?= 4
+
+ci-step-ci-function-top:   ci-step-check-bench
+ci-step-abstract-slice:    ci-step-ci-flow
+ci-step-ci-early-slice:    ci-step-abstract-slice
+ci-step-ci-early-top:      ci-step-ci-early-slice
+ci-step-ci-function-slice: ci-step-ci-early-top ci-step-check-bench
+
+.PHONY: $(CI_RUNS)
 
 ci:
+	@rm -rf $(CI_LOGS)
+	@$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) $(CI_RUNS) || true
+	@for step in $(CI_STEPS); do echo "== $$step"; cat $(CI_LOGS)/$$step.log 2>/dev/null || echo "no log"; done
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	  status=none; seconds=..; \
+	  if [ -f $(CI_LOGS)/$$step.status ]; then read status seconds < $(CI_LOGS)/$$step.status; fi; \
+	  if [ "$$status" = 0 ]; then verdict=PASS; passed=$$((passed + 1)); \
+	  else verdict=FAIL; failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	  printf '%-18s %s %6s s\n' $$step $$verdict "$$seconds"; \
 	done; \
 	if [ -n "$$missed" ]; then echo "missed:$$missed"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-function-top: $(BENCH22)/checked
-	signoff run signoff/jacinth_mls.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/jacinth_mls
+# A step's own make runs without the job slots of the CI, as it would
+# alone, so that no step starts parallel work beside its neighbours.
+$(CI_RUNS): ci-step-%:
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	MAKEFLAGS="$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))" \
+	  $(MAKE) --no-print-directory $* > $(CI_LOGS)/$*.log 2>&1; \
+	echo "$$? $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$*.status
 
-ci-function-slice: $(BENCH22)/checked
-	signoff run signoff/mls_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/mls_slice
+ci-function-top: $(BENCH23)/checked
+	signoff run signoff/jacinth_mls.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS_TOP) --out $(CI_OUT)/jacinth_mls
+
+ci-function-slice: $(BENCH23)/checked
+	signoff run signoff/mls_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS_SLICE) --out $(CI_OUT)/mls_slice
 
 ci-early-slice: build/mls_slice/placed.def
-	signoff run signoff/mls_slice.toml --early build/mls_slice/placed.def --out $(CI_OUT)/mls_slice.early
+	signoff run signoff/mls_slice.toml --early build/mls_slice/placed.def -j $(CI_JOBS_EARLY) --out $(CI_OUT)/mls_slice.early
 
 ci-early-top: build/jacinth_mls/synth.v abstract-slice
-	signoff run signoff/jacinth_mls.toml --early build/jacinth_mls/synth.v --out $(CI_OUT)/jacinth_mls.early
+	signoff run signoff/jacinth_mls.toml --early build/jacinth_mls/synth.v -j $(CI_JOBS_EARLY) --out $(CI_OUT)/jacinth_mls.early
 
 check-layout: build/mls_slice/placed.def
 	$(PYTHON) scripts/check_layout.py --level mls_slice --def build/mls_slice/placed.def \
@@ -687,6 +723,26 @@ check-layout: build/mls_slice/placed.def
 	  $(PYTHON) scripts/check_layout.py --level jacinth_mls --def build/jacinth_mls/placed.def \
 	    --config flow/jacinth_mls/config.mk --outline build/jacinth_mls/outline.tcl \
 	    --block-def build/mls_slice/placed.def --block-chains 6 --lef $(LAYOUT_LEFS_jacinth_mls); fi
+
+# ========================================================= release function
+# The function checks of a release that CI leaves out, which make signoff
+# runs: the Murphi models, the reference model's replay of two bench runs,
+# the bench with each cancel held from its entry edge and its bad inputs,
+# the bench check's bad patches and the identity mutants of 2.3. Every
+# step runs, and the last line counts them.
+RELEASE_STEPS := model model-check bench-entry xbar-cases bench-cases identity-mutants
+
+release-function:
+	@passed=0; failed=0; verdicts=""; \
+	for step in $(RELEASE_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=PASS; \
+	  else failed=$$((failed + 1)); verdict=FAIL; fi; \
+	  verdicts="$$verdicts$$(printf '%-18s %s' $$step $$verdict)\n"; \
+	done; \
+	printf '%b' "$$verdicts"; \
+	echo "release-function: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # ==================================================================== other
 model:

@@ -43,8 +43,8 @@
   ],
   "bench": {
     "top": "jacinth_tb",
-    "files": ["build/bench22/tb/jacinth_tb_pkg.sv", "build/bench22/tb/jacinth_tb.sv"],
-    "inc": ["build/bench22/tb"],
+    "files": ["build/bench23/tb/jacinth_tb_pkg.sv", "build/bench23/tb/jacinth_tb.sv"],
+    "inc": ["build/bench23/tb"],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -37,10 +37,10 @@
       "rtl/mls_bridge_core.sv",
       "rtl/mls_tap.sv",
       "rtl/jacinth_mls.sv",
-      "build/bench22/tb/jacinth_tb_pkg.sv",
-      "build/bench22/tb/jacinth_tb.sv"
+      "build/bench23/tb/jacinth_tb_pkg.sv",
+      "build/bench23/tb/jacinth_tb.sv"
     ],
-    "inc": ["build/bench22/tb"],
+    "inc": ["build/bench23/tb"],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_slice0",

@@ -255,6 +255,8 @@ Release   ID           IDCODE       Note
 1.0, 1.1  0x4A4D0100   0x14A4D001   crossbar grants FIFO heads only
 2.0       0x4A4D0100   0x14A4D001   reads as 1.x, so it can't be told apart
 2.1       0x4A4D0201   0x24A4D001   2.0's crossbar and cancel handling
+2.2       0x4A4D0202   0x34A4D001   2.0's function with gated SRAM clocks
+2.3       0x4A4D0203   0x44A4D001   new base layers at the top, 2.2's slice
 ========= ============ ============ ==========================================
 
 A driver that needs 2.0's cancel handling must therefore take 0x4A4D0201

@@ -482,6 +482,7 @@ Release  ID           IDCODE
 2.0      0x4A4D0100   0x14A4D001
 2.1      0x4A4D0201   0x24A4D001
 2.2      0x4A4D0202   0x34A4D001
+2.3      0x4A4D0203   0x44A4D001
 ======== ============ ============
 
 Release 2.0 reads exactly the identity of releases 1.0 and 1.1, because
@@ -492,7 +493,9 @@ revision of the routed 2.0 top whose only functional change is its
 identity, and both of its registers differ from every earlier release.
 Release 2.2 is built on new base layers with the function of 2.0 and
 lower power. It reads minor release 2 and version 3, so both registers
-differ from every earlier release again.
+differ from every earlier release again. Release 2.3 has new base layers
+at the top and keeps the slice of 2.2. It reads minor release 3 and
+version 4.
 
 6 Resets
 ========

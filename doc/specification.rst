@@ -231,6 +231,7 @@ Release  ID           IDCODE
 2.0      0x4A4D0100   0x14A4D001
 2.1      0x4A4D0201   0x24A4D001
 2.2      0x4A4D0202   0x34A4D001
+2.3      0x4A4D0203   0x44A4D001
 ======== ============ ============
 
 Release 2.0 reads the same identity as releases 1.0 and 1.1, so it cannot
@@ -238,7 +239,9 @@ be told apart from them by a driver or a tester. Release 2.1 was made for
 that reason. It is a metal-only revision of the routed 2.0 top whose only
 functional change is the identity. Release 2.2 is a power-recovery
 revision of 2.0 on new base layers (section 6.1), so it is the second minor
-release of 2.x and the third tape-out revision.
+release of 2.x and the third tape-out revision. Release 2.3 takes new base
+layers at the top with the slice of 2.2 unchanged. It is the third minor
+release of 2.x and the fourth tape-out revision.
 
 4.4 Link use under sustained load
 ---------------------------------

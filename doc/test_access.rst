@@ -76,13 +76,16 @@ Release  IDCODE       ID           Version
 2.0      0x14A4D001   0x4A4D0100   1
 2.1      0x24A4D001   0x4A4D0201   2
 2.2      0x34A4D001   0x4A4D0202   3
+2.3      0x44A4D001   0x4A4D0203   4
 ======== ============ ============ =======
 
 A tester cannot tell release 2.0 from releases 1.0 and 1.1 by IDCODE or
 by ID, because 2.0 kept their values. Release 2.1, a metal-only revision
 of 2.0, changes only the identity, and both values differ from every
 earlier release. Release 2.2, a power-recovery revision on new base
-layers, reads version 3 and minor release 2.
+layers, reads version 3 and minor release 2. Release 2.3, with new base
+layers at the top and the slice of 2.2, reads version 4 and minor
+release 3.
 
 ``status_done`` is brought into the ``tck`` domain by a two-flop
 synchronizer. BIST_STATUS captures the fail bits and the signature only

@@ -38,7 +38,9 @@ opened by the collar's macro enable and by `scan_en`, and the identity in
 `rtl/mls_pkg.sv`. Every other RTL line is 2.0's. The testbench `tb/` and the
 simulation models `sim/` are locked at release 2.0's content; the 2.2 bench
 is `tb/` with `bench/2.2/tb.patch` (the expected ID and IDCODE), built and
-checked against `tb/` by `make check-bench` before any run.
+checked against `tb/` by `make check-bench` before any run. On main the
+RTL reads release 2.3's identity (ID 0x4A4D0203, IDCODE 0x44A4D001), and
+the bench folder is `bench/2.3/`; 2.2's stays at its commit.
 
 ## Targets and results
 
@@ -92,7 +94,8 @@ Closed:
   on 2.2's within 3.1 ps (rel22-01).
 - Release 2.2 reads ID 0x4A4D0202 and IDCODE 0x34A4D001 on its final
   netlists, and the seven identity mutants and six bad bench patches are
-  all caught (`make identity-mutants`, `make bench-cases`, in CI).
+  all caught (`make identity-mutants`, `make bench-cases`, both run by
+  `make release-function`).
 - `check-handoff-sdc` ran in the 2.2 release run on the 2.2 layouts and
   passed (12 modes and corners of each level within 1 ps of the sign-off).
 - Release 2.1 (`runs/eco-2.1.rst`, `runs/release-2.1.rst`): the identity of
@@ -101,7 +104,8 @@ Closed:
 - Release 2.0: the crossbar was chosen with the extended rate model
   (specification section 4.4), specified (interface section 4.5), reviewed
   (`doc/design_review.rst`, V1 to V9, each with its test), modelled in
-  Murphi (`make model`, in CI), and built from RTL at both levels.
+  Murphi (`make model`, run by `make release-function`), and built from
+  RTL at both levels.
 - Releases 2.1, 2.0, 1.1 and 1.0 stay rebuildable from their commits
   (table above).
 
@@ -156,37 +160,59 @@ The test command is `make ci`, which `.ci/run` calls. It runs the slice's
 flow through placement and fails on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply, proves that netlist
 equal to the RTL, holds the placed design to the floorplan and scan targets,
-writes the slice's views, builds the 2.2 bench and holds it to `tb/`, runs
-the sign-off command's bench, coverage and mutant checks at both levels, its
-early checks of both levels' constraints, replays two bench runs through the
-Python reference model and runs the Murphi models, runs the bench with each
-cancel held from its entry edge and its bad inputs, shows the bench check
-failing on its bad patches, and runs the 2.2 identity mutants. A whole `.ci/run` on a clean clone of
-`6cc5771`, with an empty HOME on an idle machine, passed 13 of 13 steps in
-101 min 28 s (run ci-time-22), against the limit of 180 min; the bench
-builds of `bench-entry`, `xbar-cases` and `identity-mutants` take most of
-it.
+writes the slice's views, builds the 2.3 bench and holds it to `tb/`, and
+runs the sign-off command's bench, coverage and mutant checks at both
+levels and its early checks of both levels' constraints. The steps run in
+two lanes of four threads, the top's function checks in one and the
+slice's steps in the other, each step into its own log under `build/ci/`.
+The logs are printed in order at the end, followed by each step's verdict
+and time. A whole `.ci/run` on a copy of this tree with an empty HOME passed
+7 of 7 steps in 12 min 59 s, against the limit of 180 min, on a machine that
+also ran other layout and timing jobs (one-minute load average 1.9 at the
+start and 8 to 11.5 during the run, the CI's own 8 threads included). The
+steps took the times in the following table.
+
+| Step | Lane | Time |
+|---|---|---|
+| `ci-flow` | slice | 51 s |
+| `abstract-slice` | slice | 62 s |
+| `check-bench` | top | 2 s |
+| `ci-function-top` | top | 750 s |
+| `ci-early-slice` | slice | 172 s |
+| `ci-early-top` | slice | 132 s |
+| `ci-function-slice` | slice | 360 s |
+
+`make release-function` runs the checks that CI leaves out: the Murphi
+models, the replay of two bench runs through the Python reference model,
+the bench with each cancel held from its entry edge and its bad inputs, the
+bench check's bad patches and the 2.3 identity mutants. Every step runs, and
+the target fails if any step fails. `make signoff` runs it after the
+sign-off runs and the own checks, so every release run holds them.
 
 Other targets: `make all` builds both levels to GDS and gathers the
 hand-off views (GDS, LEF, Liberty, netlist, SPEF, resolved constraints for
 every mode and corner) under `build/handoff/`; `make signoff` rebuilds every
 level from a clean checkout and runs the sign-off command and the project's
-own checks (`make checks`); `make model` runs the Murphi models; `make
-bench`, `make model-check` and `make classify` run the testbench alone;
-`make check-bench`, `make bench-cases` and `make identity-mutants` build
-and check the 2.2 bench, show the check failing on bad patches and run the
-identity mutants; `make hand-mutants` runs the hand mutants of `mutants/`
-through the bench; `make bench-entry` runs the bench with each cancel held
-from its entry edge and `make xbar-cases` its bad inputs; `make pictures`
-and `make power-maps` draw the layout and power-density pictures of both
-levels from the last sign-off; `make eco ECO_PATCH=... ECO_REGISTERS=...`
-makes a functional ECO of the routed slice.
+own checks (`make checks`) and `make release-function`; `make model` runs
+the Murphi models; `make bench`, `make model-check` and `make classify` run
+the testbench alone; `make check-bench`, `make bench-cases` and `make
+identity-mutants` build and check the 2.3 bench, show the check failing on
+bad patches and run the identity mutants; `make hand-mutants` runs the hand
+mutants of `mutants/` through the bench; `make bench-entry` runs the bench
+with each cancel held from its entry edge and `make xbar-cases` its bad
+inputs; `make pictures` and `make power-maps` draw the layout and
+power-density pictures of both levels from the last sign-off; `make eco
+ECO_PATCH=... ECO_REGISTERS=...` makes a functional ECO of the routed
+slice.
 
 The project needs the machine's sign-off command `signoff`, which judges
 every level, and the synthesis, layout, simulation and equivalence tools that
 `tools/README.rst` lists with their versions and the step each one runs,
 besides OpenROAD-flow-scripts, OpenROAD, Verilator, KLayout, Rumur and the
-ASAP7 kit. `build/` holds every generated file and is not committed.
+ASAP7 kit. Rumur is needed by `make model` alone. CI does not run the
+models, so `.ci/run` does not install it; on a machine without it, install
+the Debian package with `apt-get install rumur`. `build/` holds every
+generated file and is not committed.
 
 ## Documents
 
