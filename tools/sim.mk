@@ -13,10 +13,10 @@ SEED      ?= 1
 # BENCH_RTL_DIR=build/eco/rtl takes the design's files from a copy of rtl/,
 # and BENCH_RTL on the command line replaces the whole list. BENCH_TB_DIR
 # does the same for the testbench and its includes. Its default is the
-# release 2.2 bench, tb/ with bench/2.2/tb.patch, which the project's rules
+# release 2.3 bench, tb/ with bench/2.3/tb.patch, which the project's rules
 # build and check (check-bench) before any run reads it.
 BENCH_RTL_DIR ?= rtl
-BENCH_TB_DIR  ?= build/bench22/tb
+BENCH_TB_DIR  ?= build/bench23/tb
 ifeq ($(RTL_jacinth_mls),)
 BENCH_RTL := $(patsubst rtl/%,$(BENCH_RTL_DIR)/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 else
@@ -28,8 +28,8 @@ BENCH_DEPS   := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(wildcard $(BENCH_T
 BENCH_LIST   := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 
 # A folder that fails the check leaves no stamp, so no run can start.
-ifeq ($(BENCH_TB_DIR),build/bench22/tb)
-$(SIM_BUILD)/jacinth_tb.f: | build/bench22/checked
+ifeq ($(BENCH_TB_DIR),build/bench23/tb)
+$(SIM_BUILD)/jacinth_tb.f: | build/bench23/checked
 endif
 
 # The runs of the sign-off bench, as design.json lists them, one plusarg
