@@ -641,20 +641,29 @@ SIGNOFF_JOBS  ?= 12
 
 # The sign-off runs, the own checks and the release's function checks all
 # run when one of them fails. Each failure is noted in SIGNOFF_FAILED, and
-# the recipe fails at its end if any was.
-SIGNOFF_FAILED := build/signoff-failed
+# the recipe fails at its end if any was. The function checks touch no
+# layout, so they run beside the layout and the sign-off from the start
+# (their simulator builds took 80 min alone), and the recipe waits for
+# them at its end.
+SIGNOFF_FAILED  := build/signoff-failed
+RELEASE_LOG     := build/release-function.log
+RELEASE_STATUS  := build/release-function.status
 
 signoff:
 	rm -rf build/mls_slice/orfs build/jacinth_mls/orfs build/mls_slice/synth.v build/jacinth_mls/synth.v \
-	  $(HANDOFF) $(HANDOFF_EXTRACT) $(SIGNOFF_FAILED)
+	  $(HANDOFF) $(HANDOFF_EXTRACT) $(SIGNOFF_FAILED) $(RELEASE_LOG) $(RELEASE_STATUS)
+	mkdir -p build
+	{ $(MAKE) --no-print-directory release-function > $(RELEASE_LOG) 2>&1; echo $$? > $(RELEASE_STATUS); } &
 	$(MAKE) all
 	$(MAKE) check-layout-final
 	$(MAKE) check-bench
 	signoff run signoff/mls_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo mls_slice >> $(SIGNOFF_FAILED)
 	signoff run signoff/jacinth_mls.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo jacinth_mls >> $(SIGNOFF_FAILED)
 	$(MAKE) checks CHECK_STAGE=final || echo checks >> $(SIGNOFF_FAILED)
-	$(MAKE) release-function || echo release-function >> $(SIGNOFF_FAILED)
+	@while [ ! -f $(RELEASE_STATUS) ]; do sleep 30; done
+	@tail -8 $(RELEASE_LOG); [ "$$(cat $(RELEASE_STATUS))" = 0 ] || echo release-function >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: both levels, the own checks and the release's function checks passed"
 
 check-layout-final: build/jacinth_mls/final.def
 	$(PYTHON) scripts/check_layout.py --level mls_slice --def build/mls_slice/final.def \

@@ -1283,45 +1283,36 @@ model does not check the cancel wait bound, which the scoreboard alone
 checks. The entry build was run only with Verilator and seed 1, and
 neither the hand mutants nor the netlists were run from it.
 
-10 Release 2.2
-==============
+10 Releases 2.2 and 2.3
+=======================
 
 The bench ``tb/`` and the simulation models ``sim/`` are held at release
 2.0's content, which the sign-off command's lock compares, so the bench
-still expects release 2.0's identity. Release 2.2's bench is ``tb/`` with
-``bench/2.2/tb.patch`` applied at build time, which changes the two
-constants ``ID_VALUE`` and ``IDCODE_VALUE`` to 0x4A4D0202 and 0x34A4D001
-and nothing else. It is built in ``build/bench22/tb``, and every run,
-the sign-off command's included, reads that folder.
+still expects release 2.0's identity. A release's bench is ``tb/`` with the
+release's patch applied at build time, which changes the two constants
+``ID_VALUE`` and ``IDCODE_VALUE`` and nothing else. Release 2.3's patch
+``bench/2.3/tb.patch`` sets 0x4A4D0203 and 0x44A4D001 (release 2.2's set
+0x4A4D0202 and 0x34A4D001 and stays at its commit). The bench is built in
+``build/bench23/tb``, and every run, the sign-off command's included, reads
+that folder.
 
 ``make check-bench`` (``scripts/check_bench_build.py``) compares the built
 folder with ``tb/`` before any run may read it. The file names must be the
 same, every file but ``jacinth_tb.sv`` equal byte for byte, and in that
 file only the two constant lines may differ, with the values of
 ``BLOCK_ID`` and ``IDCODE`` in ``rtl/mls_pkg.sv``. The check fails on the
-six bad patches of ``tests/cases/bench/`` (``make bench-cases``): another
+seven bad patches of ``tests/cases/bench/`` (``make bench-cases``): another
 line of the bench changed (the watchdog, the cancel wait bound), an extra
-file, either identity left at release 2.1's value, and a constant that the
-check cannot read. The results are given in the following table.
+file, either identity left at an earlier release's value, both at release
+2.2's, and a constant that the check cannot read.
 
-============================= =================================================================
-Bad patch                     Verdict of ``make bench-cases``
-============================= =================================================================
-``cancel_bound_loose``        caught, ``jacinth_tb_pkg.sv`` differs from ``tb/``
-``extra_file``                caught, ``jacinth_tb_identity.svh`` in the built folder only
-``id_from_package``           caught, ``ID_VALUE`` not understood
-``id_release_21``             caught, ``ID_VALUE`` 0x4A4D0201 against ``BLOCK_ID`` 0x4A4D0202
-``idcode_release_21``         caught, ``IDCODE_VALUE`` 0x24A4D001 against ``IDCODE`` 0x34A4D001
-``watchdog_doubled``          caught, line 1274 of ``jacinth_tb.sv`` differs
-============================= =================================================================
-
-The 2.2 bench passes its 12 runs on the 2.2 RTL with every FIGURE line of
-release 2.0. The seven identity mutants of ``bench/2.2/mutants/`` (``make
-identity-mutants``) are each caught by the runs ``resets`` and
-``tap_bist,bist_faults``, and the five that change ID also by
-``pressure,ready_edges``. They set ID to 2.1's value, its minor field to 0,
-its major field to 1, bit 16 of its part field flipped, IDCODE to 2.1's
-value, IDCODE's version to 1, and both registers to 2.0's values.
+The 2.3 bench passes its 12 runs on the 2.3 RTL with every FIGURE line of
+release 2.0. The seven identity mutants of ``bench/2.3/mutants/`` (``make
+identity-mutants``) are all caught: the IDCODE mutants by ``resets`` and
+``tap_bist,bist_faults``, the others by all three runs. They set ID to
+2.2's value, its minor field to 0, its major field to 1, bit 16 of its part
+field flipped, IDCODE to 2.2's value, IDCODE's version to 5, and both
+registers to 2.0's values.
 
 The SRAM clock gates of release 2.2 change no cycle at the ports. The
 locked bench, the sign-off command's gate-level runs and its mutant draw
@@ -1349,9 +1340,11 @@ Target                       Action
 ``make bench-entry``         The twelve runs from the entry build of section 1.6
 ``make xbar-cases``          Every crossbar of ``tests/cases/xbar/`` under the entry build,
                              each must fail a run with a cancel wait (section 9.4)
-``make check-bench``         Builds the 2.2 bench and holds it to ``tb/`` (section 10)
+``make check-bench``         Builds the 2.3 bench and holds it to ``tb/`` (section 10)
 ``make bench-cases``         Every bad patch of ``tests/cases/bench/`` must fail the check
-``make identity-mutants``    The seven 2.2 identity mutants, each must fail a run
+``make identity-mutants``    The seven 2.3 identity mutants, each must fail a run
+``make release-function``    The Murphi models and the six bench targets above that CI
+                             leaves out, run by ``make signoff`` beside the layout
 ============================ ===========================================================
 
 A further target in ``tools/sim.mk`` runs the same twelve runs in the
