@@ -208,7 +208,7 @@ Views written by the current flow carry that way, and those of release
 ========================
 
 Release 2.0 changes the top's crossbar (Jacinth-MLS Interface, section
-4.5; Jacinth-MLS Releases, section 3). The slice's pins, outline and
+4.5; Jacinth-MLS Releases, section 4). The slice's pins, outline and
 acceptance rule are unchanged, and so are the block's ports, stream words
 and registers. What the SoC sees differently is given in the following
 table.
@@ -298,25 +298,68 @@ top at SS and FF in both view modes (Jacinth-MLS Own Checks, section
 13.2). After ``make signoff`` the hand-off views are under
 ``build/handoff/`` as in 2.0 (section 7).
 
-11 Open Items
+11 Changes in Release 2.3
+=========================
+
+Release 2.3 is a new layout of the top on 2.2's slice, which is 2.2's
+netlist and layout byte for byte. Each slice's clock pin is driven by a
+buffer of its own beside the pin, fed from the top's tree by a chain of
+repeaters chosen at SS and FF, and the top's tree is delayed at its root
+where the slices could not otherwise be clocked early enough (Jacinth-MLS
+Clock Trees, section 2). The slices' registers and the top's own thus
+have close mean clock arrivals at both corners, so the SoC's flat timing,
+which counts the port budgets from the mean over every register of the
+block, agrees with the top's own sign-off. The ID register reads
+0x4A4D0203 and IDCODE 0x44A4D001. The outline, the macros and their
+places, the pins and their order, the power grid, the bumps and the spare
+groups are 2.2's, so the SoC's floorplan and routes to the block stand.
+The port budgets, constraints and uncertainties are 2.2's. The figures that
+the SoC sees are given in the following table.
+
+=========================================== ================ ================ ==========
+Figure                                      Release 2.2      Release 2.3      Run
+=========================================== ================ ================ ==========
+ID, IDCODE                                  0x4A4D0202,      0x4A4D0203,      rel23-01
+                                            0x34A4D001       0x44A4D001
+clk_core insertion, mean over every         369.1, 241.4 ps  348.3, 211.5 ps  rel23-01
+register of the block, SS and FF
+Slices' registers against the top's own,    +45.9, +41.1 ps  -5.0, +0.2 ps    rel23-01
+SS and FF
+clk_fabric and tck insertion, SS            369.3, 122.2 ps  371.8, 191.6 ps  rel23-01
+Worst port hold slack of the flat top, FF   -8.1 ps          +18.2 ps         rel23-01
+Power, the top with its slices              90.51 mW         90.01 mW         rel23-01
+Static drop, top share, VDD and VSS         1.25%, 1.31%     1.47%, 1.61%     rel23-01
+Worst setup and hold slack of the top       +73.0, +9.1 ps   +53.5, +9.2 ps   rel23-01
+=========================================== ================ ================ ==========
+
+The clk_core insertion is 21 ps shorter at SS and 30 ps at FF than in
+2.2, because the slices now carry their own buffers and no longer load the
+top's tree, even with the root delay of two BUFx4. The 2.2 figures come
+from the flat sessions of this release's check on 2.2's layouts
+(flat22-05). The top's timing views and parasitics are new. After ``make
+signoff`` the hand-off views are under ``build/handoff/`` as in 2.0
+(section 7).
+
+12 Open Items
 =============
 
-The items that remain open in release 2.2 are given in the following
+The items that remain open in release 2.3 are given in the following
 table.
 
 ======================================================================== ============================================== ==================
 Item                                                                     Figure                                         Run
 ======================================================================== ============================================== ==================
-Flat top's hold at FF on the crossbar's output ports (own check)         -8.1 ps at out1_data[75]; the top's sign-off   rel22-01
-                                                                         gives the same path +41.8 ps
-2.2 netlists proved equal to the 2.2 RTL, not to 2.0's                   the gated macro clock pins differ from 2.0's   eq20-01
+Flat port slacks fall short of the top's own sign-off by clock           outputs up to 29 ps at FF and 48 ps at SS,     rel23-01
+reconvergence credit, since the flat reference register shares less of  each still at least +18.2 ps flat
+the tree with the output registers than the top's own reference does
+2.2 and 2.3 netlists proved equal to their own RTL, not to 2.0's         the gated macro clock pins differ from 2.0's   eq20-01
                                                                          free clock, and macros are compared at pins
 Power measures of the plan not carried (inferred register clock gates,   up to 2.8 mW for the multipliers' isolation    prof20-01
 threshold recovery, isolation of the predictor's multipliers)
-Margin of the duplicate-heavy link use over its goal                     860 against 850 words per link per 1,000       rel22-01
+Margin of the duplicate-heavy link use over its goal                     860 against 850 words per link per 1,000       rel23-01
                                                                          cycles
-Throughput margin, with the acceptance run dropping 75% of its           997 permille against 995                       rel22-01
+Throughput margin, with the acceptance run dropping 75% of its           997 permille against 995                       rel23-01
 descriptors
-Top mutants in control logic that no test answers, with reasons          17 of 20 control mutants caught                rel22-01
+Top mutants in control logic that no test answers, with reasons          17 of 20 control mutants caught                rel23-01
 SRAM timing views typical only                                           SRAM path figures are estimates                ..
 ======================================================================== ============================================== ==================

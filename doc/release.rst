@@ -6,10 +6,104 @@
 Jacinth-MLS Releases
 =========================
 
-1 Release 2.2
+1 Release 2.3
 =============
 
 1.1 Change
+----------
+
+Release 2.3 is a new layout of the top on release 2.2's slice, with 2.2's
+function. Each slice's clock pin is driven by a BUFx12f of its own beside
+the pin, fed from the top's tree by a chain of repeaters that is chosen
+against the slice's insertion measured at SS and at FF, the top's tree is
+delayed at its root by two BUFx4 so that every slice can meet it, and a
+clock ECO on the routed top resizes one repeater of a chain where that
+brings the slice closer (Jacinth-MLS Clock Trees, section 2). The ID
+register reads 0x4A4D0203 and IDCODE reads 0x44A4D001 (Jacinth-MLS
+Interface, section 5.4). The slice's netlist and layout are 2.2's byte for
+byte, and the top keeps 2.2's outline, macros and their places, pins, power
+grid and spare groups. The constraints, port budgets and uncertainties are
+2.2's.
+
+1.2 Reason
+----------
+
+Release 2.2's flat top missed hold at FF by 8.1 ps on 312 output bits,
+where the top's own sign-off gave +26 ps and more, so chip integration
+could not take its hand-off. The slices' registers ran 46 ps (SS) and
+41 ps (FF) after the top's own, since each slice's clock pin hung straight
+on a tree net over a long wire, chosen from SS arrivals alone. The SoC
+counts the port budgets from the mean over every register of the block, so
+the flat reference stood 28 ps after the top's own at FF, and the outputs
+lost that and their reconvergence credit (run record Release 2.3 Layouts).
+
+1.3 Sign-off
+------------
+
+Release 2.3 was signed off by one ``make signoff`` in a clean clone of
+commit ``2debba4`` beside the locked limits and the locked bench (release
+run rel23-01, 69 min 38 s). It ended with exit status 0. The verdicts and
+figures are given in the following table.
+
+=================== ============================ ============================
+Item                mls_slice                    jacinth_mls
+=================== ============================ ============================
+Verdict             SIGNOFF PASS, 29 checks      SIGNOFF PASS, 30 checks
+Power goal          14.32 mW, at most 15.29      90.01 mW, at most 94.60
+Static drop         0.32% of 0.6%                1.47% VDD, 1.61% VSS of 1.8%;
+                                                 2.23% and 2.41% of 3% summed
+                                                 at 1.25x
+Setup, hold         +44.3 ps, +8.8 ps            +53.5 ps, +9.2 ps
+Flat top            ..                           setup +44.2 ps, hold +8.8 ps;
+                                                 every port at least +18.2 ps
+                                                 at FF
+Slices against top  ..                           -5.0 ps at SS, +0.2 ps at FF,
+                                                 budget 12 ps
+Function            every FIGURE line of the     the same; ID 0x4A4D0203 and
+                    locked bench equals 2.0's    IDCODE 0x44A4D001 read on the
+                                                 final netlist
+Own checks          ..                           12 of 12 pass; the pending
+                                                 list is empty
+Release functions   ..                           6 of 6 (Murphi models,
+                                                 replays, cancel entry, bad
+                                                 inputs, identity mutants)
+=================== ============================ ============================
+
+1.4 What the SoC sees
+---------------------
+
+The ID register reads 0x4A4D0203 and IDCODE 0x44A4D001. The clk_core
+insertion, the mean over every register of the block, is 348.3 ps at SS and
+211.5 ps at FF, 21 and 30 ps shorter than in 2.2, and the slices' registers
+stand within 5 ps of the top's own at both corners, so the SoC's flat timing
+and the top's own sign-off agree on the inputs within 2 ps at FF. The
+block draws 90.01 mW with its slices in the duplicate-heavy run at SS. The
+pins, the outline and the power grid are 2.0's, and the timing views and
+parasitics of the top are new (Jacinth-MLS Integration Notes, section 11).
+
+1.5 Open items
+--------------
+
+The items that remain open are given in the following table.
+
+====================================================== ================================================
+Item                                                   Note
+====================================================== ================================================
+Flat output slacks below the top's own sign-off        by up to 29 ps at FF, reconvergence credit of the
+                                                       flat reference; every port at least +18.2 ps
+Top setup slack and static drop                        +53.5 ps (2.2: +73.0), drop 1.61% of 1.8% on VSS
+Equivalence with 2.0's RTL                             fails at the gated macro clock pins (eq20-01)
+Power measures P2 to P4 of the plan                    not carried; P4 estimated at up to 2.8 mW
+Exact cancel-wait check on the RTL only                needs a probe of the tracker's queue writes
+Duplicate-heavy link use, throughput margin            860 against 850, 997 against 995, as in 2.0
+Three top control mutants                              standing with written reasons
+SRAM timing views                                      typical only
+====================================================== ================================================
+
+2 Release 2.2
+=============
+
+2.1 Change
 ----------
 
 Release 2.2 is a power-recovery revision of release 2.0 on new base
@@ -25,7 +119,7 @@ on the tree net that clocks the macro with the registers (Jacinth-MLS Clock
 Trees, section 1), and places every pin on its 2.0 shape (Jacinth-MLS
 Floorplan and Scan Plan, section 3).
 
-1.2 Reason
+2.2 Reason
 ----------
 
 Release 2.0 draws 105.11 mW in the sustained duplicate-heavy run at SS,
@@ -36,7 +130,7 @@ of the edges. The plan weighed four measures against that profile and
 carried the one that reaches the 10% aimed at with the fewest cells and
 no change of function.
 
-1.3 Saving by measure
+2.3 Saving by measure
 ---------------------
 
 The estimate and the figure of the sign-off's power check are given in
@@ -56,7 +150,7 @@ The macro group fell by 2.31 mW in the slice and, at the top, by 4.12 mW in
 the four tracker banks. The top's clock tree grew by 0.24 mW and its SLVT
 leakage by 0.18 mW in the new layout (run record Release 2.2 Layouts).
 
-1.4 Sign-off
+2.4 Sign-off
 ------------
 
 Release 2.2 was signed off by one ``make signoff`` in a clean clone of
@@ -86,7 +180,7 @@ Own checks          ..                           10 of 11 pass (views within
                                                  constraints within 1 ps)
 =================== ============================ ============================
 
-1.5 What the SoC sees
+2.5 What the SoC sees
 ---------------------
 
 The ID register reads 0x4A4D0202 and IDCODE 0x34A4D001. The block draws
@@ -95,7 +189,7 @@ drop is 0.32% in each slice and 1.31% at the top. The pins, the outline and
 the power grid are 2.0's, and the timing views are new, checked port by
 port against the flat top (Jacinth-MLS Integration Notes, section 10).
 
-1.6 Open items
+2.6 Open items
 --------------
 
 The items that remain open are given in the following table.
@@ -116,10 +210,10 @@ SRAM timing views                                      typical only
 ====================================================== ================================================
 
 
-2 Release 2.1
+3 Release 2.1
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 2.1 is a metal-only revision of release 2.0. Its only functional
@@ -130,7 +224,7 @@ and the clock tree. The change is made on the routed 2.0 top with spare
 cells that 2.0 placed, three XOR2x1 gates and two tie cells of four spare
 groups, by ``make eco21`` (run record eco21).
 
-2.2 Reason
+3.2 Reason
 ----------
 
 Release 2.0 reads the same ID and IDCODE as 1.0 and 1.1, although its
@@ -140,7 +234,7 @@ driver nor the production test program could tell the parts apart, so a
 driver could not choose the right cancel handling and a tester could not
 bin the parts.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 Release 2.1 was signed off by one ``make signoff-21`` in a clean clone of
@@ -167,7 +261,7 @@ Own checks          ..                           10 of 10 pass, views within
 =================== ============================ ============================
 
 
-2.4 What the SoC sees
+3.4 What the SoC sees
 ---------------------
 
 The ID register reads 0x4A4D0201 and IDCODE reads 0x24A4D001. Every other
@@ -177,7 +271,7 @@ top's timing views of 2.1 are written with the adders' carry-to-sum arcs,
 so the 7.2 ps by which 2.0's delivered SS view was optimistic on the
 ``fb`` inputs' setup is gone (Jacinth-MLS Own Checks, section 13.1).
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The items that remain open are given in the following table.
@@ -196,10 +290,10 @@ SRAM timing views                                      typical only
 ====================================================== ================================================
 
 
-3 Release 2.0
+4 Release 2.0
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 2.0 is the next tape-out revision of the block, built from RTL at
@@ -220,7 +314,7 @@ candidates as the smallest that clears 850 words per link with margin
 Review, V1 to V9) and modelled in Murphi (Jacinth-MLS Protocol Models,
 section 4) before the RTL was taken.
 
-3.2 Reason
+4.2 Reason
 ----------
 
 Releases 1.0 and 1.1 carried a word on each link in only 650 of 1,000
@@ -248,7 +342,7 @@ and a backlog of 5 cycles. In ``dup_skew``, with unequal link costs, the
 cheaper link still carries the most words (948, 875, 804 and 756 per 1,000
 cycles from the cheapest).
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 Release 2.0 is commit ``4558421``. Its release run ``rel20-01`` was one
@@ -275,7 +369,7 @@ Own checks          10 of 11 pass; check-views   (both levels)
                     misses by 2.2 ps
 =================== ============================ ============================
 
-3.4 Boundary of the slice
+4.4 Boundary of the slice
 -------------------------
 
 The slice's pins, pin order, outline and LEF abstract keep release 1.0's
@@ -284,7 +378,7 @@ finishes at the top and the top still releases at most one decision of a
 slice at an edge, so ``dec_release`` means what it meant. Inside the slice
 only the tie order and the signature's fold changed.
 
-3.5 What the SoC sees
+4.5 What the SoC sees
 ---------------------
 
 The block's ports, stream words and registers are unchanged. The SoC sees
@@ -305,7 +399,7 @@ section 8.
 * The fault-free BIST signature is 0x86BD (0x68B1 in releases 1.x), and an
   address-decoder fault now changes it.
 
-3.6 Open items
+4.6 Open items
 --------------
 
 The items that stay open are given in the following table.
@@ -325,10 +419,10 @@ Top's timing view against the flat top                 7.2 ps optimistic on the 
                                                        against 5 ps; cause not established
 ====================================================== ================================================
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.1 is a functional ECO of release 1.0 in the slice. Links with
@@ -349,7 +443,7 @@ into a copy of the routed database, the new cells are placed with every
 released cell held, then repair, incremental routing, fill and GDS follow.
 One ECO layout serves all four placements.
 
-4.2 Reason
+5.2 Reason
 ----------
 
 Release 1.0 carried a word on each link in only 650 of 1,000 cycles of the
@@ -382,7 +476,7 @@ tie, and every descriptor once all backlogs saturate, to link 0. The target
 of 850 words per link and 85% of the bound stays missed after three
 attempts and needs queues by link at the top.
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 Release 1.1 is commit ``7bce5f2``. Its release run ``rel11-01`` was one
@@ -412,7 +506,7 @@ OPEN verdict, and every other check of the top passed. The hand-off's
 resolved constraints are release 1.0's, and their check was not run on
 the ECO layouts.
 
-4.4 ECO figures
+5.4 ECO figures
 ---------------
 
 The sign-off's comparison of the ECO slice with the routed 1.0 slice is
@@ -436,7 +530,7 @@ moved cells come from setup repair of the new cones, which started 158 ps
 short before the new cells were buffered. The top's [frozen] table holds
 its ports, netlist, placement, clock tree, pins and outline unchanged.
 
-4.5 Open items
+5.5 Open items
 --------------
 
 The items that stay open are given in the following table.
@@ -455,10 +549,10 @@ Top mutants in control logic that no test answers      3 of 20 (99, 100, 107), r
 SRAM timing views typical only                         SRAM path figures are estimates
 ====================================================== ================================================
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Delivered
+6.1 Delivered
 -------------
 
 Release 1.0 is commit ``b192f75``. ``make all`` builds every view from a
@@ -483,7 +577,7 @@ bist at SS, TT and FF, with the project's own files under
 document, the BIST and TAP simulation results are run bist-handoff, and the
 integration notes are the Jacinth-MLS Integration Notes.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 Release 1.0 is commit ``b192f75``. Its release run
@@ -509,7 +603,7 @@ Power               16.19 mW                97.67 mW
 Die                 127.008 x 58.32 um      185.76 x 276.75 um
 =================== ======================= =======================
 
-5.3 Open items
+6.3 Open items
 --------------
 
 The items that stay open are given in the following table.

@@ -112,3 +112,8 @@ top23-b05,jacinth_mls,6_final,,,,,,,,b04 on the 2.3 netlist: faster top tree; u_
 top23-b06,jacinth_mls,6_final,,,,,,,,top root delayed by 2 BUFx4 (48.2 ps SS for 39.4 asked); ECO resized u_slice0 and u_slice3 chains; routed slices +0.3/+3.0 ps; sign-off parasitics -5.0/+0.2 ps; flat top at least 0 everywhere (flat23-b06); equiv refused a cell and a net of one name
 top23-b07,jacinth_mls,6_final,,,,,,,,b06 with the chain nets named apart: the same choices and ECO; so-dev-top-2.3 and checks-b07
 base23-01,jacinth_mls,probe,,,,,,,,b07 final DEF against rel22-01: die area macros pins and special nets equal; 560 spare cells with the same masters moved 1.3 um on average and 15.4 um at most by the new placement
+so-dev-slice-2.3,mls_slice,signoff,44.3,0.0,8.8,0,0,3343.8,14631,signoff run on 2.2's slice (rebuilt bit for bit) with the 2.3 bench: SIGNOFF PASS 29; record compared
+so-dev-top-2.3,jacinth_mls,signoff,53.5,0.0,9.2,0,0,8317.5,31569,signoff run of b07 with --record after so-dev-slice-2.3: SIGNOFF PASS 29 (record written); 90.01 mW against 94.60; IR 1.47% VDD 1.61% VSS; an earlier run before the slice's own gave the top without the slices' power (32.72 mW) and levels failing; its record was discarded
+checks-b07,both,own checks,,,,,,,,make checks on b07: 12 of 12 after check-handoff-sdc was run again once the top's sign-off folder was complete; flat every port at least 0 (worst port hold +18.2 ps at FF); slices less top -5.0/+0.2 ps
+ci-time-23,both,CI,,,,,,,,.ci/run on a clean clone of 2debba4 with an empty HOME on an idle machine: 7 of 7 steps passed in 10 min 31 s (ci-function-top 603 s the longest)
+rel23-01,both,release make signoff,53.5,0.0,9.2,0,0,8317.5,31569,clean clone of 2debba4 at /work/rel23: make signoff 69 min 38 s at -j 12; exit 0; slice DEF and netlist equal to rel22-01; top equal to b07; SIGNOFF PASS mls_slice (29) and jacinth_mls (30; lock PASS; record 25 and 27 of 27; goals 7 of 7 incl. power 90.01 mW against 94.60); own checks 12 of 12 with the pending list empty; release-function 6 of 6
