@@ -230,7 +230,8 @@ rail (Jacinth-MLS Specification, section 6). A level over its own share
 
 Each check was seen to fail once on a bad input. ``make check-faults``
 plants the faults again and requires each failure line. The faults and the
-lines printed on the placed netlists are given in the following table.
+lines printed on the placed netlists of release 2.3 (run faults23-01) are given
+in the following table.
 
 =================== ================================================= ===================================================
 Check               Planted fault                                     Line printed
@@ -240,7 +241,7 @@ check-chains        Slice netlist with ``SI`` of flop 400 of chain 2  FAIL  mls_
 check-scan          The same netlist                                  FAIL  chain 2: 2255 unknown bits at scan_out[2]
 check-reset-x       Slice netlist with the input of the               FAIL  desc_ready unknown at 8896 ps
                     ``desc_ready`` port buffer left open
-check-flat-timing   func at SS with 900 ps more setup uncertainty     FAIL  func SS: setup slack -973.5 ps, ...
+check-flat-timing   func at SS with 900 ps more setup uncertainty     FAIL  func SS: setup slack -1192.9 ps, ...
                     on clk_core (tests/cases/timing)
 check-clocks        A port register 80 ps late (tests/cases/clocks)   FAIL  SS clk_core: u_xbar.ready_q[0]/CLK is
                                                                       +63.8 ps from the mean, limit 55.6

@@ -155,6 +155,7 @@ The power-density pictures were not drawn again and stay those of 2.2.
 ``make signoff`` does not run CI's steps of the slice's placed flow and the
 early sign-off; those ran in ci-time-23 on the same commit. The 2.3
 netlists were not proved equal to release 2.0's RTL, since the macros'
-clock pins differ (run eq20-01). ``make check-faults`` was not run as a
-whole in this release; the planted faults of the two new checks were run
-alone and failed as the own checks document gives.
+clock pins differ (run eq20-01). ``make check-faults`` is not part of
+``make signoff``; it ran on the development layouts of b07 (faults23-01),
+and every check, the two new ones and the pending list among them, failed
+on its planted fault with its expected line.

@@ -117,3 +117,4 @@ so-dev-top-2.3,jacinth_mls,signoff,53.5,0.0,9.2,0,0,8317.5,31569,signoff run of 
 checks-b07,both,own checks,,,,,,,,make checks on b07: 12 of 12 after check-handoff-sdc was run again once the top's sign-off folder was complete; flat every port at least 0 (worst port hold +18.2 ps at FF); slices less top -5.0/+0.2 ps
 ci-time-23,both,CI,,,,,,,,.ci/run on a clean clone of 2debba4 with an empty HOME on an idle machine: 7 of 7 steps passed in 10 min 31 s (ci-function-top 603 s the longest)
 rel23-01,both,release make signoff,53.5,0.0,9.2,0,0,8317.5,31569,clean clone of 2debba4 at /work/rel23: make signoff 69 min 38 s at -j 12; exit 0; slice DEF and netlist equal to rel22-01; top equal to b07; SIGNOFF PASS mls_slice (29) and jacinth_mls (30; lock PASS; record 25 and 27 of 27; goals 7 of 7 incl. power 90.01 mW against 94.60); own checks 12 of 12 with the pending list empty; release-function 6 of 6
+faults23-01,both,own check faults,,,,,,,,make check-faults on the b07 placed netlists: every planted fault seen, check-arrivals (slices +30.0 ps) and the pending list (a row for a passing check) among them; flat-timing fault -1192.9 ps
