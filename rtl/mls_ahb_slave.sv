@@ -46,6 +46,8 @@ module mls_ahb_slave (
   logic        launch;
   logic        pending_write;
   logic [15:0] pending_addr;
+  logic        phase_owed;
+  logic        phase_owed_next;
 
   // --------------------------------------------------------- synchronizers
   mls_sync #(
@@ -89,13 +91,24 @@ module mls_ahb_slave (
     end
   end
 
+  // The bus owes the slave a data phase from each address phase it takes
+  // until the next edge with ahb_hready high. The flag has no reset, because
+  // it must outlast the slave's own reset: a data phase under way or taken
+  // during the reset is refused with ERROR once the reset ends. It is known
+  // from the first edge with ahb_hready high.
+  assign phase_owed_next = ahb_hready ? address_phase : phase_owed;
+
+  always_ff @(posedge clk) begin
+    phase_owed <= phase_owed_next;
+  end
+
   // A new request waits until the last handshake is complete on both sides.
   assign launch = (state == DATA) && !closed && !req && !ack_synced;
 
   // -------------------------------------------------------------- transfer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state      <= IDLE;
+      state      <= phase_owed_next ? ERROR1 : IDLE;
       ahb_hrdata <= '0;
     end else begin
       case (state)
@@ -136,7 +149,7 @@ module mls_ahb_slave (
   end
 
   assign ahb_hreadyout = rst_n && (state == IDLE || state == ERROR2);
-  assign ahb_hresp     = (state == ERROR1) || (state == ERROR2);
+  assign ahb_hresp     = rst_n && (state == ERROR1 || state == ERROR2);
 
   // ------------------------------------------------------------- handshake
   // An access abandoned on a closed core keeps req high until the core half

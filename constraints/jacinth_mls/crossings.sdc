@@ -16,9 +16,10 @@ if {$core_fabric_async} {
 } else {
   # In shift the two roots are one clock, so the scan paths between them
   # (through lockup latches into scan inputs) are timed with hold. The
-  # bridge's functional crossings end on data pins, which a shifting scan
-  # flop does not select and an unscanned synchronizer never shows, so hold
-  # is not checked on them; setup still is.
+  # bridge's functional crossings end on the data pins of scan flops, which
+  # select their scan input while shifting, and on the first stages of its
+  # three synchronizers, which the scan protocol takes as unknown. Hold is
+  # not checked on them. Setup still is.
   set_false_path -hold -from [get_clocks clk_fabric] -to [get_pins {u_bridge.*/D}]
   set_false_path -hold -from [get_clocks clk_core]   -to [get_pins {u_ahb.*/D}]
 }
