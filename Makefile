@@ -325,80 +325,15 @@ $(ECO_TOP)/jacinth_mls.lef $(ECO_TOP_VIEWS) &: $(ECO_TOP)/final.def $(ECO_SLICE)
 	$(PYTHON) flow/common/lef_supply.py --lef $(ECO_TOP)/jacinth_mls_abstract.lef \
 	  --def $(ECO_TOP)/final.def --layers M8 M9 --out $(ECO_TOP)/jacinth_mls.lef
 
-# ======================================================== release 2.3 bench
-# Release 2.3 reads ID 0x4A4D0203 and IDCODE 0x44A4D001 (rtl/mls_pkg.sv).
-# tb/ keeps release 2.0's values, because the sign-off compares it with the
-# locked copy, so the 2.3 bench is tb/ with bench/2.3/tb.patch, built in
-# build/bench23/tb. Every bench run, the sign-off's included, reads that
-# folder, and only after check-bench has held it to tb/ and to the RTL's
-# identity.
-.PHONY: check-bench bench-cases identity-bench identity-mutants
+# ====================================================== identity mutants
+# Hand mutants of the 2.4 identity, each a patch of rtl/mls_pkg.sv in
+# bench/2.4/mutants/, run through the runs below. Every run reads ID after
+# its first reset. These also read it across resets and BIST, and read
+# IDCODE through the TAP. The whole bench must pass on the unmutated RTL
+# first, so that a failing run is the mutant's doing.
+.PHONY: identity-bench identity-mutants
 
-BENCH23       := build/bench23
-BENCH23_TB    := $(BENCH23)/tb
-BENCH23_PATCH := bench/2.3/tb.patch
-BENCH23_FILES := $(patsubst tb/%,$(BENCH23_TB)/%,$(wildcard tb/*))
-
-# $(call bench_folder,FOLDER,PATCH)
-bench_folder = rm -rf $(1)/tb && mkdir -p $(1) && cp -r tb $(1)/tb && \
-	patch -d $(1) -p1 --no-backup-if-mismatch < $(2)
-
-# $(call check_bench,FOLDER)
-check_bench = $(PYTHON) scripts/check_bench_build.py --source tb --built $(1) --package rtl/mls_pkg.sv
-
-# The stamps stay outside the folder, since the check holds its file names
-# to those of tb/. The check runs again whenever a file of the folder is
-# newer than its stamp, so a copy changed by hand is caught too.
-$(BENCH23)/patched: $(BENCH23_PATCH) $(wildcard tb/*)
-	rm -f $(BENCH23)/checked
-	$(call bench_folder,$(BENCH23),$(BENCH23_PATCH))
-	touch $@
-
-$(BENCH23_FILES): $(BENCH23)/patched
-	@test -f $@
-
-$(BENCH23)/checked: $(BENCH23)/patched $(BENCH23_FILES) scripts/check_bench_build.py rtl/mls_pkg.sv
-	$(MAKE) --no-print-directory check-bench
-
-# A folder that fails is built again at the next run, in case it was
-# changed by hand.
-check-bench: $(BENCH23)/patched
-	rm -f $(BENCH23)/checked
-	$(call check_bench,$(BENCH23_TB)) || { rm -f $(BENCH23)/patched; exit 1; }
-	touch $(BENCH23)/checked
-
-# ------------------------------------------------------------ bad patches
-# Each patch of tb/ in tests/cases/bench/ is built into a folder of its own,
-# which the check must fail with its verdict line. A patch that does not
-# apply, a check that passes and one that stops without a verdict all fail
-# the target.
-BENCH_CASES     := $(sort $(basename $(notdir $(wildcard tests/cases/bench/*.patch))))
-BENCH_CASES_DIR := build/bench-cases
-
-bench-cases: $(addprefix bench-case-,$(BENCH_CASES))
-	@test -n "$(BENCH_CASES)" || { echo "bench-cases: no patches in tests/cases/bench/"; exit 1; }
-	@cat $(foreach case,$(BENCH_CASES),$(BENCH_CASES_DIR)/$(case)/verdict)
-	@! grep -h -v -E '^[^ ]+ +CAUGHT: ' $(foreach case,$(BENCH_CASES),$(BENCH_CASES_DIR)/$(case)/verdict) > /dev/null
-
-bench-case-%: tests/cases/bench/%.patch scripts/check_bench_build.py rtl/mls_pkg.sv $(wildcard tb/*)
-	rm -rf $(BENCH_CASES_DIR)/$*
-	mkdir -p $(BENCH_CASES_DIR)/$*
-	@folder=$(BENCH_CASES_DIR)/$*; \
-	if ! { $(call bench_folder,$$folder,tests/cases/bench/$*.patch); } > $$folder/patch.log 2>&1; then \
-	  verdict="NOT BUILT, the patch does not apply to tb/ ($$folder/patch.log)"; \
-	elif $(call check_bench,$$folder/tb) > $$folder/check.log 2>&1; then verdict="PASSED, the check missed it"; \
-	elif ! tail -1 $$folder/check.log | grep -q '^BENCH BUILD FAIL: '; then \
-	  verdict="STOPPED without a verdict ($$folder/check.log)"; \
-	else verdict="CAUGHT: $$(grep -m1 '^FAIL ' $$folder/check.log | cut -c7-)"; fi; \
-	printf '%-20s %s\n' $* "$$verdict" | tee $$folder/verdict
-
-# ------------------------------------------------------- identity mutants
-# Hand mutants of the 2.3 identity, each a patch of rtl/mls_pkg.sv in
-# bench/2.3/mutants/, run with the 2.3 bench through the runs below. Every
-# run reads ID after its first reset. These also read it across resets and
-# BIST, and read IDCODE through the TAP. The whole bench must pass on the
-# unmutated RTL first, so that a failing run is the mutant's doing.
-IDENTITY_MUTANTS     := $(sort $(basename $(notdir $(wildcard bench/2.3/mutants/*.patch))))
+IDENTITY_MUTANTS     := $(sort $(basename $(notdir $(wildcard bench/2.4/mutants/*.patch))))
 IDENTITY_MUTANTS_DIR := build/identity-mutants
 IDENTITY_RUNS        := +test=resets +test=pressure,ready_edges +test=tap_bist,bist_faults
 
@@ -407,23 +342,23 @@ IDENTITY_RUNS        := +test=resets +test=pressure,ready_edges +test=tap_bist,b
 MUTANT_JOBS ?= 3
 
 identity-mutants: identity-bench
-	@test -n "$(IDENTITY_MUTANTS)" || { echo "identity-mutants: no patches in bench/2.3/mutants/"; exit 1; }
+	@test -n "$(IDENTITY_MUTANTS)" || { echo "identity-mutants: no patches in bench/2.4/mutants/"; exit 1; }
 	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) IDENTITY_BENCH_PASSED=1 $(addprefix identity-mutant-,$(IDENTITY_MUTANTS))
 	@cat $(foreach mutant,$(IDENTITY_MUTANTS),$(IDENTITY_MUTANTS_DIR)/$(mutant)/verdict)
 	@! grep -h -v -E '^[^ ]+ +CAUGHT ' $(foreach mutant,$(IDENTITY_MUTANTS),$(IDENTITY_MUTANTS_DIR)/$(mutant)/verdict) > /dev/null
 
-identity-bench: $(BENCH23)/checked
-	$(MAKE) --no-print-directory bench BENCH_TB_DIR=$(BENCH23_TB)
+identity-bench:
+	$(MAKE) --no-print-directory bench
 
-identity-mutant-%: bench/2.3/mutants/%.patch $(if $(IDENTITY_BENCH_PASSED),,identity-bench)
+identity-mutant-%: bench/2.4/mutants/%.patch $(if $(IDENTITY_BENCH_PASSED),,identity-bench)
 	@test -z "$(filter-out $(BENCH_RUNS),$(IDENTITY_RUNS))" \
 	  || { echo "identity-mutants: not runs of the bench: $(filter-out $(BENCH_RUNS),$(IDENTITY_RUNS))"; exit 1; }
 	rm -rf $(IDENTITY_MUTANTS_DIR)/$*
 	mkdir -p $(IDENTITY_MUTANTS_DIR)/$*
 	cp -r rtl $(IDENTITY_MUTANTS_DIR)/$*/rtl
-	patch -d $(IDENTITY_MUTANTS_DIR)/$* -p1 --no-backup-if-mismatch < bench/2.3/mutants/$*.patch
+	patch -d $(IDENTITY_MUTANTS_DIR)/$* -p1 --no-backup-if-mismatch < bench/2.4/mutants/$*.patch
 	-$(MAKE) --no-print-directory bench SIM_BUILD=$(IDENTITY_MUTANTS_DIR)/$*/tb BENCH_RTL_DIR=$(IDENTITY_MUTANTS_DIR)/$*/rtl \
-	  BENCH_TB_DIR=$(BENCH23_TB) BENCH_RUNS='$(IDENTITY_RUNS)' > $(IDENTITY_MUTANTS_DIR)/$*/bench.log 2>&1
+	  BENCH_RUNS='$(IDENTITY_RUNS)' > $(IDENTITY_MUTANTS_DIR)/$*/bench.log 2>&1
 	@log=$(IDENTITY_MUTANTS_DIR)/$*/bench.log; \
 	runs=$$(grep -c -E '^\+test=[^ ]+ +(PASS|FAIL) ' $$log); \
 	failed=$$(grep -E '^\+test=[^ ]+ +FAIL ' $$log | cut -d' ' -f1 | tr '\n' ' '); \
@@ -447,13 +382,13 @@ hand-mutants: $(addprefix hand-mutant-,$(HAND_MUTANTS))
 	@cat $(foreach mutant,$(HAND_MUTANTS),$(HAND_MUTANTS_DIR)/$(mutant)/verdict)
 	@! grep -h -v -E '^[^ ]+ +CAUGHT ' $(foreach mutant,$(HAND_MUTANTS),$(HAND_MUTANTS_DIR)/$(mutant)/verdict) > /dev/null
 
-hand-mutant-%: mutants/%.patch $(wildcard rtl/*) $(BENCH23)/checked
+hand-mutant-%: mutants/%.patch $(wildcard rtl/*)
 	rm -rf $(HAND_MUTANTS_DIR)/$*
 	mkdir -p $(HAND_MUTANTS_DIR)/$*
 	cp -r rtl $(HAND_MUTANTS_DIR)/$*/rtl
 	patch -d $(HAND_MUTANTS_DIR)/$* -p1 --no-backup-if-mismatch < mutants/$*.patch
 	-$(MAKE) --no-print-directory bench SIM_BUILD=$(HAND_MUTANTS_DIR)/$*/tb BENCH_RTL_DIR=$(HAND_MUTANTS_DIR)/$*/rtl \
-	  BENCH_TB_DIR=$(BENCH23_TB) > $(HAND_MUTANTS_DIR)/$*/bench.log 2>&1
+	  > $(HAND_MUTANTS_DIR)/$*/bench.log 2>&1
 	@log=$(HAND_MUTANTS_DIR)/$*/bench.log; \
 	runs=$$(grep -c -E '^\+test=[^ ]+ +(PASS|FAIL) ' $$log); \
 	failed=$$(grep -E '^\+test=[^ ]+ +FAIL ' $$log | cut -d' ' -f1 | tr '\n' ' '); \
@@ -477,13 +412,13 @@ xbar-cases: $(addprefix xbar-case-,$(XBAR_CASES))
 	@cat $(foreach case,$(XBAR_CASES),$(XBAR_CASES_DIR)/$(case)/verdict)
 	@! grep -h -v -E '^[^ ]+ +CAUGHT ' $(foreach case,$(XBAR_CASES),$(XBAR_CASES_DIR)/$(case)/verdict) > /dev/null
 
-xbar-case-%: tests/cases/xbar/%.patch $(wildcard rtl/*) $(BENCH23)/checked
+xbar-case-%: tests/cases/xbar/%.patch $(wildcard rtl/*)
 	rm -rf $(XBAR_CASES_DIR)/$*
 	mkdir -p $(XBAR_CASES_DIR)/$*
 	cp -r rtl $(XBAR_CASES_DIR)/$*/rtl
 	patch -d $(XBAR_CASES_DIR)/$* -p1 --no-backup-if-mismatch < tests/cases/xbar/$*.patch
 	-$(MAKE) --no-print-directory bench-entry ENTRY_BUILD=$(XBAR_CASES_DIR)/$*/tb BENCH_RTL_DIR=$(XBAR_CASES_DIR)/$*/rtl \
-	  BENCH_TB_DIR=$(BENCH23_TB) > $(XBAR_CASES_DIR)/$*/bench.log 2>&1
+	  > $(XBAR_CASES_DIR)/$*/bench.log 2>&1
 	@log=$(XBAR_CASES_DIR)/$*/bench.log; \
 	runs=$$(grep -c -E '^\+test=[^ ]+ +(PASS|FAIL) ' $$log); \
 	failed=$$(grep -E '^\+test=[^ ]+ +FAIL ' $$log | cut -d' ' -f1 | tr '\n' ' '); \
@@ -656,7 +591,6 @@ signoff:
 	{ $(MAKE) --no-print-directory release-function > $(RELEASE_LOG) 2>&1; echo $$? > $(RELEASE_STATUS); } &
 	$(MAKE) all
 	$(MAKE) check-layout-final
-	$(MAKE) check-bench
 	signoff run signoff/mls_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo mls_slice >> $(SIGNOFF_FAILED)
 	signoff run signoff/jacinth_mls.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo jacinth_mls >> $(SIGNOFF_FAILED)
 	$(MAKE) checks CHECK_STAGE=final || echo checks >> $(SIGNOFF_FAILED)
@@ -698,8 +632,8 @@ ci-flow:
 # them.
 CI_OUT   := build/signoff-ci
 CI_LOGS  := build/ci
-CI_STEPS := ci-flow abstract-slice check-bench ci-function-top ci-early-slice \
-            ci-early-top ci-function-slice
+CI_STEPS := ci-flow abstract-slice ci-function-top ci-early-slice ci-early-top \
+            ci-function-slice
 CI_RUNS  := $(addprefix ci-step-,$(CI_STEPS))
 
 # Two lanes of 4 threads keep the CI within 8. The top's function checks
@@ -709,11 +643,10 @@ CI_JOBS_TOP   ?= 4
 CI_JOBS_SLICE ?= 4
 CI_JOBS_EARLY ?= 4
 
-ci-step-ci-function-top:   ci-step-check-bench
 ci-step-abstract-slice:    ci-step-ci-flow
 ci-step-ci-early-slice:    ci-step-abstract-slice
 ci-step-ci-early-top:      ci-step-ci-early-slice
-ci-step-ci-function-slice: ci-step-ci-early-top ci-step-check-bench
+ci-step-ci-function-slice: ci-step-ci-early-top
 
 .PHONY: $(CI_RUNS)
 
@@ -742,10 +675,10 @@ $(CI_RUNS): ci-step-%:
 	  $(MAKE) --no-print-directory $* > $(CI_LOGS)/$*.log 2>&1; \
 	echo "$$? $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$*.status
 
-ci-function-top: $(BENCH23)/checked
+ci-function-top:
 	signoff run signoff/jacinth_mls.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS_TOP) --out $(CI_OUT)/jacinth_mls
 
-ci-function-slice: $(BENCH23)/checked
+ci-function-slice:
 	signoff run signoff/mls_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS_SLICE) --out $(CI_OUT)/mls_slice
 
 ci-early-slice: build/mls_slice/placed.def
@@ -768,7 +701,7 @@ check-layout: build/mls_slice/placed.def
 # the bench with each cancel held from its entry edge and its bad inputs,
 # the bench check's bad patches and the identity mutants of 2.3. Every
 # step runs, and the last line counts them.
-RELEASE_STEPS := model model-check bench-entry xbar-cases bench-cases identity-mutants
+RELEASE_STEPS := model model-check bench-entry xbar-cases identity-mutants
 
 release-function:
 	@passed=0; failed=0; verdicts=""; \

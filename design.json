@@ -43,8 +43,8 @@
   ],
   "bench": {
     "top": "jacinth_tb",
-    "files": ["build/bench23/tb/jacinth_tb_pkg.sv", "build/bench23/tb/jacinth_tb.sv"],
-    "inc": ["build/bench23/tb"],
+    "files": ["tb/jacinth_tb_pkg.sv", "tb/jacinth_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "plusargs": [
