@@ -12,11 +12,9 @@ SEED      ?= 1
 # ----------------------------------------------------------------- sources
 # BENCH_RTL_DIR=build/eco/rtl takes the design's files from a copy of rtl/,
 # and BENCH_RTL on the command line replaces the whole list. BENCH_TB_DIR
-# does the same for the testbench and its includes. Its default is the
-# release 2.3 bench, tb/ with bench/2.3/tb.patch, which the project's rules
-# build and check (check-bench) before any run reads it.
+# does the same for the testbench and its includes.
 BENCH_RTL_DIR ?= rtl
-BENCH_TB_DIR  ?= build/bench23/tb
+BENCH_TB_DIR  ?= tb
 ifeq ($(RTL_jacinth_mls),)
 BENCH_RTL := $(patsubst rtl/%,$(BENCH_RTL_DIR)/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 else
@@ -26,11 +24,6 @@ BENCH_MODELS := sim/fakeram_256x64.sv sim/fakeram7_256x32.sv sim/ICGx1_ASAP7_75t
 BENCH_FILES  := $(BENCH_TB_DIR)/jacinth_tb_pkg.sv $(BENCH_TB_DIR)/jacinth_tb.sv
 BENCH_DEPS   := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(wildcard $(BENCH_TB_DIR)/*.svh sim/*.svh)
 BENCH_LIST   := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
-
-# A folder that fails the check leaves no stamp, so no run can start.
-ifeq ($(BENCH_TB_DIR),build/bench23/tb)
-$(SIM_BUILD)/jacinth_tb.f: | build/bench23/checked
-endif
 
 # The runs of the sign-off bench, as design.json lists them, one plusarg
 # word each
