@@ -346,15 +346,19 @@ open, no slice ahead of it in their order asks for them, and
 ``out{l}_ready`` is high at ``d + 11``.
 
 A descriptor is accepted only if its decision will find room in the
-buffer. The slice counts the decisions that it has accepted and that have
-not yet left the buffer, and accepts no descriptor while that count would
-exceed 12. A drop counts until its stage S, and a decision stops counting
-at the edge at which it finishes (rule 4), as in release 1.x, where it
-stopped at the edge at which it left the FIFO. Where several decisions of
-a slice finish at one edge, they stop counting one per edge. An
-uncontended stream therefore keeps 11 decisions outstanding, and the
-buffer never holds more than 12, because a finished entry leaves it at
-most one edge after it stops counting.
+buffer. A decision counts from the edge after its acceptance up to and
+including the edge at which it stops counting. It stops counting at the
+edge at which it finishes (rule 4), and a drop at its stage S (``d + 6``).
+Where several decisions of a slice finish at one edge, they stop counting
+one per edge. ``desc{k}_ready`` is high at edge ``e`` when the decisions
+that count at ``e``, plus those that stopped counting at ``e - 1``, plus
+one if ``desc{k}_ready`` was high at ``e - 1`` without a transfer, leave
+room for one more within 12. A miss (section 4.3) and a policy access
+(section 5.3) can also hold it low. An uncontended stream is therefore never
+held back, and the buffer never holds more than 12, because a finished entry
+leaves it at most one edge after it stops counting. An output conflict can
+cost one cycle more than its own, since a decision that finishes at ``e``
+with 12 counting still leaves ``desc{k}_ready`` low at ``e + 1``.
 
 A cancel enters its link's queue at the earliest four edges after the
 transfer ``f`` of the acknowledgment that causes it, and is transferred on

@@ -146,9 +146,13 @@ up descriptor cycles.
 Each slice counts its accepted decisions that have not yet finished at the
 top's 12-entry output buffer and stops accepting descriptors before the
 count would exceed 12. A decision finishes when its last copy is loaded
-into an output register or withdrawn. Without contention that is at edge
-10, so a saturated stream keeps 11 decisions outstanding and is never held
-back. An output conflict costs no more than its own cycles.
+into an output register or withdrawn. The ready register is loaded a cycle
+ahead, so it sees a finish one edge late and counts a cycle in which
+``desc_ready`` was high as an acceptance whether or not a descriptor came.
+The exact rule is given in the Jacinth-MLS Interface document (section
+4.5). Without contention a decision finishes at edge 10, so a saturated
+stream is never held back. An output conflict can cost one cycle more than
+its own.
 
 3.3 Configuration access
 ------------------------
