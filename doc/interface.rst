@@ -429,13 +429,19 @@ Address    Name           Access Reset        Description
 0x1000     POLICY         RW     0x0000000F   1,024 words, slice in [11:10], flow in [9:2]
 ========== ============== ====== ============ ========================================================
 
-Registers reset with the core reset. A counter shows an event within
-eight edges of the transfer that causes it. DROP_COUNT counts drops,
-LATE_COUNT acknowledgments behind the window and CANCEL_COUNT cancel words
-transferred on the output streams. An event in the cycle of a clearing
-write is lost. A policy word is written by the
-initialization sweep, so it reads 0x0000000F after a core reset and after
-BIST.
+Registers reset with the core reset. Bits of PARAM, STATUS and INIT_COST
+that the table does not list read 0 and ignore writes. Every access during
+the initialization sweep or BIST gets ERROR (section 5.1), so STATUS always
+reads 0x00000001, and BIST is watched through the TAP (section 7.2).
+
+DROP_COUNT counts drops, LATE_COUNT acknowledgments behind the window and
+CANCEL_COUNT cancel words transferred on the output streams. CANCEL_COUNT
+shows a cancel within eight edges of its transfer, and DROP_COUNT a drop
+within 11 edges of its descriptor's transfer. LATE_COUNT shows an
+acknowledgment within eight edges of the later of its transfer and the edge
+at which its bank takes it (section 4.6). An event in the cycle of a
+clearing write is lost. A policy word is written by the initialization
+sweep, so it reads 0x0000000F after a core reset and after BIST.
 
 5.3 Policy word
 ---------------
