@@ -56,13 +56,15 @@ two-flop synchronizer in their own domain, so their clocks must run while
 they are low, and ``trst_n`` clears the TAP asynchronously. The minimum
 lengths are given in the following table.
 
-================ ======================= ============== ============================================
-Reset            Minimum low             Clock running  Release
-================ ======================= ============== ============================================
-``rst_core_n``   8 ``clk_core`` cycles   ``clk_core``   Any time
-``rst_fabric_n`` 8 ``clk_fabric`` cycles ``clk_fabric`` Any time
-``trst_n``       1 ``tck`` cycle         None needed    With ``tms`` high
-================ ======================= ============== ============================================
+================ ============================ ============================ ============================================
+Reset            Minimum low                  Clock running                Release
+================ ============================ ============================ ============================================
+``rst_core_n``   8 ``clk_core`` cycles        ``clk_core``                 Any time
+``rst_fabric_n`` 8 ``clk_fabric`` cycles and  ``clk_fabric`` and           Any time
+                 8 ``clk_core`` cycles,       ``clk_core``
+                 whichever is longer
+``trst_n``       1 ``tck`` cycle              None needed                  With ``tms`` high
+================ ============================ ============================ ============================================
 
 The three resets are independent and need no order among them. At power-up
 all three are asserted together. ``tms`` must be high while ``trst_n``
@@ -72,6 +74,16 @@ the sweep is done, and AHB-Lite accesses meanwhile end with ERROR
 (Jacinth-MLS Interface, section 6). After a scan test all three resets
 must be applied before functional use, because shift leaves the macros and
 registers in arbitrary states.
+
+The fabric reset needs ``clk_core`` as well, because the core half of the
+configuration bridge must see the slave's request fall before the slave
+leaves reset. The slave keeps through its own reset whether the bus owes it
+a data phase, which it refuses with ERROR once the reset ends (Jacinth-MLS
+Interface, section 6), and it learns that from ``ahb_hready``. The SoC must
+therefore present ``ahb_hready`` high at some ``clk_fabric`` edge while
+``rst_fabric_n`` is low with no transfer addressed to the block. Any
+AHB-Lite interconnect whose own reset returns its data-phase multiplexer to
+a default slave does so.
 
 4 Port Budgets
 ==============

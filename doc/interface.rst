@@ -514,16 +514,17 @@ Each clock domain has its own active-low reset, sampled in its own domain
 through a two-flop synchronizer. The TAP's reset ``trst_n`` is asynchronous.
 The minimum lengths and effects are given in the following table.
 
-============== ============== ============================================================
-Reset          Minimum low    Effect
-============== ============== ============================================================
-rst_core_n     8 clk_core     Ready outputs fall, then every core register is reset
-               cycles         and the 12 macros are swept
-rst_fabric_n   8 clk_fabric   The AHB-Lite slave and the fabric half of the bridge
-               cycles         are reset
-trst_n         1 TCK cycle    The TAP goes to Test-Logic-Reset with IDCODE; a running
-                              BIST is aborted
-============== ============== ============================================================
+============== =========================== ============================================================
+Reset          Minimum low                 Effect
+============== =========================== ============================================================
+rst_core_n     8 clk_core cycles           Ready outputs fall, then every core register is reset
+                                           and the 12 macros are swept
+rst_fabric_n   8 clk_fabric cycles and     The AHB-Lite slave and the fabric half of the bridge
+               8 clk_core cycles,          are reset
+               whichever is longer
+trst_n         1 TCK cycle                 The TAP goes to Test-Logic-Reset with IDCODE; a running
+                                           BIST is aborted
+============== =========================== ============================================================
 
 The ready outputs ``desc{k}_ready``, ``fb{k}_ready`` and ``st{l}_ready``
 change only at ``clk_core`` edges. After ``rst_core_n`` falls they are low
@@ -534,17 +535,27 @@ late when the fall is close to an edge. Words transferred before then and still 
 discarded. ``out{l}_valid`` is low from the fourth edge until the first
 decision after the sweep. After ``rst_core_n`` rises the core logic leaves
 reset within three edges and sweeps every macro for 256 cycles. The ready
-outputs rise after the sweep, and no earlier.
+outputs rise together after the sweep, at the 262nd edge counted from the
+first that samples ``rst_core_n`` high, so that the first transfer can happen
+at the 263rd. In ``test_mode``, where the synchronizer is bypassed, they rise
+at the 260th edge.
 
-A fabric reset alone leaves steering and configuration untouched. While it
-lasts, ``ahb_hreadyout`` is low. A transfer whose data phase spans the reset
-ends with OKAY when the reset ends; a write of it may or may not have taken
-effect and read data is 0. A core reset alone ends an AHB access in
-flight with OKAY if the core half answered it before the reset was seen,
-and with ERROR otherwise. Either way the reset then returns every register
-to its reset value. Accesses get ERROR until the sweep is done, and
-can get ERROR for up to three fabric cycles after the ready outputs rise,
-while the opening crosses into the fabric domain.
+A fabric reset alone leaves steering and configuration untouched. The
+slave is in reset from the third ``clk_fabric`` edge that samples
+``rst_fabric_n`` low up to and including the second edge that samples it
+high again. Meanwhile ``ahb_hreadyout`` is low and ``ahb_hresp`` is OKAY. An
+access whose data phase is under way when the slave enters reset, or whose
+address phase is sampled while the slave is in reset, ends with the
+two-cycle ERROR response once the reset ends, and a write so refused may or
+may not have taken effect. An address phase from the third edge that
+samples ``rst_fabric_n`` high on is performed.
+
+A core reset alone ends an AHB access in flight with OKAY if the core half
+answered it before the reset was seen, and with ERROR otherwise. An access
+that both resets cut ends with ERROR. Either way the core reset then returns
+every register to its reset value. Accesses get ERROR until the sweep is
+done, and can get ERROR for up to three fabric cycles after the ready
+outputs rise, while the opening crosses into the fabric domain.
 
 7 Test access
 =============

@@ -92,8 +92,10 @@ to reset the logic; eight cycles leave margin for the synchronizer's
 uncertain first sample and for the fabric side of the bridge to see the core
 close (its own sweep of 256 cycles follows). The fabric reset must let the
 core half of the bridge see the request fall and lower its acknowledge
-before the fabric side samples it again: eight fabric cycles are 17.8 ns, or
-16 core cycles, against about four core cycles needed.
+before the fabric side samples it again, which takes up to six core cycles
+and two fabric cycles. Its minimum is therefore 8 ``clk_fabric`` cycles and
+8 ``clk_core`` cycles, whichever is longer, which covers both at any ratio
+of the two clocks.
 
 3 Descriptor pipeline
 =====================

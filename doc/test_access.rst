@@ -353,17 +353,27 @@ The configuration logic must therefore answer every ``cfg_valid`` with
 3.3 Reset behaviour
 -------------------
 
-A fabric reset resets the slave and holds ``ahb_hreadyout`` low while the
-synchronized reset is low, and ``req`` falls at its first edge. A data
-phase that spans the reset ends with OKAY and read data 0 when it ends. The
-core half lowers ``ack`` when it sees ``req`` low, and it gives no ``ack``
-to an access whose ``req`` fell before ``cfg_done``.
+A fabric reset resets the slave and holds ``ahb_hreadyout`` low, with
+``ahb_hresp`` OKAY, while the synchronized reset is low, and ``req`` falls
+at its first edge. The slave keeps through its reset a flag that tells
+whether the bus owes it a data phase. An edge with ``ahb_hready`` high sets
+the flag if it samples an address phase that selects the slave (NONSEQ or
+SEQ) and clears it otherwise. The flag has no reset. If it is set when the
+reset ends, the slave gives the two-cycle ERROR response, so a data phase
+under way when the slave enters reset, or one whose address phase is
+sampled during the reset, is refused. A write so refused may or may not
+have taken effect. The core half lowers ``ack`` when it sees ``req`` low,
+and it gives no ``ack`` to an access whose ``req`` fell before
+``cfg_done``.
 
-The minimum fabric reset of 8 ``clk_fabric`` cycles clears the handshake.
-The core half sees ``req`` low within 3 ``clk_core`` cycles. An ``ack``
-raised in that window is lowered 3 cycles later, so ``ack`` is low for good
-within 6 ``clk_core`` cycles (3 ``clk_fabric`` cycles) of the reset, and
-the slave's synchronizer shows it low 2 ``clk_fabric`` edges later. When
+The minimum fabric reset, 8 ``clk_fabric`` cycles and 8 ``clk_core``
+cycles, whichever is longer, clears the handshake. The core half sees
+``req`` low within 3 ``clk_core`` cycles. An ``ack`` raised in that window
+is lowered 3 cycles later, so ``ack`` is low for good within 6 ``clk_core``
+cycles of the reset, and the slave's synchronizer shows it low 2
+``clk_fabric`` edges later, before the slave leaves reset at any ratio of
+the two clocks. A reset that ends before a slow core half sees ``req`` low
+would let its ``ack`` of the abandoned access answer the next access. When
 the slave leaves reset, no acknowledgment of an older request can arrive,
 and a request raised then is new to the core half even if the abandoned
 access is still waiting for its ``cfg_done``.
