@@ -127,11 +127,13 @@ document states in full (sections 3 and 4.4).
   neither ``out{l}_ready`` nor the fall of ``out{l}_stop`` wait for a
   feedback ready. A link that breaks this can stall the block for good, as
   the protocol model's counterexample shows (Jacinth-MLS Protocol Models,
-  section 2.5), and from release 2.0 it can also hold a BIST start for
-  ever, since the drain closes the feedback ports first.
-* Each link ignores a cancel for a copy that it does not hold. From
-  release 2.0 the block sends such cancels for copies that it withdrew
-  before they left (section 8).
+  section 2.5), and it can also hold a BIST start for ever, since the drain
+  closes the feedback ports first.
+* Each link takes every copy sent to it in the end, also while it is down,
+  where it may discard the copy and report it failed. A link that never
+  takes its copies stops its slices' acceptance for every link.
+* Each link ignores a cancel for a copy that it does not hold. The block
+  sends such cancels for copies that it withdrew before they left.
 * Each link reports every transmitted copy once, on the feedback stream of
   the flow's slice, and reports as drained the airtime of every copy that it
   removes from its queue, sent or cancelled. Airtime that is not reported

@@ -98,7 +98,9 @@ Bits        Field   Description
 
 The queue manager never has two MPDUs of one flow with the same sequence
 number outstanding at once, because the duplicate tracker tells
-acknowledgments apart by their sequence numbers.
+acknowledgments apart by their sequence numbers. An MPDU is outstanding
+from its acceptance until each of its copies has been reported or withdrawn
+and any cancel for it has been transferred.
 
 3.2 Output word
 ---------------
@@ -129,7 +131,8 @@ transmitted copy is still reported on the feedback stream.
 -----------------
 
 A link reports each transmitted copy once, on the feedback stream of the
-flow's slice. The word is given in the following table.
+flow's slice. The word is given in the following table. Reserved bits are
+ignored.
 
 =========== ========= =====================================================
 Bits        Field     Description
@@ -153,8 +156,8 @@ following table.
 =========== ========= =====================================================
 Bits        Field     Description
 =========== ========= =====================================================
-[18:0]      drained   Airtime removed from the link's queue since the last
-                      accepted status word, ns
+[18:0]      drained   Airtime removed from the link's queue since the
+                      link's previous status word, ns
 [25:19]     edca_be   EDCA access delay of AC_BE, units of 32 ns
 [32:26]     edca_bk   EDCA access delay of AC_BK, units of 32 ns
 [39:33]     edca_vi   EDCA access delay of AC_VI, units of 32 ns
@@ -163,10 +166,10 @@ Bits        Field     Description
 =========== ========= =====================================================
 
 The drained airtime is the sum of the airtime fields of the copies that the
-link removed from its queue, sent or cancelled. While ``st{l}_ready`` is low
-the link keeps adding to it and reports the sum in its next accepted word.
-One word reports at most 2^19 - 1 ns, and the link carries any excess into
-its next words.
+link removed from its queue, sent or cancelled. A word that waits on
+``st{l}_ready`` is held unchanged (section 1), and the link adds the airtime
+that it removes meanwhile to its next word. One word reports at most
+2^19 - 1 ns, and the link carries any excess into its next words.
 
 4 Operation
 ===========
@@ -204,9 +207,8 @@ index and of its sequence number, and continues with ``t + 1``, ``t + 2``
 and ``t + 3``, modulo 4. For a critical flow with two or more eligible
 links, the second link is chosen in the same way among the others. A link
 whose prediction is smaller therefore always ranks ahead, and the two links
-of a duplicate are the eligible links with the two smallest predictions. Release 1.0 took equal
-predictions in increasing link index instead (``t = 0`` for every
-descriptor). The outcome is one of the following:
+of a duplicate are the eligible links with the two smallest predictions.
+The outcome is one of the following:
 
 * No eligible link: the descriptor is dropped. DROP_COUNT counts it and no
   word is sent.
@@ -258,10 +260,13 @@ nothing in that order. A feedback word whose flow is not in the window is a
 miss; its flow enters the window and, when the window is full, the oldest
 entry leaves it. The window is empty after a core reset and after BIST.
 
-A hit takes no macro cycle. A miss takes two: the slice accepts no
-descriptor in two cycles, soon after the edge ``f`` that transferred the
-feedback word. No other cost of the slice's throughput depends on
-feedback.
+A hit takes no macro cycle. A miss takes two, so the slice accepts no
+descriptor at edges ``f + 3`` and ``f + 4``, where ``f`` is the edge that
+transferred the feedback word. The slice handles its feedback words one at
+a time in transfer order, and earlier words of the slice that are still in
+progress delay these two edges by up to two edges each, and by four in all,
+to ``f + 7`` and ``f + 8`` at the latest. No other cost of the slice's
+throughput depends on feedback.
 
 An update from a feedback word transferred at ``f`` is used by every
 descriptor of its flow accepted at ``f + 12`` or later, and by none accepted
@@ -288,6 +293,11 @@ cancel frees the link's copy, so a link that keeps these rules can always
 take a cancel. Otherwise a full link that waits to report a transmitted copy
 on a feedback stream whose queue waits on that link's cancels would never
 move.
+
+A link must take every copy sent to it in the end, also while it is down,
+where it may discard the copy and report it failed. A link that never takes
+its copies fills its slices' buffers and stops their acceptance for every
+link.
 
 The two copies of a duplicate can be loaded into their output registers at
 different edges. A cancel is never sent ahead of the copy that it cancels,
