@@ -116,9 +116,9 @@ same shares of the period as the top's.
 5 Exceptions
 ============
 
-The timing exceptions are listed in the following table. There is no
-multicycle path, no false path inside one clock, no clock group and no
-disabled arc.
+The timing exceptions other than those on hold are listed in the following
+table. There is no multicycle path, no clock group and no disabled arc, and
+every false path is a hold exception (section 5.1).
 
 =============== ==================================== ============== ==================================
 Name            Exception                            Modes          Reason
@@ -127,18 +127,60 @@ Mode pins       Case analysis on ``scan_en`` and     every mode     Selects the 
                 ``test_mode``
 Collar select   Case analysis at ``u_march.sel``     bist           The March engine owns the macros
 Core, fabric    Maximum delay of one core period     func, capture, Bridge handshake and held words
-                each way, no hold check              bist           (section 6)
+                each way                             bist           (section 6)
 Core, TAP       Maximum delay of one core period     every mode     BIST run bit and BIST status
-                each way, no hold check                             (section 6)
+                each way                                            (section 6)
 Resets          Maximum delay of one period of its   func, bist     Each reset reaches only its
                 clock from ``rst_core_n`` and                       two-flop synchronizer
-                ``rst_fabric_n``, no hold check
+                ``rst_fabric_n``
 TAP reset       Maximum delay of 20000 from          every mode     Asynchronous clear of the TAP,
-                ``trst_n``, no removal check                        released while TMS is high
+                ``trst_n``                                          released while TMS is high
 =============== ==================================== ============== ==================================
 
 Each bound ignores clock latency, so a word that is held while its flag
-crosses settles before the synchronized flag can take it.
+crosses settles before the synchronized flag can take it. The layout's
+constraint set takes the exceptions of func.
+
+5.1 Hold exceptions
+-------------------
+
+Hold is checked on every path of the partition and on every path of the
+top except those in the following table, which lists every hold exception
+of each mode with its reason.
+
+=================== ===================================== ============== ===============================================
+Name                Paths                                 Modes          Reason
+=================== ===================================== ============== ===============================================
+Core, fabric        ``clk_core`` to ``clk_fabric`` and    func, bist     The clocks are asynchronous. Every crossing
+                    back                                                 ends on a two-flop synchronizer or on a word
+                                                                         that is held while its flag crosses (section 6)
+Core, fabric        ``clk_core`` to ``clk_fabric`` and    capture        A capture pulses one clock while the other is
+                    back                                                 stopped, so every crossing carries a value that
+                                                                         stays still (Jacinth-MLS Scan Protocol,
+                                                                         section 5)
+Bridge in shift     ``clk_fabric`` to the data pins of    shift          The bridge's functional crossings end on the
+                    ``u_bridge``, ``clk_core`` to the                    data pins of scan flops, which select their scan
+                    data pins of ``u_ahb``                               input while shifting, and on the first stages of
+                                                                         the bridge's synchronizers, which the scan
+                                                                         protocol takes as unknown (Jacinth-MLS Scan
+                                                                         Protocol, section 6). Setup is still checked on
+                                                                         them, and the scan paths between the two clocks
+                                                                         are checked for hold.
+Core, TAP           ``clk_core`` to ``tck`` and back      func, bist     The clocks are asynchronous. The run bit and
+                                                                         done cross through two-flop synchronizers, and
+                                                                         the fail bits and the signature are held while
+                                                                         done is high (section 6)
+Core, TAP           ``clk_core`` to ``tck`` and back      shift,         ``tck`` is held low in scan test, so the TAP
+                                                          capture        flops neither launch nor capture
+Reset pins          From ``rst_core_n`` and               func, bist     Asynchronous inputs that reach only their
+                    ``rst_fabric_n``                                     two-flop synchronizers
+Reset first stages  Into ``sync_stage1`` of               shift,         In test mode the resets bypass the
+                    ``u_core_reset`` and                  capture        synchronizers, so nothing reads what their
+                    ``u_fabric_reset``                                   first stages capture
+TAP reset           Removal from ``trst_n``               every mode     Asynchronous clear of the TAP, released while
+                                                                         TMS is high so that the TAP stays in
+                                                                         Test-Logic-Reset
+=================== ===================================== ============== ===============================================
 
 6 Crossings
 ===========

@@ -180,9 +180,9 @@ Element                   Count               Clock      State in scan test
 TAP flops (DFFASRHQNx1)   54                  tck        Cleared by ``trst_n``, Test-Logic-Reset, run bit 0
 ``u_core_reset.u_sync``   2                   clk_core   Bypassed by ``test_mode``
 ``u_fabric_reset.u_sync`` 2                   clk_fabric Bypassed by ``test_mode``
-``u_bridge.u_req_sync``   2                   clk_core   Follows ``u_ahb.req`` two edges late
-``u_ahb.u_ack_sync``      2                   clk_fabric Follows ``u_bridge.ack`` two edges late
-``u_ahb.u_open_sync``     2                   clk_fabric Follows ``u_ctrl.ports_open`` two edges late
+``u_bridge.u_req_sync``   2                   clk_core   Unknown
+``u_ahb.u_ack_sync``      2                   clk_fabric Unknown
+``u_ahb.u_open_sync``     2                   clk_fabric Unknown
 ``u_bist_sync``           2                   clk_core   0 from the second edge, since the run bit is 0
 ``u_tap.u_done_sync``     2                   tck        Unknown, since ``tck`` does not run
 Clock gates (ICGx1)       204 a slice, 84 top clk_core   Enabled in shift, functional enable in capture
@@ -190,16 +190,16 @@ SRAM macros               12                  clk_core   Not on a chain, no bypa
 Spare flops (DFFHQNx1)    20 a slice, 56 top  clk_core   D tied low, output open; hold 0 after one edge
 ========================= =================== ========== ==================================================
 
-The spare flops of release 2.0 (Jacinth-MLS Floorplan and Scan Plan,
-section 6.2) sit on the clock tree with their D input tied low and drive
-nothing, so they hold 0 from the first edge and take no part in a pattern.
-Each clock gate holds its functional enable from the scan flops in capture,
-so a gated register captures only where the loaded state enables it. The
-bridge's synchronizers are plain flops that shift with their clock and
-follow their source two edges late, so an ATPG model must take them as
-non-scan flops or as unknown. The 12 SRAM macros (two in each slice, four
-at the top) are not bypassed, so their read data is unknown unless a
-pattern writes the word first. Their enables come from flops that change
+The spare flops (Jacinth-MLS Floorplan and Scan Plan, section 6.2) sit on
+the clock tree with their D input tied low and drive nothing, so they hold
+0 from the first edge and take no part in a pattern. Each clock gate holds
+its functional enable from the scan flops in capture, so a gated register
+captures only where the loaded state enables it. The six flops of the
+bridge's three synchronizers are plain flops that are clocked in shift. An
+ATPG model must take them as unknown, because hold into their first stages
+is not checked in shift. The 12 SRAM macros (two in each slice, four at the
+top) are not bypassed, so their read data is unknown unless a pattern
+writes the word first. Their enables come from flops that change
 in shift, so their contents are lost in scan test, and a core reset with
 its initialization sweep must follow before the block steers again.
 
