@@ -331,10 +331,39 @@ Cancel delay Saturated Accepted  Per slice  Share
 
 The figure falls near 850 where the delay is a few tens of edges, because
 fewer cancels then withdraw their copy while more copies still wait on
-their other link. The bench's duplicate-heavy run is the figure of record:
-its links acknowledge each copy as they transmit it, behind the feedback
-queues, and release 2.0 carries 860 words per link per 1,000 cycles there,
-with 89% of the acceptance bound (run record Release Run of 2.0).
+their other link. The bench's duplicate-heavy run (``dup_heavy``) is the
+figure of record. The figure moves by a few words with the lengths, the
+spread of the cost samples and the order in which the links report, so the
+goal of 850 words per link per 1,000 cycles is set for the run whose
+settings are given in the following table.
+
+============================ ======================================================
+Setting                      Value
+============================ ======================================================
+Descriptors                  Offered on every slice at every edge, lengths uniform
+                             from 64 to 1,500 bytes
+Flows of each slice k        12 single flows i = 0 to 11 (policy 0x0F, TID
+                             (i + k) mod 8) and 12 critical flows 16 + i (policy
+                             0x1F, TID (i + 3k) mod 8), each picked uniformly
+                             within its group
+Critical share               33.0% of descriptors
+Links                        Up, EDCA delays 0, a status word every 4 to 12 edges,
+                             ``out{l}_ready`` always high, ``out{l}_stop`` only
+                             with fewer than 3 of 16 places free
+Transmission                 Oldest copy of each link's queue at every edge
+Feedback                     Every copy reported as it is transmitted, acknowledged
+                             with probability 0.9
+Cost samples                 Uniform from 1,848 to 2,248 (2,048 +/- 200) on every
+                             link, INIT_COST 0x800
+Report order                 Each slice's reports queue in transmission order, the
+                             links of one edge in increasing index, and each word
+                             is offered as soon as the one before it is taken
+Window                       10,000 cycles after 1,500, ``clk_core`` 1.111 ns,
+                             bench seed 1
+============================ ======================================================
+
+The block carries 860 words per link per 1,000 cycles in this run, with
+89% of the acceptance bound (run record rel23-01: Release Run 2.3).
 
 The slice keeps its pins and outline. At most one of its decisions leaves
 the buffer at an edge, as in release 1.0, so the release pulse to the slice
@@ -383,7 +412,7 @@ current, so the workload's own drop may reach 2.4%. It is shared out as
 each level, and flops and clock buffers are LVT.
 
 6.1 Power plan of release 2.2
-----------------------------
+-----------------------------
 
 Release 2.2 lowers the power of release 2.0 with its function unchanged.
 The plan rests on the profile of 2.0 in the sustained duplicate-heavy run
