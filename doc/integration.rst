@@ -56,13 +56,15 @@ two-flop synchronizer in their own domain, so their clocks must run while
 they are low, and ``trst_n`` clears the TAP asynchronously. The minimum
 lengths are given in the following table.
 
-================ ======================= ============== ============================================
-Reset            Minimum low             Clock running  Release
-================ ======================= ============== ============================================
-``rst_core_n``   8 ``clk_core`` cycles   ``clk_core``   Any time
-``rst_fabric_n`` 8 ``clk_fabric`` cycles ``clk_fabric`` Any time
-``trst_n``       1 ``tck`` cycle         None needed    With ``tms`` high
-================ ======================= ============== ============================================
+================ ============================ ============================ ============================================
+Reset            Minimum low                  Clock running                Release
+================ ============================ ============================ ============================================
+``rst_core_n``   8 ``clk_core`` cycles        ``clk_core``                 Any time
+``rst_fabric_n`` 8 ``clk_fabric`` cycles and  ``clk_fabric`` and           Any time
+                 8 ``clk_core`` cycles,       ``clk_core``
+                 whichever is longer
+``trst_n``       1 ``tck`` cycle              None needed                  With ``tms`` high
+================ ============================ ============================ ============================================
 
 The three resets are independent and need no order among them. At power-up
 all three are asserted together. ``tms`` must be high while ``trst_n``
@@ -72,6 +74,16 @@ the sweep is done, and AHB-Lite accesses meanwhile end with ERROR
 (Jacinth-MLS Interface, section 6). After a scan test all three resets
 must be applied before functional use, because shift leaves the macros and
 registers in arbitrary states.
+
+The fabric reset needs ``clk_core`` as well, because the core half of the
+configuration bridge must see the slave's request fall before the slave
+leaves reset. The slave keeps through its own reset whether the bus owes it
+a data phase, which it refuses with ERROR once the reset ends (Jacinth-MLS
+Interface, section 6), and it learns that from ``ahb_hready``. The SoC must
+therefore present ``ahb_hready`` high at some ``clk_fabric`` edge while
+``rst_fabric_n`` is low with no transfer addressed to the block. Any
+AHB-Lite interconnect whose own reset returns its data-phase multiplexer to
+a default slave does so.
 
 4 Port Budgets
 ==============
@@ -115,11 +127,13 @@ document states in full (sections 3 and 4.4).
   neither ``out{l}_ready`` nor the fall of ``out{l}_stop`` wait for a
   feedback ready. A link that breaks this can stall the block for good, as
   the protocol model's counterexample shows (Jacinth-MLS Protocol Models,
-  section 2.5), and from release 2.0 it can also hold a BIST start for
-  ever, since the drain closes the feedback ports first.
-* Each link ignores a cancel for a copy that it does not hold. From
-  release 2.0 the block sends such cancels for copies that it withdrew
-  before they left (section 8).
+  section 2.5), and it can also hold a BIST start for ever, since the drain
+  closes the feedback ports first.
+* Each link takes every copy sent to it in the end, also while it is down,
+  where it may discard the copy and report it failed. A link that never
+  takes its copies stops its slices' acceptance for every link.
+* Each link ignores a cancel for a copy that it does not hold. The block
+  sends such cancels for copies that it withdrew before they left.
 * Each link reports every transmitted copy once, on the feedback stream of
   the flow's slice, and reports as drained the airtime of every copy that it
   removes from its queue, sent or cancelled. Airtime that is not reported

@@ -98,7 +98,9 @@ Bits        Field   Description
 
 The queue manager never has two MPDUs of one flow with the same sequence
 number outstanding at once, because the duplicate tracker tells
-acknowledgments apart by their sequence numbers.
+acknowledgments apart by their sequence numbers. An MPDU is outstanding
+from its acceptance until each of its copies has been reported or withdrawn
+and any cancel for it has been transferred.
 
 3.2 Output word
 ---------------
@@ -129,7 +131,8 @@ transmitted copy is still reported on the feedback stream.
 -----------------
 
 A link reports each transmitted copy once, on the feedback stream of the
-flow's slice. The word is given in the following table.
+flow's slice. The word is given in the following table. Reserved bits are
+ignored.
 
 =========== ========= =====================================================
 Bits        Field     Description
@@ -153,8 +156,8 @@ following table.
 =========== ========= =====================================================
 Bits        Field     Description
 =========== ========= =====================================================
-[18:0]      drained   Airtime removed from the link's queue since the last
-                      accepted status word, ns
+[18:0]      drained   Airtime removed from the link's queue since the
+                      link's previous status word, ns
 [25:19]     edca_be   EDCA access delay of AC_BE, units of 32 ns
 [32:26]     edca_bk   EDCA access delay of AC_BK, units of 32 ns
 [39:33]     edca_vi   EDCA access delay of AC_VI, units of 32 ns
@@ -163,10 +166,10 @@ Bits        Field     Description
 =========== ========= =====================================================
 
 The drained airtime is the sum of the airtime fields of the copies that the
-link removed from its queue, sent or cancelled. While ``st{l}_ready`` is low
-the link keeps adding to it and reports the sum in its next accepted word.
-One word reports at most 2^19 - 1 ns, and the link carries any excess into
-its next words.
+link removed from its queue, sent or cancelled. A word that waits on
+``st{l}_ready`` is held unchanged (section 1), and the link adds the airtime
+that it removes meanwhile to its next word. One word reports at most
+2^19 - 1 ns, and the link carries any excess into its next words.
 
 4 Operation
 ===========
@@ -204,9 +207,8 @@ index and of its sequence number, and continues with ``t + 1``, ``t + 2``
 and ``t + 3``, modulo 4. For a critical flow with two or more eligible
 links, the second link is chosen in the same way among the others. A link
 whose prediction is smaller therefore always ranks ahead, and the two links
-of a duplicate are the eligible links with the two smallest predictions. Release 1.0 took equal
-predictions in increasing link index instead (``t = 0`` for every
-descriptor). The outcome is one of the following:
+of a duplicate are the eligible links with the two smallest predictions.
+The outcome is one of the following:
 
 * No eligible link: the descriptor is dropped. DROP_COUNT counts it and no
   word is sent.
@@ -258,10 +260,13 @@ nothing in that order. A feedback word whose flow is not in the window is a
 miss; its flow enters the window and, when the window is full, the oldest
 entry leaves it. The window is empty after a core reset and after BIST.
 
-A hit takes no macro cycle. A miss takes two: the slice accepts no
-descriptor in two cycles, soon after the edge ``f`` that transferred the
-feedback word. No other cost of the slice's throughput depends on
-feedback.
+A hit takes no macro cycle. A miss takes two, so the slice accepts no
+descriptor at edges ``f + 3`` and ``f + 4``, where ``f`` is the edge that
+transferred the feedback word. The slice handles its feedback words one at
+a time in transfer order, and earlier words of the slice that are still in
+progress delay these two edges by up to two edges each, and by four in all,
+to ``f + 7`` and ``f + 8`` at the latest. No other cost of the slice's
+throughput depends on feedback.
 
 An update from a feedback word transferred at ``f`` is used by every
 descriptor of its flow accepted at ``f + 12`` or later, and by none accepted
@@ -288,6 +293,11 @@ cancel frees the link's copy, so a link that keeps these rules can always
 take a cancel. Otherwise a full link that waits to report a transmitted copy
 on a feedback stream whose queue waits on that link's cancels would never
 move.
+
+A link must take every copy sent to it in the end, also while it is down,
+where it may discard the copy and report it failed. A link that never takes
+its copies fills its slices' buffers and stops their acceptance for every
+link.
 
 The two copies of a duplicate can be loaded into their output registers at
 different edges. A cancel is never sent ahead of the copy that it cancels,
@@ -346,15 +356,19 @@ open, no slice ahead of it in their order asks for them, and
 ``out{l}_ready`` is high at ``d + 11``.
 
 A descriptor is accepted only if its decision will find room in the
-buffer. The slice counts the decisions that it has accepted and that have
-not yet left the buffer, and accepts no descriptor while that count would
-exceed 12. A drop counts until its stage S, and a decision stops counting
-at the edge at which it finishes (rule 4), as in release 1.x, where it
-stopped at the edge at which it left the FIFO. Where several decisions of
-a slice finish at one edge, they stop counting one per edge. An
-uncontended stream therefore keeps 11 decisions outstanding, and the
-buffer never holds more than 12, because a finished entry leaves it at
-most one edge after it stops counting.
+buffer. A decision counts from the edge after its acceptance up to and
+including the edge at which it stops counting. It stops counting at the
+edge at which it finishes (rule 4), and a drop at its stage S (``d + 6``).
+Where several decisions of a slice finish at one edge, they stop counting
+one per edge. ``desc{k}_ready`` is high at edge ``e`` when the decisions
+that count at ``e``, plus those that stopped counting at ``e - 1``, plus
+one if ``desc{k}_ready`` was high at ``e - 1`` without a transfer, leave
+room for one more within 12. A miss (section 4.3) and a policy access
+(section 5.3) can also hold it low. An uncontended stream is therefore never
+held back, and the buffer never holds more than 12, because a finished entry
+leaves it at most one edge after it stops counting. An output conflict can
+cost one cycle more than its own, since a decision that finishes at ``e``
+with 12 counting still leaves ``desc{k}_ready`` low at ``e + 1``.
 
 A cancel enters its link's queue at the earliest four edges after the
 transfer ``f`` of the acknowledgment that causes it, and is transferred on
@@ -425,13 +439,19 @@ Address    Name           Access Reset        Description
 0x1000     POLICY         RW     0x0000000F   1,024 words, slice in [11:10], flow in [9:2]
 ========== ============== ====== ============ ========================================================
 
-Registers reset with the core reset. A counter shows an event within
-eight edges of the transfer that causes it. DROP_COUNT counts drops,
-LATE_COUNT acknowledgments behind the window and CANCEL_COUNT cancel words
-transferred on the output streams. An event in the cycle of a clearing
-write is lost. A policy word is written by the
-initialization sweep, so it reads 0x0000000F after a core reset and after
-BIST.
+Registers reset with the core reset. Bits of PARAM, STATUS and INIT_COST
+that the table does not list read 0 and ignore writes. Every access during
+the initialization sweep or BIST gets ERROR (section 5.1), so STATUS always
+reads 0x00000001, and BIST is watched through the TAP (section 7.2).
+
+DROP_COUNT counts drops, LATE_COUNT acknowledgments behind the window and
+CANCEL_COUNT cancel words transferred on the output streams. CANCEL_COUNT
+shows a cancel within eight edges of its transfer, and DROP_COUNT a drop
+within 11 edges of its descriptor's transfer. LATE_COUNT shows an
+acknowledgment within eight edges of the later of its transfer and the edge
+at which its bank takes it (section 4.6). An event in the cycle of a
+clearing write is lost. A policy word is written by the initialization
+sweep, so it reads 0x0000000F after a core reset and after BIST.
 
 5.3 Policy word
 ---------------
@@ -504,16 +524,17 @@ Each clock domain has its own active-low reset, sampled in its own domain
 through a two-flop synchronizer. The TAP's reset ``trst_n`` is asynchronous.
 The minimum lengths and effects are given in the following table.
 
-============== ============== ============================================================
-Reset          Minimum low    Effect
-============== ============== ============================================================
-rst_core_n     8 clk_core     Ready outputs fall, then every core register is reset
-               cycles         and the 12 macros are swept
-rst_fabric_n   8 clk_fabric   The AHB-Lite slave and the fabric half of the bridge
-               cycles         are reset
-trst_n         1 TCK cycle    The TAP goes to Test-Logic-Reset with IDCODE; a running
-                              BIST is aborted
-============== ============== ============================================================
+============== =========================== ============================================================
+Reset          Minimum low                 Effect
+============== =========================== ============================================================
+rst_core_n     8 clk_core cycles           Ready outputs fall, then every core register is reset
+                                           and the 12 macros are swept
+rst_fabric_n   8 clk_fabric cycles and     The AHB-Lite slave and the fabric half of the bridge
+               8 clk_core cycles,          are reset
+               whichever is longer
+trst_n         1 TCK cycle                 The TAP goes to Test-Logic-Reset with IDCODE; a running
+                                           BIST is aborted
+============== =========================== ============================================================
 
 The ready outputs ``desc{k}_ready``, ``fb{k}_ready`` and ``st{l}_ready``
 change only at ``clk_core`` edges. After ``rst_core_n`` falls they are low
@@ -524,17 +545,27 @@ late when the fall is close to an edge. Words transferred before then and still 
 discarded. ``out{l}_valid`` is low from the fourth edge until the first
 decision after the sweep. After ``rst_core_n`` rises the core logic leaves
 reset within three edges and sweeps every macro for 256 cycles. The ready
-outputs rise after the sweep, and no earlier.
+outputs rise together after the sweep, at the 262nd edge counted from the
+first that samples ``rst_core_n`` high, so that the first transfer can happen
+at the 263rd. In ``test_mode``, where the synchronizer is bypassed, they rise
+at the 260th edge.
 
-A fabric reset alone leaves steering and configuration untouched. While it
-lasts, ``ahb_hreadyout`` is low. A transfer whose data phase spans the reset
-ends with OKAY when the reset ends; a write of it may or may not have taken
-effect and read data is 0. A core reset alone ends an AHB access in
-flight with OKAY if the core half answered it before the reset was seen,
-and with ERROR otherwise. Either way the reset then returns every register
-to its reset value. Accesses get ERROR until the sweep is done, and
-can get ERROR for up to three fabric cycles after the ready outputs rise,
-while the opening crosses into the fabric domain.
+A fabric reset alone leaves steering and configuration untouched. The
+slave is in reset from the third ``clk_fabric`` edge that samples
+``rst_fabric_n`` low up to and including the second edge that samples it
+high again. Meanwhile ``ahb_hreadyout`` is low and ``ahb_hresp`` is OKAY. An
+access whose data phase is under way when the slave enters reset, or whose
+address phase is sampled while the slave is in reset, ends with the
+two-cycle ERROR response once the reset ends, and a write so refused may or
+may not have taken effect. An address phase from the third edge that
+samples ``rst_fabric_n`` high on is performed.
+
+A core reset alone ends an AHB access in flight with OKAY if the core half
+answered it before the reset was seen, and with ERROR otherwise. An access
+that both resets cut ends with ERROR. Either way the core reset then returns
+every register to its reset value. Accesses get ERROR until the sweep is
+done, and can get ERROR for up to three fabric cycles after the ready
+outputs rise, while the opening crosses into the fabric domain.
 
 7 Test access
 =============
