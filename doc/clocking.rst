@@ -33,26 +33,17 @@ Clock gates         built by the tree builder        the gate's clock pin is a s
                                                      tree, and its gated clock gets a tree of
                                                      its own, balanced against the free branches
 SRAM clock gates    hung after the tree is built     the gate is set at the macro's clock pin and
-(from 2.2)                                           drives it through a BUFx8; its clock pin
+                                                     drives it through a BUFx8; its clock pin
                                                      takes the tree net whose arrival, plus 0.15
                                                      ps/um of wire, comes closest to the
                                                      registers' mean arrival less the delay from
                                                      the gate's clock pin to the macro's, among
                                                      the nets that keep the gate's clock slew
                                                      within 60 ps
-SRAM clock pins     hung after the tree is built     the register leaf net nearest the pin
-(up to 2.1)
 Slice clock pins    hung after the tree is built     a BUFx12f of its own beside the pin, fed
-(top, from 2.3)                                      from the tree through a chain of repeaters
+(top)                                                from the tree through a chain of repeaters
                                                      chosen at SS and FF (section 2)
-Slice clock pins    hung after the tree is built     the tree net whose arrival, plus 0.15 ps/um
-(top, up to 2.2)                                     of wire to the pin, came closest to the top
-                                                     registers' mean arrival less the slice's
-                                                     insertion delay from its slow view
 =================== ================================ ===========================================
-
-An SRAM on a register leaf is clocked within a few picoseconds of the
-registers beside it.
 
 2 Slice Clock Pins
 ==================
@@ -123,29 +114,29 @@ registers, and routes the touched nets again, before the hold ECO.
 =============
 
 The slice holds 204 ICGx1 gates and the top 84, each behind the clock-gate
-wrapper of the RTL. From release 2.2 each SRAM macro has a gate of its own
-in its wrapper (two in each slice and four at the top), which opens on the
-macro's enable (Jacinth-MLS Specification, section 6.1). Each gate's enable is timed by the clock-gating check
-at the gate, and its test enable is driven by ``scan_en``, so that the
-gated registers shift in scan. The gates take the clock about 100 to 170 ps
-ahead of the last register, which the skew reports count but which is
-the delay of the gated branch below them.
+wrapper of the RTL. Each SRAM macro also has a gate of its own in its
+wrapper (two in each slice and four at the top), which opens on the macro's
+enable (Jacinth-MLS Specification, section 6.1). Each gate's enable is
+timed by the clock-gating check at the gate, and its test enable is driven
+by ``scan_en``, so that the gated registers shift in scan. The gates take
+the clock about 100 to 170 ps ahead of the last register, which the skew
+reports count but which is the delay of the gated branch below them.
 
 4 Balance of the Scan Clocks
 ============================
 
 In scan shift clk_core and clk_fabric run from the one test clock, and the
 paths between them, through the configuration bridge's synchronizers and
-the lockups of the chains, are timed as synchronous. The clk_fabric tree
-is far smaller than clk_core's, so each clock that reaches scan flops and
+the lockups of the chains, are timed as synchronous. The clk_fabric tree is
+far smaller than clk_core's, so each clock that reaches scan flops and
 arrives earlier than the main clock (the one with most registers) gets a
 chain of BUFx4 at its port until its registers' mean arrival is within
-10 ps of the main clock's. Without it clk_fabric arrived 170 ps early, and
-hold in shift missed by 263 ps from ``u_ahb.req`` into the core's request
-synchronizer. In functional mode the two clocks are unrelated, and the
-crossings are bounded with the clock latency left out, so the delay costs
-nothing there. The TAP's clock reaches no scan flop and keeps its short
-tree.
+10 ps of the main clock's. Unbalanced, clk_fabric arrives about 170 ps
+early, and hold in shift misses by 263 ps from ``u_ahb.req`` into the
+core's request synchronizer. In functional mode the two clocks are unrelated, and
+the crossings are bounded with the clock latency left out, so the delay
+costs nothing there. The TAP's clock reaches no scan flop and keeps its
+short tree.
 
 5 Constraints After the Tree
 ============================
@@ -171,12 +162,6 @@ jacinth_mls     clk_core     295 to 309    14         35               33,943
 jacinth_mls     clk_fabric   128 to 130    2          16               301
 jacinth_mls     tck          63 to 64      1          21               139
 =============== ============ ============= ========== ================ ============
-
-At the top the four slices' clock pins took tree nets at 114 to 185 ps, for
-targets of 126 to 161 ps. Each slice that is hung on the tree loads it, so
-the registers' mean arrival rose from 318 to 353 ps while the four were
-hung one after the other, and the last targets were set from a mean that
-the later slices moved again.
 
 The table gives the trees as the builder left them. The balance of
 section 4 then delayed the clk_fabric root by 11 BUFx4, to a mean arrival

@@ -10,11 +10,11 @@ The four slices stand in one column on the west side of the die, south
 (slice 0) to north (slice 3), with the top's logic in an east column beside
 them. Descriptors enter each slice from the west, the pipeline runs east,
 and everything that a slice exchanges with the top leaves its east edge
-toward the column. Both outlines were sized for release 1.0 from its
-synthesized netlists (FWD_DEPTH=40) and are kept for later releases, since
-the slice's placements and pins and the specification's outline goals rest
-on them. ``flow/common/outline.py`` writes them with the utilization that
-each netlist gives and stops past 60% in the slice or 70% in the column.
+toward the column. Both outlines are sized from release 1.0's synthesized
+netlists (FWD_DEPTH=40) and stand for every release, since the slice's
+placements and pins and the specification's outline goals rest on them.
+``flow/common/outline.py`` writes them with the utilization that each
+netlist gives and stops past 60% in the slice or 70% in the column.
 
 1 Slice Outline
 ===============
@@ -38,8 +38,8 @@ Width                                           127.008 um
 Utilization of the core                         54.0%
 =============================================== ===================
 
-Release 2.0's slice (14,604 cells, release 1.1's tie order and the new
-signature fold added) fills 2,916.6 um2 of cells in the same core, 54.1%.
+Release 2.0's slice (14,604 cells) fills 2,916.6 um2 of cells in the same
+core, 54.1%.
 
 The height is a multiple of 2.16 um and the width of 0.432 um, which are the
 common grids of rows, sites and the M4/M5 tracks, so that a slice placed at
@@ -106,14 +106,14 @@ spread over their stretch, not packed, because neighbouring pins at the
 least distance leave their M4 access jogs at the die edge too close. Pins
 are locked once placed, so that later stages keep them.
 
-From release 2.2 on, every pin of both levels is placed on the shape that
-it had in release 2.0, read from a pin plan (``flow/mls_slice/pins-2.0.txt``
-and ``flow/jacinth_mls/pins-2.0.txt``, written by ``scripts/pin_plan.py``
-from 2.0's routed DEFs), so the top and the SoC see 2.0's pins and port
-order. The rules above are how release 2.0 placed them. The pin placer
-leaves a new netlist's pins in another order, and in the first 2.2 slice
-it packed the scan outputs so that six M4 spacing faults were left beside
-them (run record Release 2.2 Layouts, attempt a04).
+Every pin of both levels is placed on its shape in a pin plan
+(``flow/mls_slice/pins-2.0.txt`` and ``flow/jacinth_mls/pins-2.0.txt``,
+written by ``scripts/pin_plan.py`` from release 2.0's routed DEFs, whose
+pins follow the rules above), so the top and the SoC see the same pins and
+port order in every release. The plan takes the place of the pin placer,
+because the placer leaves a new netlist's pins in another order and can
+pack the scan outputs so closely that M4 spacing faults remain beside
+them.
 
 4 Slice Power Grid
 ==================
@@ -156,11 +156,11 @@ Die                                             185.76 x 276.75 um
 Aspect (height over width)                      1.49
 =============================================== ===================
 
-Release 2.0's top (31,439 cells) holds 5,762.0 um2 of cells with its
-flops at scan size. With the four banks it fills 58.9% of the column, where
-release 1.0 filled 55.0%. Of the column's 14,557 um2, the banks take 2,809
-um2 and the gap of 10.8 um beside each slice carries routing only, so the
-cells fill about 62% of the column's rows.
+Release 2.0's top (31,439 cells) holds 5,762.0 um2 of cells with its flops
+at scan size. With the four banks it fills 58.9% of the column. Of the
+column's 14,557 um2, the banks take 2,809 um2 and the gap of 10.8 um beside
+each slice carries routing only, so the cells fill about 62% of the
+column's rows.
 
 The channels and the west strip are plain: row pieces in them that are
 shorter than 14 um beside a slice carry no taps and are dropped, so the
@@ -187,13 +187,12 @@ The channels carry the wires between the slices and the column on M2, M4
 and M6, the only horizontal layers that pass there, since the slices take
 M1 to M6. Each channel, the strip under slice 0 included, carries a soft
 placement blockage east of its first 24 um, so its west end is left to the
-descriptor streams' port cells and repair buffers. Release 1.0 blocked only
-the last 40 um of the channels between slices. With release 2.0's larger
-crossbar that let the placer spread queues and repair buffers along the
-channels, whose wires back to the column then overflowed the channels'
-east ends (13,053 tracks, up to 148% of what detailed routing can fill).
-With the channels blocked the placer's density is 0.64, above the column's
-62% of its rows, and global routing ends with no overflow.
+descriptor streams' port cells and repair buffers. A blockage of the last
+40 um alone lets the placer spread the crossbar's queues and repair
+buffers along the channels, and their wires back to the column overflow
+the channels' east ends (13,053 tracks, up to 148% of what detailed routing
+can fill). With the channels blocked the placer's density is 0.64, above
+the column's 62% of its rows, and global routing ends with no overflow.
 
 The pins are placed as given in the following table.
 
@@ -254,12 +253,6 @@ mls_slice       20      200          18,010         1.1%
 jacinth_mls     56      560          59,743         0.9%
 =============== ======= ============ ============== =====================
 
-Release 2.1 used three XOR2x1 gates and two tie cells of four top groups
-near the configuration read path and the TAP's data register, each within
-16 um of the cell that it joins (run record eco21, section 2). Every
-function that the change needed was within reach, so the spare plan stands
-for the next base-layer revision.
-
 7 Top Power Grid
 ================
 
@@ -298,8 +291,8 @@ location: SI takes the previous flop's QN, so data inverts at each stage,
 and each chain's parity is reported with its length. Within a chain the
 flops behind one clock gate are kept together, at the place of the first
 of them, since a link into a gated flop from another branch meets the
-gate's insertion delay and needs hold buffers. In release 2.0's top this
-cut the hold buffers added after the tree from 7,427 to about 2,000.
+gate's insertion delay and needs hold buffers. At the top this keeps the
+hold buffers added after the tree near 2,000, against 7,427 without it.
 
 The chains of both levels are given in the following table.
 
@@ -368,21 +361,15 @@ the top. Layout frees the HB delay cells for hold repair, since nearly
 every scan link (QN to SI, with no logic between) misses hold at FF by a
 few picoseconds.
 
-10.1 Power plan of release 2.2
-------------------------------
+10.1 SRAM clock gates
+---------------------
 
-The power plan (Jacinth-MLS Specification, section 6.1) keeps the
-floorplan of release 2.0 at both levels: outline, macros and their places,
-pins and their order, the power grid and the spare cells. Its one measure
-adds a clock gate and a BUFx8 at each SRAM macro's clock pin, 12 of each
-in the block. Both are set at the macro's clock pin after the tree is
-built and legalized on the nearest free sites, and the gate's clock pin
-takes the tree net that clocks the macro with the registers within
-60 ps of slew. The gates' enables come from the logic beside the macro's
-enable pin, which the enable reached in 2.0 already, so no channel and no
-macro edge carries new wires. The static drop falls with the power, so
-the grid's margin grows (0.32% in the slice and 1.31% at the top, against
-0.40% and 1.65% in 2.0).
+Each SRAM macro's clock gate and its BUFx8 (12 of each in the block,
+Jacinth-MLS Specification, section 6.1) are set at the macro's clock pin
+after the tree is built and legalized on the nearest free sites. Their
+enables come from the logic beside the macro's enable pin, so no channel
+and no macro edge carries their wires, and the outline, the macros' places,
+the pins, the power grid and the spare cells are those of sections 1 to 7.
 
 11 Routing
 ==========

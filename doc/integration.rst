@@ -44,9 +44,6 @@ each clock at its pin.
 Each clock port drives one BUFx12f set in 1.5 um from its pin, and the
 block's tree starts behind it. The net that the SoC's clock driver meets is
 therefore a stub, and the pin capacitance of the timing views describes it.
-Without the buffer the clk_core root stood 108 um from its pin, and the
-SoC's driver, timed into the view's lumped capacitance, gave the clock
-5.5 ps later than the flat top at SS (release run rel-01).
 
 3 Resets
 ========
@@ -166,17 +163,13 @@ table.
 Level       Workload power          Drop, worst    Share Run
                                     rail
 =========== ======================= ============== ===== ========
-mls_slice   14.32 mW                0.32%          0.6%  rel22-01
-jacinth_mls 90.51 mW with slices    1.31%          1.8%  rel22-01
+mls_slice   14.32 mW                0.32%          0.6%  rel23-01
+jacinth_mls 90.01 mW with slices    1.61%          1.8%  rel23-01
 =========== ======================= ============== ===== ========
 
-Release 2.0's crossbar moves more words in that run (860 per link per
-1,000 cycles against 650), so 2.0 drew 105.11 mW (drop 1.65%), 7.4 mW more
-than release 1.0. Release 2.2 gates each SRAM macro's clock on its enable
-and draws 14.60 mW less than 2.0 (section 10). The drop summed over both
-levels at 1.25 times the workload is given by ``make check-ir`` in the
-release run (Jacinth-MLS Own Checks, section 13). The SoC's own grid and
-package drop come on top of these.
+The drop summed over both levels at 1.25 times the workload is given by
+``make check-ir`` in the release run (Jacinth-MLS Own Checks, section 13).
+The SoC's own grid and package drop come on top of these.
 
 7 Hand-off
 ==========
@@ -184,8 +177,7 @@ package drop come on top of these.
 ``make all`` builds both levels to GDS and gathers their views under
 ``build/handoff/LEVEL/`` (``make handoff-mls_slice`` and
 ``make handoff-jacinth_mls`` gather one level). The views are given in the
-following table; all of them are delivered in release 2.0, built from its
-own layouts.
+following table.
 
 =========== =========== ============================================================================
 View        Level       File under build/handoff/LEVEL/
@@ -203,20 +195,18 @@ Constraints both        ``constraints/LEVEL_MODE_CORNER.sdc``, resolved, for fun
 Constraints both        ``constraints/source/*.sdc``, the project's own files
 =========== =========== ============================================================================
 
-The resolved constraints give every budget as a number with the
-reference register that the sign-off's mean-arrival helper picked, and
-load in a plain timer session with the hand-off netlist and parasitics
-(``make check-handoff-sdc``, run on release 2.2's layouts in rel22-01). The project's own
-files source the sign-off command's helper and are kept for reference.
-The top's timing views are compared with the flat top at every port's
-worst setup and hold path, at SS and FF in both view modes, by ``make
-check-views`` (tolerance 5 ps; Jacinth-MLS Own Checks, section 13.2). The
-views delivered with release 2.0 fail that check at nine ``fb`` inputs,
-where the SS view is up to 7.2 ps optimistic on setup (``fb2_valid``, 465
-ps of slack), because the layout tool's model writer left out the adders'
-way from carry to sum. The SoC should allow for that with those views.
-Views written by the current flow carry that way, and those of release
-2.2 pass the check (section 10).
+The resolved constraints give every budget as a number with the reference
+register that the sign-off's mean-arrival helper picked, and load in a
+plain timer session with the hand-off netlist and parasitics (``make
+check-handoff-sdc``). The project's own files source the sign-off command's
+helper and are kept for reference. The top's timing views are compared with
+the flat top at every port's worst setup and hold path, at SS and FF in
+both view modes, by ``make check-views`` (tolerance 5 ps; Jacinth-MLS Own
+Checks, section 13.2). The top's views of release 2.0 leave out the adders'
+way from carry to sum and fail that check at nine ``fb`` inputs, where the
+SS view is up to 7.2 ps optimistic on setup (``fb2_valid``, 465 ps of
+slack). The SoC should allow for that with those views. The views of
+releases 2.1 to 2.3 carry that way and pass the check.
 
 8 Changes in Release 2.0
 ========================
@@ -263,15 +253,16 @@ layout flow's extraction, and the sign-off's are under
 constraint file are 2.0's, under ``build/handoff/``. The values read by
 each release are given in the following table.
 
-========= ============ ============ ==========================================
+========= ============ ============ ======================================================================
 Release   ID           IDCODE       Note
-========= ============ ============ ==========================================
+========= ============ ============ ======================================================================
 1.0, 1.1  0x4A4D0100   0x14A4D001   crossbar grants FIFO heads only
 2.0       0x4A4D0100   0x14A4D001   reads as 1.x, so it can't be told apart
 2.1       0x4A4D0201   0x24A4D001   2.0's crossbar and cancel handling
 2.2       0x4A4D0202   0x34A4D001   2.0's function with gated SRAM clocks
 2.3       0x4A4D0203   0x44A4D001   new base layers at the top, 2.2's slice
-========= ============ ============ ==========================================
+2.4       0x4A4D0204   0x54A4D001   2.3's function with AHB-Lite reset, tracker restart, BIST abort mended
+========= ============ ============ ======================================================================
 
 A driver that needs 2.0's cancel handling must therefore take 0x4A4D0201
 or later as 2.x, and treat 0x4A4D0100 as 1.x. Timing at the ports, power

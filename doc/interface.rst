@@ -503,19 +503,13 @@ Release  ID           IDCODE
 2.1      0x4A4D0201   0x24A4D001
 2.2      0x4A4D0202   0x34A4D001
 2.3      0x4A4D0203   0x44A4D001
+2.4      0x4A4D0204   0x54A4D001
 ======== ============ ============
 
-Release 2.0 reads exactly the identity of releases 1.0 and 1.1, because
-neither the release fields nor the version were advanced after 1.0. By the
-field rule it would read 0x4A4D0200. A driver or a tester therefore cannot
-tell 2.0 from 1.x. Release 2.1 exists to close that gap. It is a metal-only
-revision of the routed 2.0 top whose only functional change is its
-identity, and both of its registers differ from every earlier release.
-Release 2.2 is built on new base layers with the function of 2.0 and
-lower power. It reads minor release 2 and version 3, so both registers
-differ from every earlier release again. Release 2.3 has new base layers
-at the top and keeps the slice of 2.2. It reads minor release 3 and
-version 4.
+Release 2.0 reads the identity of releases 1.0 and 1.1, so neither a
+driver nor a tester can tell it from them, and a driver must treat
+0x4A4D0100 as 1.x. From release 2.1 on, both registers differ from one
+release to the next.
 
 6 Resets
 ========

@@ -9,15 +9,15 @@ Jacinth-MLS Protocol Models
 1 Models
 ========
 
-Three rules of operation are model-checked in Murphi with Rumur, each at the
-smallest size at which requests collide. The duplicate tracker model
+Three rules of operation are model-checked in Murphi with Rumur, each at
+the smallest size at which requests collide. The duplicate tracker model
 (``murphi/tracker.m``) covers the messages between the links, the crossbar
 and the tracker. The window model (``murphi/window.m``) covers the slice's
-cost macro, forwarding window and feedback read-modify-write cycle by cycle,
-with the registers of the slice RTL as built. The crossbar model
-(``murphi/crossbar.m``) covers the slice buffers and the per-link loading
-of release 2.0, with withdrawal by cancels. Each model has a constant switch
-for each rule under test, and each broken variant must fail with the
+cost macro, forwarding window and feedback read-modify-write cycle by
+cycle, with the registers of the slice RTL as built. The crossbar model
+(``murphi/crossbar.m``) covers the slice buffers and the crossbar's
+per-link loading, with withdrawal by cancels. Each model has a constant
+switch for each rule under test, and each broken variant must fail with the
 recorded counterexample.
 
 ``make -C murphi model`` generates each verifier into ``build/murphi``,
@@ -75,20 +75,20 @@ issues A, B and two single copies of another flow of the same slice for
 link 0, in any interleaving. The single copies are there to fill link 0,
 because two duplicates alone cannot fill a link that keeps the stop rule.
 
-At each clock edge of the output path the crossbar follows release 1.0,
-which served each slice's FIFO from its head. The crossbar of release 2.0 is
-modelled in section 4. A word leaves an output register when the
-link takes it, the cancel queue and the copies alternate on each link, a
-duplicate head is granted only when both links are open and loads both
-output registers at the same edge, and ``out{l}_stop`` is sampled at each
-edge and holds back copies at the next one. Between edges each link
-transmits any queued copy in any order, with success or failure, and
-reports it on the slice's feedback stream. A link holds a transmitted copy
-until its feedback word is accepted. The link always takes a cancel and
-takes a copy when it has a free entry. The tracker handles the head of its
-acknowledgment queue as in section 4.6, and waits while the partner's
-cancel queue is full. ``fb_ready`` is low while the acknowledgment queue is
-full, for tracked and untracked words alike.
+At each clock edge of the output path the model's crossbar serves the
+slice's buffer from its head only. The crossbar's own order is modelled in
+section 4. A word leaves an output register when the link takes it, the
+cancel queue and the copies alternate on each link, a duplicate head is
+granted only when both links are open and loads both output registers at
+the same edge, and ``out{l}_stop`` is sampled at each edge and holds back
+copies at the next one. Between edges each link transmits any queued copy
+in any order, with success or failure, and reports it on the slice's
+feedback stream. A link holds a transmitted copy until its feedback word is
+accepted. The link always takes a cancel and takes a copy when it has a
+free entry. The tracker handles the head of its acknowledgment queue as in
+section 4.6, and waits while the partner's cancel queue is full.
+``fb_ready`` is low while the acknowledgment queue is full, for tracked and
+untracked words alike.
 
 The sizes are given in the following table.
 
@@ -391,9 +391,9 @@ Acknowledgment queue 1       4 per slice
 Cancel queue         1       4 per link
 ==================== ======= ================================================
 
-A buffer of three with a window of two was tried first, with three MPDUs in
-slice 0 and one duplicate in slice 1. It had not finished after 11 million
-states and 200 s on 2 threads and was stopped, so that size is not checked.
+A buffer of three with a window of two, with three MPDUs in slice 0 and
+one duplicate in slice 1, is not checked. It does not finish within 11
+million states and 200 s on 2 threads.
 
 4.2 Properties
 --------------

@@ -401,20 +401,18 @@ in the slice.
 11 Implementation figures
 =========================
 
-Synthesis at the slow corner (SS, 0.63 V, 100 C) with LVT and SLVT cells
-gave the figures in the following table: the first synthesis at a window
-depth of 32 (run synth-01) and the signed-off slice at 40 (run
-signoff-slice-04, SLVT share from ``make check-vt``). The RTL changed
-between the two, so the difference is not the cost of eight entries alone.
+The slice is synthesized at the slow corner (SS, 0.63 V, 100 C) with LVT
+and SLVT cells. Its figures at ``FWD_DEPTH`` 40 are given in the following
+table. Its cells and the cost of a window entry are given in the
+Jacinth-MLS Specification, section 8.
 
-=========================== ================ ================
-Figure                      FWD_DEPTH 32     FWD_DEPTH 40
-=========================== ================ ================
-Cells                       12,682           14,517
-Registers                   4,295            4,982
-Clock gates                 163              204
-SLVT share of cells         not measured     4.1%
-=========================== ================ ================
+=========================== ========== ==================================
+Figure                      Value      Run
+=========================== ========== ==================================
+Registers                   4,982      signoff-slice-04
+Clock gates                 204        signoff-slice-04
+SLVT share of cells         4.1%       signoff-slice-04, ``make check-vt``
+=========================== ========== ==================================
 
 The longest paths are the feedback lookup (queue head, tag compare, window
 multiplexer and forwarding into the update stage) and the two multiplier

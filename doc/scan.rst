@@ -19,13 +19,13 @@ through three chains of one slice and then a band of the top's own flops,
 so the eight ``scan_in[i]`` to ``scan_out[i]`` pairs reach every scan flop
 of the block.
 
-The chain figures in this document come from release 2.0's routed
+The chain figures in this document are those of release 2.0's routed
 netlists (``build/mls_slice/final.v`` and ``build/jacinth_mls/final.v`` of
-run layout2-08) as traced by ``scripts/check_chains.py --table``. That
-trace counts the scan flops, lockups and inverters on each chain. The
-chains of these netlists were also flushed by ``make check-scan`` (slice
-2,655 cycles, block 11,127 cycles, both passed). The counts are given in the
-following table.
+run layout2-08) as traced by ``scripts/check_chains.py --table``, which
+counts the scan flops, lockups and inverters on each chain. Chains are
+stitched by placement, so the chain order of a layout of another release
+is traced in the same way from its own netlists. The counts are given in
+the following table.
 
 ================ ====== ========== ============== ==============
 Level            Chains Scan flops Chain length   Lockup latches
@@ -296,8 +296,7 @@ those are SDFHx1.
 
 The chains are traced, counted and balanced by ``make check-chains`` and
 flushed in a four-state simulation by ``make check-scan``, at the slice
-alone and through the whole block. Both passed on release 1.0's routed
-netlists in run scan-handoff. On release 2.0's routed netlists the trace of
-run layout2-08 passed, with every chain within 110% of its level's mean,
-and so did their flush at both levels (Jacinth-MLS Own Checks, section 13). The Jacinth-MLS Own
-Checks document describes the checks and their limits.
+alone and through the whole block. The netlists of section 1 pass both,
+with every chain within 110% of its level's mean. The Jacinth-MLS Own
+Checks document describes the checks and their limits (section 13 gives
+their results).

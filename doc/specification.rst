@@ -16,17 +16,14 @@ and placed four times (``u_slice0`` to ``u_slice3``). The top
 ``jacinth_mls`` holds the link state, the backlog loop, the 4-by-4 crossbar,
 the duplicate tracker, configuration and test access.
 
-The levels are given in the following table, with the cells of release
-2.0's synthesized netlists that were signed off (signoff-slice-2.0 and
-signoff-top-2.0). The planned sizes and their correction are given in
-section 8.
+The levels are given in the following table, and their sizes in section 8.
 
-=============== ========== ============== ================================================
-Level           Instances  Cells          Macros
-=============== ========== ============== ================================================
-mls_slice       4          14,602 each    fakeram_256x64 (costs), fakeram7_256x32 (policy)
-jacinth_mls     1          31,431 own     4 x fakeram_256x64 (reorder-release state)
-=============== ========== ============== ================================================
+=============== ========== ================================================
+Level           Instances  Macros
+=============== ========== ================================================
+mls_slice       4          fakeram_256x64 (costs), fakeram7_256x32 (policy)
+jacinth_mls     1          4 x fakeram_256x64 (reorder-release state)
+=============== ========== ================================================
 
 What is seen at the ports and registers is specified in the Jacinth-MLS
 Interface document. The slice's boundary is specified in the mls_slice
@@ -238,16 +235,11 @@ Release  ID           IDCODE
 2.1      0x4A4D0201   0x24A4D001
 2.2      0x4A4D0202   0x34A4D001
 2.3      0x4A4D0203   0x44A4D001
+2.4      0x4A4D0204   0x54A4D001
 ======== ============ ============
 
-Release 2.0 reads the same identity as releases 1.0 and 1.1, so it cannot
-be told apart from them by a driver or a tester. Release 2.1 was made for
-that reason. It is a metal-only revision of the routed 2.0 top whose only
-functional change is the identity. Release 2.2 is a power-recovery
-revision of 2.0 on new base layers (section 6.1), so it is the second minor
-release of 2.x and the third tape-out revision. Release 2.3 takes new base
-layers at the top with the slice of 2.2 unchanged. It is the third minor
-release of 2.x and the fourth tape-out revision.
+Release 2.0 reads the identity of releases 1.0 and 1.1, so a driver must
+treat 0x4A4D0100 as 1.x (Jacinth-MLS Interface, section 5.4).
 
 4.4 Link use under sustained load
 ---------------------------------
@@ -257,16 +249,16 @@ a word depends on how the crossbar serves the slices' buffers. Where the
 slices' predictions differ from link to link by independent amounts, as in
 the duplicate-heavy run (flows' cost averages differ by a few percent and
 the backlogs stay small), the decisions ask for links nearly independently
-and uniformly, and the crossbar's organization sets the share. Releases 1.0
-and 1.1 served only the head of each slice's FIFO and loaded both copies of
-a duplicate at one edge, which caps the share near the head-of-line limit of
-a 4 x 4 crossbar with input queues. Release 2.0 takes, on each link and for
-each slice, the oldest decision of the first four entries that still holds
-a copy for the link, lets a duplicate's copies leave at different edges and
-frees an entry from any of the first four places (Jacinth-MLS Interface,
-section 4.5).
+and uniformly, and the crossbar's organization sets the share. A crossbar
+that serves only the head of each slice's buffer and loads both copies of a
+duplicate at one edge is capped near the head-of-line limit of a 4 x 4
+crossbar with input queues. The crossbar therefore takes, on each link and
+for each slice, the oldest decision of the first four entries that still
+holds a copy for the link, lets a duplicate's copies leave at different
+edges and frees an entry from any of the first four places (Jacinth-MLS
+Interface, section 4.5).
 
-The organization was chosen with the crossbar rate model
+The organization rests on the crossbar rate model
 (``model/crossbar_rate.py``), which runs each candidate with the
 duplicate-heavy run's mix (33.5% duplicates, a cancel for 99% of them six
 edges after the first copy, links always free and never stopped) for
@@ -285,7 +277,7 @@ carries the 92 bits of every word that it can select.
 Crossbar                             Saturated Accepted  Per slice  Share  Inputs per link
 ==================================== ========= ========= ========== ====== ===============
 FIFO heads, single copies only       654.8     654.6     654.6      65.5%  4
-FIFO heads (releases 1.0 and 1.1)    667.1     667.2     399.8      66.7%  4
+FIFO heads                           667.1     667.2     399.8      66.7%  4
 FIFO heads, cancels yield            747.6     747.5     448.1      74.7%  4
 Whole decision, first 4 entries      816.2     815.8     488.8      81.5%  16
 Whole decision, first 8 entries      833.8     831.3     497.5      83.0%  32
@@ -312,7 +304,7 @@ decisions from deeper in the buffer does not reach 850 words per link per
 Copies apart with a head-only exit stays below it too, because finished
 entries behind a waiting head keep their places in the window. Freeing any
 entry of the first four is the smallest organization that clears 850 with
-margin, and release 2.0 uses it. Queues by link do better still, but each
+margin, and the crossbar uses it. Queues by link do better still, but each
 link's multiplexer would select from all 48 entries.
 
 The model queues a cancel six edges after the first copy, so many cancels
@@ -365,14 +357,14 @@ Window                       10,000 cycles after 1,500, ``clk_core`` 1.111 ns,
 The block carries 860 words per link per 1,000 cycles in this run, with
 89% of the acceptance bound (run record rel23-01: Release Run 2.3).
 
-The slice keeps its pins and outline. At most one of its decisions leaves
-the buffer at an edge, as in release 1.0, so the release pulse to the slice
-and its count of 12 outstanding decisions stand unchanged.
+At most one decision of a slice leaves its buffer at an edge, so the
+slice's one release pin and its count of 12 outstanding decisions (section
+3.2) serve this crossbar.
 
 Where predictions tie, the ranking decides alone. When every backlog has
-saturated at 2^20 - 1, every link ties for every descriptor, and release 1.0
-sent all of them to link 0. The tie order of section 4.1 of the Interface
-document spreads such ties over the links by flow and sequence number.
+saturated at 2^20 - 1, every link ties for every descriptor. The tie order
+(Jacinth-MLS Interface, section 4.1) spreads such ties over the links by
+flow and sequence number, so that no one link takes them all.
 
 5 Test
 ======
@@ -411,65 +403,20 @@ current, so the workload's own drop may reach 2.4%. It is shared out as
 0.6% in the partition and 1.8% at the top. SLVT cells are held to 28% of
 each level, and flops and clock buffers are LVT.
 
-6.1 Power plan of release 2.2
------------------------------
+6.1 SRAM clock gates
+--------------------
 
-Release 2.2 lowers the power of release 2.0 with its function unchanged.
-The plan rests on the profile of 2.0 in the sustained duplicate-heavy run
-at SS (run record prof20-01: Power Profile of Release 2.0). Of the top's
-105.11 mW, the 12 SRAM macros draw 67.12 mW. Of that, 36.00 mW is the
-specification's fixed 3.0 mW per macro, and 29.03 mW is the Liberty energy
-of the macros' clock pins, 1.345 pJ per edge charged at every edge whether
-or not the macro is enabled. The enable (``ce_in``) is high 0.540 of the
-time in each slice macro and 0.565 to 0.591 in the tracker banks, so about
-13 mW of clock-pin energy is spent on edges at which a macro neither reads
-nor writes. Clock trees and clock gates draw 8.57 mW, flop clock pins about
-11.2 mW, and the rest of the logic 18.3 mW. Of the flops, 61.8% in the
-slice and 69.2% on ``clk_core`` at the top are already behind clock gates
-that open for under 7% of edges, apart from the crossbar's look-ahead and
-output stages.
-
-The measures considered are given in the following table, with the group
-that each acts on and its estimate from the profile, for one slice and for
-the top with its four slices. The estimates are upper bounds before the
-measure's own cost.
-
-====  ==================================================  ===============  ===========  ===========  ===============================================
-No.   Measure                                             Group            Slice (mW)   Top (mW)     Cost
-====  ==================================================  ===============  ===========  ===========  ===============================================
-P1    SRAM clock gate: each macro is clocked only on      macro            2.23         12.97        one ICGx1 and one BUFx8 per macro; the enable
-      edges at which it is enabled                                                                   is timed about 65 ps earlier
-P2    Clock gates inferred at synthesis for registers     sequential,      0.14         1.52         26 gates (151 bits) in the slice and 164
-      with an enable                                      clock                                      (1,027 bits) at the top; each gate clocks on
-                                                                                                     every edge; gating hints for equivalence
-P3    Threshold recovery: LVT to RVT on combinational     leakage          0.13         0.93         RVT is about 7 times less leaky than LVT at SS
-      cells with slack, SLVT only where a path needs it                                              and slower; every path closed again at three
-                                                                                                     flavours
-P4    Isolation of the predictor's multipliers on cycles  combinational    0.69         2.76         hold registers on invalid cycles, which changes
-      without a valid descriptor                                                                     register contents but not outputs
-====  ==================================================  ===============  ===========  ===========  ===============================================
-
-P1 alone is estimated at 13.1% in the slice (14.76 mW) and 12.3% at the top
-(92.14 mW), against the 10% aimed at, so release 2.2 carries P1 only. The
-gate sits in the SRAM wrapper (``mls_sram_*``) in front of the macro's
-clock pin, enabled by the collar's macro enable, so a functional access and
-a BIST access both open it, and ``scan_en`` opens it in shift as at every
-other clock gate. With the enable low the macro does nothing at that edge,
-so its array is unchanged. Its read port holds the last word, where 2.0's
-macro gave an undefined word after an idle edge that no reader takes.
-
-P2 was tried at synthesis (run cg-01). Most flops outside the existing
-gates load at every edge and have no enable, so the synthesis found only
-151 bits in the slice and 1,027 at the top, mostly in sets of six or
-fewer, and each added gate costs clock power of its own. P3 acts on
-leakage, 4.3 mW or 4.1% of the top's figure with its slices at SS, and
-flops and clock cells stay LVT. P4 needs an RTL change beyond gating, which this release does not
-allow. P2 to P4 are left for a later release.
-
-Release 2.2 measured 14.32 mW in each slice and 90.51 mW at the top with
-its slices (release run rel22-01), 15.7% and 13.9% below release 2.0. The
-saving exceeds the estimate of P1 because a macro's read port holds its
-word on an idle edge, so the logic behind it toggles less.
+Each SRAM macro is clocked through a gate of its own, an ICGx1 and a BUFx8
+in the SRAM wrapper (``mls_sram_*``) in front of the macro's clock pin. A
+macro's clock pin draws 1.345 pJ at every edge that reaches it, whether or
+not the macro is enabled, while in the sustained duplicate-heavy run the
+macros are enabled on only 54% to 59% of edges. The gate therefore passes
+the clock only on edges at which the macro is enabled. It takes the
+collar's macro enable, so a functional access and a BIST access both open
+it, and ``scan_en`` opens it in shift as at every other clock gate. Its
+enable is timed about 65 ps earlier than the macro's own. With the enable
+low the macro does nothing at that edge, so its array is unchanged and its
+read port holds the last word.
 
 7 Sign-off levels
 =================
@@ -491,30 +438,22 @@ A that includes the decision.
 8 Sizes
 =======
 
-The plan sized each slice at 22,000 cells and the top's own logic at
-16,000, or about 104,000 cells for the block, and allowed ``FWD_DEPTH`` from
-16 to 40 so that the slice could be brought near its plan. The signed-off
-netlists are smaller in the slice and larger at the top, as the following
-table gives. Neither level was padded or cut to meet the plan.
+The sizes of release 2.0's signed-off netlists and routed layouts are given
+in the following table. The placed cells are those of the routed layouts
+after scan insertion, clock trees and timing repair, with fill, decap and
+tap cells left out and the 760 spare cells included.
 
-===================================== ============= ====================== ============== ============== ================================
-Figure                                Planned       synth-01, FWD_DEPTH 32 Release 1.0    Release 2.0    Runs (1.0; 2.0)
-===================================== ============= ====================== ============== ============== ================================
-mls_slice cells                       22,000        12,682                 14,517         14,602         signoff-slice-04; signoff-slice-2.0
-jacinth_mls own cells                 16,000        25,880                 25,612         31,431         signoff-top-06; signoff-top-2.0
-Synthesized cells, all levels         about 104,000 ..                     83,680         89,839         as above
-Placed cells, four slices and the top ..            ..                     129,800        131,783        as above, and layout2-08
-===================================== ============= ====================== ============== ============== ================================
-
-The synthesized cells of all levels are the sign-off counts of the four
-slices and the top together (4 x 14,517 + 25,612 for 1.0, 4 x 14,602 +
-31,431 for 2.0); release 1.0's count with buffers and tie cells left out
-was 83,599. The placed cells are those of the routed layouts after scan
-insertion, clock trees and timing repair, with fill, decap and tap cells
-left out (4 x 19,463 + 51,948 for 1.0, 4 x 18,010 + 59,743 for 2.0, the
-760 spare cells included). Release 2.0's top grew by its crossbar
-(section 4.4). Its slice placed 1,453 cells fewer than release 1.0's; the
-share of hold buffers in that difference was not counted.
+===================================== ============== ==================================
+Figure                                Release 2.0    Run
+===================================== ============== ==================================
+mls_slice cells                       14,602         signoff-slice-2.0
+jacinth_mls own cells                 31,431         signoff-top-2.0
+Synthesized cells, four slices and    89,839         as above
+the top
+mls_slice placed cells                18,010         layout2-08
+jacinth_mls own placed cells          59,743         layout2-08
+Placed cells, four slices and the top 131,783        layout2-08
+===================================== ============== ==================================
 
 8.1 Slice
 ---------
@@ -534,22 +473,15 @@ FWD_DEPTH Cells  Registers
 From 16 to 40 entries the slice grows by 4,427 cells and 1,848 registers,
 so each entry costs about 180 cells (184 on average) and 77 registers, of
 which 73 hold its tag, valid flag and four cost averages, and five clock
-gates. At the largest allowed depth the signed-off slice has 14,517 cells,
-and about 41 more entries (7,483 cells) would be needed to reach 22,000, so
-no allowed depth reaches the plan and the depth is 40.
-
-The signed-off slice at 40 entries and synth-01 at 32 differ by 1,835
-cells, or 229 an entry. That difference is not used for the cost of an
-entry, because synth-01 was built from RTL that was still being written
-and with only the clocks constrained.
+gates. ``FWD_DEPTH`` may be set from 16 to 40 and is 40. No allowed depth
+reaches the slice's size estimate of 22,000 cells, since the signed-off
+slice at 40 entries would need about 41 entries more (7,398 cells).
 
 8.2 Top
 -------
 
-The top's own logic holds 9,661 registers (signoff-top-06). The crossbar's
-buffers alone hold 5,328 flops in releases 1.0 and 2.0 alike, 111 bits in
-each of 12 entries per slice, since the 112-bit decision is kept with its
-kind reduced to the duplicate bit (four output FIFOs in release 1.0, a
-queue of eight behind a look-ahead of four per slice in release 2.0). The
-plan of 16,000 did not count them.
-
+The crossbar's buffers hold 5,328 flops, 111 bits in each of 12 entries
+per slice, since the 112-bit decision is kept with its kind reduced to the
+duplicate bit (a queue of eight behind a look-ahead of four per slice).
+They are the largest part of the top's own 9,359 registers (jacinth_mls
+Top Level, section 5.7).

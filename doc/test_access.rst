@@ -77,15 +77,11 @@ Release  IDCODE       ID           Version
 2.1      0x24A4D001   0x4A4D0201   2
 2.2      0x34A4D001   0x4A4D0202   3
 2.3      0x44A4D001   0x4A4D0203   4
+2.4      0x54A4D001   0x4A4D0204   5
 ======== ============ ============ =======
 
-A tester cannot tell release 2.0 from releases 1.0 and 1.1 by IDCODE or
-by ID, because 2.0 kept their values. Release 2.1, a metal-only revision
-of 2.0, changes only the identity, and both values differ from every
-earlier release. Release 2.2, a power-recovery revision on new base
-layers, reads version 3 and minor release 2. Release 2.3, with new base
-layers at the top and the slice of 2.2, reads version 4 and minor
-release 3.
+Releases 1.0, 1.1 and 2.0 read the same values, so a tester cannot tell
+2.0 from 1.x by IDCODE or by ID.
 
 ``status_done`` is brought into the ``tck`` domain by a two-flop
 synchronizer. BIST_STATUS captures the fail bits and the signature only
@@ -272,7 +268,7 @@ lanes j to j + n - 1 of its macro (n is 4 for a 64-bit macro and 2 for a
 M^j (M^n + I) (M + I)^-1 X. ``M`` is the companion matrix of a primitive
 polynomial of degree 16, so M^n + I is invertible for 0 < n < 65,535 and
 the change is not 0 for X not 0. An ``af`` fault leaves the complement of
-the expected word at A (X = 0xFFFF), so it now changes the folded word of
+the expected word at A (X = 0xFFFF), so it changes the folded word of
 every read that it corrupts as well as setting its fail bit.
 
 The same fault at the same bit and address of two macros of one engine
@@ -281,9 +277,7 @@ higher macro is M^(4k) applied to that in the lower, so the two faults leave
 different signatures whenever either of them changes the signature. Errors
 of several reads can still cancel in the MISR, so the fail bits, not the
 signature, must decide whether a macro passes. The signature serves to tell
-faults apart against the model. Unlike the plain exclusive-OR fold of
-releases 1.0 and 1.1, it responds to whole-word faults, and it separates
-the same fault in two macros of one engine.
+faults apart against the model.
 
 3 Configuration bridge
 ======================

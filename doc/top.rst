@@ -157,7 +157,7 @@ d + 11    East transfer, finished entry removed from the look-ahead
 ========= ============================================================
 
 The queue takes the decision straight from the slice's decision register,
-so it also takes the place of release 1.x's input register. Its head is
+so it also serves as the crossbar's input register. Its head is
 visible in the cycle after the write, and a decision passes an empty queue
 in that one cycle. The two copies of a duplicate can be loaded at different
 edges, and the entry stays in the look-ahead until both have been loaded or
@@ -339,37 +339,29 @@ the withdrawn airtime register.
 
 The top's own logic synthesized from the release 2.0 RTL has 31,439 cells,
 9,359 of them registers, within the specification's limit of 32,000 cells.
-Release 1.0's top has 25,612 cells and 9,661 registers (signoff-top-06).
-The crossbar's register bits of both releases, counted from the RTL, are
-given in the following table.
+The crossbar's register bits, counted from the RTL, are given in the
+following table.
 
-=================================== =========== ===========
-Registers                           Release 1.0 Release 2.0
-=================================== =========== ===========
-Input registers                     452         ..
-Drop registers                      ..          4
-Buffer entries                      5,328       5,328
-Look-ahead state                    ..          48
-Queue pointers, counts, head flags  68          40
-Output registers with valid bits    372         372
-Turns, next slices and stops        10          16
-Withdrawn airtime with valid bits   ..          84
-Release count and release pins      4           32
-Cancel sent                         4           4
-Total                               6,238       5,928
-=================================== =========== ===========
+=================================== ===========
+Registers                           Bits
+=================================== ===========
+Drop registers                      4
+Buffer entries                      5,328
+Look-ahead state                    48
+Queue pointers and counts           40
+Output registers with valid bits    372
+Turns, next slices and stops        16
+Withdrawn airtime with valid bits   84
+Release count and release pins      32
+Cancel sent                         4
+Total                               5,928
+=================================== ===========
 
 The buffers keep 5,328 bits, 3,552 in the queues and 1,776 in the
-look-aheads. Release 1.0's head flags (5 bits per FIFO) are gone with the
-FIFO heads. The crossbar holds 310 register bits fewer, and the backlog
-unit's removed term grew from 19 to 21 bits per link, which accounts for
-the 302 registers by which the top fell. The cells other than registers
-grew by 6,129. Apart from the backlog unit's wider term, release 2.0
-changed only the crossbar at the top, and its new logic is the look-ahead's
+look-aheads. Beside its registers the crossbar holds the look-ahead's
 decode, removal and fill, the 16-input word and airtime multiplexers of
-each link (release 1.x selected from four FIFO heads), the withdrawal
-compares and the release count. The netlist is not broken down by unit, so
-the share of each was not measured.
+each link, the withdrawal compares and the release count. The netlist is
+not broken down by unit, so the share of each is not measured.
 
 6 Duplicate tracker
 ===================
