@@ -318,14 +318,22 @@ module jacinth_mls
   );
 
   // ================================================================ duplicate tracker
-  logic [NUM_SLICES-1:0]      late;
-  logic                       tracker_idle;
-  logic                       march_sel;
-  logic                       march_ce;
-  logic                       march_we;
-  logic [7:0]                 march_addr;
-  logic [63:0]                march_wdata;
-  logic [NUM_SLICES*64-1:0]   march_rdata;
+  logic [NUM_SLICES-1:0]       restart;
+  logic [NUM_SLICES-1:0][19:0] restart_data;
+  logic [NUM_SLICES-1:0]       late;
+  logic                        tracker_idle;
+  logic                        march_sel;
+  logic                        march_ce;
+  logic                        march_we;
+  logic [7:0]                  march_addr;
+  logic [63:0]                 march_wdata;
+  logic [NUM_SLICES*64-1:0]    march_rdata;
+
+  // flow and sequence number of a restarting duplicate
+  for (genvar k = 0; k < NUM_SLICES; k++) begin : g_restart
+    assign restart[k]      = dec_valid[k] && dec_data[k][DEC_RESTART];
+    assign restart_data[k] = {dec_data[k][13:6], dec_data[k][25:14]};
+  end
 
   mls_tracker u_tracker (
     .clk          (clk_core),
@@ -335,6 +343,8 @@ module jacinth_mls
     .ack_data     (ack_data),
     .ack_arriving (ack_arriving),
     .ack_room     (ack_room),
+    .restart      (restart),
+    .restart_data (restart_data),
     .cancel_valid (cancel_valid),
     .cancel_data  (cancel_data),
     .cancel_pop   (cancel_pop),

@@ -22,7 +22,8 @@ package mls_pkg;
   localparam int OUT_BITS     = 104;
   localparam int FB_BITS      = 64;
   localparam int ST_BITS      = 48;
-  localparam int DEC_BITS     = 112;
+  localparam int DEC_BITS     = 113;
+  localparam int DEC_RESTART  = 112;
 
   // ----------------------------------------------------- output word kinds
   localparam logic [1:0] KIND_SINGLE = 2'd0;

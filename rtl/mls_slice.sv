@@ -441,6 +441,8 @@ module mls_slice
   mls_slice_select u_select (
     .clk         (clk),
     .rst_n       (reset_q),
+    .scan_en     (scan_en),
+    .clear       (clear),
     .a_valid     (a_valid),
     .a_eligible  (a_eligible),
     .a_critical  (a_critical),

@@ -7,6 +7,8 @@ module mls_slice_select
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
+  input  logic                           clear,
 
   // stage A
   input  logic                           a_valid,
@@ -143,6 +145,48 @@ module mls_slice_select
 
   assign dropped = s_valid && (s_kind == KIND_DROP);
 
+  // ---------------------------------------------------------------- duplicate flags
+  // A flag per flow tells that its last decision was a duplicate. A
+  // duplicate whose flag is clear restarts the flow's word in the tracker,
+  // since the single copies and drops since its last duplicate moved the
+  // sequence numbers on unseen. Flags are read and written in stage S, and
+  // each group of eight has its own clock gate.
+  localparam int GROUP_BITS = 8;
+  localparam int GROUPS     = (1 << FLOW_BITS) / GROUP_BITS;
+
+  logic                        wipe;
+  logic                        s_duplicate;
+  logic                        s_restart;
+  logic [(1 << FLOW_BITS)-1:0] last_duplicate;
+
+  assign wipe        = !rst_n || clear;
+  assign s_duplicate = (s_kind == KIND_DUP);
+  assign s_restart   = s_duplicate && !last_duplicate[s_flow];
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_flags
+    logic                  group_clock;
+    logic [GROUP_BITS-1:0] stored;
+
+    mls_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (wipe || (s_valid && s_flow[FLOW_BITS-1:3] == (FLOW_BITS-3)'(group))),
+      .test_enable (scan_en),
+      .gclk        (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      for (int i = 0; i < GROUP_BITS; i++) begin
+        if (wipe) begin
+          stored[i] <= 1'b0;
+        end else if (s_flow[2:0] == 3'(i)) begin
+          stored[i] <= s_duplicate;
+        end
+      end
+    end
+
+    assign last_duplicate[group*GROUP_BITS +: GROUP_BITS] = stored;
+  end
+
   // ---------------------------------------------------------------- stage O
   logic [TIME_BITS-1:0] first_time;
   logic [TIME_BITS-1:0] second_time;
@@ -158,7 +202,7 @@ module mls_slice_select
       dec_valid <= s_valid;
     end
 
-    dec_data <= {second_time, first_time, s_handle, s_length, s_seq, s_flow, s_second, s_first, s_kind}
+    dec_data <= {s_restart, second_time, first_time, s_handle, s_length, s_seq, s_flow, s_second, s_first, s_kind}
               & {DEC_BITS{s_valid}};
   end
 

@@ -14,6 +14,9 @@ module mls_tracker
   input  logic [NUM_SLICES-1:0]           ack_arriving,
   output logic [NUM_SLICES-1:0]           ack_room,
 
+  input  logic [NUM_SLICES-1:0]           restart,
+  input  logic [NUM_SLICES-1:0][19:0]     restart_data,
+
   output logic [NUM_LINKS-1:0]            cancel_valid,
   output logic [NUM_LINKS-1:0][21:0]      cancel_data,
   input  logic [NUM_LINKS-1:0]            cancel_pop,
@@ -36,6 +39,7 @@ module mls_tracker
   logic [NUM_SLICES-1:0]            request;
   logic [NUM_SLICES-1:0][1:0]       request_link;
   logic [NUM_SLICES-1:0]            grant;
+  logic [NUM_SLICES-1:0]            hold;
   logic [NUM_SLICES-1:0]            reserve_valid;
   logic [NUM_SLICES-1:0][1:0]       reserve_link;
   logic [NUM_SLICES-1:0]            result_valid;
@@ -52,9 +56,12 @@ module mls_tracker
       .ack_data      (ack_data[k]),
       .ack_arriving  (ack_arriving[k]),
       .ack_room      (ack_room[k]),
+      .restart       (restart[k]),
+      .restart_data  (restart_data[k]),
       .request       (request[k]),
       .request_link  (request_link[k]),
       .grant         (grant[k]),
+      .hold          (hold[k]),
       .reserve_valid (reserve_valid[k]),
       .reserve_link  (reserve_link[k]),
       .cancel_valid  (result_valid[k]),
@@ -127,6 +134,7 @@ module mls_tracker
   end
 
   // ---------------------------------------------------------------- round robin
+  // A bank that wins while it holds for a restart keeps its turn.
   logic [NUM_LINKS-1:0][1:0] pointer;
   logic [NUM_LINKS-1:0]      link_granted;
   logic [NUM_LINKS-1:0][1:0] link_winner;
@@ -154,7 +162,7 @@ module mls_tracker
       pointer <= '0;
     end else begin
       for (int l = 0; l < NUM_LINKS; l++) begin
-        if (link_granted[l]) begin
+        if (link_granted[l] && !hold[link_winner[l]]) begin
           pointer[l] <= link_winner[l] + 2'd1;
         end
       end

@@ -12,9 +12,13 @@ module mls_tracker_bank (
   input  logic        ack_arriving,
   output logic        ack_room,
 
+  input  logic        restart,
+  input  logic [19:0] restart_data,
+
   output logic        request,
   output logic [1:0]  request_link,
   input  logic        grant,
+  output logic        hold,
   output logic        reserve_valid,
   output logic [1:0]  reserve_link,
 
@@ -74,40 +78,54 @@ module mls_tracker_bank (
   end
 
   // ---------------------------------------------------------------- read slot
+  // A restart takes the write slot at the edge after it arrives, with no
+  // read, so it goes ahead of every acknowledgment not yet read. No read is
+  // issued while it arrives or is written. The bank still asks for its link
+  // then and keeps the link's turn, so a restart delays the reads that wait
+  // for that link by at most two edges.
   logic        update_valid;
+  logic        update_restart;
   logic [7:0]  update_flow;
   logic [11:0] update_seq;
   logic [5:0]  update_seq_high_less;
   logic [11:0] update_ahead_base;
   logic [5:0]  update_ahead_high_less;
   logic [1:0]  update_link;
+  logic [11:0] start_seq;
   logic [11:0] ahead_base;
 
-  assign request      = head_valid && !update_valid;
+  assign hold         = restart || (update_valid && update_restart);
+  assign request      = head_valid && !(update_valid && !update_restart);
   assign request_link = head_data[1:0];
-  assign issue        = request && grant;
-  assign ahead_base   = head_data[13:2] - AHEAD_BACK;
+  assign issue        = request && grant && !hold;
+  assign start_seq    = restart ? restart_data[11:0] : head_data[13:2];
+  assign ahead_base   = start_seq - AHEAD_BACK;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      update_valid <= 1'b0;
+      update_valid   <= 1'b0;
+      update_restart <= 1'b0;
     end else begin
-      update_valid <= issue;
+      update_valid   <= issue || restart;
+      update_restart <= restart;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (issue || restart) begin
+      update_flow       <= restart ? restart_data[19:12] : head_data[21:14];
+      update_ahead_base <= ahead_base;
+    end
+
     if (issue) begin
       update_link            <= head_data[1:0];
-      update_flow            <= head_data[21:14];
       update_seq             <= head_data[13:2];
       update_seq_high_less   <= head_data[13:8] - 6'd1;
-      update_ahead_base      <= ahead_base;
       update_ahead_high_less <= ahead_base[11:6] - 6'd1;
     end
   end
 
-  assign reserve_valid = update_valid;
+  assign reserve_valid = update_valid && !update_restart;
   assign reserve_link  = update_link;
 
   // ---------------------------------------------------------------- write slot
@@ -149,7 +167,8 @@ module mls_tracker_bank (
 
   assign shift_low    = update_ahead_base[5:0] - base_low;
   assign shift_borrow = (update_ahead_base[5:0] < base_low);
-  assign shift_small  = shift_borrow ? (update_ahead_high_less == base_high) : (update_ahead_base[11:6] == base_high);
+  assign shift_small  = !update_restart
+                     && (shift_borrow ? (update_ahead_high_less == base_high) : (update_ahead_base[11:6] == base_high));
 
   // Stages take the amount from its least significant bit up, in the order
   // in which the subtraction settles.
@@ -166,16 +185,16 @@ module mls_tracker_bank (
     end
   end
 
-  assign ahead_map = (shift_small ? shifted : '0) | (WINDOW'(1) << (WINDOW - 1));
+  assign ahead_map = (shift_small ? shifted : '0) | (WINDOW'(!update_restart) << (WINDOW - 1));
   assign set_map   = map | (WINDOW'(1) << offset_low);
 
-  // new word
+  // new word, for a restart the ahead word with an empty map
   logic [63:0] new_word;
 
   always_comb begin
-    if (in_window) begin
+    if (in_window && !update_restart) begin
       new_word = {set_map, rdata[11:0]};
-    end else if (behind) begin
+    end else if (behind && !update_restart) begin
       new_word = rdata;
     end else begin
       new_word = {ahead_map, update_ahead_base};
@@ -214,8 +233,8 @@ module mls_tracker_bank (
       cancel_valid <= 1'b0;
       late         <= 1'b0;
     end else begin
-      cancel_valid <= update_valid && !resolved;
-      late         <= update_valid && behind;
+      cancel_valid <= update_valid && !update_restart && !resolved;
+      late         <= update_valid && !update_restart && behind;
     end
   end
 

@@ -29,7 +29,7 @@ module mls_xbar
   output logic                               idle
 );
 
-  localparam int ENTRY_BITS = DEC_BITS - 1;
+  localparam int ENTRY_BITS = DEC_RESTART - 1;
   localparam int LOOKAHEAD  = 4;
   localparam int QUEUE      = FIFO_DEPTH - LOOKAHEAD;
   localparam int COUNT_BITS = $clog2(QUEUE + 1);
@@ -56,7 +56,7 @@ module mls_xbar
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .push       (queue_push[k]),
-      .push_data  ({dec_data[k][DEC_BITS-1:2], dec_data[k][0]}),
+      .push_data  ({dec_data[k][DEC_RESTART-1:2], dec_data[k][0]}),
       .pop        (queue_pop[k]),
       .head_valid (queue_valid[k]),
       .head_data  (queue_head[k]),
@@ -75,13 +75,14 @@ module mls_xbar
   end
 
   // ---------------------------------------------------------------- look-ahead state
-  // A look-ahead entry keeps the decision without its kind field, and the
-  // duplicate bit beside it.
-  logic [NUM_SLICES-1:0][LOOKAHEAD-1:0]               entry_valid;
-  logic [NUM_SLICES-1:0][LOOKAHEAD-1:0]               first_pending;
-  logic [NUM_SLICES-1:0][LOOKAHEAD-1:0]               second_pending;
-  logic [NUM_SLICES-1:0][LOOKAHEAD-1:0][DEC_BITS-1:2] entry_decision;
-  logic [NUM_SLICES-1:0][LOOKAHEAD-1:0]               entry_duplicate;
+  // A look-ahead entry keeps the decision without its kind field and the
+  // restart bit, which only the tracker reads, and the duplicate bit beside
+  // it.
+  logic [NUM_SLICES-1:0][LOOKAHEAD-1:0]                  entry_valid;
+  logic [NUM_SLICES-1:0][LOOKAHEAD-1:0]                  first_pending;
+  logic [NUM_SLICES-1:0][LOOKAHEAD-1:0]                  second_pending;
+  logic [NUM_SLICES-1:0][LOOKAHEAD-1:0][DEC_RESTART-1:2] entry_decision;
+  logic [NUM_SLICES-1:0][LOOKAHEAD-1:0]                  entry_duplicate;
 
   // ---------------------------------------------------------------- look-ahead decode
   logic [NUM_SLICES-1:0][NUM_LINKS-1:0][LOOKAHEAD-1:0] holds;
@@ -268,11 +269,11 @@ module mls_xbar
 
     // entry data, clocked only when it changes
     for (genvar i = 0; i < LOOKAHEAD; i++) begin : g_entry
-      logic                enable;
-      logic [DEC_BITS-1:2] decision_next;
-      logic                duplicate_next;
-      logic [DEC_BITS-1:2] stored_decision;
-      logic                stored_duplicate;
+      logic                   enable;
+      logic [DEC_RESTART-1:2] decision_next;
+      logic                   duplicate_next;
+      logic [DEC_RESTART-1:2] stored_decision;
+      logic                   stored_duplicate;
 
       if (i == LOOKAHEAD - 1) begin : g_last
         assign enable         = fill[i];
@@ -325,9 +326,9 @@ module mls_xbar
 
       for (int k = 0; k < NUM_SLICES; k++) begin
         for (int i = 0; i < LOOKAHEAD; i++) begin
-          logic [DEC_BITS-1:2]  decision;
-          logic                 duplicate;
-          logic [OUT_BITS-1:0]  copy;
+          logic [DEC_RESTART-1:2] decision;
+          logic                   duplicate;
+          logic [OUT_BITS-1:0]    copy;
 
           decision  = entry_decision[k][i];
           duplicate = entry_duplicate[k][i];
