@@ -25,6 +25,7 @@ COST_RESET = 0x0800
 BUFFER_DEPTH = 12
 LOOKAHEAD_DEPTH = 4
 LATENCY_LOAD = 10
+RESTART_LAG = 6
 BACKLOG_ALTERNATIVES = 256
 
 SINGLE, DUP, CANCEL, DROP = 0, 1, 2, 3
@@ -187,6 +188,8 @@ class Model:
         self.policy = [POLICY_RESET] * FLOWS
         self.base = [0] * FLOWS
         self.resolved = [0] * FLOWS
+        self.last_dup = [False] * FLOWS
+        self.restarts = {}
         self.window = [[] for _ in range(4)]
 
     # ------------------------------------------------------------ observed outcomes
@@ -310,6 +313,22 @@ class Model:
                         f"decided {seen}, allowed {sorted(set(map(str, allowed)))[:6]}")
 
     # ------------------------------------------------------------ duplicate tracking
+    # A duplicate whose flow's last decision was not a duplicate restarts the
+    # flow's word. The bank writes it at d + 9, where an acknowledgment
+    # transferred at d + 6 would have been read, so it takes effect ahead of
+    # the feedback of edge d + RESTART_LAG.
+    def decided(self, desc):
+        flow = desc["slice"] * 256 + bits(desc["data"], 7, 0)
+        duplicate = desc["fate"] == "sent" and self.outcome_of(desc)[0] == DUP
+        if duplicate and not self.last_dup[flow]:
+            self.restarts.setdefault(desc["edge"] + RESTART_LAG, []).append((flow, bits(desc["data"], 19, 8)))
+        self.last_dup[flow] = duplicate
+
+    def restart(self, edge):
+        for flow, seq in self.restarts.pop(edge, []):
+            self.base[flow] = (seq - (TRACK_WIDTH - 1)) % 4096
+            self.resolved[flow] = 0
+
     def track(self, edge, slice_, data):
         if not (bits(data, 24, 24) and bits(data, 25, 25)):
             return
@@ -580,6 +599,7 @@ class Model:
             # Descriptors
             for desc in by_edge.get(("desc", edge), []):
                 self.check_decision(desc, inflight)
+                self.decided(desc)
                 slice_ = desc["slice"]
                 if desc["fate"] == "drop":
                     self.events[0].append(edge)
@@ -594,6 +614,7 @@ class Model:
                         self.accepted[number][slice_] += 1
 
             # Feedback
+            self.restart(edge)
             for _, slice_, data in by_edge.get(("fb", edge), []):
                 flow = bits(data, 7, 0)
                 self.pending[slice_ * 256 + flow].append((edge, bits(data, 9, 8), bits(data, 41, 26)))
