@@ -4,6 +4,7 @@
 
 const
   KEEP_STOP    : true;
+  RESTART      : true;
   LINK_SLOTS   : 3;
   STOP_MARGIN  : 3;
   SINGLES      : 2;
@@ -12,6 +13,7 @@ const
   WINDOW       : 2;
   SEQ_RANGE    : 8;
   HALF_RANGE   : 4;
+  BETWEEN      : 2;
 
 type
   link_t     : 0..1;
@@ -48,10 +50,13 @@ type
   end;
 
 var
-  -- sequence numbers
+  -- sequence numbers of the flow
   seq           : array [mpdu_t] of seq_t;
+  next_seq      : seq_t;
+  between       : 0..BETWEEN;
 
-  -- slice FIFO head
+  -- slice: duplicate flag of the flow and FIFO head
+  last_dup      : boolean;
   head          : record kind : head_kind; index : index_t; end;
   next_dup      : 0..2;
   next_single   : 0..SINGLES;
@@ -67,6 +72,7 @@ var
   single        : array [single_t] of copy_state;
 
   -- tracker
+  restart       : boolean;
   acks          : ack_queue_t;
   base          : seq_t;
   resolved      : array [bit_t] of boolean;
@@ -149,7 +155,7 @@ end;
 
 function granted() : boolean;
 begin
-  return (head.kind = DUP_HEAD & opens(0) & opens(1))
+  return (head.kind = DUP_HEAD & !restart & opens(0) & opens(1))
        | (head.kind = SINGLE_HEAD & opens(0));
 end;
 
@@ -205,7 +211,7 @@ function tracker_ready() : boolean;
 var m : mpdu_t;
     partner : link_t;
 begin
-  if acks.count = 0 then return false; endif;
+  if restart | acks.count = 0 then return false; endif;
   m := acks.entry[0].mpdu;
   partner := 1 - acks.entry[0].link;
   return !sends_cancel(m) | cancels[partner].count < CANCEL_DEPTH;
@@ -216,13 +222,19 @@ end;
 -- Start
 -- ---------------------------------------------------------------------------
 
-ruleset gap : 1..3; lead : bit_t do
+-- A previous pass of the flow left duplicates up to WINDOW - 1 resolved.
+-- Then 'passed' single copies moved its numbers on unseen, so that A may
+-- come after a wrap onto resolved numbers, or behind the window.
+ruleset passed : 0..SEQ_RANGE-1 do
   startstate "reset"
   begin
     base := 0;
-    seq[0] := lead;
-    seq[1] := lead + gap;
-    for b : bit_t do resolved[b] := false; endfor;
+    for b : bit_t do resolved[b] := true; endfor;
+    next_seq := (WINDOW + passed) % SEQ_RANGE;
+    last_dup := (passed = 0);
+    between := 0;
+    restart := false;
+    undefine seq;
 
     head.kind := NO_HEAD;
     undefine head.index;
@@ -257,13 +269,29 @@ endruleset;
 -- Slice decisions
 -- ---------------------------------------------------------------------------
 
+-- A duplicate of a flow whose last decision was not a duplicate restarts
+-- the flow's word in the tracker.
 rule "duplicate decision"
   head.kind = NO_HEAD & next_dup < 2
 ==>
 begin
   head.kind := DUP_HEAD;
   head.index := next_dup;
+  seq[next_dup] := next_seq;
+  next_seq := (next_seq + 1) % SEQ_RANGE;
+  restart := RESTART & !last_dup;
+  last_dup := true;
   next_dup := next_dup + 1;
+end;
+
+-- Single copies of the flow between A and B, which the tracker never sees
+rule "untracked single of the flow"
+  next_dup = 1 & between < BETWEEN
+==>
+begin
+  next_seq := (next_seq + 1) % SEQ_RANGE;
+  last_dup := false;
+  between := between + 1;
 end;
 
 rule "single decision for link 0"
@@ -397,6 +425,17 @@ endruleset;
 -- Tracker
 -- ---------------------------------------------------------------------------
 
+-- The restart write goes ahead of every acknowledgment, and the
+-- duplicate's copies wait for it in the FIFO head.
+rule "restart write"
+  restart
+==>
+begin
+  base := (seq[head.index] + SEQ_RANGE - (WINDOW - 1)) % SEQ_RANGE;
+  for b : bit_t do resolved[b] := false; endfor;
+  restart := false;
+end;
+
 rule "handle acknowledgment"
   tracker_ready()
 ==>
@@ -417,7 +456,7 @@ begin
   if offset < WINDOW then
     send := !resolved[offset];
     if !send & !handled[m][partner] then
-      error "cancel suppressed for an unresolved MPDU";
+      error "first acknowledgment of a duplicate without a cancel";
     endif;
     resolved[offset] := true;
   elsif offset < HALF_RANGE then
@@ -462,7 +501,7 @@ end;
 
 rule "all copies resolved"
   head.kind = NO_HEAD & next_dup = 2 & next_single = SINGLES
-  & acks.count = 0
+  & acks.count = 0 & !restart
   & (forall link : link_t do out[link].kind = EMPTY & cancels[link].count = 0 endforall)
   & (forall m : mpdu_t do forall link : link_t do finished(dup[m][link]) endforall endforall)
   & (forall s : single_t do finished(single[s]) endforall)
