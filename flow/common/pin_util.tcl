@@ -37,42 +37,44 @@ proc spread_groups { edge low high groups } {
   }
 }
 
-# Places every signal port on the shape that a pin plan gives it (name,
-# layer and rectangle in database units, from scripts/pin_plan.py) and
-# locks it. A port without a shape, or a shape without a port, stops the
-# floorplan.
-proc place_planned_pins { plan } {
+# Places every signal port on the shape that its pin plan gives it (name,
+# layer and rectangle in database units, one port a line) and locks it. The
+# plans are read in turn. A port without a shape, or a shape without a
+# port, stops the floorplan.
+proc place_planned_pins { plans } {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set planned {}
-  set channel [open $plan]
-  while { [gets $channel line] >= 0 } {
-    if { [string match "#*" $line] || [string trim $line] == "" } {
-      continue
+  foreach plan $plans {
+    set channel [open $plan]
+    while { [gets $channel line] >= 0 } {
+      if { [string match "#*" $line] || [string trim $line] == "" } {
+        continue
+      }
+      if { [llength $line] != 6 } {
+        utl::error FLW 951 "unparsed line in $plan: $line"
+      }
+      lassign $line name layer_name x1 y1 x2 y2
+      set bterm [$block findBTerm $name]
+      set layer [$tech findLayer $layer_name]
+      if { $bterm == "NULL" || $layer == "NULL" } {
+        utl::error FLW 952 "$plan names $name on $layer_name, which the design or the technology lacks"
+      }
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+      $bpin setPlacementStatus LOCKED
+      dict set planned $name 1
     }
-    if { [llength $line] != 6 } {
-      utl::error FLW 951 "unparsed line in $plan: $line"
-    }
-    lassign $line name layer_name x1 y1 x2 y2
-    set bterm [$block findBTerm $name]
-    set layer [$tech findLayer $layer_name]
-    if { $bterm == "NULL" || $layer == "NULL" } {
-      utl::error FLW 952 "$plan names $name on $layer_name, which the design or the technology lacks"
-    }
-    foreach bpin [$bterm getBPins] {
-      odb::dbBPin_destroy $bpin
-    }
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
-    $bpin setPlacementStatus LOCKED
-    dict set planned $name 1
+    close $channel
   }
-  close $channel
   foreach bterm [$block getBTerms] {
     set type [$bterm getSigType]
     if { $type != "POWER" && $type != "GROUND" && ![dict exists $planned [$bterm getName]] } {
-      utl::error FLW 953 "port [$bterm getName] has no shape in $plan"
+      utl::error FLW 953 "port [$bterm getName] has no shape in $plans"
     }
   }
-  puts "pins: [dict size $planned] ports placed from $plan"
+  puts "pins: [dict size $planned] ports placed from $plans"
 }

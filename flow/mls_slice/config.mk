@@ -31,7 +31,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 include $(BUILD_DIR)/outline.mk
 
 export FOOTPRINT_TCL       = $(FLOW_ROOT)/mls_slice/floorplan.tcl
-export PIN_PLAN            = $(FLOW_ROOT)/mls_slice/pins-2.0.txt
+export PIN_PLAN            = $(FLOW_ROOT)/mls_slice/pins-2.0.txt $(FLOW_ROOT)/mls_slice/pins-added.txt
 export POST_FLOORPLAN_TCL  = $(FLOW_ROOT)/common/scan_swap.tcl
 export TAPCELL_TCL         = $(FLOW_ROOT)/common/tapcell.tcl
 export PDN_TCL             = $(FLOW_ROOT)/mls_slice/pdn.tcl

@@ -7,8 +7,9 @@ source $::env(FLOW_ROOT)/common/straps.tcl
 
 # ------------------------------------------------------------------ plan
 # From release 2.2 on, every pin keeps the place that it had in release
-# 2.0, so the top and the SoC see the same pins. The groups below are how
-# 2.0 placed them.
+# 2.0, so the top and the SoC see the same pins. A pin added since has a
+# plan of its own, with a free track beside its bus. The groups below are
+# how 2.0 placed them.
 if { [info exists ::env(PIN_PLAN)] && $::env(PIN_PLAN) != "" } {
   place_planned_pins $::env(PIN_PLAN)
   return
