@@ -32,9 +32,10 @@ ID   Failing case                                                 Severity Fix  
 R1   A feedback miss with a full window took the R slots of       high     A miss lowers ``desc_ready`` for two cycles and issues its   ``r1_misses``: misses and hits back to
      descriptors already accepted, so they left at 12 or 14                read and eviction write in exactly those empty R slots.      back under a saturated stream, fixed
      cycles instead of 11.                                                 A hit takes no slot.                                         latency asserted for every decision
-R2   Decision writes took a tracker bank slot every cycle, so     high     Decisions no longer touch the bank. Only successful          ``r2_ack_burst``; Murphi model of the
-     acknowledgments overflowed the four-entry queue under the             duplicate acknowledgments read and write it, one every two   tracker's messages
-     duplicate-heavy workload.                                             cycles, and ``fb{k}_ready`` falls while the queue is full.
+R2   Decision writes took a tracker bank slot every cycle, so     high     Only successful duplicate acknowledgments read the bank,     ``r2_ack_burst``; Murphi model of the
+     acknowledgments overflowed the four-entry queue under the             one every two cycles, and a decision writes it only to       tracker's messages
+     duplicate-heavy workload.                                             restart a flow's word. ``fb{k}_ready`` falls while the queue
+                                                                           is full.
 R3   One record per flow lost the cancel of every earlier         medium   Output words carry the partner link, feedback returns it,    ``r3_out_of_order``: duplicated numbers
      outstanding duplicate.                                                and a resolved map suppresses only repeated cancels.         on one flow, acknowledged out of order
 R4   A policy access waited forever for a macro slot under a      high     A policy access that has waited 16 cycles takes the next     ``r4_policy``: policy writes and reads
@@ -60,8 +61,8 @@ S1   A full link could deadlock the block: its copy waited in     high     Links
      the output register, cancels queued behind it filled the              still pass, and never make ``out{l}_ready`` wait for a       tracker's messages with and without the
      acknowledgment queue, and the link waited for feedback.               feedback ready.                                              rule
 S2   Acknowledgments behind the 52-number window sent no cancel,  high     Every successful duplicate acknowledgment queues a cancel    ``late_ack``: numbers behind the window
-     and after a core reset no duplicate was cancelled until the           unless its number is in the window and already resolved.     and a flow resuming at 3000 after reset
-     sequence number wrapped.
+     and after a core reset no duplicate was cancelled until the           unless its number was resolved since the flow's last         and a flow resuming at 3000 after reset
+     sequence number wrapped.                                              restart.
 S3   A cancel could reach a link before the copy that it          high     Both copies of a duplicate are loaded into their output      ``cancel_order``; Murphi model of the
      cancels, when the partner link was stalled.                           registers at the same edge.                                  tracker's messages
 S4   The ready outputs fell asynchronously with ``rst_core_n``,   high     Reset assertion is synchronized too; ready outputs fall      ``ready_edges``: ready sampled around

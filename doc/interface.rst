@@ -369,7 +369,7 @@ that enters a queue behind ``n`` others is therefore loaded within
 
 The top keeps, for each of the 1,024 flows, a 12-bit base sequence number
 and a 52-bit map of resolved duplicates at ``base`` to ``base + 51``. Only
-feedback words with both ``acked`` and ``dup`` set are tracked; each is
+feedback words with both ``acked`` and ``dup`` set are tracked. Each is
 handled as follows, with ``offset = (seq - base) mod 4096``:
 
 * ``offset < 52`` and its bit is clear: the bit is set and a cancel for
@@ -378,20 +378,61 @@ handled as follows, with ``offset = (seq - base) mod 4096``:
 * ``52 <= offset < 2048`` (ahead): the base becomes ``seq - 51``, bits that
   fall below the new base are cleared, the bit of ``seq`` is set and a cancel
   is queued for the partner link.
-* ``offset >= 2048`` (behind): LATE_COUNT counts it and a cancel is queued
-  for the partner link; the word is unchanged.
+* ``offset >= 2048`` (behind): LATE_COUNT counts it, a cancel is queued for
+  the partner link and the word is unchanged.
 
-A repeated cancel is harmless, because the MPDU has been delivered. Every
-successful duplicate acknowledgment therefore yields a cancel unless the
-same sequence number was already resolved in the window. Acknowledgments of
-one slice are handled in transfer order, one every two cycles, from a
-four-entry queue. ``fb{k}_ready`` is low while that queue could fill, and
-while slice ``k`` handles a miss. The four banks take turns to write into a
-link's cancel queue in round-robin order, starting with bank 0 after a core
-reset and continuing after the last bank served. Each link
-has a cancel queue of four entries, and an acknowledgment waits while its
-cancel queue is full. Failed copies and single copies are not tracked. All
-words are base 0 with an empty map after the initialization sweep.
+Failed copies, single copies and drops are not seen by the tracker, so the
+word does not move while a flow's numbers pass as single copies or drops.
+Each slice therefore keeps a flag for each of its flows, which a duplicate
+decision sets and any other decision clears. A core reset and the slice's
+initialization sweep clear every flag. A duplicate decision that finds its
+flow's flag clear restarts the flow's word. The base becomes ``seq - 51``
+and the map is emptied, so that ``seq`` lies at offset 51. For a duplicate
+accepted at ``d`` the word is written at ``d + 9``, before either copy can
+be loaded, so the restart precedes every acknowledgment of that duplicate.
+The window thus follows the numbers that a flow used outside duplicates only
+at the flow's next duplicate.
+
+An acknowledgment of an earlier duplicate of the flow that is handled after
+a restart meets the restarted word. Within 51 numbers below ``seq`` its bit
+is clear, so it queues a cancel, a second one when its partner was already
+cancelled. Further below it is behind and is counted in LATE_COUNT. A
+repeated cancel is harmless, because the MPDU has been delivered. Every
+successful duplicate acknowledgment therefore yields a cancel unless its
+number was already resolved since the flow's last restart, and LATE_COUNT
+counts only acknowledgments of numbers below the window. All words are base
+0 with an empty map after the initialization sweep.
+
+Acknowledgments of one slice are handled in transfer order, one every two
+cycles, from a four-entry queue in the slice's bank. ``fb{k}_ready`` is low
+while that queue could fill, and while slice ``k`` handles a miss. Each link
+has a cancel queue of four entries. A bank reads the word for an
+acknowledgment only after it has taken a place in the partner link's cancel
+queue, in its turn of a round robin per link, which starts with bank 0 after
+a core reset and continues after the last bank served. Every tracked
+acknowledgment waits for its bank's turn at its partner link's queue, and
+waits while that queue, counting the places that the banks have taken, is
+full. This holds also for an acknowledgment whose number is already
+resolved. Its place is released unused at the bank's write edge.
+
+The read for an acknowledgment transferred at ``f`` is made at an edge
+``r``, and its cancel enters the partner link's queue at ``r + 2``. Let
+``a`` be the later of ``f + 2`` and two edges after the bank's previous
+read. At each edge from ``a`` until ``r``, one of the following holds:
+
+1. Another bank is served at the same link. Each of the other three banks
+   is served at most once before the acknowledgment.
+2. The link's cancel queue is full, counting the places taken.
+3. The bank that has the turn holds it for a restart of its own. A bank
+   holds the turn, without reading, in the cycle in which a restart reaches
+   the top and in the next, in which the restart is written. A restart
+   therefore adds at most two edges.
+
+A cancel therefore enters its queue at the latest at ``a + 5``, plus the
+edges at which that queue was full, plus two edges for each restart written
+meanwhile by a bank that had the turn. An acknowledgment that finds its bank
+idle, with room in the queue and no restart, queues its cancel at ``f + 4``
+at the earliest and ``f + 7`` at the latest.
 
 5 Configuration
 ===============

@@ -35,8 +35,11 @@ project machine.
 =================== ================ ========= ========== ====== ====================================
 Model               Switch           States    Rules      Time   Result
 =================== ================ ========= ========== ====== ====================================
-tracker.m           KEEP_STOP true   1,419,120 4,838,614  8 s    Pass
-tracker.m           KEEP_STOP false  692,935   2,502,485  10 s   Deadlock after 17 steps (section 2.5)
+tracker.m           KEEP_STOP and    6,199,301 21,225,829 32 s   Pass
+                    RESTART true
+tracker.m           KEEP_STOP false  1,271,436 4,458,163  16 s   Deadlock after 17 steps (section 2.5)
+tracker.m           RESTART false    2,247     3,646      < 1 s  First acknowledgment without a cancel
+                                                                 after 6 steps (section 2.6)
 window.m            VICTIM_VISIBLE   356,224   1,817,704  9 s    Pass
                     true
 window.m            VICTIM_VISIBLE   1,216     4,864      < 1 s  Unfilled entry read after 5 edges
@@ -50,8 +53,9 @@ crossbar.m          CANCEL_PASSES    143,244   371,449    5 s    Deadlock after 
                     false                                        (section 4.6)
 =================== ================ ========= ========== ====== ====================================
 
-The crossbar rows were measured with ``THREADS=2``, where ``make -C murphi
-model`` took 43 s for all seven runs.
+The crossbar rows were measured with ``THREADS=2`` and the tracker rows
+with ``THREADS=4``, where ``make -C murphi model`` took 57 s for all eight
+runs.
 
 Two larger runs were made once by editing the constants, outside the make
 target. Both pass, as given in the following table.
@@ -59,7 +63,7 @@ target. Both pass, as given in the following table.
 =================================================== ========= ====== ======
 Run                                                 States    Time   Result
 =================================================== ========= ====== ======
-tracker.m with ACK_DEPTH 2 and CANCEL_DEPTH 2       1,963,219 12 s   Pass
+tracker.m with ACK_DEPTH 2 and CANCEL_DEPTH 2       8,426,829 51 s   Pass
 window.m with UPDATES 5                             1,863,076 51 s   Pass
 =================================================== ========= ====== ======
 
@@ -74,6 +78,17 @@ The model holds one flow of one slice, two links and two duplicated MPDUs
 issues A, B and two single copies of another flow of the same slice for
 link 0, in any interleaving. The single copies are there to fill link 0,
 because two duplicates alone cannot fill a link that keeps the stop rule.
+
+A and B take the flow's next sequence numbers when they are decided. The
+start state is the end of an earlier pass of the flow, which left the word
+at base 0 with the bits of 0 and 1 resolved. Since then 0 to 7 single
+copies of the flow have passed, which the tracker does not see. A therefore
+follows the pass directly, lies behind the window, or lands on a resolved
+bit after a wrap. Up to two more single copies of the flow may pass between A and B.
+The slice keeps the flow's duplicate flag, set by A and B and cleared by the
+single copies of the flow. A duplicate that finds the flag clear restarts
+the word, and the restart is written before the duplicate's copies can be
+loaded and ahead of any acknowledgment.
 
 At each clock edge of the output path the crossbar follows release 1.0,
 which served each slice's FIFO from its head. The crossbar of release 2.0 is
@@ -100,13 +115,12 @@ Stop threshold       3       Fewer than three free entries
 Acknowledgment queue 1       4
 Cancel queue         1       4 per link
 Resolved map         2 bits  52 bits
+Duplicate flags      1       256 per slice
 Sequence space       8       4,096 (ahead below half the space)
 ==================== ======= ================================================
 
-The start state chooses the sequence numbers of A and B (B − A from 1 to 3)
-and the offset of A from the base (0 or 1), so that both numbers start in
-the window, or B is ahead and moves the base past A, which then lies behind
-it.
+B − A is 1 to 3, so that B either follows A in its window or restarts the
+word past A, which then lies behind it.
 
 2.2 Properties
 --------------
@@ -117,7 +131,8 @@ The model checks the following:
   partner copy was acknowledged.
 * Every handled acknowledgment leaves a cancel issued for a partner copy that
   is still queued, and a cancel is suppressed only when the partner's own
-  acknowledgment was handled before.
+  acknowledgment was handled before, so every first acknowledgment of a
+  duplicate yields a cancel.
 * A cancel never reaches a link before the copy that it cancels, no copy is
   delivered twice, and B never arrives ahead of A on a link.
 * A full link that keeps the stop rule never has a copy waiting in its
@@ -133,9 +148,11 @@ A word that a state does not expect stops the check with an error.
 
 The model leaves out the other flows and slices (so the crossbar's slice
 rotation is trivial), the bank's two-cycle timing (an acknowledgment is
-handled in one step), LATE_COUNT and CANCEL_COUNT, status words and drained
-airtime, ``out{l}_ready`` held low by a link for reasons of its own, resets
-and BIST. The queue depths are cut as in section 2.1.
+handled in one step, and a restart is written before its duplicate's copies
+are loaded, where the design has several edges to spare), LATE_COUNT and
+CANCEL_COUNT, status words and drained airtime, ``out{l}_ready`` held low by
+a link for reasons of its own, resets and BIST. The queue depths are cut as
+in section 2.1.
 
 2.4 Results
 -----------
@@ -144,8 +161,9 @@ The specified model passes. A link that keeps the stop rule receives at most
 two copies after raising ``out{l}_stop``, so its output register never holds
 a copy that it cannot take, and every cancel gets through. No MPDU lost both
 copies, and no acknowledgment lost its cancel, in any order of transmission,
-failure and report, including the base moving past A and A's acknowledgment
-arriving behind the window. With ``STOP_MARGIN`` set to 2 the check of a
+failure and report, including the base moving past A, A's acknowledgment
+arriving behind the window, and A after single copies that wrapped the
+numbers onto resolved bits. With ``STOP_MARGIN`` set to 2 the check of a
 copy waiting for a full link fails, so three free entries is the smallest
 threshold that works.
 
@@ -183,6 +201,27 @@ link that holds ``out0_stop`` low until it is full must hang with
 ``fb{k}_ready`` low. A link that raises it while fewer than three entries
 are free must drain, with one cancel for each duplicate that link 1
 acknowledged first.
+
+2.6 Counterexample: tracker without the restart
+-----------------------------------------------
+
+With ``RESTART`` false a duplicate never restarts the word. The trace is in
+``murphi/traces/tracker_norestart.txt``, and its steps are as follows:
+
+1. Start: the earlier pass left base 0 with the bits of 0 and 1 resolved,
+   and six single copies of the flow (2 to 7) wrapped the numbers, so A
+   takes 0.
+2. A is decided and loaded into ``out0`` and ``out1``, and transferred on
+   both links at the next edge.
+3. Link 0 transmits A with success and reports it.
+4. The tracker finds offset 0 resolved and sends no cancel, although this is
+   A's first acknowledgment and its copy for link 1 is still queued.
+
+The design's case is one critical flow on links 0 and 1 whose 52
+duplicates are acknowledged on link 0, then 4,044 single copies while link
+1 is down, then 20 duplicates after the wrap. Each of the 20 must cancel its
+copy on link 1. With 2,048 to 4,043 single copies instead, the 20 must
+neither count in LATE_COUNT nor leave the word in place.
 
 3 Forwarding window model
 =========================

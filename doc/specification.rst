@@ -200,10 +200,14 @@ feedback.
 
 The duplicate tracker has one bank for each slice, each a fakeram_256x64
 indexed by flow, holding a base sequence number and a 52-bit map of
-resolved duplicates. A decision never touches it. Each successful duplicate
-acknowledgment is read and written back in two consecutive bank cycles and
-queues a cancel for the partner link, unless its number is in the window and
-already resolved.
+resolved duplicates. Each successful duplicate acknowledgment is read and
+written back in two consecutive bank cycles and queues a cancel for the
+partner link, unless its number is in the window and already resolved. The
+tracker sees no single copy, so each slice keeps a flag per flow that tells
+whether the flow's last decision was a duplicate. A duplicate that finds its
+flag clear restarts the flow's word, with the base 51 below its number and
+an empty map, in one bank cycle without a read (Jacinth-MLS Interface,
+section 4.6).
 
 4.3 Configuration and test access
 ---------------------------------

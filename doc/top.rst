@@ -396,7 +396,8 @@ r + 2     Cancel written into the partner link's cancel queue
 Without waiting, ``r`` is ``f + 2`` and the cancel can be loaded into the
 output register at ``f + 5`` and transferred at ``f + 6``. The next read of
 the same bank can be issued at ``r + 2``, so a bank serves one
-acknowledgment every two cycles.
+acknowledgment every two cycles. A restart of a flow's word takes the write
+slot without a read (section 6.4).
 
 6.2 Read-modify-write
 ---------------------
@@ -437,7 +438,35 @@ four banks are granted in round-robin order per link. A place is granted
 only while the queue's occupancy plus the cancels already decided and in a
 write slot for that link is below four, so a decided cancel never waits.
 An acknowledgment that has nothing to cancel releases its place at its
-write edge.
+write edge. The round robin moves on only when the granted bank reads, so a
+bank that is granted while it holds for a restart (section 6.4) keeps its
+turn.
+
+6.4 Restarts
+------------
+
+The top takes the restart bit (bit 112) of each slice's decision word beside
+the crossbar's queue, together with the flow and sequence number. The bank
+loads the flow and ``seq - 51`` into its write slot at the edge at which the
+crossbar's queue takes the decision, without a read, and writes the word at
+the next edge, as given in the following table for a duplicate accepted at
+``d``.
+
+========= ============================================================
+Edge      Event
+========= ============================================================
+d + 8     Restart loaded into the bank's write slot
+d + 9     Word written with base ``seq - 51`` and an empty map
+========= ============================================================
+
+The restart's write passes the write slot's multiplexer as an ahead word
+whose shifted map and top bit are forced to 0. It queues no cancel, counts
+no late event and takes no place in a cancel queue. The bank issues no read
+in the cycle in which a restart arrives or in the restart's write slot. An
+acknowledgment read one edge before the restart arrives writes its word
+first, and the restart then overwrites it. A restart thus holds its bank for
+at most two cycles and always precedes the acknowledgments of its own
+duplicate.
 
 7 Configuration
 ===============
