@@ -72,8 +72,11 @@ module mls_core_ctrl
   logic engines_done;
   logic abort;
 
+  // A run bit cleared in DRAIN lets the drain finish and is taken in the
+  // first TEST cycle. That single cycle of run starts no March operation,
+  // but its fall makes every slice sweep its macros.
   assign engines_done = (slice_bist_done == '1) && march_done && (count >= TEST_GUARD);
-  assign abort        = !bist_run && (state == DRAIN || state == TEST || state == SIGN);
+  assign abort        = !bist_run && (state == TEST || state == SIGN);
 
   always_comb begin
     state_next = state;
@@ -81,10 +84,12 @@ module mls_core_ctrl
 
     case (state)
       SWEEP: begin
-        count_next = count + 8'd1;
-        if (count == SWEEP_LAST) begin
-          state_next = SETTLE;
-          count_next = '0;
+        if (sweep) begin
+          count_next = count + 8'd1;
+          if (count == SWEEP_LAST) begin
+            state_next = SETTLE;
+            count_next = '0;
+          end
         end
       end
 
@@ -143,6 +148,9 @@ module mls_core_ctrl
     end
   end
 
+  // An abort holds sweep low for one cycle at word 0. The top engine's
+  // registered sel falls one edge after march_run, and until then the
+  // collars give the tracker banks to the engine.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state          <= SWEEP;
@@ -158,7 +166,7 @@ module mls_core_ctrl
       count          <= count_next;
       ports_open     <= (state_next == RUN);
       status_open    <= (state_next != SWEEP) && (state_next != SETTLE);
-      sweep          <= (state_next == SWEEP);
+      sweep          <= (state_next == SWEEP) && !abort;
       bist_running   <= (state_next == DRAIN) || (state_next == TEST) || (state_next == SIGN);
       slice_bist_run <= (state_next == TEST) || (state_next == SIGN);
       march_run      <= (state_next == TEST) || (state_next == SIGN);
