@@ -83,7 +83,7 @@ module mls_tracker_bank (
   logic [1:0]  update_link;
   logic [11:0] ahead_base;
 
-  assign request      = head_valid && !update_valid;
+  assign request      = head_valid && !update_valid && !sweep && !bist_sel;
   assign request_link = head_data[1:0];
   assign issue        = request && grant;
   assign ahead_base   = head_data[13:2] - AHEAD_BACK;
