@@ -564,21 +564,94 @@ sets the run bit.
 7.2 BIST
 --------
 
-Setting the run bit starts BIST. The block first closes the descriptor,
-feedback and configuration ports and waits until every slice's buffer,
-every output register and the acknowledgment and cancel queues are empty,
-so that each copy of every accepted descriptor has been sent or withdrawn.
-BIST leaves the crossbar's order (each link's next slice and turn) as it
-was. Each of the five
-March engines then tests its macros at the core clock. When all are done,
-BIST_STATUS shows done, one fail bit per macro and the signature, and the
-initialization sweep runs before the ports reopen. Clearing the run bit, or
-a TAP reset, aborts a BIST that has not finished; the sweep then runs as
-well. The status stays until the next start, an abort or a core reset. A
-run bit that is already set when the core leaves reset starts nothing; it
-must be cleared and set again. The fail bits are, from bit 1: slice 0
-cost, slice 0 policy, slices 1 to 3 likewise, then the top's four
-reorder-release banks.
+Setting the run bit starts BIST, which tests every macro of the block and
+then initializes the block as a core reset does. The run bit passes a
+two-flop synchronizer into the core domain. Edge ``r`` is the first edge at
+which the synchronized bit is 1, normally the second ``clk_core`` edge
+after the falling ``tck`` edge of Update-DR. The phases of BIST are given in
+the following table, in the order in which they run.
+
+=========== ===================================================================
+Phase       Action
+=========== ===================================================================
+Closing     ``desc{k}_ready`` and ``fb{k}_ready`` fall at ``r + 2``, and the
+            configuration port refuses accesses from then on (section 5.1)
+Drain       The block waits until every slice's buffer, every output register
+            and the acknowledgment and cancel queues are empty, so that each
+            copy of every accepted descriptor has been sent or withdrawn
+March run   Each of the five March engines tests its macros at the core clock
+Signature   The top compresses the five engine signatures, and BIST_STATUS
+            shows done, one fail bit per macro and the signature
+Sweep       Every macro of the top and of the slices is swept as after a core
+            reset, and every forwarding window is emptied
+=========== ===================================================================
+
+The drain ends at edge ``d``, the first edge at which the block finds
+itself empty, which is ``r + 2`` for an idle block. A buffered word that a
+link does not take holds the drain for as long as it waits. BIST leaves the
+crossbar's order (each link's next slice and turn) as it was.
+``st{l}_ready`` stays high through the closing, the drain, the March run
+and the signature, and is low from the start of the sweep until the ports
+reopen.
+
+The edges of a BIST that runs to its end are given in the following table.
+Edge ``s`` is the first edge at which the top's March engine runs
+(Jacinth-MLS Test Access and Reset, section 2.2). The slices' engines are
+done at ``s + 2564``, one edge after the top's.
+
+=============== ===============================================================
+Edge            Event
+=============== ===============================================================
+``r + 2``       Descriptor and feedback ports closed, drain started
+``d + 9``       ``s``, March run started (``r + 11`` for an idle block)
+``s + 2572``    BIST_STATUS done, sweep started, ``st{l}_ready`` low
+``s + 2832``    ``desc{k}_ready``, ``fb{k}_ready`` and ``st{l}_ready`` high
+=============== ===============================================================
+
+Clearing the run bit, or a TAP reset by ``trst_n`` or by ``tms``, aborts a
+BIST that has not finished. Edge ``a`` is the first edge at which the
+synchronized run bit is 0. An abort never cuts the drain short, and before
+the ports reopen it leaves the block as the sweep of a finished
+BIST does. Every policy word then reads 0x0000000F, every cost word holds
+INIT_COST, every tracker word is base 0 with an empty map and every
+forwarding window is empty. The effect of an abort in each phase is given
+in the following table.
+
+====================== ========================================================
+Phase                  Effect of an abort
+====================== ========================================================
+Drain                  The drain goes on until ``d`` with the ports closed,
+                       however long the links hold their output words. The
+                       engines then get one cycle of run, which starts no March
+                       operation but makes the slices sweep as well.
+                       ``st{l}_ready`` falls at ``d + 9``, the sweep starts at
+                       ``d + 10`` and the ports reopen at ``d + 269``.
+                       If the run bit is set again by edge ``d + 8``, BIST goes
+                       on as if it had not been cleared.
+March run or signature The engines stop at ``a + 1``, when ``st{l}_ready``
+                       falls. The top's sweep starts at ``a + 2``, after its
+                       engine has released the tracker banks, and the ports
+                       reopen at ``a + 261``.
+Sweep                  BIST has finished, and clearing the run bit has no
+                       effect on the sweep or on BIST_STATUS.
+====================== ========================================================
+
+A tracker bank takes no acknowledgment while the sweep or a March engine
+owns its macro, and the drain has emptied the acknowledgment queues before
+either starts. No acknowledgment is therefore judged against a word that
+BIST or the sweep is writing.
+
+BIST_STATUS keeps done, the fail bits and the signature until the next
+start, an abort or a core reset. Clearing the run bit of a finished BIST
+leaves them, although each engine's own done falls. The fail bits are,
+from bit 1: slice 0 cost, slice 0 policy, slices 1 to 3 likewise, then the
+top's four reorder-release banks.
+
+A run bit that is already set when the core leaves reset starts nothing,
+and it must be cleared and set again. A run bit set during a sweep, whether
+after a core reset, after BIST or after an abort, starts BIST when the
+sweep ends. The ready outputs then rise as usual and fall at the next edge,
+so a transfer can take place at that single edge before the drain starts.
 
 7.3 Scan
 --------

@@ -158,10 +158,23 @@ s + 2560        Last operation (element 6, address 255)
 s + 2563        ``done`` rises and ``sel`` falls with the last update
 =============== ==============================================================
 
-A run thus takes 2,563 cycles. ``run`` low at any edge stops the engine,
-lowers ``sel`` and ``done``, and leaves the fail bits and the signature as
-they stand until the next start. After a core reset the engine needs one
-low sample of ``run`` before it starts.
+A run thus takes 2,563 cycles. The slices take ``run`` through an input
+register, so their engines start one edge after the top's and are done at
+``s + 2564``. After a core reset an engine needs one low sample of ``run``
+before it starts.
+
+``run`` low at any edge stops the engine and lowers ``sel`` and ``done`` at
+that edge. The fail bits and the signature stay as they are until the next
+start. On an abort the sequencer lowers ``run`` one edge before it starts
+the sweep, so the top's ``sel`` has fallen before the sweep's first write
+to the tracker banks. A run of a single cycle, which every engine gets on
+an abort during the drain, raises ``sel`` for one cycle with no operation
+on the collar ports. Like any start, it clears the fail bits and sets the
+signature to 0xFFFF.
+
+The engine's ``done`` falls with ``run``. BIST_STATUS reads the sequencer's
+copy of done, the fail bits and the signature instead, which stays when the
+run bit of a finished BIST is cleared (Jacinth-MLS Interface, section 7.2).
 
 2.3 Signature
 -------------
@@ -198,13 +211,12 @@ The folded word is stepped into a 16-bit MISR with internal feedback on the
 primitive polynomial x^16 + x^15 + x^13 + x^4 + 1 (feedback mask 0xA011),
 which is set to 0xFFFF at the start. A step replaces the value ``s`` of the
 register with M(s) xor ``f``. The top compresses the five engine signatures
-with the same register: it clears it and then steps it once with each of
-slices 0 to 3 and then with its own engine.
+in a register of the same kind. It sets the register to 0xFFFF and then
+steps it once with each of slices 0 to 3 and then with its own engine.
 
 The fault-free values are given in the following table. They are computed
 by the March signature model (``model/march_signature.py``), which runs the
-same algorithm, fold and MISR. Releases 1.0 and 1.1 exclusive-ORed the
-lanes without weights and gave 0x9577 for each engine and 0x68B1 combined.
+same algorithm, fold and MISR.
 
 ================= ======= ======= ============ ==========
 Engine            Macros  Valid   Reads        Signature
