@@ -95,7 +95,7 @@ module mls_tracker_bank (
   logic [11:0] ahead_base;
 
   assign hold         = restart || (update_valid && update_restart);
-  assign request      = head_valid && !(update_valid && !update_restart);
+  assign request      = head_valid && !(update_valid && !update_restart) && !sweep && !bist_sel;
   assign request_link = head_data[1:0];
   assign issue        = request && grant && !hold;
   assign start_seq    = restart ? restart_data[11:0] : head_data[13:2];
