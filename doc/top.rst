@@ -508,8 +508,12 @@ SIGN      Fail bits latched, signature register cleared and stepped with
 ========= ======================================================================
 
 After SIGN the run signals fall, the slices sweep their own macros and the
-sequencer returns to SWEEP. A fall of the synchronized run bit in DRAIN,
-TEST or SIGN aborts the sequence, clears the status and returns to SWEEP.
+sequencer returns to SWEEP. A fall of the synchronized run bit in TEST or
+SIGN aborts the sequence, clears the status and returns to SWEEP. A fall in
+DRAIN lets the drain finish, and the sequencer then passes through TEST for
+one cycle and aborts there, so that the slices take a one-cycle run and
+sweep their macros as well. The top's sweep starts one cycle after the
+return to SWEEP, once the engine has released the tracker banks.
 The drain takes the crossbar's drop registers, queues, look-aheads and
 output registers, the bank queues, write slots, cancel queues, feedback
 port registers and any policy access in flight into account.
