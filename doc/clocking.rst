@@ -113,7 +113,7 @@ registers, and routes the touched nets again, before the hold ECO.
 3 Clock Gates
 =============
 
-The slice holds 204 ICGx1 gates and the top 84, each behind the clock-gate
+The slice holds 236 ICGx1 gates and the top 84, each behind the clock-gate
 wrapper of the RTL. Each SRAM macro also has a gate of its own in its
 wrapper (two in each slice and four at the top), which opens on the macro's
 enable (Jacinth-MLS Specification, section 6.1). Each gate's enable is

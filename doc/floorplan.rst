@@ -92,7 +92,7 @@ West        desc_valid, desc_ready, desc_data (above the macros)    98
 East        cfg_*, init_cost, bist_*, busy                          112
 East        fb_valid, fb_ready, fb_data                             66
 East        rst_n, clk                                              2
-East        dec_release, dec_valid, dec_data, add_valid, add_time   198
+East        dec_release, dec_valid, dec_data, add_valid, add_time   199
 East        link_up, edca_delay, backlog                            196
 South       scan_en, test_mode, scan_in, scan_out (middle 40%)      14
 =========== ======================================================= =======
@@ -106,14 +106,22 @@ spread over their stretch, not packed, because neighbouring pins at the
 least distance leave their M4 access jogs at the die edge too close. Pins
 are locked once placed, so that later stages keep them.
 
-Every pin of both levels is placed on its shape in a pin plan
-(``flow/mls_slice/pins-2.0.txt`` and ``flow/jacinth_mls/pins-2.0.txt``,
-written by ``scripts/pin_plan.py`` from release 2.0's routed DEFs, whose
-pins follow the rules above), so the top and the SoC see the same pins and
-port order in every release. The plan takes the place of the pin placer,
-because the placer leaves a new netlist's pins in another order and can
-pack the scan outputs so closely that M4 spacing faults remain beside
-them.
+Every pin of both levels is placed on its shape in a pin plan, so the top
+and the SoC see release 2.0's pins and port order in every release. The
+plans of release 2.0 (``flow/mls_slice/pins-2.0.txt`` and
+``flow/jacinth_mls/pins-2.0.txt``) are written by ``scripts/pin_plan.py``
+from release 2.0's routed DEFs, whose pins follow the rules above. A slice
+pin that release 2.0 lacks has its shape in a plan of added pins
+(``flow/mls_slice/pins-added.txt``), on a free track among the pins of its
+own group, two tracks or more from its neighbours and clear of the M6 strap
+rows. The slice's floorplan reads both plans and places its 687 pins, and
+it stops on a port without a shape or a shape without a port. The one added
+pin, ``dec_data[112]``, takes the M4 track at y = 36.672 um on the east
+edge, three tracks above ``dec_valid`` and three below ``dec_data[52]``.
+
+The plans take the place of the pin placer, because the placer leaves a new
+netlist's pins in another order and can pack the scan outputs so closely
+that M4 spacing faults remain beside them.
 
 4 Slice Power Grid
 ==================

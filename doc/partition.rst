@@ -46,7 +46,7 @@ Port                 Dir   Width Description
 ``add_valid``        out   4     Copies chosen for each link, from stage S
 ``add_time``         out   80    Their airtime, link ``l`` at ``[l*20 +: 20]``
 ``dec_valid``        out   1     Decision valid, from stage O
-``dec_data``         out   112   Decision word (section 3)
+``dec_data``         out   113   Decision word (section 3)
 ``dec_release``      in    1     One decision has finished at the top
 ``cfg_valid``        in    1     Policy access request, held until ``cfg_done``
 ``cfg_write``        in    1     Write
@@ -83,10 +83,22 @@ Bits        Field     Description
 [71:40]     handle    Buffer handle
 [91:72]     air0      Airtime on the best link, ns
 [111:92]    air1      Airtime on the second link, ns
+[112]       restart   1 for a duplicate that restarts its flow's word
 =========== ========= =====================================================
 
 A drop decision enters no buffer at the top. The top counts it and returns
 no release. The slice frees the credit of a drop itself.
+
+The slice keeps a flag for each of its 256 flows that tells whether the
+flow's last decision was a duplicate. Stage S reads the flag of its
+decision's flow and sets ``restart`` for a duplicate that finds it clear.
+At the edge that ends S the flag takes 1 for a duplicate and 0 for a single
+copy or a drop. The flags stand in 32 groups of eight flows, and each group
+is loaded through its own clock gate, which opens for a decision of one of
+its flows in S and while the flags are cleared. Reset, the sweep and BIST
+clear every flag. The top's tracker restarts the flow's word on the bit
+(Jacinth-MLS Interface, section 4.6), and the crossbar's buffers do not
+keep it.
 
 4 Timing at the boundary
 ========================
@@ -141,7 +153,8 @@ d + 3   M1      Three partial products per link, the cost times length bits
 d + 4   M2      Airtime of each link; EDCA delay of the category; eligible
                 links (allowed and up)
 d + 5   A       Predicted completion of each link
-d + 6   S       Best and second link, kind, ``add_valid`` and ``add_time``
+d + 6   S       Best and second link, kind, the flow's duplicate flag,
+                ``add_valid`` and ``add_time``
 d + 7   O       ``dec_valid`` and ``dec_data``
 ======= ======= ============================================================
 
@@ -169,7 +182,7 @@ Module                  Contents
 ``mls_slice_window``    Window tags, flags and cost words, compare ports, read muxes
 ``mls_slice_feedback``  Feedback queue, lookup, update stage, miss sequence
 ``mls_slice_predict``   Stages M1, M2 and A
-``mls_slice_select``    Stages S and O
+``mls_slice_select``    Stages S and O, duplicate flags
 ``mls_slice_credit``    Output credit count and ``desc_ready``
 ``mls_slice_policy``    Policy access port and posted write
 ``mls_slice_sweep``     Initialization sweep and operating mode
@@ -369,9 +382,10 @@ edge of its ``cfg_done`` or later.
 After reset and after ``bist_run`` falls, the slice writes
 ``{4{init_cost}}`` into every word of the cost macro and 0x0000000F into
 every word of the policy macro, one address per cycle for 256 cycles. The
-window and the feedback queue are cleared. ``desc_ready`` and ``fb_ready``
-rise at the edge after the sweep, 258 edges after ``rst_n`` rises and 259
-edges after ``bist_run`` falls. ``busy`` is high meanwhile.
+window, the feedback queue and the duplicate flags are cleared.
+``desc_ready`` and ``fb_ready`` rise at the edge after the sweep, 258 edges
+after ``rst_n`` rises and 259 edges after ``bist_run`` falls. ``busy`` is
+high meanwhile.
 
 BIST runs one March engine over both macros through their collars. The
 cost macro is tested on 64 bits and the policy macro on its 32 bits.
@@ -385,8 +399,8 @@ aborts the test and starts the sweep. A pass takes 2,565 cycles from
 
 ``rst_n`` is registered once more inside the slice, so its effect follows
 the pin by one edge. The reset is synchronous and reaches only control
-registers, valid flags and output registers. Datapath registers have no
-reset.
+registers, valid flags, duplicate flags and output registers. Datapath
+registers have no reset.
 
 ``busy`` is registered. It is high during reset, the sweep and BIST, while
 any stage from W to O holds a descriptor, and while a feedback word, a miss,
@@ -410,7 +424,7 @@ Jacinth-MLS Specification, section 8.
 Figure                      Value      Run
 =========================== ========== ==================================
 Registers                   4,982      signoff-slice-04
-Clock gates                 204        signoff-slice-04
+Clock gates                 236        Counted from the RTL
 SLVT share of cells         4.1%       signoff-slice-04, ``make check-vt``
 =========================== ========== ==================================
 

@@ -185,7 +185,7 @@ TAP flops (DFFASRHQNx1)   54                  tck        Cleared by ``trst_n``, 
 ``u_ahb.u_open_sync``     2                   clk_fabric Unknown
 ``u_bist_sync``           2                   clk_core   0 from the second edge, since the run bit is 0
 ``u_tap.u_done_sync``     2                   tck        Unknown, since ``tck`` does not run
-Clock gates (ICGx1)       204 a slice, 84 top clk_core   Enabled in shift, functional enable in capture
+Clock gates (ICGx1)       236 a slice, 84 top clk_core   Enabled in shift, functional enable in capture
 SRAM macros               12                  clk_core   Not on a chain, no bypass
 Spare flops (DFFHQNx1)    20 a slice, 56 top  clk_core   D tied low, output open; hold 0 after one edge
 ========================= =================== ========== ==================================================

@@ -410,4 +410,4 @@ Reset            Clock          Output low from                      Output high
 In ``test_mode`` the output follows the reset pin directly, so that the
 reset is controllable during scan. The synchronizer stages (``sync_stage1``
 and ``sync_stage2``) carry no reset and are not scanned. Every other
-flip-flop that is scanned uses a synchronous reset.
+flip-flop that is scanned has a synchronous reset or none.

@@ -166,10 +166,11 @@ withdrawn.
 5.2 Buffers
 -----------
 
-A queue entry holds the decision without its kind, which is reduced to the
-duplicate bit (111 bits). A drop enters no queue. Each queue entry has its
-own clock gate, enabled by the write. The queue's eight-way read multiplexer
-feeds only the look-ahead, so the link choice starts at flops.
+A queue entry holds the decision without its restart bit, which only the
+tracker reads (section 6.4), and with its kind reduced to the duplicate bit
+(111 bits). A drop enters no queue. Each queue entry has its own clock
+gate, enabled by the write. The queue's eight-way read multiplexer feeds
+only the look-ahead, so the link choice starts at flops.
 
 A look-ahead place holds the same 111 bits behind a clock gate of its own,
 and three state bits beside them (valid, first pending and second pending).
