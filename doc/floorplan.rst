@@ -332,8 +332,10 @@ tiles, four trunks and a root at the port.
 ========
 
 ``scripts/check_layout.py`` holds a placed DEF and the flow's settings to
-this plan: the outline's utilization (53 to 55%) and the placed
-utilization (at most 62%), the aspect of the top (1.4 to 1.6), every macro's
+this plan: the slice outline's utilization from the netlist (53 to 60%,
+the bound at which ``flow/common/outline.py`` stops) and the placed
+utilization (at most 64%, the bound derived in Jacinth-MLS Own Checks,
+section 8), the aspect of the top (1.4 to 1.6), every macro's
 orientation, fixed status and place (west third and south edge in the
 slice), no cell over a macro, every cell within 30 um of a tap in its row,
 each pin on its edge, the routing layer setting and the layers of pins and

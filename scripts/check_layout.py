@@ -35,8 +35,11 @@ PLAN = {
         "south_flush": r"^fakeram",
         "signal_top": "M6",
         "supply_top": "M6",
-        "utilization": (0.53, 0.55),
-        "placed_utilization_max": 0.62,
+        # The kept outline takes each netlist at the utilization it gives,
+        # up to the 60% at which the outline writer stops. The routed
+        # bound is the 64% of the own utilization check.
+        "utilization": (0.53, 0.60),
+        "placed_utilization_max": 0.64,
     },
     "jacinth_mls": {
         "edges": [
