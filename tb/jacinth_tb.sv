@@ -15,6 +15,7 @@ module jacinth_tb;
   real core_period_ns   = 1.111;
   real fabric_period_ns = 2.222;
   real tck_period_ns    = 40.0;
+  real fabric_start_ns  = 0.913;
 
   logic clk_core   = 1'b0;
   logic clk_fabric = 1'b0;
@@ -33,7 +34,7 @@ module jacinth_tb;
   end
 
   initial begin
-    #(0.913);
+    #(fabric_start_ns);
     forever begin
       clk_fabric = 1'b1;
       #(fabric_period_ns / 2.0);
@@ -93,8 +94,14 @@ module jacinth_tb;
   logic          tdi = 1'b0;
   wire           tdo;
 
-  // One slave on the bus, so its own ready closes the loop.
-  assign ahb_hready = ahb_hreadyout;
+  // Bus with other slaves. hready is this slave's hreadyout only while the
+  // bus's data phase belongs to it, and high otherwise, so the slave sees
+  // address phases while it is itself in reset. The master keeps the record
+  // of the data phase's owner as its own register, which no fabric reset
+  // clears, and updates it with its other drives (ahb_data_owned).
+  bit ahb_data_owned = 1'b0;
+
+  assign ahb_hready = ahb_data_owned ? ahb_hreadyout : 1'b1;
 
   initial begin
     for (int i = 0; i < 4; i++) begin
@@ -705,9 +712,10 @@ module jacinth_tb;
     do begin
       @(posedge clk_fabric);
       result.cycles++;
-    end while (ahb_hreadyout !== 1'b1);
+    end while (ahb_hready !== 1'b1);
     result.addr_edge = edge_before(result.start_time);
     result.data_time = $realtime;
+    ahb_data_owned <= 1'b1;
     ahb_hsel <= 1'b0;
     ahb_htrans <= 2'b00;
     ahb_hwdata <= wdata;
@@ -722,7 +730,8 @@ module jacinth_tb;
       end
       else if (ahb_hresp !== 1'b0 && ahb_hreadyout !== 1'b1)
         fail($sformatf("hresp unknown during the wait states of 0x%04h", addr));
-    end while (ahb_hreadyout !== 1'b1);
+    end while (ahb_hready !== 1'b1);
+    ahb_data_owned <= 1'b0;
     result.done_time = $realtime;
     result.done_edge = edge_after(result.done_time);
     result.error = (ahb_hresp === 1'b1);
@@ -817,7 +826,7 @@ module jacinth_tb;
     ahb_hwrite = requests[0].write;
     ahb_hsize = requests[0].size[2:0];
     while (data_index >= 0 || address_index < requests.size()) begin
-      ready = ahb_hreadyout;
+      ready = ahb_data_owned ? ahb_hreadyout : 1'b1;
       response = ahb_hresp;
       read_data = ahb_hrdata;
       @(posedge clk_fabric);
@@ -860,7 +869,10 @@ module jacinth_tb;
         data_index = address_index;
         address_index++;
       end
+      // The record changes in this process, so ready is formed from it here
+      // rather than read from the bus wire, which follows a delta later.
       @(negedge clk_fabric);
+      ahb_data_owned = (data_index >= 0);
       if (data_index >= 0)
         ahb_hwdata = requests[data_index].wdata;
       if (address_index < requests.size()) begin
@@ -1118,20 +1130,52 @@ module jacinth_tb;
     rst_fabric_n = 1'b1;
   endtask
 
-  // hreadyout stays low from the synchronizer's second edge after the reset
-  // falls until the reset ends.
-  int fabric_low_edges = 0;
-  bit fabric_seen_low = 0;
+  // The slave is in reset from the third fabric edge that samples the reset
+  // low to the second that samples it high again, and holds hreadyout low
+  // with hresp at OKAY for all of it. In test_mode the synchronizer is
+  // bypassed and the slave leaves reset with the pin, so the two edges
+  // after the rise are checked only outside it. hresp is checked from the
+  // second reset on, because the slave's registers hold X until the first
+  // one reaches them.
+  int   fabric_low_edges = 0;
+  int   fabric_high_edges = 0;
+  bit   fabric_seen_low = 0;
+  bit   fabric_released = 0;
+  logic hreadyout_before = 1'b0;
+  logic hresp_before = 1'b0;
+
+  // The slave's outputs as the next rising edge samples them
+  always @(negedge clk_fabric) begin
+    hreadyout_before = ahb_hreadyout;
+    hresp_before = ahb_hresp;
+  end
 
   always @(posedge clk_fabric) begin
+    bit held;
+    held = 0;
     if (rst_fabric_n === 1'b0) begin
       fabric_low_edges++;
+      fabric_high_edges = 0;
       if (fabric_low_edges >= 3 && ahb_hreadyout !== 1'b0 && fabric_seen_low)
         fail($sformatf("ahb_hreadyout high at %0t during the fabric reset", $realtime));
+      held = fabric_low_edges >= 3;
       fabric_seen_low = 1;
     end
-    else
-      fabric_low_edges = 0;
+    else begin
+      fabric_high_edges++;
+      if (fabric_low_edges >= 3 && fabric_high_edges <= 2 && !test_mode) begin
+        held = 1;
+        if (hreadyout_before !== 1'b0)
+          fail($sformatf("ahb_hreadyout high at %0t, %0d fabric edges after the fabric reset rose", $realtime,
+                         fabric_high_edges));
+      end
+      if (fabric_high_edges >= 2)
+        fabric_low_edges = 0;
+    end
+    if (held && fabric_released && hresp_before !== 1'b0)
+      fail($sformatf("ahb_hresp not OKAY at %0t while the fabric reset holds ahb_hreadyout low", $realtime));
+    if (rst_fabric_n === 1'b1 && fabric_high_edges >= 2)
+      fabric_released = 1;
   end
 
   // ============================================================================

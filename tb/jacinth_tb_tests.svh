@@ -278,8 +278,9 @@
     wait_ports_open();
   endtask
 
-  // The slave sees the reset from the second fabric edge after it falls, so
-  // a data phase that ends earlier may still complete normally.
+  // The slave enters reset at the third fabric edge that samples the reset
+  // low. A data phase that ends before then completes normally, and one
+  // still under way is refused with ERROR once the slave leaves reset.
   task automatic reset_fabric_mid_access(input int cycles, input int delay, input string what);
     reset_fabric_mid_read(cycles, delay, ADDR_ID, ID_VALUE, what);
   endtask
@@ -301,18 +302,21 @@
         #(0.4);
         rise_time = $realtime;
         rst_fabric_n = 1'b1;
+        @(posedge clk_fabric);
       end
     join
-    if (result.error)
-      fail($sformatf("%s: access across the fabric reset got ERROR", what));
-    else if (result.rdata != value && result.rdata != 0)
-      fail($sformatf("%s: access across the fabric reset read 0x%08h", what, result.rdata));
-    else if (result.data_time < rise_time && result.done_time > fall_time + 2.5 * fabric_period_ns && result.rdata != 0)
-      fail($sformatf("%s: data phase spanned the fabric reset and read 0x%08h, not 0", what, result.rdata));
-    else if (result.done_time < fall_time + 1.5 * fabric_period_ns && result.rdata != value)
-      fail($sformatf("%s: access ended before the fabric reset and read 0x%08h", what, result.rdata));
+    if (result.done_time > fall_time + 2.5 * fabric_period_ns) begin
+      if (!result.error)
+        fail($sformatf("%s: data phase cut by the fabric reset ended OKAY with 0x%08h, expected ERROR", what,
+                       result.rdata));
+    end
+    else if (result.error)
+      fail($sformatf("%s: access ended before the fabric reset reached the slave and got ERROR", what));
+    else if (result.rdata != value)
+      fail($sformatf("%s: access ended before the fabric reset reached the slave and read 0x%08h", what, result.rdata));
 
-    // Access in the first cycle after the reset ends
+    // Access as soon as the slave is out of reset, with its address phase
+    // at the third edge after the rise at the earliest
     expect_read(addr, 32'hFFFF_FFFF, value);
   endtask
 
