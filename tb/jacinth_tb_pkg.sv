@@ -286,6 +286,7 @@ package jacinth_tb_pkg;
     logic [3:0][19:0] backlog_seen;
     logic [3:0]       eligible;
     bit               predicted_known;
+    bit               restart;
   } desc_rec_t;
 
   typedef struct {
@@ -334,10 +335,13 @@ package jacinth_tb_pkg;
     int          sample;
   } cost_rec_t;
 
+  // A cancel owed to a link, optional where the order of a tracker restart
+  // and a queued acknowledgment decides whether it is sent
   typedef struct {
     int          flow;
     int          seq;
     int          edge_n;
+    bit          optional;
   } cancel_rec_t;
 
   // Acknowledgment in a tracker bank, with the cancel that it queues
@@ -349,6 +353,30 @@ package jacinth_tb_pkg;
     bit          cancel;
     int          load_edge;
   } ack_rec_t;
+
+  // Tracker word of one flow. Bits in maybe may be set or clear, because
+  // the tracker may have handled an acknowledgment before or after a
+  // restart of the word.
+  typedef struct {
+    int          base;
+    logic [63:0] map;
+    logic [63:0] maybe;
+  } track_word_t;
+
+  // Tracked acknowledgment of one flow with the word it met, kept until
+  // the tracker has certainly handled it. The outcome is 0 without a
+  // cancel, 1 with one and 2 with an optional one.
+  typedef struct {
+    int          slice;
+    int          seq;
+    int          partner;
+    int          edge_n;
+    int          handled_by;
+    int          epoch;
+    track_word_t met;
+    int          outcome;
+    bit          late;
+  } track_ack_t;
 
   // Cancel written into its link's cancel queue
   typedef struct {
@@ -434,6 +462,7 @@ package jacinth_tb_pkg;
     rec.backlog_seen = '0;
     rec.eligible = '0;
     rec.predicted_known = 0;
+    rec.restart = 0;
     descs.push_back(rec);
     if (trace_on)
       $display("TRACE %0d D %0d %h", edge_n, slice, data);
@@ -636,8 +665,12 @@ package jacinth_tb_pkg;
   cost_rec_t   model_cost_pending [FLOWS][$];
   int          model_policy [FLOWS];
   int          model_init_cost;
-  int          model_base [FLOWS];
-  logic [63:0] model_map [FLOWS];
+  track_word_t model_word [FLOWS];
+  bit          model_marked [FLOWS];
+  bit          model_unknown [FLOWS];
+  track_ack_t  track_acks [FLOWS][$];
+  int          track_restarts [FLOWS];
+  int          restart_holds [$];
   cancel_rec_t model_expected [4][4][$];
   int          model_buffer [4][$];
   int          model_last [4];
@@ -660,6 +693,7 @@ package jacinth_tb_pkg;
   int          result_cancels_loaded = 0;
   int          result_cancel_margin = 0;
   int          count_edges [4][$];
+  int          count_maybe [4][$];
   int          count_clear_start [4];
   int          count_clear_end [4];
 
@@ -676,8 +710,12 @@ package jacinth_tb_pkg;
         model_cost[g][l] = cost;
       model_cost_pending[g].delete();
       model_policy[g] = POLICY_RESET;
-      model_base[g] = 0;
-      model_map[g] = '0;
+      model_word[g].base = 0;
+      model_word[g].map = '0;
+      model_word[g].maybe = '0;
+      model_marked[g] = 0;
+      model_unknown[g] = 0;
+      track_acks[g].delete();
     end
     for (int k = 0; k < 4; k++)
       model_window[k].delete();
@@ -727,6 +765,7 @@ package jacinth_tb_pkg;
     end
     for (int c = 0; c < 3; c++) begin
       count_edges[c].delete();
+      count_maybe[c].delete();
       count_clear_start[c] = edge_n;
       count_clear_end[c] = edge_n;
     end
@@ -757,6 +796,9 @@ package jacinth_tb_pkg;
       if (e >= count_clear_start[rec.which] && e <= rec.done_edge)
         high++;
     end
+    foreach (count_maybe[rec.which][i])
+      if (count_maybe[rec.which][i] >= count_clear_start[rec.which] && count_maybe[rec.which][i] <= rec.done_edge)
+        high++;
     result_checked++;
     if (rec.value < low || rec.value > high)
       fail($sformatf("%s read %0d at edge %0d, expected %0d to %0d", name, rec.value, rec.done_edge, low, high));
@@ -774,48 +816,334 @@ package jacinth_tb_pkg;
   endfunction
 
   // ---------------------------------------------------------------- duplicate tracking
+  // Latest edge at which a decision that entered the top at d + 9 has
+  // restarted its flow's word
+  localparam int ENTER_LAG       = 9;
+  localparam int RESTART_SLACK   = 2;
+
+  int result_track_restarts = 0;
+  int result_track_open = 0;
+  int result_track_unknown = 0;
+
+  // One tracked acknowledgment against a word: 0 without a cancel, 1 with
+  // one, 2 with a cancel that depends on an open bit
+  function automatic int track_step(inout track_word_t word, input int seq, output bit late);
+    int offset;
+    int shift;
+    late = 0;
+    offset = (seq - word.base) & 4095;
+    if (offset < TRACK_WIDTH) begin
+      if (word.map[offset])
+        return 0;
+      word.map[offset] = 1'b1;
+      if (word.maybe[offset]) begin
+        word.maybe[offset] = 1'b0;
+        return 2;
+      end
+      return 1;
+    end
+    if (offset < 2048) begin
+      shift = offset - (TRACK_WIDTH - 1);
+      word.map = (shift >= 64) ? 64'd0 : (word.map >> shift);
+      word.maybe = (shift >= 64) ? 64'd0 : (word.maybe >> shift);
+      word.map[63:TRACK_WIDTH] = '0;
+      word.maybe[63:TRACK_WIDTH] = '0;
+      word.base = (seq - (TRACK_WIDTH - 1)) & 4095;
+      word.map[TRACK_WIDTH - 1] = 1'b1;
+      return 1;
+    end
+    late = 1;
+    return 1;
+  endfunction
+
   function automatic void track_feedback(fb_rec_t rec);
     int g;
     int seq;
     int partner;
-    int offset;
-    int shift;
+    int outcome;
+    bit late;
     cancel_rec_t cancel;
     ack_rec_t ack;
+    track_ack_t step;
     if (!(rec.data[24] && rec.data[25]))
       return;
     g = rec.slice * 256 + int'(rec.data[7:0]);
     seq = int'(rec.data[23:12]);
     partner = int'(rec.data[11:10]);
-    offset = (seq - model_base[g]) & 4095;
-    cancel.flow = g;
-    cancel.seq = seq;
-    cancel.edge_n = rec.edge_n;
+    step.slice = rec.slice;
+    step.seq = seq;
+    step.partner = partner;
+    step.edge_n = rec.edge_n;
+    step.handled_by = -1;
+    step.epoch = track_restarts[g];
+    step.met = model_word[g];
+    if (model_unknown[g]) begin
+      outcome = 2;
+      late = 0;
+      count_maybe[COUNT_LATE].push_back(rec.edge_n);
+    end
+    else
+      outcome = track_step(model_word[g], seq, late);
+    if (late)
+      count_event(COUNT_LATE, rec.edge_n);
+    if (outcome != 0) begin
+      cancel.flow = g;
+      cancel.seq = seq;
+      cancel.edge_n = rec.edge_n;
+      cancel.optional = (outcome == 2);
+      model_expected[rec.slice][partner].push_back(cancel);
+    end
     ack.flow = g;
     ack.seq = seq;
     ack.link = partner;
     ack.edge_n = rec.edge_n;
-    ack.cancel = 0;
+    ack.cancel = (outcome == 1);
     ack.load_edge = -1;
-    if (offset < TRACK_WIDTH) begin
-      if (model_map[g][offset]) begin
-        model_acks[rec.slice].push_back(ack);
-        return;
-      end
-      model_map[g][offset] = 1'b1;
-    end
-    else if (offset < 2048) begin
-      shift = offset - (TRACK_WIDTH - 1);
-      model_map[g] = (shift >= 64) ? 64'd0 : (model_map[g] >> shift);
-      model_map[g][63:TRACK_WIDTH] = '0;
-      model_base[g] = (seq - (TRACK_WIDTH - 1)) & 4095;
-      model_map[g][TRACK_WIDTH - 1] = 1'b1;
-    end
-    else
-      count_event(COUNT_LATE, rec.edge_n);
-    model_expected[rec.slice][partner].push_back(cancel);
-    ack.cancel = 1;
     model_acks[rec.slice].push_back(ack);
+    step.outcome = outcome;
+    step.late = late;
+    while (track_acks[g].size() > 0 && track_acks[g][0].handled_by >= 0 && track_acks[g][0].handled_by < rec.edge_n - 2)
+      void'(track_acks[g].pop_front());
+    track_acks[g].push_back(step);
+  endfunction
+
+  // The tracker has handled an acknowledgment by the given edge
+  function automatic void track_handled(ack_rec_t ack, int edge_n);
+    foreach (track_acks[ack.flow][i])
+      if (track_acks[ack.flow][i].edge_n == ack.edge_n && track_acks[ack.flow][i].seq == ack.seq
+          && track_acks[ack.flow][i].handled_by < 0) begin
+        track_acks[ack.flow][i].handled_by = edge_n;
+        break;
+      end
+  endfunction
+
+  // A cancel that was owed becomes optional
+  function automatic void cancel_now_optional(int g, track_ack_t step);
+    foreach (model_expected[step.slice][step.partner][i])
+      if (model_expected[step.slice][step.partner][i].flow == g && model_expected[step.slice][step.partner][i].seq == step.seq
+          && model_expected[step.slice][step.partner][i].edge_n == step.edge_n) begin
+        model_expected[step.slice][step.partner][i].optional = 1;
+        break;
+      end
+    foreach (model_acks[step.slice][i])
+      if (model_acks[step.slice][i].flow == g && model_acks[step.slice][i].seq == step.seq
+          && model_acks[step.slice][i].edge_n == step.edge_n) begin
+        model_acks[step.slice][i].cancel = 0;
+        break;
+      end
+    foreach (model_entering[step.partner][i])
+      if (model_entering[step.partner][i].flow == g && model_entering[step.partner][i].seq == step.seq) begin
+        model_entering[step.partner].delete(i);
+        break;
+      end
+    foreach (model_queued[step.partner][i])
+      if (model_queued[step.partner][i].flow == g && model_queued[step.partner][i].seq == step.seq) begin
+        model_queued[step.partner].delete(i);
+        break;
+      end
+  endfunction
+
+  // An optional cancel in acknowledgment order among those owed
+  function automatic void cancel_add_optional(int g, track_ack_t step);
+    cancel_rec_t cancel;
+    int position;
+    cancel.flow = g;
+    cancel.seq = step.seq;
+    cancel.edge_n = step.edge_n;
+    cancel.optional = 1;
+    position = model_expected[step.slice][step.partner].size();
+    for (int i = model_expected[step.slice][step.partner].size() - 1; i >= 0; i--)
+      if (model_expected[step.slice][step.partner][i].edge_n > step.edge_n)
+        position = i;
+    model_expected[step.slice][step.partner].insert(position, cancel);
+  endfunction
+
+  // A late acknowledgment that was certain becomes optional
+  function automatic void late_now_optional(int edge_n);
+    for (int i = count_edges[COUNT_LATE].size() - 1; i >= 0; i--)
+      if (count_edges[COUNT_LATE][i] == edge_n) begin
+        count_edges[COUNT_LATE].delete(i);
+        break;
+      end
+    count_maybe[COUNT_LATE].push_back(edge_n);
+  endfunction
+
+  // Every place of the restart among the acknowledgments that the tracker
+  // may not yet have handled. The word keeps the bits that all orders
+  // give, the outcomes that some orders give become optional, and a base
+  // that the orders do not agree on leaves the word unknown until its
+  // next restart.
+  function automatic void track_orders(int g, track_word_t fresh, int e);
+    int m;
+    bit all_cancel [$];
+    bit any_cancel [$];
+    bit all_late [$];
+    bit any_late [$];
+    track_word_t merged;
+    logic [63:0] certain;
+    logic [63:0] possible;
+    bit agreed;
+    m = track_acks[g].size();
+    for (int i = 0; i < m; i++) begin
+      all_cancel.push_back(1);
+      any_cancel.push_back(0);
+      all_late.push_back(1);
+      any_late.push_back(0);
+    end
+    agreed = 1;
+    certain = '1;
+    possible = '0;
+    for (int j = 0; j <= m; j++) begin
+      track_word_t word;
+      word = track_acks[g][0].met;
+      for (int i = 0; i < m; i++) begin
+        int outcome;
+        bit late;
+        if (i == j)
+          word = fresh;
+        outcome = track_step(word, track_acks[g][i].seq, late);
+        all_cancel[i] = all_cancel[i] && outcome == 1;
+        any_cancel[i] = any_cancel[i] || outcome != 0;
+        all_late[i] = all_late[i] && late;
+        any_late[i] = any_late[i] || late;
+      end
+      if (j == m)
+        word = fresh;
+      if (j == 0)
+        merged = word;
+      else if (word.base != merged.base)
+        agreed = 0;
+      certain = certain & word.map & ~word.maybe;
+      possible = possible | word.map | word.maybe;
+    end
+
+    for (int i = 0; i < m; i++) begin
+      int outcome;
+      outcome = all_cancel[i] ? 1 : any_cancel[i] ? 2 : 0;
+      if (track_acks[g][i].outcome == 1 && outcome == 2)
+        cancel_now_optional(g, track_acks[g][i]);
+      if (track_acks[g][i].outcome == 0 && outcome == 2)
+        cancel_add_optional(g, track_acks[g][i]);
+      if (track_acks[g][i].late && !all_late[i])
+        late_now_optional(track_acks[g][i].edge_n);
+      if (!track_acks[g][i].late && any_late[i])
+        count_maybe[COUNT_LATE].push_back(track_acks[g][i].edge_n);
+      track_acks[g][i].outcome = outcome;
+      track_acks[g][i].late = all_late[i];
+    end
+
+    if (agreed) begin
+      model_word[g].base = merged.base;
+      model_word[g].map = certain;
+      model_word[g].maybe = possible & ~certain;
+    end
+    else begin
+      model_unknown[g] = 1;
+      result_track_unknown++;
+      $display("scoreboard: tracker word of slice %0d flow %0d restarted by edge %0d with acknowledgments ahead of the restart still queued, not followed until its next restart",
+               g >> 8, g & 255, e);
+    end
+  endfunction
+
+  // A duplicate of an unmarked flow restarts its word between the edge at
+  // which its decision enters the top and two edges later. Acknowledgments
+  // that the tracker may not have handled by the first of those edges may
+  // come on either side of the restart.
+  function automatic void track_restart(int g, int seq, int earliest, int e);
+    track_word_t fresh;
+    bit mixed;
+    fresh.base = (seq - (TRACK_WIDTH - 1)) & 4095;
+    fresh.map = '0;
+    fresh.maybe = '0;
+    while (track_acks[g].size() > 0 && track_acks[g][0].handled_by >= 0 && track_acks[g][0].handled_by < earliest)
+      void'(track_acks[g].pop_front());
+    mixed = model_unknown[g];
+    foreach (track_acks[g][i])
+      if (track_acks[g][i].epoch != track_restarts[g])
+        mixed = 1;
+    result_track_restarts++;
+    if (track_acks[g].size() > 0)
+      result_track_open++;
+    if (track_acks[g].size() == 0) begin
+      model_word[g] = fresh;
+      model_unknown[g] = 0;
+    end
+    else if (!mixed)
+      track_orders(g, fresh, e);
+    else begin
+      foreach (track_acks[g][i]) begin
+        if (track_acks[g][i].outcome == 1)
+          cancel_now_optional(g, track_acks[g][i]);
+        if (track_acks[g][i].outcome == 0)
+          cancel_add_optional(g, track_acks[g][i]);
+        if (track_acks[g][i].late)
+          late_now_optional(track_acks[g][i].edge_n);
+        else
+          count_maybe[COUNT_LATE].push_back(track_acks[g][i].edge_n);
+        track_acks[g][i].outcome = 2;
+        track_acks[g][i].late = 0;
+      end
+      if (!model_unknown[g]) begin
+        result_track_unknown++;
+        $display("scoreboard: tracker word of slice %0d flow %0d restarted by edge %0d while acknowledgments of an earlier restart could still be queued, not followed until its next restart",
+                 g >> 8, g & 255, e);
+      end
+      model_unknown[g] = 1;
+    end
+    track_restarts[g]++;
+  endfunction
+
+  // Each slice marks a flow with a duplicate decision and unmarks it with a
+  // single one. Drops leave the mark as it is. A duplicate of an unmarked
+  // flow holds its bank's turn at the cancel queues at d + 9 and d + 10.
+  function automatic void track_mark(int index);
+    int g;
+    if (descs[index].fate != FATE_SENT)
+      return;
+    g = descs[index].slice * 256 + desc_flow(descs[index].data);
+    if (descs[index].kind == OUT_SINGLE)
+      model_marked[g] = 0;
+    else if (descs[index].kind == OUT_DUP) begin
+      if (!model_marked[g]) begin
+        descs[index].restart = 1;
+        restart_holds.push_back(descs[index].edge_n + ENTER_LAG);
+      end
+      model_marked[g] = 1;
+    end
+  endfunction
+
+  // Two edges for each restart whose hold lies between from and to, where
+  // to grows by the edges that the restarts themselves add
+  function automatic int restart_slack(int from, int to);
+    int slack;
+    int count;
+    slack = 0;
+    forever begin
+      count = 0;
+      foreach (restart_holds[i])
+        if (restart_holds[i] + 1 >= from && restart_holds[i] <= to + slack)
+          count++;
+      if (2 * count == slack)
+        return slack;
+      slack = 2 * count;
+    end
+  endfunction
+
+  // Cancels still owed to a link, optional ones aside
+  function automatic int cancels_owed(int k, int l, output cancel_rec_t oldest);
+    int owed;
+    owed = 0;
+    oldest.flow = -1;
+    oldest.seq = -1;
+    oldest.edge_n = -1;
+    oldest.optional = 0;
+    foreach (model_expected[k][l][i])
+      if (!model_expected[k][l][i].optional) begin
+        if (owed == 0)
+          oldest = model_expected[k][l][i];
+        owed++;
+      end
+    return owed;
   endfunction
 
   // ---------------------------------------------------------------- candidate outcomes
@@ -1159,14 +1487,18 @@ package jacinth_tb_pkg;
   // counts every cancel whose acknowledgment came before this edge and that
   // no load has taken yet.
   function automatic void cancels_enter(int e);
+    while (restart_holds.size() > 0 && restart_holds[0] < e - 256)
+      void'(restart_holds.pop_front());
     for (int k = 0; k < 4; k++)
       while (model_acks[k].size() > 0) begin
         ack_rec_t ack;
         int others;
+        int slack;
         ack = model_acks[k][0];
         if (ack.cancel && ack.load_edge >= 0) begin
           void'(model_acks[k].pop_front());
           model_ack_next[k] = ack.load_edge - CANCEL_PIPE - 1 + ACK_SPACING;
+          track_handled(ack, ack.load_edge);
           continue;
         end
         if (e < ack.edge_n + ISSUE_LAG || e < model_ack_next[k])
@@ -1178,15 +1510,20 @@ package jacinth_tb_pkg;
               others++;
         if (others >= CANCEL_DEPTH)
           break;
+        // A restart that reaches the top holds the turn of its bank for
+        // two edges, and any bank may have the turn at this link.
+        slack = restart_slack(ack.edge_n + ISSUE_LAG + 1, e + CANCEL_SLACK);
         if (ack.cancel) begin
           cancel_rec_t cancel;
           cancel.flow = ack.flow;
           cancel.seq = ack.seq;
-          cancel.edge_n = e + CANCEL_SLACK + CANCEL_PIPE;
+          cancel.edge_n = e + CANCEL_SLACK + slack + CANCEL_PIPE;
+          cancel.optional = 0;
           model_entering[ack.link].push_back(cancel);
         end
         void'(model_acks[k].pop_front());
-        model_ack_next[k] = e + CANCEL_SLACK + ACK_SPACING;
+        model_ack_next[k] = e + CANCEL_SLACK + slack + ACK_SPACING;
+        track_handled(ack, e + CANCEL_SLACK + slack);
       end
 
     // Cancels known to be queued from this edge on
@@ -1441,6 +1778,9 @@ package jacinth_tb_pkg;
       slice = g >> 8;
       if (model_link_turn[l] == 0 && !stop_prev[l] && asked[l])
         fail($sformatf("cancel loaded on link %0d at edge %0d while copies held the turn", l, e));
+      while (model_expected[slice][l].size() > 0 && model_expected[slice][l][0].optional
+             && (model_expected[slice][l][0].flow != g || model_expected[slice][l][0].seq != seq))
+        void'(model_expected[slice][l].pop_front());
       if (model_expected[slice][l].size() == 0)
         fail($sformatf("unexpected cancel for flow %0d seq %0d on link %0d at edge %0d", g, seq, l, e));
       else if (model_expected[slice][l][0].flow != g || model_expected[slice][l][0].seq != seq)
@@ -1452,8 +1792,7 @@ package jacinth_tb_pkg;
         void'(model_expected[slice][l].pop_front());
       if (ENTRY_PROBE)
         cancel_leaves(slice, g, seq, l, e);
-      else
-        cancel_taken(slice, g, seq, l, e);
+      cancel_taken(slice, g, seq, l, e);
       for (int i = 0; i < lookahead[slice]; i++) begin
         int index;
         index = model_buffer[slice][i];
@@ -1532,10 +1871,12 @@ package jacinth_tb_pkg;
         entry_pointer++;
       end
     end
-    else begin
+    else
       cancel_wait(e, free, cancel_at);
-      cancels_enter(e);
-    end
+
+    // The entry build does not read the estimated entries, but keeps the
+    // bank's list for the tracker's restarts
+    cancels_enter(e);
 
     // Latency of entries that the rules load at once on all their links
     for (int k = 0; k < 4; k++)
@@ -1716,6 +2057,7 @@ package jacinth_tb_pkg;
     int count_pointer;
     int sweep_pointer;
     int reset_pointer;
+    int restart_pointer;
     int last_edge;
     int inflight_flow;
     int inflight_value;
@@ -1736,6 +2078,7 @@ package jacinth_tb_pkg;
     count_pointer = 0;
     sweep_pointer = 0;
     reset_pointer = 0;
+    restart_pointer = 0;
     inflight_flow = -1;
     inflight_value = 0;
     for (int w = 0; w < WINDOWS; w++) begin
@@ -1766,9 +2109,14 @@ package jacinth_tb_pkg;
         for (int k = 0; k < 4; k++) begin
           if (model_buffer[k].size() != 0)
             fail($sformatf("slice %0d still holds decisions when the ports reopen at edge %0d", k, e));
-          for (int l = 0; l < 4; l++)
-            if (model_expected[k][l].size() != 0)
+          for (int l = 0; l < 4; l++) begin
+            cancel_rec_t oldest;
+            if (cancels_owed(k, l, oldest) != 0)
               fail($sformatf("cancels of slice %0d still owed to link %0d when the ports reopen at edge %0d", k, l, e));
+            for (int i = model_expected[k][l].size() - 1; i >= 0; i--)
+              if (model_expected[k][l][i].optional)
+                model_expected[k][l].delete(i);
+          end
         end
         model_sweep_macros(model_init_cost);
         sweep_pointer++;
@@ -1835,6 +2183,7 @@ package jacinth_tb_pkg;
       // Descriptors of this edge
       while (desc_pointer < descs.size() && descs[desc_pointer].edge_n == e) begin
         check_decision(desc_pointer, inflight_flow, inflight_value);
+        track_mark(desc_pointer);
         if (descs[desc_pointer].fate == FATE_SENT
             || (descs[desc_pointer].fate == FATE_LOST && descs[desc_pointer].link_a >= 0)) begin
           int k;
@@ -1856,6 +2205,15 @@ package jacinth_tb_pkg;
           if (e >= window_starts[w] && e < window_ends[w])
             result_accepted[w][descs[desc_pointer].slice]++;
         desc_pointer++;
+      end
+
+      // Words restarted by the latest edge that the restart allows, ahead
+      // of the acknowledgments of this edge, which come after it
+      while (restart_pointer < desc_pointer && descs[restart_pointer].edge_n + ENTER_LAG + RESTART_SLACK <= e) begin
+        if (descs[restart_pointer].restart && descs[restart_pointer].edge_n >= model_epoch)
+          track_restart(descs[restart_pointer].slice * 256 + desc_flow(descs[restart_pointer].data),
+                        desc_seq(descs[restart_pointer].data), descs[restart_pointer].edge_n + ENTER_LAG, e);
+        restart_pointer++;
       end
 
       // Feedback of this edge
@@ -1903,11 +2261,14 @@ package jacinth_tb_pkg;
     for (int l = 0; l < 4; l++)
       cancels_not_loaded(l, last_edge, "the end of the run");
     for (int k = 0; k < 4; k++)
-      for (int l = 0; l < 4; l++)
-        if (model_expected[k][l].size() != 0)
+      for (int l = 0; l < 4; l++) begin
+        cancel_rec_t oldest;
+        int owed;
+        owed = cancels_owed(k, l, oldest);
+        if (owed != 0)
           fail($sformatf("%0d cancels of slice %0d never reached link %0d, first flow %0d seq %0d after edge %0d",
-                         model_expected[k][l].size(), k, l, model_expected[k][l][0].flow,
-                         model_expected[k][l][0].seq, model_expected[k][l][0].edge_n));
+                         owed, k, l, oldest.flow, oldest.seq, oldest.edge_n));
+      end
 
     // Reset windows
     foreach (resets[r]) begin

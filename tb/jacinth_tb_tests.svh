@@ -2610,6 +2610,8 @@
         fail($sformatf("backlog of link %0d is %0d ns at the end, expected 0", l, result_backlog[l]));
     $display("scoreboard: %0d copies withdrawn, %0d with more than one possible airtime, up to %0d backlogs, %0d cancel waits",
              result_withdrawn, result_ambiguous, result_alternatives, result_cancel_waits);
+    $display("scoreboard: %0d tracker restarts, %0d with acknowledgments that may come on either side, %0d words not followed",
+             result_track_restarts, result_track_open, result_track_unknown);
     if (ENTRY_PROBE)
       $display("scoreboard: %0d cancels entered their queues, longest wait %0d free edges against a bound of %0d, least margin %0d",
                result_cancels_entered, result_cancel_longest, result_cancel_longest_bound, result_cancel_margin);
