@@ -16,6 +16,8 @@
       return 900000;
     if (list == "tap_bist,bist_faults")
       return 1100000;
+    if (list == "tap_bist,bist_faults,bist_abort_march,bist_abort_drain")
+      return 1300000;
     return 400000;
   endfunction
 
@@ -2432,6 +2434,489 @@
   endtask
 
   // ============================================================================
+  // AHB-Lite around a fabric reset
+  // ============================================================================
+
+  // Each task call is inlined by Verilator and each loop of constant length
+  // unrolled, which made the bench's build twice as long. The tests below
+  // therefore make each access from one place, in loops whose length is a
+  // variable.
+
+  // Nearest clk_fabric edge to a time, the first edge being 0
+  function automatic int fabric_edge(realtime t);
+    return int'($floor((t - fabric_start_ns) / fabric_period_ns + 0.5));
+  endfunction
+
+  // The slave owes ERROR to an access whose data phase is still under way
+  // at the third edge that samples the reset low, or whose address phase
+  // lies between that edge and the second that samples it high again. The
+  // ERROR must end by the fourth edge after that second edge. Any other
+  // access is performed, unless a core reset may refuse it too.
+  function automatic bit reset_refused(realtime fall_time, realtime rise_time, ahb_result_t result, bit write,
+                                       int value, bit error_allowed, string what);
+    int low_third;
+    int high_second;
+    int address_edge;
+    int done_edge;
+    bit refused;
+    low_third = fabric_edge(fall_time) + 3;
+    high_second = fabric_edge(rise_time) + 2;
+    address_edge = fabric_edge(result.data_time);
+    done_edge = fabric_edge(result.done_time);
+    refused = (address_edge >= low_third && address_edge <= high_second)
+              || (address_edge < low_third && done_edge >= low_third);
+    if (refused) begin
+      if (!result.error)
+        fail($sformatf("%s: ended OKAY with 0x%08h, expected ERROR (address phase %0d edges after the third low sample, end %0d edges after the slave left reset)",
+                       what, result.rdata, address_edge - low_third, done_edge - high_second));
+      else if (done_edge > high_second + 4)
+        fail($sformatf("%s: ERROR ended %0d fabric edges after the slave left reset", what, done_edge - high_second));
+    end
+    else if (result.error && !error_allowed)
+      fail($sformatf("%s: got ERROR, but the slave was out of reset for the whole access", what));
+    else if (!result.error && !write && result.rdata != value)
+      fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, result.rdata, value));
+    return refused;
+  endfunction
+
+  // One access across an 8-cycle fabric reset. With at_address set, the
+  // reset falls after fabric edge 0, is sampled low at edges 1 to 8 and
+  // high from edge 9, and the access has its address phase at edge point
+  // while the bus idles on another slave. Otherwise the reset falls point
+  // edges into the data phase, and a core reset may fall with it. A
+  // refused write must leave the old or the new word, and a performed one
+  // the new word.
+  task automatic access_across_reset(input bit write, input int addr, input int old_value, input int new_value,
+                                     input bit at_address, input int point, input bit core_too);
+    ahb_result_t result;
+    realtime fall_time;
+    realtime rise_time;
+    bit refused;
+    string what;
+    if (at_address)
+      what = $sformatf("ahb reset phase, %s of 0x%04h with its address phase at edge %0d of the reset",
+                       write ? "write" : "read", addr, point);
+    else
+      what = $sformatf("ahb reset phase, %s of 0x%04h with the %s reset %0d edges into its data phase",
+                       write ? "write" : "read", addr, core_too ? "core and fabric" : "fabric", point);
+    if (addr >= ADDR_POLICY)
+      expect_write(addr, old_value);
+    wait_core(10);
+    fork
+      begin
+        @(posedge clk_fabric);
+        repeat (at_address ? 2 : point + 1)
+          @(posedge clk_fabric);
+        #(0.4);
+        fall_time = $realtime;
+        rst_fabric_n = 1'b0;
+        if (core_too)
+          rst_core_n = 1'b0;
+        repeat (8)
+          @(posedge clk_fabric);
+        #(0.4);
+        rise_time = $realtime;
+        rst_fabric_n = 1'b1;
+        if (core_too)
+          rst_core_n = 1'b1;
+        @(posedge clk_fabric);
+      end
+      begin
+        if (at_address) begin
+          @(posedge clk_fabric);
+          repeat (point)
+            @(posedge clk_fabric);
+          #(0.2);
+        end
+        ahb_transfer(write, addr, 2, new_value, 2, result);
+        ahb_note(write, addr, new_value, result);
+      end
+    join
+    if (at_address && fabric_edge(result.data_time) != fabric_edge(fall_time) + point)
+      fail($sformatf("%s: address phase at edge %0d of the reset instead", what,
+                     fabric_edge(result.data_time) - fabric_edge(fall_time)));
+    refused = reset_refused(fall_time, rise_time, result, write, old_value, core_too, what);
+
+    if (core_too) begin
+      access_until_open(resets[resets.size() - 1].rise_edge, what);
+      wait_ports_open();
+    end
+    else if (write) begin
+      wait_core(40);
+      ahb_read(addr, result);
+      if (result.error)
+        fail($sformatf("%s: read back got ERROR", what));
+      else if (refused && result.rdata != old_value && result.rdata != new_value)
+        fail($sformatf("%s: refused write left 0x%08h, neither 0x%08h nor 0x%08h", what, result.rdata, old_value,
+                       new_value));
+      else if (!refused && result.rdata != new_value)
+        fail($sformatf("%s: performed write left 0x%08h, expected 0x%08h", what, result.rdata, new_value));
+    end
+    else
+      wait_core(40);
+  endtask
+
+  // Case 1 of each trial: an address phase at each edge from the one
+  // before the reset to the fourth after its rise, a write to a word that
+  // holds 0x0000000F and a read of one that holds 0xBEEF0000. Case 2: an
+  // ID read, a read of a word that holds 0x5A5A0000 and a write, with the
+  // reset 0 to 5 edges into the data phase under saturated streams, so
+  // that each policy access waits for a descriptor cycle. Case 3: ID reads
+  // cut by both resets.
+  task automatic test_ahb_reset_phase();
+    int trials;
+    links_default();
+    flows_clear();
+    wait_core(20);
+    trials = 26 + 18 + 6;
+    for (int trial = 0; trial < trials; trial++) begin
+      bit write;
+      int addr;
+      int old_value;
+      int point;
+      if (trial < 26) begin
+        write = (trial % 2 == 0);
+        addr = policy_address(3, write ? 230 : 231);
+        old_value = write ? 32'h0000_000F : 32'hBEEF_0000;
+        point = trial / 2;
+      end
+      else if (trial < 44) begin
+        write = ((trial - 26) % 3 == 2);
+        addr = ((trial - 26) % 3 == 0) ? ADDR_ID : policy_address(2, write ? 223 : 222);
+        old_value = ((trial - 26) % 3 == 0) ? ID_VALUE : write ? 32'h0000_0D0B : 32'h5A5A_0000;
+        point = (trial - 26) / 3;
+      end
+      else begin
+        write = 0;
+        addr = ADDR_ID;
+        old_value = ID_VALUE;
+        point = trial - 44;
+      end
+      if (trial == 26) begin
+        flows_standard(4, 4, 16);
+        mix_drop = 800;
+        mix_dup = 60;
+        traffic_start();
+        wait_core(200);
+      end
+      if (trial == 44)
+        drain(20000);
+      access_across_reset(write, addr, old_value, write ? 32'hC0DE_0000 : 0, trial < 26, point, trial >= 44);
+    end
+    links_wake();
+  endtask
+
+  // ============================================================================
+  // Duplicate tracking across a sequence wrap
+  // ============================================================================
+
+  // Flow 33 of slices 0 to 2 is critical on a pair of links. Its first 52
+  // duplicates are acknowledged by the first link, the partner then goes
+  // down for a gap of singles that the tracker never sees, and after it
+  // the partner comes back up and holds its copies while 20 more
+  // duplicates are acknowledged by the first link. Each of them must cancel
+  // its held copy, and none may count as late. Slice 0's gap of 4,044
+  // takes the flow once round the sequence space, and slices 1 and 2 take
+  // the shortest and longest gaps that leave the flow behind its old base.
+  task automatic test_tracker_wrap();
+    int gap [3] = '{4044, 2048, 4043};
+    int pair [3] = '{32'h3, 32'hC, 32'h3};
+    int partner [3] = '{1, 3, 1};
+    int resume [3];
+    int missing [3];
+    int slices;
+    int first;
+    ahb_result_t result;
+    links_default();
+    flows_clear();
+    ack_rate = 1000;
+    for (int l = 0; l < 4; l++) begin
+      link_capacity[l] = 64;
+      link_service[l] = 1000;
+    end
+    link_fail[1] = 1;
+    link_fail[3] = 1;
+    slices = 3;
+    for (int k = 0; k < slices; k++) begin
+      set_policy(k, 33, 32'h10 | pair[k]);
+      next_seq[256 * k + 33] = 0;
+      missing[k] = 0;
+    end
+    wait_core(20);
+
+    // Duplicates 0 to 51
+    for (int i = 0; i < 52 * slices; i++)
+      script[i % slices].push_back(new_descriptor(i % slices, 33, 100));
+    wait_scripts(2000);
+    drain(20000);
+
+    // The gap, as singles on the first link
+    link_up_setting[1] = 0;
+    link_up_setting[3] = 0;
+    links_wake();
+    for (int k = 0; k < slices; k++)
+      for (int i = 0; i < gap[k]; i++)
+        script[k].push_back(new_descriptor(k, 33, 64));
+    wait_scripts(12000);
+    drain(20000);
+
+    // Twenty duplicates with the partner holding its copies
+    link_up_setting[1] = 1;
+    link_up_setting[3] = 1;
+    link_service[1] = 0;
+    link_service[3] = 0;
+    links_wake();
+    for (int i = 0; i < slices - 1; i++)
+      expect_write(i ? ADDR_CANCEL_COUNT : ADDR_LATE_COUNT, 0);
+    first = loads.size();
+    for (int k = 0; k < slices; k++)
+      resume[k] = next_seq[256 * k + 33];
+    for (int i = 0; i < 20 * slices; i++)
+      script[i % slices].push_back(new_descriptor(i % slices, 33, 100));
+    wait_scripts(2000);
+    wait_core(300);
+
+    for (int i = 0; i < 20 * slices; i++) begin
+      int k;
+      int seq;
+      string words;
+      k = i / 20;
+      seq = (resume[k] + i % 20) & 4095;
+      words = words_for(first, partner[k], 256 * k + 33, seq);
+      if (words != "CX" && words != "X") begin
+        missing[k]++;
+        if (missing[k] <= 3)
+          fail($sformatf("tracker wrap: slice %0d flow 33 seq %0d after a gap of %0d gave %s on out%0d, expected its copy and one cancel",
+                         k, seq, gap[k], (words == "") ? "nothing" : words, partner[k]));
+      end
+    end
+    for (int k = 0; k < slices; k++) begin
+      int held;
+      held = 0;
+      foreach (link_queue[partner[k]][i])
+        if (int'(link_queue[partner[k]][i].word[13:4]) == 256 * k + 33)
+          held++;
+      $display("tracker wrap: slice %0d, gap %0d, duplicates from seq %0d: %0d of 20 without their cancel, link %0d still holds %0d of the copies",
+               k, gap[k], resume[k], missing[k], partner[k], held);
+      if (held != 0)
+        fail($sformatf("tracker wrap: slice %0d after a gap of %0d, link %0d still holds %0d copies whose first copies were acknowledged",
+                       k, gap[k], partner[k], held));
+    end
+    wait_core(64);
+    for (int i = 0; i < slices - 1; i++) begin
+      ahb_read(i ? ADDR_CANCEL_COUNT : ADDR_LATE_COUNT, result);
+      if (result.error || result.rdata != (i ? 20 * slices : 0))
+        fail($sformatf("tracker wrap: %s read %0d after the gaps, expected %0d", i ? "CANCEL_COUNT" : "LATE_COUNT",
+                       result.rdata, i ? 20 * slices : 0));
+    end
+
+    link_service[1] = 1000;
+    link_service[3] = 1000;
+    drain(20000);
+  endtask
+
+  // ============================================================================
+  // BIST aborts
+  // ============================================================================
+
+  // Ports closed by BIST, with a limit in core cycles
+  task automatic wait_ports_closed(input int limit, output int edge_n);
+    int waited;
+    waited = 0;
+    while (!(desc_ready_port === 4'h0 && fb_ready_port === 4'h0) && waited < limit) begin
+      wait_core(1);
+      waited++;
+    end
+    edge_n = edge_count;
+    if (waited >= limit)
+      fail($sformatf("the ports did not close within %0d cycles of the BIST start", limit));
+  endtask
+
+  // Duplicates of six flows of every slice are held in links 0 and 1,
+  // whose reports wait until the ports reopen. Round 0 lets BIST finish,
+  // and rounds 1 to 3 clear the run bit early, midway and late in the
+  // March run. Link 0 then reports its copies acknowledged and link 1
+  // forty edges later, so each duplicate must give exactly one cancel, on
+  // link 1, and none may count as late.
+  task automatic test_bist_abort_march();
+    int flows [$] = '{0, 1, 2, 128, 254, 255};
+    int delay [4] = '{0, 0, 700, 1400};
+    int rounds;
+    int held;
+    rounds = 4;
+    held = 4 * flows.size();
+    tap_go_idle();
+    for (int round = 0; round < rounds; round++) begin
+      int seqs [24];
+      int first;
+      int close_edge;
+      int open_edge;
+      int wrong;
+      logic [28:0] status;
+      ahb_result_t result;
+      string what;
+      what = "bist abort march, completed BIST";
+      links_default();
+      flows_clear();
+      for (int l = 0; l < 4; l++) begin
+        link_capacity[l] = 64;
+        link_service[l] = 1000;
+      end
+      link_feedback_on = 0;
+      first = loads.size();
+      for (int i = 0; i < held; i++) begin
+        set_policy(i % 4, flows[i / 4], 32'h13);
+        seqs[i] = next_seq[256 * (i % 4) + flows[i / 4]];
+        script[i % 4].push_back(new_descriptor(i % 4, flows[i / 4], 100));
+      end
+      wait_scripts(400);
+      wait_core(100);
+      for (int i = 0; i < 2; i++)
+        expect_write(i ? ADDR_CANCEL_COUNT : ADDR_LATE_COUNT, 0);
+
+      // Round 0 clears the run bit once BIST is done, the others abort
+      tap_bist_run(1);
+      wait_ports_closed(2000, close_edge);
+      if (round == 0) begin
+        bist_wait_done(status);
+        if (status[12:1] !== 12'h0 || status[28:13] !== BIST_CLEAN_SIGNATURE)
+          fail($sformatf("%s: fail bits 0x%03h signature 0x%04h", what, status[12:1], status[28:13]));
+      end
+      else
+        wait_core(delay[round]);
+      tap_bist_run(0);
+      if (round > 0)
+        what = $sformatf("bist abort march, run bit cleared %0d cycles after the ports closed", edge_count - close_edge);
+      wait_ports_open();
+      open_edge = edge_count;
+      tap_bist_status(status);
+      if (round > 0 && status[0] !== 1'b0)
+        fail($sformatf("%s: BIST finished before its abort", what));
+      $display("%s: ports closed at edge %0d, open at %0d", what, close_edge, open_edge);
+
+      for (int i = 0; i < 2 * held; i++) begin
+        if (i == held)
+          wait_core(40);
+        inject_feedback(i % 4, flows[(i % held) / 4], i / held, 1 - i / held, seqs[i % held], 1, 1, 2048);
+      end
+      wait_core(200);
+
+      wrong = 0;
+      for (int i = 0; i < held; i++) begin
+        string on_link_0;
+        string on_link_1;
+        on_link_0 = words_for(first, 0, 256 * (i % 4) + flows[i / 4], seqs[i]);
+        on_link_1 = words_for(first, 1, 256 * (i % 4) + flows[i / 4], seqs[i]);
+        if (on_link_0 != "C" || on_link_1 != "CX") begin
+          wrong++;
+          if (wrong <= 4)
+            fail($sformatf("%s: slice %0d flow %0d seq %0d gave %s on out0 and %s on out1, expected the copies and one cancel on out1",
+                           what, i % 4, flows[i / 4], seqs[i], on_link_0, on_link_1));
+        end
+      end
+      for (int i = 0; i < 6; i++) begin
+        int addr;
+        int want;
+        addr = (i == 0) ? ADDR_LATE_COUNT : (i == 1) ? ADDR_CANCEL_COUNT : policy_address(i - 2, 0);
+        want = (i == 0) ? 0 : (i == 1) ? held : POLICY_RESET;
+        ahb_read(addr, result);
+        if (result.error || result.rdata != want)
+          fail($sformatf("%s: read of 0x%04h gave 0x%08h, expected 0x%08h (LATE_COUNT, CANCEL_COUNT, then flow 0 of each slice)",
+                         what, addr, result.rdata, want));
+      end
+      link_feedback_on = 1;
+      drain(20000);
+    end
+  endtask
+
+  // Traffic runs on old policies and costs while out1_ready is held low, so
+  // the drain of a BIST started then waits for link 1. The abort comes
+  // during that wait, by clearing the run bit, by Test-Logic-Reset through
+  // TMS or by trst_n, and the ports must stay closed until the drain has
+  // completed and the whole sweep has run after it.
+  task automatic test_bist_abort_drain();
+    int kinds;
+    kinds = 3;
+    tap_go_idle();
+    for (int kind = 0; kind < kinds; kind++) begin
+      int close_edge;
+      int abort_edge;
+      int release_edge;
+      int open_edge;
+      int words;
+      bit out;
+      logic [28:0] status;
+      string what;
+      what = $sformatf("bist abort drain, abort by %s",
+                       (kind == 0) ? "clearing the run bit" : (kind == 1) ? "a TMS reset" : "trst_n");
+      // Hot flows 0 to 3 on old policies and costs, duplicates on flows 16
+      // to 19 and flow 125 on link 1 alone
+      links_default();
+      flows_clear();
+      words = 16;
+      for (int i = 0; i < 3 * words; i++) begin
+        int flow;
+        flow = (i < words) ? i / 4 : (i < 2 * words) ? 16 + (i - words) / 4 : 125;
+        set_policy(i % 4, flow, (i < words) ? 32'h0000_0D0B : (i < 2 * words) ? 32'h0000_001F : 32'h0000_0002);
+        if (i < words) begin
+          hot_flows[i % 4].push_back(flow);
+          inject_feedback(i % 4, flow, 0, 0, 0, 0, 0, 600);
+          inject_feedback(i % 4, flow, 1, 0, 0, 0, 0, 1300);
+          inject_feedback(i % 4, flow, 2, 0, 0, 0, 0, 2000);
+        end
+        else if (i < 2 * words)
+          dup_flows[i % 4].push_back(flow);
+      end
+      mix_dup = 200;
+      traffic_start();
+      wait_core(300);
+
+      link_ready_force_low[1] = 1;
+      for (int k = 0; k < 4; k++)
+        script[k].push_back(new_descriptor(k, 125, 64));
+      wait_core(40);
+      tap_bist_run(1);
+      wait_ports_closed(2000, close_edge);
+      wait_core(100);
+      if (kind == 0)
+        tap_bist_run(0);
+      else if (kind == 1)
+        tap_go_idle();
+      else begin
+        tap_reset_pulse(1);
+        tap_cycle(0, 0, out);
+      end
+      abort_edge = edge_count;
+      wait_core(400);
+      if (desc_ready_port !== 4'h0 || fb_ready_port !== 4'h0)
+        fail($sformatf("%s: ports reopened within 400 cycles of the abort while out1_ready still held the drain", what));
+      link_ready_force_low[1] = 0;
+      release_edge = edge_count;
+      wait_ports_open();
+      open_edge = edge_count;
+      $display("%s: ports closed at edge %0d, abort at %0d, link 1 released at %0d, ports open at %0d", what,
+               close_edge, abort_edge, release_edge, open_edge);
+      if (open_edge - release_edge < 256)
+        fail($sformatf("%s: ports reopened %0d cycles after out1_ready rose, too soon for the sweep after the drain",
+                       what, open_edge - release_edge));
+      tap_bist_status(status);
+      if (status[0] !== 1'b0)
+        fail($sformatf("%s: BIST_STATUS shows done after the abort", what));
+
+      // Every old policy word swept
+      for (int i = 0; i < words; i++) begin
+        ahb_result_t result;
+        ahb_read(policy_address(i % 4, i / 4), result);
+        if (result.error || result.rdata != POLICY_RESET)
+          fail($sformatf("%s: policy word of slice %0d flow %0d read 0x%08h after the abort, expected 0x%08h", what,
+                         i % 4, i / 4, result.rdata, POLICY_RESET));
+      end
+      wait_core(200);
+      drain(20000);
+    end
+  endtask
+
+  // ============================================================================
   // Dispatch and figures
   // ============================================================================
 
@@ -2469,6 +2954,10 @@
       "bist_withdraw":   test_bist_withdraw();
       "xbar_nowithdraw": test_xbar_nowithdraw();
       "xbar_cancelwait": test_xbar_cancelwait();
+      "ahb_reset_phase": test_ahb_reset_phase();
+      "tracker_wrap":    test_tracker_wrap();
+      "bist_abort_drain": test_bist_abort_drain();
+      "bist_abort_march": test_bist_abort_march();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
