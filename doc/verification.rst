@@ -64,7 +64,7 @@ together, and waits for the sweep before it reads ID and PARAM. PARAM gives
 ``FWD_DEPTH`` to the forwarding-window model. Port values are ignored until
 the first core reset has reached the logic, because the outputs carry no
 meaning before then. Each run has a watchdog of 400 us of simulated time
-(900 us for the reset run and 1,100 us for the BIST run), which prints
+(900 us for the reset run and 1,300 us for the BIST run), which prints
 ``BENCH FAIL``.
 
 1.3 Stream models
@@ -88,7 +88,13 @@ link-up and EDCA delays set by the test. A link can be made to free an entry
 only when its feedback has been taken, to fail every copy, or to hold
 ``out{l}_ready`` low.
 
-The AHB-Lite master makes one access at a time and checks the response
+The AHB-Lite bus has other slaves besides the block. ``ahb_hready`` is the
+block's ``ahb_hreadyout`` only while the bus's data phase belongs to the
+block, and is high otherwise. The master keeps the owner of the data phase
+in a register of its own, which starts with another slave and which no
+fabric reset clears, so an address phase reaches the slave while the slave
+is itself in reset, as it would on a chip whose other slaves are idle. The
+master makes one access at a time and checks the response
 protocol: an ERROR lasts two cycles with ``ahb_hreadyout`` low in the first,
 and IDLE and BUSY transfers end at once with OKAY. It can also issue a list
 of accesses back to back, each address phase driven during the data phase
@@ -135,7 +141,9 @@ Cancels                     Loaded only when the rules allow it, in the order of
                             acknowledgments for each slice, never ahead of the copy, and
                             never later than the wait bound (section 1.6)
 Duplicate tracking          Base and map of every flow, one cancel per tracked
-                            acknowledgment except a resolved one, LATE_COUNT
+                            acknowledgment except a resolved one, LATE_COUNT, and the
+                            restart of a flow's word by a duplicate of the flow when its
+                            slice has not marked it
 Output credit               No slice accepts while 12 of its decisions are outstanding, a
                             decision stopping to count at the edge at which it finishes and
                             at most one per slice and edge
@@ -149,13 +157,32 @@ Core reset                  No descriptor, feedback or status transfer and no ou
                             ready output low in that time
 Ready outputs               ``desc{k}_ready``, ``fb{k}_ready`` and ``st{l}_ready`` change
                             only at ``clk_core`` edges
-BIST                        The sweep point is the first edge at which the ports reopen, and
-                            no decision or cancel is still owed there
+BIST                        The sweep point is the first edge at which the ports reopen, after
+                            a completed or an aborted run, and no decision or cancel is
+                            still owed there
 =========================== ===================================================================
 
 A descriptor with no output is a drop if its set holds a drop, and is lost
 only where a core reset discarded it. Whatever is still owed at the end,
 a decision or a cancel, is an error, and every run drains the block first.
+
+A slice marks a flow with each duplicate decision and unmarks it with each
+single one, and a core reset or a sweep unmarks every flow. The replay
+restarts a flow's word (base ``seq - 51``, empty map) for a duplicate of an
+unmarked flow at ``d + 11``, the latest edge that the interface allows,
+ahead of the acknowledgments transferred at that edge. An acknowledgment of
+the flow that the tracker may not yet have handled at ``d + 9`` can be
+handled on either side of the restart, and the latest edge at which it is
+handled is taken from the bank's timing of section 1.6. For such
+acknowledgments the replay tries every place of the restart among them in
+their transfer order. A cancel or a LATE_COUNT event that only some places
+give becomes optional, and a bit of the map that the places leave
+differently becomes open, so that a later acknowledgment that meets it may
+cancel or not. An optional cancel that is not loaded is passed over when the
+link loads a later cancel of the same slice. Places that give different
+bases would leave the word unknown until its next restart, with a line that
+says so. The end of each run prints the number of restarts, of restarts with
+such acknowledgments and of words left unknown.
 
 1.5 Reference model
 -------------------
@@ -208,22 +235,25 @@ keeps one backlog for each, drops every backlog that a later decision
 rules out, and declares the backlog unknown until the next core reset only
 past 16 of them, with a line that says so. No run reached that limit.
 
-The cancel wait bound of the interface document is checked by the
-scoreboard alone. The sign-off bench does not see when a cancel enters its
-queue, so it takes the latest edge that the tracker allows. A bank takes its
-tracked acknowledgments in transfer order, each at the earliest one edge
-after its transfer and two edges after the bank's previous one, and only
-once fewer than four other cancels for the partner link can be queued or
-reserved, counting every cancel whose acknowledgment came earlier and that
-no load has taken. The banks' round robin can hold it three edges more, and
-its cancel enters the queue three edges after that, so an acknowledgment
-that waits for nothing gives an entry at ``f + 7`` against the earliest
-``f + 4``. From the latest entry edge the queue is known to hold a cancel,
-and a link that then passes a second free edge without loading a cancel,
-counted from that edge or from the link's last cancel load, fails the run
-with a ``cancel wait`` message. Because the entry edge is the latest
-possible, a cancel that entered earlier is held to a looser bound than the
-interface's.
+The cancel wait bound of the interface document is checked by the scoreboard
+alone. The sign-off bench does not see when a cancel enters its queue, so it
+takes the latest edge that the tracker allows. A bank takes its tracked
+acknowledgments in transfer order, each at the earliest one edge after its
+transfer and two edges after the bank's previous one, and only once fewer
+than four other cancels for the partner link can be queued or reserved,
+counting every cancel whose acknowledgment came earlier and that no load has
+taken. The banks' round robin can hold it three edges more, and its cancel
+enters the queue three edges after that, so an acknowledgment that waits for
+nothing gives an entry at ``f + 7`` against the earliest ``f + 4``. A
+restart (section 1.4) holds the turn of its bank for the two edges from
+``d + 9``, and any bank may have the turn at the partner link, so each
+restart whose hold falls between ``f + 2`` and the latest read adds two
+edges, for this acknowledgment and for the later ones of its bank. From the
+latest entry edge the queue is known to hold a cancel, and a link that then
+passes a second free edge without loading a cancel, counted from that edge
+or from the link's last cancel load, fails the run with a ``cancel wait``
+message. Because the entry edge is the latest possible, a cancel that
+entered earlier is held to a looser bound than the interface's.
 
 The entry build (``make bench-entry``) compiles the same bench with
 ``CANCEL_ENTRY_PROBE``. At every edge it samples the write of each link's
@@ -282,29 +312,38 @@ Run                                                               Covers
                                                                   AHB errors, read-only registers, IDLE and BUSY, counter
                                                                   clears, back-to-back accesses with errors among them;
                                                                   then core resets at random points of the period
-``+test=tap_bist,bist_faults``                                    Blind IDCODE after ``trst_n`` in the first TCK cycle,
+``+test=tap_bist,bist_faults,bist_abort_march,bist_abort_drain``  Blind IDCODE after ``trst_n`` in the first TCK cycle,
                                                                   IDCODE after Test-Logic-Reset by TMS, BYPASS and unlisted
                                                                   opcodes, scans with no shift, BIST in traffic with its
                                                                   signature, accesses during BIST, BIST aborted by
                                                                   ``trst_n`` and by the run bit, ``trst_n`` 6 to 13 core
                                                                   cycles before BIST ends, back-to-back reads as BIST
                                                                   closes the port; then one planted fault in each of the
-                                                                  12 macros in turn and a fault-free run (section 2.1)
+                                                                  12 macros in turn and a fault-free run (section 2.1);
+                                                                  duplicates held in the links through a completed BIST
+                                                                  and through aborts early, midway and late in the March
+                                                                  run; aborts by the run bit, TMS and ``trst_n`` while a
+                                                                  held link keeps the drain waiting (section 4.1)
 ``+test=r1_misses,r3_out_of_order,withdraw_backlog``              Misses and hits back to back, fixed latency; one flow's
                                                                   32 duplicates acknowledged out of order; 100
                                                                   duplicates whose copies for a stopped link are withdrawn,
                                                                   a tie probe and probes at withdrawal edges
-``+test=r2_ack_burst,late_ack,bist_withdraw``                     64 duplicate acknowledgments in a burst; acknowledgments
+``+test=r2_ack_burst,late_ack,bist_withdraw,tracker_wrap``        64 duplicate acknowledgments in a burst; acknowledgments
                                                                   behind the window, window edges, a walk of 90
                                                                   acknowledgments per slice that moves the window by small
                                                                   and large steps with repeats, steps ahead that borrow
                                                                   in the low six bits, a flow resuming at 3000 after a
                                                                   core reset; BIST started while a cancel must still
-                                                                  withdraw a stopped copy
-``+test=r4_policy,cancel_order,posted_read``                      40 policy accesses under saturated streams, then reads
+                                                                  withdraw a stopped copy; duplicates after gaps of
+                                                                  4,044, 2,048 and 4,043 untracked sequence numbers
+                                                                  (section 4.1)
+``+test=r4_policy,cancel_order,posted_read,ahb_reset_phase``      40 policy accesses under saturated streams, then reads
                                                                   right behind writes of the same word; cancels on a
                                                                   stalled link; reads right behind posted writes with the
-                                                                  core clock at 1.3 ns (section 7.1)
+                                                                  core clock at 1.3 ns (section 7.1); AHB-Lite accesses
+                                                                  with their address phase at every edge of a fabric reset
+                                                                  and with their data phase cut by a fabric reset or by
+                                                                  both resets (section 4.1)
 ``+test=r5_drain,r10_conflict,held_turn``                         Backlogs back to zero after duplicate traffic; every
                                                                   slice on a stalled link 0, then each of the 16 sets of
                                                                   stalled links and random sets, under copies and
@@ -663,10 +702,74 @@ Crossbar model, no withdrawal            ``xbar_nowithdraw``         The first c
                                                                      second copy
 Crossbar model, cancels wait for copies  ``xbar_cancelwait``         Slice 1's four cancels pass ``out1_stop``, and the
                                                                      block drains
+2.4 access around a fabric reset         ``ahb_reset_phase``         ERROR for an address phase at every edge from the
+                                                                     third low sample to the second high one, and for
+                                                                     every data phase that the reset cuts, also with a
+                                                                     core reset; each access from the third high sample
+                                                                     performed
+2.4 cancels after a sequence wrap        ``tracker_wrap``            Twenty duplicates after each of three gaps of
+                                                                     untracked numbers, 60 cancels and LATE_COUNT 0
+2.4 BIST abort during the drain          ``bist_abort_drain``        Ports closed until 256 cycles after the held link
+                                                                     frees, every old policy word 0x0000000F, for the run
+                                                                     bit, TMS and ``trst_n``
+2.4 BIST abort during the March run      ``bist_abort_march``        One cancel for each held duplicate and LATE_COUNT 0
+                                                                     after aborts early, midway and late, as after a
+                                                                     completed BIST
 ======================================== =========================== =====================================================
 
 R11 and R12 are timing findings and are answered by sign-off timing, not by
 the bench.
+
+4.1 Fabric reset, sequence wrap and BIST abort
+----------------------------------------------
+
+Four tests check the repairs of release 2.4 (Jacinth-MLS Interface,
+sections 4.6, 6 and 7.2, and Jacinth-MLS Test Access and Reset, section
+3.3). Each prints its own messages, so that its failure can be told from
+the scoreboard's and from an identity check.
+
+``ahb_reset_phase`` writes 0xC0DE0000 to a policy word that holds
+0x0000000F, or reads one that holds 0xBEEF0000, with its address phase at
+each edge from the one before the fall to the fourth after the rise of a
+fabric reset of eight cycles, while the bus idles on another slave. An
+access with its address phase from the third low sample to the second high
+one, or with its data phase still under way at the third low sample, must
+end with ERROR by the fourth edge after the second high sample, and a
+refused write must leave the old or the new word. Any other access must be
+performed. An ID read, a read of a policy word that holds 0x5A5A0000 and a
+policy write then have their data phase cut 0 to 5 edges in, under saturated
+descriptor streams so that the policy accesses wait for a descriptor cycle,
+and ID reads are cut by both resets at once. In every run the bench holds
+``ahb_hresp`` at OKAY while a fabric reset holds ``ahb_hreadyout`` low.
+
+``tracker_wrap`` makes flow 33 critical in slices 0 to 2 with a pair of
+links. The first link acknowledges 52 duplicates and the second fails its
+copies. The second link then reports itself down while the flow sends a gap
+of 4,044 (slice 0, once round the sequence space), 2,048 or 4,043 singles,
+and comes back up to hold its copies while 20 more duplicates are
+acknowledged by the first link. Each of the 20 must bring its cancel to the
+holding link, which must keep none of the copies, and LATE_COUNT must read 0
+and CANCEL_COUNT 60.
+
+``bist_abort_drain`` writes old policy words (0x00000D0B) and cost samples,
+runs traffic, holds ``out1_ready`` low with a copy in out1, and starts BIST
+over the TAP. One hundred cycles after the ports close, it aborts by clearing
+the run bit, by Test-Logic-Reset through TMS or by ``trst_n``, in three
+rounds. The ports must still be closed 400 cycles later, and after
+``out1_ready`` rises they may reopen only once the drain and a whole sweep of
+256 cycles have run. BIST_STATUS must not show done, and every old policy
+word must read 0x0000000F. The scoreboard checks that the buffers and cancel
+queues owed nothing at the reopening and that later decisions use the swept
+policies and costs.
+
+``bist_abort_march`` sends a duplicate of flows 0, 1, 2, 128, 254 and 255 of
+every slice on links 0 and 1, which transmit the copies and hold back their
+reports, and starts BIST. Round 0 lets BIST finish, and rounds 1 to 3 clear
+the run bit about 700, 1,400 and 2,100 cycles after the ports close. Once
+the ports reopen, link 0 reports its copies acknowledged and link 1 forty
+edges later. Each duplicate must give one cancel on out1 and none on out0,
+LATE_COUNT must read 0, CANCEL_COUNT 24 and the policy word of flow 0 of
+each slice 0x0000000F, after an abort as after the completed run.
 
 5 Readings of the interface document
 ====================================
@@ -691,6 +794,10 @@ Access just after the ports open            ERROR allowed for three fabric cycle
                                             core's state
 In-flight access at a core reset            OKAY allowed if it ends within four core and four fabric cycles of
                                             the fall
+Access refused after a fabric reset         Its ERROR may end as late as the fourth fabric edge after the second
+                                            that samples the reset high
+Acknowledgments queued at a restart         Handled on either side of the restart, with the cancels and
+                                            LATE_COUNT events that either order gives (section 1.4)
 Run bit held through a core reset           BIST may start again or not
 Drained airtime of 2^19 ns or more          A copy's airtime of 2^19 ns or more cannot be reported in one
                                             word, so the links report it in parts
@@ -702,15 +809,15 @@ Room made by a stop of counting             A decision that stops counting at ed
 6 Not covered
 =============
 
-The bench does not check scan, since the chains exist only in the netlist;
-a separate shift simulation covers them. Counter wrap, a backlog held at its
-limit for long, and sequence numbers that wrap within one flow are not
-reached in runs of this length. The sign-off bench checks the cancel wait
-bound from the latest edge at which the tracker can have queued a cancel
-(section 1.6), so a crossbar that holds a cancel back by fewer edges than
-the tracker's slack passes it. The exact bound is checked by the entry
-build on the RTL only. Of ``test_mode`` only the bypass of the reset synchronizers is checked, with
-the block idle.
+The bench does not check scan, since the chains exist only in the netlist; a
+separate shift simulation covers them. Counter wrap and a backlog held at
+its limit for long are not reached in runs of this length, and sequence
+numbers wrap only in ``tracker_wrap``. The sign-off bench checks the cancel
+wait bound from the latest edge at which the tracker can have queued a
+cancel (section 1.6), so a crossbar that holds a cancel back by fewer edges
+than the tracker's slack passes it. The exact bound is checked by the entry
+build on the RTL only. Of ``test_mode`` only the bypass of the reset
+synchronizers is checked, with the block idle.
 
 7 Coverage and mutants
 ======================
