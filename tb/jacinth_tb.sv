@@ -96,9 +96,9 @@ module jacinth_tb;
 
   // Bus with other slaves. hready is this slave's hreadyout only while the
   // bus's data phase belongs to it, and high otherwise, so the slave sees
-  // address phases while it is itself in reset. The master keeps the record
-  // of the data phase's owner as its own register, which no fabric reset
-  // clears, and updates it with its other drives (ahb_data_owned).
+  // address phases while it is itself in reset. The master keeps the owner
+  // of the data phase in a register of its own, which no fabric reset
+  // clears, and updates it together with its other drives.
   bit ahb_data_owned = 1'b0;
 
   assign ahb_hready = ahb_data_owned ? ahb_hreadyout : 1'b1;

@@ -2493,12 +2493,18 @@
     realtime rise_time;
     bit refused;
     string what;
+    string access;
+    string cause;
+
+    // Strings of unequal length in one conditional would be padded
+    access = write ? string'("write") : string'("read");
+    cause = core_too ? string'("core and fabric") : string'("fabric");
     if (at_address)
-      what = $sformatf("ahb reset phase, %s of 0x%04h with its address phase at edge %0d of the reset",
-                       write ? "write" : "read", addr, point);
+      what = $sformatf("ahb reset phase, %s of 0x%04h with its address phase at edge %0d of the reset", access,
+                       addr, point);
     else
-      what = $sformatf("ahb reset phase, %s of 0x%04h with the %s reset %0d edges into its data phase",
-                       write ? "write" : "read", addr, core_too ? "core and fabric" : "fabric", point);
+      what = $sformatf("ahb reset phase, %s of 0x%04h with the %s reset %0d edges into its data phase", access,
+                       addr, cause, point);
     if (addr >= ADDR_POLICY)
       expect_write(addr, old_value);
     wait_core(10);
@@ -2706,7 +2712,7 @@
     for (int i = 0; i < slices - 1; i++) begin
       ahb_read(i ? ADDR_CANCEL_COUNT : ADDR_LATE_COUNT, result);
       if (result.error || result.rdata != (i ? 20 * slices : 0))
-        fail($sformatf("tracker wrap: %s read %0d after the gaps, expected %0d", i ? "CANCEL_COUNT" : "LATE_COUNT",
+        fail($sformatf("tracker wrap: %s read %0d after the gaps, expected %0d", i ? string'("CANCEL_COUNT") : string'("LATE_COUNT"),
                        result.rdata, i ? 20 * slices : 0));
     end
 
@@ -2848,7 +2854,7 @@
       logic [28:0] status;
       string what;
       what = $sformatf("bist abort drain, abort by %s",
-                       (kind == 0) ? "clearing the run bit" : (kind == 1) ? "a TMS reset" : "trst_n");
+                       (kind == 0) ? string'("clearing the run bit") : (kind == 1) ? string'("a TMS reset") : string'("trst_n"));
       // Hot flows 0 to 3 on old policies and costs, duplicates on flows 16
       // to 19 and flow 125 on link 1 alone
       links_default();
