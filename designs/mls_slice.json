@@ -37,10 +37,10 @@
       "rtl/mls_bridge_core.sv",
       "rtl/mls_tap.sv",
       "rtl/jacinth_mls.sv",
-      "build/bench23/tb/jacinth_tb_pkg.sv",
-      "build/bench23/tb/jacinth_tb.sv"
+      "tb/jacinth_tb_pkg.sv",
+      "tb/jacinth_tb.sv"
     ],
-    "inc": ["build/bench23/tb"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_slice0",
