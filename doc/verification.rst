@@ -368,15 +368,17 @@ Run                                                               Covers
                                                                   output rates against their bound (section 3.1)
 ================================================================= ==========================================================
 
-Each run takes a few thousand to about 160,000 ``clk_core`` cycles. The
+Each run takes a few thousand to about 252,000 ``clk_core`` cycles. The
 twelve runs together took between 7.0 s and 8.8 s in Verilator on a loaded
 machine, against the limit of 40 s, and ``tap_bist,bist_faults`` (3.3 s to
 4.5 s, 179 us simulated) and ``resets`` (1.1 s to 1.7 s) take most of it.
-The planted-fault sessions add 74 us of simulated time to the BIST run.
-On release 2.0, with the three tests of section 9.2, the twelve runs took
-11.8 s to 12.5 s in three sittings, ``tap_bist,bist_faults`` 5.9 s to 6.6 s
-of it. With all eight tests of section 9.2 they took 9.5 s in one sitting,
-``tap_bist,bist_faults`` 5.4 s of it.
+The planted-fault sessions add 74 us of simulated time to the BIST run. On
+release 2.0, with the three tests of section 9.2, the twelve runs took 11.8
+s to 12.5 s in three sittings, ``tap_bist,bist_faults`` 5.9 s to 6.6 s of
+it. With all eight tests of section 9.2 they took 9.5 s in one sitting,
+``tap_bist,bist_faults`` 5.4 s of it. With the four tests of section 4.1, on
+the 2.4 RTL, the twelve runs took 13.7 s in one sitting, the BIST run 8.5 s
+of it (279 us simulated).
 
 2.1 Planted faults
 ------------------
