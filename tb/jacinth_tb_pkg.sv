@@ -1093,14 +1093,16 @@ package jacinth_tb_pkg;
     track_restarts[g]++;
   endfunction
 
-  // Each slice marks a flow with a duplicate decision and unmarks it with a
-  // single one. Drops leave the mark as it is. A duplicate of an unmarked
-  // flow holds its bank's turn at the cancel queues at d + 9 and d + 10.
+  // Each slice marks a flow with a duplicate decision and unmarks it with
+  // any other, a single copy or a drop. A duplicate of an unmarked flow
+  // holds its bank's turn at the cancel queues at d + 9 and d + 10.
   function automatic void track_mark(int index);
     int g;
+    g = descs[index].slice * 256 + desc_flow(descs[index].data);
+    if (descs[index].fate == FATE_DROP)
+      model_marked[g] = 0;
     if (descs[index].fate != FATE_SENT)
       return;
-    g = descs[index].slice * 256 + desc_flow(descs[index].data);
     if (descs[index].kind == OUT_SINGLE)
       model_marked[g] = 0;
     else if (descs[index].kind == OUT_DUP) begin
