@@ -1,29 +1,29 @@
 name,figure,value
 jacinth_mls,bench_backlog_cycles,5
 jacinth_mls,bench_dup_heavy_accept_permille,537
-jacinth_mls,bench_dup_heavy_bound_permille,603
-jacinth_mls,bench_dup_heavy_cancel_permille,704
-jacinth_mls,bench_dup_heavy_dup_permille,330
-jacinth_mls,bench_dup_heavy_feedback_permille,684
-jacinth_mls,bench_dup_heavy_link_permille,860
+jacinth_mls,bench_dup_heavy_bound_permille,600
+jacinth_mls,bench_dup_heavy_cancel_permille,713
+jacinth_mls,bench_dup_heavy_dup_permille,333
+jacinth_mls,bench_dup_heavy_feedback_permille,686
+jacinth_mls,bench_dup_heavy_link_permille,864
 jacinth_mls,bench_heavy_from_ns,4244
 jacinth_mls,bench_heavy_to_ns,15363
 jacinth_mls,bench_latency_cycles,11
-jacinth_mls,bench_throughput_permille,997
-jacinth_mls,cell_area_um2,8317.5
+jacinth_mls,bench_throughput_permille,998
+jacinth_mls,cell_area_um2,8185.02
 jacinth_mls,core_area_um2,51308.8
 jacinth_mls,die_area_um2,51409.1
-jacinth_mls,dup_heavy_accept_share,0.890547
+jacinth_mls,dup_heavy_accept_share,0.895
 jacinth_mls,excepted_endpoints,1306
 jacinth_mls,exceptions,25
-jacinth_mls,hold_slack_ns,0.009249
+jacinth_mls,hold_slack_ns,0.009433
 jacinth_mls,max_delays_ns,33.333
 jacinth_mls,period_ns,1.111
-jacinth_mls,power_mw,90.0094
-jacinth_mls,setup_slack_ns,0.053467
-jacinth_mls,synth_cells,31569
-jacinth_mls,timed_endpoints,83779
-jacinth_mls,wire_length_um,634739
+jacinth_mls,power_mw,91.347
+jacinth_mls,setup_slack_ns,0.078906
+jacinth_mls,synth_cells,31895
+jacinth_mls,timed_endpoints,83819
+jacinth_mls,wire_length_um,599142
 jacinth_mls_21,bench_backlog_cycles,5
 jacinth_mls_21,bench_dup_heavy_accept_permille,537
 jacinth_mls_21,bench_dup_heavy_bound_permille,603
@@ -75,27 +75,27 @@ jacinth_mls_eco,timed_endpoints,86179
 jacinth_mls_eco,wire_length_um,483387
 mls_slice,bench_backlog_cycles,5
 mls_slice,bench_dup_heavy_accept_permille,537
-mls_slice,bench_dup_heavy_bound_permille,603
-mls_slice,bench_dup_heavy_cancel_permille,704
-mls_slice,bench_dup_heavy_dup_permille,330
-mls_slice,bench_dup_heavy_feedback_permille,684
-mls_slice,bench_dup_heavy_link_permille,860
+mls_slice,bench_dup_heavy_bound_permille,600
+mls_slice,bench_dup_heavy_cancel_permille,713
+mls_slice,bench_dup_heavy_dup_permille,333
+mls_slice,bench_dup_heavy_feedback_permille,686
+mls_slice,bench_dup_heavy_link_permille,864
 mls_slice,bench_heavy_from_ns,4244
 mls_slice,bench_heavy_to_ns,15363
 mls_slice,bench_latency_cycles,11
-mls_slice,bench_throughput_permille,997
-mls_slice,cell_area_um2,3343.76
+mls_slice,bench_throughput_permille,998
+mls_slice,cell_area_um2,3514.12
 mls_slice,core_area_um2,7338.52
 mls_slice,die_area_um2,7407.11
 mls_slice,excepted_endpoints,0
 mls_slice,exceptions,9
-mls_slice,hold_slack_ns,0.008791
+mls_slice,hold_slack_ns,0.009675
 mls_slice,period_ns,1.111
-mls_slice,power_mw,14.3215
-mls_slice,setup_slack_ns,0.044283
-mls_slice,synth_cells,14631
-mls_slice,timed_endpoints,42199
-mls_slice,wire_length_um,149232
+mls_slice,power_mw,14.62
+mls_slice,setup_slack_ns,0.04553
+mls_slice,synth_cells,15424
+mls_slice,timed_endpoints,44387
+mls_slice,wire_length_um,159845
 mls_slice_21,bench_backlog_cycles,5
 mls_slice_21,bench_dup_heavy_accept_permille,537
 mls_slice_21,bench_dup_heavy_bound_permille,603
