@@ -1077,7 +1077,6 @@ check fails the run again if the fault returns.
 Release 1.1 ranks equal predictions in the descriptor's tie order
 (Jacinth-MLS Interface, section 4.1). Its testbench and reference model are
 the 1.0 files with ``eco/tb.patch`` and ``eco/model.patch`` applied, and
-``make eco-verification`` makes the copies. The scoreboard's prediction
 takes links with equal predictions from ``(flow + seq) mod 4`` upwards, and
 so does the model's. Nothing else of the checks changes.
 
@@ -1100,7 +1099,6 @@ and finds 32 and 383 on the 1.0 traces. ``lanes`` allows each slice one
 link, so it cannot tell the rules apart.
 
 The sign-off's mutant draw on the 1.1 slice took none of the new logic, so
-``make eco-mutants`` applies eight hand mutants of it (``eco/mutants/``: the
 tie start held at 0, without the flow or the sequence number, with a bit
 stuck, the rank added or reversed, or left out of the comparison) to the
 1.1 RTL and runs the 12 runs with the 1.1 testbench. Every one fails 10 or
@@ -1392,42 +1390,21 @@ model does not check the cancel wait bound, which the scoreboard alone
 checks. The entry build was run only with Verilator and seed 1, and
 neither the hand mutants nor the netlists were run from it.
 
-10 Releases 2.2 and 2.3
-=======================
+10 Identity
+===========
 
-The bench ``tb/`` and the simulation models ``sim/`` are held at release
-2.0's content, which the sign-off command's lock compares, so the bench
-still expects release 2.0's identity. A release's bench is ``tb/`` with the
-release's patch applied at build time, which changes the two constants
-``ID_VALUE`` and ``IDCODE_VALUE`` and nothing else. Release 2.3's patch
-``bench/2.3/tb.patch`` sets 0x4A4D0203 and 0x44A4D001 (release 2.2's set
-0x4A4D0202 and 0x34A4D001 and stays at its commit). The bench is built in
-``build/bench23/tb``, and every run, the sign-off command's included, reads
-that folder.
+The bench expects the identity of release 2.4 (``ID_VALUE`` 0x4A4D0204,
+``IDCODE_VALUE`` 0x54A4D001 in ``tb/jacinth_tb.sv``), which every run reads
+after its first reset, and ``resets`` and ``tap_bist,bist_faults`` read
+again across resets and BIST and through the TAP. The seven identity
+mutants of ``bench/2.4/mutants/`` (``make identity-mutants``) set ID to
+2.3's value, its minor field to 0, its major field to 1, bit 16 of its part
+field flipped, IDCODE to 2.3's value, IDCODE's version to 6, and both
+registers to 2.0's values. Each must fail one of those three runs.
 
-``make check-bench`` (``scripts/check_bench_build.py``) compares the built
-folder with ``tb/`` before any run may read it. The file names must be the
-same, every file but ``jacinth_tb.sv`` equal byte for byte, and in that
-file only the two constant lines may differ, with the values of
-``BLOCK_ID`` and ``IDCODE`` in ``rtl/mls_pkg.sv``. The check fails on the
-seven bad patches of ``tests/cases/bench/`` (``make bench-cases``): another
-line of the bench changed (the watchdog, the cancel wait bound), an extra
-file, either identity left at an earlier release's value, both at release
-2.2's, and a constant that the check cannot read.
-
-The 2.3 bench passes its 12 runs on the 2.3 RTL with every FIGURE line of
-release 2.0. The seven identity mutants of ``bench/2.3/mutants/`` (``make
-identity-mutants``) are all caught: the IDCODE mutants by ``resets`` and
-``tap_bist,bist_faults``, the others by all three runs. They set ID to
-2.2's value, its minor field to 0, its major field to 1, bit 16 of its part
-field flipped, IDCODE to 2.2's value, IDCODE's version to 5, and both
-registers to 2.0's values.
-
-The SRAM clock gates of release 2.2 change no cycle at the ports. The
-locked bench, the sign-off command's gate-level runs and its mutant draw
-were run on them unchanged. The macro's read port now holds its last word
-after an edge at which the macro is not enabled, where 2.0's macro model
-gave an undefined word that no reader takes.
+The SRAM clock gates change no cycle at the ports. The macro's read port
+holds its last word after an edge at which the macro is not enabled, where
+the macro model gives an undefined word that no reader takes.
 
 11 Targets
 ==========
@@ -1441,20 +1418,17 @@ Target                       Action
 ``make model-check``         Two runs with traces, replayed by the reference model
 ``make model-check-corrupt`` The model must reject a trace with one airtime changed
 ``make classify``            The classification runs of section 3.2
-``make eco-verification``    The 1.1 copies of the testbench and the model
-``make attempts``            The rejected rules of the run record Duplicate-heavy link use
-``make eco-mutants``         Eight hand mutants of the 1.1 tie order, each must fail a run
 ``make hand-mutants``        Every hand mutant of ``mutants/`` under the twelve runs, each
                              must fail a run (section 7.2)
 ``make bench-entry``         The twelve runs from the entry build of section 1.6
 ``make xbar-cases``          Every crossbar of ``tests/cases/xbar/`` under the entry build,
                              each must fail a run with a cancel wait (section 9.4)
-``make check-bench``         Builds the 2.3 bench and holds it to ``tb/`` (section 10)
-``make bench-cases``         Every bad patch of ``tests/cases/bench/`` must fail the check
-``make identity-mutants``    The seven 2.3 identity mutants, each must fail a run
-``make release-function``    The Murphi models and the six bench targets above that CI
+``make identity-mutants``    The seven 2.4 identity mutants, each must fail a run
+``make release-function``    The Murphi models and the four bench targets above that CI
                              leaves out, run by ``make signoff`` beside the layout
 ============================ ===========================================================
 
 A further target in ``tools/sim.mk`` runs the same twelve runs in the
-team's four-state simulator.
+team's four-state simulator. The targets of release 1.1's copies of the
+bench and model, its attempts and its tie-order mutants run at commit
+``7bce5f2``.
