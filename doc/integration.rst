@@ -212,7 +212,7 @@ releases 2.1 to 2.3 carry that way and pass the check.
 ========================
 
 Release 2.0 changes the top's crossbar (Jacinth-MLS Interface, section
-4.5; Jacinth-MLS Releases, section 4). The slice's pins, outline and
+4.5; Jacinth-MLS Releases, section 5). The slice's pins, outline and
 acceptance rule are unchanged, and so are the block's ports, stream words
 and registers. What the SoC sees differently is given in the following
 table.
@@ -345,26 +345,68 @@ from the flat sessions of this release's check on 2.2's layouts
 signoff`` the hand-off views are under ``build/handoff/`` as in 2.0
 (section 7).
 
-12 Open Items
+12 Changes in Release 2.4
+=========================
+
+Release 2.4 mends four defects of 2.3 and is laid out anew at both levels.
+The outline, the macros and their places, the block's pins and their
+order, the power grid, the bumps and the clock structure are 2.3's, so the
+SoC's floorplan and routes to the block stand. The port budgets,
+constraints and uncertainties are 2.3's. The SoC sees the following
+differences.
+
+* AHB-Lite: an access whose data phase is under way when the fabric reset
+  reaches the slave, or whose address phase is sampled while the slave is
+  in reset, ends with the two-cycle ERROR response once the reset ends
+  (Jacinth-MLS Interface, section 6), and a write so refused may or may
+  not have taken effect. The bus must present ``ahb_hready`` high at some
+  ``clk_fabric`` edge while ``rst_fabric_n`` is low with no transfer
+  addressed to the block (section 3).
+* Duplicate tracking: the first duplicate of a flow after a single copy or
+  a drop of it restarts the flow's word, so cancels follow a flow whose
+  numbers pass without duplicates (Interface, section 4.6).
+* BIST: an abort in any phase leaves the block as a completed BIST does,
+  and an abort in the drain waits for the drain (Interface, section 7.2).
+* Identity: the ID register reads 0x4A4D0204 and IDCODE 0x54A4D001.
+
+The figures that the SoC sees are given in the following table.
+
+=========================================== ================ ================ ==========
+Figure                                      Release 2.3      Release 2.4      Run
+=========================================== ================ ================ ==========
+ID, IDCODE                                  0x4A4D0203,      0x4A4D0204,      rel24-01
+                                            0x44A4D001       0x54A4D001
+clk_core insertion, mean over every         348.3, 211.5 ps  350.6, 210.6 ps  rel24-01
+register of the block, SS and FF
+Slices' registers against the top's own,    -5.0, +0.2 ps    +2.6, +1.8 ps    rel24-01
+SS and FF
+clk_fabric and tck insertion, SS            371.8, 191.6 ps  370.7, 197.0 ps  rel24-01
+Worst port hold slack of the flat top, FF   +18.2 ps         +17.6 ps         rel24-01
+Power, the top with its slices              90.01 mW         91.35 mW         rel24-01
+Static drop, top share, VDD and VSS         1.47%, 1.61%     1.36%, 1.38%     rel24-01
+Worst setup and hold slack of the top       +53.5, +9.2 ps   +78.9, +9.4 ps   rel24-01
+=========================================== ================ ================ ==========
+
+The top's timing views and parasitics are new. After ``make signoff`` the
+hand-off views are under ``build/handoff/`` (section 7).
+
+13 Open Items
 =============
 
-The items that remain open in release 2.3 are given in the following
+The items that remain open in release 2.4 are given in the following
 table.
 
-======================================================================== ============================================== ==================
-Item                                                                     Figure                                         Run
-======================================================================== ============================================== ==================
-Flat port slacks fall short of the top's own sign-off by clock           outputs up to 29 ps at FF and 48 ps at SS,     rel23-01
-reconvergence credit, since the flat reference register shares less of  each still at least +18.2 ps flat
-the tree with the output registers than the top's own reference does
-2.2 and 2.3 netlists proved equal to their own RTL, not to 2.0's         the gated macro clock pins differ from 2.0's   eq20-01
-                                                                         free clock, and macros are compared at pins
-Power measures of the plan not carried (inferred register clock gates,   up to 2.8 mW for the multipliers' isolation    prof20-01
-threshold recovery, isolation of the predictor's multipliers)
-Margin of the duplicate-heavy link use over its goal                     860 against 850 words per link per 1,000       rel23-01
-                                                                         cycles
-Throughput margin, with the acceptance run dropping 75% of its           997 permille against 995                       rel23-01
-descriptors
-Top mutants in control logic that no test answers, with reasons          17 of 20 control mutants caught                rel23-01
-SRAM timing views typical only                                           SRAM path figures are estimates                ..
-======================================================================== ============================================== ==================
+============================================== ============================================== ==========
+Item                                           Figure                                         Run
+============================================== ============================================== ==========
+Flat port slacks fall short of the top's own   outputs up to 32 ps at FF and 57 ps at SS,     rel24-01
+sign-off by clock reconvergence credit         each still at least +17.6 ps flat
+2.x netlists proved equal to their own RTL,    the gated macro clock pins differ from 2.0's   eq20-01
+not to 2.0's                                   free clock
+Margin of the duplicate-heavy link use over    864 against 850 words per link per 1,000       rel24-01
+its goal                                       cycles
+Throughput margin, with the acceptance run     998 permille against 995                       rel24-01
+dropping 75% of its descriptors
+Top control mutants that no test answers       three, standing with written reasons           rel24-01
+SRAM timing views typical only                 SRAM path figures are estimates                ..
+============================================== ============================================== ==========

@@ -6,10 +6,125 @@
 Jacinth-MLS Releases
 =========================
 
-1 Release 2.3
+1 Release 2.4
 =============
 
 1.1 Change
+----------
+
+Release 2.4 mends four defects of release 2.3 and is laid out anew at both
+levels from RTL. Its outline, macros and their places, pins (with one pin
+added to the slice), power grid, bumps and clock structure are those of
+2.3.
+
+* The AHB-Lite slave keeps through its own reset whether the bus owes it a
+  data phase, and refuses such a phase with the two-cycle ERROR response
+  once the reset ends (Jacinth-MLS Interface, section 6).
+* Each slice marks a flow whose last decision was a duplicate. A duplicate
+  of an unmarked flow carries a restart bit in its decision word (bit 112,
+  a new slice pin ``dec_data[112]``), and the top's tracker bank then
+  writes the flow's word anew, so a flow's window follows sequence numbers
+  that passed without duplicates (Interface, section 4.6).
+* An abort of BIST in the drain lets the drain finish and then sweeps both
+  levels. The top's sweep waits one cycle for the March engine to release
+  the tracker banks, and a bank reads no acknowledgment while the sweep or
+  the engine owns its macro (Interface, section 7.2).
+* The scan protocol takes the six flops of the bridge's three
+  synchronizers as unknown, since hold into their first stages is not
+  checked in shift (Jacinth-MLS Scan Protocol, section 6, and Jacinth-MLS
+  Timing Constraints, section 5.1).
+
+The ID register reads 0x4A4D0204 and IDCODE 0x54A4D001.
+
+1.2 Reason
+----------
+
+Release 2.3 was verified at its ports against the requirements and the
+interface documents, and four defects were found (run record Release 2.4).
+An AHB-Lite access around a fabric reset ended OKAY without being
+performed, or with read data 0. A flow that sent about 4,040 MPDUs without
+a duplicate, for example while one of its links was down, found the
+resolved bits of its previous pass through the sequence space, so the
+first acknowledgments of its next duplicates sent no cancel, or were
+counted late. An abort of BIST in the drain reopened the ports with
+decisions buffered, every policy word and cost unswept and the tracker
+banks swept under acknowledgments still queued, and an abort in the March
+run lost the sweep's write of word 0 of each bank. Hold into the bridge's
+synchronizers in shift was cut with a reason that was not true.
+
+1.3 Sign-off
+------------
+
+Release 2.4 was signed off by one ``make signoff`` in a clean clone of
+commit ``RELCOMMIT`` beside the locked limits (release run rel24-01,
+RELTIME). It ended with exit status 0. The verdicts and figures are given
+in the following table.
+
+=================== ============================ ============================
+Item                mls_slice                    jacinth_mls
+=================== ============================ ============================
+Verdict             SIGNOFF PASS, SLICECHECKS    SIGNOFF PASS, TOPCHECKS
+                    checks                       checks
+Power goal          14.62 mW, at most 15.29      91.35 mW, at most 94.60
+Static drop         0.32% of 0.6%                1.36% VDD, 1.38% VSS of
+                                                 1.8%; 2.10% and 2.13% of 3%
+                                                 summed at 1.25x
+Setup, hold         +45.5 ps, +9.7 ps            +78.9 ps, +9.4 ps
+Flat top            ..                           setup +45.3 ps, hold +9.6 ps;
+                                                 every output port at least
+                                                 +17.6 ps at FF
+Slices against top  ..                           +2.6 ps at SS, +1.8 ps at FF,
+                                                 budget 12 ps
+Cells synthesized   15,424 (limit 44,000)        31,895 (limit 32,000)
+Function            bench passes with the tests  the same; ID 0x4A4D0204 and
+                    of the four repairs          IDCODE 0x54A4D001 read on the
+                                                 final netlist
+Own checks          ..                           12 of 12 pass; the pending
+                                                 list is empty
+Release functions   ..                           5 of 5 (Murphi models,
+                                                 replays, cancel entry, bad
+                                                 inputs, identity mutants)
+=================== ============================ ============================
+
+1.4 What the SoC sees
+---------------------
+
+* An AHB-Lite access whose data phase is under way when the fabric reset
+  reaches the slave, or whose address phase the slave samples while it is
+  in reset (from the third ``clk_fabric`` edge that samples
+  ``rst_fabric_n`` low to the second that samples it high), ends with
+  ERROR once the reset ends, where 2.3 ended it with OKAY. While the reset
+  holds ``ahb_hreadyout`` low, ``ahb_hresp`` is OKAY. The bus must present
+  ``ahb_hready`` high at some ``clk_fabric`` edge while ``rst_fabric_n`` is
+  low with no transfer addressed to the block (Jacinth-MLS Integration
+  Notes, section 3). ``rst_fabric_n`` must be low for at least 8
+  ``clk_fabric`` cycles and 8 ``clk_core`` cycles, whichever is longer.
+* The first duplicate of a flow after a single copy or a drop of it, and
+  after a core reset or BIST, restarts the flow's tracker word. Every first
+  acknowledgment of a duplicate then yields a cancel, and LATE_COUNT counts
+  only acknowledgments behind the window. A late acknowledgment of an
+  earlier duplicate of that flow can get a second cancel, which the link
+  discards.
+* An abort of BIST leaves the block as a completed BIST does. An abort in
+  the drain waits for the drain and reopens the ports 269 edges after it;
+  an abort in the March run or the signature reopens them 261 edges after
+  the abort reaches the core.
+* The ID register reads 0x4A4D0204 and IDCODE 0x54A4D001.
+* Timing at the ports, insertion, power and drop are given in Jacinth-MLS
+  Integration Notes, section 12. The slice has one more pin,
+  ``dec_data[112]``, inside the block.
+
+1.5 Open items
+--------------
+
+The items that remain open are given in Jacinth-MLS Integration Notes,
+section 13.
+
+
+2 Release 2.3
+=============
+
+2.1 Change
 ----------
 
 Release 2.3 is a new layout of the top on release 2.2's slice, with 2.2's
@@ -25,7 +140,7 @@ byte, and the top keeps 2.2's outline, macros and their places, pins, power
 grid and spare groups. The constraints, port budgets and uncertainties are
 2.2's.
 
-1.2 Reason
+2.2 Reason
 ----------
 
 Release 2.2's flat top missed hold at FF by 8.1 ps on 312 output bits,
@@ -37,7 +152,7 @@ counts the port budgets from the mean over every register of the block, so
 the flat reference stood 28 ps after the top's own at FF, and the outputs
 lost that and their reconvergence credit (run record Release 2.3 Layouts).
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 Release 2.3 was signed off by one ``make signoff`` in a clean clone of
@@ -69,7 +184,7 @@ Release functions   ..                           6 of 6 (Murphi models,
                                                  inputs, identity mutants)
 =================== ============================ ============================
 
-1.4 What the SoC sees
+2.4 What the SoC sees
 ---------------------
 
 The ID register reads 0x4A4D0203 and IDCODE 0x44A4D001. The clk_core
@@ -81,7 +196,7 @@ block draws 90.01 mW with its slices in the duplicate-heavy run at SS. The
 pins, the outline and the power grid are 2.0's, and the timing views and
 parasitics of the top are new (Jacinth-MLS Integration Notes, section 11).
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The items that remain open are given in the following table.
@@ -100,10 +215,10 @@ Three top control mutants                              standing with written rea
 SRAM timing views                                      typical only
 ====================================================== ================================================
 
-2 Release 2.2
+3 Release 2.2
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 2.2 is a power-recovery revision of release 2.0 on new base
@@ -119,7 +234,7 @@ on the tree net that clocks the macro with the registers (Jacinth-MLS Clock
 Trees, section 1), and places every pin on its 2.0 shape (Jacinth-MLS
 Floorplan and Scan Plan, section 3).
 
-2.2 Reason
+3.2 Reason
 ----------
 
 Release 2.0 draws 105.11 mW in the sustained duplicate-heavy run at SS,
@@ -130,7 +245,7 @@ of the edges. The plan weighed four measures against that profile and
 carried the one that reaches the 10% aimed at with the fewest cells and
 no change of function.
 
-2.3 Saving by measure
+3.3 Saving by measure
 ---------------------
 
 The estimate and the figure of the sign-off's power check are given in
@@ -150,7 +265,7 @@ The macro group fell by 2.31 mW in the slice and, at the top, by 4.12 mW in
 the four tracker banks. The top's clock tree grew by 0.24 mW and its SLVT
 leakage by 0.18 mW in the new layout (run record Release 2.2 Layouts).
 
-2.4 Sign-off
+3.4 Sign-off
 ------------
 
 Release 2.2 was signed off by one ``make signoff`` in a clean clone of
@@ -180,7 +295,7 @@ Own checks          ..                           10 of 11 pass (views within
                                                  constraints within 1 ps)
 =================== ============================ ============================
 
-2.5 What the SoC sees
+3.5 What the SoC sees
 ---------------------
 
 The ID register reads 0x4A4D0202 and IDCODE 0x34A4D001. The block draws
@@ -189,7 +304,7 @@ drop is 0.32% in each slice and 1.31% at the top. The pins, the outline and
 the power grid are 2.0's, and the timing views are new, checked port by
 port against the flat top (Jacinth-MLS Integration Notes, section 10).
 
-2.6 Open items
+3.6 Open items
 --------------
 
 The items that remain open are given in the following table.
@@ -210,10 +325,10 @@ SRAM timing views                                      typical only
 ====================================================== ================================================
 
 
-3 Release 2.1
+4 Release 2.1
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 2.1 is a metal-only revision of release 2.0. Its only functional
@@ -224,7 +339,7 @@ and the clock tree. The change is made on the routed 2.0 top with spare
 cells that 2.0 placed, three XOR2x1 gates and two tie cells of four spare
 groups, by ``make eco21`` (run record eco21).
 
-3.2 Reason
+4.2 Reason
 ----------
 
 Release 2.0 reads the same ID and IDCODE as 1.0 and 1.1, although its
@@ -234,7 +349,7 @@ driver nor the production test program could tell the parts apart, so a
 driver could not choose the right cancel handling and a tester could not
 bin the parts.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 Release 2.1 was signed off by one ``make signoff-21`` in a clean clone of
@@ -261,7 +376,7 @@ Own checks          ..                           10 of 10 pass, views within
 =================== ============================ ============================
 
 
-3.4 What the SoC sees
+4.4 What the SoC sees
 ---------------------
 
 The ID register reads 0x4A4D0201 and IDCODE reads 0x24A4D001. Every other
@@ -271,7 +386,7 @@ top's timing views of 2.1 are written with the adders' carry-to-sum arcs,
 so the 7.2 ps by which 2.0's delivered SS view was optimistic on the
 ``fb`` inputs' setup is gone (Jacinth-MLS Own Checks, section 13.1).
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The items that remain open are given in the following table.
@@ -290,10 +405,10 @@ SRAM timing views                                      typical only
 ====================================================== ================================================
 
 
-4 Release 2.0
+5 Release 2.0
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 2.0 is the next tape-out revision of the block, built from RTL at
@@ -314,7 +429,7 @@ candidates as the smallest that clears 850 words per link with margin
 Review, V1 to V9) and modelled in Murphi (Jacinth-MLS Protocol Models,
 section 4) before the RTL was taken.
 
-4.2 Reason
+5.2 Reason
 ----------
 
 Releases 1.0 and 1.1 carried a word on each link in only 650 of 1,000
@@ -342,7 +457,7 @@ and a backlog of 5 cycles. In ``dup_skew``, with unequal link costs, the
 cheaper link still carries the most words (948, 875, 804 and 756 per 1,000
 cycles from the cheapest).
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 Release 2.0 is commit ``4558421``. Its release run ``rel20-01`` was one
@@ -369,7 +484,7 @@ Own checks          10 of 11 pass; check-views   (both levels)
                     misses by 2.2 ps
 =================== ============================ ============================
 
-4.4 Boundary of the slice
+5.4 Boundary of the slice
 -------------------------
 
 The slice's pins, pin order, outline and LEF abstract keep release 1.0's
@@ -378,7 +493,7 @@ finishes at the top and the top still releases at most one decision of a
 slice at an edge, so ``dec_release`` means what it meant. Inside the slice
 only the tie order and the signature's fold changed.
 
-4.5 What the SoC sees
+5.5 What the SoC sees
 ---------------------
 
 The block's ports, stream words and registers are unchanged. The SoC sees
@@ -399,7 +514,7 @@ section 8.
 * The fault-free BIST signature is 0x86BD (0x68B1 in releases 1.x), and an
   address-decoder fault now changes it.
 
-4.6 Open items
+5.6 Open items
 --------------
 
 The items that stay open are given in the following table.
@@ -419,10 +534,10 @@ Top's timing view against the flat top                 7.2 ps optimistic on the 
                                                        against 5 ps; cause not established
 ====================================================== ================================================
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.1 is a functional ECO of release 1.0 in the slice. Links with
@@ -443,7 +558,7 @@ into a copy of the routed database, the new cells are placed with every
 released cell held, then repair, incremental routing, fill and GDS follow.
 One ECO layout serves all four placements.
 
-5.2 Reason
+6.2 Reason
 ----------
 
 Release 1.0 carried a word on each link in only 650 of 1,000 cycles of the
@@ -476,7 +591,7 @@ tie, and every descriptor once all backlogs saturate, to link 0. The target
 of 850 words per link and 85% of the bound stays missed after three
 attempts and needs queues by link at the top.
 
-5.3 Sign-off
+6.3 Sign-off
 ------------
 
 Release 1.1 is commit ``7bce5f2``. Its release run ``rel11-01`` was one
@@ -506,7 +621,7 @@ OPEN verdict, and every other check of the top passed. The hand-off's
 resolved constraints are release 1.0's, and their check was not run on
 the ECO layouts.
 
-5.4 ECO figures
+6.4 ECO figures
 ---------------
 
 The sign-off's comparison of the ECO slice with the routed 1.0 slice is
@@ -530,7 +645,7 @@ moved cells come from setup repair of the new cones, which started 158 ps
 short before the new cells were buffered. The top's [frozen] table holds
 its ports, netlist, placement, clock tree, pins and outline unchanged.
 
-5.5 Open items
+6.5 Open items
 --------------
 
 The items that stay open are given in the following table.
@@ -549,10 +664,10 @@ Top mutants in control logic that no test answers      3 of 20 (99, 100, 107), r
 SRAM timing views typical only                         SRAM path figures are estimates
 ====================================================== ================================================
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Delivered
+7.1 Delivered
 -------------
 
 Release 1.0 is commit ``b192f75``. ``make all`` builds every view from a
@@ -577,7 +692,7 @@ bist at SS, TT and FF, with the project's own files under
 document, the BIST and TAP simulation results are run bist-handoff, and the
 integration notes are the Jacinth-MLS Integration Notes.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 Release 1.0 is commit ``b192f75``. Its release run
@@ -603,7 +718,7 @@ Power               16.19 mW                97.67 mW
 Die                 127.008 x 58.32 um      185.76 x 276.75 um
 =================== ======================= =======================
 
-6.3 Open items
+7.3 Open items
 --------------
 
 The items that stay open are given in the following table.
