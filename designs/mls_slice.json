@@ -50,7 +50,7 @@
       "+test=pressure,ready_edges",
       "+test=tap_bist,bist_faults,bist_abort_drain",
       "+test=r1_misses,r3_out_of_order",
-      "+test=r2_ack_burst,late_ack,tracker_wrap",
+      "+test=r2_ack_burst,late_ack,tracker_wrap,tracker_flags",
       "+test=r4_policy,cancel_order,posted_read",
       "+test=r5_drain,r10_conflict,held_turn",
       "+test=full_link,tracker_stop",

@@ -2722,6 +2722,165 @@
   endtask
 
   // ============================================================================
+  // Duplicate flags of every flow
+  // ============================================================================
+
+  // Half of a flow, the parity of its index. A flag select with one flow
+  // bit wrong therefore lands on a flow of the other half, whose decisions
+  // are placed to write the opposite value.
+  function automatic bit flags_half(int flow);
+    return ^flow[7:0];
+  endfunction
+
+  task automatic flags_send(input int slices, input bit half);
+    for (int k = 0; k < slices; k++)
+      for (int flow = 0; flow < 256; flow++)
+        if (flags_half(flow) == half)
+          script[k].push_back(new_descriptor(k, flow, 100));
+  endtask
+
+  task automatic flags_late(input int slices, input bit half, input int seq);
+    for (int k = 0; k < slices; k++)
+      for (int flow = 0; flow < 256; flow++)
+        if (flags_half(flow) == half)
+          inject_feedback(k, flow, 1, 0, seq, 1, 1, 2048);
+  endtask
+
+  task automatic flags_settle(input string what);
+    int quiet;
+    int spent;
+    wait_scripts(4000);
+    quiet = 0;
+    spent = 0;
+    while (quiet < 32 && spent < 6000) begin
+      wait_core(1);
+      spent++;
+      quiet = links_idle() ? quiet + 1 : 0;
+    end
+    if (quiet < 32)
+      fail($sformatf("tracker flags: %s did not settle in 6000 cycles, link 1 holds %0d copies", what,
+                     link_queue[1].size()));
+  endtask
+
+  task automatic flags_link1(input bit up);
+    link_up_setting[1] = up;
+    links_wake();
+  endtask
+
+  // Every flow of every slice is critical on links 0 and 1. Link 1 never
+  // transmits, so each copy it gets is withdrawn by the cancel that link
+  // 0's acknowledgment sends, and its late acknowledgments are injected.
+  // Sequence numbers per half, from 3000:
+  //
+  //   half  3000  3001    3002    3003
+  //   A     dup   dup     single  dup
+  //   B     dup   single  dup     dup
+  //
+  // Each late acknowledgment is injected once the duplicate that follows
+  // it has passed the top, so it shows that duplicate's restart alone.
+  task automatic test_tracker_flags();
+    int start;
+    int slices;
+    int first;
+    int late_seq [2][2];
+    bit late_cancel [2][2] = '{'{0, 1}, '{1, 0}};
+    int wrong [4];
+    int shown;
+    ahb_result_t result;
+    slices = 4;
+    start = 3000;
+    late_seq = '{'{start, start + 1}, '{start, start + 2}};
+
+    core_reset(8, 0.5);
+    wait_ports_open();
+    links_default();
+    flows_clear();
+    ack_rate = 1000;
+    for (int l = 0; l < 2; l++)
+      link_capacity[l] = 64;
+    link_service[0] = 1000;
+    link_service[1] = 0;
+    links_wake();
+    for (int k = 0; k < slices; k++)
+      for (int flow = 0; flow < 256; flow++) begin
+        set_policy(k, flow, 32'h13);
+        next_seq[256 * k + flow] = start;
+      end
+    first = loads.size();
+
+    // First duplicates after the reset
+    flags_send(slices, 0);
+    flags_send(slices, 1);
+    flags_settle("first duplicates");
+
+    // Singles of half B
+    flags_link1(0);
+    flags_send(slices, 1);
+    flags_settle("singles of half B");
+    flags_link1(1);
+
+    // Second duplicates
+    flags_send(slices, 0);
+    flags_send(slices, 1);
+    flags_settle("second duplicates");
+    flags_late(slices, 0, late_seq[0][0]);
+    flags_late(slices, 1, late_seq[1][0]);
+    flags_settle("first late acknowledgments");
+
+    // Singles of half A
+    flags_link1(0);
+    flags_send(slices, 0);
+    flags_settle("singles of half A");
+    flags_link1(1);
+
+    // Last duplicates, half B ahead of half A
+    flags_send(slices, 1);
+    flags_send(slices, 0);
+    flags_settle("last duplicates");
+    flags_late(slices, 0, late_seq[0][1]);
+    flags_late(slices, 1, late_seq[1][1]);
+    flags_settle("second late acknowledgments");
+    wait_core(64);
+
+    // Cancels of the late acknowledgments on out0
+    shown = 0;
+    for (int k = 0; k < slices; k++) begin
+      wrong[k] = 0;
+      for (int flow = 0; flow < 256; flow++)
+        for (int step = 0; step < 2; step++) begin
+          bit half;
+          bit seen;
+          half = flags_half(flow);
+          seen = load_index(first, 0, 256 * k + flow, late_seq[half][step], 2) >= 0;
+          if (seen != late_cancel[half][step]) begin
+            wrong[k]++;
+            shown++;
+            if (shown <= 6)
+              fail($sformatf("tracker flags: slice %0d flow %0d (group %0d) seq %0d acknowledged late on out1 gave %s on out0, expected %s after a duplicate that followed %s",
+                             k, flow, flow / 8, late_seq[half][step], seen ? string'("a cancel") : string'("no cancel"),
+                             seen ? string'("none") : string'("one"),
+                             late_cancel[half][step] ? string'("a single copy") : string'("a duplicate")));
+          end
+        end
+      $display("tracker flags: slice %0d, %0d of 512 late acknowledgments with the wrong cancel on out0", k, wrong[k]);
+    end
+    if (shown > 6)
+      fail($sformatf("tracker flags: %0d late acknowledgments in all with the wrong cancel on out0", shown));
+
+    // Every duplicate cancelled once, plus one late acknowledgment per flow
+    ahb_read(ADDR_LATE_COUNT, result);
+    if (result.error || result.rdata != 0)
+      fail($sformatf("tracker flags: LATE_COUNT read %0d, expected 0 with every first duplicate after the reset at %0d",
+                     result.rdata, start));
+    ahb_read(ADDR_CANCEL_COUNT, result);
+    if (result.error || result.rdata != 1024 * slices)
+      fail($sformatf("tracker flags: CANCEL_COUNT read %0d, expected %0d", result.rdata, 1024 * slices));
+
+    links_default();
+    drain(20000);
+  endtask
+
+  // ============================================================================
   // BIST aborts
   // ============================================================================
 
@@ -2962,6 +3121,7 @@
       "xbar_cancelwait": test_xbar_cancelwait();
       "ahb_reset_phase": test_ahb_reset_phase();
       "tracker_wrap":    test_tracker_wrap();
+      "tracker_flags":   test_tracker_flags();
       "bist_abort_drain": test_bist_abort_drain();
       "bist_abort_march": test_bist_abort_march();
       default:           fail($sformatf("unknown test %s", name));
