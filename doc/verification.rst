@@ -291,82 +291,83 @@ port-only bound.
 The bench has twelve runs, each named by its ``+test`` list, and a run
 executes its tests in order. The runs are given in the following table.
 
-================================================================= ==========================================================
-Run                                                               Covers
-================================================================= ==========================================================
-``+test=workload``                                                Duplicate-heavy traffic with all four descriptor streams
-                                                                  held valid, figures, backlog experiment, counters
-``+test=resets``                                                  Each reset alone in traffic, an access in the first cycle
-                                                                  after each, minimum lengths alone and together, a core
-                                                                  or fabric reset in every cycle of an AHB access and of
-                                                                  two back-to-back accesses, a core reset or ``trst_n`` in
-                                                                  each core cycle after BIST_CTRL's Update-DR, core and
-                                                                  fabric resets in ``test_mode``
-``+test=pressure,ready_edges``                                    Random valid and ready on every stream and random stops,
-                                                                  no eligible link, a link down, full windows and cancel
-                                                                  queues, cost, airtime, backlog and prediction saturated,
-                                                                  EDCA delays up to 48 units in every category, then each
-                                                                  bit of every EDCA delay set and clear against a
-                                                                  neighbour one unit below it, with zero-length probes,
-                                                                  acknowledgments for unknown and overwritten duplicates,
-                                                                  AHB errors, read-only registers, IDLE and BUSY, counter
-                                                                  clears, back-to-back accesses with errors among them;
-                                                                  then core resets at random points of the period
-``+test=tap_bist,bist_faults,bist_abort_march,bist_abort_drain``  Blind IDCODE after ``trst_n`` in the first TCK cycle,
-                                                                  IDCODE after Test-Logic-Reset by TMS, BYPASS and unlisted
-                                                                  opcodes, scans with no shift, BIST in traffic with its
-                                                                  signature, accesses during BIST, BIST aborted by
-                                                                  ``trst_n`` and by the run bit, ``trst_n`` 6 to 13 core
-                                                                  cycles before BIST ends, back-to-back reads as BIST
-                                                                  closes the port; then one planted fault in each of the
-                                                                  12 macros in turn and a fault-free run (section 2.1);
-                                                                  duplicates held in the links through a completed BIST
-                                                                  and through aborts early, midway and late in the March
-                                                                  run; aborts by the run bit, TMS and ``trst_n`` while a
-                                                                  held link keeps the drain waiting (section 4.1)
-``+test=r1_misses,r3_out_of_order,withdraw_backlog``              Misses and hits back to back, fixed latency; one flow's
-                                                                  32 duplicates acknowledged out of order; 100
-                                                                  duplicates whose copies for a stopped link are withdrawn,
-                                                                  a tie probe and probes at withdrawal edges
-``+test=r2_ack_burst,late_ack,bist_withdraw,tracker_wrap``        64 duplicate acknowledgments in a burst; acknowledgments
-                                                                  behind the window, window edges, a walk of 90
-                                                                  acknowledgments per slice that moves the window by small
-                                                                  and large steps with repeats, steps ahead that borrow
-                                                                  in the low six bits, a flow resuming at 3000 after a
-                                                                  core reset; BIST started while a cancel must still
-                                                                  withdraw a stopped copy; duplicates after gaps of
-                                                                  4,044, 2,048 and 4,043 untracked sequence numbers
-                                                                  (section 4.1)
-``+test=r4_policy,cancel_order,posted_read,ahb_reset_phase``      40 policy accesses under saturated streams, then reads
-                                                                  right behind writes of the same word; cancels on a
-                                                                  stalled link; reads right behind posted writes with the
-                                                                  core clock at 1.3 ns (section 7.1); AHB-Lite accesses
-                                                                  with their address phase at every edge of a fabric reset
-                                                                  and with their data phase cut by a fabric reset or by
-                                                                  both resets (section 4.1)
-``+test=r5_drain,r10_conflict,held_turn``                         Backlogs back to zero after duplicate traffic; every
-                                                                  slice on a stalled link 0, then each of the 16 sets of
-                                                                  stalled links and random sets, under copies and
-                                                                  duplicates on every link and pair, then for each set of
-                                                                  free output registers three heads on a stopped link
-                                                                  while the slice that holds the turn has none; then for
-                                                                  every pair of held links and every slice, a head that
-                                                                  waits behind a held cancel
-``+test=full_link,tracker_stop,stopped_partner,xbar_nowithdraw``  A link that frees entries only after its feedback;
-                                                                  the tracker model's counterexample; a duplicate whose
-                                                                  second link is stopped for 400 cycles, and copies held
-                                                                  in out1 when their cancels come; the crossbar model's
-                                                                  counterexample without withdrawal
-``+test=window_victim,hits_only,full_stall,xbar_cancelwait``      The window model's counterexample; throughput with
-                                                                  window hits alone; every link held with every buffer
-                                                                  full, then released; the crossbar model's
-                                                                  counterexample of cancels waiting for their copies
-``+test=lanes,link_storm,finish_burst``                           One decision per cycle in every slice, each on its own
-                                                                  link; every slice on link 2 at once; four entries of one
-                                                                  slice finishing at one edge with its count at 12
-``+test=dup_heavy``                                               Sustained duplicate-heavy traffic on all four links,
-                                                                  output rates against their bound (section 3.1)
-================================================================= ==========================================================
+========================================================================= ==========================================================
+Run                                                                       Covers
+========================================================================= ==========================================================
+``+test=workload``                                                        Duplicate-heavy traffic with all four descriptor streams
+                                                                          held valid, figures, backlog experiment, counters
+``+test=resets``                                                          Each reset alone in traffic, an access in the first cycle
+                                                                          after each, minimum lengths alone and together, a core
+                                                                          or fabric reset in every cycle of an AHB access and of
+                                                                          two back-to-back accesses, a core reset or ``trst_n`` in
+                                                                          each core cycle after BIST_CTRL's Update-DR, core and
+                                                                          fabric resets in ``test_mode``
+``+test=pressure,ready_edges``                                            Random valid and ready on every stream and random stops,
+                                                                          no eligible link, a link down, full windows and cancel
+                                                                          queues, cost, airtime, backlog and prediction saturated,
+                                                                          EDCA delays up to 48 units in every category, then each
+                                                                          bit of every EDCA delay set and clear against a
+                                                                          neighbour one unit below it, with zero-length probes,
+                                                                          acknowledgments for unknown and overwritten duplicates,
+                                                                          AHB errors, read-only registers, IDLE and BUSY, counter
+                                                                          clears, back-to-back accesses with errors among them;
+                                                                          then core resets at random points of the period
+``+test=tap_bist,bist_faults,bist_abort_march,bist_abort_drain``          Blind IDCODE after ``trst_n`` in the first TCK cycle,
+                                                                          IDCODE after Test-Logic-Reset by TMS, BYPASS and unlisted
+                                                                          opcodes, scans with no shift, BIST in traffic with its
+                                                                          signature, accesses during BIST, BIST aborted by
+                                                                          ``trst_n`` and by the run bit, ``trst_n`` 6 to 13 core
+                                                                          cycles before BIST ends, back-to-back reads as BIST
+                                                                          closes the port; then one planted fault in each of the
+                                                                          12 macros in turn and a fault-free run (section 2.1);
+                                                                          duplicates held in the links through a completed BIST
+                                                                          and through aborts early, midway and late in the March
+                                                                          run; aborts by the run bit, TMS and ``trst_n`` while a
+                                                                          held link keeps the drain waiting (section 4.1)
+``+test=r1_misses,r3_out_of_order,withdraw_backlog``                      Misses and hits back to back, fixed latency; one flow's
+                                                                          32 duplicates acknowledged out of order; 100
+                                                                          duplicates whose copies for a stopped link are withdrawn,
+                                                                          a tie probe and probes at withdrawal edges
+``+test=r2_ack_burst,late_ack,bist_withdraw,tracker_wrap,tracker_flags``  64 duplicate acknowledgments in a burst; acknowledgments
+                                                                          behind the window, window edges, a walk of 90
+                                                                          acknowledgments per slice that moves the window by small
+                                                                          and large steps with repeats, steps ahead that borrow
+                                                                          in the low six bits, a flow resuming at 3000 after a
+                                                                          core reset; BIST started while a cancel must still
+                                                                          withdraw a stopped copy; duplicates after gaps of
+                                                                          4,044, 2,048 and 4,043 untracked sequence numbers;
+                                                                          the duplicate flag of each of the 1,024 flows set,
+                                                                          cleared and reset (section 4.1)
+``+test=r4_policy,cancel_order,posted_read,ahb_reset_phase``              40 policy accesses under saturated streams, then reads
+                                                                          right behind writes of the same word; cancels on a
+                                                                          stalled link; reads right behind posted writes with the
+                                                                          core clock at 1.3 ns (section 7.1); AHB-Lite accesses
+                                                                          with their address phase at every edge of a fabric reset
+                                                                          and with their data phase cut by a fabric reset or by
+                                                                          both resets (section 4.1)
+``+test=r5_drain,r10_conflict,held_turn``                                 Backlogs back to zero after duplicate traffic; every
+                                                                          slice on a stalled link 0, then each of the 16 sets of
+                                                                          stalled links and random sets, under copies and
+                                                                          duplicates on every link and pair, then for each set of
+                                                                          free output registers three heads on a stopped link
+                                                                          while the slice that holds the turn has none; then for
+                                                                          every pair of held links and every slice, a head that
+                                                                          waits behind a held cancel
+``+test=full_link,tracker_stop,stopped_partner,xbar_nowithdraw``          A link that frees entries only after its feedback;
+                                                                          the tracker model's counterexample; a duplicate whose
+                                                                          second link is stopped for 400 cycles, and copies held
+                                                                          in out1 when their cancels come; the crossbar model's
+                                                                          counterexample without withdrawal
+``+test=window_victim,hits_only,full_stall,xbar_cancelwait``              The window model's counterexample; throughput with
+                                                                          window hits alone; every link held with every buffer
+                                                                          full, then released; the crossbar model's
+                                                                          counterexample of cancels waiting for their copies
+``+test=lanes,link_storm,finish_burst``                                   One decision per cycle in every slice, each on its own
+                                                                          link; every slice on link 2 at once; four entries of one
+                                                                          slice finishing at one edge with its count at 12
+``+test=dup_heavy``                                                       Sustained duplicate-heavy traffic on all four links,
+                                                                          output rates against their bound (section 3.1)
+========================================================================= ==========================================================
 
 Each run takes a few thousand to about 252,000 ``clk_core`` cycles. The
 twelve runs together took between 7.0 s and 8.8 s in Verilator on a loaded
@@ -711,6 +712,9 @@ Crossbar model, cancels wait for copies  ``xbar_cancelwait``         Slice 1's f
                                                                      performed
 2.4 cancels after a sequence wrap        ``tracker_wrap``            Twenty duplicates after each of three gaps of
                                                                      untracked numbers, 60 cancels and LATE_COUNT 0
+2.4 duplicate flag of every flow         ``tracker_flags``           A late acknowledgment cancelled exactly when a
+                                                                     single copy came between, for each of 1,024
+                                                                     flows, LATE_COUNT 0 and CANCEL_COUNT 4,096
 2.4 BIST abort during the drain          ``bist_abort_drain``        Ports closed until 256 cycles after the held link
                                                                      frees, every old policy word 0x0000000F, for the run
                                                                      bit, TMS and ``trst_n``
@@ -722,10 +726,10 @@ Crossbar model, cancels wait for copies  ``xbar_cancelwait``         Slice 1's f
 R11 and R12 are timing findings and are answered by sign-off timing, not by
 the bench.
 
-4.1 Fabric reset, sequence wrap and BIST abort
-----------------------------------------------
+4.1 Fabric reset, sequence wrap, duplicate flags and BIST abort
+----------------------------------------------------------------
 
-Four tests check the repairs of release 2.4 (Jacinth-MLS Interface,
+Five tests check the repairs of release 2.4 (Jacinth-MLS Interface,
 sections 4.6, 6 and 7.2, and Jacinth-MLS Test Access and Reset, section
 3.3). Each prints its own messages, so that its failure can be told from
 the scoreboard's and from an identity check.
@@ -752,6 +756,16 @@ and comes back up to hold its copies while 20 more duplicates are
 acknowledged by the first link. Each of the 20 must bring its cancel to the
 holding link, which must keep none of the copies, and LATE_COUNT must read 0
 and CANCEL_COUNT 60.
+
+``tracker_flags`` makes all 256 flows of every slice critical on links 0 and
+1 after a core reset and sends each flow three duplicates and one single
+copy from sequence number 3000, the single second for flows of odd index
+parity and third for the others, so that every flag is set and cleared
+while the flows one index bit away write the opposite value. Link 1 holds
+its copies and reports them only through acknowledgments injected after the
+flow's next duplicate has reached the top, and each must give a cancel on
+out0 exactly when a single copy came between, with LATE_COUNT reading 0 and
+CANCEL_COUNT 4,096.
 
 ``bist_abort_drain`` writes old policy words (0x00000D0B) and cost samples,
 runs traffic, holds ``out1_ready`` low with a copy in out1, and starts BIST
