@@ -56,9 +56,9 @@ clock arrival over every register of the block. The top's own sign-off
 counts from the mean over the top's own registers, since the slices enter
 it as timing views. The two references agree only while the slices'
 registers and the top's own have close mean arrivals at every corner. With
-``d`` the slices' mean less the top's, ``N_s`` = 20,016 slice registers
-and ``N_t`` = 9,254 top registers on clk_core, the flat reference stands
-``w·d`` after the top's own, where ``w = N_s / (N_s + N_t)`` = 0.684. A
+``d`` the slices' mean less the top's, ``N_s`` = 21,044 slice registers
+and ``N_t`` = 9,258 top registers on clk_core, the flat reference stands
+``w·d`` after the top's own, where ``w = N_s / (N_s + N_t)`` = 0.694. A
 positive ``d`` takes ``w·d`` from the hold slack of every output and the
 setup slack of every input in the flat top, and a negative ``d`` takes it
 from the hold of the inputs and the setup of the outputs.
@@ -73,9 +73,9 @@ the top's own reference does. The inputs lost 6 ps so. With the views'
 tolerance of 5 ps and the smallest output hold margin of 2.2's top at FF
 (41.8 ps), a late slice mean may take
 
-    ``0.684 · d`` <= 41.8 - 28 - 5 = 8.8 ps, so ``d`` <= 12 ps.
+    ``0.694 · d`` <= 41.8 - 28 - 5 = 8.8 ps, so ``d`` <= 12 ps.
 
-An early one may take ``0.684 · |d|`` <= 24.9 - 6 - 5 = 13.9 ps from the
+An early one may take ``0.694 · |d|`` <= 24.9 - 6 - 5 = 13.9 ps from the
 smallest input hold margin (descriptor inputs), or 20 ps, so the late side
 binds. SS has margins twice as large and takes the same budget. The budget
 is therefore 12 ps either way at SS and at FF. ``check-arrivals`` measures
@@ -86,9 +86,9 @@ slice's own offset and the port registers of each interface as well.
 --------
 
 The slice's own insertion is measured on the routed slice at SS and FF
-(``flow/jacinth_mls/slice_insertion.tcl``): the mean arrival of its 5,004
+(``flow/jacinth_mls/slice_insertion.tcl``): the mean arrival of its 5,261
 clk_core registers from its clock pin, midway between early and late, with
-the pin driven by a BUFx12f, 179.0 ps at SS and 112.1 ps at FF. Each slice
+the pin driven by a BUFx12f, 184.9 ps at SS and 113.1 ps at FF. Each slice
 pin is then driven by a BUFx12f set beside it, so that the tree carries no
 long wire to the pin. The buffer's input takes a chain of 0 to 4 BUFx12f
 repeaters from one of the latest tree nets that still arrive ahead of the
@@ -113,7 +113,7 @@ registers, and routes the touched nets again, before the hold ECO.
 3 Clock Gates
 =============
 
-The slice holds 236 ICGx1 gates and the top 84, each behind the clock-gate
+The slice holds 238 ICGx1 gates and the top 88, each behind the clock-gate
 wrapper of the RTL. Each SRAM macro also has a gate of its own in its
 wrapper (two in each slice and four at the top), which opens on the macro's
 enable (Jacinth-MLS Specification, section 6.1). Each gate's enable is
@@ -157,15 +157,15 @@ routing).
 Level           Clock        Latency (ps)  Skew (ps)  Slew at a        Wire (um)
                                                       register (ps)
 =============== ============ ============= ========== ================ ============
-mls_slice       clk_core     208 to 224    16         62               12,484
-jacinth_mls     clk_core     295 to 309    14         35               33,943
-jacinth_mls     clk_fabric   128 to 130    2          16               301
-jacinth_mls     tck          63 to 64      1          21               139
+mls_slice       clk_core     206 to 225    19         61               15,864
+jacinth_mls     clk_core     269 to 284    15         37               32,659
+jacinth_mls     clk_fabric   63 to 65      2          21               135
+jacinth_mls     tck          208 to 211    3          17               576
 =============== ============ ============= ========== ================ ============
 
 The table gives the trees as the builder left them. The balance of
-section 4 then delayed the clk_fabric root by 11 BUFx4, to a mean arrival
-of 353 ps against 344 ps for clk_core (route-top-10).
+section 4 then delayed the clk_fabric root by 12 BUFx4, to a mean arrival
+of 374 ps against 364 ps for clk_core (rel24-01).
 
-In sign-off the slice's registers arrived at 186 ps (SS) with 22 ps of
-skew and a clock-pin slew of 40 ps at TT.
+In sign-off the slice's registers arrived at 201 ps (SS) with 25 ps of
+skew and a clock-pin slew of 39 ps at TT.

@@ -251,14 +251,14 @@ groups already placed, among points on a 2 um grid clear of the macros and
 the blockages, and legalized with the rest. Gates and tie cells are
 dont_touch, and the flops are left free for the clock tree builder. The
 spares are not counted in the size figures of the specification. Their
-numbers in the routed layouts of run layout2-08 are given in the following
-table (placed cells without fill, decap and tap cells).
+numbers in the routed layouts of release run rel24-01 are given in the
+following table (placed cells without fill, decap and tap cells).
 
 =============== ======= ============ ============== =====================
 Level           Groups  Spare cells  Placed cells   Share of placed cells
 =============== ======= ============ ============== =====================
-mls_slice       20      200          18,010         1.1%
-jacinth_mls     56      560          59,743         0.9%
+mls_slice       20      200          19,202         1.0%
+jacinth_mls     56      560          58,202         1.0%
 =============== ======= ============ ============== =====================
 
 7 Top Power Grid
@@ -300,22 +300,22 @@ and each chain's parity is reported with its length. Within a chain the
 flops behind one clock gate are kept together, at the place of the first
 of them, since a link into a gated flop from another branch meets the
 gate's insertion delay and needs hold buffers. At the top this keeps the
-hold buffers added after the tree near 2,000, against 7,427 without it.
+hold buffers added after the tree near 2,750, against 7,427 without it.
 
 The chains of both levels are given in the following table.
 
 =============== ======== ============================================ ===========
 Level           Chains   Order and ends                               Flops
 =============== ======== ============================================ ===========
-mls_slice       6        One vertical strip each, north on its west   830 or 831
+mls_slice       6        One vertical strip each, north on its west   873 or 874
                          half and south on its east half; scan_in[i]
-                         to a DLLx1 lockup, and a BUFx4 at the
-                         scan_out[i] pin
-jacinth_mls     8        scan_in[i], slice chains 3i mod 6 to +2 of   1,161 or
-                         slice i / 2, then a horizontal band of the   1,162 own,
-                         top's flops in band order, to scan_out[i];   3,652 or
-                         chain 7 holds the clk_fabric flops first,    3,653 in all
-                         then a DLLx3 lockup and its clk_core flops
+                         to a DLLx1 or DLLx2 lockup, and an HB1xp67
+                         at the scan_out[i] pin
+jacinth_mls     8        scan_in[i], slice chains 3i mod 6 to +2 of   1,162 own,
+                         slice i / 2, then a horizontal band of the   3,781 or
+                         top's flops in band order, to scan_out[i];   3,782 in all
+                         chain 7 holds the clk_fabric flops first,
+                         then a DLLx1 lockup and its clk_core flops
 =============== ======== ============================================ ===========
 
 Every chain ends on clk_core, which times the scan outputs; a chain that

@@ -423,9 +423,9 @@ Jacinth-MLS Specification, section 8.
 =========================== ========== ==================================
 Figure                      Value      Run
 =========================== ========== ==================================
-Registers                   4,982      signoff-slice-04
-Clock gates                 236        Counted from the RTL
-SLVT share of cells         4.1%       signoff-slice-04, ``make check-vt``
+Registers                   5,239      rel24-01
+Clock gates                 238        rel24-01
+SLVT share of cells         3.9%       rel24-01, ``make check-vt``
 =========================== ========== ==================================
 
 The longest paths are the feedback lookup (queue head, tag compare, window

@@ -19,10 +19,10 @@ through three chains of one slice and then a band of the top's own flops,
 so the eight ``scan_in[i]`` to ``scan_out[i]`` pairs reach every scan flop
 of the block.
 
-The chain figures in this document are those of release 2.0's routed
+The chain figures in this document are those of release 2.4's routed
 netlists (``build/mls_slice/final.v`` and ``build/jacinth_mls/final.v`` of
-run layout2-08) as traced by ``scripts/check_chains.py --table``, which
-counts the scan flops, lockups and inverters on each chain. Chains are
+release run rel24-01) as traced by ``scripts/check_chains.py --table``,
+which counts the scan flops, lockups and inverters on each chain. Chains are
 stitched by placement, so the chain order of a layout of another release
 is traced in the same way from its own netlists. The counts are given in
 the following table.
@@ -30,9 +30,9 @@ the following table.
 ================ ====== ========== ============== ==============
 Level            Chains Scan flops Chain length   Lockup latches
 ================ ====== ========== ============== ==============
-mls_slice        6      4,982      830 or 831     6
-jacinth_mls, own 8      9,291      1,161 or 1,162 1
-Block            8      29,219     3,652 or 3,653 25
+mls_slice        6      5,239      873 or 874     6
+jacinth_mls, own 8      9,296      1,162          1
+Block            8      30,252     3,781 or 3,782 25
 ================ ====== ========== ============== ==============
 
 Every scan flop of both levels is on a chain. The TAP flops, the
@@ -112,13 +112,13 @@ Falling edge                    5 ns
 
 The constraints give ``scan_in``, ``scan_out`` and the two resets 40% of
 the 10 ns period (4 ns) in shift, counted from the mean clock arrival at
-the block's registers, with a minimum delay of 0. That arrival is 0.339 ns
-on clk_core and 0.424 ns on clk_fabric at SS (the reference registers of
-the resolved shift constraints of rel-02), so the times of the table keep
+the block's registers, with a minimum delay of 0. That arrival is 0.351 ns
+on clk_core and 0.371 ns on clk_fabric at SS (the block's means in
+``make check-arrivals``), so the times of the table keep
 both budgets for any arrival below 1 ns.
 
-A load or unload of the whole block takes 3,653 shift cycles, or 36.53 us.
-Chains 0, 1, 3, 4 and 6 are one flop shorter than chains 2, 5 and 7, so
+A load or unload of the whole block takes 3,782 shift cycles, or 37.82 us.
+Chains 0, 2, 4 and 6 are one flop shorter than chains 1, 3, 5 and 7, so
 their first bit of each load is a pad bit that no flop keeps. The unload of
 one pattern overlaps the load of the next.
 
@@ -132,13 +132,14 @@ Positions are counted from ``scan_in``, position 1 being the flop that
 * A bit applied at ``scan_in`` appears at ``scan_out`` L cycles later,
   inverted when L is odd.
 
-Lockup latches and buffers add neither a stage nor an inversion. Chains 0
-and 3 of the slice each pass two inverters, and every top chain passes one
-of those two slice chains. The count is even, so a chain inverts when its
-length is odd. The trace does not give the links that these inverters sit
-on or whether they are hold repair. The first rule therefore holds on
-those slice chains, and on the top chains through them, only if both
-inverters share one link, which was not checked.
+Lockup latches and buffers add neither a stage nor an inversion. Chains 1
+and 3 of the slice each pass two inverters and chain 4 passes six, and
+every top chain passes at least one of those three slice chains. Each count
+is even, so a chain inverts when its length is odd. The trace does not give
+the links that these inverters sit on or whether they are hold repair. The
+first rule therefore holds on those slice chains, and on the top chains
+through them, only if every link passes an even number of them, which was
+not checked.
 
 5 Capture
 =========
@@ -185,7 +186,7 @@ TAP flops (DFFASRHQNx1)   54                  tck        Cleared by ``trst_n``, 
 ``u_ahb.u_open_sync``     2                   clk_fabric Unknown
 ``u_bist_sync``           2                   clk_core   0 from the second edge, since the run bit is 0
 ``u_tap.u_done_sync``     2                   tck        Unknown, since ``tck`` does not run
-Clock gates (ICGx1)       236 a slice, 84 top clk_core   Enabled in shift, functional enable in capture
+Clock gates (ICGx1)       238 a slice, 88 top clk_core   Enabled in shift, functional enable in capture
 SRAM macros               12                  clk_core   Not on a chain, no bypass
 Spare flops (DFFHQNx1)    20 a slice, 56 top  clk_core   D tied low, output open; hold 0 after one edge
 ========================= =================== ========== ==================================================
@@ -218,19 +219,19 @@ plus its inverter count is odd.
 ===== ====== ========= ======= ========================================================== ========================================================== =======================
 Chain Length Inverters Inverts First flop (position 1)                                    Last flop                                                  Lockup
 ===== ====== ========= ======= ========================================================== ========================================================== =======================
-0     830    2         no      ``u_predict.a_handle[5]$_DFF_P_``                          ``u_window.g_entry[34].g_lane[2].lane_stored[7]$_DFF_P_``  ``scan_lockup_0`` DLLx1
-1     830    0         no      ``u_window.g_entry[31].g_lane[2].lane_stored[13]$_DFF_P_`` ``u_window.g_entry[15].g_lane[2].lane_stored[4]$_DFF_P_``  ``scan_lockup_1`` DLLx1
-2     831    0         yes     ``u_window.g_entry[32].g_lane[2].lane_stored[10]$_DFF_P_`` ``u_window.g_entry[28].g_lane[0].lane_stored[10]$_DFF_P_`` ``scan_lockup_2`` DLLx1
-3     830    2         no      ``u_window.g_entry[35].g_lane[0].lane_stored[10]$_DFF_P_`` ``f_cost[41]$_DFF_P_``                                     ``scan_lockup_3`` DLLx1
-4     830    0         no      ``u_window.g_entry[36].g_lane[0].lane_stored[9]$_DFF_P_``  ``u_march.folded_q[10]$_DFFE_PP_``                         ``scan_lockup_4`` DLLx1
-5     831    0         yes     ``u_policy_port.posted_data[5]$_DFF_P_``                   ``cfg_wdata_q[18]$_DFF_P_``                                ``scan_lockup_5`` DLLx1
+0     873    0         yes     ``u_predict.m2_handle[7]$_DFF_P_``                         ``u_window.g_entry[10].g_lane[2].lane_stored[15]$_DFF_P_`` ``scan_lockup_0`` DLLx1
+1     873    2         yes     ``u_window.g_entry[17].g_lane[2].lane_stored[7]$_DFF_P_``  ``f_cost[47]$_DFF_P_``                                     ``scan_lockup_1`` DLLx1
+2     873    0         yes     ``u_window.g_entry[15].g_lane[2].lane_stored[4]$_DFF_P_``  ``u_window.g_entry[19].g_lane[1].lane_stored[3]$_DFF_P_``  ``scan_lockup_2`` DLLx1
+3     873    2         yes     ``u_window.g_entry[12].g_lane[1].lane_stored[14]$_DFF_P_`` ``u_feedback.update_sample[0]$_DFF_P_``                    ``scan_lockup_3`` DLLx2
+4     873    6         yes     ``u_window.g_entry[32].g_lane[1].lane_stored[6]$_DFF_P_``  ``u_march.u_psa.state[12]$_DFFE_PP_``                      ``scan_lockup_4`` DLLx2
+5     874    0         no      ``u_policy_port.posted_data[15]$_DFF_P_``                  ``cfg_wdata_q[7]$_DFF_P_``                                 ``scan_lockup_5`` DLLx2
 ===== ====== ========= ======= ========================================================== ========================================================== =======================
 
-The lockups and last flops of chains 0 to 2 are clocked by the slice's
-``clk`` through a clock gate, and those of chains 3 to 5 by ``clk``
+The lockups and last flops of chains 0 and 2 are clocked by the slice's
+``clk`` through a clock gate, and those of chains 1, 3, 4 and 5 by ``clk``
 directly. The trace does not say whether a lockup and its last flop share
-one gate. Chains 0 and 3 pass two inverters each and the other slice chains
-pass none (section 4).
+one gate. Chains 1 and 3 pass two inverters each, chain 4 passes six and the
+other slice chains pass none (section 4).
 
 8 Chains of the Top
 ===================
@@ -240,24 +241,25 @@ Top chain i runs from ``scan_in[i]`` through chains 3(i mod 2) to
 ``scan_out`` feeding the next one's ``scan_in`` in the same copy. It then
 runs through a band of the top's own flops beside that slice, with the
 flops behind one clock gate kept together, and ends on ``scan_out[i]``. The
-partition chains take positions 1 to 830, 831 to 1,660 and 1,661 to 2,491
-of every top chain, so a slice flop's position in a top chain is its
-position in its slice chain plus 0, 830 or 1,660. The first flop of top
-chain i is the first flop of its first partition chain. The chains of the
-routed top are given in the following table.
+partition chains take positions 1 to 873, 874 to 1,746 and 1,747 to 2,619
+of an even top chain. On an odd one the third runs to 2,620, because slice
+chain 5 holds one flop more. A slice flop's position in a top chain is
+therefore its position in its slice chain plus 0, 873 or 1,746. The first
+flop of top chain i is the first flop of its first partition chain. The
+chains of the routed top are given in the following table.
 
-===== ================ =========== ====== ======= ================================================================ ========================================
+===== ================ =========== ====== ======= ================================================================ =======================================================
 Chain Partition chains Own flops   Length Inverts First own flop                                                   Last flop
-===== ================ =========== ====== ======= ================================================================ ========================================
-0     u_slice0 0, 1, 2 2,492-3,652 3,652  no      ``u_xbar.g_queue[0].u_fifo.g_entry[1].stored[7]$_DFF_P_``        ``u_backlog.added[25]$_DFF_P_``
-1     u_slice0 3, 4, 5 2,492-3,652 3,652  no      ``u_tracker.g_cancel[1].u_queue.g_entry[3].stored[8]$_DFF_P_``   ``u_backlog.slice_backlog[75]$_DFF_P_``
-2     u_slice1 0, 1, 2 2,492-3,653 3,653  yes     ``fb_port_used[53]$_DFFE_PP_``                                   ``u_backlog.slice_backlog[53]$_DFF_P_``
-3     u_slice1 3, 4, 5 2,492-3,652 3,652  no      ``u_xbar.g_output[1].word[83]$_DFF_P_``                          ``u_backlog.backlog[75]$_DFF_P_``
-4     u_slice2 0, 1, 2 2,492-3,652 3,652  no      ``u_link_state.port_data[115]$_DFFE_PP_``                        ``fb_port_used[93]$_DFFE_PP_``
-5     u_slice2 3, 4, 5 2,492-3,653 3,653  yes     ``u_xbar.g_lookahead[3].g_entry[2].stored_decision[40]$_DFF_P_`` ``u_link_state.slice_edca[285]$_DFF_P_``
-6     u_slice3 0, 1, 2 2,492-3,652 3,652  no      ``u_backlog.slice_backlog[315]$_DFF_P_``                         ``u_cfg.init_cost[2]$_DFFE_PP_``
-7     u_slice3 3, 4, 5 2,492-3,653 3,653  yes     ``u_ahb.req_addr[0]$_DFFE_PP_``                                  ``u_link_state.slice_edca[423]$_DFF_P_``
-===== ================ =========== ====== ======= ================================================================ ========================================
+===== ================ =========== ====== ======= ================================================================ =======================================================
+0     u_slice0 0, 1, 2 2,620-3,781 3,781  yes     ``u_xbar.g_queue[0].u_fifo.g_entry[2].stored[90]$_DFF_P_``       ``u_backlog.added[7]$_DFF_P_``
+1     u_slice0 3, 4, 5 2,621-3,782 3,782  no      ``u_tracker.g_cancel[0].u_queue.g_entry[1].stored[10]$_DFF_P_``  ``fb_port_used[44]$_DFFE_PP_``
+2     u_slice1 0, 1, 2 2,620-3,781 3,781  yes     ``u_link_state.slice_edca[74]$_DFF_P_``                          ``u_xbar.withdrawn_time[16]$_DFFE_PP_``
+3     u_slice1 3, 4, 5 2,621-3,782 3,782  no      ``u_backlog.slice_backlog[62]$_DFF_P_``                          ``u_backlog.added[296]$_DFF_P_``
+4     u_slice2 0, 1, 2 2,620-3,781 3,781  yes     ``u_link_state.port_data[96]$_DFFE_PP_``                         ``u_backlog.slice_backlog[256]$_DFF_P_``
+5     u_slice2 3, 4, 5 2,621-3,782 3,782  no      ``u_backlog.slice_backlog[254]$_DFF_P_``                         ``u_link_state.slice_edca[306]$_DFF_P_``
+6     u_slice3 0, 1, 2 2,620-3,781 3,781  yes     ``u_xbar.g_lookahead[1].g_entry[1].stored_decision[49]$_DFF_P_`` ``u_tracker.g_bank[3].u_bank.update_flow[2]$_DFFE_PP_``
+7     u_slice3 3, 4, 5 2,621-3,782 3,782  no      ``u_ahb.req_addr[12]$_DFFE_PP_``                                 ``u_link_state.slice_edca[401]$_DFF_P_``
+===== ================ =========== ====== ======= ================================================================ =======================================================
 
 Every slice copy stands in R0 at the same offsets from its scan pins, and
 the top joins a copy's chains only to each other and to the band beside
@@ -272,16 +274,16 @@ the AHB-Lite pins at the north end of the column. They come first in its
 own part, ahead of its clk_core flops. Its order is given in the following
 table.
 
-============== ================================================================================================================================= ========= ==========
-Positions      Element                                                                                                                           Cell      Clock
-============== ================================================================================================================================= ========= ==========
-1 to 830       ``u_slice3`` chain 3, then its ``scan_lockup_3``                                                                                  mls_slice clk_core
-831 to 1,660   ``u_slice3`` chain 4, then its ``scan_lockup_4``                                                                                  mls_slice clk_core
-1,661 to 2,491 ``u_slice3`` chain 5, then its ``scan_lockup_5``                                                                                  mls_slice clk_core
-2,492 to 2,594 103 own flops, ``u_ahb.req_addr[0]$_DFFE_PP_`` to ``u_ahb.req_wdata[29]$_DFFE_PP_``                                               SDFH      clk_fabric
-after 2,594    ``scan_lockup_7_0``                                                                                                               DLLx3     clk_fabric
-2,595 to 3,653 1,059 own flops, ``u_tracker.g_bank[3].u_bank.u_queue.g_entry[3].stored[12]$_DFF_P_`` to ``u_link_state.slice_edca[423]$_DFF_P_`` SDFH      clk_core
-============== ================================================================================================================================= ========= ==========
+============== ======================================================================================= ========= ==========
+Positions      Element                                                                                 Cell      Clock
+============== ======================================================================================= ========= ==========
+1 to 873       ``u_slice3`` chain 3, then its ``scan_lockup_3``                                        mls_slice clk_core
+874 to 1,746   ``u_slice3`` chain 4, then its ``scan_lockup_4``                                        mls_slice clk_core
+1,747 to 2,620 ``u_slice3`` chain 5, then its ``scan_lockup_5``                                        mls_slice clk_core
+2,621 to 2,724 104 own flops, ``u_ahb.req_addr[12]$_DFFE_PP_`` to ``u_ahb.req_wdata[28]$_DFFE_PP_``    SDFH      clk_fabric
+after 2,724    ``scan_lockup_7_0``                                                                     DLLx1     clk_fabric
+2,725 to 3,782 1,058 own flops, ``slice_rst_n[3]$_DFF_P_`` to ``u_link_state.slice_edca[401]$_DFF_P_`` SDFH      clk_core
+============== ======================================================================================= ========= ==========
 
 The chain passes from clk_core to clk_fabric at the lockup on the slice's
 ``scan_out[5]`` and back at ``scan_lockup_7_0``. A lockup is open while its

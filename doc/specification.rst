@@ -488,4 +488,4 @@ The crossbar's buffers hold 5,328 flops, 111 bits in each of 12 entries
 per slice, since the 113-bit decision is kept without its restart bit and
 with its kind reduced to the duplicate bit (a queue of eight behind a
 look-ahead of four per slice). They are the largest part of the top's own
-9,359 registers (jacinth_mls Top Level, section 5.7).
+9,364 registers (jacinth_mls Top Level, section 5.7).

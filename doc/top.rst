@@ -339,7 +339,8 @@ the withdrawn airtime register.
 --------
 
 The top's own logic synthesized from the release 2.0 RTL has 31,439 cells,
-9,359 of them registers, within the specification's limit of 32,000 cells.
+within the specification's limit of 32,000 cells. The synthesized top of
+release 2.4 holds 9,364 own registers.
 The crossbar's register bits, counted from the RTL, are given in the
 following table.
 
