@@ -765,7 +765,11 @@ while the flows one index bit away write the opposite value. Link 1 holds
 its copies and reports them only through acknowledgments injected after the
 flow's next duplicate has reached the top, and each must give a cancel on
 out0 exactly when a single copy came between, with LATE_COUNT reading 0 and
-CANCEL_COUNT 4,096.
+CANCEL_COUNT 4,096. Two more passes leave out the last and then the first
+flow of each group of eight flags, so that a step touches three flows of a
+group in one half. A flag whose next value is inverted changes at every
+write of its group, and with four writes a step it would end each step of
+the full pass as it began.
 
 ``bist_abort_drain`` writes old policy words (0x00000D0B) and cost samples,
 runs traffic, holds ``out1_ready`` low with a copy in out1, and starts BIST

@@ -2732,17 +2732,27 @@
     return ^flow[7:0];
   endfunction
 
+  // A pass may leave out one flow of each group of eight. Every step of a
+  // full pass touches four flows of each group, so a flag that changes at
+  // every write of its group would end each step as it began; a pass
+  // without one flow touches three in one of the halves.
+  int flags_skip = -1;
+
+  function automatic bit flags_taken(int flow, bit half);
+    return flags_half(flow) == half && flow % 8 != flags_skip;
+  endfunction
+
   task automatic flags_send(input int slices, input bit half);
     for (int k = 0; k < slices; k++)
       for (int flow = 0; flow < 256; flow++)
-        if (flags_half(flow) == half)
+        if (flags_taken(flow, half))
           script[k].push_back(new_descriptor(k, flow, 100));
   endtask
 
   task automatic flags_late(input int slices, input bit half, input int seq);
     for (int k = 0; k < slices; k++)
       for (int flow = 0; flow < 256; flow++)
-        if (flags_half(flow) == half)
+        if (flags_taken(flow, half))
           inject_feedback(k, flow, 1, 0, seq, 1, 1, 2048);
   endtask
 
@@ -2778,7 +2788,7 @@
   //
   // Each late acknowledgment is injected once the duplicate that follows
   // it has passed the top, so it shows that duplicate's restart alone.
-  task automatic test_tracker_flags();
+  task automatic flags_pass(input int skip);
     int start;
     int slices;
     int first;
@@ -2786,8 +2796,11 @@
     bit late_cancel [2][2] = '{'{0, 1}, '{1, 0}};
     int wrong [4];
     int shown;
+    int flows;
     ahb_result_t result;
     slices = 4;
+    flags_skip = skip;
+    flows = (skip < 0) ? 256 : 224;
     start = 3000;
     late_seq = '{'{start, start + 1}, '{start, start + 2}};
 
@@ -2850,6 +2863,8 @@
         for (int step = 0; step < 2; step++) begin
           bit half;
           bit seen;
+          if (flow % 8 == flags_skip)
+            continue;
           half = flags_half(flow);
           seen = load_index(first, 0, 256 * k + flow, late_seq[half][step], 2) >= 0;
           if (seen != late_cancel[half][step]) begin
@@ -2862,7 +2877,7 @@
                              late_cancel[half][step] ? string'("a single copy") : string'("a duplicate")));
           end
         end
-      $display("tracker flags: slice %0d, %0d of 512 late acknowledgments with the wrong cancel on out0", k, wrong[k]);
+      $display("tracker flags: slice %0d, %0d of %0d late acknowledgments with the wrong cancel on out0", k, wrong[k], 2 * flows);
     end
     if (shown > 6)
       fail($sformatf("tracker flags: %0d late acknowledgments in all with the wrong cancel on out0", shown));
@@ -2873,11 +2888,20 @@
       fail($sformatf("tracker flags: LATE_COUNT read %0d, expected 0 with every first duplicate after the reset at %0d",
                      result.rdata, start));
     ahb_read(ADDR_CANCEL_COUNT, result);
-    if (result.error || result.rdata != 1024 * slices)
-      fail($sformatf("tracker flags: CANCEL_COUNT read %0d, expected %0d", result.rdata, 1024 * slices));
+    if (result.error || result.rdata != 4 * flows * slices)
+      fail($sformatf("tracker flags: CANCEL_COUNT read %0d, expected %0d", result.rdata, 4 * flows * slices));
 
     links_default();
     drain(20000);
+  endtask
+
+  // A full pass, then passes without the last and without the first flow
+  // of each group
+  task automatic test_tracker_flags();
+    flags_pass(-1);
+    flags_pass(7);
+    flags_pass(0);
+    flags_skip = -1;
   endtask
 
   // ============================================================================
