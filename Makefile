@@ -335,7 +335,7 @@ $(ECO_TOP)/jacinth_mls.lef $(ECO_TOP_VIEWS) &: $(ECO_TOP)/final.def $(ECO_SLICE)
 
 IDENTITY_MUTANTS     := $(sort $(basename $(notdir $(wildcard bench/2.4/mutants/*.patch))))
 IDENTITY_MUTANTS_DIR := build/identity-mutants
-IDENTITY_RUNS        := +test=resets +test=pressure,ready_edges +test=tap_bist,bist_faults
+IDENTITY_RUNS        := +test=resets +test=pressure,ready_edges +test=tap_bist,bist_faults,bist_abort_march,bist_abort_drain
 
 # The mutants are built side by side, MUTANT_JOBS at a time, each with the
 # simulator's own four build threads.
