@@ -118,3 +118,11 @@ checks-b07,both,own checks,,,,,,,,make checks on b07: 12 of 12 after check-hando
 ci-time-23,both,CI,,,,,,,,.ci/run on a clean clone of 2debba4 with an empty HOME on an idle machine: 7 of 7 steps passed in 10 min 31 s (ci-function-top 603 s the longest)
 rel23-01,both,release make signoff,53.5,0.0,9.2,0,0,8317.5,31569,clean clone of 2debba4 at /work/rel23: make signoff 69 min 38 s at -j 12; exit 0; slice DEF and netlist equal to rel22-01; top equal to b07; SIGNOFF PASS mls_slice (29) and jacinth_mls (30; lock PASS; record 25 and 27 of 27; goals 7 of 7 incl. power 90.01 mW against 94.60); own checks 12 of 12 with the pending list empty; release-function 6 of 6
 faults23-01,both,own check faults,,,,,,,,make check-faults on the b07 placed netlists: every planted fault seen, check-arrivals (slices +30.0 ps) and the pending list (a row for a passing check) among them; flat-timing fault -1192.9 ps
+layout24-01,both,make all,,,,,,,,make all on the 2.4 RTL (AHB slave, tracker restart, BIST abort merged) with the 2.3 flow and the added slice pin: slice 15424 cells at 56.3% of its outline (62.7% placed) fails the layout check's 55% and 62% of the first outline; clock ECO resized one repeater a slice (slices within 3.6 ps SS and 3.2 ps FF of the top)
+so-dev-slice-2.4,mls_slice,signoff,45.5,0.0,9.7,0,0,3514.1,15424,signoff run with --record on layout24-01: SIGNOFF FAIL on mutants alone (24 of 30; all six survivors and three control survivors in the slice's duplicate flags, which no run reached); 14.62 mW; IR 0.32%
+so-dev-top-2.4,jacinth_mls,signoff,78.9,0.0,9.4,0,0,8185.0,31895,signoff run with --record after so-dev-slice-2.4: SIGNOFF FAIL on levels alone (the slice's run failed); mutants 29 of 30 and 15 of 20 control (three flag survivors and the three standing control mutants); 91.35 mW against 94.60; IR 1.36% VDD 1.38% VSS
+checks-24,both,own checks,,,,,,,,make checks CHECK_STAGE=final on layout24-01: 12 of 12; flat setup +45.3 ps hold +9.6 ps over 8 modes and corners; every output port at least +17.6 ps at FF; slices less top +2.6/+1.8 ps; IR summed 2.10%/2.13% at 1.25x
+mut24-01,mls_slice,signoff mutants,,,,,,,,signoff --only mutants on layout24-01 with tracker_flags in the slice's bench: PASS; one survivor (group 15 flag store with its value inverted after the wipe) since every step touched four flows of each group of eight and the inversion cancelled
+mut24-02,mls_slice,signoff mutants,,,,,,,,signoff --only mutants on layout24-01 with tracker_flags in three passes (all flows; without the last and without the first flow of each group): PASS 30 of 30 and 20 of 20; mutant 22 caught by the tracker group; the full pass alone and a split of three and five flows a group (so-mut-slice2) had left it
+ci-time-24,both,CI,,,,,,,,.ci/run on a clean clone of eedb127 with an empty HOME while the release run rel24-01 shared the machine: 6 of 6 steps passed in 17 min 18 s (ci-function-top 1037 s the longest)
+rel24-01,both,release make signoff,78.9,0.0,9.4,0,0,8185.0,31895,clean clone of 2884f81 at /work/rel24 with CI beside it: layouts equal to layout24-01; SIGNOFF PASS mls_slice (29; mutants 29 of 30 and 20 of 20) and jacinth_mls (30; mutants 30 of 30 and 17 of 20; lock and record compared at both); make release-function 4 of 5: the identity mutants stopped on their run list (the BIST group renamed by the abort tests); stopped by hand in the own checks after 74 min 26 s
