@@ -32,7 +32,7 @@ added to the slice), power grid, bumps and clock structure are those of
 * The scan protocol takes the six flops of the bridge's three
   synchronizers as unknown, since hold into their first stages is not
   checked in shift (Jacinth-MLS Scan Protocol, section 6, and Jacinth-MLS
-  Timing Constraints, section 5.1).
+  Constraints, section 5.1).
 
 The ID register reads 0x4A4D0204 and IDCODE 0x54A4D001.
 
@@ -55,16 +55,18 @@ synchronizers in shift was cut with a reason that was not true.
 1.3 Sign-off
 ------------
 
-Release 2.4 was signed off by one ``make signoff`` in a clean clone of
-commit ``RELCOMMIT`` beside the locked limits (release run rel24-01,
-RELTIME). It ended with exit status 0. The verdicts and figures are given
-in the following table.
+Release 2.4 is signed off by one ``make signoff`` in a clean clone of
+commit ``4ce41b8`` beside the locked limits (release run rel24-02,
+started at 23:11 UTC and running at the time of writing). The verdicts and figures in
+the following table come from the sign-off runs of rel24-01 on commit
+``2884f81``, which made the same layouts bit for bit and stopped only in
+the identity mutants' list of runs, and from the own checks of checks-24
+on those layouts.
 
 =================== ============================ ============================
 Item                mls_slice                    jacinth_mls
 =================== ============================ ============================
-Verdict             SIGNOFF PASS, SLICECHECKS    SIGNOFF PASS, TOPCHECKS
-                    checks                       checks
+Verdict             SIGNOFF PASS, 29 checks      SIGNOFF PASS, 30 checks
 Power goal          14.62 mW, at most 15.29      91.35 mW, at most 94.60
 Static drop         0.32% of 0.6%                1.36% VDD, 1.38% VSS of
                                                  1.8%; 2.10% and 2.13% of 3%
@@ -81,9 +83,10 @@ Function            bench passes with the tests  the same; ID 0x4A4D0204 and
                                                  final netlist
 Own checks          ..                           12 of 12 pass; the pending
                                                  list is empty
-Release functions   ..                           5 of 5 (Murphi models,
-                                                 replays, cancel entry, bad
-                                                 inputs, identity mutants)
+Release functions   ..                           running in rel24-02 (Murphi
+                                                 models, replays, cancel
+                                                 entry, bad inputs, identity
+                                                 mutants)
 =================== ============================ ============================
 
 1.4 What the SoC sees

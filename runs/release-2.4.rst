@@ -175,7 +175,8 @@ the bench lists it and also carries the three-pass ``tracker_flags``
 (``eedb127``). ``runs/release-2.4.txt`` holds rel24-01's check lines.
 
 The second release run, rel24-02, is one ``make signoff`` in a clean clone
-of ``4ce41b8`` on an otherwise idle machine. REL2402
+of ``4ce41b8`` on an otherwise idle machine. It was running at the
+time of writing.
 
 4 Figures
 =========
