@@ -624,9 +624,9 @@ ci-flow:
 	  --config flow/mls_slice/config.mk --outline build/mls_slice/outline.tcl --lef $(LAYOUT_LEFS_mls_slice)
 
 # Every landing: the slice's flow through placement with its checks and its
-# equivalence, the slice's views, the check of the 2.3 bench folder, the
-# function checks of both levels (bench, coverage and mutants) and the
-# early sign-off of each level's constraints and taps. The steps run side
+# equivalence, the slice's views, the function checks of both levels
+# (bench, coverage and mutants) and the early sign-off of each level's
+# constraints and taps. The steps run side
 # by side, each into its own log under build/ci/, and the logs are printed
 # in order once all have ended. Every step runs, and the last line counts
 # them.
@@ -699,8 +699,8 @@ check-layout: build/mls_slice/placed.def
 # The function checks of a release that CI leaves out, which make signoff
 # runs: the Murphi models, the reference model's replay of two bench runs,
 # the bench with each cancel held from its entry edge and its bad inputs,
-# the bench check's bad patches and the identity mutants of 2.3. Every
-# step runs, and the last line counts them.
+# and the identity mutants of 2.4. Every step runs, and the last line
+# counts them.
 RELEASE_STEPS := model model-check bench-entry xbar-cases identity-mutants
 
 release-function:
