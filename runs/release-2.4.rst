@@ -237,10 +237,12 @@ slice's picture and the power-density pictures were not drawn again.
 
 ``make signoff`` does not run CI's steps of the slice's placed flow and the
 early sign-off; those ran in ci-time-24 on ``eedb127``. ``make
-check-faults`` was not run on the 2.4 layouts. The own checks are 2.3's but
-for the layout check's utilization bounds, and with the new bounds that
-check failed on ``tests/cases/utilization/crowded.def`` (placed utilization
-0.875 against at most 0.64). The 2.4 netlists were not proved
+check-faults`` is not part of ``make signoff``. It ran on the placed
+netlists of layout24-01 (faults24-01), and every own check failed on its
+planted fault. The own checks are 2.3's but for the layout check's
+utilization bounds, and with the new bounds that check failed on
+``tests/cases/utilization/crowded.def`` (placed utilization 0.875 against
+at most 0.64). The 2.4 netlists were not proved
 equal to release 2.0's RTL (run eq20-01 gives the reason). The order of a
 tracker restart against acknowledgments of the same flow still queued is
 left free in the scoreboard, and none of the bench's restarts met such an

@@ -122,7 +122,9 @@ Closed:
 - The flat top meets setup and hold at every port in every mode at SS and
   FF, and the slices' registers stand within 3 ps of the top's own.
 - The pending list is kept and empty: every own check passes on the final
-  netlists.
+  netlists, and each fails on its planted fault on the 2.4 layouts
+  (faults24-01). The layout check's new bounds fail on
+  `tests/cases/utilization/crowded.def`.
 
 Open:
 
@@ -153,8 +155,6 @@ Open:
   count entering TEST, the address phase in every state).
 - The SRAM timing views are typical only, so SRAM path figures are
   estimates.
-- `make check-faults` was not run on the 2.4 layouts. The layout check's
-  new bounds fail on `tests/cases/utilization/crowded.def`.
 - The Murphi model of the crossbar was checked at buffers of 2 with a
   look-ahead of 1; a look-ahead of 2 did not finish in 200 s.
 - `make release-function` takes about an hour, most of it the simulator's
