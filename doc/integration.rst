@@ -374,17 +374,17 @@ The figures that the SoC sees are given in the following table.
 =========================================== ================ ================ ===========
 Figure                                      Release 2.3      Release 2.4      Run
 =========================================== ================ ================ ===========
-ID, IDCODE                                  0x4A4D0203,      0x4A4D0204,      rel24-01
+ID, IDCODE                                  0x4A4D0203,      0x4A4D0204,      rel24-02
                                             0x44A4D001       0x54A4D001
-clk_core insertion, mean over every         348.3, 211.5 ps  350.6, 210.6 ps  checks-24
+clk_core insertion, mean over every         348.3, 211.5 ps  350.6, 210.6 ps  rel24-02 
 register of the block, SS and FF
-Slices' registers against the top's own,    -5.0, +0.2 ps    +2.6, +1.8 ps    checks-24
+Slices' registers against the top's own,    -5.0, +0.2 ps    +2.6, +1.8 ps    rel24-02 
 SS and FF
-clk_fabric and tck insertion, SS            371.8, 191.6 ps  370.7, 197.0 ps  checks-24
-Worst port hold slack of the flat top, FF   +18.2 ps         +17.6 ps         checks-24
-Power, the top with its slices              90.01 mW         91.35 mW         rel24-01
-Static drop, top share, VDD and VSS         1.47%, 1.61%     1.36%, 1.38%     rel24-01
-Worst setup and hold slack of the top       +53.5, +9.2 ps   +78.9, +9.4 ps   rel24-01
+clk_fabric and tck insertion, SS            371.8, 191.6 ps  370.7, 197.0 ps  rel24-02 
+Worst port hold slack of the flat top, FF   +18.2 ps         +17.6 ps         rel24-02 
+Power, the top with its slices              90.01 mW         91.35 mW         rel24-02
+Static drop, top share, VDD and VSS         1.47%, 1.61%     1.36%, 1.38%     rel24-02
+Worst setup and hold slack of the top       +53.5, +9.2 ps   +78.9, +9.4 ps   rel24-02
 =========================================== ================ ================ ===========
 
 The top's timing views and parasitics are new. After ``make signoff`` the
@@ -399,14 +399,14 @@ table.
 ============================================== ============================================== ==========
 Item                                           Figure                                         Run
 ============================================== ============================================== ==========
-Flat port slacks fall short of the top's own   outputs up to 32 ps at FF and 57 ps at SS,     checks-24
+Flat port slacks fall short of the top's own   outputs up to 32 ps at FF and 57 ps at SS,     rel24-02 
 sign-off by clock reconvergence credit         each still at least +17.6 ps flat
 2.x netlists proved equal to their own RTL,    the gated macro clock pins differ from 2.0's   eq20-01
 not to 2.0's                                   free clock
-Margin of the duplicate-heavy link use over    864 against 850 words per link per 1,000       rel24-01
+Margin of the duplicate-heavy link use over    864 against 850 words per link per 1,000       rel24-02
 its goal                                       cycles
-Throughput margin, with the acceptance run     998 permille against 995                       rel24-01
+Throughput margin, with the acceptance run     998 permille against 995                       rel24-02
 dropping 75% of its descriptors
-Top control mutants that no test answers       three, standing with written reasons           rel24-01
+Top control mutants that no test answers       three, standing with written reasons           rel24-02
 SRAM timing views typical only                 SRAM path figures are estimates                ..
 ============================================== ============================================== ==========

@@ -57,11 +57,8 @@ synchronizers in shift was cut with a reason that was not true.
 
 Release 2.4 is signed off by one ``make signoff`` in a clean clone of
 commit ``4ce41b8`` beside the locked limits (release run rel24-02,
-started at 23:11 UTC and running at the time of writing). The verdicts and figures in
-the following table come from the sign-off runs of rel24-01 on commit
-``2884f81``, which made the same layouts bit for bit and stopped only in
-the identity mutants' list of runs, and from the own checks of checks-24
-on those layouts.
+130 min 38 s). It ended with exit status 0. The verdicts and figures are given in
+the following table.
 
 =================== ============================ ============================
 Item                mls_slice                    jacinth_mls
@@ -83,10 +80,9 @@ Function            bench passes with the tests  the same; ID 0x4A4D0204 and
                                                  final netlist
 Own checks          ..                           12 of 12 pass; the pending
                                                  list is empty
-Release functions   ..                           running in rel24-02 (Murphi
-                                                 models, replays, cancel
-                                                 entry, bad inputs, identity
-                                                 mutants)
+Release functions   ..                           5 of 5 (Murphi models,
+                                                 replays, cancel entry, bad
+                                                 inputs, identity mutants)
 =================== ============================ ============================
 
 1.4 What the SoC sees

@@ -175,15 +175,31 @@ the bench lists it and also carries the three-pass ``tracker_flags``
 (``eedb127``). ``runs/release-2.4.txt`` holds rel24-01's check lines.
 
 The second release run, rel24-02, is one ``make signoff`` in a clean clone
-of ``4ce41b8`` on an otherwise idle machine. It was running at the
-time of writing.
+of ``4ce41b8`` on an otherwise idle machine. It took 130 min 38 s and ended
+with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS mls_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS jacinth_mls: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PENDING PASS: 0 failed own checks, each on the pending list
+   CHECKS PASS: 12 checks on the final netlists
+   release-function: 5 passed, 0 failed
+   signoff: both levels, the own checks and the release's function checks passed
+
+It rebuilt the layouts of layout24-01 and rel24-01 bit for bit, and every
+sign-off figure equalled rel24-01's and every own check's equalled
+checks-24's. ``lock``, ``record`` (25 of 25 at the slice) and ``goals``
+passed at both levels. The slice caught 30 of 30 mutants and 20 of 20 in
+control logic, the top 30 of 30 and 17 of 20. The seven identity mutants
+of 2.4 were all caught. ``runs/release-2.4.txt`` holds rel24-02's check
+lines, followed by rel24-01's.
 
 4 Figures
 =========
 
-The figures of both levels are given in the following table, beside
-release 2.3's release run rel23-01. The 2.4 sign-off figures are rel24-01's
-and the own checks' are checks-24's, on the same layouts.
+The figures of both levels are given in the following table, from
+rel24-02 beside release 2.3's release run rel23-01.
 
 ============================== ============ ============ ============ ============
 Figure                         mls_slice    jacinth_mls  mls_slice    jacinth_mls
@@ -206,7 +222,7 @@ Slices less top, SS and FF     ..           +2.6 ps,     ..           -5.0 ps,
 Cells synthesized              15,424       31,895       14,631       31,569
 Cell area                      3,514.1 um2  8,185.0 um2  3,343.8 um2  8,317.5 um2
 Coverage                       100%         100%         100%         100%
-Mutants, all and control       29/30,       30/30,       30/30,       30/30,
+Mutants, all and control       30/30,       30/30,       30/30,       30/30,
                                20/20        17/20        20/20        17/20
 dup_heavy link use             864          864          860          860
 dup_heavy acceptance           537 of 600   537 of 600   537 of 603   537 of 603
@@ -225,8 +241,8 @@ hexadecimal digits of sha256).
 =========== ============== ============== ======================================
 Level       final.def      final.v        Equal in
 =========== ============== ============== ======================================
-mls_slice   4ff1e436663f   07431923a527   layout24-01, rel24-01
-jacinth_mls 9e9ede7c8814   78a8f50cfc9f   layout24-01, rel24-01
+mls_slice   4ff1e436663f   07431923a527   layout24-01, rel24-01, rel24-02
+jacinth_mls 9e9ede7c8814   78a8f50cfc9f   layout24-01, rel24-01, rel24-02
 =========== ============== ============== ======================================
 
 The layout picture ``runs/jacinth_mls.png`` is layout24-01's top. The

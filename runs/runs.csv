@@ -127,3 +127,4 @@ mut24-02,mls_slice,signoff mutants,,,,,,,,signoff --only mutants on layout24-01 
 ci-time-24,both,CI,,,,,,,,.ci/run on a clean clone of eedb127 with an empty HOME while the release run rel24-01 shared the machine: 6 of 6 steps passed in 17 min 18 s (ci-function-top 1037 s the longest)
 rel24-01,both,release make signoff,78.9,0.0,9.4,0,0,8185.0,31895,clean clone of 2884f81 at /work/rel24 with CI beside it: layouts equal to layout24-01; SIGNOFF PASS mls_slice (29; mutants 29 of 30 and 20 of 20) and jacinth_mls (30; mutants 30 of 30 and 17 of 20; lock and record compared at both); make release-function 4 of 5: the identity mutants stopped on their run list (the BIST group renamed by the abort tests); stopped by hand in the own checks after 74 min 26 s
 faults24-01,both,own check faults,,,,,,,,make check-faults on the layout24-01 placed netlists (the release layouts): every planted fault seen (chains, scan, reset-x, flat-timing -1024.8 ps, clocks, arrivals +30.0 ps, pending, utilization 87.5%, vt, outline, ir 3.06%, views, hand-off SDC)
+rel24-02,both,release make signoff,78.9,0.0,9.4,0,0,8185.0,31895,clean clone of 4ce41b8 at /work/rel24 on an otherwise idle machine: make signoff 130 min 38 s at -j 12; exit 0; layouts equal to layout24-01 and rel24-01; SIGNOFF PASS mls_slice (29; mutants 30 of 30 and 20 of 20) and jacinth_mls (30; mutants 30 of 30 and 17 of 20); lock record and goals compared at both; own checks 12 of 12 with the pending list empty; release-function 5 of 5 with the seven identity mutants caught

@@ -58,19 +58,15 @@ simulation models `sim/` and the limits stay locked.
 
 ## Targets and results
 
-The 2.4 release run is `rel24-02` (`runs/release-2.4.rst`, one `make
-signoff` in a clean clone of `4ce41b8` beside the locked limits, started
-at 23:11 UTC and running at the time of writing). The 2.4 sign-off figures come from the sign-off runs of
-`rel24-01` on commit `2884f81`, which built the same layouts bit for bit
-and passed at both levels before it stopped in the identity mutants'
-run list, and the own checks' figures from `checks-24` on those layouts.
-The 2.3 figures come from `rel23-01`. Earlier figures are in the release
+The 2.4 figures come from the release run `rel24-02` (`runs/release-2.4.rst`,
+one `make signoff` in a clean clone of `4ce41b8` beside the locked limits,
+130 min 38 s, exit status 0), and the 2.3 figures from `rel23-01`. Earlier figures are in the release
 records under `runs/`. Slack is at SS with 5% OCV unless stated; the SRAM
 views are typical only, so SRAM paths are estimates.
 
 | Target | Limit | mls_slice 2.4 | jacinth_mls 2.4 | mls_slice 2.3 | jacinth_mls 2.3 |
 |---|---|---|---|---|---|
-| `make signoff` | exit status 0 | .. | running (`rel24-02`) | .. | 0 |
+| `make signoff` | exit status 0 | .. | 0 | .. | 0 |
 | Sign-off verdict | SIGNOFF PASS | PASS (29 checks, lock and record compared) | PASS (30 checks, lock and record compared) | PASS (29) | PASS (30) |
 | Flat top, every port, 4 modes, SS and FF | >= 0 | .. | setup +45.3 ps, hold +9.6 ps; output ports at FF at least +17.6 ps (`out3_data[17]`) | .. | setup +44.2 ps, hold +8.8 ps; +18.2 ps |
 | Slices' mean clk_core arrival less the top's, SS and FF | within 12 ps | .. | +2.6 ps, +1.8 ps | .. | -5.0 ps, +0.2 ps |
@@ -89,7 +85,7 @@ views are typical only, so SRAM paths are estimates.
 | SLVT share of the cells | <= 28% | 3.9% | 11.6% | .. (pass) | .. (pass) |
 | Scan flops on chains, chains | every scan flop | 5,239 on 6 chains of 873 or 874 | 30,252 with the slices' on 8 chains of 3,781 or 3,782 | 4,982 on 6 (release 2.0's count) | 29,219 on 8 (release 2.0's count) |
 | Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants caught, all and control | 26/30, 14/20 | 29/30, 20/20; 30/30, 20/20 with the bench of `4ce41b8` (mut24-02) | 30/30, 17/20 | 30/30, 20/20 | 30/30, 17/20 |
+| Mutants caught, all and control | 26/30, 14/20 | 30/30, 20/20 | 30/30, 17/20 | 30/30, 20/20 | 30/30, 17/20 |
 | Identity mutants | all caught | | 7 of 7 (2.4) | | 7 of 7 (2.3) |
 | Own checks (`make checks`) | all pass, pending list kept | | 12 of 12 (both levels) | | 12 of 12 |
 
