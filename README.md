@@ -153,8 +153,10 @@ Open:
   estimates.
 - The Murphi model of the crossbar was checked at buffers of 2 with a
   look-ahead of 1; a look-ahead of 2 did not finish in 200 s.
-- `make release-function` takes about an hour, most of it the simulator's
-  builds of the identity mutants.
+- `make release-function` took about two hours in rel24-02, most of it the
+  simulator's builds of the seven identity mutants (about 14 minutes each,
+  three at a time), so `make signoff` waits for it after the sign-off and
+  the own checks (130 min 38 s in all).
 
 ## Using the repository
 
