@@ -326,14 +326,14 @@ $(ECO_TOP)/jacinth_mls.lef $(ECO_TOP_VIEWS) &: $(ECO_TOP)/final.def $(ECO_SLICE)
 	  --def $(ECO_TOP)/final.def --layers M8 M9 --out $(ECO_TOP)/jacinth_mls.lef
 
 # ====================================================== identity mutants
-# Hand mutants of the 2.4 identity, each a patch of rtl/mls_pkg.sv in
-# bench/2.4/mutants/, run through the runs below. Every run reads ID after
+# Hand mutants of the 2.5 identity, each a patch of rtl/mls_pkg.sv in
+# bench/2.5/mutants/, run through the runs below. Every run reads ID after
 # its first reset. These also read it across resets and BIST, and read
 # IDCODE through the TAP. The whole bench must pass on the unmutated RTL
 # first, so that a failing run is the mutant's doing.
 .PHONY: identity-bench identity-mutants
 
-IDENTITY_MUTANTS     := $(sort $(basename $(notdir $(wildcard bench/2.4/mutants/*.patch))))
+IDENTITY_MUTANTS     := $(sort $(basename $(notdir $(wildcard bench/2.5/mutants/*.patch))))
 IDENTITY_MUTANTS_DIR := build/identity-mutants
 IDENTITY_RUNS        := +test=resets +test=pressure,ready_edges +test=tap_bist,bist_faults,bist_abort_march,bist_abort_drain
 
@@ -342,7 +342,7 @@ IDENTITY_RUNS        := +test=resets +test=pressure,ready_edges +test=tap_bist,b
 MUTANT_JOBS ?= 3
 
 identity-mutants: identity-bench
-	@test -n "$(IDENTITY_MUTANTS)" || { echo "identity-mutants: no patches in bench/2.4/mutants/"; exit 1; }
+	@test -n "$(IDENTITY_MUTANTS)" || { echo "identity-mutants: no patches in bench/2.5/mutants/"; exit 1; }
 	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) IDENTITY_BENCH_PASSED=1 $(addprefix identity-mutant-,$(IDENTITY_MUTANTS))
 	@cat $(foreach mutant,$(IDENTITY_MUTANTS),$(IDENTITY_MUTANTS_DIR)/$(mutant)/verdict)
 	@! grep -h -v -E '^[^ ]+ +CAUGHT ' $(foreach mutant,$(IDENTITY_MUTANTS),$(IDENTITY_MUTANTS_DIR)/$(mutant)/verdict) > /dev/null
@@ -350,13 +350,13 @@ identity-mutants: identity-bench
 identity-bench:
 	$(MAKE) --no-print-directory bench
 
-identity-mutant-%: bench/2.4/mutants/%.patch $(if $(IDENTITY_BENCH_PASSED),,identity-bench)
+identity-mutant-%: bench/2.5/mutants/%.patch $(if $(IDENTITY_BENCH_PASSED),,identity-bench)
 	@test -z "$(filter-out $(BENCH_RUNS),$(IDENTITY_RUNS))" \
 	  || { echo "identity-mutants: not runs of the bench: $(filter-out $(BENCH_RUNS),$(IDENTITY_RUNS))"; exit 1; }
 	rm -rf $(IDENTITY_MUTANTS_DIR)/$*
 	mkdir -p $(IDENTITY_MUTANTS_DIR)/$*
 	cp -r rtl $(IDENTITY_MUTANTS_DIR)/$*/rtl
-	patch -d $(IDENTITY_MUTANTS_DIR)/$* -p1 --no-backup-if-mismatch < bench/2.4/mutants/$*.patch
+	patch -d $(IDENTITY_MUTANTS_DIR)/$* -p1 --no-backup-if-mismatch < bench/2.5/mutants/$*.patch
 	-$(MAKE) --no-print-directory bench SIM_BUILD=$(IDENTITY_MUTANTS_DIR)/$*/tb BENCH_RTL_DIR=$(IDENTITY_MUTANTS_DIR)/$*/rtl \
 	  BENCH_RUNS='$(IDENTITY_RUNS)' > $(IDENTITY_MUTANTS_DIR)/$*/bench.log 2>&1
 	@log=$(IDENTITY_MUTANTS_DIR)/$*/bench.log; \
@@ -699,7 +699,7 @@ check-layout: build/mls_slice/placed.def
 # The function checks of a release that CI leaves out, which make signoff
 # runs: the Murphi models, the reference model's replay of two bench runs,
 # the bench with each cancel held from its entry edge and its bad inputs,
-# and the identity mutants of 2.4. Every step runs, and the last line
+# and the identity mutants of 2.5. Every step runs, and the last line
 # counts them.
 RELEASE_STEPS := model model-check bench-entry xbar-cases identity-mutants
 

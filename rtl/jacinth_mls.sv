@@ -221,7 +221,7 @@ module jacinth_mls
   logic [NUM_SLICES-1:0]              ack_room;
   logic [NUM_SLICES-1:0]              ack_arriving;
   logic [NUM_SLICES-1:0]              ack_push;
-  logic [NUM_SLICES-1:0][21:0]        ack_data;
+  logic [NUM_SLICES-1:0][22:0]        ack_data;
 
   assign fb_ready    = slice_fb_ready & ack_room & {NUM_SLICES{port_open}};
   assign fb_transfer = fb_valid & fb_ready;
@@ -243,9 +243,10 @@ module jacinth_mls
       end
     end
 
-    assign ack_arriving[k] = fb_transfer[k] && fb_data[k][24] && fb_data[k][25];
-    assign ack_push[k]     = fb_port_valid[k] && fb_port_data[k][24] && fb_port_data[k][25];
-    assign ack_data[k]     = {fb_port_data[k][7:0], fb_port_data[k][23:12], fb_port_data[k][11:10]};
+    // Every duplicate copy reaches the tracker, a failed one flagged in bit 22.
+    assign ack_arriving[k] = fb_transfer[k] && fb_data[k][25];
+    assign ack_push[k]     = fb_port_valid[k] && fb_port_data[k][25];
+    assign ack_data[k]     = {!fb_port_data[k][24], fb_port_data[k][7:0], fb_port_data[k][23:12], fb_port_data[k][11:10]};
   end
 
   // ================================================================ link state and backlog

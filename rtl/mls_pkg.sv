@@ -32,8 +32,8 @@ package mls_pkg;
   localparam logic [1:0] KIND_DROP   = 2'd2;
 
   // ---------------------------------------------------------- reset values
-  localparam logic [31:0] BLOCK_ID      = 32'h4A4D_0204;
-  localparam logic [31:0] IDCODE        = 32'h54A4_D001;
+  localparam logic [31:0] BLOCK_ID      = 32'h4A4D_0205;
+  localparam logic [31:0] IDCODE        = 32'h64A4_D001;
   localparam logic [15:0] INIT_COST_RST = 16'h0800;
   localparam logic [31:0] POLICY_RST    = 32'h0000_000F;
 

@@ -10,7 +10,7 @@ module mls_tracker
   input  logic                            scan_en,
 
   input  logic [NUM_SLICES-1:0]           ack_push,
-  input  logic [NUM_SLICES-1:0][21:0]     ack_data,
+  input  logic [NUM_SLICES-1:0][22:0]     ack_data,
   input  logic [NUM_SLICES-1:0]           ack_arriving,
   output logic [NUM_SLICES-1:0]           ack_room,
 

@@ -8,7 +8,7 @@ module mls_tracker_bank (
   input  logic        scan_en,
 
   input  logic        ack_push,
-  input  logic [21:0] ack_data,
+  input  logic [22:0] ack_data,
   input  logic        ack_arriving,
   output logic        ack_room,
 
@@ -45,12 +45,12 @@ module mls_tracker_bank (
 
   // ---------------------------------------------------------------- acknowledgment queue
   logic        head_valid;
-  logic [21:0] head_data;
+  logic [22:0] head_data;
   logic [2:0]  queue_count;
   logic        issue;
 
   mls_fifo #(
-    .WIDTH      (22),
+    .WIDTH      (23),
     .DEPTH      (4),
     .EARLY_BITS (2)
   ) u_queue (
@@ -78,6 +78,9 @@ module mls_tracker_bank (
   end
 
   // ---------------------------------------------------------------- read slot
+  // A word with bit 22 set reports a failed duplicate copy. It moves the
+  // window like an acknowledgment but resolves nothing, so it takes no place
+  // in a cancel queue and is read at the first free edge, without a turn.
   // A restart takes the write slot at the edge after it arrives, with no
   // read, so it goes ahead of every acknowledgment not yet read. No read is
   // issued while it arrives or is written. The bank still asks for its link
@@ -85,6 +88,7 @@ module mls_tracker_bank (
   // for that link by at most two edges.
   logic        update_valid;
   logic        update_restart;
+  logic        update_failed;
   logic [7:0]  update_flow;
   logic [11:0] update_seq;
   logic [5:0]  update_seq_high_less;
@@ -95,9 +99,14 @@ module mls_tracker_bank (
   logic [11:0] ahead_base;
 
   assign hold         = restart || (update_valid && update_restart);
-  assign request      = head_valid && !(update_valid && !update_restart) && !sweep && !bist_sel;
+  logic        head_ready;
+  logic        head_failed;
+
+  assign head_ready   = head_valid && !(update_valid && !update_restart) && !sweep && !bist_sel;
+  assign head_failed  = head_data[22];
+  assign request      = head_ready && !head_failed;
   assign request_link = head_data[1:0];
-  assign issue        = request && grant && !hold;
+  assign issue        = head_ready && !hold && (head_failed || grant);
   assign start_seq    = restart ? restart_data[11:0] : head_data[13:2];
   assign ahead_base   = start_seq - AHEAD_BACK;
 
@@ -115,6 +124,7 @@ module mls_tracker_bank (
     if (issue || restart) begin
       update_flow       <= restart ? restart_data[19:12] : head_data[21:14];
       update_ahead_base <= ahead_base;
+      update_failed     <= !restart && head_failed;
     end
 
     if (issue) begin
@@ -125,7 +135,7 @@ module mls_tracker_bank (
     end
   end
 
-  assign reserve_valid = update_valid && !update_restart;
+  assign reserve_valid = update_valid && !update_restart && !update_failed;
   assign reserve_link  = update_link;
 
   // ---------------------------------------------------------------- write slot
@@ -185,8 +195,8 @@ module mls_tracker_bank (
     end
   end
 
-  assign ahead_map = (shift_small ? shifted : '0) | (WINDOW'(!update_restart) << (WINDOW - 1));
-  assign set_map   = map | (WINDOW'(1) << offset_low);
+  assign ahead_map = (shift_small ? shifted : '0) | (WINDOW'(!update_restart && !update_failed) << (WINDOW - 1));
+  assign set_map   = map | (WINDOW'(!update_failed) << offset_low);
 
   // new word, for a restart the ahead word with an empty map
   logic [63:0] new_word;
@@ -233,8 +243,8 @@ module mls_tracker_bank (
       cancel_valid <= 1'b0;
       late         <= 1'b0;
     end else begin
-      cancel_valid <= update_valid && !update_restart && !resolved;
-      late         <= update_valid && !update_restart && behind;
+      cancel_valid <= update_valid && !update_restart && !update_failed && !resolved;
+      late         <= update_valid && !update_restart && !update_failed && behind;
     end
   end
 

@@ -958,8 +958,8 @@ module jacinth_tb;
   localparam int OP_BYPASS      = 8'hFF;
 
   // Identity of the release
-  localparam int ID_VALUE       = 32'h4A4D_0204;
-  localparam int IDCODE_VALUE   = 32'h54A4_D001;
+  localparam int ID_VALUE       = 32'h4A4D_0205;
+  localparam int IDCODE_VALUE   = 32'h64A4_D001;
 
   int      tap_state = TAP_RESET;
   bit      tap_watch = 0;
