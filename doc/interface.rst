@@ -382,9 +382,10 @@ that enters a queue behind ``n`` others is therefore loaded within
 ----------------------
 
 The top keeps, for each of the 1,024 flows, a 12-bit base sequence number
-and a 52-bit map of resolved duplicates at ``base`` to ``base + 51``. Only
-feedback words with both ``acked`` and ``dup`` set are tracked. Each is
-handled as follows, with ``offset = (seq - base) mod 4096``:
+and a 52-bit map of resolved duplicates at ``base`` to ``base + 51``. Every
+feedback word with ``dup`` set is tracked, whether ``acked`` is 1 or 0. An
+acknowledgment (``acked`` 1) is handled as follows, with
+``offset = (seq - base) mod 4096``:
 
 * ``offset < 52`` and its bit is clear: the bit is set and a cancel for
   (flow, seq) is queued for the partner link.
@@ -395,17 +396,22 @@ handled as follows, with ``offset = (seq - base) mod 4096``:
 * ``offset >= 2048`` (behind): LATE_COUNT counts it, a cancel is queued for
   the partner link and the word is unchanged.
 
-Failed copies, single copies and drops are not seen by the tracker, so the
-word does not move while a flow's numbers pass as single copies or drops.
-Each slice therefore keeps a flag for each of its flows, which a duplicate
-decision sets and any other decision clears. A core reset and the slice's
-initialization sweep clear every flag. A duplicate decision that finds its
-flow's flag clear restarts the flow's word. The base becomes ``seq - 51``
-and the map is emptied, so that ``seq`` lies at offset 51. For a duplicate
-accepted at ``d`` the word is written at ``d + 9``, before either copy can
-be loaded, so the restart precedes every acknowledgment of that duplicate.
-The window thus follows the numbers that a flow used outside duplicates only
-at the flow's next duplicate.
+A failed copy (``acked`` 0) moves the window in the same way but resolves
+nothing. When it is ahead, the base becomes ``seq - 51`` and bits that fall
+below the new base are cleared. Otherwise the word is unchanged. It queues no
+cancel and is not counted in LATE_COUNT.
+
+Single copies and drops are not seen by the tracker. Each slice therefore
+keeps a flag for each of its flows, which a duplicate decision sets and any
+other decision clears. A core reset and the slice's initialization sweep
+clear every flag. A duplicate decision that finds its flow's flag clear
+restarts the flow's word. The base becomes ``seq - 51`` and the map is
+emptied, so that ``seq`` lies at offset 51. For a duplicate accepted at
+``d`` the word is written at ``d + 9``, before either copy can be loaded, so
+the restart precedes every report of that duplicate. A flow's window thus
+follows every number that the flow uses. It follows the numbers of
+duplicates as their copies are reported, acknowledged or failed, and the
+numbers of single copies and drops at the flow's next duplicate.
 
 An acknowledgment of an earlier duplicate of the flow that is handled after
 a restart meets the restarted word. Within 51 numbers below ``seq`` its bit
@@ -417,7 +423,7 @@ number was already resolved since the flow's last restart, and LATE_COUNT
 counts only acknowledgments of numbers below the window. All words are base
 0 with an empty map after the initialization sweep.
 
-Acknowledgments of one slice are handled in transfer order, one every two
+Tracked words of one slice are handled in transfer order, one every two
 cycles, from a four-entry queue in the slice's bank. ``fb{k}_ready`` is low
 while that queue could fill, and while slice ``k`` handles a miss. Each link
 has a cancel queue of four entries. A bank reads the word for an
@@ -427,7 +433,10 @@ a core reset and continues after the last bank served. Every tracked
 acknowledgment waits for its bank's turn at its partner link's queue, and
 waits while that queue, counting the places that the banks have taken, is
 full. This holds also for an acknowledgment whose number is already
-resolved. Its place is released unused at the bank's write edge.
+resolved. Its place is released unused at the bank's write edge. A failed
+copy takes no place and no turn. Its word is read at the first edge that
+comes two edges or more after the bank's previous read, at which no restart
+arrives or is written.
 
 The read for an acknowledgment transferred at ``f`` is made at an edge
 ``r``, and its cancel enters the partner link's queue at ``r + 2``. Let
