@@ -76,11 +76,15 @@ The fabric reset needs ``clk_core`` as well, because the core half of the
 configuration bridge must see the slave's request fall before the slave
 leaves reset. The slave keeps through its own reset whether the bus owes it
 a data phase, which it refuses with ERROR once the reset ends (Jacinth-MLS
-Interface, section 6), and it learns that from ``ahb_hready``. The SoC must
-therefore present ``ahb_hready`` high at some ``clk_fabric`` edge while
-``rst_fabric_n`` is low with no transfer addressed to the block. Any
-AHB-Lite interconnect whose own reset returns its data-phase multiplexer to
-a default slave does so.
+Interface, section 6), and it learns that from ``ahb_hready``. The flag
+has no reset, so after power-up and after a scan test the slave does not
+know it. The SoC must therefore present ``ahb_hready`` high at some
+``clk_fabric`` edge with no transfer addressed to the block during the
+fabric reset that must follow power-up or a scan test, before the first
+access to the block. Any AHB-Lite interconnect whose own reset returns its
+data-phase multiplexer to a default slave does so. A fabric reset that cuts
+a data phase of the block needs no such edge, because the slave keeps that
+it is owed and ends the access with ERROR.
 
 4 Port Budgets
 ==============
@@ -359,9 +363,10 @@ differences.
   reaches the slave, or whose address phase is sampled while the slave is
   in reset, ends with the two-cycle ERROR response once the reset ends
   (Jacinth-MLS Interface, section 6), and a write so refused may or may
-  not have taken effect. The bus must present ``ahb_hready`` high at some
-  ``clk_fabric`` edge while ``rst_fabric_n`` is low with no transfer
-  addressed to the block (section 3).
+  not have taken effect. After power-up and after a scan test, the bus
+  must present ``ahb_hready`` high at some ``clk_fabric`` edge with no
+  transfer addressed to the block during the fabric reset that follows,
+  before the first access to the block (section 3).
 * Duplicate tracking: the first duplicate of a flow after a single copy or
   a drop of it restarts the flow's word, so cancels follow a flow whose
   numbers pass without duplicates (Interface, section 4.6).

@@ -653,7 +653,9 @@ Closing     ``desc{k}_ready`` and ``fb{k}_ready`` fall at ``r + 2``, and the
             configuration port refuses accesses from then on (section 5.1)
 Drain       The block waits until every slice's buffer, every output register
             and the acknowledgment and cancel queues are empty, so that each
-            copy of every accepted descriptor has been sent or withdrawn
+            copy of every accepted descriptor has been sent or withdrawn,
+            and until no configuration access is under way in the core
+            domain
 March run   Each of the five March engines tests its macros at the core clock
 Signature   The top compresses the five engine signatures, and BIST_STATUS
             shows done, one fail bit per macro and the signature
@@ -662,7 +664,8 @@ Sweep       Every macro of the top and of the slices is swept as after a core
 =========== ===================================================================
 
 The drain ends at edge ``d``, the first edge at which the block finds
-itself empty, which is ``r + 2`` for an idle block. A buffered word that a
+itself empty and no configuration access under way in the core domain,
+which is ``r + 2`` for an idle block. A buffered word that a
 link does not take holds the drain for as long as it waits. BIST leaves the
 crossbar's order (each link's next slice and turn) as it was.
 ``st{l}_ready`` stays high through the closing, the drain, the March run

@@ -93,10 +93,11 @@ Release functions   ..                           5 of 5 (Murphi models,
   in reset (from the third ``clk_fabric`` edge that samples
   ``rst_fabric_n`` low to the second that samples it high), ends with
   ERROR once the reset ends, where 2.3 ended it with OKAY. While the reset
-  holds ``ahb_hreadyout`` low, ``ahb_hresp`` is OKAY. The bus must present
-  ``ahb_hready`` high at some ``clk_fabric`` edge while ``rst_fabric_n`` is
-  low with no transfer addressed to the block (Jacinth-MLS Integration
-  Notes, section 3). ``rst_fabric_n`` must be low for at least 8
+  holds ``ahb_hreadyout`` low, ``ahb_hresp`` is OKAY. After power-up and
+  after a scan test, the bus must present ``ahb_hready`` high at some
+  ``clk_fabric`` edge with no transfer addressed to the block during the
+  fabric reset that follows, before the first access to the block
+  (Jacinth-MLS Integration Notes, section 3). ``rst_fabric_n`` must be low for at least 8
   ``clk_fabric`` cycles and 8 ``clk_core`` cycles, whichever is longer.
 * The first duplicate of a flow after a single copy or a drop of it, and
   after a core reset or BIST, restarts the flow's tracker word. Every first
