@@ -19,11 +19,13 @@ netlist gives and stops past 60% in the slice or 70% in the column.
 1 Slice Outline
 ===============
 
-The slice is a rectangle whose core holds its cells and macros at 54%. The
-cell area is taken from the netlist with every flop at the size of its scan
-twin (SDFH for DFFHQN) and the six lockup latches added, since the scan
-swap comes after the outline is fixed. The core stops one row short of the
-south and north die edges so that the edge rails reach the straps.
+The slice is a rectangle whose core held release 1.0's cells and macros at
+54%. The netlist of the present release fills it to 56.3% (62.7% placed),
+so the requirements' 54% is missed (section 9). The cell area is taken from
+the netlist with every flop at the size of its scan twin (SDFH for DFFHQN)
+and the six lockup latches added, since the scan swap comes after the
+outline is fixed. The core stops one row short of the south and north die
+edges so that the edge rails reach the straps.
 
 The derivation is given in the following table.
 
@@ -342,6 +344,11 @@ each pin on its edge, the routing layer setting and the layers of pins and
 wires, the channels between slices (at most 12 um), and the chains traced
 through the netlist from each scan_in to its scan_out port: their number,
 their balance and that every scan flop is on one.
+
+The utilization bounds do not hold the slice to the requirements' 54%. The
+present slice stands at 56.3% from the netlist and 62.7% placed, inside the
+check's bounds and above 54%. The miss is listed with the release's
+figures.
 
 On a routed DEF (``make check-layout-final``) the utilization leaves out
 filler and decap cells, and the chains are traced through repair buffers,
