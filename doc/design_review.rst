@@ -32,7 +32,7 @@ ID   Failing case                                                 Severity Fix  
 R1   A feedback miss with a full window took the R slots of       high     A miss lowers ``desc_ready`` for two cycles and issues its   ``r1_misses``: misses and hits back to
      descriptors already accepted, so they left at 12 or 14                read and eviction write in exactly those empty R slots.      back under a saturated stream, fixed
      cycles instead of 11.                                                 A hit takes no slot.                                         latency asserted for every decision
-R2   Decision writes took a tracker bank slot every cycle, so     high     Only successful duplicate acknowledgments read the bank,     ``r2_ack_burst``; Murphi model of the
+R2   Decision writes took a tracker bank slot every cycle, so     high     Only reports of duplicate copies read the bank,              ``r2_ack_burst``; Murphi model of the
      acknowledgments overflowed the four-entry queue under the             one every two cycles, and a decision writes it only to       tracker's messages
      duplicate-heavy workload.                                             restart a flow's word. ``fb{k}_ready`` falls while the queue
                                                                            is full.

@@ -266,6 +266,7 @@ Release   ID           IDCODE       Note
 2.2       0x4A4D0202   0x34A4D001   2.0's function with gated SRAM clocks
 2.3       0x4A4D0203   0x44A4D001   new base layers at the top, 2.2's slice
 2.4       0x4A4D0204   0x54A4D001   2.3's function with AHB-Lite reset, tracker restart, BIST abort mended
+2.5       0x4A4D0205   0x64A4D001   2.4's function with failed duplicate copies tracked
 ========= ============ ============ ======================================================================
 
 A driver that needs 2.0's cancel handling must therefore take 0x4A4D0201

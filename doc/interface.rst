@@ -554,6 +554,7 @@ Release  ID           IDCODE
 2.2      0x4A4D0202   0x34A4D001
 2.3      0x4A4D0203   0x44A4D001
 2.4      0x4A4D0204   0x54A4D001
+2.5      0x4A4D0205   0x64A4D001
 ======== ============ ============
 
 Release 2.0 reads the identity of releases 1.0 and 1.1, so neither a

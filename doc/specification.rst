@@ -203,14 +203,15 @@ feedback.
 
 The duplicate tracker has one bank for each slice, each a fakeram_256x64
 indexed by flow, holding a base sequence number and a 52-bit map of
-resolved duplicates. Each successful duplicate acknowledgment is read and
-written back in two consecutive bank cycles and queues a cancel for the
-partner link, unless its number is in the window and already resolved. The
-tracker sees no single copy, so each slice keeps a flag per flow that tells
-whether the flow's last decision was a duplicate. A duplicate that finds its
-flag clear restarts the flow's word, with the base 51 below its number and
-an empty map, in one bank cycle without a read (Jacinth-MLS Interface,
-section 4.6).
+resolved duplicates. The report of every duplicate copy is read and
+written back in two consecutive bank cycles. An acknowledgment queues a
+cancel for the partner link, unless its number is in the window and
+already resolved, and a failed copy moves the window without resolving its
+number. The tracker sees no single copy, so each slice keeps a flag per
+flow that tells whether the flow's last decision was a duplicate. A
+duplicate that finds its flag clear restarts the flow's word, with the base
+51 below its number and an empty map, in one bank cycle without a read
+(Jacinth-MLS Interface, section 4.6).
 
 4.3 Configuration and test access
 ---------------------------------
@@ -240,6 +241,7 @@ Release  ID           IDCODE
 2.2      0x4A4D0202   0x34A4D001
 2.3      0x4A4D0203   0x44A4D001
 2.4      0x4A4D0204   0x54A4D001
+2.5      0x4A4D0205   0x64A4D001
 ======== ============ ============
 
 Release 2.0 reads the identity of releases 1.0 and 1.1, so a driver must

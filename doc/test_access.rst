@@ -78,6 +78,7 @@ Release  IDCODE       ID           Version
 2.2      0x34A4D001   0x4A4D0202   3
 2.3      0x44A4D001   0x4A4D0203   4
 2.4      0x54A4D001   0x4A4D0204   5
+2.5      0x64A4D001   0x4A4D0205   6
 ======== ============ ============ =======
 
 Releases 1.0, 1.1 and 2.0 read the same values, so a tester cannot tell

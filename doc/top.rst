@@ -373,9 +373,10 @@ not broken down by unit, so the share of each is not measured.
 
 Each slice has a bank (``fakeram_256x64`` behind ``mls_sram_256x64``)
 indexed by flow. The word holds the base sequence number in bits [11:0] and
-the map in bits [63:12], where bit ``12 + i`` stands for ``base + i``. An
-acknowledgment waits in the bank's four-entry queue and is served in two
-consecutive slots, as given in the following table.
+the map in bits [63:12], where bit ``12 + i`` stands for ``base + i``. The
+report of every duplicate copy, acknowledged or failed, waits in the bank's
+four-entry queue and is served in two consecutive slots. The edges of an
+acknowledgment are given in the following table.
 
 ========= ============================================================
 Edge      Event
@@ -390,8 +391,11 @@ r + 2     Cancel written into the partner link's cancel queue
 Without waiting, ``r`` is ``f + 2`` and the cancel can be loaded into the
 output register at ``f + 5`` and transferred at ``f + 6``. The next read of
 the same bank can be issued at ``r + 2``, so a bank serves one
-acknowledgment every two cycles. A restart of a flow's word takes the write
-slot without a read (section 6.4).
+report every two cycles. A failed copy is read at ``r = f + 2`` at the
+earliest as well, with no place reserved, and its write moves the window
+ahead without setting a bit, so it registers no cancel and no late event.
+A restart of a flow's word takes the write slot without a read (section
+6.4).
 
 6.2 Read-modify-write
 ---------------------
@@ -432,7 +436,8 @@ four banks are granted in round-robin order per link. A place is granted
 only while the queue's occupancy plus the cancels already decided and in a
 write slot for that link is below four, so a decided cancel never waits.
 An acknowledgment that has nothing to cancel releases its place at its
-write edge. The round robin moves on only when the granted bank reads, so a
+write edge. A failed copy at the head asks for no place and is read
+without a turn. The round robin moves on only when the granted bank reads, so a
 bank that is granted while it holds for a restart (section 6.4) keeps its
 turn.
 
