@@ -3,17 +3,18 @@
 -- ===========================================================================
 
 const
-  KEEP_STOP    : true;
-  RESTART      : true;
-  LINK_SLOTS   : 3;
-  STOP_MARGIN  : 3;
-  SINGLES      : 2;
-  ACK_DEPTH    : 1;
-  CANCEL_DEPTH : 1;
-  WINDOW       : 2;
-  SEQ_RANGE    : 8;
-  HALF_RANGE   : 4;
-  BETWEEN      : 2;
+  KEEP_STOP      : true;
+  RESTART        : true;
+  FAILED_TRACKED : true;
+  LINK_SLOTS     : 3;
+  STOP_MARGIN    : 3;
+  SINGLES        : 2;
+  ACK_DEPTH      : 1;
+  CANCEL_DEPTH   : 1;
+  WINDOW         : 2;
+  SEQ_RANGE      : 8;
+  HALF_RANGE     : 4;
+  BETWEEN        : 2;
 
 type
   link_t     : 0..1;
@@ -39,14 +40,17 @@ type
     entry : array [0..CANCEL_DEPTH-1] of mpdu_t;
   end;
 
-  ack_t : record
-    mpdu : mpdu_t;
-    link : link_t;
+  -- mpdu and link are kept for acknowledgments only
+  report_t : record
+    acked : boolean;
+    seq   : seq_t;
+    mpdu  : mpdu_t;
+    link  : link_t;
   end;
 
   ack_queue_t : record
     count : 0..ACK_DEPTH;
-    entry : array [0..ACK_DEPTH-1] of ack_t;
+    entry : array [0..ACK_DEPTH-1] of report_t;
   end;
 
 var
@@ -73,6 +77,7 @@ var
 
   -- tracker
   restart       : boolean;
+  restart_seq   : seq_t;
   acks          : ack_queue_t;
   base          : seq_t;
   resolved      : array [bit_t] of boolean;
@@ -191,15 +196,15 @@ end;
 -- Tracker
 -- ---------------------------------------------------------------------------
 
-function offset_of(m : mpdu_t) : seq_t;
+function offset_of(number : seq_t) : seq_t;
 begin
-  return (seq[m] + SEQ_RANGE - base) % SEQ_RANGE;
+  return (number + SEQ_RANGE - base) % SEQ_RANGE;
 end;
 
-function sends_cancel(m : mpdu_t) : boolean;
+function sends_cancel(number : seq_t) : boolean;
 var offset : seq_t;
 begin
-  offset := offset_of(m);
+  offset := offset_of(number);
   if offset < WINDOW then
     return !resolved[offset];
   else
@@ -207,14 +212,58 @@ begin
   endif;
 end;
 
+-- A failed copy needs no place in a cancel queue.
 function tracker_ready() : boolean;
-var m : mpdu_t;
-    partner : link_t;
+var partner : link_t;
 begin
   if restart | acks.count = 0 then return false; endif;
-  m := acks.entry[0].mpdu;
+  if !acks.entry[0].acked then return true; endif;
   partner := 1 - acks.entry[0].link;
-  return !sends_cancel(m) | cancels[partner].count < CANCEL_DEPTH;
+  return !sends_cancel(acks.entry[0].seq) | cancels[partner].count < CANCEL_DEPTH;
+end;
+
+-- Moves the base so that the number at offset lands on the top bit
+procedure advance(offset : seq_t);
+var shift : seq_t;
+    moved : array [bit_t] of boolean;
+begin
+  shift := offset - (WINDOW - 1);
+  for b : bit_t do
+    if b + shift < WINDOW then
+      moved[b] := resolved[b + shift];
+    else
+      moved[b] := false;
+    endif;
+  endfor;
+  resolved := moved;
+  base := (base + shift) % SEQ_RANGE;
+end;
+
+procedure queue_ack(m : mpdu_t; link : link_t);
+begin
+  acks.entry[acks.count].acked := true;
+  acks.entry[acks.count].seq := seq[m];
+  acks.entry[acks.count].mpdu := m;
+  acks.entry[acks.count].link := link;
+  acks.count := acks.count + 1;
+end;
+
+procedure queue_failed(number : seq_t);
+begin
+  acks.entry[acks.count].acked := false;
+  acks.entry[acks.count].seq := number;
+  acks.count := acks.count + 1;
+end;
+
+procedure pop();
+begin
+  for i : 0..ACK_DEPTH-1 do
+    if i + 1 < acks.count then
+      acks.entry[i] := acks.entry[i + 1];
+    endif;
+  endfor;
+  acks.count := acks.count - 1;
+  undefine acks.entry[acks.count];
 end;
 
 
@@ -234,6 +283,7 @@ ruleset passed : 0..SEQ_RANGE-1 do
     last_dup := (passed = 0);
     between := 0;
     restart := false;
+    undefine restart_seq;
     undefine seq;
 
     head.kind := NO_HEAD;
@@ -278,10 +328,32 @@ begin
   head.kind := DUP_HEAD;
   head.index := next_dup;
   seq[next_dup] := next_seq;
+  if RESTART & !last_dup then
+    restart := true;
+    restart_seq := next_seq;
+  endif;
   next_seq := (next_seq + 1) % SEQ_RANGE;
-  restart := RESTART & !last_dup;
   last_dup := true;
   next_dup := next_dup + 1;
+end;
+
+-- Other duplicates of the flow, whose copies fail on both links. Their
+-- copies are left off the links, and one report is queued at the decision.
+-- A delayed or second report would find its number in the window or behind
+-- it and leave the word unchanged.
+rule "failed duplicate of the flow"
+  (next_dup = 0 | (next_dup = 1 & between < BETWEEN))
+  & acks.count < ACK_DEPTH & (last_dup | !restart)
+==>
+begin
+  if RESTART & !last_dup then
+    restart := true;
+    restart_seq := next_seq;
+  endif;
+  if FAILED_TRACKED then queue_failed(next_seq); endif;
+  next_seq := (next_seq + 1) % SEQ_RANGE;
+  last_dup := true;
+  if next_dup = 1 then between := between + 1; endif;
 end;
 
 -- Single copies of the flow between A and B, which the tracker never sees
@@ -400,11 +472,10 @@ ruleset m : mpdu_t; link : link_t do
   ==>
   begin
     if dup[m][link] = SENT_ACKED then
-      acks.entry[acks.count].mpdu := m;
-      acks.entry[acks.count].link := link;
-      acks.count := acks.count + 1;
+      queue_ack(m, link);
       dup[m][link] := DONE_ACKED;
     else
+      if FAILED_TRACKED then queue_failed(seq[m]); endif;
       dup[m][link] := DONE_FAILED;
     endif;
   end;
@@ -431,26 +502,25 @@ rule "restart write"
   restart
 ==>
 begin
-  base := (seq[head.index] + SEQ_RANGE - (WINDOW - 1)) % SEQ_RANGE;
+  base := (restart_seq + SEQ_RANGE - (WINDOW - 1)) % SEQ_RANGE;
   for b : bit_t do resolved[b] := false; endfor;
   restart := false;
+  undefine restart_seq;
 end;
 
 rule "handle acknowledgment"
-  tracker_ready()
+  tracker_ready() & acks.entry[0].acked
 ==>
 var m       : mpdu_t;
     link    : link_t;
     partner : link_t;
     offset  : seq_t;
-    shift   : seq_t;
     send    : boolean;
-    moved   : array [bit_t] of boolean;
 begin
   m := acks.entry[0].mpdu;
   link := acks.entry[0].link;
   partner := 1 - link;
-  offset := offset_of(m);
+  offset := offset_of(seq[m]);
 
   -- word update
   if offset < WINDOW then
@@ -460,17 +530,8 @@ begin
     endif;
     resolved[offset] := true;
   elsif offset < HALF_RANGE then
-    shift := offset - (WINDOW - 1);
-    for b : bit_t do
-      if b + shift < WINDOW then
-        moved[b] := resolved[b + shift];
-      else
-        moved[b] := false;
-      endif;
-    endfor;
-    moved[WINDOW - 1] := true;
-    resolved := moved;
-    base := (base + shift) % SEQ_RANGE;
+    advance(offset);
+    resolved[WINDOW - 1] := true;
     send := true;
   else
     send := true;
@@ -483,15 +544,21 @@ begin
     cancel_issued[m][partner] := true;
   endif;
   handled[m][link] := true;
+  pop();
+end;
 
-  -- pop
-  for i : 0..ACK_DEPTH-1 do
-    if i + 1 < acks.count then
-      acks.entry[i] := acks.entry[i + 1];
-    endif;
-  endfor;
-  acks.count := acks.count - 1;
-  undefine acks.entry[acks.count];
+-- A failed copy ahead moves the window and resolves nothing. Any other
+-- failed copy leaves the word as it is.
+rule "handle failed copy"
+  tracker_ready() & !acks.entry[0].acked
+==>
+var offset : seq_t;
+begin
+  offset := offset_of(acks.entry[0].seq);
+  if offset >= WINDOW & offset < HALF_RANGE then
+    advance(offset);
+  endif;
+  pop();
 end;
 
 
