@@ -329,12 +329,19 @@ class Model:
             self.base[flow] = (seq - (TRACK_WIDTH - 1)) % 4096
             self.resolved[flow] = 0
 
+    # A failed copy moves the window ahead like an acknowledgment, but sets no
+    # bit, queues no cancel and is not counted late.
     def track(self, edge, slice_, data):
-        if not (bits(data, 24, 24) and bits(data, 25, 25)):
+        if not bits(data, 25, 25):
             return
         flow = slice_ * 256 + bits(data, 7, 0)
         seq = bits(data, 23, 12)
         offset = (seq - self.base[flow]) % 4096
+        if not bits(data, 24, 24):
+            if TRACK_WIDTH <= offset < 2048:
+                self.resolved[flow] >>= offset - (TRACK_WIDTH - 1)
+                self.base[flow] = (seq - (TRACK_WIDTH - 1)) % 4096
+            return
         if offset < TRACK_WIDTH:
             if self.resolved[flow] >> offset & 1:
                 return
