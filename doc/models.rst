@@ -32,40 +32,43 @@ breadth-first trace is a shortest one.
 The results are given in the following table. Times are wall clock on the
 project machine.
 
-=================== ================ ========= ========== ====== ====================================
-Model               Switch           States    Rules      Time   Result
-=================== ================ ========= ========== ====== ====================================
-tracker.m           KEEP_STOP and    6,199,301 21,225,829 32 s   Pass
-                    RESTART true
-tracker.m           KEEP_STOP false  1,271,436 4,458,163  16 s   Deadlock after 17 steps (section 2.5)
-tracker.m           RESTART false    2,247     3,646      < 1 s  First acknowledgment without a cancel
-                                                                 after 6 steps (section 2.6)
-window.m            VICTIM_VISIBLE   356,224   1,817,704  9 s    Pass
+=================== ================ ========== ========== ====== ====================================
+Model               Switch           States     Rules      Time   Result
+=================== ================ ========== ========== ====== ====================================
+tracker.m           KEEP_STOP,       11,480,149 40,227,028 66 s   Pass
+                    RESTART and
+                    FAILED_TRACKED
                     true
-window.m            VICTIM_VISIBLE   1,216     4,864      < 1 s  Unfilled entry read after 5 edges
-                    false                                        (section 3.5)
-crossbar.m          WITHDRAW and     816,097   2,340,390  20 s   Pass
+tracker.m           KEEP_STOP false  2,525,948  9,035,045  35 s   Deadlock after 17 steps (section 2.5)
+tracker.m           RESTART false    3,971      6,831      < 1 s  First acknowledgment without a cancel
+                                                                  after 6 steps (section 2.6)
+tracker.m           FAILED_TRACKED   258,500    697,299    4 s    First acknowledgment without a cancel
+                    false                                         after 12 steps (section 2.7)
+window.m            VICTIM_VISIBLE   356,224    1,817,704  9 s    Pass
+                    true
+window.m            VICTIM_VISIBLE   1,216      4,864      < 1 s  Unfilled entry read after 5 edges
+                    false                                         (section 3.5)
+crossbar.m          WITHDRAW and     816,097    2,340,390  9 s    Pass
                     CANCEL_PASSES
                     true
-crossbar.m          WITHDRAW false   131,586   338,993    4 s    Copy sent after its own cancel
-                                                                 after 15 steps (section 4.5)
-crossbar.m          CANCEL_PASSES    143,244   371,449    5 s    Deadlock after 14 steps
-                    false                                        (section 4.6)
-=================== ================ ========= ========== ====== ====================================
+crossbar.m          WITHDRAW false   131,586    338,993    5 s    Copy sent after its own cancel
+                                                                  after 15 steps (section 4.5)
+crossbar.m          CANCEL_PASSES    143,244    371,449    5 s    Deadlock after 14 steps
+                    false                                         (section 4.6)
+=================== ================ ========== ========== ====== ====================================
 
-The crossbar rows were measured with ``THREADS=2`` and the tracker rows
-with ``THREADS=4``, where ``make -C murphi model`` took 57 s for all eight
-runs.
+Every row was measured with ``THREADS=4``, where ``make -C murphi model``
+took 166 s for all nine runs.
 
 Two larger runs were made once by editing the constants, outside the make
 target. Both pass, as given in the following table.
 
-=================================================== ========= ====== ======
-Run                                                 States    Time   Result
-=================================================== ========= ====== ======
-tracker.m with ACK_DEPTH 2 and CANCEL_DEPTH 2       8,426,829 51 s   Pass
-window.m with UPDATES 5                             1,863,076 51 s   Pass
-=================================================== ========= ====== ======
+=================================================== ========== ====== ======
+Run                                                 States     Time   Result
+=================================================== ========== ====== ======
+tracker.m with ACK_DEPTH 2 and CANCEL_DEPTH 2       23,477,293 146 s  Pass
+window.m with UPDATES 5                             1,863,076  48 s   Pass
+=================================================== ========== ====== ======
 
 2 Duplicate tracker model
 =========================
@@ -82,13 +85,16 @@ because two duplicates alone cannot fill a link that keeps the stop rule.
 A and B take the flow's next sequence numbers when they are decided. The
 start state is the end of an earlier pass of the flow, which left the word
 at base 0 with the bits of 0 and 1 resolved. Since then 0 to 7 single
-copies of the flow have passed, which the tracker does not see. A therefore
-follows the pass directly, lies behind the window, or lands on a resolved
-bit after a wrap. Up to two more single copies of the flow may pass between A and B.
-The slice keeps the flow's duplicate flag, set by A and B and cleared by the
-single copies of the flow. A duplicate that finds the flag clear restarts
-the word, and the restart is written before the duplicate's copies can be
-loaded and ahead of any acknowledgment.
+copies of the flow have passed, which the tracker does not see. Any number
+of other duplicates of the flow may then be decided ahead of A, each of
+whose copies fails on both links. A therefore follows the pass directly,
+lies behind the window, or lands on a resolved bit after single copies or
+failed duplicates have wrapped the numbers. Between A and B up to two more
+numbers are taken, by single copies of the flow or by failed duplicates.
+The slice keeps the flow's duplicate flag, set by every duplicate decision
+and cleared by the single copies of the flow. A duplicate that finds the
+flag clear restarts the word, and the restart is written before the
+duplicate's copies can be loaded and ahead of any report in the queue.
 
 At each clock edge of the output path the model's crossbar serves the
 slice's buffer from its head only. The crossbar's own order is modelled in
@@ -100,8 +106,14 @@ copies at the next one. Between edges each link transmits any queued copy
 in any order, with success or failure, and reports it on the slice's
 feedback stream. A link holds a transmitted copy until its feedback word is
 accepted. The link always takes a cancel and takes a copy when it has a
-free entry. The tracker handles the head of its acknowledgment queue as in
-section 4.6, and waits while the partner's cancel queue is full.
+free entry.
+
+Every report of a copy of A or B enters the tracker's acknowledgment queue,
+acknowledged or failed, and one report of each failed duplicate of the flow
+enters it at that duplicate's decision. The tracker handles the head of the
+queue as the Jacinth-MLS Interface, section 4.6, gives. An acknowledgment
+waits while the partner's cancel queue is full. A failed copy waits for no
+cancel queue, moves the window when it lies ahead and resolves no number.
 ``fb_ready`` is low while the acknowledgment queue is full, for tracked and
 untracked words alike.
 
@@ -119,8 +131,8 @@ Duplicate flags      1       256 per slice
 Sequence space       8       4,096 (ahead below half the space)
 ==================== ======= ================================================
 
-B − A is 1 to 3, so that B either follows A in its window or restarts the
-word past A, which then lies behind it.
+B − A is 1 to 3, so that B either follows A in its window or follows a
+restart past A, which then lies behind it.
 
 2.2 Properties
 --------------
@@ -154,6 +166,12 @@ CANCEL_COUNT, status words and drained airtime, ``out{l}_ready`` held low by
 a link for reasons of its own, resets and BIST. The queue depths are cut as
 in section 2.1.
 
+The copies of the failed duplicates other than A and B take no place on the
+links, and each such duplicate is reported once, at its decision. Once a
+report or restart of the same or a later number has been handled, the
+number lies in the window or behind it, so a delayed or second report would
+leave the word unchanged.
+
 2.4 Results
 -----------
 
@@ -162,8 +180,12 @@ two copies after raising ``out{l}_stop``, so its output register never holds
 a copy that it cannot take, and every cancel gets through. No MPDU lost both
 copies, and no acknowledgment lost its cancel, in any order of transmission,
 failure and report, including the base moving past A, A's acknowledgment
-arriving behind the window, and A after single copies that wrapped the
-numbers onto resolved bits. With ``STOP_MARGIN`` set to 2 the check of a
+arriving behind the window, and A after single copies or failed duplicates
+that wrapped the numbers onto resolved bits. Failed duplicates move the
+window along with the flow's numbers, so A never meets a bit that the
+earlier pass resolved. A failed copy of A or B that is handled first moves
+the window without resolving the number, and the acknowledgment on the other
+link still queues its cancel. With ``STOP_MARGIN`` set to 2 the check of a
 copy waiting for a full link fails, so three free entries is the smallest
 threshold that works.
 
@@ -222,6 +244,37 @@ duplicates are acknowledged on link 0, then 4,044 single copies while link
 1 is down, then 20 duplicates after the wrap. Each of the 20 must cancel its
 copy on link 1. With 2,048 to 4,043 single copies instead, the 20 must
 neither count in LATE_COUNT nor leave the word in place.
+
+2.7 Counterexample: tracker that ignores failed copies
+------------------------------------------------------
+
+With ``FAILED_TRACKED`` false the report of a failed copy is accepted and
+leaves the word as it is, as in release 2.4. The trace is in
+``murphi/traces/tracker_nofailed.txt``, and its steps are as follows:
+
+1. Start: the earlier pass left base 0 with the bits of 0 and 1 resolved,
+   and no single copy of the flow has passed since, so the flow's duplicate
+   flag is set.
+2. Six duplicates of the flow take 2 to 7 and fail on both links. The word
+   stays at base 0, and none of them restarts it, because the flag stays
+   set.
+3. A takes 0 after the wrap, is loaded into ``out0`` and ``out1`` and is
+   transferred on both links at the next edge.
+4. Link 0 transmits A with success and reports it.
+5. The tracker finds offset 0 resolved and sends no cancel, although this is
+   A's first acknowledgment and its copy for link 1 is still queued.
+
+With the switch true the six failed reports move the base to 6, so A lies
+ahead at offset 2 and its copy on link 1 is cancelled.
+
+The design's case is one critical flow on links 0 and 1 whose decisions are
+all duplicates. Duplicates 0 to 51 are acknowledged on both links, 52 to
+2,151 fail on both, 2,152 to 2,161 are acknowledged on link 0 while link 1
+holds its copies, 2,162 to 4,095 fail again, and 0 to 19 after the wrap are
+acknowledged on link 0. Each of 2,152 to 2,161 and of 0 to 19 must cancel
+its copy on link 1, and LATE_COUNT must stay 0. A tracker that ignores
+failed copies leaves the word at base 0, counts 2,152 to 2,161 in
+LATE_COUNT and sends no cancel for 0 to 19.
 
 3 Forwarding window model
 =========================
@@ -595,3 +648,8 @@ or change:
     alone is enough, because a cancel follows the load of the partner copy
     from the window (section 4.4). A cancel that waits for its copy
     deadlocks with a stopped link (section 4.6).
+13. Every duplicate copy's report reaches the tracker. A failed copy moves
+    the window ahead as an acknowledgment does, but resolves no number,
+    queues no cancel and takes no place in a cancel queue. A tracker that
+    ignores failed copies leaves the window behind a flow whose duplicates
+    fail, and loses cancels once the numbers wrap (section 2.7).
