@@ -344,13 +344,15 @@ package jacinth_tb_pkg;
     bit          optional;
   } cancel_rec_t;
 
-  // Acknowledgment in a tracker bank, with the cancel that it queues
+  // Tracked report in a tracker bank, with the cancel that it queues. A
+  // failed copy takes a read of its bank but no cancel-queue place.
   typedef struct {
     int          flow;
     int          seq;
     int          link;
     int          edge_n;
     bit          cancel;
+    bit          failed;
     int          load_edge;
   } ack_rec_t;
 
@@ -363,9 +365,9 @@ package jacinth_tb_pkg;
     logic [63:0] maybe;
   } track_word_t;
 
-  // Tracked acknowledgment of one flow with the word it met, kept until
-  // the tracker has certainly handled it. The outcome is 0 without a
-  // cancel, 1 with one and 2 with an optional one.
+  // Tracked report of one flow with the word it met, kept until the
+  // tracker has certainly handled it. The outcome is 0 without a cancel, 1
+  // with one and 2 with an optional one.
   typedef struct {
     int          slice;
     int          seq;
@@ -376,6 +378,7 @@ package jacinth_tb_pkg;
     track_word_t met;
     int          outcome;
     bit          late;
+    bit          failed;
   } track_ack_t;
 
   // Cancel written into its link's cancel queue
@@ -671,6 +674,7 @@ package jacinth_tb_pkg;
   track_ack_t  track_acks [FLOWS][$];
   int          track_restarts [FLOWS];
   int          restart_holds [$];
+  int          restart_hold_slices [$];
   cancel_rec_t model_expected [4][4][$];
   int          model_buffer [4][$];
   int          model_last [4];
@@ -825,15 +829,17 @@ package jacinth_tb_pkg;
   int result_track_open = 0;
   int result_track_unknown = 0;
 
-  // One tracked acknowledgment against a word: 0 without a cancel, 1 with
-  // one, 2 with a cancel that depends on an open bit
-  function automatic int track_step(inout track_word_t word, input int seq, output bit late);
+  // One tracked report against a word: 0 without a cancel, 1 with one, 2
+  // with a cancel that depends on an open bit. A failed copy moves the
+  // window ahead like an acknowledgment but sets no bit, and gives neither
+  // a cancel nor a late count.
+  function automatic int track_step(inout track_word_t word, input int seq, input bit failed, output bit late);
     int offset;
     int shift;
     late = 0;
     offset = (seq - word.base) & 4095;
     if (offset < TRACK_WIDTH) begin
-      if (word.map[offset])
+      if (failed || word.map[offset])
         return 0;
       word.map[offset] = 1'b1;
       if (word.maybe[offset]) begin
@@ -849,9 +855,13 @@ package jacinth_tb_pkg;
       word.map[63:TRACK_WIDTH] = '0;
       word.maybe[63:TRACK_WIDTH] = '0;
       word.base = (seq - (TRACK_WIDTH - 1)) & 4095;
+      if (failed)
+        return 0;
       word.map[TRACK_WIDTH - 1] = 1'b1;
       return 1;
     end
+    if (failed)
+      return 0;
     late = 1;
     return 1;
   endfunction
@@ -862,14 +872,16 @@ package jacinth_tb_pkg;
     int partner;
     int outcome;
     bit late;
+    bit failed;
     cancel_rec_t cancel;
     ack_rec_t ack;
     track_ack_t step;
-    if (!(rec.data[24] && rec.data[25]))
+    if (!rec.data[25])
       return;
     g = rec.slice * 256 + int'(rec.data[7:0]);
     seq = int'(rec.data[23:12]);
     partner = int'(rec.data[11:10]);
+    failed = !rec.data[24];
     step.slice = rec.slice;
     step.seq = seq;
     step.partner = partner;
@@ -877,13 +889,15 @@ package jacinth_tb_pkg;
     step.handled_by = -1;
     step.epoch = track_restarts[g];
     step.met = model_word[g];
+    step.failed = failed;
     if (model_unknown[g]) begin
-      outcome = 2;
+      outcome = failed ? 0 : 2;
       late = 0;
-      count_maybe[COUNT_LATE].push_back(rec.edge_n);
+      if (!failed)
+        count_maybe[COUNT_LATE].push_back(rec.edge_n);
     end
     else
-      outcome = track_step(model_word[g], seq, late);
+      outcome = track_step(model_word[g], seq, failed, late);
     if (late)
       count_event(COUNT_LATE, rec.edge_n);
     if (outcome != 0) begin
@@ -898,6 +912,7 @@ package jacinth_tb_pkg;
     ack.link = partner;
     ack.edge_n = rec.edge_n;
     ack.cancel = (outcome == 1);
+    ack.failed = failed;
     ack.load_edge = -1;
     model_acks[rec.slice].push_back(ack);
     step.outcome = outcome;
@@ -1001,7 +1016,7 @@ package jacinth_tb_pkg;
         bit late;
         if (i == j)
           word = fresh;
-        outcome = track_step(word, track_acks[g][i].seq, late);
+        outcome = track_step(word, track_acks[g][i].seq, track_acks[g][i].failed, late);
         all_cancel[i] = all_cancel[i] && outcome == 1;
         any_cancel[i] = any_cancel[i] || outcome != 0;
         all_late[i] = all_late[i] && late;
@@ -1072,6 +1087,8 @@ package jacinth_tb_pkg;
       track_orders(g, fresh, e);
     else begin
       foreach (track_acks[g][i]) begin
+        if (track_acks[g][i].failed)
+          continue;
         if (track_acks[g][i].outcome == 1)
           cancel_now_optional(g, track_acks[g][i]);
         if (track_acks[g][i].outcome == 0)
@@ -1109,21 +1126,24 @@ package jacinth_tb_pkg;
       if (!model_marked[g]) begin
         descs[index].restart = 1;
         restart_holds.push_back(descs[index].edge_n + ENTER_LAG);
+        restart_hold_slices.push_back(descs[index].slice);
       end
       model_marked[g] = 1;
     end
   endfunction
 
   // Two edges for each restart whose hold lies between from and to, where
-  // to grows by the edges that the restarts themselves add
-  function automatic int restart_slack(int from, int to);
+  // to grows by the edges that the restarts themselves add. A slice of -1
+  // counts the restarts of every bank.
+  function automatic int restart_slack(int from, int to, int slice);
     int slack;
     int count;
     slack = 0;
     forever begin
       count = 0;
       foreach (restart_holds[i])
-        if (restart_holds[i] + 1 >= from && restart_holds[i] <= to + slack)
+        if (restart_holds[i] + 1 >= from && restart_holds[i] <= to + slack
+            && (slice < 0 || restart_hold_slices[i] == slice))
           count++;
       if (2 * count == slack)
         return slack;
@@ -1489,8 +1509,10 @@ package jacinth_tb_pkg;
   // counts every cancel whose acknowledgment came before this edge and that
   // no load has taken yet.
   function automatic void cancels_enter(int e);
-    while (restart_holds.size() > 0 && restart_holds[0] < e - 256)
+    while (restart_holds.size() > 0 && restart_holds[0] < e - 256) begin
       void'(restart_holds.pop_front());
+      void'(restart_hold_slices.pop_front());
+    end
     for (int k = 0; k < 4; k++)
       while (model_acks[k].size() > 0) begin
         ack_rec_t ack;
@@ -1505,6 +1527,17 @@ package jacinth_tb_pkg;
         end
         if (e < ack.edge_n + ISSUE_LAG || e < model_ack_next[k])
           break;
+
+        // A failed copy waits for no place and no turn, only for a restart
+        // of its own bank. Its read still delays the bank's later reports.
+        if (ack.failed) begin
+          slack = restart_slack(ack.edge_n + ISSUE_LAG + 1, e + 1, k);
+          void'(model_acks[k].pop_front());
+          model_ack_next[k] = e + slack + ACK_SPACING;
+          track_handled(ack, e + slack);
+          continue;
+        end
+
         others = ack.cancel ? -1 : 0;
         for (int j = 0; j < 4; j++)
           foreach (model_expected[j][ack.link][i])
@@ -1514,7 +1547,7 @@ package jacinth_tb_pkg;
           break;
         // A restart that reaches the top holds the turn of its bank for
         // two edges, and any bank may have the turn at this link.
-        slack = restart_slack(ack.edge_n + ISSUE_LAG + 1, e + CANCEL_SLACK);
+        slack = restart_slack(ack.edge_n + ISSUE_LAG + 1, e + CANCEL_SLACK, -1);
         if (ack.cancel) begin
           cancel_rec_t cancel;
           cancel.flow = ack.flow;
