@@ -1842,17 +1842,24 @@ package jacinth_tb_pkg;
           break;
         end
       end
+      // A copy loaded after the next core reset belongs to a later MPDU
+      // with the same number, so it is left out.
       if (dup_loads.exists(copy_key(g, seq, l))) begin
         bit earlier;
         bit after;
         longint key;
+        int next_reset;
         earlier = 0;
         after = 0;
         key = copy_key(g, seq, l);
+        next_reset = 32'h7FFF_FFFF;
+        foreach (resets[r])
+          if (resets[r].fall_edge + 3 > e && resets[r].fall_edge + 3 < next_reset)
+            next_reset = resets[r].fall_edge + 3;
         for (int i = 0; i < dup_loads[key].size(); i++)
           if (dup_loads[key][i] < e)
             earlier = 1;
-          else
+          else if (dup_loads[key][i] < next_reset)
             after = 1;
         if (after && !earlier)
           fail($sformatf("cancel for flow %0d seq %0d reached link %0d at edge %0d ahead of its copy", g, seq, l, e));
