@@ -53,7 +53,7 @@
       "+test=pressure,ready_edges",
       "+test=tap_bist,bist_faults,bist_abort_march,bist_abort_drain",
       "+test=r1_misses,r3_out_of_order,withdraw_backlog",
-      "+test=r2_ack_burst,late_ack,bist_withdraw,tracker_wrap,tracker_flags",
+      "+test=r2_ack_burst,late_ack,bist_withdraw,tracker_wrap,tracker_flags,tracker_fail_wrap",
       "+test=r4_policy,cancel_order,posted_read,ahb_reset_phase",
       "+test=r5_drain,r10_conflict,held_turn",
       "+test=full_link,tracker_stop,stopped_partner,xbar_nowithdraw",

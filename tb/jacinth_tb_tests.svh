@@ -2722,6 +2722,172 @@
   endtask
 
   // ============================================================================
+  // Failed duplicate copies across a sequence wrap
+  // ============================================================================
+
+  // Flow 34 of every slice is critical on a pair of links, links 0 and 1 for
+  // slices 0 and 2 and links 2 and 3 for slices 1 and 3. After a core reset
+  // both links acknowledge duplicates 0 to 51, which leaves the word at base
+  // 0 with every bit set. Both links then fail every copy of 52 to 2151, the
+  // first link acknowledges 2152 to 2161 while its partner holds its copies,
+  // both fail 2162 to 4095, and the first link acknowledges 0 to 19 while the
+  // partner holds again. Only the failed copies can carry the window past
+  // the numbers that were resolved before the wrap.
+  localparam int FAIL_WRAP_FLOW = 34;
+
+  int fail_wrap_first [4] = '{0, 2, 0, 2};
+  int fail_wrap_held [4]  = '{1, 3, 1, 3};
+
+  task automatic fail_wrap_send(input int count);
+    for (int i = 0; i < count; i++)
+      for (int k = 0; k < 4; k++)
+        script[k].push_back(new_descriptor(k, FAIL_WRAP_FLOW, 100));
+  endtask
+
+  // Every report taken and every transmitting link empty for 64 cycles. A
+  // held link may keep copies whose cancel never came.
+  task automatic fail_wrap_settle(input string what);
+    int quiet;
+    int spent;
+    quiet = 0;
+    spent = 0;
+    while (quiet < 64 && spent < 40000) begin
+      bit busy;
+      wait_core(1);
+      spent++;
+      busy = 0;
+      for (int k = 0; k < 4; k++)
+        if (script[k].size() != 0 || desc_valid[k] || fb_valid[k] || fb_queue[k].size() != 0)
+          busy = 1;
+      for (int l = 0; l < 4; l++)
+        if (out_valid_seen[l] || (link_service[l] != 0 && link_queue[l].size() != 0))
+          busy = 1;
+      quiet = busy ? 0 : quiet + 1;
+    end
+    if (quiet < 64)
+      fail($sformatf("tracker fail wrap: %s did not settle in 40000 cycles", what));
+  endtask
+
+  // Each acknowledged number of the step must bring one cancel to the held
+  // link, and the flow may have no other cancel since load record first.
+  function automatic void fail_wrap_cancels(int first, int k, int from, int count, string what);
+    int g;
+    int missing;
+    int cancels;
+    g = 256 * k + FAIL_WRAP_FLOW;
+    missing = 0;
+    for (int i = 0; i < count; i++) begin
+      int seq;
+      string words;
+      seq = (from + i) & 4095;
+      words = words_for(first, fail_wrap_held[k], g, seq);
+      if (words != "CX" && words != "X") begin
+        missing++;
+        if (missing <= 3)
+          fail($sformatf("tracker fail wrap: %s, slice %0d flow %0d seq %0d acknowledged on out%0d gave %s on out%0d, expected its copy and one cancel",
+                         what, k, FAIL_WRAP_FLOW, seq, fail_wrap_first[k], (words == "") ? "nothing" : words,
+                         fail_wrap_held[k]));
+      end
+    end
+    cancels = 0;
+    for (int i = first; i < loads.size(); i++)
+      if (loads[i].word[1:0] == 2'd2 && int'(loads[i].word[13:4]) == g)
+        cancels++;
+    if (count > 0)
+      $display("tracker fail wrap: %s, slice %0d: %0d of %0d cancels on out%0d, %0d cancels of the flow in all",
+               what, k, count - missing, count, fail_wrap_held[k], cancels);
+    if (cancels != count - missing)
+      fail($sformatf("tracker fail wrap: %s, slice %0d flow %0d sent %0d cancels, expected %0d",
+                     what, k, FAIL_WRAP_FLOW, cancels, count - missing));
+  endfunction
+
+  task automatic fail_wrap_counters(input int cancels, input string what);
+    ahb_result_t result;
+    ahb_read(ADDR_LATE_COUNT, result);
+    if (result.error || result.rdata != 0)
+      fail($sformatf("tracker fail wrap: LATE_COUNT read %0d after %s, expected 0", result.rdata, what));
+    ahb_read(ADDR_CANCEL_COUNT, result);
+    if (result.error || result.rdata != cancels)
+      fail($sformatf("tracker fail wrap: CANCEL_COUNT read %0d after %s, expected %0d", result.rdata, what, cancels));
+  endtask
+
+  task automatic fail_wrap_links(input bit fail_all, input bit hold);
+    for (int k = 0; k < 4; k++) begin
+      link_fail[fail_wrap_first[k]] = fail_all;
+      link_fail[fail_wrap_held[k]] = fail_all;
+      link_service[fail_wrap_held[k]] = hold ? 0 : 1000;
+    end
+  endtask
+
+  task automatic test_tracker_fail_wrap();
+    int first;
+
+    core_reset(8, 0.5);
+    wait_ports_open();
+    links_default();
+    flows_clear();
+    ack_rate = 1000;
+    for (int l = 0; l < 4; l++) begin
+      link_capacity[l] = 64;
+      link_service[l] = 1000;
+    end
+    links_wake();
+    for (int k = 0; k < 4; k++) begin
+      set_policy(k, FAIL_WRAP_FLOW, 32'h10 | (3 << fail_wrap_first[k]));
+      next_seq[256 * k + FAIL_WRAP_FLOW] = 0;
+    end
+
+    // Duplicates 0 to 51, every copy acknowledged
+    fail_wrap_send(52);
+    fail_wrap_settle("duplicates 0 to 51");
+    expect_write(ADDR_CANCEL_COUNT, 0);
+
+    // Duplicates 52 to 2151, every copy failed
+    fail_wrap_links(1, 0);
+    first = loads.size();
+    fail_wrap_send(2100);
+    fail_wrap_settle("duplicates 52 to 2151");
+    for (int k = 0; k < 4; k++)
+      fail_wrap_cancels(first, k, 52, 0, "failed 52 to 2151");
+
+    // Duplicates 2152 to 2161 with the partner holding its copies
+    fail_wrap_links(0, 1);
+    first = loads.size();
+    fail_wrap_send(10);
+    fail_wrap_settle("duplicates 2152 to 2161");
+    for (int k = 0; k < 4; k++)
+      fail_wrap_cancels(first, k, 2152, 10, "acknowledged 2152 to 2161");
+    wait_core(64);
+    fail_wrap_counters(40, "2152 to 2161");
+
+    // Duplicates 2162 to 4095, every copy failed
+    fail_wrap_links(1, 0);
+    first = loads.size();
+    fail_wrap_send(1934);
+    fail_wrap_settle("duplicates 2162 to 4095");
+    for (int k = 0; k < 4; k++)
+      fail_wrap_cancels(first, k, 2162, 0, "failed 2162 to 4095");
+
+    // Duplicates 0 to 19 after the wrap with the partner holding again
+    fail_wrap_links(0, 1);
+    first = loads.size();
+    fail_wrap_send(20);
+    fail_wrap_settle("duplicates 0 to 19 after the wrap");
+    for (int k = 0; k < 4; k++)
+      fail_wrap_cancels(first, k, 0, 20, "acknowledged 0 to 19 after the wrap");
+    for (int l = 1; l < 4; l += 2)
+      if (link_queue[l].size() != 0)
+        fail($sformatf("tracker fail wrap: link %0d still holds %0d copies whose first copies were acknowledged",
+                       l, link_queue[l].size()));
+    wait_core(64);
+    fail_wrap_counters(120, "0 to 19 after the wrap");
+
+    fail_wrap_links(0, 0);
+    drain(20000);
+    links_default();
+  endtask
+
+  // ============================================================================
   // Duplicate flags of every flow
   // ============================================================================
 
@@ -3146,6 +3312,7 @@
       "ahb_reset_phase": test_ahb_reset_phase();
       "tracker_wrap":    test_tracker_wrap();
       "tracker_flags":   test_tracker_flags();
+      "tracker_fail_wrap": test_tracker_fail_wrap();
       "bist_abort_drain": test_bist_abort_drain();
       "bist_abort_march": test_bist_abort_march();
       default:           fail($sformatf("unknown test %s", name));
