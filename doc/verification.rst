@@ -141,9 +141,10 @@ Cancels                     Loaded only when the rules allow it, in the order of
                             acknowledgments for each slice, never ahead of the copy, and
                             never later than the wait bound (section 1.6)
 Duplicate tracking          Base and map of every flow, one cancel per tracked
-                            acknowledgment except a resolved one, LATE_COUNT, and the
-                            restart of a flow's word by a duplicate of the flow when its
-                            slice has not marked it
+                            acknowledgment except a resolved one, LATE_COUNT, a failed
+                            duplicate copy moving the window ahead with no bit, cancel or
+                            LATE_COUNT event, and the restart of a flow's word by a
+                            duplicate of the flow when its slice has not marked it
 Output credit               No slice accepts while 12 of its decisions are outstanding, a
                             decision stopping to count at the edge at which it finishes and
                             at most one per slice and edge
@@ -255,6 +256,12 @@ or from the link's last cancel load, fails the run with a ``cancel wait``
 message. Because the entry edge is the latest possible, a cancel that
 entered earlier is held to a looser bound than the interface's.
 
+A failed duplicate copy is taken in the same transfer order and with the
+same spacing, but waits for no cancel-queue place and no turn. Only the
+restarts of its own bank whose hold falls between ``f + 2`` and its read add
+two edges each. Its read delays the later reports of its bank as an
+acknowledgment does.
+
 The entry build (``make bench-entry``) compiles the same bench with
 ``CANCEL_ENTRY_PROBE``. At every edge it samples the write of each link's
 cancel queue in ``dut.u_tracker``, with the cancel's flow and sequence
@@ -291,83 +298,85 @@ port-only bound.
 The bench has twelve runs, each named by its ``+test`` list, and a run
 executes its tests in order. The runs are given in the following table.
 
-========================================================================= ==========================================================
-Run                                                                       Covers
-========================================================================= ==========================================================
-``+test=workload``                                                        Duplicate-heavy traffic with all four descriptor streams
-                                                                          held valid, figures, backlog experiment, counters
-``+test=resets``                                                          Each reset alone in traffic, an access in the first cycle
-                                                                          after each, minimum lengths alone and together, a core
-                                                                          or fabric reset in every cycle of an AHB access and of
-                                                                          two back-to-back accesses, a core reset or ``trst_n`` in
-                                                                          each core cycle after BIST_CTRL's Update-DR, core and
-                                                                          fabric resets in ``test_mode``
-``+test=pressure,ready_edges``                                            Random valid and ready on every stream and random stops,
-                                                                          no eligible link, a link down, full windows and cancel
-                                                                          queues, cost, airtime, backlog and prediction saturated,
-                                                                          EDCA delays up to 48 units in every category, then each
-                                                                          bit of every EDCA delay set and clear against a
-                                                                          neighbour one unit below it, with zero-length probes,
-                                                                          acknowledgments for unknown and overwritten duplicates,
-                                                                          AHB errors, read-only registers, IDLE and BUSY, counter
-                                                                          clears, back-to-back accesses with errors among them;
-                                                                          then core resets at random points of the period
-``+test=tap_bist,bist_faults,bist_abort_march,bist_abort_drain``          Blind IDCODE after ``trst_n`` in the first TCK cycle,
-                                                                          IDCODE after Test-Logic-Reset by TMS, BYPASS and unlisted
-                                                                          opcodes, scans with no shift, BIST in traffic with its
-                                                                          signature, accesses during BIST, BIST aborted by
-                                                                          ``trst_n`` and by the run bit, ``trst_n`` 6 to 13 core
-                                                                          cycles before BIST ends, back-to-back reads as BIST
-                                                                          closes the port; then one planted fault in each of the
-                                                                          12 macros in turn and a fault-free run (section 2.1);
-                                                                          duplicates held in the links through a completed BIST
-                                                                          and through aborts early, midway and late in the March
-                                                                          run; aborts by the run bit, TMS and ``trst_n`` while a
-                                                                          held link keeps the drain waiting (section 4.1)
-``+test=r1_misses,r3_out_of_order,withdraw_backlog``                      Misses and hits back to back, fixed latency; one flow's
-                                                                          32 duplicates acknowledged out of order; 100
-                                                                          duplicates whose copies for a stopped link are withdrawn,
-                                                                          a tie probe and probes at withdrawal edges
-``+test=r2_ack_burst,late_ack,bist_withdraw,tracker_wrap,tracker_flags``  64 duplicate acknowledgments in a burst; acknowledgments
-                                                                          behind the window, window edges, a walk of 90
-                                                                          acknowledgments per slice that moves the window by small
-                                                                          and large steps with repeats, steps ahead that borrow
-                                                                          in the low six bits, a flow resuming at 3000 after a
-                                                                          core reset; BIST started while a cancel must still
-                                                                          withdraw a stopped copy; duplicates after gaps of
-                                                                          4,044, 2,048 and 4,043 untracked sequence numbers;
-                                                                          the duplicate flag of each of the 1,024 flows set,
-                                                                          cleared and reset (section 4.1)
-``+test=r4_policy,cancel_order,posted_read,ahb_reset_phase``              40 policy accesses under saturated streams, then reads
-                                                                          right behind writes of the same word; cancels on a
-                                                                          stalled link; reads right behind posted writes with the
-                                                                          core clock at 1.3 ns (section 7.1); AHB-Lite accesses
-                                                                          with their address phase at every edge of a fabric reset
-                                                                          and with their data phase cut by a fabric reset or by
-                                                                          both resets (section 4.1)
-``+test=r5_drain,r10_conflict,held_turn``                                 Backlogs back to zero after duplicate traffic; every
-                                                                          slice on a stalled link 0, then each of the 16 sets of
-                                                                          stalled links and random sets, under copies and
-                                                                          duplicates on every link and pair, then for each set of
-                                                                          free output registers three heads on a stopped link
-                                                                          while the slice that holds the turn has none; then for
-                                                                          every pair of held links and every slice, a head that
-                                                                          waits behind a held cancel
-``+test=full_link,tracker_stop,stopped_partner,xbar_nowithdraw``          A link that frees entries only after its feedback;
-                                                                          the tracker model's counterexample; a duplicate whose
-                                                                          second link is stopped for 400 cycles, and copies held
-                                                                          in out1 when their cancels come; the crossbar model's
-                                                                          counterexample without withdrawal
-``+test=window_victim,hits_only,full_stall,xbar_cancelwait``              The window model's counterexample; throughput with
-                                                                          window hits alone; every link held with every buffer
-                                                                          full, then released; the crossbar model's
-                                                                          counterexample of cancels waiting for their copies
-``+test=lanes,link_storm,finish_burst``                                   One decision per cycle in every slice, each on its own
-                                                                          link; every slice on link 2 at once; four entries of one
-                                                                          slice finishing at one edge with its count at 12
-``+test=dup_heavy``                                                       Sustained duplicate-heavy traffic on all four links,
-                                                                          output rates against their bound (section 3.1)
-========================================================================= ==========================================================
+========================================================================================== ==========================================================
+Run                                                                                        Covers
+========================================================================================== ==========================================================
+``+test=workload``                                                                         Duplicate-heavy traffic with all four descriptor streams
+                                                                                           held valid, figures, backlog experiment, counters
+``+test=resets``                                                                           Each reset alone in traffic, an access in the first cycle
+                                                                                           after each, minimum lengths alone and together, a core
+                                                                                           or fabric reset in every cycle of an AHB access and of
+                                                                                           two back-to-back accesses, a core reset or ``trst_n`` in
+                                                                                           each core cycle after BIST_CTRL's Update-DR, core and
+                                                                                           fabric resets in ``test_mode``
+``+test=pressure,ready_edges``                                                             Random valid and ready on every stream and random stops,
+                                                                                           no eligible link, a link down, full windows and cancel
+                                                                                           queues, cost, airtime, backlog and prediction saturated,
+                                                                                           EDCA delays up to 48 units in every category, then each
+                                                                                           bit of every EDCA delay set and clear against a
+                                                                                           neighbour one unit below it, with zero-length probes,
+                                                                                           acknowledgments for unknown and overwritten duplicates,
+                                                                                           AHB errors, read-only registers, IDLE and BUSY, counter
+                                                                                           clears, back-to-back accesses with errors among them;
+                                                                                           then core resets at random points of the period
+``+test=tap_bist,bist_faults,bist_abort_march,bist_abort_drain``                           Blind IDCODE after ``trst_n`` in the first TCK cycle,
+                                                                                           IDCODE after Test-Logic-Reset by TMS, BYPASS and unlisted
+                                                                                           opcodes, scans with no shift, BIST in traffic with its
+                                                                                           signature, accesses during BIST, BIST aborted by
+                                                                                           ``trst_n`` and by the run bit, ``trst_n`` 6 to 13 core
+                                                                                           cycles before BIST ends, back-to-back reads as BIST
+                                                                                           closes the port; then one planted fault in each of the
+                                                                                           12 macros in turn and a fault-free run (section 2.1);
+                                                                                           duplicates held in the links through a completed BIST
+                                                                                           and through aborts early, midway and late in the March
+                                                                                           run; aborts by the run bit, TMS and ``trst_n`` while a
+                                                                                           held link keeps the drain waiting (section 4.1)
+``+test=r1_misses,r3_out_of_order,withdraw_backlog``                                       Misses and hits back to back, fixed latency; one flow's
+                                                                                           32 duplicates acknowledged out of order; 100
+                                                                                           duplicates whose copies for a stopped link are withdrawn,
+                                                                                           a tie probe and probes at withdrawal edges
+``+test=r2_ack_burst,late_ack,bist_withdraw,tracker_wrap,tracker_flags,tracker_fail_wrap`` 64 duplicate acknowledgments in a burst; acknowledgments
+                                                                                           behind the window, window edges, a walk of 90
+                                                                                           acknowledgments per slice that moves the window by small
+                                                                                           and large steps with repeats, steps ahead that borrow
+                                                                                           in the low six bits, a flow resuming at 3000 after a
+                                                                                           core reset; BIST started while a cancel must still
+                                                                                           withdraw a stopped copy; duplicates after gaps of
+                                                                                           4,044, 2,048 and 4,043 untracked sequence numbers;
+                                                                                           the duplicate flag of each of the 1,024 flows set,
+                                                                                           cleared and reset (section 4.1); duplicates of flow 34
+                                                                                           of every slice whose failed copies carry the window
+                                                                                           once round the sequence space (section 4.2)
+``+test=r4_policy,cancel_order,posted_read,ahb_reset_phase``                               40 policy accesses under saturated streams, then reads
+                                                                                           right behind writes of the same word; cancels on a
+                                                                                           stalled link; reads right behind posted writes with the
+                                                                                           core clock at 1.3 ns (section 7.1); AHB-Lite accesses
+                                                                                           with their address phase at every edge of a fabric reset
+                                                                                           and with their data phase cut by a fabric reset or by
+                                                                                           both resets (section 4.1)
+``+test=r5_drain,r10_conflict,held_turn``                                                  Backlogs back to zero after duplicate traffic; every
+                                                                                           slice on a stalled link 0, then each of the 16 sets of
+                                                                                           stalled links and random sets, under copies and
+                                                                                           duplicates on every link and pair, then for each set of
+                                                                                           free output registers three heads on a stopped link
+                                                                                           while the slice that holds the turn has none; then for
+                                                                                           every pair of held links and every slice, a head that
+                                                                                           waits behind a held cancel
+``+test=full_link,tracker_stop,stopped_partner,xbar_nowithdraw``                           A link that frees entries only after its feedback;
+                                                                                           the tracker model's counterexample; a duplicate whose
+                                                                                           second link is stopped for 400 cycles, and copies held
+                                                                                           in out1 when their cancels come; the crossbar model's
+                                                                                           counterexample without withdrawal
+``+test=window_victim,hits_only,full_stall,xbar_cancelwait``                               The window model's counterexample; throughput with
+                                                                                           window hits alone; every link held with every buffer
+                                                                                           full, then released; the crossbar model's
+                                                                                           counterexample of cancels waiting for their copies
+``+test=lanes,link_storm,finish_burst``                                                    One decision per cycle in every slice, each on its own
+                                                                                           link; every slice on link 2 at once; four entries of one
+                                                                                           slice finishing at one edge with its count at 12
+``+test=dup_heavy``                                                                        Sustained duplicate-heavy traffic on all four links,
+                                                                                           output rates against their bound (section 3.1)
+========================================================================================== ==========================================================
 
 Each run takes a few thousand to about 252,000 ``clk_core`` cycles. The
 twelve runs together took between 7.0 s and 8.8 s in Verilator on a loaded
@@ -379,7 +388,11 @@ s to 12.5 s in three sittings, ``tap_bist,bist_faults`` 5.9 s to 6.6 s of
 it. With all eight tests of section 9.2 they took 9.5 s in one sitting,
 ``tap_bist,bist_faults`` 5.4 s of it. With the four tests of section 4.1, on
 the 2.4 RTL, the twelve runs took 13.7 s in one sitting, the BIST run 8.5 s
-of it (279 us simulated).
+of it (279 us simulated). With ``tracker_fail_wrap``, on the 2.5 RTL, they
+took 23.8 s in one sitting on a loaded machine, the BIST run 10.4 s and the
+tracker run 5.4 s of it. The tracker run simulates 142 us against 123 us
+without the new test, and took 5.4 s to 5.7 s against 3.7 s to 4.5 s in
+runs back to back.
 
 2.1 Planted faults
 ------------------
@@ -552,17 +565,17 @@ feedback queue of the link model may exceed 32 words, which shows that the
 feedback ports keep pace with the copies. The figures are given in the
 following table.
 
-============================== ============================================== ======= =======
-Figure                         Quantity                                       1.1     2.0
-============================== ============================================== ======= =======
-dup_heavy_accept_permille      Descriptors accepted per slice, per 1000       390     537
+============================== ============================================== ======= ======= ======= =======
+Figure                         Quantity                                       1.1     2.0     2.4     2.5
+============================== ============================================== ======= ======= ======= =======
+dup_heavy_accept_permille      Descriptors accepted per slice, per 1000       390     537     537     535
                                cycles
-dup_heavy_bound_permille       Bound 1000 / (1 + d + c)                       599     603
-dup_heavy_link_permille        Words per link, per 1000 cycles                650     860
-dup_heavy_dup_permille         Duplicates per 1000 decisions                  335     330
-dup_heavy_cancel_permille      Cancels on all links, per 1000 cycles          517     704
-dup_heavy_feedback_permille    Feedback words per slice, per 1000 cycles      520     684
-============================== ============================================== ======= =======
+dup_heavy_bound_permille       Bound 1000 / (1 + d + c)                       599     603     600     600
+dup_heavy_link_permille        Words per link, per 1000 cycles                650     860     864     862
+dup_heavy_dup_permille         Duplicates per 1000 decisions                  335     330     333     333
+dup_heavy_cancel_permille      Cancels on all links, per 1000 cycles          517     704     713     708
+dup_heavy_feedback_permille    Feedback words per slice, per 1000 cycles      520     684     686     685
+============================== ============================================== ======= ======= ======= =======
 
 On release 1.1 the slices reached 65% of the bound, and the links carried a
 word in 65% of the cycles. Release 2.0 reaches 89% of the bound (537 of
@@ -579,6 +592,15 @@ the copies of one cycle in link order, so the lower link's acknowledgment of
 a duplicate arrives first and its cancel goes to the higher link. On
 release 2.0 the links carry between 8,459 and 8,683 words each. The run
 takes 0.7 s to 1.3 s in Verilator.
+
+From release 2.5 the banks also read failed duplicate copies, about one in
+ten of the copies here, and an acknowledgment queued behind such a read
+sends its cancel later. With seeds 1 to 6 on the same bench, the copies
+withdrawn in the window fell from 1,235 to 1,135 on average against the
+2.4 RTL, and the largest feedback queue of the link model grew from between
+10 and 15 words to between 15 and 19.
+The acceptance kept its mean of 538 (533 to 543 on 2.4, 535 to 540 on 2.5),
+so the sign-off seed's 535 against 537 lies within the spread of seeds.
 
 3.2 Classification of idle links
 --------------------------------
@@ -721,6 +743,9 @@ Crossbar model, cancels wait for copies  ``xbar_cancelwait``         Slice 1's f
 2.4 BIST abort during the March run      ``bist_abort_march``        One cancel for each held duplicate and LATE_COUNT 0
                                                                      after aborts early, midway and late, as after a
                                                                      completed BIST
+2.5 failed copies across a wrap          ``tracker_fail_wrap``       Ten and then twenty duplicates per slice acknowledged
+                                                                     after runs of failed copies, one cancel each on the
+                                                                     held link, LATE_COUNT 0, CANCEL_COUNT 40 and 120
 ======================================== =========================== =====================================================
 
 R11 and R12 are timing findings and are answered by sign-off timing, not by
@@ -791,6 +816,37 @@ edges later. Each duplicate must give one cancel on out1 and none on out0,
 LATE_COUNT must read 0, CANCEL_COUNT 24 and the policy word of flow 0 of
 each slice 0x0000000F, after an abort as after the completed run.
 
+4.2 Failed duplicate copies
+---------------------------
+
+``tracker_fail_wrap`` checks the repair of release 2.5 (Jacinth-MLS
+Interface, section 4.6). After a core reset, flow 34 of every slice is made
+critical on links 0 and 1 (slices 0 and 2) or on links 2 and 3 (slices 1
+and 3). The flow then sends duplicates in five steps, as given in the
+following table. The first link of a pair is link 0 or 2, and its partner
+is link 1 or 3.
+
+============ ================================= =================================
+Numbers      Reports                           Outcome
+============ ================================= =================================
+0 to 51      Both copies acknowledged          Word left at base 0 with every
+                                               bit set
+52 to 2151   Both copies failed                No cancel
+2152 to 2161 First link acknowledges, partner  One cancel each on the partner,
+             holds its copies                  LATE_COUNT 0, CANCEL_COUNT 40
+2162 to 4095 Both copies failed                No cancel
+0 to 19      First link acknowledges, partner  One cancel each on the partner,
+             holds its copies                  none left held, LATE_COUNT 0,
+                                               CANCEL_COUNT 120
+============ ================================= =================================
+
+CANCEL_COUNT is cleared after the first step. Each cancel must carry the
+flow and number of its acknowledgment, and the flow may have no other
+cancel in a step. On the 2.4 RTL, whose tracker does not see failed copies,
+the third step reads LATE_COUNT 40 and the last gives none of its 80
+cancels. The test takes about 17,600 ``clk_core`` cycles (0.9 s alone), most
+of them at the banks' rate of one report every two cycles.
+
 5 Readings of the interface document
 ====================================
 
@@ -832,7 +888,7 @@ Room made by a stop of counting             A decision that stops counting at ed
 The bench does not check scan, since the chains exist only in the netlist; a
 separate shift simulation covers them. Counter wrap and a backlog held at
 its limit for long are not reached in runs of this length, and sequence
-numbers wrap only in ``tracker_wrap``. The sign-off bench checks the cancel
+numbers wrap only in ``tracker_wrap`` and ``tracker_fail_wrap``. The sign-off bench checks the cancel
 wait bound from the latest edge at which the tracker can have queued a
 cancel (section 1.6), so a crossbar that holds a cancel back by fewer edges
 than the tracker's slack passes it. The exact bound is checked by the entry
