@@ -1467,13 +1467,13 @@ neither the hand mutants nor the netlists were run from it.
 10 Identity
 ===========
 
-The bench expects the identity of release 2.4 (``ID_VALUE`` 0x4A4D0204,
-``IDCODE_VALUE`` 0x54A4D001 in ``tb/jacinth_tb.sv``), which every run reads
+The bench expects the identity of release 2.5 (``ID_VALUE`` 0x4A4D0205,
+``IDCODE_VALUE`` 0x64A4D001 in ``tb/jacinth_tb.sv``), which every run reads
 after its first reset, and ``resets`` and ``tap_bist,bist_faults`` read
 again across resets and BIST and through the TAP. The seven identity
-mutants of ``bench/2.4/mutants/`` (``make identity-mutants``) set ID to
-2.3's value, its minor field to 0, its major field to 1, bit 16 of its part
-field flipped, IDCODE to 2.3's value, IDCODE's version to 6, and both
+mutants of ``bench/2.5/mutants/`` (``make identity-mutants``) set ID to
+2.4's value, its minor field to 0, its major field to 1, bit 16 of its part
+field flipped, IDCODE to 2.4's value, IDCODE's version to 7, and both
 registers to 2.0's values. Each must fail one of those three runs.
 
 The SRAM clock gates change no cycle at the ports. The macro's read port
@@ -1497,7 +1497,7 @@ Target                       Action
 ``make bench-entry``         The twelve runs from the entry build of section 1.6
 ``make xbar-cases``          Every crossbar of ``tests/cases/xbar/`` under the entry build,
                              each must fail a run with a cancel wait (section 9.4)
-``make identity-mutants``    The seven 2.4 identity mutants, each must fail a run
+``make identity-mutants``    The seven 2.5 identity mutants, each must fail a run
 ``make release-function``    The Murphi models and the four bench targets above that CI
                              leaves out, run by ``make signoff`` beside the layout
 ============================ ===========================================================
