@@ -1,29 +1,29 @@
 name,figure,value
 jacinth_mls,bench_backlog_cycles,5
-jacinth_mls,bench_dup_heavy_accept_permille,537
+jacinth_mls,bench_dup_heavy_accept_permille,535
 jacinth_mls,bench_dup_heavy_bound_permille,600
-jacinth_mls,bench_dup_heavy_cancel_permille,713
+jacinth_mls,bench_dup_heavy_cancel_permille,708
 jacinth_mls,bench_dup_heavy_dup_permille,333
-jacinth_mls,bench_dup_heavy_feedback_permille,686
-jacinth_mls,bench_dup_heavy_link_permille,864
+jacinth_mls,bench_dup_heavy_feedback_permille,685
+jacinth_mls,bench_dup_heavy_link_permille,862
 jacinth_mls,bench_heavy_from_ns,4244
 jacinth_mls,bench_heavy_to_ns,15363
 jacinth_mls,bench_latency_cycles,11
 jacinth_mls,bench_throughput_permille,998
-jacinth_mls,cell_area_um2,8185.02
+jacinth_mls,cell_area_um2,8574.88
 jacinth_mls,core_area_um2,51308.8
 jacinth_mls,die_area_um2,51409.1
-jacinth_mls,dup_heavy_accept_share,0.895
+jacinth_mls,dup_heavy_accept_share,0.891667
 jacinth_mls,excepted_endpoints,1306
 jacinth_mls,exceptions,25
-jacinth_mls,hold_slack_ns,0.009433
+jacinth_mls,hold_slack_ns,0.009253
 jacinth_mls,max_delays_ns,33.333
 jacinth_mls,period_ns,1.111
-jacinth_mls,power_mw,91.347
-jacinth_mls,setup_slack_ns,0.078906
-jacinth_mls,synth_cells,31895
-jacinth_mls,timed_endpoints,83819
-jacinth_mls,wire_length_um,599142
+jacinth_mls,power_mw,92.7808
+jacinth_mls,setup_slack_ns,0.015929
+jacinth_mls,synth_cells,31666
+jacinth_mls,timed_endpoints,83979
+jacinth_mls,wire_length_um,638073
 jacinth_mls_21,bench_backlog_cycles,5
 jacinth_mls_21,bench_dup_heavy_accept_permille,537
 jacinth_mls_21,bench_dup_heavy_bound_permille,603
@@ -74,12 +74,12 @@ jacinth_mls_eco,synth_cells,25612
 jacinth_mls_eco,timed_endpoints,86179
 jacinth_mls_eco,wire_length_um,483387
 mls_slice,bench_backlog_cycles,5
-mls_slice,bench_dup_heavy_accept_permille,537
+mls_slice,bench_dup_heavy_accept_permille,535
 mls_slice,bench_dup_heavy_bound_permille,600
-mls_slice,bench_dup_heavy_cancel_permille,713
+mls_slice,bench_dup_heavy_cancel_permille,708
 mls_slice,bench_dup_heavy_dup_permille,333
-mls_slice,bench_dup_heavy_feedback_permille,686
-mls_slice,bench_dup_heavy_link_permille,864
+mls_slice,bench_dup_heavy_feedback_permille,685
+mls_slice,bench_dup_heavy_link_permille,862
 mls_slice,bench_heavy_from_ns,4244
 mls_slice,bench_heavy_to_ns,15363
 mls_slice,bench_latency_cycles,11
@@ -91,7 +91,7 @@ mls_slice,excepted_endpoints,0
 mls_slice,exceptions,9
 mls_slice,hold_slack_ns,0.009675
 mls_slice,period_ns,1.111
-mls_slice,power_mw,14.62
+mls_slice,power_mw,14.6014
 mls_slice,setup_slack_ns,0.04553
 mls_slice,synth_cells,15424
 mls_slice,timed_endpoints,44387
