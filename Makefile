@@ -129,9 +129,11 @@ arrivals-top: $(SLICE_INSERTION)
 
 # The routed top takes the clock ECO of the slices' chains
 # (flow/jacinth_mls/eco_clock.tcl) and then the hold ECO of the modes in
-# ROUTED_ECO_MODES (below) before its final report, GDS and sign-off
-# copies.
-clock_eco = $(call layout_run,jacinth_mls,flow/jacinth_mls/eco_clock.tcl,eco_clock,\
+# ROUTED_ECO_MODES (below), twice, before its final report, GDS and sign-off
+# copies. The touched nets' new routes and the hold cells moved the slices
+# by some 10 ps after the first clock ECO (layout25-04), which the second
+# round takes back.
+clock_eco = $(call layout_run,jacinth_mls,flow/jacinth_mls/eco_clock.tcl,eco_clock$(1),\
 	  ECO_CLOCK_SDC=$(abspath constraints/jacinth_mls/func.sdc))
 
 build/jacinth_mls/final.def build/jacinth_mls/final.gds &: build/jacinth_mls/placed.def build/mls_slice/final.gds $(TOP_FLOW) \
@@ -140,6 +142,8 @@ build/jacinth_mls/final.def build/jacinth_mls/final.gds &: build/jacinth_mls/pla
 	$(call layout,jacinth_mls,6_final.gds)
 	$(call clock_eco)
 	$(call hold_eco,$(ROUTED_ECO_MODES))
+	$(call clock_eco,_2)
+	$(call hold_eco,$(ROUTED_ECO_MODES),_2)
 	$(call layout_steps,jacinth_mls,do-6_report do-gds)
 	$(call final_copies,jacinth_mls)
 
@@ -184,8 +188,8 @@ ROUTED_ECO_MODES ?= func
 ECO_HOLD_MARGIN  ?= 5
 ECO_MODES        ?= capture shift
 
-# $(call hold_eco,MODES)
-hold_eco = $(foreach mode,$(1),$(call layout_run,jacinth_mls,flow/common/eco_hold.tcl,eco_$(mode),\
+# $(call hold_eco,MODES[,LOG_SUFFIX])
+hold_eco = $(foreach mode,$(1),$(call layout_run,jacinth_mls,flow/common/eco_hold.tcl,eco_$(mode)$(2),\
 	  ECO_MODE_SDC=$(abspath constraints/jacinth_mls/$(mode).sdc) \
 	  ECO_HOLD_MARGIN=$(if $(filter func,$(mode)),$(ECO_HOLD_MARGIN),0)) &&) true
 

@@ -104,11 +104,16 @@ the top's own registers, the top's tree is delayed at its root by BUFx4s
 until every slice can meet it with 5 ps in hand, and the slices branch off
 ahead of that delay.
 
-The chains are chosen on estimated wires. On the routed top the clock ECO
-(``flow/jacinth_mls/eco_clock.tcl``) times the layout with extracted
-parasitics at both corners, gives one repeater of each slice's chain the
-size (BUFx2 to BUFx24) that brings that slice closest to the top's own
-registers, and routes the touched nets again, before the hold ECO.
+The chains are chosen on estimated wires, and the routed slices have come
+out up to 39 ps from that estimate (layout25-01). On the routed top the
+clock ECO (``flow/jacinth_mls/eco_clock.tcl``) times the layout with
+extracted parasitics at both corners and resizes the repeaters of each
+slice's chain and the buffer at its pin (BUFx2 to BUFx24). It keeps the
+single resize that brings the slice closest to the top's own registers,
+takes the top's mean again, and repeats up to four times, since one resize
+moves a slice by some 15 ps at most. It then routes the touched nets again,
+before the hold ECO. The hold ECO keeps every clock buffer in place while
+it legalizes its own cells.
 
 3 Clock Gates
 =============

@@ -49,7 +49,23 @@ if { [info exists ::env(ECO_HOLD_MARGIN)] } {
 repair_timing -hold -hold_margin $hold_margin -verbose
 set added [expr {[llength [$block getInsts]] - $before}]
 
+# Clock cells stay where the tree and the clock ECO put them.
+set fixed {}
+if { [info exists ::env(ECO_HOLD_FIXED)] } {
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(ECO_HOLD_FIXED) {
+      if { [string match $pattern [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+        break
+      }
+    }
+  }
+}
 detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # ------------------------------------------------------------------ routing

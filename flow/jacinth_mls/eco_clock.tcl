@@ -39,6 +39,8 @@ foreach scene $::env(SLICE_INSERTION_SCENES) file $::env(SLICE_INSERTION_FILES) 
   dict set ::insertion $scene [lindex $fields 2]
 }
 
+# A chain buffer loads the tree net that it hangs on, so the top's own
+# mean is taken again after each resize.
 set ::means [dict create]
 foreach scene $::env(SLICE_INSERTION_SCENES) {
   dict set ::means $scene [mean_clock_arrival clk_core $scene]
@@ -66,9 +68,11 @@ proc miss_text { misses } {
 }
 
 # ------------------------------------------------------------------ resizes
-# Every size of every buffer of the chain is tried in the timer, on the
-# routed parasitics, and the best single resize is kept if it beats the
-# chain as routed.
+# Every size of every buffer of the chain and of the buffer at the slice's
+# pin is tried in the timer, on the routed parasitics. The best single
+# resize is kept if it beats the chain as it stands, and the search repeats
+# up to SLICE_ECO_ROUNDS times, since one resize moves a slice by some
+# 15 ps at most.
 remove_fillers
 global_route -start_incremental
 
@@ -82,35 +86,53 @@ foreach inst [$block getInsts] {
 foreach slice [lsort $slices] {
   set chain {}
   foreach inst [$block getInsts] {
-    if { [string match slice_chain_${slice}_* [$inst getName]] } {
+    if { [string match slice_chain_${slice}_* [$inst getName]] || [$inst getName] == "slice_clock_$slice" } {
       lappend chain $inst
     }
   }
   set routed [slice_misses $slice/clk]
   set best_miss [worst_miss $routed]
-  set best {}
-  foreach inst $chain {
-    set original [$inst getMaster]
-    foreach name $::env(SLICE_ECO_BUFFERS) {
-      set master [[ord::get_db] findMaster $name]
-      if { $master == "NULL" } {
-        utl::error FLW 955 "no master $name"
+  set misses $routed
+  set changes {}
+  for { set round 0 } { $round < $::env(SLICE_ECO_ROUNDS) } { incr round } {
+    set best {}
+    foreach inst $chain {
+      set original [$inst getMaster]
+      foreach name $::env(SLICE_ECO_BUFFERS) {
+        set master [[ord::get_db] findMaster $name]
+        if { $master == "NULL" } {
+          utl::error FLW 955 "no master $name"
+        }
+        if { $master == $original } {
+          continue
+        }
+        $inst swapMaster $master
+        set trial [slice_misses $slice/clk]
+        if { [worst_miss $trial] < $best_miss - 0.05 } {
+          set best_miss [worst_miss $trial]
+          set best [list $inst $master $trial]
+        }
       }
-      $inst swapMaster $master
-      set misses [slice_misses $slice/clk]
-      if { [worst_miss $misses] < $best_miss - 0.05 } {
-        set best_miss [worst_miss $misses]
-        set best [list $inst $master $misses]
-      }
+      $inst swapMaster $original
     }
-    $inst swapMaster $original
-  }
-  if { [llength $best] } {
+    if { ![llength $best] } {
+      break
+    }
     lassign $best inst master misses
     $inst swapMaster $master
-    lappend touched $inst
-    puts [format "eco clock: %s %s to %s, block mean against the top's: %s (routed %s)" $slice [$inst getName] \
-      [$master getName] [miss_text $misses] [miss_text $routed]]
+    foreach scene $::env(SLICE_INSERTION_SCENES) {
+      dict set ::means $scene [mean_clock_arrival clk_core $scene]
+    }
+    set misses [slice_misses $slice/clk]
+    set best_miss [worst_miss $misses]
+    if { $inst ni $touched } {
+      lappend touched $inst
+    }
+    lappend changes "[$inst getName] to [$master getName]"
+  }
+  if { [llength $changes] } {
+    puts [format "eco clock: %s %s, block mean against the top's: %s (routed %s)" $slice [join $changes ", "] \
+      [miss_text $misses] [miss_text $routed]]
   } else {
     puts [format "eco clock: %s kept, block mean against the top's: %s" $slice [miss_text $routed]]
   }
