@@ -128,3 +128,14 @@ ci-time-24,both,CI,,,,,,,,.ci/run on a clean clone of eedb127 with an empty HOME
 rel24-01,both,release make signoff,78.9,0.0,9.4,0,0,8185.0,31895,clean clone of 2884f81 at /work/rel24 with CI beside it: layouts equal to layout24-01; SIGNOFF PASS mls_slice (29; mutants 29 of 30 and 20 of 20) and jacinth_mls (30; mutants 30 of 30 and 17 of 20; lock and record compared at both); make release-function 4 of 5: the identity mutants stopped on their run list (the BIST group renamed by the abort tests); stopped by hand in the own checks after 74 min 26 s
 faults24-01,both,own check faults,,,,,,,,make check-faults on the layout24-01 placed netlists (the release layouts): every planted fault seen (chains, scan, reset-x, flat-timing -1024.8 ps, clocks, arrivals +30.0 ps, pending, utilization 87.5%, vt, outline, ir 3.06%, views, hand-off SDC)
 rel24-02,both,release make signoff,78.9,0.0,9.4,0,0,8185.0,31895,clean clone of 4ce41b8 at /work/rel24 on an otherwise idle machine: make signoff 130 min 38 s at -j 12; exit 0; layouts equal to layout24-01 and rel24-01; SIGNOFF PASS mls_slice (29; mutants 30 of 30 and 20 of 20) and jacinth_mls (30; mutants 30 of 30 and 17 of 20); lock record and goals compared at both; own checks 12 of 12 with the pending list empty; release-function 5 of 5 with the seven identity mutants caught
+tb25-01,jacinth_mls,bench,,,,,,,,tracker_fail_wrap on the 2.4 RTL (4ce41b8) in the 2.5 bench: FAIL with LATE_COUNT 40 after 2152 to 2161 and 0 of 20 cancels after the wrap in every slice; on the 2.5 RTL all 12 runs pass; dup_heavy 862 link and 535 of 600 (2.4: 864 and 537 of 600) with the six-seed mean acceptance 538.2 against 538.3
+model25-01,both,models,,,,,,,,make -C murphi model with FAILED_TRACKED: tracker 11480149 states pass in 66 s; tracker_nofailed first acknowledgment without a cancel in 12 steps; make model-check 0 differences on both traced runs and make model-check-corrupt rejected
+layout25-01,both,make all,15.9,0.0,9.3,0,0,8574.9,31666,make all on the 2.5 RTL with the 2.4 flow (8 threads): slice byte for byte 2.4's; top routed slices 28 to 39 ps early against the top's registers and the one-resize clock ECO left up to -38 ps
+so-dev-slice-2.5,mls_slice,signoff,45.5,0.0,9.7,0,0,3514.1,15424,signoff run with --record on layout25-01: SIGNOFF PASS 28 checks; mutants 30 of 30 and 20 of 20; 14.60 mW against 15.29; IR 0.32%
+so-dev-top-2.5,jacinth_mls,signoff,15.9,0.0,9.3,0,0,8574.9,31666,signoff run with --record on layout25-01: SIGNOFF PASS 29 checks; mutants 30 of 30 and 17 of 20 (the three standing control survivors); 92.78 mW against 94.60; IR 1.53% VDD 1.26% VSS; dup_heavy 862 and 535 of 600
+checks25-02,both,own checks,,,,,,,,make checks CHECK_STAGE=final on layout25-01: check-arrivals FAIL (slices -14.6/-24.6 ps SS/FF against the top's registers; u_slice2 -38.0 ps) and check-flat-timing FAIL (rst_core_n hold -3.1 ps flat in shift and capture at FF); the other checks pass
+layout25-02,jacinth_mls,route,,,,,,,,chain choice with the estimate shifted by the measured -34.3/-28.2 ps: longer chains on clknet_0 came out +26 to +39 ps late against the top's registers; dropped
+layout25-03,jacinth_mls,route,,,,,,,,the 2.4 flow again with 4 threads: final.def 28ed44f4c7fa as layout25-01
+layout25-04,jacinth_mls,route,,,,,,,,clock ECO with up to four resizes a slice over the chain and the pin buffer: ECO figures +4.4 to +9.3 ps SS and -7.1 to -9.7 ps FF; final arrivals -6.9 to +0.4 ps SS and -10.3 to -19.0 ps FF (moved by the re-route and hold cells)
+layout25-05,jacinth_mls,route,,,,,,,,clock ECO and hold ECO twice with clock cells fixed in the hold ECO: arrivals (flat) slices +8.1/-13.0 ps SS/FF against the top's registers (u_slice2 +13.9 SS; u_slice3 -15.3 FF); check-arrivals fails by up to 3.3 ps
+flat25-05,jacinth_mls,own checks,,,,,,,,check-flat-timing sessions on layout25-05 with parasitics from signoff --only parasitics: every port of 4 modes at SS and FF at least 0 (worst setup +10.5 ps hold +4.3 ps); check-clocks pass; check-arrivals as layout25-05
