@@ -216,7 +216,7 @@ releases 2.1 to 2.3 carry that way and pass the check.
 ========================
 
 Release 2.0 changes the top's crossbar (Jacinth-MLS Interface, section
-4.5; Jacinth-MLS Releases, section 5). The slice's pins, outline and
+4.5; Jacinth-MLS Releases, section 6). The slice's pins, outline and
 acceptance rule are unchanged, and so are the block's ports, stream words
 and registers. What the SoC sees differently is given in the following
 table.
@@ -396,23 +396,69 @@ Worst setup and hold slack of the top       +53.5, +9.2 ps   +78.9, +9.4 ps   re
 The top's timing views and parasitics are new. After ``make signoff`` the
 hand-off views are under ``build/handoff/`` (section 7).
 
-13 Open Items
+13 Changes in Release 2.5
+=========================
+
+Release 2.5 mends the duplicate tracker of 2.4 and lays the top out anew.
+The slice's netlist and layout are 2.4's byte for byte. The outline, the
+macros and their places, the block's pins and their order, the power grid,
+the bumps and the clock structure are 2.4's, so the SoC's floorplan and
+routes to the block stand. The port budgets, constraints and uncertainties
+are 2.4's. The SoC sees the following differences.
+
+* Duplicate tracking: every report of a duplicate copy reaches the
+  tracker, and a failed copy moves its flow's window without resolving
+  its number (Interface, section 4.6). A flow's window thus follows every
+  number that the flow uses, so cancels and LATE_COUNT hold while a flow's
+  duplicates fail. ``fb{k}_ready`` also falls while failed duplicate
+  copies fill the bank's queue, one report every two cycles per slice.
+* Identity: the ID register reads 0x4A4D0205 and IDCODE 0x64A4D001.
+
+The figures that the SoC sees are given in the following table.
+
+=========================================== ================ ================ ===========
+Figure                                      Release 2.4      Release 2.5      Run
+=========================================== ================ ================ ===========
+ID, IDCODE                                  0x4A4D0204,      0x4A4D0205,      rel25-01
+                                            0x54A4D001       0x64A4D001
+clk_core insertion, mean over every         350.6, 210.6 ps  365.0, 221.7 ps  rel25-01
+register of the block, SS and FF
+Slices' registers against the top's own,    +2.6, +1.8 ps    +8.1, -13.0 ps   rel25-01
+SS and FF
+clk_fabric and tck insertion, SS            370.7, 197.0 ps  345.3, 128.2 ps  rel25-01
+Worst port hold slack of the flat top, FF   +17.6 ps         +23.1 ps         rel25-01
+(outputs)
+Worst port hold slack of the flat top, FF   +9.6 ps          +4.3 ps          rel25-01
+(every port; 2.5: ``rst_core_n``)
+Power, the top with its slices              91.35 mW         92.78 mW         rel25-01
+Static drop, top share, VDD and VSS         1.36%, 1.38%     1.53%, 1.29%     rel25-01
+Worst setup and hold slack of the top       +78.9, +9.4 ps   +16.0, +9.3 ps   rel25-01
+=========================================== ================ ================ ===========
+
+The top's timing views and parasitics are new. After ``make signoff`` the
+hand-off views are under ``build/handoff/`` (section 7).
+
+14 Open Items
 =============
 
-The items that remain open in release 2.4 are given in the following
+The items that remain open in release 2.5 are given in the following
 table.
 
 ============================================== ============================================== ==========
 Item                                           Figure                                         Run
 ============================================== ============================================== ==========
-Flat port slacks fall short of the top's own   outputs up to 32 ps at FF and 57 ps at SS,     rel24-02 
-sign-off by clock reconvergence credit         each still at least +17.6 ps flat
+Slices' registers against the top's own,       +8.1 ps at SS, -13.0 ps at FF, up to +13.9 and rel25-01
+budget 12 ps (own check fails, listed)         -15.3 ps for one slice; every port meets flat
+Slice utilization against the requirements'    56.3% of the kept outline, 62.7% placed        rel25-01
+54%
+Duplicate-heavy figures below release 2.4's    862 against 864 words per link, 535 against    rel25-01
+on the sign-off's seed                         537 of 600; six-seed mean unchanged
+Flat port slacks fall short of the top's own   outputs up to 38 ps at FF and 57 ps at SS,     rel25-01
+sign-off by clock reconvergence credit         each still at least +23.1 ps flat at FF
 2.x netlists proved equal to their own RTL,    the gated macro clock pins differ from 2.0's   eq20-01
 not to 2.0's                                   free clock
-Margin of the duplicate-heavy link use over    864 against 850 words per link per 1,000       rel24-02
-its goal                                       cycles
-Throughput margin, with the acceptance run     998 permille against 995                       rel24-02
+Throughput margin, with the acceptance run     998 permille against 995                       rel25-01
 dropping 75% of its descriptors
-Top control mutants that no test answers       three, standing with written reasons           rel24-02
+Top control mutants that no test answers       three, standing with written reasons           rel25-01
 SRAM timing views typical only                 SRAM path figures are estimates                ..
 ============================================== ============================================== ==========

@@ -6,10 +6,106 @@
 Jacinth-MLS Releases
 =========================
 
-1 Release 2.4
+1 Release 2.5
 =============
 
 1.1 Change
+----------
+
+Release 2.5 mends one defect of release 2.4. Every feedback word of a
+duplicate copy now reaches the flow's tracker bank. A failed copy moves the
+flow's window ahead as an acknowledgment does, but resolves nothing,
+queues no cancel and is not counted in LATE_COUNT (Jacinth-MLS Interface,
+section 4.6). The top is laid out anew from RTL. The slice's RTL is
+2.4's, and its netlist and layout rebuild byte for byte as 2.4's. The
+outline, macros and their places, pins, power grid, bumps, clock
+structure, constraints and port budgets are 2.4's.
+
+The ID register reads 0x4A4D0205 and IDCODE 0x64A4D001.
+
+1.2 Reason
+----------
+
+Release 2.4 was verified at its ports against the requirements and the
+interface documents. A flow's tracker word moved only on acknowledgments
+and on the restart at the first duplicate after a decision that is not a
+duplicate. While a flow's duplicates were reported failed, as for a
+station that neither link reaches, its word stood. After about 2,000 such
+numbers its acknowledgments were behind the window and counted in
+LATE_COUNT, and after about 4,040 the resolved bits of the previous pass
+stood, so up to 52 duplicates went out twice (run record Release 2.5).
+
+1.3 Sign-off
+------------
+
+Release 2.5 was run through one ``make signoff`` in a clean clone of
+commit ``94a2f0a`` beside the locked limits (release run rel25-01). Both
+levels reached SIGNOFF PASS with the lock, the record and the goals
+compared. The own checks failed on ``check-arrivals``, which stands on the
+pending list, so the run could not end with status 0, and it was stopped
+by hand after 1 h 49 min in the release's function checks. Release 2.5 is
+therefore not signed off in full. The verdicts and figures are given in
+the following table.
+
+=================== ============================ ============================
+Item                mls_slice                    jacinth_mls
+=================== ============================ ============================
+Verdict             SIGNOFF PASS, 29 checks      SIGNOFF PASS, 30 checks
+Power goal          14.60 mW, at most 15.29      92.78 mW, at most 94.60
+Static drop         0.32% of 0.6%                1.53% VDD, 1.29% VSS of
+                                                 1.8%; 2.31% and 2.01% of 3%
+                                                 summed at 1.25x
+Setup, hold         +45.5 ps, +9.7 ps            +16.0 ps, +9.3 ps
+Flat top            ..                           setup +10.5 ps, hold +4.3 ps;
+                                                 every output port at least
+                                                 +23.1 ps at FF
+Slices against top  ..                           +8.1 ps at SS, -13.0 ps at
+                                                 FF, budget 12 ps (missed,
+                                                 on the pending list)
+Cells synthesized   15,424 (limit 44,000)        31,666 (limit 32,000)
+Function            bench passes with            the same; ID 0x4A4D0205 and
+                    ``tracker_fail_wrap``        IDCODE 0x64A4D001 read on the
+                                                 final netlist
+Own checks          ..                           11 of 12 pass;
+                                                 ``check-arrivals`` fails and
+                                                 is listed
+Release functions   ..                           Murphi models, replays and
+                                                 cancel entry passed; stopped
+                                                 in the bad crossbars, before
+                                                 the identity mutants
+=================== ============================ ============================
+
+The slice's utilization (56.3% of its outline, 62.7% placed) misses the
+requirements' 54%, and the duplicate-heavy figures (862 words per link,
+535 of 600) fall 2 words short of 2.4's.
+
+1.4 What the SoC sees
+---------------------
+
+* A flow's tracker word follows every number that the flow uses: the
+  numbers of duplicates as their copies are reported, acknowledged or
+  failed, and the numbers of single copies and drops at the flow's next
+  duplicate. Every first acknowledgment of a duplicate yields a cancel
+  unless its number was resolved since the flow's last restart, and
+  LATE_COUNT counts only acknowledgments of numbers below the window.
+* A failed duplicate copy takes its bank's read and write, one report
+  every two cycles per slice as for an acknowledgment, so ``fb{k}_ready``
+  can fall where failed duplicate copies come close together.
+* The ID register reads 0x4A4D0205 and IDCODE 0x64A4D001.
+* Timing at the ports, insertion, power and drop are given in Jacinth-MLS
+  Integration Notes, section 13.
+
+1.5 Open items
+--------------
+
+The items that remain open are given in Jacinth-MLS Integration Notes,
+section 14.
+
+
+2 Release 2.4
+=============
+
+2.1 Change
 ----------
 
 Release 2.4 mends four defects of release 2.3 and is laid out anew at both
@@ -36,7 +132,7 @@ added to the slice), power grid, bumps and clock structure are those of
 
 The ID register reads 0x4A4D0204 and IDCODE 0x54A4D001.
 
-1.2 Reason
+2.2 Reason
 ----------
 
 Release 2.3 was verified at its ports against the requirements and the
@@ -52,7 +148,7 @@ banks swept under acknowledgments still queued, and an abort in the March
 run lost the sweep's write of word 0 of each bank. Hold into the bridge's
 synchronizers in shift was cut with a reason that was not true.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 Release 2.4 is signed off by one ``make signoff`` in a clean clone of
@@ -85,7 +181,7 @@ Release functions   ..                           5 of 5 (Murphi models,
                                                  inputs, identity mutants)
 =================== ============================ ============================
 
-1.4 What the SoC sees
+2.4 What the SoC sees
 ---------------------
 
 * An AHB-Lite access whose data phase is under way when the fabric reset
@@ -100,11 +196,13 @@ Release functions   ..                           5 of 5 (Murphi models,
   (Jacinth-MLS Integration Notes, section 3). ``rst_fabric_n`` must be low for at least 8
   ``clk_fabric`` cycles and 8 ``clk_core`` cycles, whichever is longer.
 * The first duplicate of a flow after a single copy or a drop of it, and
-  after a core reset or BIST, restarts the flow's tracker word. Every first
-  acknowledgment of a duplicate then yields a cancel, and LATE_COUNT counts
-  only acknowledgments behind the window. A late acknowledgment of an
-  earlier duplicate of that flow can get a second cancel, which the link
-  discards.
+  after a core reset or BIST, restarts the flow's tracker word, so the
+  window follows numbers that pass as single copies or drops. A late
+  acknowledgment of an earlier duplicate of that flow can get a second
+  cancel, which the link discards. The window still stood while a flow's
+  duplicates were reported failed, so after about 2,000 such numbers its
+  acknowledgments were counted late and after about 4,040 up to 52 lost
+  their cancels (mended in 2.5).
 * An abort of BIST leaves the block as a completed BIST does. An abort in
   the drain waits for the drain and reopens the ports 269 edges after it;
   an abort in the March run or the signature reopens them 261 edges after
@@ -114,17 +212,17 @@ Release functions   ..                           5 of 5 (Murphi models,
   Integration Notes, section 12. The slice has one more pin,
   ``dec_data[112]``, inside the block.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The items that remain open are given in Jacinth-MLS Integration Notes,
-section 13.
+section 14.
 
 
-2 Release 2.3
+3 Release 2.3
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 2.3 is a new layout of the top on release 2.2's slice, with 2.2's
@@ -140,7 +238,7 @@ byte, and the top keeps 2.2's outline, macros and their places, pins, power
 grid and spare groups. The constraints, port budgets and uncertainties are
 2.2's.
 
-2.2 Reason
+3.2 Reason
 ----------
 
 Release 2.2's flat top missed hold at FF by 8.1 ps on 312 output bits,
@@ -152,7 +250,7 @@ counts the port budgets from the mean over every register of the block, so
 the flat reference stood 28 ps after the top's own at FF, and the outputs
 lost that and their reconvergence credit (run record Release 2.3 Layouts).
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 Release 2.3 was signed off by one ``make signoff`` in a clean clone of
@@ -184,7 +282,7 @@ Release functions   ..                           6 of 6 (Murphi models,
                                                  inputs, identity mutants)
 =================== ============================ ============================
 
-2.4 What the SoC sees
+3.4 What the SoC sees
 ---------------------
 
 The ID register reads 0x4A4D0203 and IDCODE 0x44A4D001. The clk_core
@@ -196,7 +294,7 @@ block draws 90.01 mW with its slices in the duplicate-heavy run at SS. The
 pins, the outline and the power grid are 2.0's, and the timing views and
 parasitics of the top are new (Jacinth-MLS Integration Notes, section 11).
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The items that remain open are given in the following table.
@@ -215,10 +313,10 @@ Three top control mutants                              standing with written rea
 SRAM timing views                                      typical only
 ====================================================== ================================================
 
-3 Release 2.2
+4 Release 2.2
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 2.2 is a power-recovery revision of release 2.0 on new base
@@ -234,7 +332,7 @@ on the tree net that clocks the macro with the registers (Jacinth-MLS Clock
 Trees, section 1), and places every pin on its 2.0 shape (Jacinth-MLS
 Floorplan and Scan Plan, section 3).
 
-3.2 Reason
+4.2 Reason
 ----------
 
 Release 2.0 draws 105.11 mW in the sustained duplicate-heavy run at SS,
@@ -245,7 +343,7 @@ of the edges. The plan weighed four measures against that profile and
 carried the one that reaches the 10% aimed at with the fewest cells and
 no change of function.
 
-3.3 Saving by measure
+4.3 Saving by measure
 ---------------------
 
 The estimate and the figure of the sign-off's power check are given in
@@ -265,7 +363,7 @@ The macro group fell by 2.31 mW in the slice and, at the top, by 4.12 mW in
 the four tracker banks. The top's clock tree grew by 0.24 mW and its SLVT
 leakage by 0.18 mW in the new layout (run record Release 2.2 Layouts).
 
-3.4 Sign-off
+4.4 Sign-off
 ------------
 
 Release 2.2 was signed off by one ``make signoff`` in a clean clone of
@@ -295,7 +393,7 @@ Own checks          ..                           10 of 11 pass (views within
                                                  constraints within 1 ps)
 =================== ============================ ============================
 
-3.5 What the SoC sees
+4.5 What the SoC sees
 ---------------------
 
 The ID register reads 0x4A4D0202 and IDCODE 0x34A4D001. The block draws
@@ -304,7 +402,7 @@ drop is 0.32% in each slice and 1.31% at the top. The pins, the outline and
 the power grid are 2.0's, and the timing views are new, checked port by
 port against the flat top (Jacinth-MLS Integration Notes, section 10).
 
-3.6 Open items
+4.6 Open items
 --------------
 
 The items that remain open are given in the following table.
@@ -325,10 +423,10 @@ SRAM timing views                                      typical only
 ====================================================== ================================================
 
 
-4 Release 2.1
+5 Release 2.1
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 2.1 is a metal-only revision of release 2.0. Its only functional
@@ -339,7 +437,7 @@ and the clock tree. The change is made on the routed 2.0 top with spare
 cells that 2.0 placed, three XOR2x1 gates and two tie cells of four spare
 groups, by ``make eco21`` (run record eco21).
 
-4.2 Reason
+5.2 Reason
 ----------
 
 Release 2.0 reads the same ID and IDCODE as 1.0 and 1.1, although its
@@ -349,7 +447,7 @@ driver nor the production test program could tell the parts apart, so a
 driver could not choose the right cancel handling and a tester could not
 bin the parts.
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 Release 2.1 was signed off by one ``make signoff-21`` in a clean clone of
@@ -376,7 +474,7 @@ Own checks          ..                           10 of 10 pass, views within
 =================== ============================ ============================
 
 
-4.4 What the SoC sees
+5.4 What the SoC sees
 ---------------------
 
 The ID register reads 0x4A4D0201 and IDCODE reads 0x24A4D001. Every other
@@ -386,7 +484,7 @@ top's timing views of 2.1 are written with the adders' carry-to-sum arcs,
 so the 7.2 ps by which 2.0's delivered SS view was optimistic on the
 ``fb`` inputs' setup is gone (Jacinth-MLS Own Checks, section 13.1).
 
-4.5 Open items
+5.5 Open items
 --------------
 
 The items that remain open are given in the following table.
@@ -405,10 +503,10 @@ SRAM timing views                                      typical only
 ====================================================== ================================================
 
 
-5 Release 2.0
+6 Release 2.0
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 2.0 is the next tape-out revision of the block, built from RTL at
@@ -429,7 +527,7 @@ candidates as the smallest that clears 850 words per link with margin
 Review, V1 to V9) and modelled in Murphi (Jacinth-MLS Protocol Models,
 section 4) before the RTL was taken.
 
-5.2 Reason
+6.2 Reason
 ----------
 
 Releases 1.0 and 1.1 carried a word on each link in only 650 of 1,000
@@ -457,7 +555,7 @@ and a backlog of 5 cycles. In ``dup_skew``, with unequal link costs, the
 cheaper link still carries the most words (948, 875, 804 and 756 per 1,000
 cycles from the cheapest).
 
-5.3 Sign-off
+6.3 Sign-off
 ------------
 
 Release 2.0 is commit ``4558421``. Its release run ``rel20-01`` was one
@@ -484,7 +582,7 @@ Own checks          10 of 11 pass; check-views   (both levels)
                     misses by 2.2 ps
 =================== ============================ ============================
 
-5.4 Boundary of the slice
+6.4 Boundary of the slice
 -------------------------
 
 The slice's pins, pin order, outline and LEF abstract keep release 1.0's
@@ -493,7 +591,7 @@ finishes at the top and the top still releases at most one decision of a
 slice at an edge, so ``dec_release`` means what it meant. Inside the slice
 only the tie order and the signature's fold changed.
 
-5.5 What the SoC sees
+6.5 What the SoC sees
 ---------------------
 
 The block's ports, stream words and registers are unchanged. The SoC sees
@@ -514,7 +612,7 @@ section 8.
 * The fault-free BIST signature is 0x86BD (0x68B1 in releases 1.x), and an
   address-decoder fault now changes it.
 
-5.6 Open items
+6.6 Open items
 --------------
 
 The items that stay open are given in the following table.
@@ -534,10 +632,10 @@ Top's timing view against the flat top                 7.2 ps optimistic on the 
                                                        against 5 ps; cause not established
 ====================================================== ================================================
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.1 is a functional ECO of release 1.0 in the slice. Links with
@@ -558,7 +656,7 @@ into a copy of the routed database, the new cells are placed with every
 released cell held, then repair, incremental routing, fill and GDS follow.
 One ECO layout serves all four placements.
 
-6.2 Reason
+7.2 Reason
 ----------
 
 Release 1.0 carried a word on each link in only 650 of 1,000 cycles of the
@@ -591,7 +689,7 @@ tie, and every descriptor once all backlogs saturate, to link 0. The target
 of 850 words per link and 85% of the bound stays missed after three
 attempts and needs queues by link at the top.
 
-6.3 Sign-off
+7.3 Sign-off
 ------------
 
 Release 1.1 is commit ``7bce5f2``. Its release run ``rel11-01`` was one
@@ -621,7 +719,7 @@ OPEN verdict, and every other check of the top passed. The hand-off's
 resolved constraints are release 1.0's, and their check was not run on
 the ECO layouts.
 
-6.4 ECO figures
+7.4 ECO figures
 ---------------
 
 The sign-off's comparison of the ECO slice with the routed 1.0 slice is
@@ -645,7 +743,7 @@ moved cells come from setup repair of the new cones, which started 158 ps
 short before the new cells were buffered. The top's [frozen] table holds
 its ports, netlist, placement, clock tree, pins and outline unchanged.
 
-6.5 Open items
+7.5 Open items
 --------------
 
 The items that stay open are given in the following table.
@@ -664,10 +762,10 @@ Top mutants in control logic that no test answers      3 of 20 (99, 100, 107), r
 SRAM timing views typical only                         SRAM path figures are estimates
 ====================================================== ================================================
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Delivered
+8.1 Delivered
 -------------
 
 Release 1.0 is commit ``b192f75``. ``make all`` builds every view from a
@@ -692,7 +790,7 @@ bist at SS, TT and FF, with the project's own files under
 document, the BIST and TAP simulation results are run bist-handoff, and the
 integration notes are the Jacinth-MLS Integration Notes.
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 Release 1.0 is commit ``b192f75``. Its release run
@@ -718,7 +816,7 @@ Power               16.19 mW                97.67 mW
 Die                 127.008 x 58.32 um      185.76 x 276.75 um
 =================== ======================= =======================
 
-7.3 Open items
+8.3 Open items
 --------------
 
 The items that stay open are given in the following table.

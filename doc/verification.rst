@@ -524,14 +524,14 @@ following table.
 ====================== ======== =========
 Figure                 Goal     Measured
 ====================== ======== =========
-throughput_permille    >= 995   997
+throughput_permille    >= 995   998
 latency_cycles         <= 11    11
 backlog_cycles         <= 6     5
 ====================== ======== =========
 
 The remaining loss of the throughput comes from single idle cycles with 9 or
 10 decisions outstanding by the interface's count, which the text allows.
-Release 2.0 measures the same three values.
+Releases 2.0 to 2.3 measured 997 with the same latency and backlog.
 
 3.1 Sustained duplicate load
 ----------------------------

@@ -139,3 +139,6 @@ layout25-03,jacinth_mls,route,,,,,,,,the 2.4 flow again with 4 threads: final.de
 layout25-04,jacinth_mls,route,,,,,,,,clock ECO with up to four resizes a slice over the chain and the pin buffer: ECO figures +4.4 to +9.3 ps SS and -7.1 to -9.7 ps FF; final arrivals -6.9 to +0.4 ps SS and -10.3 to -19.0 ps FF (moved by the re-route and hold cells)
 layout25-05,jacinth_mls,route,,,,,,,,clock ECO and hold ECO twice with clock cells fixed in the hold ECO: arrivals (flat) slices +8.1/-13.0 ps SS/FF against the top's registers (u_slice2 +13.9 SS; u_slice3 -15.3 FF); check-arrivals fails by up to 3.3 ps
 flat25-05,jacinth_mls,own checks,,,,,,,,check-flat-timing sessions on layout25-05 with parasitics from signoff --only parasitics: every port of 4 modes at SS and FF at least 0 (worst setup +10.5 ps hold +4.3 ps); check-clocks pass; check-arrivals as layout25-05
+ci-time-25,both,CI,,,,,,,,.ci/run on a clean clone of 94a2f0a with an empty HOME at nice 19 while the release run rel25-01 shared the machine: 6 of 6 steps passed in 19 min 41 s (ci-function-top 1178 s the longest)
+entry25-01,jacinth_mls,bench-entry,,,,,,,,make bench-entry on 94a2f0a (each cancel held from its entry edge; the scoreboard's bank timing with failed copies checked exactly): 12 of 12 runs pass
+rel25-01,both,release make signoff,16.0,0.0,9.3,0,0,8577.7,31666,clean clone of 94a2f0a at /work/rel25 with CI at nice 19 beside it: layouts equal to layout25-05 (top 6b095b6cef53) and 2.4 (slice); SIGNOFF PASS mls_slice (29; mutants 30 of 30 and 20 of 20) and jacinth_mls (30; mutants 30 of 30 and 17 of 20; lock record goals compared); 92.78 mW; own checks 11 of 12 with check-arrivals failing and listed; release-function models replays and cancel entry passed; stopped by hand after 1 h 49 min 11 s in the bad crossbars

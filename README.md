@@ -8,12 +8,13 @@ ASAP7 at 900 MHz as a top level `jacinth_mls` holding four placements of the
 hardened slice partition `mls_slice`, with 12 SRAM macros, full scan, March
 memory BIST and an IEEE 1149.1 TAP.
 
-<img src="runs/jacinth_mls.png" width="240" alt="Routed jacinth_mls of release 2.4 (layout24-01, which the release runs rebuild bit for bit): four slices stacked on the west, the top's column on the east"> <img src="runs/power-jacinth_mls.png" width="240" alt="Power density of jacinth_mls in release 2.2 on the duplicate-heavy run at SS (rel22-01), 0 to 0.016 mW/um2; the SRAM macros are the brightest areas">
+<img src="runs/jacinth_mls.png" width="240" alt="Routed jacinth_mls of release 2.5 (layout25-05, which the release run rel25-01 rebuilds): four slices stacked on the west, the top's column on the east"> <img src="runs/power-jacinth_mls.png" width="240" alt="Power density of jacinth_mls in release 2.2 on the duplicate-heavy run at SS (rel22-01), 0 to 0.016 mW/um2; the SRAM macros are the brightest areas">
 
 ## Releases
 
 | Release | Commit | What it is | Release run | Reproduce |
 |---|---|---|---|---|
+| 2.5 | `94a2f0a` | 2.4 with the duplicate tracker mended: a failed duplicate copy moves its flow's window, so cancels and LATE_COUNT hold while a flow's duplicates fail; the top laid out anew, the slice 2.4's byte for byte; ID 0x4A4D0205, IDCODE 0x64A4D001 | `rel25-01`, not signed off in full (own check `check-arrivals` fails) | `git checkout 94a2f0a && make signoff` |
 | 2.4 | `4ce41b8` | 2.3 with four function defects mended in the RTL (AHB-Lite response around a fabric reset, tracker restart after untracked sequence numbers, BIST abort, shift hold into the bridge's synchronizers), both levels laid out anew; ID 0x4A4D0204, IDCODE 0x54A4D001 | `rel24-02` | `git checkout 4ce41b8 && make signoff` |
 | 2.3 | `2debba4` | the top of 2.2 on new base layers, each slice's clock hung from SS and FF arrivals so that the flat top meets hold at FF; ID 0x4A4D0203, IDCODE 0x44A4D001 | `rel23-01` | `git checkout 2debba4 && make signoff` |
 | 2.2 | `c127313` | power recovery of 2.0 on new base layers: a clock gate in front of each SRAM macro; ID 0x4A4D0202, IDCODE 0x34A4D001 | `rel22-01` | `git checkout c127313 && make signoff` |
@@ -22,119 +23,140 @@ memory BIST and an IEEE 1149.1 TAP.
 | 1.1 | `7bce5f2` | 1.0 with a functional ECO of the slice: ties of the link ranking follow the descriptor's tie order | `rel11-01` | `git checkout 7bce5f2 && make signoff-eco` |
 | 1.0 | `b192f75` | first sign-off; RTL frozen at `4c9bef6` | `rel-03` | `git checkout b192f75 && make signoff` |
 
-`make signoff` on main builds and signs off release 2.4 from RTL. Files of
-earlier releases that the 2.4 layout no longer needs stay in the tree,
-outside the build and CI, and run at their release's commit: the 2.3
-bench patch, its check and its bad patches (`bench/2.3/`,
-`scripts/check_bench_build.py`, `tests/cases/bench/`; `make check-bench`
-and `make bench-cases` at `2debba4`), the 2.1 metal ECO
+`make signoff` on main builds release 2.5 from RTL and runs its sign-off. Files of
+earlier releases that the 2.5 layout no longer needs stay in the tree,
+outside the build and CI, and run at their release's commit: the 2.4
+identity mutants (`bench/2.4/mutants/`; `make identity-mutants` at
+`4ce41b8`), the 2.3 bench patch, its check and its bad patches
+(`bench/2.3/`, `scripts/check_bench_build.py`, `tests/cases/bench/`; `make
+check-bench` and `make bench-cases` at `2debba4`), the 2.1 metal ECO
 (`eco/2.1/`, `flow/common/eco_metal.tcl`, `flow/common/eco_spares.py`;
 `make signoff-21` at `ded3b41`) and the 1.1 functional ECO (`make
 signoff-eco` at `7bce5f2`). Main keeps the functional-ECO rules that
 serve any later ECO (`make eco` with `ECO_PATCH` and `ECO_REGISTERS`).
 
-### RTL of 2.4
+### RTL of 2.5
 
-The RTL is 2.3's with four repairs (`runs/release-2.4.rst` has the cause
-and test of each):
+The RTL is 2.4's with one repair of the top (`runs/release-2.5.rst` has the
+cause and the test): every feedback word of a duplicate copy reaches its
+slice's tracker bank, and a failed copy moves the flow's window ahead as an
+acknowledgment does, without resolving its number, queuing a cancel or
+counting in LATE_COUNT (Jacinth-MLS Interface, section 4.6). The test
+`tracker_fail_wrap` fails on 2.4's RTL and passes on 2.5's. The slice's
+RTL is 2.4's. 2.4's repairs of 2.3 (AHB-Lite response around a fabric
+reset, the tracker restart of the slice's duplicate flags, the BIST abort,
+the scan protocol's bridge synchronizers) are in `runs/release-2.4.rst`.
 
-- `mls_ahb_slave` keeps through its own reset whether the bus owes it a data
-  phase, and refuses that phase with ERROR once the reset ends
-  (`ahb_reset_phase`).
-- Each slice keeps a flag per flow that says its last decision was a
-  duplicate. A duplicate of an unmarked flow carries the restart bit 112 of
-  the decision word (a new slice pin), and the top's tracker bank writes
-  that flow's word anew (`tracker_wrap`, `tracker_flags`).
-- An abort of BIST in the drain lets the drain finish and sweeps both
-  levels, the top's sweep waits for the March engine to release the banks,
-  and a bank reads no acknowledgment while the sweep or the engine owns
-  its macro (`bist_abort_drain`, `bist_abort_march`).
-- The scan protocol takes the bridge's six synchronizer flops as unknown,
-  since hold into their first stages is not checked in shift.
-
-The identity is ID 0x4A4D0204 and IDCODE 0x54A4D001 (`rtl/mls_pkg.sv`). The
+The identity is ID 0x4A4D0205 and IDCODE 0x64A4D001 (`rtl/mls_pkg.sv`). The
 testbench `tb/` is the project's own again and expects that identity; the
 simulation models `sim/` and the limits stay locked.
 
 ## Targets and results
 
-The 2.4 figures come from the release run `rel24-02` (`runs/release-2.4.rst`,
-one `make signoff` in a clean clone of `4ce41b8` beside the locked limits,
-130 min 38 s, exit status 0), and the 2.3 figures from `rel23-01`. Earlier figures are in the release
-records under `runs/`. Slack is at SS with 5% OCV unless stated; the SRAM
-views are typical only, so SRAM paths are estimates.
+The 2.5 figures come from the release run `rel25-01` (`runs/release-2.5.rst`,
+one `make signoff` in a clean clone of `94a2f0a` beside the locked limits;
+both levels reached SIGNOFF PASS, the own checks failed on `check-arrivals`,
+and the run was stopped by hand after 1 h 49 min, in the release's function
+checks, since its exit status could no longer be 0), and the 2.4 figures
+from `rel24-02`. Earlier
+figures are in the release records under `runs/`. Slack is at SS with 5%
+OCV unless stated; the SRAM views are typical only, so SRAM paths are
+estimates. A target that 2.5 misses is marked **missed**.
 
-| Target | Limit | mls_slice 2.4 | jacinth_mls 2.4 | mls_slice 2.3 | jacinth_mls 2.3 |
+| Target | Limit | mls_slice 2.5 | jacinth_mls 2.5 | mls_slice 2.4 | jacinth_mls 2.4 |
 |---|---|---|---|---|---|
-| `make signoff` | exit status 0 | .. | 0 | .. | 0 |
-| Sign-off verdict | SIGNOFF PASS | PASS (29 checks, lock and record compared) | PASS (30 checks, lock and record compared) | PASS (29) | PASS (30) |
-| Flat top, every port, 4 modes, SS and FF | >= 0 | .. | setup +45.3 ps, hold +9.6 ps; output ports at FF at least +17.6 ps (`out3_data[17]`) | .. | setup +44.2 ps, hold +8.8 ps; +18.2 ps |
-| Slices' mean clk_core arrival less the top's, SS and FF | within 12 ps | .. | +2.6 ps, +1.8 ps | .. | -5.0 ps, +0.2 ps |
-| Power, sustained duplicate-heavy run, SS (goal) | 15.29 / 94.60 mW | 14.62 mW | 91.35 mW with the slices | 14.32 mW | 90.01 mW |
-| Static IR drop at that workload (shares of 3%) | 0.6% slice, 1.8% top | 0.32% | 1.36% VDD, 1.38% VSS; 2.10% and 2.13% summed at 1.25x | 0.32% | 1.47%, 1.61% |
-| Identity: ID, IDCODE | | .. | 0x4A4D0204, 0x54A4D001 | .. | 0x4A4D0203, 0x44A4D001 |
-| Setup slack, every mode, SS | >= 0 | +45.5 ps | +78.9 ps | +44.3 ps | +53.5 ps |
-| Hold slack, every mode and corner | >= 0 | +9.7 ps | +9.4 ps | +8.8 ps | +9.2 ps |
+| `make signoff` | exit status 0 | .. | **missed**: the own checks failed on `check-arrivals`; run stopped | .. | 0 |
+| Sign-off verdict | SIGNOFF PASS | PASS (29 checks, lock and record compared) | PASS (30 checks, lock, record and goals compared) | PASS (29) | PASS (30) |
+| Slice utilization (requirements) | 54% | **missed**: 56.3% of the kept outline, 62.7% placed | .. | 56.3%, 62.7% (not marked) | .. |
+| Flat top, every port, 4 modes, SS and FF | >= 0 | .. | setup +10.5 ps, hold +4.3 ps (`rst_core_n`); output ports at FF at least +23.1 ps (`ahb_hresp`) | .. | setup +45.3 ps, hold +9.6 ps; +17.6 ps |
+| Slices' mean clk_core arrival less the top's, SS and FF | within 12 ps | .. | **missed**: +8.1 ps, -13.0 ps (`u_slice2` +13.9 ps at SS, `u_slice3` -15.3 ps at FF); on the pending list | .. | +2.6 ps, +1.8 ps |
+| Power, sustained duplicate-heavy run, SS (goal) | 15.29 / 94.60 mW | 14.60 mW | 92.78 mW with the slices | 14.62 mW | 91.35 mW |
+| Static IR drop at that workload (shares of 3%) | 0.6% slice, 1.8% top | 0.32% | 1.53% VDD, 1.29% VSS; 2.31%, 2.01% summed at 1.25x | 0.32% | 1.36%, 1.38%; 2.10%, 2.13% |
+| Identity: ID, IDCODE | | .. | 0x4A4D0205, 0x64A4D001 | .. | 0x4A4D0204, 0x54A4D001 |
+| Setup slack, every mode, SS | >= 0 | +45.5 ps | +16.0 ps | +45.5 ps | +78.9 ps |
+| Hold slack, every mode and corner | >= 0 | +9.7 ps | +9.3 ps | +9.7 ps | +9.4 ps |
 | Die area (goal) | 7,408 / 51,410 um2 | 7,407 | 51,409 | 7,407 | 51,409 |
-| `dup_heavy` words per link per 1,000 cycles (goal) | >= 850 | 864 | 864 | 860 | 860 |
-| `dup_heavy` acceptance, share of 1000 / (1 + d + c) (goal) | >= 85% | 89.5% (537 of 600) | 89.5% | 89.1% (537 of 603) | 89.1% |
-| Throughput, acceptance run `workload` | >= 995 permille | 998 | 998 | 997 | 997 |
+| `dup_heavy` words per link per 1,000 cycles (goal; 2.4's) | >= 850; 864 | **missed against 2.4**: 862 | 862 | 864 | 864 |
+| `dup_heavy` acceptance, share of 1000 / (1 + d + c) (goal; 2.4's) | >= 85%; 89.5% | **missed against 2.4**: 89.2% (535 of 600) | 89.2% | 89.5% (537 of 600) | 89.5% |
+| Throughput, acceptance run `workload` | >= 995 permille | 998 | 998 | 998 | 998 |
 | Latency, west to east | <= 11 cycles | 11 | 11 | 11 | 11 |
 | Backlog seen by every slice | <= 6 cycles | 5 | 5 | 5 | 5 |
-| Cells synthesized, own logic (planned 22,000 / 16,000) | 44,000 / 32,000 | 15,424 | 31,895 | 14,631 | 31,569 |
-| SLVT share of the cells | <= 28% | 3.9% | 11.6% | .. (pass) | .. (pass) |
-| Scan flops on chains, chains | every scan flop | 5,239 on 6 chains of 873 or 874 | 30,252 with the slices' on 8 chains of 3,781 or 3,782 | 4,982 on 6 (release 2.0's count) | 29,219 on 8 (release 2.0's count) |
+| Cells synthesized, own logic (planned 22,000 / 16,000) | 44,000 / 32,000 | 15,424 | 31,666 | 15,424 | 31,895 |
+| SLVT share of the cells | <= 28% | 3.9% | 12.1% | 3.9% | 11.6% |
+| Scan flops on chains, chains | every scan flop | 5,239 on 6 chains of 873 or 874 | 30,272 with the slices' on 8 chains of 3,783 to 3,785 | 5,239 on 6 | 30,252 on 8 |
 | Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught, all and control | 26/30, 14/20 | 30/30, 20/20 | 30/30, 17/20 | 30/30, 20/20 | 30/30, 17/20 |
-| Identity mutants | all caught | | 7 of 7 (2.4) | | 7 of 7 (2.3) |
-| Own checks (`make checks`) | all pass, pending list kept | | 12 of 12 (both levels) | | 12 of 12 |
+| Identity mutants | all caught | | not reached (rel25-01 stopped before them); the 2.5 identity read on both final netlists (gatesim 24 of 24) | | 7 of 7 (2.4) |
+| Own checks (`make checks`) | all pass, pending list kept | | **missed**: 11 of 12; `check-arrivals` fails and is listed in `signoff/pending` | | 12 of 12 |
 
-The duplicate-heavy figures moved by a few words from 2.3's, because a
-restart write holds a bank's reads for two edges and the bench's stimulus
-follows the design's timing; latency and backlog are unchanged and
-throughput rose by one permille. The power goals are the sign-off
-configurations' `[[goal]]` on `power_mw`, 10% below `rel20-01`.
+The slice's layout is 2.4's byte for byte, so its timing, area and
+utilization are 2.4's; its power moved by 0.02 mW because the top's
+tracker changes the duplicate-heavy run's activity. The 2.4 column did not
+mark the slice's utilization as a miss. The duplicate-heavy figures fell
+by 2 words because failed copies now take bank reads, so later
+acknowledgments cancel later; over six bench seeds the mean acceptance is
+unchanged (538.2 against 2.4's 538.3, run tb25-01). The power goals are
+the sign-off configurations' `[[goal]]` on `power_mw`, 10% below
+`rel20-01`.
 
 ## Status
 
 Closed:
 
-- Release 2.4 (`runs/release-2.4.rst`): the four defects of 2.3 found at the
-  ports are mended in the RTL, each with a test that fails on 2.3's RTL and
-  passes on 2.4's (`ahb_reset_phase`, `tracker_wrap`, `bist_abort_march`,
-  `bist_abort_drain`; `tracker_flags` for every flag of the slice), and both
-  levels are laid out anew and signed off. The documents state the new
-  behaviour: the AHB-Lite ERROR response around a fabric reset
-  (Jacinth-MLS Interface, section 6), the tracker's restart (section 4.6),
-  the abort (section 7.2), and the hold exceptions of every test mode with
-  their reasons (Jacinth-MLS Constraints, section 5.1). The Murphi
-  tracker model holds with the restart and gives a counterexample without
-  it (`murphi/traces/tracker_norestart.txt`).
-- The interface, test access, integration and specification documents were
-  made true of the design where readers found them false or silent (output
-  credit, LATE_COUNT, the cancel queue wait, the fabric reset's minimum of
-  8 `clk_fabric` and 8 `clk_core` cycles, and the listed gaps), and the
-  documents state the present design once.
+- Release 2.5 (`runs/release-2.5.rst`): a flow's tracker word follows its
+  duplicates when their copies fail. Every report of a duplicate copy
+  reaches the tracker bank, and a failed copy moves the window without
+  resolving its number, so cancels and LATE_COUNT hold where a flow's
+  duplicates fail (Jacinth-MLS Interface, section 4.6). `tracker_fail_wrap`
+  fails on 2.4's RTL (LATE_COUNT 40, no cancel after the wrap in any slice)
+  and passes on 2.5's. The scoreboard, the Python reference model and the
+  Murphi tracker model follow the rule, and the Murphi model without it
+  gives a counterexample (`murphi/traces/tracker_nofailed.txt`).
+- Interface, integration and specification text that was false of 2.4:
+  the BIST drain also waits until no configuration access is under way in
+  the core domain (Interface, section 7.2), the `ahb_hready` edge is needed
+  in the fabric reset that follows power-up or a scan test (Integration
+  Notes, section 3, and the 2.4 release note), and Specification 4.4 gives
+  the duplicate-heavy figures of the release that it describes.
 - The flat top meets setup and hold at every port in every mode at SS and
-  FF, and the slices' registers stand within 3 ps of the top's own.
-- The pending list is kept and empty: every own check passes on the final
-  netlists, and each fails on its planted fault on the 2.4 layouts
-  (faults24-01). The layout check's new bounds fail on
-  `tests/cases/utilization/crowded.def`.
+  FF (worst setup +10.5 ps, hold +4.3 ps).
+- The 2.4 repairs stand: AHB-Lite response around a fabric reset, the
+  tracker restart, the BIST abort and the scan protocol's bridge
+  synchronizers (`runs/release-2.4.rst`).
 
 Open:
 
-- The slice outline of release 1.0 holds the larger 2.4 netlist at 56.3%
-  (62.7% placed). The layout check's bounds were 53 to 55% and 62%, the
-  sizing target of the first outline; they are now the outline writer's
-  60% and the utilization check's 64% (Jacinth-MLS Floorplan and Scan
-  Plan, section 9).
+- Release 2.5 is not signed off in full. Both levels reach SIGNOFF PASS,
+  but `make signoff` cannot exit 0 while `check-arrivals` fails (below),
+  and rel25-01 was stopped before the 2.5 identity mutants ran. The
+  commits after `94a2f0a` change documents and run records only.
+- The slice misses the requirements' 54% utilization. Its netlist fills
+  the kept outline of release 1.0 to 56.3% (62.7% placed), and the layout
+  check's bounds (53 to 60%, at most 64% placed) do not hold it to 54%
+  (Jacinth-MLS Floorplan and Scan Plan, sections 1 and 9). No new outline
+  was made.
+- `check-arrivals` fails and stands in `signoff/pending`: the slices'
+  registers stand +8.1 ps (SS) and -13.0 ps (FF) against the top's own, up
+  to +13.9 ps (`u_slice2`, SS) and -15.3 ps (`u_slice3`, FF), against a
+  budget of 12 ps. The routed chains came out up to 39 ps early against
+  their estimate, and after the clock ECO's resizes the slices stand about
+  21 ps later at SS than at FF, so no set of sizes meets both corners.
+  The flat top, which the budget protects, meets every port.
+- The duplicate-heavy figures of the sign-off bench fell by 2 words against
+  2.4's (link use 862 against 864, acceptance 535 of 600 against 537),
+  because failed copies take bank reads. The six-seed mean is unchanged
+  (run tb25-01), but the target of 2.4's figures or better is missed on the
+  sign-off's seed.
+- The top's setup slack fell to +16.0 ps (2.4: +78.9 ps), on an input path
+  from `st3_valid` in a new layout; cause not traced.
 - The flat port slacks fall short of the top's own sign-off on the
-  outputs, by up to 32 ps at FF and 57 ps at SS (`ahb_hresp` in the test
-  modes): the flat session's reference register shares less of the tree
-  with the output registers than the top's own reference does, so those
-  paths earn less clock reconvergence credit. Every port is at least
-  +17.6 ps flat.
+  outputs, by up to 38 ps at FF and 57 ps at SS (`desc0_ready` in bist at
+  SS): the flat session's reference register shares less of the tree with
+  the output registers than the top's own reference does, so those paths
+  earn less clock reconvergence credit. Every output port is at least
+  +23.1 ps flat at FF.
+- The new test `tracker_fail_wrap` runs in the top's bench only; the slice's
+  sign-off bench lists its own runs without it, and the slice is 2.4's.
 - The 2.x netlists are proved equal to their own RTL (the sign-off's
   `equiv`), not to 2.0's: against 2.0's RTL the proof fails at the gated
   macro clock pins (run eq20-01).
@@ -143,9 +165,6 @@ Open:
   the gate-level runs keep the port-only bound.
 - The order of a tracker restart against acknowledgments of the same flow
   still queued is free in the scoreboard, and no run yet meets it.
-- The duplicate-heavy link use clears its goal by 14 words (864 against
-  850 per link per 1,000 cycles), and the throughput goal by 3 permille
-  (998 against 995).
 - Three top mutants in control logic stand with written reasons
   (Jacinth-MLS Verification, section 7.3: the March read return, the
   count entering TEST, the address phase in every state).
@@ -153,10 +172,9 @@ Open:
   estimates.
 - The Murphi model of the crossbar was checked at buffers of 2 with a
   look-ahead of 1; a look-ahead of 2 did not finish in 200 s.
-- `make release-function` took about two hours in rel24-02, most of it the
-  simulator's builds of the seven identity mutants (about 14 minutes each,
-  three at a time), so `make signoff` waits for it after the sign-off and
-  the own checks (130 min 38 s in all).
+- `make release-function` takes about two hours, most of it the simulator's
+  builds of the seven identity mutants, so `make signoff` waits for it
+  after the sign-off and the own checks.
 
 ## Using the repository
 
@@ -169,25 +187,25 @@ and mutant checks at both levels and its early checks of both levels'
 constraints. The steps run in two lanes of four threads, the top's function
 checks in one and the slice's steps in the other, each step into its own
 log under `build/ci/`. The logs are printed in order at the end, followed
-by each step's verdict and time. A whole `.ci/run` on a clean clone of `eedb127` (later commits change
-documents and run records only) with an empty HOME passed 6 of 6 steps in
-17 min 18 s (run ci-time-24), while the release run rel24-01 shared the
-machine, against the limit of 180 min. The steps took the times in the
-following table.
+by each step's verdict and time. A whole `.ci/run` on a clean clone of `94a2f0a`, the release
+commit (later commits change documents and run records only), with an empty
+HOME passed 6 of 6 steps in 19 min 41 s (run ci-time-25), at the lowest
+priority while the release run rel25-01 shared the machine, against the
+limit of 180 min. The steps took the times in the following table.
 
 | Step | Lane | Time |
 |---|---|---|
-| `ci-flow` | slice | 65 s |
+| `ci-flow` | slice | 64 s |
 | `abstract-slice` | slice | 66 s |
-| `ci-function-top` | top | 1,037 s |
-| `ci-early-slice` | slice | 145 s |
-| `ci-early-top` | slice | 128 s |
-| `ci-function-slice` | slice | 505 s |
+| `ci-function-top` | top | 1,178 s |
+| `ci-early-slice` | slice | 216 s |
+| `ci-early-top` | slice | 166 s |
+| `ci-function-slice` | slice | 646 s |
 
 `make release-function` runs the checks that CI leaves out: the Murphi
 models, the replay of two bench runs through the Python reference model,
 the bench with each cancel held from its entry edge and its bad inputs, and
-the 2.4 identity mutants. Every step runs, and the target fails if any step
+the 2.5 identity mutants. Every step runs, and the target fails if any step
 fails. `make signoff` starts it beside the layout and waits for it at its
 end, so every release run holds them.
 
