@@ -127,19 +127,24 @@ arrivals-top: $(SLICE_INSERTION)
 	  ARRIVALS_STAGE=$(ARRIVALS_STAGE) ARRIVALS_SDC=$(abspath constraints/jacinth_mls/func.sdc) \
 	  ARRIVALS_SPEF=$(ARRIVALS_SPEF) ARRIVALS_REPORT=$(abspath build/jacinth_mls/arrivals_$(ARRIVALS_STAGE).tsv))
 
-# The routed top takes the clock ECO of the slices' chains
-# (flow/jacinth_mls/eco_clock.tcl) and then the hold ECO of the modes in
-# ROUTED_ECO_MODES (below), twice, before its final report, GDS and sign-off
-# copies. The touched nets' new routes and the hold cells moved the slices
-# by some 10 ps after the first clock ECO (layout25-04), which the second
-# round takes back.
+# The routed top takes the chain ECO, which chooses the buffers of each
+# slice's clock chain again against the routed top's registers
+# (flow/jacinth_mls/eco_chain.tcl), then the clock ECO, which resizes them
+# (flow/jacinth_mls/eco_clock.tcl), and the hold ECO of the modes in
+# ROUTED_ECO_MODES (below); the clock and hold ECOs run twice, since the
+# touched nets' new routes and the hold cells move the slices by a few ps,
+# which the second round takes back. Then come its final report, GDS and
+# sign-off copies.
 clock_eco = $(call layout_run,jacinth_mls,flow/jacinth_mls/eco_clock.tcl,eco_clock$(1),\
+	  ECO_CLOCK_SDC=$(abspath constraints/jacinth_mls/func.sdc))
+chain_eco = $(call layout_run,jacinth_mls,flow/jacinth_mls/eco_chain.tcl,eco_chain,\
 	  ECO_CLOCK_SDC=$(abspath constraints/jacinth_mls/func.sdc))
 
 build/jacinth_mls/final.def build/jacinth_mls/final.gds &: build/jacinth_mls/placed.def build/mls_slice/final.gds $(TOP_FLOW) \
                                                           flow/common/eco_hold.tcl $(SLICE_INSERTION)
 	$(call restart_layout,jacinth_mls,$(ROUTE_FROM))
 	$(call layout,jacinth_mls,6_final.gds)
+	$(call chain_eco)
 	$(call clock_eco)
 	$(call hold_eco,$(ROUTED_ECO_MODES))
 	$(call clock_eco,_2)

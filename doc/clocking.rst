@@ -104,16 +104,33 @@ the top's own registers, the top's tree is delayed at its root by BUFx4s
 until every slice can meet it with 5 ps in hand, and the slices branch off
 ahead of that delay.
 
-The chains are chosen on estimated wires, and the routed slices have come
-out up to 39 ps from that estimate (layout25-01). On the routed top the
-clock ECO (``flow/jacinth_mls/eco_clock.tcl``) times the layout with
-extracted parasitics at both corners and resizes the repeaters of each
-slice's chain and the buffer at its pin (BUFx2 to BUFx24). It keeps the
-single resize that brings the slice closest to the top's own registers,
-takes the top's mean again, and repeats up to four times, since one resize
-moves a slice by some 15 ps at most. It then routes the touched nets again,
-before the hold ECO. The hold ECO keeps every clock buffer in place while
-it legalizes its own cells.
+The chains are chosen on the placement's estimate, which holds for the
+chains' own wires within a few ps but not for the top's own tree below its
+root net: how much later that routes than estimated depends on how the
+nets around the root are routed, 30 ps at SS and 26 ps at FF on the 2.5
+top (layout25-05). So the rest is set on the routed top, by two ECOs that
+touch no net of the top's tree.
+
+The chain ECO (``flow/jacinth_mls/eco_chain.tcl``) times the routed top on
+extracted parasitics and sets 0 to 6 BUFx12f delay buffers in series just
+ahead of each slice's pin buffer. Each count is judged as the slice's
+routed arrival plus the delay that the count adds on the estimate, which
+holds there since the buffers stand within a few um of each other, and the
+count with the smaller of the larger misses of SS and FF is kept where it
+gains at least 1 ps. The chain's last net keeps its ends within a few um
+and is routed again. On the 2.5 top the routed slices came within 2.7 ps
+of the figures that the ECO predicted (layout25-08).
+
+The clock ECO (``flow/jacinth_mls/eco_clock.tcl``) then resizes the
+repeaters of each chain after its first, the delay buffers and the pin
+buffer (BUFx2 to BUFx24). It keeps the single resize that brings the slice
+closest to the top's own registers at both corners, takes the top's mean
+again, and repeats up to four times. The chain's first repeater keeps its
+size, so that the tree net that it hangs on is not routed again. The clock
+ECO routes the touched nets again before the hold ECO, and the clock and
+hold ECOs then run a second time, since the hold cells and the new routes
+move the slices by a few ps. The hold ECO keeps every clock buffer in place
+while it legalizes its own cells.
 
 3 Clock Gates
 =============

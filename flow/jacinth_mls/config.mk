@@ -85,6 +85,13 @@ export SLICE_CLOCK_TRIALS     = 4
 export SLICE_CHAIN_BUFFER     = BUFx12f_ASAP7_75t_L
 export SLICE_CHAIN_MAX        = 4
 export SLICE_ROOT_MARGIN_PS   = 5
+# The chain ECO on the routed top sets up to SLICE_CHAIN_ECO_MAX buffers of
+# SLICE_DELAY_BUFFER ahead of a slice's pin buffer, each only where it
+# brings the slice at least SLICE_CHAIN_ECO_GAIN_PS closer to the top's
+# registers.
+export SLICE_DELAY_BUFFER      = BUFx12f_ASAP7_75t_L
+export SLICE_CHAIN_ECO_MAX     = 6
+export SLICE_CHAIN_ECO_GAIN_PS = 1.0
 # Sizes that the clock ECO on the routed top may give a chain buffer or the
 # buffer at a slice's pin, in up to SLICE_ECO_ROUNDS resizes a slice.
 export SLICE_ECO_ROUNDS       = 4
@@ -93,7 +100,7 @@ export SLICE_ECO_BUFFERS      = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_
                                 BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export SLICE_INSERTION_SCENES = slow fast
 # Clock cells that the hold ECO keeps in place while it legalizes.
-export ECO_HOLD_FIXED         = slice_clock_* slice_chain_* clkbuf_* clock_root_delay* clock_port_*
+export ECO_HOLD_FIXED         = slice_clock_* slice_chain_* slice_delay_* clkbuf_* clock_root_delay* clock_port_*
 export SLICE_INSERTION_FILES  = $(BUILD_DIR)/slice_insertion_SS.txt $(BUILD_DIR)/slice_insertion_FF.txt
 # Each clock port drives one buffer at its pin (flow/common/clock_post.tcl),
 # so that the top's timing views hold for the SoC's clock driver.

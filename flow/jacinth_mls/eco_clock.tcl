@@ -2,12 +2,12 @@
 # eco_clock.tcl - slice clock chains trimmed on the routed top
 # ============================================================================
 
-# The slices' clock chains are chosen before routing from estimated wires,
-# and the routed chains came out up to 10 ps faster than estimated against
-# the top's own tree. This stage times the routed top with extracted
-# parasitics at both corners, resizes one buffer of each slice's chain to
-# the size that brings the slice's mean register arrival closest to the
-# top's own registers' at both corners, and routes the touched nets again.
+# After the chain ECO has set delay buffers ahead of each slice's pin
+# (flow/jacinth_mls/eco_chain.tcl), this stage times the routed top with
+# extracted parasitics at both corners, resizes the buffers of each slice's
+# chain to the sizes that bring the slice's mean register arrival closest
+# to the top's own registers' at both corners, and routes the touched nets
+# again.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set constraints [open $::env(RESULTS_DIR)/eco_clock.sdc w]
@@ -68,11 +68,13 @@ proc miss_text { misses } {
 }
 
 # ------------------------------------------------------------------ resizes
-# Every size of every buffer of the chain and of the buffer at the slice's
-# pin is tried in the timer, on the routed parasitics. The best single
-# resize is kept if it beats the chain as it stands, and the search repeats
-# up to SLICE_ECO_ROUNDS times, since one resize moves a slice by some
-# 15 ps at most.
+# Every size of every buffer of the chain after its first, of the delay
+# buffers and of the buffer at the slice's pin is tried in the timer, on the
+# routed parasitics. The chain's first buffer keeps its size, so that the
+# tree net that it hangs on is not routed again. The best single resize is
+# kept if it beats the chain as it stands, and the search repeats up to
+# SLICE_ECO_ROUNDS times, since one resize moves a slice by some 15 ps at
+# most.
 remove_fillers
 global_route -start_incremental
 
@@ -86,7 +88,8 @@ foreach inst [$block getInsts] {
 foreach slice [lsort $slices] {
   set chain {}
   foreach inst [$block getInsts] {
-    if { [string match slice_chain_${slice}_* [$inst getName]] || [$inst getName] == "slice_clock_$slice" } {
+    if { ([string match slice_chain_${slice}_* [$inst getName]] && [$inst getName] != "slice_chain_${slice}_0") \
+         || [string match slice_delay_${slice}_* [$inst getName]] || [$inst getName] == "slice_clock_$slice" } {
       lappend chain $inst
     }
   }
