@@ -142,3 +142,9 @@ flat25-05,jacinth_mls,own checks,,,,,,,,check-flat-timing sessions on layout25-0
 ci-time-25,both,CI,,,,,,,,.ci/run on a clean clone of 94a2f0a with an empty HOME at nice 19 while the release run rel25-01 shared the machine: 6 of 6 steps passed in 19 min 41 s (ci-function-top 1178 s the longest)
 entry25-01,jacinth_mls,bench-entry,,,,,,,,make bench-entry on 94a2f0a (each cancel held from its entry edge; the scoreboard's bank timing with failed copies checked exactly): 12 of 12 runs pass
 rel25-01,both,release make signoff,16.0,0.0,9.3,0,0,8577.7,31666,clean clone of 94a2f0a at /work/rel25 with CI at nice 19 beside it: layouts equal to layout25-05 (top 6b095b6cef53) and 2.4 (slice); SIGNOFF PASS mls_slice (29; mutants 30 of 30 and 20 of 20) and jacinth_mls (30; mutants 30 of 30 and 17 of 20; lock record goals compared); 92.78 mW; own checks 11 of 12 with check-arrivals failing and listed; release-function models replays and cancel entry passed; stopped by hand after 1 h 49 min 11 s in the bad crossbars
+diag25-05,jacinth_mls,clock tree,,,,,,,,every clock buffer's arrival on layout25-05's stages (CTS with the placement's estimate; routed with extraction): the chains within 2 ps of their estimate; the clk_core tree below clknet_0 routed 25 to 45 ps later at SS; the top's mean 319.8/195.4 ps estimated against 350.3/221.6 ps routed at SS/FF
+layout25-06,jacinth_mls,route,,,,,,,,the top routed twice from its tree with the second pass's chains chosen against the first pass's routed tree (mean +35.3/+32.4 ps over the estimate with the port buffer): that tree routed only 7/4 ps over its estimate; slices +24 to +42 ps (SS) and +13 to +27 ps (FF) late and no resize helps; dropped
+layout25-07,jacinth_mls,route,,,,,,,,chain ECO rebuilding each chain's repeaters after its first (0 to 7 spaced evenly) on the routed top: new chains routed up to 15 ps (SS) later than predicted from their estimate (shorter wires on lower metals); slices up to +16.1 ps at SS; dropped
+layout25-08,jacinth_mls,route,14.4,0.0,9.3,0,0,8572.4,31666,chain ECO with 3/2/2/2 BUFx12f delay buffers ahead of the slices' pin buffers (routed within 2.7 ps of the prediction) then the clock ECO's resizes without each chain's first repeater and the hold ECO twice: ECO figures +7.9/-2.9 to +3.8/-6.5 ps SS/FF; top DEF f0012ff70294 netlist c91165320e81; 2 min 39 s from 6_1
+arr25-08,jacinth_mls,own checks,,,,,,,,check-arrivals on layout25-08 (func flat sessions with the sign-off's parasitics from signoff --only parasitics): ARRIVALS PASS; slices +0.0/-7.0 ps at SS/FF against the top's registers; u_slice0 +3.7 ps at SS; u_slice2 -10.3 ps at FF
+so-dev-top-2.5b,jacinth_mls,signoff,14.4,0.0,9.3,0,0,8572.4,31666,signoff run on layout25-08 with the slice's sign-off folder of an earlier GDS write: 28 passed; levels failed (no slice run had judged that GDS) so power read 34.41 mW without the slices; its --record was not kept (runs/signoff.csv stays so-dev-top-2.5's; every figure within 2% of it); mutants 30 of 30 and 17 of 20; IR 1.37%
