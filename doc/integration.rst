@@ -378,6 +378,56 @@ differences.
 The figures that the SoC sees are given in the following table.
 
 =========================================== ================ ================ ===========
+Figure                                      Release 2.4      Release 2.5      Run
+=========================================== ================ ================ ===========
+ID, IDCODE                                  0x4A4D0204,      0x4A4D0205,      rel25-02
+                                            0x54A4D001       0x64A4D001
+clk_core insertion, mean over every         350.6, 210.6 ps  352.7, 219.0 ps  rel25-02
+register of the block, SS and FF
+Slices' registers against the top's own,    +2.6, +1.8 ps    +0.0, -7.0 ps    rel25-02
+SS and FF
+clk_fabric and tck insertion, SS            370.7, 197.0 ps  344.8, 126.7 ps  rel25-02
+Worst port hold slack of the flat top, FF   +17.6 ps         +23.1 ps         rel25-02
+(outputs)
+Worst port hold slack of the flat top, FF   +9.6 ps          +9.6 ps          rel25-02
+(every port; 2.5: ``rst_core_n``)
+Power, the top with its slices              91.35 mW         92.82 mW         rel25-02
+Static drop, top share, VDD and VSS         1.36%, 1.38%     1.53%, 1.32%     rel25-02
+Worst setup and hold slack of the top       +78.9, +9.4 ps   +14.4, +9.3 ps   rel25-02
+=========================================== ================ ================ ===========
+
+The top's timing views and parasitics are new. After ``make
+signoff`` the hand-off views are under ``build/handoff/`` as in 2.0
+(section 7).
+
+12 Changes in Release 2.4
+=========================
+
+Release 2.4 mends four defects of 2.3 and is laid out anew at both levels.
+The outline, the macros and their places, the block's pins and their
+order, the power grid, the bumps and the clock structure are 2.3's, so the
+SoC's floorplan and routes to the block stand. The port budgets,
+constraints and uncertainties are 2.3's. The SoC sees the following
+differences.
+
+* AHB-Lite: an access whose data phase is under way when the fabric reset
+  reaches the slave, or whose address phase is sampled while the slave is
+  in reset, ends with the two-cycle ERROR response once the reset ends
+  (Jacinth-MLS Interface, section 6), and a write so refused may or may
+  not have taken effect. After power-up and after a scan test, the bus
+  must present ``ahb_hready`` high at some ``clk_fabric`` edge with no
+  transfer addressed to the block during the fabric reset that follows,
+  before the first access to the block (section 3).
+* Duplicate tracking: the first duplicate of a flow after a single copy or
+  a drop of it restarts the flow's word, so cancels follow a flow whose
+  numbers pass without duplicates (Interface, section 4.6).
+* BIST: an abort in any phase leaves the block as a completed BIST does,
+  and an abort in the drain waits for the drain (Interface, section 7.2).
+* Identity: the ID register reads 0x4A4D0204 and IDCODE 0x54A4D001.
+
+The figures that the SoC sees are given in the following table.
+
+=========================================== ================ ================ ===========
 Figure                                      Release 2.3      Release 2.4      Run
 =========================================== ================ ================ ===========
 ID, IDCODE                                  0x4A4D0203,      0x4A4D0204,      rel24-02
@@ -402,9 +452,11 @@ hand-off views are under ``build/handoff/`` (section 7).
 Release 2.5 mends the duplicate tracker of 2.4 and lays the top out anew.
 The slice's netlist and layout are 2.4's byte for byte. The outline, the
 macros and their places, the block's pins and their order, the power grid,
-the bumps and the clock structure are 2.4's, so the SoC's floorplan and
-routes to the block stand. The port budgets, constraints and uncertainties
-are 2.4's. The SoC sees the following differences.
+the bumps and the top's own clock tree are 2.4's, so the SoC's floorplan
+and routes to the block stand. Each slice's clock chain now ends in two or
+three delay buffers set on the routed top (Jacinth-MLS Clock Trees,
+section 2.2). The port budgets, constraints and uncertainties are 2.4's.
+The SoC sees the following differences.
 
 * Duplicate tracking: every report of a duplicate copy reaches the
   tracker, and a failed copy moves its flow's window without resolving
@@ -413,6 +465,11 @@ are 2.4's. The SoC sees the following differences.
   duplicates fail. ``fb{k}_ready`` also falls while failed duplicate
   copies fill the bank's queue, one report every two cycles per slice.
 * Identity: the ID register reads 0x4A4D0205 and IDCODE 0x64A4D001.
+* Timing views, parasitics and insertion: the top's views and parasitics
+  are new, and its clk_core insertion over every register of the block is
+  352.7 ps at SS and 219.0 ps at FF, with the slices' registers within
+  12 ps of the top's own at both corners, so the SoC's flat timing and the
+  top's own sign-off count the port budgets from references that agree.
 
 The figures that the SoC sees are given in the following table.
 
@@ -447,18 +504,14 @@ table.
 ============================================== ============================================== ==========
 Item                                           Figure                                         Run
 ============================================== ============================================== ==========
-Slices' registers against the top's own,       +8.1 ps at SS, -13.0 ps at FF, up to +13.9 and rel25-01
-budget 12 ps (own check fails, listed)         -15.3 ps for one slice; every port meets flat
-Slice utilization against the requirements'    56.3% of the kept outline, 62.7% placed        rel25-01
+Slice utilization against the requirements'    56.3% of the kept outline, 62.7% placed        rel25-02
 54%
-Duplicate-heavy figures below release 2.4's    862 against 864 words per link, 535 against    rel25-01
-on the sign-off's seed                         537 of 600; six-seed mean unchanged
-Flat port slacks fall short of the top's own   outputs up to 38 ps at FF and 57 ps at SS,     rel25-01
+Flat port slacks fall short of the top's own   outputs up to 30 ps at FF and 53 ps at SS,     rel25-02
 sign-off by clock reconvergence credit         each still at least +23.1 ps flat at FF
 2.x netlists proved equal to their own RTL,    the gated macro clock pins differ from 2.0's   eq20-01
 not to 2.0's                                   free clock
-Throughput margin, with the acceptance run     998 permille against 995                       rel25-01
+Throughput margin, with the acceptance run     998 permille against 995                       rel25-02
 dropping 75% of its descriptors
-Top control mutants that no test answers       three, standing with written reasons           rel25-01
+Top control mutants that no test answers       three, standing with written reasons           rel25-02
 SRAM timing views typical only                 SRAM path figures are estimates                ..
 ============================================== ============================================== ==========

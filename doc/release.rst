@@ -16,10 +16,14 @@ Release 2.5 mends one defect of release 2.4. Every feedback word of a
 duplicate copy now reaches the flow's tracker bank. A failed copy moves the
 flow's window ahead as an acknowledgment does, but resolves nothing,
 queues no cancel and is not counted in LATE_COUNT (Jacinth-MLS Interface,
-section 4.6). The top is laid out anew from RTL. The slice's RTL is
-2.4's, and its netlist and layout rebuild byte for byte as 2.4's. The
-outline, macros and their places, pins, power grid, bumps, clock
-structure, constraints and port budgets are 2.4's.
+section 4.6). The top is laid out anew from RTL, and its slices' clocks
+are set on the routed top: a chain ECO puts two or three delay buffers
+just ahead of each slice's clock-pin buffer and the clock ECO resizes the
+chain (Jacinth-MLS Clock Trees, section 2.2), so that every slice's
+registers stand within 12 ps of the top's own at SS and FF. The slice's
+RTL is 2.4's, and its netlist and layout rebuild byte for byte as 2.4's.
+The outline, macros and their places, pins, power grid, bumps, the top's
+own clock tree, constraints and port budgets are 2.4's.
 
 The ID register reads 0x4A4D0205 and IDCODE 0x64A4D001.
 
@@ -38,46 +42,49 @@ stood, so up to 52 duplicates went out twice (run record Release 2.5).
 1.3 Sign-off
 ------------
 
-Release 2.5 was run through one ``make signoff`` in a clean clone of
-commit ``94a2f0a`` beside the locked limits (release run rel25-01). Both
-levels reached SIGNOFF PASS with the lock, the record and the goals
-compared. The own checks failed on ``check-arrivals``, which stands on the
-pending list, so the run could not end with status 0, and it was stopped
-by hand after 1 h 49 min in the release's function checks. Release 2.5 is
-therefore not signed off in full. The verdicts and figures are given in
-the following table.
+Release 2.5 was signed off in one ``make signoff`` in a clean clone of
+commit ``c5ba0d7`` beside the locked limits (release run rel25-02), which
+exited with status 0 in 3 h 7 min 55 s. Both levels reached SIGNOFF PASS with
+the lock, the record and the goals compared, all 12 own checks passed
+with the pending list empty, and the release's function checks ran to
+their end. The verdicts and figures are given in the following table.
 
 =================== ============================ ============================
 Item                mls_slice                    jacinth_mls
 =================== ============================ ============================
 Verdict             SIGNOFF PASS, 29 checks      SIGNOFF PASS, 30 checks
-Power goal          14.60 mW, at most 15.29      92.78 mW, at most 94.60
-Static drop         0.32% of 0.6%                1.53% VDD, 1.29% VSS of
-                                                 1.8%; 2.31% and 2.01% of 3%
+Power goal          14.60 mW, at most 15.29      92.82 mW, at most 94.60
+Static drop         0.32% of 0.6%                1.53% VDD, 1.32% VSS of
+                                                 1.8%; 2.31% and 2.05% of 3%
                                                  summed at 1.25x
-Setup, hold         +45.5 ps, +9.7 ps            +16.0 ps, +9.3 ps
-Flat top            ..                           setup +10.5 ps, hold +4.3 ps;
+Setup, hold         +45.5 ps, +9.7 ps            +14.4 ps, +9.3 ps
+Flat top            ..                           setup +13.9 ps, hold +9.6 ps;
                                                  every output port at least
                                                  +23.1 ps at FF
-Slices against top  ..                           +8.1 ps at SS, -13.0 ps at
-                                                 FF, budget 12 ps (missed,
-                                                 on the pending list)
+Slices against top  ..                           +0.0 ps at SS, -7.0 ps at
+                                                 FF, every slice within
+                                                 10.3 ps; budget 12 ps
 Cells synthesized   15,424 (limit 44,000)        31,666 (limit 32,000)
-Function            bench passes with            the same; ID 0x4A4D0205 and
-                    ``tracker_fail_wrap``        IDCODE 0x64A4D001 read on the
-                                                 final netlist
-Own checks          ..                           11 of 12 pass;
-                                                 ``check-arrivals`` fails and
-                                                 is listed
-Release functions   ..                           Murphi models, replays and
-                                                 cancel entry passed; stopped
-                                                 in the bad crossbars, before
-                                                 the identity mutants
+SLVT share          3.9%                         12.1% (limit 28%)
+Coverage, mutants   100%, 30/30 and 20/20        100%, 30/30 and 17/20
+Function            bench passes; 998 permille,  the same, with
+                    11 cycles, backlog 5;        ``tracker_fail_wrap``; BIST
+                    dup_heavy 862 words per      and TAP pass on the final
+                    link, 535 of 600             netlist, fault-free and with
+                                                 a planted fault per macro,
+                                                 reading ID 0x4A4D0205 and
+                                                 IDCODE 0x64A4D001
+Own checks          ..                           12 of 12
+Release functions   ..                           Murphi models, replays,
+                                                 cancel entry, bad crossbars
+                                                 and the 7 identity mutants
+                                                 passed or were caught
 =================== ============================ ============================
 
 The slice's utilization (56.3% of its outline, 62.7% placed) misses the
-requirements' 54%, and the duplicate-heavy figures (862 words per link,
-535 of 600) fall 2 words short of 2.4's.
+requirements' 54%. A first release run of 2.5 (rel25-01, commit
+``94a2f0a``) failed the own check on the slices' clock arrival, and its
+top was replaced by the one above.
 
 1.4 What the SoC sees
 ---------------------
@@ -92,8 +99,10 @@ requirements' 54%, and the duplicate-heavy figures (862 words per link,
   every two cycles per slice as for an acknowledgment, so ``fb{k}_ready``
   can fall where failed duplicate copies come close together.
 * The ID register reads 0x4A4D0205 and IDCODE 0x64A4D001.
-* Timing at the ports, insertion, power and drop are given in Jacinth-MLS
-  Integration Notes, section 13.
+* The top's timing views and parasitics are those of the layout above; its
+  clk_core insertion over every register of the block is 352.7 ps at SS
+  and 219.0 ps at FF. Timing at the ports, insertion, power and drop are
+  given in Jacinth-MLS Integration Notes, section 13.
 
 1.5 Open items
 --------------

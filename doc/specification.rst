@@ -361,7 +361,7 @@ Window                       10,000 cycles after 1,500, ``clk_core`` 1.111 ns,
 ============================ ======================================================
 
 The block carries 862 words per link per 1,000 cycles in this run, with
-89.2% of the acceptance bound (run record rel25-01: Release Run 2.5).
+89.2% of the acceptance bound (run rel25-02, run record Release Run 2.5).
 
 At most one decision of a slice leaves its buffer at an edge, so the
 slice's one release pin and its count of 12 outstanding decisions (section

@@ -148,3 +148,7 @@ layout25-07,jacinth_mls,route,,,,,,,,chain ECO rebuilding each chain's repeaters
 layout25-08,jacinth_mls,route,14.4,0.0,9.3,0,0,8572.4,31666,chain ECO with 3/2/2/2 BUFx12f delay buffers ahead of the slices' pin buffers (routed within 2.7 ps of the prediction) then the clock ECO's resizes without each chain's first repeater and the hold ECO twice: ECO figures +7.9/-2.9 to +3.8/-6.5 ps SS/FF; top DEF f0012ff70294 netlist c91165320e81; 2 min 39 s from 6_1
 arr25-08,jacinth_mls,own checks,,,,,,,,check-arrivals on layout25-08 (func flat sessions with the sign-off's parasitics from signoff --only parasitics): ARRIVALS PASS; slices +0.0/-7.0 ps at SS/FF against the top's registers; u_slice0 +3.7 ps at SS; u_slice2 -10.3 ps at FF
 so-dev-top-2.5b,jacinth_mls,signoff,14.4,0.0,9.3,0,0,8572.4,31666,signoff run on layout25-08 with the slice's sign-off folder of an earlier GDS write: 28 passed; levels failed (no slice run had judged that GDS) so power read 34.41 mW without the slices; its --record was not kept (runs/signoff.csv stays so-dev-top-2.5's; every figure within 2% of it); mutants 30 of 30 and 17 of 20; IR 1.37%
+flat25-08,jacinth_mls,own checks,,,,,,,,check-flat-timing and check-clocks on layout25-08 with so-dev-top-2.5b's parasitics: FLAT TIMING PASS worst setup +13.9 ps hold +9.3 ps over 8 modes and corners (18208 port checks); CLOCKS PASS
+ci-time-25b,both,CI,,,,,,,,.ci/run on a clean clone of c5ba0d7 with an empty HOME at nice 19 while the release run rel25-02 shared the machine: 6 of 6 steps passed in 16 min 30 s (ci-function-top 989 s the longest)
+faults25-02,both,own checks,,,,,,,,make check-faults CHECK_STAGE=final in rel25-02's build while its release-function steps ran (after its own checks): every own check failed on its planted fault (chains scan reset-x flat-timing clocks arrivals pending utilization vt outline ir views handoff-sdc); 6 min 19 s
+rel25-02,both,release make signoff,14.4,0.0,9.3,0,0,8572.4,31666,clean clone of c5ba0d7 at /work/rel25b with CI (ci-time-25b) at nice 19 beside it for its first 17 min: make signoff exit status 0 in 3 h 7 min 55 s; layouts equal to layout25-08 (top f0012ff70294) and 2.4 (slice); SIGNOFF PASS mls_slice (29; mutants 30 of 30 and 20 of 20) and jacinth_mls (30; mutants 30 of 30 and 17 of 20; lock record 27 of 27 and goals compared); 92.82 mW; IR 1.53% VDD 1.32% VSS; CHECKS PASS 12 (arrivals slices +0.0/-7.0 ps; flat setup +13.9 hold +9.6 ps at the ports); release-function 5 of 5 with 7 of 7 identity mutants caught
