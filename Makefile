@@ -8,7 +8,7 @@ include $(sort $(wildcard tools/*.mk))
 .PHONY: synth-slice synth-top place-slice place-top route-slice route-top arrivals-top views-slice abstract-slice views-top \
         views all signoff check-layout-final handoff-mls_slice handoff-jacinth_mls pictures eco-top \
         ci ci-flow ci-function-top ci-function-slice ci-early-slice ci-early-top release-function \
-        check-layout model clean-layout
+        check-layout model clean-layout packages
 
 # ================================================================ synthesis
 synth-slice: build/mls_slice/synth.v
@@ -593,7 +593,12 @@ SIGNOFF_FAILED  := build/signoff-failed
 RELEASE_LOG     := build/release-function.log
 RELEASE_STATUS  := build/release-function.status
 
-signoff:
+# The Debian packages come first, so that a machine without one stops here
+# and not in the release's function checks hours later.
+packages:
+	scripts/install_packages.sh signoff
+
+signoff: packages
 	rm -rf build/mls_slice/orfs build/jacinth_mls/orfs build/mls_slice/synth.v build/jacinth_mls/synth.v \
 	  $(HANDOFF) $(HANDOFF_EXTRACT) $(SIGNOFF_FAILED) $(RELEASE_LOG) $(RELEASE_STATUS)
 	mkdir -p build
@@ -604,7 +609,8 @@ signoff:
 	signoff run signoff/jacinth_mls.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo jacinth_mls >> $(SIGNOFF_FAILED)
 	$(MAKE) checks CHECK_STAGE=final || echo checks >> $(SIGNOFF_FAILED)
 	@while [ ! -f $(RELEASE_STATUS) ]; do sleep 30; done
-	@tail -8 $(RELEASE_LOG); [ "$$(cat $(RELEASE_STATUS))" = 0 ] || echo release-function >> $(SIGNOFF_FAILED)
+	@tail -8 $(RELEASE_LOG); [ "$$(cat $(RELEASE_STATUS))" = 0 ] || \
+	  { echo release-function >> $(SIGNOFF_FAILED); echo "signoff: the function checks' log is $(RELEASE_LOG)"; }
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: both levels, the own checks and the release's function checks passed"
 

@@ -11,6 +11,13 @@ LIMIT   ?= 300
 
 CHECK   = --deadlock-detection stuck
 
+# Without the verifier every model would fail alike, so stop at once.
+ifneq ($(filter-out clean,$(or $(MAKECMDGOALS),model)),)
+ifeq ($(shell command -v $(RUMUR)),)
+$(error $(RUMUR) not found: install the Debian package rumur ('make packages' installs it))
+endif
+endif
+
 .PHONY: model traces clean
 .SECONDARY:
 

@@ -238,10 +238,12 @@ The project needs the machine's sign-off command `signoff`, which judges
 every level, and the synthesis, layout, simulation and equivalence tools that
 `tools/README.rst` lists with their versions and the step each one runs,
 besides OpenROAD-flow-scripts, OpenROAD, Verilator, KLayout, Rumur and the
-ASAP7 kit. Rumur is needed by `make model` alone. CI does not run the
-models, so `.ci/run` does not install it; on a machine without it, install
-the Debian package with `apt-get install rumur`. `build/` holds every
-generated file and is not committed.
+ASAP7 kit. The Debian packages that the targets use beyond the machine's
+EDA image are installed by `scripts/install_packages.sh`, which `make
+signoff` and `make packages` run first (make, python3, patch and rumur) and
+`.ci/run` runs for CI's own (all but rumur, which only the protocol models
+use). Where a package can't be installed, `make signoff` stops at that first
+step. `build/` holds every generated file and is not committed.
 
 ## Documents
 
