@@ -27,7 +27,9 @@ model, and also fails if a broken variant passes or fails for another
 reason. ``make -C murphi traces`` rewrites the recorded counterexamples in
 ``murphi/traces``, each headed by the commands that produced it. Specified
 models run on 4 threads. Broken variants run on one thread, so their
-breadth-first trace is a shortest one.
+breadth-first trace is a shortest one. The verifier is the Debian package
+``rumur``, which ``make packages`` and ``make signoff`` install. Where it is
+not found, ``make -C murphi`` stops before the first model.
 
 The results are given in the following table. Times are wall clock on the
 project machine.

@@ -86,6 +86,14 @@ requirements' 54%. A first release run of 2.5 (rel25-01, commit
 ``94a2f0a``) failed the own check on the slices' clock arrival, and its
 top was replaced by the one above.
 
+The release's ``make signoff`` runs protocol models whose verifier is the
+Debian package ``rumur``. From commit ``6aa1bae`` on, ``make signoff``
+installs the packages that it uses before it starts, and stops there where
+one can't be installed. One ``make signoff`` in a clean clone of that
+commit, on a machine without ``rumur``, rebuilt both levels byte for byte
+as rel25-02 did and exited with status 0 in 3 h 3 min 14 s (release run
+rel25-03). The design files of ``6aa1bae`` are those of ``c5ba0d7``.
+
 1.4 What the SoC sees
 ---------------------
 

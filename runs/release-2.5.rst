@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==========================
-rel25-02: Release Run 2.5
+rel25-03: Release Run 2.5
 ==========================
 
 Release 2.4 was verified at its ports against the requirements and the
@@ -13,8 +13,10 @@ RTL, and lays the top out anew. The first release run, rel25-01, failed
 the own check ``check-arrivals``: the top's slices stood too far from its
 own registers in clock arrival. The top's slice clocks are now set on the
 routed top by a chain ECO, and the second release run, rel25-02, signed
-the release off. This record gives the defect's cause and fix, the
-development runs and both release runs.
+the release off. The third, rel25-03, repeated it on a machine without the
+protocol models' verifier, from a commit whose ``make signoff`` installs
+the Debian packages that it uses. This record gives the defect's cause and
+fix, the development runs and the three release runs.
 
 1 Defect
 ========
@@ -258,6 +260,43 @@ u_slice3                 +2.1          -15.3         -2.7          -6.2
 Slices                   +8.1          -13.0         +0.0          -7.0
 ======================== ============= ============= ============= =============
 
+3.3 rel25-03
+------------
+
+The third release run, rel25-03, is one ``make signoff`` in a clean clone
+of commit ``6aa1bae`` at ``/work/rel25c``, beside the locked limits, with
+``build/`` empty, on a machine without the Debian package ``rumur``, while
+CI (ci-time-25c) shared the machine at the lowest priority for its first
+20 minutes. The design files are those of ``c5ba0d7``. The run's first step
+installed the package:
+
+.. code-block:: text
+
+   scripts/install_packages.sh signoff
+   packages: installing rumur
+   packages: make python3 patch rumur present
+
+It rebuilt both levels byte for byte as rel25-02 did (slice DEF
+4ff1e436663f, top DEF f0012ff70294 and netlist c91165320e81, the first 12
+hexadecimal digits of each file's SHA-256), gave the same sign-off figures
+at both levels, and exited with status 0 after 3 h 3 min 14 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS mls_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS jacinth_mls: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   check-flat-timing: FLAT TIMING PASS: worst setup 13.9 ps, worst hold 9.3 ps over 8 modes and corners, 18208 port checks at least 0
+   check-arrivals: ARRIVALS PASS: the slices' clk_core registers within their budget of the top's own at SS, FF
+   CHECKS PASS: 12 checks on the final netlists
+   release-function: 5 passed, 0 failed   (model, model-check, bench-entry, xbar-cases, identity-mutants: 7 of 7 caught)
+   signoff: both levels, the own checks and the release's function checks passed
+
+Before the run, the install step was seen to fail where it can't install:
+run by an unprivileged user on the same machine without ``rumur``, it
+printed ``packages: could not install rumur, which the signoff targets
+need`` and exited with status 1, and ``make -C murphi`` with a verifier
+name that is not on the path stopped at once with status 2 (pkg25-01).
+
 4 Figures
 =========
 
@@ -314,7 +353,9 @@ The layout picture ``runs/jacinth_mls.png`` is layout25-08's top.
 =========
 
 ``make signoff`` does not run CI's steps of the slice's placed flow and the
-early sign-off; those ran in ci-time-25b on ``c5ba0d7``. ``make
+early sign-off; those ran in ci-time-25b on ``c5ba0d7`` and ci-time-25c on
+``6aa1bae``. rel25-03's build was not given ``make check-faults``, since its
+own checks and layouts are rel25-02's. ``make
 check-faults`` ran on rel25-02's build once its own checks had passed,
 beside its last function steps (faults25-02): every own check failed on
 its planted fault. The slice's sign-off bench does

@@ -152,3 +152,6 @@ flat25-08,jacinth_mls,own checks,,,,,,,,check-flat-timing and check-clocks on la
 ci-time-25b,both,CI,,,,,,,,.ci/run on a clean clone of c5ba0d7 with an empty HOME at nice 19 while the release run rel25-02 shared the machine: 6 of 6 steps passed in 16 min 30 s (ci-function-top 989 s the longest)
 faults25-02,both,own checks,,,,,,,,make check-faults CHECK_STAGE=final in rel25-02's build while its release-function steps ran (after its own checks): every own check failed on its planted fault (chains scan reset-x flat-timing clocks arrivals pending utilization vt outline ir views handoff-sdc); 6 min 19 s
 rel25-02,both,release make signoff,14.4,0.0,9.3,0,0,8572.4,31666,clean clone of c5ba0d7 at /work/rel25b with CI (ci-time-25b) at nice 19 beside it for its first 17 min: make signoff exit status 0 in 3 h 7 min 55 s; layouts equal to layout25-08 (top f0012ff70294) and 2.4 (slice); SIGNOFF PASS mls_slice (29; mutants 30 of 30 and 20 of 20) and jacinth_mls (30; mutants 30 of 30 and 17 of 20; lock record 27 of 27 and goals compared); 92.82 mW; IR 1.53% VDD 1.32% VSS; CHECKS PASS 12 (arrivals slices +0.0/-7.0 ps; flat setup +13.9 hold +9.6 ps at the ports); release-function 5 of 5 with 7 of 7 identity mutants caught
+pkg25-01,both,packages,,,,,,,,scripts/install_packages.sh signoff run as user nobody on a machine without rumur: packages: could not install rumur and exit status 1; make -C murphi RUMUR=rumur-absent stopped before the first model with status 2; as root it installed rumur
+ci-time-25c,both,CI,,,,,,,,.ci/run on a clean clone of 6aa1bae with an empty HOME at nice 19 while the release run rel25-03 shared the machine: packages: make python3 patch present; 6 of 6 steps passed in 19 min 35 s (ci-function-top 1174 s the longest)
+rel25-03,both,release make signoff,14.4,0.0,9.3,0,0,8572.4,31666,clean clone of 6aa1bae at /work/rel25c on a machine without rumur with CI (ci-time-25c) at nice 19 beside it for its first 20 min: make signoff installed rumur first and exited with status 0 in 3 h 3 min 14 s; layouts equal to rel25-02 (slice DEF 4ff1e436663f; top DEF f0012ff70294; netlist c91165320e81); SIGNOFF PASS mls_slice (29) and jacinth_mls (30; lock record 27 of 27 and goals compared); 92.82 mW; CHECKS PASS 12; release-function 5 of 5 with 7 of 7 identity mutants caught

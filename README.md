@@ -14,14 +14,21 @@ memory BIST and an IEEE 1149.1 TAP.
 
 | Release | Commit | What it is | Release run | Reproduce |
 |---|---|---|---|---|
-| 2.5 | `c5ba0d7` | 2.4 with the duplicate tracker mended: a failed duplicate copy moves its flow's window, so cancels and LATE_COUNT hold while a flow's duplicates fail; the top laid out anew, with its slices' clocks set on the routed top by a chain ECO; the slice 2.4's byte for byte; ID 0x4A4D0205, IDCODE 0x64A4D001 | `rel25-02` | `git checkout c5ba0d7 && make signoff` |
-| 2.4 | `4ce41b8` | 2.3 with four function defects mended in the RTL (AHB-Lite response around a fabric reset, tracker restart after untracked sequence numbers, BIST abort, shift hold into the bridge's synchronizers), both levels laid out anew; ID 0x4A4D0204, IDCODE 0x54A4D001 | `rel24-02` | `git checkout 4ce41b8 && make signoff` |
-| 2.3 | `2debba4` | the top of 2.2 on new base layers, each slice's clock hung from SS and FF arrivals so that the flat top meets hold at FF; ID 0x4A4D0203, IDCODE 0x44A4D001 | `rel23-01` | `git checkout 2debba4 && make signoff` |
+| 2.5 | `c5ba0d7` | 2.4 with the duplicate tracker mended: a failed duplicate copy moves its flow's window, so cancels and LATE_COUNT hold while a flow's duplicates fail; the top laid out anew, with its slices' clocks set on the routed top by a chain ECO; the slice 2.4's byte for byte; ID 0x4A4D0205, IDCODE 0x64A4D001 | `rel25-02`, `rel25-03` | `git checkout 6aa1bae && make signoff` |
+| 2.4 | `4ce41b8` | 2.3 with four function defects mended in the RTL (AHB-Lite response around a fabric reset, tracker restart after untracked sequence numbers, BIST abort, shift hold into the bridge's synchronizers), both levels laid out anew; ID 0x4A4D0204, IDCODE 0x54A4D001 | `rel24-02` | `make packages && git checkout 4ce41b8 && make signoff` |
+| 2.3 | `2debba4` | the top of 2.2 on new base layers, each slice's clock hung from SS and FF arrivals so that the flat top meets hold at FF; ID 0x4A4D0203, IDCODE 0x44A4D001 | `rel23-01` | `make packages && git checkout 2debba4 && make signoff` |
 | 2.2 | `c127313` | power recovery of 2.0 on new base layers: a clock gate in front of each SRAM macro; ID 0x4A4D0202, IDCODE 0x34A4D001 | `rel22-01` | `git checkout c127313 && make signoff` |
 | 2.1 | `ded3b41` | 2.0 with a metal-only ECO of the routed top: ID reads 0x4A4D0201 and IDCODE 0x24A4D001 | `rel21-01` | `git checkout ded3b41 && make signoff-21` |
 | 2.0 | `4558421` | a crossbar that serves each link on its own, both levels rebuilt from RTL; RTL frozen at `52e482b` | `rel20-01` | `git checkout 4558421 && make signoff` |
 | 1.1 | `7bce5f2` | 1.0 with a functional ECO of the slice: ties of the link ranking follow the descriptor's tie order | `rel11-01` | `git checkout 7bce5f2 && make signoff-eco` |
 | 1.0 | `b192f75` | first sign-off; RTL frozen at `4c9bef6` | `rel-03` | `git checkout b192f75 && make signoff` |
+
+Commit `6aa1bae` holds 2.5's design files unchanged, and its `make signoff`
+installs the Debian packages that the run uses before it starts; the release
+run rel25-03 in a clean clone of it, on a machine without rumur, rebuilt both
+levels byte for byte. The `make signoff` of 2.3 and 2.4 at their own
+commits runs the protocol models too, so their rows start with `make
+packages` on main, which installs rumur.
 
 `make signoff` on main builds release 2.5 from RTL and runs its sign-off. Files of
 earlier releases that the 2.5 layout no longer needs stay in the tree,
@@ -64,7 +71,10 @@ run record.
 
 The 2.5 figures come from the release run `rel25-02` (`runs/release-2.5.rst`,
 one `make signoff` in a clean clone of `c5ba0d7` beside the locked limits,
-which exited with status 0 in 3 h 7 min 55 s), beside the first release run of
+which exited with status 0 in 3 h 7 min 55 s) and from `rel25-03`, the same
+in a clean clone of `6aa1bae` on a machine without rumur (status 0 in
+3 h 3 min 14 s), which rebuilt both layouts byte for byte and gave the same
+figures, beside the first release run of
 2.5, `rel25-01` at `94a2f0a`, whose top the chain ECO replaced, and the 2.4
 figures from `rel24-02`. The slice's layout is 2.4's byte for byte in every
 2.5 run, so its column serves all three. Earlier figures are in the
@@ -72,7 +82,7 @@ release records under `runs/`. Slack is at SS with 5% OCV unless stated;
 the SRAM views are typical only, so SRAM paths are estimates. A target
 that 2.5 misses is marked **missed**.
 
-| Target | Limit | mls_slice 2.5 and 2.4 | jacinth_mls 2.5 (rel25-02) | jacinth_mls 2.5, first layout (rel25-01) | jacinth_mls 2.4 |
+| Target | Limit | mls_slice 2.5 and 2.4 | jacinth_mls 2.5 (rel25-02, rel25-03) | jacinth_mls 2.5, first layout (rel25-01) | jacinth_mls 2.4 |
 |---|---|---|---|---|---|
 | `make signoff` | exit status 0 | 0 (both levels in one run) | 0 | not 0: `check-arrivals` failed; run stopped | 0 |
 | Sign-off verdict | SIGNOFF PASS | PASS (29 checks, lock and record compared) | PASS (30 checks, lock, record and goals compared) | PASS (30) | PASS (30) |
@@ -111,8 +121,9 @@ configurations' `[[goal]]` on `power_mw`, 10% below `rel20-01`.
 
 ## Status
 
-The figures below come from commit `c5ba0d7` and its release run rel25-02
-unless another run is named.
+The figures below come from commit `c5ba0d7` and its release run rel25-02,
+which rel25-03 at `6aa1bae` repeated byte for byte, unless another run is
+named.
 
 Closed:
 
@@ -121,6 +132,11 @@ Closed:
   PASS with the lock, the record and the goals compared, all 12 own checks
   passed with the pending list empty, and `make release-function` ran to
   its end, the 2.5 identity mutants included.
+- `make signoff` installs the Debian packages that it uses (make, python3,
+  patch and rumur) before it starts, and stops there where one can't be
+  installed. One `make signoff` in a clean clone of `6aa1bae` on a machine
+  without rumur installed it and exited with status 0 in 3 h 3 min 14 s
+  (rel25-03), both levels byte for byte those of rel25-02.
 - The slices' clk_core registers stand within 12 ps of the top's own at
   SS and FF (`check-arrivals`: the slices +0.0 ps and -7.0 ps, every slice
   within -3.2 to +3.7 ps at SS and -10.3 to -4.1 ps at FF). The top's
@@ -181,9 +197,10 @@ Open:
   estimates.
 - The Murphi model of the crossbar was checked at buffers of 2 with a
   look-ahead of 1; a look-ahead of 2 did not finish in 200 s.
-- `make release-function` takes about two hours, most of it the simulator's
-  builds of the seven identity mutants, so `make signoff` waits for it
-  after the sign-off and the own checks.
+- `make release-function` takes about three hours beside the layouts and
+  the sign-off (3 h 3 min in rel25-03), most of it the simulator's builds of
+  the bad crossbars (51 min) and the seven identity mutants (76 min), so
+  `make signoff` waits for it after the sign-off and the own checks.
 
 ## Using the repository
 
@@ -197,20 +214,20 @@ constraints. The steps run in two lanes of four threads, the top's function
 checks in one and the slice's steps in the other, each step into its own
 log under `build/ci/`. The logs are printed in order at the end, followed
 by each step's verdict and time. A whole `.ci/run` on a clean clone of
-`c5ba0d7`, the release commit (later commits change documents and run
-records only), with an empty HOME passed 6 of 6 steps in 16 min 30 s (run
-ci-time-25b), at the lowest priority while the release run rel25-02 shared
-the machine, against the limit of 180 min. The steps took the times in the
+`6aa1bae` (later commits change documents and run records only) with an
+empty HOME passed 6 of 6 steps in 19 min 35 s (run ci-time-25c), at the
+lowest priority while the release run rel25-03 shared the machine, against
+the limit of 180 min. The steps took the times in the
 following table.
 
 | Step | Lane | Time |
 |---|---|---|
-| `ci-flow` | slice | 47 s |
-| `abstract-slice` | slice | 54 s |
-| `ci-function-top` | top | 989 s |
-| `ci-early-slice` | slice | 150 s |
-| `ci-early-top` | slice | 117 s |
-| `ci-function-slice` | slice | 542 s |
+| `ci-flow` | slice | 52 s |
+| `abstract-slice` | slice | 64 s |
+| `ci-function-top` | top | 1,174 s |
+| `ci-early-slice` | slice | 210 s |
+| `ci-early-top` | slice | 145 s |
+| `ci-function-slice` | slice | 639 s |
 
 `make release-function` runs the checks that CI leaves out: the Murphi
 models, the replay of two bench runs through the Python reference model,
