@@ -378,66 +378,16 @@ differences.
 The figures that the SoC sees are given in the following table.
 
 =========================================== ================ ================ ===========
-Figure                                      Release 2.4      Release 2.5      Run
-=========================================== ================ ================ ===========
-ID, IDCODE                                  0x4A4D0204,      0x4A4D0205,      rel25-02
-                                            0x54A4D001       0x64A4D001
-clk_core insertion, mean over every         350.6, 210.6 ps  352.7, 219.0 ps  rel25-02
-register of the block, SS and FF
-Slices' registers against the top's own,    +2.6, +1.8 ps    +0.0, -7.0 ps    rel25-02
-SS and FF
-clk_fabric and tck insertion, SS            370.7, 197.0 ps  344.8, 126.7 ps  rel25-02
-Worst port hold slack of the flat top, FF   +17.6 ps         +23.1 ps         rel25-02
-(outputs)
-Worst port hold slack of the flat top, FF   +9.6 ps          +9.6 ps          rel25-02
-(every port; 2.5: ``rst_core_n``)
-Power, the top with its slices              91.35 mW         92.82 mW         rel25-02
-Static drop, top share, VDD and VSS         1.36%, 1.38%     1.53%, 1.32%     rel25-02
-Worst setup and hold slack of the top       +78.9, +9.4 ps   +14.4, +9.3 ps   rel25-02
-=========================================== ================ ================ ===========
-
-The top's timing views and parasitics are new. After ``make
-signoff`` the hand-off views are under ``build/handoff/`` as in 2.0
-(section 7).
-
-12 Changes in Release 2.4
-=========================
-
-Release 2.4 mends four defects of 2.3 and is laid out anew at both levels.
-The outline, the macros and their places, the block's pins and their
-order, the power grid, the bumps and the clock structure are 2.3's, so the
-SoC's floorplan and routes to the block stand. The port budgets,
-constraints and uncertainties are 2.3's. The SoC sees the following
-differences.
-
-* AHB-Lite: an access whose data phase is under way when the fabric reset
-  reaches the slave, or whose address phase is sampled while the slave is
-  in reset, ends with the two-cycle ERROR response once the reset ends
-  (Jacinth-MLS Interface, section 6), and a write so refused may or may
-  not have taken effect. After power-up and after a scan test, the bus
-  must present ``ahb_hready`` high at some ``clk_fabric`` edge with no
-  transfer addressed to the block during the fabric reset that follows,
-  before the first access to the block (section 3).
-* Duplicate tracking: the first duplicate of a flow after a single copy or
-  a drop of it restarts the flow's word, so cancels follow a flow whose
-  numbers pass without duplicates (Interface, section 4.6).
-* BIST: an abort in any phase leaves the block as a completed BIST does,
-  and an abort in the drain waits for the drain (Interface, section 7.2).
-* Identity: the ID register reads 0x4A4D0204 and IDCODE 0x54A4D001.
-
-The figures that the SoC sees are given in the following table.
-
-=========================================== ================ ================ ===========
 Figure                                      Release 2.3      Release 2.4      Run
 =========================================== ================ ================ ===========
 ID, IDCODE                                  0x4A4D0203,      0x4A4D0204,      rel24-02
                                             0x44A4D001       0x54A4D001
-clk_core insertion, mean over every         348.3, 211.5 ps  350.6, 210.6 ps  rel24-02 
+clk_core insertion, mean over every         348.3, 211.5 ps  350.6, 210.6 ps  rel24-02
 register of the block, SS and FF
-Slices' registers against the top's own,    -5.0, +0.2 ps    +2.6, +1.8 ps    rel24-02 
+Slices' registers against the top's own,    -5.0, +0.2 ps    +2.6, +1.8 ps    rel24-02
 SS and FF
-clk_fabric and tck insertion, SS            371.8, 191.6 ps  370.7, 197.0 ps  rel24-02 
-Worst port hold slack of the flat top, FF   +18.2 ps         +17.6 ps         rel24-02 
+clk_fabric and tck insertion, SS            371.8, 191.6 ps  370.7, 197.0 ps  rel24-02
+Worst port hold slack of the flat top, FF   +18.2 ps         +17.6 ps         rel24-02
 Power, the top with its slices              90.01 mW         91.35 mW         rel24-02
 Static drop, top share, VDD and VSS         1.47%, 1.61%     1.36%, 1.38%     rel24-02
 Worst setup and hold slack of the top       +53.5, +9.2 ps   +78.9, +9.4 ps   rel24-02
@@ -476,20 +426,20 @@ The figures that the SoC sees are given in the following table.
 =========================================== ================ ================ ===========
 Figure                                      Release 2.4      Release 2.5      Run
 =========================================== ================ ================ ===========
-ID, IDCODE                                  0x4A4D0204,      0x4A4D0205,      rel25-01
+ID, IDCODE                                  0x4A4D0204,      0x4A4D0205,      rel25-02
                                             0x54A4D001       0x64A4D001
-clk_core insertion, mean over every         350.6, 210.6 ps  365.0, 221.7 ps  rel25-01
+clk_core insertion, mean over every         350.6, 210.6 ps  352.7, 219.0 ps  rel25-02
 register of the block, SS and FF
-Slices' registers against the top's own,    +2.6, +1.8 ps    +8.1, -13.0 ps   rel25-01
+Slices' registers against the top's own,    +2.6, +1.8 ps    +0.0, -7.0 ps    rel25-02
 SS and FF
-clk_fabric and tck insertion, SS            370.7, 197.0 ps  345.3, 128.2 ps  rel25-01
-Worst port hold slack of the flat top, FF   +17.6 ps         +23.1 ps         rel25-01
+clk_fabric and tck insertion, SS            370.7, 197.0 ps  344.8, 126.7 ps  rel25-02
+Worst port hold slack of the flat top, FF   +17.6 ps         +23.1 ps         rel25-02
 (outputs)
-Worst port hold slack of the flat top, FF   +9.6 ps          +4.3 ps          rel25-01
+Worst port hold slack of the flat top, FF   +9.6 ps          +9.6 ps          rel25-02
 (every port; 2.5: ``rst_core_n``)
-Power, the top with its slices              91.35 mW         92.78 mW         rel25-01
-Static drop, top share, VDD and VSS         1.36%, 1.38%     1.53%, 1.29%     rel25-01
-Worst setup and hold slack of the top       +78.9, +9.4 ps   +16.0, +9.3 ps   rel25-01
+Power, the top with its slices              91.35 mW         92.82 mW         rel25-02
+Static drop, top share, VDD and VSS         1.36%, 1.38%     1.53%, 1.32%     rel25-02
+Worst setup and hold slack of the top       +78.9, +9.4 ps   +14.4, +9.3 ps   rel25-02
 =========================================== ================ ================ ===========
 
 The top's timing views and parasitics are new. After ``make signoff`` the
